@@ -1,0 +1,140 @@
+// ============================================================================
+// async_fifo.sv : dual-clock FIFO with shared reset
+// ============================================================================
+
+module async_fifo #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH_LOG2 = 4,
+  parameter int AFULL_SPACE = 1,     // wr_afull when fewer free slots than this
+  parameter bit BLOCK_RAM = 1'b0     // registered read with a show-ahead stage
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,   // asynchronous, active high
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+  output logic             wr_afull,
+  output logic             wr_ready, // both sides out of reset and not full
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  input  logic             rd_en,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_empty,
+  output logic             rd_valid
+);
+
+  localparam int AW = DEPTH_LOG2;
+
+  // --------------------------------------------------------------------------
+  // Shared reset
+  // --------------------------------------------------------------------------
+  // Either side's reset clears both pointers at once, so no stale entry
+  // survives a one-sided reset. Each side leaves reset only after both have.
+  logic any_rst;
+  logic wr_side_rst, rd_side_rst;
+
+  assign any_rst = wr_rst | rd_rst;
+
+  reset_sync u_wr_rst (.clk(wr_clk), .rst_in(any_rst), .rst_out(wr_side_rst));
+  reset_sync u_rd_rst (.clk(rd_clk), .rst_in(any_rst), .rst_out(rd_side_rst));
+
+  // --------------------------------------------------------------------------
+  // Storage
+  // --------------------------------------------------------------------------
+  logic [WIDTH-1:0] mem [0:(1<<AW)-1];
+
+  logic [AW:0] wr_bin, wr_gray, rd_bin, rd_gray;
+  logic [AW:0] wr_gray_at_rd, rd_gray_at_wr;
+  (* keep *) logic [AW:0] wr_gray_meta, rd_gray_meta;
+
+  function automatic logic [AW:0] to_gray(input logic [AW:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [AW:0] from_gray(input logic [AW:0] g);
+    logic [AW:0] b;
+    b[AW] = g[AW];
+    for (int i = AW - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Write side
+  // --------------------------------------------------------------------------
+  logic [AW:0] wr_bin_next, rd_bin_at_wr;
+  logic [AW:0] used_wr;
+
+  assign wr_ready    = !wr_side_rst && !wr_full;
+  assign wr_bin_next = wr_bin + {{AW{1'b0}}, wr_en && wr_ready};
+
+  always_ff @(posedge wr_clk)
+    if (wr_en && wr_ready) mem[wr_bin[AW-1:0]] <= wr_data;
+
+  always_ff @(posedge wr_clk or posedge wr_side_rst)
+    if (wr_side_rst) begin
+      wr_bin        <= '0;
+      wr_gray       <= '0;
+      rd_gray_meta  <= '0;
+      rd_gray_at_wr <= '0;
+    end else begin
+      wr_bin        <= wr_bin_next;
+      wr_gray       <= to_gray(wr_bin_next);
+      rd_gray_meta  <= rd_gray;
+      rd_gray_at_wr <= rd_gray_meta;
+    end
+
+  assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
+  assign used_wr      = wr_bin - rd_bin_at_wr;
+  assign wr_full      = wr_side_rst || (used_wr[AW] == 1'b1);
+  assign wr_afull     = wr_side_rst || ((32'(1 << AW) - 32'(used_wr)) < 32'(AFULL_SPACE));
+
+  // --------------------------------------------------------------------------
+  // Read side
+  // --------------------------------------------------------------------------
+  logic [AW:0] rd_bin_next;
+  logic        ram_read;
+
+  always_ff @(posedge rd_clk or posedge rd_side_rst)
+    if (rd_side_rst) begin
+      rd_bin        <= '0;
+      rd_gray       <= '0;
+      wr_gray_meta  <= '0;
+      wr_gray_at_rd <= '0;
+    end else begin
+      rd_bin        <= rd_bin_next;
+      rd_gray       <= to_gray(rd_bin_next);
+      wr_gray_meta  <= wr_gray;
+      wr_gray_at_rd <= wr_gray_meta;
+    end
+
+  assign rd_bin_next = rd_bin + {{AW{1'b0}}, ram_read};
+
+  generate
+    if (BLOCK_RAM) begin : g_registered
+      // The RAM output is registered, so one entry is read ahead
+      logic             ram_empty, out_full;
+      logic [WIDTH-1:0] out_data;
+
+      assign ram_empty = rd_gray == wr_gray_at_rd;
+      assign ram_read  = !ram_empty && (!out_full || rd_en);
+      assign rd_empty  = rd_side_rst || !out_full;
+      assign rd_data   = out_data;
+
+      always_ff @(posedge rd_clk)
+        if (ram_read) out_data <= mem[rd_bin[AW-1:0]];
+
+      always_ff @(posedge rd_clk or posedge rd_side_rst)
+        if (rd_side_rst)  out_full <= 1'b0;
+        else if (ram_read) out_full <= 1'b1;
+        else if (rd_en)    out_full <= 1'b0;
+    end else begin : g_direct
+      assign rd_empty = rd_side_rst || (rd_gray == wr_gray_at_rd);
+      assign ram_read = rd_en && !rd_empty;
+      assign rd_data  = mem[rd_bin[AW-1:0]];
+    end
+  endgenerate
+
+  assign rd_valid = !rd_empty;
+
+endmodule

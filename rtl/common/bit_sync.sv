@@ -1,0 +1,27 @@
+// ============================================================================
+// bit_sync.sv : two-flop level synchronizer
+// ============================================================================
+
+module bit_sync #(
+  parameter int   WIDTH = 1,
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // Each bit crosses alone, so WIDTH > 1 is only for unrelated flags
+  (* keep *) logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      meta <= {WIDTH{RESET_VALUE}};
+      q    <= {WIDTH{RESET_VALUE}};
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+
+endmodule
