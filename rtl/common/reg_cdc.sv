@@ -49,6 +49,7 @@ module reg_cdc #(
   logic [31:0] h_wdata_hold;
   logic [31:0] d_rdata_hold;
   logic        ack_arrived;
+  logic        ack_tgl_d;
 
   bit_sync u_ack_sync (.clk(h_clk), .rst(h_side_rst), .d(ack_tgl_d), .q(ack_tgl_h));
 
@@ -118,7 +119,7 @@ module reg_cdc #(
   // --------------------------------------------------------------------------
   // Domain side
   // --------------------------------------------------------------------------
-  logic req_tgl_d, req_tgl_seen, ack_tgl_d;
+  logic req_tgl_d, req_tgl_seen;
 
   bit_sync u_req_sync (.clk(d_clk), .rst(d_side_rst), .d(req_tgl), .q(req_tgl_d));
 

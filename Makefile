@@ -1,0 +1,110 @@
+# ============================================================================
+# Makefile : lint, tests, synthesis, place and route, release runs
+# ============================================================================
+
+SHELL  := /bin/bash
+ROOT   := $(CURDIR)
+BUILD  ?= $(ROOT)/build
+PYTHON ?= python3
+SEED   ?= 1
+SEEDS  ?= 1 2 3 4
+
+DEVICE := --85k --package CABGA381 --speed 8
+LPF    := $(ROOT)/constr/cheju.lpf
+PRIMS  := $(ROOT)/flow/ecp5_prims.sv
+
+# ============================================================================
+# Sources
+# ============================================================================
+RTL_DIRS := common lane scan arb window mac sdram host top
+RTL      := $(ROOT)/rtl/pkg/cheju_pkg.sv \
+            $(foreach d,$(RTL_DIRS),$(sort $(wildcard $(ROOT)/rtl/$(d)/*.sv)))
+
+SYN_DIR  := $(BUILD)/synth
+PNR_DIR  := $(BUILD)/pnr
+STAGE    := $(PYTHON) $(ROOT)/scripts/stage.py
+
+.PHONY: all test ci lint unit top mutate check-pins synth pack pnr seeds bit \
+        model cases release clean
+
+all: ci
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+ci: lint check-pins unit top synth pack mutate
+
+test: ci
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP \
+	  --top-module cheju_top $(PRIMS) $(RTL)
+	yosys -q -l $(BUILD)/lint_slang.log -p \
+	  "read_slang -D SYNTHESIS --empty-blackboxes --top cheju_top $(PRIMS) $(RTL); hierarchy -check -top cheju_top"
+
+check-pins:
+	$(PYTHON) $(ROOT)/scripts/check_pins.py --lpf $(LPF) --doc $(ROOT)/doc/interface.rst
+	$(PYTHON) $(ROOT)/scripts/check_pins.py --self-test --lpf $(LPF) --doc $(ROOT)/doc/interface.rst
+
+unit:
+	bash $(ROOT)/tb/run_unit.sh
+
+top:
+	bash $(ROOT)/tb/run_top.sh
+
+mutate:
+	bash $(ROOT)/scripts/mutate/run.sh
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+synth: $(SYN_DIR)/cheju_top.json
+
+$(SYN_DIR)/cheju_top.json: FORCE
+	@mkdir -p $(SYN_DIR)
+	$(STAGE) --stamp $(SYN_DIR)/synth.stamp --inputs $(PRIMS) $(RTL) \
+	  --outputs $@ -- \
+	  "yosys -l $(SYN_DIR)/synth.log -p 'read_slang -D SYNTHESIS --empty-blackboxes --top cheju_top $(PRIMS) $(RTL); \
+	   synth_ecp5 -nowidelut -top cheju_top -json $@; tee -o $(SYN_DIR)/stat.txt stat' > /dev/null"
+
+# ============================================================================
+# Place and route
+# ============================================================================
+pack: synth
+	@mkdir -p $(PNR_DIR)
+	nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json --lpf $(LPF) \
+	  --pack-only --log $(PNR_DIR)/pack.log
+
+pnr: $(PNR_DIR)/seed$(SEED)/cheju_top.config
+
+$(PNR_DIR)/seed%/cheju_top.config: synth
+	@mkdir -p $(PNR_DIR)/seed$*
+	$(STAGE) --stamp $(PNR_DIR)/seed$*/pnr.stamp \
+	  --inputs $(SYN_DIR)/cheju_top.json $(LPF) --outputs $@ -- \
+	  "nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json --lpf $(LPF) \
+	   --placer static --seed $* --textcfg $@ \
+	   --report $(PNR_DIR)/seed$*/report.json --detailed-timing-report \
+	   --log $(PNR_DIR)/seed$*/pnr.log"
+
+seeds: synth
+	$(MAKE) -j4 $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s)/cheju_top.config)
+
+bit: $(PNR_DIR)/seed$(SEED)/cheju_top.config
+	ecppack --compress $< $(PNR_DIR)/seed$(SEED)/cheju_top.bit
+
+# ============================================================================
+# Model, cases and release runs (outside CI)
+# ============================================================================
+model:
+	bash $(ROOT)/formal/run.sh
+
+cases:
+	$(PYTHON) $(ROOT)/tests/gen/make_cases.py --large $(BUILD)/cases
+
+release: ci seeds bit model
+	bash $(ROOT)/tb/run_top.sh --long
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr
+
+FORCE:
