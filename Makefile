@@ -84,6 +84,7 @@ $(PNR_DIR)/seed%/cheju_top.config: synth
 	  "nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json --lpf $(LPF) \
 	   --placer static --seed $* --textcfg $@ \
 	   --report $(PNR_DIR)/seed$*/report.json --detailed-timing-report \
+	   --write $(PNR_DIR)/seed$*/routed.json \
 	   --log $(PNR_DIR)/seed$*/pnr.log"
 
 seeds: synth
