@@ -1,0 +1,269 @@
+# ============================================================================
+# test_parts.py : scanner, lane units, frames, framing and packets
+# ============================================================================
+
+import random
+import struct
+import zlib
+
+import deflate_writer as dw
+from cheju_model import codes
+from cheju_model.card import ObjectIn, decode, run_card
+from cheju_model.frames import build_frames, object_frames, parse_frame
+from cheju_model.framing import run_framing
+from cheju_model.host import object_packets, packet_words
+from cheju_model.lane import parse_units, run_lane
+from cheju_model.scanner import prefilter_at, prefilter_positions, scan, validate
+
+
+# ----------------------------------------------------------------------------
+# Scanner
+# ----------------------------------------------------------------------------
+def test_prefilter_matches_reference():
+    rng = random.Random(7)
+    data = rng.randbytes(6000)
+    slow = [p for p in range(len(data) * 8) if prefilter_at(data, p)]
+    assert prefilter_positions(data) == slow
+    assert 3 <= 10000 * len(slow) / (len(data) * 8) <= 20
+
+
+def test_every_true_dynamic_block_validates():
+    rng = random.Random(8)
+    text = bytes(rng.choice(b"abcdefgh ") for _ in range(200000))
+    engine = zlib.compressobj(6, zlib.DEFLATED, 31, 8)
+    stream = engine.compress(text) + engine.flush()
+    lane = run_lane(stream)
+    starts = [block[1] for block in lane.blocks if block[0] == "dynamic"]
+    assert len(starts) >= 3
+    passes = set(prefilter_positions(stream))
+    for start in starts:
+        assert start in passes
+        assert validate(stream, start)[0]
+
+
+def test_scan_gap_when_queue_overflows():
+    # Many complete headers packed close together swamp both validators
+    header = dw.BitWriter()
+    tokens = dw.greedy_tokens(b"header " * 40)
+    dw.write_header(header, 0, 2)
+    dw.write_table_header(header, *dw.block_lengths(tokens))
+    chunk = header.getvalue()
+    data = chunk * 400
+    result = scan([data])
+    assert result.objects[0].gaps > 0
+    assert result.gaps == result.objects[0].gaps
+
+
+def test_seg_min_rule():
+    stream = open_case("multi_member.gz")
+    near = scan([stream], seg_min=1024).objects[0].segments
+    far = scan([stream], seg_min=8192).objects[0].segments
+    assert len(near) > len(far)
+    for segments, seg_min in ((near, 1024), (far, 8192)):
+        assert all(b - a >= 8 * seg_min for a, b in zip(segments, segments[1:]))
+
+
+def open_case(name):
+    import os
+    from conftest import CASES
+    with open(os.path.join(CASES, name), "rb") as handle:
+        return handle.read()
+
+
+# ----------------------------------------------------------------------------
+# Lane units
+# ----------------------------------------------------------------------------
+def test_unit_encoding():
+    writer = dw.BitWriter()
+    literals = list(b"abc")
+    dw.fixed_block(writer, literals + [(258, 3)], 1)
+    data = b"abc" + b"abc" * 86
+    stream = dw.gzip_member(writer.getvalue(), data)
+    units = run_lane(stream, base=800).units
+    assert units[0] == 0x198                        # MEMBER_START
+    assert units[1:4] == [0x61, 0x62, 0x63]
+    assert units[4:7] == [0x100, 0x02, 0xFF]        # distance 3, length 258
+    assert units[7] == 0x180                        # EOB
+    assert units[8] == 0x1A0                        # MEMBER_END
+    assert bytes(units[9:13]) == struct.pack("<I", zlib.crc32(data))
+    assert units[-1] == 0x1A8                       # OBJECT_DONE
+    tokens = parse_units(units)
+    assert tokens[4] == ("match", 258, 3)
+
+
+def test_error_payload_is_stream_position():
+    stream = open_case("bad_hlit.gz")
+    units = run_lane(stream, base=0x12345678).units
+    assert units[-6] == 0x1B0
+    assert units[-5] == codes.ST_BAD_COUNTS
+    assert int.from_bytes(bytes(units[-4:]), "little") == 0x12345678 + 83
+
+
+def test_distance_32768_unit():
+    stream = open_case("dist_32768.gz")
+    units = run_lane(stream).units
+    assert 0x17F in units
+    index = units.index(0x17F)
+    assert units[index + 1] == 0xFF
+
+
+def test_hit_after_member_header():
+    result, trace = decode(open_case("multi_member.gz"))
+    assert result.status == codes.ST_OK
+    hits = [line for line in trace if line.endswith("hit")]
+    assert hits
+    for line in hits:
+        start = int(line.split()[7])
+        assert (start - 80) % 8 == 0
+
+
+def test_pass_of_false_segment():
+    for name in ("literal_headers.gz", "stored_headers.gz"):
+        result, trace = decode(open_case(name))
+        assert result.status == codes.ST_OK
+        assert any(line.endswith("pass") for line in trace)
+
+
+def test_truncation_in_cut_object_reports_framing_status():
+    stream = open_case("trunc_block.gz")
+    card = run_card([ObjectIn(5, stream, status=codes.ST_FRAME_LOSS)])
+    assert card.objects[0].status == codes.ST_FRAME_LOSS
+    assert card.objects[0].error_offset != codes.NO_OFFSET
+
+
+def test_sequence_and_lane_continue_across_objects():
+    objects = [ObjectIn(index, open_case("text_l6_m8.gz")) for index in range(5)]
+    card = run_card(objects)
+    seqs = [int(line.split()[1]) for line in card.trace]
+    assert sorted(seqs) == list(range(len(seqs)))
+    for line in card.trace:
+        fields = line.split()
+        assert int(fields[3]) == int(fields[1]) % 8
+
+
+# ----------------------------------------------------------------------------
+# Frames and framing
+# ----------------------------------------------------------------------------
+def test_frame_padding_and_fcs():
+    frames = build_frames([(7, b"\x1f\x8b" + bytes(18), False)], 1484)
+    assert len(frames) == 1
+    assert len(frames[0]) == 64
+    frame, reason = parse_frame(frames[0])
+    assert reason is None and frame.payload == b"\x1f\x8b" + bytes(18)
+    assert frame.first and frame.last
+    bad = bytearray(frames[0])
+    bad[30] ^= 1
+    assert parse_frame(bytes(bad)) == (None, "fcs")
+
+
+def items_for(obj_id, stream, size=500, drop=()):
+    frames = object_frames(obj_id, stream, size)
+    return [{"frame": frame.to_bytes(), "lost": index in drop}
+            for index, frame in enumerate(frames)]
+
+
+def test_framing_rules():
+    stream = open_case("text_l6_m8.gz")
+    ok = run_framing(items_for(1, stream))
+    assert [(o.id, o.status, o.data == stream) for o in ok.objects] == [(1, 0, True)]
+
+    middle = run_framing(items_for(2, stream, drop=(3,)) + items_for(3, stream))
+    assert [(o.id, o.status) for o in middle.objects] == [
+        (2, codes.ST_FRAME_LOSS), (3, codes.ST_OK)]
+    assert middle.counters["FRAMES_DISCARDED"] > 0
+
+    first_lost = run_framing(items_for(4, stream, drop=(0,)))
+    assert [(o.id, o.status, len(o.data)) for o in first_lost.objects] == [
+        (4, codes.ST_FRAME_LOSS, 0)]
+
+    last_lost = run_framing(items_for(5, stream, drop=(len(stream) // 500,))
+                            + [{"idle": 200000}])
+    assert [(o.id, o.status) for o in last_lost.objects] == [(5, codes.ST_FRAME_LOSS)]
+
+    paused = run_framing(items_for(6, stream, drop=(len(stream) // 500,))
+                         + [{"idle": 200000, "paused": True}])
+    assert paused.objects == []
+
+    link = run_framing(items_for(7, stream)[:4] + [{"link_down": True}, {"link_up": True}]
+                       + items_for(7, stream)[4:] + items_for(8, stream))
+    assert [(o.id, o.status) for o in link.objects] == [
+        (7, codes.ST_LINK_DOWN), (8, codes.ST_OK)]
+    assert link.events == [(codes.EVT_LINK_DOWN, 7),
+                           (codes.EVT_LINK_UP, codes.NO_OBJECT)]
+
+    flush = run_framing(items_for(9, stream)[:3] + [{"flush": True}]
+                        + items_for(9, stream)[3:] + items_for(10, stream))
+    assert [(o.id, o.status) for o in flush.objects] == [
+        (9, codes.ST_FLUSH), (10, codes.ST_OK)]
+
+
+def test_short_last_frame_padding_discarded():
+    stream = open_case("empty.gz")
+    result = run_framing(items_for(11, stream))
+    assert result.objects[0].data == stream
+    card = run_card(result.objects)
+    assert card.objects[0].status == codes.ST_OK
+
+
+# ----------------------------------------------------------------------------
+# Host packets
+# ----------------------------------------------------------------------------
+def test_packets_after_crc_mismatch():
+    result, _ = decode(open_case("bad_crc_first_of_two.gz"), obj_id=3)
+    packets = object_packets(result)
+    kinds = [kind for kind, _ in packets]
+    assert kinds[0] == codes.PK_OBJECT_START and kinds[-1] == codes.PK_OBJECT_END
+    assert kinds.count(codes.PK_MEMBER_END) == 1
+    data = b"".join(payload for kind, payload in packets if kind == codes.PK_DATA)
+    assert data == result.output and len(data) == 25000
+    assert all(len(payload) <= 1020 for kind, payload in packets if kind == codes.PK_DATA)
+    status = struct.unpack("<IIII", packets[-1][1])[1]
+    assert status == codes.ST_BAD_CRC
+    words = packet_words(packets[-1])
+    assert words[0] == (codes.PK_OBJECT_END << 28) | 16
+
+
+def test_speculative_lane_matches_head_lane():
+    stream = open_case("text_l6_m8.gz")
+    head = run_lane(stream)
+    starts = [block[1] for block in head.blocks if block[0] == "dynamic"][1:]
+    assert starts
+    for start in starts:
+        with_target = run_lane(stream, targets=[(start, 9)])
+        assert with_target.terminal == "hit" and with_target.hit_slot == 9
+        cut = len(with_target.units) - 2
+        speculative = run_lane(stream, start, obj_start=False)
+        assert speculative.units == head.units[cut:]
+
+
+def test_mutated_streams_agree_with_zlib():
+    from cheju_model.reference import inflate
+    rng = random.Random(99)
+    bases = []
+    for level, strategy in ((1, 0), (6, 0), (6, zlib.Z_FIXED), (0, 0), (6, zlib.Z_RLE)):
+        data = bytes(rng.choice(b"abcdefgh \n") for _ in range(rng.randint(200, 3000)))
+        engine = zlib.compressobj(level, zlib.DEFLATED, 31, 8, strategy)
+        bases.append(engine.compress(data) + engine.flush())
+    for _ in range(300):
+        stream = bytearray(rng.choice(bases))
+        if rng.random() < 0.7:
+            index = rng.randrange(10, len(stream))
+            stream[index] ^= 1 << rng.randrange(8)
+        else:
+            stream = stream[:rng.randrange(len(stream))]
+        result, _ = decode(bytes(stream))
+        reference = inflate(bytes(stream))
+        assert (result.status == codes.ST_OK) == reference.ok
+        if reference.ok:
+            assert result.output == reference.output
+        else:
+            assert result.output.startswith(reference.partial)
+
+
+def test_corrupt_frame_counts_fcs_error():
+    stream = open_case("one_byte.gz")
+    items = items_for(12, stream, size=8)
+    items[1]["corrupt"] = True
+    result = run_framing(items)
+    assert result.counters["RX_FCS_ERRORS"] == 1
+    assert [(o.id, o.status) for o in result.objects] == [(12, codes.ST_FRAME_LOSS)]
