@@ -563,7 +563,7 @@ module cheju_top
   logic [3:0] led_next;
   logic       phy_rst_n_next;
 
-  assign led_next       = {pipe_rst_mem, pause_req, lock_tx & lock_mem & lock_dec, link_up};
+  assign led_next       = {pipe_rst_mem | !sdram_init_done, pause_req, lock_tx & lock_mem & lock_dec, link_up};
   assign phy_rst_n_next = 1'b1;
 
   for (genvar i = 0; i < 4; i++) begin : g_led

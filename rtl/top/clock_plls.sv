@@ -22,9 +22,10 @@ module clock_plls (
   pll_ecp5 #(.CLKI_DIV(1), .CLKFB_DIV(5),  .CLKOP_DIV(5), .CLKOP_CPHASE(2))
     u_pll_tx  (.clk_in(osc_clk), .clk_out(tx_clk),  .clk_shift(), .locked(lock_tx));
 
-  // CLKOS lags CLKOP by 180 degrees for the SDRAM clock pin
+  // CLKOS lags CLKOP by 2.625 ns (126 degrees) for the SDRAM clock pin, which
+  // centres read capture over the assumed 3 to 6 ns board and access delay
   pll_ecp5 #(.CLKI_DIV(3), .CLKFB_DIV(16), .CLKOP_DIV(5), .CLKOP_CPHASE(2),
-             .CLKOS_ENABLE("ENABLED"), .CLKOS_CPHASE(4), .CLKOS_FPHASE(4))
+             .CLKOS_ENABLE("ENABLED"), .CLKOS_CPHASE(3), .CLKOS_FPHASE(6))
     u_pll_mem (.clk_in(osc_clk), .clk_out(mem_clk), .clk_shift(sdram_pin_clk), .locked(lock_mem));
 
   pll_ecp5 #(.CLKI_DIV(5), .CLKFB_DIV(18), .CLKOP_DIV(7), .CLKOP_CPHASE(3))
