@@ -336,6 +336,7 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
             position += 8
             if steps is not None:
                 literal_step(position, CYCLE_STORED)
+        units.append(UNIT_EOB)
         return position
 
     def huffman_block(position, tables):
