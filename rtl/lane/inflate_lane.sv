@@ -48,4 +48,110 @@ module inflate_lane
   output logic              stat_stall_limit
 );
 
+  // --------------------------------------------------------------------------
+  // Assignment state
+  // --------------------------------------------------------------------------
+  logic busy;
+  logic halted;
+  logic stage_room, stage_empty;
+
+  always_ff @(posedge clk) begin
+    if (rst || squash)                     busy <= 1'b0;
+    else if (assign_valid && !busy)        busy <= 1'b1;
+    else if (halted && stage_empty)        busy <= 1'b0;
+  end
+
+  assign idle = !busy;
+
+  logic start;
+  assign start = assign_valid && !busy;
+
+  // --------------------------------------------------------------------------
+  // Input
+  // --------------------------------------------------------------------------
+  logic        word_valid, word_take, starved;
+  logic [31:0] word_data;
+
+  lane_fetch #(.LANE_ID(LANE_ID)) u_fetch (
+    .clk           (clk),
+    .rst           (rst),
+    .start         (start),
+    .start_pos     (assign_start),
+    .flush         (squash),
+    .halt          (halted),
+    .limit_pos     (limit_pos),
+    .limit_end     (limit_end),
+    .rd_req_valid  (rd_req_valid),
+    .rd_req_ready  (rd_req_ready),
+    .rd_req_burst  (rd_req_burst),
+    .rd_req_gen    (rd_req_gen),
+    .rd_data_valid (rd_data_valid),
+    .rd_data_id    (rd_data_id),
+    .rd_data_gen   (rd_data_gen),
+    .rd_data_last  (rd_data_last),
+    .rd_data       (rd_data),
+    .word_valid    (word_valid),
+    .word_data     (word_data),
+    .word_take     (word_take),
+    .starved       (starved)
+  );
+
+  // --------------------------------------------------------------------------
+  // Decoder
+  // --------------------------------------------------------------------------
+  logic        pk_valid;
+  logic [2:0]  pk_count;
+  unit_t [3:0] pk_units;
+  logic        stall_input, stall_limit;
+
+  lane_decode u_decode (
+    .clk         (clk),
+    .rst         (rst),
+    .start       (start),
+    .start_pos   (assign_start),
+    .start_obj   (assign_obj_start),
+    .start_zlib  (assign_zlib),
+    .squash      (squash),
+    .tgt_valid   (tgt_valid),
+    .tgt_pos     (tgt_pos),
+    .tgt_slot    (tgt_slot),
+    .tgt_next    (tgt_next),
+    .limit_pos   (limit_pos),
+    .limit_end   (limit_end),
+    .word_valid  (word_valid),
+    .word_data   (word_data),
+    .word_take   (word_take),
+    .stage_room  (stage_room),
+    .pk_valid    (pk_valid),
+    .pk_count    (pk_count),
+    .pk_units    (pk_units),
+    .halted      (halted),
+    .stall_input (stall_input),
+    .stall_limit (stall_limit)
+  );
+
+  // --------------------------------------------------------------------------
+  // Staging
+  // --------------------------------------------------------------------------
+  lane_stage u_stage (
+    .clk       (clk),
+    .rst       (rst),
+    .clear     (squash || start),
+    .pack_valid (pk_valid),
+    .pack_count (pk_count),
+    .pack_units (pk_units),
+    .room      (stage_room),
+    .empty     (stage_empty),
+    .out_units (out_units),
+    .out_count (out_count),
+    .out_take  (out_take)
+  );
+
+  // --------------------------------------------------------------------------
+  // Statistics
+  // --------------------------------------------------------------------------
+  assign stat_stall_full  = busy && !halted && !stage_room;
+  assign stat_stall_input = busy && stall_input && starved;
+  assign stat_stall_limit = busy && stall_limit;
+
 endmodule

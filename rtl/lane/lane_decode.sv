@@ -1,0 +1,1443 @@
+// ============================================================================
+// lane_decode.sv : bit window, headers, table build, symbol loop
+// ============================================================================
+
+module lane_decode
+  import cheju_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              start,
+  input  bitpos_t           start_pos,
+  input  logic              start_obj,
+  input  logic              start_zlib,
+  input  logic              squash,
+
+  input  logic              tgt_valid,
+  input  bitpos_t           tgt_pos,
+  input  logic [SLOT_W-1:0] tgt_slot,
+  output logic              tgt_next,
+  input  bitpos_t           limit_pos,
+  input  logic              limit_end,
+
+  input  logic              word_valid,
+  input  logic [31:0]       word_data,
+  output logic              word_take,
+
+  input  logic              stage_room,
+  output logic              pk_valid,
+  output logic [2:0]        pk_count,
+  output unit_t [3:0]       pk_units,
+
+  output logic              halted,
+  output logic              stall_input,
+  output logic              stall_limit
+);
+
+  // --------------------------------------------------------------------------
+  // Symbol kinds in the loop tables
+  // --------------------------------------------------------------------------
+  localparam logic [2:0] K_LIT  = 3'd0;
+  localparam logic [2:0] K_LEN  = 3'd1;
+  localparam logic [2:0] K_DIST = 3'd2;
+  localparam logic [2:0] K_EOB  = 3'd3;
+  localparam logic [2:0] K_LONG = 3'd4;
+  localparam logic [2:0] K_BAD  = 3'd5;
+
+  localparam logic [1:0] T_CL   = 2'd0;
+  localparam logic [1:0] T_LIT  = 2'd1;
+  localparam logic [1:0] T_DIST = 2'd2;
+
+  typedef enum logic [5:0] {
+    S_IDLE, S_SKIP, S_START, S_HDR, S_BLK, S_ST_ALIGN, S_ST_LEN, S_ST_COPY,
+    S_BLK_END, S_FIX, S_DYN_CNT, S_DYN_CLL, S_KRAFT_INIT, S_KRAFT, S_KRAFT_CHECK,
+    S_ASSIGN, S_ASSIGN2, S_ASSIGN3, S_FILL, S_ASSIGN_DONE, S_DYN_LENS, S_DYN_LENS2,
+    S_DYN_LENS3, S_DYN_REP, S_DYN_CHECK, S_CL_COUNT, S_KRAFT_LOAD, S_SYM, S_LONG_A,
+    S_LONG_A2, S_LONG_B, S_LONG_C, S_LONG_D, S_EOB, S_TRL_ALIGN, S_TRL,
+    S_TRL_EMIT, S_END, S_TERM, S_EMIT, S_HALT
+  } state_t;
+
+  typedef enum logic [4:0] {
+    H_ID1, H_ID2, H_CM, H_FLG, H_MTIME, H_XFL, H_OS, H_XLEN0, H_XLEN1, H_EXTRA,
+    H_NAME, H_COMMENT, H_HCRC0, H_HCRC1, H_CMF, H_ZFLG, H_DICT, H_DONE
+  } hstep_t;
+
+  // --------------------------------------------------------------------------
+  // Deflate constant tables
+  // --------------------------------------------------------------------------
+  function automatic logic [3:0] len_extra(input logic [8:0] sym);
+    if (sym < 9'd265 || sym == 9'd285) return 4'd0;
+    else if (sym > 9'd285) return 4'd0;
+    else return 4'((sym - 9'd261) >> 2);
+  endfunction
+
+  function automatic logic [3:0] dist_extra(input logic [8:0] sym);
+    if (sym < 9'd4 || sym > 9'd29) return 4'd0;
+    else return 4'((sym >> 1) - 9'd1);
+  endfunction
+
+  function automatic logic [7:0] len_base_m3(input logic [4:0] i);
+    case (i)
+      5'd0: return 8'd0;     5'd1: return 8'd1;     5'd2: return 8'd2;
+      5'd3: return 8'd3;     5'd4: return 8'd4;     5'd5: return 8'd5;
+      5'd6: return 8'd6;     5'd7: return 8'd7;     5'd8: return 8'd8;
+      5'd9: return 8'd10;    5'd10: return 8'd12;   5'd11: return 8'd14;
+      5'd12: return 8'd16;   5'd13: return 8'd20;   5'd14: return 8'd24;
+      5'd15: return 8'd28;   5'd16: return 8'd32;   5'd17: return 8'd40;
+      5'd18: return 8'd48;   5'd19: return 8'd56;   5'd20: return 8'd64;
+      5'd21: return 8'd80;   5'd22: return 8'd96;   5'd23: return 8'd112;
+      5'd24: return 8'd128;  5'd25: return 8'd160;  5'd26: return 8'd192;
+      5'd27: return 8'd224;  default: return 8'd255;
+    endcase
+  endfunction
+
+  function automatic logic [14:0] dist_base_m1(input logic [4:0] i);
+    case (i)
+      5'd0: return 15'd0;       5'd1: return 15'd1;       5'd2: return 15'd2;
+      5'd3: return 15'd3;       5'd4: return 15'd4;       5'd5: return 15'd6;
+      5'd6: return 15'd8;       5'd7: return 15'd12;      5'd8: return 15'd16;
+      5'd9: return 15'd24;      5'd10: return 15'd32;     5'd11: return 15'd48;
+      5'd12: return 15'd64;     5'd13: return 15'd96;     5'd14: return 15'd128;
+      5'd15: return 15'd192;    5'd16: return 15'd256;    5'd17: return 15'd384;
+      5'd18: return 15'd512;    5'd19: return 15'd768;    5'd20: return 15'd1024;
+      5'd21: return 15'd1536;   5'd22: return 15'd2048;   5'd23: return 15'd3072;
+      5'd24: return 15'd4096;   5'd25: return 15'd6144;   5'd26: return 15'd8192;
+      5'd27: return 15'd12288;  5'd28: return 15'd16384;  default: return 15'd24576;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] cl_order(input logic [4:0] i);
+    case (i)
+      5'd0: return 5'd16;  5'd1: return 5'd17;  5'd2: return 5'd18;  5'd3: return 5'd0;
+      5'd4: return 5'd8;   5'd5: return 5'd7;   5'd6: return 5'd9;   5'd7: return 5'd6;
+      5'd8: return 5'd10;  5'd9: return 5'd5;   5'd10: return 5'd11; 5'd11: return 5'd4;
+      5'd12: return 5'd12; 5'd13: return 5'd3;  5'd14: return 5'd13; 5'd15: return 5'd2;
+      5'd16: return 5'd14; 5'd17: return 5'd1;  default: return 5'd15;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] b);
+    logic [31:0] x;
+    x = crc ^ {24'd0, b};
+    for (int i = 0; i < 8; i++)
+      x = x[0] ? ((x >> 1) ^ 32'hEDB88320) : (x >> 1);
+    return x;
+  endfunction
+
+  function automatic logic [15:0] bit_reverse16(input logic [15:0] v);
+    for (int i = 0; i < 16; i++) bit_reverse16[i] = v[15 - i];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+  state_t      state, emit_return;
+  hstep_t      hstep;
+
+  logic [71:0] window;
+  logic [6:0]  window_bits;
+  bitpos_t     pos;
+  logic [5:0]  slow_consume;
+  logic        mode;
+  logic        run, go, room;
+  logic [2:0]  stop_kind;
+  logic [1:0]  step_ready;
+  logic [7:0]  step_entry;
+  logic [6:0]  step_bits;
+  logic [2:0]  step_kind;
+
+  assign step_kind = step_entry[7:5];
+
+  logic        zlib, final_block, fixed_cached, fixed_build;
+  bitpos_t     block_pos;
+  bitpos_t     term_pos;
+  logic [4:0]  skip_bits;
+  logic        obj_start;
+
+  // --------------------------------------------------------------------------
+  // Tables
+  // --------------------------------------------------------------------------
+  logic [7:0]  root_lit  [0:127];
+  logic [7:0]  root_dist [0:127];
+  logic [7:0]  cl_table  [0:127];
+  logic [3:0]  lengths   [0:511];
+  logic [17:0] symbols   [0:1023];
+
+  logic        root_lit_we, root_dist_we, cl_we, lengths_we, symbols_we;
+  logic [6:0]  root_waddr;
+  logic [7:0]  root_wdata;
+  logic [6:0]  cl_waddr;
+  logic [7:0]  cl_wdata;
+  logic [8:0]  lengths_waddr, lengths_raddr;
+  logic [3:0]  lengths_wdata, lengths_rdata;
+  logic [9:0]  symbols_waddr, symbols_raddr;
+  logic [17:0] symbols_wdata, symbols_rdata;
+
+  always_ff @(posedge clk) if (root_lit_we)  root_lit[root_waddr]  <= root_wdata;
+  always_ff @(posedge clk) if (root_dist_we) root_dist[root_waddr] <= root_wdata;
+  always_ff @(posedge clk) if (cl_we)        cl_table[cl_waddr]    <= cl_wdata;
+  always_ff @(posedge clk) if (lengths_we)   lengths[lengths_waddr] <= lengths_wdata;
+  always_ff @(posedge clk) if (symbols_we)   symbols[symbols_waddr] <= symbols_wdata;
+  always_ff @(posedge clk) symbols_rdata <= symbols[symbols_raddr];
+
+  assign lengths_rdata = lengths[lengths_raddr];
+
+
+  // --------------------------------------------------------------------------
+  // Symbol loop
+  // --------------------------------------------------------------------------
+  // Only the table read, the kind select and the shift sit between the
+  // window register and itself. Every condition that can hold the loop is
+  // folded into go one cycle ahead.
+  logic [7:0]  lit_entry, dist_entry, table_entry;
+  logic [2:0]  table_kind;
+  logic [4:0]  table_count;
+  logic [5:0]  consume;
+  logic        insert;
+  logic [71:0] window_in, window_next;
+  logic [7:0]  bits_after;
+  logic        stop_now;
+  bitpos_t     remaining;
+  logic [5:0]  remaining_clamped;
+
+  assign lit_entry   = root_lit[window[6:0]];
+  assign dist_entry  = root_dist[window[6:0]];
+  assign table_entry = mode ? dist_entry : lit_entry;
+  assign table_kind  = table_entry[7:5];
+  assign table_count = table_entry[4:0];
+
+  assign consume     = ({6{go}} & {1'b0, table_count}) | slow_consume;
+  assign insert      = word_valid && window_bits <= 7'd40;
+  assign word_take   = insert;
+  assign window_in   = insert ? (window | (72'(word_data) << window_bits)) : window;
+  assign window_next = window_in >> consume;
+
+  assign bits_after  = {1'b0, window_bits} + (insert ? 8'd32 : 8'd0) - {2'b0, consume};
+  assign stop_now    = go && (table_kind == K_EOB || table_kind[2]);
+
+  assign remaining         = limit_pos - pos;
+  // The header and table states read a registered distance to the limit.
+  // It is exact only after a cycle without loop consumption, hence
+  // remaining_valid.
+  bitpos_t remaining_after;
+  logic    remaining_valid, limit_end_seen;
+
+  assign remaining_after = limit_pos - pos - bitpos_t'(slow_consume);
+
+  // Target and limit comparisons are registered. A result is used only when
+  // the position did not move in the cycle that produced it (still).
+  logic        still, target_here, target_behind, target_before_term, at_limit;
+  logic [3:0]  target_slot;
+
+  always_ff @(posedge clk) begin
+    still              <= consume == 6'd0 && !start;
+    target_here        <= tgt_valid && tgt_pos == pos;
+    target_behind      <= tgt_valid && $signed(tgt_pos - pos) < 0;
+    target_before_term <= tgt_valid && $signed(tgt_pos - term_pos) < 0;
+    target_slot        <= tgt_slot;
+    at_limit           <= pos == limit_pos;
+  end
+
+  always_ff @(posedge clk) begin
+    remaining_clamped <= remaining_after[31] ? 6'd0 :
+                         (|remaining_after[30:6] ? 6'd63 : remaining_after[5:0]);
+    limit_end_seen    <= limit_end;
+    remaining_valid   <= !go && !start && !rst && !squash;
+  end
+
+  // --------------------------------------------------------------------------
+  // Field checks for the header and table states
+  // --------------------------------------------------------------------------
+  // Fixed widths are compared before the state select, so that only the
+  // variable widths pass through a compare after it.
+  logic [5:0] need;
+  logic       fits, have, field_ok, field_short, quiet;
+  logic       fits_var, have_var;
+
+  assign quiet    = slow_consume == 6'd0 && remaining_valid;
+  assign fits_var = {1'b0, remaining_clamped} >= {1'b0, need};
+  assign have_var = window_bits >= {1'b0, need};
+
+  always_comb begin
+    case (state)
+      S_BLK, S_DYN_CLL: begin
+        fits = remaining_clamped >= 6'd3;
+        have = window_bits >= 7'd3;
+      end
+      S_ST_LEN: begin
+        fits = remaining_clamped >= 6'd32;
+        have = window_bits >= 7'd32;
+      end
+      S_DYN_CNT: begin
+        fits = remaining_clamped >= 6'd14;
+        have = window_bits >= 7'd14;
+      end
+      default: begin
+        fits = fits_var;
+        have = have_var;
+      end
+    endcase
+  end
+
+  // The checks are registered. A registered result is used only when the
+  // state and the position are the same as in the cycle that produced it.
+  logic       check_fits, check_have, check_remaining, check_valid;
+  logic       check_lens, check_long;
+  logic [5:0] check_tag;
+  logic [2:0] stored_count_held;
+
+  always_ff @(posedge clk) begin
+    check_fits        <= fits;
+    check_have        <= have;
+    check_remaining   <= remaining_valid;
+    check_lens        <= window_bits >= 7'd14 || (limit_end_seen && window_bits >= {1'b0, remaining_clamped});
+    check_long        <= window_bits >= 7'd28 || (limit_end_seen && window_bits >= {1'b0, remaining_clamped});
+    check_tag         <= state;
+  end
+
+  assign check_valid = still && check_remaining && check_tag == state;
+  assign field_ok    = check_fits && check_have && quiet && check_valid;
+  assign field_short = !check_fits && limit_end_seen && quiet && check_valid;
+
+  // --------------------------------------------------------------------------
+  // Header, table build and control registers
+  // --------------------------------------------------------------------------
+  logic [31:0] crc;
+  logic [7:0]  flags, cmf;
+  logic [15:0] byte_count;
+  logic [7:0]  hcrc_low;
+  logic [15:0] extra_length;
+  logic        extra_last, lens_done, cll_last, zlib_bad_held, step_covered;
+  logic [5:0]  header_width;
+
+  // MTIME, XLEN, HCRC, CMF with FLG, and DICTID are whole fields, so a
+  // truncation inside one is reported at its first byte.
+  always_comb begin
+    case (hstep)
+      H_MTIME:                 header_width = (byte_count == 16'd0) ? 6'd32 : 6'd8;
+      H_XLEN0, H_HCRC0, H_CMF: header_width = 6'd16;
+      H_DICT:                  header_width = (byte_count == 16'd0) ? 6'd32 : 6'd8;
+      default:                 header_width = 6'd8;
+    endcase
+  end
+  logic        symbol_last, assign_done, end_code_missing;
+  hstep_t      after_extra, after_name, after_comment;
+
+  assign after_comment = flags[1] ? H_HCRC0 : H_DONE;
+  assign after_name    = flags[4] ? H_COMMENT : after_comment;
+  assign after_extra   = flags[3] ? H_NAME : after_name;
+
+  logic [8:0]  lit_count;
+  logic [5:0]  dist_count;
+  logic [4:0]  clen_count, cl_index;
+  logic [2:0]  cl_length [0:18];
+  logic [8:0]  count_lit  [1:15];
+  logic [8:0]  count_dist [1:15];
+  logic [4:0]  count_cl   [0:7];
+  logic [8:0]  count_held;
+  logic [7:0]  cl_entry;
+  logic [9:0]  len_index;
+  logic [7:0]  repeat_left;
+  logic [3:0]  repeat_value, previous_length;
+  logic [5:0]  cl_need;
+  logic        cl_first_bad, cl_overrun, cl_reaches_dist, dist_seen;
+  bitpos_t     cl_start, lens_start, dist_start;
+
+  logic [1:0]  build_table;
+  logic [3:0]  build_length;
+  logic signed [17:0] kraft_left;
+  logic        kraft_over;
+  logic [3:0]  max_length;
+  logic [15:0] code;
+  logic [9:0]  sorted_index;
+  logic [15:0] next_code [1:15];
+  logic [9:0]  sorted_next [1:15];
+  logic [15:0] limit_lit  [8:15];
+  logic [9:0]  base_lit   [8:15];
+  logic [15:0] limit_dist [8:15];
+  logic [9:0]  base_dist  [8:15];
+
+  logic [8:0]  symbol;
+  logic [3:0]  assign_length;
+  logic [2:0]  assign_kind;
+  logic [4:0]  assign_extra;
+  logic [15:0] assign_code;
+  logic [9:0]  assign_sorted;
+  logic [3:0]  fill_length;
+  logic [6:0]  fill_base, fill_step, fill_last;
+  logic [7:0]  fill_entry;
+  logic [17:0] fill_symbol;
+
+  logic        clear_on;
+  logic [6:0]  clear_index;
+
+  logic [3:0]  long_length;
+  logic [9:0]  long_index;
+  logic        long_found, long_select;
+
+  assign symbols_raddr = long_select ? (mode ? {5'b01000, long_index[4:0]} : {1'b1, long_index[8:0]})
+                                     : {2'b00, mode, window[6:0]};
+
+  logic [15:0] stored_left;
+  logic [3:0]  trailer_index;
+  logic [7:0]  trailer [0:7];
+
+  logic [2:0]  emit_kind;
+  logic [3:0]  emit_slot;
+  unit_t       emit_units [0:11];
+
+  localparam logic [2:0] E_EOB        = 3'd0;
+  localparam logic [2:0] E_HIT        = 3'd1;
+  localparam logic [2:0] E_PASS       = 3'd2;
+  localparam logic [2:0] E_START      = 3'd3;
+  localparam logic [2:0] E_END        = 3'd4;
+  localparam logic [2:0] E_DONE       = 3'd5;
+  localparam logic [2:0] E_ERROR      = 3'd6;
+  localparam logic [2:0] E_START_DICT = 3'd7;
+  logic [3:0]  emit_count, emit_index;
+  logic [1:0]  target_wait;
+  logic [7:0]  term_code;
+  logic        term_done;
+
+  // --------------------------------------------------------------------------
+  // Canonical decode of codes longer than the root
+  // --------------------------------------------------------------------------
+  logic [15:0] long_code   [8:15];
+  logic [15:0] long_limit  [8:15];
+  logic [9:0]  long_base   [8:15];
+  logic [3:0]  long_length_comb;
+  logic [9:0]  long_index_comb;
+  logic        long_found_comb;
+  logic        long_hit [8:15];
+  logic [9:0]  long_sum [8:15];
+  logic [17:0] long_entry;
+  logic [5:0]  long_need;
+
+  always_comb begin
+    long_found_comb  = 1'b0;
+    long_length_comb = 4'd0;
+    long_index_comb  = '0;
+    for (int l = 15; l >= 8; l--) begin
+      long_code[l]  = bit_reverse16(16'(window[14:0]) << (16 - l)) & ((16'd1 << l) - 16'd1);
+      long_limit[l] = mode ? limit_dist[l] : limit_lit[l];
+      long_base[l]  = mode ? base_dist[l] : base_lit[l];
+      if (long_hit[l]) begin
+        long_found_comb  = 1'b1;
+        long_length_comb = 4'(l);
+        long_index_comb  = long_sum[l];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Build inputs
+  // --------------------------------------------------------------------------
+  logic [3:0]  build_len;
+  logic [8:0]  build_n;
+  logic [8:0]  count_at;
+  logic [15:0] reversed;
+  logic [2:0]  build_kind;
+  logic [4:0]  build_extra;
+
+  always_comb begin
+    if (build_table == T_CL)
+      build_n = 9'd19;
+    else if (build_table == T_LIT)
+      build_n = fixed_build ? 9'd288 : lit_count;
+    else
+      build_n = fixed_build ? 9'd32 : {3'd0, dist_count};
+
+    lengths_raddr = (build_table == T_DIST) ? 9'd288 + symbol : symbol;
+    if (state == S_DYN_CHECK) lengths_raddr = 9'd256;
+
+    if (build_table == T_CL)
+      build_len = (symbol < 9'd19) ? {1'b0, cl_length[symbol[4:0]]} : 4'd0;
+    else if (!fixed_build)
+      build_len = lengths_rdata;
+    else if (build_table == T_DIST)
+      build_len = 4'd5;
+    else if (symbol < 9'd144 || symbol >= 9'd280)
+      build_len = 4'd8;
+    else if (symbol < 9'd256)
+      build_len = 4'd9;
+    else
+      build_len = 4'd7;
+
+    count_at = 9'd0;
+    if (build_table == T_CL) begin
+      count_at = (build_length <= 4'd7) ? {4'd0, count_cl[build_length[2:0]]} : 9'd0;
+    end else if (fixed_build) begin
+      if (build_table == T_DIST) count_at = (build_length == 4'd5) ? 9'd32 : 9'd0;
+      else case (build_length)
+        4'd7: count_at = 9'd24;
+        4'd8: count_at = 9'd152;
+        4'd9: count_at = 9'd112;
+        default: count_at = 9'd0;
+      endcase
+    end else begin
+      count_at = (build_table == T_LIT) ? count_lit[build_length] : count_dist[build_length];
+    end
+
+    reversed = bit_reverse16(assign_code) >> (16 - assign_length);
+
+    if (build_table == T_LIT) begin
+      build_extra = {1'b0, len_extra(symbol)};
+      if (symbol < 9'd256)      build_kind = K_LIT;
+      else if (symbol == 9'd256) build_kind = K_EOB;
+      else if (symbol < 9'd286) build_kind = K_LEN;
+      else                      build_kind = K_BAD;
+    end else begin
+      build_extra = {1'b0, dist_extra(symbol)};
+      build_kind  = (symbol < 9'd30) ? K_DIST : K_BAD;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Symbol pipeline
+  // --------------------------------------------------------------------------
+  logic        s1_valid, s1_mode;
+  logic        sa_valid, sa_mode;
+  logic [17:0] sa_entry;
+  logic [27:0] sa_bits;
+  logic [27:0] s1_bits;
+  logic        s2_valid;
+  logic [1:0]  s2_kind;
+  logic [8:0]  s2_symbol;
+  logic [12:0] s2_extra;
+  logic        s3_valid;
+  logic [1:0]  s3_kind;
+  logic [14:0] s3_value;
+  logic [7:0]  length_held;
+  logic        pipe_busy;
+
+  localparam logic [1:0] P_LIT = 2'd0;
+  localparam logic [1:0] P_EOB = 2'd1;
+  localparam logic [1:0] P_LEN = 2'd2;
+  localparam logic [1:0] P_DIST = 2'd3;
+
+  assign pipe_busy = s1_valid || sa_valid || s2_valid || s3_valid;
+
+  logic [8:0]  s1_symbol;
+  logic [3:0]  s1_code_length, s1_extra_bits;
+  logic [27:0] s1_shifted;
+
+  assign s1_symbol      = sa_entry[16:8];
+  assign s1_code_length = sa_entry[7:4];
+  assign s1_extra_bits  = sa_entry[3:0];
+  assign s1_shifted     = sa_bits >> s1_code_length;
+
+  always_ff @(posedge clk) begin
+    if (rst || squash || start) begin
+      sa_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+    end else begin
+      sa_valid  <= s1_valid;
+      sa_entry  <= symbols_rdata;
+      sa_bits   <= s1_bits;
+      sa_mode   <= s1_mode;
+      s2_valid  <= sa_valid;
+      s2_symbol <= s1_symbol;
+      s2_extra  <= s1_shifted[12:0] & ((13'd1 << s1_extra_bits) - 13'd1);
+      if (sa_mode)                   s2_kind <= P_DIST;
+      else if (s1_symbol[8] == 1'b0) s2_kind <= P_LIT;
+      else if (s1_symbol == 9'd256)  s2_kind <= P_EOB;
+      else                           s2_kind <= P_LEN;
+
+      s3_valid <= s2_valid;
+      s3_kind  <= s2_kind;
+      case (s2_kind)
+        P_LIT:   s3_value <= {7'd0, s2_symbol[7:0]};
+        P_LEN:   s3_value <= {7'd0, len_base_m3(5'(s2_symbol - 9'd257)) + s2_extra[7:0]};
+        P_DIST:  s3_value <= dist_base_m1(s2_symbol[4:0]) + {2'd0, s2_extra};
+        default: s3_value <= '0;
+      endcase
+      if (s3_valid && s3_kind == P_LEN) length_held <= s3_value[7:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Packer input
+  // --------------------------------------------------------------------------
+  logic        emit_active;
+  logic [2:0]  emit_now;
+  logic        stored_emit;
+  unit_t [3:0] stored_units;
+  logic  [2:0] stored_held;
+  logic [2:0]  stored_count;
+
+  always_comb begin
+    pk_valid = 1'b0;
+    pk_count = 3'd0;
+    pk_units = '{default: '0};
+    if (s3_valid && s3_kind != P_LEN) begin
+      pk_valid = 1'b1;
+      case (s3_kind)
+        P_LIT: begin pk_count = 3'd1; pk_units[0] = {1'b0, s3_value[7:0]}; end
+        P_EOB: begin pk_count = 3'd1; pk_units[0] = unit_ctl(CTL_EOB); end
+        default: begin
+          pk_count    = 3'd3;
+          pk_units[0] = {2'b10, s3_value[14:8]};
+          pk_units[1] = {1'b0, s3_value[7:0]};
+          pk_units[2] = {1'b0, length_held};
+        end
+      endcase
+    end else if (emit_active) begin
+      pk_valid = 1'b1;
+      pk_count = emit_now;
+      for (int j = 0; j < 4; j++)
+        pk_units[j] = (4'(j) + emit_index < 4'd12) ? emit_units[4'(j) + emit_index] : '0;
+    end else if (stored_emit) begin
+      pk_valid = 1'b1;
+      pk_count = stored_held;
+      pk_units = stored_units;
+    end
+  end
+
+  assign emit_active = state == S_EMIT && stage_room;
+
+  always_comb begin
+    for (int j = 0; j < 12; j++) emit_units[j] = '0;
+    case (emit_kind)
+      E_EOB:   emit_units[0] = unit_ctl(CTL_EOB);
+      E_HIT: begin
+        emit_units[0] = unit_ctl(CTL_HIT);
+        emit_units[1] = {5'd0, emit_slot};
+      end
+      E_PASS: begin
+        emit_units[0] = unit_ctl(CTL_PASS);
+        emit_units[1] = {5'd0, emit_slot};
+      end
+      E_START: emit_units[0] = unit_ctl(CTL_MEMBER_START);
+      E_END: begin
+        emit_units[0] = unit_ctl(CTL_MEMBER_END);
+        for (int b = 0; b < 8; b++) begin
+          if (zlib) emit_units[1 + b] = (b < 4) ? {1'b0, trailer[3 - b]} : 9'd0;
+          else      emit_units[1 + b] = {1'b0, trailer[b]};
+        end
+      end
+      E_DONE:  emit_units[0] = unit_ctl(CTL_OBJECT_DONE);
+      E_ERROR: begin
+        emit_units[0] = unit_ctl(CTL_ERROR);
+        emit_units[1] = {1'b0, term_code};
+        emit_units[2] = {1'b0, term_pos[7:0]};
+        emit_units[3] = {1'b0, term_pos[15:8]};
+        emit_units[4] = {1'b0, term_pos[23:16]};
+        emit_units[5] = {1'b0, term_pos[31:24]};
+      end
+      default: begin
+        emit_units[0] = unit_ctl(CTL_MEMBER_START);
+        emit_units[1] = unit_ctl(CTL_DICT);
+        for (int b = 0; b < 4; b++) emit_units[2 + b] = {1'b0, trailer[b]};
+      end
+    endcase
+  end
+  assign emit_now    = (emit_count > 4'd4) ? 3'd4 : emit_count[2:0];
+
+  // --------------------------------------------------------------------------
+  // Stored copy step
+  // --------------------------------------------------------------------------
+  always_comb begin
+    stored_count = 3'd4;
+    if (stored_left < 16'd4) stored_count = stored_left[2:0];
+    if ({1'b0, window_bits[6:3]} < 5'(stored_count)) stored_count = 3'(window_bits[6:3]);
+    if (remaining_clamped[5:3] < stored_count) stored_count = remaining_clamped[5:3];
+  end
+
+  logic        stored_step;
+
+  assign stored_step = state == S_ST_COPY && stored_left != 16'd0 && stored_count_held != 3'd0 &&
+                       quiet && check_valid && stage_room && !stored_emit;
+
+  // --------------------------------------------------------------------------
+  // Field width by state
+  // --------------------------------------------------------------------------
+  logic [3:0] cl_extra_bits;
+
+  always_comb begin
+    case (cl_entry[7:3])
+      5'd16:   cl_extra_bits = 4'd2;
+      5'd17:   cl_extra_bits = 4'd3;
+      5'd18:   cl_extra_bits = 4'd7;
+      default: cl_extra_bits = 4'd0;
+    endcase
+    case (state)
+      S_SKIP:      need = 6'(skip_bits);
+      S_HDR:       need = header_width;
+      S_TRL:       need = (trailer_index == 4'd0 || trailer_index == 4'd4) ? 6'd32 : 6'd8;
+      S_ST_ALIGN,
+      S_TRL_ALIGN: need = 6'((4'd8 - {1'b0, pos[2:0]}) & 4'd7);
+      S_DYN_LENS3: need = cl_need;
+      S_SYM:       need = 6'(step_entry[4:0]);
+      S_LONG_D:    need = long_need;
+      default:     need = 6'd0;
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Loop control, one cycle ahead
+  // --------------------------------------------------------------------------
+  logic go_next;
+
+  // The bit supply is checked against the worst consumption of this cycle
+  // (20 bits, or the slow consumption), so the check does not wait for the
+  // table read.
+  logic supply_ok;
+
+  assign supply_ok = ({1'b0, window_bits} + (insert ? 8'd32 : 8'd0)) >= (8'd40 + {2'b0, slow_consume});
+  assign go_next   = run && !stop_now && room && stage_room && state == S_SYM && supply_ok &&
+                     !($signed(remaining) < 64);
+
+  // --------------------------------------------------------------------------
+  // Main sequencer
+  // --------------------------------------------------------------------------
+  logic [8:0]  repeat_total;
+  logic [12:0] cl_extra_value;
+  logic [8:0]  dyn_total;
+
+  assign dyn_total      = lit_count + {3'd0, dist_count};
+  assign cl_extra_value = 13'(window >> cl_entry[2:0]) & ((13'd1 << cl_extra_bits) - 13'd1);
+
+  always_comb begin
+    case (cl_entry[7:3])
+      5'd16:   repeat_total = 9'd3 + 9'(cl_extra_value);
+      5'd17:   repeat_total = 9'd3 + 9'(cl_extra_value);
+      5'd18:   repeat_total = 9'd11 + 9'(cl_extra_value);
+      default: repeat_total = 9'd1;
+    endcase
+  end
+
+  logic [6:0] zlib_sum;
+  logic [5:0] zlib_mod;
+
+  // (CMF * 256 + FLG) mod 31 uses 256 = 8 (mod 31) and 32 = 1 (mod 31)
+  always_comb begin
+    logic [11:0] v;
+    v        = {1'b0, cmf, 3'd0} + {4'd0, window[7:0]};
+    zlib_sum = {2'd0, v[4:0]} + {2'd0, v[9:5]} + {5'd0, v[11:10]};
+    zlib_mod = {1'b0, zlib_sum[4:0]} + {4'd0, zlib_sum[6:5]};
+  end
+
+  logic zlib_header_bad;
+  assign zlib_header_bad = !(zlib_mod == 6'd0 || zlib_mod == 6'd31) ||
+                           cmf[3:0] != 4'd8 || cmf[7:4] > 4'd7;
+
+  task automatic fail(input logic [7:0] code_in, input bitpos_t at);
+    term_code   <= code_in;
+    term_pos    <= at;
+    term_done   <= 1'b0;
+    run         <= 1'b0;
+    target_wait <= 2'd2;
+    state       <= S_TERM;
+  endtask
+
+  task automatic emit(input logic [2:0] kind, input logic [3:0] count_in, input state_t after);
+    emit_kind   <= kind;
+    emit_count  <= count_in;
+    emit_index  <= 4'd0;
+    emit_return <= after;
+    state       <= S_EMIT;
+  endtask
+
+  task automatic header_goto(input hstep_t next);
+    byte_count <= 16'd0;
+    if (next == H_DONE) begin
+      emit(E_START, 4'd1, S_BLK);
+    end else begin
+      hstep <= next;
+    end
+  endtask
+
+  always_ff @(posedge clk) begin
+    // defaults
+    root_lit_we  <= 1'b0;
+    root_dist_we <= 1'b0;
+    cl_we        <= 1'b0;
+    lengths_we   <= 1'b0;
+    symbols_we   <= 1'b0;
+    tgt_next     <= 1'b0;
+    slow_consume <= 6'd0;
+    s1_valid     <= 1'b0;
+    stored_emit  <= stored_step;
+    stored_count_held <= stored_count;
+    extra_last        <= byte_count + 16'd1 == extra_length;
+    lens_done         <= len_index == 10'(dyn_total);
+    cll_last          <= cl_index + 5'd1 == clen_count;
+    zlib_bad_held     <= zlib_header_bad;
+    step_covered      <= {2'd0, step_entry[4:0]} <= step_bits;
+    symbol_last       <= symbol + 9'd1 == build_n;
+    end_code_missing  <= lengths_rdata == 4'd0;
+    s1_mode      <= mode;
+    s1_bits      <= window[27:0];
+
+    if (target_wait != 2'd0) target_wait <= target_wait - 2'd1;
+
+    // window and position
+    window      <= window_next;
+    window_bits <= bits_after[6:0];
+    pos         <= pos + bitpos_t'(consume);
+    go          <= go_next;
+    room        <= !($signed(remaining) < 64);
+
+    if (go) begin
+      s1_valid <= !table_kind[2];
+      if (table_kind == K_LEN) mode <= 1'b1;
+      else if (table_kind == K_DIST) mode <= 1'b0;
+      if (stop_now) begin
+        run       <= 1'b0;
+        stop_kind <= table_kind;
+      end
+    end
+
+
+    // root table clear during the code-length phase
+    if (clear_on) begin
+      root_waddr   <= clear_index;
+      root_wdata   <= {K_BAD, 5'd0};
+      root_lit_we  <= 1'b1;
+      root_dist_we <= 1'b1;
+      clear_index  <= clear_index + 7'd1;
+      if (clear_index == 7'd127) clear_on <= 1'b0;
+    end
+
+    case (state)
+      // ----------------------------------------------------------------------
+      S_IDLE: ;
+
+      S_SKIP:
+        if (field_ok) begin
+          slow_consume <= need;
+          state        <= S_START;
+        end
+
+      S_START:
+        if (slow_consume == 6'd0) begin
+          if (obj_start) begin
+            hstep <= zlib ? H_CMF : H_ID1;
+            crc   <= 32'hFFFFFFFF;
+            state <= S_HDR;
+          end else begin
+            state <= S_BLK;
+          end
+        end
+
+      // ----------------------------------------------------------------------
+      // Member header, one byte a step
+      S_HDR:
+        if (field_short) fail(ST_TRUNCATED, pos);
+        else if (field_ok) begin
+          slow_consume <= 6'd8;
+          crc          <= crc32_byte(crc, window[7:0]);
+          byte_count   <= byte_count + 16'd1;
+          case (hstep)
+            H_ID1:   if (window[7:0] != 8'h1F) fail(ST_BAD_HEADER, pos); else hstep <= H_ID2;
+            H_ID2:   if (window[7:0] != 8'h8B) fail(ST_BAD_HEADER, pos); else hstep <= H_CM;
+            H_CM:    if (window[7:0] != 8'h08) fail(ST_BAD_HEADER, pos); else hstep <= H_FLG;
+            H_FLG:
+              if (window[7:5] != 3'd0) fail(ST_BAD_HEADER, pos);
+              else begin
+                flags      <= window[7:0];
+                byte_count <= 16'd0;
+                hstep      <= H_MTIME;
+              end
+            H_MTIME: if (byte_count == 16'd3) hstep <= H_XFL;
+            H_XFL:   hstep <= H_OS;
+            H_OS:    header_goto(flags[2] ? H_XLEN0 : after_extra);
+            H_XLEN0: begin extra_length[7:0] <= window[7:0]; hstep <= H_XLEN1; end
+            H_XLEN1: begin
+              extra_length[15:8] <= window[7:0];
+              byte_count         <= 16'd0;
+              header_goto(({window[7:0], extra_length[7:0]} != 16'd0) ? H_EXTRA : after_extra);
+            end
+            H_EXTRA:   if (extra_last) header_goto(after_extra);
+            H_NAME:    if (window[7:0] == 8'd0) header_goto(after_name);
+            H_COMMENT: if (window[7:0] == 8'd0) header_goto(after_comment);
+            H_HCRC0: begin
+              term_pos <= pos;
+              hcrc_low <= window[7:0];
+              hstep    <= H_HCRC1;
+              crc      <= crc;
+            end
+            H_HCRC1: begin
+              crc <= crc;
+              if ({window[7:0], hcrc_low} != ~crc[15:0]) fail(ST_BAD_HCRC, term_pos);
+              else header_goto(H_DONE);
+            end
+            H_CMF: begin
+              term_pos <= pos;
+              cmf      <= window[7:0];
+              hstep    <= H_ZFLG;
+            end
+            H_ZFLG:
+              if (zlib_bad_held) fail(ST_BAD_HEADER, term_pos);
+              else if (window[5]) begin
+                byte_count <= 16'd0;
+                hstep      <= H_DICT;
+              end else header_goto(H_DONE);
+            H_DICT: begin
+              trailer[byte_count[1:0]] <= window[7:0];
+              if (byte_count == 16'd3) emit(E_START_DICT, 4'd6, S_BLK);
+            end
+            default: ;
+          endcase
+        end
+
+      // ----------------------------------------------------------------------
+      // Block header with the hit and pass tests
+      S_BLK:
+        if (slow_consume == 6'd0 && still && !pipe_busy && target_wait == 2'd0) begin
+          if (target_here) begin
+            emit_slot <= target_slot;
+            emit(E_HIT, 4'd2, S_HALT);
+          end else if (target_behind) begin
+            emit_slot   <= target_slot;
+            emit(E_PASS, 4'd2, S_BLK);
+            tgt_next      <= 1'b1;
+            target_wait   <= 2'd3;
+          end else if (field_short) begin
+            fail(ST_TRUNCATED, pos);
+          end else if (field_ok) begin
+            block_pos    <= pos;
+            final_block  <= window[0];
+            slow_consume <= 6'd3;
+            case (window[2:1])
+              2'd0: state <= S_ST_ALIGN;
+              2'd1: state <= S_FIX;
+              2'd2: state <= S_DYN_CNT;
+              default: fail(ST_BAD_BTYPE, pos + 32'd1);
+            endcase
+          end
+        end
+
+      // ----------------------------------------------------------------------
+      // Stored block
+      S_ST_ALIGN:
+        if (field_ok) begin
+          slow_consume <= need;
+          state        <= S_ST_LEN;
+        end
+
+      S_ST_LEN:
+        if (field_short) fail(ST_TRUNCATED, pos);
+        else if (field_ok) begin
+          if (window[15:0] != ~window[31:16]) fail(ST_BAD_STORED_LEN, pos);
+          else begin
+            stored_left  <= window[15:0];
+            slow_consume <= 6'd32;
+            state        <= S_ST_COPY;
+          end
+        end
+
+      S_ST_COPY:
+        if (stored_left == 16'd0) begin
+          if (slow_consume == 6'd0) emit(E_EOB, 4'd1, S_BLK_END);
+        end else if (stored_step) begin
+          slow_consume <= {stored_count_held, 3'd0};
+          stored_left  <= stored_left - 16'(stored_count_held);
+          stored_held  <= stored_count_held;
+          for (int j = 0; j < 4; j++) stored_units[j] <= {1'b0, window[8*j +: 8]};
+        end else if (quiet && check_valid && remaining_clamped < 6'd8 && limit_end_seen) begin
+          fail(ST_TRUNCATED, pos);
+        end
+
+      S_BLK_END:
+        if (final_block) state <= S_TRL_ALIGN;
+        else             state <= S_BLK;
+
+      // ----------------------------------------------------------------------
+      // Fixed block
+      S_FIX:
+        if (fixed_cached) begin
+          mode  <= 1'b0;
+          run   <= 1'b1;
+          state <= S_SYM;
+        end else begin
+          fixed_build <= 1'b1;
+          build_table <= T_LIT;
+          state       <= S_KRAFT_INIT;
+        end
+
+      // ----------------------------------------------------------------------
+      // Dynamic block header
+      S_DYN_CNT:
+        if (field_short) begin
+          if (remaining_clamped < 6'd5)       fail(ST_TRUNCATED, pos);
+          else if (window[4:0] > 5'd29)       fail(ST_BAD_COUNTS, pos);
+          else if (remaining_clamped < 6'd10) fail(ST_TRUNCATED, pos + 32'd5);
+          else if (window[9:5] > 5'd29)       fail(ST_BAD_COUNTS, pos + 32'd5);
+          else                                fail(ST_TRUNCATED, pos + 32'd10);
+        end else if (field_ok) begin
+          if (window[4:0] > 5'd29)      fail(ST_BAD_COUNTS, pos);
+          else if (window[9:5] > 5'd29) fail(ST_BAD_COUNTS, pos + 32'd5);
+          else begin
+            cl_start     <= pos + 32'd14;
+            lit_count    <= 9'd257 + 9'(window[4:0]);
+            dist_count   <= 6'd1 + 6'(window[9:5]);
+            clen_count   <= 5'd4 + 5'(window[13:10]);
+            cl_index     <= 5'd0;
+            slow_consume <= 6'd14;
+            fixed_cached <= 1'b0;
+            fixed_build  <= 1'b0;
+            clear_on     <= 1'b1;
+            clear_index  <= 7'd0;
+            for (int s = 0; s < 19; s++) cl_length[s] <= 3'd0;
+            for (int l = 1; l < 16; l++) begin
+              count_lit[l]  <= 9'd0;
+              count_dist[l] <= 9'd0;
+            end
+            state <= S_DYN_CLL;
+          end
+        end
+
+      S_DYN_CLL:
+        if (field_short) fail(ST_TRUNCATED, pos);
+        else if (field_ok) begin
+          cl_length[cl_order(cl_index)] <= window[2:0];
+          cl_index     <= cl_index + 5'd1;
+          slow_consume <= 6'd3;
+          if (cll_last) begin
+            lens_start  <= pos + 32'd3;
+            dist_seen   <= 1'b0;
+            build_table <= T_CL;
+            symbol      <= 9'd0;
+            for (int l = 0; l < 8; l++) count_cl[l] <= 5'd0;
+            state       <= S_CL_COUNT;
+          end
+        end
+
+      // ----------------------------------------------------------------------
+      // Canonical code construction, shared by all three codes
+      S_CL_COUNT: begin
+        count_cl[cl_length[symbol[4:0]]] <= count_cl[cl_length[symbol[4:0]]] + 5'd1;
+        symbol <= symbol + 9'd1;
+        if (symbol == 9'd18) state <= S_KRAFT_INIT;
+      end
+
+      S_KRAFT_INIT: begin
+        build_length <= 4'd1;
+        kraft_left   <= 18'sd1;
+        kraft_over   <= 1'b0;
+        max_length   <= 4'd0;
+        code         <= 16'd0;
+        sorted_index <= 10'd0;
+        state        <= S_KRAFT_LOAD;
+      end
+
+      S_KRAFT_LOAD: begin
+        count_held <= count_at;
+        state      <= S_KRAFT;
+      end
+
+      S_KRAFT: begin
+        logic signed [17:0] left_next;
+        left_next = (kraft_left <<< 1) - $signed({9'd0, count_held});
+        if (left_next < 0) kraft_over <= 1'b1;
+        kraft_left <= (left_next < 0) ? 18'sd0 : left_next;
+        next_code[build_length]   <= code;
+        sorted_next[build_length] <= sorted_index;
+        if (build_length >= 4'd8 && build_table != T_CL) begin
+          if (build_table == T_DIST) begin
+            limit_dist[build_length] <= code + 16'(count_held);
+            base_dist[build_length]  <= sorted_index - code[9:0];
+          end else begin
+            limit_lit[build_length]  <= code + 16'(count_held);
+            base_lit[build_length]   <= sorted_index - code[9:0];
+          end
+        end
+        code         <= (code + 16'(count_held)) << 1;
+        sorted_index <= sorted_index + 10'(count_held);
+        if (count_held != 9'd0) max_length <= build_length;
+        build_length <= build_length + 4'd1;
+        state        <= (build_length == 4'd15) ? S_KRAFT_CHECK : S_KRAFT_LOAD;
+      end
+
+      S_KRAFT_CHECK: begin
+        logic incomplete;
+        incomplete = kraft_left > 0;
+        symbol      <= 9'd0;
+        assign_done <= 1'b0;
+        if (build_table == T_CL && (kraft_over || incomplete))
+          fail(ST_BAD_CL_CODE, cl_start);
+        else if (build_table == T_LIT && (kraft_over || (incomplete && max_length != 4'd1)))
+          fail(ST_BAD_LITLEN_CODE, lens_start);
+        else if (build_table == T_DIST && (kraft_over || (incomplete && max_length > 4'd1)))
+          fail(ST_BAD_DIST_CODE, dist_start);
+        else
+          state <= S_ASSIGN;
+      end
+
+      S_ASSIGN:
+        if (!(clear_on && build_table != T_CL)) begin
+          if (assign_done) begin
+            state <= S_ASSIGN_DONE;
+          end else begin
+            assign_length <= build_len;
+            assign_kind   <= build_kind;
+            assign_extra  <= build_extra;
+            state         <= S_ASSIGN2;
+          end
+        end
+
+      S_ASSIGN2:
+        if (assign_length == 4'd0) begin
+          symbol      <= symbol + 9'd1;
+          assign_done <= symbol_last;
+          state       <= S_ASSIGN;
+        end else begin
+          assign_code   <= next_code[assign_length];
+          assign_sorted <= sorted_next[assign_length];
+          state         <= S_ASSIGN3;
+        end
+
+      S_ASSIGN3: begin
+        next_code[assign_length] <= assign_code + 16'd1;
+        if (assign_length <= 4'd7) begin
+          fill_length <= assign_length;
+          fill_base   <= reversed[6:0];
+          fill_step   <= 7'd0;
+          fill_last   <= 7'((8'd1 << (4'd7 - assign_length)) - 8'd1);
+          if (build_table == T_CL)
+            fill_entry <= {symbol[4:0], assign_length[2:0]};
+          else
+            fill_entry <= {assign_kind, (assign_kind == K_BAD) ? 5'd0 : 5'(assign_length) + assign_extra};
+          fill_symbol <= {assign_kind == K_BAD, symbol, assign_length, assign_extra[3:0]};
+          state       <= S_FILL;
+        end else begin
+          sorted_next[assign_length] <= assign_sorted + 10'd1;
+          root_waddr    <= reversed[6:0];
+          root_wdata    <= {K_LONG, 5'd0};
+          root_lit_we   <= build_table == T_LIT;
+          root_dist_we  <= build_table == T_DIST;
+          symbols_we    <= 1'b1;
+          symbols_waddr <= (build_table == T_DIST) ? {5'b01000, assign_sorted[4:0]}
+                                                   : {1'b1, assign_sorted[8:0]};
+          symbols_wdata <= {assign_kind == K_BAD, symbol, assign_length, assign_extra[3:0]};
+          symbol        <= symbol + 9'd1;
+          assign_done   <= symbol_last;
+          state         <= S_ASSIGN;
+        end
+      end
+
+      S_FILL: begin
+        if (build_table == T_CL) begin
+          cl_waddr <= fill_base | (fill_step << fill_length);
+          cl_wdata <= fill_entry;
+        end else begin
+          root_waddr <= fill_base | (fill_step << fill_length);
+          root_wdata <= fill_entry;
+        end
+        cl_we         <= build_table == T_CL;
+        root_lit_we   <= build_table == T_LIT;
+        root_dist_we  <= build_table == T_DIST;
+        symbols_we    <= build_table != T_CL;
+        symbols_waddr <= {2'b00, build_table == T_DIST, fill_base | (fill_step << fill_length)};
+        symbols_wdata <= fill_symbol;
+        fill_step     <= fill_step + 7'd1;
+        if (fill_step == fill_last) begin
+          symbol      <= symbol + 9'd1;
+          assign_done <= symbol_last;
+          state       <= S_ASSIGN;
+        end
+      end
+
+      S_ASSIGN_DONE:
+        case (build_table)
+          T_CL: begin
+            len_index <= 10'd0;
+            state     <= S_DYN_LENS;
+          end
+          T_LIT: begin
+            build_table <= T_DIST;
+            state       <= S_KRAFT_INIT;
+          end
+          default: begin
+            if (fixed_build) fixed_cached <= 1'b1;
+            mode  <= 1'b0;
+            run   <= 1'b1;
+            state <= S_SYM;
+          end
+        endcase
+
+      // ----------------------------------------------------------------------
+      // Code lengths
+      S_DYN_LENS:
+        if (quiet && check_valid) begin
+          if (lens_done) begin
+            state <= S_DYN_CHECK;
+          end else if (check_lens) begin
+            cl_entry <= cl_table[window[6:0]];
+            state    <= S_DYN_LENS2;
+          end
+        end
+
+      S_DYN_LENS2: begin
+        cl_need       <= 6'(cl_entry[2:0]) + 6'(cl_extra_bits);
+        cl_first_bad  <= cl_entry[7:3] == 5'd16 && len_index == 10'd0;
+        cl_overrun    <= 10'(repeat_total) + len_index > 10'(dyn_total);
+        cl_reaches_dist <= 10'(repeat_total) + len_index > 10'(lit_count);
+        repeat_left   <= repeat_total[7:0];
+        repeat_value  <= (cl_entry[7:3] < 5'd16) ? cl_entry[6:3] :
+                         (cl_entry[7:3] == 5'd16) ? previous_length : 4'd0;
+        state         <= S_DYN_LENS3;
+      end
+
+      S_DYN_LENS3:
+        if (field_short) fail(ST_TRUNCATED, pos);
+        else if (quiet && check_valid && (!check_fits || !check_have)) state <= S_DYN_LENS;
+        else if (field_ok) begin
+          if (cl_first_bad || cl_overrun) fail(ST_BAD_REPEAT, pos);
+          else begin
+            if (!dist_seen && cl_reaches_dist) begin
+              dist_seen  <= 1'b1;
+              dist_start <= pos;
+            end
+            slow_consume <= need;
+            state        <= S_DYN_REP;
+          end
+        end
+
+      S_DYN_REP: begin
+        lengths_we    <= 1'b1;
+        lengths_waddr <= (len_index < 10'(lit_count)) ? len_index[8:0]
+                                                      : 9'd288 + 9'(len_index - 10'(lit_count));
+        lengths_wdata <= repeat_value;
+        if (repeat_value != 4'd0) begin
+          if (len_index < 10'(lit_count)) count_lit[repeat_value]  <= count_lit[repeat_value] + 9'd1;
+          else                            count_dist[repeat_value] <= count_dist[repeat_value] + 9'd1;
+        end
+        previous_length <= repeat_value;
+        len_index       <= len_index + 10'd1;
+        repeat_left     <= repeat_left - 8'd1;
+        if (repeat_left == 8'd1) state <= S_DYN_LENS;
+      end
+
+      S_DYN_CHECK:
+        if (!lengths_we && check_valid) begin
+          if (end_code_missing) fail(ST_BAD_LITLEN_CODE, lens_start);
+          else begin
+            build_table <= T_LIT;
+            state       <= S_KRAFT_INIT;
+          end
+        end
+
+      // ----------------------------------------------------------------------
+      // Symbols
+      S_SYM:
+        if (run) begin
+          // Near the limit the loop is stopped and symbols are taken one at a
+          // time, so that no symbol reads past the limit. The table entry is
+          // registered first and trusted only if it was read from real bits.
+          if (!room && !go && slow_consume == 6'd0 && !s1_valid) begin
+            if (step_ready == 2'd0) begin
+              step_entry <= table_entry;
+              step_bits  <= window_bits;
+              step_ready <= 2'd1;
+            end else if (step_ready == 2'd1) begin
+              step_ready <= 2'd2;
+            end else begin
+              step_ready <= 2'd0;
+              if (step_kind == K_LONG) begin
+                run   <= 1'b0;
+                state <= S_LONG_A;
+              end else if (step_kind == K_BAD) begin
+                if (remaining_valid && remaining_clamped == 6'd0) begin
+                  if (limit_end_seen) fail(ST_TRUNCATED, pos);
+                end else if (remaining_valid) fail(ST_BAD_SYMBOL, pos);
+              end else if (field_short) begin
+                fail(ST_TRUNCATED, pos);
+              end else if (field_ok && step_covered && stage_room) begin
+                s1_valid     <= 1'b1;
+                slow_consume <= need;
+                if (step_kind == K_LEN) mode <= 1'b1;
+                else if (step_kind == K_DIST) mode <= 1'b0;
+                if (step_kind == K_EOB) begin
+                  run   <= 1'b0;
+                  state <= S_EOB;
+                end
+              end
+            end
+          end
+        end else begin
+          step_ready <= 2'd0;
+          case (stop_kind)
+            K_EOB:   state <= S_EOB;
+            K_LONG:  state <= S_LONG_A;
+            default: fail(ST_BAD_SYMBOL, pos);
+          endcase
+        end
+
+      S_LONG_A:
+        if (quiet && check_valid && check_long) begin
+          for (int l = 8; l < 16; l++) begin
+            long_hit[l]  <= long_code[l] < long_limit[l];
+            long_sum[l]  <= long_code[l][9:0] + long_base[l];
+          end
+          state <= S_LONG_A2;
+        end
+
+      S_LONG_A2: begin
+        long_found  <= long_found_comb;
+        long_length <= long_length_comb;
+        long_index  <= long_index_comb;
+        long_select <= long_found_comb;
+        state       <= S_LONG_B;
+      end
+
+      S_LONG_B:
+        if (!long_found) begin
+          if (remaining_clamped >= 6'd15) fail(ST_BAD_SYMBOL, pos);
+          else if (limit_end_seen) fail(ST_TRUNCATED, pos);
+          else state <= S_LONG_A;
+        end else begin
+          state <= S_LONG_C;
+        end
+
+      S_LONG_C: begin
+        long_entry <= symbols_rdata;
+        long_need  <= 6'(long_length) + 6'(symbols_rdata[3:0]);
+        state      <= S_LONG_D;
+      end
+
+      S_LONG_D:
+        if (long_entry[17]) begin
+          long_select <= 1'b0;
+          fail(ST_BAD_SYMBOL, pos);
+        end else if (field_short) begin
+          long_select <= 1'b0;
+          fail(ST_TRUNCATED, pos);
+        end else if (field_ok && stage_room) begin
+          s1_valid     <= 1'b1;
+          slow_consume <= need;
+          long_select  <= 1'b0;
+          if (mode) begin
+            mode  <= 1'b0;
+            run   <= 1'b1;
+            state <= S_SYM;
+          end else if (long_entry[16:8] == 9'd256) begin
+            state <= S_EOB;
+          end else begin
+            mode  <= long_entry[16];
+            run   <= 1'b1;
+            state <= S_SYM;
+          end
+        end
+
+      S_EOB:
+        if (!pipe_busy && slow_consume == 6'd0 && !s1_valid) state <= S_BLK_END;
+
+      // ----------------------------------------------------------------------
+      // Trailer
+      S_TRL_ALIGN:
+        if (field_ok) begin
+          slow_consume  <= need;
+          trailer_index <= 4'd0;
+          state         <= S_TRL;
+        end
+
+      S_TRL:
+        if (field_short) fail(ST_TRUNCATED, pos);
+        else if (field_ok) begin
+          trailer[trailer_index[2:0]] <= window[7:0];
+          trailer_index <= trailer_index + 4'd1;
+          slow_consume  <= 6'd8;
+          if (trailer_index == (zlib ? 4'd3 : 4'd7)) state <= S_TRL_EMIT;
+        end
+
+      S_TRL_EMIT: begin
+        trailer_index <= 4'd0;
+        emit(E_END, 4'd9, S_END);
+      end
+
+      S_END:
+        if (quiet && still) begin
+          if (at_limit) begin
+            if (limit_end_seen) begin
+              term_code   <= 8'd0;
+              term_pos    <= pos;
+              term_done   <= 1'b1;
+              target_wait <= 2'd2;
+              state       <= S_TERM;
+            end
+          end else begin
+            hstep <= zlib ? H_CMF : H_ID1;
+            crc   <= 32'hFFFFFFFF;
+            state <= S_HDR;
+          end
+        end
+
+      // ----------------------------------------------------------------------
+      // Terminal tokens, after a pass for every target left behind
+      S_TERM:
+        if (!pipe_busy && slow_consume == 6'd0 && still && target_wait == 2'd0 && !s1_valid) begin
+          long_select <= 1'b0;
+          if (target_before_term) begin
+            emit_slot   <= target_slot;
+            emit(E_PASS, 4'd2, S_TERM);
+            tgt_next    <= 1'b1;
+            target_wait <= 2'd3;
+          end else if (term_done) begin
+            emit(E_DONE, 4'd1, S_HALT);
+          end else begin
+            emit(E_ERROR, 4'd6, S_HALT);
+          end
+        end
+
+      S_EMIT:
+        if (emit_active) begin
+          emit_index <= emit_index + 4'(emit_now);
+          emit_count <= emit_count - 4'(emit_now);
+          if (emit_count <= 4'd4) state <= emit_return;
+        end
+
+      S_HALT: ;
+
+      default: state <= S_IDLE;
+    endcase
+
+    // ------------------------------------------------------------------------
+    // Assignment and squash
+    // ------------------------------------------------------------------------
+    if (rst || squash) begin
+      state        <= S_IDLE;
+      run          <= 1'b0;
+      go           <= 1'b0;
+      clear_on     <= 1'b0;
+      long_select  <= 1'b0;
+      s1_valid     <= 1'b0;
+      slow_consume <= 6'd0;
+      target_wait  <= 2'd0;
+      step_ready   <= 2'd0;
+      window       <= '0;
+      window_bits  <= '0;
+      if (rst) begin
+        fixed_cached <= 1'b0;
+        mode         <= 1'b0;
+      end
+    end else if (start) begin
+      state         <= S_SKIP;
+      skip_bits     <= start_pos[4:0];
+      pos           <= {start_pos[31:5], 5'd0};
+      obj_start     <= start_obj;
+      zlib          <= start_zlib;
+      run           <= 1'b0;
+      go            <= 1'b0;
+      clear_on      <= 1'b0;
+      long_select   <= 1'b0;
+      s1_valid      <= 1'b0;
+      slow_consume  <= 6'd0;
+      target_wait   <= 2'd0;
+      step_ready    <= 2'd0;
+      trailer_index <= 4'd0;
+      byte_count    <= 16'd0;
+      window        <= '0;
+      window_bits   <= '0;
+      mode          <= 1'b0;
+    end
+  end
+
+  assign halted      = state == S_HALT;
+  assign stall_input = state != S_IDLE && state != S_HALT && !word_valid && window_bits < 7'd28;
+  assign stall_limit = state != S_IDLE && state != S_HALT && !limit_end && remaining_clamped < 6'd28;
+
+endmodule
