@@ -570,6 +570,11 @@ module cheju_top
     OFS1P3DX u_led_reg (.SCLK(mem_clk), .SP(1'b1), .CD(mem_rst), .D(led_next[i]), .Q(led[i]));
   end
 
-  OFS1P3DX u_phy_rst_reg (.SCLK(mem_clk), .SP(1'b1), .CD(mem_rst), .D(phy_rst_n_next), .Q(phy_rst_n));
+  // The PHY leaves reset with the board, so a mem_clk reset alone keeps the link
+  logic board_rst_mem;
+
+  reset_sync u_rst_board_mem (.clk(mem_clk), .rst_in(board_rst), .rst_out(board_rst_mem));
+
+  OFS1P3DX u_phy_rst_reg (.SCLK(mem_clk), .SP(1'b1), .CD(board_rst_mem), .D(phy_rst_n_next), .Q(phy_rst_n));
 
 endmodule

@@ -1,0 +1,300 @@
+=======================================
+cheju-inflate Design Review Record
+=======================================
+
+1. Review
+=========
+
+Before design work the architecture was reviewed against the requirements by
+reviewers who had no part in writing it. Three passes each worked concrete
+cases through it, one for ordinary operation (O), one for limits, errors and
+mode changes (L) and one for budgets (B). A second review of the revised
+architecture worked five further cases (S). The protocol models of the
+ordering and replay rules then found the faults marked M (Specification,
+Section 9), and deriving the specification's bounds found those marked D. Each
+fault below was shown with a failing case. Severity is high when the case
+loses or corrupts data, hangs the card or misses a stated rate, and medium
+when it costs rate in a bounded case only.
+
+Tests are named as the top-level testbench names them. A test marked planned
+did not exist when this record was written. Rate figures come from the model
+run of Specification Section 8.4 (2026-12-20, 16:24 UTC).
+
+2. Findings
+===========
+
+The following table lists the findings with their fix and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - 3 MB of changelog text at gzip level 1 (2.74:1, 32,700-symbol blocks).
+       A lane off the head fills 4,096 tokens of staging at 14% of its
+       segment, giving 112 MB/s in and 306 MB/s out.
+     - high
+     - Staging of 28,672 9-bit units in 14 EBR. The lane takes 17 EBR and the
+       design 172. The external 320 MB/s is kept over the 16 KB estimate.
+     - model rate table (text_l1_m9, text_l6_m9), full-length Verilator rate
+       runs (not run)
+   * - O2
+     - The first block of a member follows its member header, where no hit
+       test was made, so a true segment there was passed and squashed.
+       Literal data in 16,000-byte members fell from 313 to 73 MB/s.
+     - high
+     - The hit test is made at every block header, including the first one
+       after a member header.
+     - model rate table (multi_member_literal, 179 MB/s eight-lane input),
+       tb/tests/false_headers_multi_member (planned)
+   * - O3
+     - ASCII text in stored blocks passes the prefilter at up to 24 positions
+       in 10,000, needing up to 113 M code length symbols a second against
+       one validator's 90 M.
+     - medium
+     - Two validators in turn, early rejection on a Kraft sum above one, and
+       a scan gap instead of a DMA stall. Open: the model counts 87 scan gaps
+       on stored_heavy at line rate against the zero the fix assumed.
+       A gap only loses parallelism, and stored data runs faster than the
+       line in one lane.
+     - model rate table (scan gaps), ``SCAN_GAPS`` in the rate runs
+   * - O4
+     - 4 KB zlib objects with a 32 KB dictionary need 45.5 us of commit time
+       each, about 10,700 objects a second.
+     - medium
+     - None possible within a tenth more window logic. The arithmetic and the
+       dictionary-object rate are stated, and only the reachable dictionary
+       tail is loaded.
+     - rate run on small dictionary objects in the second release (planned)
+   * - L1
+     - The last frame of an object fails its FCS, the object stays open, and
+       every later object waits behind it until the ring fills.
+     - high
+     - An open object ends with frame loss on a first frame, a frame of
+       another object, a wrong offset or ``OBJECT_TIMEOUT``.
+     - tb/tests/dropped_frames, tb/tests/idle_timeout (planned)
+   * - L2
+     - A speculative match reaches 8,000 bytes before its object's start and
+       copies the previous object's bytes. A bad CRC in member 1 of 2 is
+       followed by member 2's data and an OK object end.
+     - high
+     - Per-member output count with ``ST_DIST_TOO_FAR``. The bridge drops the
+       rest of the object after a member check failure.
+     - tb/tests/corrupt_objects (planned)
+   * - L3
+     - A last frame of 20 payload bytes is padded to 60, and the pad bytes
+       enter the stream of a legal empty-file object.
+     - high
+     - The storage header carries the payload length, and bytes past it are
+       discarded.
+     - tb/tests/short_last_frame (planned)
+   * - L4
+     - The receive reset cleared the write pointer of the rx to mem FIFO while
+       its read pointer stayed, and 19 stale words entered the ring after
+       relink.
+     - high
+     - Each crossing FIFO clears both pointers on either reset and transfers
+       only with both sides out of reset. The watchdog toggle and relink
+       counter run free on ``rgmii_rxc``.
+     - tb/tests/cable_pull, tb/tests/reset_rx (planned)
+   * - L5
+     - With the cable out, a read of a receive counter never crosses into the
+       stopped clock and every later command waits behind it.
+     - high
+     - Status 1 when the domain is in reset or does not answer within 64
+       host_clk cycles. Receive status is read in ``mem_clk``.
+     - tb/tests/registers_in_reset (planned)
+   * - B1
+     - A hex dump at gzip level 6 (1.75:1) with 4,096 tokens of staging gives
+       about 100 MB/s however many lanes run.
+     - high
+     - As O1. The lane budget row is the lane rate times T / (T - S).
+     - model rate table (hexdump_l6_m9 145 MB/s, csv_l6_m9 143 MB/s
+       eight-lane input)
+   * - B2
+     - The bare symbol loop reached 73.9 to 78.1 MHz on an empty device over
+       four seeds, against 90 MHz.
+     - high
+     - The loop holds only the select, the table and the add, with a 7-bit
+       root and all controls registered a cycle ahead. The lane is timed out
+       of context near 120 MHz.
+     - lane out-of-context run record in runs/, full-design runs on four
+       seeds
+   * - B3
+     - With 40 KB of ring backlog a stored-heavy head lane reads at 360 MB/s,
+       ring writes get 13 MB/s and the 12 KB frame buffer overflows in
+       117 us.
+     - high
+     - Ring writes have strict priority over lane reads, with at least
+       125 MB/s. Head priority applies among reads only.
+     - tb/tests/ring_backlog_stored (planned)
+   * - B4
+     - A .gz file stored inside gzip gives 51 false segments in 52, each
+       reading about 11 KB, and SDRAM reaches 335 MB/s.
+     - medium
+     - The worst case of 354 MB/s (margin 1.05) is budgeted. A stalled lane
+       stops fetching, and write priority turns a shortfall into slower
+       decode.
+     - model rate table (stored_gzip_inside, 54 of 55 segments missed, 31%
+       reread, SDRAM margin 1.37), tb/tests/stored_gzip_inside (planned)
+   * - B5
+     - 8 KB zlib objects with 32 KB dictionaries at 14,400 a second need
+       472 MB/s of dictionary reads against 119 MB/s spare.
+     - medium
+     - As O4, with 118 x D / C MB/s in the SDRAM budget and the load time in
+       the commit budget. The size below which such objects run under line
+       rate is a known limit.
+     - as O4
+   * - S1
+     - The host stops reading for 20 ms while 2.4 MB arrives, or 1 KB objects
+       start 115 times a millisecond. Segments then far outnumber the
+       16-entry table.
+     - high
+     - Fixed in the design. Segments beyond the table wait in a 1,024-word
+       block-RAM queue in stream order, PAUSE is requested at 3/4 full, and
+       lanes are limited at the first queued segment of their object.
+     - tb/tests/host_stall_small_objects (planned)
+   * - S2
+     - The card's own PAUSE holds the sender past ``OBJECT_TIMEOUT`` and ends
+       healthy objects with frame loss.
+     - high
+     - Fixed in the design. The timeout counter is held at zero while the
+       card's PAUSE is in force.
+     - tb/tests/pause_hold_timeout (planned)
+   * - S3
+     - A pulled cable stops ``rgmii_rxc`` and destroys good frames still held
+       in the receive-side buffer.
+     - high
+     - Fixed in the design. The buffer is read in ``mem_clk``, checked frames
+       are drained first and then the open object ends with
+       ``ST_LINK_DOWN``. The link-down event bound becomes 50 us
+       (Specification, Section 7.1).
+     - tb/tests/cable_pull (planned)
+   * - S4
+     - One lost frame turns every later frame of the same object into an
+       error object of its own.
+     - high
+     - Fixed in the design. The id of the last object ended early is kept,
+       and its later non-first frames are discarded silently.
+     - tb/tests/dropped_frames (planned)
+   * - S5
+     - A reset of ``dec_clk`` or ``mem_clk`` alone strands staged objects or
+       leaves the head lane waiting.
+     - high
+     - Fixed in the design. Either reset flushes the whole decode pipeline in
+       both domains, the host gets ``EVT_FLUSH``, and frames are discarded
+       until the next first frame.
+     - tb/tests/reset_mem, tb/tests/reset_dec (planned)
+   * - M1
+     - A table slot of n mod 16: the head and 15 false segments fill the
+       table, the head squashes them, and the 17th segment stays queued while
+       the head lane waits at its start.
+     - high
+     - Entries are freed on squash, retire and drop, and the slot is only a
+       tag.
+     - segment protocol model, tb/tests/seg_false_run_table_full (planned)
+   * - M2
+     - After the object's end is known the limit is the end, and a lane moves
+       over a segment still in the queue.
+     - high
+     - The limit is also bounded by the first queued segment after the end,
+       and ``limit_end`` is set only when the limit is the end.
+     - segment protocol model, tb/tests/seg_queued_at_object_end (planned)
+   * - M3
+     - A lane passes its target, commit squashes that segment before the
+       arbiter sees ``tgt_next``, and the next target is skipped.
+     - high
+     - The presented target is a register, unchanged by a squash.
+     - segment protocol model, tb/tests/seg_pass_squash_race (planned)
+   * - M4
+     - Commit ends an object on an error while the scanner still delivers its
+       segments, including one in the same cycle, and they stay live.
+     - high
+     - Such segments are dropped, and later ones on arrival.
+     - both models, tb/tests/seg_error_late_segments (planned)
+   * - M5
+     - A lane reads a burst while the frontier is inside it and later uses
+       its bytes past the frontier, which were not yet written.
+     - high
+     - A burst that straddles the limit is not read early. Because a lane
+       then waits at that burst, ``SEG_MIN`` has a floor of 128 bytes, or
+       else the lane reads the burst and treats the bytes past the limit as
+       absent.
+     - segment protocol model, tb/tests/lane_read_at_frontier (planned)
+   * - M6
+     - The scanner copy runs ahead of the ring write, so the frontier passes
+       bytes that a lane then reads stale from SDRAM.
+     - high
+     - A word goes to the scanner only after its ring write was issued.
+     - segment protocol model, tb/tests/dma_scan_after_write (planned)
+   * - M7
+     - The target search gets one more register stage than the limit, and a
+       lane moves over a segment it was not told of.
+     - high
+     - Target and limit come from the same table state and frontier sample.
+     - arbiter pipeline model, tb/tests/seg_adjacent_targets (planned)
+   * - M8
+     - The first queued start is read back from block RAM a cycle late, and
+       the limit runs past that segment.
+     - high
+     - The start is a register loaded with the queue.
+     - arbiter pipeline model, tb/tests/seg_queue_first_entry (planned)
+   * - M9
+     - After ``tgt_next`` the lane decodes on with the passed target and
+       moves over the next one.
+     - high
+     - The arbiter keeps the passed target presented until its search ends,
+       and the lane holds until ``tgt_pos`` changes or ``tgt_valid`` falls. A
+       fixed wait fails against a search of several cycles.
+     - arbiter pipeline model, tb/tests/seg_adjacent_targets (planned)
+   * - M10
+     - A segment is assigned in the cycle in which commit squashes it, and
+       its lane runs a dead segment with no squash to come.
+     - high
+     - No assignment of a segment squashed in the same cycle.
+     - arbiter pipeline model, tb/tests/seg_squash_on_assign (planned)
+   * - D1
+     - The cable is pulled with 12 KB of checked frames in the buffer. They
+       are drained first, which takes 46 us, so ``EVT_LINK_DOWN`` cannot
+       follow the last receive edge within 10 us.
+     - medium
+     - The bound is restated as 50 us with its arithmetic (Specification,
+       Section 7.1). The requirements set no figure.
+     - tb/tests/cable_pull (planned), measuring the event delay
+   * - D2
+     - ``DOMAIN_RESET`` bit 2 resets ``mem_clk``, and ``phy_rst_n`` follows
+       that reset, so the PHY is reset and the link drops as well.
+     - medium
+     - Open. The effect is specified (Specification, Section 7.2). Holding
+       ``phy_rst_n`` on the board reset alone would remove it.
+     - tb/tests/reset_mem (planned)
+   * - D3
+     - A host reset clears the output queue in the middle of an object, and
+       the rest of that object reaches the host with no OBJECT_START.
+     - medium
+     - After a host reset the bridge discards output queue entries up to the
+       next ``OQ_OBJ_START`` (Specification, Section 7.2).
+     - tb/tests/reset_host (planned)
+   * - D4
+     - A reset of ``dec_clk`` alone also resets framing, whose registers hold
+       the MAC address, so the card returns to the default address and drops
+       frames sent to the configured one until the host writes it again.
+     - medium
+     - Open. The effect is specified (Specification, Section 7.2). Resetting
+       the address registers with ``mem_clk`` alone would remove it.
+     - tb/tests/reset_dec (planned)
+
+3. Runs
+=======
+
+The model results above come from ``formal/run.sh`` on 2026-12-20 at
+17:24 UTC, where both models pass, and from ``formal/variants.sh`` at
+17:27 UTC, where every copy with one rule switched off fails as the
+Specification lists in Section 9.3. No testbench test named above had been
+run when this record was written.

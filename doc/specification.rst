@@ -1,0 +1,911 @@
+==========================================
+cheju-inflate Storage Decompression Card
+==========================================
+
+Specification, release 1.0
+
+1. Design
+=========
+
+The card receives gzip-wrapped objects from a gigabit storage network on one
+RGMII port, stages the compressed bytes in a 32 MB SDR SDRAM, decodes them
+with eight speculative Deflate lanes and delivers byte-exact, CRC-checked
+output to the host SoC over a 32-bit synchronous FIFO bridge. The device is an
+LFE5U-85F, speed grade 8, in the CABGA381 package (83,640 LUT4, 208 EBR of
+18 Kb, 4 PLLs).
+
+Data moves in one direction. The MAC checks the FCS of each frame in a
+store-and-forward buffer. Storage framing turns good storage frames into
+objects and passes their payload to the staging DMA, which writes it into a
+16 MB ring in SDRAM and copies the same words to the block-start scanner. The
+scanner marks bit positions that carry a valid dynamic-block header, and the
+commit arbiter turns those positions into segments. Segment n is decoded by
+lane n mod 8, which reads its bytes back from the ring and writes LZ77 tokens
+into its own staging memory. The arbiter commits the lanes strictly in segment
+order, the window expands the tokens against the 32 KB history, and the host
+bridge checks CRC-32 and ISIZE on each member before it ends the object.
+
+A lane only resolves Huffman codes, and these depend on nothing before the
+start of its block. Copies are expanded in commit order against the true
+history, so a wrong speculative start costs lane time and SDRAM rereads,
+never a wrong byte.
+
+1.1 Units and budgets
+---------------------
+
+The seven units below make up the whole design. The LUT figures are the
+requirements' estimates. The EBR figures are the requirements' except for the
+lane, whose staging is sized by the rate (Section 8.2).
+
+========================  =====  ======  ==========  =======  =======================================================================
+Unit                      Count  Domain  LUTs        EBR      Contents
+========================  =====  ======  ==========  =======  =======================================================================
+Decode lane               8      dec     3,400 each  17 each  bit reader, header and trailer parse, table build, symbol loop, staging
+Block-start scanner       1      dec     2,400       2        prefilter at 16 bit positions a cycle, two validators, candidate queue
+Window and copy crossbar  1      dec     3,600       16       32 KB window as 16 banks of 2,048 x 9, copy engine, output packing
+Commit arbiter            1      dec     2,200       2        segment table and queue, assignment, targets and limits, commit
+RGMII MAC and framing     1      rx, tx  2,800       6        RGMII cells, FCS, 12 KB frame buffer, framing, PAUSE transmit
+SDRAM controller and DMA  1      mem     2,600       4        SDRAM controller, ring write, lane read arbitration, object table
+Host bridge               1      host    3,200       6        FIFO-slave pins, packets, registers, CRC-32
+Total                                    44,000      172
+========================  =====  ======  ==========  =======  =======================================================================
+
+The units are ``inflate_lane``, ``block_scanner``, ``window_copy``,
+``commit_arbiter``, ``mac_rx_unit`` with ``mac_tx_unit``, ``sdram_ctrl`` with
+``staging_dma``, and ``host_bridge``. The totals are 52.6% of the device's
+LUTs and 82.7% of its EBR. The three block-RAM crossing FIFOs (2 EBR each) are
+counted in the scanner (scanner copy), the SDRAM unit (read data) and the host
+bridge (output queue). The arbiter's queue is 1,024 words of 36 bits in its
+2 EBR (Section 3.6).
+
+2. Clocks and crossings
+=======================
+
+The design has five clock domains. Three of them come from PLLs fed by the
+25 MHz board oscillator (``osc_clk``), and the fourth PLL is unused. The
+following table lists the domains.
+
+========  ==========  ======================================  =======================================================
+Domain    Frequency   Source                                  Contents
+========  ==========  ======================================  =======================================================
+rx_clk    125 MHz     ``rgmii_rxc`` pin (PCLK)                RGMII input cells, receive MAC, frame buffer write side
+tx_clk    125 MHz     PLL A, 25 MHz x 5 (VCO 625 MHz)         transmit MAC (PAUSE frames), RGMII output cells
+mem_clk   133.33 MHz  PLL B, 25 MHz x 16 / 3 (VCO 666.7 MHz)  framing, SDRAM controller, DMA, object table, watchdog
+dec_clk   90 MHz      PLL C, 25 MHz x 18 / 5 (VCO 630 MHz)    scanner, lanes, arbiter, window
+host_clk  100 MHz     ``host_clk`` pin (PCLK)                 host bridge, registers, CRC-32, status
+========  ==========  ======================================  =======================================================
+
+PLL B has a second output that lags ``mem_clk`` by 2.625 ns (126 degrees)
+and drives the ``sdram_clk`` pin. That lag centres read capture at the
+fourth ``mem_clk`` edge after the read command over the assumed 3 to 6 ns of
+board delay and SDRAM access time. The PHY adds the RGMII clock delay in both directions, so
+transmit data leaves edge-aligned and receive data is captured with the
+unshifted ``rgmii_rxc``. This delay is an assumed board figure.
+
+Each crossing is one instance of a cell in ``rtl/common``. The following
+table lists all of them.
+
+====================  =================================================  ===============================
+From and to           Signal                                             Cell
+====================  =================================================  ===============================
+rx to mem             frame buffer committed pointer                     Gray pointer in ``mac_rx_unit``
+rx to mem             link toggle and relink toggle                      ``bit_sync``
+mem to dec            scanner copy (stream entries, 64 bits)             ``async_fifo``, block RAM, 512
+dec to mem            lane read requests (id 4, generation 4, burst 19)  ``async_fifo``, LUT RAM, 16
+mem to dec            read data (id 4, generation 4, last, data 32)      ``async_fifo``, block RAM, 512
+dec to mem            ring release byte position                         ``word_cdc``
+dec to mem            segment queue 3/4 full                             ``bit_sync``
+mem to tx             PAUSE request                                      ``bit_sync``
+mem to tx             MAC address (quasi-static)                         ``word_cdc``
+dec to host           output queue entries (72 bits)                     ``async_fifo``, block RAM, 512
+mem to host           events (code 8, object id 32)                      ``async_fifo``, LUT RAM, 16
+host to mem, dec, tx  register requests and answers                      ``reg_cdc``, one each
+host to all           soft resets                                        ``reset_sync`` inputs
+mem, dec to host      decode pipeline reset seen                         ``bit_sync``
+====================  =================================================  ===============================
+
+A crossing FIFO clears both pointers when the reset of either side is
+asserted, and it transfers only while both sides are out of reset.
+
+3. Data formats
+===============
+
+3.1 Stream positions
+--------------------
+
+Each compressed byte that enters the card gets a 29-bit stream byte position,
+counted by the DMA as it writes the ring. A bit position is the byte position
+followed by the bit index (bits [2:0]), 32 bits in all, modulo 2^32. Positions
+are compared by modular subtraction, so ``a`` is before ``b`` when
+``$signed(a - b) < 0``.
+
+Objects start at stream positions that are multiples of 4. The DMA
+skips up to three pad positions before the first byte of an object. The end
+position of an object is one past its last byte and is not rounded. The ring
+occupies the first 16 MB of the SDRAM, so the ring byte address is the byte
+position bits [23:0]. Read requests carry a 19-bit burst index of 64-byte
+bursts over the whole 32 MB part (byte address bits [24:6]), so ring bursts
+have bit 18 clear. After a decode pipeline reset the stream positions and the
+segment sequence numbers start again from zero.
+
+Bits are read from each byte starting at the least significant bit, as the
+DEFLATE Compressed Data Format Specification version 1.3, section 3.1.1,
+defines.
+
+3.2 Storage frame
+-----------------
+
+A storage frame is an Ethernet II frame with EtherType 0x88B5 sent to the
+card's unicast MAC address. Broadcast and multicast frames are not accepted.
+A 16-byte storage header follows the 14-byte Ethernet header. The following
+table gives its fields, all big-endian.
+
+======  ====  ==============  =============================================================================
+Offset  Size  Field           Value
+======  ====  ==============  =============================================================================
+0       1     version         1
+1       1     flags           bit 0 FIRST, bit 1 LAST, bits [3:2] wrapper (0 gzip, 1 zlib), bits [7:4] zero
+2       2     payload length  0 to 1,484 bytes
+4       4     object id       any value except 0xFFFFFFFF
+8       4     offset          byte offset of this payload in the object
+12      4     reserved        0
+======  ====  ==============  =============================================================================
+
+The payload follows the header. Bytes after the payload and before the FCS
+are Ethernet padding and are discarded. A frame with a bad FCS, another
+destination, another EtherType, a version other than 1, or a payload length
+that does not fit in the frame is dropped and counted, and it does not reach
+the object rules. The object id 0xFFFFFFFF is reserved because events use it
+to name no object.
+
+3.3 Stream entries
+------------------
+
+Framing passes objects to the DMA, and the DMA passes them to the scanner, as
+64-bit stream entries ``{tag[63:61], aux[60:32], data[31:0]}``. Framing leaves
+the positions in ``aux`` at zero and the DMA fills them in. The following
+table gives the entry types.
+
+===  ===============  ====================================  =============================================================
+Tag  Name             aux                                   data
+===  ===============  ====================================  =============================================================
+0    ``SE_DATA``      [1:0] number of valid bytes minus 1   bytes, lowest position in [7:0]
+1    ``SE_OBJ_GZIP``  byte position of the first byte       object id
+2    ``SE_OBJ_ZLIB``  byte position of the first byte       object id
+3    ``SE_OBJ_END``   byte position one past the last byte  [7:0] status (``ST_OK``, ``ST_FRAME_LOSS``, ``ST_LINK_DOWN``)
+4    ``SE_FLUSH``     0                                     0
+===  ===============  ====================================  =============================================================
+
+Only the last ``SE_DATA`` entry of an object can hold fewer than 4 bytes, and
+no ``SE_DATA`` entry holds bytes of two objects.
+
+3.4 Staging units and control tokens
+------------------------------------
+
+A lane writes its output as 9-bit units into a staging memory of 28,672 units
+held in 14 EBR of 512 x 36, four units to a word. The following table gives
+the encodings.
+
+=======  ======================================================================  ============
+Token    Units                                                                   Size
+=======  ======================================================================  ============
+literal  ``{0, byte}``                                                           1 unit
+match    ``{1, 0, dist_m1[14:8]}``, ``{0, dist_m1[7:0]}``, ``{0, len_m3[7:0]}``  3 units
+control  ``{1, 1, type[3:0], 000}`` then the payload as ``{0, byte}``            1 to 9 units
+=======  ======================================================================  ============
+
+Here ``dist_m1`` is the distance minus 1 (0 to 32,767) and ``len_m3`` the
+length minus 3 (0 to 255). The following table gives the control types and
+their payloads.
+
+====  ====================  =======  =======================================================================================
+Type  Name                  Payload  Contents
+====  ====================  =======  =======================================================================================
+0     ``CTL_EOB``           0        end of a block
+1     ``CTL_HIT``           1        table slot of the segment reached
+2     ``CTL_PASS``          1        table slot of the segment passed
+3     ``CTL_MEMBER_START``  0        a good member header was read
+4     ``CTL_MEMBER_END``    8        CRC-32 then ISIZE, each little-endian (zlib: Adler-32 as 4 bytes little-endian, then 0)
+5     ``CTL_OBJECT_DONE``   0        the last trailer ended exactly at the object end
+6     ``CTL_ERROR``         5        status code, then the bit position of the fault, little-endian
+7     ``CTL_DICT``          4        DICTID as sent (second release)
+====  ====================  =======  =======================================================================================
+
+A lane that starts an object writes ``CTL_MEMBER_START`` after a good member
+header, then the literals and matches of the blocks with ``CTL_EOB`` after
+each block, then ``CTL_MEMBER_END`` after the trailer. After a trailer it
+writes ``CTL_MEMBER_START`` of the next member, ``CTL_OBJECT_DONE`` or
+``CTL_ERROR``. A speculative lane starts directly with the block at its
+start. A lane stops after ``CTL_HIT``, ``CTL_OBJECT_DONE`` or ``CTL_ERROR``.
+
+3.5 Scan events
+---------------
+
+The scanner gives the arbiter one 75-bit event ``scan_event_t`` per segment
+or object end, in stream order. The following table gives its fields from
+the most significant bit down.
+
+=======  ======  ===========================================================
+Bits     Field   Contents
+=======  ======  ===========================================================
+[74:73]  kind    0 ``EV_SEGMENT``, 1 ``EV_OBJ_START``, 2 ``EV_OBJ_END``
+[72:41]  pos     bit position of the block start, object start or object end
+[40]     zlib    wrapper of the object (``EV_OBJ_START``)
+[39:8]   obj_id  object id (``EV_OBJ_START``)
+[7:0]    status  framing status (``EV_OBJ_END``)
+=======  ======  ===========================================================
+
+3.6 Segment entries
+-------------------
+
+The arbiter keeps the 16 oldest live segments in a register table and the
+rest, in stream order, in a queue of 1,024 words of 36 bits in block RAM. The
+following table gives one register entry.
+
+=========  =====  ======================================================
+Field      Width  Contents
+=========  =====  ======================================================
+valid      1      entry holds a live segment
+seq        16     sequence number, which sets the order among entries
+start      32     bit position of the segment start
+obj_start  1      1 for the object start segment
+zlib       1      wrapper of the object
+object     4      index of the entry's object in the object register set
+assigned   1      the segment has been given to lane ``seq mod 8``
+=========  =====  ======================================================
+
+The slot number of an entry (0 to 15) is only a tag. It is carried by
+``tgt_slot`` and by the ``CTL_HIT`` and ``CTL_PASS`` payloads, and it is not
+derived from the sequence number (Section 4.2). Object ids, ends and statuses
+are held beside the table in a small object register set, one per object that
+has entries in the table.
+
+A queue word is ``{type[35:34], flag[33:32], value[31:0]}``. The following
+table gives the word types. An object start or end takes two words, so the
+queue holds at least 512 events.
+
+====  ============  ========  ======================================
+Type  Word          flag      value
+====  ============  ========  ======================================
+0     segment       0         start bit position
+1     object start  [0] zlib  start bit position, then a type 3 word
+2     object end    0         end bit position, then a type 3 word
+3     extension     0         object id, or status in [7:0]
+====  ============  ========  ======================================
+
+The queue output ``seg_queue_high`` is asserted while the queue holds 768
+words or more.
+
+3.7 Commit commands and output queue entries
+--------------------------------------------
+
+The arbiter drives the window with 74-bit commands ``commit_cmd_t``
+``{op[73:71], count[70:68], mark[67:64], data[63:0]}``, and the window drives
+the output queue toward the host with 72-bit entries ``out_entry_t``
+``{tag[71:68], count[67:64], data[63:0]}``. The following table gives both.
+
+=====  ===================  =========================================================================================
+Code   Name                 Fields
+=====  ===================  =========================================================================================
+op 0   ``CMD_LIT``          data[31:0] bytes, first in [7:0], count 1 to 4
+op 1   ``CMD_MATCH``        data[8:0] length 3 to 258, data[31:16] distance 1 to 32,768
+op 2   ``CMD_MARK``         mark is the output queue tag to forward, data as in that entry
+op 3   ``CMD_DICT``         data[31:0] SDRAM byte address, length in data[63:32] (second release)
+tag 0  ``OQ_DATA``          count 1 to 8 bytes, first in data[7:0]
+tag 1  ``OQ_OBJ_START``     data[31:0] object id, data[32] zlib
+tag 2  ``OQ_MEMBER_START``  none
+tag 3  ``OQ_MEMBER_END``    data[31:0] expected CRC-32 or Adler-32, data[63:32] expected ISIZE
+tag 4  ``OQ_OBJ_END``       data[7:0] status, data[63:32] error bit offset from the object's first bit, or 0xFFFFFFFF
+tag 5  ``OQ_FLUSH``         none
+=====  ===================  =========================================================================================
+
+3.8 Segment trace
+-----------------
+
+The arbiter reports the fate of each segment on its trace port, and the
+bit-exact model writes the same record. Both produce one text line per
+segment, in the order in which commit decides the fates::
+
+  seg <seq> lane <lane> obj <object id, hex8> start <bit offset from the object's first bit> kind <O|S> <start|hit|pass|drop>
+
+Kind ``O`` is an object start and ``S`` a speculative segment. An object
+start that commit reaches is ``start``, a segment reached by a hit is
+``hit``, a segment passed by the head is ``pass`` and a segment that its
+object's end leaves unreached is ``drop``. Drops of one object come in
+sequence order, and a segment that arrives after its object has ended is
+dropped on arrival (Section 4.5).
+
+4. Speculation and commit
+=========================
+
+4.1 Scanner
+-----------
+
+The scanner reads the scanner copy of the stream at up to 16 bit positions
+(2 bytes) a cycle and never holds the DMA below 180 MB/s. At each bit
+position p inside an object, its prefilter accepts when BTYPE (bits p+1 and
+p+2) is 2, HLIT (5 bits from p+3) and HDIST (5 bits from p+8) are at most 29,
+and the HCLEN+4 code length code lengths (3 bits each from p+17) form a
+complete code, so that the sum of 2^(7-L) over the nonzero lengths L is 128.
+All these bits must lie before the object end. BFINAL can take either value. The
+fields are those of the DEFLATE Compressed Data Format Specification version
+1.3, section 3.2.7.
+
+Two validators take accepted positions in turn. A validator decodes the
+HLIT+257 literal/length and HDIST+1 distance code lengths and accepts only
+when no repeat code 16 starts the list, no repeat overruns the list, the
+literal/length code is complete, the distance code is complete or is a single
+code of length 1, symbol 256 has a nonzero length and all bits lie before
+the object end. It rejects as soon as a running Kraft sum exceeds one. Results
+are used in candidate order. When both validators are busy and the 16-entry
+candidate queue is full, a prefilter pass is dropped and counted as a scan
+gap (register ``SCAN_GAPS``). A missed candidate costs only parallelism.
+
+Every object start is a segment (``EV_OBJ_START``, at the object's first bit).
+A validated candidate at bit position p becomes a segment (``EV_SEGMENT``)
+when p is at least the previous segment start of the same object plus 8 x
+``SEG_MIN`` bits. ``SEG_MIN`` defaults to 8,192 bytes, and values below 128
+are treated as 128 so that a lane never passes two segment starts in one step
+and never needs the burst of the next segment to pass the one before it
+(Section 4.6). ``EV_OBJ_END`` follows the last segment of its object.
+
+The scanner also drives ``frontier``, a bit position F such that all events
+with ``pos`` below F has been accepted by the arbiter in an earlier cycle and
+no such event will follow. F does not decrease.
+
+4.2 Segments, table and lanes
+-----------------------------
+
+Segments are numbered n = 0, 1, 2 and so on from reset, and segment n is
+always decoded by lane n mod 8. A segment enters the register table when an
+entry is free and no older segment waits in the queue, and it is assigned to
+its lane when the lane is idle. Two segments of one lane can be in the table
+at once, and the older is always assigned first. A lane is idle after reset,
+after its terminal token has been consumed by commit, and from the cycle
+after a squash. A segment that commit squashes in a cycle is not assigned
+in that cycle. The lane generation (4 bits) increments at each assignment
+and each squash.
+
+A table entry is freed when its segment is squashed by a pass, retired when
+the head moves on by a hit, or dropped at its object's end. The oldest queued
+segment then takes any free slot. The table is therefore not a window of 16
+sequence numbers. With slot n mod 16, a head followed by 15 false segments
+would leave the 17th queued for ever while the head lane waits at its start
+(Section 9.3).
+
+The start of the first queued segment is held in a register. It is loaded in
+the cycle in which a segment enters an empty queue, and it is reloaded from
+the next queue word in the cycle in which the queue's oldest word moves into
+the table.
+
+4.3 Targets and the hit test
+----------------------------
+
+Each lane is given a target: the first live table entry of the same object
+whose start lies after the lane's own start and which the lane has not yet
+passed (``tgt_valid``, ``tgt_pos``, ``tgt_slot``). The target is held in a
+register. It changes only at an assignment, on ``tgt_next``, and, while
+``tgt_valid`` is 0, when such an entry enters the table. A squash of the
+presented segment does not change it.
+
+Whenever a lane is about to read a block header (BFINAL and BTYPE) at
+position q, and ``tgt_valid`` is 1 with ``tgt_pos`` equal to q, the lane
+writes ``CTL_HIT`` with the target's slot and stops. A block header follows an
+end-of-block code, the data of a stored block and a member header, so the
+first block of a member can be a hit. The position after the final block of
+a member holds the trailer, which is not a block header, so it cannot be a
+hit.
+
+When a lane's position moves beyond ``tgt_pos`` without reading a block header
+exactly there, the lane writes ``CTL_PASS`` with the target's slot and pulses
+``tgt_next`` for one cycle. The arbiter keeps presenting the passed target
+until its search has found the next one, which can take several cycles, and
+then presents it, or sets ``tgt_valid`` to 0 when there is none. The lane
+reads no further field or symbol until ``tgt_pos`` changes or ``tgt_valid``
+falls. A lane that resumes after a fixed number of cycles is correct only if
+the search always ends within them, and otherwise it goes on with the passed
+target and can move over the next one.
+
+4.4 Frontier and limit
+----------------------
+
+A lane never starts to read a field or a symbol at a bit position at or past
+its ``limit_pos``. The arbiter sets ``limit_pos`` to the smaller of two
+positions: the object end if ``EV_OBJ_END`` has been accepted, otherwise
+``frontier``, and the start of the first queued segment of the same object.
+``limit_end`` is 1 only when ``limit_pos`` is the object end. With
+``limit_end`` at 0 the lane waits at the limit. With ``limit_end`` at 1 a
+field that needs bits at or past the limit is a truncation
+(``ST_TRUNCATED``).
+
+The limit keeps each lane behind the segments it has been told of. The
+frontier rule ensures that all segment starts below ``limit_pos`` are in the
+table or the queue, and the queue bound ensures that it is in the table, so a
+lane never moves over a segment start without a hit or a pass. The target
+and the limit are computed from the same table contents and the same
+frontier sample and are registered together. A register stage added to one
+of them must be added to the other.
+
+4.5 Commit
+----------
+
+Commit acts only on the head segment's lane and takes one token a cycle: up
+to four literals (``CMD_LIT``) or one match (``CMD_MATCH``). Control tokens can
+take several cycles. A hit makes the named segment the new head. A pass
+squashes the named segment, frees its entry and idles its lane. Tokens of a
+lane that is not at the head stay in its staging until it becomes the head,
+because its own start can still prove wrong.
+
+Commit keeps a per-member output count that saturates at 32,768, resets at
+``CTL_MEMBER_START`` and, in the second release, is preset to the dictionary
+length at ``CTL_DICT``. A match whose distance exceeds the count ends the
+object with ``ST_DIST_TOO_FAR`` before any byte of that match is written.
+
+When the head is an object start, ``OQ_OBJ_START`` goes out first.
+``CTL_MEMBER_START`` and ``CTL_MEMBER_END`` become ``OQ_MEMBER_START`` and
+``OQ_MEMBER_END``. ``CTL_OBJECT_DONE`` becomes ``OQ_OBJ_END`` with the
+object's framing status, and ``CTL_ERROR`` becomes ``OQ_OBJ_END`` with its
+code, except that ``ST_TRUNCATED`` in an object that framing closed with
+``ST_FRAME_LOSS`` or ``ST_LINK_DOWN`` reports the framing status. The object's
+other segments are then dropped, including one accepted in the same cycle,
+and later segments of that object are dropped when they arrive, up to its
+``EV_OBJ_END``.
+
+4.6 Lane reads
+--------------
+
+A lane reads 64-byte bursts into a 2 KB input buffer. It requests a burst
+only when the buffer has room for it and the whole burst lies below
+``limit_pos``, or when ``limit_end`` is 1 and the burst starts before the
+object end. Bytes at or past ``limit_pos`` may not yet be in SDRAM, so a
+burst that straddles the limit is not read early. The DMA forwards a word to
+the scanner copy only after it has issued the ring write of that word, so the
+frontier never runs ahead of the SDRAM contents.
+
+A lane therefore waits at the start of the burst that holds its limit. When
+the limit is the start of the first queued segment, the head lane must still
+pass its last table segment before that burst, or the queued segment never
+enters the table. A target is passed at most one field (6 bytes) beyond its
+start, and the next segment's burst starts at least ``SEG_MIN`` - 63 bytes
+after it, so the ``SEG_MIN`` floor of 128 bytes keeps the two apart. The
+protocol model, whose segments are closer than a burst, deadlocks with this
+rule. It passes when a lane may also read the burst that holds its limit and
+treats the bytes at or past the limit seen at the request as absent, reading
+that burst again when it needs them. Either rule is allowed.
+
+Read data is broadcast to all lanes. A lane takes words whose id is its own
+and whose generation is its current one, in order, 16 words a burst. The DMA
+serves each lane's requests in order, so stale data for a lane always arrives
+before the data of its next generation. Ring writes have strict priority over
+lane reads, with at least 125 MB/s for writes whenever they wait, and among
+reads the head lane comes first. The DMA issues a read only when the read data
+FIFO has room for all 16 words. A lane stalled on full staging stops
+fetching, and once it knows its stop point it fetches at most one burst past
+it.
+
+5. Objects and framing
+======================
+
+Framing applies the rules below in ``mem_clk``, in this order of precedence,
+to each storage frame that passed the checks of Section 3.2.
+
+1. A FIRST frame with offset 0 opens an object (``SE_OBJ_GZIP`` or
+   ``SE_OBJ_ZLIB``). An object that is still open is first ended with
+   ``ST_FRAME_LOSS``.
+2. A frame of the open object whose offset equals the bytes received so far
+   appends its payload. Any other offset ends the object with
+   ``ST_FRAME_LOSS``, and that frame is discarded and counted in
+   ``FRAMES_DISCARDED``.
+3. A LAST frame ends the object with ``ST_OK`` after its payload. FIRST and
+   LAST together make a one-frame object.
+4. A non-FIRST frame of another object ends the open object with
+   ``ST_FRAME_LOSS`` and is then handled by rule 6.
+5. When no frame of the open object arrives for ``OBJECT_TIMEOUT`` cycles of
+   ``mem_clk``, the object ends with ``ST_FRAME_LOSS``. The counter is held at
+   zero while the card's own PAUSE is in force and restarts from zero when it
+   ends.
+6. A non-FIRST frame of an object that is not open is discarded silently
+   (``FRAMES_DISCARDED``) when its id equals the id of the last object that
+   was ended early (``ST_FRAME_LOSS`` or ``ST_LINK_DOWN``). Otherwise it
+   opens that object and ends it at once with ``ST_FRAME_LOSS``, with no data,
+   and its id becomes the remembered id.
+7. After a decode pipeline flush, non-FIRST frames are discarded silently
+   until the next FIRST frame.
+
+Objects arrive one after another and are not interleaved. An object's
+stream ends at its end position, which is the end of input for the scanner
+and the lanes. A FIRST frame with a nonzero offset ends an open object as
+in rule 1 and is then handled by rule 6.
+
+6. Errors
+=========
+
+An error ends its object. Nothing of the object past the fault reaches the
+host, and the following objects continue. The table below gives each status
+code, where it is found and the exact point at which the object's output
+stops. A bit position is that of the first bit of the faulty field or symbol,
+and the OBJECT_END packet reports it as an offset from the object's first
+bit.
+
+====  ======================  ========  ============================================================================================================================
+Code  Name                    Found by  Output stops
+====  ======================  ========  ============================================================================================================================
+0x00  ``ST_OK``               none      after the last member
+0x01  ``ST_FRAME_LOSS``       framing   after the last symbol that lies wholly before the received end
+0x02  ``ST_LINK_DOWN``        framing   after the last symbol that lies wholly before the received end
+0x03  ``ST_FLUSH``            framing   at the flush, and the host sees ``EVT_FLUSH``, not an OBJECT_END
+0x10  ``ST_BAD_HEADER``       lane      at the member header (ID1, ID2, CM, reserved FLG bits, zlib CMF/FLG) or at input after a trailer that is not a member header
+0x11  ``ST_BAD_HCRC``         lane      at the member header
+0x12  ``ST_BAD_BTYPE``        lane      at the block header with BTYPE 3
+0x13  ``ST_BAD_STORED_LEN``   lane      at the LEN field of the stored block
+0x14  ``ST_BAD_CL_CODE``      lane      at the block header
+0x15  ``ST_BAD_REPEAT``       lane      at the repeat code
+0x16  ``ST_BAD_LITLEN_CODE``  lane      at the block header
+0x17  ``ST_BAD_DIST_CODE``    lane      at the block header
+0x18  ``ST_BAD_SYMBOL``       lane      at the symbol
+0x19  ``ST_TRUNCATED``        lane      at the field that needs bits at or past the object end
+0x1A  ``ST_DIST_TOO_FAR``     commit    before the first byte of the match
+0x1B  ``ST_BAD_CRC``          bridge    at the member end, and no later data of the object is sent
+0x1C  ``ST_BAD_ISIZE``        bridge    at the member end, and no later data of the object is sent
+0x1D  ``ST_BAD_COUNTS``       lane      at the block header (HLIT or HDIST above 29)
+0x20  ``ST_BAD_ADLER``        bridge    at the member end (second release)
+0x21  ``ST_NO_DICT``          commit    at the dictionary token (second release)
+====  ======================  ========  ============================================================================================================================
+
+The lane reports the first fault it meets. A stream that zlib rejects is an
+error in the lane and in the model, and a stream that zlib accepts decodes.
+After the last member's trailer, input that remains must begin a valid member
+header, and trailing zero bytes are an ``ST_BAD_HEADER``. The distance code
+rules follow zlib: a block whose distance lengths are all zero is legal, and
+any distance symbol in it is ``ST_BAD_SYMBOL``.
+
+A CRC-32 or ISIZE mismatch is found only when the member's data has already
+been sent. The bridge then sends MEMBER_END with the mismatch status, drops
+all further DATA and MEMBER_END packets of the object, and sends OBJECT_END with
+``ST_BAD_CRC`` or ``ST_BAD_ISIZE`` in place of the status from commit.
+CRC-32 is the one of the GZIP file format specification version 4.3,
+section 8.
+
+7. Link loss and domain resets
+==============================
+
+7.1 Link loss and relink
+------------------------
+
+A pulled cable stops ``rgmii_rxc``. A toggle flip-flop on ``rgmii_rxc``, free
+running and outside the receive reset, is sampled in ``mem_clk`` by the link
+watchdog. When the watchdog sees no edge for 134 ``mem_clk`` cycles it holds
+the ``rx_clk`` domain in reset and starts the sequence below.
+
+1. Framing keeps the last committed frame buffer pointer it saw and drains
+   the frames already FCS-checked in the buffer, which are applied as usual.
+2. The open object, if any, ends with ``ST_LINK_DOWN``.
+3. ``EVT_LINK_DOWN`` naming that object (0xFFFFFFFF if none was open) goes to
+   the host, and the frame buffer is cleared.
+4. A free-running counter on ``rgmii_rxc`` signals once the clock has run for
+   1,024 cycles. The receive reset is then released and ``EVT_LINK_UP`` goes
+   to the host. No other domain is reset.
+5. Frames of the object ended by link loss are discarded by rule 6 of
+   Section 5, and the next FIRST frame starts a new object.
+
+The bounds of the sequence are derived in the following table for the host
+reading continuously. The drain assumes that framing reads one two-byte word
+of the frame buffer a ``mem_clk`` cycle and that ring writes are not held by
+a full ring.
+
+=========================================  ===============================  =======
+Step                                       Arithmetic                       Bound
+=========================================  ===============================  =======
+detection                                  (134 + 3) cycles x 7.5 ns        1.03 us
+drain of a full frame buffer               12,288 bytes / 2 bytes x 7.5 ns  46.1 us
+event crossing to the host                 16-entry FIFO, a few cycles      0.1 us
+event waits for the packet being sent      256 words x 10 ns                2.6 us
+EVT_LINK_DOWN after the last receive edge  sum                              50 us
+EVT_LINK_UP after the clock returns        1,024 x 8 ns + synchronizers     8.3 us
+=========================================  ===============================  =======
+
+The architecture's figure of 10 us for ``EVT_LINK_DOWN`` holds only when the
+buffer holds less than about 1.7 KB of checked frames, because draining them
+comes first. The requirements ask for a bounded time without a figure, so the
+bound is 50 us. The OBJECT_END of the cut object follows when commit reaches
+it, which depends on the ring backlog.
+
+7.2 Reset of one domain alone
+-----------------------------
+
+Each domain has one reset synchronizer with asynchronous assertion and
+synchronous release. The following table gives the sources.
+
+========  =====================================================
+Domain    Reset sources
+========  =====================================================
+rx_clk    board reset, ``DOMAIN_RESET`` bit 0, link watchdog
+tx_clk    board reset, PLL A not locked, ``DOMAIN_RESET`` bit 1
+mem_clk   board reset, PLL B not locked, ``DOMAIN_RESET`` bit 2
+dec_clk   board reset, PLL C not locked, ``DOMAIN_RESET`` bit 3
+host_clk  board reset, ``host_rst_n`` low
+========  =====================================================
+
+A reset of ``mem_clk`` or ``dec_clk`` is a decode pipeline reset, which is
+synchronized separately into framing, the DMA and the ring (``mem_clk``) and
+into the scanner, arbiter, lanes and window (``dec_clk``). The SDRAM
+controller itself is reset by ``mem_clk``'s reset only. The following table
+gives what a reset of each domain alone does to objects in flight.
+
+========  ======================================================================================
+Domain    Effect
+========  ======================================================================================
+rx_clk    Follows the link-loss sequence of Section 7.1 from step 1, with ``EVT_LINK_DOWN`` and
+          ``EVT_LINK_UP``. Frames partly received are lost. Committed frames are delivered.
+tx_clk    PAUSE frames stop, and a PAUSE frame being sent is cut short (the partner drops it for
+          its FCS). The PAUSE request is sent again after the reset when it is still asserted.
+          No data is lost.
+mem_clk   Decode pipeline flush. Every object without an OBJECT_END is ended by ``EVT_FLUSH``,
+          a partly built DATA packet is dropped, objects staged in the ring are discarded, and
+          framing discards non-FIRST frames until a FIRST frame. The SDRAM controller repeats
+          its 200 us power-up sequence, during which frames that do not fit in the frame buffer
+          are dropped and counted. The mem registers return to their reset values, including
+          ``MAC_ADDR_LO`` and ``MAC_ADDR_HI``. ``phy_rst_n`` is low during the reset, so the
+          PHY is reset too and the link-loss sequence of Section 7.1 follows.
+dec_clk   Decode pipeline flush as for ``mem_clk``, without the SDRAM power-up. ``SEG_MIN``
+          and the dec counters return to their reset values. Framing is part of the decode
+          pipeline, so its registers (``MAC_ADDR_LO``, ``MAC_ADDR_HI``, ``OBJECT_TIMEOUT``
+          and the receive counters) return to their reset values too.
+host_clk  The bridge and its packet output restart. The output queue is cleared, and the bridge
+          discards output queue entries up to the next ``OQ_OBJ_START``, so the object in
+          progress gets no OBJECT_END. Until then the decode pipeline waits on the full queue.
+          Events queued from ``mem_clk`` are lost. ``DOMAIN_RESET`` returns to 0, which releases
+          any domain held in reset by it.
+========  ======================================================================================
+
+No port accepts a transfer while the logic behind it is in reset. A register
+access to a domain in reset is answered at once with status 1, and an access
+in the first cycle after the reset ends is served normally.
+
+8. Budgets
+==========
+
+8.1 Rates
+---------
+
+The input rate is the requirements' 118 MB/s. A full storage frame carries
+1,484 payload bytes in 1,538 bytes on the wire (preamble 8, Ethernet header
+14, storage header 16, FCS 4, gap 12), which gives at most 120.6 MB/s at
+125 MB/s. The following table derives the main margins again.
+
+===================  ===========================================  ============================================  ======
+Resource             Capacity                                     Load                                          Margin
+===================  ===========================================  ============================================  ======
+SDRAM                32 bits x 133.33 MHz = 533 MB/s, 373 at 70%  118 write + 118 read + 18 reread = 254 MB/s   1.47
+SDRAM, worst reread  373 MB/s                                     118 + 118 + 118 = 354 MB/s                    1.05
+Host bridge          32 bits x 100 MHz = 400 MB/s                 320 MB/s plus one header in 256 words (0.4%)  1.25
+Commit               90 M tokens/s, 8 bytes a cycle = 720 MB/s    64 M tokens/s at 320 MB/s (5 bytes a token)   1.4
+Scanner              2 bytes x 90 MHz = 180 MB/s                  125 MB/s at line rate                         1.44
+Validators           2 x 90 M code length symbols/s               up to 113 M symbols/s on stored text          1.6
+===================  ===========================================  ============================================  ======
+
+The reread load of 18 MB/s is 15% of the input, an estimate that covers
+squashed segments and one burst past each stop point. The model measures 0.2%
+to 1.1% on compressed corpora and 31% when a gzip file is stored inside gzip
+(Section 8.4). In the worst case each false segment reads its whole staging
+and rereads approach the input rate, which is the second SDRAM row. Ring
+writes come first, so such data decodes more slowly and no input is lost.
+
+The lanes set the rate on large blocks. A lane that is not at the head stops
+when its staging is full, and the head lane then decodes the rest of its
+segment alone. For segments of T units and S units of staging, eight lanes
+reach at most the single-lane rate times T / (T - S). The following table
+applies this bound with S = 28,672 to the units per block and single-lane
+rates that the model measures (Section 8.4), against the model's own
+eight-lane figure.
+
+=============  ======  ===========  ==================  =====  =====
+Corpus         T       T / (T - S)  One lane in (MB/s)  Bound  Model
+=============  ======  ===========  ==================  =====  =====
+text_l1_m9     88,764  1.48         86                  127    127
+text_l6_m9     71,259  1.67         95                  159    146
+csv_l6_m9      75,107  1.62         89                  144    143
+hexdump_l6_m9  68,988  1.71         85                  145    145
+=============  ======  ===========  ==================  =====  =====
+
+8.2 Staging depth
+-----------------
+
+The requirements give each lane 13 EBR and 16 KB of staging, and they also
+require 320 MB/s of output at 2.7:1, which is 118 MB/s of input. The two
+figures contradict each other, and the external rate is kept. With 16,384
+units the bound of Section 8.1 gives 86 x 88,764 / 72,380 = 105 MB/s on
+text_l1_m9 and 95 x 71,259 / 54,875 = 123 MB/s on text_l6_m9, so the first
+misses the line rate and the second has a margin of 1.04 before any SDRAM
+latency. With 28,672 units the bounds are 127 and 159 MB/s. The staging
+therefore holds 28,672 units of 9 bits, which is 258,048 bits or exactly
+14 EBR of 512 x 36. The lane keeps 3 EBR for its input buffer and tables, so
+it takes 17 EBR instead of 13, and the design takes 172 EBR instead of 140.
+
+8.3 Segment queue and PAUSE
+---------------------------
+
+The 16-entry table cannot hold a large backlog. When the host stops reading
+for 20 ms, 2.4 MB arrives, and with 1 KB objects 115 objects start every
+millisecond, each taking four queue words. The queue asserts
+``seg_queue_high`` at 768 words, which is about 1.7 ms of 1 KB objects, and
+the DMA then requests PAUSE. A PAUSE takes effect within about 30 us (one
+frame being sent by each side and the crossings), during which about 3.5 KB
+arrives, or 4 objects (16 words), well inside the 256 words left. Lanes are
+limited at the first queued segment of their object (Section 4.4).
+
+The object timeout counter is held at zero while the card's own PAUSE is in
+force, so a PAUSE cannot end a healthy object.
+
+8.4 Measured rates
+------------------
+
+The bit-exact model gives the rates below at a 90 MHz decode clock
+(``python3 -m cheju_model report build/cases --jobs 3 --out
+build/model/report.rst``, run on 2026-12-20 at 16:24 UTC). Eight lanes take
+input as fast as the scanner, and the line columns take it at 118 MB/s.
+Rates are in MB/s, and the limit is the input port where eight lanes keep up
+with the line.
+
+====================  =====  ===========  ========  =========  =======  ========  ============  =====
+Corpus                Ratio  One lane in  Eight in  Eight out  Line in  Line out  SDRAM margin  Limit
+====================  =====  ===========  ========  =========  =======  ========  ============  =====
+csv_l6_m9             2.66   89           143       381        117      313       1.58          port
+hexdump_l6_m9         2.14   85           145       309        118      251       1.58          port
+literal_l6_m9         1.32   69           179       235        118      155       1.58          port
+multi_member_literal  1.31   67           179       236        118      155       1.57          port
+stored_gzip_inside    1.00   360          180       180        118      118       1.37          port
+stored_heavy          1.00   360          180       180        118      118       1.58          port
+fixed_only            2.20   96           96        212        96       212       1.58          lanes
+text_l1_m9            2.30   86           127       292        117      271       1.58          port
+text_l6_m9            2.69   95           146       394        118      317       1.58          port
+text_l9_m9            2.70   95           146       394        118      318       1.58          port
+====================  =====  ===========  ========  =========  =======  ========  ============  =====
+
+On the literal-heavy corpus the input port is the limit, as required, and so
+it is on every corpus except fixed-only streams. These give no candidates and
+run at one lane's rate with PAUSE holding the sender. The same run counts 947
+scan gaps on stored-heavy data when the scanner runs at 2 bytes a cycle and
+87 at line rate, against the zero that the validator budget assumes. The
+model's rates have no SDRAM latency, so they are upper bounds, and
+full-length Verilator runs of the RTL have not been made.
+
+9. Protocol models
+==================
+
+9.1 Models
+----------
+
+The ordering and replay rules were model-checked in Murphi before the
+arbiter RTL was written. ``formal/run.sh`` builds both models with rumur,
+compiles them with ``cc -O2 -mcx16`` and fails on any error, on a run longer
+than 5 minutes or on a missing tool. The segment protocol model
+(``formal/segment_protocol.m``) has framing and the DMA, the scanner, the
+arbiter, the lanes and commit exchange messages in any interleaving, and a
+message that a state does not expect is an error. The arbiter pipeline model
+(``formal/arbiter_pipeline.m``) steps the arbiter's tables, the lanes and
+commit one ``dec_clk`` cycle at a time with registered outputs, and with only
+the stalls that this specification states.
+
+The first object of both models has eight units: a wrapper header, three
+block headers, three data units and a trailer. Its candidates are the object
+start, two true block starts and one false start at a data unit, so two lanes
+share four segments. The protocol model adds a second object of four units
+whose start is a fifth segment. The segment table is reduced to 2 entries in
+the protocol model and 3 in the pipeline model, with a queue of 1, so that
+segments wait in the queue and two segments of one lane meet in the table.
+Reads are bursts of two units. A lane that starts at the false position may
+emit garbage, stop on an error or report a hit at any target. In the
+pipeline model the arbiter's search for a lane's next target ends in any
+later cycle, and an input that cannot change the next state is tried only
+at its idle value. Each model
+runs four streams, with the false start at either data unit and with or
+without a bad symbol in the first object.
+
+9.2 Checks and results
+----------------------
+
+Both models check that each committed token equals the sequential decode of
+the same units, so each unit is committed once and in order. They also check
+that each hit and pass names a live segment of the head's object and skips
+none, that no lane moves over a live segment start of its object that it was
+not given as its target, that one lane holds a segment, and that an object's
+end leaves no live segment of it. The pipeline model checks that the object
+can complete from any reachable state. The protocol model checks that no
+state other than the final one is stuck, and because each of its rules
+advances a counter, a position or the state of a segment, lane or read, its
+state graph has no cycle, so this is also a full deadlock check. The results
+below come from ``formal/run.sh`` on 2026-12-20 at 17:24 UTC.
+
+================  ==========  ===========  =====
+Model             States      Rules fired  Time
+================  ==========  ===========  =====
+segment protocol  10,277,889  50,535,424   91 s
+arbiter pipeline  45,936      1,421,879    58 s
+================  ==========  ===========  =====
+
+9.3 Rules found
+---------------
+
+Each rule in the table below was written because a model failed without it.
+``formal/variants.sh`` builds one copy of a model for each row, with that
+rule switched off by one of the model's constants (the generation check by
+editing its condition), runs the copies through ``formal/run.sh`` and fails
+unless all of them fail. The results below come from its run on 2026-12-20
+at 17:27 UTC.
+
+=========================================  =======  ==============================================
+Rule                                       Section  Result without it
+=========================================  =======  ==============================================
+table entries freed on squash              4.2      deadlock, head lane waits at a queued start
+limit bounded by a queued start after end  4.4      lane moves over a segment it was never told of
+target held across a squash                4.3      ``tgt_next`` with no target presented
+late segments of an ended object dropped   4.5      segment left live after its object's end
+same-cycle segment dropped at object end   4.5      segment left live after its object's end
+burst bytes used only below the limit      4.6      committed data differs from sequential decode
+scanner copy only after the ring write     4.6      committed data differs from sequential decode
+read data checked by generation            4.6      read data out of order
+target and limit from the same state       4.4      lane moves over a segment it was never told of
+first queued start loaded with the queue   4.2      lane moves over a segment it was never told of
+lane holds until the target changes        4.3      lane moves over a segment it was never told of
+no assignment of a segment squashed now    4.2      lane runs a squashed segment with no squash
+=========================================  =======  ==============================================
+
+The script also runs two further copies. One lets a lane resume a fixed
+cycle after ``tgt_next`` while the arbiter's search takes longer, and it
+fails as Section 4.3 states. The other lets lanes read only bursts that lie
+wholly below the limit. It deadlocks because the model's segments are closer
+than a burst, which is the case that the ``SEG_MIN`` floor of Section 4.6
+excludes. A copy of the one-object protocol model with its candidates two
+bursts apart and the same read rule passes (5,792,304 states, 2026-12-20 at
+16:47 UTC), and with two candidates in one burst it deadlocks. That copy is
+not kept in the repository.
+
+Three rules are kept although the models do not show them necessary. Targets
+and the queue bound of the limit are confined to the lane's own object, but
+at this size a lane of the first object stops at its end before any effect.
+Two segments of one lane are assigned in sequence order, but a lane is not
+busy with an older segment while two of its later ones wait.
+
+9.4 Not covered
+---------------
+
+The models leave out the following: more than two objects, more than one
+object in the pipeline model, member boundaries inside a segment, more than
+one read in flight per lane, lanes that move more than one unit a cycle,
+segments a burst or more apart, the 1,024-entry queue's mark and PAUSE, and
+the output side of commit. The ``SEG_MIN`` floor of 128 bytes covers the
+faster lanes and the wider spacing by the argument of Section 4.6, which is
+model-checked only on the one-object copy of Section 9.3. Generation wrap is not modelled, and it needs more than
+seven reassignments of one lane while one of its reads is in flight.
+
+Three decisions were taken to write the models. The frontier counts only
+events accepted in earlier cycles, the DMA serves each lane's reads in order,
+and the arbiter's search for the next target may take any number of cycles.
+The pipeline model also shows that a lane that waits a fixed cycle count
+after ``tgt_next`` fails against such a search (lane moves over a segment it
+was never told of) and passes against a search that always ends in one cycle
+(35,749 states, ``formal/run.sh`` on a copy, 2026-12-20 at 17:33 UTC).
+
+10. Second release
+==================
+
+The field upgrade accepts zlib-wrapped objects with preset dictionaries,
+checked by Adler-32 and loaded into the window from SDRAM before the first
+block. The host stores dictionaries in a 2 MB region at SDRAM byte address
+16 MB through the bridge. The lane that parses an FDICT header writes
+``CTL_DICT``, commit loads the dictionary into the window, and the member's
+output count starts from the dictionary length (ZLIB Compressed Data Format
+Specification version 3.3, section 2.2). A DICTID with no stored dictionary
+ends the object with ``ST_NO_DICT``.
+
+A full 32 KB dictionary takes 4,096 ``dec_clk`` cycles (45.5 us) of commit
+time and 32 KB of SDRAM reads per object, which adds 118 x D / C MB/s of reads
+for a dictionary of D bytes and objects of C compressed bytes. Small
+dictionary objects are therefore bound by SDRAM at 372 MB/s / (D + 2C). For
+1 KB objects and a 32 KB dictionary this is 372 x 10^6 / (32,768 + 2,048),
+or 10,700 objects a second and 11 MB/s of input, which is the dictionary
+object rate of the second release. Only the part of the dictionary that the
+object's deepest copy reaches must be loaded. The window, framing, SDRAM and
+host bridge units grow by a tenth at most, and the design closes again on the
+same device, pins, clocks and floorplan.
