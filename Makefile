@@ -98,6 +98,7 @@ bit: $(PNR_DIR)/seed$(SEED)/cheju_top.config
 # ============================================================================
 model:
 	bash $(ROOT)/formal/run.sh
+	bash $(ROOT)/formal/variants.sh
 
 cases:
 	$(PYTHON) $(ROOT)/tests/gen/make_cases.py --large $(BUILD)/cases
