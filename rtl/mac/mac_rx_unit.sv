@@ -22,6 +22,7 @@ module mac_rx_unit
 
   input  logic          pause_active,    // the card's own PAUSE is in force
   output logic          link_up,
+  output logic          rx_hold_reset,   // watchdog hold of the rx_clk domain
   output logic          evt_valid,
   output logic [7:0]    evt_code,
   output logic [31:0]   evt_obj_id,
@@ -36,5 +37,124 @@ module mac_rx_unit
   output logic [31:0]   reg_rdata,
   output logic [47:0]   mac_addr
 );
+
+  // ==========================================================================
+  // Receive resets
+  // ==========================================================================
+  // The buffer pointers clear only with the memory side, so a receive reset
+  // or a link loss keeps every committed frame. The receive logic takes its
+  // reset synchronously, so an assertion never splits a commit.
+  logic rx_clear, rx_logic_rst_async, rx_logic_rst;
+
+  reset_sync u_clear_sync (.clk(rx_clk), .rst_in(mem_rst), .rst_out(rx_clear));
+  reset_sync u_logic_sync (
+    .clk     (rx_clk),
+    .rst_in  (rx_rst | rx_hold_reset | mem_rst),
+    .rst_out (rx_logic_rst_async)
+  );
+
+  always_ff @(posedge rx_clk) rx_logic_rst <= rx_logic_rst_async;
+
+  // ==========================================================================
+  // Receive and frame buffer
+  // ==========================================================================
+  logic        buf_wr_en;
+  logic [12:0] buf_wr_addr, buf_rd_addr;
+  logic [17:0] buf_wr_data, buf_rd_data;
+  logic [12:0] read_count_gray, frames_gray;
+
+  mac_rx_frame u_receive (
+    .clk             (rx_clk),
+    .rst             (rx_logic_rst),
+    .clear           (rx_clear),
+    .rgmii_rxd       (rgmii_rxd),
+    .rgmii_rx_ctl    (rgmii_rx_ctl),
+    .buf_wr_en       (buf_wr_en),
+    .buf_wr_addr     (buf_wr_addr),
+    .buf_wr_data     (buf_wr_data),
+    .read_count_gray (read_count_gray),
+    .frames_gray     (frames_gray)
+  );
+
+  mac_frame_buffer u_buffer (
+    .wr_clk  (rx_clk),
+    .wr_en   (buf_wr_en),
+    .wr_addr (buf_wr_addr),
+    .wr_data (buf_wr_data),
+    .rd_clk  (mem_clk),
+    .rd_addr (buf_rd_addr),
+    .rd_data (buf_rd_data)
+  );
+
+  // ==========================================================================
+  // Memory side
+  // ==========================================================================
+  logic        item_valid, item_desc, item_last, item_take, reader_idle;
+  logic [9:0]  item_index;
+  logic [17:0] item_data;
+  logic        close_req, close_done;
+  logic [31:0] close_id;
+  logic [15:0] link_down_count;
+
+  mac_fb_reader u_reader (
+    .clk             (mem_clk),
+    .rst             (mem_rst),
+    .frames_gray     (frames_gray),
+    .read_count_gray (read_count_gray),
+    .buf_rd_addr     (buf_rd_addr),
+    .buf_rd_data     (buf_rd_data),
+    .item_valid      (item_valid),
+    .item_desc       (item_desc),
+    .item_last       (item_last),
+    .item_index      (item_index),
+    .item_data       (item_data),
+    .item_take       (item_take),
+    .idle            (reader_idle)
+  );
+
+  mac_framing u_framing (
+    .clk             (mem_clk),
+    .rst             (mem_rst),
+    .item_valid      (item_valid),
+    .item_desc       (item_desc),
+    .item_last       (item_last),
+    .item_index      (item_index),
+    .item_data       (item_data),
+    .item_take       (item_take),
+    .reader_idle     (reader_idle),
+    .st_entry        (st_entry),
+    .st_valid        (st_valid),
+    .st_ready        (st_ready),
+    .pause_active    (pause_active),
+    .close_req       (close_req),
+    .close_done      (close_done),
+    .close_id        (close_id),
+    .link_up         (link_up),
+    .link_down_count (link_down_count),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .mac_addr        (mac_addr)
+  );
+
+  mac_link_watchdog u_watchdog (
+    .rx_clk          (rx_clk),
+    .rx_rst          (rx_rst),
+    .clk             (mem_clk),
+    .rst             (mem_rst),
+    .rx_hold         (rx_hold_reset),
+    .link_up         (link_up),
+    .link_down_count (link_down_count),
+    .close_req       (close_req),
+    .close_done      (close_done),
+    .close_id        (close_id),
+    .evt_valid       (evt_valid),
+    .evt_code        (evt_code),
+    .evt_obj_id      (evt_obj_id),
+    .evt_ready       (evt_ready)
+  );
 
 endmodule

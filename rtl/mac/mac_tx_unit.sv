@@ -22,4 +22,149 @@ module mac_tx_unit
   output logic [31:0] reg_rdata
 );
 
+  // Preamble and SFD, 60 bytes of frame, FCS, then the minimum gap
+  localparam int DATA_START = 8;
+  localparam int FCS_START  = 68;
+  localparam int GAP_START  = 72;
+  localparam int FRAME_END  = 84;
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  logic [15:0] quanta_reg;
+  logic [31:0] frames_sent;
+  logic        frame_start;
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      quanta_reg  <= 16'hFFFF;
+      frames_sent <= '0;
+      reg_ack     <= 1'b0;
+      reg_rdata   <= '0;
+    end else begin
+      frames_sent <= frames_sent + 32'(frame_start);
+      reg_ack     <= reg_req;
+      if (reg_req) begin
+        if (reg_we && reg_addr == 12'h004) quanta_reg <= reg_wdata[15:0];
+        case (reg_addr)
+          12'h000: reg_rdata <= frames_sent;
+          12'h004: reg_rdata <= {16'd0, quanta_reg};
+          default: reg_rdata <= '0;
+        endcase
+      end
+    end
+
+  // ==========================================================================
+  // PAUSE scheduling
+  // ==========================================================================
+  // A quantum is 512 bit times, 64 cycles at 1 Gb/s. The frame is sent again
+  // when half the requested time has passed, while pause_req stays high.
+  logic        sending, partner_paused;
+  logic [6:0]  index;
+  logic [15:0] quanta;
+  logic [21:0] elapsed;
+  logic        refresh_due;
+
+  assign refresh_due = elapsed >= {1'b0, quanta, 5'd0};
+  assign frame_start = !sending && !tx_rst &&
+                       ((pause_req && (!partner_paused || refresh_due)) ||
+                        (!pause_req && partner_paused));
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      sending        <= 1'b0;
+      partner_paused <= 1'b0;
+      index          <= '0;
+      quanta         <= '0;
+      elapsed        <= '0;
+    end else begin
+      if (elapsed != '1) elapsed <= elapsed + 1'b1;
+
+      if (frame_start) begin
+        sending        <= 1'b1;
+        index          <= '0;
+        quanta         <= pause_req ? quanta_reg : 16'd0;
+        partner_paused <= pause_req && quanta_reg != 0;
+        elapsed        <= '0;
+      end else if (sending) begin
+        index <= index + 1'b1;
+        if (index == 7'(FRAME_END - 1)) sending <= 1'b0;
+      end
+    end
+
+  // ==========================================================================
+  // Frame bytes
+  // ==========================================================================
+  logic [7:0]  next_byte, byte_q, tx_byte;
+  logic        data_q, fcs_q, enable_q, tx_en;
+  logic [1:0]  fcs_lane;
+  logic [31:0] crc, crc_next;
+  logic [5:0]  offset;
+
+  assign offset = 6'(index - 7'(DATA_START));
+
+  always_comb begin
+    next_byte = 8'h00;
+    if (index < 7'(DATA_START - 1))
+      next_byte = 8'h55;
+    else if (index == 7'(DATA_START - 1))
+      next_byte = 8'hD5;
+    else if (index < 7'(FCS_START))
+      case (offset)
+        6'd0:    next_byte = 8'h01;
+        6'd1:    next_byte = 8'h80;
+        6'd2:    next_byte = 8'hC2;
+        6'd5:    next_byte = 8'h01;
+        6'd6:    next_byte = mac_addr[47:40];
+        6'd7:    next_byte = mac_addr[39:32];
+        6'd8:    next_byte = mac_addr[31:24];
+        6'd9:    next_byte = mac_addr[23:16];
+        6'd10:   next_byte = mac_addr[15:8];
+        6'd11:   next_byte = mac_addr[7:0];
+        6'd12:   next_byte = 8'h88;
+        6'd13:   next_byte = 8'h08;
+        6'd15:   next_byte = 8'h01;
+        6'd16:   next_byte = quanta[15:8];
+        6'd17:   next_byte = quanta[7:0];
+        default: next_byte = 8'h00;
+      endcase
+  end
+
+  mac_crc32_byte u_crc (.crc_in(crc), .data(byte_q), .crc_out(crc_next));
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      byte_q   <= '0;
+      data_q   <= 1'b0;
+      fcs_q    <= 1'b0;
+      fcs_lane <= '0;
+      enable_q <= 1'b0;
+      crc      <= '1;
+      tx_byte  <= '0;
+      tx_en    <= 1'b0;
+    end else begin
+      byte_q   <= next_byte;
+      data_q   <= sending && index >= 7'(DATA_START) && index < 7'(FCS_START);
+      fcs_q    <= sending && index >= 7'(FCS_START) && index < 7'(GAP_START);
+      fcs_lane <= index[1:0];
+      enable_q <= sending && index < 7'(GAP_START);
+
+      if (!sending || index < 7'(DATA_START)) crc <= '1;
+      else if (data_q)                         crc <= crc_next;
+
+      tx_byte <= fcs_q ? ~crc[8*fcs_lane +: 8] : byte_q;
+      tx_en   <= enable_q;
+    end
+
+  // ==========================================================================
+  // RGMII output cells
+  // ==========================================================================
+  // Clock edges line up with data, the PHY adds the delay
+  mac_ddr_out #(.WIDTH(6)) u_pins (
+    .clk    (tx_clk),
+    .first  ({1'b1, tx_en, tx_byte[3:0]}),
+    .second ({1'b0, tx_en, tx_byte[7:4]}),
+    .pad    ({rgmii_txc, rgmii_tx_ctl, rgmii_txd})
+  );
+
 endmodule

@@ -1,0 +1,546 @@
+// ============================================================================
+// mac_framing.sv : frame filter, object rules and stream packing
+// ============================================================================
+
+module mac_framing
+  import cheju_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+
+  // Fetched frames
+  input  logic          item_valid,
+  input  logic          item_desc,
+  input  logic          item_last,
+  input  logic [9:0]    item_index,
+  input  logic [17:0]   item_data,
+  output logic          item_take,
+  input  logic          reader_idle,
+
+  // Staged stream
+  output stream_entry_t st_entry,
+  output logic          st_valid,
+  input  logic          st_ready,
+
+  input  logic          pause_active,
+
+  // Link loss close, from the watchdog
+  input  logic          close_req,
+  output logic          close_done,     // one-cycle pulse
+  output logic [31:0]   close_id,       // object ended, or all ones
+  input  logic          link_up,
+  input  logic [15:0]   link_down_count,
+
+  // Registers
+  input  logic          reg_req,
+  input  logic          reg_we,
+  input  logic [11:0]   reg_addr,
+  input  logic [31:0]   reg_wdata,
+  output logic          reg_ack,
+  output logic [31:0]   reg_rdata,
+  output logic [47:0]   mac_addr
+);
+
+  localparam logic [15:0] ETHERTYPE   = 16'h88B5;
+  localparam int          MAX_PAYLOAD = 1484;
+  localparam int          HEADER_END  = 14;      // pair holding frame bytes 28 and 29
+
+  // ==========================================================================
+  // Registers and counters
+  // ==========================================================================
+  logic [31:0] object_timeout;
+  logic [31:0] count_frames, count_fcs, count_dropped;
+  logic [31:0] count_opened, count_cut, count_discarded;
+  logic        inc_frames, inc_fcs, inc_opened, inc_cut, inc_discarded;
+  logic [5:0]  inc_dropped;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      mac_addr       <= 48'h02_00_00_00_00_01;
+      object_timeout <= 32'd133333;
+      reg_ack        <= 1'b0;
+      reg_rdata      <= '0;
+    end else begin
+      reg_ack <= 1'b0;
+      if (reg_req && reg_addr[11:8] == 4'h0) begin
+        reg_ack <= 1'b1;
+        if (reg_we)
+          case (reg_addr[7:2])
+            6'h00: mac_addr[31:0]  <= reg_wdata;
+            6'h01: mac_addr[47:32] <= reg_wdata[15:0];
+            6'h02: object_timeout  <= reg_wdata;
+            default: ;
+          endcase
+        case (reg_addr[7:2])
+          6'h00:   reg_rdata <= mac_addr[31:0];
+          6'h01:   reg_rdata <= {16'd0, mac_addr[47:32]};
+          6'h02:   reg_rdata <= object_timeout;
+          6'h03:   reg_rdata <= count_frames;
+          6'h04:   reg_rdata <= count_fcs;
+          6'h05:   reg_rdata <= count_dropped;
+          6'h06:   reg_rdata <= {link_down_count, 15'd0, link_up};
+          6'h07:   reg_rdata <= count_opened;
+          6'h08:   reg_rdata <= count_cut;
+          6'h09:   reg_rdata <= count_discarded;
+          default: reg_rdata <= '0;
+        endcase
+      end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      count_frames    <= '0;
+      count_fcs       <= '0;
+      count_dropped   <= '0;
+      count_opened    <= '0;
+      count_cut       <= '0;
+      count_discarded <= '0;
+    end else begin
+      count_frames    <= count_frames    + 32'(inc_frames);
+      count_fcs       <= count_fcs       + 32'(inc_fcs);
+      count_dropped   <= count_dropped   + 32'(inc_dropped);
+      count_opened    <= count_opened    + 32'(inc_opened);
+      count_cut       <= count_cut       + 32'(inc_cut);
+      count_discarded <= count_discarded + 32'(inc_discarded);
+    end
+
+  // ==========================================================================
+  // Output queue
+  // ==========================================================================
+  localparam int OUT_DEPTH = 4;
+
+  stream_entry_t out_mem [0:OUT_DEPTH-1];
+  stream_entry_t emit_entry;
+  logic          emit, out_room;
+  logic [1:0]    out_wr, out_rd;
+  logic [2:0]    out_count;
+  logic          out_pop;
+
+  assign out_room = out_count != 3'(OUT_DEPTH);
+  assign out_pop  = st_valid && st_ready;
+  assign st_valid = out_count != 0;
+  assign st_entry = out_mem[out_rd];
+
+  always_ff @(posedge clk)
+    if (emit) out_mem[out_wr] <= emit_entry;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      out_wr    <= '0;
+      out_rd    <= '0;
+      out_count <= '0;
+    end else begin
+      if (emit)    out_wr <= out_wr + 1'b1;
+      if (out_pop) out_rd <= out_rd + 1'b1;
+      out_count <= out_count + 3'(emit) - 3'(out_pop);
+    end
+
+  // ==========================================================================
+  // Frame parse and object rules
+  // ==========================================================================
+  typedef enum logic [3:0] {
+    S_IDLE, S_HEADER, S_DECIDE, S_CLOSE_FLUSH, S_CLOSE_END, S_OPEN, S_NEW_END,
+    S_PAYLOAD, S_LAST_FLUSH, S_LAST_END, S_SKIP
+  } state_t;
+
+  typedef enum logic [1:0] {AFTER_IDLE, AFTER_OPEN, AFTER_SKIP, AFTER_LINK} after_t;
+
+  state_t      state;
+  after_t      after_close;
+  logic [7:0]  close_status;
+  logic        close_served;
+
+  // Frame fields
+  logic [10:0] frame_length;
+  logic        frame_done;
+  logic        addr_match, type_match;
+  logic [7:0]  version, flags;
+  logic [15:0] payload_length;
+  logic [31:0] frame_id, frame_offset;
+  logic        same_open, same_remembered, offset_match, offset_zero;
+  logic [10:0] payload_left;
+  logic        payload_two, payload_end, fits;
+  logic        end_new;
+
+  // Object state
+  logic        open, discard_mode, remembered_valid;
+  logic [31:0] open_id, remembered_id, received;
+
+  // Packer
+  logic [23:0] acc;
+  logic [1:0]  acc_count;
+  logic [7:0]  byte_low, byte_high;
+  logic [1:0]  take_bytes;
+  logic [2:0]  total;
+  logic [39:0] merged;
+  logic        word_ready;
+
+  // Timeout
+  logic [31:0] timer;
+  logic        timer_clear, timed_out;
+
+  logic        accept;
+  state_t      after_frame;
+
+  always_comb
+    if (frame_done) after_frame = S_IDLE;
+    else            after_frame = S_SKIP;
+
+  assign byte_low   = item_data[7:0];
+  assign byte_high  = item_data[16:9];
+  assign take_bytes = payload_two ? 2'd2 : 2'd1;
+  assign total      = 3'(acc_count) + 3'(take_bytes);
+  assign merged     = {16'd0, acc} | ({24'd0, (take_bytes == 2'd2) ? byte_high : 8'd0, byte_low} << (8 * acc_count));
+  assign word_ready = total >= 3'd4;
+
+  assign accept = addr_match && type_match && version == 8'd1 && fits;
+
+  function automatic stream_entry_t entry(input logic [2:0] tag, input logic [28:0] aux,
+                                          input logic [31:0] data);
+    entry.tag  = tag;
+    entry.aux  = aux;
+    entry.data = data;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Item handling and entry emission
+  // --------------------------------------------------------------------------
+  always_comb begin
+    item_take  = 1'b0;
+    emit       = 1'b0;
+    emit_entry = entry(SE_DATA, '0, '0);
+
+    case (state)
+      S_IDLE, S_HEADER, S_SKIP:
+        item_take = item_valid;
+      S_PAYLOAD:
+        item_take = item_valid && (!word_ready || out_room);
+      default: ;
+    endcase
+
+    case (state)
+      S_CLOSE_FLUSH, S_LAST_FLUSH: begin
+        emit       = out_room && acc_count != 0;
+        emit_entry = entry(SE_DATA, 29'(acc_count - 2'd1), {8'd0, acc});
+      end
+      S_CLOSE_END: begin
+        emit       = out_room;
+        emit_entry = entry(SE_OBJ_END, '0, {24'd0, close_status});
+      end
+      S_LAST_END: begin
+        emit       = out_room;
+        emit_entry = entry(SE_OBJ_END, '0, {24'd0, ST_OK});
+      end
+      S_OPEN: begin
+        emit       = out_room;
+        emit_entry = entry(flags[3:2] == 2'd1 ? SE_OBJ_ZLIB : SE_OBJ_GZIP, '0, frame_id);
+      end
+      S_NEW_END: begin
+        emit       = out_room;
+        emit_entry = entry(SE_OBJ_END, '0, {24'd0, ST_FRAME_LOSS});
+      end
+      S_PAYLOAD: begin
+        emit       = item_valid && word_ready && out_room;
+        emit_entry = entry(SE_DATA, 29'd3, merged[31:0]);
+      end
+      default: ;
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state            <= S_IDLE;
+      after_close      <= AFTER_IDLE;
+      close_status     <= ST_OK;
+      close_served     <= 1'b0;
+      close_done       <= 1'b0;
+      close_id         <= '1;
+      frame_done       <= 1'b0;
+      frame_length     <= '0;
+      addr_match       <= 1'b0;
+      type_match       <= 1'b0;
+      version          <= '0;
+      flags            <= '0;
+      payload_length   <= '0;
+      frame_id         <= '0;
+      frame_offset     <= '0;
+      fits             <= 1'b0;
+      payload_two      <= 1'b0;
+      payload_end      <= 1'b0;
+      same_open        <= 1'b0;
+      same_remembered  <= 1'b0;
+      offset_match     <= 1'b0;
+      offset_zero      <= 1'b0;
+      open             <= 1'b0;
+      open_id          <= '0;
+      // A flush leaves every non-FIRST frame discarded until a FIRST frame
+      discard_mode     <= 1'b1;
+      remembered_valid <= 1'b0;
+      remembered_id    <= '0;
+      received         <= '0;
+      acc              <= '0;
+      acc_count        <= '0;
+      end_new          <= 1'b0;
+      payload_left     <= '0;
+      inc_frames       <= 1'b0;
+      inc_fcs          <= 1'b0;
+      inc_dropped      <= '0;
+      inc_opened       <= 1'b0;
+      inc_cut          <= 1'b0;
+      inc_discarded    <= 1'b0;
+      timer_clear      <= 1'b0;
+    end else begin
+      close_done    <= 1'b0;
+      inc_frames    <= 1'b0;
+      inc_fcs       <= 1'b0;
+      inc_dropped   <= '0;
+      inc_opened    <= 1'b0;
+      inc_cut       <= 1'b0;
+      inc_discarded <= 1'b0;
+      timer_clear   <= 1'b0;
+
+      if (!close_req) close_served <= 1'b0;
+
+      if (item_take && item_last) frame_done <= 1'b1;
+
+      case (state)
+        // ----------------------------------------------------------------
+        S_IDLE:
+          // A frame still in the buffer is taken before the timeout acts
+          if (timed_out && open && reader_idle) begin
+            close_status <= ST_FRAME_LOSS;
+            after_close  <= AFTER_IDLE;
+            state        <= S_CLOSE_FLUSH;
+          end else if (close_req && !close_served && reader_idle) begin
+            close_served <= 1'b1;
+            if (open) begin
+              close_status <= ST_LINK_DOWN;
+              after_close  <= AFTER_LINK;
+              close_id     <= open_id;
+              state        <= S_CLOSE_FLUSH;
+            end else begin
+              close_id   <= '1;
+              close_done <= 1'b1;
+            end
+          end else if (item_take && item_desc) begin
+            frame_length <= item_data[10:0];
+            frame_done   <= 1'b0;
+            addr_match   <= 1'b1;
+            inc_fcs      <= item_data[12:11] == 2'd1;
+            inc_dropped  <= 6'(item_data[17:13]) + 6'(item_data[12:11] >= 2'd2);
+            if (item_data[12:11] == 2'd0) state <= S_HEADER;
+          end
+
+        // ----------------------------------------------------------------
+        S_HEADER:
+          if (item_take) begin
+            case (item_index)
+              10'd0: addr_match <= addr_match && {byte_low, byte_high} == mac_addr[47:32];
+              10'd1: addr_match <= addr_match && {byte_low, byte_high} == mac_addr[31:16];
+              10'd2: addr_match <= addr_match && {byte_low, byte_high} == mac_addr[15:0];
+              10'd6: type_match <= {byte_low, byte_high} == ETHERTYPE;
+              10'd7: {version, flags} <= {byte_low, byte_high};
+              10'd8: payload_length <= {byte_low, byte_high};
+              10'd9: frame_id[31:16] <= {byte_low, byte_high};
+              10'd10: frame_id[15:0] <= {byte_low, byte_high};
+              10'd11: frame_offset[31:16] <= {byte_low, byte_high};
+              10'd12: frame_offset[15:0] <= {byte_low, byte_high};
+              default: ;
+            endcase
+
+            if (item_index == 10'(HEADER_END)) begin
+              fits            <= payload_length <= 16'(MAX_PAYLOAD) &&
+                                 {1'b0, payload_length} + 17'd34 <= {6'd0, frame_length};
+              same_open       <= open && frame_id == open_id;
+              same_remembered <= remembered_valid && frame_id == remembered_id;
+              offset_match    <= frame_offset == received;
+              offset_zero     <= frame_offset == 32'd0;
+              state           <= S_DECIDE;
+            end else if (item_last) begin
+              // Shorter than a storage header
+              inc_dropped <= 6'd1;
+              state       <= S_IDLE;
+            end
+          end
+
+        // ----------------------------------------------------------------
+        S_DECIDE: begin
+          payload_left <= payload_length[10:0];
+          payload_two  <= payload_length >= 16'd2;
+          payload_end  <= payload_length <= 16'd2;
+          end_new      <= 1'b0;
+          if (!accept) begin
+            inc_dropped <= 6'd1;
+            state       <= after_frame;
+          end else begin
+            inc_frames <= 1'b1;
+            if (flags[0]) begin
+              // Rule 1. A nonzero offset makes the frame a stray for rule 6,
+              // judged after the open object has been cut.
+              discard_mode <= 1'b0;
+              end_new      <= !offset_zero;
+              if (!offset_zero && (open ? same_open : same_remembered))
+                inc_discarded <= 1'b1;
+              if (open) begin
+                close_status <= ST_FRAME_LOSS;
+                state        <= S_CLOSE_FLUSH;
+                if (!offset_zero && same_open) after_close <= AFTER_SKIP;
+                else                           after_close <= AFTER_OPEN;
+              end else if (!offset_zero && same_remembered)
+                state <= after_frame;
+              else
+                state <= S_OPEN;
+            end else if (discard_mode) begin
+              // Rule 7
+              inc_discarded <= 1'b1;
+              state         <= after_frame;
+            end else if (same_open) begin
+              if (offset_match) begin
+                // Rules 2 and 3
+                received    <= received + 32'(payload_length);
+                timer_clear <= 1'b1;
+                if (payload_length != 0) state <= S_PAYLOAD;
+                else if (flags[1])       state <= S_LAST_FLUSH;
+                else                     state <= after_frame;
+              end else begin
+                // Rule 2, and the frame itself counts as discarded
+                inc_discarded <= 1'b1;
+                close_status  <= ST_FRAME_LOSS;
+                after_close   <= AFTER_SKIP;
+                state         <= S_CLOSE_FLUSH;
+              end
+            end else if (open) begin
+              // Rule 4, then rule 6 for an id that cannot be the one just cut
+              end_new      <= 1'b1;
+              close_status <= ST_FRAME_LOSS;
+              after_close  <= AFTER_OPEN;
+              state        <= S_CLOSE_FLUSH;
+            end else if (same_remembered) begin
+              inc_discarded <= 1'b1;
+              state         <= after_frame;
+            end else begin
+              end_new <= 1'b1;
+              state   <= S_OPEN;
+            end
+          end
+        end
+
+        // ----------------------------------------------------------------
+        S_CLOSE_FLUSH:
+          if (acc_count == 0)
+            state <= S_CLOSE_END;
+          else if (emit) begin
+            acc       <= '0;
+            acc_count <= '0;
+            state     <= S_CLOSE_END;
+          end
+
+        S_CLOSE_END:
+          if (emit) begin
+            open             <= 1'b0;
+            remembered_valid <= 1'b1;
+            remembered_id    <= open_id;
+            inc_cut          <= 1'b1;
+            case (after_close)
+              AFTER_OPEN: state <= S_OPEN;
+              AFTER_SKIP: state <= after_frame;
+              AFTER_LINK: begin
+                close_done <= 1'b1;
+                state      <= S_IDLE;
+              end
+              default:    state <= S_IDLE;
+            endcase
+          end
+
+        // ----------------------------------------------------------------
+        S_OPEN:
+          if (emit) begin
+            open        <= 1'b1;
+            open_id     <= frame_id;
+            inc_opened  <= 1'b1;
+            timer_clear <= 1'b1;
+            acc         <= '0;
+            acc_count   <= '0;
+            if (end_new)
+              state <= S_NEW_END;
+            else begin
+              received <= 32'(payload_length);
+              if (payload_length != 0) state <= S_PAYLOAD;
+              else if (flags[1])       state <= S_LAST_END;
+              else                     state <= after_frame;
+            end
+          end
+
+        S_NEW_END:
+          if (emit) begin
+            open             <= 1'b0;
+            remembered_valid <= 1'b1;
+            remembered_id    <= frame_id;
+            inc_cut          <= 1'b1;
+            state            <= after_frame;
+          end
+
+        // ----------------------------------------------------------------
+        S_PAYLOAD:
+          if (item_take) begin
+            if (word_ready) begin
+              acc       <= {16'd0, merged[39:32]};
+              acc_count <= 2'(total - 3'd4);
+            end else begin
+              acc       <= merged[23:0];
+              acc_count <= 2'(total);
+            end
+            // Flags for the count two bytes on, which is the next count
+            // whenever the payload goes on
+            payload_left <= payload_left - 11'(take_bytes);
+            payload_two  <= payload_left >= 11'd4;
+            payload_end  <= payload_left <= 11'd4;
+            if (payload_end) begin
+              if (flags[1])       state <= S_LAST_FLUSH;
+              else if (item_last) state <= S_IDLE;
+              else                state <= S_SKIP;
+            end
+          end
+
+        S_LAST_FLUSH:
+          if (acc_count == 0)
+            state <= S_LAST_END;
+          else if (emit) begin
+            acc       <= '0;
+            acc_count <= '0;
+            state     <= S_LAST_END;
+          end
+
+        S_LAST_END:
+          if (emit) begin
+            open  <= 1'b0;
+            state <= after_frame;
+          end
+
+        // ----------------------------------------------------------------
+        S_SKIP:
+          if (item_take && item_last) state <= S_IDLE;
+
+        default: state <= S_IDLE;
+      endcase
+    end
+
+  // ==========================================================================
+  // Object timeout
+  // ==========================================================================
+  // The count stands at zero while the card's own PAUSE holds the sender.
+  // A timeout of zero never fires.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      timer     <= '0;
+      timed_out <= 1'b0;
+    end else begin
+      if (!open || pause_active || timer_clear) timer <= '0;
+      else if (timer != '1)                     timer <= timer + 1'b1;
+      timed_out <= open && !timer_clear && object_timeout != 0 && timer >= object_timeout;
+    end
+
+endmodule

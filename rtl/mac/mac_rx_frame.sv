@@ -1,0 +1,240 @@
+// ============================================================================
+// mac_rx_frame.sv : RGMII receive, FCS check and frame buffer writes
+// ============================================================================
+
+module mac_rx_frame (
+  input  logic        clk,
+  input  logic        rst,              // synchronous, drops a partial frame
+  input  logic        clear,            // asynchronous, empties the buffer
+
+  input  logic [3:0]  rgmii_rxd,
+  input  logic        rgmii_rx_ctl,
+
+  output logic        buf_wr_en,
+  output logic [12:0] buf_wr_addr,
+  output logic [17:0] buf_wr_data,
+
+  input  logic [12:0] read_count_gray,  // pairs released by the reader, mem_clk
+  output logic [12:0] frames_gray       // frames committed, toward mem_clk
+);
+
+  localparam int          PAIRS      = 6144;
+  localparam int          MAX_BYTES  = 1536;
+  localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
+
+  localparam logic [1:0] DESC_GOOD     = 2'd0;
+  localparam logic [1:0] DESC_BAD      = 2'd1;
+  localparam logic [1:0] DESC_NO_ROOM  = 2'd2;
+  localparam logic [1:0] DESC_TOO_LONG = 2'd3;
+
+  function automatic logic [12:0] gray_to_bin(input logic [12:0] g);
+    logic [12:0] b;
+    b[12] = g[12];
+    for (int i = 11; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  function automatic logic [12:0] wrap_add(input logic [12:0] addr, input logic [12:0] step);
+    logic [13:0] sum;
+    sum = {1'b0, addr} + {1'b0, step};
+    return (sum >= 14'(PAIRS)) ? 13'(sum - 14'(PAIRS)) : sum[12:0];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Input cells and byte assembly
+  // --------------------------------------------------------------------------
+  logic [4:0] pin_rise, pin_fall;
+  logic [7:0] rx_byte;
+  logic       rx_dv, rx_er;
+
+  mac_ddr_in #(.WIDTH(5)) u_pins (
+    .clk  (clk),
+    .pad  ({rgmii_rx_ctl, rgmii_rxd}),
+    .rise (pin_rise),
+    .fall (pin_fall)
+  );
+
+  // RX_CTL carries DV on the rising edge and DV xor ER on the falling edge
+  always_ff @(posedge clk) begin
+    rx_byte <= {pin_fall[3:0], pin_rise[3:0]};
+    rx_dv   <= pin_rise[4];
+    rx_er   <= pin_rise[4] ^ pin_fall[4];
+  end
+
+  // --------------------------------------------------------------------------
+  // Space left, from the reader's count
+  // --------------------------------------------------------------------------
+  (* keep *) logic [12:0] read_gray_meta;
+  logic [12:0] read_gray_sync, read_count;
+
+  always_ff @(posedge clk or posedge clear)
+    if (clear) begin
+      read_gray_meta <= '0;
+      read_gray_sync <= '0;
+      read_count     <= '0;
+    end else begin
+      read_gray_meta <= read_count_gray;
+      read_gray_sync <= read_gray_meta;
+      read_count     <= gray_to_bin(read_gray_sync);
+    end
+
+  // --------------------------------------------------------------------------
+  // Committed position
+  // --------------------------------------------------------------------------
+  // Kept through a receive reset, so a link loss drops only the partial frame.
+  logic [12:0] commit_count, commit_addr, commit_frames;
+  logic [12:0] next_count, next_addr;
+  logic        commit;
+
+  always_ff @(posedge clk or posedge clear)
+    if (clear) begin
+      commit_count  <= '0;
+      commit_addr   <= '0;
+      commit_frames <= '0;
+      frames_gray   <= '0;
+    end else if (commit) begin
+      commit_count  <= next_count;
+      commit_addr   <= next_addr;
+      commit_frames <= commit_frames + 1'b1;
+      frames_gray   <= (commit_frames + 1'b1) ^ ((commit_frames + 1'b1) >> 1);
+    end
+
+  // --------------------------------------------------------------------------
+  // Frame receive
+  // --------------------------------------------------------------------------
+  typedef enum logic [2:0] {S_IDLE, S_PREAMBLE, S_DISCARD, S_FRAME, S_DESCRIBE, S_COMMIT} state_t;
+
+  state_t      state;
+  logic [31:0] crc, crc_next;
+  logic [11:0] length;
+  logic [12:0] write_count, write_addr;
+  logic [7:0]  low_byte;
+  logic        bad, no_room, too_long;
+  logic [4:0]  missed;
+  logic [1:0]  status;
+  logic        room_for_start, room_for_pair;
+
+  mac_crc32_byte u_crc (.crc_in(crc), .data(rx_byte), .crc_out(crc_next));
+
+  // Registered a cycle ahead, so the pair check keeps one pair in hand for a
+  // write made since. A frame needs a preamble byte before its SFD, which
+  // gives the start check a cycle to see the latest commit.
+  always_ff @(posedge clk or posedge clear)
+    if (clear) begin
+      room_for_start <= 1'b0;
+      room_for_pair  <= 1'b0;
+    end else begin
+      room_for_start <= 13'(commit_count - read_count) < 13'(PAIRS);
+      room_for_pair  <= 13'(write_count - read_count) < 13'(PAIRS - 1);
+    end
+
+  always_comb begin
+    if (too_long)                              status = DESC_TOO_LONG;
+    else if (no_room)                          status = DESC_NO_ROOM;
+    else if (bad || crc != CRC_RESIDUE)        status = DESC_BAD;
+    else                                       status = DESC_GOOD;
+  end
+
+  // The commit lands at the edge that leaves S_COMMIT, so a frame starting
+  // at once already sees the new position
+  assign commit = state == S_COMMIT;
+
+  always_ff @(posedge clk) begin
+    buf_wr_en <= 1'b0;
+
+    if (rst) begin
+      state  <= S_IDLE;
+      missed <= '0;
+    end else begin
+      case (state)
+        S_IDLE:
+          if (!rx_dv)
+            state <= S_IDLE;
+          else if (rx_byte == 8'h55 && !rx_er)
+            state <= S_PREAMBLE;
+          else
+            state <= S_DISCARD;
+
+        S_PREAMBLE:
+          if (!rx_dv)
+            state <= S_IDLE;
+          else if (rx_byte == 8'hD5) begin
+            if (room_for_start) begin
+              state       <= S_FRAME;
+              crc         <= '1;
+              length      <= '0;
+              bad         <= rx_er;
+              no_room     <= 1'b0;
+              too_long    <= 1'b0;
+              write_count <= commit_count + 1'b1;
+              write_addr  <= wrap_add(commit_addr, 13'd1);
+            end else begin
+              state  <= S_DISCARD;
+              missed <= missed + {4'd0, missed != 5'd31};
+            end
+          end else if (rx_byte == 8'h55 && !rx_er)
+            state <= S_PREAMBLE;
+          else
+            state <= S_DISCARD;
+
+        S_DISCARD:
+          if (!rx_dv) state <= S_IDLE;
+
+        S_FRAME:
+          if (rx_dv) begin
+            crc    <= crc_next;
+            bad    <= bad | rx_er;
+            length <= length + {11'd0, !length[11]};
+            if (length == 12'(MAX_BYTES))
+              too_long <= 1'b1;
+            else if (!length[0])
+              low_byte <= rx_byte;
+            else if (!room_for_pair)
+              no_room <= 1'b1;
+            else if (!no_room) begin
+              buf_wr_en   <= 1'b1;
+              buf_wr_addr <= write_addr;
+              buf_wr_data <= {1'b0, rx_byte, 1'b0, low_byte};
+              write_count <= write_count + 1'b1;
+              write_addr  <= wrap_add(write_addr, 13'd1);
+            end
+          end else begin
+            state <= S_DESCRIBE;
+            // Odd length: the last byte goes out alone
+            if (length[0] && !too_long && !no_room) begin
+              if (room_for_pair) begin
+                buf_wr_en   <= 1'b1;
+                buf_wr_addr <= write_addr;
+                buf_wr_data <= {9'd0, 1'b0, low_byte};
+                write_count <= write_count + 1'b1;
+                write_addr  <= wrap_add(write_addr, 13'd1);
+              end else
+                no_room <= 1'b1;
+            end
+          end
+
+        S_DESCRIBE: begin
+          // Descriptor in the pair reserved ahead of the frame
+          buf_wr_en   <= 1'b1;
+          buf_wr_addr <= commit_addr;
+          buf_wr_data <= {missed, status, (status == DESC_GOOD) ? length[10:0] : 11'd0};
+          missed      <= '0;
+          if (status == DESC_GOOD) begin
+            next_count <= write_count;
+            next_addr  <= write_addr;
+          end else begin
+            next_count <= commit_count + 1'b1;
+            next_addr  <= wrap_add(commit_addr, 13'd1);
+          end
+          state <= S_COMMIT;
+        end
+
+        S_COMMIT:
+          state <= S_IDLE;
+
+        default: state <= S_IDLE;
+      endcase
+    end
+  end
+
+endmodule
