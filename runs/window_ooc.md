@@ -1,0 +1,60 @@
+# Window and Copy Engine Out-of-Context Runs
+
+## 1. Design
+
+The window (`rtl/window/window_copy.sv`) holds the last 32,768 committed bytes in 16 block RAMs of 2048 x 9, interleaved on address bits [3:0]. Any 8 consecutive addresses fall in 8 different banks, so one beat can write 8 bytes and read 8 bytes at any alignment. The ninth bit of each bank is unused.
+
+A command passes a one-entry register and is cut into beats. A literal command is one beat of 1 to 4 bytes, a match is one beat per 8 bytes of its length, and a marker is one beat without bytes. Each beat then moves through four stages.
+
+| Stage | Work |
+|---|---|
+| A | bank rows for the source bytes, shadow or block RAM choice per bank, source bank for each destination bank |
+| B | block RAM read data registered |
+| C | source bytes selected, destination bytes formed, shadow registers written |
+| D | block RAM write, packing into output entries |
+
+The source position of a beat is kept in a register (`source`, the write position minus the distance), so the bank addressing starts from flip-flops.
+
+A byte written by stage D reaches the block RAM one clock after the beat leaves stage C. The three beats ahead of a beat in stage A are therefore not yet visible to its read, which covers at most 24 bytes. Each bank keeps its last two written bytes in registers, one for address bit 4 clear and one for it set, which gives a 32-byte copy of the most recent bytes. A source byte at distance 32 or less is taken from these registers, and a byte further back from the block RAM. For a distance below 8, destination slot j of a beat takes source byte j mod distance, so the beat repeats the pattern that ends at its own start. A distance of 32,768 reads the address that the same beat overwrites three clocks later, so it sees the old byte.
+
+Output bytes are packed into OQ_DATA entries of 8 bytes. A partial entry leaves before a marker, or after 16 clocks without a new byte. A marker blocks further beats until it has left the packer, and a beat is issued only while the 16-entry output queue can take every entry that the beats in flight can still produce. Nothing after stage A stalls. The dictionary read port is driven idle (`dict_rd_valid` low), and CMD_DICT entries and unknown opcodes are consumed without effect.
+
+## 2. Flow
+
+Every run used one command from the repository root on 2026-12-20, with yosys 0.69 and nextpnr-ecp5 0.11.1, three seeds side by side.
+
+```
+OUT=build/<run directory> flow/ooc/window_ooc.sh
+```
+
+The script runs `synth_ecp5 -abc9` and then `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120` for seeds 1, 2 and 3. The target is a third above the 90 MHz decode clock.
+
+## 3. Results
+
+The table lists the three runs in order. Resources are yosys cell counts, and Fmax is the nextpnr figure for seeds 1, 2 and 3.
+
+| Run | Change before the run | LUT4 | PFUMX | CCU2C | FF | LUT RAM | EBR | Fmax (MHz) |
+|---|---|---|---|---|---|---|---|---|
+| 1 | first complete window | 3,128 | 567 | 276 | 2,309 | 18 | 16 | 98.5 / 98.6 / 101.4 |
+| 2 | remainder table, short compare for the shadow choice | 3,281 | 691 | 110 | 2,309 | 18 | 16 | 115.3 / 104.2 / 115.0 |
+| 3 | source position registered | 3,274 | 669 | 125 | 2,324 | 18 | 16 | 126.6 / 122.9 / 129.6 |
+
+Run 3 meets 120 MHz on all three seeds and is committed. The 18 LUT RAM cells hold the output queue (16 x 72).
+
+## 4. Cause and Fix
+
+In run 1 every seed failed on the same path. The command register fed a 15-bit subtraction for the source position, then a remainder computed as seven chained conditional subtractions, then the source bank of each destination bank. The report for seed 3 shows 3.16 ns of logic and 6.70 ns of routing on that path.
+
+```
+Info:   clk-to-q  0.40  0.40 Source creg_TRELLIS_FF_Q_20.Q
+Info:      logic  0.18  1.48 Source source_CCU2C_S1_1_CIN_CCU2C_COUT_CIN_CCU2C_COUT$CCU2_COMB0.F
+Info:      logic  0.35  3.71 Source a_recent_LUT4_Z_11_B_CCU2C_COUT_...
+Info:      logic  0.19  9.51 Source a_pick_PFUMX_Z_5_BLUT_LUT4_Z.OFX
+Info:      setup  0.00  9.86 Source b_pick_TRELLIS_FF_Q_28.M
+```
+
+Run 2 replaced the remainder with a 64-entry table indexed by the low distance bits and the slot, and reduced the shadow test to a 6-bit compare that applies only below distance 64. The worst seed still started at the source subtraction. Run 3 keeps the source position in a register that advances with each beat. Both values it can take when a new command is loaded are formed before the issue decision, which then only selects between them. The remaining path runs from the length counter through the beat size into the source register, with 3.22 ns of logic and 4.91 ns of routing on seed 2.
+
+## 5. Not Covered
+
+Hold time is not reported by these runs, and the window has not been placed together with the commit arbiter. The unit uses 3,274 LUT4 and 669 PFUMX against the requirements' estimate of 3,600 LUTs for the window and copy crossbar. Dictionary loading (CMD_DICT) is not implemented.
