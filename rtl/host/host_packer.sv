@@ -1,0 +1,404 @@
+// ============================================================================
+// host_packer.sv : output queue entries into whole host packets
+// ============================================================================
+
+module host_packer
+  import cheju_pkg::*;
+#(
+  parameter int PKT_AW = 10
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               flush,        // decode pipeline was reset
+
+  // Output queue
+  input  out_entry_t         oq_entry,
+  input  logic               oq_valid,
+  output logic               oq_take,
+
+  // Packet ring, payload words only
+  output logic               ring_we,
+  output logic [PKT_AW-1:0]  ring_waddr,
+  output logic [31:0]        ring_wdata,
+  input  logic [PKT_AW:0]    ring_rd_ptr,
+
+  // Closed packets, in stream order
+  output logic               desc_valid,
+  output logic [3:0]         desc_type,
+  output logic [15:0]        desc_length,
+  input  logic               desc_take,
+
+  // Object state for the flush event and counters
+  output logic               obj_open,
+  output logic [31:0]        obj_id,
+  output logic               check_error
+);
+
+  localparam int IDLE_CLOSE  = 64;
+  localparam int PKT_WORDS   = 255;
+  localparam int DESC_DEPTH  = 16;
+
+  typedef enum logic [2:0] {RUN, CLOSE, MARK, CTRL, DROP} state_t;
+
+  state_t              state;
+  logic                close_to_mark;
+
+  logic [PKT_AW:0]     wr_ptr, pkt_base;
+  logic                ring_space;
+
+  logic [119:0]        acc;
+  logic [3:0]          acc_n;
+  logic [7:0]          pkt_words;
+  logic [9:0]          pkt_bytes;
+  logic [5:0]          idle_count;
+
+  logic                obj_zlib, dropping;
+  logic [7:0]          drop_status;
+  logic [31:0]         obj_bytes, member_size;
+
+  logic [4:0][31:0]    ctrl_word;
+  logic [2:0]          ctrl_left;
+  logic [3:0]          ctrl_type;
+  logic [4:0]          ctrl_length;
+
+  logic                crc_start, crc_ready, crc_idle;
+  logic [31:0]         crc_check;
+
+  // --------------------------------------------------------------------------
+  // Input buffer
+  // --------------------------------------------------------------------------
+  // Two registers, so the queue is read on a registered condition and the
+  // packing logic never reaches back into the clock-crossing FIFO. The head
+  // is always the oldest entry, so it needs no read multiplexer.
+  out_entry_t  head, spare, entry_in;
+  logic        head_valid, spare_valid, head_take;
+  logic [3:0]  entry_count;
+
+  assign oq_take = oq_valid && !spare_valid;
+
+  // Bytes past the count are cleared here, off the packing path
+  assign entry_count = (oq_entry.tag == OQ_DATA && oq_entry.count > 4'd8) ? 4'd8 : oq_entry.count;
+
+  always_comb begin
+    entry_in       = oq_entry;
+    entry_in.count = entry_count;
+    if (oq_entry.tag == OQ_DATA)
+      for (int i = 0; i < 8; i++)
+        if (4'(i) >= entry_count) entry_in.data[8*i +: 8] = 8'd0;
+  end
+
+  always_ff @(posedge clk)
+    if (head_take || !head_valid) head <= spare_valid ? spare : entry_in;
+    else if (oq_take)             spare <= entry_in;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (flush) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (head_take || !head_valid) begin
+      head_valid  <= spare_valid || oq_take;
+      spare_valid <= 1'b0;
+    end else if (oq_take) begin
+      spare_valid <= 1'b1;
+    end
+
+  // --------------------------------------------------------------------------
+  // Descriptor queue
+  // --------------------------------------------------------------------------
+  logic [19:0] desc_mem [DESC_DEPTH];
+  logic [4:0]  desc_wr, desc_rd;
+  logic        desc_room, desc_push;
+  logic [19:0] desc_in;
+
+  assign desc_valid  = desc_wr != desc_rd;
+  assign {desc_type, desc_length} = desc_mem[desc_rd[3:0]];
+
+  always_ff @(posedge clk)
+    if (desc_push) desc_mem[desc_wr[3:0]] <= desc_in;
+
+  // Room is judged a cycle early, leaving space for the push in that cycle
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      desc_wr   <= '0;
+      desc_rd   <= '0;
+      desc_room <= 1'b1;
+    end else begin
+      if (desc_push) desc_wr <= desc_wr + 5'd1;
+      if (desc_take) desc_rd <= desc_rd + 5'd1;
+      desc_room <= (desc_wr - desc_rd) < 5'(DESC_DEPTH - 1);
+    end
+
+  // --------------------------------------------------------------------------
+  // Word emission
+  // --------------------------------------------------------------------------
+  logic             want_full, want_part, last_word, emit;
+  logic [2:0]       emit_n;
+
+  // Same early judgement for the ring, so the pointer subtraction is off the
+  // intake path
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ring_space <= 1'b1;
+    else     ring_space <= (wr_ptr - ring_rd_ptr) < (PKT_AW+1)'((1 << PKT_AW) - 1);
+
+  assign want_full = acc_n >= 4'd4;
+  assign want_part = state == CLOSE && acc_n != 4'd0 && acc_n < 4'd4;
+  assign last_word = pkt_words == 8'(PKT_WORDS - 1);
+  assign emit      = (state == RUN || state == CLOSE) && (want_full || want_part) &&
+                     ring_space && crc_ready && !(last_word && !desc_room);
+  assign emit_n    = want_full ? 3'd4 : 3'(acc_n);
+
+  // --------------------------------------------------------------------------
+  // Entry intake
+  // --------------------------------------------------------------------------
+  // An entry is taken while at most seven bytes are held, whatever this
+  // cycle's emission does, and the emission shift is applied after the merge.
+  logic         head_data, accept;
+  logic [119:0] merged;
+  logic [3:0]   merged_n;
+
+  assign head_data = head_valid && head.tag == OQ_DATA;
+  assign accept    = state == RUN && head_data && (dropping || acc_n < 4'd8);
+  assign merged    = (accept && !dropping) ? (acc | (120'(head.data) << (8 * acc_n[2:0]))) : acc;
+  assign merged_n  = (accept && !dropping) ? (acc_n + head.count) : acc_n;
+
+  // --------------------------------------------------------------------------
+  // Ring write port
+  // --------------------------------------------------------------------------
+  logic ctrl_write;
+
+  assign ctrl_write = state == CTRL && ctrl_left != 3'd0 && ring_space;
+
+  assign ring_we    = emit || ctrl_write;
+  assign ring_waddr = wr_ptr[PKT_AW-1:0];
+  assign ring_wdata = ctrl_write ? ctrl_word[0] : acc[31:0];
+
+  // --------------------------------------------------------------------------
+  // Member check
+  // --------------------------------------------------------------------------
+  // Compared every cycle and used a cycle later, once the check has settled
+  logic [7:0]  member_status;
+  logic        crc_bad, size_bad;
+
+  always_ff @(posedge clk) begin
+    crc_bad  <= crc_check != head.data[31:0];
+    size_bad <= !obj_zlib && member_size != head.data[63:32];
+  end
+
+  always_comb
+    if (crc_bad)       member_status = obj_zlib ? ST_BAD_ADLER : ST_BAD_CRC;
+    else if (size_bad) member_status = ST_BAD_ISIZE;
+    else               member_status = ST_OK;
+
+  host_crc32 u_crc (
+    .clk        (clk),
+    .rst        (rst),
+    .start      (crc_start),
+    .word_valid (emit && !dropping),
+    .word       (ring_wdata),
+    .bytes      (emit_n),
+    .ready      (crc_ready),
+    .idle       (crc_idle),
+    .check      (crc_check)
+  );
+
+  // --------------------------------------------------------------------------
+  // Control
+  // --------------------------------------------------------------------------
+  logic head_mark, pkt_open, mark_take, flush_now;
+
+  assign head_mark = head_valid && head.tag != OQ_DATA;
+  assign pkt_open  = acc_n != 4'd0 || pkt_words != 8'd0;
+  assign mark_take = state == MARK;
+  assign flush_now = flush || state == DROP;
+  assign head_take = accept || mark_take || (state == RUN && head_mark && head.tag == OQ_FLUSH);
+  assign crc_start = flush_now || (mark_take && (head.tag == OQ_OBJ_START ||
+                                                 (head.tag == OQ_MEMBER_START && !dropping)));
+
+  // Descriptor source: a data packet on the last word or a close, else a control packet
+  logic data_full_push, data_close_push, ctrl_push;
+
+  assign data_full_push  = emit && last_word;
+  assign data_close_push = state == CLOSE && acc_n == 4'd0 && crc_idle && pkt_words != 8'd0 && desc_room;
+  assign ctrl_push       = state == CTRL && ctrl_left == 3'd0 && desc_room;
+  assign desc_push       = !flush_now && (data_full_push || data_close_push || ctrl_push);
+
+  // The length with this cycle's word is added ahead of the emit decision
+  logic [9:0] pkt_bytes_next;
+
+  assign pkt_bytes_next = pkt_bytes + 10'(emit_n);
+
+  always_comb
+    if (ctrl_push)           desc_in = {ctrl_type, 11'd0, ctrl_length};
+    else if (data_full_push) desc_in = {PK_DATA, 6'd0, pkt_bytes_next};
+    else                     desc_in = {PK_DATA, 6'd0, pkt_bytes};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state         <= RUN;
+      close_to_mark <= 1'b0;
+      wr_ptr        <= '0;
+      pkt_base      <= '0;
+      acc           <= '0;
+      acc_n         <= '0;
+      pkt_words     <= '0;
+      pkt_bytes     <= '0;
+      idle_count    <= '0;
+      obj_open      <= 1'b0;
+      obj_id        <= '1;
+      obj_zlib      <= 1'b0;
+      dropping      <= 1'b0;
+      drop_status   <= ST_OK;
+      obj_bytes     <= '0;
+      member_size   <= '0;
+      ctrl_word     <= '0;
+      ctrl_left     <= '0;
+      ctrl_type     <= '0;
+      ctrl_length   <= '0;
+      check_error   <= 1'b0;
+    end else if (flush_now) begin
+      // Drop the packet being built, closed packets still go out
+      state       <= RUN;
+      wr_ptr      <= pkt_base;
+      acc         <= '0;
+      acc_n       <= '0;
+      pkt_words   <= '0;
+      pkt_bytes   <= '0;
+      idle_count  <= '0;
+      obj_open    <= 1'b0;
+      dropping    <= 1'b0;
+      ctrl_left   <= '0;
+      check_error <= 1'b0;
+    end else begin
+      check_error <= 1'b0;
+
+      // Accumulator
+      if (!emit) begin
+        acc   <= merged;
+        acc_n <= merged_n;
+      end else if (want_full) begin
+        acc   <= merged >> 32;
+        acc_n <= merged_n - 4'd4;
+      end else begin
+        acc   <= '0;
+        acc_n <= '0;
+      end
+
+      // Packet and object counts
+      if (emit) begin
+        wr_ptr <= wr_ptr + 1'b1;
+        if (!dropping) begin
+          obj_bytes   <= obj_bytes + 32'(emit_n);
+          member_size <= member_size + 32'(emit_n);
+        end
+        if (last_word) begin
+          pkt_words <= '0;
+          pkt_bytes <= '0;
+          pkt_base  <= wr_ptr + 1'b1;
+        end else begin
+          pkt_words <= pkt_words + 8'd1;
+          pkt_bytes <= pkt_bytes + 10'(emit_n);
+        end
+      end
+
+      // Idle close
+      if (head_valid || oq_valid || !pkt_open || state != RUN) idle_count <= '0;
+      else                                       idle_count <= idle_count + 6'd1;
+
+      case (state)
+        RUN: begin
+          if (head_mark && head.tag == OQ_FLUSH) begin
+            state <= DROP;
+          end else if (head_mark) begin
+            state         <= CLOSE;
+            close_to_mark <= 1'b1;
+          end else if (idle_count == 6'(IDLE_CLOSE - 1)) begin
+            state         <= CLOSE;
+            close_to_mark <= 1'b0;
+          end
+        end
+
+        CLOSE: begin
+          if (acc_n == 4'd0 && crc_idle && (pkt_words == 8'd0 || desc_room)) begin
+            if (pkt_words != 8'd0) begin
+              pkt_words <= '0;
+              pkt_bytes <= '0;
+              pkt_base  <= wr_ptr;
+            end
+            if (close_to_mark) state <= MARK;
+            else               state <= RUN;
+          end
+        end
+
+        MARK: begin
+          state <= RUN;
+          case (head.tag)
+            OQ_OBJ_START: begin
+              obj_open     <= 1'b1;
+              obj_id       <= head.data[31:0];
+              obj_zlib     <= head.data[32];
+              dropping     <= 1'b0;
+              obj_bytes    <= '0;
+              member_size  <= '0;
+              ctrl_word[0] <= head.data[31:0];
+              ctrl_left    <= 3'd1;
+              ctrl_type    <= PK_OBJECT_START;
+              ctrl_length  <= 5'd4;
+              state        <= CTRL;
+            end
+
+            OQ_MEMBER_START:
+              if (!dropping) member_size <= '0;
+
+            OQ_MEMBER_END:
+              if (!dropping) begin
+                ctrl_word   <= {{24'd0, member_status}, head.data[63:32], member_size,
+                                head.data[31:0], crc_check};
+                ctrl_left   <= 3'd5;
+                ctrl_type   <= PK_MEMBER_END;
+                ctrl_length <= 5'd20;
+                state       <= CTRL;
+                if (member_status != ST_OK) begin
+                  dropping    <= 1'b1;
+                  drop_status <= member_status;
+                  check_error <= 1'b1;
+                end
+              end
+
+            OQ_OBJ_END: begin
+              // A failed member check replaces the status, and no bit offset applies
+              ctrl_word   <= {32'd0,
+                              dropping ? 32'hFFFFFFFF : head.data[63:32],
+                              obj_bytes,
+                              {24'd0, dropping ? drop_status : head.data[7:0]},
+                              obj_id};
+              ctrl_left   <= 3'd4;
+              ctrl_type   <= PK_OBJECT_END;
+              ctrl_length <= 5'd16;
+              obj_open    <= 1'b0;
+              dropping    <= 1'b0;
+              state       <= CTRL;
+            end
+
+            default: ;
+          endcase
+        end
+
+        CTRL: begin
+          if (ctrl_write) begin
+            wr_ptr    <= wr_ptr + 1'b1;
+            ctrl_word <= ctrl_word >> 32;
+            ctrl_left <= ctrl_left - 3'd1;
+          end else if (ctrl_push) begin
+            pkt_base <= wr_ptr;
+            state    <= RUN;
+          end
+        end
+
+        default: state <= RUN;
+      endcase
+    end
+
+endmodule
