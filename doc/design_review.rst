@@ -173,8 +173,8 @@ that covers it.
      - high
      - Fixed in the design. The buffer is read in ``mem_clk``, checked frames
        are drained first and then the open object ends with
-       ``ST_LINK_DOWN``. The link-down event bound becomes 50 us
-       (Specification, Section 7.1).
+       ``ST_LINK_DOWN``. The drain delays the link-down event past its
+       10 us target when the buffer is full (row D1).
      - tb/tests/cable_pull (planned)
    * - S4
      - One lost frame turns every later frame of the same object into an
@@ -264,8 +264,10 @@ that covers it.
        are drained first, which takes 46 us, so ``EVT_LINK_DOWN`` cannot
        follow the last receive edge within 10 us.
      - medium
-     - The bound is restated as 50 us with its arithmetic (Specification,
-       Section 7.1). The requirements set no figure.
+     - Open. The 10 us target is kept and met with less than about 1.7 KB
+       of checked frames buffered (Specification, Section 7.1). Sending the
+       event at detection, naming the object the buffered frames leave
+       open, would meet it in every case.
      - tb/tests/cable_pull (planned), measuring the event delay
    * - D2
      - ``DOMAIN_RESET`` bit 2 resets ``mem_clk``, and ``phy_rst_n`` follows

@@ -126,7 +126,10 @@ after edge 5 because nothing new is loaded. ``host_data`` is released at edge
 
 The host may drive a word with ``host_wr_n`` = 0 at any edge at which it saw
 ``host_txe_n`` = 0 at the previous edge. It must hold ``host_oe_n`` = 1 at
-that edge and at the edge before it, so that the card has released the bus.
+that edge and at the two edges before it. The card captures ``host_oe_n`` at
+one edge and updates its registered output enable at the next, so it has
+released the bus only from the second edge after the host raised
+``host_oe_n``.
 The card samples ``host_data`` and ``host_wr_n`` in I/O flip-flops.
 ``host_txe_n`` goes high when fewer than 4 words of command space remain,
 which covers the words already launched during the card's two-cycle response.
@@ -135,6 +138,11 @@ domain is in reset.
 
 Asserting ``host_oe_n`` = 0 and ``host_wr_n`` = 0 at the same edge is a host
 protocol error, and the card ignores that word.
+
+Every command is answered by a REG_RESPONSE packet, and responses wait in the
+card while the host is not reading. A host that keeps ``host_oe_n`` high while
+``host_txe_n`` is high therefore waits for ever. The host must return to
+reading whenever ``host_txe_n`` is high.
 
 3. Commands and responses
 =========================

@@ -593,22 +593,25 @@ reading continuously. The drain assumes that framing reads one two-byte word
 of the frame buffer a ``mem_clk`` cycle and that ring writes are not held by
 a full ring.
 
-=========================================  ===============================  =======
+=========================================  ===============================  ===========
 Step                                       Arithmetic                       Bound
-=========================================  ===============================  =======
+=========================================  ===============================  ===========
 detection                                  (134 + 3) cycles x 7.5 ns        1.03 us
-drain of a full frame buffer               12,288 bytes / 2 bytes x 7.5 ns  46.1 us
+drain of the frame buffer                  bytes held / 2 bytes x 7.5 ns    0 to 46.1 us
 event crossing to the host                 16-entry FIFO, a few cycles      0.1 us
 event waits for the packet being sent      256 words x 10 ns                2.6 us
-EVT_LINK_DOWN after the last receive edge  sum                              50 us
+EVT_LINK_DOWN after the last receive edge  sum                              3.7 to 50 us
 EVT_LINK_UP after the clock returns        1,024 x 8 ns + synchronizers     8.3 us
-=========================================  ===============================  =======
+=========================================  ===============================  ===========
 
-The architecture's figure of 10 us for ``EVT_LINK_DOWN`` holds only when the
-buffer holds less than about 1.7 KB of checked frames, because draining them
-comes first. The requirements ask for a bounded time without a figure, so the
-bound is 50 us. The OBJECT_END of the cut object follows when commit reaches
-it, which depends on the ring backlog.
+The target for ``EVT_LINK_DOWN`` is 10 us after the last receive edge. It is
+met while the frame buffer holds less than about 1.7 KB of checked frames,
+and it is missed with a full buffer, because the drain comes before the
+event. This is a listed miss. The fix that keeps the target is to send the
+event at detection, naming the object that the buffered frames leave open,
+which the receive side knows from the header of the last committed frame.
+The OBJECT_END of the cut object follows when commit reaches it, which
+depends on the ring backlog.
 
 7.2 Reset of one domain alone
 -----------------------------
