@@ -37,7 +37,7 @@ ci: lint check-pins unit top synth pack mutate
 test: ci
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP $(ROOT)/flow/lint.vlt \
 	  --top-module cheju_top $(PRIMS) $(RTL)
 	yosys -q -l $(BUILD)/lint_slang.log -p \
 	  "read_slang -D SYNTHESIS --empty-blackboxes --top cheju_top $(PRIMS) $(RTL); hierarchy -check -top cheju_top"

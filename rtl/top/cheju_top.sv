@@ -70,7 +70,7 @@ module cheju_top
   logic [3:0] soft_reset;             // rx, tx, mem, dec
   logic       rx_hold_reset;          // link watchdog, mem_clk
   logic       rx_rst_src, tx_rst_src, mem_rst_src, dec_rst_src, host_rst_src, pipe_rst_src;
-  logic       rx_rst, tx_rst, mem_rst, dec_rst, host_rst;
+  logic       rx_rst, tx_rst, mem_rst, host_rst;
   logic       pipe_rst_mem, pipe_rst_dec;
 
   assign board_rst    = !board_rst_n;
@@ -84,10 +84,10 @@ module cheju_top
   reset_sync u_rst_rx   (.clk(rx_clk),   .rst_in(rx_rst_src),   .rst_out(rx_rst));
   reset_sync u_rst_tx   (.clk(tx_clk),   .rst_in(tx_rst_src),   .rst_out(tx_rst));
   reset_sync u_rst_mem  (.clk(mem_clk),  .rst_in(mem_rst_src),  .rst_out(mem_rst));
-  reset_sync u_rst_dec  (.clk(dec_clk),  .rst_in(dec_rst_src),  .rst_out(dec_rst));
   reset_sync u_rst_host (.clk(host_clk), .rst_in(host_rst_src), .rst_out(host_rst));
 
-  // A reset of mem or dec alone flushes the whole decode pipeline
+  // A reset of mem or dec alone flushes the whole decode pipeline, so every
+  // dec_clk register takes the pipeline reset
   reset_sync u_rst_pipe_mem (.clk(mem_clk), .rst_in(pipe_rst_src), .rst_out(pipe_rst_mem));
   reset_sync u_rst_pipe_dec (.clk(dec_clk), .rst_in(pipe_rst_src), .rst_out(pipe_rst_dec));
 
