@@ -396,13 +396,16 @@ first block of a member can be a hit. The position after the final block of
 a member holds the trailer, which is not a block header, so it cannot be a
 hit.
 
-When a lane's position moves beyond ``tgt_pos`` without reading a block header
-exactly there, the lane writes ``CTL_PASS`` with the target's slot and pulses
-``tgt_next`` for one cycle. The arbiter keeps presenting the passed target
+When a lane's position has moved beyond ``tgt_pos`` without reading a block
+header exactly there, the lane writes ``CTL_PASS`` with the target's slot and
+pulses ``tgt_next`` for one cycle. The test is made at each block header and
+once more before the terminal token, for every target below the position of
+``CTL_OBJECT_DONE`` or ``CTL_ERROR``, so a target inside a member's last block
+is passed and one at or past an error is dropped. The arbiter keeps presenting the passed target
 until its search has found the next one, which can take several cycles, and
 then presents it, or sets ``tgt_valid`` to 0 when there is none. The lane
 reads no further field or symbol until ``tgt_pos`` changes or ``tgt_valid``
-falls. A lane that resumes after a fixed number of cycles is correct only if
+falls, and then waits two cycles for its registered compares. A lane that resumes after a fixed number of cycles is correct only if
 the search always ends within them, and otherwise it goes on with the passed
 target and can move over the next one.
 

@@ -25,7 +25,10 @@ done
 
 for seed in "$@"; do
   fmax=$(grep -h "Max frequency for clock" $out/pnr_s$seed.log | tail -1)
+  comb=$(grep -h "TRELLIS_COMB:" $out/pnr_s$seed.log | tail -1 | sed 's/.*TRELLIS_COMB: *//')
   echo "seed $seed: ${fmax:-no timing report}"
+  echo "seed $seed: TRELLIS_COMB ${comb:-missing}"
   test -n "$fmax" || status=1
+  test -n "$comb" || status=1
 done
 exit $status

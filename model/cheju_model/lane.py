@@ -123,6 +123,7 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
             raise _Stop
 
     def fail(code, position):
+        pass_below(position)
         bitpos = (base + position) & 0xFFFFFFFF
         units.append(UNIT_ERROR)
         units.append(code)
@@ -431,6 +432,7 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
                 position, final = block(position)
             position = trailer(position)
             if position >= end:
+                pass_below(position)
                 units.append(UNIT_OBJECT_DONE)
                 record(position, CYCLE_CONTROL, 1, 1, 0)
                 result.terminal = "done"

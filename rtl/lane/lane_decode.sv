@@ -53,7 +53,7 @@ module lane_decode
     S_IDLE, S_SKIP, S_START, S_HDR, S_BLK, S_ST_ALIGN, S_ST_LEN, S_ST_COPY,
     S_BLK_END, S_FIX, S_DYN_CNT, S_DYN_CLL, S_KRAFT_INIT, S_KRAFT, S_KRAFT_CHECK,
     S_ASSIGN, S_ASSIGN2, S_ASSIGN3, S_FILL, S_ASSIGN_DONE, S_DYN_LENS, S_DYN_LENS2,
-    S_DYN_LENS3, S_DYN_REP, S_DYN_CHECK, S_CL_COUNT, S_KRAFT_LOAD, S_SYM, S_LONG_A,
+    S_DYN_LENS3, S_DYN_REP, S_DYN_CHECK, S_CL_ZERO, S_CL_COUNT, S_KRAFT_LOAD, S_SYM, S_LONG_A,
     S_LONG_A2, S_LONG_B, S_LONG_C, S_LONG_D, S_EOB, S_TRL_ALIGN, S_TRL,
     S_TRL_EMIT, S_END, S_TERM, S_EMIT, S_HALT
   } state_t;
@@ -150,7 +150,6 @@ module lane_decode
   assign step_kind = step_entry[7:5];
 
   logic        zlib, final_block, fixed_cached, fixed_build;
-  bitpos_t     block_pos;
   bitpos_t     term_pos;
   logic [4:0]  skip_bits;
   logic        obj_start;
@@ -161,7 +160,7 @@ module lane_decode
   logic [7:0]  root_lit  [0:127];
   logic [7:0]  root_dist [0:127];
   logic [7:0]  cl_table  [0:127];
-  logic [3:0]  lengths   [0:511];
+  (* ram_style = "block" *) logic [3:0] lengths [0:511];
   logic [17:0] symbols   [0:1023];
 
   logic        root_lit_we, root_dist_we, cl_we, lengths_we, symbols_we;
@@ -180,8 +179,7 @@ module lane_decode
   always_ff @(posedge clk) if (lengths_we)   lengths[lengths_waddr] <= lengths_wdata;
   always_ff @(posedge clk) if (symbols_we)   symbols[symbols_waddr] <= symbols_wdata;
   always_ff @(posedge clk) symbols_rdata <= symbols[symbols_raddr];
-
-  assign lengths_rdata = lengths[lengths_raddr];
+  always_ff @(posedge clk) lengths_rdata <= lengths[lengths_raddr];
 
 
   // --------------------------------------------------------------------------
@@ -191,6 +189,7 @@ module lane_decode
   // window register and itself. Every condition that can hold the loop is
   // folded into go one cycle ahead.
   logic [7:0]  lit_entry, dist_entry, table_entry;
+  logic        stored_fast, stored_ready;
   logic [2:0]  table_kind;
   logic [4:0]  table_count;
   logic [5:0]  consume;
@@ -201,17 +200,33 @@ module lane_decode
   bitpos_t     remaining;
   logic [5:0]  remaining_clamped;
 
-  assign lit_entry   = root_lit[window[6:0]];
-  assign dist_entry  = root_dist[window[6:0]];
+  // Each root table reads its own copy of the low window bits, which
+  // halves the fanout on the loop path.
+  (* keep *) logic [6:0] lit_address, dist_address;
+
+  assign lit_entry   = root_lit[lit_address];
+  assign dist_entry  = root_dist[dist_address];
   assign table_entry = mode ? dist_entry : lit_entry;
   assign table_kind  = table_entry[7:5];
   assign table_count = table_entry[4:0];
 
-  assign consume     = ({6{go}} & {1'b0, table_count}) | slow_consume;
+  assign consume     = ({6{go}} & {1'b0, table_count}) | slow_consume | {stored_fast, 5'd0};
+  // A consumption of 32 bits (a stored word, LEN and NLEN) is shifted out
+  // ahead of the table, so the loop shifts by at most 31 bits, one stage
+  // fewer. A word that joins in the same cycle is placed 32 bits lower,
+  // which clears bit 5 of its position because the window then holds 32 to
+  // 40 bits. A word joins only below 41 valid bits, so bit 6 is left out.
+  logic        drop_word;
+  logic [71:0] window_kept;
+  logic [5:0]  place;
+
+  assign drop_word   = slow_consume[5] || stored_fast;
   assign insert      = word_valid && window_bits <= 7'd40;
   assign word_take   = insert;
-  assign window_in   = insert ? (window | (72'(word_data) << window_bits)) : window;
-  assign window_next = window_in >> consume;
+  assign window_kept = drop_word ? {32'd0, window[71:32]} : window;
+  assign place       = {window_bits[5] && !drop_word, window_bits[4:0]};
+  assign window_in   = insert ? (window_kept | (72'(word_data) << place)) : window_kept;
+  assign window_next = window_in >> consume[4:0];
 
   assign bits_after  = {1'b0, window_bits} + (insert ? 8'd32 : 8'd0) - {2'b0, consume};
   assign stop_now    = go && (table_kind == K_EOB || table_kind[2]);
@@ -220,28 +235,35 @@ module lane_decode
   // The header and table states read a registered distance to the limit.
   // It is exact only after a cycle without loop consumption, hence
   // remaining_valid.
-  bitpos_t remaining_after;
+  logic [6:0] remaining_near;
+  logic [7:0] remaining_after;
   logic    remaining_valid, limit_end_seen;
 
-  assign remaining_after = limit_pos - pos - bitpos_t'(slow_consume);
+  // The distance is clamped to 127 before the slow consumption is taken
+  // off, which gives the same 6-bit result as the full subtraction.
+  assign remaining_near  = remaining[31] ? 7'd0 : (|remaining[30:7] ? 7'd127 : remaining[6:0]);
+  assign remaining_after = {1'b0, remaining_near} - {2'b0, slow_consume};
 
   // Target and limit comparisons are registered. A result is used only when
   // the position did not move in the cycle that produced it (still).
   logic        still, target_here, target_behind, target_before_term, at_limit;
   logic [3:0]  target_slot;
+  bitpos_t     target_distance;
+
+  assign target_distance = tgt_pos - pos;
 
   always_ff @(posedge clk) begin
     still              <= consume == 6'd0 && !start;
-    target_here        <= tgt_valid && tgt_pos == pos;
-    target_behind      <= tgt_valid && $signed(tgt_pos - pos) < 0;
+    target_here        <= tgt_valid && target_distance == '0;
+    target_behind      <= tgt_valid && target_distance[31];
     target_before_term <= tgt_valid && $signed(tgt_pos - term_pos) < 0;
     target_slot        <= tgt_slot;
     at_limit           <= pos == limit_pos;
   end
 
   always_ff @(posedge clk) begin
-    remaining_clamped <= remaining_after[31] ? 6'd0 :
-                         (|remaining_after[30:6] ? 6'd63 : remaining_after[5:0]);
+    remaining_clamped <= remaining_after[7] ? 6'd0 :
+                         (remaining_after[6] ? 6'd63 : remaining_after[5:0]);
     limit_end_seen    <= limit_end;
     remaining_valid   <= !go && !start && !rst && !squash;
   end
@@ -305,7 +327,7 @@ module lane_decode
   // --------------------------------------------------------------------------
   logic [31:0] crc;
   logic [7:0]  flags, cmf;
-  logic [15:0] byte_count;
+  logic [1:0]  byte_count;
   logic [7:0]  hcrc_low;
   logic [15:0] extra_length;
   logic        extra_last, lens_done, cll_last, zlib_bad_held, step_covered;
@@ -315,13 +337,13 @@ module lane_decode
   // truncation inside one is reported at its first byte.
   always_comb begin
     case (hstep)
-      H_MTIME:                 header_width = (byte_count == 16'd0) ? 6'd32 : 6'd8;
+      H_MTIME:                 header_width = (byte_count == 2'd0) ? 6'd32 : 6'd8;
       H_XLEN0, H_HCRC0, H_CMF: header_width = 6'd16;
-      H_DICT:                  header_width = (byte_count == 16'd0) ? 6'd32 : 6'd8;
+      H_DICT:                  header_width = (byte_count == 2'd0) ? 6'd32 : 6'd8;
       default:                 header_width = 6'd8;
     endcase
   end
-  logic        symbol_last, assign_done, end_code_missing;
+  logic        symbol_last, assign_done, end_code_seen;
   hstep_t      after_extra, after_name, after_comment;
 
   assign after_comment = flags[1] ? H_HCRC0 : H_DONE;
@@ -331,9 +353,10 @@ module lane_decode
   logic [8:0]  lit_count;
   logic [5:0]  dist_count;
   logic [4:0]  clen_count, cl_index;
-  logic [2:0]  cl_length [0:18];
-  logic [8:0]  count_lit  [1:15];
-  logic [8:0]  count_dist [1:15];
+  (* ram_style = "distributed" *) logic [2:0] cl_length [0:31];
+  logic        cl_length_we;
+  logic [4:0]  cl_length_waddr;
+  logic [2:0]  cl_length_rdata;
   logic [4:0]  count_cl   [0:7];
   logic [8:0]  count_held;
   logic [7:0]  cl_entry;
@@ -342,7 +365,13 @@ module lane_decode
   logic [3:0]  repeat_value, previous_length;
   logic [5:0]  cl_need;
   logic        cl_first_bad, cl_overrun, cl_reaches_dist, dist_seen;
+  // Lengths still to come, registered while len_index is steady, so that
+  // a repeat is checked against them without a second adder.
+  logic [9:0]  lengths_left;
+  logic signed [10:0] literals_left;
   bitpos_t     cl_start, lens_start, dist_start;
+  bitpos_t     pos_plus;
+  logic [3:0]  pos_offset;
 
   logic [1:0]  build_table;
   logic [3:0]  build_length;
@@ -351,12 +380,6 @@ module lane_decode
   logic [3:0]  max_length;
   logic [15:0] code;
   logic [9:0]  sorted_index;
-  logic [15:0] next_code [1:15];
-  logic [9:0]  sorted_next [1:15];
-  logic [15:0] limit_lit  [8:15];
-  logic [9:0]  base_lit   [8:15];
-  logic [15:0] limit_dist [8:15];
-  logic [9:0]  base_dist  [8:15];
 
   logic [8:0]  symbol;
   logic [3:0]  assign_length;
@@ -397,43 +420,94 @@ module lane_decode
   localparam logic [2:0] E_START_DICT = 3'd7;
   logic [3:0]  emit_count, emit_index;
   logic [1:0]  target_wait;
+  logic        target_hold;
+  bitpos_t     held_target;
   logic [7:0]  term_code;
   logic        term_done;
 
   // --------------------------------------------------------------------------
   // Canonical decode of codes longer than the root
   // --------------------------------------------------------------------------
-  logic [15:0] long_code   [8:15];
-  logic [15:0] long_limit  [8:15];
-  logic [9:0]  long_base   [8:15];
-  logic [3:0]  long_length_comb;
-  logic [9:0]  long_index_comb;
-  logic        long_found_comb;
-  logic        long_hit [8:15];
-  logic [9:0]  long_sum [8:15];
+  // One length is tried a cycle, from 8 bits up. The limit (first code plus
+  // count) and the sorted-index base of each length sit in LUT RAM,
+  // addressed by {distance, length - 8}.
+  (* ram_style = "distributed" *) logic [25:0] long_ram [0:15];
+
+  logic        long_we;
+  logic [3:0]  long_waddr;
+  logic [25:0] long_wdata, long_rdata;
+  logic [15:0] search_code;
+  logic [3:0]  search_length;
   logic [17:0] long_entry;
   logic [5:0]  long_need;
 
+  assign long_we    = state == S_KRAFT && build_length >= 4'd8 && build_table != T_CL;
+  assign long_waddr = {build_table == T_DIST, build_length[2:0]};
+  assign long_wdata = {sorted_index - code[9:0], code + 16'(count_held)};
+  assign long_rdata = long_ram[{mode, search_length[2:0]}];
+
+  always_ff @(posedge clk) if (long_we) long_ram[long_waddr] <= long_wdata;
+
+  // --------------------------------------------------------------------------
+  // Length counts and next codes in LUT RAM
+  // --------------------------------------------------------------------------
+  // The counts of both codes share one RAM, addressed by {distance, length}.
+  // It is cleared during the first 32 cycles of the root-table clear, which
+  // always ends before the first code length is counted.
+  (* ram_style = "distributed" *) logic [8:0]  count_ram [0:31];
+  (* ram_style = "distributed" *) logic [25:0] next_ram  [0:15];
+
+  logic        count_we, next_we;
+  logic [4:0]  count_addr;
+  logic [8:0]  count_wdata, count_rdata;
+  logic [3:0]  next_addr;
+  logic [25:0] next_wdata, next_rdata;
+
   always_comb begin
-    long_found_comb  = 1'b0;
-    long_length_comb = 4'd0;
-    long_index_comb  = '0;
-    for (int l = 15; l >= 8; l--) begin
-      long_code[l]  = bit_reverse16(16'(window[14:0]) << (16 - l)) & ((16'd1 << l) - 16'd1);
-      long_limit[l] = mode ? limit_dist[l] : limit_lit[l];
-      long_base[l]  = mode ? base_dist[l] : base_lit[l];
-      if (long_hit[l]) begin
-        long_found_comb  = 1'b1;
-        long_length_comb = 4'(l);
-        long_index_comb  = long_sum[l];
-      end
+    count_addr  = {build_table == T_DIST, build_length};
+    count_wdata = count_rdata + 9'd1;
+    count_we    = 1'b0;
+    if (state == S_DYN_REP) begin
+      count_addr = {len_index >= 10'(lit_count), repeat_value};
+      count_we   = repeat_value != 4'd0;
+    end else if (clear_on && !clear_index[6] && !clear_index[5]) begin
+      count_addr  = clear_index[4:0];
+      count_wdata = 9'd0;
+      count_we    = 1'b1;
+    end
+
+    next_addr  = build_length;
+    next_wdata = {sorted_index, code};
+    next_we    = state == S_KRAFT;
+    if (state == S_ASSIGN3 || state == S_ASSIGN2) next_addr = assign_length;
+    if (state == S_ASSIGN3) begin
+      next_wdata = {assign_sorted + 10'(assign_length > 4'd7), assign_code + 16'd1};
+      next_we    = 1'b1;
     end
   end
+
+  always_ff @(posedge clk) if (count_we) count_ram[count_addr] <= count_wdata;
+  always_ff @(posedge clk) if (next_we)  next_ram[next_addr]   <= next_wdata;
+
+  assign count_rdata = count_ram[count_addr];
+  assign next_rdata  = next_ram[next_addr];
+
+  // --------------------------------------------------------------------------
+  // Code-length code lengths in LUT RAM
+  // --------------------------------------------------------------------------
+  assign cl_length_we    = (state == S_DYN_CLL && field_ok) || (state == S_CL_ZERO && cl_index != 5'd19);
+  assign cl_length_waddr = cl_order(cl_index);
+  assign cl_length_rdata = cl_length[symbol[4:0]];
+
+  always_ff @(posedge clk)
+    if (cl_length_we) cl_length[cl_length_waddr] <= (state == S_CL_ZERO) ? 3'd0 : window[2:0];
 
   // --------------------------------------------------------------------------
   // Build inputs
   // --------------------------------------------------------------------------
   logic [3:0]  build_len;
+  logic [8:0]  symbol_ahead, addressed_symbol;
+  logic        addressed_dist;
   logic [8:0]  build_n;
   logic [8:0]  count_at;
   logic [15:0] reversed;
@@ -448,11 +522,17 @@ module lane_decode
     else
       build_n = fixed_build ? 9'd32 : {3'd0, dist_count};
 
-    lengths_raddr = (build_table == T_DIST) ? 9'd288 + symbol : symbol;
-    if (state == S_DYN_CHECK) lengths_raddr = 9'd256;
+    // Where the state moves on to the next symbol, its length is addressed
+    // in the same cycle, so that it is ready in S_ASSIGN.
+    symbol_ahead = symbol;
+    if ((state == S_ASSIGN2 && assign_length == 4'd0) ||
+        (state == S_ASSIGN3 && assign_length > 4'd7) ||
+        (state == S_FILL && fill_step == fill_last))
+      symbol_ahead = symbol + 9'd1;
+    lengths_raddr = (build_table == T_DIST) ? 9'd288 + symbol_ahead : symbol_ahead;
 
     if (build_table == T_CL)
-      build_len = (symbol < 9'd19) ? {1'b0, cl_length[symbol[4:0]]} : 4'd0;
+      build_len = (symbol < 9'd19) ? {1'b0, cl_length_rdata} : 4'd0;
     else if (!fixed_build)
       build_len = lengths_rdata;
     else if (build_table == T_DIST)
@@ -476,7 +556,7 @@ module lane_decode
         default: count_at = 9'd0;
       endcase
     end else begin
-      count_at = (build_table == T_LIT) ? count_lit[build_length] : count_dist[build_length];
+      count_at = count_rdata;
     end
 
     reversed = bit_reverse16(assign_code) >> (16 - assign_length);
@@ -525,7 +605,9 @@ module lane_decode
   assign s1_symbol      = sa_entry[16:8];
   assign s1_code_length = sa_entry[7:4];
   assign s1_extra_bits  = sa_entry[3:0];
-  assign s1_shifted     = sa_bits >> s1_code_length;
+  // Codes longer than the root arrive with their first 8 bits already
+  // dropped, so the code length is taken modulo 8.
+  assign s1_shifted     = sa_bits >> s1_code_length[2:0];
 
   always_ff @(posedge clk) begin
     if (rst || squash || start) begin
@@ -586,8 +668,13 @@ module lane_decode
     end else if (emit_active) begin
       pk_valid = 1'b1;
       pk_count = emit_now;
+      // emit_index only takes the values 0, 4 and 8
       for (int j = 0; j < 4; j++)
-        pk_units[j] = (4'(j) + emit_index < 4'd12) ? emit_units[4'(j) + emit_index] : '0;
+        case (emit_index[3:2])
+          2'd0:    pk_units[j] = emit_units[j];
+          2'd1:    pk_units[j] = emit_units[4 + j];
+          default: pk_units[j] = emit_units[8 + j];
+        endcase
     end else if (stored_emit) begin
       pk_valid = 1'b1;
       pk_count = stored_held;
@@ -613,8 +700,7 @@ module lane_decode
       E_END: begin
         emit_units[0] = unit_ctl(CTL_MEMBER_END);
         for (int b = 0; b < 8; b++) begin
-          if (zlib) emit_units[1 + b] = (b < 4) ? {1'b0, trailer[3 - b]} : 9'd0;
-          else      emit_units[1 + b] = {1'b0, trailer[b]};
+          emit_units[1 + b] = (zlib && b >= 4) ? 9'd0 : {1'b0, trailer[b]};
         end
       end
       E_DONE:  emit_units[0] = unit_ctl(CTL_OBJECT_DONE);
@@ -649,6 +735,19 @@ module lane_decode
 
   assign stored_step = state == S_ST_COPY && stored_left != 16'd0 && stored_count_held != 3'd0 &&
                        quiet && check_valid && stage_room && !stored_emit;
+
+  // Whole words of a stored block are copied one a cycle. stored_ready
+  // says, a cycle ahead, that the next cycle is in S_ST_COPY with no slow
+  // consumption, 4 bytes left in the block, 32 bits in the window and 32
+  // bits before the limit. The limit only moves forward, so the test from
+  // the cycle before is safe. stored_fast then gates the window shift
+  // through one AND.
+  logic [7:0]  stored_bits_next, stored_room_next;
+
+  assign stored_fast      = stored_ready && stage_room;
+  assign stored_bits_next = {1'b0, window_bits} + (insert ? 8'd32 : 8'd0) -
+                            {2'b0, slow_consume} - (stored_fast ? 8'd32 : 8'd0);
+  assign stored_room_next = remaining_after - (stored_fast ? 8'd32 : 8'd0);
 
   // --------------------------------------------------------------------------
   // Field width by state
@@ -688,6 +787,26 @@ module lane_decode
   assign supply_ok = ({1'b0, window_bits} + (insert ? 8'd32 : 8'd0)) >= (8'd40 + {2'b0, slow_consume});
   assign go_next   = run && !stop_now && room && stage_room && state == S_SYM && supply_ok &&
                      !($signed(remaining) < 64);
+
+  // --------------------------------------------------------------------------
+  // Field positions past pos
+  // --------------------------------------------------------------------------
+  // One adder serves every position a fixed distance past pos: BTYPE, HDIST
+  // and HCLEN for errors, and the starts of the code-length and length lists.
+  always_comb begin
+    case (state)
+      S_BLK:     pos_offset = 4'd1;
+      S_DYN_CLL: pos_offset = 4'd3;
+      default:
+        // HCLEN is read only with 14 bits to the limit, so the distance
+        // tells a truncation at HCLEN apart from the list start.
+        if (window[9:5] > 5'd29 || remaining_clamped < 6'd10) pos_offset = 4'd5;
+        else if (remaining_clamped < 6'd14)                   pos_offset = 4'd10;
+        else                                                  pos_offset = 4'd14;
+    endcase
+  end
+
+  assign pos_plus = pos + bitpos_t'(pos_offset);
 
   // --------------------------------------------------------------------------
   // Main sequencer
@@ -741,7 +860,7 @@ module lane_decode
   endtask
 
   task automatic header_goto(input hstep_t next);
-    byte_count <= 16'd0;
+    byte_count <= 2'd0;
     if (next == H_DONE) begin
       emit(E_START, 4'd1, S_BLK);
     end else begin
@@ -759,22 +878,41 @@ module lane_decode
     tgt_next     <= 1'b0;
     slow_consume <= 6'd0;
     s1_valid     <= 1'b0;
-    stored_emit  <= stored_step;
+    stored_emit  <= stored_step || stored_fast;
+    stored_ready <= state == S_ST_COPY && !stored_step &&
+                    (stored_fast ? stored_left >= 16'd8 : stored_left >= 16'd4) &&
+                    !stored_bits_next[7] && stored_bits_next >= 8'd32 &&
+                    !stored_room_next[7] && stored_room_next >= 8'd32;
     stored_count_held <= stored_count;
-    extra_last        <= byte_count + 16'd1 == extra_length;
+    extra_last        <= extra_length == 16'd1;
     lens_done         <= len_index == 10'(dyn_total);
+    lengths_left      <= 10'(dyn_total) - len_index;
+    literals_left     <= $signed({2'b0, lit_count}) - $signed({1'b0, len_index});
     cll_last          <= cl_index + 5'd1 == clen_count;
     zlib_bad_held     <= zlib_header_bad;
     step_covered      <= {2'd0, step_entry[4:0]} <= step_bits;
     symbol_last       <= symbol + 9'd1 == build_n;
-    end_code_missing  <= lengths_rdata == 4'd0;
+    addressed_symbol  <= symbol_ahead;
+    addressed_dist    <= build_table == T_DIST;
     s1_mode      <= mode;
     s1_bits      <= window[27:0];
 
-    if (target_wait != 2'd0) target_wait <= target_wait - 2'd1;
+    // After a pass the passed target stays presented until the arbiter's
+    // search ends, which can take several cycles, so the lane waits for a
+    // change and then lets the registered compares settle
+    if (target_hold) begin
+      if (!tgt_valid || tgt_pos != held_target) begin
+        target_hold <= 1'b0;
+        target_wait <= 2'd2;
+      end
+    end else if (target_wait != 2'd0) begin
+      target_wait <= target_wait - 2'd1;
+    end
 
     // window and position
     window      <= window_next;
+    lit_address  <= window_next[6:0];
+    dist_address <= window_next[6:0];
     window_bits <= bits_after[6:0];
     pos         <= pos + bitpos_t'(consume);
     go          <= go_next;
@@ -829,7 +967,7 @@ module lane_decode
         else if (field_ok) begin
           slow_consume <= 6'd8;
           crc          <= crc32_byte(crc, window[7:0]);
-          byte_count   <= byte_count + 16'd1;
+          byte_count   <= byte_count + 2'd1;
           case (hstep)
             H_ID1:   if (window[7:0] != 8'h1F) fail(ST_BAD_HEADER, pos); else hstep <= H_ID2;
             H_ID2:   if (window[7:0] != 8'h8B) fail(ST_BAD_HEADER, pos); else hstep <= H_CM;
@@ -838,19 +976,22 @@ module lane_decode
               if (window[7:5] != 3'd0) fail(ST_BAD_HEADER, pos);
               else begin
                 flags      <= window[7:0];
-                byte_count <= 16'd0;
+                byte_count <= 2'd0;
                 hstep      <= H_MTIME;
               end
-            H_MTIME: if (byte_count == 16'd3) hstep <= H_XFL;
+            H_MTIME: if (byte_count == 2'd3) hstep <= H_XFL;
             H_XFL:   hstep <= H_OS;
             H_OS:    header_goto(flags[2] ? H_XLEN0 : after_extra);
             H_XLEN0: begin extra_length[7:0] <= window[7:0]; hstep <= H_XLEN1; end
             H_XLEN1: begin
               extra_length[15:8] <= window[7:0];
-              byte_count         <= 16'd0;
+              byte_count         <= 2'd0;
               header_goto(({window[7:0], extra_length[7:0]} != 16'd0) ? H_EXTRA : after_extra);
             end
-            H_EXTRA:   if (extra_last) header_goto(after_extra);
+            H_EXTRA: begin
+              extra_length <= extra_length - 16'd1;
+              if (extra_last) header_goto(after_extra);
+            end
             H_NAME:    if (window[7:0] == 8'd0) header_goto(after_name);
             H_COMMENT: if (window[7:0] == 8'd0) header_goto(after_comment);
             H_HCRC0: begin
@@ -872,12 +1013,12 @@ module lane_decode
             H_ZFLG:
               if (zlib_bad_held) fail(ST_BAD_HEADER, term_pos);
               else if (window[5]) begin
-                byte_count <= 16'd0;
+                byte_count <= 2'd0;
                 hstep      <= H_DICT;
               end else header_goto(H_DONE);
             H_DICT: begin
-              trailer[byte_count[1:0]] <= window[7:0];
-              if (byte_count == 16'd3) emit(E_START_DICT, 4'd6, S_BLK);
+              trailer[{1'b0, byte_count}] <= window[7:0];
+              if (byte_count == 2'd3) emit(E_START_DICT, 4'd6, S_BLK);
             end
             default: ;
           endcase
@@ -886,7 +1027,7 @@ module lane_decode
       // ----------------------------------------------------------------------
       // Block header with the hit and pass tests
       S_BLK:
-        if (slow_consume == 6'd0 && still && !pipe_busy && target_wait == 2'd0) begin
+        if (slow_consume == 6'd0 && still && !pipe_busy && target_wait == 2'd0 && !target_hold) begin
           if (target_here) begin
             emit_slot <= target_slot;
             emit(E_HIT, 4'd2, S_HALT);
@@ -894,18 +1035,18 @@ module lane_decode
             emit_slot   <= target_slot;
             emit(E_PASS, 4'd2, S_BLK);
             tgt_next      <= 1'b1;
-            target_wait   <= 2'd3;
+            target_hold   <= 1'b1;
+            held_target   <= tgt_pos;
           end else if (field_short) begin
             fail(ST_TRUNCATED, pos);
           end else if (field_ok) begin
-            block_pos    <= pos;
             final_block  <= window[0];
             slow_consume <= 6'd3;
             case (window[2:1])
               2'd0: state <= S_ST_ALIGN;
               2'd1: state <= S_FIX;
               2'd2: state <= S_DYN_CNT;
-              default: fail(ST_BAD_BTYPE, pos + 32'd1);
+              default: fail(ST_BAD_BTYPE, pos_plus);
             endcase
           end
         end
@@ -932,6 +1073,10 @@ module lane_decode
       S_ST_COPY:
         if (stored_left == 16'd0) begin
           if (slow_consume == 6'd0) emit(E_EOB, 4'd1, S_BLK_END);
+        end else if (stored_fast) begin
+          stored_left  <= stored_left - 16'd4;
+          stored_held  <= 3'd4;
+          for (int j = 0; j < 4; j++) stored_units[j] <= {1'b0, window[8*j +: 8]};
         end else if (stored_step) begin
           slow_consume <= {stored_count_held, 3'd0};
           stored_left  <= stored_left - 16'(stored_count_held);
@@ -964,14 +1109,14 @@ module lane_decode
         if (field_short) begin
           if (remaining_clamped < 6'd5)       fail(ST_TRUNCATED, pos);
           else if (window[4:0] > 5'd29)       fail(ST_BAD_COUNTS, pos);
-          else if (remaining_clamped < 6'd10) fail(ST_TRUNCATED, pos + 32'd5);
-          else if (window[9:5] > 5'd29)       fail(ST_BAD_COUNTS, pos + 32'd5);
-          else                                fail(ST_TRUNCATED, pos + 32'd10);
+          else if (remaining_clamped < 6'd10) fail(ST_TRUNCATED, pos_plus);
+          else if (window[9:5] > 5'd29)       fail(ST_BAD_COUNTS, pos_plus);
+          else                                fail(ST_TRUNCATED, pos_plus);
         end else if (field_ok) begin
           if (window[4:0] > 5'd29)      fail(ST_BAD_COUNTS, pos);
-          else if (window[9:5] > 5'd29) fail(ST_BAD_COUNTS, pos + 32'd5);
+          else if (window[9:5] > 5'd29) fail(ST_BAD_COUNTS, pos_plus);
           else begin
-            cl_start     <= pos + 32'd14;
+            cl_start     <= pos_plus;
             lit_count    <= 9'd257 + 9'(window[4:0]);
             dist_count   <= 6'd1 + 6'(window[9:5]);
             clen_count   <= 5'd4 + 5'(window[13:10]);
@@ -981,11 +1126,7 @@ module lane_decode
             fixed_build  <= 1'b0;
             clear_on     <= 1'b1;
             clear_index  <= 7'd0;
-            for (int s = 0; s < 19; s++) cl_length[s] <= 3'd0;
-            for (int l = 1; l < 16; l++) begin
-              count_lit[l]  <= 9'd0;
-              count_dist[l] <= 9'd0;
-            end
+            end_code_seen <= 1'b0;
             state <= S_DYN_CLL;
           end
         end
@@ -993,23 +1134,27 @@ module lane_decode
       S_DYN_CLL:
         if (field_short) fail(ST_TRUNCATED, pos);
         else if (field_ok) begin
-          cl_length[cl_order(cl_index)] <= window[2:0];
           cl_index     <= cl_index + 5'd1;
           slow_consume <= 6'd3;
           if (cll_last) begin
-            lens_start  <= pos + 32'd3;
+            lens_start  <= pos_plus;
             dist_seen   <= 1'b0;
             build_table <= T_CL;
             symbol      <= 9'd0;
             for (int l = 0; l < 8; l++) count_cl[l] <= 5'd0;
-            state       <= S_CL_COUNT;
+            state       <= S_CL_ZERO;
           end
         end
+
+      // Lengths of the code-length symbols that were not sent are zero
+      S_CL_ZERO:
+        if (cl_index == 5'd19) state <= S_CL_COUNT;
+        else                   cl_index <= cl_index + 5'd1;
 
       // ----------------------------------------------------------------------
       // Canonical code construction, shared by all three codes
       S_CL_COUNT: begin
-        count_cl[cl_length[symbol[4:0]]] <= count_cl[cl_length[symbol[4:0]]] + 5'd1;
+        count_cl[cl_length_rdata] <= count_cl[cl_length_rdata] + 5'd1;
         symbol <= symbol + 9'd1;
         if (symbol == 9'd18) state <= S_KRAFT_INIT;
       end
@@ -1034,17 +1179,6 @@ module lane_decode
         left_next = (kraft_left <<< 1) - $signed({9'd0, count_held});
         if (left_next < 0) kraft_over <= 1'b1;
         kraft_left <= (left_next < 0) ? 18'sd0 : left_next;
-        next_code[build_length]   <= code;
-        sorted_next[build_length] <= sorted_index;
-        if (build_length >= 4'd8 && build_table != T_CL) begin
-          if (build_table == T_DIST) begin
-            limit_dist[build_length] <= code + 16'(count_held);
-            base_dist[build_length]  <= sorted_index - code[9:0];
-          end else begin
-            limit_lit[build_length]  <= code + 16'(count_held);
-            base_lit[build_length]   <= sorted_index - code[9:0];
-          end
-        end
         code         <= (code + 16'(count_held)) << 1;
         sorted_index <= sorted_index + 10'(count_held);
         if (count_held != 9'd0) max_length <= build_length;
@@ -1067,8 +1201,11 @@ module lane_decode
           state <= S_ASSIGN;
       end
 
+      // The length comes from block RAM and is used only when it was
+      // addressed for this symbol in the cycle before.
       S_ASSIGN:
-        if (!(clear_on && build_table != T_CL)) begin
+        if (addressed_symbol == symbol && addressed_dist == (build_table == T_DIST) &&
+            !(clear_on && build_table != T_CL)) begin
           if (assign_done) begin
             state <= S_ASSIGN_DONE;
           end else begin
@@ -1085,13 +1222,12 @@ module lane_decode
           assign_done <= symbol_last;
           state       <= S_ASSIGN;
         end else begin
-          assign_code   <= next_code[assign_length];
-          assign_sorted <= sorted_next[assign_length];
+          assign_code   <= next_rdata[15:0];
+          assign_sorted <= next_rdata[25:16];
           state         <= S_ASSIGN3;
         end
 
       S_ASSIGN3: begin
-        next_code[assign_length] <= assign_code + 16'd1;
         if (assign_length <= 4'd7) begin
           fill_length <= assign_length;
           fill_base   <= reversed[6:0];
@@ -1104,7 +1240,6 @@ module lane_decode
           fill_symbol <= {assign_kind == K_BAD, symbol, assign_length, assign_extra[3:0]};
           state       <= S_FILL;
         end else begin
-          sorted_next[assign_length] <= assign_sorted + 10'd1;
           root_waddr    <= reversed[6:0];
           root_wdata    <= {K_LONG, 5'd0};
           root_lit_we   <= build_table == T_LIT;
@@ -1174,8 +1309,8 @@ module lane_decode
       S_DYN_LENS2: begin
         cl_need       <= 6'(cl_entry[2:0]) + 6'(cl_extra_bits);
         cl_first_bad  <= cl_entry[7:3] == 5'd16 && len_index == 10'd0;
-        cl_overrun    <= 10'(repeat_total) + len_index > 10'(dyn_total);
-        cl_reaches_dist <= 10'(repeat_total) + len_index > 10'(lit_count);
+        cl_overrun    <= {1'b0, repeat_total} > lengths_left;
+        cl_reaches_dist <= $signed({2'b0, repeat_total}) > literals_left;
         repeat_left   <= repeat_total[7:0];
         repeat_value  <= (cl_entry[7:3] < 5'd16) ? cl_entry[6:3] :
                          (cl_entry[7:3] == 5'd16) ? previous_length : 4'd0;
@@ -1202,10 +1337,7 @@ module lane_decode
         lengths_waddr <= (len_index < 10'(lit_count)) ? len_index[8:0]
                                                       : 9'd288 + 9'(len_index - 10'(lit_count));
         lengths_wdata <= repeat_value;
-        if (repeat_value != 4'd0) begin
-          if (len_index < 10'(lit_count)) count_lit[repeat_value]  <= count_lit[repeat_value] + 9'd1;
-          else                            count_dist[repeat_value] <= count_dist[repeat_value] + 9'd1;
-        end
+        if (len_index == 10'd256) end_code_seen <= repeat_value != 4'd0;
         previous_length <= repeat_value;
         len_index       <= len_index + 10'd1;
         repeat_left     <= repeat_left - 8'd1;
@@ -1214,7 +1346,7 @@ module lane_decode
 
       S_DYN_CHECK:
         if (!lengths_we && check_valid) begin
-          if (end_code_missing) fail(ST_BAD_LITLEN_CODE, lens_start);
+          if (!end_code_seen) fail(ST_BAD_LITLEN_CODE, lens_start);
           else begin
             build_table <= T_LIT;
             state       <= S_KRAFT_INIT;
@@ -1269,20 +1401,27 @@ module lane_decode
 
       S_LONG_A:
         if (quiet && check_valid && check_long) begin
-          for (int l = 8; l < 16; l++) begin
-            long_hit[l]  <= long_code[l] < long_limit[l];
-            long_sum[l]  <= long_code[l][9:0] + long_base[l];
-          end
-          state <= S_LONG_A2;
+          search_code   <= {8'd0, window[0], window[1], window[2], window[3],
+                            window[4], window[5], window[6], window[7]};
+          search_length <= 4'd8;
+          state         <= S_LONG_A2;
         end
 
-      S_LONG_A2: begin
-        long_found  <= long_found_comb;
-        long_length <= long_length_comb;
-        long_index  <= long_index_comb;
-        long_select <= long_found_comb;
-        state       <= S_LONG_B;
-      end
+      S_LONG_A2:
+        if (search_code < long_rdata[15:0]) begin
+          long_found  <= 1'b1;
+          long_length <= search_length;
+          long_index  <= search_code[9:0] + long_rdata[25:16];
+          long_select <= 1'b1;
+          state       <= S_LONG_B;
+        end else if (search_length == 4'd15) begin
+          long_found  <= 1'b0;
+          long_select <= 1'b0;
+          state       <= S_LONG_B;
+        end else begin
+          search_code   <= {search_code[14:0], window[7'(search_length)]};
+          search_length <= search_length + 4'd1;
+        end
 
       S_LONG_B:
         if (!long_found) begin
@@ -1308,6 +1447,7 @@ module lane_decode
           fail(ST_TRUNCATED, pos);
         end else if (field_ok && stage_room) begin
           s1_valid     <= 1'b1;
+          s1_bits      <= window[35:8];
           slow_consume <= need;
           long_select  <= 1'b0;
           if (mode) begin
@@ -1338,7 +1478,9 @@ module lane_decode
       S_TRL:
         if (field_short) fail(ST_TRUNCATED, pos);
         else if (field_ok) begin
-          trailer[trailer_index[2:0]] <= window[7:0];
+          // Adler-32 is big-endian in the stream and is stored little-endian
+          if (zlib) trailer[{1'b0, 2'd3 - trailer_index[1:0]}] <= window[7:0];
+          else      trailer[trailer_index[2:0]]        <= window[7:0];
           trailer_index <= trailer_index + 4'd1;
           slow_consume  <= 6'd8;
           if (trailer_index == (zlib ? 4'd3 : 4'd7)) state <= S_TRL_EMIT;
@@ -1369,13 +1511,14 @@ module lane_decode
       // ----------------------------------------------------------------------
       // Terminal tokens, after a pass for every target left behind
       S_TERM:
-        if (!pipe_busy && slow_consume == 6'd0 && still && target_wait == 2'd0 && !s1_valid) begin
+        if (!pipe_busy && slow_consume == 6'd0 && still && target_wait == 2'd0 && !target_hold && !s1_valid) begin
           long_select <= 1'b0;
           if (target_before_term) begin
             emit_slot   <= target_slot;
             emit(E_PASS, 4'd2, S_TERM);
             tgt_next    <= 1'b1;
-            target_wait <= 2'd3;
+            target_hold <= 1'b1;
+            held_target <= tgt_pos;
           end else if (term_done) begin
             emit(E_DONE, 4'd1, S_HALT);
           end else begin
@@ -1407,8 +1550,12 @@ module lane_decode
       s1_valid     <= 1'b0;
       slow_consume <= 6'd0;
       target_wait  <= 2'd0;
+      target_hold  <= 1'b0;
       step_ready   <= 2'd0;
+      stored_ready <= 1'b0;
       window       <= '0;
+      lit_address  <= '0;
+      dist_address <= '0;
       window_bits  <= '0;
       if (rst) begin
         fixed_cached <= 1'b0;
@@ -1427,10 +1574,14 @@ module lane_decode
       s1_valid      <= 1'b0;
       slow_consume  <= 6'd0;
       target_wait   <= 2'd0;
+      target_hold   <= 1'b0;
       step_ready    <= 2'd0;
+      stored_ready  <= 1'b0;
       trailer_index <= 4'd0;
-      byte_count    <= 16'd0;
+      byte_count    <= 2'd0;
       window        <= '0;
+      lit_address   <= '0;
+      dist_address  <= '0;
       window_bits   <= '0;
       mode          <= 1'b0;
     end

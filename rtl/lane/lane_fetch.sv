@@ -40,20 +40,22 @@ module lane_fetch
   logic                 active;
   logic [BYTEPOS_W-1:0] fetch_byte;
   logic [10:0]          reserved;
-  logic [BYTEPOS_W-1:0] limit_floor, limit_ceil;
+  bitpos_t              limit_gap;
   logic                 below_limit, has_room;
   logic                 rd_en;
 
-  assign limit_floor = limit_pos[31:3];
-  assign limit_ceil  = limit_pos[31:3] + BYTEPOS_W'(limit_pos[2:0] != 3'd0);
-
   // A burst is fetched only when every byte of it is already in the ring,
   // or when the object has ended and the burst still holds some of it.
+  // Both tests use one bit-position difference, because the burst start
+  // is 512-bit aligned: the whole burst is below the limit when the
+  // difference is at most -512.
+  assign limit_gap = {fetch_byte, 3'd0} - limit_pos;
+
   always_comb begin
     if (limit_end)
-      below_limit = $signed(fetch_byte - limit_ceil) < 0;
+      below_limit = limit_gap[31];
     else
-      below_limit = $signed(fetch_byte + BYTEPOS_W'(64) - limit_floor) <= 0;
+      below_limit = limit_gap[31] && (limit_gap[30:9] != '1 || limit_gap[8:0] == '0);
   end
 
   assign has_room     = reserved <= 11'd496;

@@ -20,26 +20,30 @@ module lane_stage
   input  logic  [2:0] out_take
 );
 
-  localparam int WORDS      = STAGE_UNITS / 4;   // 7168
-  localparam int HALF_WORDS = WORDS / 2;         // 3584, seven 512 x 36 blocks
+  localparam int WORDS = STAGE_UNITS / 4;   // 7168
 
   // --------------------------------------------------------------------------
-  // Staging memory, even and odd words in separate halves
+  // Staging memory
   // --------------------------------------------------------------------------
-  (* no_rw_check *) logic [35:0] even_mem [0:HALF_WORDS-1];
-  (* no_rw_check *) logic [35:0] odd_mem  [0:HALF_WORDS-1];
+  // Each word holds four units. The word is split into two 18-bit halves so
+  // that the blocks are 1024 x 18 and the read multiplexer spans seven
+  // blocks instead of fourteen.
+  (* no_rw_check *) logic [17:0] low_mem  [0:WORDS-1];
+  (* no_rw_check *) logic [17:0] high_mem [0:WORDS-1];
 
-  logic        even_we, odd_we;
-  logic [11:0] even_waddr, odd_waddr;
-  logic [35:0] even_wdata, odd_wdata;
-  logic [11:0] raddr;
-  logic        even_re, odd_re;
-  logic [35:0] even_rdata, odd_rdata;
+  logic        mem_we, mem_re;
+  logic [12:0] mem_waddr, mem_raddr;
+  unit_t [3:0] mem_wdata;
+  logic [35:0] mem_rdata;
 
-  always_ff @(posedge clk) if (even_we) even_mem[even_waddr] <= even_wdata;
-  always_ff @(posedge clk) if (odd_we)  odd_mem[odd_waddr]   <= odd_wdata;
-  always_ff @(posedge clk) if (even_re) even_rdata <= even_mem[raddr];
-  always_ff @(posedge clk) if (odd_re)  odd_rdata  <= odd_mem[raddr];
+  always_ff @(posedge clk)
+    if (mem_we) begin
+      low_mem[mem_waddr]  <= {mem_wdata[1], mem_wdata[0]};
+      high_mem[mem_waddr] <= {mem_wdata[3], mem_wdata[2]};
+    end
+
+  always_ff @(posedge clk)
+    if (mem_re) mem_rdata <= {high_mem[mem_raddr], low_mem[mem_raddr]};
 
   // --------------------------------------------------------------------------
   // Packer
@@ -54,65 +58,62 @@ module lane_stage
     in_units <= pack_units;
   end
 
-  // The open word is rewritten each time units join it, so the read side can
-  // take units from a partly filled word without waiting for the rest.
-  unit_t [2:0] held;
-  logic  [1:0] held_count;
-  logic  [12:0] wr_word, wr_word_next;
-  unit_t [6:0] joined;
-  logic  [2:0] total;
-  logic [15:0] written, taken, fetched;
+  // Units are placed in their lanes of the open word. The open word is
+  // written every time it changes, and units that spill into the next word
+  // are written on the following cycle.
+  logic [12:0] wr_word, wr_word_next;
+  logic [1:0]  wr_lane;
+  unit_t [3:0] open_units, rotated;
+  logic        dirty;
+  logic [2:0]  total;
+  logic [15:0] written, taken;
+  logic [12:0] stored_word;
+  logic [1:0]  stored_lane;
 
-  always_comb begin
-    for (int j = 0; j < 7; j++) begin
-      logic [2:0] from;
-      from = 3'(j) - {1'b0, held_count};
-      if (3'(j) < {1'b0, held_count}) joined[j] = held[j];
-      else if (!from[2])              joined[j] = in_units[from[1:0]];
-      else                            joined[j] = '0;
-    end
-  end
-
-  assign total        = {1'b0, held_count} + in_count;
+  assign total        = {1'b0, wr_lane} + in_count;
   assign wr_word_next = (wr_word == 13'(WORDS - 1)) ? 13'd0 : wr_word + 13'd1;
 
   always_comb begin
-    even_we    = 1'b0;
-    odd_we     = 1'b0;
-    even_waddr = wr_word[12:1];
-    odd_waddr  = wr_word[12:1];
-    even_wdata = {joined[3], joined[2], joined[1], joined[0]};
-    odd_wdata  = {joined[3], joined[2], joined[1], joined[0]};
-    if (in_valid) begin
-      if (wr_word[0]) begin
-        odd_we     = 1'b1;
-        even_we    = total > 3'd4;
-        even_waddr = wr_word_next[12:1];
-        even_wdata = {9'd0, joined[6], joined[5], joined[4]};
-      end else begin
-        even_we    = 1'b1;
-        odd_we     = total > 3'd4;
-        odd_waddr  = wr_word_next[12:1];
-        odd_wdata  = {9'd0, joined[6], joined[5], joined[4]};
-      end
+    for (int j = 0; j < 4; j++) begin
+      logic [1:0] from;
+      from       = 2'(j) - wr_lane;
+      rotated[j] = in_units[from];
+      if (in_valid && 2'(j) >= wr_lane && {1'b0, from} < in_count)
+        mem_wdata[j] = rotated[j];
+      else
+        mem_wdata[j] = open_units[j];
     end
   end
 
+  assign mem_we    = in_valid || dirty;
+  assign mem_waddr = wr_word;
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      wr_word    <= '0;
-      held_count <= '0;
-      written    <= '0;
+      wr_word     <= '0;
+      wr_lane     <= '0;
+      dirty       <= 1'b0;
+      written     <= '0;
+      stored_word <= '0;
+      stored_lane <= '0;
     end else if (in_valid) begin
       written <= written + 16'(in_count);
-      if (total >= 3'd4) begin
-        wr_word    <= wr_word_next;
-        held       <= joined[6:4];
-        held_count <= 2'(total - 3'd4);
+      if (total[2]) begin
+        wr_word     <= wr_word_next;
+        wr_lane     <= total[1:0];
+        open_units  <= rotated;
+        dirty       <= total[1:0] != 2'd0;
+        stored_word <= wr_word_next;
+        stored_lane <= 2'd0;
       end else begin
-        held       <= joined[2:0];
-        held_count <= 2'(total);
+        wr_lane     <= total[1:0];
+        open_units  <= mem_wdata;
+        dirty       <= 1'b0;
+        stored_lane <= total[1:0];
       end
+    end else if (dirty) begin
+      dirty       <= 1'b0;
+      stored_lane <= wr_lane;
     end
   end
 
@@ -134,104 +135,148 @@ module lane_stage
   end
 
   // --------------------------------------------------------------------------
-  // Read side
+  // Word fetch
   // --------------------------------------------------------------------------
-  logic [12:0] rd_word;
-  logic [1:0]  rd_unit;
-  logic [15:0] ready_units;
-  logic [2:0]  fetch_count;
-  logic        fetch;
-  logic        pend_valid, pend_odd;
-  logic [1:0]  pend_unit;
-  logic [2:0]  pend_count;
-  unit_t [11:0] buffer;
-  logic  [3:0]  buffered;
-  logic         late_valid;
-  logic  [1:0]  late_unit;
-  logic  [2:0]  late_count;
-  logic  [35:0] late_word;
+  // A fetch covers the units of one word from the fetch pointer up to the
+  // stored pointer, so a partly written word is fetched again later for the
+  // rest. A word being written this cycle is not read, because a block RAM
+  // gives undefined data for a read that meets a write on the other port.
+  logic [12:0] fetch_word, fetch_word_next;
+  logic [1:0]  fetch_lane;
+  logic        fetch, fetch_partial;
+  logic [4:0]  queued;
+  logic        pend_valid;
+  logic [1:0]  pend_lane;
+  logic [2:0]  pend_left;
 
-  assign ready_units = written - fetched;
+  assign fetch_word_next = (fetch_word == 13'(WORDS - 1)) ? 13'd0 : fetch_word + 13'd1;
+  assign fetch_partial   = stored_word == fetch_word;
+  assign fetch           = !(fetch_partial && stored_lane == fetch_lane) && queued < 5'd15 &&
+                           !(mem_we && mem_waddr == fetch_word);
+  assign mem_re          = fetch;
+  assign mem_raddr       = fetch_word;
+
+  // --------------------------------------------------------------------------
+  // Word queue in LUT RAM
+  // --------------------------------------------------------------------------
+  // Entry: units left [40:38], first lane [37:36], word [35:0]
+  (* ram_style = "distributed" *) logic [40:0] queue [0:15];
+  logic [3:0]  queue_wr, queue_rd;
+  logic [40:0] head;
+  logic        have_head, pop;
+
+  always_ff @(posedge clk)
+    if (pend_valid) queue[queue_wr] <= {pend_left, pend_lane, mem_rdata};
+
+  assign head      = queue[queue_rd];
+  assign have_head = queue_wr != queue_rd;
+
+  // --------------------------------------------------------------------------
+  // Output words
+  // --------------------------------------------------------------------------
+  // Word A holds the oldest units, word B the next entry. Units left in A
+  // start at lane a_lane; those of B follow them in the next lanes.
+  logic [35:0] a_word, b_word;
+  logic [1:0]  a_lane, b_lane;
+  logic [2:0]  a_left, b_left;
+  logic [3:0]  a_sel;
+  logic [3:0]  avail;
+
+  logic [35:0] a_word_n, b_word_n;
+  logic [1:0]  a_lane_n, b_lane_n;
+  logic [2:0]  a_left_n, b_left_n;
+  logic [2:0]  rest;
 
   always_comb begin
-    fetch_count = 3'd4 - {1'b0, rd_unit};
-    if (ready_units < 16'(fetch_count)) fetch_count = ready_units[2:0];
-  end
+    a_word_n = a_word;
+    b_word_n = b_word;
+    a_lane_n = a_lane + out_take[1:0];
+    b_lane_n = b_lane;
+    a_left_n = a_left - out_take;
+    b_left_n = b_left;
+    rest     = out_take - a_left;
+    pop      = 1'b0;
 
-  // A word being written this cycle is not read, because a block RAM gives
-  // undefined data for a read that meets a write on the other port.
-  logic collide;
-
-  assign collide = in_valid && (rd_word == wr_word || (total > 3'd4 && rd_word == wr_word_next));
-  assign fetch   = ready_units != 16'd0 && !collide &&
-                   ({1'b0, buffered} + {2'b0, pend_count} + {2'b0, late_count} <= 5'd8);
-  assign raddr   = rd_word[12:1];
-  assign even_re = fetch && !rd_word[0];
-  assign odd_re  = fetch && rd_word[0];
-
-  // The block RAM output is registered before it is merged, because the
-  // RAM clock-to-output delay leaves no room for the merge in one cycle.
-  unit_t [3:0]  arrived;
-  unit_t [3:0]  arrived_shifted;
-  unit_t [11:0] next_buffer;
-  logic  [3:0]  kept;
-
-  assign arrived = late_word;
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      logic [2:0] from;
-      from = 3'(j) + {1'b0, late_unit};
-      arrived_shifted[j] = from[2] ? '0 : arrived[from[1:0]];
-    end
-    kept = buffered - {1'b0, out_take};
-    for (int j = 0; j < 12; j++) begin
-      logic [4:0] from;
-      logic [4:0] slot;
-      from = 5'(j) + {2'b0, out_take};
-      next_buffer[j] = (from < 5'd12) ? buffer[from[3:0]] : '0;
-      slot = 5'(j) - {1'b0, kept};
-      if (late_valid && 5'(j) >= {1'b0, kept} && slot < {2'b0, late_count})
-        next_buffer[j] = arrived_shifted[slot[1:0]];
+    if (out_take < a_left) begin
+      if (b_left == 3'd0 && have_head) begin
+        {b_left_n, b_lane_n, b_word_n} = head;
+        pop = 1'b1;
+      end
+    end else if (rest < b_left) begin
+      a_word_n = b_word;
+      a_lane_n = b_lane + rest[1:0];
+      a_left_n = b_left - rest;
+      b_left_n = 3'd0;
+      if (have_head) begin
+        {b_left_n, b_lane_n, b_word_n} = head;
+        pop = 1'b1;
+      end
+    end else begin
+      a_left_n = 3'd0;
+      b_left_n = 3'd0;
+      if (have_head) begin
+        {a_left_n, a_lane_n, a_word_n} = head;
+        pop = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      rd_word    <= '0;
-      rd_unit    <= '0;
-      fetched    <= '0;
-      taken      <= '0;
+      fetch_word <= '0;
+      fetch_lane <= '0;
+      queued     <= '0;
+      queue_wr   <= '0;
+      queue_rd   <= '0;
       pend_valid <= 1'b0;
-      pend_count <= '0;
-      late_valid <= 1'b0;
-      late_count <= '0;
-      buffered   <= '0;
+      a_left     <= '0;
+      b_left     <= '0;
+      a_sel      <= '0;
+      avail      <= '0;
+      taken      <= '0;
     end else begin
       pend_valid <= fetch;
-      pend_odd   <= rd_word[0];
-      pend_unit  <= rd_unit;
-      pend_count <= fetch ? fetch_count : 3'd0;
+      pend_lane  <= fetch_lane;
       if (fetch) begin
-        fetched <= fetched + 16'(fetch_count);
-        if (3'(rd_unit) + fetch_count == 3'd4) begin
-          rd_unit <= 2'd0;
-          rd_word <= (rd_word == 13'(WORDS - 1)) ? 13'd0 : rd_word + 13'd1;
+        if (fetch_partial) begin
+          pend_left  <= {1'b0, stored_lane - fetch_lane};
+          fetch_lane <= stored_lane;
         end else begin
-          rd_unit <= rd_unit + fetch_count[1:0];
+          pend_left  <= 3'd4 - {1'b0, fetch_lane};
+          fetch_word <= fetch_word_next;
+          fetch_lane <= 2'd0;
         end
       end
-      late_valid <= pend_valid;
-      late_unit  <= pend_unit;
-      late_count <= pend_valid ? pend_count : 3'd0;
-      late_word  <= pend_odd ? odd_rdata : even_rdata;
-      taken    <= taken + 16'(out_take);
-      buffer   <= next_buffer;
-      buffered <= kept + (late_valid ? {1'b0, late_count} : 4'd0);
+      queued <= queued + {4'd0, fetch} - {4'd0, pop};
+      if (pend_valid) queue_wr <= queue_wr + 4'd1;
+      if (pop)        queue_rd <= queue_rd + 4'd1;
+
+      taken  <= taken + 16'(out_take);
+      a_word <= a_word_n;
+      b_word <= b_word_n;
+      a_lane <= a_lane_n;
+      b_lane <= b_lane_n;
+      a_left <= a_left_n;
+      b_left <= b_left_n;
+      avail  <= {1'b0, a_left_n} + {1'b0, b_left_n};
+      for (int l = 0; l < 4; l++)
+        a_sel[l] <= {1'b0, 2'(l) - a_lane_n} < a_left_n;
     end
   end
 
-  assign out_units = buffer[3:0];
-  assign out_count = (buffered > 4'd4) ? 3'd4 : buffered[2:0];
+  // --------------------------------------------------------------------------
+  // Output window
+  // --------------------------------------------------------------------------
+  unit_t [3:0] lanes;
+
+  always_comb
+    for (int l = 0; l < 4; l++)
+      lanes[l] = a_sel[l] ? a_word[9*l +: 9] : b_word[9*l +: 9];
+
+  always_comb
+    for (int j = 0; j < 4; j++)
+      out_units[j] = lanes[a_lane + 2'(j)];
+
+  assign out_count = avail[3:2] != 2'd0 ? 3'd4 : avail[2:0];
 
 endmodule

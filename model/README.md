@@ -104,12 +104,13 @@ The unit formats are those of `rtl/pkg/cheju_pkg.sv`. The rules below fix
 the order and content of the units, and the RTL lane must follow them for its
 units to match.
 
-The hit and pass tests are made only where a block header is about to be
-read: at the lane's start for a speculative lane, after a member header, after
-each block that is not final, and nowhere else. At such a position q the lane
-first writes PASS for every target below q, in order, and then HIT if the next
-target is at q. A target that no later block header reaches (one inside the
-last block, or past an error) is never passed and is dropped when the object
+The hit and pass tests are made where a block header is about to be read: at
+the lane's start for a speculative lane, after a member header, and after
+each block that is not final. At such a position q the lane first writes PASS
+for every target below q, in order, and then HIT if the next target is at q.
+The pass test is made once more before the terminal token: PASS for every
+target below the position of OBJECT_DONE or ERROR. A target at or past that
+position is never passed and is dropped when the object
 ends. HIT stops the lane at q, OBJECT_DONE is written where the last trailer
 ends, and ERROR is written at the fault.
 
