@@ -58,11 +58,14 @@ that covers it.
        in 10,000, needing up to 113 M code length symbols a second against
        one validator's 90 M.
      - medium
-     - Two validators in turn, early rejection on a Kraft sum above one, and
-       a scan gap instead of a DMA stall. Open: the model counts 87 scan gaps
-       on stored_heavy at line rate against the zero the fix assumed.
-       A gap only loses parallelism, and stored data runs faster than the
-       line in one lane.
+     - Two validators in turn, early rejection on a Kraft sum above one and
+       on a literal/length code that can no longer complete, a 32-entry
+       candidate queue, and a scan gap instead of a DMA stall. The scanner
+       RTL makes no gap on stored_heavy or on 300 KB of stored hex text fed
+       at 1.31 bytes a cycle (line rate), and 63 and 34 at 2 bytes a cycle
+       (unit runs of 2026-12-20, runs/scan_ooc.md). The model's cycle view
+       still uses the 16-entry queue and no early rejection, so its gap
+       counts are pessimistic.
      - model rate table (scan gaps), ``SCAN_GAPS`` in the rate runs
    * - O4
      - 4 KB zlib objects with a 32 KB dictionary need 45.5 us of commit time

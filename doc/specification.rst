@@ -336,10 +336,13 @@ HLIT+257 literal/length and HDIST+1 distance code lengths and accepts only
 when no repeat code 16 starts the list, no repeat overruns the list, the
 literal/length code is complete, the distance code is complete or is a single
 code of length 1, symbol 256 has a nonzero length and all bits lie before
-the object end. It rejects as soon as a running Kraft sum exceeds one. Results
-are used in candidate order. When both validators are busy and the 16-entry
-candidate queue is full, a prefilter pass is dropped and counted as a scan
-gap (register ``SCAN_GAPS``). A missed candidate costs only parallelism.
+the object end. It rejects as soon as a running Kraft sum exceeds one, or as
+soon as the literal/length code can no longer be completed by the lengths
+still to come, which are necessary conditions for acceptance and change no
+verdict. Results are used in candidate order. When both validators are busy
+and the 32-entry candidate queue is full, a prefilter pass is dropped and
+counted as a scan gap (register ``SCAN_GAPS``). A missed candidate costs only
+parallelism.
 
 Every object start is a segment (``EV_OBJ_START``, at the object's first bit).
 A validated candidate at bit position p becomes a segment (``EV_SEGMENT``)

@@ -18,7 +18,7 @@ yosys -q -l "$out/yosys.log" -p "
     $root/rtl/scan/scan_prefilter.sv \
     $root/rtl/scan/scan_validator.sv \
     $root/rtl/scan/block_scanner.sv
-  synth_ecp5 -top block_scanner -abc9 -json $out/block_scanner.json
+  synth_ecp5 -top block_scanner -nowidelut -json $out/block_scanner.json
   tee -o $out/utilization.txt stat
 "
 

@@ -26,8 +26,9 @@ module block_scanner
   output logic          stat_scan_gap
 );
 
-  localparam int QUEUE_DEPTH  = 16;
-  localparam int QUEUE_CAND   = 14;      // two entries kept for object markers
+  localparam int QUEUE_DEPTH  = 32;
+  localparam int QUEUE_CAND   = 30;      // two entries kept for object markers
+  localparam int QUEUE_W      = $clog2(QUEUE_DEPTH);
   localparam int PASS_DEPTH   = 8;
   localparam int OBJECTS      = 4;
   localparam int DRAIN_CHUNKS = 10;
@@ -71,7 +72,7 @@ module block_scanner
   logic        queue_push;
   logic [1:0]  queue_push_kind;
   bitpos_t     queue_push_pos;
-  logic [4:0]  queue_count;
+  logic [QUEUE_W:0] queue_count;
   logic        pass_empty, serial_valid;
   logic        cand_valid;
   bitpos_t     cand_pos;
@@ -92,7 +93,7 @@ module block_scanner
   assign entry_bytes = 3'(in_entry.aux[1:0]) + 3'd1;
 
   logic        marker_room;
-  assign marker_room = (queue_count < 5'(QUEUE_DEPTH));
+  assign marker_room = (queue_count < (QUEUE_W+1)'(QUEUE_DEPTH));
 
   // Stream buffer write
   logic        buf_we;
@@ -284,7 +285,7 @@ module block_scanner
       if (pass_pop) pass_rd <= pass_rd + 4'd1;
     end
 
-  bitpos_t     serial_base;
+  logic [27:0] serial_base;        // chunk position above bit 4
   logic [15:0] serial_mask;
   logic [3:0]  serial_index;
   bitpos_t     serial_pos;
@@ -294,7 +295,8 @@ module block_scanner
   always_comb begin
     serial_index = '0;
     for (int i = 15; i >= 0; i--) if (serial_mask[i]) serial_index = 4'(i);
-    serial_pos  = serial_base + 32'(serial_index);
+    // Chunks start 16-bit aligned because every object starts on a word
+    serial_pos  = {serial_base, serial_index};
     serial_rest = serial_mask & ~(16'd1 << serial_index);
   end
 
@@ -305,7 +307,7 @@ module block_scanner
     if (rst) serial_valid <= 1'b0;
     else if (pass_pop) begin
       serial_valid <= 1'b1;
-      serial_base  <= pass_head[47:16];
+      serial_base  <= pass_head[47:20];
       serial_mask  <= pass_head[15:0];
     end else if (serial_valid) begin
       serial_valid <= (serial_rest != 0);
@@ -324,15 +326,15 @@ module block_scanner
   // segments, because the object start is one, so they skip validation.
   logic cand_near_start, cand_enqueue, cand_gap;
   assign cand_near_start = (cand_pos - obj_start_bit) < 32'(seg_min_bits);
-  assign cand_enqueue    = cand_valid && !cand_near_start && (queue_count < 5'(QUEUE_CAND));
+  assign cand_enqueue    = cand_valid && !cand_near_start && (queue_count < (QUEUE_W+1)'(QUEUE_CAND));
   assign cand_gap        = cand_valid && !cand_near_start && !cand_enqueue;
 
   // --------------------------------------------------------------------------
   // Candidate queue
   // --------------------------------------------------------------------------
   logic [35:0] queue_mem [QUEUE_DEPTH];   // {kind, seq, pos}
-  logic [4:0]  queue_head, queue_tail, queue_disp;
-  logic [QUEUE_DEPTH-1:0] queue_done, queue_accept, queue_gap;
+  logic [QUEUE_W:0] queue_head, queue_tail, queue_disp;
+  logic [QUEUE_DEPTH-1:0] queue_owner;     // validator that took the entry
   logic [35:0] queue_head_entry, queue_disp_entry;
 
   always_comb begin
@@ -358,10 +360,10 @@ module block_scanner
 
   always_ff @(posedge clk)
     if (queue_push)
-      queue_mem[queue_tail[3:0]] <= {queue_push_kind, queue_push_seq, queue_push_pos};
+      queue_mem[queue_tail[QUEUE_W-1:0]] <= {queue_push_kind, queue_push_seq, queue_push_pos};
 
-  assign queue_head_entry = queue_mem[queue_head[3:0]];
-  assign queue_disp_entry = queue_mem[queue_disp[3:0]];
+  assign queue_head_entry = queue_mem[queue_head[QUEUE_W-1:0]];
+  assign queue_disp_entry = queue_mem[queue_disp[QUEUE_W-1:0]];
   assign queue_head_seq   = queue_head_entry[33:32];
   assign queue_count      = queue_tail - queue_head;
 
@@ -384,7 +386,6 @@ module block_scanner
   // Validators
   // --------------------------------------------------------------------------
   logic [1:0]       val_start, val_busy, val_done, val_accept, val_gap;
-  logic [1:0][3:0]  val_slot;
   logic [1:0][1:0]  val_seq;
   logic             dispatch_any;
 
@@ -410,7 +411,6 @@ module block_scanner
   always_ff @(posedge clk)
     for (int v = 0; v < 2; v++)
       if (val_start[v]) begin
-        val_slot[v] <= queue_disp[3:0];
         val_seq[v]  <= queue_disp_entry[33:32];
       end
 
@@ -459,22 +459,64 @@ module block_scanner
       queue_head <= '0;
       queue_tail <= '0;
       queue_disp <= '0;
-      queue_done <= '0;
     end else begin
-      if (queue_push) begin
-        queue_tail                    <= queue_tail + 5'd1;
-        queue_done[queue_tail[3:0]]   <= (queue_push_kind != Q_CAND);
-        queue_accept[queue_tail[3:0]] <= 1'b0;
-        queue_gap[queue_tail[3:0]]    <= 1'b0;
-      end
-      if (dispatch_any) queue_disp <= queue_disp + 5'd1;
+      if (queue_push)   queue_tail <= queue_tail + 1'b1;
+      if (dispatch_any) queue_disp <= queue_disp + 1'b1;
+      if (retire)       queue_head <= queue_head + 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (val_start[1] || val_start[0]) queue_owner[queue_disp[QUEUE_W-1:0]] <= val_start[1];
+
+  // Each validator finishes its candidates in the order it took them, and
+  // they retire in that order too, so its verdicts queue in a FIFO of their
+  // own. The oldest verdict of the head's validator is the head's.
+  logic [1:0][QUEUE_W:0] verdict_wr, verdict_rd;
+  logic [1:0][1:0]       verdict_out;               // {gap, accept}
+  logic                  owner_now, done_now;
+  logic [1:0]            verdict_now;
+  logic                  head_owner, head_done, head_accept, head_gap;
+
+  for (genvar v = 0; v < 2; v++) begin : g_verdict
+    logic [1:0] verdict_mem [QUEUE_DEPTH];
+    always_ff @(posedge clk)
+      if (val_done[v]) verdict_mem[verdict_wr[v][QUEUE_W-1:0]] <= {val_gap[v], val_accept[v]};
+    assign verdict_out[v] = verdict_mem[verdict_rd[v][QUEUE_W-1:0]];
+  end
+
+  // The head's verdict is looked up a cycle ahead, so the retire decision
+  // starts from flip-flops. A retire waits one cycle after the previous one
+  // while the lookup catches up. Before the head is dispatched both FIFOs
+  // are empty, so its stale owner bit reads as not done.
+  assign owner_now   = queue_owner[queue_head[QUEUE_W-1:0]];
+  assign verdict_now = verdict_out[owner_now];
+  assign done_now    = (verdict_wr[owner_now] != verdict_rd[owner_now]);
+
+  always_ff @(posedge clk) begin
+    head_owner  <= owner_now;
+    head_accept <= verdict_now[0];
+    head_gap    <= verdict_now[1];
+  end
+
+  logic retire_last;
+  always_ff @(posedge clk)
+    if (rst) begin
+      head_done   <= 1'b0;
+      retire_last <= 1'b0;
+    end else begin
+      head_done   <= done_now;
+      retire_last <= retire;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      verdict_wr <= '0;
+      verdict_rd <= '0;
+    end else begin
       for (int v = 0; v < 2; v++)
-        if (val_done[v]) begin
-          queue_done[val_slot[v]]   <= 1'b1;
-          queue_accept[val_slot[v]] <= val_accept[v];
-          queue_gap[val_slot[v]]    <= val_gap[v];
-        end
-      if (retire) queue_head <= queue_head + 5'd1;
+        if (val_done[v]) verdict_wr[v] <= verdict_wr[v] + 1'b1;
+      if (retire && queue_head_entry[35:34] == Q_CAND)
+        verdict_rd[head_owner] <= verdict_rd[head_owner] + 1'b1;
     end
 
   // --------------------------------------------------------------------------
@@ -483,8 +525,9 @@ module block_scanner
   bitpos_t last_segment;
   logic    head_ready, head_eligible;
 
-  assign head_ready    = (queue_head != queue_tail) && queue_done[queue_head[3:0]]
-                         && (queue_head != queue_disp || queue_head_entry[35:34] != Q_CAND);
+  assign head_ready    = (queue_head != queue_tail) && !retire_last
+                         && (queue_head_entry[35:34] != Q_CAND
+                             || (queue_head != queue_disp && head_done));
   assign retire        = head_ready && (!ev_valid || ev_ready);
   assign retire_end    = retire && (queue_head_entry[35:34] == Q_END);
   assign head_eligible = (queue_head_entry[31:0] - last_segment) >= 32'(seg_min_bits);
@@ -515,8 +558,8 @@ module block_scanner
           end
           default: begin
             ev.kind        <= EV_SEGMENT;
-            stat_validated <= queue_accept[queue_head[3:0]];
-            if (queue_accept[queue_head[3:0]] && head_eligible) begin
+            stat_validated <= head_accept;
+            if (head_accept && head_eligible) begin
               ev_valid     <= 1'b1;
               last_segment <= queue_head_entry[31:0];
             end
@@ -536,7 +579,7 @@ module block_scanner
       stat_prefilter_pass <= serial_take;
       stat_scan_gap       <= cand_gap || pass_overflow
                              || (retire && queue_head_entry[35:34] == Q_CAND
-                                 && queue_gap[queue_head[3:0]]);
+                                 && head_gap);
     end
 
   // --------------------------------------------------------------------------

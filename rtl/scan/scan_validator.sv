@@ -62,7 +62,6 @@ module scan_validator
   assign offset_kept = drop ? {1'b0, offset[3:0]} : offset;
   assign drop       = offset[4];
   assign ready      = (half_count >= 3'd3) || (half_count == 3'd2 && offset <= 5'd18);
-  assign peek       = 14'({halves[2], halves[1], halves[0]} >> offset);
 
   assign fetch_zero = obj_ended && ($signed({fetch_word, 5'b0} - obj_end) >= 0);
   assign overrun    = !fetch_zero && (readable_word - fetch_word) > 27'(OVERRUN_WORDS)
@@ -173,12 +172,16 @@ module scan_validator
   logic [18:16][14:1] repeat_step;      // bits consumed by each repeat code, one-hot
 
   logic [47:0]      window_kept;
+  logic [20:0]      ahead;
   logic [14:0][6:0] ahead_bits;
 
+  // One shifter serves the header fields and every step's code bits
   assign window_kept = drop ? {halves[3], halves[2], halves[1]} : {halves[2], halves[1], halves[0]};
+  assign ahead       = 21'(window_kept >> offset_kept[3:0]);
+  assign peek        = ahead[13:0];
 
   always_comb
-    for (int t = 0; t <= 14; t++) ahead_bits[t] = 7'((window_kept >> t) >> offset_kept[3:0]);
+    for (int t = 0; t <= 14; t++) ahead_bits[t] = ahead[t +: 7];
 
   logic [14:1] step_hot;
 
@@ -347,6 +350,24 @@ module scan_validator
       endcase
     end
 
+  // Shortest literal length the code-length code can produce
+  logic       fill_none;
+  logic [2:0] fill_shift;            // 8 - shortest length
+  logic [8:0] fill_high;             // counts at or above 2**shortest length
+
+  always_ff @(posedge clk)
+    if (state == BASE_LOW) begin
+      fill_none  <= 1'b1;
+      fill_shift <= '0;
+      fill_high  <= '0;
+      for (int l = 8; l >= 1; l--)
+        if (cl_len[l] != 3'd0) begin
+          fill_none  <= 1'b0;
+          fill_shift <= 3'(8 - l);
+          fill_high  <= 9'h1FF << l;
+        end
+    end
+
   // Incomplete code-length code from the prefilter's modulo test
   logic cl_incomplete;
   assign cl_incomplete = (state == ASSIGN) && (assign_step == 4'd0) && (next_code[8] != 11'd128);
@@ -375,7 +396,9 @@ module scan_validator
   logic [4:0]  e_symbol;
   logic [2:0]  e_length;
   logic [13:0] e_peek;
-  bitpos_t     e_end;              // one past the symbol's last bit
+  logic [3:0]  e_total;            // bits of the symbol and its extra bits
+  logic        e_ended, e_room_neg, e_room_small;
+  logic [3:0]  e_room_low;
 
   always_ff @(posedge clk)
     if (rst || start) e_valid <= 1'b0;
@@ -397,7 +420,18 @@ module scan_validator
     e_symbol   <= symbol;
     e_length   <= length;
     e_peek     <= d1_peek;
-    e_end      <= d1_pos + 32'(total);
+    e_total    <= total;
+  end
+
+  // Room left before the object's end, formed beside the symbol match so
+  // that no wide adder follows it
+  always_ff @(posedge clk) begin
+    bitpos_t room;
+    room         = obj_end - d1_pos;
+    e_ended      <= obj_ended;
+    e_room_neg   <= room[31];
+    e_room_small <= (room[31:4] == 28'd0);
+    e_room_low   <= room[3:0];
   end
 
   // --------------------------------------------------------------------------
@@ -424,7 +458,7 @@ module scan_validator
     endcase
     r_literal     <= (e_symbol < 5'd16) ? e_symbol[3:0] : 4'd0;
     r_repeat_prev <= (e_symbol == 5'd16);
-    r_beyond      <= obj_ended && ($signed(e_end - obj_end) > 0);
+    r_beyond      <= e_ended && (e_room_neg || (e_room_small && e_total > e_room_low));
   end
 
   logic [3:0] r_value;
@@ -435,6 +469,7 @@ module scan_validator
     else if (r_valid) prev_value <= r_value;
 
   logic        f_valid, f_last, f_bad, f_has_eob;
+  logic [8:0]  f_lit_left;
   logic [2:0]  f_lit_part, f_dist_part;
   logic [3:0]  f_value;
   logic [8:0]  index, lit_left;
@@ -470,6 +505,7 @@ module scan_validator
         f_last      <= (index_after == 10'(list_total));
         index       <= index_after[8:0];
         lit_left    <= lit_left - 9'(lit_part);
+        f_lit_left  <= lit_left - 9'(lit_part);
         if (bad || index_after >= 10'(list_total)) stage2_closed <= 1'b1;
       end
     end
@@ -480,6 +516,7 @@ module scan_validator
   logic        g_valid, g_last, g_bad, g_has_eob;
   logic [17:0] g_lit_add, g_dist_add;
   logic [2:0]  g_dist_codes;
+  logic [8:0]  g_lit_left;
 
   always_ff @(posedge clk)
     if (rst || start) g_valid <= 1'b0;
@@ -500,6 +537,7 @@ module scan_validator
     end
     g_dist_codes <= (f_value == 4'd0) ? 3'd0 : f_dist_part;
     g_has_eob    <= f_has_eob;
+    g_lit_left   <= f_lit_left;
     g_bad        <= f_bad;
     g_last       <= f_last;
   end
@@ -511,10 +549,38 @@ module scan_validator
   logic [1:0]  dist_codes;
   logic        has_eob;
 
+  // Early rejection. Every literal length still to come weighs at most
+  // 2**(15 - shortest), so once the sum plus that much for each remaining
+  // literal stays below one the code can never be complete. The test runs
+  // in units of 128 on the registered sums, a cycle after each symbol.
+  logic [8:0]  sum_left;
+  logic        sum_seen, starved;
+  logic [8:0]  fill_cap;
+
+  always_comb begin
+    if (fill_none)                        fill_cap = '0;
+    else if ((sum_left & fill_high) != 0) fill_cap = 9'd256;
+    else                                  fill_cap = 9'(sum_left << fill_shift);
+    starved = sum_seen && ({1'b0, lit_sum[17:7]} + {3'b0, fill_cap}) < 12'd256;
+  end
+
+  // Overrun and starvation reach the verdict a cycle late. Both persist once
+  // true, and no word is fetched after an overrun, so nothing is lost.
+  logic overrun_seen, starved_seen;
+  always_ff @(posedge clk)
+    if (rst || start) begin
+      overrun_seen <= 1'b0;
+      starved_seen <= 1'b0;
+    end else begin
+      overrun_seen <= busy && overrun;
+      starved_seen <= starved;
+    end
+
   always_ff @(posedge clk)
     if (rst || start) begin
       lit_sum    <= '0;
       dist_sum   <= '0;
+      sum_seen   <= 1'b0;
       dist_codes <= '0;
       has_eob    <= 1'b0;
       finish     <= 1'b0;
@@ -531,12 +597,18 @@ module scan_validator
       eob_new   = has_eob || g_has_eob;
       done      <= 1'b0;
 
-      if (busy && (overrun || cl_incomplete)) begin
+      if (busy && (overrun_seen || cl_incomplete)) begin
         finish <= 1'b1;
         done   <= 1'b1;
         accept <= 1'b0;
-        gap    <= overrun;
+        gap    <= overrun_seen;
+      end else if (starved_seen && !finish) begin
+        finish <= 1'b1;
+        done   <= 1'b1;
+        accept <= 1'b0;
       end else if (g_valid && !finish) begin
+        sum_seen   <= 1'b1;
+        sum_left   <= g_lit_left;
         lit_sum    <= lit_new;
         dist_sum   <= dist_new;
         dist_codes <= (codes_new > 3'd2) ? 2'd2 : codes_new[1:0];

@@ -20,11 +20,11 @@ At an object end the window is drained with ten empty chunks, so an object costs
 
 ### 1.2 Candidates and validators
 
-Chunks with passing positions enter an 8-entry pass FIFO. A serializer takes one position a clock into a candidate register and then into the 16-entry queue, in which 14 entries are open to candidates and two are kept for the object start and end markers. A candidate less than `seg_min` bytes after its object's start can never become a segment, because the object start is one, so it is dropped before the queue and not validated. The validated count (`stat_validated`) therefore leaves such candidates out. A candidate that finds the queue full is dropped and counted as a scan gap.
+Chunks with passing positions enter an 8-entry pass FIFO. A serializer takes one position a clock into a candidate register and then into the 32-entry queue, in which 30 entries are open to candidates and two are kept for the object start and end markers. Runs 1 to 9 had a 16-entry queue with 14 entries open to candidates. A candidate less than `seg_min` bytes after its object's start can never become a segment, because the object start is one, so it is dropped before the queue and not validated. The validated count (`stat_validated`) therefore leaves such candidates out. A candidate that finds the queue full is dropped and counted as a scan gap.
 
-Each validator reads its header from its own copy of the stream buffer (one block RAM of 512 x 32, 2 KB, so the two copies use 2 EBR). It reads HLIT, HDIST and HCLEN in one clock and four code-length lengths a clock, forms the canonical bases in two clocks and assigns codes to four symbols a clock. It then decodes one code-length symbol a clock. The loop computes only the bits consumed. The code length follows from six compares against the canonical bounds, and three matchers find the repeat codes, which add extra bits. The 7 code bits at each of the 14 offsets that the loop can move to are selected from the reader halves one clock ahead, so the loop ends in a one-hot selection of those values. Symbol, repeat count, position in the list, Kraft weight and the running sums follow in five pipeline stages. A candidate is rejected as soon as either running Kraft sum exceeds one. A validator whose next word is more than 500 words behind the input gives the candidate up as a scan gap, before the buffer can overwrite it.
+Each validator reads its header from its own copy of the stream buffer (one block RAM of 512 x 32, 2 KB, so the two copies use 2 EBR). It reads HLIT, HDIST and HCLEN in one clock and four code-length lengths a clock, forms the canonical bases in two clocks and assigns codes to four symbols a clock. It then decodes one code-length symbol a clock. The loop computes only the bits consumed. The code length follows from six compares against the canonical bounds, and three matchers find the repeat codes, which add extra bits. The 7 code bits at each of the 14 offsets that the loop can move to are selected from the reader halves one clock ahead, so the loop ends in a one-hot selection of those values. Symbol, repeat count, position in the list, Kraft weight and the running sums follow in five pipeline stages. A candidate is rejected as soon as either running Kraft sum exceeds one, or as soon as the literal/length code can no longer be completed (Section 6.2). A validator whose next word is more than 500 words behind the input gives the candidate up as a scan gap, before the buffer can overwrite it.
 
-A validator takes about 15 clocks of setup, one clock for each code-length symbol and five clocks to the verdict. Results leave in candidate order. The segment rule is applied at that point, and every object start is a segment.
+A validator takes about 15 clocks of setup, one clock for each code-length symbol and five clocks to the verdict. Each validator keeps its verdicts in a FIFO of its own, and a bit per queue entry records which validator took it, so results leave in candidate order, at most one every other clock. The segment rule is applied at that point, and every object start is a segment.
 
 ### 1.3 Frontier
 
@@ -38,7 +38,7 @@ Every run used one command from the repository root on 2026-12-20, with yosys 0.
 OUT=build/<run directory> flow/ooc/scan_ooc.sh
 ```
 
-The script runs `synth_ecp5 -abc9` and then `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120` for seeds 1, 2 and 3. Where a run differs, the table says so.
+For runs 1 to 8 the script ran `synth_ecp5 -abc9` and then `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120` for seeds 1, 2 and 3. From run 9 on it runs `synth_ecp5 -nowidelut` before the same nextpnr command. Where a run differs, the table says so.
 
 ## 3. Results
 
@@ -96,8 +96,102 @@ Info: 2.63 ns logic, 7.70 ns routing
 
 Seed 2 of run 7 fails on the path from the candidate register through the seg_min test into the queue (3.71 ns of logic, 6.82 ns of routing). In run 8, seeds 2 and 3 fail on the loop and seed 1 on the fanout of the validator's `finish` register into the loop's enable, with 1.76 ns of logic and 9.03 ns of routing. Wide LUTs gave 2 to 6 MHz on the validator loop in every comparison and were kept.
 
-## 5. Not Met
+## 5. Not Met After Run 8
 
 The 120 MHz out-of-context target is not met. Four loop structures were placed (L1 to L4), and the committed version reaches 92.5 to 98.5 MHz on seeds 1 to 3 (run 8), above the 90 MHz decode clock by 3 to 9 percent but not by the intended third. The loop is now about three LUT levels and a compare, with routing near 75 percent of the path.
 
 The scanner uses 7,938 LUT4, 1,050 PFUMX and 972 CCU2C against the requirements' estimate of 2,400 LUTs. The prefilter is about 2,200 LUT4 of it, most of that the HCLEN choice, and each validator about 2,100. Hold time is not reported by these runs.
+
+## 6. Runs 9 to 16: Scan Gaps, Area and Speed
+
+### 6.1 Changes
+
+Runs 9 to 16 were made on 2026-12-20 with the same tools. Run 9 places the sources of run 8 with `synth_ecp5 -nowidelut`, which gives the later runs a baseline in the same flow. The changes below followed, and all of them are in the sources of run 16.
+
+| Change | File | Effect |
+|---|---|---|
+| Early rejection when the literal/length code can no longer be completed | `scan_validator.sv` | fewer code-length symbols per rejected candidate |
+| Candidate queue of 32 entries, 30 open to candidates | `block_scanner.sv` | absorbs bursts of prefilter passes |
+| Header fields and code bits from one 21-bit shifter | `scan_validator.sv` | 111 LUT4 fewer in each validator |
+| Verdicts in one FIFO per validator and an owner bit per queue entry, instead of done, accept and gap bits per entry | `block_scanner.sv` | removes three 32-bit arrays with three write ports |
+| Room before the object end formed beside the symbol match and compared on 4 bits | `scan_validator.sv` | no 32-bit adder after the match |
+| Serial position formed by concatenation | `block_scanner.sv` | objects start on a word, so chunks are 16-bit aligned |
+| Head verdict looked up a cycle ahead, one retire every other cycle at most | `block_scanner.sv` | retire decision starts from flip-flops |
+| Overrun and early rejection registered before the verdict | `scan_validator.sv` | no wide compare in front of the verdict registers |
+
+### 6.2 Early rejection
+
+Most prefilter passes on stored text are rejected only near the end of the code-length list, when a repeat overruns it. Of 2,439 passes on 150 KB of stored hex-like text, 1,460 end that way, and the validator spends 61 code-length symbols on an average pass. Every literal/length length still to come weighs at most 2^(15 - m), where m is the shortest length value that the code-length code can produce. Once the running literal sum plus that weight for each remaining literal is below one, the code can never be complete, so the candidate is rejected. The test is a necessary condition for acceptance, so no verdict changes. It is made in units of 128 on the registered sums and acts two clocks after each symbol. With this test the average falls from 61 to 35 symbols on the hex-like text and from 53 to 22 on `stored_heavy.gz`, as measured with a copy of the model's validator. The model's own `validate` still counts symbols without it.
+
+A queue model (two validators, arrivals at the corpus positions, about 20 clocks of overhead per candidate, and a 2,000-byte limit on how far a validator may trail the input) gives no gap at 1.31 and 1.40 bytes a clock once the queue holds 30 candidates and the early test is in. With 14 candidates it still gives 5 gaps at 1.31 bytes a clock.
+
+### 6.3 Results
+
+Each run is listed with its cell counts from yosys, the `TRELLIS_COMB` count from nextpnr and Fmax for seeds 1, 2 and 3. Every run uses 2 EBR. Run 16 is the current version.
+
+| Run | Change before the run | LUT4 | CCU2C | PFUMX | FF | LUT RAM | TRELLIS_COMB | Fmax (MHz) |
+|---|---|---|---|---|---|---|---|---|
+| 9 | sources of run 8, `-nowidelut` | 7,489 | 974 | 0 | 4,497 | 30 | 10,339 | 89.2 / 89.2 / 80.3 |
+| 10 | early rejection, 32-entry queue, shared shifter | 7,690 | 985 | 0 | 4,630 | 48 | 10,682 | 90.8 / 91.8 / 90.6 |
+| 11 | verdict FIFOs, room test, serial position | 7,380 | 949 | 0 | 4,544 | 52 | 10,328 | 93.5 / 90.5 / 92.7 |
+| 12 | as run 11, `synth_ecp5 -abc9` with wide LUTs (203 L6MUX21) | 7,852 | 948 | 981 | 4,544 | 52 | 10,794 | 93.0 / 97.0 / 93.8 |
+| 13 | serial base narrowed to 28 bits | 7,347 | 948 | 0 | 4,544 | 52 | 10,289 | 92.8 / 89.9 / 88.9 |
+| 14 | head verdict looked up a cycle ahead | 7,351 | 948 | 0 | 4,549 | 52 | 10,293 | 86.9 / 86.9 / 90.8 |
+| 15 | overrun and early rejection registered | 7,335 | 948 | 0 | 4,553 | 52 | 10,277 | 88.3 / 90.5 / 88.2 |
+| 16 | as run 15, committed script | 7,335 | 948 | 0 | 4,553 | 52 | 10,277 | 88.3 / 90.5 / 88.2 |
+
+The longest path of each placement is listed below by its start and end registers, with the split between logic and routing. The decode loop runs from `code_bits` back to `code_bits`, `offset` or `drop`.
+
+| Run | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| 9 | loop, 2.56 + 8.66 ns | loop, 2.56 + 8.65 ns | loop, 2.56 + 9.90 ns |
+| 10 | `d1_code` to `e_end`, 3.32 + 7.69 ns | loop, 2.56 + 8.34 ns | `drop` to `code_bits`, 2.56 + 8.48 ns |
+| 11 | loop, 2.56 + 8.14 ns | loop, 2.56 + 8.50 ns | loop, 2.56 + 8.23 ns |
+| 12 | validator `state` to `next_code`, 1.94 + 8.81 ns | `queue_head` to the queue's write enable, 3.05 + 7.25 ns | loop, 3.17 + 7.49 ns |
+| 13 | `queue_head` to `stat_validated`, 3.02 + 7.75 ns | loop, 2.56 + 8.57 ns | `queue_owner` to `ev`, 2.84 + 8.40 ns |
+| 14 | `fetch_word` to `sum_left`, 3.45 + 8.06 ns | `drop` to `cl_count`, 3.11 + 8.39 ns | loop, 2.56 + 8.46 ns |
+| 15 | loop, 2.56 + 8.77 ns | loop, 2.56 + 8.49 ns | loop, 2.56 + 8.79 ns |
+
+Scan gaps were counted with a Verilator bench kept outside the repository. It feeds the scanner stream entries with random input stalls and event back-pressure and compares every event with a Python reference on eight synthetic corpora. The stall setting of 51 percent gives 1.31 bytes a clock, which is 118 MB/s at 90 MHz. The table below gives the gaps on its stored-text corpus (two stored objects of 150 KB, one of English-like text and one of hex-like characters) and on the model's corpora, for the sources of runs 9 and 16. Every run matched the expected events.
+
+| Corpus | Input rate (bytes a clock) | Gaps, run 9 | Gaps, run 16 |
+|---|---|---|---|
+| stored text, 300,076 bytes | 2.00 | 574 | 34 |
+| stored text | 1.89 | 449 | 5 |
+| stored text | 1.64 | 250 | 0 |
+| stored text | 1.31 | 56 | 0 |
+| `stored_heavy.gz`, 4,194,652 bytes | 2.00 | 2,276 | 63 |
+| `stored_heavy.gz` | 1.31 | 76 | 0 |
+| `stored_gzip_inside.gz` | 2.00 and 1.31 | 0 | 0 |
+
+On `stored_heavy.gz`, `stored_gzip_inside.gz`, `text_l6_m9.gz` and `hexdump_l6_m9.gz` the events of the run 16 sources equal those of `python3 -m cheju_model scan` with `--seg-min 8192`, at both rates. The prefilter passes differ only by the modulo-512 passes (22,437 against 22,425 on `stored_gzip_inside.gz`). The project's scanner testbench passes all 8 of its cases, including the test of input at 2 bytes a clock. A copy of the validator whose early test also rejects a literal/length code that is exactly complete fails both the bench (4 of 4 runs on the crafted headers) and the model comparison.
+
+The area of each part was measured by synthesizing it alone with `synth_ecp5 -nowidelut`.
+
+| Part | LUT4, run 9 | CCU2C, run 9 | LUT4, run 11 | CCU2C, run 11 |
+|---|---|---|---|---|
+| prefilter | 2,230 | 219 | 2,230 | 219 |
+| prefilter HCLEN choice alone | 1,883 | 0 | 1,883 | 0 |
+| each validator | 1,969 | 313 | 1,923 | 300 |
+| input, queue, objects, events and frontier | 1,385 | 148 | 1,354 | 159 |
+
+The HCLEN figure is the drop when the choice is replaced by a fixed index. The deeper queue alone raised the control part to 1,695 LUT4, and the verdict FIFOs brought it back. `TRELLIS_COMB` is about the LUT4 count plus two for each CCU2C plus 900 to 1,050 cells that nextpnr adds for LUT RAM and feed-through.
+
+### 6.4 Cause and fix
+
+In run 10, seed 1 failed on the symbol match followed by the 32-bit adder that formed the end of each symbol. Run 11 forms the room left before the object's end from the registered position, in parallel with the match, and the next stage compares the symbol's 4-bit length with it. The verdict FIFOs of run 11 put a 32-way owner read, a pointer read and a LUT RAM read in front of the retire decision, which set Fmax on two seeds of run 13. Run 14 looks the verdict up a cycle ahead. That exposed the overrun compare and the early test in front of the verdict registers, and run 15 registers both. Both conditions persist once true and no word is fetched after an overrun, so the clock of delay loses nothing. From run 15 on the decode loop sets Fmax on every seed, as seed 3 of run 15 shows.
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_validator[0].u_validator.code_bits_TRELLIS_FF_Q_3.Q
+Info: 2.56 ns logic, 8.79 ns routing
+```
+
+The loop runs through twelve LUT levels and one carry cell: the length compares and repeat matchers, the one-hot step and the selection of the next code bits. Its Fmax moves between 88 and 94 MHz with the placement alone.
+
+Two smaller area changes were tried and not kept. An equality test in the prefilter instead of the subtraction saved 80 CCU2C but added 171 LUT4. Assigning codes to two symbols a clock instead of four saved 87 LUT4 in a validator, and one a clock saved 126, at 5 and 14 more clocks of setup.
+
+### 6.5 Not met
+
+The scanner uses 10,277 `TRELLIS_COMB` against the target of about 4,000 and the requirements' estimate of 2,400 LUTs. The HCLEN choice of the prefilter is 1,883 LUT4 on its own. It selects one of 16 running sums of 9 bits for each of 16 positions a clock, which is 2,160 two-input selections. The equality test did not reduce it, and one choice shared by two adjacent positions (which cannot both have BTYPE 2) would need 31 selections for each bit instead of 30, because their 16 sums are disjoint. Each validator is about 2,500 `TRELLIS_COMB`, spread over the bit reader, the loop's precomputed offsets and code bits, the code assignment and the verdict stages. Reaching the target needs a different structure, for example a header capture at the prefilter feeding one setup unit shared by the validators, and a prefilter with fewer sum bits checked exactly further on.
+
+The 120 MHz target is not met. The current version reaches 88.2 to 90.5 MHz with `-nowidelut`, against 80.3 to 89.2 MHz for the run 8 sources in the same flow. With wide LUTs the run 11 sources reach 93.0 to 97.0 MHz (run 12), against 92.5 to 98.5 MHz for run 8. At 2 bytes a clock, above line rate, stored text still gives scan gaps (34 and 63 in the table above). Hold time is not reported, and the model's cycle view (a 16-entry queue and no early rejection) no longer predicts the scanner's gaps.
