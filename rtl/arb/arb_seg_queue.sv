@@ -4,7 +4,8 @@
 
 module arb_seg_queue #(
   parameter int WIDTH      = 34,
-  parameter int DEPTH_LOG2 = 10
+  parameter int DEPTH_LOG2 = 10,
+  parameter int POS_W      = 32
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -17,6 +18,11 @@ module arb_seg_queue #(
   output logic [WIDTH-1:0]      head_data,
   output logic                  next_known,   // pop allowed
   input  logic                  pop,
+
+  // head_data[POS_W-1:0] lies before the position that was on mark_pos in
+  // the previous cycle (modular compare)
+  input  logic [POS_W-1:0]      mark_pos,
+  output logic                  head_before_mark,
 
   output logic [DEPTH_LOG2+1:0] count
 );
@@ -63,15 +69,12 @@ module arb_seg_queue #(
     end
     kept = 2'(slot0_valid) + 2'(slot1_valid);
 
-    // Read data from the RAM is the oldest entry behind the registers
+    // Read data from the RAM always fills the second place. The head stays
+    // valid while the RAM holds entries, and a pop waits for the second
+    // place to be known, so the head never comes from the RAM.
     if (read_pending) begin
-      if (!slot0_valid) begin
-        slot0       = ram_q;
-        slot0_valid = 1'b1;
-      end else begin
-        slot1       = ram_q;
-        slot1_valid = 1'b1;
-      end
+      slot1       = ram_q;
+      slot1_valid = 1'b1;
     end
   end
 
@@ -92,11 +95,32 @@ module arb_seg_queue #(
   end
 
   // --------------------------------------------------------------------------
+  // Head compare
+  // --------------------------------------------------------------------------
+  // Every entry that can become the head is compared in parallel, and the
+  // result follows the head select, so the flag is exact without a compare
+  // behind the pop.
+  function automatic logic below_mark(input logic [POS_W-1:0] pos, input logic [POS_W-1:0] mark);
+    logic [POS_W-1:0] d;
+    d = pos - mark;
+    return d[POS_W-1];
+  endfunction
+
+  logic head_mark, next_mark, push_mark;
+
+  assign head_mark = below_mark(head_data[POS_W-1:0], mark_pos);
+  assign next_mark = below_mark(next_data[POS_W-1:0], mark_pos);
+  assign push_mark = below_mark(push_data[POS_W-1:0], mark_pos);
+
+  always_ff @(posedge clk)
+    head_before_mark <= slot0_valid ? (pop ? next_mark : head_mark) : push_mark;
+
+  // --------------------------------------------------------------------------
   // Block RAM
   // --------------------------------------------------------------------------
-  // Refill the register stage when its second place will be empty
-  assign ram_read = ram_count != '0 && !read_pending &&
-                    !(slot1_valid || (push && !to_ram && slot0_valid));
+  // Refill the register stage once its second place is empty. Judged from
+  // registers only, so a pop waits a cycle longer for the next entry.
+  assign ram_read = ram_count != '0 && !read_pending && !next_valid;
 
   always_ff @(posedge clk)
     if (to_ram) mem[wr_addr] <= push_data;

@@ -99,8 +99,9 @@ module commit_arbiter
   bitpos_t              t_start [SEG_SLOTS];
 
   // Objects in flight, by tag
-  logic [OBJECTS-1:0] o_live, o_ended, o_done, o_zlib;
+  logic [OBJECTS-1:0] o_live, o_ended, o_zlib;
   logic [TAG_W-1:0]   cur_tag;
+  logic               cur_done;
   logic [63:0]        o_head_mem [OBJECTS];   // {start, id}
   bitpos_t            o_end_mem  [OBJECTS];
   logic [OBJECTS-1:0][7:0] o_status;
@@ -117,7 +118,7 @@ module commit_arbiter
   head_state_t         head_state;
   logic [SLOT_W-1:0]   head_slot;
   logic [TAG_W-1:0]    head_tag;
-  logic [LANE_W-1:0]   head_lane;
+  logic [LANES-1:0]    head_onehot;
 
   // A finished table scan applies its result in this cycle
   logic                scan_acting;
@@ -146,14 +147,14 @@ module commit_arbiter
   // Segment queue
   // ==========================================================================
   logic              q_push, q_pop, q_full, q_head_valid, q_next_known;
-  logic [32:0]       q_push_data, q_head_data;
+  logic [35:0]       q_push_data, q_head_data;
   logic [11:0]       q_count;
   logic [SEQ_W-1:0]  q_head_seq;
   logic [TAG_W-1:0]  q_prev_tag, q_head_tag;
   bitpos_t           q_head_start;
-  logic              q_head_obj_start;
+  logic              q_head_obj_start, q_head_before_front;
 
-  arb_seg_queue #(.WIDTH(33), .DEPTH_LOG2(10)) u_queue (
+  arb_seg_queue #(.WIDTH(36), .DEPTH_LOG2(10)) u_queue (
     .clk        (clk),
     .rst        (rst),
     .push       (q_push),
@@ -163,11 +164,15 @@ module commit_arbiter
     .head_data  (q_head_data),
     .next_known (q_next_known),
     .pop        (q_pop),
+    .mark_pos   (frontier),
+    .head_before_mark (q_head_before_front),
     .count      (q_count)
   );
 
-  assign {q_head_obj_start, q_head_start} = q_head_data;
-  assign q_head_tag     = q_head_obj_start ? q_prev_tag + 1'b1 : q_prev_tag;
+  // Queue words carry the object tag, and a tag that differs from the one
+  // before marks an object start
+  assign {q_head_tag, q_head_start} = q_head_data;
+  assign q_head_obj_start = q_head_tag != q_prev_tag;
   assign seg_queue_high = q_count >= 12'd768;
 
   // ==========================================================================
@@ -178,13 +183,27 @@ module commit_arbiter
   logic              ev_start, ev_segment, ev_end, ev_drop, ev_insert;
   logic [TAG_W-1:0]  ev_tag;
 
-  always_comb begin
-    free_slot = '0;
-    for (int i = SEG_SLOTS - 1; i >= 0; i--)
-      if (!t_valid[i]) free_slot = SLOT_W'(i);
-  end
+  // Free slot and full flag are taken from the table one cycle old, with
+  // the slot whose flags are still being set counted as used. Entries are
+  // only removed in between, because no insertion follows another directly,
+  // so the stale answer is safe.
+  logic                 ins_q, ins_q_obj_start;
+  logic [SLOT_W-1:0]    ins_q_slot;
+  logic [SEG_SLOTS-1:0] slots_used;
 
-  assign table_full = &t_valid;
+  assign slots_used = t_valid | (ins_q ? SEG_SLOTS'(1) << ins_q_slot : '0);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      free_slot  <= '0;
+      table_full <= 1'b0;
+    end else begin
+      free_slot  <= '0;
+      for (int i = SEG_SLOTS - 1; i >= 0; i--)
+        if (!slots_used[i]) free_slot <= SLOT_W'(i);
+      table_full <= &slots_used;
+    end
+
   // Judged a cycle early: the next tag, or the one after if a start is
   // handled in this cycle
   always_ff @(posedge clk or posedge rst)
@@ -198,7 +217,7 @@ module commit_arbiter
   logic [TAG_W-1:0] evh_tag;
 
   assign ev_ready = !evh_valid;
-  assign ev_take  = evh_valid && !walking && !side_valid && q_room && obj_room && !scan_acting;
+  assign ev_take  = evh_valid && !walking && !side_valid && q_room && obj_room && !scan_acting && !ins_q;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -222,20 +241,31 @@ module commit_arbiter
   assign ev_segment = ev_take && evh.kind == EV_SEGMENT;
   assign ev_end     = ev_take && evh.kind == EV_OBJ_END;
   assign ev_tag     = evh_tag;
-  assign ev_drop    = ev_segment && o_done[cur_tag];
+  assign ev_drop    = ev_segment && cur_done;
   assign ev_insert  = (ev_start || ev_segment) && !ev_drop;
 
   // The frontier already counts an event that waits in the holding register,
-  // so the limit stops at that event until it has been handled
-  assign frontier_eff = (evh_valid && pos_before(evh.pos, frontier_q)) ? evh.pos : frontier_q;
+  // so the limit stops at that event until it has been handled. The compare
+  // is made against the frontier input, which is frontier_q's next value, so
+  // the registered flag always matches evh and frontier_q.
+  logic    evh_before_front;
+  bitpos_t evh_pos_next;
+
+  assign evh_pos_next = (ev_valid && ev_ready) ? ev.pos : evh.pos;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) evh_before_front <= 1'b0;
+    else     evh_before_front <= pos_before(evh_pos_next, frontier);
+
+  assign frontier_eff = (evh_valid && evh_before_front) ? evh.pos : frontier_q;
 
   // Straight into the table only while nothing waits in the queue
   logic direct_insert, queue_move;
 
   assign direct_insert = ev_insert && !q_head_valid && !table_full;
   assign q_push        = ev_insert && !direct_insert;
-  assign q_push_data   = {ev_start, evh.pos};
-  assign queue_move    = !walking && !scan_acting && q_head_valid && q_next_known && !table_full && !direct_insert;
+  assign q_push_data   = {ev_tag, evh.pos};
+  assign queue_move    = !walking && !scan_acting && !ins_q && q_head_valid && q_next_known && !table_full && !direct_insert;
 
   // ==========================================================================
   // Table scan
@@ -252,12 +282,13 @@ module commit_arbiter
   logic [SEQ_W-1:0]  best_seq;
   logic [TAG_W-1:0]  job_tag;
   logic [SEQ_W-1:0]  job_x;
-  logic [LANE_W-1:0] job_lane;
   logic [SLOT_W-1:0] job_slot;
   logic              table_changed, table_changed_q, scan_done;
 
   logic [SLOT_W-1:0] e_slot;
-  logic              e_match;
+  logic              e_match, scan_restart;
+  logic [SEQ_W-1:0]  e_seq;
+  logic [TAG_W-1:0]  e_tag;
 
   assign e_slot    = scan_idx[SLOT_W-1:0];
   // Kept as registers beside the index, so the end of a scan is a flop
@@ -268,12 +299,11 @@ module commit_arbiter
   always_comb begin
     e_match = 1'b0;
     case (job)
-      J_DROP:          e_match = t_valid[e_slot] && t_tag[e_slot] == job_tag;
+      J_DROP:          e_match = t_valid[e_slot] && e_tag == job_tag;
       J_HEAD:          e_match = t_valid[e_slot];
-      J_TGT, J_ATGT:   e_match = t_valid[e_slot] && t_tag[e_slot] == job_tag &&
-                                 seq_after(t_seq[e_slot], job_x);
+      J_TGT, J_ATGT:   e_match = t_valid[e_slot] && e_tag == job_tag && seq_after(e_seq, job_x);
       J_ASSIGN:        e_match = t_valid[e_slot] && !t_assigned[e_slot] &&
-                                 lane_free[t_seq[e_slot][LANE_W-1:0]];
+                                 lane_free[e_seq[LANE_W-1:0]];
       default:         e_match = 1'b0;
     endcase
   end
@@ -293,58 +323,73 @@ module commit_arbiter
   // Commit
   // ==========================================================================
   // Units of the head lane are pulled into a local buffer on a registered
-  // free count, so the token parse works from registers.
+  // free count. The buffer shifts, so the oldest units sit in fixed
+  // registers and the token parse reads them without a select.
   logic              lane_ready, cmd_free, commit_go;
-  unit_t [7:0]       cbuf;
-  logic [2:0]        cbuf_rd, cbuf_wr;
+  unit_t [7:0]       cbuf, merged;
   logic [3:0]        cbuf_count;
   logic [2:0]        pull, take;
   unit_t [3:0]       units, lane_units;
   logic [2:0]        avail, lane_avail;
   logic              cbuf_flush;
 
-  assign lane_units = lane_out_units[head_lane];
-  assign lane_avail = lane_out_count[head_lane];
-  assign lane_ready = head_state == H_RUN && l_active[head_lane] && t_assigned[head_slot];
+  // Head lane selected by AND-OR on a one-hot register
+  always_comb begin
+    lane_units = '0;
+    lane_avail = '0;
+    for (int l = 0; l < LANES; l++)
+      if (head_onehot[l]) begin
+        lane_units = lane_units | lane_out_units[l];
+        lane_avail = lane_avail | lane_out_count[l];
+      end
+  end
+
+  assign lane_ready = head_state == H_RUN && |(l_active & head_onehot) && t_assigned[head_slot];
   assign pull       = !lane_ready ? 3'd0 :
                       (cbuf_count > 4'd4) ? ((4'(lane_avail) < 4'd8 - cbuf_count) ? lane_avail : 3'(4'd8 - cbuf_count))
                                           : lane_avail;
   assign avail      = (cbuf_count > 4'd4) ? 3'd4 : 3'(cbuf_count);
-
-  for (genvar i = 0; i < 4; i++) begin : g_units
-    assign units[i] = cbuf[cbuf_rd + 3'(i)];
-  end
+  assign units      = cbuf[3:0];
 
   always_comb begin
-    lane_out_take = '0;
-    lane_out_take[head_lane] = pull;
+    for (int l = 0; l < LANES; l++)
+      lane_out_take[l] = head_onehot[l] ? pull : 3'd0;
   end
 
-  always_ff @(posedge clk)
-    for (int i = 0; i < 4; i++)
-      if (3'(i) < pull) cbuf[cbuf_wr + 3'(i)] <= lane_units[i];
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      cbuf_rd    <= '0;
-      cbuf_wr    <= '0;
-      cbuf_count <= '0;
-    end else if (cbuf_flush) begin
-      cbuf_rd    <= '0;
-      cbuf_wr    <= '0;
-      cbuf_count <= '0;
-    end else begin
-      cbuf_rd    <= cbuf_rd + take;
-      cbuf_wr    <= cbuf_wr + pull;
-      cbuf_count <= cbuf_count + 4'(pull) - 4'(take);
+  // Held units followed by the lane's units, then shifted by the take
+  always_comb
+    for (int j = 0; j < 8; j++) begin
+      merged[j] = cbuf[j];
+      for (int i = 0; i < 4; i++)
+        if (j - i >= 0 && cbuf_count == 4'(j - i)) merged[j] = lane_units[i];
     end
 
-  assign commit_go = head_state == H_RUN && cmd_free && !side_valid && !walking && !scan_acting;
+  always_ff @(posedge clk)
+    for (int k = 0; k < 8; k++)
+      case (take)
+        3'd0:    cbuf[k] <= merged[k];
+        3'd1:    cbuf[k] <= k + 1 < 8 ? merged[(k + 1) % 8] : '0;
+        3'd2:    cbuf[k] <= k + 2 < 8 ? merged[(k + 2) % 8] : '0;
+        3'd3:    cbuf[k] <= k + 3 < 8 ? merged[(k + 3) % 8] : '0;
+        default: cbuf[k] <= k + 4 < 8 ? merged[(k + 4) % 8] : '0;
+      endcase
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)             cbuf_count <= '0;
+    else if (cbuf_flush) cbuf_count <= '0;
+    else                 cbuf_count <= cbuf_count + 4'(pull) - 4'(take);
+
+  // run_ok is head_state == H_RUN && !walking && !side_valid, kept as one
+  // register from the next values of the three, so commit_go is one gate
+  logic run_ok;
+
+  assign commit_go = run_ok && cmd_free && !scan_acting;
 
   // Control token payload, collected a byte a cycle
   logic        ctl_busy;
   logic [3:0]  ctl_type;
   logic [3:0]  ctl_left;
+  logic        ctl_due;       // every payload byte held
   logic [63:0] ctl_payload, pay_final;
 
   assign pay_final = {units[0][7:0], ctl_payload[63:8]};
@@ -403,7 +448,7 @@ module commit_arbiter
     take = 3'd0;
     if (commit_go && far_pending) begin
       act = A_FAR;
-    end else if (commit_go && ctl_busy && ctl_left == 4'd0) begin
+    end else if (commit_go && ctl_due) begin
       act = A_CTL;
     end else if (commit_go && avail != 3'd0) begin
       if (ctl_busy) begin
@@ -433,9 +478,8 @@ module commit_arbiter
   logic              do_hit, do_pass, do_mstart, do_mend, do_done, do_error, obj_end_now;
   logic [SLOT_W-1:0] ctl_slot;
   logic [7:0]        err_code;
-  bitpos_t           err_pos;
 
-  assign ctl_fire  = commit_go && !far_pending && ctl_busy && ctl_left == 4'd0;
+  assign ctl_fire  = commit_go && !far_pending && ctl_due;
   assign bare_fire = commit_go && !far_pending && !ctl_busy && avail != 3'd0 && units[0][8:7] == 2'b11 &&
                      u0_plen == 4'd0;
   assign far_fire  = commit_go && far_pending;
@@ -448,7 +492,6 @@ module commit_arbiter
   assign do_done   = bare_fire && u0_type == CTL_OBJECT_DONE;
   assign ctl_slot  = ctl_payload[56 +: SLOT_W];
   assign err_code  = ctl_payload[31:24];
-  assign err_pos   = ctl_payload[63:32];
 
   assign obj_end_now = do_done || do_error || far_fire;
   assign cbuf_flush  = do_hit || obj_end_now;
@@ -458,19 +501,24 @@ module commit_arbiter
   bitpos_t     head_obj_start_pos;
   logic [7:0]  head_obj_status;
   logic [7:0]  end_status;
-  logic [31:0] end_offset;
+  logic [31:0] end_offset, err_offset;
 
   assign {head_obj_start_pos, head_obj_id} = o_head_mem[head_tag];
   assign head_obj_status = o_status[head_tag];
+
+  // Offset of the error position, formed while the payload comes in. The
+  // last payload byte is the top byte of the position.
+  always_ff @(posedge clk)
+    if (act == A_COLLECT) err_offset <= pay_final[63:32] - head_obj_start_pos;
 
   always_comb begin
     end_offset = 32'hFFFFFFFF;
     if (far_pending) begin
       end_status = ST_DIST_TOO_FAR;
-    end else if (do_done) begin
+    end else if (!ctl_busy) begin
       end_status = o_ended[head_tag] ? head_obj_status : ST_OK;
     end else begin
-      end_offset = err_pos - head_obj_start_pos;
+      end_offset = err_offset;
       if (err_code == ST_TRUNCATED && o_ended[head_tag] &&
           (head_obj_status == ST_FRAME_LOSS || head_obj_status == ST_LINK_DOWN))
         end_status = head_obj_status;
@@ -482,7 +530,7 @@ module commit_arbiter
   // ==========================================================================
   // Table, lanes, head and queue updates
   // ==========================================================================
-  logic [SEG_SLOTS-1:0] rm_mask;
+  logic [SEG_SLOTS-1:0] rm_mask, rm_mask_q;
   logic                 insert;
   logic [SLOT_W-1:0]    ins_slot;
   logic [SEQ_W-1:0]     ins_seq;
@@ -490,11 +538,12 @@ module commit_arbiter
   bitpos_t              ins_start;
   logic                 ins_obj_start;
   logic                 walk_pop;
-  logic [LANES-1:0]     squash_now;
+  logic [LANES-1:0]     squash_now, ctl_lane_onehot;
 
   logic table_changed_rm;
   logic walk_drop;
-  logic assign_ok;
+  logic                 job_entry_ok, do_assign;
+  logic [LANES-1:0]     job_lane_onehot;
 
   // Object end walk: table entries through the scan, then queued ones
   assign walk_pop = walking && job == J_DROP && scan_done && !best_found && !table_changed_q &&
@@ -518,16 +567,20 @@ module commit_arbiter
     // An assigned live segment always has its lane running it
     if (do_pass) begin
       rm_mask[ctl_slot] = 1'b1;
-      if (t_assigned[ctl_slot]) squash_now[t_seq[ctl_slot][LANE_W-1:0]] = 1'b1;
+      if (t_assigned[ctl_slot]) squash_now = ctl_lane_onehot;
     end
-    if (far_fire) squash_now[head_lane] = 1'b1;
+    if (far_fire) squash_now = squash_now | head_onehot;
     if (walk_drop) begin
       rm_mask[best_slot] = 1'b1;
-      if (t_assigned[best_slot]) squash_now[best_seq[LANE_W-1:0]] = 1'b1;
+      if (t_assigned[best_slot]) squash_now = squash_now | (LANES'(1) << best_seq[LANE_W-1:0]);
     end
   end
 
-  assign table_changed_rm = do_hit || do_pass || obj_end_now;
+  // Any control token that acts counts as a change. The wider condition
+  // only restarts a scan that did not need it, and it stays off the
+  // token decode.
+  assign table_changed_rm = ctl_fire || far_fire ||
+                            (commit_go && !ctl_busy && avail != 3'd0 && units[0][8:7] == 2'b11);
   assign table_changed    = table_changed_rm || walk_drop || insert;
 
   // A change restarts the scan in the next cycle. Neither commit nor an
@@ -537,7 +590,13 @@ module commit_arbiter
     if (rst) table_changed_q <= 1'b0;
     else     table_changed_q <= table_changed;
 
-  assign scan_acting = at_end && acting_job;
+  // A removal reaches t_valid one cycle late. The scan that restarts in the
+  // cycle between does not look at any slot, and free slots are only taken
+  // from the older t_valid, so the entry is never seen or reused early.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rm_mask_q <= '0;
+    else     rm_mask_q <= rm_mask;
+
 
   // Scan completion results
   logic scan_act;
@@ -550,13 +609,13 @@ module commit_arbiter
       t_assigned  <= '0;
       t_obj_start <= '0;
     end else begin
-      t_valid <= t_valid & ~rm_mask;
-      if (insert) begin
-        t_valid[ins_slot]     <= 1'b1;
-        t_assigned[ins_slot]  <= 1'b0;
-        t_obj_start[ins_slot] <= ins_obj_start;
+      t_valid <= t_valid & ~rm_mask_q;
+      if (ins_q) begin
+        t_valid[ins_q_slot]     <= 1'b1;
+        t_assigned[ins_q_slot]  <= 1'b0;
+        t_obj_start[ins_q_slot] <= ins_q_obj_start;
       end
-      if (job == J_ATGT && scan_act && assign_ok) t_assigned[job_slot] <= 1'b1;
+      if (do_assign) t_assigned[job_slot] <= 1'b1;
     end
 
   // Wide fields in distributed RAM, one read port per use
@@ -567,9 +626,6 @@ module commit_arbiter
       t_start[ins_slot] <= ins_start;
     end
 
-  // Assignment check at the end of its target search
-  assign assign_ok = t_valid[job_slot] && !t_assigned[job_slot] && t_seq[job_slot] == job_x &&
-                     lane_free[job_lane];
 
   // --------------------------------------------------------------------------
   // Objects
@@ -593,31 +649,42 @@ module commit_arbiter
     if (rst) begin
       o_live  <= '0;
       o_ended <= '0;
-      o_done  <= '0;
       o_zlib  <= '0;
-      cur_tag <= '0;
+      cur_tag  <= '0;
+      cur_done <= 1'b0;
     end else begin
       if (ev_start) begin
         o_live[ev_tag]  <= 1'b1;
         o_ended[ev_tag] <= 1'b0;
-        o_done[ev_tag]  <= 1'b0;
         o_zlib[ev_tag]  <= evh.zlib;
         cur_tag         <= ev_tag;
+        cur_done        <= 1'b0;
       end
       if (ev_end) begin
         o_ended[cur_tag] <= 1'b1;
-        if (o_done[cur_tag]) o_live[cur_tag] <= 1'b0;
+        if (cur_done) o_live[cur_tag] <= 1'b0;
       end
       // A finished object keeps its tag until the scanner has closed it too
       if (walk_finish) begin
-        o_done[walk_tag] <= 1'b1;
-        if (o_ended[walk_tag] || (ev_end && cur_tag == walk_tag)) o_live[walk_tag] <= 1'b0;
+        if (walk_tag == cur_tag) cur_done <= 1'b1;
+        if (o_ended[walk_tag]) o_live[walk_tag] <= 1'b0;
       end
     end
 
   // --------------------------------------------------------------------------
   // Scan engine
   // --------------------------------------------------------------------------
+  // The entry chosen for assignment stays good until it is removed, which
+  // also covers a slot that is freed and filled again during the search.
+  // The removal is seen a cycle late, when the restarted scan cannot act.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      job_entry_ok <= 1'b0;
+    else if (job == J_ASSIGN && scan_act && best_found && !walking)
+      job_entry_ok <= 1'b1;
+    else if (rm_mask_q[job_slot])
+      job_entry_ok <= 1'b0;
+
   logic              start_job;
   job_t              next_job;
 
@@ -637,34 +704,37 @@ module commit_arbiter
       scan_idx   <= '0;
       at_end     <= 1'b0;
       acting_job <= 1'b0;
+      scan_acting <= 1'b0;
       best_found <= 1'b0;
       best_slot  <= '0;
       best_seq   <= '0;
       job_tag    <= '0;
       job_x      <= '0;
-      job_lane   <= '0;
       job_slot   <= '0;
+      job_lane_onehot <= '0;
     end else if (job == J_ASSIGN && scan_act && best_found && !walking) begin
       // Second step: the target of the segment just chosen
       job        <= J_ATGT;
       scan_idx   <= '0;
       at_end     <= 1'b0;
       acting_job <= 1'b1;
+      scan_acting <= 1'b0;
       best_found <= 1'b0;
       job_slot   <= best_slot;
       job_x      <= best_seq;
       job_tag    <= t_tag[best_slot];
-      job_lane   <= best_seq[LANE_W-1:0];
+      job_lane_onehot <= LANES'(1) << best_seq[LANE_W-1:0];
     end else if (start_job || (job == J_DROP && (walk_drop || walk_pop))) begin
       job        <= next_job;
       scan_idx   <= '0;
       at_end     <= 1'b0;
       acting_job <= next_job == J_TGT || next_job == J_HEAD;
+      scan_acting <= 1'b0;
       best_found <= 1'b0;
       case (next_job)
         J_DROP: job_tag <= walk_tag;
         J_TGT: begin
-          job_lane <= pend_lane;
+          job_lane_onehot <= LANES'(1) << pend_lane;
           job_tag  <= l_tag[pend_lane];
           job_x    <= l_tgt_seq[pend_lane];
         end
@@ -673,23 +743,37 @@ module commit_arbiter
     end else if (table_changed_q) begin
       scan_idx   <= '0;
       at_end     <= 1'b0;
+      scan_acting <= 1'b0;
       best_found <= 1'b0;
     end else if (!scan_done && job != J_NONE) begin
       scan_idx <= scan_idx + 5'd1;
       at_end   <= scan_idx == 5'(SCAN_END - 1);
-      if (e_match && (!best_found || seq_after(best_seq, t_seq[e_slot]))) begin
+      scan_acting <= scan_idx == 5'(SCAN_END - 1) && acting_job;
+      if (e_match && (!best_found || seq_after(best_seq, e_seq))) begin
         best_found <= 1'b1;
         best_slot  <= e_slot;
-        best_seq   <= t_seq[e_slot];
+        best_seq   <= e_seq;
       end
     end
+
+  // The slot examined next is read from the table a cycle ahead. A write to
+  // the table restarts the scan, so a stale read is never used.
+  assign scan_restart = (job == J_ASSIGN && scan_act && best_found && !walking) || start_job ||
+                        (job == J_DROP && (walk_drop || walk_pop)) || table_changed_q;
+
+  // Both candidate slots are read, so the restart decision only selects.
+  logic [SLOT_W-1:0] ahead;
+
+  assign ahead = scan_idx[SLOT_W-1:0] + 1'b1;
+
+  always_ff @(posedge clk) begin
+    e_seq <= scan_restart ? t_seq[0] : t_seq[ahead];
+    e_tag <= scan_restart ? t_tag[0] : t_tag[ahead];
+  end
 
   // --------------------------------------------------------------------------
   // Lane ports
   // --------------------------------------------------------------------------
-  logic              do_assign;
-  logic              ins_q;
-  logic [SLOT_W-1:0] ins_q_slot;
   logic [SEQ_W-1:0]  ins_q_seq;
   logic [TAG_W-1:0]  ins_q_tag;
   bitpos_t           ins_q_start;
@@ -697,31 +781,61 @@ module commit_arbiter
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       ins_q       <= 1'b0;
+      ins_q_obj_start <= 1'b0;
       ins_q_slot  <= '0;
       ins_q_seq   <= '0;
       ins_q_tag   <= '0;
       ins_q_start <= '0;
     end else begin
       ins_q       <= insert;
+      ins_q_obj_start <= ins_obj_start;
       ins_q_slot  <= ins_slot;
       ins_q_seq   <= ins_seq;
       ins_q_tag   <= ins_tag;
       ins_q_start <= ins_start;
     end
 
-  assign do_assign = job == J_ATGT && scan_act && assign_ok;
+  // Values loaded into the lane registers over shared buses. An insertion
+  // restarts the table scan, so a scan result and a new segment never load
+  // in the same cycle, and a scan result blocks scanner events, so an
+  // assignment never meets an object end.
+  logic              atgt_fire, tgt_fire, tgt_bus_valid, open_qh_first;
+  logic [LANES-1:0]  assign_lane;
+  bitpos_t           tgt_bus_pos, end_bus, open_limit, start_bus;
+  logic [SLOT_W-1:0] tgt_bus_slot;
+  logic [SEQ_W-1:0]  tgt_bus_seq;
+  logic              end_bus_ended;
+
+  assign atgt_fire     = job == J_ATGT && scan_act && job_entry_ok;
+  assign tgt_fire      = job == J_TGT && scan_act;
+  assign assign_lane   = atgt_fire ? (job_lane_onehot & lane_free) : '0;
+  assign do_assign     = |assign_lane;
+
+  assign tgt_bus_valid = ins_q || best_found;
+  assign tgt_bus_pos   = ins_q ? ins_q_start : t_start[best_slot];
+  assign tgt_bus_slot  = ins_q ? ins_q_slot  : best_slot;
+  assign tgt_bus_seq   = ins_q ? ins_q_seq   : best_seq;
+  assign end_bus       = ev_end ? evh.pos : o_end_mem[job_tag];
+  assign end_bus_ended = ev_end || o_ended[job_tag];
+  assign start_bus     = t_start[job_slot];
+
+  // Limit of a lane whose object is still open, which is always the
+  // current object. A held event lies after every queued segment, so the
+  // queue head is first whenever the held event sets the frontier.
+  assign open_qh_first   = q_head_valid && q_head_tag == cur_tag &&
+                           ((evh_valid && evh_before_front) || q_head_before_front);
+  assign open_limit      = open_qh_first ? q_head_start : frontier_eff;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic            ins_here, end_here, tgt_done;
-    logic            qh_same;
-    bitpos_t         base;
+    logic ins_here, end_here, tgt_done, qh_same;
+    logic pick_start, pick_open, pick_queue, pick_end;
 
     // A lane without a target takes the first new segment of its object, one
     // cycle after the insertion. Its limit moves past that segment only in
     // the same cycle, because the limit is registered from the state before.
     assign ins_here = ins_q && l_active[l] && !lane_tgt_valid[l] && l_tag[l] == ins_q_tag;
     assign end_here = ev_end && l_tag[l] == cur_tag;
-    assign tgt_done = job == J_TGT && scan_act && job_lane == LANE_W'(l);
+    assign tgt_done = tgt_fire && job_lane_onehot[l];
 
     // Lane state. A squash or a committed terminal token clears it one cycle
     // later, which only delays the next assignment.
@@ -736,15 +850,13 @@ module commit_arbiter
         lane_assign_valid[l] <= 1'b0;
       end else begin
         lane_squash[l]       <= squash_now[l];
-        lane_done[l]         <= head_lane == LANE_W'(l) && (do_hit || do_done || do_error);
-        lane_assign_valid[l] <= 1'b0;
-        l_assign_q[l]        <= 1'b0;
-        if (do_assign && job_lane == LANE_W'(l)) begin
-          lane_assign_valid[l] <= 1'b1;
-          l_assign_q[l]        <= 1'b1;
-          l_active[l]          <= 1'b1;
-          l_pending[l]         <= 1'b0;
-          l_tag[l]             <= job_tag;
+        lane_done[l]         <= head_onehot[l] && (do_hit || do_done || do_error);
+        lane_assign_valid[l] <= assign_lane[l];
+        l_assign_q[l]        <= assign_lane[l];
+        if (assign_lane[l]) begin
+          l_active[l]  <= 1'b1;
+          l_pending[l] <= 1'b0;
+          l_tag[l]     <= job_tag;
         end else if (lane_squash[l] || lane_done[l]) begin
           l_active[l]  <= 1'b0;
           l_pending[l] <= 1'b0;
@@ -765,47 +877,37 @@ module commit_arbiter
         lane_tgt_pos[l]   <= '0;
         lane_tgt_slot[l]  <= '0;
       end else begin
-        if ((do_assign && job_lane == LANE_W'(l)) || tgt_done) begin
-          lane_tgt_valid[l] <= best_found;
-          lane_tgt_pos[l]   <= t_start[best_slot];
-          lane_tgt_slot[l]  <= best_slot;
-          l_tgt_seq[l]      <= best_seq;
-        end else if (ins_here) begin
-          lane_tgt_valid[l] <= 1'b1;
-          lane_tgt_pos[l]   <= ins_q_start;
-          lane_tgt_slot[l]  <= ins_q_slot;
-          l_tgt_seq[l]      <= ins_q_seq;
+        if (assign_lane[l] || tgt_done || ins_here) begin
+          lane_tgt_valid[l] <= tgt_bus_valid;
+          lane_tgt_pos[l]   <= tgt_bus_pos;
+          lane_tgt_slot[l]  <= tgt_bus_slot;
+          l_tgt_seq[l]      <= tgt_bus_seq;
         end
-
-        if (do_assign && job_lane == LANE_W'(l)) begin
-          l_ended[l] <= o_ended[job_tag] || (ev_end && cur_tag == job_tag);
-          l_end[l]   <= (ev_end && cur_tag == job_tag) ? evh.pos : o_end_mem[job_tag];
-        end else if (end_here) begin
-          l_ended[l] <= 1'b1;
-          l_end[l]   <= evh.pos;
+        if (assign_lane[l] || end_here) begin
+          l_ended[l] <= end_bus_ended;
+          l_end[l]   <= end_bus;
         end
       end
 
     // Limit: the object end once known, else the frontier, and never past
-    // the first queued segment of the lane's own object
-    assign qh_same = q_head_valid && q_head_tag == l_tag[l];
-    assign base    = l_ended[l] ? l_end[l] : frontier_eff;
+    // the first queued segment of the lane's own object. On assignment it is
+    // the segment start for one cycle, until the lane's object is loaded.
+    assign qh_same    = q_head_valid && q_head_tag == l_tag[l];
+    assign pick_start = assign_lane[l];
+    assign pick_open  = !assign_lane[l] && !l_ended[l];
+    assign pick_queue = !assign_lane[l] && l_ended[l] && qh_same;
+    assign pick_end   = !assign_lane[l] && l_ended[l] && !qh_same;
 
-    // On assignment the limit is the segment start for one cycle, until the
-    // lane's own object has been loaded
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         lane_limit_pos[l] <= '0;
         lane_limit_end[l] <= 1'b0;
-      end else if (do_assign && job_lane == LANE_W'(l)) begin
-        lane_limit_pos[l] <= t_start[job_slot];
-        lane_limit_end[l] <= 1'b0;
-      end else if (qh_same && (l_ended[l] || pos_before(q_head_start, frontier_eff))) begin
-        lane_limit_pos[l] <= q_head_start;
-        lane_limit_end[l] <= 1'b0;
       end else begin
-        lane_limit_pos[l] <= base;
-        lane_limit_end[l] <= l_ended[l];
+        lane_limit_pos[l] <= ({BITPOS_W{pick_start}} & start_bus)    |
+                             ({BITPOS_W{pick_open}}  & open_limit)   |
+                             ({BITPOS_W{pick_queue}} & q_head_start) |
+                             ({BITPOS_W{pick_end}}   & l_end[l]);
+        lane_limit_end[l] <= pick_end;
       end
   end
 
@@ -815,7 +917,7 @@ module commit_arbiter
       lane_assign_obj_start <= 1'b0;
       lane_assign_zlib      <= 1'b0;
     end else if (do_assign) begin
-      lane_assign_start     <= t_start[job_slot];
+      lane_assign_start     <= start_bus;
       lane_assign_obj_start <= t_obj_start[job_slot];
       lane_assign_zlib      <= o_zlib[job_tag];
     end
@@ -830,48 +932,58 @@ module commit_arbiter
   assign start_emit = head_state == H_START && cmd_free && !side_valid;
 
   always_ff @(posedge clk or posedge rst)
+    if (rst)
+      run_ok <= 1'b0;
+    else
+      run_ok <= !obj_end_now && !ev_drop && !(walking && !walk_finish) &&
+                (head_state == H_RUN || start_emit || (head_set && !t_obj_start[best_slot]));
+
+  always_ff @(posedge clk or posedge rst)
     if (rst) begin
       head_state   <= H_NONE;
       head_slot    <= '0;
       head_tag     <= '0;
-      head_lane    <= '0;
+      head_onehot  <= '0;
       walking      <= 1'b0;
       walk_tag     <= '0;
       ctl_busy     <= 1'b0;
       ctl_type     <= '0;
       ctl_left     <= '0;
+      ctl_due      <= 1'b0;
       ctl_payload  <= '0;
+      ctl_lane_onehot <= '0;
       member_count <= '0;
-      ring_release <= '0;
     end else begin
       if (head_set) begin
         head_slot    <= best_slot;
         head_tag     <= t_tag[best_slot];
-        head_lane    <= best_seq[LANE_W-1:0];
+        head_onehot  <= LANES'(1) << best_seq[LANE_W-1:0];
         head_state   <= t_obj_start[best_slot] ? H_START : H_RUN;
       end
-
-      // Nothing before the head segment's start is read again
-      if (head_state != H_NONE)
-        ring_release <= bytepos_t'(t_start[head_slot][BITPOS_W-1:3]) & ~bytepos_t'(63);
 
       if (start_emit) begin
         head_state   <= H_RUN;
         member_count <= '0;
       end
 
-      // Control token collection
+      // Control token collection. Every taken unit shifts into the payload
+      // from the top, so the type unit itself falls below the last byte
+      // and no clear is needed.
+      if (act == A_COLLECT) begin
+        ctl_payload     <= pay_final;
+        ctl_lane_onehot <= LANES'(1) << t_seq[pay_final[56 +: SLOT_W]][LANE_W-1:0];
+      end
       if (act == A_COLLECT && !ctl_busy) begin
         ctl_busy <= 1'b1;
+        ctl_due  <= 1'b0;
         ctl_type <= u0_type;
         ctl_left <= u0_plen;
-        ctl_payload <= '0;
       end else if (act == A_COLLECT) begin
-        ctl_left    <= ctl_left - 4'd1;
-        ctl_payload <= pay_final;
+        ctl_left <= ctl_left - 4'd1;
+        ctl_due  <= ctl_left == 4'd1;
       end else if (ctl_fire) begin
-        ctl_busy    <= 1'b0;
-        ctl_payload <= '0;
+        ctl_busy <= 1'b0;
+        ctl_due  <= 1'b0;
       end
 
       // Output count of the member. It stops once past the window size,
@@ -885,7 +997,7 @@ module commit_arbiter
 
       if (do_hit) begin
         head_slot    <= ctl_slot;
-        head_lane    <= t_seq[ctl_slot][LANE_W-1:0];
+        head_onehot  <= ctl_lane_onehot;
       end
 
       if (obj_end_now) begin
@@ -893,6 +1005,7 @@ module commit_arbiter
         walking    <= 1'b1;
         walk_tag   <= head_tag;
         ctl_busy   <= 1'b0;
+        ctl_due    <= 1'b0;
       end else if (walk_finish) begin
         walking <= 1'b0;
       end
@@ -901,64 +1014,70 @@ module commit_arbiter
   // --------------------------------------------------------------------------
   // Commit commands
   // --------------------------------------------------------------------------
-  // Two-entry output buffer, so commit waits on a registered count and never
-  // on cmd_ready from the window
-  commit_cmd_t cmd_next;
-  logic        cmd_push;
-  commit_cmd_t cmd_hold [2];
-  logic        cmd_rd, cmd_wr;
-  logic [1:0]  cmd_count;
+  // Commands pass a stage register into a four-entry buffer, so the token
+  // decode ends at a plain register and commit waits on a registered count,
+  // never on cmd_ready from the window
+  commit_cmd_t cmd_next, cmd_stage;
+  logic        cmd_push, cmd_stage_valid;
+  commit_cmd_t cmd_hold [4];
+  logic [1:0]  cmd_rd, cmd_wr;
+  logic [2:0]  cmd_count;
 
   always_comb begin
+    // The command word is chosen from the held units and registers only.
+    // Whether it is pushed follows the full decode.
     cmd_next = '0;
-    cmd_push = 1'b0;
     if (start_emit) begin
-      cmd_push      = 1'b1;
       cmd_next.op   = CMD_MARK;
       cmd_next.mark = OQ_OBJ_START;
       cmd_next.data = {31'd0, o_zlib[head_tag], head_obj_id};
-    end else if (act == A_LIT) begin
-      cmd_push       = 1'b1;
+    end else if (!far_pending && !ctl_busy && u0_lit) begin
       cmd_next.op    = CMD_LIT;
       cmd_next.count = take;
       cmd_next.data  = {32'd0, units[3][7:0], units[2][7:0], units[1][7:0], units[0][7:0]};
-    end else if (act == A_MATCH) begin
-      cmd_push      = !far_seen;
+    end else if (!far_pending && !ctl_busy && u0_match) begin
       cmd_next.op   = CMD_MATCH;
       cmd_next.data = {32'd0, match_dist, 7'd0, match_len};
-    end else if (do_mstart) begin
-      cmd_push      = 1'b1;
-      cmd_next.op   = CMD_MARK;
-      cmd_next.mark = OQ_MEMBER_START;
-    end else if (do_mend) begin
-      cmd_push      = 1'b1;
-      cmd_next.op   = CMD_MARK;
-      cmd_next.mark = OQ_MEMBER_END;
-      cmd_next.data = ctl_payload;
-    end else if (obj_end_now) begin
-      cmd_push      = 1'b1;
-      cmd_next.op   = CMD_MARK;
-      cmd_next.mark = OQ_OBJ_END;
-      cmd_next.data = {end_offset, 24'd0, end_status};
+    end else begin
+      cmd_next.op = CMD_MARK;
+      if (!far_pending && ctl_busy && ctl_type == CTL_MEMBER_END) begin
+        cmd_next.mark = OQ_MEMBER_END;
+        cmd_next.data = ctl_payload;
+      end else if (!far_pending && !ctl_busy && u0_type == CTL_MEMBER_START) begin
+        cmd_next.mark = OQ_MEMBER_START;
+      end else begin
+        cmd_next.mark = OQ_OBJ_END;
+        cmd_next.data = {end_offset, 24'd0, end_status};
+      end
     end
   end
 
-  assign cmd       = cmd_hold[cmd_rd];
-  assign cmd_valid = cmd_count != 2'd0;
-  assign cmd_free  = cmd_count != 2'd2;
+  assign cmd_push = start_emit || act == A_LIT || (act == A_MATCH && !far_seen) ||
+                    do_mstart || do_mend || obj_end_now;
 
-  always_ff @(posedge clk)
-    if (cmd_push) cmd_hold[cmd_wr] <= cmd_next;
+  assign cmd       = cmd_hold[cmd_rd];
+  assign cmd_valid = cmd_count != 3'd0;
+  // Room is judged without the stage entry, which the fourth place covers
+  always_ff @(posedge clk or posedge rst)
+    if (rst) cmd_free <= 1'b1;
+    else     cmd_free <= cmd_count + 3'(cmd_stage_valid) - 3'(cmd_valid && cmd_ready) <= 3'd2;
+
+  always_ff @(posedge clk) begin
+    cmd_stage <= cmd_next;
+    if (cmd_stage_valid) cmd_hold[cmd_wr] <= cmd_stage;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      cmd_rd    <= 1'b0;
-      cmd_wr    <= 1'b0;
-      cmd_count <= '0;
+      cmd_stage_valid <= 1'b0;
+      cmd_rd          <= '0;
+      cmd_wr          <= '0;
+      cmd_count       <= '0;
     end else begin
-      if (cmd_push)              cmd_wr <= !cmd_wr;
-      if (cmd_valid && cmd_ready) cmd_rd <= !cmd_rd;
-      cmd_count <= cmd_count + 2'(cmd_push) - 2'(cmd_valid && cmd_ready);
+      cmd_stage_valid <= cmd_push;
+      if (cmd_stage_valid)        cmd_wr <= cmd_wr + 1'b1;
+      if (cmd_valid && cmd_ready) cmd_rd <= cmd_rd + 1'b1;
+      cmd_count <= cmd_count + 3'(cmd_stage_valid) - 3'(cmd_valid && cmd_ready);
     end
 
   // --------------------------------------------------------------------------
@@ -1047,6 +1166,15 @@ module commit_arbiter
       end
     end
 
+  // Nothing before the head segment's start is read again. The start is
+  // taken from the trace of the segment that became the head, a few cycles
+  // after the change, which only holds the ring a little longer.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      ring_release <= '0;
+    else if (trace_valid && (trace_outcome == TR_START || trace_outcome == TR_HIT))
+      ring_release <= bytepos_t'(trace_start[BITPOS_W-1:3]) & ~bytepos_t'(63);
+
   // --------------------------------------------------------------------------
   // Queue bookkeeping
   // --------------------------------------------------------------------------
@@ -1065,23 +1193,26 @@ module commit_arbiter
   // ==========================================================================
   // Lane read requests, head lane first, then round robin
   // ==========================================================================
-  logic [LANE_W-1:0] rr_next, rd_pick;
+  // The first request above the last one served, else the first of all.
+  // The head lane overrides both.
+  logic [LANES-1:0]  rr_above, rd_upper, rd_pick;
   logic              rd_any, rd_load;
 
-  always_comb begin
-    rd_pick = rr_next;
-    rd_any  = |lane_rd_req_valid;
-    for (int k = LANES - 1; k >= 0; k--)
-      if (lane_rd_req_valid[LANE_W'(int'(rr_next) + k)]) rd_pick = LANE_W'(int'(rr_next) + k);
-    if (head_state == H_RUN && lane_rd_req_valid[head_lane]) rd_pick = head_lane;
-  end
+  function automatic logic [LANES-1:0] lowest(input logic [LANES-1:0] v);
+    return v & (~v + 1'b1);
+  endfunction
 
-  assign rd_load = rd_any && (!rdreq_valid || rdreq_ready);
+  assign rd_upper = lane_rd_req_valid & rr_above;
+  assign rd_any   = |lane_rd_req_valid;
 
   always_comb begin
-    lane_rd_req_ready = '0;
-    if (rd_load) lane_rd_req_ready[rd_pick] = 1'b1;
+    if (head_state == H_RUN && |(lane_rd_req_valid & head_onehot)) rd_pick = head_onehot;
+    else if (|rd_upper)                                             rd_pick = lowest(rd_upper);
+    else                                                            rd_pick = lowest(lane_rd_req_valid);
   end
+
+  assign rd_load           = rd_any && (!rdreq_valid || rdreq_ready);
+  assign lane_rd_req_ready = rd_load ? rd_pick : '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1089,15 +1220,27 @@ module commit_arbiter
       rdreq_id    <= '0;
       rdreq_gen   <= '0;
       rdreq_burst <= '0;
-      rr_next     <= '0;
+      rr_above    <= '0;
     end else begin
       if (rdreq_ready) rdreq_valid <= 1'b0;
       if (rd_load) begin
+        logic [3:0]       id;
+        logic [GEN_W-1:0] gen;
+        logic [18:0]      burst;
+        id    = '0;
+        gen   = '0;
+        burst = '0;
+        for (int l = 0; l < LANES; l++)
+          if (rd_pick[l]) begin
+            id    = id | 4'(l);
+            gen   = gen | lane_rd_req_gen[l];
+            burst = burst | lane_rd_req_burst[l];
+          end
         rdreq_valid <= 1'b1;
-        rdreq_id    <= 4'(rd_pick);
-        rdreq_gen   <= lane_rd_req_gen[rd_pick];
-        rdreq_burst <= lane_rd_req_burst[rd_pick];
-        rr_next     <= rd_pick + 1'b1;
+        rdreq_id    <= id;
+        rdreq_gen   <= gen;
+        rdreq_burst <= burst;
+        rr_above    <= ~((rd_pick << 1) - 1'b1);
       end
     end
 
@@ -1143,7 +1286,10 @@ module commit_arbiter
           10'h008: reg_rdata <= stat_bytes;
           default: reg_rdata <= '0;
         endcase
-        if (reg_we && reg_addr[11:2] == 10'h000) seg_min_bytes <= reg_wdata[23:0];
+        // Values below 128 act as 128, so that segment starts are never
+        // closer than two read bursts
+        if (reg_we && reg_addr[11:2] == 10'h000)
+          seg_min_bytes <= (reg_wdata[23:0] < 24'd128) ? 24'd128 : reg_wdata[23:0];
       end
 
       if (ev_start || ev_segment) stat_segments  <= stat_segments + 32'd1;

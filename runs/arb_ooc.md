@@ -75,3 +75,156 @@ result feeding the eight lane target registers, with routing at about 80% of
 the delay. The unit uses about
 twice the 2,200 LUTs of the estimate, and the count was not broken down by
 function. Both are known issues and were not cut further here.
+
+## 5. Restructured arbiter
+
+### 5.1 Cause
+
+The worst paths of runs 1 to 14 shared one pattern. A wide value was read
+through a select that was itself computed in the same cycle, compared or
+subtracted across 32 bits, and the result then fanned out to the eight lane
+ports. The chains were the unit buffer read at `cbuf_rd` in front of the
+token decode, the 8-way head-lane mux in front of the buffer write, the two
+chained 32-bit compares of the frontier, the held event and the queue head
+in front of every limit register, the sequence compare after a table read
+addressed by the scan index, and the commit decode that removed table
+entries and cleared lanes in the same cycle. Routing was 75 to 80% of each
+path, so every level removed from a path was worth about 0.75 ns.
+
+### 5.2 Changes
+
+Each change keeps the behaviour at the ports, apart from one cycle of
+latency on commit commands and a ring release that follows the head a few
+cycles later. Target and limit registers load at the same edges relative to
+the table state as before. Some internal steps take longer: an insertion
+into the table is followed by none in the next cycle, a queued segment
+that comes from the block RAM reaches the table a cycle later, and every
+control token that acts restarts the table scan. The following table lists
+the changes and the path each one removes.
+
+| Change | Path removed |
+|---|---|
+| Head lane kept one-hot, lane units, counts, takes and read requests selected by AND-OR | 8-way binary mux in front of the unit buffer and the read request |
+| Unit buffer shifts by the take, so the oldest four units are fixed registers | 8:1 read mux in front of the token decode |
+| Commands pass a stage register into a four-entry buffer, room judged from a registered count | token decode into the buffer pointers and write enables |
+| Target, slot and sequence of all lanes loaded from one shared bus, object end from a second | per-lane 3:1 muxes of 52 and 32 bits |
+| Limit of an open object formed once for all lanes, per-lane select one-hot | per-lane compare and 4:1 mux |
+| Held event compared with the frontier input, queue head compared in the queue for each entry that can become the head | both 32-bit compares behind the limit |
+| Queue word carries the object tag, object start derived from a tag change | tag adder behind every queue head compare |
+| Free slot and full flag registered, table flags of an insertion set a cycle later | priority encoder and insert decode in front of the table |
+| Table removals applied a cycle later, assignment check kept as a flag | commit decode into `t_valid` and into the assignment check |
+| Scan reads the next slot a cycle ahead, both candidates read | table read in front of the sequence compare |
+| Error offset formed while the payload arrives, run and scan flags single registers | 32-bit subtraction and the 7-input commit enable |
+
+An insertion still restarts the table scan in the next cycle, and a scan
+result still blocks scanner events in its cycle. Both facts let the shared
+buses serve every lane without arbitration.
+
+### 5.3 Attempts
+
+Every run below used the synthesis and place-and-route commands of
+`flow/ooc/arb_ooc.sh`, seeds 1 to 4, on 2026-12-20 between 17:56 and
+19:35 UTC, with one output folder per run under `build/arb2/`. Fmax is in
+MHz. Run 15 is the committed structure of run 14 built again.
+
+| Run | Change | LUT4 | CCU2C | FF | DPR16X4 | COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 15 | run 14 again | 4,673 | 291 | 2,464 | 88 | 5,893 | 100.21 | 103.07 | 101.94 | 102.45 |
+| 16 | one-hot head lane, AND-OR read requests, shared target and end buses, common open limit, assignment flag, registered free slot | 3,993 | 319 | 2,469 | 84 | 5,261 | 94.54 | 97.65 | 95.87 | 92.36 |
+| 17 | shifting unit buffer | 3,891 | 319 | 2,463 | 84 | 5,159 | 100.39 | 112.27 | 113.26 | 111.62 |
+| 18 | command stage and four-entry buffer, scan restart on any acting control token | 3,900 | 319 | 2,539 | 83 | 5,162 | 108.81 | 105.16 | 103.00 | 108.42 |
+| 19 | held-event compare registered, lane of the control slot read during collection, registered command room | 3,954 | 303 | 2,553 | 83 | 5,180 | 112.01 | 109.84 | 112.66 | 109.73 |
+| 20 | queue head compare in the queue, scan slot read ahead | 3,966 | 351 | 2,574 | 83 | 5,300 | 101.76 | 104.62 | 105.56 | 102.65 |
+| 21 | queue RAM output kept out of the head compare | 3,890 | 335 | 2,574 | 83 | 5,188 | 112.93 | 113.34 | 114.51 | 112.04 |
+| 22 | removals a cycle late, command word chosen from registers | 3,900 | 335 | 2,590 | 83 | 5,198 | 117.90 | 119.59 | 108.03 | 110.29 |
+| 23 | tag in the queue word, table flags of an insertion a cycle late | 3,960 | 335 | 2,603 | 83 | 5,258 | 115.49 | 120.42 | 108.91 | 118.86 |
+| 24 | assignment flag cleared from the late removal, both scan candidates read | 3,885 | 335 | 2,603 | 88 | 5,213 | 121.02 | 114.09 | 111.84 | 114.53 |
+| 25 | payload-complete and scan-acting flags as single registers | 3,865 | 335 | 2,605 | 88 | 5,193 | 115.39 | 119.02 | 124.70 | 114.61 |
+| 26 | error offset formed during collection | 3,864 | 335 | 2,637 | 88 | 5,192 | 124.83 | 125.57 | 117.26 | 123.35 |
+| 27 | ring release from the trace, payload shift without clear, run flag as one register | 3,796 | 335 | 2,639 | 82 | 5,088 | 123.99 | 122.90 | 121.89 | 120.61 |
+| 28 | unused registers removed, same logic | 3,839 | 335 | 2,639 | 82 | 5,131 | 117.63 | 126.73 | 123.61 | 122.59 |
+
+Run 16 removed most of the area but slowed down, because the unit buffer
+read and the commit decode then headed every path. Run 20 placed the block
+RAM output (4.26 ns clock to output) in front of a compare, and run 21 took
+it out again once the queue was shown never to load its head from the RAM.
+Run 28 differs from run 27 only by two registers that nothing read, yet the
+mapped netlist gained 43 LUT4 and seed 1 fell below the target. The spread
+between seeds of one netlist (up to 10 MHz) is larger than most single
+changes above.
+
+### 5.4 Result
+
+Run 28 is the committed structure. It was made with
+`OUT=build/arb2/final flow/ooc/arb_ooc.sh` and
+`SEEDS="5 6 7 8" OUT=build/arb2/final58 flow/ooc/arb_ooc.sh` on 2026-12-20
+between 19:32 and 19:37 UTC. The utilisation is compared with run 14 below.
+
+| Resource | Run 14 | Run 28 |
+|---|---|---|
+| LUT4 (yosys) | 4,673 | 3,839 |
+| CCU2C | 291 | 335 |
+| TRELLIS_DPR16X4 | 88 | 82 |
+| TRELLIS_FF | 2,464 | 2,639 |
+| DP16KD | 2 | 2 |
+| TRELLIS_COMB (nextpnr) | 5,893 | 5,131 |
+
+Five of eight seeds meet 120 MHz, three of them among seeds 1 to 4, so the
+script still reports a failure for seed 1. Every seed clears the 90 MHz
+decode clock by 30% or more.
+
+| Seed | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
+|---|---|---|---|---|---|---|---|---|
+| Fmax (MHz) | 117.63 | 126.73 | 123.61 | 122.59 | 127.13 | 123.38 | 117.10 | 118.98 |
+
+The worst path of seed 1 runs from the command buffer count through the
+commit enable and the take count into the unit buffer count. It has eight
+cells, and routing is still four fifths of the delay:
+
+```
+Info: 1.84 ns logic, 6.67 ns routing
+ERROR: Max frequency for clock 'clk': 117.63 MHz (FAIL at 120.00 MHz)
+```
+
+### 5.5 Checks
+
+After every change the arbiter testbench, which is not yet in `tests/unit`,
+was run in its seven configurations: default, four seeds with `cmd_ready`
+at 40 to 90%, 16 bytes a cycle, deep staging, and one byte a cycle with
+every lane stepping. All passed with 12,221 checks each on the final code
+(2026-12-20, 19:38 UTC). The testbench now reads the head lane from the
+one-hot register, because the binary head lane register is gone. It gained
+a ring release check and a check that the run flag equals the head state it
+stands for.
+
+Planted copies of the final code were run in the default and the slow
+configuration. The testbench catches a missing distance check, a pass that
+does not squash, no queue write-through, no held frontier, a free slot
+taken without the pending insertion, a ring release 64 bytes past the head,
+a target bus without the insertion path, an assignment flag that is never
+cleared, and a run flag without the object end term. It misses three: the
+queue head removed from the limit (missed before as well), a pop ignored in
+the queue head compare, and a run flag without the dropped-event term. The
+limit check is reached only in the slow configuration, with 10 cases, and
+the last miss suggests that no event is ever dropped on arrival. The limit
+rules and the late-segment drop therefore rest on those few cases and on
+reading.
+
+### 5.6 Open points
+
+The 120 MHz target is met on three of seeds 1 to 4 and on five of eight
+seeds, and missed by 2.5% at worst. Area is 5,131 TRELLIS_COMB against about
+3,000, and 3,839 LUT4 against the 2,200 of the estimate, so the area target
+is missed. The main consumers were measured by synthesizing copies with one
+part removed (yosys only, 2026-12-20, 19:31 UTC), as the table below shows.
+
+| Part removed | LUT4 saved | CCU2C saved |
+|---|---|---|
+| per-lane limit registers, their selects and the open-object limit | 933 | 64 |
+| the eight 32-bit statistics counters | 231 | 144 |
+| the shift of the unit buffer by the take | 401 | 0 |
+
+The per-lane limit select can shrink only if the lane's own object end and
+its placeholder at assignment come from shared registers, which moves the
+limit by a cycle. That was not done, because target and limit updates were
+to stay as fast as they are.
