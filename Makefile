@@ -82,7 +82,7 @@ $(PNR_DIR)/seed%/cheju_top.config: synth
 	$(STAGE) --stamp $(PNR_DIR)/seed$*/pnr.stamp \
 	  --inputs $(SYN_DIR)/cheju_top.json $(LPF) --outputs $@ -- \
 	  "nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json --lpf $(LPF) \
-	   --placer static --seed $* --textcfg $@ \
+	   --placer heap --seed $* --textcfg $@ \
 	   --report $(PNR_DIR)/seed$*/report.json --detailed-timing-report \
 	   --write $(PNR_DIR)/seed$*/routed.json \
 	   --log $(PNR_DIR)/seed$*/pnr.log"

@@ -21,3 +21,15 @@ lint_off -rule UNUSEDSIGNAL -file "*window_copy.sv" -match "*dict_*"
 lint_off -rule UNUSEDSIGNAL -file "*mac_framing.sv" -match "*reg_addr*"
 lint_off -rule UNUSEDSIGNAL -file "*mac_framing.sv" -match "*flags*"
 lint_off -rule UNUSEDSIGNAL -file "*mac_tx_unit.sv" -match "*reg_wdata*"
+
+// The pipeline reset is asserted asynchronously and released synchronously
+// by its reset_sync, so dec_clk units may sample it either way
+lint_off -rule SYNCASYNCNET -file "*cheju_top.sv" -match "*pipe_rst_dec*"
+
+// Lane fields wider than their use: flag bits checked as a group, table
+// entries and shifted windows whose other bits feed other stages, the burst
+// offset of a start position, and the last-word flag that the word count
+// makes redundant
+lint_off -rule UNUSEDSIGNAL -file "*lane_decode.sv" -match "*Bits of signal are not used*"
+lint_off -rule UNUSEDSIGNAL -file "*lane_fetch.sv" -match "*start_pos*"
+lint_off -rule UNUSEDSIGNAL -file "*lane_fetch.sv" -match "*rd_data_last*"

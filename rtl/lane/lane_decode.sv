@@ -766,7 +766,7 @@ module lane_decode
       S_HDR:       need = header_width;
       S_TRL:       need = (trailer_index == 4'd0 || trailer_index == 4'd4) ? 6'd32 : 6'd8;
       S_ST_ALIGN,
-      S_TRL_ALIGN: need = 6'((4'd8 - {1'b0, pos[2:0]}) & 4'd7);
+      S_TRL_ALIGN: need = {3'd0, 3'd0 - pos[2:0]};
       S_DYN_LENS3: need = cl_need;
       S_SYM:       need = 6'(step_entry[4:0]);
       S_LONG_D:    need = long_need;
