@@ -1,0 +1,70 @@
+// ============================================================================
+// tb_top_gate.sv : wrapper of the synthesized cheju_top netlist
+// ============================================================================
+
+module tb_top (
+  // Clocks the PLL stand-in hands on
+  input  logic        pll_tx_clk,
+  input  logic        pll_mem_clk,
+  input  logic        pll_sdram_clk,
+  input  logic        pll_dec_clk,
+  input  logic        pll_locked,
+
+  input  logic        osc_clk,
+  input  logic        board_rst_n,
+
+  input  logic        rgmii_rxc,
+  input  logic [3:0]  rgmii_rxd,
+  input  logic        rgmii_rx_ctl,
+  output logic        rgmii_txc,
+  output logic [3:0]  rgmii_txd,
+  output logic        rgmii_tx_ctl,
+  output logic        phy_mdc,
+  inout  wire         phy_mdio,
+  output logic        phy_rst_n,
+  output logic [3:0]  led,
+
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [11:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq,
+
+  input  logic        host_clk,
+  inout  wire  [31:0] host_data,
+  output logic        host_rxf_n,
+  output logic        host_txe_n,
+  input  logic        host_rd_n,
+  input  logic        host_wr_n,
+  input  logic        host_oe_n,
+  input  logic        host_rst_n,
+
+  // Segment trace, not available in a netlist
+  output logic        trace_valid,
+  output logic [15:0] trace_seq,
+  output logic [2:0]  trace_lane,
+  output logic [31:0] trace_start,
+  output logic        trace_obj_start,
+  output logic [1:0]  trace_outcome,
+  output logic        dec_clk_out,
+  output logic        dec_in_reset
+);
+
+  cheju_top dut (.*);
+
+  // The netlist keeps no hierarchy to trace from
+  assign trace_valid     = 1'b0;
+  assign trace_seq       = '0;
+  assign trace_lane      = '0;
+  assign trace_start     = '0;
+  assign trace_obj_start = 1'b0;
+  assign trace_outcome   = '0;
+  assign dec_clk_out     = pll_dec_clk;
+  assign dec_in_reset    = 1'b0;
+
+endmodule

@@ -1,0 +1,195 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_unit.sh : build and run every unit testbench
+# ============================================================================
+# Usage: tb/run_unit.sh [name ...]     (default: all)
+# A testbench that does not build, crashes, times out or prints no closing
+# count is counted as one failure.
+
+set -u
+ROOT=$(cd "$(dirname "$0")/.." && pwd)
+OUT=$ROOT/build/verif/unit
+JOBS=${JOBS:-4}
+mkdir -p "$OUT"
+
+RTL=$ROOT/rtl
+PKG=$RTL/pkg/cheju_pkg.sv
+COMMON="$RTL/common/reset_sync.sv $RTL/common/bit_sync.sv $RTL/common/async_fifo.sv $RTL/common/word_cdc.sv $RTL/common/reg_cdc.sv"
+UNIT=$ROOT/tests/unit
+CFLAGS="-I$ROOT/tb/common -I$ROOT/tb/models -O1 -std=c++17"
+
+TOTAL_PASS=0
+TOTAL_FAIL=0
+SUMMARY=()
+
+# ----------------------------------------------------------------------------
+# Build and run helpers
+# ----------------------------------------------------------------------------
+# build NAME TOP "VERILATOR ARGS" CPP SOURCES...
+build() {
+  local name=$1 top=$2 vargs=$3 cpp=$4
+  shift 4
+  local dir=$OUT/$name
+  mkdir -p "$dir"
+  # shellcheck disable=SC2086
+  verilator --cc --exe --build -j "$JOBS" -O2 --x-assign unique --x-initial unique \
+    -Wno-fatal -Wno-lint -Wno-style --top-module "$top" $vargs \
+    -CFLAGS "$CFLAGS" -Mdir "$dir/obj" -o "$dir/$name" "$cpp" "$@" \
+    >"$dir/build.log" 2>&1
+}
+
+# run NAME TIMEOUT_S ARGS...
+run() {
+  local name=$1 limit=$2
+  shift 2
+  local dir=$OUT/$name
+  local start=$SECONDS
+  if [ ! -x "$dir/$name" ]; then
+    echo "FAIL $name: did not build (see $dir/build.log)"
+    grep -m 5 -E '%Error|error:' "$dir/build.log" | sed 's/^/    /'
+    TOTAL_FAIL=$((TOTAL_FAIL + 1))
+    SUMMARY+=("$name: build failed")
+    return
+  fi
+  (cd "$dir" && timeout "$limit" "./$name" "$@" +verilator+seed+1 +verilator+rand+reset+2) >"$dir/run.log" 2>&1
+  local rc=$?
+  local line
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$dir/run.log" | tail -1)
+  local secs=$((SECONDS - start))
+  if [ -z "$line" ]; then
+    echo "FAIL $name: no closing count (exit $rc, see $dir/run.log)"
+    tail -3 "$dir/run.log" | sed 's/^/    /'
+    TOTAL_FAIL=$((TOTAL_FAIL + 1))
+    SUMMARY+=("$name: no result, exit $rc, ${secs}s")
+    return
+  fi
+  local p f
+  p=$(echo "$line" | awk '{print $1}')
+  f=$(echo "$line" | awk '{print $3}')
+  if [ "$rc" -ne 0 ] && [ "$f" -eq 0 ]; then f=1; fi
+  TOTAL_PASS=$((TOTAL_PASS + p))
+  TOTAL_FAIL=$((TOTAL_FAIL + f))
+  SUMMARY+=("$name: $p passed, $f failed, ${secs}s")
+  grep -E '^FAIL ' "$dir/run.log" | head -5 | sed "s/^/    [$name] /"
+}
+
+want() {
+  [ ${#SELECT[@]} -eq 0 ] && return 0
+  local s
+  for s in "${SELECT[@]}"; do [ "$s" = "$1" ] && return 0; done
+  return 1
+}
+
+SELECT=("$@")
+
+# ----------------------------------------------------------------------------
+# Crossing cells
+# ----------------------------------------------------------------------------
+if want cdc; then
+  build async_fifo_lut async_fifo "-GWIDTH=32 -GDEPTH_LOG2=4 -GBLOCK_RAM=0" \
+    "$UNIT/cdc/async_fifo_tb.cpp" $COMMON
+  run async_fifo_lut 300 +variant=lut
+  build async_fifo_bram async_fifo "-GWIDTH=32 -GDEPTH_LOG2=9 -GBLOCK_RAM=1" \
+    "$UNIT/cdc/async_fifo_tb.cpp" $COMMON
+  run async_fifo_bram 300 +variant=bram
+  build reg_cdc reg_cdc "" "$UNIT/cdc/reg_cdc_tb.cpp" $COMMON
+  run reg_cdc 300
+  build word_cdc word_cdc "-GWIDTH=32" "$UNIT/cdc/word_cdc_tb.cpp" $COMMON
+  run word_cdc 300
+fi
+
+# ----------------------------------------------------------------------------
+# Decode lane
+# ----------------------------------------------------------------------------
+if want lane; then
+  mkdir -p "$OUT/lane"
+  CASES=$OUT/lane/cases.txt
+  NEWER=$(find "$UNIT/lane/make_lane_cases.py" "$ROOT/tb/models/deflate_walk.py" "$ROOT/tests/cases" \
+          "$ROOT/model" -newer "$CASES" 2>/dev/null | head -1)
+  if [ ! -s "$CASES" ] || [ -n "$NEWER" ]; then
+    python3 "$UNIT/lane/make_lane_cases.py" "$CASES" >"$OUT/lane/cases.log" 2>&1 || rm -f "$CASES"
+  fi
+  if [ -s "$CASES" ]; then
+    build lane inflate_lane "-GLANE_ID=4'd5 $PKG" "$UNIT/lane/lane_tb.cpp" $(ls $RTL/lane/*.sv)
+    run lane 900 +cases=$CASES
+  else
+    echo "FAIL lane: case generation failed (see $OUT/lane/cases.log)"
+    TOTAL_FAIL=$((TOTAL_FAIL + 1)); SUMMARY+=("lane: case generation failed")
+  fi
+fi
+
+# ----------------------------------------------------------------------------
+# Host bridge
+# ----------------------------------------------------------------------------
+if want host; then
+  build host host_bridge "--pins-inout-enables $PKG" "$UNIT/host/host_tb.cpp" $COMMON $(ls $RTL/host/*.sv)
+  run host 600
+fi
+
+# ----------------------------------------------------------------------------
+# Window and copy engine
+# ----------------------------------------------------------------------------
+if want window; then
+  build window window_copy "$PKG" "$UNIT/window/window_tb.cpp" $(ls $RTL/window/*.sv)
+  run window 600
+fi
+
+# ----------------------------------------------------------------------------
+# Block scanner
+# ----------------------------------------------------------------------------
+if want scanner; then
+  mkdir -p "$OUT/scanner"
+  CASES=$OUT/scanner/scan_cases.txt
+  NEWER=$(find "$UNIT/scanner/make_scan_cases.py" "$ROOT/tb/models/scan_ref.py" "$ROOT/model" \
+          -newer "$CASES" 2>/dev/null | head -1)
+  if [ ! -s "$CASES" ] || [ -n "$NEWER" ]; then
+    python3 "$UNIT/scanner/make_scan_cases.py" "$CASES" >"$OUT/scanner/cases.log" 2>&1 || rm -f "$CASES"
+  fi
+  if [ -s "$CASES" ]; then
+    build scanner block_scanner "$PKG" "$UNIT/scanner/scanner_tb.cpp" $(ls $RTL/scan/*.sv)
+    run scanner 600 +cases=$CASES
+  else
+    echo "FAIL scanner: case generation failed (see $OUT/scanner/cases.log)"
+    TOTAL_FAIL=$((TOTAL_FAIL + 1)); SUMMARY+=("scanner: case generation failed")
+  fi
+fi
+
+# ----------------------------------------------------------------------------
+# SDRAM controller
+# ----------------------------------------------------------------------------
+if want sdram; then
+  build sdram sdram_ctrl "--pins-inout-enables" "$UNIT/sdram/sdram_tb.cpp" $(ls $RTL/sdram/sdram_ctrl.sv $RTL/sdram/sdram_pins.sv) \
+    "$ROOT/tb/models/ecp5_sim.sv"
+  run sdram 600
+fi
+
+# ----------------------------------------------------------------------------
+# Receive MAC and storage framing
+# ----------------------------------------------------------------------------
+if want mac; then
+  mkdir -p "$OUT/mac"
+  if python3 "$UNIT/mac/make_mac_cases.py" "$OUT/mac/mac_cases.txt" >"$OUT/mac/cases.log" 2>&1; then
+    build mac mac_rx_unit "$PKG" "$UNIT/mac/mac_tb.cpp" $COMMON $(ls $RTL/mac/*.sv | grep -v mac_tx) \
+      "$ROOT/tb/models/ecp5_sim.sv" "$ROOT/tb/models/ecp5_ddr_sim.v"
+    run mac 600 +cases=$OUT/mac/mac_cases.txt
+  else
+    echo "FAIL mac: case generation failed (see $OUT/mac/cases.log)"
+    TOTAL_FAIL=$((TOTAL_FAIL + 1)); SUMMARY+=("mac: case generation failed")
+  fi
+fi
+
+# ----------------------------------------------------------------------------
+# Staging DMA
+# ----------------------------------------------------------------------------
+if want dma; then
+  build dma staging_dma "$PKG" "$UNIT/dma/dma_tb.cpp" $COMMON $(ls $RTL/sdram/staging_dma.sv $RTL/sdram/staging_fifo.sv)
+  run dma 600
+fi
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+echo "---- unit testbenches ----"
+for s in "${SUMMARY[@]}"; do echo "  $s"; done
+echo "$TOTAL_PASS passed, $TOTAL_FAIL failed"
+[ "$TOTAL_FAIL" -eq 0 ] && [ "$TOTAL_PASS" -gt 0 ]

@@ -1,0 +1,358 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_scenarios.py : top-level scenarios and their expected results
+# ============================================================================
+"""Writes one scenario file per run of tb/top/top_tb. Frames come from the
+model's frame builder, and every expected packet, event, counter and trace
+line comes from the model's framing and card models."""
+
+import argparse
+import glob
+import json
+import os
+import random
+import sys
+import zlib
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import cheju_model as cm  # noqa: E402
+from cheju_model import codes  # noqa: E402
+
+MEM_NS = 7.5
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
+# ----------------------------------------------------------------------------
+# Scenario builder
+# ----------------------------------------------------------------------------
+class Scenario:
+    def __init__(self, name, seg_min=8192, object_timeout=133333):
+        self.name = name
+        self.seg_min = seg_min
+        self.object_timeout = object_timeout
+        self.actions = []
+        # Power-up is a reset of the memory domain, so framing starts as
+        # after a flush, without the event. The receive side leaves reset
+        # once its clock has run, which the host hears as a link-up event.
+        self.items = [{"flush": True}, {"link_up": True}]
+        self.loose_ids = set()     # objects a reset may cut
+        self.strict = True         # trace, counters and events compared
+        self.extra = []            # expectation lines added by hand
+        self.settings = {}
+        self.next_id = 0x5C000000 + (zlib.crc32(name.encode()) & 0xFFFF) * 0x100
+
+    def set(self, key, value):
+        self.settings[key] = value
+
+    def new_id(self):
+        self.next_id += 1
+        return self.next_id
+
+    def send_object(self, data, payload=1484, obj_id=None, lose=(), bad_fcs=(), zlib_wrapper=False):
+        """Frames of one object; indexes in lose never arrive, in bad_fcs
+        arrive with a wrong FCS."""
+        obj_id = self.new_id() if obj_id is None else obj_id
+        frames = cm.object_frames(obj_id, data, payload, zlib_wrapper)
+        for k, f in enumerate(frames):
+            raw = f.to_bytes(bad_fcs=k in bad_fcs)
+            if k in lose:
+                self.items.append({"frame": raw, "lost": True})
+                continue
+            self.items.append({"frame": raw})
+            self.actions.append("frame " + raw.hex())
+        return obj_id, len(frames)
+
+    def raw_frame(self, raw):
+        self.items.append({"frame": raw})
+        self.actions.append("frame " + raw.hex())
+
+    def idle_cycles(self, cycles):
+        """Line idle for this many mem_clk cycles, with margin for drift."""
+        self.items.append({"idle": cycles})
+        self.actions.append("idle_ns %d" % int(cycles * MEM_NS * 1.1 + 10000))
+
+    def action(self, text):
+        self.actions.append(text)
+
+    def write(self, folder):
+        framing = cm.run_framing(self.items, object_timeout=self.object_timeout)
+        card = cm.run_card(framing.objects, seg_min=self.seg_min)
+        lines = ["scenario " + self.name]
+        for k, v in sorted(self.settings.items()):
+            lines.append("set %s %s" % (k, v))
+        lines.append("set strict %d" % int(self.strict))
+        lines += self.actions
+        lines.append("wait_quiet %d" % int(self.settings.get("max_quiet_us", 4000)))
+        for res in card.objects:
+            kind = "loose" if res.id in self.loose_ids else "strict"
+            lines.append("expect_obj %d %s" % (res.id, kind))
+            for ptype, payload in cm.object_packets(res):
+                lines.append("expect_pkt %d %s" % (ptype, payload.hex() or "-"))
+        if self.strict:
+            for k, (code, oid) in enumerate(framing.events):
+                if k == 0 and code == codes.EVT_FLUSH:
+                    continue
+                lines.append("expect_event %d %d" % (code, oid))
+            for t in card.trace:
+                lines.append("expect_trace " + t)
+            for name, addr in (("RX_FRAMES", 0x100C), ("RX_FCS_ERRORS", 0x1010),
+                               ("RX_DROPPED", 0x1014), ("OBJECTS_OPENED", 0x101C),
+                               ("OBJECTS_CUT", 0x1020), ("FRAMES_DISCARDED", 0x1024)):
+                lines.append("expect_counter %04x %d %s" % (addr, framing.counters[name], name))
+            lines.append("expect_counter 0010 %d OBJECTS_ENDED" % len(card.objects))
+        lines += self.extra
+        lines.append("end")
+        path = os.path.join(folder, self.name + ".txt")
+        with open(path, "w") as f:
+            f.write("\n".join(lines) + "\n")
+        return path, len(framing.objects)
+
+
+def case_bytes(name):
+    return open(os.path.join(CASES, name), "rb").read()
+
+
+def legal_cases():
+    out = []
+    for path in sorted(glob.glob(os.path.join(CASES, "*.json"))):
+        meta = json.load(open(path))
+        if meta["wrapper"] == "gzip" and meta["status"] == 0:
+            out.append(meta["file"])
+    return out
+
+
+def setup(s, seg_min=None, timeout=None):
+    """Registers first, then wait for the SDRAM to come out of its init."""
+    s.action("reg_read 0000 43484a31 0")
+    if seg_min is not None and seg_min != 8192:
+        s.action("reg_write 2000 %08x" % seg_min)
+    if timeout is not None:
+        s.action("reg_write 1008 %08x" % timeout)
+    s.action("wait_init")
+
+
+# ----------------------------------------------------------------------------
+# The CI set
+# ----------------------------------------------------------------------------
+def build(folder, rng, long_mode):
+    made = []
+
+    # Legal corpus: every legal committed case, payload sizes varied
+    names = legal_cases()
+    if not long_mode:
+        names = [n for n in names if os.path.getsize(os.path.join(CASES, n)) < 40000][:12]
+    s = Scenario("legal_corpus", seg_min=2048)
+    setup(s, seg_min=2048)
+    for n in names:
+        s.send_object(case_bytes(n), payload=rng.choice([1484, 1000, 512, 333]))
+    made.append(s.write(folder))
+
+    # False headers and multi-member objects, with speculation
+    s = Scenario("false_headers_multi_member", seg_min=1024)
+    setup(s, seg_min=1024)
+    for n in ("literal_headers.gz", "stored_headers.gz", "multi_member_small.gz",
+              "stored_gzip_inside.gz", "dist_32768.gz"):
+        s.send_object(case_bytes(n), payload=1484)
+    made.append(s.write(folder))
+
+    # Corrupt objects: every committed gzip error case
+    s = Scenario("corrupt_objects")
+    setup(s)
+    for path in sorted(glob.glob(os.path.join(CASES, "*.json"))):
+        meta = json.load(open(path))
+        if meta["wrapper"] == "gzip" and meta["status"] != 0 and meta["bytes_in"] < 25000:
+            s.send_object(case_bytes(meta["file"]), payload=700)
+    made.append(s.write(folder))
+
+    # Dropped first, middle and last frame, and a bad FCS
+    s = Scenario("dropped_frames")
+    setup(s)
+    body = case_bytes("text_l6_m8.gz")[:5000]
+    good = case_bytes("one_byte.gz")
+    s.send_object(body, payload=1000, lose={0})
+    s.send_object(good)
+    s.send_object(body, payload=1000, lose={2})
+    s.send_object(good)
+    s.send_object(body, payload=1000, lose={4})
+    s.send_object(good)
+    s.send_object(body, payload=1000, bad_fcs={1})
+    s.send_object(good)
+    made.append(s.write(folder))
+
+    # Idle timeout with a short timeout register
+    s = Scenario("idle_timeout", object_timeout=4000)
+    setup(s, timeout=4000)
+    oid, _ = s.send_object(body, payload=1000, lose={3, 4})
+    s.idle_cycles(4000)
+    s.send_object(good)
+    made.append(s.write(folder))
+
+    # Short last frames under the Ethernet minimum, and the empty file
+    s = Scenario("short_last_frame")
+    setup(s)
+    s.send_object(case_bytes("empty.gz"))
+    s.send_object(case_bytes("one_byte.gz"))
+    text = case_bytes("text_l9_m8.gz")
+    s.send_object(text[:len(text)], payload=1484)
+    s.send_object(case_bytes("header_fields.gz"), payload=1200)
+    made.append(s.write(folder))
+
+    # Frames that framing must drop: wrong address, type, version, length
+    s = Scenario("frame_filter")
+    setup(s)
+    f = cm.object_frames(0x77, good, 1484)[0]
+    for mutate in ("destination", "ethertype", "version", "length"):
+        g = cm.object_frames(0x77, good, 1484)[0]
+        if mutate == "destination":
+            g.destination = bytes.fromhex("020000000002")
+        elif mutate == "ethertype":
+            g.ethertype = 0x0800
+        elif mutate == "version":
+            g.version = 2
+        else:
+            g.length = 1400
+        s.raw_frame(g.to_bytes())
+    s.raw_frame(f.to_bytes())
+    made.append(s.write(folder))
+
+    # Cable pull in mid-frame, relink, then a new object
+    s = Scenario("cable_pull")
+    setup(s)
+    s.send_object(good)
+    obj = case_bytes("text_l6_m8.gz")[:6000]
+    oid = s.new_id()
+    frames = cm.object_frames(oid, obj, 1000)
+    for k, fr in enumerate(frames[:3]):
+        s.raw_frame(fr.to_bytes())
+    # Frame 3 is cut by the pull; the rest of the object follows the relink
+    s.items.append({"frame": frames[3].to_bytes(), "lost": True})
+    s.action("cable_pull_next_frame 20 " + frames[3].to_bytes().hex())
+    s.items.append({"link_down": True})
+    s.items.append({"link_up": True})
+    for fr in frames[4:]:
+        s.raw_frame(fr.to_bytes())
+    s.send_object(good)
+    made.append(s.write(folder))
+
+    # A reset of each domain alone in mid-traffic, an access just after
+    probes = {"rx": (0x1, "1018", "-"), "tx": (0x2, "3004", "0000ffff"),
+              "mem": (0x4, "1000", "00000001"), "dec": (0x8, "2000", "00002000")}
+    for dom, (bit, addr, value) in probes.items():
+        s = Scenario("reset_" + dom)
+        s.strict = False
+        setup(s)
+        s.send_object(good)
+        s.action("wait_quiet 2000")
+        mid = [s.send_object(case_bytes("text_l6_m8.gz")[:8000], payload=800)[0] for _ in range(2)]
+        s.loose_ids.update(mid)
+        s.action("wait_frames 4")
+        s.action("domain_reset %x 3 %s %s" % (bit, addr, value))
+        s.action("wait_line")
+        s.action("idle_ns 20000")
+        if dom in ("mem", "dec"):
+            s.extra.append("expect_event_any %d" % codes.EVT_FLUSH)
+        if dom in ("mem", "rx"):
+            s.extra.append("expect_event_any %d" % codes.EVT_LINK_DOWN)
+            s.extra.append("expect_event_any %d" % codes.EVT_LINK_UP)
+        for _ in range(2):
+            s.send_object(case_bytes("text_l6_m8.gz")[:7000], payload=1484)
+        made.append(s.write(folder))
+
+    # Host domain reset through host_rst_n, a command in the first cycle after
+    s = Scenario("reset_host")
+    s.strict = False
+    setup(s)
+    mid = [s.send_object(case_bytes("text_l6_m8.gz")[:9000], payload=900)[0] for _ in range(2)]
+    s.loose_ids.update(mid)
+    s.action("wait_frames 3")
+    s.action("host_reset 2")
+    s.action("wait_line")
+    s.action("wait_quiet 2000")
+    s.send_object(good)
+    made.append(s.write(folder))
+
+    # Ring above a low PAUSE threshold: the card sends PAUSE frames
+    s = Scenario("pause_frames")
+    setup(s)
+    s.set("expect_pause", 1)
+    s.action("reg_write 1104 00000800")
+    s.action("reg_write 1108 00000400")
+    for n in ("text_l6_m8.gz", "hexdump_l6_m9.gz"):
+        s.send_object(case_bytes(n), payload=1484)
+    made.append(s.write(folder))
+
+    # Netlist smoke run: little traffic, since a netlist simulates slowly
+    s = Scenario("gate_smoke")
+    setup(s)
+    s.set("background_reads", 0)
+    s.set("max_quiet_us", 600)
+    s.send_object(case_bytes("one_byte.gz"))
+    s.send_object(case_bytes("empty.gz"))
+    s.send_object(case_bytes("header_fields.gz"), payload=1000)
+    made.append(s.write(folder))
+
+    # Register reads of a domain held in reset
+    s = Scenario("registers_in_reset")
+    setup(s)
+    s.action("reg_write 0008 00000004")
+    # A memory reset holds phy_rst_n low, so the link-loss sequence follows
+    s.items.append({"flush": True})
+    s.items.append({"link_down": True})
+    s.items.append({"link_up": True})
+    s.action("wait_us 2")
+    s.action("reg_read 1000 - 1")
+    s.action("reg_read 100c - 1")
+    s.action("reg_read 0000 43484a31 0")
+    s.action("reg_write 0008 0000000c")
+    s.action("wait_us 2")
+    s.action("reg_read 2000 - 1")
+    s.action("reg_read 3004 0000ffff 0")
+    s.action("reg_write 0008 00000000")
+    s.action("wait_status_clear 1e")
+    s.action("reg_read 1000 00000001 0")
+    s.action("reg_read 2000 00002000 0")
+    s.action("wait_init")
+    s.send_object(good)
+    made.append(s.write(folder))
+
+    if long_mode:
+        made += build_long(folder)
+    return made
+
+
+def build_long(folder):
+    """Rate runs on the large corpora that tests/gen/make_cases.py --large
+    writes into build/cases, one object each at full line rate."""
+    made = []
+    corpora = sorted(glob.glob(os.path.join(ROOT, "build", "cases", "*.gz")))
+    if not corpora:
+        raise SystemExit("no large corpora in build/cases: run tests/gen/make_cases.py --large build/cases")
+    for path in corpora:
+        s = Scenario("rate_" + os.path.splitext(os.path.basename(path))[0])
+        setup(s)
+        s.set("rate", 1)
+        s.set("background_reads", 0)
+        s.set("max_quiet_us", 400000)
+        s.send_object(open(path, "rb").read(), payload=1484)
+        made.append(s.write(folder))
+    return made
+
+
+def main():
+    ap = argparse.ArgumentParser()
+    ap.add_argument("folder")
+    ap.add_argument("--long", action="store_true")
+    ap.add_argument("--seed", type=int, default=5)
+    args = ap.parse_args()
+    os.makedirs(args.folder, exist_ok=True)
+    for path in glob.glob(os.path.join(args.folder, "*.txt")):
+        os.remove(path)
+    made = build(args.folder, random.Random(args.seed), args.long)
+    for path, n in made:
+        print("%-60s %d objects" % (os.path.relpath(path), n))
+
+
+if __name__ == "__main__":
+    main()
