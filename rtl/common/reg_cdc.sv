@@ -119,15 +119,18 @@ module reg_cdc #(
   // --------------------------------------------------------------------------
   // Domain side
   // --------------------------------------------------------------------------
-  logic req_tgl_d, req_tgl_seen;
+  logic req_tgl_d, req_tgl_seen, d_pending;
 
   bit_sync u_req_sync (.clk(d_clk), .rst(d_side_rst), .d(req_tgl), .q(req_tgl_d));
 
-  // The held fields are stable from the toggle until the acknowledge
+  // The held fields are stable from the toggle until the acknowledge. An
+  // acknowledge with no request pending (one cut by a reset) is dropped, so
+  // it cannot answer the next request.
   always_ff @(posedge d_clk or posedge d_side_rst)
     if (d_side_rst) begin
       req_tgl_seen <= 1'b0;
       ack_tgl_d    <= 1'b0;
+      d_pending    <= 1'b0;
       d_req        <= 1'b0;
       d_we         <= 1'b0;
       d_addr       <= '0;
@@ -137,13 +140,15 @@ module reg_cdc #(
       d_req <= 1'b0;
       if (req_tgl_d != req_tgl_seen) begin
         req_tgl_seen <= req_tgl_d;
+        d_pending    <= 1'b1;
         d_req        <= 1'b1;
         d_we         <= h_we_hold;
         d_addr       <= h_addr_hold;
         d_wdata      <= h_wdata_hold;
       end
-      if (d_ack) begin
+      if (d_ack && d_pending) begin
         ack_tgl_d    <= ~ack_tgl_d;
+        d_pending    <= 1'b0;
         d_rdata_hold <= d_rdata;
       end
     end

@@ -354,8 +354,8 @@ module sdram_ctrl #(
   logic [11:0] address_next;
 
   /* verilator lint_off PROCASSINIT */
-  logic        stage_cke = 1'b0;
-  logic        pin_cke   = 1'b0;
+  logic        stage_cke;
+  logic        pin_cke;
   /* verilator lint_on PROCASSINIT */
   logic [3:0]  stage_command;
   logic [1:0]  stage_bank;
@@ -398,13 +398,21 @@ module sdram_ctrl #(
 
   // The I/O cells have no reset. Reset reaches the pins through the state,
   // which it holds at S_POWERUP, one edge later.
+  // CKE alone takes the reset, so the part sees it low from the first edge
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stage_cke <= 1'b0;
+      pin_cke   <= 1'b0;
+    end else begin
+      stage_cke <= cke_next;
+      pin_cke   <= stage_cke;
+    end
+
   always_ff @(posedge clk) begin
-    stage_cke     <= cke_next;
     stage_command <= command_next;
     stage_bank    <= bank_next;
     stage_address <= address_next;
 
-    pin_cke     <= stage_cke;
     pin_command <= stage_command;
     pin_bank    <= stage_bank;
     pin_address <= stage_address;
@@ -421,6 +429,7 @@ module sdram_ctrl #(
 
   sdram_pins u_pins (
     .clk         (clk),
+    .rst         (rst),
     .cke         (pin_cke),
     .command     (pin_command),
     .bank        (pin_bank),
@@ -443,19 +452,18 @@ module sdram_ctrl #(
   // ==========================================================================
   // Read data return
   // ==========================================================================
-  // The SDRAM clock lags mem_clk by half a cycle (PLL B output CLKOS), so a
-  // READ launched at edge k is registered by the SDRAM at k + 0.5. Word 0 is
+  // The SDRAM clock lags mem_clk by L = 2.625 ns (PLL B output CLKOS), so a
+  // READ launched at edge k is registered by the SDRAM at k + L. Word 0 is
   // valid at the FPGA input register from
-  //   k + 0.5T + 2T + tAC + D = k + 18.75 + 5.4 + D ns
+  //   k + L + 2T + tAC + D = k + 23.03 + D ns
   // until
-  //   k + 0.5T + 3T + tOH + D = k + 26.25 + 2.7 + D ns,
+  //   k + L + 3T + tOH + D = k + 27.83 + D ns,
   // where D is the output cell, both board traces and the input buffer
   // (3.0 to 6.0 ns, assumed) and tAC 5.4 ns and tOH 2.7 ns are assumed
-  // datasheet figures. For D = 4.5 ns that is 28.65 to 33.45 ns, so the edge
-  // at k + 4 (30 ns) captures it with 1.35 ns of setup and 3.45 ns of hold.
-  // At D = 6.0 ns the setup margin is gone; a clock lag near 135 degrees
-  // instead of 180 would centre the window. A model without board delays
-  // presents word 0 one edge earlier and needs CAPTURE_EDGES = 3.
+  // datasheet figures. The edge at k + 4 (30 ns) captures it with 4.0 ns of
+  // setup and 0.8 ns of hold at D = 3.0 ns, and 1.0 ns of setup and 3.8 ns
+  // of hold at D = 6.0 ns. A model without board delays presents word 0 one
+  // edge earlier and needs CAPTURE_EDGES = 3.
   logic [READ_LATENCY-1:0] read_pipe;
 
   always_ff @(posedge clk or posedge rst)

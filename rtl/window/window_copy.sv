@@ -59,7 +59,7 @@ module window_copy
   logic skip;
   assign skip      = (creg.op != CMD_LIT) && (creg.op != CMD_MATCH) && (creg.op != CMD_MARK);
   assign consume   = creg_valid && (skip || (issue && last_beat));
-  assign cmd_ready = !creg_valid || consume;
+  assign cmd_ready = !rst && (!creg_valid || consume);
 
   always_ff @(posedge clk)
     if (rst) creg_valid <= 1'b0;
