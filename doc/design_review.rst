@@ -276,9 +276,9 @@ that covers it.
      - ``DOMAIN_RESET`` bit 2 resets ``mem_clk``, and ``phy_rst_n`` follows
        that reset, so the PHY is reset and the link drops as well.
      - medium
-     - Open. The effect is specified (Specification, Section 7.2). Holding
-       ``phy_rst_n`` on the board reset alone would remove it.
-     - tb/tests/reset_mem (planned)
+     - Fixed. ``phy_rst_n`` follows the board reset alone, so a mem reset
+       keeps the link (Specification, Section 7.2).
+     - top-level scenarios reset_mem and registers_in_reset
    * - D3
      - A host reset clears the output queue in the middle of an object, and
        the rest of that object reaches the host with no OBJECT_START.

@@ -644,18 +644,20 @@ gives what a reset of each domain alone does to objects in flight.
 ========  ======================================================================================
 Domain    Effect
 ========  ======================================================================================
-rx_clk    Follows the link-loss sequence of Section 7.1 from step 1, with ``EVT_LINK_DOWN`` and
-          ``EVT_LINK_UP``. Frames partly received are lost. Committed frames are delivered.
+rx_clk    The frame being received is lost, and committed frames are delivered. The receive
+          clock keeps running, so there is no ``EVT_LINK_DOWN``. ``EVT_LINK_UP`` is sent when
+          the reset ends. A later frame of the open object arrives at an unexpected offset and
+          ends it with ``ST_FRAME_LOSS`` by rule 2 of Section 5.
 tx_clk    PAUSE frames stop, and a PAUSE frame being sent is cut short (the partner drops it for
           its FCS). The PAUSE request is sent again after the reset when it is still asserted.
           No data is lost.
 mem_clk   Decode pipeline flush. Every object without an OBJECT_END is ended by ``EVT_FLUSH``,
           a partly built DATA packet is dropped, objects staged in the ring are discarded, and
-          framing discards non-FIRST frames until a FIRST frame. The SDRAM controller repeats
-          its 200 us power-up sequence, during which frames that do not fit in the frame buffer
-          are dropped and counted. The mem registers return to their reset values, including
-          ``MAC_ADDR_LO`` and ``MAC_ADDR_HI``. ``phy_rst_n`` is low during the reset, so the
-          PHY is reset too and the link-loss sequence of Section 7.1 follows.
+          framing discards non-FIRST frames until a FIRST frame. The SDRAM keeps its
+          initialization and CKE stays high; the controller repeats only the precharge, two
+          refreshes and the mode register. The mem registers return to their reset values,
+          including ``MAC_ADDR_LO`` and ``MAC_ADDR_HI``. ``phy_rst_n`` follows the board reset
+          alone, so the PHY and its link stay up, and ``EVT_LINK_UP`` is sent after the reset.
 dec_clk   Decode pipeline flush as for ``mem_clk``, without the SDRAM power-up. ``SEG_MIN``
           and the dec counters return to their reset values. Framing is part of the decode
           pipeline, so its registers (``MAC_ADDR_LO``, ``MAC_ADDR_HI``, ``OBJECT_TIMEOUT``

@@ -354,8 +354,8 @@ module sdram_ctrl #(
   logic [11:0] address_next;
 
   /* verilator lint_off PROCASSINIT */
-  logic        stage_cke;
-  logic        pin_cke;
+  logic        stage_cke = 1'b0;
+  logic        pin_cke   = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic [3:0]  stage_command;
   logic [1:0]  stage_bank;
@@ -398,17 +398,11 @@ module sdram_ctrl #(
 
   // The I/O cells have no reset. Reset reaches the pins through the state,
   // which it holds at S_POWERUP, one edge later.
-  // CKE alone takes the reset, so the part sees it low from the first edge
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      stage_cke <= 1'b0;
-      pin_cke   <= 1'b0;
-    end else begin
-      stage_cke <= cke_next;
-      pin_cke   <= stage_cke;
-    end
-
+  // CKE stays high through a later reset, because the part keeps its
+  // initialization, so it starts from its power-up value instead of a reset
   always_ff @(posedge clk) begin
+    stage_cke     <= cke_next;
+    pin_cke       <= stage_cke;
     stage_command <= command_next;
     stage_bank    <= bank_next;
     stage_address <= address_next;
@@ -429,7 +423,6 @@ module sdram_ctrl #(
 
   sdram_pins u_pins (
     .clk         (clk),
-    .rst         (rst),
     .cke         (pin_cke),
     .command     (pin_command),
     .bank        (pin_bank),

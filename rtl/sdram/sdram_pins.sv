@@ -4,7 +4,6 @@
 
 module sdram_pins (
   input  logic        clk,
-  input  logic        rst,
 
   // Values loaded at the next edge
   input  logic        cke,
@@ -40,7 +39,7 @@ module sdram_pins (
   // --------------------------------------------------------------------------
   // ECP5 I/O registers
   // --------------------------------------------------------------------------
-  OFS1P3DX cke_launch   (.SCLK(clk), .CD(rst),  .SP(1'b1), .D(cke),        .Q(sdram_cke));
+  OFS1P3DX cke_launch   (.SCLK(clk), .CD(1'b0), .SP(1'b1), .D(cke),        .Q(sdram_cke));
   OFS1P3BX cs_launch    (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(command[3]), .Q(sdram_cs_n));
   OFS1P3BX ras_launch   (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(command[2]), .Q(sdram_ras_n));
   OFS1P3BX cas_launch   (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(command[1]), .Q(sdram_cas_n));
@@ -76,11 +75,8 @@ module sdram_pins (
   logic [31:0] pad_out;
   logic        pad_release;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) sdram_cke <= 1'b0;
-    else     sdram_cke <= cke;
-
   always_ff @(posedge clk) begin
+    sdram_cke   <= cke;
     sdram_cs_n  <= command[3];
     sdram_ras_n <= command[2];
     sdram_cas_n <= command[1];

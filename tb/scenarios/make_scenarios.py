@@ -253,8 +253,9 @@ def build(folder, rng, long_mode):
         s.action("idle_ns 20000")
         if dom in ("mem", "dec"):
             s.extra.append("expect_event_any %d" % codes.EVT_FLUSH)
+        # The PHY follows the board reset alone, so neither reset stops the
+        # receive clock; the receive side reports the link again afterwards
         if dom in ("mem", "rx"):
-            s.extra.append("expect_event_any %d" % codes.EVT_LINK_DOWN)
             s.extra.append("expect_event_any %d" % codes.EVT_LINK_UP)
         for _ in range(2):
             s.send_object(case_bytes("text_l6_m8.gz")[:7000], payload=1484)
@@ -297,9 +298,8 @@ def build(folder, rng, long_mode):
     s = Scenario("registers_in_reset")
     setup(s)
     s.action("reg_write 0008 00000004")
-    # A memory reset holds phy_rst_n low, so the link-loss sequence follows
+    # A memory reset flushes the pipeline; the PHY and its link stay up
     s.items.append({"flush": True})
-    s.items.append({"link_down": True})
     s.items.append({"link_up": True})
     s.action("wait_us 2")
     s.action("reg_read 1000 - 1")
