@@ -24,15 +24,15 @@ SYN_DIR  := $(BUILD)/synth
 PNR_DIR  := $(BUILD)/pnr
 STAGE    := $(PYTHON) $(ROOT)/scripts/stage.py
 
-.PHONY: all test ci lint unit top mutate check-pins synth pack pnr seeds bit \
-        model cases release clean
+.PHONY: all test ci lint unit model-test top mutate check-pins synth pack pnr \
+        seeds bit model cases release clean
 
 all: ci
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: lint check-pins unit top synth pack mutate
+ci: lint check-pins unit model-test top synth pack mutate
 
 test: ci
 
@@ -48,6 +48,10 @@ check-pins:
 
 unit:
 	bash $(ROOT)/tb/run_unit.sh
+
+model-test:
+	cd $(ROOT) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/unit/model
+	cd $(ROOT) && PYTHONPATH=model $(PYTHON) -m cheju_model check tests/cases
 
 top:
 	bash $(ROOT)/tb/run_top.sh
