@@ -15,9 +15,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # nextpnr clock net name patterns for each domain
 DOMAIN_NETS = {
     "rx_clk":   r"rgmii_rxc",
-    "tx_clk":   r"(^|\.)tx_clk|u_pll_tx",
-    "mem_clk":  r"(^|\.)mem_clk|u_pll_mem",
-    "dec_clk":  r"(^|\.)dec_clk|u_pll_dec",
+    "tx_clk":   r"(^|[.$])tx_clk|u_pll_tx|dom_clk\[2\]",
+    "mem_clk":  r"(^|[.$])mem_clk|u_pll_mem|dom_clk\[0\]",
+    "dec_clk":  r"(^|[.$])dec_clk|u_pll_dec|dom_clk\[1\]",
     "host_clk": r"host_clk",
 }
 

@@ -1,0 +1,122 @@
+# Full Design: Synthesis, Packing, Place and Route
+
+## 1. Runs
+
+The whole design was synthesized, packed and placed and routed on the
+LFE5U-85F, speed grade 8, CABGA381, with the committed LPF and no allow-fail
+or allow-unconstrained option. All runs were made on 2026-12-20.
+
+| Step | Command | Input |
+|---|---|---|
+| Synthesis | `make synth` (yosys 0.69, `read_slang`, `synth_ecp5 -nowidelut`) | commit `6a0f2a4` |
+| Packing | `make pack` (`nextpnr-ecp5 --pack-only`) | commit `6a0f2a4`, and `e989609` in the CI run |
+| Place and route | `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf constr/cheju.lpf --placer heap --seed N --report ... --detailed-timing-report` | commit `6a0f2a4`, seeds 1 to 4 |
+
+Commit `6a0f2a4` holds the reworked lane and scanner but the first version
+of the commit arbiter; the arbiter rework (`44e4746`) and the later small
+fixes were not placed and routed before landing.
+
+## 2. Utilization
+
+Packing gave the following counts for commit `6a0f2a4`. The CI run of
+commit `e989609` packed 74,338 TRELLIS_COMB.
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| TRELLIS_COMB (LUT4, carry and RAM logic) | 75,384 | 83,640 | 90% |
+| TRELLIS_FF | 27,207 | 83,640 | 32% |
+| DP16KD block RAM | 170 | 208 | 81% |
+| TRELLIS_IO | 116 | 365 | 31% |
+| IOLOGIC / SIOLOGIC (pin registers and DDR cells) | 93 / 16 | 224 / 141 | |
+| EHXPLLL | 3 | 4 | 75% |
+| DCCA global clocks | 6 | 56 | 10% |
+
+The design needs far more logic than the requirements' estimate of 44,000
+LUTs. Two working-tree syntheses earlier in the day packed 97,365
+TRELLIS_COMB (116%, lane of 8,849) and 74,343 (88%, after the lane rework).
+The largest units against their estimates are the eight lanes (6,081 each
+against 3,400), the scanner (10,277 against 2,400) and the arbiter (5,893
+against 2,200, 5,131 after its rework).
+
+## 3. Placer
+
+The static placer was tried first on a working-tree netlist at 88% of the
+logic cells. After 32 minutes its overlap had settled and stopped falling:
+
+```
+Info: overlap: COMB=8.5%, FF=0.2%, RAM=15.9%, MUL=0.0%
+Info: overlap: COMB=8.0%, FF=0.1%, RAM=15.9%, MUL=0.0%
+```
+
+It was stopped, and the four seeds were run with the heap placer, which
+placed in about 11 to 19 minutes and routed in about 24 to 32 minutes each.
+The flow targets now use the heap placer.
+
+## 4. Timing
+
+The table gives the achieved frequency of each clock after routing, from
+the `--report` JSON of each seed. Seeds 2 and 4 are added in Section 6 when
+they finished before landing.
+
+| Clock | Target (MHz) | Seed 1 | Seed 3 |
+|---|---|---|---|
+| rx_clk (`rgmii_rxc`) | 125.00 | 139.63 met | 126.94 met |
+| tx_clk (PLL A) | 125.00 | 152.16 met | 141.36 met |
+| mem_clk (PLL B) | 133.33 | 89.39 FAIL | 91.87 FAIL |
+| dec_clk (PLL C) | 90.00 | 60.71 FAIL | 63.52 FAIL |
+| host_clk (pin) | 100.00 | 96.87 FAIL | 91.55 FAIL |
+
+Hold is not reported by nextpnr-ecp5 and is unchecked.
+
+The worst `dec_clk` path of seed 1 is the symbol loop of lane 5, with 85%
+of its delay in routing. The lane's cells spread over about 17 rows of the
+die, because at 90% of the logic cells the placer cannot keep a lane in one
+region.
+
+```
+Info:   clk-to-q  0.40  0.40 Source g_lane[5].u_lane.u_decode.window_TRELLIS_FF_Q_5.Q
+Info:    routing  1.53  1.93 Net g_lane[5].u_lane.u_decode.dist_address[3] (51,67) -> (51,50)
+Info:                          Sink g_lane[5].u_lane.u_decode.root_dist.0.12$DPRAM_COMB0.A
+Info:      setup  0.00  16.47 Source g_lane[5].u_lane.u_decode.window_TRELLIS_FF_Q_8.DI
+Info: 2.38 ns logic, 14.10 ns routing
+```
+
+The worst `mem_clk` path runs from the read-data FIFO's write pointers
+through its almost-full subtraction into the DMA's registered room flag
+(4.56 ns logic, 6.63 ns routing, 11.19 ns). The worst `host_clk` path is in
+the packet builder's marker handling (3.10 ns logic, 7.23 ns routing).
+
+## 5. Crossings
+
+`scripts/check_timing.py` lists every net whose driver and endpoint are in
+different domains, with its routed delay. Seed 1 has 535 crossing endpoints,
+and the worst routed delay is 6.98 ns. The script recognizes synchronizer
+first stages and FIFO storage by name. It does not yet recognize the
+register handshake's data captures (`reg_cdc` `d_wdata`, `d_addr`, `d_we`),
+which are stable by the toggle protocol, nor the paths from reset sources
+into reset synchronizers, so it reports 304 endpoints as unsynchronized.
+The classification is unfinished and is an open item.
+
+## 6. Cause and next steps
+
+Every failing clock fails on routing, and the design fills 90% of the logic
+cells. The steps that follow from the reports are, in order:
+
+1. Bring the lane, scanner and arbiter toward their LUT estimates, so that
+   each lane fits one placement region.
+2. Place each lane in its own region beside its staging block RAMs.
+3. Register the crossing FIFOs' almost-full flags, which removes the
+   `mem_clk` worst path.
+4. Finish the crossing classification and add a hold check.
+
+A run of the landing commit's RTL (`9676de8`, seed 1) was started at 20:20
+and had not finished placing at landing.
+
+## 7. Placement picture
+
+`runs/placement_6a0f2a4_seed1.png` shows seed 1's placement, drawn by
+`scripts/plot_placement.py` from the routed JSON: lanes 0 to 7 in red,
+orange, yellow, lime, green, cyan, blue and purple, the scanner in magenta,
+the arbiter in maroon, the window in brown, the MAC in teal, the DMA and
+SDRAM controller in olive, the host bridge in navy and everything else in
+grey.
