@@ -16,8 +16,11 @@ fault below was shown with a failing case. Severity is high when the case
 loses or corrupts data, hangs the card or misses a stated rate, and medium
 when it costs rate in a bounded case only.
 
-Tests are named as the top-level testbench names them. A test marked planned
-did not exist when this record was written. Rate figures come from the model
+Tests are named as the top-level testbench names its scenarios
+(``tb/scenarios/make_scenarios.py``); a name under ``tb/tests/`` marked
+planned does not exist yet. A named scenario exercises the case but does not
+always measure the figure in the finding; the cable-pull scenario, for
+example, does not time the link-down event. Rate figures come from the model
 run of Specification Section 8.4 (2026-12-20, 16:24 UTC).
 
 2. Findings
@@ -52,7 +55,7 @@ that covers it.
      - The hit test is made at every block header, including the first one
        after a member header.
      - model rate table (multi_member_literal, 179 MB/s eight-lane input),
-       tb/tests/false_headers_multi_member (planned)
+       scenario false_headers_multi_member
    * - O3
      - ASCII text in stored blocks passes the prefilter at up to 24 positions
        in 10,000, needing up to 113 M code length symbols a second against
@@ -74,14 +77,14 @@ that covers it.
      - None possible within a tenth more window logic. The arithmetic and the
        dictionary-object rate are stated, and only the reachable dictionary
        tail is loaded.
-     - rate run on small dictionary objects in the second release (planned)
+     - rate run on small dictionary objects in the second release
    * - L1
      - The last frame of an object fails its FCS, the object stays open, and
        every later object waits behind it until the ring fills.
      - high
      - An open object ends with frame loss on a first frame, a frame of
        another object, a wrong offset or ``OBJECT_TIMEOUT``.
-     - tb/tests/dropped_frames, tb/tests/idle_timeout (planned)
+     - scenario dropped_frames, scenario idle_timeout
    * - L2
      - A speculative match reaches 8,000 bytes before its object's start and
        copies the previous object's bytes. A bad CRC in member 1 of 2 is
@@ -89,14 +92,14 @@ that covers it.
      - high
      - Per-member output count with ``ST_DIST_TOO_FAR``. The bridge drops the
        rest of the object after a member check failure.
-     - tb/tests/corrupt_objects (planned)
+     - scenario corrupt_objects
    * - L3
      - A last frame of 20 payload bytes is padded to 60, and the pad bytes
        enter the stream of a legal empty-file object.
      - high
      - The storage header carries the payload length, and bytes past it are
        discarded.
-     - tb/tests/short_last_frame (planned)
+     - scenario short_last_frame
    * - L4
      - The receive reset cleared the write pointer of the rx to mem FIFO while
        its read pointer stayed, and 19 stale words entered the ring after
@@ -105,14 +108,14 @@ that covers it.
      - Each crossing FIFO clears both pointers on either reset and transfers
        only with both sides out of reset. The watchdog toggle and relink
        counter run free on ``rgmii_rxc``.
-     - tb/tests/cable_pull, tb/tests/reset_rx (planned)
+     - scenario cable_pull, scenario reset_rx
    * - L5
      - With the cable out, a read of a receive counter never crosses into the
        stopped clock and every later command waits behind it.
      - high
      - Status 1 when the domain is in reset or does not answer within 64
        host_clk cycles. Receive status is read in ``mem_clk``.
-     - tb/tests/registers_in_reset (planned)
+     - scenario registers_in_reset
    * - B1
      - A hex dump at gzip level 6 (1.75:1) with 4,096 tokens of staging gives
        about 100 MB/s however many lanes run.
@@ -178,14 +181,14 @@ that covers it.
        are drained first and then the open object ends with
        ``ST_LINK_DOWN``. The drain delays the link-down event past its
        10 us target when the buffer is full (row D1).
-     - tb/tests/cable_pull (planned)
+     - scenario cable_pull
    * - S4
      - One lost frame turns every later frame of the same object into an
        error object of its own.
      - high
      - Fixed in the design. The id of the last object ended early is kept,
        and its later non-first frames are discarded silently.
-     - tb/tests/dropped_frames (planned)
+     - scenario dropped_frames
    * - S5
      - A reset of ``dec_clk`` or ``mem_clk`` alone strands staged objects or
        leaves the head lane waiting.
@@ -193,7 +196,7 @@ that covers it.
      - Fixed in the design. Either reset flushes the whole decode pipeline in
        both domains, the host gets ``EVT_FLUSH``, and frames are discarded
        until the next first frame.
-     - tb/tests/reset_mem, tb/tests/reset_dec (planned)
+     - scenario reset_mem, scenario reset_dec
    * - M1
      - A table slot of n mod 16: the head and 15 false segments fill the
        table, the head squashes them, and the 17th segment stays queued while
@@ -271,7 +274,7 @@ that covers it.
        of checked frames buffered (Specification, Section 7.1). Sending the
        event at detection, naming the object the buffered frames leave
        open, would meet it in every case.
-     - tb/tests/cable_pull (planned), measuring the event delay
+     - scenario cable_pull (the event delay is not yet measured)
    * - D2
      - ``DOMAIN_RESET`` bit 2 resets ``mem_clk``, and ``phy_rst_n`` follows
        that reset, so the PHY is reset and the link drops as well.
@@ -285,7 +288,7 @@ that covers it.
      - medium
      - After a host reset the bridge discards output queue entries up to the
        next ``OQ_OBJ_START`` (Specification, Section 7.2).
-     - tb/tests/reset_host (planned)
+     - scenario reset_host
    * - D4
      - A reset of ``dec_clk`` alone also resets framing, whose registers hold
        the MAC address, so the card returns to the default address and drops
@@ -293,7 +296,7 @@ that covers it.
      - medium
      - Open. The effect is specified (Specification, Section 7.2). Resetting
        the address registers with ``mem_clk`` alone would remove it.
-     - tb/tests/reset_dec (planned)
+     - scenario reset_dec
 
 3. Runs
 =======
