@@ -34,6 +34,7 @@ if [ $COVERAGE -eq 1 ]; then
   VFLAGS="$VFLAGS --coverage-line"
 fi
 mkdir -p "$OUT"
+START_STAMP=$(mktemp)
 
 # ----------------------------------------------------------------------------
 # Build
@@ -124,7 +125,8 @@ if [ $COVERAGE -eq 1 ] && ls "$OUT"/cov/*.dat >/dev/null 2>&1; then
   python3 "$ROOT/scripts/check_coverage.py" "$OUT/annotated" "$ROOT/rtl" | tail -15
 fi
 
-LISTED=$(python3 "$ROOT/tb/listed_misses.py" "$OUT"/logs/*.log) || LISTED=0
+LISTED=$(find "$OUT/logs" -name "*.log" -newer "$START_STAMP" 2>/dev/null | xargs -r python3 "$ROOT/tb/listed_misses.py") || LISTED=0
+LISTED=${LISTED:-0}
 UNLISTED=$((FAIL - LISTED))
 echo "listed misses: $LISTED (tb/known_failures.txt)"
 echo "$PASS passed, $UNLISTED failed"

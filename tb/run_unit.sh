@@ -11,6 +11,7 @@ ROOT=$(cd "$(dirname "$0")/.." && pwd)
 OUT=$ROOT/build/verif/unit
 JOBS=${JOBS:-4}
 mkdir -p "$OUT"
+START_STAMP=$(mktemp)
 
 RTL=$ROOT/rtl
 PKG=$RTL/pkg/cheju_pkg.sv
@@ -191,7 +192,8 @@ fi
 # ----------------------------------------------------------------------------
 echo "---- unit testbenches ----"
 for s in "${SUMMARY[@]}"; do echo "  $s"; done
-LISTED=$(python3 "$ROOT/tb/listed_misses.py" "$OUT"/*/run.log) || LISTED=0
+LISTED=$(find "$OUT" -name run.log -newer "$START_STAMP" 2>/dev/null | xargs -r python3 "$ROOT/tb/listed_misses.py") || LISTED=0
+LISTED=${LISTED:-0}
 UNLISTED=$((TOTAL_FAIL - LISTED))
 echo "listed misses: $LISTED (tb/known_failures.txt)"
 echo "$TOTAL_PASS passed, $UNLISTED failed"

@@ -84,8 +84,13 @@ module async_fifo #(
       rd_gray_at_wr <= rd_gray_meta;
     end
 
-  assign rd_bin_at_wr = from_gray(rd_gray_at_wr);
-  assign used_wr      = wr_bin - rd_bin_at_wr;
+  // The read pointer is converted from Gray code in a register stage of its
+  // own. It is then one cycle older, which only makes the FIFO look fuller.
+  always_ff @(posedge wr_clk or posedge wr_side_rst)
+    if (wr_side_rst) rd_bin_at_wr <= '0;
+    else             rd_bin_at_wr <= from_gray(rd_gray_at_wr);
+
+  assign used_wr = wr_bin - rd_bin_at_wr;
   assign wr_full      = wr_side_rst || (used_wr[AW] == 1'b1);
   assign wr_afull     = wr_side_rst || ((32'(1 << AW) - 32'(used_wr)) < 32'(AFULL_SPACE));
 
