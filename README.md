@@ -46,17 +46,20 @@ check that is not listed.
 ## Status
 
 Every figure below names the commit and the run that made it. All runs
-were made on 2026-12-20. Commit `9676de8` carries the RTL of the landing
-except for test scripts and documents; `6a0f2a4` is the commit that was
-placed and routed on four seeds, before the arbiter rework (`44e4746`) and
-the late fixes to the register crossing, window reset and lane lint.
+were made on 2026-12-20. Commit `79b28e9` carries the RTL of the landing.
+Commit `9676de8` differs from it only in the crossing FIFO's read-pointer
+register, so its coverage and planted-bug runs stand for the RTL except that
+register, whose own suites were rerun. Commit `6a0f2a4` is the one that was
+placed and routed on four seeds, before the arbiter rework (`44e4746`), the
+FIFO register and the late fixes to the register crossing, window reset and
+lane lint.
 
 The first table lists what is met.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Legal streams byte-exact at the top level, segment trace equal to the model's | 85 of 86 checks pass in 17 scenarios (legal corpus, false headers and multi-member, corrupt objects, dropped frames, idle timeout, short last frame, resets of each domain, registers in reset, PAUSE); the one failure is a listed miss | `tb/run_top.sh`, `9676de8` |
-| Unit testbenches | 368 of 369 checks pass; the failure is a listed miss | `tb/run_unit.sh`, `9676de8` |
+| Legal streams byte-exact at the top level, segment trace equal to the model's | 85 of 86 checks pass in 17 scenarios (legal corpus, false headers and multi-member, corrupt objects, dropped frames, idle timeout, short last frame, resets of each domain, registers in reset, PAUSE); the one failure is a listed miss | `tb/run_top.sh`, `79b28e9` |
+| Unit testbenches | 368 of 369 checks pass; the failure is a listed miss | `tb/run_unit.sh`, `79b28e9` |
 | Model against Python's zlib | 65 committed cases and 15 large corpora byte-exact, 143 model tests pass | `make model-test`, `python3 tests/gen/make_cases.py --large`, `b7f0608` and `4c134d6` |
 | RTL line coverage of the top-level testbench | 92.3% (2,324 of 2,518 lines), target 90% | `tb/run_top.sh --coverage`, `9676de8` |
 | Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `9676de8` |

@@ -105,8 +105,10 @@ cells. The steps that follow from the reports are, in order:
 1. Bring the lane, scanner and arbiter toward their LUT estimates, so that
    each lane fits one placement region.
 2. Place each lane in its own region beside its staging block RAMs.
-3. Register the crossing FIFOs' almost-full flags, which removes the
-   `mem_clk` worst path.
+3. Shorten the crossing FIFOs' fullness path, the `mem_clk` worst path.
+   Commit `79b28e9` moves the Gray-to-binary conversion of the read
+   pointer into its own register stage; it has not been placed and routed
+   yet.
 4. Finish the crossing classification and add a hold check.
 
 A run of the landing commit's RTL (`9676de8`, seed 1) was started at 20:20
