@@ -36,8 +36,8 @@ installs pytest, and runs `make ci`.
 
 Flow stages rerun only when the content of their inputs changes
 (`scripts/stage.py`), so `build/` may be kept between runs or start empty.
-A CI run from a fresh clone with an empty HOME took 10.5 minutes on
-2026-12-20 (commit `e989609`, four make jobs).
+A CI run from a fresh clone with an empty HOME passed in about 12 minutes
+on 2026-12-20 (commit `79b28e9`, four make jobs).
 
 Failing checks are kept in as listed misses in `tb/known_failures.txt`, each
 with its reason. They still run and print FAIL; the suites fail only on a
@@ -73,7 +73,7 @@ list below with its cause.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Full place and route, every clock met | routed on every seed run; rx_clk and tx_clk met; mem_clk 89.4 to 91.9 MHz (133.33), dec_clk 60.7 to 63.5 MHz (90), host_clk 91.6 to 96.9 MHz (100) | heap placer, seeds 1 and 3 of 1 to 4, `6a0f2a4`, `runs/full_design.md` |
+| Full place and route, every clock met | routed on seeds 1 to 4; rx_clk (126.9 to 139.6 MHz) and tx_clk (141.4 to 155.3 MHz) met; mem_clk 85.7 to 91.9 MHz (133.33), dec_clk 60.7 to 67.3 MHz (90), host_clk 91.6 to 96.9 MHz (100) | heap placer, `6a0f2a4`, `runs/full_design.md` |
 | Area | 75,384 TRELLIS_COMB (90% of the device) and 170 block RAMs, against the requirements' estimate of 44,000 LUTs and 140 block RAMs | `make pack`, `6a0f2a4` |
 | Decode units a third above 90 MHz out of context | lane 93.0 to 99.1 MHz, scanner 88.2 to 90.5 MHz, arbiter 117.1 to 127.1 MHz (five seeds of eight above 120) | `runs/lane_ooc.md`, `runs/scan_ooc.md`, `runs/arb_ooc.md` |
 | Host bridge at 133 MHz, MAC mem_clk part at 177.78 MHz out of context | bridge 128.8 to 139.3 MHz (three seeds of four), MAC mem_clk part 162.6 to 173.2 MHz | `runs/host_ooc.md`, `runs/mac_ooc.md` |

@@ -49,22 +49,22 @@ Info: overlap: COMB=8.0%, FF=0.1%, RAM=15.9%, MUL=0.0%
 ```
 
 It was stopped, and the four seeds were run with the heap placer, which
-placed in about 11 to 19 minutes and routed in about 24 to 32 minutes each.
+placed in 22 to 34 minutes (6 to 12 of them analytic, the rest annealing)
+and routed in 32 to 44 minutes per seed, four seeds side by side.
 The flow targets now use the heap placer.
 
 ## 4. Timing
 
 The table gives the achieved frequency of each clock after routing, from
-the `--report` JSON of each seed. Seeds 2 and 4 are added in Section 6 when
-they finished before landing.
+the `--report` JSON of each seed.
 
-| Clock | Target (MHz) | Seed 1 | Seed 3 |
-|---|---|---|---|
-| rx_clk (`rgmii_rxc`) | 125.00 | 139.63 met | 126.94 met |
-| tx_clk (PLL A) | 125.00 | 152.16 met | 141.36 met |
-| mem_clk (PLL B) | 133.33 | 89.39 FAIL | 91.87 FAIL |
-| dec_clk (PLL C) | 90.00 | 60.71 FAIL | 63.52 FAIL |
-| host_clk (pin) | 100.00 | 96.87 FAIL | 91.55 FAIL |
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk (`rgmii_rxc`) | 125.00 | 139.63 | 137.16 | 126.94 | 132.77 |
+| tx_clk (PLL A) | 125.00 | 152.16 | 155.26 | 141.36 | 151.86 |
+| mem_clk (PLL B) | 133.33 | 89.39 FAIL | 89.19 FAIL | 91.87 FAIL | 85.66 FAIL |
+| dec_clk (PLL C) | 90.00 | 60.71 FAIL | 65.68 FAIL | 63.52 FAIL | 67.25 FAIL |
+| host_clk (pin) | 100.00 | 96.87 FAIL | 95.97 FAIL | 91.55 FAIL | 92.23 FAIL |
 
 Hold is not reported by nextpnr-ecp5 and is unchecked.
 
