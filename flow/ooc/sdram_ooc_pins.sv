@@ -9,7 +9,6 @@
 
 module sdram_pins (
   input  logic        clk,
-  input  logic        rst,
 
   input  logic        cke,
   input  logic [3:0]  command,
