@@ -107,8 +107,11 @@ model:
 cases:
 	$(PYTHON) $(ROOT)/tests/gen/make_cases.py --large $(BUILD)/cases
 
-release: ci seeds bit model
+release: ci cases seeds bit model
 	bash $(ROOT)/tb/run_top.sh --long
+	bash $(ROOT)/tb/run_top.sh --coverage
+	bash $(ROOT)/tb/gate/run_four_state.sh
+	bash $(ROOT)/tb/gate/run_gate_smoke.sh $(SYN_DIR)/cheju_top.json
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr

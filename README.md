@@ -32,7 +32,7 @@ installs pytest, and runs `make ci`.
 | `make bit` | `ecppack` of the committed seed | release |
 | `make model` | the two Murphi models and their rule variants (rumur) | release |
 | `make cases` | the large corpora under `build/cases` | release |
-| `make release` | everything above and the long Verilator runs | release |
+| `make release` | everything above, the long Verilator rate runs, coverage, the four-state run and the netlist smoke test | release |
 
 Flow stages rerun only when the content of their inputs changes
 (`scripts/stage.py`), so `build/` may be kept between runs or start empty.
