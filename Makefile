@@ -25,14 +25,14 @@ PNR_DIR  := $(BUILD)/pnr
 STAGE    := $(PYTHON) $(ROOT)/scripts/stage.py
 
 .PHONY: all test ci lint unit model-test top mutate check-pins synth pack pnr \
-        seeds bit model cases release clean
+        seeds floorplan floorplan-demo bit model cases release clean
 
 all: ci
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: lint check-pins unit model-test top synth pack mutate
+ci: lint check-pins unit model-test top synth pack mutate floorplan-demo
 
 test: ci
 
@@ -64,16 +64,25 @@ mutate:
 # ============================================================================
 synth: $(SYN_DIR)/cheju_top.json
 
+# The units keep their hierarchy, so every packed cell carries the instance
+# path that the floorplan matches. read_slang names one module per instance.
+KEEP_UNITS := inflate_lane block_scanner commit_arbiter window_copy staging_dma \
+              sdram_ctrl mac_rx_unit mac_rx_frame mac_tx_unit host_bridge async_fifo
+
 $(SYN_DIR)/cheju_top.json: FORCE
 	@mkdir -p $(SYN_DIR)
 	$(STAGE) --stamp $(SYN_DIR)/synth.stamp --inputs $(PRIMS) $(RTL) \
 	  --outputs $@ -- \
-	  "yosys -l $(SYN_DIR)/synth.log -p 'read_slang -D SYNTHESIS --empty-blackboxes --top cheju_top $(PRIMS) $(RTL); \
+	  "yosys -l $(SYN_DIR)/synth.log -p 'read_slang -D SYNTHESIS --empty-blackboxes --keep-hierarchy --top cheju_top $(PRIMS) $(RTL); \
+	   hierarchy -top cheju_top; setattr -mod -set keep_hierarchy 1 $(addsuffix \$$*,$(KEEP_UNITS)); \
 	   synth_ecp5 -nowidelut -top cheju_top -json $@; tee -o $(SYN_DIR)/stat.txt stat' > /dev/null"
 
 # ============================================================================
 # Place and route
 # ============================================================================
+FLOORPLAN_CSV := $(ROOT)/flow/floorplan.csv
+FLOORPLAN     := $(FLOORPLAN_CSV) $(ROOT)/flow/floorplan.py $(ROOT)/scripts/check_regions.py
+
 pack: synth
 	@mkdir -p $(PNR_DIR)
 	nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json --lpf $(LPF) \
@@ -81,18 +90,36 @@ pack: synth
 
 pnr: $(PNR_DIR)/seed$(SEED)/cheju_top.config
 
+# A seed with a cell outside its region fails its stage and leaves no stamp.
 $(PNR_DIR)/seed%/cheju_top.config: synth
 	@mkdir -p $(PNR_DIR)/seed$*
 	$(STAGE) --stamp $(PNR_DIR)/seed$*/pnr.stamp \
-	  --inputs $(SYN_DIR)/cheju_top.json $(LPF) --outputs $@ -- \
-	  "nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json --lpf $(LPF) \
-	   --placer heap --seed $* --textcfg $@ \
+	  --inputs $(SYN_DIR)/cheju_top.json $(LPF) $(FLOORPLAN) --outputs $@ -- \
+	  "FLOORPLAN_CSV=$(FLOORPLAN_CSV) nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json --lpf $(LPF) \
+	   --pre-place $(ROOT)/flow/floorplan.py --placer heap --seed $* --textcfg $@ \
 	   --report $(PNR_DIR)/seed$*/report.json --detailed-timing-report \
 	   --write $(PNR_DIR)/seed$*/routed.json \
-	   --log $(PNR_DIR)/seed$*/pnr.log"
+	   --log $(PNR_DIR)/seed$*/pnr.log > $(PNR_DIR)/seed$*/floorplan.txt; rc=\$$?; \
+	   cat $(PNR_DIR)/seed$*/floorplan.txt; test \$$rc = 0 || exit \$$rc; \
+	   $(PYTHON) $(ROOT)/scripts/check_regions.py --floorplan $(FLOORPLAN_CSV) \
+	     $(PNR_DIR)/seed$*/routed.json > $(PNR_DIR)/seed$*/regions.txt; rc=\$$?; \
+	   cat $(PNR_DIR)/seed$*/regions.txt; \
+	   $(PYTHON) $(ROOT)/scripts/plot_placement.py --floorplan $(FLOORPLAN_CSV) \
+	     $(PNR_DIR)/seed$*/routed.json $(PNR_DIR)/seed$*/placement.png; \
+	   exit \$$rc"
 
 seeds: synth
 	$(MAKE) -j4 $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s)/cheju_top.config)
+
+# Region table against the packed netlist, without placement
+floorplan: synth
+	@mkdir -p $(PNR_DIR)
+	FLOORPLAN_CSV=$(FLOORPLAN_CSV) nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json \
+	  --lpf $(LPF) --run $(ROOT)/flow/floorplan.py --log $(PNR_DIR)/floorplan.log --quiet \
+	  > $(PNR_DIR)/floorplan.txt; rc=$$?; cat $(PNR_DIR)/floorplan.txt; exit $$rc
+
+floorplan-demo:
+	BUILD=$(BUILD) sh $(ROOT)/flow/demo/run.sh
 
 bit: $(PNR_DIR)/seed$(SEED)/cheju_top.config
 	ecppack --compress $< $(PNR_DIR)/seed$(SEED)/cheju_top.bit

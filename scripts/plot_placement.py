@@ -5,10 +5,14 @@
 
 import argparse
 import json
+import os
 import re
 import struct
 import sys
 import zlib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import floorplan  # noqa: E402
 
 # Unit colours, matched on the instance path
 UNITS = [
@@ -28,6 +32,7 @@ UNITS = [
     (r"u_bridge", (0, 0, 128)),
 ]
 OTHER = (128, 128, 128)
+OUTLINE = (0, 0, 0)
 SCALE = 4
 GRID_W, GRID_H = 127, 96
 
@@ -50,6 +55,7 @@ def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("routed", help="nextpnr --write JSON")
     ap.add_argument("out", help="PNG file")
+    ap.add_argument("--floorplan", help="region table whose outlines are drawn")
     args = ap.parse_args()
 
     design = json.load(open(args.routed))
@@ -75,8 +81,23 @@ def main():
                     i = (py * width + px) * 3
                     pixels[i:i + 3] = bytes(colour)
 
+    # Region outlines
+    regions = floorplan.read_regions(args.floorplan) if args.floorplan else {}
+    for region in regions.values():
+        for x0, y0, x1, y1 in region["rects"]:
+            left, upper = x0 * SCALE - 1, y0 * SCALE - 1
+            right, lower = (x1 + 1) * SCALE - 1, (y1 + 1) * SCALE - 1
+            edge = [(px, upper) for px in range(left, right + 1)] + \
+                   [(px, lower) for px in range(left, right + 1)] + \
+                   [(left, py) for py in range(upper, lower + 1)] + \
+                   [(right, py) for py in range(upper, lower + 1)]
+            for px, py in edge:
+                if 0 <= px < width and 0 <= py < height:
+                    i = (py * width + px) * 3
+                    pixels[i:i + 3] = bytes(OUTLINE)
+
     png(args.out, width, height, pixels)
-    print(f"plot_placement: {sum(counts.values())} placed cells drawn to {args.out}")
+    print(f"plot_placement: {sum(counts.values())} placed cells and {len(regions)} regions drawn to {args.out}")
     return 0
 
 
