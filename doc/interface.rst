@@ -63,8 +63,8 @@ rgmii_rx_ctl     in     rgmii_rxc  DDR as rgmii_rxd
 rgmii_txc        out    tx_clk     125 MHz forwarded clock from ODDRX1F, edge-aligned with the data
 rgmii_txd[3:0]   out    tx_clk     DDR from ODDRX1F, edge-aligned, PHY adds the clock delay (A)
 rgmii_tx_ctl     out    tx_clk     DDR as rgmii_txd
-phy_mdc          out    none       held low in this release
-phy_mdio         inout  none       released (high impedance) in this release
+phy_mdc          out    mem_clk    I/O flip-flop, mem_clk divided by 56 (2.381 MHz) during a management frame, low otherwise
+phy_mdio         inout  mem_clk    output and output enable from I/O flip-flops, changed at the falling edge of phy_mdc, input sampled by an I/O flip-flop
 phy_rst_n        out    mem_clk    I/O flip-flop, high, low while the board reset is asserted
 osc_clk          in     own        25 MHz board oscillator, reference of PLLs A, B and C
 sdram_clk        out    mem_clk    133.33 MHz, lags mem_clk by 2.625 ns (PLL B second output)
@@ -78,9 +78,9 @@ The SDRAM command pins are ``sdram_a[11:0]``, ``sdram_ba[1:0]``,
 ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``,
 ``sdram_cke`` and ``sdram_dqm[3:0]``. The LEDs show link up (``led[0]``),
 all three PLLs locked (``led[1]``), the PAUSE request (``led[2]``) and the
-decode pipeline reset (``led[3]``). ``phy_rst_n`` follows the ``mem_clk``
-reset, so a reset of that domain also resets the PHY, and the link is lost
-and comes back as Specification Section 7.1 describes.
+decode pipeline reset (``led[3]``). ``phy_rst_n`` follows the board reset
+alone, so a reset of any one domain keeps the PHY and its link. The PHY
+management pins are described in Section 7.2.
 
 2. Host bridge protocol
 =======================
@@ -239,49 +239,78 @@ packet of 256 words (2.56 us) once the host reads continuously.
 5. Register map
 ===============
 
-All registers are 32 bits wide. The following table lists the registers.
-Counters wrap at 2^32 and return to 0 at their domain's reset.
+5.1 Registers
+-------------
 
-=======  ======  =================  ======  ==========  ======================================================================================
-Address  Domain  Name               Access  Reset       Contents
-=======  ======  =================  ======  ==========  ======================================================================================
-0x0000   host    ID                 RO      0x43484A31
-0x0004   host    VERSION            RO      0x00010000  release 1.0
-0x0008   host    DOMAIN_RESET       RW      0           bit 0 rx, bit 1 tx, bit 2 mem, bit 3 dec, a domain is held in reset while its bit is 1
-0x000C   host    STATUS             RO      none        bit 0 link up, bit 1 mem, bit 2 dec, bit 3 tx, bit 4 rx in reset
-0x0010   host    OBJECTS_ENDED      RO      0           OBJECT_END packets sent
-0x0014   host    CHECK_ERRORS       RO      0           member check mismatches
-0x0018   host    EVENTS_SENT        RO      0           EVENT packets sent
-0x1000   mem     MAC_ADDR_LO        RW      0x00000001  MAC bytes 2 to 5, byte 5 in [7:0]
-0x1004   mem     MAC_ADDR_HI        RW      0x00000200  MAC bytes 0 and 1 in [15:0] (default 02:00:00:00:00:01)
-0x1008   mem     OBJECT_TIMEOUT     RW      133,333     mem_clk cycles without a frame of the open object (1 ms)
-0x100C   mem     RX_FRAMES          RO      0           good storage frames
-0x1010   mem     RX_FCS_ERRORS      RO      0           frames with a bad FCS
-0x1014   mem     RX_DROPPED         RO      0           frames dropped for a full buffer, address, type, version or length
-0x1018   mem     LINK               RO      none        bit 0 link up, [31:16] link-down count
-0x101C   mem     OBJECTS_OPENED     RO      0           objects opened by framing
-0x1020   mem     OBJECTS_CUT        RO      0           objects ended with ``ST_FRAME_LOSS`` or ``ST_LINK_DOWN``
-0x1024   mem     FRAMES_DISCARDED   RO      0           frames discarded silently by framing rules 6 and 7
-0x1100   mem     RING_LEVEL         RO      0           bytes held in the ring
-0x1104   mem     PAUSE_ON           RW      0x00C00000  ring level that asserts PAUSE (12 MB)
-0x1108   mem     PAUSE_OFF          RW      0x00800000  ring level that releases PAUSE (8 MB)
-0x110C   mem     READ_BYTES         RO      0           bytes read by lanes
-0x1110   mem     PAUSE_EVENTS       RO      0           times PAUSE was asserted
-0x2000   dec     SEG_MIN            RW      8,192       minimum bytes between segment starts, values below 128 act as 128
-0x2004   dec     SEGMENTS           RO      0           segments created
-0x2008   dec     HITS               RO      0           segments committed by a hit
-0x200C   dec     PASSES             RO      0           segments squashed by a pass
-0x2010   dec     SCAN_GAPS          RO      0           prefilter passes dropped with both validators busy
-0x2014   dec     PREFILTER_PASSES   RO      0           positions accepted by the prefilter
-0x2018   dec     VALIDATED          RO      0           candidates accepted by a validator
-0x201C   dec     OBJECTS_COMMITTED  RO      0           objects ended by commit
-0x2020   dec     BYTES_COMMITTED    RO      0           bytes written to the output queue
-0x3000   tx      PAUSE_FRAMES       RO      0           PAUSE frames sent
-0x3004   tx      PAUSE_QUANTA       RW      0xFFFF      pause time in each PAUSE frame, [15:0]
-=======  ======  =================  ======  ==========  ======================================================================================
+All registers are 32 bits wide. The following table lists the registers with
+their reset values and the reset that returns them to those values (Section
+5.2). Counters wrap at 2^32. Reserved bits read 0 and ignore writes.
+
+=======  ======  =================  ======  ==========  ========  ======================================================================================
+Address  Domain  Name               Access  Reset       Reset by  Contents
+=======  ======  =================  ======  ==========  ========  ======================================================================================
+0x0000   host    ID                 RO      0x43484A31  none
+0x0004   host    VERSION            RO      0x00010000  none      release 1.0
+0x0008   host    DOMAIN_RESET       RW      0           host      bit 0 rx, bit 1 tx, bit 2 mem, bit 3 dec, a domain is held in reset while its bit is 1
+0x000C   host    STATUS             RO      none        none      bit 0 link up, bit 1 mem, bit 2 dec, bit 3 tx, bit 4 rx in reset
+0x0010   host    OBJECTS_ENDED      RO      0           host      OBJECT_END packets sent
+0x0014   host    CHECK_ERRORS       RO      0           host      member check mismatches
+0x0018   host    EVENTS_SENT        RO      0           host      EVENT packets sent
+0x1000   mem     MAC_ADDR_LO        RW      0x00000001  register  MAC bytes 2 to 5, byte 5 in [7:0]
+0x1004   mem     MAC_ADDR_HI        RW      0x00000200  register  MAC bytes 0 and 1 in [15:0] (default 02:00:00:00:00:01)
+0x1008   mem     OBJECT_TIMEOUT     RW      133,333     register  mem_clk cycles without a frame of the open object (1 ms)
+0x100C   mem     RX_FRAMES          RO      0           pipeline  good storage frames
+0x1010   mem     RX_FCS_ERRORS      RO      0           pipeline  frames with a bad FCS
+0x1014   mem     RX_DROPPED         RO      0           pipeline  frames dropped for a full buffer, address, type, version or length
+0x1018   mem     LINK               RO      none        pipeline  bit 0 link up, [31:16] link-down count (reset value 0)
+0x101C   mem     OBJECTS_OPENED     RO      0           pipeline  objects opened by framing
+0x1020   mem     OBJECTS_CUT        RO      0           pipeline  objects ended with ``ST_FRAME_LOSS`` or ``ST_LINK_DOWN``
+0x1024   mem     FRAMES_DISCARDED   RO      0           pipeline  frames discarded silently by framing rules 6 and 7
+0x1028   mem     MDIO_COMMAND       RW      0           register  management frame, written to start it (Section 7.2)
+0x102C   mem     MDIO_STATUS        RO      0           register  busy, read data and flags of the management port (Section 7.2)
+0x1100   mem     RING_LEVEL         RO      0           pipeline  bytes held in the ring
+0x1104   mem     PAUSE_ON           RW      0x00C00000  pipeline  ring level that asserts PAUSE (12 MB)
+0x1108   mem     PAUSE_OFF          RW      0x00800000  pipeline  ring level that releases PAUSE (8 MB)
+0x110C   mem     READ_BYTES         RO      0           pipeline  bytes read by lanes
+0x1110   mem     PAUSE_EVENTS       RO      0           pipeline  times PAUSE was asserted
+0x2000   dec     SEG_MIN            RW      8,192       pipeline  minimum bytes between segment starts, values below 128 act as 128
+0x2004   dec     SEGMENTS           RO      0           pipeline  segments created
+0x2008   dec     HITS               RO      0           pipeline  segments committed by a hit
+0x200C   dec     PASSES             RO      0           pipeline  segments squashed by a pass
+0x2010   dec     SCAN_GAPS          RO      0           pipeline  prefilter passes dropped with both validators busy
+0x2014   dec     PREFILTER_PASSES   RO      0           pipeline  positions accepted by the prefilter
+0x2018   dec     VALIDATED          RO      0           pipeline  candidates accepted by a validator
+0x201C   dec     OBJECTS_COMMITTED  RO      0           pipeline  objects ended by commit
+0x2020   dec     BYTES_COMMITTED    RO      0           pipeline  bytes written to the output queue
+0x3000   tx      PAUSE_FRAMES       RO      0           tx        PAUSE frames sent
+0x3004   tx      PAUSE_QUANTA       RW      0xFFFF      tx        pause time in each PAUSE frame, [15:0]
+=======  ======  =================  ======  ==========  ========  ======================================================================================
 
 Any other address reads 0 and ignores writes, with status 0. Addresses with
 bits [15:12] above 3 are unmapped in the same way.
+
+5.2 Reset sources
+-----------------
+
+Each register returns to its reset value only at the reset named in the
+table above. The following table gives the sources of each of these resets.
+
+========  ===========================================================================================
+Reset     Asserted by
+========  ===========================================================================================
+host      board reset, ``host_rst_n`` low
+register  board reset, PLL B not locked
+pipeline  any reset of ``mem_clk`` or ``dec_clk``: board reset, PLL B or PLL C not locked,
+          ``DOMAIN_RESET`` bit 2 or bit 3
+tx        board reset, PLL A not locked, ``DOMAIN_RESET`` bit 1
+========  ===========================================================================================
+
+The registers marked register therefore keep their values through a decode
+pipeline flush, through a ``DOMAIN_RESET`` write to any bit, through a host
+reset and through a link loss. The mem registers are still answered with
+status 1 while the ``mem_clk`` domain is in reset (Section 9.1), because the
+register crossing into that domain is held in reset with it. A value written
+before such a reset is read back unchanged after it.
 
 6. Codes
 ========
@@ -326,7 +355,7 @@ or carries 0xFFFFFFFF when no object applies.
 ====  =================  ==========================================================================================
 Code  Name               Sent when
 ====  =================  ==========================================================================================
-0x01  ``EVT_LINK_DOWN``  link lost, after the checked frames were drained, naming the object it ended
+0x01  ``EVT_LINK_DOWN``  link loss detected, naming the object that it ends (Specification, Section 7.1)
 0x02  ``EVT_LINK_UP``    receive clock back for 1,024 cycles and the receive domain out of reset
 0x03  ``EVT_FLUSH``      decode pipeline reset, naming the object whose OBJECT_START was sent without an OBJECT_END
 ====  =================  ==========================================================================================
@@ -337,6 +366,9 @@ and stream positions start again from zero after it.
 
 7. Storage network port
 =======================
+
+7.1 Frames
+----------
 
 The card accepts storage frames as the specification defines them
 (Specification, Section 3.2) and applies the object rules of its Section 5.
@@ -351,6 +383,94 @@ stays high the card sends the frame again each time half of the requested
 time has passed (``PAUSE_QUANTA`` x 32 cycles of ``tx_clk``). When the request
 falls the card sends a PAUSE frame with a pause time of 0. The object timeout
 is held at zero while the request is high.
+
+7.2 PHY management
+------------------
+
+The card is the station management entity of the PHY. It sends clause 22
+management frames on ``phy_mdc`` and ``phy_mdio`` as the IEEE 802.3
+standard defines them (Clause 22, subclause 22.2.4.5), one frame for each
+write to ``MDIO_COMMAND``. The port sits in the ``mem_clk`` register block of
+the MAC and is reset only by the register reset (Section 5.2), so a decode
+pipeline flush or a link loss does not disturb a frame in progress. The
+following table gives the fields of ``MDIO_COMMAND``.
+
+=======  =====  =====================================================================
+Bits     Field  Contents
+=======  =====  =====================================================================
+[15:0]   DATA   data of a write frame, ignored for a read
+[20:16]  REGAD  register address
+[25:21]  PHYAD  PHY address
+[26]     WRITE  1 for a write frame (OP 01), 0 for a read frame (OP 10)
+[31:27]  none   reserved
+=======  =====  =====================================================================
+
+``MDIO_COMMAND`` reads back the command of the last frame that was started.
+The following table gives the fields of ``MDIO_STATUS``.
+
+=======  ========  ========================================================================================
+Bits     Field     Contents
+=======  ========  ========================================================================================
+[15:0]   RDATA     data of the last completed read frame, 0 until one completes
+[16]     NO_PHY    the last completed read frame found ``phy_mdio`` high in the second turnaround bit
+[17]     REJECTED  a write to ``MDIO_COMMAND`` was ignored because BUSY was 1, cleared when a frame starts
+[30:18]  none      reserved
+[31]     BUSY      a frame is in progress
+=======  ========  ========================================================================================
+
+A write to ``MDIO_COMMAND`` while BUSY is 0 starts a frame. BUSY is 1 from
+that write's acknowledgement in ``mem_clk``, so any access that the host
+sends after the write's response sees it. A write to ``MDIO_COMMAND`` while
+BUSY is 1 changes nothing except that it sets REJECTED, and the frame in
+progress goes on. It is answered with status 0. Reads of both registers are
+served at any time. RDATA and NO_PHY change only at the end of a read frame,
+so while a read frame is in progress they still hold the previous result.
+
+Each frame is 64 bit periods of ``phy_mdc``, listed below in the order sent.
+The card drives ``phy_mdio`` in every bit marked card and releases it in the
+bits marked PHY, where the board's pull-up holds it high unless the PHY
+drives it.
+
+=========  ====  ============  ============  =====================
+Field      Bits  Write frame   Read frame    Driven by
+=========  ====  ============  ============  =====================
+PRE        32    all 1         all 1         card
+ST         2     01            01            card
+OP         2     01            10            card
+PHYAD      5     PHYAD         PHYAD         card
+REGAD      5     REGAD         REGAD         card
+TA         2     10            Z0            card (write), PHY (read)
+DATA       16    DATA          read data     card (write), PHY (read)
+=========  ====  ============  ============  =====================
+
+Addresses and data are sent most significant bit first. The preamble is
+always 32 bits, and no preamble suppression is used.
+
+``phy_mdc`` is ``mem_clk`` divided by 56. Each bit period begins with 28
+cycles of ``mem_clk`` with ``phy_mdc`` low and ends with 28 cycles with it
+high, which gives 420 ns (2.381 MHz) with 210 ns high and 210 ns low against
+the standard's 400 ns, 160 ns and 160 ns. The card changes ``phy_mdio``, and
+its output enable, at the falling edge of ``phy_mdc`` that begins a bit, so
+the PHY sees 210 ns of setup and of hold around the rising edge. In the
+bits that the PHY drives, the card samples ``phy_mdio`` in its input
+flip-flop at the ``mem_clk`` edge that raises ``phy_mdc`` in the middle of
+the bit. The standard lets the PHY change its output up to 300 ns after the
+previous rising edge, which leaves 120 ns before that sample. A read takes
+the bit sampled in the second TA bit as NO_PHY and the 16 bits sampled in
+the DATA bits as RDATA.
+
+Between frames ``phy_mdc`` is held low and ``phy_mdio`` is released. BUSY
+rises at the edge of ``mem_clk`` that acknowledges the write, and the pins
+show the first low half of ``phy_mdc``, with ``phy_mdio`` driven high, from
+the next edge. The 64 bits are followed by one idle bit period
+with ``phy_mdc`` low and ``phy_mdio`` released, because the PHY may drive
+its last read bit until 300 ns after the last rising edge. BUSY falls at the
+end of that idle period, exactly 65 x 56 = 3,640 cycles (27.3 us) after it
+rose, so a frame started at once after it cannot drive against the PHY.
+
+During the register reset ``phy_mdc`` is low and ``phy_mdio`` is released.
+A frame in progress is then cut short, so a write frame may not take effect,
+and the PHY finds the start of the next frame by its preamble.
 
 8. SDRAM port
 =============
@@ -393,7 +513,10 @@ shares one set/reset line, and they power up with both strobes high. A
 register access to a domain in reset is answered at once with status 1, and
 an access that arrives in the first cycle after the domain's reset ends is
 served normally. What a reset of each domain does to objects in flight is
-given in the specification (Section 7.2).
+given in the specification (Section 7.2). The reset that returns each
+register to its reset value is given in Section 5.2. ``phy_mdc`` and
+``phy_mdio`` follow the register reset alone, and ``phy_rst_n`` the board
+reset alone.
 
 9.2 Requests that meet
 ----------------------
@@ -416,7 +539,12 @@ host reset during a command                             the command is lost with
 host reset during a packet                              the packet is cut, and after the reset the first object packet is an OBJECT_START
 link loss during a frame                                the partial frame is dropped, checked frames are delivered, then the object ends with ``ST_LINK_DOWN``
 link loss during a packet to the host                   the packet completes, ``EVT_LINK_DOWN`` follows it between packets
-``EVT_LINK_DOWN`` and the OBJECT_END of its object      order free, the OBJECT_END waits for commit to reach the object
+``EVT_LINK_DOWN`` and the OBJECT_END of its object      ``EVT_LINK_DOWN`` first, DATA packets of the object may come between them
+``EVT_LINK_UP`` and the OBJECT_END of the cut object    order free, the OBJECT_END waits for commit to reach the object
+``MDIO_COMMAND`` write during a management frame        ignored, REJECTED is set, the frame in progress goes on, answered with status 0
+``MDIO_STATUS`` read during a management frame          BUSY reads 1, RDATA and NO_PHY hold the previous read's result
+flush or link loss during a management frame            the frame goes on unchanged
+``DOMAIN_RESET`` bit 2 during a management frame        the frame goes on, accesses to the mem registers are answered with status 1 until the reset ends
 flush (mem or dec reset) during a DATA packet           the packet being built is dropped, ``EVT_FLUSH`` goes out next, DATA packets already closed may follow it
 flush and a link event at once                          ``EVT_FLUSH`` goes out first
 event and register response ready at once               the REG_RESPONSE goes out first
@@ -427,7 +555,11 @@ PAUSE request rises during a PAUSE frame                the next frame goes out 
 The settings are ``MAC_ADDR_LO``, ``MAC_ADDR_HI``, ``OBJECT_TIMEOUT``,
 ``PAUSE_ON``, ``PAUSE_OFF``, ``SEG_MIN`` and ``PAUSE_QUANTA``. The two halves
 of the MAC address are written by separate commands, so between them frames
-are checked against a mix of the old and the new address.
+are checked against a mix of the old and the new address. The receive side
+also checks the address of each frame as it arrives, to name the object that
+a link loss ends (Specification, Section 7.1). For frames that are still in
+the frame buffer when the address changes, the name in ``EVT_LINK_DOWN`` can
+therefore differ from the object that framing ends.
 
 A packet that has started is always completed while the host domain stays out
 of reset, so the host does not see a partial packet. DATA packets closed before

@@ -90,6 +90,9 @@ From and to           Signal                                             Cell
 ====================  =================================================  ===============================
 rx to mem             frame buffer committed pointer                     Gray pointer in ``mac_rx_unit``
 rx to mem             link toggle and relink toggle                      ``bit_sync``
+rx to mem             open-object record (open, id, frame count)         watchdog sample, clock stopped
+mem to rx             MAC address (quasi-static)                         ``word_cdc``
+mem to rx             relink count restart, watchdog hold                ``reset_sync``
 mem to dec            scanner copy (stream entries, 64 bits)             ``async_fifo``, block RAM, 512
 dec to mem            lane read requests (id 4, generation 4, burst 19)  ``async_fifo``, LUT RAM, 16
 mem to dec            read data (id 4, generation 4, last, data 32)      ``async_fifo``, block RAM, 512
@@ -105,7 +108,10 @@ mem, dec to host      decode pipeline reset seen                         ``bit_s
 ====================  =================================================  ===============================
 
 A crossing FIFO clears both pointers when the reset of either side is
-asserted, and it transfers only while both sides are out of reset.
+asserted, and it transfers only while both sides are out of reset. The
+open-object record has no synchronizer. The watchdog copies it only after
+134 ``mem_clk`` cycles without an edge of ``rgmii_rxc``, and the record
+changes only at such an edge (Section 7.1).
 
 3. Data formats
 ===============
@@ -583,41 +589,86 @@ running and outside the receive reset, is sampled in ``mem_clk`` by the link
 watchdog. When the watchdog sees no edge for 134 ``mem_clk`` cycles it holds
 the ``rx_clk`` domain in reset and starts the sequence below.
 
-1. Framing keeps the last committed frame buffer pointer it saw and drains
-   the frames already FCS-checked in the buffer, which are applied as usual.
-2. The open object, if any, ends with ``ST_LINK_DOWN``.
-3. ``EVT_LINK_DOWN`` naming that object (0xFFFFFFFF if none was open) goes to
-   the host, and the frame buffer is cleared.
-4. A free-running counter on ``rgmii_rxc`` signals once the clock has run for
-   1,024 cycles. The receive reset is then released and ``EVT_LINK_UP`` goes
-   to the host. No other domain is reset.
+1. ``EVT_LINK_DOWN`` goes to the host at once. It names the object that
+   framing will have open once it has applied every frame already checked
+   and committed to the frame buffer, or 0xFFFFFFFF when that leaves no
+   object open. The partial frame being received is dropped.
+2. Framing drains the checked frames from the buffer and applies the rules
+   of Section 5 to them as usual, so their payload is delivered. The
+   timeout of rule 5 does not act from the detection until step 3.
+3. Once framing has applied the last frame committed before the loss, the
+   open object, which is the one named in step 1, ends with
+   ``ST_LINK_DOWN``.
+4. A counter on ``rgmii_rxc`` is held at zero while the watchdog sees the
+   clock as lost and counts from zero once it sees edges again. When it
+   has counted 1,024 cycles the watchdog releases the receive reset and
+   sends ``EVT_LINK_UP``. This does not wait for steps 2 and 3, because
+   framing counts the frames committed before the loss and ends the object
+   after exactly those, ahead of any frame received after the relink. No
+   other domain is reset.
 5. Frames of the object ended by link loss are discarded by rule 6 of
    Section 5, and the next FIRST frame starts a new object.
+
+A frame that starts on the line before the receive reset is released is
+lost, so a sender that resumes within about 8.4 us of the clock's return
+can lose its first frame. A second loss that is detected before step 3 of
+the first has been reached is handled once step 3 is done, so its
+``EVT_LINK_DOWN`` is delayed by the rest of that drain.
+
+The receive side can name the object before the drain, because it applies
+the open and end part of the object rules to each storage frame that it
+commits, with the same checks of address, type, version and length that
+framing makes. It records the open object's id and the number of frames
+committed since that object's first frame. The record is kept through a
+receive reset and cleared by the decode pipeline reset and while the
+watchdog holds the receive side. Only framing's timeout can end an object
+without a frame, and the receive side cannot see it. The watchdog therefore
+names the recorded object only when framing holds an object open after the
+frames that it has applied so far, or when the recorded object's first frame
+is among the frames that framing has not yet applied. It reads the record
+only after the clock has been stopped for 1 us, so the record is stable. The
+setting of ``MAC_ADDR_LO`` and ``MAC_ADDR_HI`` reaches the receive side a
+few cycles after framing, and a change made while checked frames wait in
+the buffer can make the two disagree for those frames.
+
+The host sees the following, in this order:
+
+1. ``EVT_LINK_DOWN`` naming object X, between two packets.
+2. The remaining packets of objects received whole before the loss, and any
+   DATA packets and MEMBER_END packets of X that its drained frames
+   complete, as commit reaches them.
+3. The OBJECT_END of X with ``ST_LINK_DOWN``, or with the status of an
+   error that commit finds earlier in X (Section 4.5).
+
+``EVT_LINK_UP`` can come anywhere after ``EVT_LINK_DOWN``, also before
+items 2 and 3. ``EVT_LINK_DOWN`` always precedes the OBJECT_END of X,
+because the event is queued toward the host before framing writes the end
+of X, and the bridge sends a waiting event ahead of every object packet.
 
 The bounds of the sequence are derived in the following table for the host
 reading continuously. The drain assumes that framing reads one two-byte word
 of the frame buffer a ``mem_clk`` cycle and that ring writes are not held by
 a full ring.
 
-=========================================  ===============================  ===========
-Step                                       Arithmetic                       Bound
-=========================================  ===============================  ===========
-detection                                  (134 + 3) cycles x 7.5 ns        1.03 us
-drain of the frame buffer                  bytes held / 2 bytes x 7.5 ns    0 to 46.1 us
-event crossing to the host                 16-entry FIFO, a few cycles      0.1 us
-event waits for the packet being sent      256 words x 10 ns                2.6 us
-EVT_LINK_DOWN after the last receive edge  sum                              3.7 to 50 us
-EVT_LINK_UP after the clock returns        1,024 x 8 ns + synchronizers     8.3 us
-=========================================  ===============================  ===========
+=========================================  ==================================  ===========
+Step                                       Arithmetic                          Bound
+=========================================  ==================================  ===========
+detection                                  (134 + 3) cycles x 7.5 ns           1.03 us
+naming and event into its crossing         5 cycles x 7.5 ns                   0.04 us
+event crossing to the host                 16-entry FIFO, a few cycles         0.1 us
+event waits for the packet being sent      256 words x 10 ns                   2.6 us
+EVT_LINK_DOWN after the last receive edge  sum                                 3.8 us
+drain of the frame buffer                  bytes held / 2 bytes x 7.5 ns       0 to 46.1 us
+end of X after the last receive edge       detection and drain                 1.0 to 47.1 us
+receive reset released after the return    (1,024 + 11) x 8 ns + 10 x 7.5 ns   8.4 us
+=========================================  ==================================  ===========
 
-The target for ``EVT_LINK_DOWN`` is 10 us after the last receive edge. It is
-met while the frame buffer holds less than about 1.7 KB of checked frames,
-and it is missed with a full buffer, because the drain comes before the
-event. This is a listed miss. The fix that keeps the target is to send the
-event at detection, naming the object that the buffered frames leave open,
-which the receive side knows from the header of the last committed frame.
-The OBJECT_END of the cut object follows when commit reaches it, which
-depends on the ring backlog.
+The return counts from the first edge of ``rgmii_rxc``. The 11 receive
+cycles and 10 memory cycles are the synchronizers and registers between the
+clock's return and the release. ``EVT_LINK_UP`` follows the release by the
+event crossing and at most one packet (2.7 us). The target for
+``EVT_LINK_DOWN`` is 10 us after the last receive edge, and it is met
+whatever the frame buffer holds.
 
 7.2 Reset of one domain alone
 -----------------------------
@@ -634,6 +685,13 @@ mem_clk   board reset, PLL B not locked, ``DOMAIN_RESET`` bit 2
 dec_clk   board reset, PLL C not locked, ``DOMAIN_RESET`` bit 3
 host_clk  board reset, ``host_rst_n`` low
 ========  =====================================================
+
+The MAC's register block in ``mem_clk`` (``MAC_ADDR_LO``, ``MAC_ADDR_HI``,
+``OBJECT_TIMEOUT`` and the PHY management port) has a reset of its own,
+asserted by the board reset and by PLL B losing lock and by nothing else. It
+is separate from the framing state, so these settings survive a decode
+pipeline flush and a reset of any single domain. The interface specification
+gives the reset of every register (Section 5.2).
 
 A reset of ``mem_clk`` or ``dec_clk`` is a decode pipeline reset, which is
 synchronized separately into framing, the DMA and the ring (``mem_clk``) and
@@ -655,13 +713,14 @@ mem_clk   Decode pipeline flush. Every object without an OBJECT_END is ended by 
           a partly built DATA packet is dropped, objects staged in the ring are discarded, and
           framing discards non-FIRST frames until a FIRST frame. The SDRAM keeps its
           initialization and CKE stays high; the controller repeats only the precharge, two
-          refreshes and the mode register. The mem registers return to their reset values,
-          including ``MAC_ADDR_LO`` and ``MAC_ADDR_HI``. ``phy_rst_n`` follows the board reset
-          alone, so the PHY and its link stay up, and ``EVT_LINK_UP`` is sent after the reset.
+          refreshes and the mode register. The mem counters and the DMA's settings return to
+          their reset values. ``MAC_ADDR_LO``, ``MAC_ADDR_HI``, ``OBJECT_TIMEOUT`` and the PHY
+          management port keep their state. ``phy_rst_n`` follows the board reset alone, so the
+          PHY and its link stay up, and ``EVT_LINK_UP`` is sent after the reset.
 dec_clk   Decode pipeline flush as for ``mem_clk``, without the SDRAM power-up. ``SEG_MIN``
           and the dec counters return to their reset values. Framing is part of the decode
-          pipeline, so its registers (``MAC_ADDR_LO``, ``MAC_ADDR_HI``, ``OBJECT_TIMEOUT``
-          and the receive counters) return to their reset values too.
+          pipeline, so the receive counters return to 0 too, while ``MAC_ADDR_LO``,
+          ``MAC_ADDR_HI``, ``OBJECT_TIMEOUT`` and the PHY management port keep their state.
 host_clk  The bridge and its packet output restart. The output queue is cleared, and the bridge
           discards output queue entries up to the next ``OQ_OBJ_START``, so the object in
           progress gets no OBJECT_END. Until then the decode pipeline waits on the full queue.

@@ -18,7 +18,7 @@ lint_off -rule UNUSEDSIGNAL -file "*window_copy.sv" -match "*dict_*"
 
 // Register addresses are word aligned, and reserved storage-header flag bits
 // and the upper half of PAUSE_QUANTA writes are ignored by definition
-lint_off -rule UNUSEDSIGNAL -file "*mac_framing.sv" -match "*reg_addr*"
+lint_off -rule UNUSEDSIGNAL -file "*mac_regs.sv" -match "*reg_addr*"
 lint_off -rule UNUSEDSIGNAL -file "*mac_framing.sv" -match "*flags*"
 lint_off -rule UNUSEDSIGNAL -file "*mac_tx_unit.sv" -match "*reg_wdata*"
 

@@ -13,10 +13,10 @@ tx_freq=${TX_FREQ:-166.67}
 mkdir -p "$out"
 
 rtl=$root/rtl
-rx_sources="$rtl/pkg/cheju_pkg.sv $rtl/common/reset_sync.sv $rtl/common/bit_sync.sv"
+rx_sources="$rtl/pkg/cheju_pkg.sv $rtl/common/reset_sync.sv $rtl/common/bit_sync.sv $rtl/common/word_cdc.sv"
 rx_sources+=" $rtl/mac/mac_crc32_byte.sv $rtl/mac/mac_ddr_in.sv $rtl/mac/mac_frame_buffer.sv"
 rx_sources+=" $rtl/mac/mac_rx_frame.sv $rtl/mac/mac_fb_reader.sv $rtl/mac/mac_framing.sv"
-rx_sources+=" $rtl/mac/mac_link_watchdog.sv $rtl/mac/mac_rx_unit.sv"
+rx_sources+=" $rtl/mac/mac_link_watchdog.sv $rtl/mac/mac_mdio.sv $rtl/mac/mac_regs.sv $rtl/mac/mac_rx_unit.sv"
 tx_sources="$rtl/pkg/cheju_pkg.sv $rtl/mac/mac_crc32_byte.sv $rtl/mac/mac_ddr_out.sv"
 tx_sources+=" $rtl/mac/mac_tx_unit.sv"
 
@@ -66,17 +66,19 @@ yosys -q -l "$out/tx_yosys.log" -p "
 } > "$out/mac_tx.lpf"
 
 # ----------------------------------------------------------------------------
-# Place and route, one seed per job, at most four jobs
+# Place and route, one seed per job
 # ----------------------------------------------------------------------------
+jobs=${JOBS:-2}
 for unit in mac_rx mac_tx; do
   for seed in $seeds; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n || true; done
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
       --lpf "$out/$unit.lpf" --seed "$seed" --json "$out/$unit.json" \
       --report "$out/${unit}_report_seed$seed.json" \
       --log "$out/${unit}_seed$seed.log" > /dev/null 2>&1 &
   done
-  wait
 done
+wait
 
 # ----------------------------------------------------------------------------
 # Results

@@ -20,7 +20,8 @@ module mac_fb_reader (
   output logic [17:0] item_data,
   input  logic        item_take,
 
-  output logic        idle              // every committed frame handed on
+  output logic        idle,             // every committed frame handed on
+  output logic [12:0] frames_committed
 );
 
   localparam int PAIRS      = 6144;
@@ -37,7 +38,7 @@ module mac_fb_reader (
   // Committed frame count
   // --------------------------------------------------------------------------
   (* keep *) logic [12:0] frames_gray_meta;
-  logic [12:0] frames_gray_sync, frames_committed;
+  logic [12:0] frames_gray_sync;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -63,10 +64,13 @@ module mac_fb_reader (
   // Fetch
   // --------------------------------------------------------------------------
   // A read is issued only when the queue has room for it and for the reads
-  // still in the pipeline.
+  // still in the pipeline. Both are counted together in one register, so
+  // the issue decision needs no adder.
   logic [12:0] read_count, read_addr;
   logic [9:0]  pairs_left, pair_index;
-  logic        desc_wait;
+  logic        pairs_zero, desc_wait;
+  logic [3:0]  occupancy;
+  logic        load;
   logic        issue, issue_desc, issue_last;
   logic [1:0]  pipe_valid, pipe_desc, pipe_last;
   logic [9:0]  pipe_index [0:1];
@@ -77,9 +81,9 @@ module mac_fb_reader (
   logic [17:0] cap_data;
   logic [10:0] cap_length;
 
-  assign room       = 5'(fifo_count) + 5'(pipe_valid[0]) + 5'(pipe_valid[1]) + 5'(cap_valid) < 5'(FIFO_DEPTH);
-  assign issue_desc = pairs_left == 0 && !desc_wait && frames_pending;
-  assign issue      = room && (issue_desc || pairs_left != 0);
+  assign room       = occupancy < 4'(FIFO_DEPTH);
+  assign issue_desc = pairs_zero && !desc_wait && frames_pending;
+  assign issue      = room && (issue_desc || !pairs_zero);
   assign issue_last = pairs_left == 10'd1;
 
   assign buf_rd_addr = read_addr;
@@ -92,9 +96,13 @@ module mac_fb_reader (
       read_count_gray <= '0;
       read_addr       <= '0;
       pairs_left      <= '0;
+      pairs_zero      <= 1'b1;
       pair_index      <= '0;
       desc_wait       <= 1'b0;
+      occupancy       <= '0;
     end else begin
+      occupancy <= occupancy + 4'(issue) - 4'(load);
+
       if (issue) begin
         read_count      <= read_count + 1'b1;
         read_count_gray <= (read_count + 1'b1) ^ ((read_count + 1'b1) >> 1);
@@ -104,6 +112,7 @@ module mac_fb_reader (
           frames_fetched <= frames_fetched + 1'b1;
         end else begin
           pairs_left <= pairs_left - 1'b1;
+          pairs_zero <= pairs_left == 10'd1;
           pair_index <= pair_index + 1'b1;
         end
       end
@@ -112,6 +121,7 @@ module mac_fb_reader (
       if (cap_valid && cap_desc) begin
         desc_wait  <= 1'b0;
         pairs_left <= (cap_data[12:11] == 2'd0) ? 10'((cap_length + 11'd1) >> 1) : 10'd0;
+        pairs_zero <= cap_data[12:11] != 2'd0 || cap_length == 11'd0;
         pair_index <= '0;
       end
     end
@@ -148,7 +158,6 @@ module mac_fb_reader (
   // LUT RAM read.
   logic [29:0] fifo_mem [0:FIFO_DEPTH-1];
   logic [2:0]  fifo_wr, fifo_rd;
-  logic        load;
   logic [29:0] head;
 
   assign load       = fifo_count != 0 && (!item_valid || item_take);
@@ -174,7 +183,11 @@ module mac_fb_reader (
       else if (item_take) item_valid <= 1'b0;
     end
 
-  assign idle = frames_fetched == frames_committed && !frames_pending && pairs_left == 0 && !desc_wait &&
-                pipe_valid == '0 && !cap_valid && fifo_count == 0 && !item_valid;
+  // Registered, which is safe because a fetch takes four cycles to reach
+  // the head item
+  always_ff @(posedge clk or posedge rst)
+    if (rst) idle <= 1'b0;
+    else     idle <= frames_fetched == frames_committed && !frames_pending && pairs_zero && !desc_wait &&
+                     pipe_valid == '0 && !cap_valid && fifo_count == 0 && !(item_valid && !item_take);
 
 endmodule

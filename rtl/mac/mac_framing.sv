@@ -26,19 +26,20 @@ module mac_framing
 
   // Link loss close, from the watchdog
   input  logic          close_req,
+  input  logic [12:0]   close_mark,     // frames to apply before the close
   output logic          close_done,     // one-cycle pulse
-  output logic [31:0]   close_id,       // object ended, or all ones
-  input  logic          link_up,
-  input  logic [15:0]   link_down_count,
+  output logic          open_after,     // an object stays open after the frames applied
+  output logic [12:0]   frames_applied,
 
-  // Registers
-  input  logic          reg_req,
-  input  logic          reg_we,
-  input  logic [11:0]   reg_addr,
-  input  logic [31:0]   reg_wdata,
-  output logic          reg_ack,
-  output logic [31:0]   reg_rdata,
-  output logic [47:0]   mac_addr
+  // Settings and counters
+  input  logic [47:0]   mac_addr,
+  input  logic [31:0]   object_timeout,
+  output logic [31:0]   count_frames,
+  output logic [31:0]   count_fcs,
+  output logic [31:0]   count_dropped,
+  output logic [31:0]   count_opened,
+  output logic [31:0]   count_cut,
+  output logic [31:0]   count_discarded
 );
 
   localparam logic [15:0] ETHERTYPE   = 16'h88B5;
@@ -46,46 +47,10 @@ module mac_framing
   localparam int          HEADER_END  = 14;      // pair holding frame bytes 28 and 29
 
   // ==========================================================================
-  // Registers and counters
+  // Counters
   // ==========================================================================
-  logic [31:0] object_timeout;
-  logic [31:0] count_frames, count_fcs, count_dropped;
-  logic [31:0] count_opened, count_cut, count_discarded;
   logic        inc_frames, inc_fcs, inc_opened, inc_cut, inc_discarded;
   logic [5:0]  inc_dropped;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      mac_addr       <= 48'h02_00_00_00_00_01;
-      object_timeout <= 32'd133333;
-      reg_ack        <= 1'b0;
-      reg_rdata      <= '0;
-    end else begin
-      reg_ack <= 1'b0;
-      if (reg_req && reg_addr[11:8] == 4'h0) begin
-        reg_ack <= 1'b1;
-        if (reg_we)
-          case (reg_addr[7:2])
-            6'h00: mac_addr[31:0]  <= reg_wdata;
-            6'h01: mac_addr[47:32] <= reg_wdata[15:0];
-            6'h02: object_timeout  <= reg_wdata;
-            default: ;
-          endcase
-        case (reg_addr[7:2])
-          6'h00:   reg_rdata <= mac_addr[31:0];
-          6'h01:   reg_rdata <= {16'd0, mac_addr[47:32]};
-          6'h02:   reg_rdata <= object_timeout;
-          6'h03:   reg_rdata <= count_frames;
-          6'h04:   reg_rdata <= count_fcs;
-          6'h05:   reg_rdata <= count_dropped;
-          6'h06:   reg_rdata <= {link_down_count, 15'd0, link_up};
-          6'h07:   reg_rdata <= count_opened;
-          6'h08:   reg_rdata <= count_cut;
-          6'h09:   reg_rdata <= count_discarded;
-          default: reg_rdata <= '0;
-        endcase
-      end
-    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -122,7 +87,7 @@ module mac_framing
   assign st_entry = out_mem[out_rd];
 
   always_ff @(posedge clk)
-    if (emit) out_mem[out_wr] <= emit_entry;
+    if (out_room) out_mem[out_wr] <= emit_entry;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -203,6 +168,30 @@ module mac_framing
   endfunction
 
   // --------------------------------------------------------------------------
+  // Link loss close and timeout
+  // --------------------------------------------------------------------------
+  // The count is compared a cycle ahead. A request is acted on a cycle after
+  // it rises, when the compare has seen its mark, and no frame is taken in
+  // the cycle after a count step, when the compare is a step behind. The
+  // timeout stops a cycle after the request too, which the watchdog allows
+  // for before it reads the open flag.
+  logic close_armed, at_mark, applied_step;
+  logic close_ready, close_wait, timeout_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      close_armed <= 1'b0;
+      at_mark     <= 1'b0;
+    end else begin
+      close_armed <= close_req;
+      at_mark     <= frames_applied == close_mark;
+    end
+
+  assign close_ready   = close_armed && !close_served && at_mark && !applied_step;
+  assign close_wait    = close_armed && !close_served && applied_step;
+  assign timeout_ready = timed_out && open && reader_idle && !close_armed;
+
+  // --------------------------------------------------------------------------
   // Item handling and entry emission
   // --------------------------------------------------------------------------
   always_comb begin
@@ -211,7 +200,9 @@ module mac_framing
     emit_entry = entry(SE_DATA, '0, '0);
 
     case (state)
-      S_IDLE, S_HEADER, S_SKIP:
+      S_IDLE:
+        item_take = item_valid && !close_ready && !close_wait && !timeout_ready;
+      S_HEADER, S_SKIP:
         item_take = item_valid;
       S_PAYLOAD:
         item_take = item_valid && (!word_ready || out_room);
@@ -257,7 +248,9 @@ module mac_framing
       close_status     <= ST_OK;
       close_served     <= 1'b0;
       close_done       <= 1'b0;
-      close_id         <= '1;
+      open_after       <= 1'b0;
+      frames_applied   <= '0;
+      applied_step     <= 1'b0;
       frame_done       <= 1'b0;
       frame_length     <= '0;
       addr_match       <= 1'b0;
@@ -294,6 +287,7 @@ module mac_framing
       timer_clear      <= 1'b0;
     end else begin
       close_done    <= 1'b0;
+      applied_step  <= 1'b0;
       inc_frames    <= 1'b0;
       inc_fcs       <= 1'b0;
       inc_dropped   <= '0;
@@ -309,22 +303,24 @@ module mac_framing
       case (state)
         // ----------------------------------------------------------------
         S_IDLE:
-          // A frame still in the buffer is taken before the timeout acts
-          if (timed_out && open && reader_idle) begin
-            close_status <= ST_FRAME_LOSS;
-            after_close  <= AFTER_IDLE;
-            state        <= S_CLOSE_FLUSH;
-          end else if (close_req && !close_served && reader_idle) begin
+          // A frame still in the buffer is taken before the timeout acts.
+          // A link loss closes the object after the frames committed before
+          // the loss and ahead of any frame received after the relink. The
+          // timeout waits meanwhile, because the link-down event has already
+          // named the object left open.
+          if (close_ready) begin
             close_served <= 1'b1;
             if (open) begin
               close_status <= ST_LINK_DOWN;
               after_close  <= AFTER_LINK;
-              close_id     <= open_id;
               state        <= S_CLOSE_FLUSH;
-            end else begin
-              close_id   <= '1;
+            end else
               close_done <= 1'b1;
-            end
+          end else if (timeout_ready) begin
+            close_status <= ST_FRAME_LOSS;
+            after_close  <= AFTER_IDLE;
+            open_after   <= 1'b0;
+            state        <= S_CLOSE_FLUSH;
           end else if (item_take && item_desc) begin
             frame_length <= item_data[10:0];
             frame_done   <= 1'b0;
@@ -332,6 +328,10 @@ module mac_framing
             inc_fcs      <= item_data[12:11] == 2'd1;
             inc_dropped  <= 6'(item_data[17:13]) + 6'(item_data[12:11] >= 2'd2);
             if (item_data[12:11] == 2'd0) state <= S_HEADER;
+            else begin
+              frames_applied <= frames_applied + 1'b1;
+              applied_step   <= 1'b1;
+            end
           end
 
         // ----------------------------------------------------------------
@@ -361,13 +361,24 @@ module mac_framing
               state           <= S_DECIDE;
             end else if (item_last) begin
               // Shorter than a storage header
-              inc_dropped <= 6'd1;
-              state       <= S_IDLE;
+              inc_dropped    <= 6'd1;
+              frames_applied <= frames_applied + 1'b1;
+              applied_step   <= 1'b1;
+              state          <= S_IDLE;
             end
           end
 
         // ----------------------------------------------------------------
         S_DECIDE: begin
+          frames_applied <= frames_applied + 1'b1;
+          applied_step   <= 1'b1;
+          if (accept) begin
+            if (flags[0])
+              open_after <= offset_zero && !flags[1];
+            else
+              open_after <= !discard_mode && same_open && offset_match && !flags[1];
+          end
+
           payload_left <= payload_length[10:0];
           payload_two  <= payload_length >= 16'd2;
           payload_end  <= payload_length <= 16'd2;

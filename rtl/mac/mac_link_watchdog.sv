@@ -15,8 +15,17 @@ module mac_link_watchdog
   output logic [15:0] link_down_count,
 
   output logic        close_req,
+  output logic [12:0] close_mark,      // frames committed before the loss
   input  logic        close_done,
-  input  logic [31:0] close_id,
+
+  // Object left open by the committed frames, from the receive side and
+  // framing, read once the receive clock has stopped
+  input  logic        record_open,
+  input  logic [31:0] record_id,
+  input  logic [12:0] record_age,
+  input  logic [12:0] frames_committed,
+  input  logic [12:0] frames_applied,
+  input  logic        open_after,
 
   output logic        evt_valid,
   output logic [7:0]  evt_code,
@@ -30,54 +39,84 @@ module mac_link_watchdog
   // ==========================================================================
   // Receive clock side
   // ==========================================================================
-  // No reset here, so the counter runs whenever the clock does and can
-  // release the receive reset it sits beside.
+  // The activity count and the toggles have no reset, so they run whenever
+  // the clock does. The relink count is held at zero only while the clock
+  // is seen as lost, never by the receive reset that it releases, so it
+  // measures 1,024 cycles from the clock's return.
   /* verilator lint_off PROCASSINIT */
-  logic [9:0] rxc_count  = '0;
-  logic       relink_tgl = 1'b0;
+  logic [2:0] activity_count = '0;
+  logic       relink_tgl     = 1'b0;
   /* verilator lint_on PROCASSINIT */
+  logic [9:0] relink_count;
+  logic       relink_restart, restart_rx;
+
+  reset_sync u_restart_sync (.clk(rx_clk), .rst_in(relink_restart), .rst_out(restart_rx));
 
   always_ff @(posedge rx_clk) begin
-    rxc_count <= rxc_count + 1'b1;
-    if (rxc_count == '1) relink_tgl <= ~relink_tgl;
+    activity_count <= activity_count + 1'b1;
+    if (relink_count == '1) relink_tgl <= ~relink_tgl;
   end
+
+  always_ff @(posedge rx_clk or posedge restart_rx)
+    if (restart_rx) relink_count <= '0;
+    else            relink_count <= relink_count + 1'b1;
 
   // ==========================================================================
   // Memory clock side
   // ==========================================================================
   logic       activity_sync, activity_prev, relink_sync, relink_prev, activity_edge;
   logic [7:0] idle_count;
-  logic       lost, relink_edge;
-  logic [1:0] relink_seen;
+  logic       lost, relink_edge, relink_seen;
 
-  bit_sync u_activity (.clk(clk), .rst(rst), .d(rxc_count[2]), .q(activity_sync));
-  bit_sync u_relink   (.clk(clk), .rst(rst), .d(relink_tgl),   .q(relink_sync));
+  bit_sync u_activity (.clk(clk), .rst(rst), .d(activity_count[2]), .q(activity_sync));
+  bit_sync u_relink   (.clk(clk), .rst(rst), .d(relink_tgl),        .q(relink_sync));
 
   assign activity_edge = activity_sync != activity_prev;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      activity_prev <= 1'b0;
-      relink_prev   <= 1'b0;
-      relink_edge   <= 1'b0;
-      idle_count    <= '0;
-      lost          <= 1'b0;
+      activity_prev  <= 1'b0;
+      relink_prev    <= 1'b0;
+      relink_edge    <= 1'b0;
+      idle_count     <= '0;
+      lost           <= 1'b0;
+      relink_restart <= 1'b1;
+      relink_seen    <= 1'b0;
     end else begin
-      activity_prev <= activity_sync;
-      relink_prev   <= relink_sync;
-      relink_edge   <= relink_sync != relink_prev;
-      if (activity_edge)                  idle_count <= '0;
-      else if (!lost)                     idle_count <= idle_count + 1'b1;
-      lost <= idle_count >= 8'(LOST_CYCLES - 1);
+      activity_prev  <= activity_sync;
+      relink_prev    <= relink_sync;
+      relink_edge    <= relink_sync != relink_prev;
+      if (activity_edge) idle_count <= '0;
+      else if (!lost)    idle_count <= idle_count + 1'b1;
+      lost           <= idle_count >= 8'(LOST_CYCLES - 1);
+
+      // One count of 1,024 cycles after the clock has come back
+      relink_restart <= lost;
+      if (lost)             relink_seen <= 1'b0;
+      else if (relink_edge) relink_seen <= 1'b1;
     end
 
   // --------------------------------------------------------------------------
   // Link state
   // --------------------------------------------------------------------------
-  typedef enum logic [2:0] {W_START, W_DOWN, W_UP, W_DRAIN, W_REPORT} state_t;
+  typedef enum logic [2:0] {W_START, W_DOWN, W_UP, W_NAME, W_REPORT} state_t;
 
   state_t      state;
   logic [31:0] down_id;
+  logic [1:0]  name_wait;
+
+  // Framing either holds the recorded object open now or has yet to open it
+  // from a frame still in the buffer. Otherwise its timeout has ended it.
+  // Framing updates its count and open flag together, so any pair sampled
+  // after the close request gives the same answer.
+  logic [12:0] frames_pending;
+  logic        open_sampled, name_record;
+
+  always_ff @(posedge clk) begin
+    frames_pending <= frames_committed - frames_applied;
+    open_sampled   <= open_after;
+    name_record    <= record_open && (open_sampled || record_age < frames_pending);
+  end
 
   // Cleared only by the board or register reset of the receive side. A
   // decode-pipeline flush resets the rest of this side, and a link that was
@@ -97,13 +136,15 @@ module mac_link_watchdog
       link_up         <= 1'b0;
       link_down_count <= '0;
       close_req       <= 1'b0;
-      relink_seen     <= '0;
+      close_mark      <= '0;
       down_id         <= '1;
+      name_wait       <= '0;
       evt_valid       <= 1'b0;
       evt_code        <= '0;
       evt_obj_id      <= '0;
     end else begin
       if (evt_valid && evt_ready) evt_valid <= 1'b0;
+      if (close_done) close_req <= 1'b0;
 
       case (state)
         W_START:
@@ -115,13 +156,8 @@ module mac_link_watchdog
             state   <= W_UP;
           end
 
-        // Relink needs two counter wraps, so the clock has run 1,024 cycles
         W_DOWN:
-          if (lost)
-            relink_seen <= '0;
-          else if (relink_seen != 2'd2) begin
-            if (relink_edge) relink_seen <= relink_seen + 1'b1;
-          end else if (!evt_valid) begin
+          if (relink_seen && !lost && !evt_valid) begin
             evt_valid  <= 1'b1;
             evt_code   <= EVT_LINK_UP;
             evt_obj_id <= '1;
@@ -130,30 +166,35 @@ module mac_link_watchdog
             state      <= W_UP;
           end
 
+        // A second loss waits until framing has ended the object of the first
         W_UP:
-          if (lost) begin
+          if (lost && !close_req) begin
             link_up         <= 1'b0;
             rx_hold         <= 1'b1;
             link_down_count <= link_down_count + 1'b1;
             close_req       <= 1'b1;
-            state           <= W_DRAIN;
+            close_mark      <= frames_committed;
+            name_wait       <= '0;
+            state           <= W_NAME;
           end
 
-        // Committed frames are delivered before the open object is ended
-        W_DRAIN:
-          if (close_done) begin
-            close_req <= 1'b0;
-            down_id   <= close_id;
-            state     <= W_REPORT;
+        // Framing's state is sampled only once it has seen the close
+        // request, which stops its timeout, and the two register stages
+        // above need two more cycles
+        W_NAME: begin
+          name_wait <= name_wait + 1'b1;
+          if (name_wait == 2'd3) begin
+            down_id <= name_record ? record_id : '1;
+            state   <= W_REPORT;
           end
+        end
 
         W_REPORT:
           if (!evt_valid) begin
-            evt_valid   <= 1'b1;
-            evt_code    <= EVT_LINK_DOWN;
-            evt_obj_id  <= down_id;
-            relink_seen <= '0;
-            state       <= W_DOWN;
+            evt_valid  <= 1'b1;
+            evt_code   <= EVT_LINK_DOWN;
+            evt_obj_id <= down_id;
+            state      <= W_DOWN;
           end
 
         default: state <= W_START;

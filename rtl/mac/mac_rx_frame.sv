@@ -15,7 +15,15 @@ module mac_rx_frame (
   output logic [17:0] buf_wr_data,
 
   input  logic [12:0] read_count_gray,  // pairs released by the reader, mem_clk
-  output logic [12:0] frames_gray       // frames committed, toward mem_clk
+  output logic [12:0] frames_gray,      // frames committed, toward mem_clk
+
+  // Object that framing will have open once it has taken every committed
+  // frame, read in mem_clk only while this clock is stopped
+  input  logic [47:0] mac_addr,
+  input  logic        record_clear,     // synchronous, watchdog hold
+  output logic        record_open,
+  output logic [31:0] record_id,
+  output logic [12:0] record_age        // frames committed after its first, saturating
 );
 
   localparam int          PAIRS      = 6144;
@@ -236,5 +244,77 @@ module mac_rx_frame (
       endcase
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Storage header and open-object record
+  // --------------------------------------------------------------------------
+  // The same checks and object rules as framing, cut down to what decides
+  // which object stays open. The record is kept through a receive reset.
+  localparam int MAX_PAYLOAD = 1484;
+
+  logic [47:0] addr_left;
+  logic        addr_ok, type_ok, version_ok, first, last, length_ok;
+  logic [15:0] payload_length;
+  logic [16:0] length_needed;
+  logic [31:0] frame_id, frame_offset, expected;
+  logic        continues, offset_zero, accept;
+  logic [31:0] expected_next;
+
+  always_ff @(posedge clk) begin
+    if (state == S_PREAMBLE) begin
+      addr_left <= mac_addr;
+      addr_ok   <= 1'b1;
+    end else if (state == S_FRAME && rx_dv) begin
+      if (length < 12'd6) begin
+        addr_ok   <= addr_ok && rx_byte == addr_left[47:40];
+        addr_left <= {addr_left[39:0], 8'd0};
+      end
+      case (length)
+        12'd12: type_ok <= rx_byte == 8'h88;
+        12'd13: type_ok <= type_ok && rx_byte == 8'hB5;
+        12'd14: version_ok <= rx_byte == 8'd1;
+        12'd15: {last, first} <= rx_byte[1:0];
+        12'd16, 12'd17: payload_length <= {payload_length[7:0], rx_byte};
+        12'd18, 12'd19, 12'd20, 12'd21: frame_id <= {frame_id[23:0], rx_byte};
+        12'd22, 12'd23, 12'd24, 12'd25: frame_offset <= {frame_offset[23:0], rx_byte};
+        12'd26: begin
+          continues     <= record_open && frame_id == record_id && frame_offset == expected;
+          offset_zero   <= frame_offset == 32'd0;
+          length_ok     <= payload_length <= 16'(MAX_PAYLOAD);
+          length_needed <= {1'b0, payload_length} + 17'd34;
+          expected_next <= expected + 32'(payload_length);
+        end
+        default: ;
+      endcase
+    end
+
+    // A frame too short for its header fails the length check
+    if (state == S_PREAMBLE) length_needed <= '1;
+    if (state == S_DESCRIBE)
+      accept <= status == DESC_GOOD && addr_ok && type_ok && version_ok && length_ok &&
+                length_needed <= {5'd0, length};
+  end
+
+  always_ff @(posedge clk or posedge clear)
+    if (clear) begin
+      record_open <= 1'b0;
+      record_id   <= '0;
+      record_age  <= '0;
+      expected    <= '0;
+    end else if (record_clear) begin
+      record_open <= 1'b0;
+      record_age  <= '0;
+    end else if (commit) begin
+      if (record_age != '1) record_age <= record_age + 1'b1;
+      if (accept && first) begin
+        record_open <= offset_zero && !last;
+        record_id   <= frame_id;
+        record_age  <= '0;
+        expected    <= 32'(payload_length);
+      end else if (accept) begin
+        record_open <= continues && !last;
+        expected    <= expected_next;
+      end
+    end
 
 endmodule

@@ -4,7 +4,10 @@
 
 module mac_rx_unit
   import cheju_pkg::*;
-(
+#(
+  // With 0 the registers reset with mem_rst, for the unit on its own
+  parameter bit OWN_REG_RESET = 1'b0
+) (
   // Receive clock domain
   input  logic          rx_clk,
   input  logic          rx_rst,          // board and register reset, not the watchdog
@@ -14,6 +17,7 @@ module mac_rx_unit
   // Memory clock domain
   input  logic          mem_clk,
   input  logic          mem_rst,         // decode pipeline reset as seen in mem_clk
+  input  logic          reg_rst,         // register reset, board and PLL B only
 
   // Staged stream toward the DMA (aux positions left zero)
   output stream_entry_t st_entry,
@@ -35,8 +39,18 @@ module mac_rx_unit
   input  logic [31:0]   reg_wdata,
   output logic          reg_ack,
   output logic [31:0]   reg_rdata,
-  output logic [47:0]   mac_addr
+  output logic [47:0]   mac_addr,
+
+  // PHY management, values for the pin flip-flops
+  output logic          mdc_next,
+  output logic          mdio_out_next,
+  output logic          mdio_enable_next,
+  input  logic          mdio_in
 );
+
+  logic regs_rst;
+
+  assign regs_rst = OWN_REG_RESET ? reg_rst : mem_rst;
 
   // ==========================================================================
   // Receive resets
@@ -55,6 +69,25 @@ module mac_rx_unit
 
   always_ff @(posedge rx_clk) rx_logic_rst <= rx_logic_rst_async;
 
+  // The open-object record is cleared by the watchdog hold alone, so that a
+  // receive reset with the clock running keeps it in step with framing
+  logic hold_rst_async, record_clear;
+
+  reset_sync u_hold_sync (.clk(rx_clk), .rst_in(rx_hold_reset), .rst_out(hold_rst_async));
+
+  always_ff @(posedge rx_clk) record_clear <= hold_rst_async;
+
+  // MAC address for the receive side's own header check
+  logic        reg_rst_rx;
+  logic [47:0] mac_addr_rx;
+
+  reset_sync u_reg_rst_rx (.clk(rx_clk), .rst_in(regs_rst), .rst_out(reg_rst_rx));
+
+  word_cdc #(.WIDTH(48)) u_mac_addr_to_rx (
+    .src_clk(mem_clk), .src_rst(regs_rst),   .src_value(mac_addr),
+    .dst_clk(rx_clk),  .dst_rst(reg_rst_rx), .dst_value(mac_addr_rx), .dst_update()
+  );
+
   // ==========================================================================
   // Receive and frame buffer
   // ==========================================================================
@@ -62,6 +95,9 @@ module mac_rx_unit
   logic [12:0] buf_wr_addr, buf_rd_addr;
   logic [17:0] buf_wr_data, buf_rd_data;
   logic [12:0] read_count_gray, frames_gray;
+  logic        record_open;
+  logic [31:0] record_id;
+  logic [12:0] record_age;
 
   mac_rx_frame u_receive (
     .clk             (rx_clk),
@@ -73,7 +109,12 @@ module mac_rx_unit
     .buf_wr_addr     (buf_wr_addr),
     .buf_wr_data     (buf_wr_data),
     .read_count_gray (read_count_gray),
-    .frames_gray     (frames_gray)
+    .frames_gray     (frames_gray),
+    .mac_addr        (mac_addr_rx),
+    .record_clear    (record_clear),
+    .record_open     (record_open),
+    .record_id       (record_id),
+    .record_age      (record_age)
   );
 
   mac_frame_buffer u_buffer (
@@ -92,24 +133,29 @@ module mac_rx_unit
   logic        item_valid, item_desc, item_last, item_take, reader_idle;
   logic [9:0]  item_index;
   logic [17:0] item_data;
-  logic        close_req, close_done;
-  logic [31:0] close_id;
+  logic        close_req, close_done, open_after;
+  logic [12:0] close_mark;
+  logic [12:0] frames_committed, frames_applied;
   logic [15:0] link_down_count;
+  logic [31:0] object_timeout;
+  logic [31:0] count_frames, count_fcs, count_dropped;
+  logic [31:0] count_opened, count_cut, count_discarded;
 
   mac_fb_reader u_reader (
-    .clk             (mem_clk),
-    .rst             (mem_rst),
-    .frames_gray     (frames_gray),
-    .read_count_gray (read_count_gray),
-    .buf_rd_addr     (buf_rd_addr),
-    .buf_rd_data     (buf_rd_data),
-    .item_valid      (item_valid),
-    .item_desc       (item_desc),
-    .item_last       (item_last),
-    .item_index      (item_index),
-    .item_data       (item_data),
-    .item_take       (item_take),
-    .idle            (reader_idle)
+    .clk              (mem_clk),
+    .rst              (mem_rst),
+    .frames_gray      (frames_gray),
+    .read_count_gray  (read_count_gray),
+    .buf_rd_addr      (buf_rd_addr),
+    .buf_rd_data      (buf_rd_data),
+    .item_valid       (item_valid),
+    .item_desc        (item_desc),
+    .item_last        (item_last),
+    .item_index       (item_index),
+    .item_data        (item_data),
+    .item_take        (item_take),
+    .idle             (reader_idle),
+    .frames_committed (frames_committed)
   );
 
   mac_framing u_framing (
@@ -127,34 +173,69 @@ module mac_rx_unit
     .st_ready        (st_ready),
     .pause_active    (pause_active),
     .close_req       (close_req),
+    .close_mark      (close_mark),
     .close_done      (close_done),
-    .close_id        (close_id),
-    .link_up         (link_up),
-    .link_down_count (link_down_count),
-    .reg_req         (reg_req),
-    .reg_we          (reg_we),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
-    .reg_ack         (reg_ack),
-    .reg_rdata       (reg_rdata),
-    .mac_addr        (mac_addr)
+    .open_after      (open_after),
+    .frames_applied  (frames_applied),
+    .mac_addr        (mac_addr),
+    .object_timeout  (object_timeout),
+    .count_frames    (count_frames),
+    .count_fcs       (count_fcs),
+    .count_dropped   (count_dropped),
+    .count_opened    (count_opened),
+    .count_cut       (count_cut),
+    .count_discarded (count_discarded)
   );
 
   mac_link_watchdog u_watchdog (
-    .rx_clk          (rx_clk),
-    .rx_rst          (rx_rst),
-    .clk             (mem_clk),
-    .rst             (mem_rst),
-    .rx_hold         (rx_hold_reset),
-    .link_up         (link_up),
-    .link_down_count (link_down_count),
-    .close_req       (close_req),
-    .close_done      (close_done),
-    .close_id        (close_id),
-    .evt_valid       (evt_valid),
-    .evt_code        (evt_code),
-    .evt_obj_id      (evt_obj_id),
-    .evt_ready       (evt_ready)
+    .rx_clk           (rx_clk),
+    .rx_rst           (rx_rst),
+    .clk              (mem_clk),
+    .rst              (mem_rst),
+    .rx_hold          (rx_hold_reset),
+    .link_up          (link_up),
+    .link_down_count  (link_down_count),
+    .close_req        (close_req),
+    .close_mark       (close_mark),
+    .close_done       (close_done),
+    .record_open      (record_open),
+    .record_id        (record_id),
+    .record_age       (record_age),
+    .frames_committed (frames_committed),
+    .frames_applied   (frames_applied),
+    .open_after       (open_after),
+    .evt_valid        (evt_valid),
+    .evt_code         (evt_code),
+    .evt_obj_id       (evt_obj_id),
+    .evt_ready        (evt_ready)
+  );
+
+  // ==========================================================================
+  // Registers and PHY management
+  // ==========================================================================
+  mac_regs u_regs (
+    .clk              (mem_clk),
+    .rst              (regs_rst),
+    .reg_req          (reg_req),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .mac_addr         (mac_addr),
+    .object_timeout   (object_timeout),
+    .count_frames     (count_frames),
+    .count_fcs        (count_fcs),
+    .count_dropped    (count_dropped),
+    .count_opened     (count_opened),
+    .count_cut        (count_cut),
+    .count_discarded  (count_discarded),
+    .link_up          (link_up),
+    .link_down_count  (link_down_count),
+    .mdc_next         (mdc_next),
+    .mdio_out_next    (mdio_out_next),
+    .mdio_enable_next (mdio_enable_next),
+    .mdio_in          (mdio_in)
   );
 
 endmodule

@@ -152,30 +152,42 @@ module cheju_top
   assign mac_reg_req = reg_req[DOM_MEM] && reg_addr[DOM_MEM][11:8] == 4'h0;
   assign dma_reg_req = reg_req[DOM_MEM] && reg_addr[DOM_MEM][11:8] != 4'h0;
 
-  mac_rx_unit u_mac_rx (
-    .rx_clk       (rx_clk),
-    .rx_rst       (rx_rst),
-    .rgmii_rxd    (rgmii_rxd),
-    .rgmii_rx_ctl (rgmii_rx_ctl),
-    .mem_clk      (mem_clk),
-    .mem_rst      (pipe_rst_mem),
-    .st_entry     (st_entry),
-    .st_valid     (st_valid),
-    .st_ready     (st_ready),
-    .pause_active (pause_req),
-    .link_up      (link_up),
-    .rx_hold_reset(rx_hold_reset),
-    .evt_valid    (evt_valid),
-    .evt_code     (evt_code),
-    .evt_obj_id   (evt_obj_id),
-    .evt_ready    (evt_ready),
-    .reg_req      (mac_reg_req),
-    .reg_we       (reg_we[DOM_MEM]),
-    .reg_addr     (reg_addr[DOM_MEM]),
-    .reg_wdata    (reg_wdata[DOM_MEM]),
-    .reg_ack      (mac_reg_ack),
-    .reg_rdata    (mac_reg_rdata),
-    .mac_addr     (mac_addr)
+  // The MAC settings and PHY management leave reset only with the board or
+  // PLL B, so a flush or a DOMAIN_RESET write keeps them
+  logic mac_reg_rst;
+  logic mdc_next, mdio_out_next, mdio_enable_next, mdio_in;
+
+  reset_sync u_rst_mac_regs (.clk(mem_clk), .rst_in(board_rst | !lock_mem), .rst_out(mac_reg_rst));
+
+  mac_rx_unit #(.OWN_REG_RESET(1'b1)) u_mac_rx (
+    .rx_clk           (rx_clk),
+    .rx_rst           (rx_rst),
+    .rgmii_rxd        (rgmii_rxd),
+    .rgmii_rx_ctl     (rgmii_rx_ctl),
+    .mem_clk          (mem_clk),
+    .mem_rst          (pipe_rst_mem),
+    .reg_rst          (mac_reg_rst),
+    .st_entry         (st_entry),
+    .st_valid         (st_valid),
+    .st_ready         (st_ready),
+    .pause_active     (pause_req),
+    .link_up          (link_up),
+    .rx_hold_reset    (rx_hold_reset),
+    .evt_valid        (evt_valid),
+    .evt_code         (evt_code),
+    .evt_obj_id       (evt_obj_id),
+    .evt_ready        (evt_ready),
+    .reg_req          (mac_reg_req),
+    .reg_we           (reg_we[DOM_MEM]),
+    .reg_addr         (reg_addr[DOM_MEM]),
+    .reg_wdata        (reg_wdata[DOM_MEM]),
+    .reg_ack          (mac_reg_ack),
+    .reg_rdata        (mac_reg_rdata),
+    .mac_addr         (mac_addr),
+    .mdc_next         (mdc_next),
+    .mdio_out_next    (mdio_out_next),
+    .mdio_enable_next (mdio_enable_next),
+    .mdio_in          (mdio_in)
   );
 
   // ==========================================================================
@@ -556,9 +568,16 @@ module cheju_top
   // ==========================================================================
   // PHY management, LEDs
   // ==========================================================================
-  // MDIO is not driven by this release: MDC low, MDIO released to its pull-up
-  assign phy_mdc  = 1'b0;
-  assign phy_mdio = 1'bz;
+  // MDIO pin flip-flops share one set/reset line with no reset, and the
+  // register block forces the release while it is in reset. The preset
+  // tristate flop leaves MDIO released at power-up.
+  logic mdio_pad_out, mdio_pad_release, mdio_pad_in;
+
+  OFS1P3DX u_mdc_reg          (.SCLK(mem_clk), .SP(1'b1), .CD(mac_reg_rst), .D(mdc_next),          .Q(phy_mdc));
+  OFS1P3DX u_mdio_out_reg     (.SCLK(mem_clk), .SP(1'b1), .CD(1'b0),        .D(mdio_out_next),     .Q(mdio_pad_out));
+  OFS1P3BX u_mdio_release_reg (.SCLK(mem_clk), .SP(1'b1), .PD(1'b0),        .D(!mdio_enable_next), .Q(mdio_pad_release));
+  IFS1P3DX u_mdio_in_reg      (.SCLK(mem_clk), .SP(1'b1), .CD(1'b0),        .D(mdio_pad_in),       .Q(mdio_in));
+  BB       u_mdio_pad         (.I(mdio_pad_out), .T(mdio_pad_release), .O(mdio_pad_in), .B(phy_mdio));
 
   logic [3:0] led_next;
   logic       phy_rst_n_next;
