@@ -25,14 +25,14 @@ PNR_DIR  := $(BUILD)/pnr
 STAGE    := $(PYTHON) $(ROOT)/scripts/stage.py
 
 .PHONY: all test ci lint unit model-test top mutate check-pins synth pack pnr \
-        seeds floorplan floorplan-demo bit model cases release clean
+        seeds check-seeds check-probes floorplan floorplan-demo bit model cases release clean
 
 all: ci
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: lint check-pins unit model-test top synth pack mutate floorplan-demo
+ci: lint check-pins unit model-test top synth pack mutate floorplan-demo check-probes
 
 test: ci
 
@@ -90,7 +90,8 @@ pack: synth
 
 pnr: $(PNR_DIR)/seed$(SEED)/cheju_top.config
 
-# A seed with a cell outside its region fails its stage and leaves no stamp.
+# A seed that misses a clock or has a cell outside its region fails its
+# stage and leaves no stamp, but its region check and picture are still made.
 $(PNR_DIR)/seed%/cheju_top.config: synth
 	@mkdir -p $(PNR_DIR)/seed$*
 	$(STAGE) --stamp $(PNR_DIR)/seed$*/pnr.stamp \
@@ -98,18 +99,32 @@ $(PNR_DIR)/seed%/cheju_top.config: synth
 	  "FLOORPLAN_CSV=$(FLOORPLAN_CSV) nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json --lpf $(LPF) \
 	   --pre-place $(ROOT)/flow/floorplan.py --placer heap --seed $* --textcfg $@ \
 	   --report $(PNR_DIR)/seed$*/report.json --detailed-timing-report \
-	   --write $(PNR_DIR)/seed$*/routed.json \
+	   --write $(PNR_DIR)/seed$*/routed.json --sdf $(PNR_DIR)/seed$*/routed.sdf \
 	   --log $(PNR_DIR)/seed$*/pnr.log > $(PNR_DIR)/seed$*/floorplan.txt; rc=\$$?; \
-	   cat $(PNR_DIR)/seed$*/floorplan.txt; test \$$rc = 0 || exit \$$rc; \
+	   cat $(PNR_DIR)/seed$*/floorplan.txt; test -s $(PNR_DIR)/seed$*/routed.json || exit 1; \
 	   $(PYTHON) $(ROOT)/scripts/check_regions.py --floorplan $(FLOORPLAN_CSV) \
-	     $(PNR_DIR)/seed$*/routed.json > $(PNR_DIR)/seed$*/regions.txt; rc=\$$?; \
+	     $(PNR_DIR)/seed$*/routed.json > $(PNR_DIR)/seed$*/regions.txt || rc=1; \
 	   cat $(PNR_DIR)/seed$*/regions.txt; \
 	   $(PYTHON) $(ROOT)/scripts/plot_placement.py --floorplan $(FLOORPLAN_CSV) \
-	     $(PNR_DIR)/seed$*/routed.json $(PNR_DIR)/seed$*/placement.png; \
+	     $(PNR_DIR)/seed$*/routed.json $(PNR_DIR)/seed$*/placement.png || rc=1; \
 	   exit \$$rc"
 
+# Every seed is routed and checked even when one misses a clock, and the
+# target fails afterwards if any seed or any check failed
 seeds: synth
-	$(MAKE) -j4 $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s)/cheju_top.config)
+	status=0; $(MAKE) -k -j4 $(foreach s,$(SEEDS),$(PNR_DIR)/seed$(s)/cheju_top.config) || status=1; \
+	$(MAKE) check-seeds || status=1; exit $$status
+
+check-seeds:
+	@status=0; for s in $(SEEDS); do run=$(PNR_DIR)/seed$$s; \
+	  $(PYTHON) $(ROOT)/scripts/check_timing.py $$run --crossings $$run/crossings.csv > $$run/check_timing.txt 2>&1 || status=1; \
+	  $(PYTHON) $(ROOT)/scripts/check_hold.py $$run --csv $$run/hold.csv > $$run/check_hold.txt 2>&1 || status=1; \
+	  $(PYTHON) $(ROOT)/scripts/check_io.py $$run > $$run/check_io.txt 2>&1 || status=1; \
+	  echo "seed $$s: $$(tail -n 1 $$run/check_timing.txt); $$(tail -n 1 $$run/check_hold.txt); $$(tail -n 1 $$run/check_io.txt)"; \
+	done; exit $$status
+
+check-probes:
+	bash $(ROOT)/flow/probe/run_probes.sh
 
 # Region table against the packed netlist, without placement
 floorplan: synth

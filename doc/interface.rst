@@ -42,9 +42,8 @@ constraint in ``constr/cheju.lpf``.
 ---------------
 
 The following table gives the clock and timing of each port group. Figures
-marked (A) are assumed board or part figures. Setup and hold margins of the
-I/O cells are taken from the routed timing report of each release build and
-are not repeated here.
+marked (A) are assumed board or part figures. The budgets of each
+interface are given in Section 1.4.
 
 ===============  =====  =========  =====================================================================================================================================
 Port             Dir    Clock      Timing
@@ -81,6 +80,41 @@ all three PLLs locked (``led[1]``), the PAUSE request (``led[2]``) and the
 decode pipeline reset (``led[3]``). ``phy_rst_n`` follows the board reset
 alone, so a reset of any one domain keeps the PHY and its link. The PHY
 management pins are described in Section 7.2.
+
+1.4 I/O timing budgets
+----------------------
+
+Each interface is budgeted at the FPGA pins from the assumed figures of
+the parts and the board, marked (A), and from the figures of the routed
+I/O cells and clock paths. The routed figures are those that nextpnr-ecp5
+gives every I/O cell (register setup 0.10 ns, hold 0, pad to cell 0.05 ns,
+cell to pad 0.05 to 0.10 ns) and the clock paths from a clock pin (0.25 ns)
+or a PLL output (0.15 ns) to the global buffers. nextpnr models no delay
+in the pad buffers, the global network or an output register's clock to
+its pad, so each margin below is what those device delays may use.
+
+For an input the setup needed at the pin is the register setup plus the
+pad-to-cell delay less the clock path, and the hold needed is the register
+hold less the pad-to-cell delay plus the clock path. The following table
+gives the budgets (commit ``6a0f2a4``, seed 1, 2026-12-20).
+
+==============================  ===============================================================================================================  ==============================  ======================
+Interface                       Available at the pins                                                                                            Needed by the routed cells      Margin (ns)
+==============================  ===============================================================================================================  ==============================  ======================
+RGMII receive                   PHY data valid 1.2 ns either side of each ``rgmii_rxc`` edge (A), trace mismatch 0.1 ns (A)                      setup -0.20 ns, hold 0.20 ns    setup 1.30, hold 0.90
+RGMII transmit                  PHY takes ``rgmii_txc`` to data skew within 0.5 ns (A), trace mismatch 0.1 ns (A)                                skew 0 between DDR output pins  skew 0.40
+SDRAM commands and write data   ``sdram_clk`` 2.625 ns after the launch edge, tIS 1.5 ns, tIH 0.8 ns (A), trace mismatch 0.2 ns (A)              skew 0 between output pins      setup 0.93, hold 3.88
+SDRAM read data                 tAC 5.4 ns, tOH 2.7 ns (A), clock out, traces and input buffer 3.0 to 6.0 ns (A), capture at the fourth edge     setup 0, hold 0.10 ns           setup 0.98, hold 0.73
+Host inputs                     host outputs valid 1.0 to 6.0 ns after its clock edge (A), trace mismatch 0.2 ns (A)                             setup -0.10 ns, hold 0.20 ns    setup 3.90, hold 0.60
+Host outputs                    host setup 3.0 ns and hold 0.5 ns (A), flight 0.3 to 1.0 ns each way (A)                                         clock to output 0.35 ns         setup 4.65, hold 0.45
+==============================  ===============================================================================================================  ==============================  ======================
+
+Where the clock enters on a pin (RGMII receive and the host inputs), the
+clock pin's input buffer and the global network add to the hold needed at
+the data pins one for one, so the device's pin-to-register hold figure may
+exceed the routed 0.20 ns by at most 0.90 ns and 0.60 ns. Where data and
+clock leave through output cells of one bank (RGMII transmit, SDRAM
+commands), only the difference between two pins counts.
 
 2. Host bridge protocol
 =======================

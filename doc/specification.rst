@@ -113,6 +113,31 @@ open-object record has no synchronizer. The watchdog copies it only after
 134 ``mem_clk`` cycles without an edge of ``rgmii_rxc``, and the record
 changes only at such an edge (Section 7.1).
 
+Every register input that is reached from a register of another clock, a
+pin or a PLL lock output must be captured by one of the crossing cells and
+meet its bound in the routed delays. The following table gives the classes
+and their bounds, in which T is the period of the capturing clock.
+
+========================  ===============================================================================================  ===========================================
+Class                     Capturing register                                                                               Bound
+========================  ===============================================================================================  ===========================================
+Synchronizer first stage  ``meta`` of ``bit_sync``                                                                         path within T
+Gray pointer              first stage of a pointer in ``async_fifo`` or the frame buffer, fed with no logic between        bit skew within the shorter of both periods
+FIFO storage              register behind the LUT RAM of an ``async_fifo``, or block RAM of a FIFO or frame buffer         read path within T
+Handshake data            ``d_we``, ``d_addr``, ``d_wdata`` and ``h_rdata`` of ``reg_cdc``, ``dst_value`` of ``word_cdc``  settled within T
+Reset synchronizer        reset input of the ``reset_sync`` chain                                                          none, assertion is asynchronous
+========================  ===============================================================================================  ===========================================
+
+Handshake data and FIFO storage are captured two edges of the capturing
+clock after the first edge that can see the toggle or the pointer, so data
+that settles within T leaves a whole period spare. Arrival times include
+the launch clock's insertion and are taken with the minimum figures of the
+speed grade for the earliest and the maximum figures for the latest. The
+skew of a Gray pointer is the spread of its bits' arrivals at the first
+stage, less the capture clock's insertion. A path from a pin or a PLL lock
+output has no launch edge and is classified but not bounded. Within one
+clock every register input must meet hold in both corners.
+
 3. Data formats
 ===============
 

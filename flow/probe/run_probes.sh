@@ -1,0 +1,111 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_probes.sh : planted designs that the timing checks must reject
+# ============================================================================
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+probe=$root/flow/probe
+out=${OUT:-$root/build/probe}
+mkdir -p "$out"
+
+# ----------------------------------------------------------------------------
+# Synthesis, place and route
+# ----------------------------------------------------------------------------
+# nextpnr exits non-zero on the planted hold path, so its status is only
+# printed; the checks below decide.
+route() {
+  local design=$1 lpf=$2 sources=$3
+  yosys -q -l "$out/$design.yosys.log" -p "
+    read_verilog -sv $sources
+    synth_ecp5 -top $design -json $out/$design.json
+  "
+  mkdir -p "$out/$design"
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/$design.json" \
+    --lpf "$lpf" --seed 1 \
+    --report "$out/$design/report.json" --detailed-timing-report \
+    --write "$out/$design/routed.json" --sdf "$out/$design/routed.sdf" \
+    --log "$out/$design/pnr.log" > /dev/null 2>&1 || echo "$design: nextpnr exit $?"
+}
+
+route hold_skew   "$probe/hold.lpf"        "$probe/hold_skew.sv"
+route hold_pll    "$probe/hold.lpf"        "$probe/hold_pll.sv"
+route cross_plant "$probe/cross_plant.lpf" "$root/rtl/common/bit_sync.sv $probe/cross_plant.sv"
+route io_plant    "$probe/io_plant.lpf"    "$probe/io_plant.sv"
+
+# ----------------------------------------------------------------------------
+# Checks that must fail
+# ----------------------------------------------------------------------------
+status=0
+
+if python3 "$root/scripts/check_hold.py" "$out/hold_skew" --clock 'clk=^clk\$tr_io/O$' --require clk; then
+  echo "hold_skew: check_hold passed a planted hold violation"
+  status=1
+fi
+
+if python3 "$root/scripts/check_timing.py" "$out/cross_plant" --no-targets \
+     --clock 'clk_a=^clk_a\$tr_io/O$' --clock 'clk_b=^clk_b\$tr_io/O$' \
+     --period clk_a=8 --period clk_b=10; then
+  echo "cross_plant: check_timing passed an unsynchronized crossing"
+  status=1
+fi
+
+if python3 "$root/scripts/check_io.py" "$out/io_plant" --pins "$probe/io_plant_pins.csv" --exempt clk=clock \
+     --clock 'clk=^clk\$tr_io/O$'; then
+  echo "io_plant: check_io passed pin registers outside their I/O cells"
+  status=1
+fi
+
+# ----------------------------------------------------------------------------
+# Broken inputs, each of which must stop its check
+# ----------------------------------------------------------------------------
+broken=$out/broken
+rm -rf "$broken"
+
+spoil() {
+  local name=$1
+  mkdir -p "$broken/$name"
+  cp "$out/cross_plant"/{pnr.log,report.json,routed.json,routed.sdf} "$broken/$name/"
+  echo "$broken/$name"
+}
+
+expect_failure() {
+  local label=$1
+  shift
+  if "$@" > "$broken/$label.txt" 2>&1; then
+    echo "$label: the check passed"
+    status=1
+  else
+    echo "$label: $(tail -n 1 "$broken/$label.txt")"
+  fi
+}
+
+clocks="--clock clk_a=^clk_a\$tr_io/O$ --clock clk_b=^clk_b\$tr_io/O$ --require clk_a,clk_b"
+
+dir=$(spoil no_sdf); rm "$dir/routed.sdf" "$dir/routed.json"
+expect_failure no_sdf python3 "$root/scripts/check_hold.py" "$dir" $clocks
+
+dir=$(spoil bad_sdf_line); sed -i '5a\  (INTERCONNECT broken' "$dir/routed.sdf"
+expect_failure bad_sdf_line python3 "$root/scripts/check_hold.py" "$dir" $clocks
+
+dir=$(spoil no_timing_section); grep -v "Max frequency" "$out/cross_plant/pnr.log" > "$dir/pnr.log"
+expect_failure no_timing_section python3 "$root/scripts/check_hold.py" "$dir" $clocks
+
+dir=$(spoil no_fmax); echo '{"utilization": {}}' > "$dir/report.json"
+expect_failure no_fmax python3 "$root/scripts/check_timing.py" "$dir"
+
+dir=$(spoil no_netlist); rm "$dir/routed.json"
+expect_failure no_netlist python3 "$root/scripts/check_timing.py" "$dir" --no-targets \
+  --clock 'clk_a=^clk_a\$tr_io/O$' --clock 'clk_b=^clk_b\$tr_io/O$' --period clk_a=8 --period clk_b=10
+
+dir=$(spoil stale_rtl); sed -i -E 's/bit_sync\.sv:[0-9]+/bit_sync.sv:1/g' "$dir/routed.json"
+expect_failure stale_rtl python3 "$root/scripts/check_timing.py" "$dir" --no-targets \
+  --clock 'clk_a=^clk_a\$tr_io/O$' --clock 'clk_b=^clk_b\$tr_io/O$' --period clk_a=8 --period clk_b=10
+
+dir=$(spoil no_io_netlist); rm "$dir/routed.json"
+expect_failure no_io_netlist python3 "$root/scripts/check_io.py" "$dir" --pins "$probe/io_plant_pins.csv"
+
+expect_failure unknown_port python3 "$root/scripts/check_io.py" "$out/cross_plant" --pins "$probe/io_plant_pins.csv" \
+  --exempt clk=clock --clock 'clk_a=^clk_a\$tr_io/O$' --clock 'clk_b=^clk_b\$tr_io/O$'
+
+exit $status
