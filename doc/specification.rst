@@ -82,34 +82,50 @@ board delay and SDRAM access time. The PHY adds the RGMII clock delay in both di
 transmit data leaves edge-aligned and receive data is captured with the
 unshifted ``rgmii_rxc``. This delay is an assumed board figure.
 
-Each crossing is one instance of a cell in ``rtl/common``. The following
-table lists all of them.
+Each crossing is one instance of a cell in ``rtl/common``. A crossing FIFO
+is placed beside the unit with the tighter clock, and the bus on its other
+side is staged (Section 2.1). The following table lists all crossings with the
+instance that the floorplan places.
 
-====================  =================================================  ===============================
-From and to           Signal                                             Cell
-====================  =================================================  ===============================
-rx to mem             frame buffer committed pointer                     Gray pointer in ``mac_rx_unit``
-rx to mem             link toggle and relink toggle                      ``bit_sync``
-rx to mem             open-object record (open, id, frame count)         watchdog sample, clock stopped
-mem to rx             MAC address (quasi-static)                         ``word_cdc``
-mem to rx             relink count restart, watchdog hold                ``reset_sync``
-mem to dec            scanner copy (stream entries, 64 bits)             ``async_fifo``, block RAM, 512
-dec to mem            lane read requests (id 4, generation 4, burst 19)  ``async_fifo``, LUT RAM, 16
-mem to dec            read data (id 4, generation 4, last, data 32)      ``async_fifo``, block RAM, 512
-dec to mem            ring release byte position                         ``word_cdc``
-dec to mem            segment queue 3/4 full                             ``bit_sync``
-mem to tx             PAUSE request                                      ``bit_sync``
-mem to tx             MAC address (quasi-static)                         ``word_cdc``
-dec to host           output queue entries (72 bits)                     ``async_fifo``, block RAM, 512
-mem to host           events (code 8, object id 32)                      ``async_fifo``, LUT RAM, 16
-host to mem, dec, tx  register requests and answers                      ``reg_cdc``, one each
-host to all           soft resets                                        ``reset_sync`` inputs
-mem, dec to host      decode pipeline reset seen                         ``bit_sync``
-====================  =================================================  ===============================
+====================  =================================================  ===============================  ==============================================
+From and to           Signal                                             Cell                             Instance, placed beside
+====================  =================================================  ===============================  ==============================================
+rx to mem             frame buffer committed pointer                     Gray pointer in ``mac_rx_unit``  ``u_mac_rx``, MAC
+rx to mem             link toggle and relink toggle                      ``bit_sync``                     ``u_mac_rx``, MAC
+rx to mem             open-object record (open, id, frame count)         watchdog sample, clock stopped   ``u_mac_rx``, MAC
+mem to rx             MAC address (quasi-static)                         ``word_cdc``                     ``u_mac_rx``, MAC
+mem to rx             relink count restart, watchdog hold                ``reset_sync``                   ``u_mac_rx``, MAC
+mem to dec            scanner copy (stream entries, 64 bits)             ``async_fifo``, block RAM, 512   ``u_dma_crossings.u_scan_fifo``, DMA
+dec to mem            lane read requests (id 4, generation 4, burst 19)  ``async_fifo``, LUT RAM, 16      ``u_dma_crossings.u_rdreq_fifo``, DMA
+mem to dec            read data (id 4, generation 4, last, data 32)      ``async_fifo``, block RAM, 512   ``u_dma_crossings.u_rddata_fifo``, DMA
+mem to host           events (code 8, object id 32)                      ``async_fifo``, LUT RAM, 16      ``u_dma_crossings.u_event_fifo``, DMA
+dec to mem            ring release byte position                         ``word_cdc``                     ``u_release_to_mem``
+dec to mem            segment queue 3/4 full                             ``bit_sync``                     ``u_queue_high_to_mem``
+mem to tx             PAUSE request                                      ``bit_sync``                     ``u_pause_to_tx``
+mem to tx             MAC address (quasi-static)                         ``word_cdc``                     ``u_mac_addr_to_tx``
+dec to host           output queue entries (72 bits)                     ``async_fifo``, block RAM, 512   ``u_host_crossings.u_out_fifo``, bridge
+host to mem, dec, tx  register requests and answers                      ``reg_cdc``, one each            ``g_reg_cdc[0..2].u_reg_cdc``
+host to all           soft resets                                        ``reset_sync`` inputs            ``u_rst_*``
+mem, dec to host      decode pipeline reset seen                         ``bit_sync``                     ``u_status_to_host``
+PLLs to mem           lock indicator for ``led[1]``                      ``bit_sync``                     ``u_locks_to_mem``
+====================  =================================================  ===============================  ==============================================
+
+The write side of a crossing FIFO judges its full and almost-full flags on
+the count before the current write and registers them, so that the write
+enable and the writer's room logic start from flip-flops. A FIFO of 2^n
+entries therefore holds at most 2^n - 1. While the almost-full flag of a FIFO
+with space S is low, at least S entries are free. The read data FIFO uses
+S = 17, one 16-word burst and the word that the DMA's registered room flag
+can miss. Lanes take read data in every cycle, so the stages after its read
+port hold nothing that the FIFO counts.
 
 A crossing FIFO clears both pointers when the reset of either side is
-asserted, and it transfers only while both sides are out of reset. The
-open-object record has no synchronizer. The watchdog copies it only after
+asserted, and it transfers only while both sides are out of reset. A register
+stage takes the reset of its own clock domain. A skid stage whose FIFO is in
+reset keeps its entries and hands them on when the reset ends, as the unit
+before it would have done.
+
+The open-object record has no synchronizer. The watchdog copies it only after
 134 ``mem_clk`` cycles without an edge of ``rgmii_rxc``, and the record
 changes only at such an edge (Section 7.1).
 
@@ -137,6 +153,56 @@ skew of a Gray pointer is the spread of its bits' arrivals at the first
 stage, less the capture clock's insertion. A path from a pin or a PLL lock
 output has no launch edge and is classified but not bounded. Within one
 clock every register input must meet hold in both corners.
+
+2.1 Register stages on long buses
+---------------------------------
+
+Every bus that crosses more than about a quarter of the die has a register
+stage at least every quarter. The DMA, the SDRAM controller, framing and the
+scanner sit at the left edge, the bridge at the right edge, the arbiter and
+the window in the middle, and lanes 2r and 2r+1 in EBR row r (rows 22, 46, 70
+and 82), the even lane in the left half. The DMA and its FIFOs are in the
+lower half of the left edge. Three kinds of stage are used. A skid stage is
+a valid/ready slice with a skid register, whose ready is a register of its
+own, and it passes a word every cycle. A hold stage is a valid/ready slice
+with one register and no multiplexer, which passes a word at most every
+other cycle, and it serves buses that are never faster (one read request per
+64-byte burst, events). A pipe stage is a valid and data register with no
+back-pressure, used only where the receiver takes every cycle. The following table lists the stages of each bus from source to
+destination.
+
+=============  ======  =======================================  ====  ===============================
+Bus            Domain  Stage                                    Kind  Placed
+=============  ======  =======================================  ====  ===============================
+read requests  dec     ``u_rdreq_stage_mid``                    hold  halfway from the arbiter
+read requests  dec     ``u_dma_crossings.u_rdreq_stage_dma``    hold  at the FIFO
+read data      dec     ``u_dma_crossings.u_rddata_at_fifo``     pipe  at the FIFO
+read data      dec     ``u_rddata_upper``                       pipe  left edge, rows 0 and 1 only
+read data      dec     ``g_rddata_row[r].u_rddata_row``         pipe  left end of row r
+read data      dec     ``g_rddata_row[r].u_rddata_centre``      pipe  middle of row r, odd lanes only
+read data      dec     ``g_rddata_lane[l].u_rddata_lane``       pipe  in lane l's region
+scanner copy   dec     ``u_dma_crossings.u_scan_stage_dec``     skid  at the FIFO
+output queue   dec     ``u_oq_stage_mid``                       skid  halfway from the window
+output queue   dec     ``u_host_crossings.u_oq_stage_bridge``   skid  at the FIFO
+output queue   host    ``u_host_crossings.u_oq_stage_host``     skid  at the FIFO
+events         host    ``u_dma_crossings.u_evt_stage_fifo``     hold  at the FIFO
+events         host    ``u_evt_stage_mid``                      hold  halfway to the bridge
+events         host    ``u_host_crossings.u_evt_stage_bridge``  hold  at the bridge
+=============  ======  =======================================  ====  ===============================
+
+The read data reaches lanes 4 and 6 three cycles after it leaves the FIFO,
+lanes 0, 2, 5 and 7 four cycles after, and lanes 1 and 3 five cycles after. The read requests and the output queue between the
+window and the FIFO gain 2 cycles each, the scanner copy and the output queue
+on the host side 1 cycle each, and the events 3 host cycles. The scanner copy
+keeps a skid stage, because behind a hold stage the scanner could take an
+entry only every third cycle, below its two bytes a cycle. The output queue
+keeps skid stages, because the window can write an entry every cycle.
+
+The lane stage passes on only the words whose id names its lane, so the id
+that reaches a lane is a constant. The scanner copy and the output queue
+leave their block RAM through a register, because the block RAM output takes
+4.3 ns from the clock. The added latency changes no output byte and no packet
+order.
 
 3. Data formats
 ===============

@@ -62,14 +62,19 @@ module async_fifo #(
   // --------------------------------------------------------------------------
   // Write side
   // --------------------------------------------------------------------------
-  logic [AW:0] wr_bin_next, rd_bin_at_wr;
+  logic [AW:0] wr_bin_inc, wr_gray_inc, rd_bin_at_wr;
   logic [AW:0] used_wr;
+  logic        write;
 
+  // The incremented pointer is formed from the pointer alone, so that the
+  // write enable only selects it
   assign wr_ready    = !wr_side_rst && !wr_full;
-  assign wr_bin_next = wr_bin + {{AW{1'b0}}, wr_en && wr_ready};
+  assign write       = wr_en && wr_ready;
+  assign wr_bin_inc  = wr_bin + 1'b1;
+  assign wr_gray_inc = to_gray(wr_bin_inc);
 
   always_ff @(posedge wr_clk)
-    if (wr_en && wr_ready) mem[wr_bin[AW-1:0]] <= wr_data;
+    if (write) mem[wr_bin[AW-1:0]] <= wr_data;
 
   always_ff @(posedge wr_clk or posedge wr_side_rst)
     if (wr_side_rst) begin
@@ -78,8 +83,8 @@ module async_fifo #(
       rd_gray_meta  <= '0;
       rd_gray_at_wr <= '0;
     end else begin
-      wr_bin        <= wr_bin_next;
-      wr_gray       <= to_gray(wr_bin_next);
+      wr_bin        <= write ? wr_bin_inc : wr_bin;
+      wr_gray       <= write ? wr_gray_inc : wr_gray;
       rd_gray_meta  <= rd_gray;
       rd_gray_at_wr <= rd_gray_meta;
     end
@@ -90,15 +95,29 @@ module async_fifo #(
     if (wr_side_rst) rd_bin_at_wr <= '0;
     else             rd_bin_at_wr <= from_gray(rd_gray_at_wr);
 
+  // The flags are registered, so that the write enable and the user's room
+  // logic start from flip-flops. Each is judged on the count before this
+  // cycle's write and so leaves one more slot than it names. wr_full then
+  // holds back the last slot, and wr_afull keeps its meaning unchanged.
   assign used_wr = wr_bin - rd_bin_at_wr;
-  assign wr_full      = wr_side_rst || (used_wr[AW] == 1'b1);
-  assign wr_afull     = wr_side_rst || ((32'(1 << AW) - 32'(used_wr)) < 32'(AFULL_SPACE));
+
+  always_ff @(posedge wr_clk or posedge wr_side_rst)
+    if (wr_side_rst) begin
+      wr_full  <= 1'b1;
+      wr_afull <= 1'b1;
+    end else begin
+      wr_full  <= 32'(used_wr) >= 32'((1 << AW) - 1);
+      wr_afull <= 32'(used_wr) >= 32'((1 << AW) - AFULL_SPACE);
+    end
 
   // --------------------------------------------------------------------------
   // Read side
   // --------------------------------------------------------------------------
-  logic [AW:0] rd_bin_next;
+  logic [AW:0] rd_bin_inc, rd_gray_inc;
   logic        ram_read;
+
+  assign rd_bin_inc  = rd_bin + 1'b1;
+  assign rd_gray_inc = to_gray(rd_bin_inc);
 
   always_ff @(posedge rd_clk or posedge rd_side_rst)
     if (rd_side_rst) begin
@@ -107,13 +126,12 @@ module async_fifo #(
       wr_gray_meta  <= '0;
       wr_gray_at_rd <= '0;
     end else begin
-      rd_bin        <= rd_bin_next;
-      rd_gray       <= to_gray(rd_bin_next);
+      rd_bin        <= ram_read ? rd_bin_inc : rd_bin;
+      rd_gray       <= ram_read ? rd_gray_inc : rd_gray;
       wr_gray_meta  <= wr_gray;
       wr_gray_at_rd <= wr_gray_meta;
     end
 
-  assign rd_bin_next = rd_bin + {{AW{1'b0}}, ram_read};
 
   generate
     if (BLOCK_RAM) begin : g_registered

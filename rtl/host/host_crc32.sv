@@ -16,7 +16,8 @@ module host_crc32 (
 );
 
   // Reflected polynomial and preset of the GZIP file format specification,
-  // section 8. Words are registered on the way in. A whole word then takes one
+  // section 8. Words are registered on the way in, and the data's share of
+  // the update is formed in a second stage. A whole word then takes one
   // cycle and a short word one cycle a byte, which only happens when a packet
   // is closed.
 
@@ -39,51 +40,96 @@ module host_crc32 (
     return c;
   endfunction
 
-  // --------------------------------------------------------------------------
-  // State
-  // --------------------------------------------------------------------------
-  logic [31:0] crc;
-  logic [23:0] tail;
-  logic [1:0]  tail_left;
-  logic        in_valid;
-  logic [31:0] in_word;
-  logic [2:0]  in_bytes;
+  // Bits of a data word that one bit of its share depends on
+  function automatic logic [31:0] word_mask(input logic [4:0] share_bit);
+    logic [31:0] m;
+    for (int j = 0; j < 32; j++) m[j] = crc_word(32'd0, 32'd1 << j)[share_bit];
+    return m;
+  endfunction
 
-  assign ready = tail_left == 2'd0 && !(in_valid && in_bytes != 3'd4);
-  assign idle  = tail_left == 2'd0 && !in_valid;
+  // --------------------------------------------------------------------------
+  // Input and data stages
+  // --------------------------------------------------------------------------
+  // The update is linear in the register and the data, so the data's share
+  // is formed outside the loop and the loop adds only the register's own
+  // share. A start drops the words in both stages, and the restart reaches
+  // the loop a cycle later, where it overrides whatever the loop did in
+  // between.
+  logic             in_full, in_short, part_full, part_short, restart;
+  logic [31:0]      in_word, part;
+  logic [2:0]       in_bytes, part_bytes;
+  logic [2:0][31:0] part_tail;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      in_full    <= 1'b0;
+      in_short   <= 1'b0;
+      part_full  <= 1'b0;
+      part_short <= 1'b0;
+      restart    <= 1'b0;
+    end else begin
+      in_full    <= word_valid && !start && bytes == 3'd4;
+      in_short   <= word_valid && !start && bytes != 3'd4;
+      part_full  <= in_full && !start;
+      part_short <= in_short && !start;
+      restart    <= start;
+    end
+
+  // The word's share is built as XORs of four-bit groups that are kept
+  // apart, so that synthesis cannot chain them through terms it shares with
+  // the byte shares. That holds the stage to three LUTs.
+  logic [31:0] word_part;
+
+  for (genvar i = 0; i < 32; i++) begin : g_word_part
+    localparam logic [31:0] MASK = word_mask(5'(i));
+
+    (* keep *) logic [7:0] group;
+
+    for (genvar g = 0; g < 8; g++) begin : g_group
+      assign group[g] = ^(in_word[4*g +: 4] & MASK[4*g +: 4]);
+    end
+
+    assign word_part[i] = ^group;
+  end
+
+  always_ff @(posedge clk) begin
+    in_word    <= word;
+    in_bytes   <= bytes;
+    part       <= in_full ? word_part : crc_byte(32'd0, in_word[7:0]);
+    part_bytes <= in_bytes;
+    part_tail  <= {crc_byte(32'd0, in_word[31:24]), crc_byte(32'd0, in_word[23:16]),
+                   crc_byte(32'd0, in_word[15:8])};
+  end
+
+  // --------------------------------------------------------------------------
+  // Loop
+  // --------------------------------------------------------------------------
+  logic [31:0]      crc;
+  logic [2:0][31:0] tail_part;
+  logic [1:0]       tail_left;
+
+  assign ready = tail_left == 2'd0 && !in_short && !part_short;
+  assign idle  = tail_left == 2'd0 && !in_full && !in_short && !part_full && !part_short;
   assign check = ~crc;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      in_valid <= 1'b0;
-      in_word  <= '0;
-      in_bytes <= '0;
-    end else begin
-      in_valid <= word_valid && !start;
-      in_word  <= word;
-      in_bytes <= bytes;
-    end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
       crc       <= '1;
-      tail      <= '0;
+      tail_part <= '0;
       tail_left <= '0;
-    end else if (start) begin
+    end else if (restart) begin
       crc       <= '1;
       tail_left <= '0;
     end else if (tail_left != 2'd0) begin
-      crc       <= crc_byte(crc, tail[7:0]);
-      tail      <= tail >> 8;
+      crc       <= crc_byte(crc, 8'd0) ^ tail_part[0];
+      tail_part <= tail_part >> 32;
       tail_left <= tail_left - 2'd1;
-    end else if (in_valid) begin
-      if (in_bytes == 3'd4) begin
-        crc <= crc_word(crc, in_word);
-      end else begin
-        crc       <= crc_byte(crc, in_word[7:0]);
-        tail      <= in_word[31:8];
-        tail_left <= 2'(in_bytes - 3'd1);
-      end
+    end else if (part_full) begin
+      crc <= crc_word(crc, 32'd0) ^ part;
+    end else if (part_short) begin
+      crc       <= crc_byte(crc, 8'd0) ^ part;
+      tail_part <= part_tail;
+      tail_left <= 2'(part_bytes - 3'd1);
     end
 
 endmodule

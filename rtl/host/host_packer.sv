@@ -49,6 +49,7 @@ module host_packer
   logic [119:0]        acc;
   logic [3:0]          acc_n;
   logic [7:0]          pkt_words;
+  logic                last_word;    // registered pkt_words == PKT_WORDS - 1
   logic [9:0]          pkt_bytes;
   logic [5:0]          idle_count;
 
@@ -74,22 +75,36 @@ module host_packer
   logic        head_valid, spare_valid, head_take;
   logic [3:0]  entry_count;
 
-  assign oq_take = oq_valid && !spare_valid;
+  // The tag classes that steer intake and marker handling are decoded as an
+  // entry is taken and kept beside it, so those decisions start from
+  // flip-flops
+  logic        in_data, in_flush, head_is_data, head_is_flush, spare_is_data, spare_is_flush;
+
+  assign oq_take  = oq_valid && !spare_valid;
+  assign in_data  = oq_entry.tag == OQ_DATA;
+  assign in_flush = oq_entry.tag == OQ_FLUSH;
 
   // Bytes past the count are cleared here, off the packing path
-  assign entry_count = (oq_entry.tag == OQ_DATA && oq_entry.count > 4'd8) ? 4'd8 : oq_entry.count;
+  assign entry_count = (in_data && oq_entry.count > 4'd8) ? 4'd8 : oq_entry.count;
 
   always_comb begin
     entry_in       = oq_entry;
     entry_in.count = entry_count;
-    if (oq_entry.tag == OQ_DATA)
+    if (in_data)
       for (int i = 0; i < 8; i++)
         if (4'(i) >= entry_count) entry_in.data[8*i +: 8] = 8'd0;
   end
 
   always_ff @(posedge clk)
-    if (head_take || !head_valid) head <= spare_valid ? spare : entry_in;
-    else if (oq_take)             spare <= entry_in;
+    if (head_take || !head_valid) begin
+      head          <= spare_valid ? spare : entry_in;
+      head_is_data  <= spare_valid ? spare_is_data : in_data;
+      head_is_flush <= spare_valid ? spare_is_flush : in_flush;
+    end else if (oq_take) begin
+      spare          <= entry_in;
+      spare_is_data  <= in_data;
+      spare_is_flush <= in_flush;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -134,7 +149,7 @@ module host_packer
   // --------------------------------------------------------------------------
   // Word emission
   // --------------------------------------------------------------------------
-  logic             want_full, want_part, last_word, emit;
+  logic             want_full, want_part, emit;
   logic [2:0]       emit_n;
 
   // Same early judgement for the ring, so the pointer subtraction is off the
@@ -145,7 +160,6 @@ module host_packer
 
   assign want_full = acc_n >= 4'd4;
   assign want_part = state == CLOSE && acc_n != 4'd0 && acc_n < 4'd4;
-  assign last_word = pkt_words == 8'(PKT_WORDS - 1);
   assign emit      = (state == RUN || state == CLOSE) && (want_full || want_part) &&
                      ring_space && crc_ready && !(last_word && !desc_room);
   assign emit_n    = want_full ? 3'd4 : 3'(acc_n);
@@ -159,7 +173,7 @@ module host_packer
   logic [119:0] merged;
   logic [3:0]   merged_n;
 
-  assign head_data = head_valid && head.tag == OQ_DATA;
+  assign head_data = head_valid && head_is_data;
   assign accept    = state == RUN && head_data && (dropping || acc_n < 4'd8);
   assign merged    = (accept && !dropping) ? (acc | (120'(head.data) << (8 * acc_n[2:0]))) : acc;
   assign merged_n  = (accept && !dropping) ? (acc_n + head.count) : acc_n;
@@ -209,11 +223,11 @@ module host_packer
   // --------------------------------------------------------------------------
   logic head_mark, pkt_open, mark_take, flush_now;
 
-  assign head_mark = head_valid && head.tag != OQ_DATA;
+  assign head_mark = head_valid && !head_is_data;
   assign pkt_open  = acc_n != 4'd0 || pkt_words != 8'd0;
   assign mark_take = state == MARK;
   assign flush_now = flush || state == DROP;
-  assign head_take = accept || mark_take || (state == RUN && head_mark && head.tag == OQ_FLUSH);
+  assign head_take = accept || mark_take || (state == RUN && head_valid && head_is_flush);
   assign crc_start = flush_now || (mark_take && (head.tag == OQ_OBJ_START ||
                                                  (head.tag == OQ_MEMBER_START && !dropping)));
 
@@ -244,6 +258,7 @@ module host_packer
       acc           <= '0;
       acc_n         <= '0;
       pkt_words     <= '0;
+      last_word     <= 1'b0;
       pkt_bytes     <= '0;
       idle_count    <= '0;
       obj_open      <= 1'b0;
@@ -265,6 +280,7 @@ module host_packer
       acc         <= '0;
       acc_n       <= '0;
       pkt_words   <= '0;
+      last_word   <= 1'b0;
       pkt_bytes   <= '0;
       idle_count  <= '0;
       obj_open    <= 1'b0;
@@ -295,10 +311,12 @@ module host_packer
         end
         if (last_word) begin
           pkt_words <= '0;
+          last_word <= 1'b0;
           pkt_bytes <= '0;
           pkt_base  <= wr_ptr + 1'b1;
         end else begin
           pkt_words <= pkt_words + 8'd1;
+          last_word <= pkt_words == 8'(PKT_WORDS - 2);
           pkt_bytes <= pkt_bytes + 10'(emit_n);
         end
       end
@@ -309,7 +327,7 @@ module host_packer
 
       case (state)
         RUN: begin
-          if (head_mark && head.tag == OQ_FLUSH) begin
+          if (head_valid && head_is_flush) begin
             state <= DROP;
           end else if (head_mark) begin
             state         <= CLOSE;
@@ -324,6 +342,7 @@ module host_packer
           if (acc_n == 4'd0 && crc_idle && (pkt_words == 8'd0 || desc_room)) begin
             if (pkt_words != 8'd0) begin
               pkt_words <= '0;
+              last_word <= 1'b0;
               pkt_bytes <= '0;
               pkt_base  <= wr_ptr;
             end

@@ -61,6 +61,11 @@ module sdram_ctrl #(
   // to the mem_rdata register
   localparam int READ_LATENCY = 3 + CAPTURE_EDGES + 1;
 
+  // The tWR and refresh shortcuts of the sequencer rest on these figures
+  if (T_WR > 2 || T_RP < 2 || T_RCD < 2 || T_RFC < 2 || T_MRD < 2) begin : g_figure_check
+    $error("the sequencer's tWR, refresh and wait_zero shortcuts need tWR <= 2 and other waits >= 2");
+  end
+
   // Mode register: full-page bursts, sequential, CL3, burst writes
   localparam logic [11:0] MODE_REGISTER = 12'b00_0_00_011_0_111;
 
@@ -97,8 +102,14 @@ module sdram_ctrl #(
   // ==========================================================================
   // State
   // ==========================================================================
-  state_t      state;
+  // The bitstream starts state at its reset value. Saying so here keeps
+  // powered, which has no reset, from sampling an unknown state in a
+  // four-state simulation before the first reset edge.
+  /* verilator lint_off PROCASSINIT */
+  state_t      state = S_POWERUP;
+  /* verilator lint_on PROCASSINIT */
   logic [14:0] powerup_count;
+  logic        powerup_done;
   logic [3:0]  wait_count, wait_next;
   logic [2:0]  turn_count, turn_next;
   logic        wait_zero, turn_zero;
@@ -122,7 +133,6 @@ module sdram_ctrl #(
 
   // Access in progress
   logic        cur_we;
-  logic [1:0]  cur_bank;
   logic [4:0]  burst_left;
 
   // ==========================================================================
@@ -138,16 +148,22 @@ module sdram_ctrl #(
   assign in_bank   = mem_addr[10:9];
   assign in_row    = mem_addr[22:11];
 
+  // The row is compared in every bank at once and the bank chosen after,
+  // which keeps the address multiplexer off the compare
+  logic [3:0] in_row_open;
+
+  always_comb
+    for (int b = 0; b < 4; b++) in_row_open[b] = bank_open[b] && bank_row[b] == in_row;
+
   // ==========================================================================
   // Command choice
   // ==========================================================================
   logic        issue_rw, issue_active, issue_precharge, issue_precharge_all;
   logic        issue_refresh, issue_mode, issue_stop;
   logic        write_word, read_word;
-  logic        all_precharge_ready;
+  logic        refresh_close, refresh_now;
   logic        rw_allowed;
 
-  assign all_precharge_ready = &precharge_ok;
 
   // Reads may follow anything, writes may follow writes, and a write after a
   // read waits for the bus to turn round
@@ -176,8 +192,8 @@ module sdram_ctrl #(
               default:      issue_active    = 1'b1;
             endcase
           end else if (refresh_due) begin
-            if (bank_open != 4'd0) issue_precharge_all = all_precharge_ready;
-            else                   issue_refresh       = 1'b1;
+            issue_precharge_all = refresh_close;
+            issue_refresh       = refresh_now;
           end
         end
 
@@ -194,7 +210,12 @@ module sdram_ctrl #(
   assign read_word  = (issue_rw && !req_we) || (state == S_BURST && !cur_we);
 
   // Command spacing. The zero flags are registered with the counts, so that
-  // the command choice starts from flip-flops.
+  // the command choice starts from flip-flops. Every wait is at least two
+  // cycles, so a command that starts one always clears wait_zero.
+  logic wait_start;
+
+  assign wait_start = issue_precharge || issue_precharge_all || issue_active || issue_refresh || issue_mode;
+
   always_comb begin
     wait_next = (wait_count != 4'd0) ? wait_count - 1'b1 : 4'd0;
     if (issue_precharge || issue_precharge_all) wait_next = 4'(T_RP - 1);
@@ -216,6 +237,7 @@ module sdram_ctrl #(
     if (rst) begin
       state          <= S_POWERUP;
       powerup_count  <= '0;
+      powerup_done   <= 1'b0;
       wait_count     <= '0;
       wait_zero      <= 1'b1;
       init_refreshes <= '0;
@@ -225,6 +247,8 @@ module sdram_ctrl #(
       refresh_due    <= 1'b0;
       init_done      <= 1'b0;
       bank_open      <= '0;
+      refresh_close  <= 1'b0;
+      refresh_now    <= 1'b0;
       bank_row       <= '0;
       precharge_wait <= '0;
       precharge_ok   <= '1;
@@ -236,26 +260,38 @@ module sdram_ctrl #(
       req_len        <= '0;
       req_row_state  <= ROW_CLOSED;
       cur_we         <= 1'b0;
-      cur_bank       <= '0;
       burst_left     <= '0;
     end else begin
 
       // Timers
       wait_count <= wait_next;
-      wait_zero  <= wait_next == 4'd0;
+      wait_zero  <= !wait_start && wait_count <= 4'd1;
       turn_count <= turn_next;
       turn_zero  <= turn_next == 3'd0;
 
+      // Only tRAS is counted here. Precharges are issued from S_IDLE alone,
+      // which follows the last write word by at least two cycles (through
+      // S_STOP), and that covers tWR.
       for (int b = 0; b < 4; b++) begin
         logic [2:0] next_wait;
         next_wait = (precharge_wait[b] != 3'd0) ? precharge_wait[b] - 1'b1 : 3'd0;
         if (issue_active && req_bank == 2'(b))
           next_wait = 3'(T_RAS - 1);
-        if (write_word && (issue_rw ? req_bank : cur_bank) == 2'(b) && next_wait < 3'(T_WR - 1))
-          next_wait = 3'(T_WR - 1);
         precharge_wait[b] <= next_wait;
         precharge_ok[b]   <= next_wait == 3'd0;
       end
+
+      // The refresh choice is made from bank state one cycle old, to keep
+      // it off the command path. Every command that opens a bank or starts
+      // tRAS leaves wait_zero low in the next cycle, so no refresh command
+      // can act on a stale value.
+      refresh_close <= bank_open != 4'd0 && &precharge_ok;
+      refresh_now   <= bank_open == 4'd0;
+
+      // The end of the wait is compared a cycle ahead. After a reset alone
+      // it waits out tRAS and tWR of a command cut short.
+      powerup_done <= state == S_POWERUP && !powerup_done &&
+                      ((powered && powerup_count == 15'd14) || powerup_count == 15'(POWERUP_CYCLES - 2));
 
       // Refresh requests
       if (init_done) begin
@@ -275,18 +311,15 @@ module sdram_ctrl #(
         req_row    <= in_row;
         req_column <= mem_addr[8:0];
         req_len    <= mem_len;
-        if (!bank_open[in_bank])               req_row_state <= ROW_CLOSED;
-        else if (bank_row[in_bank] == in_row)  req_row_state <= ROW_HIT;
+        if (in_row_open[in_bank])              req_row_state <= ROW_HIT;
+        else if (!bank_open[in_bank])          req_row_state <= ROW_CLOSED;
         else                                   req_row_state <= ROW_CONFLICT;
       end
 
       case (state)
         S_POWERUP:
-          // After a reset alone, wait out tRAS and tWR of a command cut short
-          if ((powered && powerup_count == 15'd15) || powerup_count == 15'(POWERUP_CYCLES - 1))
-            state <= S_INIT_PRECHARGE;
-          else
-            powerup_count <= powerup_count + 1'b1;
+          if (powerup_done) state <= S_INIT_PRECHARGE;
+          else              powerup_count <= powerup_count + 1'b1;
 
         S_INIT_PRECHARGE:
           if (issue_precharge_all) begin
@@ -335,7 +368,6 @@ module sdram_ctrl #(
       if (issue_rw) begin
         req_held   <= 1'b0;
         cur_we     <= req_we;
-        cur_bank   <= req_bank;
         burst_left <= req_len - 1'b1;
         if (req_len == 5'd1) state <= S_STOP;
         else                 state <= S_BURST;

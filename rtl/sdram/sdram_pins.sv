@@ -39,7 +39,10 @@ module sdram_pins (
   // --------------------------------------------------------------------------
   // ECP5 I/O registers
   // --------------------------------------------------------------------------
-  OFS1P3DX cke_launch   (.SCLK(clk), .CD(1'b0), .SP(1'b1), .D(cke),        .Q(sdram_cke));
+  // CKE has no reset, so that it stays high through a mem_clk reset. GSR
+  // loads the clear-type cell with 0 when the bitstream is configured, which
+  // is its power-up value.
+  OFS1P3DX #(.GSR("ENABLED")) cke_launch (.SCLK(clk), .CD(1'b0), .SP(1'b1), .D(cke), .Q(sdram_cke));
   OFS1P3BX cs_launch    (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(command[3]), .Q(sdram_cs_n));
   OFS1P3BX ras_launch   (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(command[2]), .Q(sdram_ras_n));
   OFS1P3BX cas_launch   (.SCLK(clk), .PD(1'b0), .SP(1'b1), .D(command[1]), .Q(sdram_cas_n));
@@ -75,8 +78,15 @@ module sdram_pins (
   logic [31:0] pad_out;
   logic        pad_release;
 
+  // Power-up value of the CKE cell, as the bitstream configures it
+  /* verilator lint_off PROCASSINIT */
+  logic        cke_launch = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign sdram_cke = cke_launch;
+
   always_ff @(posedge clk) begin
-    sdram_cke   <= cke;
+    cke_launch  <= cke;
     sdram_cs_n  <= command[3];
     sdram_ras_n <= command[2];
     sdram_cas_n <= command[1];

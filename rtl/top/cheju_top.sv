@@ -227,7 +227,7 @@ module cheju_top
   logic [26:0]   rdreq_mem;
   logic          rdreq_mem_valid, rdreq_mem_take;
   logic [40:0]   rddata_mem;
-  logic          rddata_mem_wr, rddata_mem_room, rddata_afull, rddata_wr_ready;
+  logic          rddata_mem_wr, rddata_mem_room;
   bytepos_t      ring_release_mem;
   logic          seg_queue_high_mem;
 
@@ -236,8 +236,6 @@ module cheju_top
   logic [4:0]    mem_len;
   logic [31:0]   mem_wdata, mem_rdata;
   logic [3:0]    mem_wmask;
-
-  assign rddata_mem_room = rddata_wr_ready && !rddata_afull;
 
   staging_dma u_dma (
     .clk            (mem_clk),
@@ -307,42 +305,134 @@ module cheju_top
   ODDRX1F u_sdram_clk_out (.SCLK(sdram_pin_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
 
   // ==========================================================================
-  // Crossings into and out of dec_clk
+  // Crossings beside the DMA (mem_clk, dec_clk, host_clk)
   // ==========================================================================
   stream_entry_t scan_rd_entry;
   logic          scan_rd_valid, scan_rd_take;
-
-  async_fifo #(.WIDTH($bits(stream_entry_t)), .DEPTH_LOG2(9), .BLOCK_RAM(1'b1)) u_scan_fifo (
-    .wr_clk  (mem_clk),  .wr_rst(pipe_rst_mem), .wr_en(scan_wr), .wr_data(scan_wr_entry),
-    .wr_full (),         .wr_afull(),           .wr_ready(scan_wr_ready),
-    .rd_clk  (dec_clk),  .rd_rst(pipe_rst_dec), .rd_en(scan_rd_take), .rd_data(scan_rd_entry),
-    .rd_empty(),         .rd_valid(scan_rd_valid)
-  );
 
   logic        rdreq_dec_valid, rdreq_dec_ready;
   logic [3:0]  rdreq_dec_id;
   logic [GEN_W-1:0] rdreq_dec_gen;
   logic [18:0] rdreq_dec_burst;
+  logic        rdreq_mid_valid, rdreq_mid_ready;
+  logic [26:0] rdreq_mid;
 
-  async_fifo #(.WIDTH(27), .DEPTH_LOG2(4)) u_rdreq_fifo (
-    .wr_clk  (dec_clk),  .wr_rst(pipe_rst_dec), .wr_en(rdreq_dec_valid),
-    .wr_data ({rdreq_dec_id, rdreq_dec_gen, rdreq_dec_burst}),
-    .wr_full (),         .wr_afull(),           .wr_ready(rdreq_dec_ready),
-    .rd_clk  (mem_clk),  .rd_rst(pipe_rst_mem), .rd_en(rdreq_mem_take), .rd_data(rdreq_mem),
-    .rd_empty(),         .rd_valid(rdreq_mem_valid)
+  logic [40:0] rddata_at_fifo;
+  logic        rddata_at_fifo_valid;
+
+  logic [39:0] evt_far;
+  logic        evt_far_valid, evt_far_ready;
+
+  dma_crossings u_dma_crossings (
+    .mem_clk         (mem_clk),
+    .mem_rst         (mem_rst),
+    .pipe_rst_mem    (pipe_rst_mem),
+    .dec_clk         (dec_clk),
+    .pipe_rst_dec    (pipe_rst_dec),
+    .host_clk        (host_clk),
+    .host_rst        (host_rst),
+    .scan_wr_entry   (scan_wr_entry),
+    .scan_wr         (scan_wr),
+    .scan_wr_ready   (scan_wr_ready),
+    .scan_rd_entry   (scan_rd_entry),
+    .scan_rd_valid   (scan_rd_valid),
+    .scan_rd_take    (scan_rd_take),
+    .rdreq_dec       (rdreq_mid),
+    .rdreq_dec_valid (rdreq_mid_valid),
+    .rdreq_dec_ready (rdreq_mid_ready),
+    .rdreq_mem       (rdreq_mem),
+    .rdreq_mem_valid (rdreq_mem_valid),
+    .rdreq_mem_take  (rdreq_mem_take),
+    .rddata_mem      (rddata_mem),
+    .rddata_mem_wr   (rddata_mem_wr),
+    .rddata_mem_room (rddata_mem_room),
+    .rddata_dec      (rddata_at_fifo),
+    .rddata_dec_valid(rddata_at_fifo_valid),
+    .evt_mem         ({evt_code, evt_obj_id}),
+    .evt_mem_valid   (evt_valid),
+    .evt_mem_ready   (evt_ready),
+    .evt_host        (evt_far),
+    .evt_host_valid  (evt_far_valid),
+    .evt_host_ready  (evt_far_ready)
   );
 
-  logic [40:0] rddata_dec;
-  logic        rddata_dec_valid;
-
-  // Lanes always take read data, so the read side drains every cycle
-  async_fifo #(.WIDTH(41), .DEPTH_LOG2(9), .AFULL_SPACE(17), .BLOCK_RAM(1'b1)) u_rddata_fifo (
-    .wr_clk  (mem_clk),  .wr_rst(pipe_rst_mem), .wr_en(rddata_mem_wr), .wr_data(rddata_mem),
-    .wr_full (),         .wr_afull(rddata_afull), .wr_ready(rddata_wr_ready),
-    .rd_clk  (dec_clk),  .rd_rst(pipe_rst_dec), .rd_en(rddata_dec_valid), .rd_data(rddata_dec),
-    .rd_empty(),         .rd_valid(rddata_dec_valid)
+  // --------------------------------------------------------------------------
+  // Read requests, arbiter to the DMA side
+  // --------------------------------------------------------------------------
+  // The arbiter is in the middle of the die, so a stage halfway splits the
+  // route to the stage at the FIFO. Requests come at most one per burst, so
+  // hold stages, which take every other cycle, are enough.
+  hold_stage #(.WIDTH(27)) u_rdreq_stage_mid (
+    .clk      (dec_clk),         .rst      (pipe_rst_dec),
+    .in_valid (rdreq_dec_valid), .in_ready (rdreq_dec_ready),
+    .in_data  ({rdreq_dec_id, rdreq_dec_gen, rdreq_dec_burst}),
+    .out_valid(rdreq_mid_valid), .out_ready(rdreq_mid_ready), .out_data(rdreq_mid)
   );
 
+  // --------------------------------------------------------------------------
+  // Read data fan-out to the lanes
+  // --------------------------------------------------------------------------
+  // Lanes 2r and 2r+1 share EBR row r, the even lane in the left half, and
+  // the DMA sits at the left edge of the lower half. The upper stage relays
+  // to rows 0 and 1 halfway up the left edge, the row stage sits at the left
+  // end of its row and the centre stage between the halves. Lanes take read
+  // data in every cycle, so the stages need no back-pressure.
+  localparam int RDDATA_ROWS = LANES / 2;
+
+  logic [40:0]                  rddata_upper;
+  logic                         rddata_upper_valid;
+  logic [RDDATA_ROWS-1:0][40:0] rddata_row, rddata_centre;
+  logic [RDDATA_ROWS-1:0]       rddata_row_valid, rddata_centre_valid;
+  logic [LANES-1:0][40:0]       rddata_lane;
+  logic [LANES-1:0]             rddata_lane_valid;
+
+  pipe_stage #(.WIDTH(41)) u_rddata_upper (
+    .clk      (dec_clk),              .rst     (pipe_rst_dec),
+    .in_valid (rddata_at_fifo_valid), .in_data (rddata_at_fifo),
+    .out_valid(rddata_upper_valid),   .out_data(rddata_upper)
+  );
+
+  for (genvar r = 0; r < RDDATA_ROWS; r++) begin : g_rddata_row
+    pipe_stage #(.WIDTH(41)) u_rddata_row (
+      .clk      (dec_clk),
+      .rst      (pipe_rst_dec),
+      .in_valid (r < 2 ? rddata_upper_valid : rddata_at_fifo_valid),
+      .in_data  (r < 2 ? rddata_upper : rddata_at_fifo),
+      .out_valid(rddata_row_valid[r]),
+      .out_data (rddata_row[r])
+    );
+
+    pipe_stage #(.WIDTH(41)) u_rddata_centre (
+      .clk      (dec_clk),                .rst     (pipe_rst_dec),
+      .in_valid (rddata_row_valid[r]),    .in_data (rddata_row[r]),
+      .out_valid(rddata_centre_valid[r]), .out_data(rddata_centre[r])
+    );
+  end
+
+  // The lane stage keeps only its own lane's words, so the id that reaches
+  // the lane is a constant
+  for (genvar l = 0; l < LANES; l++) begin : g_rddata_lane
+    logic [40:0] source;
+    logic        source_valid;
+
+    assign source       = (l % 2 == 1) ? rddata_centre[l / 2] : rddata_row[l / 2];
+    assign source_valid = (l % 2 == 1) ? rddata_centre_valid[l / 2] : rddata_row_valid[l / 2];
+
+    pipe_stage #(.WIDTH(37)) u_rddata_lane (
+      .clk      (dec_clk),
+      .rst      (pipe_rst_dec),
+      .in_valid (source_valid && source[40:37] == 4'(l)),
+      .in_data  (source[36:0]),
+      .out_valid(rddata_lane_valid[l]),
+      .out_data (rddata_lane[l][36:0])
+    );
+
+    assign rddata_lane[l][40:37] = 4'(l);
+  end
+
+  // --------------------------------------------------------------------------
+  // Ring release and queue level to mem_clk
+  // --------------------------------------------------------------------------
   bytepos_t ring_release_dec;
   logic     seg_queue_high_dec;
 
@@ -410,11 +500,11 @@ module cheju_top
       .rd_req_ready    (lane_rd_req_ready[l]),
       .rd_req_burst    (lane_rd_req_burst[l]),
       .rd_req_gen      (lane_rd_req_gen[l]),
-      .rd_data_valid   (rddata_dec_valid),
-      .rd_data_id      (rddata_dec[40:37]),
-      .rd_data_gen     (rddata_dec[36:33]),
-      .rd_data_last    (rddata_dec[32]),
-      .rd_data         (rddata_dec[31:0]),
+      .rd_data_valid   (rddata_lane_valid[l]),
+      .rd_data_id      (rddata_lane[l][40:37]),
+      .rd_data_gen     (rddata_lane[l][36:33]),
+      .rd_data_last    (rddata_lane[l][32]),
+      .rd_data         (rddata_lane[l][31:0]),
       .out_units       (lane_out_units[l]),
       .out_count       (lane_out_count[l]),
       .out_take        (lane_out_take[l]),
@@ -503,29 +593,53 @@ module cheju_top
   );
 
   // ==========================================================================
-  // Crossings into host_clk
+  // Crossings beside the bridge (dec_clk, host_clk)
   // ==========================================================================
-  out_entry_t oq_rd_entry;
-  logic       oq_rd_valid, oq_rd_take;
+  // The window is in the middle of the die and the bridge at the right edge,
+  // so a skid stage halfway splits the route to the stage at the FIFO. The
+  // events cross the whole die from the FIFO beside the DMA and get a hold
+  // stage halfway.
+  out_entry_t oq_mid_entry;
+  logic       oq_mid_valid, oq_mid_ready;
 
-  async_fifo #(.WIDTH($bits(out_entry_t)), .DEPTH_LOG2(9), .BLOCK_RAM(1'b1)) u_out_fifo (
-    .wr_clk  (dec_clk),  .wr_rst(pipe_rst_dec), .wr_en(oq_wr_valid), .wr_data(oq_wr_entry),
-    .wr_full (),         .wr_afull(),           .wr_ready(oq_wr_ready),
-    .rd_clk  (host_clk), .rd_rst(host_rst),     .rd_en(oq_rd_take),  .rd_data(oq_rd_entry),
-    .rd_empty(),         .rd_valid(oq_rd_valid)
+  skid_stage #(.WIDTH($bits(out_entry_t))) u_oq_stage_mid (
+    .clk      (dec_clk),      .rst      (pipe_rst_dec),
+    .in_valid (oq_wr_valid),  .in_ready (oq_wr_ready),  .in_data (oq_wr_entry),
+    .out_valid(oq_mid_valid), .out_ready(oq_mid_ready), .out_data(oq_mid_entry)
   );
 
+  logic [39:0] evt_mid;
+  logic        evt_mid_valid, evt_mid_ready;
+
+  hold_stage #(.WIDTH(40)) u_evt_stage_mid (
+    .clk      (host_clk),      .rst      (host_rst),
+    .in_valid (evt_far_valid), .in_ready (evt_far_ready), .in_data (evt_far),
+    .out_valid(evt_mid_valid), .out_ready(evt_mid_ready), .out_data(evt_mid)
+  );
+
+  out_entry_t  oq_rd_entry;
+  logic        oq_rd_valid, oq_rd_take;
   logic [39:0] evt_host;
-  logic        evt_host_valid, evt_host_take, evt_wr_ready;
+  logic        evt_host_valid, evt_host_take;
 
-  async_fifo #(.WIDTH(40), .DEPTH_LOG2(4)) u_event_fifo (
-    .wr_clk  (mem_clk),  .wr_rst(mem_rst),  .wr_en(evt_valid), .wr_data({evt_code, evt_obj_id}),
-    .wr_full (),         .wr_afull(),       .wr_ready(evt_wr_ready),
-    .rd_clk  (host_clk), .rd_rst(host_rst), .rd_en(evt_host_take), .rd_data(evt_host),
-    .rd_empty(),         .rd_valid(evt_host_valid)
+  host_crossings u_host_crossings (
+    .dec_clk       (dec_clk),
+    .pipe_rst_dec  (pipe_rst_dec),
+    .host_clk      (host_clk),
+    .host_rst      (host_rst),
+    .oq_dec_entry  (oq_mid_entry),
+    .oq_dec_valid  (oq_mid_valid),
+    .oq_dec_ready  (oq_mid_ready),
+    .oq_host_entry (oq_rd_entry),
+    .oq_host_valid (oq_rd_valid),
+    .oq_host_take  (oq_rd_take),
+    .evt_far       (evt_mid),
+    .evt_far_valid (evt_mid_valid),
+    .evt_far_ready (evt_mid_ready),
+    .evt_host      (evt_host),
+    .evt_host_valid(evt_host_valid),
+    .evt_host_take (evt_host_take)
   );
-
-  assign evt_ready = evt_wr_ready;
 
   // ==========================================================================
   // Host bridge (host_clk)
@@ -582,7 +696,11 @@ module cheju_top
   logic [3:0] led_next;
   logic       phy_rst_n_next;
 
-  assign led_next       = {pipe_rst_mem | !sdram_init_done, pause_req, lock_tx & lock_mem & lock_dec, link_up};
+  logic locks_mem;
+
+  bit_sync u_locks_to_mem (.clk(mem_clk), .rst(mem_rst), .d(lock_tx & lock_mem & lock_dec), .q(locks_mem));
+
+  assign led_next       = {pipe_rst_mem | !sdram_init_done, pause_req, locks_mem, link_up};
   assign phy_rst_n_next = 1'b1;
 
   for (genvar i = 0; i < 4; i++) begin : g_led

@@ -2,82 +2,130 @@
 
 ## 1. Setup
 
-The bridge was placed and routed on its own with `flow/ooc/host_ooc.sh`, on
-LFE5U-85F-8 CABGA381, at 133 MHz on `host_clk`, which is a third above the
-100 MHz the host supplies. The bridge keeps its pins, so the pin sites and I/O
-standards are taken from `constr/cheju.lpf`. This is needed because nextpnr
-packs a flip-flop into an I/O cell only on a constrained pin. The internal
-ports are driven from a shift register and folded into one output pin by
-`flow/ooc/host_ooc_wrap.sv`, so every port keeps a register at its far end and
-no logic is pruned. The wrapper adds 281 flip-flops and a small XOR tree to the
-figures below.
+The bridge was placed and routed with `flow/ooc/host_ooc.sh`, on LFE5U-85F-8
+CABGA381, at 133 MHz on `host_clk`, which is a third above the 100 MHz the
+host supplies. The bridge keeps its pins, so the pin sites and I/O standards
+are taken from `constr/cheju.lpf`. This is needed because nextpnr packs a
+flip-flop into an I/O cell only on a constrained pin.
 
-Every run used four seeds in parallel (`SEEDS="1 2 3 4"`) on 2026-12-20. The
-command was `OUT=build/<dir> flow/ooc/host_ooc.sh`, with one output folder per
-attempt.
+From run 11 of section 3 on, the wrapper
+`flow/ooc/host_ooc_wrap.sv` also holds `host_crossings`, the output queue FIFO
+and the register stages that sit beside the bridge in the design, so the path
+from the FIFO's block RAM into the packet builder is timed. The FIFO's
+`dec_clk` side runs at 120 MHz from a second clock pin (J19), a third above
+`dec_clk`. The internal ports are driven from shift registers on one pin and
+folded into one output pin per clock, so every port keeps a register at its
+far end and no logic is pruned.
+
+Every run was made on 2026-12-20 with `OUT=build/ooc/<dir> SEEDS=...
+flow/ooc/host_ooc.sh`, on at most three seeds at a time. The script fails when
+a log lacks either clock's figure or a clock misses its target.
 
 ## 2. Result
 
-The final structure (run 10) gave the utilisation below, read from the yosys
-`stat` output and the nextpnr device report.
+The final working tree (run 20 of section 3) meets 133 MHz on all four
+seeds with at least 6% to spare, and the `dec_clk` side of the FIFO meets
+120 MHz with wide margin.
+
+| Seed | `host_clk` (MHz) | `ooc_dec_clk` (MHz) |
+|---|---|---|
+| 1 | 142.98 | 249.31 |
+| 2 | 143.70 | 252.78 |
+| 3 | 142.29 | 228.21 |
+| 4 | 141.70 | 248.45 |
+
+The worst paths of seeds 1 and 2 run from the packet ring's block RAM into
+the output word buffer, and the one of seed 3 from the packet sender into the
+packet builder's descriptor queue.
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_bridge.ring.0.1.DOB3
+Info:      setup  0.00  6.96 Source u_bridge.out_mem.0.5$DPRAM_COMB1.WD
+Info: 4.62 ns logic, 2.34 ns routing
+Info: Max frequency for clock    '$glbnet$host_clk$TRELLIS_IO_IN': 143.70 MHz (PASS at 133.01 MHz)
+```
+
+Seed 1 gave the utilization below. Yosys alone on `host_bridge` counts
+2,479 LUT4, 142 CCU2C and 21 TRELLIS_DPR16X4, against 2,204 LUT4 for the
+committed RTL. The 275 LUT4 more are mostly the CRC's data stage. The bridge
+was not packed alone, so its TRELLIS_COMB count is estimated at about 2,990
+from the committed 2,711.
 
 | Resource | Used | Note |
 |---|---|---|
-| LUT4 (yosys) | 2,223 | plus 142 CCU2C and 21 TRELLIS_DPR16X4 |
-| TRELLIS_COMB (nextpnr) | 2,711 | includes carry and RAM LUTs |
-| TRELLIS_FF | 1,624 | 281 of them in the wrapper |
-| DP16KD | 2 | 1,024-word packet ring |
+| TRELLIS_COMB (nextpnr) | 3,249 | bridge, `host_crossings` and the wrapper's XOR tree |
+| TRELLIS_FF | 2,122 | 286 of them in the wrapper |
+| DP16KD | 4 | packet ring and output queue FIFO |
 | IOLOGIC | 37 | data capture, launch and enable, rxf_n, txe_n, rd_n, wr_n, oe_n |
-| TRELLIS_IO | 41 | 39 bridge pins and the two wrapper pins |
+| TRELLIS_IO | 43 | 39 bridge pins, three wrapper pins and the second clock |
 
-Three of the four seeds meet 133 MHz. The fourth reaches 128.8 MHz, which is
-29% above the 100 MHz clock.
+## 3. Cause and fix
 
-| Seed | Fmax (MHz) | At 133 MHz |
-|---|---|---|
-| 1 | 135.24 | pass |
-| 2 | 138.87 | pass |
-| 3 | 128.83 | fail |
-| 4 | 139.28 | pass |
-
-The worst path (seed 3) runs from a register of the packing control through
-seven LUTs to a register enable in the packer, with 1.84 ns of logic and
-5.93 ns of routing in 7.76 ns:
+Adding the output queue FIFO to the run dropped the bridge to 107.6 to
+109.7 MHz. The FIFO's block RAM output (4.26 ns from the clock) fed the
+packet builder's intake masking straight into its head register.
 
 ```
-Info: 1.84 ns logic, 5.93 ns routing
-ERROR: Max frequency for clock '$glbnet$host_clk$TRELLIS_IO_IN': 128.83 MHz (FAIL at 133.01 MHz)
+Info:   clk-to-q  4.26  4.26 Source u_host_crossings.u_out_fifo.mem.0.1.DOB17
+Info:      setup  0.00  9.29 Source u_bridge.u_packer.head_TRELLIS_FF_Q_24.DI
+Info: 5.34 ns logic, 3.94 ns routing
 ```
 
-## 3. Attempts
+A skid stage on the `host_clk` side of the FIFO (`u_oq_stage_host`) removed
+that path. The remaining worst paths were the packet builder's marker handling
+(`head_mark`, the path that failed the first full place and route), the
+CRC-32 loop and the packet builder's emit decision. Four changes followed.
 
-The first structure reached 90 to 98 MHz. Each later run removed the logic that
-headed the worst path of the one before, as listed below.
+- The tag classes that steer intake and marker handling are decoded as an
+  entry is taken and kept beside the head and spare entries.
+- The CRC-32 update is split by linearity. The data's share of a word is
+  formed in a second input stage from the registered word, as XORs of
+  four-bit groups that synthesis keeps apart, and the loop adds only the
+  register's share. The kind of word and the restart reach the loop from
+  registers.
+- The last-word flag of a packet is a register updated with the word count,
+  so the emit decision no longer waits on an 8-bit compare.
+- The event stage at the bridge became a hold stage (one register, a word at
+  most every other cycle), which only changed placement here.
+
+Forming the data share from the word before its input register (run 14)
+lengthened the path from the packet builder instead, and putting the tail
+bytes back into the loop to save area (run 17) failed seed 1. Without the
+kept groups (run 18) synthesis chained the word share through terms it shares
+with the byte shares, eight LUTs deep, and seed 4 failed on it.
+
+The table gives `host_clk` in MHz. Runs 1, 4 and 10 are kept from the earlier
+history of the bridge alone (committed record). Seeds that were not run, or were stopped
+once an earlier seed had failed, are marked.
 
 | Run | Change | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
 | 1 | first structure | 97.63 | 92.47 | 98.48 | 90.00 |
-| 2 | ring and descriptor room judged a cycle early, two-entry input buffer | 103.61 | 101.20 | 105.12 | 109.28 |
-| 3 | entries taken only at byte offset 0 to 3, masking moved to the input | 106.44 | 107.61 | 104.88 | 109.35 |
 | 4 | CRC-32 input registered | 127.98 | 129.90 | 129.75 | 130.72 |
-| 5 | member check compared a cycle before it is used | 132.35 | 128.87 | 127.58 | 137.40 |
-| 6 | flush marker handled in its own state | 136.65 | 138.10 | 125.11 | 124.77 |
-| 7 | packet length with the current word added ahead of the emit decision | 135.72 | 128.88 | 119.63 | 136.02 |
-| 8 | entry merged at offset 0 to 7 before the emission shift | 134.43 | 131.34 | 130.70 | 135.24 |
-| 9 | input buffer as head and spare registers, no read multiplexer | 131.51 | 138.35 | 131.41 | 137.65 |
-| 10 | command head stored as opcode and address only, lint clean-up | 135.24 | 138.87 | 128.83 | 139.28 |
+| 10 | command head stored as opcode and address only (committed) | 135.24 | 138.87 | 128.83 | 139.28 |
+| 11 | output queue FIFO and bridge-side stages in the run | 107.67 | 107.55 | 109.65 | not run |
+| 12 | FIFO output registered on the `host_clk` side | 138.95 | 139.24 | 137.01 | not run |
+| 13 | tag classes kept beside the head and spare entries | 139.98 | 132.49 | 133.98 | 133.39 |
+| 14 | CRC data share formed before the input register | 123.82 | 110.73 | 117.65 | stopped |
+| 15 | CRC data share back in the loop, word kind and restart registered | 131.06 | 125.34 | 126.61 | stopped |
+| 16 | CRC data share in a second stage | 144.91 | 134.55 | 135.01 | 137.55 |
+| 17 | run 16 with the tail bytes in the loop | 123.43 | 134.63 | stopped | stopped |
+| 18 | run 16 with the event stage as a hold stage | 139.94 | 134.63 | 135.56 | 129.52 |
+| 19 | word share as kept four-bit groups | 132.40 | 140.85 | 144.55 | 141.78 |
+| 20 | last-word flag registered (final) | 142.98 | 143.70 | 142.29 | 141.70 |
 
-In run 1 the ring-space subtraction fed the emit decision, which fed entry
-intake and a barrel shifter into the 11-byte accumulator. Registering the space
-and descriptor checks, and later making intake independent of the emit
-decision, removed that chain. Run 4 gave the largest step, because the 32-bit
-CRC update had been fed straight from the accumulator multiplexer.
+The unit testbench (`tb/run_unit.sh host`, 17 checks) and the top-level
+testbench (`tb/run_top.sh`, 85 checks and one listed miss) passed on every
+structure from run 12 on, before its place and route. With the last-word
+flag set one word early, the unit testbench failed as it should
+(`host.bulk_full_packets: 20 data packets, 19 short before the last`).
 
 ## 4. Open points
 
-One seed of four stays 3% short of 133 MHz, with routing at three quarters of
-the path. The 100 MHz bridge clock itself has at least 28% margin on every seed. Pin
-timing against the host (clock to output and input setup through the I/O
-registers) is not covered by this run and belongs to the interface budget of
-the full design. With `-abc9` added to synthesis, run 9 gave identical figures and the option
-was not kept. Run 10 was repeated and gave the same figures.
+Runs 16 to 19 show that a change that only moves placement can shift a
+seed by 5% or more, so the 6% margin of run 20 is not large. The CRC's data
+stage costs most of the 275 LUT4 more, which takes the bridge (about 2,990
+cells, estimated) over its 2,800-cell budget in the architecture's area
+table. Pin timing against the host (clock to output and input setup through
+the I/O registers) is not covered by this run and belongs to the interface
+budget of the full design. Hold was not checked.
