@@ -17,10 +17,12 @@ loses or corrupts data, hangs the card or misses a stated rate, and medium
 when it costs rate in a bounded case only.
 
 Tests are named as the top-level testbench names its scenarios
-(``tb/scenarios/make_scenarios.py``); a name under ``tb/tests/`` marked
-planned does not exist yet. A named scenario exercises the case but does not
-always measure the figure in the finding; the cable-pull scenario, for
-example, does not time the link-down event. Rate figures come from the model
+(``tb/scenarios/make_scenarios.py``), and the commit arbiter's unit tests as
+``tests/unit/arb`` names them (``arb`` at 16 table entries, ``arb4`` cut down
+to 4). A named scenario exercises the case but does not always measure the
+figure in the finding. Each test was also run once on a copy of the RTL with
+the fix taken out, and ``tb/README.md`` lists those runs. Tests that fail on
+the present RTL are listed misses in ``tb/known_failures.txt``. Rate figures come from the model
 run of Specification Section 8.4 (2026-12-20, 16:24 UTC).
 
 2. Findings
@@ -108,7 +110,9 @@ that covers it.
      - Each crossing FIFO clears both pointers on either reset and transfers
        only with both sides out of reset. The watchdog toggle and relink
        counter run free on ``rgmii_rxc``.
-     - scenario cable_pull, scenario reset_rx
+     - scenario cable_pull, scenario reset_rx, scenarios
+       reset_rx_first_cycle, reset_mem_first_cycle and
+       reset_dec_first_cycle
    * - L5
      - With the cable out, a read of a receive counter never crosses into the
        stopped clock and every later command waits behind it.
@@ -139,7 +143,7 @@ that covers it.
      - high
      - Ring writes have strict priority over lane reads, with at least
        125 MB/s. Head priority applies among reads only.
-     - tb/tests/ring_backlog_stored (planned)
+     - scenario ring_backlog_stored
    * - B4
      - A .gz file stored inside gzip gives 51 false segments in 52, each
        reading about 11 KB, and SDRAM reaches 335 MB/s.
@@ -148,7 +152,7 @@ that covers it.
        stops fetching, and write priority turns a shortfall into slower
        decode.
      - model rate table (stored_gzip_inside, 54 of 55 segments missed, 31%
-       reread, SDRAM margin 1.37), tb/tests/stored_gzip_inside (planned)
+       reread, SDRAM margin 1.37), scenario stored_gzip_inside
    * - B5
      - 8 KB zlib objects with 32 KB dictionaries at 14,400 a second need
        472 MB/s of dictionary reads against 119 MB/s spare.
@@ -165,14 +169,16 @@ that covers it.
      - Fixed in the design. Segments beyond the table wait in a 1,024-word
        block-RAM queue in stream order, PAUSE is requested at 3/4 full, and
        lanes are limited at the first queued segment of their object.
-     - tb/tests/host_stall_small_objects (planned)
+     - scenario host_stall_small_objects (listed miss: the arbiter holds
+       at most 16 objects, so small objects stall the scanner before the
+       queue reaches 3/4)
    * - S2
      - The card's own PAUSE holds the sender past ``OBJECT_TIMEOUT`` and ends
        healthy objects with frame loss.
      - high
      - Fixed in the design. The timeout counter is held at zero while the
        card's PAUSE is in force.
-     - tb/tests/pause_hold_timeout (planned)
+     - scenario pause_hold_timeout
    * - S3
      - A pulled cable stops ``rgmii_rxc`` and destroys good frames still held
        in the receive-side buffer.
@@ -181,7 +187,7 @@ that covers it.
        are drained first and then the open object ends with
        ``ST_LINK_DOWN``. The drain delays the link-down event past its
        10 us target when the buffer is full (row D1).
-     - scenario cable_pull
+     - scenario cable_pull, scenario cable_pull_full_buffer
    * - S4
      - One lost frame turns every later frame of the same object into an
        error object of its own.
@@ -204,26 +210,31 @@ that covers it.
      - high
      - Entries are freed on squash, retire and drop, and the slot is only a
        tag.
-     - segment protocol model, tb/tests/seg_false_run_table_full (planned)
+     - segment protocol model, scenario seg_false_run_table_full, unit
+       test arb4
    * - M2
      - After the object's end is known the limit is the end, and a lane moves
        over a segment still in the queue.
      - high
      - The limit is also bounded by the first queued segment after the end,
        and ``limit_end`` is set only when the limit is the end.
-     - segment protocol model, tb/tests/seg_queued_at_object_end (planned)
+     - segment protocol model, unit test arb4, scenario
+       seg_queued_at_object_end (with 16 entries and 8 lanes a lane's next
+       segment is always in the table, so only arb4 reaches the case)
    * - M3
      - A lane passes its target, commit squashes that segment before the
        arbiter sees ``tgt_next``, and the next target is skipped.
      - high
      - The presented target is a register, unchanged by a squash.
-     - segment protocol model, tb/tests/seg_pass_squash_race (planned)
+     - segment protocol model, unit tests arb and arb4, scenario
+       seg_pass_squash_race
    * - M4
      - Commit ends an object on an error while the scanner still delivers its
        segments, including one in the same cycle, and they stay live.
      - high
      - Such segments are dropped, and later ones on arrival.
-     - both models, tb/tests/seg_error_late_segments (planned)
+     - both models, scenario seg_error_late_segments, unit tests arb and
+       arb4 (errors)
    * - M5
      - A lane reads a burst while the frontier is inside it and later uses
        its bytes past the frontier, which were not yet written.
@@ -232,25 +243,28 @@ that covers it.
        then waits at that burst, ``SEG_MIN`` has a floor of 128 bytes, or
        else the lane reads the burst and treats the bytes past the limit as
        absent.
-     - segment protocol model, tb/tests/lane_read_at_frontier (planned)
+     - segment protocol model, scenario lane_read_at_frontier
    * - M6
      - The scanner copy runs ahead of the ring write, so the frontier passes
        bytes that a lane then reads stale from SDRAM.
      - high
      - A word goes to the scanner only after its ring write was issued.
-     - segment protocol model, tb/tests/dma_scan_after_write (planned)
+     - segment protocol model, scenario dma_scan_after_write (check
+       scan_order in every scenario)
    * - M7
      - The target search gets one more register stage than the limit, and a
        lane moves over a segment it was not told of.
      - high
      - Target and limit come from the same table state and frontier sample.
-     - arbiter pipeline model, tb/tests/seg_adjacent_targets (planned)
+     - arbiter pipeline model, unit tests arb and arb4, scenario
+       seg_adjacent_targets
    * - M8
      - The first queued start is read back from block RAM a cycle late, and
        the limit runs past that segment.
      - high
      - The start is a register loaded with the queue.
-     - arbiter pipeline model, tb/tests/seg_queue_first_entry (planned)
+     - arbiter pipeline model, scenario seg_queue_first_entry, unit test
+       arb (queue_at_frontier); neither failed with the fix taken out
    * - M9
      - After ``tgt_next`` the lane decodes on with the passed target and
        moves over the next one.
@@ -258,13 +272,14 @@ that covers it.
      - The arbiter keeps the passed target presented until its search ends,
        and the lane holds until ``tgt_pos`` changes or ``tgt_valid`` falls. A
        fixed wait fails against a search of several cycles.
-     - arbiter pipeline model, tb/tests/seg_adjacent_targets (planned)
+     - arbiter pipeline model, scenario seg_adjacent_targets
    * - M10
      - A segment is assigned in the cycle in which commit squashes it, and
        its lane runs a dead segment with no squash to come.
      - high
      - No assignment of a segment squashed in the same cycle.
-     - arbiter pipeline model, tb/tests/seg_squash_on_assign (planned)
+     - arbiter pipeline model, unit tests arb and arb4, scenario
+       seg_squash_on_assign
    * - D1
      - The cable is pulled with 12 KB of checked frames in the buffer. They
        are drained first, which takes 46 us, so ``EVT_LINK_DOWN`` cannot
@@ -274,7 +289,8 @@ that covers it.
        of checked frames buffered (Specification, Section 7.1). Sending the
        event at detection, naming the object the buffered frames leave
        open, would meet it in every case.
-     - scenario cable_pull (the event delay is not yet measured)
+     - scenario cable_pull_full_buffer (90.3 us, listed miss), scenario
+       cable_pull (3.6 us with the buffer nearly empty)
    * - D2
      - ``DOMAIN_RESET`` bit 2 resets ``mem_clk``, and ``phy_rst_n`` follows
        that reset, so the PHY is reset and the link drops as well.
@@ -296,7 +312,7 @@ that covers it.
      - medium
      - Open. The effect is specified (Specification, Section 7.2). Resetting
        the address registers with ``mem_clk`` alone would remove it.
-     - scenario reset_dec
+     - scenario reset_dec, scenario registers_keep_settings (listed miss)
 
 3. Runs
 =======
@@ -304,5 +320,7 @@ that covers it.
 The model results above come from ``formal/run.sh`` on 2026-12-20 at
 17:24 UTC, where both models pass, and from ``formal/variants.sh`` at
 17:27 UTC, where every copy with one rule switched off fails as the
-Specification lists in Section 9.3. No testbench test named above had been
-run when this record was written.
+Specification lists in Section 9.3. The testbench tests were run between
+22:00 on 2026-12-20 and 00:20 on 2026-12-21 UTC on the working tree of commit
+``84980b1`` with the tests added, and each once on a copy with its fix taken
+out (``tb/README.md``, Section 4.2).

@@ -61,6 +61,7 @@ echo "build: $((SECONDS - START)) s"
 SCEN=$OUT/scenarios
 ARGS=()
 [ $LONG -eq 1 ] && { SCEN=$OUT/scenarios_long; ARGS+=(--long); }
+[ ${#SELECT[@]} -gt 0 ] && ARGS+=(--only "${SELECT[@]}")
 if ! python3 "$ROOT/tb/scenarios/make_scenarios.py" "$SCEN" "${ARGS[@]}" >"$OUT/scenarios.log" 2>&1; then
   echo "FAIL top: scenario generation failed (see $OUT/scenarios.log)"
   tail -3 "$OUT/scenarios.log" | sed 's/^/    /'

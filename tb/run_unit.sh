@@ -188,6 +188,26 @@ if want dma; then
 fi
 
 # ----------------------------------------------------------------------------
+# Commit arbiter, at its 16 table entries and cut down to 4
+# ----------------------------------------------------------------------------
+# With 4 entries fewer than the 8 lanes, cases that 16 entries cannot reach
+# (a lane's next segment still queued) are reached, as in the protocol models
+if want arb; then
+  ARB_SOURCES="$RTL/arb/arb_seg_queue.sv $RTL/arb/commit_arbiter.sv"
+  build arb commit_arbiter "" "$UNIT/arb/arb_tb.cpp" $PKG $ARB_SOURCES
+  run arb 300
+  mkdir -p "$OUT/arb4"
+  sed -e 's/SEG_SLOTS    = 16;/SEG_SLOTS    = 4;/' -e 's/SLOT_W       = 4;/SLOT_W       = 2;/' "$PKG" >"$OUT/arb4/cheju_pkg.sv"
+  if grep -q 'SEG_SLOTS    = 4;' "$OUT/arb4/cheju_pkg.sv" && grep -q 'SLOT_W       = 2;' "$OUT/arb4/cheju_pkg.sv"; then
+    CFLAGS="$CFLAGS -DSLOTS=4" build arb4 commit_arbiter "" "$UNIT/arb/arb_tb.cpp" "$OUT/arb4/cheju_pkg.sv" $ARB_SOURCES
+    run arb4 300
+  else
+    echo "FAIL arb4: package sizes not found"
+    TOTAL_FAIL=$((TOTAL_FAIL + 1)); SUMMARY+=("arb4: package sizes not found")
+  fi
+fi
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 echo "---- unit testbenches ----"

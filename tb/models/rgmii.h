@@ -29,6 +29,8 @@ struct RgmiiDriver {
   uint64_t frames_sent = 0;
   std::deque<size_t> frame_ends;     // line positions where frames end
   size_t consumed = 0, queued = 0;
+  bool hold = false;                 // no new frame starts while set (PAUSE)
+  uint64_t held_edges = 0;
 
   void frame(const std::vector<uint8_t>& bytes, int idle_bytes = 12) {
     for (int i = 0; i < 7; i++) push(0x55, true);
@@ -52,7 +54,11 @@ struct RgmiiDriver {
 
   // After a falling edge: low nibble of the next byte for the rising edge
   void after_falling(uint8_t& rxd, bool& ctl) {
-    if (!line.empty()) {
+    // A frame already started is finished; the next one waits
+    if (hold && !current.dv && !line.empty() && line.front().dv) {
+      current = {0, false};
+      held_edges++;
+    } else if (!line.empty()) {
       current = line.front();
       line.pop_front();
       consumed++;
@@ -88,9 +94,11 @@ struct RgmiiDriver {
 // nibble is read just before the following edge.
 struct RgmiiMonitor {
   std::vector<std::vector<uint8_t>> frames;
+  std::vector<std::pair<double, double>> spans;   // first and last byte times
   std::vector<uint8_t> cur;
   uint8_t low = 0;
   bool low_dv = false, in_frame = false;
+  double now_ps = 0, start_ps = 0;
 
   // Values seen just before a falling edge: bits 3:0 and RX_DV
   void before_falling(uint8_t txd, bool ctl) {
@@ -101,10 +109,12 @@ struct RgmiiMonitor {
   // Value seen just before the next rising edge: bits 7:4
   void before_rising(uint8_t txd) {
     if (low_dv) {
+      if (!in_frame) start_ps = now_ps;
       cur.push_back(uint8_t(low | (txd << 4)));
       in_frame = true;
     } else if (in_frame) {
       frames.push_back(cur);
+      spans.push_back({start_ps, now_ps});
       cur.clear();
       in_frame = false;
     }

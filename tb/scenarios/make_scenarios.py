@@ -19,9 +19,11 @@ ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 import cheju_model as cm  # noqa: E402
 from cheju_model import codes  # noqa: E402
+import streams as st  # noqa: E402
 
 MEM_NS = 7.5
 CASES = os.path.join(ROOT, "tests", "cases")
+ONLY = set()       # scenario names to write, all when empty
 
 
 # ----------------------------------------------------------------------------
@@ -41,6 +43,7 @@ class Scenario:
         self.strict = True         # trace, counters and events compared
         self.extra = []            # expectation lines added by hand
         self.settings = {}
+        self.gap_free = False      # the model must see no scan gap
         self.next_id = 0x5C000000 + (zlib.crc32(name.encode()) & 0xFFFF) * 0x100
 
     def set(self, key, value):
@@ -77,8 +80,14 @@ class Scenario:
         self.actions.append(text)
 
     def write(self, folder):
+        if ONLY and self.name not in ONLY:
+            return None, 0
         framing = cm.run_framing(self.items, object_timeout=self.object_timeout)
         card = cm.run_card(framing.objects, seg_min=self.seg_min)
+        # The model's scanner queue is shallower than the RTL's, so a gap in
+        # the model can be a segment in the RTL; such streams are not used
+        if self.gap_free and card.scan.gaps:
+            raise SystemExit("%s: the model drops %d candidates as scan gaps" % (self.name, card.scan.gaps))
         lines = ["scenario " + self.name]
         for k, v in sorted(self.settings.items()):
             lines.append("set %s %s" % (k, v))
@@ -236,6 +245,28 @@ def build(folder, rng, long_mode):
     s.send_object(good)
     made.append(s.write(folder))
 
+    # Cable pull with the frame buffer full: the host stops reading, the
+    # sender ignores PAUSE, framing stalls, and the pull comes once the
+    # buffer has filled; the host reads again from the pull on
+    s = Scenario("cable_pull_full_buffer")
+    s.strict = False
+    setup(s)
+    s.set("max_quiet_us", 3000)
+    s.action("host_hold 100000")
+    for obj in st.small_objects(40, 1000, 71):
+        s.loose_ids.add(s.send_object(obj)[0])
+    s.loose_ids.add(s.send_object(case_bytes("text_l6_m8.gz")[:30000], payload=1484)[0])
+    oid = s.new_id()
+    s.loose_ids.add(oid)
+    frames = cm.object_frames(oid, case_bytes("text_l6_m8.gz")[:6000], 1000)
+    s.action("cable_pull_next_frame 20 " + frames[0].to_bytes().hex())
+    s.action("wait_us 60")
+    s.send_object(good)
+    s.extra.append("expect_event_any %d" % codes.EVT_LINK_DOWN)
+    s.extra.append("expect_event_any %d" % codes.EVT_LINK_UP)
+    s.extra.append("expect_counter_max 1014 100000 RX_DROPPED")
+    made.append(s.write(folder))
+
     # A reset of each domain alone in mid-traffic, an access just after
     probes = {"rx": (0x1, "1018", "-"), "tx": (0x2, "3004", "0000ffff"),
               "mem": (0x4, "1000", "00000001"), "dec": (0x8, "2000", "00002000")}
@@ -253,6 +284,12 @@ def build(folder, rng, long_mode):
         s.action("idle_ns 20000")
         if dom in ("mem", "dec"):
             s.extra.append("expect_event_any %d" % codes.EVT_FLUSH)
+        # A cut object ends by rule 2 after a receive reset, and by the flush
+        # event alone after a pipeline reset
+        if dom == "rx":
+            s.set("cut_status", codes.ST_FRAME_LOSS)
+        if dom in ("mem", "dec"):
+            s.set("cut_status", -2)
         # The PHY follows the board reset alone, so neither reset stops the
         # receive clock; the receive side reports the link again afterwards
         if dom in ("mem", "rx"):
@@ -260,6 +297,63 @@ def build(folder, rng, long_mode):
         for _ in range(2):
             s.send_object(case_bytes("text_l6_m8.gz")[:7000], payload=1484)
         made.append(s.write(folder))
+
+    # A reset of rx, mem or dec alone with the next frame waiting on the line,
+    # which starts in the first receive cycle after the reset ends, and a
+    # register access sent right behind the release
+    for dom, (bit, addr, value) in probes.items():
+        if dom == "tx":
+            continue
+        s = Scenario("reset_%s_first_cycle" % dom)
+        s.strict = dom == "rx"
+        setup(s)
+        s.send_object(good)
+        s.action("wait_quiet 2000")
+        s.action("line_hold_until " + dom)
+        if dom == "rx":
+            s.items.append({"link_up": True})
+        else:
+            s.items.append({"flush": True})
+            s.extra.append("expect_event_any %d" % codes.EVT_FLUSH)
+        if dom == "mem":
+            s.items.append({"link_up": True})
+        first = case_bytes("text_l6_m8.gz")[:7000]
+        s.send_object(first, payload=1484)
+        s.action("domain_reset %x 3 %s %s" % (bit, addr, value))
+        s.send_object(good)
+        made.append(s.write(folder))
+
+    # A transmit reset while the card's PAUSE is requested: the frame being
+    # sent may be cut, PAUSE is sent again once the reset ends, no data lost
+    s = Scenario("reset_tx_pause", seg_min=128)
+    setup(s, seg_min=128)
+    s.set("honor_pause", 1)
+    s.set("expect_pause", 1)
+    s.action("reg_write 1104 00001000")
+    s.action("reg_write 1108 00000800")
+    s.action("reg_write 3004 00000010")
+    s.action("host_hold 400")
+    s.send_object(st.small_blocks(60000, 2, 54))
+    s.action("wait_us 60")
+    # PAUSE_QUANTA takes the transmit reset
+    s.action("domain_reset 2 1 3004 0000ffff")
+    s.send_object(good)
+    made.append(s.write(folder))
+
+    # Ring-level PAUSE with one object that has no segment after its start:
+    # the ring is released only at segment starts, so the level cannot fall
+    # below PAUSE_OFF before the object is complete
+    s = Scenario("pause_object_over_threshold")
+    setup(s)
+    s.set("honor_pause", 1)
+    s.set("expect_pause", 1)
+    s.set("max_quiet_us", 3000)
+    s.action("reg_write 1104 00008000")
+    s.action("reg_write 1108 00004000")
+    s.send_object(case_bytes("stored_only.gz"))
+    s.send_object(case_bytes("fixed_only.gz"))
+    s.send_object(good)
+    made.append(s.write(folder))
 
     # Host domain reset through host_rst_n, a command in the first cycle after
     s = Scenario("reset_host")
@@ -294,6 +388,44 @@ def build(folder, rng, long_mode):
     s.send_object(case_bytes("header_fields.gz"), payload=1000)
     made.append(s.write(folder))
 
+    # Settings written before a reset of each domain alone keep their values:
+    # MAC_ADDR_LO, MAC_ADDR_HI and OBJECT_TIMEOUT follow the register reset
+    # only, which no DOMAIN_RESET bit and no host reset asserts
+    s = Scenario("registers_keep_settings")
+    s.strict = False
+    setup(s)
+    settings = (("1000", "a1b2c3d4"), ("1004", "00000e0f"), ("1008", "00054321"))
+    for addr, value in settings:
+        s.action("reg_write %s %s" % (addr, value))
+    for bit in (0x1, 0x2, 0x8, 0x4):
+        s.action("reg_write 0008 %08x" % bit)
+        s.action("wait_us 3")
+        s.action("reg_write 0008 00000000")
+        s.action("wait_status_clear 1e")
+        for addr, value in settings:
+            s.action("reg_read %s %s 0" % (addr, value))
+    s.action("host_reset 2")
+    for addr, value in settings:
+        s.action("reg_read %s %s 0" % (addr, value))
+    made.append(s.write(folder))
+
+    # PHY management: clause 22 write and read, a missing PHY, a command
+    # during a frame, and a frame across a decode pipeline flush
+    s = Scenario("mdio_management")
+    s.strict = False
+    setup(s)
+    s.action("mdio_write 01 04 1de1")
+    s.action("mdio_read 01 04 1de1 0")
+    s.action("mdio_read 01 02 0141 0")
+    s.action("mdio_read 01 03 0dd1 0")
+    s.action("mdio_read 07 02 - 1")
+    s.action("mdio_busy_write 01 09 0300 0f00")
+    s.action("mdio_read 01 09 0300 0")
+    s.send_object(good)
+    s.extra.append("expect_phy_reg 4 1de1")
+    s.extra.append("expect_phy_reg 9 0300")
+    made.append(s.write(folder))
+
     # Register reads of a domain held in reset
     s = Scenario("registers_in_reset")
     setup(s)
@@ -317,15 +449,204 @@ def build(folder, rng, long_mode):
     s.send_object(good)
     made.append(s.write(folder))
 
+    made += build_review(folder, long_mode)
     if long_mode:
         made += build_long(folder)
     return made
+
+
+# ----------------------------------------------------------------------------
+# Review-table cases
+# ----------------------------------------------------------------------------
+def build_review(folder, long_mode):
+    """Each builder makes its streams only when its scenario is written."""
+    made = []
+    for name, builder in review_scenarios(long_mode):
+        if ONLY and name not in ONLY:
+            continue
+        s = builder(Scenario(name))
+        s.gap_free = True
+        made.append(s.write(folder))
+    return made
+
+
+def review_scenarios(long_mode):
+    good = case_bytes("one_byte.gz")
+
+    # M1: one head segment passes 40 false segments, so the table wraps
+    def false_run_table_full(s):
+        s.seg_min = 128
+        setup(s, seg_min=128)
+        s.send_object(st.false_run_blocks(40, 300))
+        s.send_object(good)
+        return s
+
+    # The same run inside one stored block, where passes wait for its end
+    def false_run_one_block(s):
+        s.seg_min = 128
+        setup(s, seg_min=128)
+        s.send_object(st.false_run(40, 256))
+        s.send_object(good)
+        return s
+
+    # M4: commit ends the object on an error while its segments still arrive
+    def error_late_segments(s):
+        s.seg_min = 1024
+        setup(s, seg_min=1024)
+        s.send_object(st.late_error())
+        s.send_object(st.late_error(30, 1200, 61), payload=700)
+        s.send_object(good)
+        return s
+
+    # S2: the card's own PAUSE holds the sender for longer than the timeout
+    def pause_hold_timeout(s):
+        s.seg_min = 1024
+        s.object_timeout = 4000
+        setup(s, seg_min=1024, timeout=4000)
+        s.set("honor_pause", 1)
+        s.set("expect_pause", 1)
+        s.action("reg_write 1104 00003000")
+        s.action("reg_write 1108 00001000")
+        s.action("host_hold 300")
+        s.send_object(st.small_blocks(150000, 4))
+        s.send_object(good)
+        return s
+
+    # B3: a ring backlog, then stored data that its head lane reads at full rate
+    def ring_backlog_stored(s):
+        s.seg_min = 256
+        setup(s, seg_min=256)
+        s.action("host_hold 1500")
+        for name in ("stored_gzip_inside.gz", "stored_heavy.gz") * 3:
+            s.send_object(case_bytes(name))
+        return s
+
+    # B4: a gzip file stored inside gzip, rereads bounded, no frame lost
+    def stored_gzip_inside(s):
+        setup(s)
+        data = st.gzip_inside(300000)
+        s.action("host_hold 800")
+        for _ in range(2):
+            s.send_object(data)
+        # Rereads approach the input at worst, so lanes read at most twice it
+        s.extra.append("expect_counter_max 110c %d READ_BYTES" % (2 * 2 * len(data) + 8192))
+        return s
+
+    # M5, M6: lanes right behind the frontier on stored and short dynamic
+    # blocks, with unwritten ring words holding stale data
+    def lane_read_at_frontier(s):
+        s.seg_min = 1024
+        setup(s, seg_min=1024)
+        s.set("sdram_fill", 1)
+        for name in ("stored_heavy.gz", "stored_only.gz", "text_l6_m8.gz"):
+            s.send_object(case_bytes(name), payload=1484)
+        return s
+
+    def dma_scan_after_write(s):
+        s.seg_min = 128
+        setup(s, seg_min=128)
+        s.set("sdram_fill", 1)
+        for name in ("stored_only.gz", "stored_heavy.gz"):
+            s.send_object(case_bytes(name), payload=333)
+        s.send_object(st.small_blocks(60000, 2), payload=200)
+        s.action("host_hold 300")
+        s.send_object(st.mixed_targets(40, 81), payload=1484)
+        return s
+
+    # M7, M9: hits and passes 150 to 400 bytes apart, with slow searches
+    def adjacent_targets(s):
+        s.seg_min = 128
+        setup(s, seg_min=128)
+        s.send_object(st.mixed_targets(60))
+        s.send_object(st.small_blocks(40000, 1, 51))
+        s.action("wait_frames 30")
+        s.action("host_hold 150")
+        s.send_object(st.mixed_targets(60, 82))
+        return s
+
+    # M2, M8: the table full of one object's segments, the rest queued when
+    # the object's end arrives, and the first queued start changing
+    def queued_at_object_end(s):
+        s.seg_min = 128
+        setup(s, seg_min=128)
+        s.action("host_hold 700")
+        s.send_object(st.small_blocks(150000, 1, 52))
+        s.send_object(st.mixed_targets(50, 83))
+        s.send_object(good)
+        return s
+
+    def queue_first_entry(s):
+        s.seg_min = 128
+        setup(s, seg_min=128)
+        s.send_object(st.small_blocks(80000, 1, 53))
+        s.action("wait_frames 4")
+        s.action("host_hold 200")
+        s.action("wait_us 400")
+        s.action("host_hold 200")
+        s.send_object(st.false_run_blocks(60, 300, 46))
+        s.send_object(st.mixed_targets(40, 84))
+        return s
+
+    # M3, M10: passes whose squash meets the pass handshake or an assignment
+    def pass_squash_race(s):
+        s.seg_min = 128
+        setup(s, seg_min=128)
+        for seed in (85, 86, 87):
+            s.send_object(st.mixed_targets(50, seed))
+        return s
+
+    def squash_on_assign(s):
+        s.seg_min = 128
+        setup(s, seg_min=128)
+        s.send_object(st.false_run_blocks(60, 300, 47))
+        s.send_object(st.mixed_targets(50, 88))
+        s.action("host_hold 100")
+        s.send_object(st.false_run_blocks(60, 400, 48))
+        return s
+
+    # S1: the host stops reading during a stream of 1 KB objects. CI holds
+    # it for 3 ms, which already takes the queue past 3/4 (about 1.7 ms of
+    # such objects); the long run holds it for the full 20 ms
+    def host_stall(hold_us, count):
+        def builder(s):
+            setup(s)
+            s.set("honor_pause", 1)
+            s.set("expect_pause", 1)
+            s.set("expect_queue_pause", 1)
+            s.set("max_quiet_us", hold_us + 20000)
+            s.action("host_hold %d" % hold_us)
+            for obj in st.small_objects(count, 1000):
+                s.send_object(obj)
+            return s
+        return builder
+
+    scenarios = [
+        ("seg_false_run_table_full", false_run_table_full),
+        ("seg_false_run_one_block", false_run_one_block),
+        ("seg_error_late_segments", error_late_segments),
+        ("pause_hold_timeout", pause_hold_timeout),
+        ("ring_backlog_stored", ring_backlog_stored),
+        ("stored_gzip_inside", stored_gzip_inside),
+        ("lane_read_at_frontier", lane_read_at_frontier),
+        ("dma_scan_after_write", dma_scan_after_write),
+        ("seg_adjacent_targets", adjacent_targets),
+        ("seg_queued_at_object_end", queued_at_object_end),
+        ("seg_queue_first_entry", queue_first_entry),
+        ("seg_pass_squash_race", pass_squash_race),
+        ("seg_squash_on_assign", squash_on_assign),
+        ("host_stall_small_objects", host_stall(3000, 420)),
+    ]
+    if long_mode:
+        scenarios.append(("host_stall_small_objects_20ms", host_stall(20000, 2600)))
+    return scenarios
 
 
 def build_long(folder):
     """Rate runs on the large corpora that tests/gen/make_cases.py --large
     writes into build/cases, one object each at full line rate."""
     made = []
+    if ONLY and not any(name.startswith("rate_") for name in ONLY):
+        return made
     corpora = sorted(glob.glob(os.path.join(ROOT, "build", "cases", "*.gz")))
     if not corpora:
         raise SystemExit("no large corpora in build/cases: run tests/gen/make_cases.py --large build/cases")
@@ -345,13 +666,19 @@ def main():
     ap.add_argument("folder")
     ap.add_argument("--long", action="store_true")
     ap.add_argument("--seed", type=int, default=5)
+    ap.add_argument("--only", nargs="*", default=[], help="write only these scenarios")
     args = ap.parse_args()
+    ONLY.update(args.only)
     os.makedirs(args.folder, exist_ok=True)
     for path in glob.glob(os.path.join(args.folder, "*.txt")):
         os.remove(path)
     made = build(args.folder, random.Random(args.seed), args.long)
     for path, n in made:
-        print("%-60s %d objects" % (os.path.relpath(path), n))
+        if path:
+            print("%-60s %d objects" % (os.path.relpath(path), n))
+    missing = ONLY - {os.path.splitext(os.path.basename(p))[0] for p, _ in made if p}
+    if missing:
+        raise SystemExit("no such scenario: " + " ".join(sorted(missing)))
 
 
 if __name__ == "__main__":

@@ -54,7 +54,19 @@ module tb_top
   output logic        trace_obj_start,
   output logic [1:0]  trace_outcome,
   output logic        dec_clk_out,
-  output logic        dec_in_reset
+  output logic        dec_in_reset,
+
+  // Domain resets, register requests and stream flow, for timing checks
+  output logic        probe_rx_rst,
+  output logic        probe_tx_rst,
+  output logic        probe_mem_rst,
+  output logic        probe_pipe_mem_rst,
+  output logic        probe_host_rst,
+  output logic [2:0]  probe_reg_req,
+  output logic        probe_st_ready,
+  output logic        probe_queue_high,
+  output logic        probe_ring_take,
+  output logic        probe_scan_data
 );
 
   cheju_top dut (.*);
@@ -67,5 +79,16 @@ module tb_top
   assign trace_outcome   = dut.u_arbiter.trace_outcome;
   assign dec_clk_out     = dut.dec_clk;
   assign dec_in_reset    = dut.pipe_rst_dec;
+
+  assign probe_rx_rst       = dut.rx_rst;
+  assign probe_tx_rst       = dut.tx_rst;
+  assign probe_mem_rst      = dut.mem_rst;
+  assign probe_pipe_mem_rst = dut.pipe_rst_mem;
+  assign probe_host_rst     = dut.host_rst;
+  assign probe_reg_req      = dut.reg_req;
+  assign probe_st_ready     = dut.st_ready;
+  assign probe_queue_high   = dut.seg_queue_high_dec;
+  assign probe_ring_take    = dut.mem_wdata_take;
+  assign probe_scan_data    = dut.scan_wr && dut.scan_wr_entry[63:61] == 3'd0;
 
 endmodule

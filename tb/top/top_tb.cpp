@@ -7,6 +7,7 @@
 
 #include "Vtb_top.h"
 #include "host_model.h"
+#include "mdio_phy.h"
 #include "rgmii.h"
 #include "sdram_model.h"
 #include "tb_sim.h"
@@ -16,6 +17,14 @@
 #endif
 
 using tb::fmt;
+
+// A flattened netlist keeps no internal nets, so there the probes read
+// their idle values and the checks built on them are not made
+#ifdef GATE_LEVEL
+#define PROBE(name, idle) (idle)
+#else
+#define PROBE(name, idle) (dut->name)
+#endif
 
 // ----------------------------------------------------------------------------
 // Scenario file
@@ -40,6 +49,8 @@ struct Scenario {
   std::vector<uint32_t> events_any;
   std::vector<std::string> trace;
   std::vector<std::tuple<uint32_t, uint32_t, std::string>> counters;
+  std::vector<std::tuple<uint32_t, uint32_t, std::string>> counter_limits;   // read value at most
+  std::vector<std::pair<uint32_t, uint32_t>> phy_regs;                        // PHY register, value at the end
 
   double num(const std::string& k, double d) const {
     auto it = settings.find(k);
@@ -80,6 +91,11 @@ static bool load(const std::string& path, Scenario& s, std::string& why) {
     else if (k == "expect_trace") s.trace.push_back(line.substr(13));
     else if (k == "expect_counter")
       s.counters.push_back({uint32_t(std::stoul(w.at(1), nullptr, 16)), uint32_t(std::stoul(w.at(2))), w.size() > 3 ? w[3] : ""});
+    else if (k == "expect_counter_max")
+      s.counter_limits.push_back({uint32_t(std::stoul(w.at(1), nullptr, 16)), uint32_t(std::stoul(w.at(2))),
+                                  w.size() > 3 ? w[3] : ""});
+    else if (k == "expect_phy_reg")
+      s.phy_regs.push_back({uint32_t(std::stoul(w.at(1))), uint32_t(std::stoul(w.at(2), nullptr, 16))});
     else if (k == "end") ended = true;
     else s.actions.push_back(w);
   }
@@ -114,6 +130,9 @@ struct Bench {
   tb::RgmiiDriver rgmii;
   tb::RgmiiMonitor txmon;
   tb::HostModel host;
+  tb::MdioPhy phy;
+  tb::CaseErrors mdio_err;
+  int mdio_frames_expected = 0;
 
   // Host-side checking
   std::deque<RegCmd> regs;
@@ -146,6 +165,46 @@ struct Bench {
   bool verbose = std::getenv("TOP_TB_VERBOSE") != nullptr;
   double background_period_us = 0, next_background_ps = 0;
 
+  // Link partner: a PAUSE frame from the card holds its next frame
+  bool honor_pause = false;
+  double partner_paused_until = 0;
+  size_t tx_frames_seen = 0;
+  std::vector<std::pair<double, uint32_t>> pause_log;   // time, quanta
+
+  // Host that stops reading for a while
+  double host_hold_until = 0;
+
+  // PAUSE requests (led[2]) and the segment queue mark at each rise
+  bool pause_led = false;
+  std::vector<std::pair<double, bool>> pause_rises;
+  double pause_high_ps = 0, pause_rise_ps = 0;
+
+  // Link-down events against the last receive edge before each pull
+  std::vector<double> link_down_delays_us;
+  int cable_pulls = 0;
+
+  // Longest run of mem_clk cycles in which the DMA refused framing's entries
+  uint64_t stage_stall = 0, stage_stall_max = 0;
+
+  // Ring words handed to the SDRAM controller against data words copied to
+  // the scanner, both counted from the last pipeline reset
+  uint64_t ring_words = 0, scan_words = 0;
+  std::string order_why;
+
+  // Domain resets: rx, tx, mem, dec, host. The end of each reset, the first
+  // register request after it (mem, dec, tx) and a line held until it
+  bool reset_level[5] = {true, true, true, true, true};
+  double reset_end_ps[5] = {0, 0, 0, 0, 0};
+  bool request_seen[5] = {true, true, true, true, true};
+  int resets_seen[5] = {0, 0, 0, 0, 0};
+  double reset_start_ps[5] = {0, 0, 0, 0, 0};
+  struct TxReset { double start_ps, end_ps; bool pause_requested; };
+  std::vector<TxReset> tx_resets;
+  std::vector<std::string> reset_notes;
+  int line_hold_domain = -1;
+  double line_release_ps = -1;
+  bool line_first_symbol_pending = false;
+
   Bench(Scenario& s, uint64_t seed)
       : sc(s), ctx(new VerilatedContext), dut(nullptr), rng(seed),
         osc("osc", 25.0, 150, 60, 200),
@@ -164,6 +223,13 @@ struct Bench {
     host.rd_stall = s.num("rd_stall", 0.2);
     sdram.t.board_ns = s.num("board_ns", 4.5);
     background_period_us = s.num("background_reads", 25);
+    honor_pause = s.num("honor_pause", 0) != 0;
+    phy.err = &mdio_err;
+    // Stale words that a read of unwritten ring space would return
+    if (s.num("sdram_fill", 0)) {
+      tb::Rng fill(seed * 13 + 5);
+      for (auto& w : sdram.mem) w = uint32_t(fill.next());
+    }
   }
 
   ~Bench() {
@@ -255,7 +321,17 @@ struct Bench {
       return;
     }
     // Fixed packets; a loose object may end early with any OBJECT_END
-    if (o.loose && p.type == tb::PK_OBJECT_END && p.word(0) == o.id) { cur = -1; return; }
+    // A loose object may end early, with the status the reset leads to
+    if (o.loose && p.type == tb::PK_OBJECT_END && p.word(0) == o.id &&
+        (cur_item >= o.packets.size() || o.packets[cur_item].type != tb::PK_OBJECT_END)) {
+      int want = int(sc.num("cut_status", -1));
+      if (want == -2) err.add(fmt("object %08x cut by the reset ended with status 0x%02x, expected no OBJECT_END",
+                                  o.id, p.word(1)));
+      else if (want >= 0 && int(p.word(1)) != want)
+        err.add(fmt("object %08x cut by the reset ended with status 0x%02x, expected 0x%02x", o.id, p.word(1), want));
+      cur = -1;
+      return;
+    }
     if (want.type != p.type || want.payload != p.payload) {
       std::string got, exp;
       for (size_t i = 0; i + 3 < p.payload.size(); i += 4) got += fmt(" %08x", p.word(int(i / 4)));
@@ -287,8 +363,10 @@ struct Bench {
         events.push_back({p.word(0) & 0xFF, p.word(1)});
         event_times.push_back(sched.now_ps);
         if ((p.word(0) & 0xFF) == 0x01 && link_lost_ps >= 0) {
-          double us = (sched.now_ps - last_rx_edge_ps) / 1e6;
-          if (us > 10.0) err.add(fmt("link-down event %.2f us after the last receive edge", us));
+          double us = (sched.now_ps - link_lost_ps) / 1e6;
+          link_down_delays_us.push_back(us);
+          std::printf("  link-down event %.2f us after the last receive edge\n", us);
+          link_lost_ps = -1;
         }
         if ((p.word(0) & 0xFF) == 0x03) { abandon("a flush"); resync = true; }
       } else on_object_packet(p);
@@ -324,6 +402,8 @@ struct Bench {
     uint32_t tr_out = dut->trace_outcome;
     uint8_t txd = dut->rgmii_txd;
     bool txctl = dut->rgmii_tx_ctl;
+    bool ring_take = PROBE(probe_ring_take, 0), scan_data = PROBE(probe_scan_data, 0);
+    bool pipe_mem_rst = PROBE(probe_pipe_mem_rst, 0);
 
     auto rising = sched.advance(falling);
     auto is = [](std::vector<tb::Clock*>& v, tb::Clock* c) {
@@ -339,9 +419,23 @@ struct Bench {
     if (f_mem)
       sdram.edge(sched.now_ps, mem.period_ps, sd_cke, sd_cs, sd_ras, sd_cas, sd_we, sd_ba, sd_a, sd_dqm, sd_dq,
                  sd_drv);
-    if (r_mem) drive_dq();
+    if (r_mem) {
+      drive_dq();
+      if (pipe_mem_rst) {
+        ring_words = scan_words = 0;
+      } else {
+        ring_words += ring_take;
+        scan_words += scan_data;
+        if (scan_words > ring_words && order_why.empty())
+          order_why = fmt("data word %llu went to the scanner with %llu ring words handed to the SDRAM, at %.3f us",
+                          (unsigned long long)scan_words, (unsigned long long)ring_words, sched.now_ps / 1e6);
+      }
+      stage_stall = PROBE(probe_st_ready, 1) ? 0 : stage_stall + 1;
+      if (stage_stall > stage_stall_max) stage_stall_max = stage_stall;
+    }
     if (r_host && !host_in_reset) host.before_edge(h_rxf, h_txe, h_data, h_drv, false);
     if (r_dec && tr_valid) record_trace(tr_seq, tr_lane, tr_start, tr_obj, tr_out);
+    txmon.now_ps = sched.now_ps;
     if (f_tx) txmon.before_falling(txd, txctl);
     if (r_tx) txmon.before_rising(txd);
     if (r_rxc || f_rxc) last_rx_edge_ps = sched.now_ps;
@@ -390,6 +484,7 @@ struct Bench {
       dut->rgmii_rxd = rxd;
       dut->rgmii_rx_ctl = ctl;
     }
+    dut->phy_mdio = phy.pins(sched.now_ps, dut->phy_mdc, dut->phy_mdio__en & 1, dut->phy_mdio__out & 1);
     dut->eval();
   }
 
@@ -421,15 +516,78 @@ struct Bench {
     return false;
   }
 
+  // A PAUSE frame sets the partner's pause time, 512 ns a quantum at 1 Gb/s
+  void on_tx_frame(const std::vector<uint8_t>& f) {
+    if (f.size() != 72 || f[7] != 0xD5) return;
+    const uint8_t* body = f.data() + 8;
+    if (body[12] != 0x88 || body[13] != 0x08 || body[14] != 0x00 || body[15] != 0x01) return;
+    uint32_t fcs = body[60] | body[61] << 8 | body[62] << 16 | uint32_t(body[63]) << 24;
+    if (tb::crc32_update(0, body, 60) != fcs) return;
+    uint32_t quanta = uint32_t(body[16]) << 8 | body[17];
+    pause_log.push_back({sched.now_ps, quanta});
+    partner_paused_until = sched.now_ps + quanta * 512e3;
+  }
+
+  // Reset ends, the first register request after each, and the line
+  // released at the end of the chosen domain's reset
+  void watch_resets() {
+    static const char* names[5] = {"rx", "tx", "mem", "dec", "host"};
+    static const double periods[5] = {8000, 8000, 7500, 11111, 10000};
+    bool now[5] = {bool(PROBE(probe_rx_rst, 0)), bool(PROBE(probe_tx_rst, 0)), bool(PROBE(probe_mem_rst, 0)),
+                   bool(dut->dec_in_reset), bool(PROBE(probe_host_rst, 0))};
+    for (int d = 0; d < 5; d++) {
+      if (!reset_level[d] && now[d]) reset_start_ps[d] = sched.now_ps;
+      if (d == 1 && reset_level[d] && !now[d] && resets_seen[d] > 0)
+        tx_resets.push_back({reset_start_ps[d], sched.now_ps, bool((dut->led >> 2) & 1)});
+      if (reset_level[d] && !now[d]) {
+        reset_end_ps[d] = sched.now_ps;
+        request_seen[d] = resets_seen[d]++ == 0;
+        if (line_hold_domain == d) {
+          line_hold_domain = -1;
+          line_release_ps = sched.now_ps;
+          line_first_symbol_pending = true;
+        }
+      }
+      reset_level[d] = now[d];
+    }
+    // reg_req bits are mem, dec, tx
+    static const int request_domain[3] = {2, 3, 1};
+    for (int k = 0; k < 3; k++) {
+      int d = request_domain[k];
+      if (!request_seen[d] && ((PROBE(probe_reg_req, 0) >> k) & 1)) {
+        request_seen[d] = true;
+        double cycles = (sched.now_ps - reset_end_ps[d]) / periods[d];
+        reset_notes.push_back(fmt("first %s register request %.1f cycles after its reset ended", names[d], cycles));
+      }
+    }
+    if (line_first_symbol_pending && dut->rgmii_rx_ctl) {
+      line_first_symbol_pending = false;
+      reset_notes.push_back(fmt("first frame nibble %.1f rx_clk cycles after the reset ended",
+                                (sched.now_ps - line_release_ps) / 8000.0));
+    }
+  }
+
   // Background work done every step
   void tick() {
     step();
+    while (tx_frames_seen < txmon.frames.size()) on_tx_frame(txmon.frames[tx_frames_seen++]);
+    rgmii.hold = (honor_pause && sched.now_ps < partner_paused_until) || line_hold_domain >= 0;
+    watch_resets();
+    host.receiving_enabled = sched.now_ps >= host_hold_until;
+    bool led = (dut->led >> 2) & 1;
+    if (led && !pause_led) {
+      pause_rises.push_back({sched.now_ps, bool(PROBE(probe_queue_high, 0))});
+      pause_rise_ps = sched.now_ps;
+    }
+    if (!led && pause_led) pause_high_ps += sched.now_ps - pause_rise_ps;
+    pause_led = led;
     if (progress_us > 0 && sched.now_ps >= next_progress_ps) {
       next_progress_ps = sched.now_ps + progress_us * 1e6;
       std::fprintf(stderr, "  at %.0f us: %llu output bytes, %llu packets\n", sched.now_ps / 1e6,
                    (unsigned long long)data_bytes_out, (unsigned long long)packets);
     }
-    if (sdram.initialized() && background_period_us > 0 && sched.now_ps >= next_background_ps && !host_in_reset) {
+    if (sdram.initialized() && background_period_us > 0 && sched.now_ps >= next_background_ps && !host_in_reset &&
+        host.receiving_enabled) {
       next_background_ps = sched.now_ps + background_period_us * 1e6 * (0.5 + rng.below(100) / 100.0);
       bool id = rng.chance(0.5);
       if (regs.size() < 2) command(1, id ? 0x0000 : 0x0004, 0, 0, true, id ? 0x43484A31 : 0x00010000);
@@ -481,6 +639,39 @@ static bool wait_response(Bench& b, double max_us) {
 // Line idle after the receive clock returns, before the next frame
 static double sc_hold_us(Bench& b) { return b.sc.num("relink_hold_us", 15); }
 
+// ---- PHY management through MDIO_COMMAND and MDIO_STATUS ----
+static uint32_t read_register(Bench& b, uint32_t addr, uint32_t* status = nullptr) {
+  size_t from = b.reg_log.size();
+  b.command(1, addr, 0, -1, false, 0);
+  wait_response(b, 200);
+  // Background reads may be answered in between
+  for (size_t i = b.reg_log.size(); i-- > from;)
+    if (b.reg_log[i].addr == addr) {
+      if (status) *status = b.reg_log[i].got_status;
+      return b.reg_log[i].got_data;
+    }
+  b.mdio_err.add(fmt("no answer to the read of 0x%04x", addr));
+  return 0;
+}
+
+// Starts a frame, checks BUSY in the next access, and waits for its end
+static uint32_t mdio_frame(Bench& b, bool write, uint32_t phy, uint32_t reg, uint32_t data) {
+  uint32_t command = (write ? 1u << 26 : 0) | (phy & 31) << 21 | (reg & 31) << 16 | (data & 0xFFFF);
+  b.command(2, 0x1028, command, 0, false, 0);
+  wait_response(b, 200);
+  b.mdio_frames_expected++;
+  uint32_t st = read_register(b, 0x102C);
+  if (!(st >> 31)) b.mdio_err.add(fmt("BUSY not set in the access after the command write (MDIO_STATUS 0x%08x)", st));
+  uint32_t back = read_register(b, 0x1028);
+  if (back != command) b.mdio_err.add(fmt("MDIO_COMMAND reads 0x%08x, written 0x%08x", back, command));
+  for (int tries = 0; tries < 200 && (st >> 31); tries++) {
+    b.run_us(1);
+    st = read_register(b, 0x102C);
+  }
+  if (st >> 31) b.mdio_err.add("BUSY still set 200 us after the command");
+  return st;
+}
+
 static void do_action(Bench& b, const std::vector<std::string>& a) {
   const std::string& k = a[0];
   if (k == "reg_read") {
@@ -519,6 +710,9 @@ static void do_action(Bench& b, const std::vector<std::string>& a) {
     b.rxc.stopped = true;
     b.cable_out = true;
     b.link_lost_ps = b.last_rx_edge_ps;
+    b.cable_pulls++;
+    // The link-down bound assumes a host that reads from the pull on
+    b.host_hold_until = 0;
     b.rgmii.cut_current_frame();
     b.run_us(std::stod(a[1]));
     b.cable_out = false;
@@ -568,6 +762,40 @@ static void do_action(Bench& b, const std::vector<std::string>& a) {
     // The first command goes at the first edge the card allows
     b.command(1, 0x0000, 0, 0, true, 0x43484A31);
     wait_response(b, 200);
+  } else if (k == "line_hold_until") {
+    // Frames wait from the next frame boundary until that domain's reset ends
+    static const std::map<std::string, int> domains = {{"rx", 0}, {"tx", 1}, {"mem", 2}, {"dec", 3}};
+    b.line_hold_domain = domains.at(a[1]);
+  } else if (k == "mdio_write") {
+    mdio_frame(b, true, hex(a[1]), hex(a[2]), hex(a[3]));
+  } else if (k == "mdio_read") {
+    // mdio_read PHYAD REGAD DATA|- NO_PHY
+    uint32_t st = mdio_frame(b, false, hex(a[1]), hex(a[2]), 0);
+    bool no_phy = (st >> 16) & 1;
+    if (int(no_phy) != std::stoi(a[4]))
+      b.mdio_err.add(fmt("read of PHY %s register %s: NO_PHY %d, expected %s", a[1].c_str(), a[2].c_str(),
+                         int(no_phy), a[4].c_str()));
+    if (a[3] != "-" && (st & 0xFFFF) != hex(a[3]))
+      b.mdio_err.add(fmt("read of PHY %s register %s: RDATA 0x%04x, expected 0x%s", a[1].c_str(), a[2].c_str(),
+                         st & 0xFFFF, a[3].c_str()));
+  } else if (k == "mdio_busy_write") {
+    // A second command while a frame is in progress is ignored and flagged
+    uint32_t first = (1u << 26) | (hex(a[1]) & 31) << 21 | (hex(a[2]) & 31) << 16 | (hex(a[3]) & 0xFFFF);
+    uint32_t second = (1u << 26) | (hex(a[1]) & 31) << 21 | (hex(a[2]) & 31) << 16 | (hex(a[4]) & 0xFFFF);
+    b.command(2, 0x1028, first, 0, false, 0);
+    b.command(2, 0x1028, second, 0, false, 0);
+    wait_response(b, 200);
+    b.mdio_frames_expected++;
+    uint32_t st = read_register(b, 0x102C);
+    if (!((st >> 17) & 1)) b.mdio_err.add(fmt("REJECTED not set by a write during a frame (MDIO_STATUS 0x%08x)", st));
+    if (read_register(b, 0x1028) != first) b.mdio_err.add("MDIO_COMMAND changed by a write during a frame");
+    for (int tries = 0; tries < 200 && (st >> 31); tries++) {
+      b.run_us(1);
+      st = read_register(b, 0x102C);
+    }
+  } else if (k == "host_hold") {
+    // The host stops reading; frames queued after this keep arriving
+    b.host_hold_until = b.sched.now_ps + std::stod(a[1]) * 1e6;
   } else if (k == "wait_status_clear") {
     uint32_t mask = hex(a[1]);
     for (int tries = 0; tries < 100; tries++) {
@@ -659,13 +887,92 @@ int main(int argc, char** argv) {
     score.result(base + ".counters", b.err.ok() && b.regs.empty(), b.err.ok() ? "no answer" : b.err.first);
   }
 
+  // Scanner copy only behind the ring writes
+#ifdef GATE_LEVEL
+  std::printf("  scanner copy order not checked on the netlist\n");
+#else
+  score.result(base + ".scan_order", b.order_why.empty(), b.order_why);
+#endif
+
+  // Link-down event within its bound of the last receive edge
+  if (b.cable_pulls > 0) {
+    std::string why;
+    double limit = sc.num("link_down_limit_us", 10.0);
+    if (b.link_down_delays_us.size() < size_t(b.cable_pulls))
+      why = fmt("%zu link-down events for %d cable pulls", b.link_down_delays_us.size(), b.cable_pulls);
+    for (double us : b.link_down_delays_us)
+      if (why.empty() && us > limit)
+        why = fmt("link-down event %.2f us after the last receive edge, limit %.1f us", us, limit);
+    score.result(base + ".link_down", why.empty(), why);
+  }
+
+  for (auto& n : b.reset_notes) std::printf("  %s\n", n.c_str());
+
+  // PHY management frames: timing, count and the PHY registers written
+  if (b.mdio_frames_expected > 0) {
+    std::string why = b.mdio_err.first;
+    if (why.empty() && int(b.phy.frames.size()) != b.mdio_frames_expected)
+      why = fmt("%zu management frames on the pins, %d commands", b.phy.frames.size(), b.mdio_frames_expected);
+    for (size_t i = 0; i < b.phy.frames.size(); i++) {
+      auto& f = b.phy.frames[i];
+      std::printf("  MDIO %s PHY %u register %u data 0x%04x at %.2f us\n", f.write ? "write" : "read", f.phy, f.reg,
+                  f.data, f.start_ps / 1e6);
+    }
+    if (b.phy.min_seen_period_ps < 1e17)
+      std::printf("  shortest MDC period %.1f ns (%.3f MHz)\n", b.phy.min_seen_period_ps / 1e3,
+                  1e6 / b.phy.min_seen_period_ps);
+    for (auto& c : sc.phy_regs)
+      if (why.empty() && b.phy.regs[c.first] != c.second)
+        why = fmt("PHY register %u holds 0x%04x, expected 0x%04x", c.first, b.phy.regs[c.first], c.second);
+    score.result(base + ".mdio", why.empty(), why);
+  }
+
+  // Counters with an upper bound, read in every scenario
+  if (!sc.counter_limits.empty()) {
+    b.background_period_us = 0;
+    wait_response(b, 200);
+    b.err = {};
+    b.reg_log.clear();
+    for (auto& c : sc.counter_limits) b.command(1, std::get<0>(c), 0, 0, false, 0);
+    wait_response(b, 500);
+    std::string why = b.err.ok() ? "" : b.err.first;
+    if (why.empty() && b.reg_log.size() != sc.counter_limits.size()) why = "no answer";
+    for (size_t i = 0; i < b.reg_log.size() && i < sc.counter_limits.size(); i++) {
+      auto& c = sc.counter_limits[i];
+      std::printf("  %s = %u (at most %u)\n", std::get<2>(c).c_str(), b.reg_log[i].got_data, std::get<1>(c));
+      if (why.empty() && b.reg_log[i].got_data > std::get<1>(c))
+        why = fmt("%s is %u, at most %u expected", std::get<2>(c).c_str(), b.reg_log[i].got_data, std::get<1>(c));
+    }
+    score.result(base + ".limits", why.empty(), why);
+  }
+
+  // PAUSE requests: the first one must come from the segment queue mark
+  if (b.pause_led) b.pause_high_ps += b.sched.now_ps - b.pause_rise_ps;
+  std::printf("  %zu PAUSE requests, %.1f us in force, %zu PAUSE frames taken by the partner\n", b.pause_rises.size(),
+              b.pause_high_ps / 1e6, b.pause_log.size());
+  if (sc.num("expect_queue_pause", 0)) {
+    std::string why;
+    if (b.pause_rises.empty()) why = "no PAUSE request";
+    else if (!b.pause_rises[0].second)
+      why = fmt("first PAUSE request at %.1f us without the segment queue mark", b.pause_rises[0].first / 1e6);
+    else std::printf("  first PAUSE request at %.1f us with the queue at 3/4\n", b.pause_rises[0].first / 1e6);
+    score.result(base + ".pause", why.empty(), why);
+  }
+
   // Frames the card sent: PAUSE frames only, each well formed
   {
     std::string tx_why;
     size_t pauses = 0;
     static const uint8_t head[] = {0x01, 0x80, 0xC2, 0x00, 0x00, 0x01, 0x02, 0x00, 0x00, 0x00, 0x00, 0x01,
                                    0x88, 0x08, 0x00, 0x01};
-    for (auto& f : b.txmon.frames) {
+    size_t cut = 0;
+    for (size_t i = 0; i < b.txmon.frames.size(); i++) {
+      auto& f = b.txmon.frames[i];
+      // A frame that a transmit reset overlapped may be cut short
+      bool overlapped = false;
+      for (auto& r : b.tx_resets)
+        overlapped |= b.txmon.spans[i].first <= r.end_ps && b.txmon.spans[i].second >= r.start_ps;
+      if (overlapped && f.size() != 72) { cut++; continue; }
       size_t k = 0;
       while (k < f.size() && f[k] == 0x55) k++;
       if (k != 7 || k >= f.size() || f[k] != 0xD5) { tx_why = "transmit frame without preamble and SFD"; break; }
@@ -678,7 +985,18 @@ int main(int argc, char** argv) {
       pauses++;
     }
     if (tx_why.empty() && sc.num("expect_pause", 0) && pauses == 0) tx_why = "no PAUSE frame sent";
-    std::printf("  %zu PAUSE frames sent\n", pauses);
+    // A request still in force when a transmit reset ends is sent again
+    for (auto& r : b.tx_resets) {
+      if (!r.pause_requested || !tx_why.empty()) continue;
+      double first = -1;
+      for (size_t i = 0; i < b.txmon.frames.size() && first < 0; i++)
+        if (b.txmon.spans[i].first >= r.end_ps && b.txmon.frames[i].size() == 72) first = b.txmon.spans[i].first;
+      if (first < 0) tx_why = "no PAUSE frame after the transmit reset ended";
+      else std::printf("  PAUSE frame %.2f us after the transmit reset ended\n", (first - r.end_ps) / 1e6);
+      if (first >= 0 && first - r.end_ps > sc.num("pause_resend_us", 2) * 1e6)
+        tx_why = fmt("PAUSE frame %.2f us after the transmit reset ended", (first - r.end_ps) / 1e6);
+    }
+    std::printf("  %zu PAUSE frames sent, %zu cut by a transmit reset\n", pauses, cut);
     score.result(base + ".transmit", tx_why.empty(), tx_why);
   }
 
@@ -701,6 +1019,7 @@ int main(int argc, char** argv) {
                 (unsigned long long)b.rgmii_payload_bytes, (unsigned long long)b.data_bytes_out, secs * 1e3);
   }
   double us = b.now_us();
+  std::printf("  longest DMA input stall %llu mem_clk cycles\n", (unsigned long long)b.stage_stall_max);
   std::printf("  %s: %.1f us simulated, %llu output bytes, %llu packets, %llu refreshes, max refresh gap %.2f us\n",
               sc.name.c_str(), us, (unsigned long long)b.data_bytes_out, (unsigned long long)b.packets,
               (unsigned long long)b.sdram.refreshes, b.sdram.max_refresh_gap_ps / 1e6);

@@ -1,0 +1,137 @@
+# ============================================================================
+# streams.py : crafted gzip objects for the review-table scenarios
+# ============================================================================
+
+import os
+import random
+import sys
+import zlib
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "tests", "gen"))
+import corpora  # noqa: E402
+import deflate_writer as dw  # noqa: E402
+
+
+def gz(data, level=6, mem=8):
+    engine = zlib.compressobj(level, zlib.DEFLATED, 31, mem)
+    return engine.compress(data) + engine.flush()
+
+
+TEXT_BYTES = 1 << 20
+_TEXT = []
+
+
+def text(size, seed):
+    """Text of the corpus generator. Building the generator is slow, so one
+    text of fixed length is made, and each seed takes its own slice of it;
+    a stream is then the same whichever scenarios are written with it."""
+    if size > TEXT_BYTES // 2:
+        raise ValueError("text of %d bytes asked, at most %d" % (size, TEXT_BYTES // 2))
+    if not _TEXT:
+        _TEXT.append(corpora.text_corpus(TEXT_BYTES, 1))
+    start = (seed * 104729) % (TEXT_BYTES - size)
+    return _TEXT[0][start:start + size]
+
+
+def header_bytes(seed, size=1500):
+    """The header of a valid dynamic block (BFINAL 0 to the last code
+    length), which the scanner accepts, without any symbol after it."""
+    tokens = dw.greedy_tokens(text(size * (seed % 7 + 2), 1)[-size:])
+    writer = dw.BitWriter()
+    dw.write_header(writer, 0, 2)
+    dw.write_table_header(writer, *dw.block_lengths(tokens))
+    return writer.getvalue()
+
+
+# ----------------------------------------------------------------------------
+# Objects
+# ----------------------------------------------------------------------------
+def false_run(count, spacing, seed=40):
+    """One stored block that carries count valid block headers spacing bytes
+    apart, then a short fixed block. Every header is a false segment inside
+    the object-start segment, so its head lane passes them all."""
+    rng = random.Random(seed)
+    headers = [header_bytes(seed + k) for k in range(4)]
+    payload = bytearray()
+    for k in range(count):
+        head = headers[k % len(headers)]
+        payload += rng.randbytes(spacing - len(head)) + head
+    payload += rng.randbytes(300)
+    writer = dw.BitWriter()
+    dw.stored_block(writer, bytes(payload), 0)
+    dw.fixed_block(writer, list(b"end of run"), 1)
+    return dw.gzip_member(writer.getvalue(), bytes(payload) + b"end of run")
+
+
+def false_run_blocks(count, spacing, seed=45):
+    """count stored blocks, each carrying one valid block header, so the
+    object-start lane passes one false segment at every stored block
+    header and the table entries are freed one by one."""
+    rng = random.Random(seed)
+    headers = [header_bytes(seed + k) for k in range(4)]
+    data = bytearray()
+    writer = dw.BitWriter()
+    for k in range(count):
+        head = headers[k % len(headers)]
+        part = rng.randbytes(40) + head + rng.randbytes(spacing - 40 - len(head))
+        dw.stored_block(writer, part, 0)
+        data += part
+    dw.fixed_block(writer, list(b"end of run"), 1)
+    return dw.gzip_member(writer.getvalue(), bytes(data) + b"end of run")
+
+
+def small_blocks(size, mem=3, seed=50):
+    """Text through zlib with a small memLevel, so that dynamic blocks of a
+    few hundred symbols follow each other and each start is a segment."""
+    return gz(text(size, seed), 6, mem)
+
+
+def mixed_targets(count, seed=80):
+    """Short dynamic blocks (true starts) each followed by a stored block
+    that carries one valid block header (a false start), about 150 to 400 bytes
+    apart, so lanes meet hits and passes close behind each other."""
+    rng = random.Random(seed)
+    headers = [header_bytes(seed + k) for k in range(4)]
+    data = text(count * 700, seed)
+    out = bytearray()
+    writer = dw.BitWriter()
+    for k in range(count):
+        part = data[k * 700:k * 700 + rng.randrange(300, 700)]
+        dw.dynamic_block(writer, dw.greedy_tokens(part), 0)
+        out += part
+        head = headers[k % len(headers)]
+        filler = rng.randbytes(rng.randrange(40, 100)) + head + rng.randbytes(rng.randrange(150, 260))
+        dw.stored_block(writer, filler, int(k == count - 1))
+        out += filler
+    return dw.gzip_member(writer.getvalue(), bytes(out))
+
+
+def gzip_inside(size, mem=4, seed=24):
+    """A gzip file stored inside gzip: its small dynamic blocks give valid
+    headers throughout stored blocks, so nearly every segment is false."""
+    return gz(gz(text(size, seed), 6, mem), 0)
+
+
+def late_error(count=40, size=1500, seed=60):
+    """A first block with a match 5,000 bytes back after 200 literals, so
+    commit ends the object at once, then count good dynamic blocks whose
+    starts the scanner still finds while the rest arrives."""
+    data = text(count * size + 200, seed)
+    writer = dw.BitWriter()
+    first = list(data[:200]) + [(20, 5000)] + list(data[200:260])
+    dw.dynamic_block(writer, first, 0)
+    for k in range(count):
+        part = data[200 + k * size:200 + (k + 1) * size]
+        dw.dynamic_block(writer, dw.greedy_tokens(part), int(k == count - 1))
+    return dw.gzip_member(writer.getvalue(), data)
+
+
+def small_objects(count, size, seed=70):
+    """count gzip objects of about size compressed bytes each."""
+    out = []
+    rng = random.Random(seed)
+    for k in range(count):
+        out.append(gz(text(int(size * 2.7), seed * 10007 + k), rng.choice([1, 6, 9])))
+    return out

@@ -52,6 +52,7 @@ The unit testbenches are listed below with what each checks.
 | `mac_rx_unit` | `tests/unit/mac/mac_tb.cpp` | staged objects, events and counters against the model's framing: lost and bad frames, filtered frames, idle timeout, cable pull |
 | `staging_dma` | `tests/unit/dma/dma_tb.cpp` | scanner copy with stream positions, ring contents, lane read bursts, ring level and PAUSE |
 | `sdram_ctrl` | `tests/unit/sdram/sdram_tb.cpp` | random reads and writes against the SDRAM model at board delays of 3.0, 4.5 and 6.0 ns |
+| `commit_arbiter` | `tests/unit/arb/arb_tb.cpp` | random timing against lane stand-ins, built at 16 table entries (`arb`) and with the package cut to 4 (`arb4`): segment trace and committed bytes against the sequential decode, no lane moving over a live segment start it was not given, no stall |
 
 ## 4. Top-level testbench
 
@@ -87,13 +88,43 @@ pins.
 | refresh | 8,192 per 64 ms, at most 8 postponed |
 | power-up wait | 200 us |
 
-For each scenario the testbench compares every host packet with the
-model's, data as one byte stream per object and every other packet word
-for word, the events in order, the segment trace line for line, and the
-framing counters at the end. A link-down event must reach the host within
-10 us of the last receive edge, and every frame the card transmits must be
-a well-formed PAUSE frame. The CI scenarios are written by
-`tb/scenarios/make_scenarios.py`.
+The link partner finishes the frame it is sending when a PAUSE frame with
+a good FCS arrives, and then starts no frame for the pause time (512 ns a
+quantum) or until a PAUSE frame of time 0, where a scenario sets
+`honor_pause`. The host can stop reading for a set time (`host_hold`), the
+line can be held until one domain's reset ends (`line_hold_until`), and
+`sdram_fill` starts the SDRAM with random words, so that a read of a ring
+word not yet written returns stale data. The PHY management model in
+`tb/models/mdio_phy.h` decodes clause 22 frames at each rising edge of
+`phy_mdc`, answers reads at PHY address 1 and checks the MDC period
+(400 ns), its high and low times (160 ns), the setup and hold of MDIO
+around the rising edge (10 ns) and that the card and the PHY never drive
+MDIO together (IEEE 802.3, Clause 22, subclause 22.2.4.5).
+
+For each scenario the testbench makes the checks below. The CI scenarios
+are written by `tb/scenarios/make_scenarios.py` and the streams crafted
+for them by `tb/scenarios/streams.py`.
+
+| Check | Passes when |
+|---|---|
+| `objects` | every host packet equals the model's, data as one byte stream per object and every other packet word for word, and every register answer is as expected |
+| `events` | the events equal the model's in order (strict scenarios), and every listed code occurs |
+| `trace` | the segment trace equals the model's line for line (strict scenarios) |
+| `counters` | the framing counters and `OBJECTS_ENDED` equal the model's at the end (strict scenarios) |
+| `scan_order` | no data word reaches the scanner copy before the ring word under it has been handed to the SDRAM controller, counted from the last pipeline reset |
+| `link_down` | every cable pull gives an `EVT_LINK_DOWN` within 10 us of the last receive edge |
+| `limits` | each counter named with an upper bound reads at most that value |
+| `pause` | the first PAUSE request comes with the segment queue at 3/4 |
+| `mdio` | the PHY sees one well-timed frame per command, `BUSY` is set in the access after the command, and the reads and PHY registers hold the expected values |
+| `transmit` | every frame the card sends is a well-formed PAUSE frame, except one cut by a transmit reset, and a PAUSE request still in force when a transmit reset ends is sent within 2 us |
+| `sdram` | every SDRAM command meets the part's timing and refresh |
+
+In the reset scenarios the objects in flight may be cut, so only a prefix
+of their packets is checked, and the objects before and after are checked
+in full. A cut object must end with `ST_FRAME_LOSS` after a receive reset
+and with no OBJECT_END after a pipeline reset. The testbench prints the time from the end of
+each reset to the first register request that reaches the domain, and to
+the first nibble of a frame held for it.
 
 | Scenario | Contents |
 |---|---|
@@ -109,11 +140,76 @@ a well-formed PAUSE frame. The CI scenarios are written by
 | `reset_host` | `host_rst_n` in mid-traffic, a command at the first edge after |
 | `registers_in_reset` | reads of domains held in reset |
 | `pause_frames` | low PAUSE thresholds, PAUSE frames on the transmit side |
+| `cable_pull_full_buffer` | host stopped and PAUSE ignored until framing stalls and the frame buffer is full, then a pull, and the host reading again from the pull |
+| `reset_rx_first_cycle`, `reset_mem_first_cycle`, `reset_dec_first_cycle` | that domain reset alone with the next object waiting on the line, whose first frame starts in the first receive cycle after the reset ends |
+| `reset_tx_pause` | a transmit reset while the card's PAUSE is requested |
+| `registers_keep_settings` | `MAC_ADDR_LO`, `MAC_ADDR_HI` and `OBJECT_TIMEOUT` read back after a reset of rx, tx, dec and mem alone and a host reset |
+| `mdio_management` | clause 22 write and reads, a read of a missing PHY, a command during a frame |
+| `pause_object_over_threshold` | ring-level PAUSE with objects that have no segment after their start |
+| `seg_*`, `lane_read_at_frontier`, `dma_scan_after_write`, `ring_backlog_stored`, `stored_gzip_inside`, `host_stall_small_objects`, `pause_hold_timeout` | the review-table cases (Section 4.1) |
 
-In the reset scenarios the objects in flight may be cut, so only a prefix
-of their packets is checked. The objects before and after are checked in
-full. `--long` adds one rate run per large corpus in `build/cases/` and
-prints the achieved input and output rates.
+`--long` adds one rate run per large corpus in `build/cases/`, which
+prints the achieved input and output rates, and `host_stall_small_objects_20ms`,
+which holds the host for the full 20 ms (2,600 objects). Scenario names
+given to `tb/run_top.sh` are the only ones written and run.
+
+### 4.1 Review-table tests
+
+Every finding of `doc/design_review.rst` whose fix a testbench can show
+has a test. The scenarios build their streams as follows.
+
+| Test | Findings | Mechanism |
+|---|---|---|
+| `seg_false_run_table_full` | M1 | 40 stored blocks of 300 bytes, each carrying one valid block header, `SEG_MIN` 128: the object-start lane passes 40 false segments, so the table wraps |
+| `seg_false_run_one_block` | none (new) | the same 40 headers inside one stored block |
+| `seg_queued_at_object_end`, `seg_queue_first_entry` | M2, M8 | blocks of a few hundred symbols at `SEG_MIN` 128 with the host stopped, so the table fills and segments queue while the object ends |
+| `seg_pass_squash_race`, `seg_squash_on_assign`, `seg_adjacent_targets` | M3, M10, M7, M9 | short dynamic blocks (true starts) alternating with stored blocks that carry one header (false starts), 150 to 400 bytes apart |
+| `seg_error_late_segments` | M4 | a match 5,000 bytes back in the first block, then 40 good dynamic blocks still arriving |
+| `lane_read_at_frontier`, `dma_scan_after_write` | M5, M6 | stored and dynamic objects at line rate with stale SDRAM words, lanes right behind the frontier |
+| `ring_backlog_stored` | B3 | host stopped for 1.5 ms while gzip-inside-gzip and stored-heavy objects arrive at `SEG_MIN` 256, then read at full rate |
+| `stored_gzip_inside` | B4 | two 114 KB gzip files stored inside gzip after an 800 us host stop, `READ_BYTES` at most twice the input |
+| `host_stall_small_objects` | S1 | 420 objects of about 1 KB with the host stopped for 3 ms and the partner obeying PAUSE |
+| `pause_hold_timeout` | S2 | `OBJECT_TIMEOUT` 4,000 cycles (30 us), PAUSE at 12 KB of ring, host stopped 300 us |
+| `cable_pull_full_buffer` | D1 | as in the table above |
+| unit tests `arb`, `arb4` | M1 to M4, M7, M10 | lane stand-ins that test for hits and passes at every field, random lane, scanner and commit rates |
+
+Every review stream is checked to give no scan gap in the model, whose
+scanner queue is shallower than the RTL's.
+
+### 4.2 Runs with a fix taken out
+
+Each test was run once on a copy of the RTL with its fix removed, as
+listed below. The copies were made under `/tmp` from the working tree on
+2026-12-21 at 00:15 UTC and are not kept. A test that already fails on the present RTL
+shows nothing here, and its row says so.
+
+| Finding | Fix taken out | Test | First failing line |
+|---|---|---|---|
+| M1 | free slot replaced by slot `seq mod 16` | `seg_false_run_table_full` | trace line 16: '(none)', expected 'seg 16 ... start 39480 kind S pass' |
+| M1 | as above | `arb4` | every group stalls in run 0 |
+| M2 | limit is the object end even with a segment of the object queued | `arb4` | dense_slow_commit run 3: 'seg 18 start 352 S drop', expected 'pass' |
+| M2 | as above | `seg_queued_at_object_end`, `arb` | passed (16 entries and 8 lanes cannot reach the case) |
+| M3 | a squash of the presented target moves its open search on by one | `seg_pass_squash_race` | trace line 2: 'seg 2 ... start 5240 kind S pass', expected 'hit' |
+| M3 | as above | `arb`, `arb4` | dense_slow_commit run 0: 'seg 4 start 312 S drop', expected 'hit' |
+| M4 | no drop of segments that arrive after the object's end | `seg_error_late_segments` | packet type 1 outside any object |
+| M4 | as above | `arb` | errors run 6: literal outside an object |
+| M5 | a burst that straddles the limit is read | `lane_read_at_frontier` | object 5c413b01: data byte 2953 is 0x6b, expected 0xd5 |
+| M6 | data words go to the scanner copy before their ring write | `dma_scan_after_write` | scan_order: data word 1 went to the scanner with 0 ring words handed to the SDRAM |
+| M7 | one register stage on the targets toward the lanes | `arb` | dense_slow_commit run 0: trace line 17: 'seg 2 start 136 S pass', expected 'seg 17 start 728 S pass' |
+| M7 | as above | `seg_adjacent_targets` | passed |
+| M8 | the limits see the first queued start a cycle late | `seg_queue_first_entry`, `seg_queued_at_object_end`, `arb`, `arb4` | passed, not shown |
+| M9 | the lane resumes 3 cycles after a pass whatever the target | `seg_adjacent_targets` | trace line 2: 'seg 1 ... start 2960 kind S pass', expected 'seg 2 ... start 5000 kind S hit' |
+| M10 | assignment without the check that the entry is still live | `arb` | dense_slow_commit run 5: stalled after 400,064 cycles |
+| M10 | as above | `seg_squash_on_assign`, `seg_pass_squash_race` | passed |
+| B3 | ring writes only when no lane read waits | `ring_backlog_stored` | object 5c66d405: data byte 31149 is 0x00, expected 0x6d (`RX_FRAMES` short) |
+| B4 | as for B3 | `stored_gzip_inside` | object 5c806602: data byte 13341 is 0x00, expected 0x40 |
+| S1 | none | `host_stall_small_objects` | fails on the present RTL (listed miss) |
+| S2 | timeout counter not held during PAUSE | `pause_hold_timeout` | object 5c1d4a01 ends with status 0x01 after 0xaf12 bytes |
+| D1 | none | `cable_pull_full_buffer` | fails on the present RTL (listed miss) |
+
+The lane's own fix for B4 (no fetch past the stop point) was also taken
+out alone, and `READ_BYTES` did not change (115,328 bytes both ways on the
+earlier 46 KB object), so that fix is not shown by any test.
 
 ## 5. Netlist runs
 
@@ -139,6 +235,53 @@ a constraint row. A row is caught when a test that passes on the
 unchanged copy fails on the changed one.
 
 ## 7. Results
+
+### 7.1 Review-table, reset, link-loss and MDIO tests
+
+The suites were run on 2026-12-20 and 2026-12-21 (UTC) on the working tree
+of commit `84980b1` with the tests of Section 4.1 added and no change to
+the RTL. Every failure is a listed miss. `make ci` was run before the
+crafted streams were last changed (to slices of one shared text), and the
+top-level run and the runs of Section 4.2 after that change.
+
+| Run | Command | Time | Result |
+|---|---|---|---|
+| top-level scenarios | `tb/run_top.sh` (four at a time) | 00:12 (2026-12-21), 1 min 36 s | 233 passed, 19 listed misses, 0 failed |
+| unit testbenches | `tb/run_unit.sh` | 23:27, 4 min 40 s | 378 passed, 5 listed misses, 0 failed |
+| continuous integration | `make ci` from an empty `build/` | 23:38, 16 min 57 s | every stage passed, 4 of 4 planted bugs caught |
+
+The figures below come from the same top-level run.
+
+| Figure | Scenario | Value |
+|---|---|---|
+| `EVT_LINK_DOWN` after the last receive edge, frame buffer nearly empty | `cable_pull` | 3.62 us |
+| `EVT_LINK_DOWN` after the last receive edge, frame buffer full (29 frames dropped) | `cable_pull_full_buffer` | 90.31 us, limit 10 us |
+| first frame nibble after a receive reset ends | `reset_rx_first_cycle` | 0.5 `rx_clk` cycles |
+| first register request at the domain after a `DOMAIN_RESET` release, with the probe sent right behind it | `reset_*_first_cycle`, `reset_tx` | mem 52, dec 35, tx 50 cycles of that domain |
+| PAUSE frame after a transmit reset ends with the request in force | `reset_tx_pause` | 0.06 us |
+| lane reads for 227 KB of gzip stored inside gzip | `stored_gzip_inside` | 342,208 bytes (1.51 times the input) |
+
+A register access cannot reach a domain in the first cycle after its reset
+ends, because the bridge answers status 1 until the synchronized reset
+state clears in `host_clk`, so the access arrives 35 to 52 domain cycles
+after the release and is served with status 0.
+
+The new tests found the faults below in the present RTL. Each stays in as a
+listed miss.
+
+| Test | Fault |
+|---|---|
+| `seg_false_run_one_block` (also seen in an earlier run of a gzip file stored inside gzip at `SEG_MIN` 1 KB) | a lane tests for passes only at block headers, so one block holding more than 15 segment starts leaves the 17th queued, and the head lane waits at its start for ever |
+| `host_stall_small_objects` | the arbiter holds at most 16 objects (a 4-bit tag), so small objects stall the scanner with the queue empty, no PAUSE is sent and frames are dropped |
+| `arb`, `arb4` | a target search restarts for the same lane in the cycle its result is applied, because `l_pending` clears a cycle late; its end clears a `tgt_next` given meanwhile and presents the passed target again, and the lane holds for ever |
+| `pause_object_over_threshold` | the ring is released only at segment starts, so an object with none after its start keeps the ring level above `PAUSE_OFF` once it passes `PAUSE_ON`, and the card pauses its sender for ever (12 MB at the default settings) |
+| `reset_mem_first_cycle`, `reset_dec_first_cycle` | a first frame that starts right after a pipeline reset ends is lost while the receive logic still holds its copy of that reset, and the rest of its object is discarded silently by framing rule 7 |
+| `reset_rx_first_cycle` | no `EVT_LINK_UP` when a receive reset ends |
+| `registers_keep_settings` | `MAC_ADDR_LO`, `MAC_ADDR_HI` and `OBJECT_TIMEOUT` take the pipeline reset |
+| `cable_pull_full_buffer` | `EVT_LINK_DOWN` waits for the drain (row D1), and a frame sent 60 us after the clock returns is lost |
+| `mdio_management` | no MDIO registers |
+
+### 7.2 Earlier runs
 
 The runs below were made on 2026-12-20 on the tree as it stood at the time
 given. Every failing test stays in the suites.
