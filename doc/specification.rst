@@ -41,7 +41,7 @@ lane, whose staging is sized by the rate (Section 8.2).
 Unit                      Count  Domain  LUTs        EBR      Contents
 ========================  =====  ======  ==========  =======  =======================================================================
 Decode lane               8      dec     3,400 each  17 each  bit reader, header and trailer parse, table build, symbol loop, staging
-Block-start scanner       1      dec     2,400       2        prefilter at 16 bit positions a cycle, two validators, candidate queue
+Block-start scanner       1      dec     2,400       2        prefilter at 16 bit positions a cycle, setup unit, two decoder threads, queue
 Window and copy crossbar  1      dec     3,600       16       32 KB window as 16 banks of 2,048 x 9, copy engine, output packing
 Commit arbiter            1      dec     2,200       2        segment table and queue, assignment, targets and limits, commit
 RGMII MAC and framing     1      rx, tx  2,800       6        RGMII cells, FCS, 12 KB frame buffer, framing, PAUSE transmit
@@ -355,23 +355,14 @@ The slot number of an entry (0 to 15) is only a tag. It is carried by
 ``tgt_slot`` and by the ``CTL_HIT`` and ``CTL_PASS`` payloads, and it is not
 derived from the sequence number (Section 4.2). Object ids, ends and statuses
 are held beside the table in a small object register set, one per object that
-has entries in the table.
+has entries in the table. Objects start, end and are released in order, so
+the live objects are a run of tags that ends at the current one.
 
-A queue word is ``{type[35:34], flag[33:32], value[31:0]}``. The following
-table gives the word types. An object start or end takes two words, so the
-queue holds at least 512 events.
-
-====  ============  ========  ======================================
-Type  Word          flag      value
-====  ============  ========  ======================================
-0     segment       0         start bit position
-1     object start  [0] zlib  start bit position, then a type 3 word
-2     object end    0         end bit position, then a type 3 word
-3     extension     0         object id, or status in [7:0]
-====  ============  ========  ======================================
-
-The queue output ``seg_queue_high`` is asserted while the queue holds 768
-words or more.
+A queue word is ``{object[35:32], start[31:0]}``, one word for each segment.
+A word whose object differs from the word before it is an object start.
+Object ids, ends and statuses never enter the queue. The queue output
+``seg_queue_high`` is asserted while the block RAM part of the queue holds
+768 words or more, which leaves out at most three words held in registers.
 
 3.7 Commit commands and output queue entries
 --------------------------------------------
@@ -419,27 +410,41 @@ dropped on arrival (Section 4.5).
 -----------
 
 The scanner reads the scanner copy of the stream at up to 16 bit positions
-(2 bytes) a cycle and never holds the DMA below 180 MB/s. At each bit
-position p inside an object, its prefilter accepts when BTYPE (bits p+1 and
-p+2) is 2, HLIT (5 bits from p+3) and HDIST (5 bits from p+8) are at most 29,
-and the HCLEN+4 code length code lengths (3 bits each from p+17) form a
-complete code, so that the sum of 2^(7-L) over the nonzero lengths L is 128.
-All these bits must lie before the object end. BFINAL can take either value. The
-fields are those of the DEFLATE Compressed Data Format Specification version
-1.3, section 3.2.7.
+(2 bytes) a cycle and never holds the DMA below 180 MB/s. A bit position p
+inside an object is a candidate when BTYPE (bits p+1 and p+2) is 2, HLIT (5
+bits from p+3) and HDIST (5 bits from p+8) are at most 29, the HCLEN+4 code
+length code lengths (3 bits each from p+17) form a complete code, so that the
+sum of 2^(7-L) over the nonzero lengths L is 128, and all these bits lie
+before the object end. BFINAL can take either value. The fields are those of
+the DEFLATE Compressed Data Format Specification version 1.3, section 3.2.7.
+A candidate is validated when, decoding the HLIT+257 literal/length and
+HDIST+1 distance code lengths, no repeat code 16 starts the list, no repeat
+overruns the list, the literal/length code is complete, the distance code is
+complete or is a single code of length 1, symbol 256 has a nonzero length and
+all bits lie before the object end.
 
-Two validators take accepted positions in turn. A validator decodes the
-HLIT+257 literal/length and HDIST+1 distance code lengths and accepts only
-when no repeat code 16 starts the list, no repeat overruns the list, the
-literal/length code is complete, the distance code is complete or is a single
-code of length 1, symbol 256 has a nonzero length and all bits lie before
-the object end. It rejects as soon as a running Kraft sum exceeds one, or as
-soon as the literal/length code can no longer be completed by the lengths
-still to come, which are necessary conditions for acceptance and change no
-verdict. Results are used in candidate order. When both validators are busy
-and the 32-entry candidate queue is full, a prefilter pass is dropped and
-counted as a scan gap (register ``SCAN_GAPS``). A missed candidate costs only
-parallelism.
+The prefilter tests 16 positions a cycle. It checks BTYPE, HLIT and HDIST,
+and it compares the code-length Kraft sum with 128 modulo 256, from running
+sums along the stream, without the end test. Its passes are counted in
+``PREFILTER_PASSES`` and enter a 32-entry candidate queue in stream order,
+which keeps two entries for object markers.
+
+A setup unit takes queued passes in order. It reads HLIT, HDIST, HCLEN and
+the code length code lengths from the 4 KB stream buffer, rejects a code
+length code whose exact Kraft sum is not 128, and assigns the canonical codes,
+one symbol a cycle. It hands the tables to one of two decoder threads, which
+share one decoder and each decode one code length symbol every two cycles. A
+thread rejects as soon as a running Kraft sum exceeds one, or as soon as the
+literal/length code can no longer be completed by the lengths still to come,
+which are necessary conditions for acceptance and change no verdict. A header
+that crosses the object end is rejected at its first symbol. Accepted
+candidates are counted in ``VALIDATED``. Results are used in candidate
+order.
+
+A pass that finds 30 queue entries taken is dropped and counted as a scan gap
+(register ``SCAN_GAPS``), and so is a candidate whose setup or thread would
+read a word that the input has overwritten, more than 4,064 bytes behind it. A
+missed candidate costs only parallelism.
 
 Every object start is a segment (``EV_OBJ_START``, at the object's first bit).
 A validated candidate at bit position p becomes a segment (``EV_SEGMENT``)
@@ -457,14 +462,21 @@ no such event will follow. F does not decrease.
 -----------------------------
 
 Segments are numbered n = 0, 1, 2 and so on from reset, and segment n is
-always decoded by lane n mod 8. A segment enters the register table when an
-entry is free and no older segment waits in the queue, and it is assigned to
-its lane when the lane is idle. Two segments of one lane can be in the table
-at once, and the older is always assigned first. A lane is idle after reset,
-after its terminal token has been consumed by commit, and from the cycle
-after a squash. A segment that commit squashes in a cycle is not assigned
-in that cycle. The lane generation (4 bits) increments at each assignment
-and each squash.
+always decoded by lane n mod 8. Every segment enters the queue, and the
+oldest queued segment moves into the register table when an entry is free.
+A segment is assigned to its lane when the lane is idle. Two segments of one
+lane can be in the table at once, and the older is always assigned first. A
+lane is idle after reset, after its terminal token has been consumed by
+commit, and from the cycle after a squash. A segment that commit squashes in
+a cycle is not assigned in that cycle. The lane generation (4 bits)
+increments at each assignment and each squash.
+
+The arbiter sees a lane's idle flag through the lane link (Section 4.7), so
+the flag shows an assignment or a squash only five cycles after the arbiter
+issued it. A lane is therefore not offered again for six cycles after its
+assignment or squash. The sixth cycle covers a ``tgt_next`` that the lane
+sent just before its squash reached it, which then arrives while the lane is
+inactive and is ignored.
 
 A table entry is freed when its segment is squashed by a pass, retired when
 the head moves on by a hit, or dropped at its object's end. The oldest queued
@@ -476,7 +488,8 @@ would leave the 17th queued for ever while the head lane waits at its start
 The start of the first queued segment is held in a register. It is loaded in
 the cycle in which a segment enters an empty queue, and it is reloaded from
 the next queue word in the cycle in which the queue's oldest word moves into
-the table.
+the table. A segment thus reaches the table no earlier than the cycle after
+the arbiter takes its event.
 
 4.3 Targets and the hit test
 ----------------------------
@@ -484,9 +497,11 @@ the table.
 Each lane is given a target: the first live table entry of the same object
 whose start lies after the lane's own start and which the lane has not yet
 passed (``tgt_valid``, ``tgt_pos``, ``tgt_slot``). The target is held in a
-register. It changes only at an assignment, on ``tgt_next``, and, while
-``tgt_valid`` is 0, when such an entry enters the table. A squash of the
-presented segment does not change it.
+register in the lane's link. It changes only at an assignment, on
+``tgt_next``, and, while ``tgt_valid`` is 0, when such an entry enters the
+table. A squash of the presented segment does not change it. The arbiter
+drives one target bus for all lanes with a load strobe for each, and keeps
+each lane's target sequence number and valid flag for its own searches.
 
 Whenever a lane is about to read a block header (BFINAL and BTYPE) at
 position q, and ``tgt_valid`` is 1 with ``tgt_pos`` equal to q, the lane
@@ -527,7 +542,20 @@ table or the queue, and the queue bound ensures that it is in the table, so a
 lane never moves over a segment start without a hit or a pass. The target
 and the limit are computed from the same table contents and the same
 frontier sample and are registered together. A register stage added to one
-of them must be added to the other.
+of them must be added to the other, and both pass the same two link stages
+(Section 4.7).
+
+The frontier reaches the arbiter two cycles late. An event that the scanner
+has handed over is held in one register until the arbiter takes it, and the
+frontier may already count it, so the limit of the current object also stops
+at the held event. The arbiter forms every limit from two shared buses. The
+first carries the limit of the open object. The second carries a segment
+start at an assignment, else an object end for one waiting lane, else the
+start of the first queued segment. A lane loads from one of them on its own
+strobe. When an object's end is taken, its lanes keep their last limit with
+``limit_end`` at 0, which is never past the end, until the end is read from
+the object registers for them one lane at a time. A lane that misses its
+value for a cycle keeps an older, lower limit and only waits longer.
 
 4.5 Commit
 ----------
@@ -538,6 +566,17 @@ take several cycles. A hit makes the named segment the new head. A pass
 squashes the named segment, frees its entry and idles its lane. Tokens of a
 lane that is not at the head stay in its staging until it becomes the head,
 because its own start can still prove wrong.
+
+Only the head lane's link is enabled to send units. It takes every unit its
+lane shows, up to four, and sends them as one group for each credit. The
+arbiter keeps the groups in a receive queue of 16 places and returns a
+credit whenever a group moves into its 8-unit buffer, whose four oldest
+units the token decode reads. With 8 credits and a loop of 5 cycles a group
+can arrive every cycle. A group moves as a whole, using the places that the
+same cycle's take frees, so runs of four literals and runs of matches both
+commit one token a cycle. Nothing follows a hit or a terminal token in a
+lane's units, and after a match that reaches too far the rest of the squashed
+head lane's units arrive while no head runs and are dropped.
 
 Commit keeps a per-member output count that saturates at 32,768, resets at
 ``CTL_MEMBER_START`` and, in the second release, is preset to the dictionary
@@ -585,6 +624,43 @@ reads the head lane comes first. The DMA issues a read only when the read data
 FIFO has room for all 16 words. A lane stalled on full staging stops
 fetching, and once it knows its stop point it fetches at most one burst past
 it.
+
+The lane's read requests pass its link. The link holds one request and
+raises a want, the arbiter grants one lane at a time, head lane first and
+then round robin, and the granted link sends the burst and generation for
+one cycle, which the arbiter passes to the read request FIFO. A grant waits
+until the previous request has arrived and left, about six cycles, far
+below one burst of read data.
+
+4.7 Lane links and input stages
+-------------------------------
+
+Each lane reaches the arbiter through a link (``arb_lane_link``, instance
+``g_lane[l].u_link`` beside ``g_lane[l].u_lane``) that is placed in the
+lane's rectangle. Every signal between a lane and the arbiter leaves a
+register on one side, crosses the die and lands in a register on the other,
+with no logic between. The scanner's outputs land in registers at the
+arbiter in the same way. The following table gives the stages and the cycles
+that each adds over a direct connection.
+
+==============================================  ==========  ===================  =====
+Bus                                             Direction   Registers            Added
+==============================================  ==========  ===================  =====
+assignment, squash, target, limit               to lane     arbiter, 2 in link   2
+unit enable, unit credit, read grant            to link     arbiter, 1 in link   1
+idle, ``tgt_next``, unit groups, read request   to arbiter  1 in link, arbiter   2
+``ev``, ``ev_valid``, statistics pulses         to arbiter  arbiter              1
+``frontier``                                    to arbiter  2 at arbiter         2
+``ev_ready``                                    to scanner  arbiter              0
+==============================================  ==========  ===================  =====
+
+``ev_ready`` is a register that is high for one cycle at a time, and only
+while the arbiter holds no event, so an event handed over in that cycle
+always finds the holding register free when it lands in the next. The
+scanner can hand over at most one event in four cycles. The window and the
+commit arbiter share the middle of the die, so the commit commands are not
+staged. The read data to the lanes, the read requests to the DMA and the
+output queue to the host are staged at the top level.
 
 5. Objects and framing
 ======================
@@ -842,12 +918,23 @@ SDRAM, worst reread  373 MB/s                                     118 + 118 + 11
 Host bridge          32 bits x 100 MHz = 400 MB/s                 320 MB/s plus one header in 256 words (0.4%)  1.25
 Commit               90 M tokens/s, 8 bytes a cycle = 720 MB/s    64 M tokens/s at 320 MB/s (5 bytes a token)   1.4
 Scanner              2 bytes x 90 MHz = 180 MB/s                  125 MB/s at line rate                         1.44
-Validators           2 x 90 M code length symbols/s               up to 113 M symbols/s on stored text          1.6
+Validator symbols    2 threads x 45 M code length symbols/s       up to 37 M symbols/s on stored text           2.41
+Validator cycles     2 threads x 90 MHz = 180 M cycles/s          up to 95 M cycles/s on stored text            1.90
 ===================  ===========================================  ============================================  ======
+
+The validator rows come from the model's scanner cycle view (``scan()`` in
+``model/cheju_model/scanner.py``) on the corpora of Section 8.4 at 118 MB/s,
+working tree of 2026-12-20, 22:40 UTC. Early rejection leaves 22 to 38 code
+length symbols per decoded candidate, and stored_heavy is the heaviest load.
+A thread cycle count adds 12 cycles per candidate to two cycles per symbol.
+On the other corpora the cycle margin is 2.35 (fixed_only) to 2.79, and the
+setup unit's margin is 2.43 (stored_heavy) to 4.49. Stored hex-like text,
+which the rate table does not contain, needs 70 M symbols/s (a 4 MB hexdump
+stored by gzip at level 0), and its cycle margin of 1.18 is below 1.6.
 
 The reread load of 18 MB/s is 15% of the input, an estimate that covers
 squashed segments and one burst past each stop point. The model measures 0.2%
-to 1.1% on compressed corpora and 31% when a gzip file is stored inside gzip
+to 1.1% on compressed corpora and 29% when a gzip file is stored inside gzip
 (Section 8.4). In the worst case each false segment reads its whole staging
 and rereads approach the input rate, which is the second SDRAM row. Ring
 writes come first, so such data decodes more slowly and no input is lost.
@@ -855,19 +942,22 @@ writes come first, so such data decodes more slowly and no input is lost.
 The lanes set the rate on large blocks. A lane that is not at the head stops
 when its staging is full, and the head lane then decodes the rest of its
 segment alone. For segments of T units and S units of staging, eight lanes
-reach at most the single-lane rate times T / (T - S). The following table
+are limited to about the single-lane rate times T / (T - S). The following table
 applies this bound with S = 28,672 to the units per block and single-lane
-rates that the model measures (Section 8.4), against the model's own
-eight-lane figure.
+rates that the model measures with the RTL lane's cycle costs (Section 8.4),
+against the model's own eight-lane figure.
 
 =============  ======  ===========  ==================  =====  =====
 Corpus         T       T / (T - S)  One lane in (MB/s)  Bound  Model
 =============  ======  ===========  ==================  =====  =====
-text_l1_m9     88,764  1.48         86                  127    127
-text_l6_m9     71,259  1.67         95                  159    146
-csv_l6_m9      75,107  1.62         89                  144    143
-hexdump_l6_m9  68,988  1.71         85                  145    145
+text_l1_m9     88,764  1.48         79                  116    119
+text_l6_m9     71,259  1.67         87                  145    146
+csv_l6_m9      75,107  1.62         85                  138    140
+hexdump_l6_m9  68,988  1.71         79                  135    137
 =============  ======  ===========  ==================  =====  =====
+
+The model lies 1% to 3% above the bound, because the block size and the
+single-lane rate vary from block to block and the bound takes their averages.
 
 8.2 Staging depth
 -----------------
@@ -875,12 +965,12 @@ hexdump_l6_m9  68,988  1.71         85                  145    145
 The requirements give each lane 13 EBR and 16 KB of staging, and they also
 require 320 MB/s of output at 2.7:1, which is 118 MB/s of input. The two
 figures contradict each other, and the external rate is kept. With 16,384
-units the bound of Section 8.1 gives 86 x 88,764 / 72,380 = 105 MB/s on
-text_l1_m9 and 95 x 71,259 / 54,875 = 123 MB/s on text_l6_m9, so the first
-misses the line rate and the second has a margin of 1.04 before any SDRAM
-latency. With 28,672 units the bounds are 127 and 159 MB/s. The staging
-therefore holds 28,672 units of 9 bits, which is 258,048 bits or exactly
-14 EBR of 512 x 36. The lane keeps 3 EBR for its input buffer and tables, so
+units the bound of Section 8.1 gives 79 x 88,764 / 72,380 = 97 MB/s on
+text_l1_m9 and 87 x 71,259 / 54,875 = 113 MB/s on text_l6_m9, so both miss
+the line rate. With 28,672 units the bounds are 116 and 145 MB/s, and the
+model gives 119 and 146 MB/s, so text_l1_m9 keeps up with a margin of only
+1.01 before any SDRAM latency. The staging therefore holds 28,672 units of
+9 bits, which is 258,048 bits or exactly 14 EBR of 512 x 36. The lane keeps 3 EBR for its input buffer and tables, so
 it takes 17 EBR instead of 13, and the design takes 172 EBR instead of 140.
 
 8.3 Segment queue and PAUSE
@@ -888,11 +978,12 @@ it takes 17 EBR instead of 13, and the design takes 172 EBR instead of 140.
 
 The 16-entry table cannot hold a large backlog. When the host stops reading
 for 20 ms, 2.4 MB arrives, and with 1 KB objects 115 objects start every
-millisecond, each taking four queue words. The queue asserts
-``seg_queue_high`` at 768 words, which is about 1.7 ms of 1 KB objects, and
-the DMA then requests PAUSE. A PAUSE takes effect within about 30 us (one
-frame being sent by each side and the crossings), during which about 3.5 KB
-arrives, or 4 objects (16 words), well inside the 256 words left. Lanes are
+millisecond, each taking one queue word for its start segment. The queue
+asserts ``seg_queue_high`` at 768 words, which is about 6.7 ms of 1 KB
+objects, and the DMA then requests PAUSE. A PAUSE takes effect within about
+30 us (one frame being sent by each side and the crossings), during which
+about 3.5 KB arrives, or 4 objects (4 words), well inside the 256 words
+left. Lanes are
 limited at the first queued segment of their object (Section 4.4).
 
 The object timeout counter is held at zero while the card's own PAUSE is in
@@ -901,35 +992,150 @@ force, so a PAUSE cannot end a healthy object.
 8.4 Measured rates
 ------------------
 
-The bit-exact model gives the rates below at a 90 MHz decode clock
+The model's lane costs are those of the RTL lane. The script
+``tests/unit/model/lane_cycles.py`` builds the lane alone with Verilator,
+returns its read data four cycles after each request with no gaps and drains
+its staging every cycle, so that only the decoder's own cycles count. It
+decodes nine streams built to isolate the token classes, checks that the lane
+writes the model's units, and matches the cycle of each output unit to the
+model's tokens. Symbol-loop tokens leave the lane four units at a time, so
+their costs are fitted by least squares over runs of 48 tokens, and the other
+tokens are timed alone. The table below gives the cycles measured on the
+reworked lane (``python3 tests/unit/model/lane_cycles.py --rtl`` with the
+lane sources of 2026-12-20 at 23:54 UTC, run at 23:58 UTC) and the costs that
+the model uses. Added cycles are those of a longer code over the same token
+with root codes.
+
+=====================================  =======  ============  =======
+Token                                  Count    RTL (cycles)  Model
+=====================================  =======  ============  =======
+literal, code of 7 bits or less        125,208  1.00          1
+literal, code of 8 or 9 bits           27,052   2.00          2
+literal, code of 10 to 15 bits         1,335    12.88         13
+match, codes of 7 bits or less         27,365   2.00          2
+length code of 8 or 9 bits, added      821      1.12          1.1
+distance code of 8 or 9 bits, added    241      1.96          2
+length code of 10 to 15 bits, added    41       11.57         12
+distance code of 10 to 15 bits, added  63       11.84         12
+end of block                           72       1.29          1.3
+end of block, code over 7 bits         58       4.17          4.2
+stored data, a byte                    29,952   0.25          0.25
+stored block header                    41       12.82         13
+fixed block header, tables built       3        1,189.6       1,189
+fixed block header, tables kept        39       9.00          9
+dynamic block header                   89       1,740.8       1,740.3
+member header of 10 bytes              25       31.00         31
+trailer                                51       37.84         38
+OBJECT_DONE                            9        5.00          5
+lane start                             9        15.00         15
+=====================================  =======  ============  =======
+
+Codes of 8 and 9 bits are read from the lane's second-level table, and longer
+codes are found by a canonical search. A member header takes one cycle plus
+three a byte on every measured header of 10 to 119 bytes. The dynamic block
+header is the table build, which fits 563 cycles plus 2.14 a code-length code
+length, 4.99 a code-length symbol, 3.13 a code length and 0.95 a nonzero code
+length with a mean error of 0.1% over the 89 blocks, and the model charges
+that formula. Every stream's total is within 0.2% of the model's. PASS, HIT,
+ERROR and DICT tokens were not measured and are charged one cycle. The lane
+start depends on the read latency, and the SDRAM latency is not modelled. The
+same script run on the lane before the rework fails, with 10.6 cycles for a
+literal of 8 or 9 bits and 5.2 times the model's cycles on the fixed-Huffman
+stream.
+
+With these costs the model gives the rates below at a 90 MHz decode clock
 (``python3 -m cheju_model report build/cases --jobs 3 --out
-build/model/report.rst``, run on 2026-12-20 at 16:24 UTC). Eight lanes take
-input as fast as the scanner, and the line columns take it at 118 MB/s.
-Rates are in MB/s, and the limit is the input port where eight lanes keep up
-with the line.
+build/model/report.rst``, working tree of 2026-12-20 at 23:49 UTC). Eight
+lanes take input as fast as the scanner, and the line columns take it at
+118 MB/s. Rates are in MB/s, and the limit is the input port where eight
+lanes keep up with the line.
 
 ====================  =====  ===========  ========  =========  =======  ========  ============  =====
 Corpus                Ratio  One lane in  Eight in  Eight out  Line in  Line out  SDRAM margin  Limit
 ====================  =====  ===========  ========  =========  =======  ========  ============  =====
-csv_l6_m9             2.66   89           143       381        117      313       1.58          port
-hexdump_l6_m9         2.14   85           145       309        118      251       1.58          port
-literal_l6_m9         1.32   69           179       235        118      155       1.58          port
-multi_member_literal  1.31   67           179       236        118      155       1.57          port
-stored_gzip_inside    1.00   360          180       180        118      118       1.37          port
+csv_l6_m9             2.66   85           140       372        117      313       1.58          port
+hexdump_l6_m9         2.14   79           137       294        117      251       1.58          port
+literal_l6_m9         1.32   66           179       235        118      155       1.58          port
+multi_member_literal  1.31   61           179       236        118      155       1.57          port
+stored_gzip_inside    1.00   360          180       180        118      118       1.38          port
 stored_heavy          1.00   360          180       180        118      118       1.58          port
 fixed_only            2.20   96           96        212        96       212       1.58          lanes
-text_l1_m9            2.30   86           127       292        117      271       1.58          port
-text_l6_m9            2.69   95           146       394        118      317       1.58          port
-text_l9_m9            2.70   95           146       394        118      318       1.58          port
+text_l1_m9            2.30   79           119       274        117      270       1.58          port
+text_l6_m9            2.69   87           146       393        117      316       1.58          port
+text_l9_m9            2.70   86           145       393        117      317       1.58          port
 ====================  =====  ===========  ========  =========  =======  ========  ============  =====
 
-On the literal-heavy corpus the input port is the limit, as required, and so
-it is on every corpus except fixed-only streams. These give no candidates and
-run at one lane's rate with PAUSE holding the sender. The same run counts 947
-scan gaps on stored-heavy data when the scanner runs at 2 bytes a cycle and
-87 at line rate, against the zero that the validator budget assumes. The
+The previous table (2026-12-20 at 16:24 UTC) came from costs that were
+assumed, not measured. A table build took 256 cycles plus one for each
+code-length code length, code-length symbol and code over 7 bits, a symbol
+took one cycle more for each code over 7 bits, and a header or trailer took
+one cycle a byte. The following table lists the rates that changed by more
+than 1 MB/s.
+
+====================  ===================  ===================
+Corpus                One lane in, before  Eight in, before
+                      and after            and after
+====================  ===================  ===================
+csv_l6_m9             89, 85               143, 140
+hexdump_l6_m9         85, 79               145, 137
+literal_l6_m9         69, 66               179, 179
+multi_member_literal  67, 61               179, 179
+text_l1_m9            86, 79               127, 119
+text_l6_m9            95, 87               146, 146
+text_l9_m9            95, 86               146, 145
+====================  ===================  ===================
+
+Most of the loss is the table build, which takes about 1,740 cycles instead of
+about 325, so corpora with small blocks lose the most in one lane. The
+distance codes of 8 and 9 bits and the codes of 10 bits and more add to it on
+hexdump_l6_m9. Eight lanes lose 8 MB/s on text_l1_m9 and hexdump_l6_m9, whose
+lanes wait at full staging, and little elsewhere. fixed_only is unchanged,
+because its literal codes of 8 and 9 bits cost two cycles in both models. The
+reread on stored_gzip_inside falls from 31.0% to 29.1% of the input, because
+false segments reach less of their data before they are squashed.
+
+On the literal-heavy corpus the input port is still the limit, as required,
+and so it is on every corpus except fixed-only streams, which give no
+candidates and run at one lane's rate with PAUSE holding the sender.
+text_l1_m9 keeps up with the line with a margin of only 1.01 at eight lanes.
+The scanner's cycle view of the working tree of 2026-12-20, 22:40 UTC,
+counts 1,587 scan gaps on stored-heavy data when the scanner runs at 2 bytes
+a cycle and 104 at line rate, and none on the other corpora. Every one of
+them is a false candidate, because stored text carries no block header. The
 model's rates have no SDRAM latency, so they are upper bounds, and
-full-length Verilator runs of the RTL have not been made.
+full-length Verilator runs of the RTL have not been made with the reworked
+lane.
+
+8.5 Lane cycles and size
+------------------------
+
+A lane decodes one symbol a cycle while its code and extra bits fit the
+7-bit root table. Its table read, the shift of its bit window and the
+position update all take place in that cycle. The following table gives the
+cycles of each step, counted from the RTL (working tree of 2026-12-20).
+
+======================================================  ================================
+Step                                                    Cycles
+======================================================  ================================
+literal, length or distance with a code of 1 to 7 bits  1
+code of 8 or 9 bits without extra bits                  2
+code of 8 or 9 bits with extra bits                     3
+code of L = 10 to 15 bits                               about L + 2
+stored block data                                       1 for each 4 bytes
+unit of a control token                                 1
+byte of a member header or trailer                      3
+======================================================  ================================
+
+A fixed-Huffman literal of 8 bits therefore takes two cycles. A Verilator
+run of one lane on 20,000 such literals took 41,216 cycles, where the lane of
+commit ``84980b1`` took 205,692. The model charges the cycles measured on
+this lane by ``tests/unit/model/lane_cycles.py`` (Section 8.4).
+
+Out of context a lane packs into 4,958 TRELLIS_COMB cells (3,970 LUT4,
+222 carry cells and 67 LUT RAM blocks of 16 x 4), 1,480 flip-flops and
+17 EBR, within its budget of 5,000 cells (``flow/ooc/lane_synth.ys``, working
+tree of 2026-12-20). Every output except the three statistics outputs comes
+straight from a flip-flop.
 
 9. Protocol models
 ==================
@@ -946,7 +1152,9 @@ arbiter, the lanes and commit exchange messages in any interleaving, and a
 message that a state does not expect is an error. The arbiter pipeline model
 (``formal/arbiter_pipeline.m``) steps the arbiter's tables, the lanes and
 commit one ``dec_clk`` cycle at a time with registered outputs, and with only
-the stalls that this specification states.
+the stalls that this specification states. It has the lane links with one
+register stage each way, the event that the arbiter holds before taking it,
+and a queue that every segment passes.
 
 The first object of both models has eight units: a wrapper header, three
 block headers, three data units and a trailer. Its candidates are the object
@@ -976,13 +1184,15 @@ can complete from any reachable state. The protocol model checks that no
 state other than the final one is stuck, and because each of its rules
 advances a counter, a position or the state of a segment, lane or read, its
 state graph has no cycle, so this is also a full deadlock check. The results
-below come from ``formal/run.sh`` on 2026-12-20 at 17:24 UTC.
+below come from ``formal/run.sh`` on 2026-12-20 at 17:24 UTC for the
+segment protocol and at 23:33 UTC, with ``RUMUR_THREADS=3``, for the arbiter
+pipeline.
 
 ================  ==========  ===========  =====
 Model             States      Rules fired  Time
 ================  ==========  ===========  =====
 segment protocol  10,277,889  50,535,424   91 s
-arbiter pipeline  45,936      1,421,879    58 s
+arbiter pipeline  119,256     1,673,242    179 s
 ================  ==========  ===========  =====
 
 9.3 Rules found
@@ -993,7 +1203,8 @@ Each rule in the table below was written because a model failed without it.
 rule switched off by one of the model's constants (the generation check by
 editing its condition), runs the copies through ``formal/run.sh`` and fails
 unless all of them fail. The results below come from its run on 2026-12-20
-at 17:27 UTC.
+at 17:27 UTC, and for the arbiter pipeline rows from the same copies run
+through ``formal/run.sh`` between 23:33 and 23:45 UTC.
 
 =========================================  =======  ==============================================
 Rule                                       Section  Result without it
@@ -1006,7 +1217,8 @@ same-cycle segment dropped at object end   4.5      segment left live after its 
 burst bytes used only below the limit      4.6      committed data differs from sequential decode
 scanner copy only after the ring write     4.6      committed data differs from sequential decode
 read data checked by generation            4.6      read data out of order
-target and limit from the same state       4.4      lane moves over a segment it was never told of
+target and limit through the same stages   4.4      lane moves over a segment it was never told of
+limit stops at the held event              4.4      lane moves over a segment it was never told of
 first queued start loaded with the queue   4.2      lane moves over a segment it was never told of
 lane holds until the target changes        4.3      lane moves over a segment it was never told of
 no assignment of a segment squashed now    4.2      lane runs a squashed segment with no squash
@@ -1022,7 +1234,14 @@ bursts apart and the same read rule passes (5,792,304 states, 2026-12-20 at
 16:47 UTC), and with two candidates in one burst it deadlocks. That copy is
 not kept in the repository.
 
-Three rules are kept although the models do not show them necessary. Targets
+The arbiter pipeline model also passes with a squash one link stage behind
+the assignments (140,955 states) and with ``tgt_next`` one stage behind the
+idle flag (138,181 states), because at this size no squash follows its own
+assignment within a round trip. The RTL sends both pairs through equal
+stages all the same, and it also keeps a lane from being offered for six
+cycles after its assignment or squash (Section 4.2), which the model passes
+without. Three further rules are kept although the models do not show them
+necessary. Targets
 and the queue bound of the limit are confined to the lane's own object, but
 at this size a lane of the first object stops at its end before any effect.
 Two segments of one lane are assigned in sequence order, but a lane is not
@@ -1032,7 +1251,11 @@ busy with an older segment while two of its later ones wait.
 ---------------
 
 The models leave out the following: more than two objects, more than one
-object in the pipeline model, member boundaries inside a segment, more than
+object in the pipeline model, a second register stage in each direction of
+the lane links (the RTL has two, and with two the model ran past five
+minutes), the two frontier registers at the arbiter (a late frontier is one
+the scanner could have sent, so the model's free frontier covers it), the
+unit stream through the links and the receive queue, member boundaries inside a segment, more than
 one read in flight per lane, lanes that move more than one unit a cycle,
 segments a burst or more apart, the 1,024-entry queue's mark and PAUSE, and
 the output side of commit. The ``SEG_MIN`` floor of 128 bytes covers the

@@ -19,9 +19,21 @@ const
   STAGE_DEPTH  : 3;
   EXPECT_LEN   : 6;
 
-  -- Extra register stages on the target search and on the limit
-  TGT_STAGES   : 0;
-  LIMIT_STAGES : 0;
+  -- Register stages of the lane links and of the scanner input. The lane
+  -- sees its target, limit, assignment and squash that many cycles after
+  -- the arbiter's own registers, and the arbiter sees tgt_next, the lane's
+  -- idle flag and the frontier that many cycles late. The RTL has two
+  -- stages each way. With two the model ran past five minutes, so it runs
+  -- with one. A late frontier is one that the scanner could have sent, so
+  -- the frontier stages are left out.
+  TGT_STAGES    : 1;
+  LIMIT_STAGES  : 1;
+  ASSIGN_STAGES : 1;
+  SQUASH_STAGES : 1;
+  IDLE_STAGES   : 1;
+  NEXT_STAGES   : 1;
+  FRONT_STAGES  : 0;
+  MAX_STAGES    : 2;
 
   -- The next target may take any number of cycles after tgt_next, and a
   -- lane may instead wait a fixed number of cycles (0: until it changes)
@@ -33,6 +45,7 @@ const
   LANE_HOLDS_AFTER_PASS    : true;   -- no target comparison until the new one
   NO_ASSIGN_ON_SQUASH      : true;   -- no assignment of a segment squashed now
   DROP_SAME_CYCLE          : true;   -- object end drops a segment taken with it
+  LIMIT_AT_HELD_EVENT      : true;   -- limit stops at an event not yet taken
 
 type
   lane_t   : 0 .. LANES - 1;
@@ -40,6 +53,7 @@ type
   segx_t   : 0 .. SEGS;
   pos_t    : 0 .. UNITS;
   depth_t  : 0 .. STAGE_DEPTH;
+  stage_t  : 1 .. MAX_STAGES;
   expect_t : 0 .. EXPECT_LEN;
 
   seg_state_t  : enum { SEG_NONE, SEG_QUEUED, SEG_TABLE, SEG_GONE };
@@ -74,19 +88,31 @@ type
     assign_seg : seq_t;
     squash     : boolean;
     tgt        : segx_t;
-    tgt_pipe   : segx_t;
     limit      : pos_t;
-    limit_pipe : pos_t;
     limit_end  : boolean;
     tgt_ptr    : segx_t;
     pending    : boolean;
+    active     : boolean;
+    done_q     : boolean;
+    -- link stages, toward the lane and back
+    tgt_line   : array [stage_t] of segx_t;
+    limit_line : array [stage_t] of pos_t;
+    end_line   : array [stage_t] of boolean;
+    assign_line: array [stage_t] of boolean;
+    aseg_line  : array [stage_t] of seq_t;
+    squash_line: array [stage_t] of boolean;
+    next_line  : array [stage_t] of boolean;
+    idle_line  : array [stage_t] of boolean;
   end;
 
   state_t : record
-    -- scanner
+    -- scanner, and the event the arbiter holds before taking it
     next_ev    : 0 .. SEGS + 1;
     ev_valid   : boolean;
     frontier   : pos_t;
+    front_line : array [stage_t] of pos_t;
+    held_valid : boolean;
+    held       : 0 .. SEGS;
     -- arbiter
     segment    : array [seq_t] of segment_t;
     queue_head : pos_t;
@@ -186,25 +212,82 @@ begin
   return UNITS;
 end;
 
+-- The frontier as the arbiter sees it
+function front_seen(var x : state_t) : pos_t;
+begin
+  if FRONT_STAGES > 0 then return x.front_line[FRONT_STAGES]; endif;
+  return x.frontier;
+end;
+
 function limit_of(var x : state_t) : pos_t;
 var lim : pos_t;
 begin
-  if x.obj_ended then lim := UNITS; else lim := x.frontier; endif;
+  if x.obj_ended then lim := UNITS; else lim := front_seen(x); endif;
   if x.queue_head < lim then lim := x.queue_head; endif;
+  if LIMIT_AT_HELD_EVENT & x.held_valid then
+    if ev_pos(x.held) < lim then lim := ev_pos(x.held); endif;
+  endif;
   return lim;
 end;
 
--- Target and limit as the lane sees them
+-- Target, limit, assignment and squash as the lane sees them
 function tgt_seen(var x : state_t; l : lane_t) : segx_t;
 begin
-  if TGT_STAGES > 0 then return x.port[l].tgt_pipe; endif;
+  if TGT_STAGES > 0 then return x.port[l].tgt_line[TGT_STAGES]; endif;
   return x.port[l].tgt;
 end;
 
 function limit_seen(var x : state_t; l : lane_t) : pos_t;
 begin
-  if LIMIT_STAGES > 0 then return x.port[l].limit_pipe; endif;
+  if LIMIT_STAGES > 0 then return x.port[l].limit_line[LIMIT_STAGES]; endif;
   return x.port[l].limit;
+end;
+
+function end_seen(var x : state_t; l : lane_t) : boolean;
+begin
+  if LIMIT_STAGES > 0 then return x.port[l].end_line[LIMIT_STAGES]; endif;
+  return x.port[l].limit_end;
+end;
+
+function assign_seen(var x : state_t; l : lane_t) : boolean;
+begin
+  if ASSIGN_STAGES > 0 then return x.port[l].assign_line[ASSIGN_STAGES]; endif;
+  return x.port[l].assign;
+end;
+
+function aseg_seen(var x : state_t; l : lane_t) : seq_t;
+begin
+  if ASSIGN_STAGES > 0 then return x.port[l].aseg_line[ASSIGN_STAGES]; endif;
+  return x.port[l].assign_seg;
+end;
+
+function squash_seen(var x : state_t; l : lane_t) : boolean;
+begin
+  if SQUASH_STAGES > 0 then return x.port[l].squash_line[SQUASH_STAGES]; endif;
+  return x.port[l].squash;
+end;
+
+-- A squash still on its way to the lane
+function squash_on_way(var x : state_t; l : lane_t) : boolean;
+begin
+  if x.port[l].squash then return true; endif;
+  for k : stage_t do
+    if k <= SQUASH_STAGES & x.port[l].squash_line[k] then return true; endif;
+  endfor;
+  return false;
+end;
+
+-- tgt_next and the idle flag as the arbiter sees them
+function next_seen(var x : state_t; l : lane_t) : boolean;
+begin
+  if NEXT_STAGES > 0 then return x.port[l].next_line[NEXT_STAGES]; endif;
+  return x.lane[l].next_q;
+end;
+
+function idle_seen(var x : state_t; l : lane_t) : boolean;
+begin
+  if IDLE_STAGES > 0 then return x.port[l].idle_line[IDLE_STAGES]; endif;
+  return x.lane[l].state = LANE_IDLE;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -269,6 +352,9 @@ startstate "stream"
   st.next_ev := 0;
   st.ev_valid := false;
   st.frontier := 0;
+  for k : stage_t do st.front_line[k] := 0; endfor;
+  st.held_valid := false;
+  undefine st.held;
   for s : seq_t do
     st.segment[s].state := SEG_NONE;
     st.segment[s].assigned := false;
@@ -283,12 +369,22 @@ startstate "stream"
     undefine st.port[l].assign_seg;
     st.port[l].squash := false;
     st.port[l].tgt := SEGS;
-    st.port[l].tgt_pipe := SEGS;
     st.port[l].limit := 0;
-    st.port[l].limit_pipe := 0;
     st.port[l].limit_end := false;
     undefine st.port[l].tgt_ptr;
     st.port[l].pending := false;
+    st.port[l].active := false;
+    st.port[l].done_q := false;
+    for k : stage_t do
+      st.port[l].tgt_line[k] := SEGS;
+      st.port[l].limit_line[k] := 0;
+      st.port[l].end_line[k] := false;
+      st.port[l].assign_line[k] := false;
+      undefine st.port[l].aseg_line[k];
+      st.port[l].squash_line[k] := false;
+      st.port[l].next_line[k] := false;
+      st.port[l].idle_line[k] := true;
+    endfor;
     make_idle(st.lane[l]);
     st.lane[l].next_q := false;
   endfor;
@@ -303,9 +399,19 @@ endruleset;
 -- An input that cannot change the next state is only tried at its idle
 -- value, which removes repeated work and no behaviour.
 function lane_choice_matters(l : lane_t; go : 0 .. 2) : boolean;
+var t : segx_t;
 begin
   if go = 0 then return true; endif;
   if st.lane[l].state != LANE_RUN then return false; endif;
+  if squash_seen(st, l) | assign_seen(st, l) | st.lane[l].wait > 0 then return false; endif;
+  if st.lane[l].count + 1 > STAGE_DEPTH then return false; endif;
+  t := tgt_seen(st, l);
+  if !(st.lane[l].passed < SEGS & t != st.lane[l].passed) then
+    -- a lane that holds after a pass, or waits at its limit, does nothing
+    if LANE_FIXED_WAIT = 0 & LANE_HOLDS_AFTER_PASS & st.lane[l].passed < SEGS then return false; endif;
+    if st.lane[l].pos != UNITS & st.lane[l].pos >= limit_seen(st, l) then return false; endif;
+    if st.lane[l].pos = UNITS & !(limit_seen(st, l) = UNITS & end_seen(st, l)) then return false; endif;
+  endif;
   return go = 1 | !is_true_start(st.lane[l].seg);
 end;
 
@@ -315,7 +421,7 @@ begin
   if offer & st.next_ev > SEGS then return false; endif;
   if advance & st.frontier >= UNITS then return false; endif;
   if take & st.head >= SEGS then return false; endif;
-  if found & !exists l : lane_t do st.lane[l].next_q | st.port[l].pending endexists then
+  if found & !exists l : lane_t do next_seen(st, l) | st.port[l].pending endexists then
     return false;
   endif;
   return lane_choice_matters(0, go0) & lane_choice_matters(1, go1);
@@ -354,28 +460,33 @@ begin
   endfor;
   for s : seq_t do killed[s] := false; endfor;
 
-  -- scanner event and arbiter acceptance
+  -- the arbiter takes its held event; every segment enters the queue
   accepted := false;
-  if st.ev_valid then
-    if st.next_ev = SEGS then
+  if st.held_valid then
+    if st.held = SEGS then
       nx.obj_ended := true;
       accepted := true;
     elsif st.obj_done then
-      nx.segment[st.next_ev].state := SEG_GONE;
-      accepted := true;
-    elsif count_in(st, SEG_QUEUED) = 0 & count_in(st, SEG_TABLE) < TABLE_SIZE then
-      nx.segment[st.next_ev].state := SEG_TABLE;
+      nx.segment[st.held].state := SEG_GONE;
       accepted := true;
     elsif count_in(st, SEG_QUEUED) < QUEUE_SIZE then
-      nx.segment[st.next_ev].state := SEG_QUEUED;
+      nx.segment[st.held].state := SEG_QUEUED;
       if QUEUE_HEAD_WRITE_THROUGH & count_in(st, SEG_QUEUED) = 0 then
-        nx.queue_head := seg_pos[st.next_ev];
+        nx.queue_head := seg_pos[st.held];
       endif;
       accepted := true;
     endif;
-    if accepted & st.next_ev = 0 then nx.head := 0; endif;
+    if accepted & st.held = 0 then nx.head := 0; endif;
   endif;
   if accepted then
+    nx.held_valid := false;
+    undefine nx.held;
+  endif;
+
+  -- the scanner hands over its next event while nothing is held
+  if st.ev_valid & !st.held_valid then
+    nx.held_valid := true;
+    nx.held := st.next_ev;
     nx.next_ev := st.next_ev + 1;
     nx.ev_valid := false;
   endif;
@@ -389,6 +500,10 @@ begin
   if advance & st.frontier < bound then
     nx.frontier := st.frontier + 1;
   endif;
+  if FRONT_STAGES > 0 then nx.front_line[1] := st.frontier; endif;
+  for k : stage_t do
+    if k > 1 & k <= FRONT_STAGES then nx.front_line[k] := st.front_line[k - 1]; endif;
+  endfor;
 
   -- queue to table, one a cycle, into a slot freed before this cycle
   moved := false;
@@ -466,17 +581,28 @@ begin
     endif;
   endfor;
 
+  -- a lane is offered once the arbiter holds it inactive and its idle flag,
+  -- which comes back through the link, is set. A flag from before an
+  -- assignment or squash does no harm, because assignments and squashes
+  -- reach the lane in the order they were made, and tgt_next comes back
+  -- with the idle flag.
+  for l : lane_t do
+    nx.port[l].done_q := terminal[l];
+    if nx.port[l].squash | terminal[l] then nx.port[l].active := false; endif;
+  endfor;
+
   -- assignment, in sequence order per lane, never to a segment killed now
   for l : lane_t do nx.port[l].assign := false; endfor;
   for s : seq_t do
     if st.segment[s].state = SEG_TABLE & !st.segment[s].assigned & !(killed[s] & NO_ASSIGN_ON_SQUASH) &
-       st.lane[s % LANES].state = LANE_IDLE & !st.port[s % LANES].assign &
-       !st.port[s % LANES].squash & !nx.port[s % LANES].assign &
+       !st.port[s % LANES].active & idle_seen(st, s % LANES) &
+       !st.port[s % LANES].done_q & !nx.port[s % LANES].assign &
        forall o : seq_t do
          (o < s & o % LANES = s % LANES) -> !(live(st, o) & !st.segment[o].assigned)
        endforall then
       nx.port[s % LANES].assign := true;
       nx.port[s % LANES].assign_seg := s;
+      nx.port[s % LANES].active := true;
       nx.port[s % LANES].tgt_ptr := s + 1;
       nx.port[s % LANES].tgt := first_table(st, s + 1);
       nx.segment[s].assigned := true;
@@ -488,11 +614,11 @@ begin
   for l : lane_t do
     if nx.port[l].assign then
       nx.port[l].pending := false;
-    elsif st.lane[l].state = LANE_IDLE & !st.port[l].assign then
+    elsif !st.port[l].active then
       nx.port[l].pending := false;
-    elsif st.lane[l].next_q | st.port[l].pending then
+    elsif next_seen(st, l) | st.port[l].pending then
       assert st.port[l].tgt < SEGS "tgt_next with no target presented";
-      assert !(st.lane[l].next_q & st.port[l].pending) "tgt_next during a search";
+      assert !(next_seen(st, l) & st.port[l].pending) "tgt_next during a search";
       if found | !ARBITER_SEARCH_WAITS then
         nx.port[l].tgt_ptr := st.port[l].tgt + 1;
         nx.port[l].tgt := first_table(st, st.port[l].tgt + 1);
@@ -500,13 +626,51 @@ begin
       else
         nx.port[l].pending := true;
       endif;
-    elsif (st.lane[l].state != LANE_IDLE | st.port[l].assign) & st.port[l].tgt = SEGS then
+    elsif st.port[l].active & st.port[l].tgt = SEGS then
       nx.port[l].tgt := first_table(st, st.port[l].tgt_ptr);
     endif;
-    nx.port[l].tgt_pipe := st.port[l].tgt;
     nx.port[l].limit := limit_of(st);
-    nx.port[l].limit_pipe := st.port[l].limit;
     nx.port[l].limit_end := st.obj_ended & limit_of(st) = UNITS;
+
+    -- link stages
+    nx.port[l].tgt_line[1] := st.port[l].tgt;
+    nx.port[l].limit_line[1] := st.port[l].limit;
+    nx.port[l].end_line[1] := st.port[l].limit_end;
+    nx.port[l].assign_line[1] := st.port[l].assign;
+    if st.port[l].assign then
+      nx.port[l].aseg_line[1] := st.port[l].assign_seg;
+    else
+      undefine nx.port[l].aseg_line[1];
+    endif;
+    nx.port[l].squash_line[1] := st.port[l].squash;
+    nx.port[l].next_line[1] := st.lane[l].next_q;
+    nx.port[l].idle_line[1] := st.lane[l].state = LANE_IDLE;
+    for k : stage_t do
+      if k > 1 & k <= TGT_STAGES then
+        nx.port[l].tgt_line[k] := st.port[l].tgt_line[k - 1];
+      endif;
+      if k > 1 & k <= LIMIT_STAGES then
+        nx.port[l].limit_line[k] := st.port[l].limit_line[k - 1];
+        nx.port[l].end_line[k] := st.port[l].end_line[k - 1];
+      endif;
+      if k > 1 & k <= ASSIGN_STAGES then
+        nx.port[l].assign_line[k] := st.port[l].assign_line[k - 1];
+        if st.port[l].assign_line[k - 1] then
+          nx.port[l].aseg_line[k] := st.port[l].aseg_line[k - 1];
+        else
+          undefine nx.port[l].aseg_line[k];
+        endif;
+      endif;
+      if k > 1 & k <= SQUASH_STAGES then
+        nx.port[l].squash_line[k] := st.port[l].squash_line[k - 1];
+      endif;
+      if k > 1 & k <= NEXT_STAGES then
+        nx.port[l].next_line[k] := st.port[l].next_line[k - 1];
+      endif;
+      if k > 1 & k <= IDLE_STAGES then
+        nx.port[l].idle_line[k] := st.port[l].idle_line[k - 1];
+      endif;
+    endfor;
   endfor;
 
   -- lanes
@@ -516,13 +680,13 @@ begin
     ln.next_q := false;
     if popped[l] then pop(ln); endif;
 
-    if st.port[l].squash then
+    if squash_seen(st, l) then
       make_idle(ln);
-    elsif st.port[l].assign then
+    elsif assign_seen(st, l) then
       assert st.lane[l].state = LANE_IDLE "assign to a busy lane";
       ln.state := LANE_RUN;
-      ln.seg := st.port[l].assign_seg;
-      ln.pos := seg_pos[st.port[l].assign_seg];
+      ln.seg := aseg_seen(st, l);
+      ln.pos := seg_pos[aseg_seen(st, l)];
       ln.passed := SEGS;
       ln.wait := 0;
     elsif terminal[l] then
@@ -535,7 +699,7 @@ begin
       if LANE_FIXED_WAIT = 0 & LANE_HOLDS_AFTER_PASS & ln.passed < SEGS then
         -- wait for the next target
       elsif ln.pos = UNITS then
-        if limit_seen(st, l) = UNITS & st.port[l].limit_end then
+        if limit_seen(st, l) = UNITS & end_seen(st, l) then
           if is_true_start(ln.seg) then
             push(ln, TK_DONE, UNITS, ln.seg);
           else
@@ -599,6 +763,24 @@ begin
     nx.lane[l] := ln;
   endfor;
 
+  -- the port of an idle lane with no assignment on its way is read by no
+  -- one, so it is kept at one value
+  for l : lane_t do
+    if nx.lane[l].state = LANE_IDLE & !nx.port[l].active & !nx.port[l].assign &
+       !exists k : stage_t do nx.port[l].assign_line[k] endexists then
+      nx.port[l].tgt := SEGS;
+      undefine nx.port[l].tgt_ptr;
+      nx.port[l].pending := false;
+      nx.port[l].limit := 0;
+      nx.port[l].limit_end := false;
+      for k : stage_t do
+        nx.port[l].tgt_line[k] := SEGS;
+        nx.port[l].limit_line[k] := 0;
+        nx.port[l].end_line[k] := false;
+      endfor;
+    endif;
+  endfor;
+
   st := nx;
 end;
 endruleset;
@@ -626,12 +808,12 @@ invariant "one lane per segment"
 
 invariant "running lane owns a live segment or is being squashed"
   forall l : lane_t do
-    st.lane[l].state != LANE_IDLE -> live(st, st.lane[l].seg) | st.port[l].squash
+    st.lane[l].state != LANE_IDLE -> live(st, st.lane[l].seg) | squash_on_way(st, l)
   endforall;
 
 invariant "head lane is never squashed"
   forall l : lane_t do
-    (st.port[l].squash & st.lane[l].state != LANE_IDLE) -> st.lane[l].seg != st.head
+    (squash_seen(st, l) & st.lane[l].state != LANE_IDLE) -> st.lane[l].seg != st.head
   endforall;
 
 liveness "object completes"

@@ -50,7 +50,8 @@ for model in "${models[@]}"; do
     *)          deadlock=stuck ;;
   esac
 
-  if ! rumur --deadlock-detection "$deadlock" --output "$out/$name.c" "$model" > "$out/$name.rumur.log" 2>&1; then
+  # RUMUR_THREADS limits the verifier's threads, 0 takes every core
+  if ! rumur --threads "${RUMUR_THREADS:-0}" --deadlock-detection "$deadlock" --output "$out/$name.c" "$model" > "$out/$name.rumur.log" 2>&1; then
     echo "FAIL $name: rumur could not translate the model"
     sed -n 1,5p "$out/$name.rumur.log"
     failed=1

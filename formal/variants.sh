@@ -24,7 +24,7 @@ sed 's/^\(  DROP_LATE_SEGMENTS *: \)true;/\1false;/'    "$protocol" > "$out/prot
 sed 's/^\(  WHOLE_BURST_READS *: \)false;/\1true;/'     "$protocol" > "$out/protocol_whole_burst.m"
 sed 's/response\[l\].gen = lane\[l\].gen/true/'         "$protocol" > "$out/protocol_no_generation.m"
 
-sed 's/^\(  TGT_STAGES *: \)0;/\11;/'                       "$pipeline" > "$out/pipeline_target_stage.m"
+sed 's/^\(  TGT_STAGES *: \)1;/\12;/'                       "$pipeline" > "$out/pipeline_target_stage.m"
 sed 's/^\(  QUEUE_HEAD_WRITE_THROUGH *: \)true;/\1false;/'  "$pipeline" > "$out/pipeline_queue_head_late.m"
 sed 's/^\(  NO_ASSIGN_ON_SQUASH *: \)true;/\1false;/'       "$pipeline" > "$out/pipeline_assign_squashed.m"
 sed 's/^\(  DROP_SAME_CYCLE *: \)true;/\1false;/'           "$pipeline" > "$out/pipeline_same_cycle_end.m"
@@ -33,6 +33,9 @@ sed 's/^\(  DROP_SAME_CYCLE *: \)true;/\1false;/'           "$pipeline" > "$out/
 # already has three.
 sed 's/^\(  LANE_HOLDS_AFTER_PASS *: \)true;/\1false;/'     "$pipeline" > "$out/pipeline_no_hold.m"
 sed 's/^\(  LANE_FIXED_WAIT *: \)0;/\11;/'                  "$pipeline" > "$out/pipeline_fixed_wait.m"
+
+# A limit that passes an event the arbiter holds but has not taken
+sed 's/^\(  LIMIT_AT_HELD_EVENT *: \)true;/\1false;/'     "$pipeline" > "$out/pipeline_no_held_clamp.m"
 
 # ----------------------------------------------------------------------------
 # Runs

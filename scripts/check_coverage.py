@@ -5,7 +5,10 @@
 """Reads the folder that `verilator_coverage --annotate` writes and reports
 line coverage for every file under the RTL folder. A line with a coverage
 point counts as covered when its count is at least one. Exits non-zero
-below the target, or when a file cannot be read or no line was found."""
+below the target, when no line was found, or when an RTL file with
+statements (always, assign, initial) has no annotation, which happens when
+the build leaves it out. Files of declarations and instances alone get no
+annotation and count no lines."""
 
 import argparse
 import os
@@ -13,6 +16,7 @@ import re
 import sys
 
 POINT = re.compile(r"^([ %~+-])(\d{6})\s")
+STATEMENT = re.compile(r"\b(always|always_ff|always_comb|always_latch|assign|initial)\b")
 
 
 def scan(path):
@@ -41,12 +45,15 @@ def main():
             if name.endswith(".sv"):
                 rtl_files[name] = os.path.join(root, name)
 
-    rows, all_cov, all_tot = [], 0, 0
+    rows, all_cov, all_tot, missing = [], 0, 0, []
     for name in sorted(rtl_files):
         path = os.path.join(args.annotated, name)
         if not os.path.exists(path):
-            # A file the build never saw, e.g. one replaced by a model
-            rows.append((name, 0, 0, "not annotated"))
+            if not STATEMENT.search(open(rtl_files[name], errors="replace").read()):
+                rows.append((name, 0, 0, "no statements"))
+            else:
+                rows.append((name, 0, 0, "not annotated"))
+                missing.append(name)
             continue
         cov, tot = scan(path)
         all_cov += cov
@@ -58,6 +65,9 @@ def main():
         print("%-28s %8d %8d  %s" % (name, cov, tot, pct))
     if all_tot == 0:
         print("FAIL no coverage points found")
+        return 1
+    if missing:
+        print("FAIL no annotation for %s" % ", ".join(missing))
         return 1
     pct = 100.0 * all_cov / all_tot
     verdict = "PASS" if pct >= args.target else "FAIL"

@@ -120,10 +120,16 @@ for name in "${LIST[@]}"; do
 done
 echo "scenarios: $((SECONDS - START)) s"
 
+COV_RC=0
 if [ $COVERAGE -eq 1 ] && ls "$OUT"/cov/*.dat >/dev/null 2>&1; then
   verilator_coverage --write "$OUT/coverage.dat" "$OUT"/cov/*.dat >/dev/null 2>&1
   verilator_coverage --annotate-all --annotate "$OUT/annotated" --annotate-min 1 "$OUT/coverage.dat" >"$OUT/coverage.txt" 2>&1
-  python3 "$ROOT/scripts/check_coverage.py" "$OUT/annotated" "$ROOT/rtl" | tail -15
+  python3 "$ROOT/scripts/check_coverage.py" "$OUT/annotated" "$ROOT/rtl" >"$OUT/coverage_check.txt" 2>&1
+  COV_RC=$?
+  tail -15 "$OUT/coverage_check.txt"
+elif [ $COVERAGE -eq 1 ]; then
+  echo "FAIL coverage: no coverage data"
+  COV_RC=1
 fi
 
 LISTED=$(find "$OUT/logs" -name "*.log" -newer "$START_STAMP" 2>/dev/null | xargs -r python3 "$ROOT/tb/listed_misses.py") || LISTED=0
@@ -131,4 +137,4 @@ LISTED=${LISTED:-0}
 UNLISTED=$((FAIL - LISTED))
 echo "listed misses: $LISTED (tb/known_failures.txt)"
 echo "$PASS passed, $UNLISTED failed"
-[ "$UNLISTED" -eq 0 ] && [ "$PASS" -gt 0 ]
+[ "$UNLISTED" -eq 0 ] && [ "$PASS" -gt 0 ] && [ "$COV_RC" -eq 0 ]

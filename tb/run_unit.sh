@@ -39,20 +39,33 @@ build() {
     >"$dir/build.log" 2>&1
 }
 
-# run NAME TIMEOUT_S ARGS...
+# build_sv NAME TOP SOURCES...   (SystemVerilog testbench with its own timing)
+build_sv() {
+  local name=$1 top=$2
+  shift 2
+  local dir=$OUT/$name
+  mkdir -p "$dir"
+  verilator --binary --timing -j "$JOBS" -O2 -Wno-fatal -Wno-lint -Wno-style --top-module "$top" \
+    -Mdir "$dir/obj" -o "$dir/$name" "$@" >"$dir/build.log" 2>&1
+}
+
+# run NAME TIMEOUT_S ARGS...   (BIN names another testbench's build)
 run() {
   local name=$1 limit=$2
   shift 2
+  local bin=${BIN:-$name}
   local dir=$OUT/$name
+  local exe=$OUT/$bin/$bin
   local start=$SECONDS
-  if [ ! -x "$dir/$name" ]; then
-    echo "FAIL $name: did not build (see $dir/build.log)"
-    grep -m 5 -E '%Error|error:' "$dir/build.log" | sed 's/^/    /'
+  mkdir -p "$dir"
+  if [ ! -x "$exe" ]; then
+    echo "FAIL $name: did not build (see $OUT/$bin/build.log)"
+    grep -m 5 -E '%Error|error:' "$OUT/$bin/build.log" | sed 's/^/    /'
     TOTAL_FAIL=$((TOTAL_FAIL + 1))
     SUMMARY+=("$name: build failed")
     return
   fi
-  (cd "$dir" && timeout "$limit" "./$name" "$@" +verilator+seed+1 +verilator+rand+reset+2) >"$dir/run.log" 2>&1
+  (cd "$dir" && timeout "$limit" "$exe" "$@" +verilator+seed+1 +verilator+rand+reset+2) >"$dir/run.log" 2>&1
   local rc=$?
   local line
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$dir/run.log" | tail -1)
@@ -117,6 +130,39 @@ if want lane; then
     echo "FAIL lane: case generation failed (see $OUT/lane/cases.log)"
     TOTAL_FAIL=$((TOTAL_FAIL + 1)); SUMMARY+=("lane: case generation failed")
   fi
+
+  # Rate against the model's cycle counts, and the zlib wrapper
+  mkdir -p "$OUT/lane_rate"
+  RATE_CASES=$OUT/lane_rate/cases.txt
+  if python3 "$UNIT/lane/make_rate_cases.py" "$RATE_CASES" >"$OUT/lane_rate/cases.log" 2>&1; then
+    [ -x "$OUT/lane/lane" ] || build lane inflate_lane "-GLANE_ID=4'd5 $PKG" "$UNIT/lane/lane_tb.cpp" $(ls $RTL/lane/*.sv)
+    BIN=lane run lane_rate 900 +cases=$RATE_CASES
+    grep '^RATE ' "$OUT/lane_rate/run.log" | sed 's/^/    /'
+  else
+    echo "FAIL lane_rate: case generation failed (see $OUT/lane_rate/cases.log)"
+    TOTAL_FAIL=$((TOTAL_FAIL + 1)); SUMMARY+=("lane_rate: case generation failed")
+  fi
+fi
+
+# ----------------------------------------------------------------------------
+# Commit arbiter
+# ----------------------------------------------------------------------------
+# One build, seven configurations: four seeds with cmd_ready from 60 to 90%,
+# 16 bytes a cycle into the scanner, deep staging, and one byte a cycle with
+# every lane stepping
+if want arb; then
+  build_sv arb tb_arb $PKG $(ls $RTL/arb/*.sv) "$UNIT/arb/arb_under_test.sv" "$UNIT/arb/tb_arb.sv"
+  while read -r config args; do
+    BIN=arb run "arb_$config" 300 +config="$config" $args
+  done <<'CONFIGS'
+s1
+s2    +seed=2 +cmd_ready=60
+s3    +seed=3 +cmd_ready=75
+s4    +seed=4 +cmd_ready=90
+a8    +seed=5 +cmd_ready=40 +arrive=16
+deep  +seed=3 +stage_max=3000
+slow  +arrive=1 +step=100 +stage_max=3000
+CONFIGS
 fi
 
 # ----------------------------------------------------------------------------
@@ -169,7 +215,9 @@ fi
 # ----------------------------------------------------------------------------
 if want mac; then
   mkdir -p "$OUT/mac"
-  if python3 "$UNIT/mac/make_mac_cases.py" "$OUT/mac/mac_cases.txt" >"$OUT/mac/cases.log" 2>&1; then
+  if python3 "$UNIT/mac/make_mac_cases.py" "$OUT/mac/mac_cases.txt" >"$OUT/mac/cases.log" 2>&1 &&
+     python3 "$UNIT/mac/make_pause_cases.py" "$OUT/mac/pause_cases.txt" >>"$OUT/mac/cases.log" 2>&1 &&
+     cat "$OUT/mac/pause_cases.txt" >>"$OUT/mac/mac_cases.txt"; then
     build mac mac_rx_unit "$PKG" "$UNIT/mac/mac_tb.cpp" $COMMON $(ls $RTL/mac/*.sv | grep -v mac_tx) \
       "$ROOT/tb/models/ecp5_sim.sv" "$ROOT/tb/models/ecp5_ddr_sim.v"
     run mac 600 +cases=$OUT/mac/mac_cases.txt
@@ -192,18 +240,18 @@ fi
 # ----------------------------------------------------------------------------
 # With 4 entries fewer than the 8 lanes, cases that 16 entries cannot reach
 # (a lane's next segment still queued) are reached, as in the protocol models
-if want arb; then
+if want arbseg; then
   ARB_SOURCES="$RTL/arb/arb_seg_queue.sv $RTL/arb/commit_arbiter.sv"
-  build arb commit_arbiter "" "$UNIT/arb/arb_tb.cpp" $PKG $ARB_SOURCES
-  run arb 300
-  mkdir -p "$OUT/arb4"
-  sed -e 's/SEG_SLOTS    = 16;/SEG_SLOTS    = 4;/' -e 's/SLOT_W       = 4;/SLOT_W       = 2;/' "$PKG" >"$OUT/arb4/cheju_pkg.sv"
-  if grep -q 'SEG_SLOTS    = 4;' "$OUT/arb4/cheju_pkg.sv" && grep -q 'SLOT_W       = 2;' "$OUT/arb4/cheju_pkg.sv"; then
-    CFLAGS="$CFLAGS -DSLOTS=4" build arb4 commit_arbiter "" "$UNIT/arb/arb_tb.cpp" "$OUT/arb4/cheju_pkg.sv" $ARB_SOURCES
-    run arb4 300
+  build arbseg commit_arbiter "" "$UNIT/arb/arb_tb.cpp" $PKG $ARB_SOURCES
+  run arbseg 300
+  mkdir -p "$OUT/arbseg4"
+  sed -e 's/SEG_SLOTS    = 16;/SEG_SLOTS    = 4;/' -e 's/SLOT_W       = 4;/SLOT_W       = 2;/' "$PKG" >"$OUT/arbseg4/cheju_pkg.sv"
+  if grep -q 'SEG_SLOTS    = 4;' "$OUT/arbseg4/cheju_pkg.sv" && grep -q 'SLOT_W       = 2;' "$OUT/arbseg4/cheju_pkg.sv"; then
+    CFLAGS="$CFLAGS -DSLOTS=4" build arbseg4 commit_arbiter "" "$UNIT/arb/arb_tb.cpp" "$OUT/arbseg4/cheju_pkg.sv" $ARB_SOURCES
+    run arbseg4 300
   else
-    echo "FAIL arb4: package sizes not found"
-    TOTAL_FAIL=$((TOTAL_FAIL + 1)); SUMMARY+=("arb4: package sizes not found")
+    echo "FAIL arbseg4: package sizes not found"
+    TOTAL_FAIL=$((TOTAL_FAIL + 1)); SUMMARY+=("arbseg4: package sizes not found")
   fi
 fi
 

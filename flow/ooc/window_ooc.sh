@@ -6,7 +6,9 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/ooc/window}
-seeds=${SEEDS:-"1 2 3"}
+seeds=${SEEDS:-"1 2 3 4"}
+freq=${FREQ:-120}
+budget=${BUDGET:-3900}
 mkdir -p "$out"
 
 # ----------------------------------------------------------------------------
@@ -21,24 +23,36 @@ yosys -q -l "$out/yosys.log" -p "
 "
 
 # ----------------------------------------------------------------------------
-# Place and route, one seed per job
+# Place and route, one seed per job, at most JOBS at once
 # ----------------------------------------------------------------------------
-for seed in $seeds; do
+export out freq
+printf '%s\n' $seeds | xargs -P "${JOBS:-3}" -I{} sh -c '
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
-    --freq 120 --seed "$seed" --json "$out/window_copy.json" \
-    --report "$out/report_seed$seed.json" \
-    --log "$out/nextpnr_seed$seed.log" > /dev/null 2>&1 &
-done
-wait
+    --freq "$freq" --seed {} --json "$out/window_copy.json" \
+    --report "$out/report_seed{}.json" \
+    --log "$out/nextpnr_seed{}.log" > /dev/null 2>&1 || true'
 
-# A seed without a timing line (crash, missing log) fails the script
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+# A seed that misses the clock or reports no figure fails the run, and so
+# does a packed TRELLIS_COMB count above the budget
 status=0
 for seed in $seeds; do
   line=$(grep "Max frequency for clock" "$out/nextpnr_seed$seed.log" 2>/dev/null | tail -n 1 || true)
-  if [ -z "$line" ]; then
-    line="no timing result"
-    status=1
-  fi
-  echo "seed $seed: $line"
+  echo "seed $seed: ${line:-no frequency reported}"
+  case "$line" in *PASS*) ;; *) status=1 ;; esac
 done
+
+first=${seeds%% *}
+comb=$(grep -m 1 "TRELLIS_COMB:" "$out/nextpnr_seed$first.log" 2>/dev/null | awk '{print $3}' | cut -d/ -f1 || true)
+if [ -z "$comb" ]; then
+  echo "TRELLIS_COMB: not reported"
+  status=1
+elif [ "$comb" -gt "$budget" ]; then
+  echo "TRELLIS_COMB: $comb, above the budget of $budget"
+  status=1
+else
+  echo "TRELLIS_COMB: $comb, budget $budget"
+fi
 exit $status

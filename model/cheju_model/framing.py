@@ -54,7 +54,8 @@ def run_framing(items, mac=DEFAULT_MAC, object_timeout=OBJECT_TIMEOUT):
       idle       mem_clk cycles with no frame; "paused": True holds the timer
       link_down  the watchdog sees the receive clock stop
       link_up    the receive clock has run 1,024 cycles again
-      flush      a decode-pipeline reset
+      flush      a decode-pipeline reset; "started": False when the card had
+                 not yet sent the open object's OBJECT_START
     """
     result = FramingResult()
     counters = result.counters
@@ -136,11 +137,18 @@ def run_framing(items, mac=DEFAULT_MAC, object_timeout=OBJECT_TIMEOUT):
         elif "link_up" in item:
             result.entries.append(("event", EVT_LINK_UP, NO_OBJECT))
         elif "flush" in item:
-            if state["open"] is not None:
+            # The bridge names the object whose OBJECT_START it sent. Objects
+            # closed earlier are taken to have left the card, so that is the
+            # object framing has open.
+            current = state["open"]
+            named = NO_OBJECT
+            if current is not None:
+                if item.get("started", True):
+                    named = current.id & 0xFFFFFFFF
                 close(ST_FLUSH)
             state["flushed"] = True
             result.entries.append(("flush",))
-            result.entries.append(("event", EVT_FLUSH, NO_OBJECT))
+            result.entries.append(("event", EVT_FLUSH, named))
         else:
             raise ValueError("unknown framing item %r" % (item,))
     return result

@@ -16,14 +16,36 @@ from .huffman import (
 # ----------------------------------------------------------------------------
 # Lane cycle costs
 # ----------------------------------------------------------------------------
-ROOT_BITS        = 7
-CYCLE_LITERAL    = 1
-CYCLE_MATCH      = 2
-CYCLE_LONG_CODE  = 1
-CYCLE_STORED     = 0.25
-CYCLE_CONTROL    = 1
-ROOT_ENTRIES     = 1 << ROOT_BITS
-LITERAL_RUN      = 64
+# Measured on the RTL lane with tests/unit/model/lane_cycles.py, which also
+# checks them. Table builds are a least-squares fit over the measured blocks.
+ROOT_BITS            = 7
+SECOND_BITS          = 9
+CYCLE_LITERAL        = 1
+CYCLE_MATCH          = 2
+CYCLE_LONG_LITERAL   = 1
+CYCLE_LONG_LENGTH    = 1.1
+CYCLE_LONG_DISTANCE  = 2
+CYCLE_SEARCH_CODE    = 12
+CYCLE_EOB            = 1.3
+CYCLE_EOB_LONG       = 4.2
+CYCLE_STORED         = 0.25
+CYCLE_STORED_HEADER  = 13
+CYCLE_FIXED_BUILD    = 1189
+CYCLE_FIXED_CACHED   = 9
+CYCLE_HEADER_BASE    = 1
+CYCLE_HEADER_BYTE    = 3
+CYCLE_TRAILER        = 38
+CYCLE_DONE           = 5
+CYCLE_START          = 15
+CYCLE_CONTROL        = 1
+
+TABLE_BASE           = 563
+TABLE_CL_LENGTH      = 2.14
+TABLE_CL_SYMBOL      = 4.99
+TABLE_LENGTH         = 3.13
+TABLE_NONZERO        = 0.95
+
+LITERAL_RUN          = 64
 
 # Commit engine cycles: four literals or one match a cycle, eight bytes a cycle
 COMMIT_LITERAL   = 0.25
@@ -39,6 +61,14 @@ UNIT_ERROR        = unit_ctl(CTL_ERROR)
 UNIT_DICT         = unit_ctl(CTL_DICT)
 
 
+def code_cycles(width, second_level):
+    """Cycles a code adds beyond the root table: a second-level read up to
+    SECOND_BITS, and a canonical search above."""
+    if width <= ROOT_BITS:
+        return 0
+    return second_level if width <= SECOND_BITS else CYCLE_SEARCH_CODE
+
+
 class _Stop(Exception):
     pass
 
@@ -50,6 +80,9 @@ class LaneResult:
     position is the object bit offset of the terminal token.
     steps, when requested, holds one tuple per token:
     (bit offset after it, lane cycles, units, commit cycles, output bytes).
+    tokens, when requested, holds (class, units written so far, lane cycles,
+    detail) per token, detail being the code widths of a symbol and the
+    counts of a table build.
     """
 
     def __init__(self):
@@ -61,11 +94,12 @@ class LaneResult:
         self.passed = []
         self.pass_steps = []
         self.steps = None
+        self.tokens = None
         self.blocks = []
 
 
 def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
-             max_units=None, stats=False, end=None):
+             max_units=None, stats=False, end=None, tokens=False):
     """Decode one object's bytes from bit offset start, as a lane does.
 
     targets lists (bit offset, slot) of the later segments of the object in
@@ -78,8 +112,10 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
     units = result.units
     steps = [] if stats else None
     result.steps = steps
+    token_list = [] if tokens else None
+    result.tokens = token_list
     targets = list(targets)
-    state = {"target": 0}
+    state = {"target": 0, "fixed": False}
     padded = bytes(data) + bytes(8)
     counts = [0]
 
@@ -88,11 +124,19 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
         word = int.from_bytes(padded[byte:byte + 5], "little")
         return (word >> (position & 7)) & ((1 << width) - 1)
 
-    def record(after, cycles, count, commit, out):
+    def note(kind, cycles, detail=None):
+        if token_list is not None:
+            token_list.append((kind, len(units), cycles, detail))
+
+    def record(kind, after, cycles, count, commit, out, detail=None):
+        note(kind, cycles, detail)
         if steps is not None:
             steps.append([after, cycles, count, commit, out, 1])
 
-    def literal_step(after, cycles):
+    def literal_step(kind, after, cycles, detail=None):
+        note(kind, cycles, detail)
+        if steps is None:
+            return
         # Literal runs share one step to keep the rate model small
         last = steps[-1] if steps else None
         if last is not None and last[5] == 0 and last[2] < LITERAL_RUN:
@@ -113,7 +157,7 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
             result.passed.append(slot)
             if steps is not None:
                 result.pass_steps.append(len(steps))
-            record(position, CYCLE_CONTROL, 2, 1, 0)
+            record("pass", position, CYCLE_CONTROL, 2, 1, 0)
             index += 1
         state["target"] = index
 
@@ -128,7 +172,7 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
         units.append(UNIT_ERROR)
         units.append(code)
         units.extend(bitpos.to_bytes(4, "little"))
-        record(position, CYCLE_CONTROL, 6, 2, 0)
+        record("error", position, CYCLE_CONTROL, 6, 2, 0)
         result.terminal = "error"
         result.position = position
         result.error = (code, position)
@@ -196,7 +240,9 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
             if int.from_bytes(value, "little") != expected:
                 fail(ST_BAD_HCRC, here)
         units.append(UNIT_MEMBER_START)
-        record(position, (position - first) // 8 + CYCLE_CONTROL, 1, 1, 0)
+        header_bytes = (position - first) // 8
+        record("member_header", position, CYCLE_HEADER_BASE + CYCLE_HEADER_BYTE * header_bytes,
+               1, 1, 0, (header_bytes,))
         return position
 
     def zlib_header(position):
@@ -214,11 +260,13 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
             dictid = bytes(data[position >> 3:(position >> 3) + 4])
             position += 32
         units.append(UNIT_MEMBER_START)
-        record(position, (position - first) // 8 + CYCLE_CONTROL, 1, 1, 0)
+        header_bytes = (position - first) // 8
+        record("member_header", position, CYCLE_HEADER_BASE + CYCLE_HEADER_BYTE * header_bytes,
+               1, 1, 0, (header_bytes,))
         if dictid is not None:
             units.append(UNIT_DICT)
             units.extend(dictid)
-            record(position, CYCLE_CONTROL, 5, 1, 0)
+            record("dict", position, CYCLE_CONTROL, 5, 1, 0)
         return position
 
     def trailer(position):
@@ -236,7 +284,7 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
             after = aligned + 64
         units.append(UNIT_MEMBER_END)
         units.extend(payload)
-        record(after, (after - aligned) // 8, 9, 3, 0)
+        record("trailer", after, CYCLE_TRAILER, 9, 3, 0)
         return after
 
     # ------------------------------------------------------------------
@@ -310,9 +358,13 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
             fail(ST_BAD_DIST_CODE, dist_start)
         lit_table = build_table(lit_lengths)
         dist_table = build_table(dist_lengths)
-        long_codes = sum(1 for value in lengths if value > ROOT_BITS)
-        cycles = (hclen + 4) + symbols + 2 * ROOT_ENTRIES + long_codes
-        record(position, cycles, 0, 0, 0)
+        nonzero = sum(1 for value in lengths if value)
+        cycles = (TABLE_BASE + TABLE_CL_LENGTH * (hclen + 4) + TABLE_CL_SYMBOL * symbols
+                  + TABLE_LENGTH * count + TABLE_NONZERO * nonzero)
+        state["fixed"] = False
+        record("table_build", position, cycles, 0, 0, 0,
+               {"cl_lengths": hclen + 4, "cl_symbols": symbols, "lengths": count,
+                "nonzero": nonzero})
         return position, lit_table, dist_table
 
     # ------------------------------------------------------------------
@@ -327,7 +379,7 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
         if length != inverse ^ 0xFFFF:
             fail(ST_BAD_STORED_LEN, aligned)
         position = aligned + 32
-        record(position, CYCLE_CONTROL, 0, 0, 0)
+        record("stored_header", position, CYCLE_STORED_HEADER, 0, 0, 0)
         counts[0] = length
         for _ in range(length):
             if max_units is not None and len(units) >= max_units:
@@ -335,9 +387,9 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
             need(position, 8)
             units.append(data[position >> 3])
             position += 8
-            if steps is not None:
-                literal_step(position, CYCLE_STORED)
+            literal_step("stored_byte", position, CYCLE_STORED)
         units.append(UNIT_EOB)
+        note("stored_eob", 0)
         return position
 
     def huffman_block(position, tables):
@@ -349,17 +401,19 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
                 check_full()
             symbol, width = decode(lit_table, lit_largest, here)
             counts[0] += 1
-            long_code = CYCLE_LONG_CODE if width > ROOT_BITS else 0
+            long_code = code_cycles(width, CYCLE_LONG_LITERAL if symbol <= 256
+                                    else CYCLE_LONG_LENGTH)
             if symbol < 256:
                 append(symbol)
                 position = here + width
-                if steps is not None:
-                    literal_step(position, CYCLE_LITERAL + long_code)
+                literal_step("literal_long" if long_code else "literal", position,
+                             CYCLE_LITERAL + long_code, (width,))
                 continue
             if symbol == 256:
                 append(UNIT_EOB)
                 position = here + width
-                record(position, CYCLE_LITERAL + long_code, 1, 1, 0)
+                record("eob_long" if long_code else "eob", position,
+                       CYCLE_EOB_LONG if long_code else CYCLE_EOB, 1, 1, 0, (width,))
                 return position
             if symbol > 285:
                 fail(ST_BAD_SYMBOL, here)
@@ -379,10 +433,9 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
             append(0x100 | (dist_m1 >> 8))
             append(dist_m1 & 0xFF)
             append(length - 3)
-            if steps is not None:
-                long_code += CYCLE_LONG_CODE if dwidth > ROOT_BITS else 0
-                steps.append([position, CYCLE_MATCH + long_code, 3,
-                              max(1, -(-length // COMMIT_BYTES)), length, 1])
+            long_code += code_cycles(dwidth, CYCLE_LONG_DISTANCE)
+            record("match_long" if long_code else "match", position, CYCLE_MATCH + long_code,
+                   3, max(1, -(-length // COMMIT_BYTES)), length, (width, dwidth))
 
     def block(position):
         """One block from its header; returns (position after, final)."""
@@ -391,7 +444,7 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
         if index < len(targets) and targets[index][0] == position:
             units.append(UNIT_HIT)
             units.append(targets[index][1])
-            record(position, CYCLE_CONTROL, 2, 1, 0)
+            record("hit", position, CYCLE_CONTROL, 2, 1, 0)
             result.terminal = "hit"
             result.position = position
             result.hit_slot = targets[index][1]
@@ -407,7 +460,11 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
         if btype == 0:
             position = stored_block(position)
         elif btype == 1:
-            record(position, CYCLE_CONTROL, 0, 0, 0)
+            if state["fixed"]:
+                record("fixed_cached", position, CYCLE_FIXED_CACHED, 0, 0, 0)
+            else:
+                record("fixed_build", position, CYCLE_FIXED_BUILD, 0, 0, 0)
+            state["fixed"] = True
             position = huffman_block(position, (FIXED_LIT_TABLE, FIXED_DIST_TABLE))
         elif btype == 2:
             position, lit_table, dist_table = dynamic_tables(position)
@@ -423,6 +480,9 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
     # ------------------------------------------------------------------
     header = zlib_header if zlib else gzip_header
     position = start
+    note("lane_start", CYCLE_START)
+    if steps is not None:
+        steps.append([start, CYCLE_START, 0, 0, 0, 1])
     try:
         if obj_start:
             position = header(position)
@@ -434,7 +494,7 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
             if position >= end:
                 pass_below(position)
                 units.append(UNIT_OBJECT_DONE)
-                record(position, CYCLE_CONTROL, 1, 1, 0)
+                record("done", position, CYCLE_DONE, 1, 1, 0)
                 result.terminal = "done"
                 result.position = position
                 break

@@ -11,7 +11,7 @@ import zlib
 from multiprocessing import Pool
 
 from .card import ObjectIn, run_card
-from .scanner import scan
+from .scanner import DECODERS, scan
 from .codes import LANES, STAGE_UNITS, TR_DROP, TR_HIT, TR_PASS, TR_START
 
 # ----------------------------------------------------------------------------
@@ -25,7 +25,7 @@ SDRAM_BYTES     = 533.3e6 * 0.70
 BURST_BYTES     = 64
 INPUT_BUFFER    = 2048
 QUEUE_BYTES     = 512 * 8                    # output queue toward the bridge
-VALIDATOR_DELAY = 60                         # cycles from scan to segment event
+VALIDATOR_DELAY = 130                        # cycles from scan to segment event
 HEADER_BITS     = 600                        # bits a validator reads past p
 
 
@@ -198,8 +198,9 @@ def corpus_figures(path):
         "sdram_margin":    SDRAM_BYTES / (LINE_BYTES * (1 + line.reads / bytes_in)),
         "prefilter_10k":   1e4 * scanned.prefilter_passes / max(1, scanned.positions),
         "validated":       scanned.validated,
-        "validator_msym":  scanned.validator_symbols / bytes_in * LINE_BYTES / 1e6,
-        "validator_load":  scanned.validator_cycles / bytes_in * LINE_BYTES / (2 * DEC_HZ),
+        "validator_msym":  at_line.validator_symbols / bytes_in * LINE_BYTES / 1e6,
+        "validator_load":  at_line.validator_cycles / bytes_in * LINE_BYTES / (DECODERS * DEC_HZ),
+        "setup_load":      at_line.setup_cycles / bytes_in * LINE_BYTES / DEC_HZ,
         "scan_gaps":       scanned.gaps,
         "line_gaps":       at_line.gaps,
         "staging_stalls":  capacity.staging_stalls,
@@ -237,7 +238,8 @@ def render(figures, command, stamp):
             item["blocks"], "%.0f" % item["symbols_block"], "%.0f" % item["units_block"],
             item["segments"], item["misses"], item["squashes"],
             "%.1f" % item["reread_pct"], "%.1f" % item["prefilter_10k"],
-            "%.1f" % item["validator_msym"], item["scan_gaps"], item["line_gaps"],
+            "%.1f" % item["validator_msym"], "%.2f" % (1 / max(1e-9, item["validator_load"])),
+            item["scan_gaps"], item["line_gaps"],
             item["staging_stalls"],
         ])
         rate_rows.append([
@@ -256,14 +258,15 @@ def render(figures, command, stamp):
         "The first table gives each corpus's stream and speculation figures. MB is",
         "10^6 bytes, and blocks and segments count every block and segment of the",
         "object. A miss is a segment that is passed or dropped, and a squash is a",
-        "miss whose lane had started (at 118 MB/s). The validator load assumes",
+        "miss whose lane had started (at 118 MB/s). The validator symbols and the",
+        "validator margin (decoder thread cycles available over those used) assume",
         "118 MB/s of input, and scan gaps are counted with input at the scanner's",
         "2 bytes a cycle and at 118 MB/s. Stalls count the committed segments whose",
         "lane filled its staging before it reached the head.",
         "",
         _table(["Corpus", "In MB", "Ratio", "Blocks", "Sym/blk", "Units/blk",
                 "Segs", "Misses", "Squashes", "Reread %", "Pref/10k",
-                "Val Msym/s", "Gaps", "Line gaps", "Stalls"], stream_rows),
+                "Val Msym/s", "Val margin", "Gaps", "Line gaps", "Stalls"], stream_rows),
         "",
         "The second table gives the rates at a 90 MHz decode clock. One lane is",
         "the committed decode time alone, eight lanes take input as fast as the",
@@ -271,8 +274,8 @@ def render(figures, command, stamp):
         "carries the ring writes and every lane read at line rate, against",
         "%.0f MB/s (70%% of the peak). The limit is the input port where eight" % (SDRAM_BYTES / 1e6),
         "lanes keep up with 118 MB/s, and the lanes otherwise. The cost",
-        "assumptions are those of model/README.md, Section 7, and SDRAM latency",
-        "is not modelled, so the rates are upper bounds.",
+        "assumptions are those of model/README.md, Sections 7 and 8, and SDRAM",
+        "latency is not modelled, so the rates are upper bounds.",
         "",
         _table(["Corpus", "1 lane in", "8 lanes in", "8 lanes out", "Line in",
                 "Line out", "SDRAM MB/s", "SDRAM margin", "Limit", "zlib match"], rate_rows),

@@ -5,13 +5,29 @@
 import re
 from collections import deque
 
-from .codes import QUEUE_DEPTH, SEG_MIN, VALIDATORS
+from .codes import SEG_MIN
 from .huffman import CL_ORDER, KRAFT_ONE, build_table, kraft
 
 CHUNK_BYTES   = 1 << 18
 LOOKAHEAD     = 80          # prefilter reaches 17 + 3 * 19 bits past p
-SCAN_BYTES    = 2           # scanner input bytes a cycle
 REPEATS       = {16: (2, 3), 17: (3, 3), 18: (7, 11)}
+
+# ----------------------------------------------------------------------------
+# Cycle view of the scanner
+# ----------------------------------------------------------------------------
+SCAN_BYTES     = 2          # scanner input bytes a cycle
+SUM_BITS       = 8          # prefilter Kraft sums are compared modulo 256
+QUEUE_DEPTH    = 32
+QUEUE_OPEN     = 30         # two entries kept for object markers
+DECODERS       = 2          # decoder threads
+SYMBOL_CYCLES  = 2          # cycles a code-length symbol takes in one thread
+PARSE_BASE     = 15         # parse cycles besides two per four code length lengths
+ASSIGN_CYCLES  = 20         # code assignment, one symbol a cycle
+DECODE_TAIL    = 12         # thread cycles besides the symbols: words, first step, verdict
+RETIRE_CYCLES  = 2          # at most one verdict retired every other cycle
+BUFFER_BYTES   = 4096       # stream buffer
+BUFFER_GUARD   = 32         # bytes of the buffer never read behind the input
+OBJECT_CYCLES  = 16         # start entry, end entry and prefilter drain
 
 
 # ----------------------------------------------------------------------------
@@ -40,12 +56,13 @@ def prefilter_at(data, position, end=None):
     return kraft(lengths)[0] == KRAFT_ONE
 
 
-def _chunk_mask(value, nbits):
+def _chunk_mask(value, nbits, sum_bits=11):
     """Bit-sliced prefilter over every position of one chunk.
 
     Bit p of the result is set when position p passes the BTYPE, HLIT,
-    HDIST and code-length Kraft tests. The end-of-object test is left to
-    the caller.
+    HDIST and code-length Kraft tests. The Kraft sum is compared with 128
+    modulo 2**sum_bits (11 bits hold every sum exactly). The end-of-object
+    test is left to the caller.
     """
     ones = (1 << nbits) - 1
 
@@ -82,9 +99,11 @@ def _chunk_mask(value, nbits):
             accumulator[index] = total ^ carry
             carry = new_carry
         if field >= 3:
-            equal = accumulator[7]
-            for index in range(11):
-                if index != 7:
+            equal = ones
+            for index in range(sum_bits):
+                if index == 7:
+                    equal &= accumulator[index]
+                else:
                     equal &= ones ^ accumulator[index]
             select = ones
             code = field - 3
@@ -121,6 +140,37 @@ def prefilter_positions(data, end=None):
     return found
 
 
+def loose_positions(data, end=None, sum_bits=SUM_BITS):
+    """Positions that the scanner's prefilter passes to the setup unit.
+
+    The hardware compares Kraft sums modulo 2**sum_bits and leaves the end
+    test to the setup unit, so this is a superset of prefilter_positions.
+    Bits past the end read as zero.
+    """
+    if end is None:
+        end = len(data) * 8
+    nbytes = (end + 7) // 8
+    found = []
+    nonzero = re.compile(rb"[^\x00]")
+    for first in range(0, nbytes, CHUNK_BYTES):
+        last = min(nbytes, first + CHUNK_BYTES)
+        window = bytes(data[first:min(last + LOOKAHEAD // 8 + 2, nbytes)])
+        value = int.from_bytes(window, "little") & ((1 << (end - first * 8)) - 1)
+        nbits = (last - first) * 8
+        mask = _chunk_mask(value, nbits, sum_bits)
+        if not mask:
+            continue
+        raw = mask.to_bytes((nbits + 7) // 8, "little")
+        for match in nonzero.finditer(raw):
+            byte = raw[match.start()]
+            for bit in range(8):
+                if byte >> bit & 1:
+                    position = first * 8 + match.start() * 8 + bit
+                    if position < end:
+                        found.append(position)
+    return found
+
+
 # ----------------------------------------------------------------------------
 # Validator
 # ----------------------------------------------------------------------------
@@ -128,7 +178,9 @@ def validate(data, position, end=None):
     """Decode the code lengths of a candidate header.
 
     Returns (accepted, symbols): symbols is the number of code-length
-    symbols decoded before the validator accepted or rejected.
+    symbols decoded before the validator accepted or rejected. It rejects as
+    soon as a Kraft sum exceeds one or the literal/length code can no longer
+    be completed, which changes no verdict.
     """
     if end is None:
         end = len(data) * 8
@@ -139,6 +191,8 @@ def validate(data, position, end=None):
     for index in range(count):
         cl_lengths[CL_ORDER[index]] = _bits(data, position + 17 + 3 * index, 3)
     table, largest = build_table(cl_lengths)
+    # Lengths above 8 can never complete the literal/length code alone
+    shortest = next((value for value in range(1, 9) if cl_lengths[value]), None)
     here = position + 17 + 3 * count
     total = hlit + hdist
     filled = 0
@@ -188,11 +242,25 @@ def validate(data, position, end=None):
         last = value
         if lit_sum > KRAFT_ONE or dist_sum > KRAFT_ONE:
             return False, symbols
+        # Every literal length still to come weighs at most 2**(15 - shortest)
+        left = max(0, hlit - filled)
+        fill = left << (15 - shortest) if shortest is not None else 0
+        if lit_sum + fill < KRAFT_ONE:
+            return False, symbols
     if lit_sum != KRAFT_ONE or not eob:
         return False, symbols
     if dist_sum != KRAFT_ONE and not (dist_codes == 1 and dist_largest == 1):
         return False, symbols
     return True, symbols
+
+
+def setup_rejects(data, position):
+    """True when the setup unit rejects a loose prefilter pass, because its
+    code-length code is not complete. A header that crosses the object's
+    end goes on and is rejected at its first symbol."""
+    count = _bits(data, position + 13, 4) + 4
+    lengths = [_bits(data, position + 17 + 3 * index, 3) for index in range(count)]
+    return kraft(lengths)[0] != KRAFT_ONE
 
 
 # ----------------------------------------------------------------------------
@@ -207,8 +275,12 @@ class ScanObject:
         self.validated = []        # accepted by a validator
         self.segments = [0]        # bit offsets, object start first
         self.gaps = 0
+        self.loose = 0             # passes of the hardware prefilter
+        self.setups = 0            # candidates that reached the setup unit
+        self.decoded = 0           # candidates that reached a decoder
         self.validator_symbols = 0
         self.validator_cycles = 0
+        self.setup_cycles = 0
 
 
 class ScanResult:
@@ -218,45 +290,42 @@ class ScanResult:
         self.positions = 0
         self.validated = 0
         self.gaps = 0
+        self.loose = 0
+        self.setups = 0
+        self.decoded = 0
         self.validator_symbols = 0
         self.validator_cycles = 0
+        self.setup_cycles = 0
         self.cycles = 0
-        self.busy_peak = 0
 
 
 def scan(objects, seg_min=SEG_MIN, bytes_per_cycle=SCAN_BYTES, candidates=None):
     """Scan each object's bytes in stream order.
 
-    The cycle model moves 8 * bytes_per_cycle bit positions a cycle (at most
-    two bytes, the scanner's rate), puts the cycle's prefilter passes in the
-    16-entry queue in position order, and
-    gives candidate k to validator k mod 2, which is busy for one cycle plus
-    one cycle a code-length symbol. A pass that finds the queue full is a
-    scan gap. candidates can supply each object's prefilter passes.
+    The verdicts and segments follow the specification's rules exactly. The
+    cycle view decides which passes are lost as scan gaps. Input arrives at
+    bytes_per_cycle (always waiting by default, the worst case). A pass takes
+    a queue entry until it retires in order, at most one every
+    RETIRE_CYCLES, and a pass that finds QUEUE_OPEN entries taken is a scan
+    gap. The setup unit takes queued passes in order in two
+    stages: parsing, which rejects a code-length code that is not complete,
+    and code assignment, which hands the tables to the first free decoder
+    thread. A thread spends SYMBOL_CYCLES a code-length symbol. A thread
+    that would start BUFFER_BYTES - BUFFER_GUARD behind the input gives its
+    pass up as a gap. candidates can supply each object's exact prefilter
+    passes.
     """
     result = ScanResult()
-    queue = deque()
-    free_at = [0] * VALIDATORS
-    state = {"issued": 0, "last_dispatch": 0}
+    pending = deque()            # retire cycles of entries still in the queue
+    state = {"setup_free": 0, "assign_free": 0, "retire": 0}
+    decoder_free = [0] * DECODERS
     cycle_base = 0
 
-    def dispatch(until):
-        while queue:
-            candidate = queue[0]
-            validator = state["issued"] % VALIDATORS
-            when = max(free_at[validator], candidate[0] + 1, state["last_dispatch"])
-            if when > until:
-                return
-            queue.popleft()
-            _, owner, data, position, end = candidate
-            accepted, symbols = validate(data, position, end)
-            owner.validator_symbols += symbols
-            owner.validator_cycles += symbols + 1
-            free_at[validator] = when + symbols + 1
-            state["issued"] += 1
-            state["last_dispatch"] = when
-            if accepted:
-                owner.validated.append(position)
+    def retire(verdict):
+        when = max(verdict + 1, state["retire"] + RETIRE_CYCLES)
+        state["retire"] = when
+        pending.append(when)
+        return when
 
     for index, data in enumerate(objects):
         owner = ScanObject(index)
@@ -264,20 +333,55 @@ def scan(objects, seg_min=SEG_MIN, bytes_per_cycle=SCAN_BYTES, candidates=None):
         end = len(data) * 8
         result.positions += end
         if candidates is not None:
-            positions = candidates[index]
+            exact = candidates[index]
         else:
-            positions = prefilter_positions(data, end)
-        owner.candidates = positions
-        for position in positions:
-            cycle = cycle_base + int(position / (8 * bytes_per_cycle))
-            dispatch(cycle)
-            if len(queue) >= QUEUE_DEPTH:
+            exact = prefilter_positions(data, end)
+        owner.candidates = exact
+        exact_set = set(exact)
+        loose = sorted(exact_set.union(loose_positions(data, end)))
+        owner.loose = len(loose)
+        retire(cycle_base)
+        for position in loose:
+            arrival = cycle_base + position // (8 * bytes_per_cycle)
+            while pending and pending[0] <= arrival:
+                pending.popleft()
+            if len(pending) >= QUEUE_OPEN:
                 owner.gaps += 1
                 continue
-            queue.append((cycle, owner, data, position, end))
-        cycle_base += -int(-len(data) // bytes_per_cycle)
-    dispatch(1 << 62)
-    result.cycles = max([cycle_base] + free_at)
+            owner.setups += 1
+            count = _bits(data, position + 13, 4) + 4
+            parse = PARSE_BASE + 2 * ((count + 3) // 4)
+            begin = max(arrival + 1, state["setup_free"])
+            # Results leave in order, so a parse waits for the assignment ahead
+            parsed = max(begin + parse, state["assign_free"])
+            if setup_rejects(data, position):
+                owner.setup_cycles += parse
+                state["setup_free"] = parsed + 1
+                retire(parsed + 1)
+                continue
+            owner.setup_cycles += max(parse, ASSIGN_CYCLES)
+            ready = parsed + ASSIGN_CYCLES
+            state["setup_free"] = parsed
+            decoder = min(range(DECODERS), key=lambda item: decoder_free[item])
+            start = max(ready, decoder_free[decoder])
+            state["assign_free"] = start
+            behind = (start - arrival) * bytes_per_cycle
+            if behind > BUFFER_BYTES - BUFFER_GUARD - LOOKAHEAD // 8:
+                owner.gaps += 1
+                retire(start)
+                continue
+            accepted, symbols = validate(data, position, end)
+            busy = SYMBOL_CYCLES * symbols + DECODE_TAIL
+            decoder_free[decoder] = start + busy
+            owner.decoded += 1
+            owner.validator_symbols += symbols
+            owner.validator_cycles += busy
+            retire(start + busy)
+            if accepted:
+                owner.validated.append(position)
+        retire(cycle_base + -(-len(data) // bytes_per_cycle))
+        cycle_base += -(-len(data) // bytes_per_cycle) + OBJECT_CYCLES
+    result.cycles = max([cycle_base, state["retire"]] + decoder_free)
 
     for owner in result.objects:
         owner.validated.sort()
@@ -289,6 +393,10 @@ def scan(objects, seg_min=SEG_MIN, bytes_per_cycle=SCAN_BYTES, candidates=None):
         result.prefilter_passes += len(owner.candidates)
         result.validated += len(owner.validated)
         result.gaps += owner.gaps
+        result.loose += owner.loose
+        result.setups += owner.setups
+        result.decoded += owner.decoded
         result.validator_symbols += owner.validator_symbols
         result.validator_cycles += owner.validator_cycles
+        result.setup_cycles += owner.setup_cycles
     return result

@@ -19,12 +19,11 @@ module arb_seg_queue #(
   output logic                  next_known,   // pop allowed
   input  logic                  pop,
 
-  // head_data[POS_W-1:0] lies before the position that was on mark_pos in
-  // the previous cycle (modular compare)
+  // head_data[POS_W-1:0] lies before mark_pos (modular compare)
   input  logic [POS_W-1:0]      mark_pos,
   output logic                  head_before_mark,
 
-  output logic [DEPTH_LOG2+1:0] count
+  output logic [DEPTH_LOG2:0]   count        // block RAM part only
 );
 
   // The head register is loaded in the cycle an entry enters an empty queue,
@@ -43,8 +42,7 @@ module arb_seg_queue #(
 
   assign full       = ram_count == (DEPTH_LOG2+1)'(DEPTH);
   assign next_known = next_valid || (ram_count == '0 && !read_pending);
-  assign count      = (DEPTH_LOG2+2)'(ram_count) + (DEPTH_LOG2+2)'(head_valid) +
-                      (DEPTH_LOG2+2)'(next_valid) + (DEPTH_LOG2+2)'(read_pending);
+  assign count      = ram_count;
 
   // --------------------------------------------------------------------------
   // Register stage
@@ -97,23 +95,10 @@ module arb_seg_queue #(
   // --------------------------------------------------------------------------
   // Head compare
   // --------------------------------------------------------------------------
-  // Every entry that can become the head is compared in parallel, and the
-  // result follows the head select, so the flag is exact without a compare
-  // behind the pop.
-  function automatic logic below_mark(input logic [POS_W-1:0] pos, input logic [POS_W-1:0] mark);
-    logic [POS_W-1:0] d;
-    d = pos - mark;
-    return d[POS_W-1];
-  endfunction
+  logic [POS_W-1:0] mark_distance;
 
-  logic head_mark, next_mark, push_mark;
-
-  assign head_mark = below_mark(head_data[POS_W-1:0], mark_pos);
-  assign next_mark = below_mark(next_data[POS_W-1:0], mark_pos);
-  assign push_mark = below_mark(push_data[POS_W-1:0], mark_pos);
-
-  always_ff @(posedge clk)
-    head_before_mark <= slot0_valid ? (pop ? next_mark : head_mark) : push_mark;
+  assign mark_distance    = head_data[POS_W-1:0] - mark_pos;
+  assign head_before_mark = mark_distance[POS_W-1];
 
   // --------------------------------------------------------------------------
   // Block RAM
@@ -121,6 +106,12 @@ module arb_seg_queue #(
   // Refill the register stage once its second place is empty. Judged from
   // registers only, so a pop waits a cycle longer for the next entry.
   assign ram_read = ram_count != '0 && !read_pending && !next_valid;
+
+  // Both counts are formed from registers, so a late push only selects
+  logic [DEPTH_LOG2:0] ram_count_up, ram_count_same;
+
+  assign ram_count_same = ram_count - (DEPTH_LOG2+1)'(ram_read);
+  assign ram_count_up   = ram_count_same + 1'b1;
 
   always_ff @(posedge clk)
     if (to_ram) mem[wr_addr] <= push_data;
@@ -137,7 +128,7 @@ module arb_seg_queue #(
     end else begin
       if (to_ram)   wr_addr <= wr_addr + 1'b1;
       if (ram_read) rd_addr <= rd_addr + 1'b1;
-      ram_count    <= ram_count + (DEPTH_LOG2+1)'(to_ram) - (DEPTH_LOG2+1)'(ram_read);
+      ram_count    <= to_ram ? ram_count_up : ram_count_same;
       read_pending <= ram_read;
     end
 

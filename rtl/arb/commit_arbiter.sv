@@ -14,26 +14,35 @@ module commit_arbiter
   output logic                       ev_ready,
   input  bitpos_t                    frontier,
 
-  // Lanes
+  // Lane links. Every input is taken into a register on arrival and every
+  // output leaves from a register, so the wires to the lane links carry no
+  // logic at either end. Targets and limits go out on shared buses with a
+  // load strobe for each lane, and the link of each lane keeps its own.
   output logic    [LANES-1:0]        lane_assign_valid,
   output bitpos_t                    lane_assign_start,
   output logic                       lane_assign_obj_start,
   output logic                       lane_assign_zlib,
   input  logic    [LANES-1:0]        lane_idle,
   output logic    [LANES-1:0]        lane_squash,
-  output logic    [LANES-1:0]        lane_tgt_valid,
-  output bitpos_t [LANES-1:0]        lane_tgt_pos,
-  output logic    [LANES-1:0][SLOT_W-1:0] lane_tgt_slot,
+  output logic    [LANES-1:0]        lane_tgt_load,
+  output logic                       lane_tgt_valid,
+  output bitpos_t                    lane_tgt_pos,
+  output logic    [SLOT_W-1:0]       lane_tgt_slot,
   input  logic    [LANES-1:0]        lane_tgt_next,
-  output bitpos_t [LANES-1:0]        lane_limit_pos,
+  output logic    [LANES-1:0]        lane_limit_load,
+  output logic    [LANES-1:0]        lane_limit_shared,
   output logic    [LANES-1:0]        lane_limit_end,
-  input  unit_t   [LANES-1:0][3:0]   lane_out_units,
-  input  logic    [LANES-1:0][2:0]   lane_out_count,
-  output logic    [LANES-1:0][2:0]   lane_out_take,
+  output bitpos_t                    lane_limit_open,
+  output bitpos_t                    lane_limit_other,
+  output logic    [LANES-1:0]        lane_unit_enable,
+  output logic                       lane_unit_credit,
+  input  unit_t   [LANES-1:0][3:0]   lane_units,
+  input  logic    [LANES-1:0][2:0]   lane_unit_count,
 
   // Lane read requests toward the DMA, head lane first
-  input  logic    [LANES-1:0]        lane_rd_req_valid,
-  output logic    [LANES-1:0]        lane_rd_req_ready,
+  input  logic    [LANES-1:0]        lane_rd_want,
+  output logic    [LANES-1:0]        lane_rd_grant,
+  input  logic    [LANES-1:0]        lane_rd_sent,
   input  logic    [LANES-1:0][18:0]  lane_rd_req_burst,
   input  logic    [LANES-1:0][GEN_W-1:0] lane_rd_req_gen,
   output logic                       rdreq_valid,
@@ -82,6 +91,10 @@ module commit_arbiter
     return !d[SEQ_W-1] && d != '0;
   endfunction
 
+  function automatic logic [LANES-1:0] lowest(input logic [LANES-1:0] v);
+    return v & (~v + 1'b1);
+  endfunction
+
   function automatic logic pos_before(input bitpos_t a, input bitpos_t b);
     bitpos_t d;
     d = a - b;
@@ -99,18 +112,22 @@ module commit_arbiter
   bitpos_t              t_start [SEG_SLOTS];
 
   // Objects in flight, by tag
-  logic [OBJECTS-1:0] o_live, o_ended, o_zlib;
+  // Objects start, end and are released in order, so the live tags are
+  // one run ending at cur_tag, and every live object but the current one
+  // has seen its end
+  logic [OBJECTS-1:0] o_zlib;
+  logic [TAG_W:0]     o_live_count;
+  logic               cur_ended;
   logic [TAG_W-1:0]   cur_tag;
   logic               cur_done;
-  logic [63:0]        o_head_mem [OBJECTS];   // {start, id}
+  logic [31:0]        o_head_mem [OBJECTS];   // object id
   bitpos_t            o_end_mem  [OBJECTS];
-  logic [OBJECTS-1:0][7:0] o_status;
+  logic [7:0]         o_status   [OBJECTS];   // read only once the object has ended
 
   // Lanes
-  logic    [LANES-1:0]             l_active, l_ended, l_pending, l_assign_q;
+  logic    [LANES-1:0]             l_active, l_ended, l_pending;
   logic    [LANES-1:0][SEQ_W-1:0]  l_tgt_seq;
   logic    [LANES-1:0][TAG_W-1:0]  l_tag;
-  bitpos_t [LANES-1:0]             l_end;
   logic    [LANES-1:0]             lane_free, lane_done;
 
   // Head segment
@@ -133,14 +150,63 @@ module commit_arbiter
   logic [SEQ_W-1:0]    side_seq;
   bitpos_t             side_start;
 
-  bitpos_t             frontier_q, frontier_eff;
+  // ==========================================================================
+  // Arrival registers
+  // ==========================================================================
+  // Scanner and lane outputs cross a quarter of the die or more, so each
+  // lands in a plain register here before any logic reads it
+  scan_event_t                    ev_in;
+  logic                           ev_in_valid;
+  bitpos_t                        frontier_in, frontier_q, frontier_eff;
+  logic                           stat_prefilter_in, stat_validated_in, stat_scan_gap_in;
+  logic    [LANES-1:0]            idle_in, tgt_next_in, rd_want_in, rd_sent_in;
+  unit_t   [LANES-1:0][3:0]       units_in;
+  logic    [LANES-1:0][2:0]       count_in;
+  logic    [LANES-1:0][18:0]      rd_burst_in;
+  logic    [LANES-1:0][GEN_W-1:0] rd_gen_in;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) frontier_q <= '0;
-    else     frontier_q <= frontier;
+    if (rst) begin
+      ev_in_valid       <= 1'b0;
+      frontier_in       <= '0;
+      frontier_q        <= '0;
+      stat_prefilter_in <= 1'b0;
+      stat_validated_in <= 1'b0;
+      stat_scan_gap_in  <= 1'b0;
+      idle_in           <= '1;
+      tgt_next_in       <= '0;
+      rd_want_in        <= '0;
+      rd_sent_in        <= '0;
+      count_in          <= '0;
+    end else begin
+      ev_in_valid       <= ev_valid;
+      frontier_in       <= frontier;
+      frontier_q        <= frontier_in;
+      stat_prefilter_in <= stat_prefilter_pass;
+      stat_validated_in <= stat_validated;
+      stat_scan_gap_in  <= stat_scan_gap;
+      idle_in           <= lane_idle;
+      tgt_next_in       <= lane_tgt_next;
+      rd_want_in        <= lane_rd_want;
+      rd_sent_in        <= lane_rd_sent;
+      count_in          <= lane_unit_count;
+    end
+
+  always_ff @(posedge clk) begin
+    ev_in       <= ev;
+    units_in    <= lane_units;
+    rd_burst_in <= lane_rd_req_burst;
+    rd_gen_in   <= lane_rd_req_gen;
+  end
+
+  // A lane's idle flag shows an assignment or a squash only five cycles
+  // after the arbiter issued it, and a tgt_next sent before a squash reached
+  // the lane can arrive a cycle later still, so the lane is not offered
+  // again for six cycles
+  logic [LANES-1:0][5:0] settle;
 
   for (genvar l = 0; l < LANES; l++) begin : g_free
-    assign lane_free[l] = !l_active[l] && lane_idle[l] && !lane_squash[l] && !lane_done[l] && !l_assign_q[l];
+    assign lane_free[l] = !l_active[l] && idle_in[l] && !lane_done[l] && settle[l] == '0;
   end
 
   // ==========================================================================
@@ -148,7 +214,7 @@ module commit_arbiter
   // ==========================================================================
   logic              q_push, q_pop, q_full, q_head_valid, q_next_known;
   logic [35:0]       q_push_data, q_head_data;
-  logic [11:0]       q_count;
+  logic [10:0]       q_count;
   logic [SEQ_W-1:0]  q_head_seq;
   logic [TAG_W-1:0]  q_prev_tag, q_head_tag;
   bitpos_t           q_head_start;
@@ -164,7 +230,7 @@ module commit_arbiter
     .head_data  (q_head_data),
     .next_known (q_next_known),
     .pop        (q_pop),
-    .mark_pos   (frontier),
+    .mark_pos   (frontier_q),
     .head_before_mark (q_head_before_front),
     .count      (q_count)
   );
@@ -173,7 +239,7 @@ module commit_arbiter
   // before marks an object start
   assign {q_head_tag, q_head_start} = q_head_data;
   assign q_head_obj_start = q_head_tag != q_prev_tag;
-  assign seg_queue_high = q_count >= 12'd768;
+  assign seg_queue_high = q_count >= 11'd768;
 
   // ==========================================================================
   // Scanner events
@@ -187,9 +253,9 @@ module commit_arbiter
   // the slot whose flags are still being set counted as used. Entries are
   // only removed in between, because no insertion follows another directly,
   // so the stale answer is safe.
-  logic                 ins_q, ins_q_obj_start;
+  logic                 ins_q, ins_q_obj_start, insert;
   logic [SLOT_W-1:0]    ins_q_slot;
-  logic [SEG_SLOTS-1:0] slots_used;
+  logic [SEG_SLOTS-1:0] slots_used, rm_mask, rm_mask_q;
 
   assign slots_used = t_valid | (ins_q ? SEG_SLOTS'(1) << ins_q_slot : '0);
 
@@ -205,29 +271,45 @@ module commit_arbiter
     end
 
   // Judged a cycle early: the next tag, or the one after if a start is
-  // handled in this cycle
+  // handled in this cycle, must be free
   always_ff @(posedge clk or posedge rst)
     if (rst) obj_room <= 1'b1;
-    else     obj_room <= !o_live[cur_tag + 4'd1] && !o_live[cur_tag + 4'd2];
+    else     obj_room <= o_live_count <= (TAG_W+1)'(OBJECTS - 2);
+
+  function automatic logic o_ended(input logic [TAG_W-1:0] tag);
+    return tag != cur_tag || cur_ended;
+  endfunction
 
   // Events wait in a holding register. The tag is fixed on loading, because
-  // no other event is handled in between.
+  // no other event is handled in between. ev_ready is a register and is
+  // raised for one cycle at a time, only while the holding register is
+  // empty, so an event accepted by the scanner always finds it free when it
+  // lands a cycle later.
   scan_event_t      evh;
-  logic             evh_valid, q_room;
+  logic             evh_valid, q_room, ready_seen, ev_landed;
   logic [TAG_W-1:0] evh_tag;
 
-  assign ev_ready = !evh_valid;
-  assign ev_take  = evh_valid && !walking && !side_valid && q_room && obj_room && !scan_acting && !ins_q;
+  assign ev_landed = ev_in_valid && ready_seen;
+  assign ev_take   = evh_valid && !walking && !side_valid && q_room && obj_room && !scan_acting && !ins_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ev_ready   <= 1'b0;
+      ready_seen <= 1'b0;
+    end else begin
+      ev_ready   <= !ev_ready && !ev_landed && !evh_valid;
+      ready_seen <= ev_ready;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       evh_valid <= 1'b0;
       evh       <= '0;
       evh_tag   <= '0;
-    end else if (ev_valid && ev_ready) begin
+    end else if (ev_landed) begin
       evh_valid <= 1'b1;
-      evh       <= ev;
-      evh_tag   <= (ev.kind == EV_OBJ_START) ? cur_tag + 1'b1 : cur_tag;
+      evh       <= ev_in;
+      evh_tag   <= (ev_in.kind == EV_OBJ_START) ? cur_tag + 1'b1 : cur_tag;
     end else if (ev_take) begin
       evh_valid <= 1'b0;
     end
@@ -235,7 +317,7 @@ module commit_arbiter
   // Room for one more entry, judged a cycle early
   always_ff @(posedge clk or posedge rst)
     if (rst) q_room <= 1'b1;
-    else     q_room <= !q_full && q_count < 12'd1020;
+    else     q_room <= !q_full && q_count < 11'd1020;
 
   assign ev_start   = ev_take && evh.kind == EV_OBJ_START;
   assign ev_segment = ev_take && evh.kind == EV_SEGMENT;
@@ -245,27 +327,21 @@ module commit_arbiter
   assign ev_insert  = (ev_start || ev_segment) && !ev_drop;
 
   // The frontier already counts an event that waits in the holding register,
-  // so the limit stops at that event until it has been handled. The compare
-  // is made against the frontier input, which is frontier_q's next value, so
-  // the registered flag always matches evh and frontier_q.
-  logic    evh_before_front;
-  bitpos_t evh_pos_next;
+  // so the limit stops at that event until it has been handled. An event
+  // accepted by the scanner is in ev_in for exactly one cycle, in which
+  // frontier_in does not yet count it, and in evh after that.
+  logic evh_before_front;
 
-  assign evh_pos_next = (ev_valid && ev_ready) ? ev.pos : evh.pos;
+  assign evh_before_front = pos_before(evh.pos, frontier_q);
+  assign frontier_eff     = (evh_valid && evh_before_front) ? evh.pos : frontier_q;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) evh_before_front <= 1'b0;
-    else     evh_before_front <= pos_before(evh_pos_next, frontier);
+  // Every segment passes the queue, whose head register is loaded in the
+  // cycle a segment enters it empty, and moves to the table from there
+  logic queue_move;
 
-  assign frontier_eff = (evh_valid && evh_before_front) ? evh.pos : frontier_q;
-
-  // Straight into the table only while nothing waits in the queue
-  logic direct_insert, queue_move;
-
-  assign direct_insert = ev_insert && !q_head_valid && !table_full;
-  assign q_push        = ev_insert && !direct_insert;
-  assign q_push_data   = {ev_tag, evh.pos};
-  assign queue_move    = !walking && !scan_acting && !ins_q && q_head_valid && q_next_known && !table_full && !direct_insert;
+  assign q_push      = ev_insert;
+  assign q_push_data = {ev_tag, evh.pos};
+  assign queue_move  = !walking && !scan_acting && !ins_q && q_head_valid && q_next_known && !table_full;
 
   // ==========================================================================
   // Table scan
@@ -276,21 +352,23 @@ module commit_arbiter
   typedef enum logic [2:0] {J_NONE, J_DROP, J_HEAD, J_TGT, J_ASSIGN, J_ATGT} job_t;
 
   job_t              job;
-  logic [4:0]        scan_idx;
+  logic [3:0]        scan_count;
+  logic [SLOT_W-1:0] scan_slot;
   logic              best_found;
   logic [SLOT_W-1:0] best_slot;
   logic [SEQ_W-1:0]  best_seq;
   logic [TAG_W-1:0]  job_tag;
   logic [SEQ_W-1:0]  job_x;
   logic [SLOT_W-1:0] job_slot;
+  bitpos_t           job_start, t_start_rd;
   logic              table_changed, table_changed_q, scan_done;
 
   logic [SLOT_W-1:0] e_slot;
-  logic              e_match, scan_restart;
+  logic              e_match, e_after_x, scan_acting_d;
   logic [SEQ_W-1:0]  e_seq;
   logic [TAG_W-1:0]  e_tag;
 
-  assign e_slot    = scan_idx[SLOT_W-1:0];
+  assign e_slot    = scan_slot;
   // Kept as registers beside the index, so the end of a scan is a flop
   logic at_end, acting_job;
 
@@ -301,7 +379,7 @@ module commit_arbiter
     case (job)
       J_DROP:          e_match = t_valid[e_slot] && e_tag == job_tag;
       J_HEAD:          e_match = t_valid[e_slot];
-      J_TGT, J_ATGT:   e_match = t_valid[e_slot] && e_tag == job_tag && seq_after(e_seq, job_x);
+      J_TGT, J_ATGT:   e_match = t_valid[e_slot] && e_tag == job_tag && e_after_x;
       J_ASSIGN:        e_match = t_valid[e_slot] && !t_assigned[e_slot] &&
                                  lane_free[e_seq[LANE_W-1:0]];
       default:         e_match = 1'b0;
@@ -322,68 +400,137 @@ module commit_arbiter
   // ==========================================================================
   // Commit
   // ==========================================================================
-  // Units of the head lane are pulled into a local buffer on a registered
-  // free count. The buffer shifts, so the oldest units sit in fixed
-  // registers and the token parse reads them without a select.
+  // The head lane's link sends its units in groups of up to four, one group
+  // for each credit. Groups wait in a receive queue in LUT RAM, and a credit
+  // goes back to the links whenever a group leaves it. Only the head lane's
+  // link is enabled, so the arrivals of all lanes are simply ORed.
+  // A group is moved into the unit buffer only as a whole, and it may use
+  // the places that this cycle's take frees. Judged before the take, a
+  // buffer of five would leave a full group waiting, and a run of matches
+  // would commit only four in five cycles.
+  localparam int RX_SLOTS = 16;
+  localparam int CBUF     = 8;
+
   logic              lane_ready, cmd_free, commit_go;
-  unit_t [7:0]       cbuf, merged;
+  unit_t [CBUF-1:0]  cbuf;
   logic [3:0]        cbuf_count;
+  logic [4:0]        take_is, fits_for;
+  logic [4:0][CBUF-1:0]      keep_for;
+  logic [4:0][CBUF-1:0][1:0] slot_for;
+  logic [CBUF-1:0]           keep;
+  logic [CBUF-1:0][1:0]      slot;
   logic [2:0]        pull, take;
-  unit_t [3:0]       units, lane_units;
-  logic [2:0]        avail, lane_avail;
+  unit_t [3:0]       units, group_units;
+  logic [2:0]        group_count;
+  logic [CBUF+3:0]   have;          // have[j]: place j holds a unit
   logic              cbuf_flush;
 
-  // Head lane selected by AND-OR on a one-hot register
+  unit_t [3:0]       rx_units;
+  logic [2:0]        rx_count;
+  logic [38:0]       rx_mem [RX_SLOTS];
+  logic [3:0]        rx_wr, rx_rd;
+  logic              rx_write, rx_pop;
+
   always_comb begin
-    lane_units = '0;
-    lane_avail = '0;
-    for (int l = 0; l < LANES; l++)
-      if (head_onehot[l]) begin
-        lane_units = lane_units | lane_out_units[l];
-        lane_avail = lane_avail | lane_out_count[l];
+    rx_units = '0;
+    rx_count = '0;
+    for (int l = 0; l < LANES; l++) begin
+      rx_units = rx_units | units_in[l];
+      rx_count = rx_count | count_in[l];
+    end
+  end
+
+  // Groups that arrive while no head runs are the rest of a squashed head
+  // lane's units, and are dropped
+  assign rx_write = rx_count != 3'd0 && head_state == H_RUN;
+
+  always_ff @(posedge clk)
+    if (rx_write) rx_mem[rx_wr] <= {rx_count, rx_units};
+
+  assign {group_count, group_units} = rx_mem[rx_rd];
+
+  // The head lane runs its own segment. Taken a cycle late, which only
+  // delays the first pull, because nothing waits in the receive queue once
+  // the head moves on.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) lane_ready <= 1'b0;
+    else     lane_ready <= head_state == H_RUN && |(l_active & head_onehot) && t_assigned[head_slot];
+
+  assign rx_pop     = lane_ready && rx_wr != rx_rd && |(take_is & fits_for);
+  assign pull       = rx_pop ? group_count : 3'd0;
+  assign units      = cbuf[3:0];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rx_wr            <= '0;
+      rx_rd            <= '0;
+      lane_unit_credit <= 1'b0;
+      lane_unit_enable <= '0;
+    end else begin
+      if (cbuf_flush) begin
+        rx_wr <= '0;
+        rx_rd <= '0;
+      end else begin
+        if (rx_write) rx_wr <= rx_wr + 4'd1;
+        if (rx_pop)   rx_rd <= rx_rd + 4'd1;
+      end
+      lane_unit_credit <= rx_pop;
+      lane_unit_enable <= lane_ready ? head_onehot : '0;
+    end
+
+  // Held units followed by the lane's units, then shifted by the take.
+  // Places past the count hold stale units.
+  // Every decision that depends on the take is formed for each of its five
+  // values from registers, so the decode only selects among them
+
+  always_comb begin
+    for (int t = 0; t < 5; t++) begin
+      take_is[t]  = take == 3'(t);
+      fits_for[t] = 4'(group_count) + cbuf_count <= 4'(CBUF + t);
+      for (int k = 0; k < CBUF; k++) begin
+        keep_for[t][k] = have[k + t];
+        slot_for[t][k] = 2'(4'(k + t) - cbuf_count);
+      end
+    end
+    keep = '0;
+    slot = '0;
+    for (int t = 0; t < 5; t++)
+      if (take_is[t]) begin
+        keep = keep | keep_for[t];
+        slot = slot | slot_for[t];
       end
   end
 
-  assign lane_ready = head_state == H_RUN && |(l_active & head_onehot) && t_assigned[head_slot];
-  assign pull       = !lane_ready ? 3'd0 :
-                      (cbuf_count > 4'd4) ? ((4'(lane_avail) < 4'd8 - cbuf_count) ? lane_avail : 3'(4'd8 - cbuf_count))
-                                          : lane_avail;
-  assign avail      = (cbuf_count > 4'd4) ? 3'd4 : 3'(cbuf_count);
-  assign units      = cbuf[3:0];
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++)
-      lane_out_take[l] = head_onehot[l] ? pull : 3'd0;
-  end
-
-  // Held units followed by the lane's units, then shifted by the take
-  always_comb
-    for (int j = 0; j < 8; j++) begin
-      merged[j] = cbuf[j];
-      for (int i = 0; i < 4; i++)
-        if (j - i >= 0 && cbuf_count == 4'(j - i)) merged[j] = lane_units[i];
-    end
 
   always_ff @(posedge clk)
-    for (int k = 0; k < 8; k++)
-      case (take)
-        3'd0:    cbuf[k] <= merged[k];
-        3'd1:    cbuf[k] <= k + 1 < 8 ? merged[(k + 1) % 8] : '0;
-        3'd2:    cbuf[k] <= k + 2 < 8 ? merged[(k + 2) % 8] : '0;
-        3'd3:    cbuf[k] <= k + 3 < 8 ? merged[(k + 3) % 8] : '0;
-        default: cbuf[k] <= k + 4 < 8 ? merged[(k + 4) % 8] : '0;
-      endcase
+    for (int k = 0; k < CBUF; k++) begin
+      logic [3:0] from;
+      from = 4'(k) + 4'(take);
+      if (keep[k]) cbuf[k] <= cbuf[from < 4'(CBUF) ? from[2:0] : 3'(CBUF - 1)];
+      else         cbuf[k] <= group_units[slot[k]];
+    end
+
+  logic [3:0] cbuf_count_d;
+
+  assign cbuf_count_d = cbuf_flush ? 4'd0 : cbuf_count + 4'(pull) - 4'(take);
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)             cbuf_count <= '0;
-    else if (cbuf_flush) cbuf_count <= '0;
-    else                 cbuf_count <= cbuf_count + 4'(pull) - 4'(take);
+    if (rst) begin
+      cbuf_count <= '0;
+      have       <= '0;
+    end else begin
+      cbuf_count <= cbuf_count_d;
+      for (int j = 0; j < CBUF + 4; j++) have[j] <= 4'(j) < cbuf_count_d;
+    end
 
-  // run_ok is head_state == H_RUN && !walking && !side_valid, kept as one
-  // register from the next values of the three, so commit_go is one gate
-  logic run_ok;
+  // commit_go is head_state == H_RUN && !walking && !side_valid, with room
+  // for commands and no scan result acting, kept as one register from the
+  // next values of its terms
+  logic run_ok_d, cmd_free_d;
 
-  assign commit_go = run_ok && cmd_free && !scan_acting;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) commit_go <= 1'b0;
+    else     commit_go <= run_ok_d && cmd_free_d && !scan_acting_d;
 
   // Control token payload, collected a byte a cycle
   logic        ctl_busy;
@@ -398,7 +545,8 @@ module commit_arbiter
   // register, so slot and position never come straight from the buffer
 
   // Member output count for the distance check
-  logic [15:0] member_count, count_lit, count_match;
+  logic [15:0] member_count;
+  logic [8:0]  out_bytes;
 
   // Decode of the oldest units
   logic [2:0]  lit_run;
@@ -419,15 +567,14 @@ module commit_arbiter
   assign match_len_m3  = units[2][7:0];
   assign match_dist    = 16'(match_dist_m1) + 16'd1;
   assign match_len     = 9'(match_len_m3) + 9'd3;
-  assign count_lit     = member_count + 16'(lit_run);
-  assign count_match   = member_count + 16'(match_len);
+  assign out_bytes     = u0_lit ? 9'(lit_run) : match_len;
 
   // Leading literals among the units held
   always_comb begin
-    if (avail == 3'd0 || units[0][8])      lit_run = 3'd0;
-    else if (avail == 3'd1 || units[1][8]) lit_run = 3'd1;
-    else if (avail == 3'd2 || units[2][8]) lit_run = 3'd2;
-    else if (avail == 3'd3 || units[3][8]) lit_run = 3'd3;
+    if (!have[0] || units[0][8])      lit_run = 3'd0;
+    else if (!have[1] || units[1][8]) lit_run = 3'd1;
+    else if (!have[2] || units[2][8]) lit_run = 3'd2;
+    else if (!have[3] || units[3][8]) lit_run = 3'd3;
     else                                   lit_run = 3'd4;
   end
 
@@ -440,7 +587,7 @@ module commit_arbiter
   logic        far_pending, far_seen;
   logic        ctl_fire, bare_fire, far_fire;
 
-  assign far_seen = commit_go && !ctl_busy && !far_pending && avail >= 3'd3 && u0_match &&
+  assign far_seen = commit_go && !ctl_busy && !far_pending && have[2] && u0_match &&
                     16'(match_dist_m1) >= member_count;
 
   always_comb begin
@@ -450,7 +597,7 @@ module commit_arbiter
       act = A_FAR;
     end else if (commit_go && ctl_due) begin
       act = A_CTL;
-    end else if (commit_go && avail != 3'd0) begin
+    end else if (commit_go && have[0]) begin
       if (ctl_busy) begin
         take = 3'd1;
         act  = A_COLLECT;
@@ -458,7 +605,7 @@ module commit_arbiter
         act  = A_LIT;
         take = lit_run;
       end else if (u0_match) begin
-        if (avail >= 3'd3) begin
+        if (have[2]) begin
           act  = A_MATCH;
           take = 3'd3;
         end
@@ -480,7 +627,7 @@ module commit_arbiter
   logic [7:0]        err_code;
 
   assign ctl_fire  = commit_go && !far_pending && ctl_due;
-  assign bare_fire = commit_go && !far_pending && !ctl_busy && avail != 3'd0 && units[0][8:7] == 2'b11 &&
+  assign bare_fire = commit_go && !far_pending && !ctl_busy && have[0] && units[0][8:7] == 2'b11 &&
                      u0_plen == 4'd0;
   assign far_fire  = commit_go && far_pending;
 
@@ -494,7 +641,13 @@ module commit_arbiter
   assign err_code  = ctl_payload[31:24];
 
   assign obj_end_now = do_done || do_error || far_fire;
-  assign cbuf_flush  = do_hit || obj_end_now;
+  // Nothing follows a hit or a terminal token in the head lane's units, and
+  // commit waits after an object end, so the unit buffer and the receive
+  // queue are cleared a cycle later, which drops the rest of a head lane
+  // squashed for a far match
+  always_ff @(posedge clk or posedge rst)
+    if (rst) cbuf_flush <= 1'b0;
+    else     cbuf_flush <= do_hit || obj_end_now;
 
   // Head object details
   logic [31:0] head_obj_id;
@@ -503,7 +656,7 @@ module commit_arbiter
   logic [7:0]  end_status;
   logic [31:0] end_offset, err_offset;
 
-  assign {head_obj_start_pos, head_obj_id} = o_head_mem[head_tag];
+  assign head_obj_id = o_head_mem[head_tag];
   assign head_obj_status = o_status[head_tag];
 
   // Offset of the error position, formed while the payload comes in. The
@@ -516,10 +669,10 @@ module commit_arbiter
     if (far_pending) begin
       end_status = ST_DIST_TOO_FAR;
     end else if (!ctl_busy) begin
-      end_status = o_ended[head_tag] ? head_obj_status : ST_OK;
+      end_status = o_ended(head_tag) ? head_obj_status : ST_OK;
     end else begin
       end_offset = err_offset;
-      if (err_code == ST_TRUNCATED && o_ended[head_tag] &&
+      if (err_code == ST_TRUNCATED && o_ended(head_tag) &&
           (head_obj_status == ST_FRAME_LOSS || head_obj_status == ST_LINK_DOWN))
         end_status = head_obj_status;
       else
@@ -530,13 +683,7 @@ module commit_arbiter
   // ==========================================================================
   // Table, lanes, head and queue updates
   // ==========================================================================
-  logic [SEG_SLOTS-1:0] rm_mask, rm_mask_q;
-  logic                 insert;
   logic [SLOT_W-1:0]    ins_slot;
-  logic [SEQ_W-1:0]     ins_seq;
-  logic [TAG_W-1:0]     ins_tag;
-  bitpos_t              ins_start;
-  logic                 ins_obj_start;
   logic                 walk_pop;
   logic [LANES-1:0]     squash_now, ctl_lane_onehot;
 
@@ -553,12 +700,8 @@ module commit_arbiter
 
   assign q_pop = queue_move || walk_pop;
 
-  assign insert        = direct_insert || queue_move;
+  assign insert        = queue_move;
   assign ins_slot      = free_slot;
-  assign ins_seq       = direct_insert ? seq_next : q_head_seq;
-  assign ins_tag       = direct_insert ? ev_tag : q_head_tag;
-  assign ins_start     = direct_insert ? evh.pos : q_head_start;
-  assign ins_obj_start = direct_insert ? ev_start : q_head_obj_start;
 
   always_comb begin
     rm_mask    = '0;
@@ -580,7 +723,7 @@ module commit_arbiter
   // only restarts a scan that did not need it, and it stays off the
   // token decode.
   assign table_changed_rm = ctl_fire || far_fire ||
-                            (commit_go && !ctl_busy && avail != 3'd0 && units[0][8:7] == 2'b11);
+                            (commit_go && !ctl_busy && have[0] && units[0][8:7] == 2'b11);
   assign table_changed    = table_changed_rm || walk_drop || insert;
 
   // A change restarts the scan in the next cycle. Neither commit nor an
@@ -621,9 +764,9 @@ module commit_arbiter
   // Wide fields in distributed RAM, one read port per use
   always_ff @(posedge clk)
     if (insert) begin
-      t_seq[ins_slot]   <= ins_seq;
-      t_tag[ins_slot]   <= ins_tag;
-      t_start[ins_slot] <= ins_start;
+      t_seq[ins_slot]   <= q_head_seq;
+      t_tag[ins_slot]   <= q_head_tag;
+      t_start[ins_slot] <= q_head_start;
     end
 
 
@@ -631,43 +774,43 @@ module commit_arbiter
   // Objects
   // --------------------------------------------------------------------------
   always_ff @(posedge clk)
-    if (ev_start) o_head_mem[ev_tag] <= {evh.pos, evh.obj_id};
+    if (ev_start) o_head_mem[ev_tag] <= evh.obj_id;
 
   always_ff @(posedge clk)
     if (ev_end) o_end_mem[cur_tag] <= evh.pos;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)         o_status <= '0;
-    else if (ev_end) o_status[cur_tag] <= evh.status;
+  always_ff @(posedge clk)
+    if (ev_end) o_status[cur_tag] <= evh.status;
 
   logic walk_finish;
 
   assign walk_finish = walking && job == J_DROP && scan_done && !best_found && !table_changed_q &&
                        !(q_head_valid && q_head_tag == walk_tag);
 
+  // A finished object keeps its tag until the scanner has closed it too.
+  // A start and a release never meet, because events wait while a walk runs.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      o_live  <= '0;
-      o_ended <= '0;
-      o_zlib  <= '0;
-      cur_tag  <= '0;
-      cur_done <= 1'b0;
+      o_live_count <= '0;
+      o_zlib       <= '0;
+      cur_tag      <= '0;
+      cur_done     <= 1'b0;
+      cur_ended    <= 1'b0;
     end else begin
       if (ev_start) begin
-        o_live[ev_tag]  <= 1'b1;
-        o_ended[ev_tag] <= 1'b0;
-        o_zlib[ev_tag]  <= evh.zlib;
-        cur_tag         <= ev_tag;
-        cur_done        <= 1'b0;
+        o_live_count   <= o_live_count + 1'b1;
+        o_zlib[ev_tag] <= evh.zlib;
+        cur_tag        <= ev_tag;
+        cur_done       <= 1'b0;
+        cur_ended      <= 1'b0;
       end
       if (ev_end) begin
-        o_ended[cur_tag] <= 1'b1;
-        if (cur_done) o_live[cur_tag] <= 1'b0;
+        cur_ended <= 1'b1;
+        if (cur_done) o_live_count <= o_live_count - 1'b1;
       end
-      // A finished object keeps its tag until the scanner has closed it too
       if (walk_finish) begin
         if (walk_tag == cur_tag) cur_done <= 1'b1;
-        if (o_ended[walk_tag]) o_live[walk_tag] <= 1'b0;
+        if (o_ended(walk_tag)) o_live_count <= o_live_count - 1'b1;
       end
     end
 
@@ -698,10 +841,23 @@ module commit_arbiter
     else if (|lane_free && |(t_valid & ~t_assigned)) next_job = J_ASSIGN;
   end
 
+  // The first cycle after a restart only lets the compare against job_x
+  // settle, so the compare can be taken from a register
+  logic assign_step, job_start_now, scan_examine, scan_warm;
+
+  assign assign_step   = job == J_ASSIGN && scan_act && best_found && !walking;
+  assign job_start_now = start_job || (job == J_DROP && (walk_drop || walk_pop));
+  assign scan_examine  = !assign_step && !job_start_now && !table_changed_q && !scan_done && job != J_NONE;
+  assign scan_acting_d = scan_examine && scan_warm && scan_count == 4'(SCAN_END - 1) && acting_job;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) scan_warm <= 1'b0;
+    else     scan_warm <= scan_examine;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       job        <= J_NONE;
-      scan_idx   <= '0;
+      scan_count <= '0;
       at_end     <= 1'b0;
       acting_job <= 1'b0;
       scan_acting <= 1'b0;
@@ -711,22 +867,24 @@ module commit_arbiter
       job_tag    <= '0;
       job_x      <= '0;
       job_slot   <= '0;
+      job_start  <= '0;
       job_lane_onehot <= '0;
-    end else if (job == J_ASSIGN && scan_act && best_found && !walking) begin
+    end else if (assign_step) begin
       // Second step: the target of the segment just chosen
       job        <= J_ATGT;
-      scan_idx   <= '0;
+      scan_count <= '0;
       at_end     <= 1'b0;
       acting_job <= 1'b1;
       scan_acting <= 1'b0;
       best_found <= 1'b0;
       job_slot   <= best_slot;
+      job_start  <= t_start_rd;
       job_x      <= best_seq;
       job_tag    <= t_tag[best_slot];
       job_lane_onehot <= LANES'(1) << best_seq[LANE_W-1:0];
-    end else if (start_job || (job == J_DROP && (walk_drop || walk_pop))) begin
+    end else if (job_start_now) begin
       job        <= next_job;
-      scan_idx   <= '0;
+      scan_count <= '0;
       at_end     <= 1'b0;
       acting_job <= next_job == J_TGT || next_job == J_HEAD;
       scan_acting <= 1'b0;
@@ -741,14 +899,14 @@ module commit_arbiter
         default: ;
       endcase
     end else if (table_changed_q) begin
-      scan_idx   <= '0;
+      scan_count <= '0;
       at_end     <= 1'b0;
       scan_acting <= 1'b0;
       best_found <= 1'b0;
-    end else if (!scan_done && job != J_NONE) begin
-      scan_idx <= scan_idx + 5'd1;
-      at_end   <= scan_idx == 5'(SCAN_END - 1);
-      scan_acting <= scan_idx == 5'(SCAN_END - 1) && acting_job;
+    end else if (scan_examine && scan_warm) begin
+      scan_count  <= scan_count + 4'd1;
+      at_end      <= scan_count == 4'(SCAN_END - 1);
+      scan_acting <= scan_acting_d;
       if (e_match && (!best_found || seq_after(best_seq, e_seq))) begin
         best_found <= 1'b1;
         best_slot  <= e_slot;
@@ -756,19 +914,19 @@ module commit_arbiter
       end
     end
 
-  // The slot examined next is read from the table a cycle ahead. A write to
-  // the table restarts the scan, so a stale read is never used.
-  assign scan_restart = (job == J_ASSIGN && scan_act && best_found && !walking) || start_job ||
-                        (job == J_DROP && (walk_drop || walk_pop)) || table_changed_q;
-
-  // Both candidate slots are read, so the restart decision only selects.
-  logic [SLOT_W-1:0] ahead;
-
-  assign ahead = scan_idx[SLOT_W-1:0] + 1'b1;
+  // The slot under examination advances every cycle, whether a scan runs
+  // or not, and its entry is read from the table a cycle ahead. A scan
+  // examines the sixteen slots that follow its restart, in whatever order
+  // they come, because it keeps the lowest sequence number it finds. A
+  // write to the table restarts the scan, so a stale read is never used.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) scan_slot <= '0;
+    else     scan_slot <= scan_slot + 1'b1;
 
   always_ff @(posedge clk) begin
-    e_seq <= scan_restart ? t_seq[0] : t_seq[ahead];
-    e_tag <= scan_restart ? t_tag[0] : t_tag[ahead];
+    e_seq     <= t_seq[scan_slot + 1'b1];
+    e_tag     <= t_tag[scan_slot + 1'b1];
+    e_after_x <= seq_after(t_seq[scan_slot + 1'b1], job_x);
   end
 
   // --------------------------------------------------------------------------
@@ -788,11 +946,11 @@ module commit_arbiter
       ins_q_start <= '0;
     end else begin
       ins_q       <= insert;
-      ins_q_obj_start <= ins_obj_start;
+      ins_q_obj_start <= q_head_obj_start;
       ins_q_slot  <= ins_slot;
-      ins_q_seq   <= ins_seq;
-      ins_q_tag   <= ins_tag;
-      ins_q_start <= ins_start;
+      ins_q_seq   <= q_head_seq;
+      ins_q_tag   <= q_head_tag;
+      ins_q_start <= q_head_start;
     end
 
   // Values loaded into the lane registers over shared buses. An insertion
@@ -801,23 +959,28 @@ module commit_arbiter
   // assignment never meets an object end.
   logic              atgt_fire, tgt_fire, tgt_bus_valid, open_qh_first;
   logic [LANES-1:0]  assign_lane;
-  bitpos_t           tgt_bus_pos, end_bus, open_limit, start_bus;
+  bitpos_t           tgt_bus_pos, open_limit, side_bus;
   logic [SLOT_W-1:0] tgt_bus_slot;
   logic [SEQ_W-1:0]  tgt_bus_seq;
-  logic              end_bus_ended;
+
+  // The chosen lane's free flag is taken a cycle old. A free lane stays
+  // free until it is assigned, and the chosen lane is fixed for the whole
+  // target search, so the old flag is exact whenever the search acts.
+  logic job_lane_free;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) job_lane_free <= 1'b0;
+    else     job_lane_free <= |(job_lane_onehot & lane_free);
 
   assign atgt_fire     = job == J_ATGT && scan_act && job_entry_ok;
   assign tgt_fire      = job == J_TGT && scan_act;
-  assign assign_lane   = atgt_fire ? (job_lane_onehot & lane_free) : '0;
-  assign do_assign     = |assign_lane;
+  assign do_assign     = atgt_fire && job_lane_free;
+  assign assign_lane   = do_assign ? job_lane_onehot : '0;
 
   assign tgt_bus_valid = ins_q || best_found;
-  assign tgt_bus_pos   = ins_q ? ins_q_start : t_start[best_slot];
+  assign tgt_bus_pos   = ins_q ? ins_q_start : t_start_rd;
   assign tgt_bus_slot  = ins_q ? ins_q_slot  : best_slot;
   assign tgt_bus_seq   = ins_q ? ins_q_seq   : best_seq;
-  assign end_bus       = ev_end ? evh.pos : o_end_mem[job_tag];
-  assign end_bus_ended = ev_end || o_ended[job_tag];
-  assign start_bus     = t_start[job_slot];
 
   // Limit of a lane whose object is still open, which is always the
   // current object. A held event lies after every queued segment, so the
@@ -826,15 +989,42 @@ module commit_arbiter
                            ((evh_valid && evh_before_front) || q_head_before_front);
   assign open_limit      = open_qh_first ? q_head_start : frontier_eff;
 
+  // Every other limit comes over one shared bus. It carries the segment
+  // start of an assignment, else the object end that lanes wait for, else
+  // the start of the first queued segment. A lane that misses its value
+  // keeps an older, lower limit and only waits longer.
+  logic [LANES-1:0] end_wait, end_serve_lane;
+  logic             end_serve;
+  logic [TAG_W-1:0] end_tag;
+
+  assign side_bus = do_assign ? job_start : (end_serve ? o_end_mem[end_tag] : q_head_start);
+
+  // The object end of the first waiting lane is read from the object
+  // registers in the next cycle
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      end_serve      <= 1'b0;
+      end_serve_lane <= '0;
+      end_tag        <= '0;
+    end else begin
+      end_serve      <= |end_wait;
+      end_serve_lane <= lowest(end_wait);
+      for (int l = LANES - 1; l >= 0; l--)
+        if (end_wait[l]) end_tag <= l_tag[l];
+    end
+
+  logic [LANES-1:0] l_tgt_valid;
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic ins_here, end_here, tgt_done, qh_same;
-    logic pick_start, pick_open, pick_queue, pick_end;
+    logic ins_here, end_here, tgt_done, qh_same, take_open, take_side;
 
     // A lane without a target takes the first new segment of its object, one
     // cycle after the insertion. Its limit moves past that segment only in
-    // the same cycle, because the limit is registered from the state before.
-    assign ins_here = ins_q && l_active[l] && !lane_tgt_valid[l] && l_tag[l] == ins_q_tag;
-    assign end_here = ev_end && l_tag[l] == cur_tag;
+    // the same cycle, because the limit is loaded from the state before.
+    // Objects do not interleave, so only lanes of the current object can be
+    // waiting for their object end.
+    assign ins_here = ins_q && l_active[l] && !l_tgt_valid[l] && l_tag[l] == ins_q_tag;
+    assign end_here = ev_end && !l_ended[l];
     assign tgt_done = tgt_fire && job_lane_onehot[l];
 
     // Lane state. A squash or a committed terminal token clears it one cycle
@@ -844,15 +1034,15 @@ module commit_arbiter
         lane_done[l]         <= 1'b0;
         l_active[l]          <= 1'b0;
         l_pending[l]         <= 1'b0;
-        l_assign_q[l]        <= 1'b0;
         l_tag[l]             <= '0;
         lane_squash[l]       <= 1'b0;
         lane_assign_valid[l] <= 1'b0;
+        settle[l]            <= '0;
       end else begin
         lane_squash[l]       <= squash_now[l];
         lane_done[l]         <= head_onehot[l] && (do_hit || do_done || do_error);
         lane_assign_valid[l] <= assign_lane[l];
-        l_assign_q[l]        <= assign_lane[l];
+        settle[l]            <= {settle[l][4:0], assign_lane[l] || squash_now[l]};
         if (assign_lane[l]) begin
           l_active[l]  <= 1'b1;
           l_pending[l] <= 1'b0;
@@ -860,55 +1050,66 @@ module commit_arbiter
         end else if (lane_squash[l] || lane_done[l]) begin
           l_active[l]  <= 1'b0;
           l_pending[l] <= 1'b0;
-        end else if (lane_tgt_next[l] && l_active[l]) begin
+        end else if (tgt_next_in[l] && l_active[l]) begin
           l_pending[l] <= 1'b1;
         end else if (tgt_done) begin
           l_pending[l] <= 1'b0;
         end
       end
 
-    // Presented target and object end, untouched by a squash
+    // Presented target, untouched by a squash
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        l_ended[l]        <= 1'b0;
-        l_end[l]          <= '0;
-        l_tgt_seq[l]      <= '0;
-        lane_tgt_valid[l] <= 1'b0;
-        lane_tgt_pos[l]   <= '0;
-        lane_tgt_slot[l]  <= '0;
+        l_ended[l]       <= 1'b0;
+        l_tgt_seq[l]     <= '0;
+        l_tgt_valid[l]   <= 1'b0;
+        lane_tgt_load[l] <= 1'b0;
       end else begin
+        lane_tgt_load[l] <= assign_lane[l] || tgt_done || ins_here;
         if (assign_lane[l] || tgt_done || ins_here) begin
-          lane_tgt_valid[l] <= tgt_bus_valid;
-          lane_tgt_pos[l]   <= tgt_bus_pos;
-          lane_tgt_slot[l]  <= tgt_bus_slot;
-          l_tgt_seq[l]      <= tgt_bus_seq;
+          l_tgt_valid[l] <= tgt_bus_valid;
+          l_tgt_seq[l]   <= tgt_bus_seq;
         end
-        if (assign_lane[l] || end_here) begin
-          l_ended[l] <= end_bus_ended;
-          l_end[l]   <= end_bus;
-        end
+        if (assign_lane[l])
+          l_ended[l] <= o_ended(job_tag);
+        else if (end_here)
+          l_ended[l] <= 1'b1;
       end
 
-    // Limit: the object end once known, else the frontier, and never past
-    // the first queued segment of the lane's own object. On assignment it is
-    // the segment start for one cycle, until the lane's object is loaded.
-    assign qh_same    = q_head_valid && q_head_tag == l_tag[l];
-    assign pick_start = assign_lane[l];
-    assign pick_open  = !assign_lane[l] && !l_ended[l];
-    assign pick_queue = !assign_lane[l] && l_ended[l] && qh_same;
-    assign pick_end   = !assign_lane[l] && l_ended[l] && !qh_same;
+    // Limit: the frontier while the object is open, then the object end,
+    // and never past the first queued segment of the lane's own object. On
+    // assignment it is the segment start, until the lane's object is known.
+    // lane_limit_end marks a limit that holds the object end, which stays
+    // until the next assignment.
+    assign qh_same     = q_head_valid && q_head_tag == l_tag[l];
+    assign end_wait[l] = l_active[l] && l_ended[l] && !lane_limit_end[l] && !qh_same;
+    assign take_open   = !assign_lane[l] && !l_ended[l];
+    assign take_side   = assign_lane[l] ||
+                         (l_ended[l] && !lane_limit_end[l] && !do_assign &&
+                          (qh_same ? !end_serve : end_serve_lane[l]));
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        lane_limit_pos[l] <= '0;
-        lane_limit_end[l] <= 1'b0;
+        lane_limit_load[l]   <= 1'b0;
+        lane_limit_shared[l] <= 1'b0;
+        lane_limit_end[l]    <= 1'b0;
       end else begin
-        lane_limit_pos[l] <= ({BITPOS_W{pick_start}} & start_bus)    |
-                             ({BITPOS_W{pick_open}}  & open_limit)   |
-                             ({BITPOS_W{pick_queue}} & q_head_start) |
-                             ({BITPOS_W{pick_end}}   & l_end[l]);
-        lane_limit_end[l] <= pick_end;
+        lane_limit_load[l]   <= take_open || take_side;
+        lane_limit_shared[l] <= take_side;
+        if (assign_lane[l])
+          lane_limit_end[l] <= 1'b0;
+        else if (take_side && !qh_same)
+          lane_limit_end[l] <= 1'b1;
       end
+  end
+
+  // Shared buses, registered like the strobes that load from them
+  always_ff @(posedge clk) begin
+    lane_tgt_valid   <= tgt_bus_valid;
+    lane_tgt_pos     <= tgt_bus_pos;
+    lane_tgt_slot    <= tgt_bus_slot;
+    lane_limit_open  <= open_limit;
+    lane_limit_other <= side_bus;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -917,11 +1118,10 @@ module commit_arbiter
       lane_assign_obj_start <= 1'b0;
       lane_assign_zlib      <= 1'b0;
     end else if (do_assign) begin
-      lane_assign_start     <= start_bus;
+      lane_assign_start     <= job_start;
       lane_assign_obj_start <= t_obj_start[job_slot];
       lane_assign_zlib      <= o_zlib[job_tag];
     end
-
 
   // --------------------------------------------------------------------------
   // Head and commit state
@@ -931,12 +1131,8 @@ module commit_arbiter
   assign head_set   = job == J_HEAD && scan_act && best_found && head_state == H_NONE;
   assign start_emit = head_state == H_START && cmd_free && !side_valid;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      run_ok <= 1'b0;
-    else
-      run_ok <= !obj_end_now && !ev_drop && !(walking && !walk_finish) &&
-                (head_state == H_RUN || start_emit || (head_set && !t_obj_start[best_slot]));
+  assign run_ok_d = !obj_end_now && !ev_drop && !(walking && !walk_finish) &&
+                    (head_state == H_RUN || start_emit || (head_set && !t_obj_start[best_slot]));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -944,6 +1140,7 @@ module commit_arbiter
       head_slot    <= '0;
       head_tag     <= '0;
       head_onehot  <= '0;
+      head_obj_start_pos <= '0;
       walking      <= 1'b0;
       walk_tag     <= '0;
       ctl_busy     <= 1'b0;
@@ -954,6 +1151,9 @@ module commit_arbiter
       ctl_lane_onehot <= '0;
       member_count <= '0;
     end else begin
+      if (head_set && t_obj_start[best_slot])
+        head_obj_start_pos <= t_start_rd;
+
       if (head_set) begin
         head_slot    <= best_slot;
         head_tag     <= t_tag[best_slot];
@@ -990,10 +1190,8 @@ module commit_arbiter
       // where no distance can exceed it.
       if (do_mstart)
         member_count <= '0;
-      else if (act == A_LIT && !member_count[15])
-        member_count <= count_lit;
-      else if (act == A_MATCH && !member_count[15])
-        member_count <= count_match;
+      else if ((act == A_LIT || act == A_MATCH) && !member_count[15])
+        member_count <= member_count + 16'(out_bytes);
 
       if (do_hit) begin
         head_slot    <= ctl_slot;
@@ -1058,9 +1256,11 @@ module commit_arbiter
   assign cmd       = cmd_hold[cmd_rd];
   assign cmd_valid = cmd_count != 3'd0;
   // Room is judged without the stage entry, which the fourth place covers
+  assign cmd_free_d = cmd_count + 3'(cmd_stage_valid) - 3'(cmd_valid && cmd_ready) <= 3'd2;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) cmd_free <= 1'b1;
-    else     cmd_free <= cmd_count + 3'(cmd_stage_valid) - 3'(cmd_valid && cmd_ready) <= 3'd2;
+    else     cmd_free <= cmd_free_d;
 
   always_ff @(posedge clk) begin
     cmd_stage <= cmd_next;
@@ -1101,7 +1301,7 @@ module commit_arbiter
   // Two stages: the fate is noted first, and a table entry is read in the
   // next cycle from the noted slot. A removed slot is not written again
   // before that read.
-  logic              tr_valid, tr_table;
+  logic              tr_valid, tr_table, tr_table_start, tr_read;
   logic [SLOT_W-1:0] tr_slot;
   logic [SEQ_W-1:0]  tr_seq;
   bitpos_t           tr_start;
@@ -1110,16 +1310,18 @@ module commit_arbiter
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tr_valid     <= 1'b0;
-      tr_table     <= 1'b0;
-      tr_slot      <= '0;
-      tr_seq       <= '0;
-      tr_start     <= '0;
-      tr_obj_start <= 1'b0;
-      tr_outcome   <= TR_START;
+      tr_valid       <= 1'b0;
+      tr_table       <= 1'b0;
+      tr_table_start <= 1'b0;
+      tr_slot        <= '0;
+      tr_seq         <= '0;
+      tr_start       <= '0;
+      tr_obj_start   <= 1'b0;
+      tr_outcome     <= TR_START;
     end else begin
-      tr_valid <= side_valid || walk_drop || walk_pop || do_hit || do_pass || start_emit;
-      tr_table <= !side_valid && !walk_pop;
+      tr_valid       <= side_valid || walk_drop || walk_pop || do_hit || do_pass || start_emit;
+      tr_table       <= !side_valid && !walk_pop;
+      tr_table_start <= !side_valid && !walk_pop && !start_emit;
       if (side_valid) begin
         tr_seq       <= side_seq;
         tr_start     <= side_start;
@@ -1138,9 +1340,15 @@ module commit_arbiter
         tr_outcome <= do_hit ? TR_HIT : TR_PASS;
       end else begin
         tr_slot    <= head_slot;
+        tr_start   <= head_obj_start_pos;
         tr_outcome <= TR_START;
       end
     end
+
+  // A drop, hit or pass changes the table, so no scan result is applied in
+  // the next cycle and the trace can borrow the start read port then
+  assign tr_read    = tr_valid && tr_table_start;
+  assign t_start_rd = t_start[tr_read ? tr_slot : best_slot];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -1153,15 +1361,14 @@ module commit_arbiter
     end else begin
       trace_valid   <= tr_valid;
       trace_outcome <= tr_outcome;
+      trace_start   <= tr_table_start ? t_start_rd : tr_start;
       if (tr_table) begin
         trace_seq       <= t_seq[tr_slot];
         trace_lane      <= t_seq[tr_slot][LANE_W-1:0];
-        trace_start     <= t_start[tr_slot];
         trace_obj_start <= t_obj_start[tr_slot];
       end else begin
         trace_seq       <= tr_seq;
         trace_lane      <= tr_seq[LANE_W-1:0];
-        trace_start     <= tr_start;
         trace_obj_start <= tr_obj_start;
       end
     end
@@ -1193,114 +1400,94 @@ module commit_arbiter
   // ==========================================================================
   // Lane read requests, head lane first, then round robin
   // ==========================================================================
-  // The first request above the last one served, else the first of all.
-  // The head lane overrides both.
-  logic [LANES-1:0]  rr_above, rd_upper, rd_pick;
-  logic              rd_any, rd_load;
+  // A link raises its want while it holds a request. One lane at a time is
+  // granted, and its link then sends the burst and generation for one cycle
+  // while every other link sends zero, so the lanes are simply ORed. The
+  // next grant waits for that arrival, when the wants seen here are current
+  // again, and for an empty output register, so nothing needs holding.
+  logic [LANES-1:0] rr_above, rd_upper, rd_pick;
+  logic             rd_busy, rd_grant_now;
+  logic [3:0]       rd_id;
+  logic [GEN_W-1:0] rd_gen;
+  logic [18:0]      rd_burst;
 
-  function automatic logic [LANES-1:0] lowest(input logic [LANES-1:0] v);
-    return v & (~v + 1'b1);
-  endfunction
-
-  assign rd_upper = lane_rd_req_valid & rr_above;
-  assign rd_any   = |lane_rd_req_valid;
+  assign rd_upper     = rd_want_in & rr_above;
+  assign rd_grant_now = |rd_want_in && !rd_busy && !rdreq_valid;
 
   always_comb begin
-    if (head_state == H_RUN && |(lane_rd_req_valid & head_onehot)) rd_pick = head_onehot;
-    else if (|rd_upper)                                             rd_pick = lowest(rd_upper);
-    else                                                            rd_pick = lowest(lane_rd_req_valid);
+    if (head_state == H_RUN && |(rd_want_in & head_onehot)) rd_pick = head_onehot;
+    else if (|rd_upper)                                      rd_pick = lowest(rd_upper);
+    else                                                     rd_pick = lowest(rd_want_in);
   end
 
-  assign rd_load           = rd_any && (!rdreq_valid || rdreq_ready);
-  assign lane_rd_req_ready = rd_load ? rd_pick : '0;
+  always_comb begin
+    rd_id    = '0;
+    rd_gen   = '0;
+    rd_burst = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (rd_sent_in[l]) rd_id = rd_id | 4'(l);
+      rd_gen   = rd_gen | rd_gen_in[l];
+      rd_burst = rd_burst | rd_burst_in[l];
+    end
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      rdreq_valid <= 1'b0;
-      rdreq_id    <= '0;
-      rdreq_gen   <= '0;
-      rdreq_burst <= '0;
-      rr_above    <= '0;
+      rd_busy       <= 1'b0;
+      lane_rd_grant <= '0;
+      rr_above      <= '0;
+      rdreq_valid   <= 1'b0;
+      rdreq_id      <= '0;
+      rdreq_gen     <= '0;
+      rdreq_burst   <= '0;
     end else begin
-      if (rdreq_ready) rdreq_valid <= 1'b0;
-      if (rd_load) begin
-        logic [3:0]       id;
-        logic [GEN_W-1:0] gen;
-        logic [18:0]      burst;
-        id    = '0;
-        gen   = '0;
-        burst = '0;
-        for (int l = 0; l < LANES; l++)
-          if (rd_pick[l]) begin
-            id    = id | 4'(l);
-            gen   = gen | lane_rd_req_gen[l];
-            burst = burst | lane_rd_req_burst[l];
-          end
+      lane_rd_grant <= rd_grant_now ? rd_pick : '0;
+      if (rd_grant_now) begin
+        rd_busy  <= 1'b1;
+        rr_above <= ~((rd_pick << 1) - 1'b1);
+      end else if (|rd_sent_in) begin
+        rd_busy  <= 1'b0;
+      end
+
+      if (|rd_sent_in) begin
         rdreq_valid <= 1'b1;
-        rdreq_id    <= id;
-        rdreq_gen   <= gen;
-        rdreq_burst <= burst;
-        rr_above    <= ~((rd_pick << 1) - 1'b1);
+        rdreq_id    <= rd_id;
+        rdreq_gen   <= rd_gen;
+        rdreq_burst <= rd_burst;
+      end else if (rdreq_ready) begin
+        rdreq_valid <= 1'b0;
       end
     end
 
   // ==========================================================================
   // Registers
   // ==========================================================================
-  logic [31:0] bytes_lit, bytes_match;
-  logic        unused_reg_bits;
-
-  // Word addresses, and SEG_MIN is 24 bits wide
-  assign unused_reg_bits = &{1'b0, reg_addr[1:0], reg_wdata[31:24]};
-  logic [31:0] stat_segments, stat_hits, stat_passes, stat_gaps, stat_prefilter,
-               stat_valid_count, stat_objects, stat_bytes;
-
-  assign bytes_lit   = stat_bytes + 32'(lit_run);
-  assign bytes_match = stat_bytes + 32'(match_len);
+  // Counts reach the counters a cycle late, off the commit paths
+  logic [6:0] count_event;
+  logic [8:0] count_bytes;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      seg_min_bytes  <= 24'd8192;
-      reg_ack        <= 1'b0;
-      reg_rdata      <= '0;
-      stat_segments  <= '0;
-      stat_hits      <= '0;
-      stat_passes    <= '0;
-      stat_gaps      <= '0;
-      stat_prefilter <= '0;
-      stat_valid_count <= '0;
-      stat_objects   <= '0;
-      stat_bytes     <= '0;
+      count_event <= '0;
+      count_bytes <= '0;
     end else begin
-      reg_ack <= reg_req;
-      if (reg_req) begin
-        case (reg_addr[11:2])
-          10'h000: reg_rdata <= {8'd0, seg_min_bytes};
-          10'h001: reg_rdata <= stat_segments;
-          10'h002: reg_rdata <= stat_hits;
-          10'h003: reg_rdata <= stat_passes;
-          10'h004: reg_rdata <= stat_gaps;
-          10'h005: reg_rdata <= stat_prefilter;
-          10'h006: reg_rdata <= stat_valid_count;
-          10'h007: reg_rdata <= stat_objects;
-          10'h008: reg_rdata <= stat_bytes;
-          default: reg_rdata <= '0;
-        endcase
-        // Values below 128 act as 128, so that segment starts are never
-        // closer than two read bursts
-        if (reg_we && reg_addr[11:2] == 10'h000)
-          seg_min_bytes <= (reg_wdata[23:0] < 24'd128) ? 24'd128 : reg_wdata[23:0];
-      end
-
-      if (ev_start || ev_segment) stat_segments  <= stat_segments + 32'd1;
-      if (do_hit)                 stat_hits      <= stat_hits + 32'd1;
-      if (do_pass)                stat_passes    <= stat_passes + 32'd1;
-      if (stat_scan_gap)          stat_gaps      <= stat_gaps + 32'd1;
-      if (stat_prefilter_pass)    stat_prefilter <= stat_prefilter + 32'd1;
-      if (stat_validated)         stat_valid_count <= stat_valid_count + 32'd1;
-      if (obj_end_now)            stat_objects   <= stat_objects + 32'd1;
-      if (act == A_LIT)           stat_bytes     <= bytes_lit;
-      else if (act == A_MATCH && !far_seen) stat_bytes <= bytes_match;
+      count_event <= {obj_end_now, stat_validated_in, stat_prefilter_in, stat_scan_gap_in,
+                      do_pass, do_hit, ev_start || ev_segment};
+      count_bytes <= act == A_LIT || (act == A_MATCH && !far_seen) ? out_bytes : 9'd0;
     end
+
+  arb_stats u_stats (
+    .clk          (clk),
+    .rst          (rst),
+    .count_event  (count_event),
+    .count_bytes  (count_bytes),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .seg_min_bytes(seg_min_bytes)
+  );
 
 endmodule

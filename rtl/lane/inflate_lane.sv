@@ -56,12 +56,17 @@ module inflate_lane
   logic stage_room, stage_empty;
 
   always_ff @(posedge clk) begin
-    if (rst || squash)                     busy <= 1'b0;
-    else if (assign_valid && !busy)        busy <= 1'b1;
-    else if (halted && stage_empty)        busy <= 1'b0;
+    if (rst || squash) begin
+      busy <= 1'b0;
+      idle <= 1'b1;
+    end else if (assign_valid && !busy) begin
+      busy <= 1'b1;
+      idle <= 1'b0;
+    end else if (halted && stage_empty) begin
+      busy <= 1'b0;
+      idle <= 1'b1;
+    end
   end
-
-  assign idle = !busy;
 
   logic start;
   assign start = assign_valid && !busy;

@@ -53,9 +53,9 @@ module lane_decode
     S_IDLE, S_SKIP, S_START, S_HDR, S_BLK, S_ST_ALIGN, S_ST_LEN, S_ST_COPY,
     S_BLK_END, S_FIX, S_DYN_CNT, S_DYN_CLL, S_KRAFT_INIT, S_KRAFT, S_KRAFT_CHECK,
     S_ASSIGN, S_ASSIGN2, S_ASSIGN3, S_FILL, S_ASSIGN_DONE, S_DYN_LENS, S_DYN_LENS2,
-    S_DYN_LENS3, S_DYN_REP, S_DYN_CHECK, S_CL_ZERO, S_CL_COUNT, S_KRAFT_LOAD, S_SYM, S_LONG_A,
+    S_DYN_LENS3, S_DYN_REP, S_DYN_CHECK, S_CL_ZERO, S_CL_COUNT, S_CL_CLEAR, S_KRAFT_LOAD, S_SYM, S_LONG_A,
     S_LONG_A2, S_LONG_B, S_LONG_C, S_LONG_D, S_EOB, S_TRL_ALIGN, S_TRL,
-    S_TRL_EMIT, S_END, S_TERM, S_EMIT, S_HALT
+    S_TRL_EMIT, S_END, S_FAULT, S_TERM, S_EMIT, S_HALT
   } state_t;
 
   typedef enum logic [4:0] {
@@ -66,29 +66,53 @@ module lane_decode
   // --------------------------------------------------------------------------
   // Deflate constant tables
   // --------------------------------------------------------------------------
+  // Compares are built from gates, because a short carry chain costs about
+  // four more cells on this device than the compare itself.
+  function automatic logic below(input logic [15:0] a, input logic [15:0] b);
+    below = 1'b0;
+    for (int i = 0; i < 16; i++)
+      below = (!a[i] && b[i]) || (a[i] == b[i] && below);
+  endfunction
+
   function automatic logic [3:0] len_extra(input logic [8:0] sym);
-    if (sym < 9'd265 || sym == 9'd285) return 4'd0;
-    else if (sym > 9'd285) return 4'd0;
-    else return 4'((sym - 9'd261) >> 2);
+    if (sym[8:5] != 4'b1000) return 4'd0;
+    case (sym[4:0])
+      5'd9,  5'd10, 5'd11, 5'd12: return 4'd1;
+      5'd13, 5'd14, 5'd15, 5'd16: return 4'd2;
+      5'd17, 5'd18, 5'd19, 5'd20: return 4'd3;
+      5'd21, 5'd22, 5'd23, 5'd24: return 4'd4;
+      5'd25, 5'd26, 5'd27, 5'd28: return 4'd5;
+      default:                    return 4'd0;
+    endcase
   endfunction
 
-  function automatic logic [3:0] dist_extra(input logic [8:0] sym);
-    if (sym < 9'd4 || sym > 9'd29) return 4'd0;
-    else return 4'((sym >> 1) - 9'd1);
+  function automatic logic [3:0] dist_extra(input logic [8:1] sym);
+    if (sym[8:5] != 4'd0) return 4'd0;
+    case (sym[4:1])
+      4'd2:    return 4'd1;   4'd3:  return 4'd2;   4'd4:  return 4'd3;
+      4'd5:    return 4'd4;   4'd6:  return 4'd5;   4'd7:  return 4'd6;
+      4'd8:    return 4'd7;   4'd9:  return 4'd8;   4'd10: return 4'd9;
+      4'd11:   return 4'd10;  4'd12: return 4'd11;  4'd13: return 4'd12;
+      4'd14:   return 4'd13;
+      default: return 4'd0;
+    endcase
   endfunction
 
-  function automatic logic [7:0] len_base_m3(input logic [4:0] i);
-    case (i)
-      5'd0: return 8'd0;     5'd1: return 8'd1;     5'd2: return 8'd2;
-      5'd3: return 8'd3;     5'd4: return 8'd4;     5'd5: return 8'd5;
-      5'd6: return 8'd6;     5'd7: return 8'd7;     5'd8: return 8'd8;
-      5'd9: return 8'd10;    5'd10: return 8'd12;   5'd11: return 8'd14;
-      5'd12: return 8'd16;   5'd13: return 8'd20;   5'd14: return 8'd24;
-      5'd15: return 8'd28;   5'd16: return 8'd32;   5'd17: return 8'd40;
-      5'd18: return 8'd48;   5'd19: return 8'd56;   5'd20: return 8'd64;
-      5'd21: return 8'd80;   5'd22: return 8'd96;   5'd23: return 8'd112;
-      5'd24: return 8'd128;  5'd25: return 8'd160;  5'd26: return 8'd192;
-      5'd27: return 8'd224;  default: return 8'd255;
+  // Length base minus 3, indexed by the low five bits of the symbol. The
+  // base has zeros where its extra bits go, so the extra value is ORed in.
+  function automatic logic [7:0] len_base_m3(input logic [4:0] low);
+    case (low)
+      5'd1: return 8'd0;      5'd2: return 8'd1;      5'd3: return 8'd2;
+      5'd4: return 8'd3;      5'd5: return 8'd4;      5'd6: return 8'd5;
+      5'd7: return 8'd6;      5'd8: return 8'd7;      5'd9: return 8'd8;
+      5'd10: return 8'd10;    5'd11: return 8'd12;    5'd12: return 8'd14;
+      5'd13: return 8'd16;    5'd14: return 8'd20;    5'd15: return 8'd24;
+      5'd16: return 8'd28;    5'd17: return 8'd32;    5'd18: return 8'd40;
+      5'd19: return 8'd48;    5'd20: return 8'd56;    5'd21: return 8'd64;
+      5'd22: return 8'd80;    5'd23: return 8'd96;    5'd24: return 8'd112;
+      5'd25: return 8'd128;   5'd26: return 8'd160;   5'd27: return 8'd192;
+      5'd28: return 8'd224;
+      default: return 8'd255;
     endcase
   endfunction
 
@@ -125,6 +149,16 @@ module lane_decode
     return x;
   endfunction
 
+  // Small counters step through gates rather than a carry chain
+  function automatic logic [9:0] step(input logic [9:0] value);
+    for (int i = 0; i < 10; i++) step[i] = value[i] ^ &(value | ~10'((1 << i) - 1));
+  endfunction
+
+  // Low bits set below a count, without an adder
+  function automatic logic [12:0] low_mask(input logic [3:0] count);
+    for (int k = 0; k < 13; k++) low_mask[k] = 4'(k) < count;
+  endfunction
+
   function automatic logic [15:0] bit_reverse16(input logic [15:0] v);
     for (int i = 0; i < 16; i++) bit_reverse16[i] = v[15 - i];
   endfunction
@@ -133,9 +167,10 @@ module lane_decode
   // State
   // --------------------------------------------------------------------------
   state_t      state, emit_return;
+  logic [3:0]  emit_last;
   hstep_t      hstep;
 
-  logic [71:0] window;
+  logic [63:0] window;
   logic [6:0]  window_bits;
   bitpos_t     pos;
   logic [5:0]  slow_consume;
@@ -146,36 +181,38 @@ module lane_decode
   logic [7:0]  step_entry;
   logic [6:0]  step_bits;
   logic [2:0]  step_kind;
+  logic        long_fast, long_wait, long_bad, search_found;
 
   assign step_kind = step_entry[7:5];
 
   logic        zlib, final_block, fixed_cached, fixed_build;
-  bitpos_t     term_pos;
   logic [4:0]  skip_bits;
   logic        obj_start;
 
   // --------------------------------------------------------------------------
   // Tables
   // --------------------------------------------------------------------------
+  // The literal/length root table also holds the code-length code while
+  // the code lengths are read.
   logic [7:0]  root_lit  [0:127];
   logic [7:0]  root_dist [0:127];
-  logic [7:0]  cl_table  [0:127];
-  (* ram_style = "block" *) logic [3:0] lengths [0:511];
-  logic [17:0] symbols   [0:1023];
+  // Both block RAMs are read in every cycle, and a read that meets a write
+  // is never used, because lengths are written only before a table build
+  // and symbols only during one.
+  (* ram_style = "block", no_rw_check *) logic [3:0] lengths [0:511];
+  (* no_rw_check *) logic [17:0] symbols [0:1023];
 
-  logic        root_lit_we, root_dist_we, cl_we, lengths_we, symbols_we;
-  logic [6:0]  root_waddr;
-  logic [7:0]  root_wdata;
-  logic [6:0]  cl_waddr;
-  logic [7:0]  cl_wdata;
+  logic        root_lit_we, root_dist_we, lengths_we, symbols_we;
+  logic [6:0]  lit_waddr, dist_waddr;
+  logic [7:0]  lit_wdata, dist_wdata;
+  logic        long_write, fill_done;
   logic [8:0]  lengths_waddr, lengths_raddr;
   logic [3:0]  lengths_wdata, lengths_rdata;
   logic [9:0]  symbols_waddr, symbols_raddr;
   logic [17:0] symbols_wdata, symbols_rdata;
 
-  always_ff @(posedge clk) if (root_lit_we)  root_lit[root_waddr]  <= root_wdata;
-  always_ff @(posedge clk) if (root_dist_we) root_dist[root_waddr] <= root_wdata;
-  always_ff @(posedge clk) if (cl_we)        cl_table[cl_waddr]    <= cl_wdata;
+  always_ff @(posedge clk) if (root_lit_we)  root_lit[lit_waddr]   <= lit_wdata;
+  always_ff @(posedge clk) if (root_dist_we) root_dist[dist_waddr] <= dist_wdata;
   always_ff @(posedge clk) if (lengths_we)   lengths[lengths_waddr] <= lengths_wdata;
   always_ff @(posedge clk) if (symbols_we)   symbols[symbols_waddr] <= symbols_wdata;
   always_ff @(posedge clk) symbols_rdata <= symbols[symbols_raddr];
@@ -194,9 +231,10 @@ module lane_decode
   logic [4:0]  table_count;
   logic [5:0]  consume;
   logic        insert;
-  logic [71:0] window_in, window_next;
+  logic [63:0] window_in, window_next;
   logic [7:0]  bits_after;
   logic        stop_now;
+  logic        supply_ok, far_from_limit, long_hold;
   bitpos_t     remaining;
   logic [5:0]  remaining_clamped;
 
@@ -213,19 +251,20 @@ module lane_decode
   assign consume     = ({6{go}} & {1'b0, table_count}) | slow_consume | {stored_fast, 5'd0};
   // A consumption of 32 bits (a stored word, LEN and NLEN) is shifted out
   // ahead of the table, so the loop shifts by at most 31 bits, one stage
-  // fewer. A word that joins in the same cycle is placed 32 bits lower,
-  // which clears bit 5 of its position because the window then holds 32 to
-  // 40 bits. A word joins only below 41 valid bits, so bit 6 is left out.
+  // fewer. A word joins when at most 32 bits are left after that, so the
+  // window never holds more than 64 bits. Two loop steps in a row take at
+  // most 32 bits, because a distance code (up to 20 bits with its extra
+  // bits) always follows or precedes a literal/length step of at most 12.
   logic        drop_word;
-  logic [71:0] window_kept;
+  logic [63:0] window_kept;
   logic [5:0]  place;
 
   assign drop_word   = slow_consume[5] || stored_fast;
-  assign insert      = word_valid && window_bits <= 7'd40;
+  assign insert      = word_valid && (drop_word || !window_bits[6] && !(window_bits[5] && |window_bits[4:0]));
   assign word_take   = insert;
-  assign window_kept = drop_word ? {32'd0, window[71:32]} : window;
-  assign place       = {window_bits[5] && !drop_word, window_bits[4:0]};
-  assign window_in   = insert ? (window_kept | (72'(word_data) << place)) : window_kept;
+  assign window_kept = drop_word ? {32'd0, window[63:32]} : window;
+  assign place       = {drop_word ? window_bits[6] : window_bits[5], window_bits[4:0]};
+  assign window_in   = insert ? (window_kept | (64'(word_data) << place)) : window_kept;
   assign window_next = window_in >> consume[4:0];
 
   assign bits_after  = {1'b0, window_bits} + (insert ? 8'd32 : 8'd0) - {2'b0, consume};
@@ -246,19 +285,19 @@ module lane_decode
 
   // Target and limit comparisons are registered. A result is used only when
   // the position did not move in the cycle that produced it (still).
-  logic        still, target_here, target_behind, target_before_term, at_limit;
-  logic [3:0]  target_slot;
+  logic        still, target_here, target_behind, at_limit;
   bitpos_t     target_distance;
 
   assign target_distance = tgt_pos - pos;
+  logic [3:0]  target_slot;
+
 
   always_ff @(posedge clk) begin
     still              <= consume == 6'd0 && !start;
     target_here        <= tgt_valid && target_distance == '0;
     target_behind      <= tgt_valid && target_distance[31];
-    target_before_term <= tgt_valid && $signed(tgt_pos - term_pos) < 0;
     target_slot        <= tgt_slot;
-    at_limit           <= pos == limit_pos;
+    at_limit           <= remaining == '0;
   end
 
   always_ff @(posedge clk) begin
@@ -278,22 +317,22 @@ module lane_decode
   logic       fits_var, have_var;
 
   assign quiet    = slow_consume == 6'd0 && remaining_valid;
-  assign fits_var = {1'b0, remaining_clamped} >= {1'b0, need};
-  assign have_var = window_bits >= {1'b0, need};
+  assign fits_var = !below(16'(remaining_clamped), 16'(need));
+  assign have_var = !below(16'(window_bits), 16'(need));
 
   always_comb begin
     case (state)
       S_BLK, S_DYN_CLL: begin
-        fits = remaining_clamped >= 6'd3;
-        have = window_bits >= 7'd3;
+        fits = !below(16'(remaining_clamped), 16'd3);
+        have = !below(16'(window_bits), 16'd3);
       end
       S_ST_LEN: begin
-        fits = remaining_clamped >= 6'd32;
-        have = window_bits >= 7'd32;
+        fits = remaining_clamped[5];
+        have = |window_bits[6:5];
       end
       S_DYN_CNT: begin
-        fits = remaining_clamped >= 6'd14;
-        have = window_bits >= 7'd14;
+        fits = !below(16'(remaining_clamped), 16'd14);
+        have = !below(16'(window_bits), 16'd14);
       end
       default: begin
         fits = fits_var;
@@ -313,8 +352,10 @@ module lane_decode
     check_fits        <= fits;
     check_have        <= have;
     check_remaining   <= remaining_valid;
-    check_lens        <= window_bits >= 7'd14 || (limit_end_seen && window_bits >= {1'b0, remaining_clamped});
-    check_long        <= window_bits >= 7'd28 || (limit_end_seen && window_bits >= {1'b0, remaining_clamped});
+    check_lens        <= !below(16'(window_bits), 16'd14) ||
+                         (limit_end_seen && !below(16'(window_bits), 16'(remaining_clamped)));
+    check_long        <= !below(16'(window_bits), 16'd28) ||
+                         (limit_end_seen && !below(16'(window_bits), 16'(remaining_clamped)));
     check_tag         <= state;
   end
 
@@ -329,7 +370,6 @@ module lane_decode
   logic [7:0]  flags, cmf;
   logic [1:0]  byte_count;
   logic [7:0]  hcrc_low;
-  logic [15:0] extra_length;
   logic        extra_last, lens_done, cll_last, zlib_bad_held, step_covered;
   logic [5:0]  header_width;
 
@@ -357,7 +397,6 @@ module lane_decode
   logic        cl_length_we;
   logic [4:0]  cl_length_waddr;
   logic [2:0]  cl_length_rdata;
-  logic [4:0]  count_cl   [0:7];
   logic [8:0]  count_held;
   logic [7:0]  cl_entry;
   logic [9:0]  len_index;
@@ -369,9 +408,11 @@ module lane_decode
   // a repeat is checked against them without a second adder.
   logic [9:0]  lengths_left;
   logic signed [10:0] literals_left;
-  bitpos_t     cl_start, lens_start, dist_start;
-  bitpos_t     pos_plus;
-  logic [3:0]  pos_offset;
+  // list_start holds the code-length list start until that code is built,
+  // then the start of the code lengths. In a member header it holds the
+  // position of HCRC or of CMF.
+  bitpos_t     list_start, dist_start;
+  logic [3:0]  pos_offset, offset_held;
 
   logic [1:0]  build_table;
   logic [3:0]  build_length;
@@ -381,44 +422,57 @@ module lane_decode
   logic [15:0] code;
   logic [9:0]  sorted_index;
 
-  logic [8:0]  symbol;
+  logic [8:0]  symbol, symbol_next;
   logic [3:0]  assign_length;
   logic [2:0]  assign_kind;
   logic [4:0]  assign_extra;
   logic [15:0] assign_code;
   logic [9:0]  assign_sorted;
   logic [3:0]  fill_length;
-  logic [6:0]  fill_base, fill_step, fill_last;
+  logic [7:0]  fill_address, fill_next;
   logic [7:0]  fill_entry;
   logic [17:0] fill_symbol;
 
-  logic        clear_on;
+  logic        clear_on, clear_lit;
   logic [6:0]  clear_index;
 
   logic [3:0]  long_length;
   logic [9:0]  long_index;
   logic        long_found, long_select;
 
-  assign symbols_raddr = long_select ? (mode ? {5'b01000, long_index[4:0]} : {1'b1, long_index[8:0]})
+  // A code of 8 or 9 bits is looked up in the cycle that meets it, so its
+  // sorted symbol is addressed in place of the root symbol. The address is
+  // formed for every long code, and the read is simply not used when the
+  // fast path does not apply.
+  logic [9:0] fast_index, search_index, nine_index;
+
+  assign symbols_raddr = long_select ? (mode ? {5'b01000, long_index[4:0]} : {1'b1, long_index[8:0]}) :
+                         (go && table_kind == K_LONG) ?
+                                       (mode ? {5'b01000, fast_index[4:0]} : {1'b1, fast_index[8:0]})
                                      : {2'b00, mode, window[6:0]};
 
-  logic [15:0] stored_left;
+  // Bytes left in the extra field of a member header or in a stored block
+  logic [15:0] bytes_left;
+  logic [2:0]  bytes_step;
   logic [3:0]  trailer_index;
   logic [7:0]  trailer [0:7];
 
-  logic [2:0]  emit_kind;
+  logic [3:0]  emit_kind;
   logic [3:0]  emit_slot;
-  unit_t       emit_units [0:11];
+  unit_t       emit_unit;
 
-  localparam logic [2:0] E_EOB        = 3'd0;
-  localparam logic [2:0] E_HIT        = 3'd1;
-  localparam logic [2:0] E_PASS       = 3'd2;
-  localparam logic [2:0] E_START      = 3'd3;
-  localparam logic [2:0] E_END        = 3'd4;
-  localparam logic [2:0] E_DONE       = 3'd5;
-  localparam logic [2:0] E_ERROR      = 3'd6;
-  localparam logic [2:0] E_START_DICT = 3'd7;
-  logic [3:0]  emit_count, emit_index;
+  // Each kind has its own length and state to return to, so the call
+  // sites set only the kind.
+  localparam logic [3:0] E_EOB        = 4'd0;
+  localparam logic [3:0] E_HIT        = 4'd1;
+  localparam logic [3:0] E_PASS       = 4'd2;
+  localparam logic [3:0] E_START      = 4'd3;
+  localparam logic [3:0] E_END        = 4'd4;
+  localparam logic [3:0] E_DONE       = 4'd5;
+  localparam logic [3:0] E_ERROR      = 4'd6;
+  localparam logic [3:0] E_START_DICT = 4'd7;
+  localparam logic [3:0] E_PASS_TERM  = 4'd8;
+  logic [3:0]  emit_index;
   logic [1:0]  target_wait;
   logic        target_hold;
   bitpos_t     held_target;
@@ -428,9 +482,11 @@ module lane_decode
   // --------------------------------------------------------------------------
   // Canonical decode of codes longer than the root
   // --------------------------------------------------------------------------
-  // One length is tried a cycle, from 8 bits up. The limit (first code plus
-  // count) and the sorted-index base of each length sit in LUT RAM,
-  // addressed by {distance, length - 8}.
+  // The limit (first code plus count) and the sorted-index base of each
+  // length sit in LUT RAM, addressed by {distance, length - 8}. Codes of 8
+  // and 9 bits are resolved in the loop cycle that meets them. Longer codes,
+  // and codes met near the limit or short of bits, are searched one length
+  // a cycle from 8 bits up.
   (* ram_style = "distributed" *) logic [25:0] long_ram [0:15];
 
   logic        long_we;
@@ -444,9 +500,38 @@ module lane_decode
   assign long_we    = state == S_KRAFT && build_length >= 4'd8 && build_table != T_CL;
   assign long_waddr = {build_table == T_DIST, build_length[2:0]};
   assign long_wdata = {sorted_index - code[9:0], code + 16'(count_held)};
+  // search_length rests at 8 outside the search, so the 8-bit limit is read
+  // at a registered address.
   assign long_rdata = long_ram[{mode, search_length[2:0]}];
 
   always_ff @(posedge clk) if (long_we) long_ram[long_waddr] <= long_wdata;
+
+  // The 9-bit limits and bases of both codes are also held in registers, so
+  // that 8-bit and 9-bit codes are tried together beside the root read.
+  logic [19:0] nine_lit, nine_dist, nine;
+  logic [7:0]  code8;
+  logic [8:0]  code9;
+  logic        found8, found9;
+
+  always_ff @(posedge clk)
+    if (long_we && build_length == 4'd9) begin
+      if (build_table == T_DIST) nine_dist <= {long_wdata[25:16], long_wdata[9:0]};
+      else                       nine_lit  <= {long_wdata[25:16], long_wdata[9:0]};
+    end
+
+  assign nine       = mode ? nine_dist : nine_lit;
+  assign code8      = {window[0], window[1], window[2], window[3], window[4], window[5], window[6], window[7]};
+  assign code9      = {code8, window[8]};
+  assign found8     = below(16'(code8), 16'(long_rdata[8:0]));
+  assign found9     = below(16'(code9), 16'(nine[9:0]));
+  // The 8-bit index shares its adder with the search, and both fast indexes
+  // are formed before the length is known.
+  assign search_index = ((state == S_LONG_A2) ? search_code[9:0] : 10'(code8)) + long_rdata[25:16];
+  assign nine_index   = 10'(code9) + nine[19:10];
+  assign fast_index   = found8 ? search_index : nine_index;
+  assign long_fast  = (found8 || found9) && supply_ok;
+
+  assign search_found = search_code < long_rdata[15:0];
 
   // --------------------------------------------------------------------------
   // Length counts and next codes in LUT RAM
@@ -463,17 +548,35 @@ module lane_decode
   logic [3:0]  next_addr;
   logic [25:0] next_wdata, next_rdata;
 
+  logic count_clear;
+  // The count address is chosen by registers only, because the count is
+  // read, incremented and written back in one cycle. A code-length code
+  // length is read in one cycle and counted in the next, and a length is a
+  // distance length once len_index has reached lit_count. The count clear
+  // always ends before the first repeat step.
+  logic       count_repeat, count_zero, cl_count_pending, len_in_dist;
+  logic [2:0] cl_length_held;
+
+  assign count_clear = clear_on && !clear_lit && !clear_index[6] && !clear_index[5];
+  assign count_wdata = (count_clear || count_zero) ? 9'd0 : count_rdata + 9'd1;
+
+  // The code-length code is counted in the low literal/length entries,
+  // which are cleared again before the code lengths are counted.
   always_comb begin
-    count_addr  = {build_table == T_DIST, build_length};
-    count_wdata = count_rdata + 9'd1;
-    count_we    = 1'b0;
-    if (state == S_DYN_REP) begin
-      count_addr = {len_index >= 10'(lit_count), repeat_value};
+    count_addr = {build_table == T_DIST, build_length};
+    count_we   = 1'b0;
+    if (count_repeat) begin
+      count_addr = {len_in_dist, repeat_value};
       count_we   = repeat_value != 4'd0;
-    end else if (clear_on && !clear_index[6] && !clear_index[5]) begin
-      count_addr  = clear_index[4:0];
-      count_wdata = 9'd0;
-      count_we    = 1'b1;
+    end else if (count_clear) begin
+      count_addr = clear_index[4:0];
+      count_we   = 1'b1;
+    end else if (cl_count_pending) begin
+      count_addr = {2'b00, cl_length_held};
+      count_we   = 1'b1;
+    end else if (count_zero) begin
+      count_addr = {2'b00, symbol[2:0]};
+      count_we   = 1'b1;
     end
 
     next_addr  = build_length;
@@ -509,6 +612,8 @@ module lane_decode
   logic [8:0]  symbol_ahead, addressed_symbol;
   logic        addressed_dist;
   logic [8:0]  build_n;
+
+  assign symbol_next = 9'(step(10'(symbol)));
   logic [8:0]  count_at;
   logic [15:0] reversed;
   logic [2:0]  build_kind;
@@ -527,26 +632,27 @@ module lane_decode
     symbol_ahead = symbol;
     if ((state == S_ASSIGN2 && assign_length == 4'd0) ||
         (state == S_ASSIGN3 && assign_length > 4'd7) ||
-        (state == S_FILL && fill_step == fill_last))
-      symbol_ahead = symbol + 9'd1;
-    lengths_raddr = (build_table == T_DIST) ? 9'd288 + symbol_ahead : symbol_ahead;
+        (state == S_FILL && fill_done))
+      symbol_ahead = symbol_next;
+    // Distance lengths start at 288, whose low five bits are zero
+    lengths_raddr = (build_table == T_DIST) ? {4'b1001, symbol_ahead[4:0]} : symbol_ahead;
 
     if (build_table == T_CL)
-      build_len = (symbol < 9'd19) ? {1'b0, cl_length_rdata} : 4'd0;
+      build_len = below(16'(symbol), 16'd19) ? {1'b0, cl_length_rdata} : 4'd0;
     else if (!fixed_build)
       build_len = lengths_rdata;
     else if (build_table == T_DIST)
       build_len = 4'd5;
-    else if (symbol < 9'd144 || symbol >= 9'd280)
+    else if (below(16'(symbol), 16'd144) || !below(16'(symbol), 16'd280))
       build_len = 4'd8;
-    else if (symbol < 9'd256)
+    else if (!symbol[8])
       build_len = 4'd9;
     else
       build_len = 4'd7;
 
     count_at = 9'd0;
     if (build_table == T_CL) begin
-      count_at = (build_length <= 4'd7) ? {4'd0, count_cl[build_length[2:0]]} : 9'd0;
+      count_at = count_rdata;
     end else if (fixed_build) begin
       if (build_table == T_DIST) count_at = (build_length == 4'd5) ? 9'd32 : 9'd0;
       else case (build_length)
@@ -563,24 +669,62 @@ module lane_decode
 
     if (build_table == T_LIT) begin
       build_extra = {1'b0, len_extra(symbol)};
-      if (symbol < 9'd256)      build_kind = K_LIT;
-      else if (symbol == 9'd256) build_kind = K_EOB;
-      else if (symbol < 9'd286) build_kind = K_LEN;
-      else                      build_kind = K_BAD;
+      if (!symbol[8])                      build_kind = K_LIT;
+      else if (symbol == 9'd256)           build_kind = K_EOB;
+      else if (below(16'(symbol), 16'd286)) build_kind = K_LEN;
+      else                                 build_kind = K_BAD;
     end else begin
-      build_extra = {1'b0, dist_extra(symbol)};
-      build_kind  = (symbol < 9'd30) ? K_DIST : K_BAD;
+      build_extra = {1'b0, dist_extra(symbol[8:1])};
+      build_kind  = below(16'(symbol), 16'd30) ? K_DIST : K_BAD;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Table writes
+  // --------------------------------------------------------------------------
+  // A root entry is filled every 2**length entries from its reversed code
+  // until the address passes 127. A code longer than the root marks its
+  // root entry and writes its symbol in sorted order. The distance clear
+  // runs beside the code-length fill, so each table has its own address.
+  assign fill_next  = fill_address + (8'd1 << fill_length);
+  assign fill_done  = fill_next[7];
+  assign long_write = state == S_ASSIGN3 && assign_length[3];
+
+  always_comb begin
+    lit_waddr    = (state == S_FILL) ? fill_address[6:0] : reversed[6:0];
+    dist_waddr   = lit_waddr;
+    lit_wdata    = (state == S_FILL) ? fill_entry : {K_LONG, 5'd0};
+    dist_wdata   = lit_wdata;
+    root_lit_we  = (state == S_FILL || long_write) && build_table != T_DIST;
+    root_dist_we = (state == S_FILL || long_write) && build_table == T_DIST;
+    if (clear_on && clear_lit) begin
+      lit_waddr   = clear_index;
+      lit_wdata   = {K_BAD, 5'd0};
+      root_lit_we = 1'b1;
+    end
+    if (clear_on && !clear_lit) begin
+      dist_waddr   = clear_index;
+      dist_wdata   = {K_BAD, 5'd0};
+      root_dist_we = 1'b1;
+    end
+
+    symbols_we    = (state == S_FILL && build_table != T_CL) || long_write;
+    symbols_waddr = {2'b00, build_table == T_DIST, fill_address[6:0]};
+    symbols_wdata = fill_symbol;
+    if (long_write) begin
+      symbols_waddr = (build_table == T_DIST) ? {5'b01000, assign_sorted[4:0]} : {1'b1, assign_sorted[8:0]};
+      symbols_wdata = {assign_kind == K_BAD, symbol, assign_kind == K_EOB, assign_length[2:0], assign_extra[3:0]};
     end
   end
 
   // --------------------------------------------------------------------------
   // Symbol pipeline
   // --------------------------------------------------------------------------
-  logic        s1_valid, s1_mode;
-  logic        sa_valid, sa_mode;
+  logic        s1_valid, s1_mode, s1_long;
+  logic        sa_valid, sa_mode, sa_long;
   logic [17:0] sa_entry;
-  logic [27:0] sa_bits;
-  logic [27:0] s1_bits;
+  logic [35:0] sa_bits;
+  logic [35:0] s1_bits;
   logic        s2_valid;
   logic [1:0]  s2_kind;
   logic [8:0]  s2_symbol;
@@ -600,14 +744,14 @@ module lane_decode
 
   logic [8:0]  s1_symbol;
   logic [3:0]  s1_code_length, s1_extra_bits;
-  logic [27:0] s1_shifted;
+  logic [35:0] s1_shifted;
 
+  // An entry holds the code length modulo 8, and a long code is at least 8
+  // bits long.
   assign s1_symbol      = sa_entry[16:8];
-  assign s1_code_length = sa_entry[7:4];
+  assign s1_code_length = {sa_long, sa_entry[6:4]};
   assign s1_extra_bits  = sa_entry[3:0];
-  // Codes longer than the root arrive with their first 8 bits already
-  // dropped, so the code length is taken modulo 8.
-  assign s1_shifted     = sa_bits >> s1_code_length[2:0];
+  assign s1_shifted     = sa_bits >> s1_code_length;
 
   always_ff @(posedge clk) begin
     if (rst || squash || start) begin
@@ -615,13 +759,14 @@ module lane_decode
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
     end else begin
-      sa_valid  <= s1_valid;
+      sa_valid  <= s1_valid && !(long_wait && symbols_rdata[17]);
       sa_entry  <= symbols_rdata;
       sa_bits   <= s1_bits;
       sa_mode   <= s1_mode;
+      sa_long   <= s1_long;
       s2_valid  <= sa_valid;
       s2_symbol <= s1_symbol;
-      s2_extra  <= s1_shifted[12:0] & ((13'd1 << s1_extra_bits) - 13'd1);
+      s2_extra  <= s1_shifted[12:0] & low_mask(s1_extra_bits);
       if (sa_mode)                   s2_kind <= P_DIST;
       else if (s1_symbol[8] == 1'b0) s2_kind <= P_LIT;
       else if (s1_symbol == 9'd256)  s2_kind <= P_EOB;
@@ -631,8 +776,8 @@ module lane_decode
       s3_kind  <= s2_kind;
       case (s2_kind)
         P_LIT:   s3_value <= {7'd0, s2_symbol[7:0]};
-        P_LEN:   s3_value <= {7'd0, len_base_m3(5'(s2_symbol - 9'd257)) + s2_extra[7:0]};
-        P_DIST:  s3_value <= dist_base_m1(s2_symbol[4:0]) + {2'd0, s2_extra};
+        P_LEN:   s3_value <= {7'd0, len_base_m3(s2_symbol[4:0]) | s2_extra[7:0]};
+        P_DIST:  s3_value <= dist_base_m1(s2_symbol[4:0]) | {2'd0, s2_extra};
         default: s3_value <= '0;
       endcase
       if (s3_valid && s3_kind == P_LEN) length_held <= s3_value[7:0];
@@ -643,7 +788,6 @@ module lane_decode
   // Packer input
   // --------------------------------------------------------------------------
   logic        emit_active;
-  logic [2:0]  emit_now;
   logic        stored_emit;
   unit_t [3:0] stored_units;
   logic  [2:0] stored_held;
@@ -666,15 +810,9 @@ module lane_decode
         end
       endcase
     end else if (emit_active) begin
-      pk_valid = 1'b1;
-      pk_count = emit_now;
-      // emit_index only takes the values 0, 4 and 8
-      for (int j = 0; j < 4; j++)
-        case (emit_index[3:2])
-          2'd0:    pk_units[j] = emit_units[j];
-          2'd1:    pk_units[j] = emit_units[4 + j];
-          default: pk_units[j] = emit_units[8 + j];
-        endcase
+      pk_valid    = 1'b1;
+      pk_count    = 3'd1;
+      pk_units[0] = emit_unit;
     end else if (stored_emit) begin
       pk_valid = 1'b1;
       pk_count = stored_held;
@@ -684,56 +822,56 @@ module lane_decode
 
   assign emit_active = state == S_EMIT && stage_room;
 
+  // Control tokens go out one unit a cycle. The trailer bytes and the
+  // dictionary identifier both sit in trailer from index 1 of the token on.
+  logic [7:0] trailer_byte;
+
+  assign trailer_byte = trailer[3'(emit_index - 4'd1)];
+
   always_comb begin
-    for (int j = 0; j < 12; j++) emit_units[j] = '0;
-    case (emit_kind)
-      E_EOB:   emit_units[0] = unit_ctl(CTL_EOB);
-      E_HIT: begin
-        emit_units[0] = unit_ctl(CTL_HIT);
-        emit_units[1] = {5'd0, emit_slot};
-      end
-      E_PASS: begin
-        emit_units[0] = unit_ctl(CTL_PASS);
-        emit_units[1] = {5'd0, emit_slot};
-      end
-      E_START: emit_units[0] = unit_ctl(CTL_MEMBER_START);
-      E_END: begin
-        emit_units[0] = unit_ctl(CTL_MEMBER_END);
-        for (int b = 0; b < 8; b++) begin
-          emit_units[1 + b] = (zlib && b >= 4) ? 9'd0 : {1'b0, trailer[b]};
-        end
-      end
-      E_DONE:  emit_units[0] = unit_ctl(CTL_OBJECT_DONE);
-      E_ERROR: begin
-        emit_units[0] = unit_ctl(CTL_ERROR);
-        emit_units[1] = {1'b0, term_code};
-        emit_units[2] = {1'b0, term_pos[7:0]};
-        emit_units[3] = {1'b0, term_pos[15:8]};
-        emit_units[4] = {1'b0, term_pos[23:16]};
-        emit_units[5] = {1'b0, term_pos[31:24]};
-      end
-      default: begin
-        emit_units[0] = unit_ctl(CTL_MEMBER_START);
-        emit_units[1] = unit_ctl(CTL_DICT);
-        for (int b = 0; b < 4; b++) emit_units[2 + b] = {1'b0, trailer[b]};
-      end
-    endcase
+    emit_unit = '0;
+    if (emit_index == 4'd0) begin
+      case (emit_kind)
+        E_EOB:   emit_unit = unit_ctl(CTL_EOB);
+        E_HIT:   emit_unit = unit_ctl(CTL_HIT);
+        E_PASS, E_PASS_TERM: emit_unit = unit_ctl(CTL_PASS);
+        E_END:   emit_unit = unit_ctl(CTL_MEMBER_END);
+        E_DONE:  emit_unit = unit_ctl(CTL_OBJECT_DONE);
+        E_ERROR: emit_unit = unit_ctl(CTL_ERROR);
+        default: emit_unit = unit_ctl(CTL_MEMBER_START);
+      endcase
+    end else begin
+      case (emit_kind)
+        E_HIT, E_PASS, E_PASS_TERM: emit_unit = {5'd0, emit_slot};
+        E_ERROR:
+          case (emit_index[2:0])
+            3'd1:    emit_unit = {1'b0, term_code};
+            3'd2:    emit_unit = {1'b0, pos[7:0]};
+            3'd3:    emit_unit = {1'b0, pos[15:8]};
+            3'd4:    emit_unit = {1'b0, pos[23:16]};
+            default: emit_unit = {1'b0, pos[31:24]};
+          endcase
+        E_START_DICT: emit_unit = (emit_index == 4'd1) ? unit_ctl(CTL_DICT) : {1'b0, trailer_byte};
+        default:      emit_unit = (zlib && emit_index > 4'd4) ? 9'd0 : {1'b0, trailer_byte};
+      endcase
+    end
   end
-  assign emit_now    = (emit_count > 4'd4) ? 3'd4 : emit_count[2:0];
 
   // --------------------------------------------------------------------------
   // Stored copy step
   // --------------------------------------------------------------------------
   always_comb begin
     stored_count = 3'd4;
-    if (stored_left < 16'd4) stored_count = stored_left[2:0];
-    if ({1'b0, window_bits[6:3]} < 5'(stored_count)) stored_count = 3'(window_bits[6:3]);
-    if (remaining_clamped[5:3] < stored_count) stored_count = remaining_clamped[5:3];
+    if (bytes_left[15:2] == 14'd0) stored_count = bytes_left[2:0];
+    if (below(16'(window_bits[6:3]), 16'(stored_count))) stored_count = 3'(window_bits[6:3]);
+    if (below(16'(remaining_clamped[5:3]), 16'(stored_count))) stored_count = remaining_clamped[5:3];
   end
 
   logic        stored_step;
 
-  assign stored_step = state == S_ST_COPY && stored_left != 16'd0 && stored_count_held != 3'd0 &&
+  assign bytes_step = (state == S_HDR) ? 3'd1 : stored_fast ? 3'd4 : stored_count_held;
+
+  assign stored_step = state == S_ST_COPY && bytes_left != 16'd0 && stored_count_held != 3'd0 &&
                        quiet && check_valid && stage_room && !stored_emit;
 
   // Whole words of a stored block are copied one a cycle. stored_ready
@@ -775,38 +913,70 @@ module lane_decode
   end
 
   // --------------------------------------------------------------------------
+  // Bits taken by a slow step
+  // --------------------------------------------------------------------------
+  // Every slow consumption is set from this one value, so that the sites in
+  // the sequencer only enable it.
+  logic [5:0] take_bits;
+
+  always_comb begin
+    case (state)
+      S_HDR, S_TRL:     take_bits = 6'd8;
+      S_BLK, S_DYN_CLL: take_bits = 6'd3;
+      S_ST_LEN:         take_bits = 6'd32;
+      S_ST_COPY:        take_bits = {stored_count_held, 3'd0};
+      S_DYN_CNT:        take_bits = 6'd14;
+      S_SYM:
+        if (go)             take_bits = found8 ? 6'd8 : 6'd9;
+        else if (long_wait) take_bits = 6'(symbols_rdata[3:0]);
+        else                take_bits = need;
+      default:          take_bits = need;
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
   // Loop control, one cycle ahead
   // --------------------------------------------------------------------------
   logic go_next;
 
-  // The bit supply is checked against the worst consumption of this cycle
-  // (20 bits, or the slow consumption), so the check does not wait for the
-  // table read.
-  logic supply_ok;
+  // The bit supply is checked without the loop consumption of this cycle,
+  // so the check does not wait for the table read. With 32 bits a loop step
+  // always leaves enough for the next one, and after a cycle without a loop
+  // step 20 bits are enough for the first.
 
-  assign supply_ok = ({1'b0, window_bits} + (insert ? 8'd32 : 8'd0)) >= (8'd40 + {2'b0, slow_consume});
-  assign go_next   = run && !stop_now && room && stage_room && state == S_SYM && supply_ok &&
-                     !($signed(remaining) < 64);
+  // The loop waits for the extra bits of a long code, and stops at a long
+  // end-of-block code or a bad symbol.
+  assign long_hold = long_wait && (symbols_rdata[17] || symbols_rdata[3:0] != 4'd0 ||
+                                   symbols_rdata[7]);
+  assign far_from_limit = !remaining[31] && |remaining[30:6];
+  assign supply_ok      = !stored_bits_next[7] && (|stored_bits_next[6:5] ||
+                          !go && stored_bits_next[4] && |stored_bits_next[3:2]);
+  assign go_next        = run && !stop_now && room && stage_room && state == S_SYM && supply_ok &&
+                          far_from_limit && !long_hold && !long_bad;
 
   // --------------------------------------------------------------------------
   // Field positions past pos
   // --------------------------------------------------------------------------
-  // One adder serves every position a fixed distance past pos: BTYPE, HDIST
-  // and HCLEN for errors, and the starts of the code-length and length lists.
+  // A fault at BTYPE, HDIST, HCLEN or in the code-length code lies a fixed
+  // distance past pos or past the list start. The distance is added after
+  // the fault, as a slow consumption.
   always_comb begin
+    pos_offset = 4'd0;
     case (state)
-      S_BLK:     pos_offset = 4'd1;
-      S_DYN_CLL: pos_offset = 4'd3;
-      default:
+      S_KRAFT_CHECK:
+        if (build_table == T_CL) pos_offset = 4'd14;
+      S_BLK:
+        if (check_fits && window[2:1] == 2'b11) pos_offset = 4'd1;
+      S_DYN_CNT:
         // HCLEN is read only with 14 bits to the limit, so the distance
         // tells a truncation at HCLEN apart from the list start.
-        if (window[9:5] > 5'd29 || remaining_clamped < 6'd10) pos_offset = 4'd5;
-        else if (remaining_clamped < 6'd14)                   pos_offset = 4'd10;
-        else                                                  pos_offset = 4'd14;
+        if (below(16'(remaining_clamped), 16'd5) || window[4:1] == 4'hF)       pos_offset = 4'd0;
+        else if (window[9:6] == 4'hF || below(16'(remaining_clamped), 16'd10)) pos_offset = 4'd5;
+        else if (below(16'(remaining_clamped), 16'd14))                        pos_offset = 4'd10;
+        else                                                       pos_offset = 4'd14;
+      default: ;
     endcase
   end
-
-  assign pos_plus = pos + bitpos_t'(pos_offset);
 
   // --------------------------------------------------------------------------
   // Main sequencer
@@ -816,7 +986,7 @@ module lane_decode
   logic [8:0]  dyn_total;
 
   assign dyn_total      = lit_count + {3'd0, dist_count};
-  assign cl_extra_value = 13'(window >> cl_entry[2:0]) & ((13'd1 << cl_extra_bits) - 13'd1);
+  assign cl_extra_value = 13'(window >> cl_entry[2:0]) & low_mask(cl_extra_bits);
 
   always_comb begin
     case (cl_entry[7:3])
@@ -827,42 +997,72 @@ module lane_decode
     endcase
   end
 
+  // With CM = 8, CMF * 256 = 4 * CINFO + 2 (mod 31), and FLG = FLG[4:0] +
+  // FLG[7:5] (mod 31), so the header is valid when their sum is 31 or 62.
   logic [6:0] zlib_sum;
-  logic [5:0] zlib_mod;
 
-  // (CMF * 256 + FLG) mod 31 uses 256 = 8 (mod 31) and 32 = 1 (mod 31)
-  always_comb begin
-    logic [11:0] v;
-    v        = {1'b0, cmf, 3'd0} + {4'd0, window[7:0]};
-    zlib_sum = {2'd0, v[4:0]} + {2'd0, v[9:5]} + {5'd0, v[11:10]};
-    zlib_mod = {1'b0, zlib_sum[4:0]} + {4'd0, zlib_sum[6:5]};
-  end
+  assign zlib_sum = 7'(window[4:0]) + 7'(window[7:5]) + {2'b00, cmf[6:4], 2'b10};
 
   logic zlib_header_bad;
-  assign zlib_header_bad = !(zlib_mod == 6'd0 || zlib_mod == 6'd31) ||
-                           cmf[3:0] != 4'd8 || cmf[7:4] > 4'd7;
+  assign zlib_header_bad = !(zlib_sum == 7'd31 || zlib_sum == 7'd62) || cmf[3:0] != 4'd8 || cmf[7];
 
-  task automatic fail(input logic [7:0] code_in, input bitpos_t at);
-    term_code   <= code_in;
-    term_pos    <= at;
-    term_done   <= 1'b0;
-    run         <= 1'b0;
-    target_wait <= 2'd2;
-    state       <= S_TERM;
+  // A fault names its position by source only. S_FAULT writes that
+  // position into pos and the field offset follows as a slow consumption,
+  // after which nothing moves pos, so S_TERM compares the targets with it.
+  localparam logic [1:0] AT_POS  = 2'd0;
+  localparam logic [1:0] AT_LIST = 2'd1;
+  localparam logic [1:0] AT_DIST = 2'd2;
+
+  logic [1:0] fault_at;
+  bitpos_t    fault_base;
+
+  task automatic fail(input logic [7:0] code_in, input logic [1:0] at);
+    term_code    <= code_in;
+    fault_at     <= at;
+    run          <= 1'b0;
+    slow_consume <= 6'd0;
+    state        <= S_FAULT;
   endtask
 
-  task automatic emit(input logic [2:0] kind, input logic [3:0] count_in, input state_t after);
-    emit_kind   <= kind;
-    emit_count  <= count_in;
-    emit_index  <= 4'd0;
-    emit_return <= after;
-    state       <= S_EMIT;
+  // The fault position enters through the adder's other input, so that no
+  // select follows the adder on the loop's path into pos. No bits are taken
+  // in S_FAULT.
+  bitpos_t pos_base;
+
+  always_comb begin
+    pos_base = pos;
+    if (state == S_FAULT)
+      case (fault_at)
+        AT_POS:  pos_base = fault_base;
+        AT_LIST: pos_base = list_start;
+        default: pos_base = dist_start;
+      endcase
+  end
+
+  task automatic emit(input logic [3:0] kind);
+    emit_kind  <= kind;
+    emit_index <= 4'd0;
+    state      <= S_EMIT;
   endtask
+
+  always_comb begin
+    case (emit_kind)
+      E_EOB:        begin emit_last = 4'd0; emit_return = S_BLK_END; end
+      E_HIT:        begin emit_last = 4'd1; emit_return = S_HALT;    end
+      E_PASS:       begin emit_last = 4'd1; emit_return = S_BLK;     end
+      E_PASS_TERM:  begin emit_last = 4'd1; emit_return = S_TERM;    end
+      E_END:        begin emit_last = 4'd8; emit_return = S_END;     end
+      E_DONE:       begin emit_last = 4'd0; emit_return = S_HALT;    end
+      E_ERROR:      begin emit_last = 4'd5; emit_return = S_HALT;    end
+      E_START_DICT: begin emit_last = 4'd5; emit_return = S_BLK;     end
+      default:      begin emit_last = 4'd0; emit_return = S_BLK;     end
+    endcase
+  end
 
   task automatic header_goto(input hstep_t next);
     byte_count <= 2'd0;
     if (next == H_DONE) begin
-      emit(E_START, 4'd1, S_BLK);
+      emit(E_START);
     end else begin
       hstep <= next;
     end
@@ -870,32 +1070,31 @@ module lane_decode
 
   always_ff @(posedge clk) begin
     // defaults
-    root_lit_we  <= 1'b0;
-    root_dist_we <= 1'b0;
-    cl_we        <= 1'b0;
-    lengths_we   <= 1'b0;
-    symbols_we   <= 1'b0;
-    tgt_next     <= 1'b0;
-    slow_consume <= 6'd0;
-    s1_valid     <= 1'b0;
-    stored_emit  <= stored_step || stored_fast;
-    stored_ready <= state == S_ST_COPY && !stored_step &&
-                    (stored_fast ? stored_left >= 16'd8 : stored_left >= 16'd4) &&
-                    !stored_bits_next[7] && stored_bits_next >= 8'd32 &&
-                    !stored_room_next[7] && stored_room_next >= 8'd32;
+    lengths_we       <= 1'b0;
+    tgt_next         <= 1'b0;
+    slow_consume     <= 6'd0;
+    s1_valid         <= 1'b0;
+    long_bad         <= 1'b0;
+    cl_count_pending <= 1'b0;
+    stored_emit      <= stored_step || stored_fast;
+    stored_ready     <= state == S_ST_COPY && !stored_step &&
+                        (stored_fast ? |bytes_left[15:3] : |bytes_left[15:2]) &&
+                        !stored_bits_next[7] && |stored_bits_next[6:5] &&
+                        !stored_room_next[7] && |stored_room_next[6:5];
     stored_count_held <= stored_count;
-    extra_last        <= extra_length == 16'd1;
+    extra_last        <= bytes_left == 16'd1;
     lens_done         <= len_index == 10'(dyn_total);
     lengths_left      <= 10'(dyn_total) - len_index;
     literals_left     <= $signed({2'b0, lit_count}) - $signed({1'b0, len_index});
-    cll_last          <= cl_index + 5'd1 == clen_count;
+    cll_last          <= 5'(step(10'(cl_index))) == clen_count;
     zlib_bad_held     <= zlib_header_bad;
-    step_covered      <= {2'd0, step_entry[4:0]} <= step_bits;
-    symbol_last       <= symbol + 9'd1 == build_n;
+    step_covered      <= !below(16'(step_bits), 16'(step_entry[4:0]));
+    symbol_last       <= symbol_next == build_n;
     addressed_symbol  <= symbol_ahead;
     addressed_dist    <= build_table == T_DIST;
     s1_mode      <= mode;
-    s1_bits      <= window[27:0];
+    s1_bits      <= window_in[35:0];
+    s1_long      <= 1'b0;
 
     // After a pass the passed target stays presented until the arbiter's
     // search ends, which can take several cycles, so the lane waits for a
@@ -910,32 +1109,20 @@ module lane_decode
     end
 
     // window and position
-    window      <= window_next;
+    window       <= window_next;
     lit_address  <= window_next[6:0];
     dist_address <= window_next[6:0];
-    window_bits <= bits_after[6:0];
-    pos         <= pos + bitpos_t'(consume);
-    go          <= go_next;
-    room        <= !($signed(remaining) < 64);
+    window_bits  <= bits_after[6:0];
+    pos          <= pos_base + bitpos_t'(consume);
+    fault_base   <= pos;
+    offset_held  <= pos_offset;
+    go           <= go_next;
+    room         <= far_from_limit;
 
-    if (go) begin
-      s1_valid <= !table_kind[2];
-      if (table_kind == K_LEN) mode <= 1'b1;
-      else if (table_kind == K_DIST) mode <= 1'b0;
-      if (stop_now) begin
-        run       <= 1'b0;
-        stop_kind <= table_kind;
-      end
-    end
-
-
-    // root table clear during the code-length phase
+    // root table clear, of the distance table during the code-length phase
+    // and of the literal/length table before an incomplete code is filled
     if (clear_on) begin
-      root_waddr   <= clear_index;
-      root_wdata   <= {K_BAD, 5'd0};
-      root_lit_we  <= 1'b1;
-      root_dist_we <= 1'b1;
-      clear_index  <= clear_index + 7'd1;
+      clear_index <= 7'(step(10'(clear_index)));
       if (clear_index == 7'd127) clear_on <= 1'b0;
     end
 
@@ -945,7 +1132,7 @@ module lane_decode
 
       S_SKIP:
         if (field_ok) begin
-          slow_consume <= need;
+          slow_consume <= take_bits;
           state        <= S_START;
         end
 
@@ -963,17 +1150,17 @@ module lane_decode
       // ----------------------------------------------------------------------
       // Member header, one byte a step
       S_HDR:
-        if (field_short) fail(ST_TRUNCATED, pos);
+        if (field_short) fail(ST_TRUNCATED, AT_POS);
         else if (field_ok) begin
-          slow_consume <= 6'd8;
+          slow_consume <= take_bits;
           crc          <= crc32_byte(crc, window[7:0]);
           byte_count   <= byte_count + 2'd1;
           case (hstep)
-            H_ID1:   if (window[7:0] != 8'h1F) fail(ST_BAD_HEADER, pos); else hstep <= H_ID2;
-            H_ID2:   if (window[7:0] != 8'h8B) fail(ST_BAD_HEADER, pos); else hstep <= H_CM;
-            H_CM:    if (window[7:0] != 8'h08) fail(ST_BAD_HEADER, pos); else hstep <= H_FLG;
+            H_ID1:   if (window[7:0] != 8'h1F) fail(ST_BAD_HEADER, AT_POS); else hstep <= H_ID2;
+            H_ID2:   if (window[7:0] != 8'h8B) fail(ST_BAD_HEADER, AT_POS); else hstep <= H_CM;
+            H_CM:    if (window[7:0] != 8'h08) fail(ST_BAD_HEADER, AT_POS); else hstep <= H_FLG;
             H_FLG:
-              if (window[7:5] != 3'd0) fail(ST_BAD_HEADER, pos);
+              if (window[7:5] != 3'd0) fail(ST_BAD_HEADER, AT_POS);
               else begin
                 flags      <= window[7:0];
                 byte_count <= 2'd0;
@@ -982,43 +1169,43 @@ module lane_decode
             H_MTIME: if (byte_count == 2'd3) hstep <= H_XFL;
             H_XFL:   hstep <= H_OS;
             H_OS:    header_goto(flags[2] ? H_XLEN0 : after_extra);
-            H_XLEN0: begin extra_length[7:0] <= window[7:0]; hstep <= H_XLEN1; end
+            H_XLEN0: begin bytes_left[7:0] <= window[7:0]; hstep <= H_XLEN1; end
             H_XLEN1: begin
-              extra_length[15:8] <= window[7:0];
+              bytes_left[15:8] <= window[7:0];
               byte_count         <= 2'd0;
-              header_goto(({window[7:0], extra_length[7:0]} != 16'd0) ? H_EXTRA : after_extra);
+              header_goto(({window[7:0], bytes_left[7:0]} != 16'd0) ? H_EXTRA : after_extra);
             end
             H_EXTRA: begin
-              extra_length <= extra_length - 16'd1;
+              bytes_left <= bytes_left - 16'(bytes_step);
               if (extra_last) header_goto(after_extra);
             end
             H_NAME:    if (window[7:0] == 8'd0) header_goto(after_name);
             H_COMMENT: if (window[7:0] == 8'd0) header_goto(after_comment);
             H_HCRC0: begin
-              term_pos <= pos;
-              hcrc_low <= window[7:0];
-              hstep    <= H_HCRC1;
-              crc      <= crc;
+              list_start <= pos;
+              hcrc_low   <= window[7:0];
+              hstep      <= H_HCRC1;
+              crc        <= crc;
             end
             H_HCRC1: begin
               crc <= crc;
-              if ({window[7:0], hcrc_low} != ~crc[15:0]) fail(ST_BAD_HCRC, term_pos);
+              if ({window[7:0], hcrc_low} != ~crc[15:0]) fail(ST_BAD_HCRC, AT_LIST);
               else header_goto(H_DONE);
             end
             H_CMF: begin
-              term_pos <= pos;
-              cmf      <= window[7:0];
-              hstep    <= H_ZFLG;
+              list_start <= pos;
+              cmf        <= window[7:0];
+              hstep      <= H_ZFLG;
             end
             H_ZFLG:
-              if (zlib_bad_held) fail(ST_BAD_HEADER, term_pos);
+              if (zlib_bad_held) fail(ST_BAD_HEADER, AT_LIST);
               else if (window[5]) begin
                 byte_count <= 2'd0;
                 hstep      <= H_DICT;
               end else header_goto(H_DONE);
             H_DICT: begin
-              trailer[{1'b0, byte_count}] <= window[7:0];
-              if (byte_count == 2'd3) emit(E_START_DICT, 4'd6, S_BLK);
+              trailer[3'(byte_count) + 3'd1] <= window[7:0];
+              if (byte_count == 2'd3) emit(E_START_DICT);
             end
             default: ;
           endcase
@@ -1030,23 +1217,23 @@ module lane_decode
         if (slow_consume == 6'd0 && still && !pipe_busy && target_wait == 2'd0 && !target_hold) begin
           if (target_here) begin
             emit_slot <= target_slot;
-            emit(E_HIT, 4'd2, S_HALT);
+            emit(E_HIT);
           end else if (target_behind) begin
             emit_slot   <= target_slot;
-            emit(E_PASS, 4'd2, S_BLK);
+            emit(E_PASS);
             tgt_next      <= 1'b1;
             target_hold   <= 1'b1;
             held_target   <= tgt_pos;
           end else if (field_short) begin
-            fail(ST_TRUNCATED, pos);
+            fail(ST_TRUNCATED, AT_POS);
           end else if (field_ok) begin
             final_block  <= window[0];
-            slow_consume <= 6'd3;
+            slow_consume <= take_bits;
             case (window[2:1])
               2'd0: state <= S_ST_ALIGN;
               2'd1: state <= S_FIX;
               2'd2: state <= S_DYN_CNT;
-              default: fail(ST_BAD_BTYPE, pos_plus);
+              default: fail(ST_BAD_BTYPE, AT_POS);
             endcase
           end
         end
@@ -1055,35 +1242,35 @@ module lane_decode
       // Stored block
       S_ST_ALIGN:
         if (field_ok) begin
-          slow_consume <= need;
+          slow_consume <= take_bits;
           state        <= S_ST_LEN;
         end
 
       S_ST_LEN:
-        if (field_short) fail(ST_TRUNCATED, pos);
+        if (field_short) fail(ST_TRUNCATED, AT_POS);
         else if (field_ok) begin
-          if (window[15:0] != ~window[31:16]) fail(ST_BAD_STORED_LEN, pos);
+          if (window[15:0] != ~window[31:16]) fail(ST_BAD_STORED_LEN, AT_POS);
           else begin
-            stored_left  <= window[15:0];
-            slow_consume <= 6'd32;
+            bytes_left   <= window[15:0];
+            slow_consume <= take_bits;
             state        <= S_ST_COPY;
           end
         end
 
       S_ST_COPY:
-        if (stored_left == 16'd0) begin
-          if (slow_consume == 6'd0) emit(E_EOB, 4'd1, S_BLK_END);
+        if (bytes_left == 16'd0) begin
+          if (slow_consume == 6'd0) emit(E_EOB);
         end else if (stored_fast) begin
-          stored_left  <= stored_left - 16'd4;
+          bytes_left   <= bytes_left - 16'(bytes_step);
           stored_held  <= 3'd4;
           for (int j = 0; j < 4; j++) stored_units[j] <= {1'b0, window[8*j +: 8]};
         end else if (stored_step) begin
-          slow_consume <= {stored_count_held, 3'd0};
-          stored_left  <= stored_left - 16'(stored_count_held);
+          slow_consume <= take_bits;
+          bytes_left   <= bytes_left - 16'(bytes_step);
           stored_held  <= stored_count_held;
           for (int j = 0; j < 4; j++) stored_units[j] <= {1'b0, window[8*j +: 8]};
-        end else if (quiet && check_valid && remaining_clamped < 6'd8 && limit_end_seen) begin
-          fail(ST_TRUNCATED, pos);
+        end else if (quiet && check_valid && remaining_clamped[5:3] == 3'd0 && limit_end_seen) begin
+          fail(ST_TRUNCATED, AT_POS);
         end
 
       S_BLK_END:
@@ -1107,24 +1294,25 @@ module lane_decode
       // Dynamic block header
       S_DYN_CNT:
         if (field_short) begin
-          if (remaining_clamped < 6'd5)       fail(ST_TRUNCATED, pos);
-          else if (window[4:0] > 5'd29)       fail(ST_BAD_COUNTS, pos);
-          else if (remaining_clamped < 6'd10) fail(ST_TRUNCATED, pos_plus);
-          else if (window[9:5] > 5'd29)       fail(ST_BAD_COUNTS, pos_plus);
-          else                                fail(ST_TRUNCATED, pos_plus);
+          if (below(16'(remaining_clamped), 16'd5))  fail(ST_TRUNCATED, AT_POS);
+          else if (window[4:1] == 4'hF)              fail(ST_BAD_COUNTS, AT_POS);
+          else if (below(16'(remaining_clamped), 16'd10)) fail(ST_TRUNCATED, AT_POS);
+          else if (window[9:6] == 4'hF)              fail(ST_BAD_COUNTS, AT_POS);
+          else                                       fail(ST_TRUNCATED, AT_POS);
         end else if (field_ok) begin
-          if (window[4:0] > 5'd29)      fail(ST_BAD_COUNTS, pos);
-          else if (window[9:5] > 5'd29) fail(ST_BAD_COUNTS, pos_plus);
+          if (window[4:1] == 4'hF)      fail(ST_BAD_COUNTS, AT_POS);
+          else if (window[9:6] == 4'hF) fail(ST_BAD_COUNTS, AT_POS);
           else begin
-            cl_start     <= pos_plus;
+            list_start   <= pos;
             lit_count    <= 9'd257 + 9'(window[4:0]);
             dist_count   <= 6'd1 + 6'(window[9:5]);
             clen_count   <= 5'd4 + 5'(window[13:10]);
             cl_index     <= 5'd0;
-            slow_consume <= 6'd14;
+            slow_consume <= take_bits;
             fixed_cached <= 1'b0;
             fixed_build  <= 1'b0;
             clear_on     <= 1'b1;
+            clear_lit    <= 1'b0;
             clear_index  <= 7'd0;
             end_code_seen <= 1'b0;
             state <= S_DYN_CLL;
@@ -1132,16 +1320,14 @@ module lane_decode
         end
 
       S_DYN_CLL:
-        if (field_short) fail(ST_TRUNCATED, pos);
+        if (field_short) fail(ST_TRUNCATED, AT_POS);
         else if (field_ok) begin
-          cl_index     <= cl_index + 5'd1;
-          slow_consume <= 6'd3;
+          cl_index     <= 5'(step(10'(cl_index)));
+          slow_consume <= take_bits;
           if (cll_last) begin
-            lens_start  <= pos_plus;
             dist_seen   <= 1'b0;
             build_table <= T_CL;
             symbol      <= 9'd0;
-            for (int l = 0; l < 8; l++) count_cl[l] <= 5'd0;
             state       <= S_CL_ZERO;
           end
         end
@@ -1149,14 +1335,26 @@ module lane_decode
       // Lengths of the code-length symbols that were not sent are zero
       S_CL_ZERO:
         if (cl_index == 5'd19) state <= S_CL_COUNT;
-        else                   cl_index <= cl_index + 5'd1;
+        else                   cl_index <= 5'(step(10'(cl_index)));
 
       // ----------------------------------------------------------------------
       // Canonical code construction, shared by all three codes
-      S_CL_COUNT: begin
-        count_cl[cl_length_rdata] <= count_cl[cl_length_rdata] + 5'd1;
-        symbol <= symbol + 9'd1;
-        if (symbol == 9'd18) state <= S_KRAFT_INIT;
+      S_CL_COUNT:
+        if (!count_clear) begin
+          cl_length_held   <= cl_length_rdata;
+          cl_count_pending <= 1'b1;
+          symbol           <= symbol_next;
+          if (symbol == 9'd18) state <= S_KRAFT_INIT;
+        end
+
+      S_CL_CLEAR: begin
+        symbol <= symbol_next;
+        if (symbol[2:0] == 3'd7) begin
+          count_zero  <= 1'b0;
+          len_index   <= 10'd0;
+          len_in_dist <= 1'b0;
+          state       <= S_DYN_LENS;
+        end
       end
 
       S_KRAFT_INIT: begin
@@ -1177,8 +1375,8 @@ module lane_decode
       S_KRAFT: begin
         logic signed [17:0] left_next;
         left_next = (kraft_left <<< 1) - $signed({9'd0, count_held});
-        if (left_next < 0) kraft_over <= 1'b1;
-        kraft_left <= (left_next < 0) ? 18'sd0 : left_next;
+        if (left_next[17]) kraft_over <= 1'b1;
+        kraft_left <= left_next[17] ? 18'sd0 : left_next;
         code         <= (code + 16'(count_held)) << 1;
         sorted_index <= sorted_index + 10'(count_held);
         if (count_held != 9'd0) max_length <= build_length;
@@ -1188,17 +1386,27 @@ module lane_decode
 
       S_KRAFT_CHECK: begin
         logic incomplete;
-        incomplete = kraft_left > 0;
+        incomplete = |kraft_left;
         symbol      <= 9'd0;
         assign_done <= 1'b0;
         if (build_table == T_CL && (kraft_over || incomplete))
-          fail(ST_BAD_CL_CODE, cl_start);
+          fail(ST_BAD_CL_CODE, AT_LIST);
         else if (build_table == T_LIT && (kraft_over || (incomplete && max_length != 4'd1)))
-          fail(ST_BAD_LITLEN_CODE, lens_start);
+          fail(ST_BAD_LITLEN_CODE, AT_LIST);
         else if (build_table == T_DIST && (kraft_over || (incomplete && max_length > 4'd1)))
-          fail(ST_BAD_DIST_CODE, dist_start);
-        else
+          fail(ST_BAD_DIST_CODE, AT_DIST);
+        else begin
+          // A complete code writes every root entry. The one incomplete
+          // literal/length code allowed leaves half of them, which still
+          // hold the code-length code, so the table is cleared first.
+          if (build_table == T_CL) list_start <= pos;
+          if (build_table == T_LIT && incomplete) begin
+            clear_on    <= 1'b1;
+            clear_lit   <= 1'b1;
+            clear_index <= 7'd0;
+          end
           state <= S_ASSIGN;
+        end
       end
 
       // The length comes from block RAM and is used only when it was
@@ -1218,7 +1426,7 @@ module lane_decode
 
       S_ASSIGN2:
         if (assign_length == 4'd0) begin
-          symbol      <= symbol + 9'd1;
+          symbol      <= symbol_next;
           assign_done <= symbol_last;
           state       <= S_ASSIGN;
         end else begin
@@ -1228,49 +1436,26 @@ module lane_decode
         end
 
       S_ASSIGN3: begin
-        if (assign_length <= 4'd7) begin
-          fill_length <= assign_length;
-          fill_base   <= reversed[6:0];
-          fill_step   <= 7'd0;
-          fill_last   <= 7'((8'd1 << (4'd7 - assign_length)) - 8'd1);
+        if (!assign_length[3]) begin
+          fill_length  <= assign_length;
+          fill_address <= {1'b0, reversed[6:0]};
           if (build_table == T_CL)
             fill_entry <= {symbol[4:0], assign_length[2:0]};
           else
             fill_entry <= {assign_kind, (assign_kind == K_BAD) ? 5'd0 : 5'(assign_length) + assign_extra};
-          fill_symbol <= {assign_kind == K_BAD, symbol, assign_length, assign_extra[3:0]};
+          fill_symbol <= {assign_kind == K_BAD, symbol, assign_kind == K_EOB, assign_length[2:0], assign_extra[3:0]};
           state       <= S_FILL;
         end else begin
-          root_waddr    <= reversed[6:0];
-          root_wdata    <= {K_LONG, 5'd0};
-          root_lit_we   <= build_table == T_LIT;
-          root_dist_we  <= build_table == T_DIST;
-          symbols_we    <= 1'b1;
-          symbols_waddr <= (build_table == T_DIST) ? {5'b01000, assign_sorted[4:0]}
-                                                   : {1'b1, assign_sorted[8:0]};
-          symbols_wdata <= {assign_kind == K_BAD, symbol, assign_length, assign_extra[3:0]};
-          symbol        <= symbol + 9'd1;
+          symbol        <= symbol_next;
           assign_done   <= symbol_last;
           state         <= S_ASSIGN;
         end
       end
 
       S_FILL: begin
-        if (build_table == T_CL) begin
-          cl_waddr <= fill_base | (fill_step << fill_length);
-          cl_wdata <= fill_entry;
-        end else begin
-          root_waddr <= fill_base | (fill_step << fill_length);
-          root_wdata <= fill_entry;
-        end
-        cl_we         <= build_table == T_CL;
-        root_lit_we   <= build_table == T_LIT;
-        root_dist_we  <= build_table == T_DIST;
-        symbols_we    <= build_table != T_CL;
-        symbols_waddr <= {2'b00, build_table == T_DIST, fill_base | (fill_step << fill_length)};
-        symbols_wdata <= fill_symbol;
-        fill_step     <= fill_step + 7'd1;
-        if (fill_step == fill_last) begin
-          symbol      <= symbol + 9'd1;
+        fill_address <= fill_next;
+        if (fill_done) begin
+          symbol      <= symbol_next;
           assign_done <= symbol_last;
           state       <= S_ASSIGN;
         end
@@ -1279,8 +1464,9 @@ module lane_decode
       S_ASSIGN_DONE:
         case (build_table)
           T_CL: begin
-            len_index <= 10'd0;
-            state     <= S_DYN_LENS;
+            symbol     <= 9'd0;
+            count_zero <= 1'b1;
+            state      <= S_CL_CLEAR;
           end
           T_LIT: begin
             build_table <= T_DIST;
@@ -1301,7 +1487,7 @@ module lane_decode
           if (lens_done) begin
             state <= S_DYN_CHECK;
           end else if (check_lens) begin
-            cl_entry <= cl_table[window[6:0]];
+            cl_entry <= lit_entry;
             state    <= S_DYN_LENS2;
           end
         end
@@ -1309,44 +1495,48 @@ module lane_decode
       S_DYN_LENS2: begin
         cl_need       <= 6'(cl_entry[2:0]) + 6'(cl_extra_bits);
         cl_first_bad  <= cl_entry[7:3] == 5'd16 && len_index == 10'd0;
-        cl_overrun    <= {1'b0, repeat_total} > lengths_left;
-        cl_reaches_dist <= $signed({2'b0, repeat_total}) > literals_left;
+        cl_overrun    <= below(16'(lengths_left), 16'(repeat_total));
+        cl_reaches_dist <= literals_left[10] || below(16'(literals_left[9:0]), 16'(repeat_total));
         repeat_left   <= repeat_total[7:0];
-        repeat_value  <= (cl_entry[7:3] < 5'd16) ? cl_entry[6:3] :
+        repeat_value  <= !cl_entry[7] ? cl_entry[6:3] :
                          (cl_entry[7:3] == 5'd16) ? previous_length : 4'd0;
         state         <= S_DYN_LENS3;
       end
 
       S_DYN_LENS3:
-        if (field_short) fail(ST_TRUNCATED, pos);
+        if (field_short) fail(ST_TRUNCATED, AT_POS);
         else if (quiet && check_valid && (!check_fits || !check_have)) state <= S_DYN_LENS;
         else if (field_ok) begin
-          if (cl_first_bad || cl_overrun) fail(ST_BAD_REPEAT, pos);
+          if (cl_first_bad || cl_overrun) fail(ST_BAD_REPEAT, AT_POS);
           else begin
             if (!dist_seen && cl_reaches_dist) begin
               dist_seen  <= 1'b1;
               dist_start <= pos;
             end
-            slow_consume <= need;
+            slow_consume <= take_bits;
+            count_repeat <= 1'b1;
             state        <= S_DYN_REP;
           end
         end
 
       S_DYN_REP: begin
         lengths_we    <= 1'b1;
-        lengths_waddr <= (len_index < 10'(lit_count)) ? len_index[8:0]
-                                                      : 9'd288 + 9'(len_index - 10'(lit_count));
+        lengths_waddr <= len_in_dist ? {4'b1001, len_index[4:0] - lit_count[4:0]} : len_index[8:0];
+        if (step(len_index) == 10'(lit_count)) len_in_dist <= 1'b1;
         lengths_wdata <= repeat_value;
         if (len_index == 10'd256) end_code_seen <= repeat_value != 4'd0;
         previous_length <= repeat_value;
-        len_index       <= len_index + 10'd1;
-        repeat_left     <= repeat_left - 8'd1;
-        if (repeat_left == 8'd1) state <= S_DYN_LENS;
+        len_index       <= step(len_index);
+        repeat_left     <= ~8'(step(10'(~repeat_left)));
+        if (repeat_left == 8'd1) begin
+          count_repeat <= 1'b0;
+          state        <= S_DYN_LENS;
+        end
       end
 
       S_DYN_CHECK:
         if (!lengths_we && check_valid) begin
-          if (!end_code_seen) fail(ST_BAD_LITLEN_CODE, lens_start);
+          if (!end_code_seen) fail(ST_BAD_LITLEN_CODE, AT_LIST);
           else begin
             build_table <= T_LIT;
             state       <= S_KRAFT_INIT;
@@ -1355,8 +1545,29 @@ module lane_decode
 
       // ----------------------------------------------------------------------
       // Symbols
+      // A bad 8-bit or 9-bit symbol is reported a cycle after its read, at
+      // the position saved in list_start, because its code is taken already.
       S_SYM:
-        if (run) begin
+        if (long_bad) begin
+          fail(ST_BAD_SYMBOL, AT_LIST);
+        end else if (long_wait) begin
+          // Symbol of an 8-bit or 9-bit code, from block RAM
+          long_wait <= 1'b0;
+          if (symbols_rdata[17]) begin
+            long_bad   <= 1'b1;
+            list_start <= pos;
+          end else begin
+            slow_consume <= take_bits;
+            if (mode) begin
+              mode <= 1'b0;
+            end else if (symbols_rdata[7]) begin
+              run       <= 1'b0;
+              stop_kind <= K_EOB;
+            end else begin
+              mode <= symbols_rdata[16];
+            end
+          end
+        end else if (run) begin
           // Near the limit the loop is stopped and symbols are taken one at a
           // time, so that no symbol reads past the limit. The table entry is
           // registered first and trusted only if it was read from real bits.
@@ -1374,13 +1585,13 @@ module lane_decode
                 state <= S_LONG_A;
               end else if (step_kind == K_BAD) begin
                 if (remaining_valid && remaining_clamped == 6'd0) begin
-                  if (limit_end_seen) fail(ST_TRUNCATED, pos);
-                end else if (remaining_valid) fail(ST_BAD_SYMBOL, pos);
+                  if (limit_end_seen) fail(ST_TRUNCATED, AT_POS);
+                end else if (remaining_valid) fail(ST_BAD_SYMBOL, AT_POS);
               end else if (field_short) begin
-                fail(ST_TRUNCATED, pos);
+                fail(ST_TRUNCATED, AT_POS);
               end else if (field_ok && step_covered && stage_room) begin
                 s1_valid     <= 1'b1;
-                slow_consume <= need;
+                slow_consume <= take_bits;
                 if (step_kind == K_LEN) mode <= 1'b1;
                 else if (step_kind == K_DIST) mode <= 1'b0;
                 if (step_kind == K_EOB) begin
@@ -1395,7 +1606,7 @@ module lane_decode
           case (stop_kind)
             K_EOB:   state <= S_EOB;
             K_LONG:  state <= S_LONG_A;
-            default: fail(ST_BAD_SYMBOL, pos);
+            default: fail(ST_BAD_SYMBOL, AT_POS);
           endcase
         end
 
@@ -1408,25 +1619,27 @@ module lane_decode
         end
 
       S_LONG_A2:
-        if (search_code < long_rdata[15:0]) begin
-          long_found  <= 1'b1;
-          long_length <= search_length;
-          long_index  <= search_code[9:0] + long_rdata[25:16];
-          long_select <= 1'b1;
-          state       <= S_LONG_B;
+        if (search_found) begin
+          long_found    <= 1'b1;
+          long_length   <= search_length;
+          long_index    <= search_index;
+          long_select   <= 1'b1;
+          search_length <= 4'd8;
+          state         <= S_LONG_B;
         end else if (search_length == 4'd15) begin
-          long_found  <= 1'b0;
-          long_select <= 1'b0;
-          state       <= S_LONG_B;
+          long_found    <= 1'b0;
+          long_select   <= 1'b0;
+          search_length <= 4'd8;
+          state         <= S_LONG_B;
         end else begin
-          search_code   <= {search_code[14:0], window[7'(search_length)]};
+          search_code   <= {search_code[14:0], window[6'(search_length)]};
           search_length <= search_length + 4'd1;
         end
 
       S_LONG_B:
         if (!long_found) begin
-          if (remaining_clamped >= 6'd15) fail(ST_BAD_SYMBOL, pos);
-          else if (limit_end_seen) fail(ST_TRUNCATED, pos);
+          if (!below(16'(remaining_clamped), 16'd15)) fail(ST_BAD_SYMBOL, AT_POS);
+          else if (limit_end_seen) fail(ST_TRUNCATED, AT_POS);
           else state <= S_LONG_A;
         end else begin
           state <= S_LONG_C;
@@ -1441,14 +1654,14 @@ module lane_decode
       S_LONG_D:
         if (long_entry[17]) begin
           long_select <= 1'b0;
-          fail(ST_BAD_SYMBOL, pos);
+          fail(ST_BAD_SYMBOL, AT_POS);
         end else if (field_short) begin
           long_select <= 1'b0;
-          fail(ST_TRUNCATED, pos);
+          fail(ST_TRUNCATED, AT_POS);
         end else if (field_ok && stage_room) begin
           s1_valid     <= 1'b1;
-          s1_bits      <= window[35:8];
-          slow_consume <= need;
+          s1_long      <= 1'b1;
+          slow_consume <= take_bits;
           long_select  <= 1'b0;
           if (mode) begin
             mode  <= 1'b0;
@@ -1470,33 +1683,31 @@ module lane_decode
       // Trailer
       S_TRL_ALIGN:
         if (field_ok) begin
-          slow_consume  <= need;
+          slow_consume  <= take_bits;
           trailer_index <= 4'd0;
           state         <= S_TRL;
         end
 
       S_TRL:
-        if (field_short) fail(ST_TRUNCATED, pos);
+        if (field_short) fail(ST_TRUNCATED, AT_POS);
         else if (field_ok) begin
           // Adler-32 is big-endian in the stream and is stored little-endian
           if (zlib) trailer[{1'b0, 2'd3 - trailer_index[1:0]}] <= window[7:0];
           else      trailer[trailer_index[2:0]]        <= window[7:0];
           trailer_index <= trailer_index + 4'd1;
-          slow_consume  <= 6'd8;
+          slow_consume  <= take_bits;
           if (trailer_index == (zlib ? 4'd3 : 4'd7)) state <= S_TRL_EMIT;
         end
 
       S_TRL_EMIT: begin
         trailer_index <= 4'd0;
-        emit(E_END, 4'd9, S_END);
+        emit(E_END);
       end
 
       S_END:
         if (quiet && still) begin
           if (at_limit) begin
             if (limit_end_seen) begin
-              term_code   <= 8'd0;
-              term_pos    <= pos;
               term_done   <= 1'b1;
               target_wait <= 2'd2;
               state       <= S_TERM;
@@ -1510,27 +1721,33 @@ module lane_decode
 
       // ----------------------------------------------------------------------
       // Terminal tokens, after a pass for every target left behind
+      S_FAULT: begin
+        slow_consume <= {2'b00, offset_held};
+        term_done   <= 1'b0;
+        target_wait <= 2'd2;
+        state       <= S_TERM;
+      end
+
       S_TERM:
         if (!pipe_busy && slow_consume == 6'd0 && still && target_wait == 2'd0 && !target_hold && !s1_valid) begin
           long_select <= 1'b0;
-          if (target_before_term) begin
+          if (target_behind) begin
             emit_slot   <= target_slot;
-            emit(E_PASS, 4'd2, S_TERM);
+            emit(E_PASS_TERM);
             tgt_next    <= 1'b1;
             target_hold <= 1'b1;
             held_target <= tgt_pos;
           end else if (term_done) begin
-            emit(E_DONE, 4'd1, S_HALT);
+            emit(E_DONE);
           end else begin
-            emit(E_ERROR, 4'd6, S_HALT);
+            emit(E_ERROR);
           end
         end
 
       S_EMIT:
         if (emit_active) begin
-          emit_index <= emit_index + 4'(emit_now);
-          emit_count <= emit_count - 4'(emit_now);
-          if (emit_count <= 4'd4) state <= emit_return;
+          emit_index <= emit_index + 4'd1;
+          if (emit_index == emit_last) state <= emit_return;
         end
 
       S_HALT: ;
@@ -1538,25 +1755,47 @@ module lane_decode
       default: state <= S_IDLE;
     endcase
 
+    // Loop step, after the sequencer so that the table output is the last
+    // select into these registers. Only S_SYM runs the loop.
+    if (go) begin
+      s1_valid <= !table_kind[2];
+      if (table_kind == K_LEN) mode <= 1'b1;
+      else if (table_kind == K_DIST) mode <= 1'b0;
+      if (table_kind == K_LONG && long_fast) begin
+        // The symbol follows next cycle, while the code itself is consumed
+        s1_valid     <= 1'b1;
+        s1_long      <= 1'b1;
+        slow_consume <= take_bits;
+        long_wait    <= 1'b1;
+      end else if (stop_now) begin
+        run       <= 1'b0;
+        stop_kind <= table_kind;
+      end
+    end
+
     // ------------------------------------------------------------------------
     // Assignment and squash
     // ------------------------------------------------------------------------
     if (rst || squash) begin
-      state        <= S_IDLE;
-      run          <= 1'b0;
-      go           <= 1'b0;
-      clear_on     <= 1'b0;
-      long_select  <= 1'b0;
-      s1_valid     <= 1'b0;
-      slow_consume <= 6'd0;
-      target_wait  <= 2'd0;
-      target_hold  <= 1'b0;
-      step_ready   <= 2'd0;
-      stored_ready <= 1'b0;
-      window       <= '0;
-      lit_address  <= '0;
-      dist_address <= '0;
-      window_bits  <= '0;
+      state         <= S_IDLE;
+      run           <= 1'b0;
+      go            <= 1'b0;
+      clear_on      <= 1'b0;
+      long_select   <= 1'b0;
+      long_wait     <= 1'b0;
+      search_length <= 4'd8;
+      count_repeat  <= 1'b0;
+      count_zero    <= 1'b0;
+      s1_valid      <= 1'b0;
+      slow_consume  <= 6'd0;
+      target_wait   <= 2'd0;
+      target_hold   <= 1'b0;
+      step_ready    <= 2'd0;
+      stored_ready  <= 1'b0;
+      window        <= '0;
+      lit_address   <= '0;
+      dist_address  <= '0;
+      window_bits   <= '0;
       if (rst) begin
         fixed_cached <= 1'b0;
         mode         <= 1'b0;
@@ -1571,6 +1810,10 @@ module lane_decode
       go            <= 1'b0;
       clear_on      <= 1'b0;
       long_select   <= 1'b0;
+      long_wait     <= 1'b0;
+      search_length <= 4'd8;
+      count_repeat  <= 1'b0;
+      count_zero    <= 1'b0;
       s1_valid      <= 1'b0;
       slow_consume  <= 6'd0;
       target_wait   <= 2'd0;
@@ -1588,7 +1831,7 @@ module lane_decode
   end
 
   assign halted      = state == S_HALT;
-  assign stall_input = state != S_IDLE && state != S_HALT && !word_valid && window_bits < 7'd28;
-  assign stall_limit = state != S_IDLE && state != S_HALT && !limit_end && remaining_clamped < 6'd28;
+  assign stall_input = state != S_IDLE && state != S_HALT && !word_valid && below(16'(window_bits), 16'd28);
+  assign stall_limit = state != S_IDLE && state != S_HALT && !limit_end && below(16'(remaining_clamped), 16'd28);
 
 endmodule

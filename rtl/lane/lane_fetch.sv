@@ -40,25 +40,21 @@ module lane_fetch
   logic                 active;
   logic [BYTEPOS_W-1:0] fetch_byte;
   logic [10:0]          reserved;
-  bitpos_t              limit_gap;
   logic                 below_limit, has_room;
   logic                 rd_en;
 
   // A burst is fetched only when every byte of it is already in the ring,
-  // or when the object has ended and the burst still holds some of it.
-  // Both tests use one bit-position difference, because the burst start
-  // is 512-bit aligned: the whole burst is below the limit when the
-  // difference is at most -512.
-  assign limit_gap = {fetch_byte, 3'd0} - limit_pos;
+  // or when the object has ended and the burst still holds some of it. The
+  // burst start is 512-bit aligned, so both tests use the difference of the
+  // positions above bit 9: the whole burst is below the limit when that
+  // difference is positive.
+  logic [22:0] limit_gap;
 
-  always_comb begin
-    if (limit_end)
-      below_limit = limit_gap[31];
-    else
-      below_limit = limit_gap[31] && (limit_gap[30:9] != '1 || limit_gap[8:0] == '0);
-  end
+  assign limit_gap   = limit_pos[31:9] - fetch_byte[28:6];
+  assign below_limit = !limit_gap[22] && limit_gap != '0 ||
+                       limit_end && limit_gap == '0 && limit_pos[8:0] != '0;
 
-  assign has_room     = reserved <= 11'd496;
+  assign has_room     = reserved[10:9] == 2'd0 && !(reserved[8:4] == 5'h1F && reserved[3:0] != 4'd0);
   assign rd_req_burst = {1'b0, fetch_byte[23:6]};
   assign rd_req_gen   = gen;
 
@@ -112,8 +108,15 @@ module lane_fetch
   logic [3:0]  skip_left;
   logic [1:0]  after_take;
 
+  logic        push, load0, load1;
+
+  // The buffer pointers step through gates rather than a carry chain
+  function automatic logic [9:0] step(input logic [9:0] value);
+    for (int i = 0; i < 10; i++) step[i] = value[i] ^ &(value | ~10'((1 << i) - 1));
+  endfunction
+
   assign after_take = queued - {1'b0, word_take};
-  assign rd_en      = active && (wr_ptr != rd_ptr) && (after_take + {1'b0, read_pending} < 2'd2);
+  assign rd_en      = active && (wr_ptr != rd_ptr) && (after_take == 2'd0 || after_take == 2'd1 && !read_pending);
 
   always_ff @(posedge clk) begin
     if (rst || start || flush) begin
@@ -124,31 +127,24 @@ module lane_fetch
       read_pending <= 1'b0;
       skip_left    <= start ? start_pos[8:5] : 4'd0;
     end else begin
-      if (wr_en) wr_ptr <= wr_ptr + 1'b1;
-      if (rd_en) rd_ptr <= rd_ptr + 1'b1;
+      if (wr_en) wr_ptr <= step(wr_ptr);
+      if (rd_en) rd_ptr <= step(rd_ptr);
       reserved <= reserved + ((rd_req_valid && rd_req_ready) ? 11'd16 : 11'd0) - {10'd0, rd_en};
       read_pending <= rd_en;
 
-      // pop, then push the word read last cycle
-      if (read_pending && skip_left != 4'd0) begin
-        skip_left <= skip_left - 1'b1;
-        if (word_take) begin
-          queue0 <= queue1;
-          queued <= queued - 1'b1;
-        end
-      end else if (read_pending) begin
-        case ({word_take, queued})
-          3'b0_00: begin queue0 <= rd_word; queued <= 2'd1; end
-          3'b0_01: begin queue1 <= rd_word; queued <= 2'd2; end
-          3'b1_01: begin queue0 <= rd_word; end
-          3'b1_10: begin queue0 <= queue1; queue1 <= rd_word; end
-          default: ;
-        endcase
-      end else if (word_take) begin
-        queue0 <= queue1;
-        queued <= queued - 1'b1;
-      end
+      if (read_pending && skip_left != 4'd0) skip_left <= skip_left - 1'b1;
+      queued <= queued + {1'b0, push} - {1'b0, word_take};
     end
+  end
+
+  // Pop, then push the word read last cycle
+  assign push  = read_pending && skip_left == 4'd0;
+  assign load0 = word_take ? queued[1] || push : push && queued == 2'd0;
+  assign load1 = push && (word_take ? queued[1] : queued == 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (load0) queue0 <= (word_take && queued[1]) ? queue1 : rd_word;
+    if (load1) queue1 <= rd_word;
   end
 
   assign word_valid = queued != 2'd0;

@@ -22,6 +22,24 @@ module lane_stage
 
   localparam int WORDS = STAGE_UNITS / 4;   // 7168
 
+  // Compares and the small sum are built from gates, because a short carry
+  // chain costs about four more cells on this device than the logic itself.
+  function automatic logic below(input logic [15:0] a, input logic [15:0] b);
+    below = 1'b0;
+    for (int i = 0; i < 16; i++)
+      below = (!a[i] && b[i]) || (a[i] == b[i] && below);
+  endfunction
+
+  function automatic logic [3:0] sum3(input logic [2:0] a, input logic [2:0] b);
+    logic carry;
+    carry = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      sum3[i] = a[i] ^ b[i] ^ carry;
+      carry   = (a[i] && b[i]) || (carry && (a[i] ^ b[i]));
+    end
+    sum3[3] = carry;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Staging memory
   // --------------------------------------------------------------------------
@@ -66,7 +84,6 @@ module lane_stage
   unit_t [3:0] open_units, rotated;
   logic        dirty;
   logic [2:0]  total;
-  logic [15:0] written, taken;
   logic [12:0] stored_word;
   logic [1:0]  stored_lane;
 
@@ -78,7 +95,7 @@ module lane_stage
       logic [1:0] from;
       from       = 2'(j) - wr_lane;
       rotated[j] = in_units[from];
-      if (in_valid && 2'(j) >= wr_lane && {1'b0, from} < in_count)
+      if (in_valid && !below(16'(j), 16'(wr_lane)) && below(16'(from), 16'(in_count)))
         mem_wdata[j] = rotated[j];
       else
         mem_wdata[j] = open_units[j];
@@ -93,11 +110,9 @@ module lane_stage
       wr_word     <= '0;
       wr_lane     <= '0;
       dirty       <= 1'b0;
-      written     <= '0;
       stored_word <= '0;
       stored_lane <= '0;
     end else if (in_valid) begin
-      written <= written + 16'(in_count);
       if (total[2]) begin
         wr_word     <= wr_word_next;
         wr_lane     <= total[1:0];
@@ -120,17 +135,17 @@ module lane_stage
   // --------------------------------------------------------------------------
   // Fill level
   // --------------------------------------------------------------------------
-  logic [15:0] fill;
-
-  assign fill = written - taken;
+  logic [14:0] fill;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
+      fill  <= '0;
       room  <= 1'b0;
       empty <= 1'b1;
     end else begin
-      room  <= fill <= 16'(STAGE_UNITS - 40);
-      empty <= fill == 16'd0 && !in_valid && !pack_valid;
+      fill  <= fill + (in_valid ? 15'(in_count) : 15'd0) - 15'(out_take);
+      room  <= !below(16'(STAGE_UNITS - 40), 16'(fill));
+      empty <= fill == 15'd0 && !in_valid && !pack_valid;
     end
   end
 
@@ -151,7 +166,7 @@ module lane_stage
 
   assign fetch_word_next = (fetch_word == 13'(WORDS - 1)) ? 13'd0 : fetch_word + 13'd1;
   assign fetch_partial   = stored_word == fetch_word;
-  assign fetch           = !(fetch_partial && stored_lane == fetch_lane) && queued < 5'd15 &&
+  assign fetch           = !(fetch_partial && stored_lane == fetch_lane) && queued != 5'd15 &&
                            !(mem_we && mem_waddr == fetch_word);
   assign mem_re          = fetch;
   assign mem_raddr       = fetch_word;
@@ -179,30 +194,35 @@ module lane_stage
   logic [35:0] a_word, b_word;
   logic [1:0]  a_lane, b_lane;
   logic [2:0]  a_left, b_left;
-  logic [3:0]  a_sel;
-  logic [3:0]  avail;
 
   logic [35:0] a_word_n, b_word_n;
   logic [1:0]  a_lane_n, b_lane_n;
   logic [2:0]  a_left_n, b_left_n;
   logic [2:0]  rest;
+  logic [3:0]  avail_n;
+  logic        keep_a, b_to_a, head_to_b;
+
+  assign avail_n = sum3(a_left_n, b_left_n);
 
   always_comb begin
-    a_word_n = a_word;
-    b_word_n = b_word;
-    a_lane_n = a_lane + out_take[1:0];
-    b_lane_n = b_lane;
-    a_left_n = a_left - out_take;
-    b_left_n = b_left;
-    rest     = out_take - a_left;
-    pop      = 1'b0;
+    a_word_n  = a_word;
+    b_word_n  = b_word;
+    a_lane_n  = a_lane + out_take[1:0];
+    b_lane_n  = b_lane;
+    a_left_n  = a_left - out_take;
+    b_left_n  = b_left;
+    rest      = out_take - a_left;
+    pop       = 1'b0;
+    keep_a    = below(16'(out_take), 16'(a_left));
+    b_to_a    = !keep_a && below(16'(rest), 16'(b_left));
+    head_to_b = b_left == 3'd0 && have_head;
 
-    if (out_take < a_left) begin
-      if (b_left == 3'd0 && have_head) begin
+    if (keep_a) begin
+      if (head_to_b) begin
         {b_left_n, b_lane_n, b_word_n} = head;
         pop = 1'b1;
       end
-    end else if (rest < b_left) begin
+    end else if (b_to_a) begin
       a_word_n = b_word;
       a_lane_n = b_lane + rest[1:0];
       a_left_n = b_left - rest;
@@ -231,9 +251,7 @@ module lane_stage
       pend_valid <= 1'b0;
       a_left     <= '0;
       b_left     <= '0;
-      a_sel      <= '0;
-      avail      <= '0;
-      taken      <= '0;
+      out_count  <= '0;
     end else begin
       pend_valid <= fetch;
       pend_lane  <= fetch_lane;
@@ -251,32 +269,36 @@ module lane_stage
       if (pend_valid) queue_wr <= queue_wr + 4'd1;
       if (pop)        queue_rd <= queue_rd + 4'd1;
 
-      taken  <= taken + 16'(out_take);
       a_word <= a_word_n;
       b_word <= b_word_n;
       a_lane <= a_lane_n;
       b_lane <= b_lane_n;
       a_left <= a_left_n;
       b_left <= b_left_n;
-      avail  <= {1'b0, a_left_n} + {1'b0, b_left_n};
-      for (int l = 0; l < 4; l++)
-        a_sel[l] <= {1'b0, 2'(l) - a_lane_n} < a_left_n;
+      out_count <= |avail_n[3:2] ? 3'd4 : avail_n[2:0];
     end
   end
 
   // --------------------------------------------------------------------------
   // Output window
   // --------------------------------------------------------------------------
+  // The window is registered, so it is formed from the next state of the two
+  // words. Each lane comes from A, B or the queue head, chosen by the next
+  // lane position and count of A, and the lanes are then turned to the output.
   unit_t [3:0] lanes;
 
   always_comb
-    for (int l = 0; l < 4; l++)
-      lanes[l] = a_sel[l] ? a_word[9*l +: 9] : b_word[9*l +: 9];
+    for (int l = 0; l < 4; l++) begin
+      logic in_a;
+      in_a = below(16'(2'(l) - a_lane_n), 16'(a_left_n));
+      if (keep_a && in_a)            lanes[l] = a_word[9*l +: 9];
+      else if (keep_a && !head_to_b) lanes[l] = b_word[9*l +: 9];
+      else if (b_to_a && in_a)       lanes[l] = b_word[9*l +: 9];
+      else                           lanes[l] = head[9*l +: 9];
+    end
 
-  always_comb
+  always_ff @(posedge clk)
     for (int j = 0; j < 4; j++)
-      out_units[j] = lanes[a_lane + 2'(j)];
-
-  assign out_count = avail[3:2] != 2'd0 ? 3'd4 : avail[2:0];
+      out_units[j] <= lanes[a_lane_n + 2'(j)];
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// block_scanner.sv : dynamic block-start scanner and validators
+// block_scanner.sv : dynamic block-start scanner, setup and decoders
 // ============================================================================
 
 module block_scanner
@@ -27,15 +27,22 @@ module block_scanner
 );
 
   localparam int QUEUE_DEPTH  = 32;
-  localparam int QUEUE_CAND   = 30;      // two entries kept for object markers
+  localparam int QUEUE_OPEN   = 30;      // two entries kept for object markers
   localparam int QUEUE_W      = $clog2(QUEUE_DEPTH);
   localparam int PASS_DEPTH   = 8;
   localparam int OBJECTS      = 4;
-  localparam int DRAIN_CHUNKS = 10;
+  localparam int DRAIN_CHUNKS = 11;
+  localparam int DECODERS     = 2;
+  localparam int VERDICTS     = 16;      // verdict FIFO of each decoder
+  localparam int VERDICT_W    = $clog2(VERDICTS);
 
   localparam logic [1:0] Q_CAND  = 2'd0;
   localparam logic [1:0] Q_START = 2'd1;
   localparam logic [1:0] Q_END   = 2'd2;
+
+  // Owner of a settled candidate: a decoder, or the setup unit itself
+  localparam logic [1:0] OWN_REJECT = 2'd2;
+  localparam logic [1:0] OWN_LOST   = 2'd3;
 
   logic [26:0] seg_min_bits;
   assign seg_min_bits = {seg_min_bytes, 3'b000};
@@ -43,13 +50,15 @@ module block_scanner
   // --------------------------------------------------------------------------
   // Object table
   // --------------------------------------------------------------------------
-  logic [OBJECTS-1:0]                 obj_busy, obj_ended, obj_zlib;
-  logic [OBJECTS-1:0][OBJ_ID_W-1:0]   obj_id;
-  logic [OBJECTS-1:0][7:0]            obj_status;
-  bitpos_t [OBJECTS-1:0]              obj_end;
+  // Ids, statuses and the local end positions are read by sequence number
+  // only, so they sit in LUT RAM
+  logic [OBJECTS-1:0]                 obj_busy, obj_ended;
+  (* ram_style = "distributed" *) logic [OBJ_ID_W:0] obj_id [OBJECTS];   // {zlib, id}
+  (* ram_style = "distributed" *) logic [7:0]        obj_status [OBJECTS];
+  (* ram_style = "distributed" *) logic [16:0]       obj_end [OBJECTS];
+  bitpos_t                            open_end;     // end of the object being received
   logic [1:0]                         obj_seq;      // object being received
   logic                               obj_open;
-  bitpos_t                            obj_start_bit;
 
   // --------------------------------------------------------------------------
   // Input side
@@ -58,12 +67,11 @@ module block_scanner
   in_state_t   in_state;
   logic        half;                 // second half of a four-byte entry
   bytepos_t    byte_pos;             // next data byte of the open object
-  logic [26:0] readable_word;
-  logic [4:0]  drain_left;
+  logic [11:0] filled_word;          // local index of the first word not yet readable
+  logic [3:0]  drain_left;
 
   logic        pf_advance;
   logic [15:0] pf_bits;
-  logic [1:0]  pf_bytes;
   logic        pf_data;
   logic        pf_valid;
   logic [15:0] pf_pass;
@@ -80,37 +88,45 @@ module block_scanner
   logic        end_now;              // close the open object this cycle
   logic [7:0]  end_status;
 
-  logic        test_pending, advance_d;
   logic        retire, retire_end;
   logic [1:0]  queue_head_seq;
-  logic [1:0]  val_start_d;
-  logic [1:0][1:0] val_seq_now;
-  logic [1:0]      val_obj_ended;
-  bitpos_t [1:0]   val_obj_end;
-  logic [26:0]     val_readable;
 
   logic [2:0]  entry_bytes;
   assign entry_bytes = 3'(in_entry.aux[1:0]) + 3'd1;
 
-  logic        marker_room;
-  assign marker_room = (queue_count < (QUEUE_W+1)'(QUEUE_DEPTH));
+  // Room in the queue is judged from the count of the cycle before, which
+  // is short by at most the one entry pushed since
+  logic        marker_room, cand_room, is_start;
+  always_ff @(posedge clk)
+    if (rst) begin
+      marker_room <= 1'b1;
+      cand_room   <= 1'b1;
+    end else begin
+      marker_room <= queue_count < (QUEUE_W+1)'(QUEUE_DEPTH - 1);
+      cand_room   <= queue_count < (QUEUE_W+1)'(QUEUE_OPEN - 1);
+    end
+  assign is_start    = in_entry.tag == SE_OBJ_GZIP || in_entry.tag == SE_OBJ_ZLIB;
 
   // Stream buffer write
   logic        buf_we;
-  logic [8:0]  buf_waddr;
+  logic [9:0]  buf_waddr;
   logic [31:0] buf_wdata;
 
+  // Bytes past an object's end read as zero in the prefilter
+  logic [15:0] low_mask, high_mask;
+  assign low_mask  = {{8{entry_bytes >= 3'd2}}, 8'hFF};
+  assign high_mask = {{8{entry_bytes == 3'd4}}, {8{entry_bytes >= 3'd3}}};
+
   always_comb begin
-    in_take         = 1'b0;
-    pf_advance      = 1'b0;
-    pf_bits         = '0;
-    pf_bytes        = '0;
-    pf_data         = 1'b0;
-    end_now         = 1'b0;
-    end_status      = ST_OK;
-    buf_we          = 1'b0;
-    buf_waddr       = byte_pos[10:2];
-    buf_wdata       = in_entry.data;
+    in_take    = 1'b0;
+    pf_advance = 1'b0;
+    pf_bits    = '0;
+    pf_data    = 1'b0;
+    end_now    = 1'b0;
+    end_status = ST_OK;
+    buf_we     = 1'b0;
+    buf_waddr  = byte_pos[11:2];
+    buf_wdata  = in_entry.data;
 
     case (in_state)
       RUN:
@@ -123,13 +139,11 @@ module block_scanner
                 pf_data    = 1'b1;
                 buf_we     = !half;
                 if (!half) begin
-                  pf_bits  = in_entry.data[15:0];
-                  pf_bytes = {entry_bytes >= 3'd2, 1'b1};
-                  in_take  = (entry_bytes <= 3'd2);
+                  pf_bits = in_entry.data[15:0] & low_mask;
+                  in_take = (entry_bytes <= 3'd2);
                 end else begin
-                  pf_bits  = in_entry.data[31:16];
-                  pf_bytes = {entry_bytes == 3'd4, 1'b1};
-                  in_take  = 1'b1;
+                  pf_bits = in_entry.data[31:16] & high_mask;
+                  in_take = 1'b1;
                 end
               end
             SE_OBJ_GZIP, SE_OBJ_ZLIB:
@@ -162,21 +176,25 @@ module block_scanner
     endcase
   end
 
+  logic object_opens;
+  assign object_opens = in_state == RUN && in_valid && in_take && !obj_open && is_start;
+
   // Last data byte seen, for objects closed without an end entry
-  bytepos_t data_end;
+  bytepos_t data_end, close_pos;
+  assign close_pos = (in_entry.tag == SE_OBJ_END) ? in_entry.aux : data_end;
 
   always_ff @(posedge clk)
     if (rst) begin
-      in_state      <= RUN;
-      half          <= 1'b0;
-      obj_open      <= 1'b0;
-      obj_seq       <= '0;
-      obj_busy      <= '0;
-      obj_ended     <= '0;
-      byte_pos      <= '0;
-      data_end      <= '0;
-      readable_word <= '0;
-      drain_left    <= '0;
+      in_state    <= RUN;
+      half        <= 1'b0;
+      obj_open    <= 1'b0;
+      obj_seq     <= '0;
+      obj_busy    <= '0;
+      obj_ended   <= '0;
+      byte_pos    <= '0;
+      data_end    <= '0;
+      filled_word <= '0;
+      drain_left  <= '0;
     end else begin
       case (in_state)
         RUN:
@@ -186,36 +204,31 @@ module block_scanner
               if (!half) begin
                 byte_pos <= byte_pos + 29'd4;
                 data_end <= byte_pos + 29'(entry_bytes);
-                if (entry_bytes == 3'd4) readable_word <= byte_pos[28:2] + 27'd1;
+                if (entry_bytes == 3'd4) filled_word <= byte_pos[13:2] + 12'd1;
               end
             end
-            if ((in_entry.tag == SE_OBJ_GZIP || in_entry.tag == SE_OBJ_ZLIB) && in_take) begin
-              obj_seq                <= obj_seq + 2'd1;
+            if (object_opens) begin
+              obj_seq                   <= obj_seq + 2'd1;
               obj_busy[obj_seq + 2'd1]  <= 1'b1;
               obj_ended[obj_seq + 2'd1] <= 1'b0;
-              obj_id[obj_seq + 2'd1]    <= in_entry.data;
-              obj_zlib[obj_seq + 2'd1]  <= (in_entry.tag == SE_OBJ_ZLIB);
-              obj_open               <= 1'b1;
-              obj_start_bit          <= {in_entry.aux, 3'b000};
-              byte_pos               <= in_entry.aux;
-              data_end               <= in_entry.aux;
-              readable_word          <= in_entry.aux[28:2];
+              obj_open                  <= 1'b1;
+              byte_pos                  <= in_entry.aux;
+              data_end                  <= in_entry.aux;
+              filled_word               <= in_entry.aux[13:2];
             end
             if (end_now) begin
               bytepos_t last;
-              last = (in_entry.tag == SE_OBJ_END) ? in_entry.aux : data_end;
+              last = close_pos;
               obj_ended[obj_seq]  <= 1'b1;
-              obj_end[obj_seq]    <= {last, 3'b000};
-              obj_status[obj_seq] <= end_status;
-              readable_word       <= 27'((last + 29'd3) >> 2);
+              open_end            <= {last, 3'b000};
+              filled_word         <= 12'((last[13:0] + 14'd3) >> 2);
               in_state            <= DRAIN;
-              drain_left          <= 5'(DRAIN_CHUNKS);
+              drain_left          <= 4'(DRAIN_CHUNKS);
             end
           end
         DRAIN:
-          if (drain_left != 0) drain_left <= drain_left - 5'd1;
-          else if (!pf_busy && !pf_valid && !test_pending && pass_empty && !serial_valid
-                   && !cand_valid)
+          if (drain_left != 0) drain_left <= drain_left - 4'd1;
+          else if (!pf_busy && !pf_valid && pass_empty && !serial_valid && !cand_valid)
             in_state <= CLOSE;
         CLOSE:
           if (marker_room) begin
@@ -228,11 +241,13 @@ module block_scanner
       if (retire_end) obj_busy[queue_head_seq] <= 1'b0;
     end
 
-  // Results still inside the prefilter's two test stages
-  always_ff @(posedge clk)
-    if (rst) advance_d <= 1'b0;
-    else     advance_d <= pf_advance && pf_busy;
-  assign test_pending = advance_d;
+  always_ff @(posedge clk) begin
+    if (object_opens) obj_id[obj_seq + 2'd1] <= {in_entry.tag == SE_OBJ_ZLIB, in_entry.data};
+    if (in_state == RUN && in_valid && end_now) begin
+      obj_status[obj_seq] <= end_status;
+      obj_end[obj_seq]    <= {close_pos[13:0], 3'b000};
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Prefilter
@@ -242,7 +257,6 @@ module block_scanner
     .rst          (rst),
     .advance      (pf_advance),
     .chunk_bits   (pf_bits),
-    .chunk_bytes  (pf_bytes),
     .chunk_data   (pf_data),
     .result_valid (pf_valid),
     .result_pass  (pf_pass),
@@ -252,62 +266,62 @@ module block_scanner
   // Oldest chunk not yet through the prefilter
   bitpos_t eval_pos;
   always_ff @(posedge clk)
-    if (rst) eval_pos <= '0;
-    else if (in_state == RUN && in_valid && in_take && !obj_open
-             && (in_entry.tag == SE_OBJ_GZIP || in_entry.tag == SE_OBJ_ZLIB))
-      eval_pos <= {in_entry.aux, 3'b000};
-    else if (pf_valid)
-      eval_pos <= eval_pos + 32'd16;
+    if (rst)           eval_pos <= '0;
+    else if (object_opens) eval_pos <= {in_entry.aux, 3'b000};
+    else if (pf_valid) eval_pos <= eval_pos + 32'd16;
 
   // --------------------------------------------------------------------------
   // Pass FIFO and serializer
   // --------------------------------------------------------------------------
-  logic [47:0] pass_mem [PASS_DEPTH];
+  (* ram_style = "distributed" *) logic [43:0] pass_mem [PASS_DEPTH];     // {chunk position above bit 4, passes}
   logic [3:0]  pass_wr, pass_rd;
-  logic        pass_full, pass_pop;
-  logic [47:0] pass_head;
+  logic        pass_full, pass_pop, pass_push;
+  logic [43:0] pass_head;
   logic        pass_overflow;
 
   assign pass_empty    = (pass_wr == pass_rd);
   assign pass_full     = (pass_wr[2:0] == pass_rd[2:0]) && (pass_wr[3] != pass_rd[3]);
   assign pass_head     = pass_mem[pass_rd[2:0]];
+  assign pass_push     = pf_valid && (pf_pass != 0) && !pass_full;
   assign pass_overflow = pf_valid && (pf_pass != 0) && pass_full;
 
   always_ff @(posedge clk)
-    if (pf_valid && pf_pass != 0 && !pass_full) pass_mem[pass_wr[2:0]] <= {eval_pos, pf_pass};
+    if (pass_push) pass_mem[pass_wr[2:0]] <= {eval_pos[31:4], pf_pass};
 
   always_ff @(posedge clk)
     if (rst) begin
       pass_wr <= '0;
       pass_rd <= '0;
     end else begin
-      if (pf_valid && pf_pass != 0 && !pass_full) pass_wr <= pass_wr + 4'd1;
-      if (pass_pop) pass_rd <= pass_rd + 4'd1;
+      if (pass_push) pass_wr <= pass_wr + 4'd1;
+      if (pass_pop)  pass_rd <= pass_rd + 4'd1;
     end
 
-  logic [27:0] serial_base;        // chunk position above bit 4
+  logic [27:0] serial_base;
   logic [15:0] serial_mask;
   logic [3:0]  serial_index;
   bitpos_t     serial_pos;
   logic [15:0] serial_rest;
-  logic        serial_take;
 
+  // The lowest pass goes first. A new chunk is taken only once the
+  // serializer is empty, which costs a cycle per chunk with passes.
   always_comb begin
+    logic [15:0] lowest;
+    serial_rest  = serial_mask & (serial_mask - 16'd1);
+    lowest       = serial_mask & ~serial_rest;
     serial_index = '0;
-    for (int i = 15; i >= 0; i--) if (serial_mask[i]) serial_index = 4'(i);
+    for (int i = 0; i < 16; i++) if (lowest[i]) serial_index = serial_index | 4'(i);
     // Chunks start 16-bit aligned because every object starts on a word
-    serial_pos  = {serial_base, serial_index};
-    serial_rest = serial_mask & ~(16'd1 << serial_index);
+    serial_pos = {serial_base, serial_index};
   end
 
-  assign pass_pop    = !pass_empty && (!serial_valid || serial_rest == 0);
-  assign serial_take = serial_valid;
+  assign pass_pop = !pass_empty && !serial_valid;
 
   always_ff @(posedge clk)
     if (rst) serial_valid <= 1'b0;
     else if (pass_pop) begin
       serial_valid <= 1'b1;
-      serial_base  <= pass_head[47:20];
+      serial_base  <= pass_head[43:16];
       serial_mask  <= pass_head[15:0];
     end else if (serial_valid) begin
       serial_valid <= (serial_rest != 0);
@@ -317,39 +331,37 @@ module block_scanner
   // One candidate a cycle, registered before the queue
   always_ff @(posedge clk)
     if (rst) cand_valid <= 1'b0;
-    else     cand_valid <= serial_take;
+    else     cand_valid <= serial_valid;
 
   always_ff @(posedge clk)
-    if (serial_take) cand_pos <= serial_pos;
+    if (serial_valid) cand_pos <= serial_pos;
 
-  // Candidates inside the first seg_min bytes of an object can never become
-  // segments, because the object start is one, so they skip validation.
-  logic cand_near_start, cand_enqueue, cand_gap;
-  assign cand_near_start = (cand_pos - obj_start_bit) < 32'(seg_min_bits);
-  assign cand_enqueue    = cand_valid && !cand_near_start && (queue_count < (QUEUE_W+1)'(QUEUE_CAND));
-  assign cand_gap        = cand_valid && !cand_near_start && !cand_enqueue;
+  logic cand_enqueue, cand_gap;
+  assign cand_enqueue = cand_valid && cand_room;
+  assign cand_gap     = cand_valid && !cand_room;
 
   // --------------------------------------------------------------------------
   // Candidate queue
   // --------------------------------------------------------------------------
-  logic [35:0] queue_mem [QUEUE_DEPTH];   // {kind, seq, pos}
-  logic [QUEUE_W:0] queue_head, queue_tail, queue_disp;
-  logic [QUEUE_DEPTH-1:0] queue_owner;     // validator that took the entry
-  logic [35:0] queue_head_entry, queue_disp_entry;
+  // The dispatch side keeps its own copy with the local position only
+  (* ram_style = "distributed" *) logic [35:0] queue_mem [QUEUE_DEPTH];   // {kind, seq, pos}
+  (* ram_style = "distributed" *) logic [20:0] disp_mem [QUEUE_DEPTH];    // {kind, seq, pos[16:0]}
+  logic [QUEUE_W:0] queue_head, queue_tail, queue_disp, queue_done;
+  logic [35:0] queue_head_entry;
+  logic [20:0] queue_disp_entry;
 
   always_comb begin
     queue_push      = 1'b0;
     queue_push_kind = Q_CAND;
     queue_push_pos  = cand_pos;
-    if (in_state == RUN && in_valid && in_take && !obj_open
-        && (in_entry.tag == SE_OBJ_GZIP || in_entry.tag == SE_OBJ_ZLIB)) begin
+    if (object_opens) begin
       queue_push      = 1'b1;
       queue_push_kind = Q_START;
       queue_push_pos  = {in_entry.aux, 3'b000};
     end else if (in_state == CLOSE && marker_room) begin
       queue_push      = 1'b1;
       queue_push_kind = Q_END;
-      queue_push_pos  = obj_end[obj_seq];
+      queue_push_pos  = open_end;
     end else if (cand_enqueue) begin
       queue_push = 1'b1;
     end
@@ -359,96 +371,265 @@ module block_scanner
   assign queue_push_seq = (queue_push_kind == Q_START) ? obj_seq + 2'd1 : obj_seq;
 
   always_ff @(posedge clk)
-    if (queue_push)
+    if (queue_push) begin
       queue_mem[queue_tail[QUEUE_W-1:0]] <= {queue_push_kind, queue_push_seq, queue_push_pos};
+      disp_mem[queue_tail[QUEUE_W-1:0]]  <= {queue_push_kind, queue_push_seq, queue_push_pos[16:0]};
+    end
 
   assign queue_head_entry = queue_mem[queue_head[QUEUE_W-1:0]];
-  assign queue_disp_entry = queue_mem[queue_disp[QUEUE_W-1:0]];
+  assign queue_disp_entry = disp_mem[queue_disp[QUEUE_W-1:0]];
   assign queue_head_seq   = queue_head_entry[33:32];
   assign queue_count      = queue_tail - queue_head;
 
   // --------------------------------------------------------------------------
-  // Stream buffer, one copy per validator
+  // Stream buffer
   // --------------------------------------------------------------------------
-  logic [31:0] stream_buf [512];
-  logic [1:0][8:0]  val_raddr;
-  logic [1:0][31:0] val_rdata;
+  // 4 KB in two block RAMs. The setup unit and the decoders share its read
+  // port, decoders first. Data comes back one cycle after the grant.
+  logic [31:0] stream_buf [1024];
+  logic [31:0] rd_data;
+  logic [9:0]  rd_addr;
+
+  localparam int READERS = DECODERS + 1;   // decoders, then the setup unit
+  logic [READERS-1:0]       rd_req, rd_grant, rd_valid;
+  logic [READERS-1:0][11:0] rd_word;
+
+  always_comb begin
+    rd_grant = '0;
+    rd_addr  = rd_word[READERS-1][9:0];
+    for (int r = READERS - 1; r >= 0; r--)
+      if (rd_req[r]) begin
+        rd_grant      = '0;
+        rd_grant[r]   = 1'b1;
+        rd_addr       = rd_word[r][9:0];
+      end
+  end
 
   always_ff @(posedge clk)
     if (buf_we) stream_buf[buf_waddr] <= buf_wdata;
 
-  always_ff @(posedge clk) begin
-    val_rdata[0] <= stream_buf[val_raddr[0]];
-    val_rdata[1] <= stream_buf[val_raddr[1]];
-  end
-
-  // --------------------------------------------------------------------------
-  // Validators
-  // --------------------------------------------------------------------------
-  logic [1:0]       val_start, val_busy, val_done, val_accept, val_gap;
-  logic [1:0][1:0]  val_seq;
-  logic             dispatch_any;
-
-  always_comb begin
-    val_start    = '0;
-    dispatch_any = 1'b0;
-    if (queue_disp != queue_tail) begin
-      if (queue_disp_entry[35:34] != Q_CAND) dispatch_any = 1'b1;
-      else if (!val_busy[0] && !val_start_d[0]) begin
-        val_start[0] = 1'b1;
-        dispatch_any = 1'b1;
-      end else if (!val_busy[1] && !val_start_d[1]) begin
-        val_start[1] = 1'b1;
-        dispatch_any = 1'b1;
-      end
-    end
-  end
+  always_ff @(posedge clk)
+    rd_data <= stream_buf[rd_addr];
 
   always_ff @(posedge clk)
-    if (rst) val_start_d <= '0;
-    else     val_start_d <= val_start;
+    if (rst) rd_valid <= '0;
+    else     rd_valid <= rd_grant;
 
-  always_ff @(posedge clk)
-    for (int v = 0; v < 2; v++)
-      if (val_start[v]) begin
-        val_seq[v]  <= queue_disp_entry[33:32];
-      end
+  // --------------------------------------------------------------------------
+  // Object ends for the setup unit and the decoders
+  // --------------------------------------------------------------------------
+  // The end of each unit's object and the readable limit arrive one cycle
+  // late, together, so a partial last word never looks readable before its
+  // object's end is known.
+  logic [READERS-1:0][1:0]  unit_seq, unit_seq_now;
+  logic [READERS-1:0]        unit_ended;
+  logic [DECODERS-1:0][16:0] unit_end;
+  logic [11:0]              unit_filled;
 
-  for (genvar v = 0; v < 2; v++) begin : g_validator
-    scan_validator u_validator (
-      .clk           (clk),
-      .rst           (rst),
-      .start         (val_start[v]),
-      .start_pos     (queue_disp_entry[31:0]),
-      .busy          (val_busy[v]),
-      .done          (val_done[v]),
-      .accept        (val_accept[v]),
-      .gap           (val_gap[v]),
-      .obj_ended     (val_obj_ended[v]),
-      .obj_end       (val_obj_end[v]),
-      .readable_word (val_readable),
-      .rd_addr       (val_raddr[v]),
-      .rd_data       (val_rdata[v])
-    );
-  end
-
-  always_comb
-    for (int v = 0; v < 2; v++)
-      val_seq_now[v] = val_start[v] ? queue_disp_entry[33:32] : val_seq[v];
-
-  // The end of each validator's object and the readable limit reach the
-  // validators one cycle late, together, so a partial last word never looks
-  // readable before its object's end is known.
   always_ff @(posedge clk)
     if (rst) begin
-      val_obj_ended <= '0;
-      val_readable  <= '0;
+      unit_ended  <= '0;
+      unit_filled <= '0;
     end else begin
-      val_readable <= readable_word;
-      for (int v = 0; v < 2; v++) begin
-        val_obj_ended[v] <= obj_ended[val_seq_now[v]];
-        val_obj_end[v]   <= obj_end[val_seq_now[v]];
+      unit_filled <= filled_word;
+      for (int r = 0; r < READERS; r++) unit_ended[r] <= obj_ended[unit_seq_now[r]];
+      for (int d = 0; d < DECODERS; d++) unit_end[d] <= obj_end[unit_seq_now[d]];
+    end
+
+  // --------------------------------------------------------------------------
+  // Setup unit
+  // --------------------------------------------------------------------------
+  logic                setup_start, setup_idle, setup_empty, setup_done, setup_gap, setup_ready, setup_take;
+  logic [1:0]          tab_seq;
+  logic [16:0]         tab_first;
+  logic [4:0]          tab_hlit, tab_hdist;
+  logic [7:2][7:0]     tab_bound;
+  logic [18:0][6:0]    tab_code, tab_code_mask;
+  logic [18:0]         tab_used;
+  logic [18:16][14:1]  tab_repeat_step;
+  logic                tab_fill_none;
+  logic [2:0]          tab_fill_shift;
+  logic [8:0]          tab_fill_high;
+
+  // Candidates start in the setup unit at queue_disp and are settled in
+  // order at queue_done. A marker passes both pointers once nothing is
+  // held in the setup unit.
+  logic disp_pending, disp_marker, marker_pass;
+  assign disp_pending = queue_disp != queue_tail;
+  assign disp_marker  = queue_disp_entry[20:19] != Q_CAND;
+  assign setup_start  = disp_pending && !disp_marker && setup_idle;
+  assign marker_pass  = disp_pending && disp_marker && setup_empty && queue_done == queue_disp;
+
+  scan_setup u_setup (
+    .clk          (clk),
+    .rst          (rst),
+    .start        (setup_start),
+    .start_pos    (queue_disp_entry[16:0]),
+    .start_tag    (queue_disp_entry[18:17]),
+    .idle         (setup_idle),
+    .empty        (setup_empty),
+    .obj_ended    (unit_ended[DECODERS]),
+    .filled_word  (unit_filled),
+    .rd_req       (rd_req[DECODERS]),
+    .rd_word      (rd_word[DECODERS]),
+    .rd_grant     (rd_grant[DECODERS]),
+    .rd_valid     (rd_valid[DECODERS]),
+    .rd_data      (rd_data),
+    .done         (setup_done),
+    .gap          (setup_gap),
+    .ready        (setup_ready),
+    .take         (setup_take),
+    .tag          (tab_seq),
+    .first_symbol (tab_first),
+    .hlit         (tab_hlit),
+    .hdist        (tab_hdist),
+    .bound        (tab_bound),
+    .code         (tab_code),
+    .code_mask    (tab_code_mask),
+    .used         (tab_used),
+    .repeat_step  (tab_repeat_step),
+    .fill_none    (tab_fill_none),
+    .fill_shift   (tab_fill_shift),
+    .fill_high    (tab_fill_high)
+  );
+
+  always_ff @(posedge clk)
+    if (setup_start) unit_seq[DECODERS] <= queue_disp_entry[18:17];
+
+  // --------------------------------------------------------------------------
+  // Decoder threads
+  // --------------------------------------------------------------------------
+  logic [DECODERS-1:0] dec_start, dec_idle, dec_done, dec_accept, dec_gap, dec_room;
+  logic [1:0]          take_owner;
+  logic                dec_phase;
+
+  // A thread starts while it is in the decoder's second loop stage
+  always_comb begin
+    dec_start  = '0;
+    take_owner = '0;
+    for (int d = DECODERS - 1; d >= 0; d--)
+      if (dec_idle[d] && dec_room[d] && dec_phase != 1'(d)) begin
+        dec_start     = '0;
+        dec_start[d]  = setup_ready;
+        take_owner    = 2'(d);
       end
+  end
+
+  assign setup_take = |dec_start;
+
+  scan_decoder u_decoder (
+    .clk            (clk),
+    .rst            (rst),
+    .phase          (dec_phase),
+    .start          (dec_start),
+    .first_symbol   (tab_first),
+    .hlit_in        (tab_hlit),
+    .hdist_in       (tab_hdist),
+    .bound_in       (tab_bound),
+    .code_in        (tab_code),
+    .code_mask_in   (tab_code_mask),
+    .used_in        (tab_used),
+    .repeat_step_in (tab_repeat_step),
+    .fill_none_in   (tab_fill_none),
+    .fill_shift_in  (tab_fill_shift),
+    .fill_high_in   (tab_fill_high),
+    .idle           (dec_idle),
+    .obj_ended      (unit_ended[DECODERS-1:0]),
+    .obj_end        (unit_end[DECODERS-1:0]),
+    .filled_word    (unit_filled),
+    .rd_req         (rd_req[DECODERS-1:0]),
+    .rd_word        (rd_word[DECODERS-1:0]),
+    .rd_grant       (rd_grant[DECODERS-1:0]),
+    .rd_valid       (rd_valid[DECODERS-1:0]),
+    .rd_data        (rd_data),
+    .done           (dec_done),
+    .accept         (dec_accept),
+    .gap            (dec_gap)
+  );
+
+  always_ff @(posedge clk)
+    for (int d = 0; d < DECODERS; d++)
+      if (dec_start[d]) unit_seq[d] <= tab_seq;
+
+  always_comb
+    for (int r = 0; r < READERS; r++)
+      unit_seq_now[r] = (r == DECODERS) ? (setup_start ? queue_disp_entry[18:17] : unit_seq[r])
+                                        : (dec_start[r] ? tab_seq : unit_seq[r]);
+
+  // --------------------------------------------------------------------------
+  // Owners and verdicts
+  // --------------------------------------------------------------------------
+  // A candidate leaves dispatch when the setup unit rejects it or hands it
+  // to a decoder, and its owner is kept per queue entry. Each decoder's
+  // verdicts come out in the order it took its candidates, so they queue
+  // in a FIFO of their own, and the oldest verdict of the head's owner is
+  // the head's.
+  (* ram_style = "distributed" *) logic [1:0] owner_mem [QUEUE_DEPTH];
+  logic       owner_write;
+  logic [1:0] owner_value;
+
+  assign owner_write  = setup_done || setup_take;
+  assign owner_value  = setup_take ? take_owner : (setup_gap ? OWN_LOST : OWN_REJECT);
+
+  always_ff @(posedge clk)
+    if (owner_write) owner_mem[queue_done[QUEUE_W-1:0]] <= owner_value;
+
+  logic [DECODERS-1:0][VERDICT_W:0] verdict_wr, verdict_rd;
+  logic [DECODERS-1:0][1:0]         verdict_out;               // {gap, accept}
+
+  for (genvar d = 0; d < DECODERS; d++) begin : g_verdict
+    (* ram_style = "distributed" *) logic [1:0] verdict_mem [VERDICTS];
+    always_ff @(posedge clk)
+      if (dec_done[d]) verdict_mem[verdict_wr[d][VERDICT_W-1:0]] <= {dec_gap[d], dec_accept[d]};
+    assign verdict_out[d] = verdict_mem[verdict_rd[d][VERDICT_W-1:0]];
+
+    // Judged a cycle late, one entry short
+    always_ff @(posedge clk)
+      dec_room[d] <= (verdict_wr[d] - verdict_rd[d]) < (VERDICT_W+1)'(VERDICTS - 2);
+  end
+
+  // The head's verdict is looked up a cycle ahead, so the retire decision
+  // starts from flip-flops. A retire waits one cycle after the previous one
+  // while the lookup catches up, and the head counts as settled only from
+  // the cycle after its owner was written.
+  logic [1:0] owner_now;
+  logic       done_now;
+  logic [1:0] verdict_now;
+  logic [1:0] head_owner, head_kind;
+  logic       head_done, head_settled, head_accept, head_gap;
+
+  assign owner_now   = owner_mem[queue_head[QUEUE_W-1:0]];
+  assign verdict_now = owner_now[1] ? {owner_now[0], 1'b0} : verdict_out[owner_now[0]];
+  assign done_now    = owner_now[1] || (verdict_wr[owner_now[0]] != verdict_rd[owner_now[0]]);
+
+  always_ff @(posedge clk) begin
+    head_kind   <= queue_head_entry[35:34];
+    head_owner  <= owner_now;
+    head_accept <= verdict_now[0];
+    head_gap    <= verdict_now[1];
+  end
+
+  logic retire_last;
+  always_ff @(posedge clk)
+    if (rst) begin
+      head_done    <= 1'b0;
+      head_settled <= 1'b0;
+      retire_last  <= 1'b0;
+    end else begin
+      head_done    <= done_now;
+      head_settled <= queue_head != queue_done;
+      retire_last  <= retire;
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      verdict_wr <= '0;
+      verdict_rd <= '0;
+    end else begin
+      for (int d = 0; d < DECODERS; d++)
+        if (dec_done[d]) verdict_wr[d] <= verdict_wr[d] + 1'b1;
+      if (retire && head_kind == Q_CAND && !head_owner[1])
+        verdict_rd[head_owner[0]] <= verdict_rd[head_owner[0]] + 1'b1;
     end
 
   // --------------------------------------------------------------------------
@@ -459,97 +640,61 @@ module block_scanner
       queue_head <= '0;
       queue_tail <= '0;
       queue_disp <= '0;
+      queue_done <= '0;
     end else begin
-      if (queue_push)   queue_tail <= queue_tail + 1'b1;
-      if (dispatch_any) queue_disp <= queue_disp + 1'b1;
-      if (retire)       queue_head <= queue_head + 1'b1;
-    end
-
-  always_ff @(posedge clk)
-    if (val_start[1] || val_start[0]) queue_owner[queue_disp[QUEUE_W-1:0]] <= val_start[1];
-
-  // Each validator finishes its candidates in the order it took them, and
-  // they retire in that order too, so its verdicts queue in a FIFO of their
-  // own. The oldest verdict of the head's validator is the head's.
-  logic [1:0][QUEUE_W:0] verdict_wr, verdict_rd;
-  logic [1:0][1:0]       verdict_out;               // {gap, accept}
-  logic                  owner_now, done_now;
-  logic [1:0]            verdict_now;
-  logic                  head_owner, head_done, head_accept, head_gap;
-
-  for (genvar v = 0; v < 2; v++) begin : g_verdict
-    logic [1:0] verdict_mem [QUEUE_DEPTH];
-    always_ff @(posedge clk)
-      if (val_done[v]) verdict_mem[verdict_wr[v][QUEUE_W-1:0]] <= {val_gap[v], val_accept[v]};
-    assign verdict_out[v] = verdict_mem[verdict_rd[v][QUEUE_W-1:0]];
-  end
-
-  // The head's verdict is looked up a cycle ahead, so the retire decision
-  // starts from flip-flops. A retire waits one cycle after the previous one
-  // while the lookup catches up. Before the head is dispatched both FIFOs
-  // are empty, so its stale owner bit reads as not done.
-  assign owner_now   = queue_owner[queue_head[QUEUE_W-1:0]];
-  assign verdict_now = verdict_out[owner_now];
-  assign done_now    = (verdict_wr[owner_now] != verdict_rd[owner_now]);
-
-  always_ff @(posedge clk) begin
-    head_owner  <= owner_now;
-    head_accept <= verdict_now[0];
-    head_gap    <= verdict_now[1];
-  end
-
-  logic retire_last;
-  always_ff @(posedge clk)
-    if (rst) begin
-      head_done   <= 1'b0;
-      retire_last <= 1'b0;
-    end else begin
-      head_done   <= done_now;
-      retire_last <= retire;
-    end
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      verdict_wr <= '0;
-      verdict_rd <= '0;
-    end else begin
-      for (int v = 0; v < 2; v++)
-        if (val_done[v]) verdict_wr[v] <= verdict_wr[v] + 1'b1;
-      if (retire && queue_head_entry[35:34] == Q_CAND)
-        verdict_rd[head_owner] <= verdict_rd[head_owner] + 1'b1;
+      if (queue_push)                 queue_tail <= queue_tail + 1'b1;
+      if (setup_start || marker_pass) queue_disp <= queue_disp + 1'b1;
+      if (owner_write || marker_pass) queue_done <= queue_done + 1'b1;
+      if (retire)                     queue_head <= queue_head + 1'b1;
     end
 
   // --------------------------------------------------------------------------
   // Retire in stream order
   // --------------------------------------------------------------------------
-  bitpos_t last_segment;
-  logic    head_ready, head_eligible;
+  // The segment rule is looked up a cycle ahead too. retire_limit is the
+  // last segment start plus seg_min, taken from head_limit, which is formed
+  // for every head before it can retire. head_present is registered, so a
+  // head that has just arrived in an empty queue waits a cycle, and after a
+  // retire it is stale only in the cycle that retire_last blocks.
+  logic    head_ready, head_eligible, head_present, retire_segment;
+  bitpos_t head_limit, retire_limit;
 
-  assign head_ready    = (queue_head != queue_tail) && !retire_last
-                         && (queue_head_entry[35:34] != Q_CAND
-                             || (queue_head != queue_disp && head_done));
+  always_ff @(posedge clk) begin
+    head_limit    <= queue_head_entry[31:0] + 32'(seg_min_bits);
+    head_eligible <= $signed(queue_head_entry[31:0] - retire_limit) >= 0;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) head_present <= 1'b0;
+    else     head_present <= queue_head != queue_tail;
+
+  assign head_ready    = head_present && !retire_last
+                         && (head_kind != Q_CAND
+                             || (head_settled && head_done));
   assign retire        = head_ready && (!ev_valid || ev_ready);
-  assign retire_end    = retire && (queue_head_entry[35:34] == Q_END);
-  assign head_eligible = (queue_head_entry[31:0] - last_segment) >= 32'(seg_min_bits);
+  assign retire_end    = retire && (head_kind == Q_END);
+  assign retire_segment = retire && (head_kind == Q_START
+                                     || (head_kind == Q_CAND && head_accept
+                                         && head_eligible));
 
   always_ff @(posedge clk)
     if (rst) begin
       ev_valid       <= 1'b0;
-      last_segment   <= '0;
+      retire_limit   <= '0;
       stat_validated <= 1'b0;
     end else begin
+      if (retire_segment) retire_limit <= head_limit;
       stat_validated <= 1'b0;
       if (ev_valid && ev_ready) ev_valid <= 1'b0;
       if (retire) begin
         ev.pos    <= queue_head_entry[31:0];
-        ev.obj_id <= obj_id[queue_head_seq];
-        ev.zlib   <= obj_zlib[queue_head_seq];
+        ev.obj_id <= obj_id[queue_head_seq][OBJ_ID_W-1:0];
+        ev.zlib   <= obj_id[queue_head_seq][OBJ_ID_W];
         ev.status <= ST_OK;
-        case (queue_head_entry[35:34])
+        case (head_kind)
           Q_START: begin
             ev.kind      <= EV_OBJ_START;
             ev_valid     <= 1'b1;
-            last_segment <= queue_head_entry[31:0];
           end
           Q_END: begin
             ev.kind   <= EV_OBJ_END;
@@ -559,14 +704,12 @@ module block_scanner
           default: begin
             ev.kind        <= EV_SEGMENT;
             stat_validated <= head_accept;
-            if (head_accept && head_eligible) begin
-              ev_valid     <= 1'b1;
-              last_segment <= queue_head_entry[31:0];
-            end
+            if (head_accept && head_eligible) ev_valid <= 1'b1;
           end
         endcase
       end
     end
+
 
   // --------------------------------------------------------------------------
   // Statistics
@@ -576,28 +719,29 @@ module block_scanner
       stat_prefilter_pass <= 1'b0;
       stat_scan_gap       <= 1'b0;
     end else begin
-      stat_prefilter_pass <= serial_take;
+      stat_prefilter_pass <= serial_valid;
       stat_scan_gap       <= cand_gap || pass_overflow
-                             || (retire && queue_head_entry[35:34] == Q_CAND
-                                 && head_gap);
+                             || (retire && head_kind == Q_CAND && head_gap);
     end
 
   // --------------------------------------------------------------------------
   // Frontier
   // --------------------------------------------------------------------------
   // Everything pending is held in stream order, so the oldest stage that is
-  // not empty bounds every event still to come.
+  // not empty bounds every event still to come. Passes on their way to the
+  // queue come from chunks after the last frontier, which is held meanwhile.
   bitpos_t pipe_pos, frontier_next;
+  logic    passes_pending;
+
+  assign passes_pending = cand_valid || serial_valid || !pass_empty;
 
   always_comb begin
     pipe_pos = eval_pos;
-    if (obj_open && obj_ended[obj_seq] && $signed(eval_pos - obj_end[obj_seq]) > 0)
-      pipe_pos = obj_end[obj_seq];
+    if (obj_open && obj_ended[obj_seq] && $signed(eval_pos - open_end) > 0)
+      pipe_pos = open_end;
     if (ev_valid)                        frontier_next = ev.pos;
     else if (queue_head != queue_tail)   frontier_next = queue_head_entry[31:0];
-    else if (cand_valid)                 frontier_next = cand_pos;
-    else if (serial_valid)               frontier_next = serial_pos;
-    else if (!pass_empty)                frontier_next = pass_head[47:16];
+    else if (passes_pending)             frontier_next = frontier;
     else                                 frontier_next = pipe_pos;
   end
 

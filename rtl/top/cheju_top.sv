@@ -468,46 +468,114 @@ module cheju_top
     .stat_scan_gap      (stat_scan_gap)
   );
 
-  logic    [LANES-1:0]              lane_assign_valid, lane_idle, lane_squash;
-  bitpos_t                          lane_assign_start;
-  logic                             lane_assign_obj_start, lane_assign_zlib;
-  logic    [LANES-1:0]              lane_tgt_valid, lane_tgt_next, lane_limit_end;
-  bitpos_t [LANES-1:0]              lane_tgt_pos, lane_limit_pos;
-  logic    [LANES-1:0][SLOT_W-1:0]  lane_tgt_slot;
-  unit_t   [LANES-1:0][3:0]         lane_out_units;
-  logic    [LANES-1:0][2:0]         lane_out_count, lane_out_take;
-  logic    [LANES-1:0]              lane_rd_req_valid, lane_rd_req_ready;
-  logic    [LANES-1:0][18:0]        lane_rd_req_burst;
-  logic    [LANES-1:0][GEN_W-1:0]   lane_rd_req_gen;
+  // Lanes reach the arbiter through a link placed beside each lane, which
+  // registers every signal on the lane side
+  localparam int LINK_CREDITS = 8;
+
+  logic    [LANES-1:0]              arb_assign_valid, arb_idle, arb_squash;
+  bitpos_t                          arb_assign_start;
+  logic                             arb_assign_obj_start, arb_assign_zlib;
+  logic    [LANES-1:0]              arb_tgt_load, arb_tgt_next;
+  logic                             arb_tgt_valid;
+  bitpos_t                          arb_tgt_pos;
+  logic    [SLOT_W-1:0]             arb_tgt_slot;
+  logic    [LANES-1:0]              arb_limit_load, arb_limit_shared, arb_limit_end;
+  bitpos_t                          arb_limit_open, arb_limit_other;
+  logic    [LANES-1:0]              arb_unit_enable;
+  logic                             arb_unit_credit;
+  unit_t   [LANES-1:0][3:0]         arb_units;
+  logic    [LANES-1:0][2:0]         arb_unit_count;
+  logic    [LANES-1:0]              arb_rd_want, arb_rd_grant, arb_rd_sent;
+  logic    [LANES-1:0][18:0]        arb_rd_req_burst;
+  logic    [LANES-1:0][GEN_W-1:0]   arb_rd_req_gen;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic              assign_valid, assign_obj_start, assign_zlib, idle, squash;
+    bitpos_t           assign_start, tgt_pos, limit_pos;
+    logic              tgt_valid, tgt_next, limit_end;
+    logic [SLOT_W-1:0] tgt_slot;
+    unit_t [3:0]       out_units;
+    logic  [2:0]       out_count, out_take;
+    logic              rd_req_valid, rd_req_ready;
+    logic [18:0]       rd_req_burst;
+    logic [GEN_W-1:0]  rd_req_gen;
+
+    arb_lane_link #(.CREDITS(LINK_CREDITS)) u_link (
+      .clk                 (dec_clk),
+      .rst                 (pipe_rst_dec),
+      .arb_assign_valid    (arb_assign_valid[l]),
+      .arb_assign_start    (arb_assign_start),
+      .arb_assign_obj_start(arb_assign_obj_start),
+      .arb_assign_zlib     (arb_assign_zlib),
+      .arb_squash          (arb_squash[l]),
+      .arb_tgt_load        (arb_tgt_load[l]),
+      .arb_tgt_valid       (arb_tgt_valid),
+      .arb_tgt_pos         (arb_tgt_pos),
+      .arb_tgt_slot        (arb_tgt_slot),
+      .arb_limit_load      (arb_limit_load[l]),
+      .arb_limit_shared    (arb_limit_shared[l]),
+      .arb_limit_end       (arb_limit_end[l]),
+      .arb_limit_open      (arb_limit_open),
+      .arb_limit_other     (arb_limit_other),
+      .arb_unit_enable     (arb_unit_enable[l]),
+      .arb_unit_credit     (arb_unit_credit),
+      .arb_rd_grant        (arb_rd_grant[l]),
+      .arb_idle            (arb_idle[l]),
+      .arb_tgt_next        (arb_tgt_next[l]),
+      .arb_units           (arb_units[l]),
+      .arb_unit_count      (arb_unit_count[l]),
+      .arb_rd_want         (arb_rd_want[l]),
+      .arb_rd_sent         (arb_rd_sent[l]),
+      .arb_rd_req_burst    (arb_rd_req_burst[l]),
+      .arb_rd_req_gen      (arb_rd_req_gen[l]),
+      .assign_valid        (assign_valid),
+      .assign_start        (assign_start),
+      .assign_obj_start    (assign_obj_start),
+      .assign_zlib         (assign_zlib),
+      .idle                (idle),
+      .squash              (squash),
+      .tgt_valid           (tgt_valid),
+      .tgt_pos             (tgt_pos),
+      .tgt_slot            (tgt_slot),
+      .tgt_next            (tgt_next),
+      .limit_pos           (limit_pos),
+      .limit_end           (limit_end),
+      .out_units           (out_units),
+      .out_count           (out_count),
+      .out_take            (out_take),
+      .rd_req_valid        (rd_req_valid),
+      .rd_req_ready        (rd_req_ready),
+      .rd_req_burst        (rd_req_burst),
+      .rd_req_gen          (rd_req_gen)
+    );
+
     inflate_lane #(.LANE_ID(4'(l))) u_lane (
       .clk             (dec_clk),
       .rst             (pipe_rst_dec),
-      .assign_valid    (lane_assign_valid[l]),
-      .assign_start    (lane_assign_start),
-      .assign_obj_start(lane_assign_obj_start),
-      .assign_zlib     (lane_assign_zlib),
-      .idle            (lane_idle[l]),
-      .squash          (lane_squash[l]),
-      .tgt_valid       (lane_tgt_valid[l]),
-      .tgt_pos         (lane_tgt_pos[l]),
-      .tgt_slot        (lane_tgt_slot[l]),
-      .tgt_next        (lane_tgt_next[l]),
-      .limit_pos       (lane_limit_pos[l]),
-      .limit_end       (lane_limit_end[l]),
-      .rd_req_valid    (lane_rd_req_valid[l]),
-      .rd_req_ready    (lane_rd_req_ready[l]),
-      .rd_req_burst    (lane_rd_req_burst[l]),
-      .rd_req_gen      (lane_rd_req_gen[l]),
+      .assign_valid    (assign_valid),
+      .assign_start    (assign_start),
+      .assign_obj_start(assign_obj_start),
+      .assign_zlib     (assign_zlib),
+      .idle            (idle),
+      .squash          (squash),
+      .tgt_valid       (tgt_valid),
+      .tgt_pos         (tgt_pos),
+      .tgt_slot        (tgt_slot),
+      .tgt_next        (tgt_next),
+      .limit_pos       (limit_pos),
+      .limit_end       (limit_end),
+      .rd_req_valid    (rd_req_valid),
+      .rd_req_ready    (rd_req_ready),
+      .rd_req_burst    (rd_req_burst),
+      .rd_req_gen      (rd_req_gen),
       .rd_data_valid   (rddata_lane_valid[l]),
       .rd_data_id      (rddata_lane[l][40:37]),
       .rd_data_gen     (rddata_lane[l][36:33]),
       .rd_data_last    (rddata_lane[l][32]),
       .rd_data         (rddata_lane[l][31:0]),
-      .out_units       (lane_out_units[l]),
-      .out_count       (lane_out_count[l]),
-      .out_take        (lane_out_take[l]),
+      .out_units       (out_units),
+      .out_count       (out_count),
+      .out_take        (out_take),
       .stat_stall_full (),
       .stat_stall_input(),
       .stat_stall_limit()
@@ -524,25 +592,31 @@ module cheju_top
     .ev_valid             (scan_ev_valid),
     .ev_ready             (scan_ev_ready),
     .frontier             (frontier),
-    .lane_assign_valid    (lane_assign_valid),
-    .lane_assign_start    (lane_assign_start),
-    .lane_assign_obj_start(lane_assign_obj_start),
-    .lane_assign_zlib     (lane_assign_zlib),
-    .lane_idle            (lane_idle),
-    .lane_squash          (lane_squash),
-    .lane_tgt_valid       (lane_tgt_valid),
-    .lane_tgt_pos         (lane_tgt_pos),
-    .lane_tgt_slot        (lane_tgt_slot),
-    .lane_tgt_next        (lane_tgt_next),
-    .lane_limit_pos       (lane_limit_pos),
-    .lane_limit_end       (lane_limit_end),
-    .lane_out_units       (lane_out_units),
-    .lane_out_count       (lane_out_count),
-    .lane_out_take        (lane_out_take),
-    .lane_rd_req_valid    (lane_rd_req_valid),
-    .lane_rd_req_ready    (lane_rd_req_ready),
-    .lane_rd_req_burst    (lane_rd_req_burst),
-    .lane_rd_req_gen      (lane_rd_req_gen),
+    .lane_assign_valid    (arb_assign_valid),
+    .lane_assign_start    (arb_assign_start),
+    .lane_assign_obj_start(arb_assign_obj_start),
+    .lane_assign_zlib     (arb_assign_zlib),
+    .lane_idle            (arb_idle),
+    .lane_squash          (arb_squash),
+    .lane_tgt_load        (arb_tgt_load),
+    .lane_tgt_valid       (arb_tgt_valid),
+    .lane_tgt_pos         (arb_tgt_pos),
+    .lane_tgt_slot        (arb_tgt_slot),
+    .lane_tgt_next        (arb_tgt_next),
+    .lane_limit_load      (arb_limit_load),
+    .lane_limit_shared    (arb_limit_shared),
+    .lane_limit_end       (arb_limit_end),
+    .lane_limit_open      (arb_limit_open),
+    .lane_limit_other     (arb_limit_other),
+    .lane_unit_enable     (arb_unit_enable),
+    .lane_unit_credit     (arb_unit_credit),
+    .lane_units           (arb_units),
+    .lane_unit_count      (arb_unit_count),
+    .lane_rd_want         (arb_rd_want),
+    .lane_rd_grant        (arb_rd_grant),
+    .lane_rd_sent         (arb_rd_sent),
+    .lane_rd_req_burst    (arb_rd_req_burst),
+    .lane_rd_req_gen      (arb_rd_req_gen),
     .rdreq_valid          (rdreq_dec_valid),
     .rdreq_ready          (rdreq_dec_ready),
     .rdreq_id             (rdreq_dec_id),

@@ -3,8 +3,9 @@
 # run_four_state.sh : Icarus four-state run after reset
 # ============================================================================
 # Usage: tb/gate/run_four_state.sh
-# yosys elaborates the RTL into plain Verilog, keeping every register
-# without an initial value, so Icarus starts it unknown.
+# yosys elaborates the RTL into plain Verilog. Registers start as
+# configuration leaves them: at their initial value, else at their
+# asynchronous set or reset value (power_up.py), else unknown.
 
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -23,8 +24,14 @@ if ! yosys -q -l "$OUT/elab.log" -p "read_slang --empty-blackboxes --top cheju_t
   exit 1
 fi
 
+if ! python3 "$ROOT/tb/gate/power_up.py" "$OUT/cheju_elab.v" "$OUT/cheju_power_up.v" >"$OUT/power_up.log" 2>&1; then
+  echo "FAIL four_state: power-up values not applied (see $OUT/power_up.log)"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
 if ! iverilog -g2012 -s tb_top -o "$OUT/four_state.vvp" "$ROOT/tb/gate/four_state_tb.v" \
-     "$OUT/cheju_elab.v" "$ROOT/tb/models/ecp5_sim.sv" "$ROOT/tb/models/ecp5_ddr_sim.v" "$ROOT/tb/models/ecp5_pll_sim.v" \
+     "$OUT/cheju_power_up.v" "$ROOT/tb/models/ecp5_sim.sv" "$ROOT/tb/models/ecp5_ddr_sim.v" "$ROOT/tb/models/ecp5_pll_sim.v" \
      "$ROOT/tb/models/ecp5_bram_sim.v" \
      >"$OUT/iverilog.log" 2>&1; then
   echo "FAIL four_state: iverilog failed (see $OUT/iverilog.log)"

@@ -26,28 +26,29 @@ endmodule
 // ----------------------------------------------------------------------------
 // I/O flip-flops
 // ----------------------------------------------------------------------------
-module IFS1P3DX (input CD, D, SP, SCLK, output reg Q);
+// Each starts from the value that configuration loads, its own set or reset
+module IFS1P3DX (input CD, D, SP, SCLK, output reg Q = 1'b0);
   parameter GSR = "ENABLED";
   always @(posedge SCLK or posedge CD)
     if (CD) Q <= 1'b0;
     else if (SP) Q <= D;
 endmodule
 
-module IFS1P3BX (input PD, D, SP, SCLK, output reg Q);
+module IFS1P3BX (input PD, D, SP, SCLK, output reg Q = 1'b1);
   parameter GSR = "ENABLED";
   always @(posedge SCLK or posedge PD)
     if (PD) Q <= 1'b1;
     else if (SP) Q <= D;
 endmodule
 
-module OFS1P3DX (input CD, D, SP, SCLK, output reg Q);
+module OFS1P3DX (input CD, D, SP, SCLK, output reg Q = 1'b0);
   parameter GSR = "ENABLED";
   always @(posedge SCLK or posedge CD)
     if (CD) Q <= 1'b0;
     else if (SP) Q <= D;
 endmodule
 
-module OFS1P3BX (input PD, D, SP, SCLK, output reg Q);
+module OFS1P3BX (input PD, D, SP, SCLK, output reg Q = 1'b1);
   parameter GSR = "ENABLED";
   always @(posedge SCLK or posedge PD)
     if (PD) Q <= 1'b1;

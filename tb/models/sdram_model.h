@@ -26,10 +26,19 @@ struct SdramTiming {
   int    tMRD_clk   = 2;
   double tAC_ns     = 5.4;      // clock to data out
   double tOH_ns     = 2.7;      // data out hold
-  double board_ns   = 4.5;      // output cell, both traces, input buffer
+  double board_ns   = 4.5;      // both traces and the input buffer
   double powerup_us = 200.0;
   double refresh_us = 64000.0 / 8192.0;
   int    refresh_slack = 8;     // refreshes that may be postponed
+
+  // SDRAM clock pin: PLL B's second output (CPHASE 3, FPHASE 6 against
+  // CLKOP's CPHASE 2 at a 1.5 ns VCO period) and its output cell. The
+  // output cell delay is an assumed figure, not taken from a datasheet.
+  double pll_lag_ns   = 2.625;
+  double clock_out_ns = 1.0;
+
+  // Time at which the SDRAM sees the clock edge that follows a mem_clk edge
+  double sdram_edge_ps(double mem_edge_ps) const { return mem_edge_ps + (pll_lag_ns + clock_out_ns) * 1e3; }
 };
 
 // Read data as seen at the FPGA pins: valid from 'from' to 'until'
@@ -53,8 +62,9 @@ class SdramModel {
   SdramModel() : mem(4u * 4096u * 512u, 0) {}
 
   // ---- called at every rising edge of the SDRAM clock ----
-  // Pins as the SDRAM sees them at this edge. fpga_drives: DQ driven by the
-  // FPGA. Returns nothing; read data is scheduled into 'beats'.
+  // now_ps is the time of that edge at the SDRAM (sdram_edge_ps). Pins as
+  // the SDRAM sees them at this edge. fpga_drives: DQ driven by the FPGA.
+  // Read data is scheduled into 'beats'.
   void edge(double now_ps, double period_ps, bool cke, bool cs_n, bool ras_n, bool cas_n, bool we_n,
             uint32_t ba, uint32_t a, uint32_t dqm, uint32_t dq, bool fpga_drives) {
     edge_count++;

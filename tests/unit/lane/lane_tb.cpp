@@ -14,6 +14,11 @@ using tb::fmt;
 static const uint32_t LANE_ID = 5;
 static const uint32_t RING_BYTES = 1u << 24;
 
+// Rate cases may take this much more than the model's cycle count, for the
+// first read and the input buffer refills that the model does not count
+static const double RATE_SLACK = 1.10;
+static const long RATE_START_CYCLES = 200;
+
 // ----------------------------------------------------------------------------
 // Case record
 // ----------------------------------------------------------------------------
@@ -27,6 +32,9 @@ struct Case {
   std::string name;
   uint32_t base = 0, start = 0, limit = 0;
   int objstart = 1, limit_end = 1, limit_steps = 1, squash_after = -1, check_out = 1, eobs = -1;
+  int zlib = 0;
+  bool fast_server = false;
+  long model_cycles = 0, long_codes = 0;
   std::string end;
   std::vector<std::pair<uint32_t, uint32_t>> members;
   bool any_members = false;
@@ -52,6 +60,10 @@ static bool parse_case(const std::string& line, Case& c) {
     else if (k == "squash_after") c.squash_after = std::stoi(v);
     else if (k == "check_out") c.check_out = std::stoi(v);
     else if (k == "eobs") c.eobs = std::stoi(v);
+    else if (k == "zlib") c.zlib = std::stoi(v);
+    else if (k == "server") c.fast_server = v == "fast";
+    else if (k == "model_cycles") c.model_cycles = std::stol(v);
+    else if (k == "long_codes") c.long_codes = std::stol(v);
     else if (k == "end") c.end = v;
     else if (k == "input") c.input = tb::from_hex(v);
     else if (k == "history") c.history = tb::from_hex(v);
@@ -296,7 +308,14 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
 
   b.drain_mode = b.rng.below(3);
   b.stall_from = b.stall_until = 0;
-  if (c.input.size() > 100000 && b.rng.chance(0.5)) {
+  b.ready_prob = 0.6; b.gap_prob = 0.2; b.foreign_prob = 0.05;
+  b.latency_min = 4; b.latency_max = 60;
+  if (c.fast_server) {
+    // Every read answered after a DMA-like latency, every unit drained
+    b.drain_mode = 0;
+    b.ready_prob = 1.0; b.gap_prob = 0.0; b.foreign_prob = 0.0;
+    b.latency_min = 8; b.latency_max = 12;
+  } else if (c.input.size() > 100000 && b.rng.chance(0.5)) {
     b.stall_from = b.cycle + 2000;
     b.stall_until = b.stall_from + 60000;
   }
@@ -329,7 +348,7 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
   dut->assign_valid = 1;
   dut->assign_start = base_bit + c.start;
   dut->assign_obj_start = c.objstart;
-  dut->assign_zlib = 0;
+  dut->assign_zlib = c.zlib;
   dut->squash = 0;
   dut->out_take = 0;
   dut->eval();
@@ -438,6 +457,7 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
 
   if (!err.ok()) return err.first;
   if (c.end == "SQUASH") return "";
+  uint64_t busy_cycles = terminal_seen_at - started;
 
   // Error positions are stream bit positions; the case gives object offsets
   unsigned code, pos;
@@ -477,6 +497,22 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
     if (!t.hit) want_pass.push_back(t.slot);
   if (tok.passes != want_pass) return fmt("%zu pass tokens, expected %zu", tok.passes.size(), want_pass.size());
   if (tgt_nexts != int(want_pass.size())) return fmt("%d tgt_next pulses, expected %zu", tgt_nexts, want_pass.size());
+
+  // Rate against the model's cycle count for the same stream
+  if (c.model_cycles > 0) {
+    double in_rate = double(c.input.size()) / double(busy_cycles);
+    double model_rate = double(c.input.size()) / double(c.model_cycles);
+    long over = long(busy_cycles) - c.model_cycles + c.long_codes;
+    std::printf("RATE lane.%s: %llu cycles, model %ld; %.3f input bytes a cycle, model %.3f; "
+                "%ld codes past the root, %.2f cycles each if they took all the excess\n",
+                c.name.c_str(), (unsigned long long)busy_cycles, c.model_cycles, in_rate, model_rate,
+                c.long_codes, c.long_codes ? 1.0 + double(over) / double(c.long_codes) : 0.0);
+    double allowed = c.model_cycles * RATE_SLACK + RATE_START_CYCLES;
+    if (double(busy_cycles) > allowed)
+      return fmt("%llu cycles, more than %.0f (model %ld x %.2f + %ld): %.3f input bytes a cycle against the model's %.3f",
+                 (unsigned long long)busy_cycles, allowed, c.model_cycles, RATE_SLACK, RATE_START_CYCLES,
+                 in_rate, model_rate);
+  }
   return "";
 }
 

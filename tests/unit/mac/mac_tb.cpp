@@ -209,6 +209,11 @@ int main(int argc, char** argv) {
     for (auto& a : r.actions) {
       if (a[0] == "frame") b.line.frame(tb::from_hex(a[1]));
       else if (a[0] == "idle_ns") b.line.idle(int(std::stod(a[1]) / 8) + 1);
+      else if (a[0] == "pause") {
+        // PAUSE changes once the line has sent everything queued before it
+        b.run_until([&]() { return !b.line.busy(); }, 20000);
+        b.dut->pause_active = std::stoi(a[1]);
+      }
       else if (a[0] == "reg_write") {
         uint32_t addr = std::stoul(a[1], nullptr, 16), value = std::stoul(a[2], nullptr, 16);
         b.access(true, addr, value);

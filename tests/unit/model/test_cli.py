@@ -42,6 +42,22 @@ def test_frames_and_framing(tmp_path):
     assert [(o["id"], o["status_name"]) for o in out["objects"]] == [(0x55, "ST_FRAME_LOSS")]
 
 
+def test_framing_flush_event(tmp_path):
+    path = os.path.join(CASES, "one_byte.gz")
+    done = run("frames", path, "--payload", "8", "--id", "0x56")
+    assert done.returncode == 0, done.stderr
+    frames = done.stdout.split()
+    items = [{"frame": frames[0]}, {"flush": True}, {"frame": frames[1]}]
+    script = tmp_path / "script.json"
+    script.write_text(json.dumps({"items": items}))
+    done = run("framing", str(script))
+    assert done.returncode == 0, done.stderr
+    out = json.loads(done.stdout)
+    assert out["events"] == [{"code": 3, "id": 0x56}]
+    assert [(o["id"], o["status_name"]) for o in out["objects"]] == [(0x56, "ST_FLUSH")]
+    assert out["counters"]["FRAMES_DISCARDED"] == 1
+
+
 def test_lane_command():
     path = os.path.join(CASES, "one_byte.gz")
     done = run("lane", path, "--obj-start")

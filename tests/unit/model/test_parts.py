@@ -197,6 +197,25 @@ def test_framing_rules():
         (9, codes.ST_FLUSH), (10, codes.ST_OK)]
 
 
+def test_flush_event_names_open_object():
+    stream = open_case("text_l6_m8.gz")
+    cut = run_framing([{"flush": True}] + items_for(13, stream)[:3] + [{"flush": True}]
+                      + items_for(14, stream))
+    assert cut.events == [(codes.EVT_FLUSH, codes.NO_OBJECT), (codes.EVT_FLUSH, 13)]
+    assert [(o.id, o.status) for o in cut.objects] == [(13, codes.ST_FLUSH), (14, codes.ST_OK)]
+
+    between = run_framing(items_for(15, stream) + [{"flush": True}])
+    assert between.events == [(codes.EVT_FLUSH, codes.NO_OBJECT)]
+
+    early = run_framing(items_for(16, stream)[:1] + [{"flush": True, "started": False}])
+    assert early.events == [(codes.EVT_FLUSH, codes.NO_OBJECT)]
+    assert [(o.id, o.status) for o in early.objects] == [(16, codes.ST_FLUSH)]
+
+    wide = run_framing(items_for(0xFFFFFFFE, stream)[:2] + [{"flush": True},
+                                                             {"flush": True}])
+    assert wide.events == [(codes.EVT_FLUSH, 0xFFFFFFFE), (codes.EVT_FLUSH, codes.NO_OBJECT)]
+
+
 def test_short_last_frame_padding_discarded():
     stream = open_case("empty.gz")
     result = run_framing(items_for(11, stream))
@@ -267,3 +286,100 @@ def test_corrupt_frame_counts_fcs_error():
     result = run_framing(items)
     assert result.counters["RX_FCS_ERRORS"] == 1
     assert [(o.id, o.status) for o in result.objects] == [(12, codes.ST_FRAME_LOSS)]
+
+
+# ----------------------------------------------------------------------------
+# Lane cycle view
+# ----------------------------------------------------------------------------
+def lane_tokens(stream):
+    return run_lane(stream, tokens=True, stats=True)
+
+
+def test_lane_tokens_carry_every_cycle():
+    stream = open_case("text_l6_m8.gz")
+    lane = lane_tokens(stream)
+    assert lane.tokens[0][0] == "lane_start"
+    assert lane.tokens[-1][1] == len(lane.units)
+    assert abs(sum(token[2] for token in lane.tokens) - sum(step[1] for step in lane.steps)) < 1e-6
+    ends = [token[1] for token in lane.tokens]
+    assert ends == sorted(ends)
+
+
+def test_lane_header_and_table_costs():
+    from cheju_model import lane as lane_module
+    data = zlib.decompress(open_case("text_l6_m8.gz"), 31)[:20000]
+    engine = zlib.compressobj(6, zlib.DEFLATED, -15)
+    body = engine.compress(data) + engine.flush()
+    header = dw.gzip_header(name=b"cycles.bin")
+    lane = lane_tokens(dw.gzip_member(body, data, header))
+    costs = {kind: cycles for kind, _, cycles, _ in lane.tokens if kind != "literal"}
+    assert costs["member_header"] == (lane_module.CYCLE_HEADER_BASE
+                                      + lane_module.CYCLE_HEADER_BYTE * len(header))
+    assert costs["trailer"] == lane_module.CYCLE_TRAILER
+    build = [token for token in lane.tokens if token[0] == "table_build"]
+    assert len(build) == 1
+    detail = build[0][3]
+    expected = (lane_module.TABLE_BASE + lane_module.TABLE_CL_LENGTH * detail["cl_lengths"]
+                + lane_module.TABLE_CL_SYMBOL * detail["cl_symbols"]
+                + lane_module.TABLE_LENGTH * detail["lengths"]
+                + lane_module.TABLE_NONZERO * detail["nonzero"])
+    assert abs(build[0][2] - expected) < 1e-9
+
+
+def test_fixed_tables_built_once_until_a_dynamic_block():
+    writer = dw.BitWriter()
+    text = b"fixed tables are cached between fixed blocks " * 40
+    tokens = dw.greedy_tokens(text)
+    dw.fixed_block(writer, tokens, False)
+    dw.fixed_block(writer, tokens, False)
+    dw.dynamic_block(writer, tokens, False)
+    dw.fixed_block(writer, tokens, True)
+    lane = lane_tokens(dw.gzip_member(writer.getvalue(), text * 4))
+    assert lane.terminal == "done"
+    kinds = [token[0] for token in lane.tokens
+             if token[0] in ("fixed_build", "fixed_cached", "table_build")]
+    assert kinds == ["fixed_build", "fixed_cached", "table_build", "fixed_build"]
+
+
+def test_stored_data_moves_in_words():
+    from cheju_model import lane as lane_module
+    data = bytes(range(256)) * 40
+    engine = zlib.compressobj(0, zlib.DEFLATED, 31)
+    lane = lane_tokens(engine.compress(data) + engine.flush())
+    stored = [token[2] for token in lane.tokens if token[0] == "stored_byte"]
+    assert len(stored) == len(data)
+    assert sum(stored) == len(data) * lane_module.CYCLE_STORED == len(data) / 4
+
+
+def test_lane_cycle_check_catches_a_slow_class():
+    import lane_cycles
+    chosen = [item for item in lane_cycles.streams()
+              if item[0] in ("literals_fixed", "many_blocks", "header_fields")]
+
+    def stamps(extra):
+        runs = {}
+        for name, data in chosen:
+            lane = run_lane(data, tokens=True)
+            clock = 0.0
+            start = 0
+            run = {"stamps": [], "units": list(lane.units), "end": None}
+            for kind, end, cycles, _ in lane.tokens:
+                clock += cycles + extra.get(kind, 0)
+                run["stamps"].extend([int(round(clock))] * (end - start))
+                start = end
+            run["end"] = [int(round(clock)), 0, 0]
+            runs[name] = run
+        return runs
+
+    _, misses = lane_cycles.compare(chosen, stamps({}))
+    assert misses == []
+    _, misses = lane_cycles.compare(chosen, stamps({"literal_long": 1.5, "trailer": 20}))
+    assert "literal_8_9" in misses and "trailer" in misses and "literals_fixed" in misses
+    broken = stamps({})
+    broken["many_blocks"]["units"][100] ^= 1
+    try:
+        lane_cycles.compare(chosen, broken)
+    except lane_cycles.Incomplete:
+        pass
+    else:
+        raise AssertionError("differing units were not reported")

@@ -66,10 +66,6 @@ static std::string run(double board_ns, uint64_t seed, int requests, uint64_t& w
 
   while (sched.now_ps < limit_ps) {
     // Settled outputs before the edge
-    bool cke = dut->sdram_cke, cs = dut->sdram_cs_n, ras = dut->sdram_ras_n, cas = dut->sdram_cas_n,
-         we = dut->sdram_we_n;
-    uint32_t ba = dut->sdram_ba, a = dut->sdram_a, dqm = dut->sdram_dqm, dq = dut->sdram_dq__out;
-    bool drives = dut->sdram_dq__en != 0;
     bool accept = dut->mem_req && dut->mem_ready;
     // Registers start random until the first edge of the reset
     bool settled = cycles > 2;
@@ -80,9 +76,8 @@ static std::string run(double board_ns, uint64_t seed, int requests, uint64_t& w
 
     std::vector<tb::Clock*> falling;
     auto rising = sched.advance(falling);
-    bool rise = !rising.empty(), fall = !falling.empty();
+    bool rise = !rising.empty();
 
-    if (fall) sdram.edge(sched.now_ps, clk.period_ps, cke, cs, ras, cas, we, ba, a, dqm, dq, drives);
     if (rise) {
       // Read data as it stands at the pins at this edge
       uint32_t v = 0, m = 0;
@@ -96,6 +91,12 @@ static std::string run(double board_ns, uint64_t seed, int requests, uint64_t& w
     dut->eval();
     if (!rise) continue;
     cycles++;
+
+    // Pins launched at this edge reach the SDRAM at its clock edge, which
+    // comes before the next mem_clk edge
+    sdram.edge(sdram.t.sdram_edge_ps(sched.now_ps), clk.period_ps, dut->sdram_cke, dut->sdram_cs_n,
+               dut->sdram_ras_n, dut->sdram_cas_n, dut->sdram_we_n, dut->sdram_ba, dut->sdram_a, dut->sdram_dqm,
+               dut->sdram_dq__out, dut->sdram_dq__en != 0);
 
     if (accept && !todo.empty() && settled) {
       Request r = todo.front();
@@ -173,7 +174,8 @@ static std::string run(double board_ns, uint64_t seed, int requests, uint64_t& w
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   tb::Score score;
-  // The controller assumes 3.0 to 6.0 ns of board and cell delay
+  // Board delay: both traces and the input buffer, beside the clock pin's
+  // own output cell in the model's timing
   for (double board : {4.5, 3.0, 6.0}) {
     uint64_t words = 0;
     std::string why = run(board, 40 + uint64_t(board * 10), 3000, words);

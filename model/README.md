@@ -32,7 +32,7 @@ The entry points below are exported by the package.
 | `run_card(objects, seg_min=8192, dictionaries=None)` | `CardResult`: `objects` (one `ObjectResult` each), `trace` (lines), `scan` |
 | `decode(data, zlib=False, obj_id=0, status=ST_OK)` | `(ObjectResult, trace lines)` for one object |
 | `ObjectIn(obj_id, data, zlib=False, status=ST_OK)` | one object as framing closed it |
-| `run_lane(data, start, obj_start, zlib, targets, base)` | `LaneResult`: `units`, `terminal`, `error`, `hit_slot` |
+| `run_lane(data, start, obj_start, zlib, targets, base, tokens=False)` | `LaneResult`: `units`, `terminal`, `error`, `hit_slot`, and with `tokens` one `(class, units so far, cycles, detail)` entry per token |
 | `scan(list_of_object_bytes, seg_min)` | `ScanResult`: per object `candidates`, `validated`, `segments`, `gaps` |
 | `prefilter_positions(data)`, `validate(data, position)` | prefilter passes, and `(accepted, symbols)` of one candidate |
 | `object_packets(result)`, `packet_words(packet)` | host packets of one object, and their 32-bit words |
@@ -78,7 +78,8 @@ numbers and lanes continue across them.
 The framing script is JSON with `mac`, `object_timeout` and `items`. Each item
 is one of `{"frame": HEX}` (add `"lost": true` for a frame that never
 arrives), `{"idle": CYCLES}` (add `"paused": true` while the card's PAUSE is in
-force), `{"link_down": true}`, `{"link_up": true}` and `{"flush": true}`.
+force), `{"link_down": true}`, `{"link_up": true}` and `{"flush": true}`
+(add `"started": false` when the open object's OBJECT_START was not yet sent).
 
 ## 4. Scanner
 
@@ -93,10 +94,12 @@ input at 118 MB/s.
 | Rule | Value |
 |---|---|
 | Scan rate | 2 bytes (16 bit positions) a cycle, so an object takes ceil(bytes / 2) cycles |
-| Queue | 16 candidates; a prefilter pass that finds it full is a scan gap |
-| Dispatch | candidate k goes to validator k mod 2, in queue order, at the earliest one cycle after it was queued |
-| Validator time | one cycle, plus one cycle per code-length symbol decoded until it accepts or rejects |
-| Early reject | as soon as the literal/length or distance Kraft sum exceeds one |
+| Prefilter passes | code-length Kraft sum compared modulo 256, so a superset of the exact passes |
+| Queue | 32 entries, 30 open to passes until they retire, one retire every other cycle; a pass that finds 30 taken is a scan gap |
+| Setup | in queue order: parse, 15 cycles plus 2 per four code length lengths, rejects a code-length code that is not complete; then code assignment, 20 cycles |
+| Decoder | two threads, the first free one takes the tables; 2 cycles per code-length symbol plus 12 per candidate |
+| Early reject | as soon as a Kraft sum exceeds one or the literal/length code can no longer be completed |
+| Overrun | a thread that would start more than 4 KB less 32 bytes behind the input gives its pass up as a gap |
 
 ## 5. Lane rules
 
@@ -164,8 +167,15 @@ A zlib object follows the gzip rules for what comes after a trailer: another
 zlib header, or the object's end. A DICT token loads the dictionary whose
 Adler-32 equals DICTID, and the object ends with ST_NO_DICT when none was
 given. Framing ends an object that opens with a FIRST frame at a nonzero
-offset at once with ST_FRAME_LOSS, and LINK_UP and FLUSH events carry the id
+offset at once with ST_FRAME_LOSS, and LINK_UP events carry the id
 0xFFFFFFFF.
+
+EVT_FLUSH names the object whose OBJECT_START the bridge has sent without an
+OBJECT_END, as the bridge does, and 0xFFFFFFFF when there is none. The model
+takes every object that framing closed before the flush to have left the
+card, so the named object is the one that framing has open. A flush that
+comes before the card has sent that object's OBJECT_START is written
+`{"flush": true, "started": false}`, and its event then carries 0xFFFFFFFF.
 
 The model and zlib agree on every committed case. They differ in the ways
 below, which the reference wrapper and the checks allow for.
@@ -184,10 +194,7 @@ The cost assumptions are listed below.
 
 | Item | Assumption |
 |---|---|
-| Lane symbol | one cycle a literal or end-of-block code, two a match, one more for each code longer than the 7-bit root |
-| Lane stored data | four bytes a cycle |
-| Lane headers | one cycle a header or trailer byte, one cycle a control token |
-| Table build | one cycle per code-length code length, one per code-length symbol, 256 for the two root tables, one per code longer than the root |
+| Lane symbols | Section 8 |
 | Commit engine | four literals or one match a cycle, at most 8 bytes a cycle, one cycle a control token |
 | Host bridge | 400 MB/s less one header word in 256 |
 | Scanner and frontier | input at 2 bytes a cycle (or 118 MB/s), and a lane passes a position 600 bits and 60 cycles after it is scanned |
@@ -196,3 +203,54 @@ The cost assumptions are listed below.
 
 SDRAM latency and bandwidth do not slow the lanes, so the rates are upper
 bounds, and the SDRAM column gives the load they would need.
+
+## 8. Lane cycles
+
+The lane's cycle costs are those of the RTL lane, measured by
+`tests/unit/model/lane_cycles.py`. It builds the lane alone with Verilator,
+returns read data four cycles after each request with no gaps, and drains
+the staging every cycle, so that only the decoder's own cycles count. It
+decodes nine streams, each built to exercise one token class (short and long
+Huffman codes, fixed and dynamic blocks, stored data, many small blocks,
+many members, header fields), checks that the RTL writes the model's units,
+and then matches the cycle of each output unit to the model's tokens.
+Symbol-loop tokens leave the lane four units at a time, so their costs are
+fitted by least squares over runs of 48 tokens. Other tokens are timed
+alone, and a token that writes no unit (a block header) is charged its
+entry's cycles less the cost of the token that follows it.
+
+```
+python3 tests/unit/model/lane_cycles.py [--rtl rtl/lane] [--out build/model/lane_cycles]
+```
+
+It prints the RTL and model cycles of each class, the least-squares fit of
+the table builds, and each stream's total against the model. It exits with 1
+when a class, the table builds or a stream total differ from the model by more
+than 10%, and with 2 when the bench did not finish or its units differ from
+the model's. The costs below were measured on the reworked lane (lane sources
+of 2026-12-20 at 23:54 UTC), where every stream's total is within 0.2% of the
+model's. The specification (Section 8.4) lists the measured figures.
+
+| Token | Cycles |
+|---|---|
+| Lane start | 15, with read data four cycles after the request |
+| Member header | 1 plus 3 a header byte |
+| Literal | 1 |
+| Match | 2 |
+| Code of 8 or 9 bits (second-level table) | 1 more for a literal, 1.1 for a length, 2 for a distance |
+| Code of 10 to 15 bits (canonical search) | 12 more |
+| End of block | 1.3, or 4.2 with a code over 7 bits |
+| Stored block header | 13 |
+| Stored data | 4 bytes a cycle |
+| Fixed block header | 1,189 to build the fixed tables, 9 when they are kept |
+| Dynamic block header | 563 plus 2.14 a code-length code length, 4.99 a code-length symbol, 3.13 a code length and 0.95 a nonzero code length |
+| Trailer | 38 |
+| OBJECT_DONE | 5 |
+| PASS, HIT, ERROR, DICT | 1, not measured |
+
+The fixed tables are kept from one fixed block to the next until a dynamic
+block overwrites them. The RTL also keeps them from one segment of a lane to
+the next, while the model builds them again in each segment, so it counts
+1,180 cycles too many on a segment that follows a fixed block on its lane.
+The lane start of 15 cycles holds for the bench's read latency, and the rate
+model adds no SDRAM latency to it.

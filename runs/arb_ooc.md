@@ -228,3 +228,159 @@ The per-lane limit select can shrink only if the lane's own object end and
 its placeholder at assignment come from shared registers, which moves the
 limit by a cycle. That was not done, because target and limit updates were
 to stay as fast as they are.
+
+## 6. Area rework and lane links
+
+### 6.1 Cause
+
+The budget of the arbiter after packing is 3,500 TRELLIS_COMB (Architecture,
+Section 12), and run 28 packed into 5,131. The landed code built again with
+the same script on 2026-12-20 at 21:30 UTC packs into 5,160. Synthesizing
+copies with one part removed gave the consumers below.
+
+| Part removed | TRELLIS_COMB saved |
+|---|---|
+| per-lane limit registers, their selects, the object ends and the open-object limit | 1,133 |
+| the eight statistics counters and their read select | 552 |
+| the segment trace | 176 |
+
+A LUT RAM cell of 16 x 4 costs about 7.6 TRELLIS_COMB, so the 82 of them
+were a tenth of the unit, and several held the same table for a second or
+third read port. The lanes also had to reach the arbiter through register
+stages in both directions, which adds latency to every lane handshake and
+to the unit stream that commit reads at up to four units a cycle.
+
+### 6.2 Changes
+
+Each change keeps every function, size and rate: the 1,024-entry queue, the
+16-entry table, assignment, targets and limits, commit at one token a cycle
+and the nine registers of the interface. The table below lists the changes
+in the order they were made, with the packed count after each group. Every
+count comes from `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --pack-only` on
+the working tree of 2026-12-20 between 21:40 and 22:40 UTC.
+
+| Change | TRELLIS_COMB |
+|---|---|
+| landed code | 5,160 |
+| statistics in a ring of registers with one adder, limits from two shared buses, lane links with credits and a receive queue, scanner arrival registers | 4,516 |
+| targets and limits sent as shared buses with a strobe for each lane, the per-lane registers moved into the lane links | 4,247 |
+| table scan that starts at any slot (one read port for each field), trace borrowing the start read port, object start kept from the head search, single frontier compares from registers | 3,935 |
+| object status in LUT RAM, read requests granted one at a time and ORed | 3,766 |
+| live objects as a count and the ended flag as a compare, shared adder for output bytes and the byte count | 3,567 |
+| every segment through the queue | 3,606 with a 9-place unit buffer |
+| unit buffer of 8 places that takes a group into the places its own take frees | 3,396 |
+| decisions of the unit buffer formed for each take value, and timing repairs | 3,465 |
+
+Whole groups of four units moved into an 8-place buffer only when they fit
+before the take would leave a buffer of five waiting, and a run of matches
+would commit four tokens in five cycles. A ninth place cost 78 cells, and
+placing the group after the take costs none. The timing repairs keep the
+take off the long paths: the commit enable, the lane-ready flag, the chosen
+lane's free flag, the flush after an object end and the count thermometer
+of the unit buffer are registers, the scan compare against the searched
+sequence number is formed a cycle early behind a one-cycle warm-up of every
+scan, and the statistics inputs and the queue count select late.
+
+### 6.3 Link stages
+
+The lane link (`rtl/arb/arb_lane_link.sv`) is placed beside each lane as
+`g_lane[l].u_link`. Every bus between a lane and the arbiter leaves a
+register on one side and lands in a register on the other, with no logic
+between, and the scanner's outputs land in registers at the arbiter. The
+following table gives the stage latency of every staged bus, in cycles added
+over a direct connection.
+
+| Bus | From, to | Registers | Added |
+|---|---|---|---|
+| assignment (valid, start, object start, wrapper), squash | arbiter, lane | arbiter, link input, link output | 2 |
+| target (load strobe, valid, position, slot) | arbiter, lane | arbiter, link input, link target | 2 |
+| limit (load strobe, bus select, end flag, two shared buses) | arbiter, lane | arbiter, link input, link limit | 2 |
+| unit enable, unit credit, read grant | arbiter, link | arbiter, link input | 1 |
+| idle, `tgt_next` | lane, arbiter | link, arbiter | 2 |
+| unit groups (four units and a count) | lane, arbiter | link, arbiter, receive queue | 2 |
+| read want, sent, burst and generation | lane, arbiter | link, arbiter | 2 |
+| `ev`, `ev_valid`, statistics pulses | scanner, arbiter | arbiter | 1 |
+| `frontier` | scanner, arbiter | two at the arbiter | 2 |
+| `ev_ready` | arbiter, scanner | arbiter | 0 |
+
+The unit credit loop is five cycles and the link holds 8 credits, so a group
+can arrive every cycle. A read grant is made again once the last request has
+arrived and left, about six cycles. The commit commands to the window are
+not staged, because the window and the arbiter share the middle of the die.
+A link packs into 53 TRELLIS_COMB and 344 flip-flops (`synth_ecp5 -nowidelut`
+and `--pack-only`, same date), 424 for the eight, which belong with the top
+level and crossings rather than with the arbiter.
+
+### 6.4 Result
+
+The committed structure was built with
+`OUT=build/ooc/arb_r1 flow/ooc/arb_ooc.sh` on the working tree of 2026-12-20
+at 22:40 UTC, seeds 1 to 4, at most three at once. The script now also
+fails when the packed TRELLIS_COMB count exceeds the budget. A later copy
+without the six-cycle hold of Section 4.2 of the specification packed into
+3,431 and missed on seeds 1 and 2 (115.21 and 116.81 MHz), so the hold was
+kept, and the netlist of the tree was checked to be the same file as that
+of the run. The utilisation is compared with the landed code below.
+
+| Resource | Landed, built again | Now |
+|---|---|---|
+| LUT4 (yosys) | 3,848 | 2,575 |
+| CCU2C | 343 | 195 |
+| TRELLIS_DPR16X4 | 82 | 65 |
+| TRELLIS_FF | 2,639 | 2,687 |
+| DP16KD | 2 | 2 |
+| TRELLIS_COMB (nextpnr) | 5,160 | 3,465 |
+
+Every seed meets 120 MHz. The first row is run 28 of Section 5.4.
+
+| Seed | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| Run 28 (MHz) | 117.63 | 126.73 | 123.61 | 122.59 |
+| Now (MHz) | 125.69 | 126.50 | 126.25 | 128.97 |
+
+The worst path of seed 1 runs from the receive queue's read pointer through
+the group in LUT RAM and the placement decision into the unit buffer:
+
+```
+Info:   clk-to-q  0.40  0.40 Source rx_rd_TRELLIS_FF_Q_3.Q
+Info: 2.02 ns logic, 5.94 ns routing
+Info: Max frequency for clock 'clk': 125.69 MHz (PASS at 120.00 MHz)
+TRELLIS_COMB: 3465, budget 3500
+```
+
+### 6.5 Checks
+
+The top-level testbench (`bash tb/run_top.sh`) passed after each step, and
+on the final tree at 23:53 UTC with 85 checks passed and the one listed
+miss, segment traces equal to the model's. Lint (`make lint`) is clean.
+
+The arbiter pipeline model was run again with the link stages (Section 9 of
+the specification): 119,256 states in 179 s, and each of its seven rule
+variants fails. The model has one stage each way, because with two it ran
+past five minutes.
+
+Two Verilator testbenches were written for this work and run on
+2026-12-21 between 00:05 and 00:30 UTC. They are not in the repository. The
+first drives the arbiter and eight lane links with one lane that shows an
+endless unit stream, and compares every literal byte and match with the
+stream. Runs of four literals and runs of matches both give 1.000 commands
+a cycle over 4,002 commands, and a mixed stream with `cmd_ready` low a
+quarter of the time gives 3,614 correct commands. With the group taken only
+when it fits before the take, the match run falls to 0.800 and the check
+fails, and a wrong group slot fails the data check. The second reads the
+statistics registers 3,000 times at random cycles under random events, with
+a reset in the middle, and checks each value against reference counters
+sampled at the request and at the answer. It passes, and fails when a
+pre-counter drops the event of its flush cycle.
+
+### 6.6 Not checked
+
+Hold is not reported. Seeds 5 to 8 were not run on the final netlist. The
+arbiter has not been placed with the lanes, links and window on the full
+device, so the floorplan's placement of `g_lane[l].u_link` in the lane
+rectangles and the routed length of the link wires are unchecked. The long
+rate runs (`tb/run_top.sh --long`), coverage and the gate-level runs were
+not made with the new arbiter. The unit tests under `tests/unit` have no
+arbiter or link test, and the two testbenches above are not yet part of
+them. The model checks one link stage each way and leaves out the unit
+stream through the link and the receive queue.

@@ -9,7 +9,7 @@ The lane (`rtl/lane/inflate_lane.sv`) is timed alone on the LFE5U-85F, speed gra
 - `lane_stage.sv` packs tokens into the 28,672-unit staging memory and presents the four-unit output window.
 - `inflate_lane.sv` holds the assignment state and the statistics outputs.
 
-The symbol loop keeps a 72-bit window register aligned to the next bit. Each cycle it reads the 7-bit root entry for the current mode (literal/length or distance) from LUT RAM, shifts the window by the code length plus the extra bits, and sets the mode for the next cycle. Codes longer than 7 bits stop the loop and are decoded canonically in about eight cycles. The symbol itself is read from block RAM one cycle after the loop, and the extra-bit values and base additions follow in a three-stage pipeline. Stall, staging room, bit supply and the distance to the decode limit are folded into one register (`go`) a cycle ahead.
+The symbol loop keeps a window register aligned to the next bit, 72 bits wide up to run 29 and 64 bits from Section 8 on. Each cycle it reads the 7-bit root entry for the current mode (literal/length or distance) from LUT RAM, shifts the window by the code length plus the extra bits, and sets the mode for the next cycle. Up to run 29, codes longer than 7 bits stop the loop and are decoded canonically in about eight cycles. Section 8 describes the faster path for 8-bit and 9-bit codes. The symbol itself is read from block RAM one cycle after the loop, and the extra-bit values and base additions follow in a three-stage pipeline. Stall, staging room, bit supply and the distance to the decode limit are folded into one register (`go`) a cycle ahead.
 
 ## 2. Flow
 
@@ -20,7 +20,7 @@ yosys -q -l build/lane/ooc/synth.log flow/ooc/lane_synth.ys
 flow/ooc/lane_pnr.sh 1 2 3
 ```
 
-The synthesis step runs `synth_ecp5 -nowidelut`. The place and route step runs `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120` once per seed, three seeds side by side. Where a run differs from this, the table says so.
+The synthesis step runs `synth_ecp5 -nowidelut`. The place and route step runs `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120` once per seed, three seeds side by side. Where a run differs from this, the table says so. The runs of Section 8 also place the lane inside its floorplan rectangle (Section 8.2).
 
 ## 3. Results
 

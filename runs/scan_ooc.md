@@ -2,47 +2,44 @@
 
 ## 1. Design
 
-The scanner (`rtl/scan/block_scanner.sv`) tests every bit position of each object's stream for a dynamic block header and reports the positions that pass, with the object start and end events, in stream order. It is built from three parts.
+The scanner (`rtl/scan/block_scanner.sv`) tests every bit position of each object's stream for a dynamic block header and reports the positions that pass, with the object start and end events, in stream order. Since run 17 it is built from the parts below. Runs 1 to 16 (Sections 3 to 6) used an earlier structure, with the HCLEN choice made on the running sums and two validators that each read a header and then decoded it, one code-length symbol a clock.
 
 | File | Contents |
 |---|---|
-| `scan_prefilter.sv` | bit window, running Kraft sums, header tests for 16 positions a clock |
-| `scan_validator.sv` | one code-length decoder, instantiated twice |
-| `block_scanner.sv` | input handling, stream buffer, pass FIFO, candidate queue, object table, events, frontier |
+| `scan_prefilter.sv` | bit window, running Kraft sums modulo 256, header tests for 16 positions a clock |
+| `scan_setup.sv` | header read, code length lengths, exact code-length Kraft test, canonical codes |
+| `scan_decoder.sv` | one code-length decoder shared by two threads, verdicts |
+| `block_scanner.sv` | input handling, 4 KB stream buffer, pass FIFO, candidate queue, object table, events, frontier |
 
 ### 1.1 Prefilter
 
-A data entry of four bytes is taken as two 16-bit chunks, one a clock, so the input is never held below 2 bytes a clock. The last entry of an object can hold fewer bytes. A header at position p needs 17 + 3 x 19 = 74 bits, so the test of a chunk needs the five chunks after it. The window holds ten chunks, which covers those, the two-bit lookahead of the running sums and the two pipeline stages that form them, so a chunk is tested nine chunks after it arrives.
+A data entry of four bytes is taken as two 16-bit chunks, one a clock, and bytes past an object's end read as zero. The 3-bit field at each position q weighs 2^(7-L), or 0 for L = 0, and S(q) = weight(q) + S(q-3) is kept modulo 256. Each chunk's sums come from a two-stage tree inside the chunk and one adder per position for the sums carried from the chunk before. A header at p with n = HCLEN + 4 lengths passes when S(p+14+3n) equals S(p+14) with bit 7 inverted. All 16 values of HCLEN are compared for each of the 16 positions (256 comparisons of 8 bits), and the one that HCLEN names is selected. Selecting a 9-bit sum first, as runs 1 to 16 did, takes more cells. Sums of 384, 640, 896 and 1,152 also pass, which adds 6 to 17 percent to the passes on the model's corpora, and the setup unit rejects them. A chunk is tested eleven chunks after it arrives, so an object is drained with eleven empty chunks.
 
-The 3-bit field at each position q has the Kraft weight 2^(7-L), or 0 for L = 0, and the running sum S(q) = weight(q) + S(q-3) is formed along the stream. The code-length Kraft sum of a header at p with n = HCLEN + 4 lengths is S(p+14+3n) - S(p+14). The sums are kept modulo 512. The largest possible sum is 19 x 64 = 1,216, so sums of 640 and 1,152 also pass, and the validator rejects them when it forms the exact sum in its setup. The prefilter pass count (`stat_prefilter_pass`) includes them. Selecting S(p+14+3n) by HCLEN is a 16-way choice for each of the 16 positions and is written as explicit 2:1 trees.
+### 1.2 Setup unit and decoder threads
 
-At an object end the window is drained with ten empty chunks, so an object costs about fifteen clocks beyond its data (start entry, end entry, drain and the last tests). A position is accepted only when its last header bit lies before the object's end.
+The setup unit takes queued passes in order and works in two stages. The first reads HCLEN, HLIT, HDIST and the code length lengths, four a step in two clocks, counts the lengths, forms the canonical bases with one adder (seven clocks) and rejects a code-length code whose Kraft sum is not exactly one. The second assigns the canonical codes, one symbol a clock, and hands the tables to a free decoder thread. A rejection waits for the candidate ahead of it to reach a thread, so results stay in candidate order.
 
-### 1.2 Candidates and validators
+The decoder loop is split in two stages. The first finds the bits consumed from the registered code bits (six compares against the canonical bounds and three repeat matchers) and aligns the 21 bits at the bit offset. The second selects the next code bits and offset. Two threads take turns in the stages, so each decodes one symbol every two clocks and the loop state has one copy. Each thread has its own tables, word registers and read requests. The verdict stages (symbol match, repeat count, list position, Kraft weights, running sums, early rejection) take one symbol a clock from alternating threads and keep one copy of each running value per thread. A thread's epoch changes at each start, so symbols of its previous candidate still in the verdict stages are dropped. A header that crosses the object end is rejected at its first symbol.
 
-Chunks with passing positions enter an 8-entry pass FIFO. A serializer takes one position a clock into a candidate register and then into the 32-entry queue, in which 30 entries are open to candidates and two are kept for the object start and end markers. Runs 1 to 9 had a 16-entry queue with 14 entries open to candidates. A candidate less than `seg_min` bytes after its object's start can never become a segment, because the object start is one, so it is dropped before the queue and not validated. The validated count (`stat_validated`) therefore leaves such candidates out. A candidate that finds the queue full is dropped and counted as a scan gap.
+### 1.3 Queue, events and frontier
 
-Each validator reads its header from its own copy of the stream buffer (one block RAM of 512 x 32, 2 KB, so the two copies use 2 EBR). It reads HLIT, HDIST and HCLEN in one clock and four code-length lengths a clock, forms the canonical bases in two clocks and assigns codes to four symbols a clock. It then decodes one code-length symbol a clock. The loop computes only the bits consumed. The code length follows from six compares against the canonical bounds, and three matchers find the repeat codes, which add extra bits. The 7 code bits at each of the 14 offsets that the loop can move to are selected from the reader halves one clock ahead, so the loop ends in a one-hot selection of those values. Symbol, repeat count, position in the list, Kraft weight and the running sums follow in five pipeline stages. A candidate is rejected as soon as either running Kraft sum exceeds one, or as soon as the literal/length code can no longer be completed (Section 6.2). A validator whose next word is more than 500 words behind the input gives the candidate up as a scan gap, before the buffer can overwrite it.
+Prefilter results enter an 8-entry pass FIFO, and a serializer takes one position a clock into the 32-entry candidate queue, of which 30 entries are open to candidates. A pass that finds no room is a scan gap. Runs 1 to 16 also dropped candidates less than seg_min bytes after the object start before the queue. The rebuilt scanner validates every pass and applies the segment rule when the head retires, at most one retire every other clock, with the verdict and the segment test looked up a clock ahead. Queue room is judged from the count of the clock before.
 
-A validator takes about 15 clocks of setup, one clock for each code-length symbol and five clocks to the verdict. Each validator keeps its verdicts in a FIFO of its own, and a bit per queue entry records which validator took it, so results leave in candidate order, at most one every other clock. The segment rule is applied at that point, and every object start is a segment.
-
-### 1.3 Frontier
-
-Everything pending is held in stream order: the event register, the queue, the candidate register, the serializer, the pass FIFO and the prefilter window. The frontier is the position of the oldest item in the first of these that is not empty, registered, and capped at the object's end while the object drains. It never decreases.
+The frontier is the event register, the queue head, the position held while passes are on their way to the queue (they come from chunks after it), or the oldest chunk not yet through the prefilter, capped at the object's end while it drains.
 
 ## 2. Flow
 
-Every run used one command from the repository root on 2026-12-20, with yosys 0.69 and nextpnr-ecp5 0.11.1, three seeds side by side.
+Every run used one command from the repository root on 2026-12-20, with yosys 0.69 and nextpnr-ecp5 0.11.1.
 
 ```
-OUT=build/<run directory> flow/ooc/scan_ooc.sh
+OUT=build/<run directory> SEEDS="<seeds>" flow/ooc/scan_ooc.sh
 ```
 
-For runs 1 to 8 the script ran `synth_ecp5 -abc9` and then `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120` for seeds 1, 2 and 3. From run 9 on it runs `synth_ecp5 -nowidelut` before the same nextpnr command. Where a run differs, the table says so.
+For runs 1 to 8 the script ran `synth_ecp5 -abc9` and then `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120` for seeds 1, 2 and 3. From run 9 on it runs `synth_ecp5 -nowidelut` before the same nextpnr command. From run 17 the default is seeds 1 to 4, and `REGION=scanner` keeps every cell inside the scanner's rectangle of the floorplan table (`FLOORPLAN_CSV`, default `flow/floorplan.csv`). Where a run differs, the table says so.
 
 ## 3. Results
 
-The table lists every run in order. Resources are yosys cell counts, and Fmax is the nextpnr figure for seeds 1, 2 and 3. Every run uses 2 EBR and 30 LUT RAM cells (queue and pass FIFO).
+Sections 3 to 6 cover runs 1 to 16 of the earlier structure. The table lists every run in order. Resources are yosys cell counts, and Fmax is the nextpnr figure for seeds 1, 2 and 3. Every run uses 2 EBR and 30 LUT RAM cells (queue and pass FIFO).
 
 | Run | Change before the run | LUT4 | CCU2C | FF | Fmax (MHz) |
 |---|---|---|---|---|---|
@@ -195,3 +192,102 @@ Two smaller area changes were tried and not kept. An equality test in the prefil
 The scanner uses 10,277 `TRELLIS_COMB` against the target of about 4,000 and the requirements' estimate of 2,400 LUTs. The HCLEN choice of the prefilter is 1,883 LUT4 on its own. It selects one of 16 running sums of 9 bits for each of 16 positions a clock, which is 2,160 two-input selections. The equality test did not reduce it, and one choice shared by two adjacent positions (which cannot both have BTYPE 2) would need 31 selections for each bit instead of 30, because their 16 sums are disjoint. Each validator is about 2,500 `TRELLIS_COMB`, spread over the bit reader, the loop's precomputed offsets and code bits, the code assignment and the verdict stages. Reaching the target needs a different structure, for example a header capture at the prefilter feeding one setup unit shared by the validators, and a prefilter with fewer sum bits checked exactly further on.
 
 The 120 MHz target is not met. The current version reaches 88.2 to 90.5 MHz with `-nowidelut`, against 80.3 to 89.2 MHz for the run 8 sources in the same flow. With wide LUTs the run 11 sources reach 93.0 to 97.0 MHz (run 12), against 92.5 to 98.5 MHz for run 8. At 2 bytes a clock, above line rate, stored text still gives scan gaps (34 and 63 in the table above). Hold time is not reported, and the model's cycle view (a 16-entry queue and no early rejection) no longer predicts the scanner's gaps.
+
+## 7. Runs 17 to 35: Rebuild
+
+### 7.1 Cause
+
+The budget of 6,000 `TRELLIS_COMB` and the out-of-context target of 120 MHz could not be reached by trimming runs 1 to 16. The prefilter's HCLEN choice took 1,883 LUT4, each validator about 2,500 cells, and the validator's single-clock decode loop stayed at 88 to 94 MHz whatever its structure. A bare loop of the same kind, placed alone, reached 103.7 and 106.3 MHz (seeds 1 and 2, 376 LUT4), so no single-clock loop closes 120 MHz.
+
+The model then measured the load again (`scan()` of the model on the rate-table corpora at 118 MB/s, working tree of 2026-12-20, 22:40 UTC). Early rejection leaves 22 to 38 code-length symbols per candidate, and the heaviest load is 37 M symbols/s on stored_heavy, against the 113 M/s that the old budget assumed. Half the old decode rate therefore holds the margin on those corpora.
+
+### 7.2 Fix
+
+| Change | Runs | Effect |
+|---|---|---|
+| Every HCLEN compared, then one result selected; 8-bit sums modulo 256; end test moved to the setup unit and the decoder | 17 on | prefilter 2,217 cells against about 2,670 |
+| One setup unit in two stages (parse with an exact code-length Kraft test, then code assignment one symbol a clock), 4 KB stream buffer in both EBR | 17 on | no setup logic in the decoders, setup overlapped with decoding |
+| Decode loop in two stages, two threads taking turns, one copy of the loop state | 18 on | 1,841 cells for two threads against 2 x 1,110 for two decoders |
+| Queue of 32 entries, object ids, statuses and ends in LUT RAM, frontier held while passes are on their way | 18 to 20 | control from 2,154 to about 1,500 cells |
+| Code assignment reads the next length a cycle ahead, tables fill as shift registers | 19 | the assignment (10.7 ns in run 18) leaves the critical path |
+| Word tests, queue room and thread start registered; retire limit formed for every head before it retires | 20 to 24 | no pointer compare or 32-bit adder in front of a retire or a start |
+| Skip of candidates within seg_min of a segment removed | 23 | 65 cells fewer, the segment rule stays at retire |
+| Offsets after every possible step formed in the first loop stage, loop tables selected a cycle ahead | 25, 26 | first loop stage from 9 to 7 LUT levels |
+| Serializer takes a new chunk only when empty, sums added and judged in separate stages | 26 | no priority encoder or 18-bit adder in front of a wide enable |
+| 3 x HCLEN formed with a shift instead of a multiply, which yosys had mapped to a MULT18X18D | 28 | no multiplier |
+| Words shifted in the first loop stage, a stage after the offset passed them; kind of the queue head registered; each code length steps its own next code | 30, 32, 34 | no wide multiplexer behind the step, no LUT RAM read in front of a retire, no choice in front of the code update |
+
+### 7.3 Results
+
+Each run lists the packed `TRELLIS_COMB` count and Fmax for each seed. Every run used 2 EBR. Runs 17 to 25 were placed on two or three seeds, and runs 26, 28, 30, 32 and 34 on all four. Run 34 holds the sources of the working tree.
+
+| Run | Sources | TRELLIS_COMB | Fmax (MHz), seeds 1 / 2 / 3 / 4 |
+|---|---|---|---|
+| 16 | landed sources | 10,277 | 88.3 / 90.5 / 88.2 / 91.1 |
+| 17 | new prefilter, shared setup, two decoders, 64-entry queue | 8,328 | 68.4 / 72.5 / - / - |
+| 18 | lean setup, 32-entry queue, two-thread decoder | 6,994 | 93.4 / 97.7 / - / - |
+| 19 | assignment read-ahead | 6,667 | 113.3 / 108.1 / 110.8 / - |
+| 20 | LUT RAM tables, registered tests | 6,498 | 100.6 / 99.8 / 104.2 / - |
+| 21 | segment test a cycle ahead | 6,482 | 107.4 / 108.7 / 109.1 / - |
+| 22 | head limit, registered skip test | 6,484 | 116.6 / 120.0 / 114.8 / - |
+| 23 | skip removed | 6,419 | 108.5 / 103.4 / 110.8 / - |
+| 24 | epoch-only start guard, registered room | 6,345 | 118.8 / 116.5 / 113.7 / - |
+| 25 | registered setup start, step offsets | 6,529 | 120.3 / 119.4 / 123.1 / - |
+| 26 | loop tables a cycle ahead, one chunk at a time, split verdict | 6,599 | 131.2 / 123.4 / 131.4 / 131.9 |
+| 27 | as run 26, placed in the floorplan's scanner rectangle (x 2-22, y 2-54) | 6,599 | 122.3 / 113.2 / - / - |
+| 28 | no multiplier | 6,567 | 130.6 / 138.7 / 137.7 / 133.9 |
+| 29 | as run 28, in the scanner rectangle | 6,567 | 123.9 / 125.2 / 122.9 / 119.0 |
+| 30 | words move on in the first loop stage, after the offset passed them | 6,593 | 130.4 / 122.4 / 135.1 / 133.6 |
+| 31 | as run 30, in the scanner rectangle | 6,593 | 117.0 / 123.7 / 136.8 / 128.2 |
+| 32 | kind of the queue head looked up a cycle ahead | 6,651 | 131.3 / 131.6 / 125.0 / 131.8 |
+| 33 | as run 32, in the scanner rectangle | 6,651 | 126.2 / 104.2 / - / - |
+| 34 | each code length steps its own next code | 6,600 | 134.3 / 135.4 / 136.0 / 145.5 |
+| 35 | as run 34, in the scanner rectangle | 6,600 | 137.0 / 128.0 / 139.9 / 137.1 |
+
+Runs 17 to 27 still held the MULT18X18D of the header length, so their figures are superseded by runs 28 on. In the rectangle, run 29 missed on seed 4 in the decode loop's word shift (0.08 ns), which run 30 moved into the first loop stage, run 31 missed on seed 1 in the retire decision behind the queue head's kind, which run 32 looks up a cycle ahead, and run 33 missed on seed 2 in the code assignment, where the choice of the current code also fed the update of every next code. In run 34 each length steps its own next code, and the choice feeds only the table.
+
+In run 34 seeds 1 and 3 end in the list position of the decoder's verdict stages (the per-thread count of literal lengths left), and seed 2 in the data of a queue write. Seed 1 shows the first.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_decoder.lit_left_TRELLIS_FF_Q_15.Q
+Info:                          Sink u_decoder.lit_left_TRELLIS_FF_Q_11.DI
+Info: 2.56 ns logic, 4.89 ns routing
+```
+
+In the rectangle (run 35) seed 2 ends in the decode loop's first stage, from the loop state to the aligned window, with routing three quarters of the path.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_decoder.s_state_TRELLIS_FF_Q_28.Q
+Info:                          Sink u_decoder.p_view_TRELLIS_FF_Q_18.DI
+Info: 1.84 ns logic, 5.98 ns routing
+```
+
+The area of each part was measured by synthesizing it alone with `synth_ecp5 -nowidelut` (run 28 sources). A LUT RAM cell of 16 x 4 bits packs into six `TRELLIS_COMB` cells, so the 64 of the control part cost about 380.
+
+| Part | LUT4 | CCU2C | LUT RAM |
+|---|---|---|---|
+| prefilter | 1,819 | 132 | 0 |
+| setup unit | 607 | 96 | 0 |
+| decoder, two threads | 1,512 | 177 | 0 |
+| input, queue, objects, events and frontier | 737 | 146 | 64 |
+
+### 7.4 Margins
+
+The model's scanner cycle view follows the rebuilt structure (32-entry queue, 30 open, two threads at two clocks a symbol plus 12 a candidate, parse 15 clocks plus two per four lengths, assignment 20 clocks, one retire every other clock, 4 KB buffer). Its figures at 118 MB/s on the rate-table corpora (working tree of 2026-12-20, 22:40 UTC) are below, against the landed RTL in the same model (two validators at one symbol a clock and about 20 clocks a candidate).
+
+| Figure | Landed RTL | Rebuilt |
+|---|---|---|
+| Scanner, 2 bytes x 90 MHz against 125 MB/s | 1.44 | 1.44 |
+| Validator cycles, worst corpus (stored_heavy) | 2.54 | 1.90 |
+| Validator symbols, stored_heavy (capacity over 37.4 M/s) | 4.8 | 2.41 |
+| Scan gaps at line rate, stored_heavy | 0 | 104 |
+| Scan gaps at line rate, other corpora | 0 | 0 |
+| Stored hexdump (not in the rate table), validator cycles | 1.98 | 1.18 |
+
+### 7.5 Not met and not checked
+
+The scanner packs into 6,600 `TRELLIS_COMB` cells (run 34), 600 (10 percent) over its budget of 6,000, with 2 EBR and no multiplier. The prefilter alone takes about 2,200, and its 256 comparisons of 8 bits are the floor of this method. The decoder's second thread costs about 300 cells of duplicated step and match logic, and the per-thread running values need selectors. No further cut was found that keeps the two threads, the 16 positions a clock and the 120 MHz.
+
+The validator margin holds on every corpus of the rate table, at 1.90 at least, but it is lower than before (2.54) because a thread decodes one symbol every two clocks. Stored hex-like text, not in the rate table, falls to 1.18, and stored_heavy loses 104 passes at line rate in the model. All of them are false candidates. The model's cycle constants (12 clocks a candidate in a thread, 15 in the parse) were estimated from the RTL's pipeline, not measured in simulation.
+
+Hold time is not reported by nextpnr-ecp5. Runs 27, 29, 31, 33 and 35 placed the scanner alone in its rectangle, without the rest of the design around it. Scan gaps of the rebuilt RTL were not counted on the large corpora in Verilator; the project's scanner testbench (8 of 8 cases, including input at 2 bytes a clock) and the top-level testbench (85 of 86 checks, the other being the listed miss `top.cable_pull.counters`) passed on the run 34 sources, and the model tests passed (143 tests and 65 cases).

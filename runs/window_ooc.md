@@ -21,13 +21,13 @@ Output bytes are packed into OQ_DATA entries of 8 bytes. A partial entry leaves 
 
 ## 2. Flow
 
-Every run used one command from the repository root on 2026-12-20, with yosys 0.69 and nextpnr-ecp5 0.11.1, three seeds side by side.
+Every run used one command from the repository root on 2026-12-20, with yosys 0.69 and nextpnr-ecp5 0.11.1.
 
 ```
 OUT=build/<run directory> flow/ooc/window_ooc.sh
 ```
 
-The script runs `synth_ecp5 -abc9` and then `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120` for seeds 1, 2 and 3. The target is a third above the 90 MHz decode clock.
+The script runs `synth_ecp5 -abc9` and then `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120` for each seed, at most three side by side. The target is a third above the 90 MHz decode clock. Runs 1 to 3 used seeds 1, 2 and 3. Since run 4 the script takes seeds 1 to 4 by default, and it fails when a seed misses the clock or reports no figure, or when the packed TRELLIS_COMB count exceeds the budget of 3,900.
 
 ## 3. Results
 
@@ -55,6 +55,23 @@ Info:      setup  0.00  9.86 Source b_pick_TRELLIS_FF_Q_28.M
 
 Run 2 replaced the remainder with a 64-entry table indexed by the low distance bits and the slot, and reduced the shadow test to a 6-bit compare that applies only below distance 64. The worst seed still started at the source subtraction. Run 3 keeps the source position in a register that advances with each beat. Both values it can take when a new command is loaded are formed before the issue decision, which then only selects between them. The remaining path runs from the length counter through the beat size into the source register, with 3.22 ns of logic and 4.91 ns of routing on seed 2.
 
-## 5. Not Covered
+## 5. Four Seeds and the Area Budget
+
+The window budget after packing is 3,900 TRELLIS_COMB (Architecture, Section 12). Run 4 built the unchanged RTL of run 3 again with the new script on the working tree of 2026-12-20 at 22:40 UTC (`OUT=build/ooc/window_r1 flow/ooc/window_ooc.sh`). It packs into 3,743 TRELLIS_COMB and 18 TRELLIS_RAMW, and every seed meets 120 MHz, as the table below shows.
+
+| Seed | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| Fmax (MHz) | 128.83 | 131.60 | 127.55 | 124.70 |
+
+Yosys reports 3,245 LUT4, 640 PFUMX, 59 L6MUX21, 126 CCU2C, 2,324 FF, 18 LUT RAM and 16 EBR. The worst path (seed 4) runs from the output queue read pointer through the issue decision into the source register:
+
+```
+Info: 2.69 ns logic, 5.32 ns routing
+Info: Max frequency for clock 'clk': 124.70 MHz (PASS at 120.00 MHz)
+```
+
+The commands from the arbiter are not staged, because the window and the arbiter share the middle of the die. The window has not been placed with the arbiter, so that choice rests on the floorplan alone.
+
+## 6. Not Covered
 
 Hold time is not reported by these runs, and the window has not been placed together with the commit arbiter. The unit uses 3,274 LUT4 and 669 PFUMX against the requirements' estimate of 3,600 LUTs for the window and copy crossbar. Dictionary loading (CMD_DICT) is not implemented.

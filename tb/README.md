@@ -46,12 +46,14 @@ The unit testbenches are listed below with what each checks.
 | `reg_cdc` | `tests/unit/cdc/reg_cdc_tb.cpp` | one answer per request with the domain's data, timeouts, a hung domain, resets of each side with a request in the first cycle after, an acknowledge that arrives after a host-side reset |
 | `word_cdc` | `tests/unit/cdc/word_cdc_tb.cpp` | no mixed word, no value going back, convergence after resets of either side |
 | `inflate_lane` | `tests/unit/lane/lane_tb.cpp` | zlib streams (levels 1, 6 and 9, both window sizes, fixed-only, stored, flush points, multi-member, header fields), speculative starts with hit and pass targets, a limit that moves up with unwritten bytes past it, truncation, squash with stale read data, every case in `tests/cases/`, and the unit stream against the model's |
+| `inflate_lane`, rate and zlib (`lane_rate`) | `tests/unit/lane/lane_tb.cpp` with `make_rate_cases.py` | cycles from assignment to the terminal token against a read server without stalls, on dynamic, Huffman-only, fixed-Huffman, stored and fixed-only streams, within 1.10 times the model's cycle count plus 200 cycles; the zlib wrapper and its Adler-32 in `CTL_MEMBER_END` |
+| `commit_arbiter` | `tests/unit/arb/tb_arb.sv` through `arb_under_test.sv` | commit commands, segment trace and fates against a synthetic stream, assignment of segment n to lane n mod 8, squash and limit rules, targets that a lane moves over, read requests forwarded unchanged and in order with the head lane first, ring release, segments that arrive after their object has ended, counters and `SEG_MIN`, in seven configurations |
 | `block_scanner` | `tests/unit/scanner/scanner_tb.cpp` | events against the model's scanner and the reference in `tb/models/scan_ref.py`, the frontier, and an input rate of 2 bytes a cycle |
 | `window_copy` | `tests/unit/window/window_tb.cpp` | literals and copies against a byte model, distance 32,768 and 1 to 8, copies of bytes still being written, markers in order, back-pressure, reset |
 | `host_bridge` | `tests/unit/host/host_tb.cpp` | the pin protocol, packets, commands back to back, check mismatches, idle close of data packets, registers, domain errors and timeouts, flush, bridge reset |
-| `mac_rx_unit` | `tests/unit/mac/mac_tb.cpp` | staged objects, events and counters against the model's framing: lost and bad frames, filtered frames, idle timeout, cable pull |
+| `mac_rx_unit` | `tests/unit/mac/mac_tb.cpp` | staged objects, events and counters against the model's framing: lost and bad frames, filtered frames, idle timeout, cable pull, and an object timer held at zero while the card's own PAUSE is in force (`make_pause_cases.py`) |
 | `staging_dma` | `tests/unit/dma/dma_tb.cpp` | scanner copy with stream positions, ring contents, lane read bursts, ring level and PAUSE |
-| `sdram_ctrl` | `tests/unit/sdram/sdram_tb.cpp` | random reads and writes against the SDRAM model at board delays of 3.0, 4.5 and 6.0 ns |
+| `sdram_ctrl` | `tests/unit/sdram/sdram_tb.cpp` | random reads and writes against the SDRAM model at 3.0, 4.5 and 6.0 ns of traces and input buffer, with the SDRAM clock edge 3.625 ns after the `mem_clk` edge (PLL B's 2.625 ns and an assumed 1.0 ns clock output cell) |
 | `commit_arbiter` | `tests/unit/arb/arb_tb.cpp` | random timing against lane stand-ins, built at 16 table entries (`arb`) and with the package cut to 4 (`arb4`): segment trace and committed bytes against the sequential decode, no lane moving over a live segment start it was not given, no stall |
 
 ## 4. Top-level testbench
@@ -213,12 +215,25 @@ earlier 46 KB object), so that fix is not shown by any test.
 
 ## 5. Netlist runs
 
-The gate-level smoke test writes the synth_ecp5 JSON out as Verilog and
-builds it with `cells_sim.v` from `$(yosys-config --datdir)/ecp5/`, plus
-`tb/models/ecp5_bram_sim.v` (a DP16KD model, since yosys ships it as a
-black box), `ecp5_ddr_sim.v` and `ecp5_pll_sim.v`. The segment trace is
-not checked there. The four-state run elaborates the RTL with yosys
-(`proc`, no techmap), so registers without a reset start unknown in Icarus.
+The gate-level smoke test writes the synth_ecp5 JSON out as Verilog, reads
+it back into yosys with the ECP5 cell models from
+`$(yosys-config --datdir)/ecp5/` (`common_sim.vh`, `ccu2c_sim.vh`), and
+flattens the LUT, flip-flop, carry and LUT RAM cells into generic logic.
+Each flip-flop keeps the power-up value of its `REGSET`. Block RAM, DDR,
+PLL and pad cells stay as cells and are simulated with `tb/models/`
+(`ecp5_bram_sim.v`, a DP16KD model since yosys ships it as a black box,
+`ecp5_ddr_sim.v`, `ecp5_pll_sim.v`, `ecp5_io_sim.v`). Verilator then builds
+the flat netlist with `top_tb.cpp` and runs one scenario (`gate_smoke`:
+three short objects and register reads). The segment trace is not checked
+there. The script fails if any cell is left unflattened.
+
+The four-state run elaborates the RTL with yosys (`proc`, no techmap) and
+runs it in Icarus. Registers start as configuration leaves them: at their
+initial value, else at their asynchronous set or reset value
+(`tb/gate/power_up.py`), else unknown. The I/O flip-flop models start at
+their own set or reset value. A control output that depends on a register
+with neither a reset nor an initial value therefore stays unknown and
+fails the run.
 
 ## 6. Planted bugs
 
@@ -288,30 +303,34 @@ given. Every failing test stays in the suites.
 
 | Run | Command | Time | Result |
 |---|---|---|---|
-| unit testbenches | `JOBS=1 tb/run_unit.sh` | 19:04, 5 min 9 s | 365 passed, 4 failed |
+| unit testbenches | `JOBS=3 tb/run_unit.sh` | 23:47, 2 min 35 s | 466 passed, 7 listed misses |
 | top-level scenarios | `JOBS=1 tb/run_top.sh` | 19:09, 3 min 9 s | 82 passed, 4 failed |
-| RTL line coverage | `JOBS=2 tb/run_top.sh --coverage` | 19:15 | 92.3 % (2,322 of 2,516 lines) |
-| four-state run | `tb/gate/run_four_state.sh` | 19:15, 3 min 0 s | 12 passed, 1 failed |
+| RTL line coverage | `JOBS=2 tb/run_top.sh --coverage` | 12-21 00:31, 1 min 23 s | 92.3 % (2,319 of 2,513 lines) |
+| four-state run | `tb/gate/run_four_state.sh` | 12-21 00:31, 3 min 10 s | 13 passed, 0 failed |
+| gate-level smoke test | `JOBS=3 tb/gate/run_gate_smoke.sh` | 23:50, 20 min 48 s | 5 passed, 0 failed |
 | lane netlist | lane testbench on a synth_ecp5 netlist of `inflate_lane` | 19:04, 6 min | 116 passed, 0 failed |
 
-The gate-level smoke test was run once on a netlist synthesized at 16:53
-from the tree of that time, with a block RAM model that did not yet have
-the 36-bit mode that 128 of the 162 DP16KD cells use. Registers, the SDRAM
-power-up and the refresh were correct, and no object came out (3 passed,
-2 failed, 10 min 29 s for 1.4 ms). The model was then completed and checked
-on the lane netlist above. The full netlist has not been run with it.
+The rows from 23:00 on were run on the working tree on commit `84980b1`
+with the unit, netlist and coverage changes of that night, on a machine
+shared with other runs. The netlist of the gate-level smoke test was
+synthesized by `make synth` from that tree at 22:48 (87,417 cells). Its
+time was 4 min 21 s to flatten the netlist, 15 min 27 s to build it in
+Verilator and 55 s to run `gate_smoke` (444.7 us simulated, 30,001 output
+bytes in 51 packets, all checked). Verilator had taken about 50 minutes on
+the netlist with its cells kept as modules, `-O2` and unique X values.
+The same flow on a copy of that netlist with the LUT in front of the
+bridge's CRC error flag inverted failed, as it must: the member end of the
+first object carried status 0x1B (12-21 00:11, 19 min 42 s).
 
 The failures are listed below with their first difference.
 
 | Test | First difference |
 |---|---|
-| `reg_cdc.*.late_ack_after_reset` | an acknowledge that arrives after a host-side reset answers the next request (mem133: read 0x004 returned the earlier request's data) |
-| `window.reset_mid_stream` | a command is taken while `rst` is high |
-| `sdram.board_6.0ns` | at 6.0 ns of board and cell delay the read word is captured 0.15 ns before it is valid |
+| `sdram.board_6.0ns` | at 6.0 ns of traces and input buffer, with the SDRAM clock 3.625 ns after `mem_clk` (2.625 ns of PLL B lag and an assumed 1.0 ns clock output cell), read word 0 is valid 30.03 ns after its READ edge and is captured at 30 ns |
+| `lane.rate_*` (six streams) | the lane takes 1.20 to 2.75 times the model's cycle count; `fixed_only` runs at 0.37 input bytes a cycle against the model's 1.03, because codes longer than the 7-bit root take about 10 cycles |
 | `top.cable_pull.counters` | `RX_FRAMES` 6, expected 7: the first frame 15 us after the receive clock returns is lost (it arrives after `EVT_LINK_UP`) |
 | `top.registers_in_reset.events`, `top.reset_mem.events` | no `EVT_LINK_DOWN` after a memory-domain reset, which holds `phy_rst_n` low |
 | `top.reset_rx.events` | no `EVT_LINK_DOWN` after a receive-domain reset |
-| four-state `sdram_cke` | unknown from the end of reset to the end of the run (62 us) |
 
 The long mode was run on every large corpus, one object each, checked byte
 for byte with the trace and the counters, between 19:15 and 19:46 with
