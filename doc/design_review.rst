@@ -320,7 +320,129 @@ that covers it.
 The model results above come from ``formal/run.sh`` on 2026-12-20 at
 17:24 UTC, where both models pass, and from ``formal/variants.sh`` at
 17:27 UTC, where every copy with one rule switched off fails as the
+<<<<<<< ours
 Specification lists in Section 9.3. The testbench tests were run between
 22:00 on 2026-12-20 and 00:20 on 2026-12-21 UTC on the working tree of commit
 ``84980b1`` with the tests added, and each once on a copy with its fix taken
 out (``tb/README.md``, Section 4.2).
+=======
+Specification lists in Section 9.3. No testbench test named above had been
+run when this record was written.
+
+4. Review of the rebuilt scanner
+================================
+
+The rebuilt block-start scanner (modulo-256 prefilter, one setup unit, one
+decoder shared by two threads, 32-entry queue, 4 KB stream buffer, no skip
+near an object start) was read against the requirements, the architecture
+and Specification Sections 4.1 and 8, in its RTL, its model cycle view and
+its out-of-context record. The model's ``scan()`` was run again on the ten
+rate-table corpora of ``make_cases.py --large``, and the scanner testbench
+was run on its own cases and on two added streams, all from the working tree
+of the rebuilt scanner on 2026-12-21 between 00:05 and 00:28 UTC. Severity
+follows Section 1, and low means that only a register or a document differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Object 1 (6,000 bytes) ends with a prefilter pass at bit 47,971
+       whose code length lengths run past its end. The setup unit reads the
+       words past the end as they are, finds a Kraft sum of 253 and rejects
+       it, and ``scaled`` keeps that sum because it is not cleared when a
+       parse starts. The next candidate, the true dynamic header of object 2
+       at bit 1,720 (``SEG_MIN`` 128), is then rejected, so its
+       ``EV_SEGMENT`` is missing and the event trace differs from the model.
+     - high
+     - Open. Clearing ``scaled`` when a parse starts makes the case pass,
+       with the eight existing cases still passing, in a scratch copy. The
+       setup unit should also read bits past the end as zero, as the
+       prefilter does.
+     - scanner testbench, case end_crossing_bad (fails), and
+       end_crossing_good, the same streams without the crossing pass
+       (passes). Neither is in the tree yet.
+   * - V2
+     - The lost-word test takes ``filled_word - next_word`` in 12 bits
+       (16 KB) and treats a top bit as not yet written. Stored data carrying
+       back-to-back dynamic headers of 316 code length symbols each costs
+       644 thread cycles a candidate, so the 30th queued candidate starts
+       about 9,300 cycles after it arrived, 12 KB behind the input at line
+       rate and 19 KB at 2 bytes a cycle. The word then reads as unwritten
+       until the object ends, or wraps and is read stale, with no scan gap.
+     - medium
+     - Open. Keep the distance in enough bits for the longest queue wait,
+       or mark an entry lost when the input passes it by 4,064 bytes.
+     - shown by arithmetic only, no test
+   * - V3
+     - Stored hex-like text needs 70 M code length symbols a second, and the
+       thread cycle margin is 1.18 against the 1.6 of Specification
+       Section 8. stored_heavy keeps a cycle margin of 1.90 but loses 104
+       passes at line rate and 1,587 at 2 bytes a cycle, where the rule of
+       O3 asks for no scan gap in a rate run. The rebuilt budget row quotes
+       only the rate-table corpora.
+     - medium
+     - Open. A faster thread or a lower cost per candidate is needed, or
+       the margin becomes a listed miss with its figure. None of the lost
+       passes would have validated, so no segment is lost on these corpora.
+     - model cycle view (stored_heavy rerun, the stored hex-like figure
+       taken from the scanner's run record), ``SCAN_GAPS`` in the rate runs
+       (not run)
+   * - V4
+     - The cycle view's constants (12 thread cycles a candidate, a parse of
+       15 cycles plus 2 per four lengths, 20 for the assignment) were
+       estimated from the RTL, and it has no pass FIFO, which drops whole
+       chunks when full. Gaps in the RTL and the model can therefore fall on
+       different candidates, and the traces match only while no lost pass
+       would validate.
+     - medium
+     - Accepted until measured. Count thread and setup cycles per candidate
+       in the scanner testbench and set the constants from them.
+     - scanner testbench on stored_heavy at line rate (not run)
+   * - V5
+     - ``PREFILTER_PASSES`` counts the modulo-256 passes in the RTL (6% more
+       on stored_heavy, 16% on csv_l6_m9), while the model and the rate
+       table count exact passes, so the register and the model differ on
+       every corpus.
+     - low
+     - Open. State in the interface table which passes the register counts
+       and make the model report the same.
+     - top-level register checks (not run)
+   * - V6
+     - Without the skip, a pass in the first ``SEG_MIN`` bytes of an object
+       holds a queue entry and the frontier until its verdict, although it
+       can never be a segment. The object-start lane waits for it, small
+       objects of stored text now load the threads, and the rate model's
+       frontier is a fixed 130 cycles that does not see this.
+     - medium
+     - Accepted. The segments are unchanged, and ``VALIDATED`` now counts
+       these candidates as the model does. In the model a pass waited up to
+       3.5 KB of input for the setup unit on stored_heavy at 2 bytes a
+       cycle.
+     - rate run on many small stored-text objects (not run)
+   * - V7
+     - The scanner packs into 6,600 ``TRELLIS_COMB`` cells (run 34),
+       above the 6,000 that R1 set.
+     - medium
+     - Open. The shortfall is recorded in the scanner's run record, and
+       the room has to come from another unit.
+     - scanner out-of-context record
+
+Some checks found no fault. The code length Kraft sum is at most
+19 x 64 = 1,216, so the modulo-256 test passes 128, 384, 640, 896 and 1,152
+and keeps every exact pass. On the ten corpora every exact pass was also a
+modulo-256 pass, and the model's bit-sliced test agreed with a bit-by-bit
+one on about 20,000 positions of each. The RTL forms the sum as
+S(p+14+3n) - S(p+14) of running sums, which is exact modulo 256.
+stored_gzip_inside gives the passes of the stream it carries, with no scan
+gap and at most 0.9 KB of queue lag at line rate. The frontier is the
+pending event, the queue head, its last value while passes are on their way,
+or the oldest chunk not yet tested, and no event fell below an earlier
+frontier in the passing testbench runs above. The mem-side stall at object ends,
+hold time and the full-length Verilator runs were not checked.
+>>>>>>> theirs
