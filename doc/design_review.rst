@@ -320,14 +320,10 @@ that covers it.
 The model results above come from ``formal/run.sh`` on 2026-12-20 at
 17:24 UTC, where both models pass, and from ``formal/variants.sh`` at
 17:27 UTC, where every copy with one rule switched off fails as the
-<<<<<<< ours
 Specification lists in Section 9.3. The testbench tests were run between
 22:00 on 2026-12-20 and 00:20 on 2026-12-21 UTC on the working tree of commit
 ``84980b1`` with the tests added, and each once on a copy with its fix taken
 out (``tb/README.md``, Section 4.2).
-=======
-Specification lists in Section 9.3. No testbench test named above had been
-run when this record was written.
 
 4. Review of the rebuilt scanner
 ================================
@@ -445,4 +441,3 @@ pending event, the queue head, its last value while passes are on their way,
 or the oldest chunk not yet tested, and no event fell below an earlier
 frontier in the passing testbench runs above. The mem-side stall at object ends,
 hold time and the full-length Verilator runs were not checked.
->>>>>>> theirs
