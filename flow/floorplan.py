@@ -117,6 +117,8 @@ def apply(ctx, regions, source):
 
     # Cells by instance path
     assigned = {}
+    rule = {}
+    released = []
     unnamed = []
     hits = Counter()
     for cell_name, cell in ctx.cells:
@@ -141,8 +143,31 @@ def apply(ctx, regions, source):
             for neighbour in carry_neighbours(cell):
                 if neighbour in assigned:
                     assigned[str(cell.name)] = assigned[neighbour]
+                    rule[str(cell.name)] = "carry"
                     changed = True
                     break
+
+    # The packer pairs a flip-flop with the LUT that feeds its DI input in one
+    # slice, also across a unit border (the arbiter's command RAM into the
+    # window's register), so such a flip-flop follows the region of its LUT.
+    for cell_name, cell in ctx.cells:
+        if str(cell.type) != "TRELLIS_FF" or "DI" not in cell.ports:
+            continue
+        net = cell.ports["DI"].net
+        if net is None or net.driver.cell is None or str(net.driver.cell.type) != "TRELLIS_COMB":
+            continue
+        lut = str(net.driver.cell.name)
+        if lut in assigned:
+            if assigned.get(str(cell_name)) != assigned[lut]:
+                rule[str(cell_name)] = "paired"
+            assigned[str(cell_name)] = assigned[lut]
+        elif str(cell_name) in assigned:
+            del assigned[str(cell_name)]
+            released.append(cell)
+
+    for cell in released:
+        cell.setAttr("FLOORPLAN_REGION", "none")
+        cell.setAttr("FLOORPLAN_RULE", "paired")
 
     used = {name: Counter() for name in regions}
     free = Counter()
@@ -156,6 +181,7 @@ def apply(ctx, regions, source):
             continue
         ctx.constrainCellToRegion(cell_name, region_name)
         cell.setAttr("FLOORPLAN_REGION", region_name)
+        cell.setAttr("FLOORPLAN_RULE", rule.get(str(cell_name), "name"))
         used[region_name][kind] += 1
 
     # Counts and fill. The heap placer's legaliser gave up on a lane region

@@ -52,13 +52,20 @@ def main():
         recorded = attributes.get("FLOORPLAN_REGION")
         if region_name is None and recorded is None:
             continue
-        if recorded is not None and recorded != region_name and (region_name or recorded not in regions):
+        # A flip-flop paired in one slice with a LUT of another region, and a
+        # carry cell without a path, follow the region the pre-placement
+        # recorded; "none" marks a flip-flop paired with an unconstrained LUT
+        rule = attributes.get("FLOORPLAN_RULE", "name")
+        if region_name is not None:
+            hits[(region_name, pattern)] += 1
+        if recorded == "none" and rule == "paired":
+            continue
+        if recorded is not None and recorded != region_name and \
+                (recorded not in regions or (region_name is not None and rule not in ("carry", "paired"))):
             conflicts.append(f"{name} was placed for region {recorded}, table gives {region_name}")
             continue
-        if region_name is None:
+        if recorded is not None:
             region_name = recorded
-        else:
-            hits[(region_name, pattern)] += 1
         match = BEL.match(attributes.get("NEXTPNR_BEL", ""))
         if not match:
             unplaced.append(name)
