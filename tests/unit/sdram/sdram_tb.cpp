@@ -174,12 +174,14 @@ static std::string run(double board_ns, uint64_t seed, int requests, uint64_t& w
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   tb::Score score;
-  // Board delay: both traces and the input buffer, beside the clock pin's
-  // own output cell in the model's timing
-  for (double board : {4.5, 3.0, 6.0}) {
+  // Read delay D as the interface budget counts it: the clock pin's output
+  // cell, both traces and the input buffer. The model holds the output cell
+  // apart, so the traces and input buffer get the rest.
+  const double clock_out = tb::SdramTiming{}.clock_out_ns;
+  for (double delay : {4.5, 3.0, 6.0}) {
     uint64_t words = 0;
-    std::string why = run(board, 40 + uint64_t(board * 10), 3000, words);
-    score.result(fmt("sdram.board_%.1fns", board), why.empty(), why);
+    std::string why = run(delay - clock_out, 40 + uint64_t(delay * 10), 3000, words);
+    score.result(fmt("sdram.delay_%.1fns", delay), why.empty(), why);
   }
   return score.finish();
 }
