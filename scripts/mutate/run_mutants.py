@@ -124,7 +124,13 @@ def apply_row(tree, row):
     lines = open(path).read().split("\n")
     number = int(row["line"])
     if number > len(lines) or lines[number - 1].rstrip() != row["original"].rstrip():
-        return "line gone"
+        # A line that moved with edits above it keeps its row when its text
+        # is still there exactly once
+        moved = [i + 1 for i, line in enumerate(lines) if line.rstrip() == row["original"].rstrip()]
+        if len(moved) != 1:
+            return "line gone"
+        number = moved[0]
+        print("  row %s: line %s moved to %d" % (row["id"], row["line"], number))
     lines[number - 1] = row["mutated"]
     open(path, "w").write("\n".join(lines))
     return None
