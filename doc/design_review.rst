@@ -356,13 +356,12 @@ follows Section 1, and low means that only a register or a document differs.
        at bit 1,720 (``SEG_MIN`` 128), is then rejected, so its
        ``EV_SEGMENT`` is missing and the event trace differs from the model.
      - high
-     - Open. Clearing ``scaled`` when a parse starts makes the case pass,
-       with the eight existing cases still passing, in a scratch copy. The
-       setup unit should also read bits past the end as zero, as the
-       prefilter does.
-     - scanner testbench, case end_crossing_bad (fails), and
+     - Fixed. ``scaled`` is cleared when a parse starts, and the setup unit
+       reads bits past the object end as zero, as the prefilter does. A mask
+       is formed from the object end for each word it requests.
+     - scanner testbench, cases end_crossing_bad (failed before the fix
+       with the segment of object 61 at bit 574,008 missing) and
        end_crossing_good, the same streams without the crossing pass
-       (passes). Neither is in the tree yet.
    * - V2
      - The lost-word test takes ``filled_word - next_word`` in 12 bits
        (16 KB) and treats a top bit as not yet written. Stored data carrying
@@ -372,9 +371,18 @@ follows Section 1, and low means that only a register or a document differs.
        rate and 19 KB at 2 bytes a cycle. The word then reads as unwritten
        until the object ends, or wraps and is read stale, with no scan gap.
      - medium
-     - Open. Keep the distance in enough bits for the longest queue wait,
-       or mark an entry lost when the input passes it by 4,064 bytes.
-     - shown by arithmetic only, no test
+     - Fixed by bounding the wait. The entry that waits for the setup unit
+       is compared with the input every cycle, and one more than 4,064 bytes
+       behind starts as a gap. Note that the setup unit's own test already
+       gives up a candidate 4,064 bytes behind at its first word, and that
+       successive starts are at most one thread candidate and one
+       assignment apart (about 700 cycles), so the wait stays below about
+       7 KB and the 9,300 cycles of the finding do not build up. The bound
+       no longer depends on that argument.
+     - scanner testbench, case queue_wait (60 headers of 316 code length
+       symbols in one stored block at 2 bytes a cycle, 93 gaps, the true
+       header after them found). It also passes without the bound, so the
+       wrap itself is covered by the argument only.
    * - V3
      - Stored hex-like text needs 70 M code length symbols a second, and the
        thread cycle margin is 1.18 against the 1.6 of Specification
@@ -386,6 +394,8 @@ follows Section 1, and low means that only a register or a document differs.
      - Open. A faster thread or a lower cost per candidate is needed, or
        the margin becomes a listed miss with its figure. None of the lost
        passes would have validated, so no segment is lost on these corpora.
+       The model run on stored_heavy after the fixes of V1, V2 and V5 gives
+       the same 104 and 1,587 lost passes.
      - model cycle view (stored_heavy rerun, the stored hex-like figure
        taken from the scanner's run record), ``SCAN_GAPS`` in the rate runs
        (not run)
@@ -406,9 +416,13 @@ follows Section 1, and low means that only a register or a document differs.
        table count exact passes, so the register and the model differ on
        every corpus.
      - low
-     - Open. State in the interface table which passes the register counts
-       and make the model report the same.
-     - top-level register checks (not run)
+     - Fixed. The register counts every modulo-256 pass that reaches the
+       serializer, and the model's ``prefilter_passes`` now counts the same
+       passes. The exact count is kept apart for the rate table. A chunk
+       dropped at a full pass FIFO is not counted, and the model has no
+       pass FIFO.
+     - scanner testbench, pass count of every case against the model
+       (fails on every case when the exact count is expected)
    * - V6
      - Without the skip, a pass in the first ``SEG_MIN`` bytes of an object
        holds a queue entry and the frontier until its verdict, although it
@@ -425,9 +439,10 @@ follows Section 1, and low means that only a register or a document differs.
      - The scanner packs into 6,600 ``TRELLIS_COMB`` cells (run 34),
        above the 6,000 that R1 set.
      - medium
-     - Open. The shortfall is recorded in the scanner's run record, and
-       the room has to come from another unit.
-     - scanner out-of-context record
+     - Open. The fixes of V1, V2 and V5 add 78 cells, and the scanner now
+       packs into 6,678 (run 36). The cause and the parts are recorded in
+       the scanner's run record, and the room has to come from another unit.
+     - scanner out-of-context record, run 36
 
 Some checks found no fault. The code length Kraft sum is at most
 19 x 64 = 1,216, so the modulo-256 test passes 128, 384, 640, 896 and 1,152

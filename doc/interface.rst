@@ -311,8 +311,8 @@ Address  Domain  Name               Access  Reset       Reset by  Contents
 0x2004   dec     SEGMENTS           RO      0           pipeline  segments created
 0x2008   dec     HITS               RO      0           pipeline  segments committed by a hit
 0x200C   dec     PASSES             RO      0           pipeline  segments squashed by a pass
-0x2010   dec     SCAN_GAPS          RO      0           pipeline  prefilter passes dropped with both validators busy
-0x2014   dec     PREFILTER_PASSES   RO      0           pipeline  positions accepted by the prefilter
+0x2010   dec     SCAN_GAPS          RO      0           pipeline  candidates given up: queue or pass FIFO full, or over 4,064 bytes behind the input
+0x2014   dec     PREFILTER_PASSES   RO      0           pipeline  passes of the modulo-256 prefilter test, including inexact sums
 0x2018   dec     VALIDATED          RO      0           pipeline  candidates accepted by a validator
 0x201C   dec     OBJECTS_COMMITTED  RO      0           pipeline  objects ended by commit
 0x2020   dec     BYTES_COMMITTED    RO      0           pipeline  bytes written to the output queue

@@ -425,13 +425,15 @@ all bits lie before the object end.
 
 The prefilter tests 16 positions a cycle. It checks BTYPE, HLIT and HDIST,
 and it compares the code-length Kraft sum with 128 modulo 256, from running
-sums along the stream, without the end test. Its passes are counted in
-``PREFILTER_PASSES`` and enter a 32-entry candidate queue in stream order,
-which keeps two entries for object markers.
+sums along the stream, without the end test. Every pass of this test is
+counted in ``PREFILTER_PASSES``, including the passes whose exact sum is
+384, 640, 896 or 1,152, and enters a 32-entry candidate queue in stream
+order, which keeps two entries for object markers.
 
 A setup unit takes queued passes in order. It reads HLIT, HDIST, HCLEN and
-the code length code lengths from the 4 KB stream buffer, rejects a code
-length code whose exact Kraft sum is not 128, and assigns the canonical codes,
+the code length code lengths from the 4 KB stream buffer, with bits past
+the object end read as zero as in the prefilter, rejects a code length code
+whose exact Kraft sum is not 128, and assigns the canonical codes,
 one symbol a cycle. It hands the tables to one of two decoder threads, which
 share one decoder and each decode one code length symbol every two cycles. A
 thread rejects as soon as a running Kraft sum exceeds one, or as soon as the
@@ -443,8 +445,11 @@ order.
 
 A pass that finds 30 queue entries taken is dropped and counted as a scan gap
 (register ``SCAN_GAPS``), and so is a candidate whose setup or thread would
-read a word that the input has overwritten, more than 4,064 bytes behind it. A
-missed candidate costs only parallelism.
+read a word that the input has overwritten, more than 4,064 bytes behind it.
+The candidate waiting for the setup unit is tested on every cycle in the same
+way, so a long wait in the queue also ends as a gap. Passes of a prefilter
+chunk that finds the 8-entry pass FIFO full are dropped together and counted
+as one scan gap. A missed candidate costs only parallelism.
 
 Every object start is a segment (``EV_OBJ_START``, at the object's first bit).
 A validated candidate at bit position p becomes a segment (``EV_SEGMENT``)

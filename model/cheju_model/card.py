@@ -291,16 +291,20 @@ def layout(objects):
 
 
 def run_card(objects, seg_min=SEG_MIN, dictionaries=None, stats=False,
-             speculative=False):
+             speculative=False, scan_bytes_per_cycle=None):
     """Decode an object stream as the card does.
 
     stats keeps each lane's per-token costs for the rate model, and
     speculative also runs the lanes of squashed and dropped segments up to a
-    full staging memory.
+    full staging memory. scan_bytes_per_cycle sets the scanner's input rate
+    (the scanner's worst case when not given).
     """
     card = CardResult()
     card.seg_min = seg_min
-    scanned = scan([obj.data for obj in objects], seg_min)
+    if scan_bytes_per_cycle is None:
+        scanned = scan([obj.data for obj in objects], seg_min)
+    else:
+        scanned = scan([obj.data for obj in objects], seg_min, bytes_per_cycle=scan_bytes_per_cycle)
     card.scan = scanned
     seq = 0
     for obj, start_byte, found in zip(objects, layout(objects), scanned.objects):

@@ -196,7 +196,7 @@ def corpus_figures(path):
         "reread_pct":      100.0 * reread / bytes_in,
         "sdram_mbs":       LINE_BYTES * (1 + line.reads / bytes_in) / 1e6,
         "sdram_margin":    SDRAM_BYTES / (LINE_BYTES * (1 + line.reads / bytes_in)),
-        "prefilter_10k":   1e4 * scanned.prefilter_passes / max(1, scanned.positions),
+        "prefilter_10k":   1e4 * scanned.exact_passes / max(1, scanned.positions),
         "validated":       scanned.validated,
         "validator_msym":  at_line.validator_symbols / bytes_in * LINE_BYTES / 1e6,
         "validator_load":  at_line.validator_cycles / bytes_in * LINE_BYTES / (DECODERS * DEC_HZ),

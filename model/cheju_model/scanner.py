@@ -286,7 +286,8 @@ class ScanObject:
 class ScanResult:
     def __init__(self):
         self.objects = []
-        self.prefilter_passes = 0
+        self.prefilter_passes = 0      # modulo-256 passes, as PREFILTER_PASSES counts
+        self.exact_passes = 0          # passes of the prefilter rule of the specification
         self.positions = 0
         self.validated = 0
         self.gaps = 0
@@ -307,15 +308,16 @@ def scan(objects, seg_min=SEG_MIN, bytes_per_cycle=SCAN_BYTES, candidates=None):
     bytes_per_cycle (always waiting by default, the worst case). A pass takes
     a queue entry until it retires in order, at most one every
     RETIRE_CYCLES, and a pass that finds QUEUE_OPEN entries taken is a scan
-    gap. The setup unit takes queued passes in order in two
+    gap. A pass that reaches the setup unit, or a thread, more than
+    BUFFER_BYTES - BUFFER_GUARD - LOOKAHEAD / 8 bytes behind the input is a
+    gap as well. The setup unit takes queued passes in order in two
     stages: parsing, which rejects a code-length code that is not complete,
     and code assignment, which hands the tables to the first free decoder
-    thread. A thread spends SYMBOL_CYCLES a code-length symbol. A thread
-    that would start BUFFER_BYTES - BUFFER_GUARD behind the input gives its
-    pass up as a gap. candidates can supply each object's exact prefilter
-    passes.
+    thread. A thread spends SYMBOL_CYCLES a code-length symbol.
+    candidates can supply each object's exact prefilter passes.
     """
     result = ScanResult()
+    behind_limit = BUFFER_BYTES - BUFFER_GUARD - LOOKAHEAD // 8
     pending = deque()            # retire cycles of entries still in the queue
     state = {"setup_free": 0, "assign_free": 0, "retire": 0}
     decoder_free = [0] * DECODERS
@@ -352,6 +354,13 @@ def scan(objects, seg_min=SEG_MIN, bytes_per_cycle=SCAN_BYTES, candidates=None):
             count = _bits(data, position + 13, 4) + 4
             parse = PARSE_BASE + 2 * ((count + 3) // 4)
             begin = max(arrival + 1, state["setup_free"])
+
+            # A pass that waited too long in the queue starts as a gap
+            if (begin - arrival) * bytes_per_cycle > behind_limit:
+                owner.gaps += 1
+                state["setup_free"] = max(begin + 1, state["assign_free"]) + 1
+                retire(state["setup_free"])
+                continue
             # Results leave in order, so a parse waits for the assignment ahead
             parsed = max(begin + parse, state["assign_free"])
             if setup_rejects(data, position):
@@ -366,7 +375,7 @@ def scan(objects, seg_min=SEG_MIN, bytes_per_cycle=SCAN_BYTES, candidates=None):
             start = max(ready, decoder_free[decoder])
             state["assign_free"] = start
             behind = (start - arrival) * bytes_per_cycle
-            if behind > BUFFER_BYTES - BUFFER_GUARD - LOOKAHEAD // 8:
+            if behind > behind_limit:
                 owner.gaps += 1
                 retire(start)
                 continue
@@ -390,7 +399,8 @@ def scan(objects, seg_min=SEG_MIN, bytes_per_cycle=SCAN_BYTES, candidates=None):
             if position >= last + 8 * seg_min:
                 owner.segments.append(position)
                 last = position
-        result.prefilter_passes += len(owner.candidates)
+        result.prefilter_passes += owner.loose
+        result.exact_passes += len(owner.candidates)
         result.validated += len(owner.validated)
         result.gaps += owner.gaps
         result.loose += owner.loose

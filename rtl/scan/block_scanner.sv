@@ -423,7 +423,7 @@ module block_scanner
   // object's end is known.
   logic [READERS-1:0][1:0]  unit_seq, unit_seq_now;
   logic [READERS-1:0]        unit_ended;
-  logic [DECODERS-1:0][16:0] unit_end;
+  logic [READERS-1:0][16:0]  unit_end;
   logic [11:0]              unit_filled;
 
   always_ff @(posedge clk)
@@ -433,7 +433,7 @@ module block_scanner
     end else begin
       unit_filled <= filled_word;
       for (int r = 0; r < READERS; r++) unit_ended[r] <= obj_ended[unit_seq_now[r]];
-      for (int d = 0; d < DECODERS; d++) unit_end[d] <= obj_end[unit_seq_now[d]];
+      for (int r = 0; r < READERS; r++) unit_end[r] <= obj_end[unit_seq_now[r]];
     end
 
   // --------------------------------------------------------------------------
@@ -454,11 +454,30 @@ module block_scanner
   // Candidates start in the setup unit at queue_disp and are settled in
   // order at queue_done. A marker passes both pointers once nothing is
   // held in the setup unit.
-  logic disp_pending, disp_marker, marker_pass;
+  logic disp_pending, disp_marker, marker_pass, disp_checked;
   assign disp_pending = queue_disp != queue_tail;
   assign disp_marker  = queue_disp_entry[20:19] != Q_CAND;
-  assign setup_start  = disp_pending && !disp_marker && setup_idle;
+  assign setup_start  = disp_pending && !disp_marker && setup_idle && disp_checked;
   assign marker_pass  = disp_pending && disp_marker && setup_empty && queue_done == queue_disp;
+
+  // Queue wait bound
+  // The word distances of the setup unit and the threads are 12 bits wide
+  // and cover 8 KB behind the input. The candidate waiting at queue_disp
+  // starts as a gap once it is more than SAFE_WORDS behind, so no wait can
+  // reach 8 KB. The test is registered, so an entry starts only after a
+  // cycle at queue_disp.
+  localparam int SAFE_WORDS = 1016;
+  logic [11:0] disp_behind;
+  logic        disp_stale;
+
+  assign disp_behind = filled_word - queue_disp_entry[16:5];
+
+  always_ff @(posedge clk)
+    disp_stale <= !disp_behind[11] && (disp_behind > 12'(SAFE_WORDS));
+
+  always_ff @(posedge clk)
+    if (rst) disp_checked <= 1'b0;
+    else     disp_checked <= disp_pending && !setup_start && !marker_pass;
 
   scan_setup u_setup (
     .clk          (clk),
@@ -466,9 +485,11 @@ module block_scanner
     .start        (setup_start),
     .start_pos    (queue_disp_entry[16:0]),
     .start_tag    (queue_disp_entry[18:17]),
+    .start_stale  (disp_stale),
     .idle         (setup_idle),
     .empty        (setup_empty),
     .obj_ended    (unit_ended[DECODERS]),
+    .obj_end      (unit_end[DECODERS]),
     .filled_word  (unit_filled),
     .rd_req       (rd_req[DECODERS]),
     .rd_word      (rd_word[DECODERS]),

@@ -9,12 +9,15 @@ module scan_setup (
   input  logic        start,
   input  logic [16:0] start_pos,
   input  logic [1:0]  start_tag,
+  input  logic        start_stale,    // the candidate waited too long in the queue
   output logic        idle,           // ready for start
   output logic        empty,          // nothing held, so a marker may pass
 
-  // The candidate's object has ended. A header that crosses the end is
-  // rejected by the decoder at its first symbol.
+  // The candidate's object has ended. Bits past its end are read as zero,
+  // as in the prefilter, and a header that crosses the end is rejected by
+  // the decoder at its first symbol.
   input  logic        obj_ended,
+  input  logic [16:0] obj_end,
 
   // Stream buffer
   input  logic [11:0] filled_word,
@@ -68,6 +71,7 @@ module scan_setup (
   logic        go;
   logic [16:0] hlit_pos;
   logic [1:0]  go_tag;
+  logic        go_stale;
   logic [16:0] here, header_end;
   logic [4:0]  header_hlit, header_hdist;
   logic [1:0]  header_tag;
@@ -76,8 +80,7 @@ module scan_setup (
   // --------------------------------------------------------------------------
   // Header words
   // --------------------------------------------------------------------------
-  // Words move from the read port through pref and w1 to w0. Once the
-  // object has ended, words past its end are read as they are.
+  // Words move from the read port through pref and w1 to w0
   logic [31:0] pref, w1, w0;
   logic        pref_valid, w1_valid, w0_valid, in_flight;
   logic [11:0] next_word, ahead;
@@ -95,6 +98,18 @@ module scan_setup (
     word_lost  <= !ahead[11] && (ahead > 12'(SAFE_WORDS));
     word_ready <= obj_ended || ((ahead != 0) && !ahead[11]);
   end
+
+  // Bits past the object end, formed for the word about to be requested.
+  // The buffer still holds older data there, whose sum must not decide.
+  logic [11:0] past_end;
+  logic [31:0] keep;
+
+  assign past_end = next_word - obj_end[16:5];
+
+  always_ff @(posedge clk)
+    if (!obj_ended || past_end[11])  keep <= '1;
+    else if (past_end == 12'd0)      keep <= ~(32'hFFFF_FFFF << obj_end[4:0]);
+    else                             keep <= '0;
 
   logic reading;
   assign reading = (parse == P_HEADER) || (parse == P_LENGTHS);
@@ -117,6 +132,7 @@ module scan_setup (
       hlit_pos <= start_pos + 17'd3;
       here     <= start_pos;
       go_tag   <= start_tag;
+      go_stale <= start_stale;
     end
 
   always_ff @(posedge clk)
@@ -125,7 +141,7 @@ module scan_setup (
       w1_valid   <= 1'b0;
       w0_valid   <= 1'b0;
       in_flight  <= 1'b0;
-      lost       <= 1'b0;
+      lost       <= !rst && go_stale;
       next_word  <= hlit_pos[16:5];
     end else begin
       if (rd_grant) begin
@@ -141,7 +157,7 @@ module scan_setup (
     end
 
   always_ff @(posedge clk) begin
-    if (rd_valid)   pref <= rd_data;
+    if (rd_valid)   pref <= rd_data & keep;
     if (shift_low)  w0   <= w1;
     if (shift_high) w1   <= pref;
   end
@@ -207,6 +223,7 @@ module scan_setup (
             cl_count  <= '0;
             cl_step   <= '0;
             base_step <= '0;
+            scaled    <= '0;
             parse     <= P_HEADER;
           end
         P_HEADER:

@@ -22,6 +22,7 @@ from cheju_model import codes  # noqa: E402
 import streams as st  # noqa: E402
 
 MEM_NS = 7.5
+LINE_SCAN_BYTES = 118.0 / 90.0   # payload bytes a dec_clk cycle at the line rate
 CASES = os.path.join(ROOT, "tests", "cases")
 ONLY = set()       # scenario names to write, all when empty
 
@@ -83,9 +84,10 @@ class Scenario:
         if ONLY and self.name not in ONLY:
             return None, 0
         framing = cm.run_framing(self.items, object_timeout=self.object_timeout)
-        card = cm.run_card(framing.objects, seg_min=self.seg_min)
-        # The model's scanner queue is shallower than the RTL's, so a gap in
-        # the model can be a segment in the RTL; such streams are not used
+        # Frames arrive at the line rate, so the scanner is modelled at that
+        # input rate. A stream with scan gaps there is not used, because
+        # which pass is lost depends on cycle details the model leaves out.
+        card = cm.run_card(framing.objects, seg_min=self.seg_min, scan_bytes_per_cycle=LINE_SCAN_BYTES)
         if self.gap_free and card.scan.gaps:
             raise SystemExit("%s: the model drops %d candidates as scan gaps" % (self.name, card.scan.gaps))
         lines = ["scenario " + self.name]
@@ -473,11 +475,13 @@ def build_review(folder, long_mode):
 def review_scenarios(long_mode):
     good = case_bytes("one_byte.gz")
 
-    # M1: one head segment passes 40 false segments, so the table wraps
+    # M1: one head segment passes 40 false segments, so the table wraps.
+    # The headers are 600 bytes apart, so the two decoder threads settle
+    # each before the next arrives at 2 bytes a cycle and no pass is lost.
     def false_run_table_full(s):
         s.seg_min = 128
         setup(s, seg_min=128)
-        s.send_object(st.false_run_blocks(40, 300))
+        s.send_object(st.false_run_blocks(40, 600))
         s.send_object(good)
         return s
 
@@ -485,7 +489,7 @@ def review_scenarios(long_mode):
     def false_run_one_block(s):
         s.seg_min = 128
         setup(s, seg_min=128)
-        s.send_object(st.false_run(40, 256))
+        s.send_object(st.false_run(40, 400))
         s.send_object(good)
         return s
 

@@ -5,11 +5,13 @@
 """Writes object streams and the scanner events they must produce, with
 the candidates found by tb/models/scan_ref.py. The model's scanner is run on
 the same objects, and any difference in validated candidates or segments
-stops the generation."""
+stops the generation. Where a case expects scan gaps, only the segments
+are compared."""
 
 import argparse
 import os
 import random
+import struct
 import sys
 import zlib
 
@@ -35,16 +37,22 @@ class Stream:
     def __init__(self, start):
         self.pos = start           # stream byte position, modulo 2**29
         self.lines = []
+        self.passes = 0            # modulo-256 prefilter passes, as PREFILTER_PASSES counts
 
-    def obj(self, oid, data, seg_min, status=ST_OK, cut=None):
+    def obj(self, oid, data, seg_min, status=ST_OK, cut=None, gaps=False):
         self.pos = (self.pos + 3) & ~3 & 0x1FFFFFFF
         base = self.pos
         body = data if cut is None else data[:cut]
         segs, found, _ = scan_ref.segments(body, seg_min)
         model = cheju_model.scan([body], seg_min).objects[0]
+        if gaps and not model.gaps:
+            raise SystemExit("object %d: the model finds no scan gap" % oid)
+        if gaps:
+            found = sorted(model.validated)
         if sorted(model.validated) != found or model.segments[1:] != segs:
             raise SystemExit("object %d: reference candidates %s and segments %s, model %s and %s"
                              % (oid, found[:8], segs[:8], sorted(model.validated)[:8], model.segments[1:9]))
+        self.passes += model.loose
         self.lines.append("obj id=%d base=%d status=%d data=%s" % (oid, base, status, body.hex() or "-"))
         bit0 = (base * 8) & 0xFFFFFFFF
         self.lines.append("ev %d %d %d %d" % (EV_OBJ_START, bit0, oid, 0))
@@ -55,16 +63,84 @@ class Stream:
         self.pos = end
 
 
+def crossing_pair(rng, crossing):
+    """Two objects. The first ends with a prefilter pass whose code length
+    lengths run past its end, where the stream buffer holds the first bytes
+    of the second object from either write. The second object starts with a
+    stored block and then a true dynamic header."""
+    page = hexdump(rng, 48000)
+    packer = zlib.compressobj(6, zlib.DEFLATED, -15)
+    stored = bytes([0x00, 200, 0, 0x37, 0xFF]) + bytes(200)
+    payload = bytes(200) + page
+    second = (bytes([0x1F, 0x8B, 8, 0, 0, 0, 0, 0, 0, 3]) + stored + packer.compress(page) + packer.flush()
+              + struct.pack("<II", zlib.crc32(payload), len(payload)))
+
+    for seed in range(20000):
+        first = bytearray(random.Random(seed).getrandbits(8) for _ in range(6000))
+        first[6000 - 4096:6000 - 4092] = second[:4]
+        end = len(first) * 8
+        passes = cheju_model.scanner.loose_positions(bytes(first), end)
+        if not passes or passes[-1] < end - 60:
+            continue
+        last = passes[-1]
+        count = cheju_model.scanner._bits(first, last + 13, 4) + 4
+        if last + 17 + 3 * count <= end:
+            continue
+
+        # The stale Kraft sum must survive seven doublings of 18 bits
+        tail = bytes(first) + second[:8]
+        lengths = [cheju_model.scanner._bits(tail, last + 17 + 3 * k, 3) for k in range(count)]
+        if sum(128 >> n for n in lengths if n) % 16 == 0:
+            continue
+        if not crossing:
+            first[-12:] = bytes(12)
+        return bytes(first), second
+    raise SystemExit("no object ends with a crossing pass")
+
+
+def long_header():
+    """A valid dynamic header whose 316 code lengths are all written out
+    (226 literal lengths of 8 and 60 of 9, 2 distance lengths of 4 and 28
+    of 5, each code length symbol 2 bits long), 89 bytes in all."""
+    bits = [1, 0, 1] + [1, 0, 1, 1, 1] * 2 + [1, 1, 1, 1]
+    order = [16, 17, 18, 0, 8, 7, 9, 6, 10, 5, 11, 4, 12, 3, 13, 2, 14, 1, 15]
+    code = {4: 0, 5: 1, 8: 2, 9: 3}
+    for symbol in order:
+        length = 2 if symbol in code else 0
+        bits += [(length >> k) & 1 for k in range(3)]
+    lengths = [8] * 226 + [9] * 60 + [4] * 2 + [5] * 28
+    for length in lengths:
+        # Huffman codes go out from their first bit
+        value = code[length]
+        bits += [(value >> 1) & 1, value & 1]
+    bits += [0] * (-len(bits) % 8)
+    return bytes(sum(bits[k + j] << j for j in range(8)) for k in range(0, len(bits), 8))
+
+
+def queue_wait_object(rng, count):
+    """A stored block packed with long headers, each costing a decoder thread
+    644 cycles, then zeros and a true dynamic block past seg_min. Queued
+    passes fall behind the input until they are given up as gaps, and the
+    queue must have drained by the time the true header arrives."""
+    body = long_header() * count + bytes(7000)
+    tail = text(rng, 20000)
+    packer = zlib.compressobj(6, zlib.DEFLATED, -15)
+    stored = bytes([0x00]) + struct.pack("<HH", len(body), len(body) ^ 0xFFFF)
+    payload = body + tail
+    return (bytes([0x1F, 0x8B, 8, 0, 0, 0, 0, 0, 0, 3]) + stored + body + packer.compress(tail) + packer.flush()
+            + struct.pack("<II", zlib.crc32(payload), len(payload) & 0xFFFFFFFF))
+
+
 def build(rng):
     out = []
     t = text(rng, 60000)
     h = hexdump(rng, 160000)
 
-    def test(name, seg_min, start, objs, rate=0):
+    def test(name, seg_min, start, objs, rate=0, gaps=0):
         s = Stream(start)
-        out.append("test name=%s seg_min=%d rate=%d" % (name, seg_min, rate))
         for o in objs:
-            s.obj(*o[:2], seg_min, *o[2:])
+            s.obj(*o[:2], seg_min, *o[2:], gaps=bool(gaps))
+        out.append("test name=%s seg_min=%d rate=%d gaps=%d passes=%d" % (name, seg_min, rate, gaps, s.passes))
         out.extend(s.lines)
         out.append("end")
 
@@ -93,6 +169,16 @@ def build(rng):
 
     # Full-rate feed: the scanner must keep up with 2 bytes a cycle
     test("full_rate", 8192, 5 << 22, [(50, z6)], rate=1)
+
+    # A setup pass that reads past its object's end must not leave its sum
+    # to the next candidate, the true header of the next object
+    first, second = crossing_pair(random.Random(5), True)
+    test("end_crossing_bad", 128, 1 << 16, [(60, first), (61, second)])
+    first, second = crossing_pair(random.Random(5), False)
+    test("end_crossing_good", 128, 1 << 16, [(62, first), (63, second)])
+
+    # Passes that wait in the queue past the stream buffer become gaps
+    test("queue_wait", 8192, (1 << 29) - 6000, [(70, queue_wait_object(rng, 60))], rate=1, gaps=1)
     return out
 
 

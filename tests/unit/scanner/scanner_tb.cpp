@@ -20,6 +20,8 @@ struct Test {
   std::string name;
   uint32_t seg_min = 8192;
   int rate = 0;
+  bool gaps_expected = false;     // gaps must occur, and segments still match
+  long passes = -1;               // PREFILTER_PASSES pulses, from the model
   std::deque<uint64_t> entries;
   std::deque<Event> events;
   uint32_t last_end_bit = 0;
@@ -52,6 +54,8 @@ static bool read_tests(const std::string& path, std::vector<Test>& tests) {
         if (k == "name") t->name = v;
         else if (k == "seg_min") t->seg_min = std::stoul(v);
         else if (k == "rate") t->rate = std::stoi(v);
+        else if (k == "gaps") t->gaps_expected = std::stoi(v) != 0;
+        else if (k == "passes") t->passes = std::stol(v);
       }
     } else if (head == "obj" && t) {
       uint32_t id = 0, base = 0, status = 0;
@@ -130,7 +134,7 @@ int main(int argc, char** argv) {
     dut->seg_min_bytes = t.seg_min;
     std::deque<uint64_t> feed = t.entries;
     std::deque<Event> want = t.events;
-    uint64_t cycles = 0, gaps = 0, first_take = 0, last_take = 0;
+    uint64_t cycles = 0, gaps = 0, passes = 0, first_take = 0, last_take = 0;
     uint64_t budget = 200000 + 8 * t.data_bytes;
     double in_gap = t.rate ? 0.0 : 0.3, ev_stall = t.rate ? 0.0 : 0.3;
 
@@ -144,6 +148,7 @@ int main(int argc, char** argv) {
       uint32_t status = dut->ev[0] & 0xFF;
       uint32_t frontier = dut->frontier;
       if (dut->stat_scan_gap) gaps++;
+      if (dut->stat_prefilter_pass) passes++;
 
       tick();
       cycles++;
@@ -193,7 +198,11 @@ int main(int argc, char** argv) {
                 (unsigned long long)cycles, feed.size(), want.size(), frontier_max, t.last_end_bit);
     else if (err.ok() && before(frontier_max, t.last_end_bit))
       why = fmt("frontier %u short of the object end %u", frontier_max, t.last_end_bit);
-    if (why.empty() && gaps) why = fmt("%llu scan gaps", (unsigned long long)gaps);
+    if (why.empty() && t.passes >= 0 && long(passes) != t.passes)
+      why = fmt("%llu prefilter passes counted, the model has %ld", (unsigned long long)passes, t.passes);
+    if (why.empty() && gaps && !t.gaps_expected) why = fmt("%llu scan gaps", (unsigned long long)gaps);
+    if (why.empty() && !gaps && t.gaps_expected) why = "no scan gap where the queue overflows";
+    if (t.gaps_expected) std::printf("  %s: %llu scan gaps\n", t.name.c_str(), (unsigned long long)gaps);
     if (why.empty() && t.rate) {
       double rate = double(t.data_bytes) / double(last_take - first_take + 1);
       // Object start and end entries carry no data, hence the small allowance

@@ -291,3 +291,40 @@ The scanner packs into 6,600 `TRELLIS_COMB` cells (run 34), 600 (10 percent) ove
 The validator margin holds on every corpus of the rate table, at 1.90 at least, but it is lower than before (2.54) because a thread decodes one symbol every two clocks. Stored hex-like text, not in the rate table, falls to 1.18, and stored_heavy loses 104 passes at line rate in the model. All of them are false candidates. The model's cycle constants (12 clocks a candidate in a thread, 15 in the parse) were estimated from the RTL's pipeline, not measured in simulation.
 
 Hold time is not reported by nextpnr-ecp5. Runs 27, 29, 31, 33 and 35 placed the scanner alone in its rectangle, without the rest of the design around it. Scan gaps of the rebuilt RTL were not counted on the large corpora in Verilator; the project's scanner testbench (8 of 8 cases, including input at 2 bytes a clock) and the top-level testbench (85 of 86 checks, the other being the listed miss `top.cable_pull.counters`) passed on the run 34 sources, and the model tests passed (143 tests and 65 cases).
+
+## 8. Runs 36 and 37: Review Fixes
+
+### 8.1 Cause and fix
+
+The setup unit kept the code-length Kraft sum `scaled` from one parse to the next. The sum doubles once for each of the seven lengths, so the low four bits of the sum of an earlier parse reached the next check. A rejected pass with a sum that is not a multiple of 16 then rejected the candidate after it. In the scanner testbench case `end_crossing_bad`, the last pass of an object reads past the end, its sum is 253, and the true header of the next object lost its segment (bit 574,008 of object 61). `scaled` is now cleared when a parse starts. The setup unit also reads bits past the object end as zero, as the prefilter does, with a mask formed for each requested word from the object end, which the setup unit now receives like the decoder threads.
+
+A candidate waiting in the queue for the setup unit is now compared with the input on every cycle (`disp_stale`), and one that is more than 1,016 words (4,064 bytes) behind starts in the setup unit as a gap, so no wait can reach the 8 KB that the 12-bit word distances cover. The test is registered, so an entry starts only after one cycle at the dispatch pointer, and a marker pass or a candidate that has just been queued costs a cycle. The model gives up a pass at the setup start by the same rule. `PREFILTER_PASSES` needed no RTL change. The model's `prefilter_passes` now counts the modulo-256 passes, as the register does, and the rate table takes the exact count from `exact_passes`.
+
+### 8.2 Results
+
+Runs 36 and 37 used the working tree of commit `b2c4202` with the changes, on 2026-12-21. Seeds 1 to 3 were run with `OUT=build/ooc/scan_r36 SEEDS="1 2 3" flow/ooc/scan_ooc.sh`, and seed 4 with the nextpnr command of the script on the same netlist, so that no more than three placements ran at once. Run 37 added `REGION=scanner` in the same way. The table compares them with runs 34 and 35.
+
+| Run | Sources | TRELLIS_COMB | Fmax (MHz), seeds 1 / 2 / 3 / 4 |
+|---|---|---|---|
+| 34 | before the fixes | 6,600 | 134.3 / 135.4 / 136.0 / 145.5 |
+| 35 | as run 34, in the scanner rectangle | 6,600 | 137.0 / 128.0 / 139.9 / 137.1 |
+| 36 | setup sum cleared, bits past the end zero, queue wait bound | 6,678 | 134.5 / 121.9 / 136.2 / 142.6 |
+| 37 | as run 36, in the scanner rectangle | 6,678 | 137.3 / 137.7 / 134.6 / 134.6 |
+
+Yosys gives 4,694 LUT4, 549 CCU2C, 4,617 FF, 68 TRELLIS_DPR16X4 and 2 DP16KD, with no multiplier. In run 36, seeds 2 to 4 end in the queue's write enable, from the object table registers (`obj_seq`, `obj_busy`). None of the three paths runs through the new logic, and seed 2 shows the routing share.
+
+```
+Info:   clk-to-q  0.40  0.40 Source obj_seq_TRELLIS_FF_Q_1.Q
+Info:                          Sink queue_mem.0.16$DPRAM_COMB3.WRE
+Info: 2.10 ns logic, 6.10 ns routing
+```
+
+Seed 1 ends in the setup unit, from the length step count `cl_step` into a code length count (2.21 ns of logic, 5.22 ns of routing).
+
+### 8.3 Not met and not checked
+
+The scanner packs into 6,678 `TRELLIS_COMB` cells, 678 (11 percent) over its budget of 6,000. The fixes add 78 cells: a 32-bit word mask and a 12-bit end compare in the setup unit, a third read of the object end table, and the 12-bit distance test at the dispatch pointer. The cause of the rest is that of Section 7.5. The prefilter's 256 comparisons of 8 bits take about 2,200 cells, the decoder's second thread about 300, and no cut was found that keeps two threads, 16 positions a cycle and 120 MHz. Seed 2 of run 36 holds 120 MHz by 1.9 MHz only.
+
+The scanner testbench passed 11 of 11 cases (the eight before, `end_crossing_bad`, `end_crossing_good` and `queue_wait`). Each case now also compares the count of `stat_prefilter_pass` pulses with the model's `prefilter_passes`, and every case failed once when the exact count was expected instead. `end_crossing_bad` failed before the fix. `queue_wait` (60 headers of 316 code length symbols in one stored block at 2 bytes a cycle, 93 gaps) also passes without the queue wait bound, because the setup unit's own word test already gives up a candidate 4,064 bytes behind at its first word. Successive setup starts are at most one thread candidate and one assignment apart, about 700 cycles or 1.4 KB at 2 bytes a cycle, so by this estimate the wait stayed below about 7 KB without the bound. That estimate was not checked in simulation.
+
+On stored_heavy the model gives the same gaps as before the change, 1,587 at 2 bytes a cycle and 104 at 118 MB/s, with 63,235 modulo-256 passes against 59,502 exact ones. The other rate-table corpora were not rerun. Hold time is not reported by nextpnr-ecp5, and run 37 placed the scanner alone in its rectangle, without the rest of the design around it.
