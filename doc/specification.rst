@@ -354,15 +354,18 @@ assigned   1      the segment has been given to lane ``seq mod 8``
 The slot number of an entry (0 to 15) is only a tag. It is carried by
 ``tgt_slot`` and by the ``CTL_HIT`` and ``CTL_PASS`` payloads, and it is not
 derived from the sequence number (Section 4.2). Object ids, ends and statuses
-are held beside the table in a small object register set, one per object that
-has entries in the table. Objects start, end and are released in order, so
+are held beside the table in an object register set of 16 entries, indexed by
+a 4-bit tag. An object holds its tag from its ``EV_OBJ_START`` until it has
+been committed and the scanner has closed it, and no object start is taken
+while 15 objects are live. Objects start, end and are released in order, so
 the live objects are a run of tags that ends at the current one.
 
 A queue word is ``{object[35:32], start[31:0]}``, one word for each segment.
 A word whose object differs from the word before it is an object start.
-Object ids, ends and statuses never enter the queue. The queue output
-``seg_queue_high`` is asserted while the block RAM part of the queue holds
-768 words or more, which leaves out at most three words held in registers.
+Object ids, ends and statuses never enter the queue. The output
+``seg_queue_high`` is a register. It is asserted while the block RAM part of
+the queue holds 768 words or more, which leaves out at most three words held
+in registers, or while 11 or more objects are live (Section 8.3).
 
 3.7 Commit commands and output queue entries
 --------------------------------------------
@@ -523,7 +526,10 @@ once more before the terminal token, for every target below the position of
 ``CTL_OBJECT_DONE`` or ``CTL_ERROR``, so a target inside a member's last block
 is passed and one at or past an error is dropped. The arbiter keeps presenting the passed target
 until its search has found the next one, which can take several cycles, and
-then presents it, or sets ``tgt_valid`` to 0 when there is none. The lane
+then presents it, or sets ``tgt_valid`` to 0 when there is none. A search
+for a lane starts from the target that the lane passed, and no other search
+for the same lane is started before its result has been loaded, because
+that search would find the passed target again. The lane
 reads no further field or symbol until ``tgt_pos`` changes or ``tgt_valid``
 falls, and then waits two cycles for its registered compares. A lane that resumes after a fixed number of cycles is correct only if
 the search always ends within them, and otherwise it goes on with the passed
@@ -988,8 +994,21 @@ asserts ``seg_queue_high`` at 768 words, which is about 6.7 ms of 1 KB
 objects, and the DMA then requests PAUSE. A PAUSE takes effect within about
 30 us (one frame being sent by each side and the crossings), during which
 about 3.5 KB arrives, or 4 objects (4 words), well inside the 256 words
-left. Lanes are
-limited at the first queued segment of their object (Section 4.4).
+left. Lanes are limited at the first queued segment of their object
+(Section 4.4).
+
+Small objects reach the object limit of Section 3.6 long before the queue
+fills. Every object holds a tag until it has been committed, so while the
+host stops reading, 15 objects of 1 KB are live after about 15 KB and the
+arbiter stops taking scanner events with the queue nearly empty. Without a
+PAUSE the scanner would then hold the staging DMA until the frame buffer
+overflows, so ``seg_queue_high`` is also asserted while 11 or more objects are
+live. The four tags left take the 4 objects of 1 KB that arrive before the
+PAUSE takes effect. Smaller objects stop the scanner for the rest of that
+time, and the frames that arrive meanwhile wait in the 12 KB frame buffer,
+which holds the 3.5 KB. The mark can also be reached while the host reads at
+full rate and many small objects are in flight, and PAUSE then slows the
+sender. How often that happens has not been measured.
 
 The object timeout counter is held at zero while the card's own PAUSE is in
 force, so a PAUSE cannot end a healthy object.
@@ -1136,8 +1155,8 @@ run of one lane on 20,000 such literals took 41,216 cycles, where the lane of
 commit ``84980b1`` took 205,692. The model charges the cycles measured on
 this lane by ``tests/unit/model/lane_cycles.py`` (Section 8.4).
 
-Out of context a lane packs into 4,958 TRELLIS_COMB cells (3,970 LUT4,
-222 carry cells and 67 LUT RAM blocks of 16 x 4), 1,480 flip-flops and
+Out of context a lane packs into 4,918 TRELLIS_COMB cells (3,884 LUT4,
+239 carry cells and 67 LUT RAM blocks of 16 x 4), 1,480 flip-flops and
 17 EBR, within its budget of 5,000 cells (``flow/ooc/lane_synth.ys``, working
 tree of 2026-12-20). Every output except the three statistics outputs comes
 straight from a flip-flop.

@@ -241,13 +241,15 @@ fi
 # With 4 entries fewer than the 8 lanes, cases that 16 entries cannot reach
 # (a lane's next segment still queued) are reached, as in the protocol models
 if want arbseg; then
-  ARB_SOURCES="$RTL/arb/arb_seg_queue.sv $RTL/arb/commit_arbiter.sv"
-  build arbseg commit_arbiter "" "$UNIT/arb/arb_tb.cpp" $PKG $ARB_SOURCES
+  # The testbench drives the lane side of the links, through the same
+  # wrapper as the arb suite, under the class name it includes
+  ARB_SOURCES="$(ls $RTL/arb/*.sv) $UNIT/arb/arb_under_test.sv"
+  build arbseg arb_under_test "--prefix Vcommit_arbiter" "$UNIT/arb/arb_tb.cpp" $PKG $ARB_SOURCES
   run arbseg 300
   mkdir -p "$OUT/arbseg4"
   sed -e 's/SEG_SLOTS    = 16;/SEG_SLOTS    = 4;/' -e 's/SLOT_W       = 4;/SLOT_W       = 2;/' "$PKG" >"$OUT/arbseg4/cheju_pkg.sv"
   if grep -q 'SEG_SLOTS    = 4;' "$OUT/arbseg4/cheju_pkg.sv" && grep -q 'SLOT_W       = 2;' "$OUT/arbseg4/cheju_pkg.sv"; then
-    CFLAGS="$CFLAGS -DSLOTS=4" build arbseg4 commit_arbiter "" "$UNIT/arb/arb_tb.cpp" "$OUT/arbseg4/cheju_pkg.sv" $ARB_SOURCES
+    CFLAGS="$CFLAGS -DSLOTS=4" build arbseg4 arb_under_test "--prefix Vcommit_arbiter" "$UNIT/arb/arb_tb.cpp" "$OUT/arbseg4/cheju_pkg.sv" $ARB_SOURCES
     run arbseg4 300
   else
     echo "FAIL arbseg4: package sizes not found"

@@ -18,11 +18,12 @@ import floorplan  # noqa: E402
 LOOP_COLUMNS = 20
 LOOP_ROWS = 10
 
-# Packed cell names of the window, its shifts, the root tables, the select
-# and the position register, which the loop's count also reaches
+# Packed cell names of the window, its shifts, the root tables, the select,
+# the position register, which the loop's count also reaches, and the input
+# word registers, which the word placement starts from
 LOOP_CELLS = ("u_decode.window*", "u_decode.table_entry*", "u_decode.root_lit*",
               "u_decode.root_dist*", "u_decode.bits_after*", "u_decode.lit_entry*",
-              "u_decode.pos_TRELLIS_FF*")
+              "u_decode.pos_TRELLIS_FF*", "u_fetch.queue*")
 
 
 def pattern(text):

@@ -239,7 +239,6 @@ module commit_arbiter
   // before marks an object start
   assign {q_head_tag, q_head_start} = q_head_data;
   assign q_head_obj_start = q_head_tag != q_prev_tag;
-  assign seg_queue_high = q_count >= 11'd768;
 
   // ==========================================================================
   // Scanner events
@@ -275,6 +274,15 @@ module commit_arbiter
   always_ff @(posedge clk or posedge rst)
     if (rst) obj_room <= 1'b1;
     else     obj_room <= o_live_count <= (TAG_W+1)'(OBJECTS - 2);
+
+  // Queue pressure, or objects near the tag limit. Small objects run out of
+  // tags long before the queue fills, and the scanner would then stall with
+  // no PAUSE sent, so PAUSE is also asked for with four tags left.
+  localparam int OBJECTS_HIGH = OBJECTS - 5;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) seg_queue_high <= 1'b0;
+    else     seg_queue_high <= q_count >= 11'd768 || o_live_count >= (TAG_W+1)'(OBJECTS_HIGH);
 
   function automatic logic o_ended(input logic [TAG_W-1:0] tag);
     return tag != cur_tag || cur_ended;
@@ -393,9 +401,8 @@ module commit_arbiter
   always_comb begin
     pend_lane = '0;
     for (int l = LANES - 1; l >= 0; l--)
-      if (l_pending[l]) pend_lane = LANE_W'(l);
+      if (pend_pick[l]) pend_lane = LANE_W'(l);
   end
-  assign pend_pick = l_pending;
 
   // ==========================================================================
   // Commit
@@ -974,6 +981,13 @@ module commit_arbiter
 
   assign atgt_fire     = job == J_ATGT && scan_act && job_entry_ok;
   assign tgt_fire      = job == J_TGT && scan_act;
+
+  // l_pending clears a cycle after the search acts, so the lane of a running
+  // search is left out of the next pick. A second search for it would start
+  // from the old target and, when it ended, present the passed target again.
+  // The next pick is used only when that search acts or a walk starts, so
+  // the job register stands in for the acting flag.
+  assign pend_pick     = l_pending & ~(job == J_TGT ? job_lane_onehot : '0);
   assign do_assign     = atgt_fire && job_lane_free;
   assign assign_lane   = do_assign ? job_lane_onehot : '0;
 

@@ -67,7 +67,8 @@ module lane_decode
   // Deflate constant tables
   // --------------------------------------------------------------------------
   // Compares are built from gates, because a short carry chain costs about
-  // four more cells on this device than the compare itself.
+  // four more cells on this device than the compare itself. The long-code
+  // limits keep their carry chains, which are faster on those paths.
   function automatic logic below(input logic [15:0] a, input logic [15:0] b);
     below = 1'b0;
     for (int i = 0; i < 16; i++)
@@ -522,8 +523,8 @@ module lane_decode
   assign nine       = mode ? nine_dist : nine_lit;
   assign code8      = {window[0], window[1], window[2], window[3], window[4], window[5], window[6], window[7]};
   assign code9      = {code8, window[8]};
-  assign found8     = below(16'(code8), 16'(long_rdata[8:0]));
-  assign found9     = below(16'(code9), 16'(nine[9:0]));
+  assign found8     = 9'(code8) < long_rdata[8:0];
+  assign found9     = 10'(code9) < nine[9:0];
   // The 8-bit index shares its adder with the search, and both fast indexes
   // are formed before the length is known.
   assign search_index = ((state == S_LONG_A2) ? search_code[9:0] : 10'(code8)) + long_rdata[25:16];
@@ -915,8 +916,8 @@ module lane_decode
   // --------------------------------------------------------------------------
   // Bits taken by a slow step
   // --------------------------------------------------------------------------
-  // Every slow consumption is set from this one value, so that the sites in
-  // the sequencer only enable it.
+  // The sequencer's slow consumptions are set from this one value, so that
+  // its sites only enable it.
   logic [5:0] take_bits;
 
   always_comb begin

@@ -30,19 +30,27 @@ from cheju_model import lane as model_lane  # noqa: E402
 # ----------------------------------------------------------------------------
 def model_cycles(obj, zlib_wrapper=False):
     """Lane cycles of the model, and the number of codes longer than the
-    root table (each costs the model one cycle more)."""
+    root table."""
     def total():
         result = model_lane.run_lane(obj, zlib=zlib_wrapper, stats=True)
         return result, sum(step[1] for step in result.steps)
 
     result, cycles = total()
-    saved = model_lane.CYCLE_LONG_CODE
-    model_lane.CYCLE_LONG_CODE = 0
+
+    # The model charges each code past the root table one of these costs, so
+    # running it with all of them at 0 and then at 1 counts such codes
+    names = ("CYCLE_LONG_LITERAL", "CYCLE_LONG_LENGTH", "CYCLE_LONG_DISTANCE", "CYCLE_SEARCH_CODE")
+    saved = {name: getattr(model_lane, name) for name in names}
+    counts = []
     try:
-        _, short_cycles = total()
+        for cost in (0, 1):
+            for name in names:
+                setattr(model_lane, name, cost)
+            counts.append(total()[1])
     finally:
-        model_lane.CYCLE_LONG_CODE = saved
-    long_codes = round((cycles - short_cycles) / saved) if saved else 0
+        for name, value in saved.items():
+            setattr(model_lane, name, value)
+    long_codes = int(round(counts[1] - counts[0]))
     return result, int(round(cycles)), long_codes
 
 

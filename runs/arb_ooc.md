@@ -384,3 +384,109 @@ not made with the new arbiter. The unit tests under `tests/unit` have no
 arbiter or link test, and the two testbenches above are not yet part of
 them. The model checks one link stage each way and leaves out the unit
 stream through the link and the receive queue.
+
+## 7. Faults found by the unit testbenches
+
+### 7.1 Cause
+
+Both arbiter unit testbenches were bound to the reworked arbiter through
+`tests/unit/arb/arb_under_test.sv`, which now holds the eight lane links, so
+the lane stand-ins see the lane side of each link. `arb_tb.cpp` is built
+from the same wrapper under its class name (`--prefix Vcommit_arbiter`).
+On the working tree of `b2c4202` before any RTL change (2026-12-21, 00:37
+UTC), `tb_arb.sv` passed in all seven configurations, and `arb_tb.cpp`
+stalled in three groups at each table size:
+
+```
+FAIL arb16.mixed: run 39: stalled after 400064 cycles: 3 of 5 objects ended, 17 of 29 trace lines
+FAIL arb4.queue_at_frontier: run 0: stalled after 400064 cycles: 2 of 3 objects ended, 11 of 18 trace lines
+```
+
+The target search still started again for the lane whose result it was
+applying, because `l_pending` clears a cycle after the search acts. The
+second search began at the lane's old target sequence number and found the
+target just loaded. If the lane passed that target meanwhile, its `tgt_next`
+was cleared when the second search ended, and the passed target was
+presented again, so the lane held for ever.
+
+The arbiter takes no object start while 15 of its 16 object tags are live,
+and `seg_queue_high` came only from the queue count. With 1 KB objects and
+the host stalled, the scanner stopped long before the queue reached 768
+words, no PAUSE was requested and the frame buffer overflowed
+(`host_stall_small_objects`).
+
+### 7.2 Changes
+
+| Change | Fault |
+|---|---|
+| the lane of a running target search is left out of the next pick (`pend_pick`) | search restarted for the same lane |
+| `seg_queue_high` registered, and also asserted while 11 or more objects are live | no PAUSE with small objects |
+
+The first version of the pick masked the lane with the acting flag of the
+search. That put the scan result in front of the job registers, packed into
+3,481 TRELLIS_COMB and missed 120 MHz on seed 2 (117.11 MHz). The job
+register gives the same pick whenever the pick is used, and took the path
+out again.
+
+The ring release was left as it is. A release past the head segment's start
+needs the head lane's read position and the start of the oldest live
+segment behind the head, neither of which the arbiter holds today, and
+`tb_arb.sv` fails any release past the head start. The row stays listed.
+
+### 7.3 Result
+
+Every figure below comes from the working tree of `b2c4202` with the two
+changes, on 2026-12-21 between 00:40 and 01:08 UTC, with
+`OUT=build/ooc/arb_fix2 JOBS=3 flow/ooc/arb_ooc.sh`, seeds 1 to 4.
+
+| Resource | Section 6.4 | Now |
+|---|---|---|
+| LUT4 (yosys) | 2,575 | 2,565 |
+| CCU2C | 195 | 197 |
+| TRELLIS_DPR16X4 | 65 | 65 |
+| TRELLIS_FF | 2,687 | 2,688 |
+| TRELLIS_COMB (nextpnr) | 3,465 | 3,463 |
+
+Every seed meets 120 MHz.
+
+| Seed | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| Section 6.4 (MHz) | 125.69 | 126.50 | 126.25 | 128.97 |
+| First pick mask (MHz) | 123.58 | 117.11 | 121.04 | 124.89 |
+| Now (MHz) | 127.13 | 126.14 | 127.71 | 121.94 |
+
+The worst path (seed 4) is the one of Section 6.4, from the receive queue's
+read pointer through the group in LUT RAM into the unit buffer:
+
+```
+Info: 2.19 ns logic, 6.01 ns routing
+Info: Max frequency for clock 'clk': 121.94 MHz (PASS at 120.00 MHz)
+```
+
+The checks on the same tree are listed below.
+
+| Check | Before | Now |
+|---|---|---|
+| `tb_arb.sv`, seven configurations | 91 passed | 91 passed |
+| `arb_tb.cpp`, 16 entries (`arbseg`) | 4 passed, 3 failed | 7 passed |
+| `arb_tb.cpp`, 4 entries (`arbseg4`) | 4 passed, 3 failed | 7 passed |
+| `host_stall_small_objects` | 3 passed, 5 failed | 8 passed, first PAUSE request at 370.1 us |
+| `host_stall_small_objects_20ms` (`--long`) | 3 passed, 5 failed | 8 passed |
+| `tb/run_top.sh`, 30 scenarios | not run | 191 passed, 5 listed misses |
+| `formal/run.sh formal/arbiter_pipeline.m` | not run | 119,256 states in 103 s |
+
+The "Before" column of both host-stall scenarios is the present tree with
+the object term taken out of `seg_queue_high` only, and shows no PAUSE
+request. The runs ended by 01:08 UTC. `make lint` is clean.
+
+### 7.4 Not checked
+
+The scenario generator refuses eight review scenarios
+(`seg_false_run_table_full`, `seg_false_run_one_block`,
+`dma_scan_after_write`, `seg_adjacent_targets`, `seg_queued_at_object_end`,
+`seg_queue_first_entry`, `seg_pass_squash_race`, `seg_squash_on_assign`),
+because the model now drops candidates there as scan gaps, so their traces
+were not compared with the new arbiter. The pipeline model does not cover
+the pick, because its search is abstract. How often the object mark raises
+PAUSE while the host reads at full rate was not measured. Hold, seeds 5 to
+8 and the full device were not run.

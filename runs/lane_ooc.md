@@ -186,3 +186,101 @@ After every change that built, the lane was run through its own Verilator testbe
 The area target of 4,500 TRELLIS_COMB per lane is not met. Run 29 places in 6,081 TRELLIS_COMB, and eight lanes would take about 48,600 of the device's 83,640. Between runs 24 and 29 the same logic varied by up to 170 LUT4 from one synthesis to the next. The 120 MHz target is not met either, and the best seed of this series is 100.4 MHz (run 23, seed 1). Codes longer than the root still take about eight cycles, so fixed-Huffman literals are no faster. Stored blocks reach 3.95 bytes a cycle when the output is drained at full rate.
 
 The staging output units now come through a lane select and a rotation after the registers, about three LUT levels, where they came straight from flip-flops before. `out_count` is still registered. The lane was not placed inside the full device, and no seed other than 1, 2 and 3 was run. The Verilator testbench used between runs is not in the repository.
+
+## 8. Area Budget, Long Codes and the Floorplan Rectangle
+
+### 8.1 Design
+
+The third series keeps the ports and their cycle behaviour and brings the lane under the 5,000-cell budget of the architecture's area plan, adds a fast path for 8-bit and 9-bit codes, and times the lane in its floorplan rectangle. Synthesis of the committed lane of run 29 (`84980b1`) in this tree gives 5,986 TRELLIS_COMB, not the 6,081 of run 29, because the same RTL maps slightly differently from one yosys run to the next. Packing showed that nextpnr adds a feed-in and a feed-out cell of two TRELLIS_COMB each to every carry chain, so a 6-bit compare written as `<` costs 10 cells where its gates cost 2 or 3. The run-29 lane had 86 chains. The changes are listed below by part.
+
+- Compares with a constant, small compares, the length and distance extra-bit counts and the small counters are written as gates. The long-code limit compares keep their carry chains, which are faster on those paths. The lane now has 38 chains.
+- The window is 64 bits. A word joins when at most 32 bits are left after the 32-bit drop, and the supply test asks for 32 bits, or 20 after a cycle without a loop step, because two loop steps in a row take at most 12 + 20 bits.
+- The code-length code is built in the literal/length root table, so its own 128 x 8 LUT RAM is gone. The literal/length table is cleared before the one incomplete code that Deflate allows, and its counts use the count LUT RAM instead of eight counters.
+- A fault names its position by source (pos, the list start or the distance list start). S_FAULT writes it into pos through the adder's other input and adds the field offset as a slow consumption, so the 32-bit fault register, its compare with the targets and the second position adder are gone. Writing the 32-bit position at each of the forty fault sites had cost about 250 cells.
+- Control tokens go out one unit a cycle, and each kind gives its own length and return state, so the 12-unit token array and the group select are gone.
+- Root table writes come from one fill address that steps by 2^length and ends at its carry, without step counters or registered write ports.
+- The length and distance values are the table base ORed with the extra bits, the zlib check is a 7-bit sum, the fetch limit test uses the 23 bits above bit 9, staging keeps one fill counter, and the header extra field and stored blocks share one byte counter.
+- The output window, `out_count` and `idle` are registered, so every port except the three statistics outputs comes from a flip-flop.
+- Codes of 8 and 9 bits are resolved in the loop cycle that meets them. The 8-bit limit comes from the long-code LUT RAM at a registered address, the 9-bit limits of both codes sit in registers, and the symbol block RAM is addressed with the sorted index of the long code in place of the root symbol. The code is consumed in the next cycle and its extra bits, if any, in the cycle after. Longer codes, and codes met near the limit or short of bits, take the search of Section 7.
+- The symbol and length block RAMs are marked `no_rw_check`, because a read that meets a write is never used. Without it yosys placed a collision bypass on the read address, which was on the new long-code path.
+
+### 8.2 Flow in the Rectangle
+
+The rectangles come from the floorplan table `flow/floorplan.csv` and its pre-placement module `flow/floorplan.py`. `flow/ooc/lane_region.py` holds every cell of the lane in its rectangle and the cells of the symbol loop (window, shifts, root tables, select, `pos` and the two input word registers) in a box of 20 x 10 tiles beside the block RAM row. The commands were the ones below for each rectangle, from the repository root on 2026-12-20 and 2026-12-21, three seeds side by side and then the fourth.
+
+```
+yosys -q -l build/lane/ooc/synth.log flow/ooc/lane_synth.ys
+flow/ooc/lane_pnr.sh -r lane_a_left 1 2 3
+flow/ooc/lane_pnr.sh -r lane_a_left 4
+```
+
+The table has three rectangle shapes for the lanes, 38 x 23 tiles (rows a and b), 38 x 24 (row c) and 38 x 22 (row d). Rows a, b and d offer 6,384 TRELLIS_COMB sites and row c 6,688, and each holds exactly the 17 EBR of a lane. A box of 14 x 12 tiles (83% full) left one seed of three without a legal placement, so the box is 20 x 10 (about 65% full).
+
+### 8.3 Results
+
+The table gives the figures of the working tree at the end of the series (runs ending 2026-12-21 at 01:03 UTC) against the lane of run 29, synthesized again in this tree. The rectangle figures of run 29 come from the floorplan's own module `flow/ooc/region_ooc.py`, which has no loop box.
+
+| Figure | Run 29 (`84980b1`) | Working tree |
+|---|---|---|
+| LUT4 / CCU2C / FF | 4,238 / 457 / 1,690 | 3,884 / 239 / 1,480 |
+| LUT RAM blocks (16 x 4) / EBR | 81 / 17 | 67 / 17 |
+| TRELLIS_COMB | 5,986 | 4,918 |
+| Carry chains | 86 | 38 |
+| Fmax in `lane_a_left`, seeds 1 / 2 / 3 / 4 (MHz) | 98.7 / 100.3 / 97.1 / 99.6 | 100.9 / 97.4 / 96.4 / 98.5 |
+| Fmax in `lane_b_left`, seeds 1 to 4 (MHz) | not run | 98.5 / 96.4 / 102.2 / 98.4 |
+| Fmax in `lane_c_left`, seeds 1 to 4 (MHz) | not run | 99.3 / 98.6 / 97.9 / 97.7 |
+| Fmax in `lane_d_left`, seeds 1 to 4 (MHz) | not run | 97.2 / 98.0 / 93.9 / 103.1 |
+| Fmax in `lane_a_right`, seeds 1 to 3 (MHz) | not run | 100.0 / 96.4 / 98.5 |
+| Fmax in `lane_d_right`, seeds 1 to 3 (MHz) | not run | 96.8 / 101.0 / 98.2 |
+| Fmax without a region, seeds 1 / 2 / 3 (MHz) | 99.1 / 101.1 / 95.3 | 96.0 / 86.3 / 94.6 |
+| Cycles for an 8-bit fixed-Huffman literal, measured | 10.3 | 2.06 |
+| Cycles for an 8-bit or 9-bit code with extra bits, by count | not counted | 3 |
+| Fixed-Huffman text (input bytes a cycle) | 0.49 | 0.94 |
+
+The rates come from a Verilator run of the unit testbench's lane with reads returned after 6 to 25 cycles and the whole output window taken every cycle. That harness and its streams are not in the repository.
+
+| Stream (Python zlib, gzip wrapper) | Input bytes | Cycles, `84980b1` | Cycles, working tree | Input bytes a cycle |
+|---|---|---|---|---|
+| 60,000 bytes of text, level 6 | 18,406 | 25,348 | 20,459 | 0.73 to 0.90 |
+| 20,000 bytes of text, level 6, Z_FIXED | 8,134 | 16,560 | 8,632 | 0.49 to 0.94 |
+| 20,000 bytes of text, level 6, Z_HUFFMAN_ONLY | 11,577 | 27,965 | 22,994 | 0.41 to 0.50 |
+| 30,000 bytes of text, level 0 (stored) | 30,023 | 7,610 | 7,621 | 3.95 to 3.94 |
+| 20,000 random bytes below 144, Z_FIXED (8-bit literals) | 20,012 | 205,692 | 41,216 | 0.10 to 0.49 |
+| 20,000 bytes of 144 and above with repeats, Z_FIXED (9-bit literals) | 17,175 | 140,733 | 29,360 | 0.12 to 0.58 |
+| 40,000 bytes of skewed values, Z_HUFFMAN_ONLY (codes up to 15 bits) | 29,106 | 87,546 | 60,057 | 0.33 to 0.48 |
+
+### 8.4 Cause and Fix
+
+The area came down because of the carry chains and the per-site assignments. A compare or a small counter on a carry chain cost four cells more than its logic, and the lane had 86 chains. A 32-bit register assigned at forty fault sites became a select for each site, and moving the fault position into one source select took about 250 cells out. The window lost 8 bits because the supply test had assumed 20 + 20 bits for two loop steps where a distance step never follows a distance step. The registered output window costs about 100 cells more than the select after the registers, because the lanes are chosen from the next state of the two words and the queue head.
+
+The first rectangle runs were slower than run 29 in the same rectangle. Four paths were added by this series and each was taken back out of the loop's reach. The count read-modify-write took its address from state decodes, and now takes it from registers only. The long-code address waited for the bit supply test, and is now formed for every long code. The bad-symbol fault followed the block RAM output into the fault sites, and is now raised a cycle later from a register. The loop's writes of the slow consumption, mode and run passed through the sequencer's selects, and now come after them. After that the loop itself, the path into `pos` and the stored-block test into `stored_ready` set the figure, at about 10 to 10.5 ns with 70 to 80 percent routing. Putting the 16-bit search compare back on a carry chain took out the worst of a later set of seeds.
+
+The worst seed in a rectangle (`lane_d_left`, seed 3, 93.85 MHz) ends in the loop's long-code write of the slow consumption, with 8.1 ns of its 10.65 ns in routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_decode.window_TRELLIS_FF_Q_3.Q
+Info:      logic  0.18  1.67 Source u_decode.root_dist.0.7$DPRAM_COMB2.F
+Info:      logic  0.18  5.35 Source u_decode.table_entry_LUT4_Z.F
+Info:      logic  0.18  7.20 Source u_decode.long_ram.0.2_DO_LUT4_C_Z_LUT4_Z_1.F
+Info:      logic  0.18 10.54 Source u_decode.cl_length.0.1_WRE_LUT4_Z_D_LUT4_Z_D_LUT4_Z_D_LUT4_B_Z_LUT4_Z_2.F
+Info:      setup  0.00 10.65 Source u_decode.slow_consume_TRELLIS_FF_Q_2.DI
+```
+
+The best seed (`lane_d_left`, seed 4, 103.08 MHz) ends in the count read-modify-write of the table build, with 7.1 ns of its 9.70 ns in routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_decode.clear_lit_TRELLIS_FF_Q.Q
+Info:      logic  0.18  2.12 Source u_decode.fill_done_LUT4_D_A_LUT4_Z.F
+Info:    routing  0.88  9.63 Net u_decode.count_wdata[5] (25,76) -> (25,79)
+Info:      setup  0.00  9.70 Source u_decode.count_ram.0.1$DPRAM_COMB1.WD
+```
+
+Without a region, seed 2 spread the loop over about 30 columns (routing hops of up to 2.1 ns) and reached only 86.3 MHz. The loop box keeps it within 20.
+
+### 8.5 Ports
+
+Every output port is now driven straight from a flip-flop except `stat_stall_full`, `stat_stall_input` and `stat_stall_limit`. These are combinational as before, and `stat_stall_limit` depends on the `limit_end` input in the same cycle, so registering them would change their timing by a cycle. They are left open in `cheju_top`.
+
+### 8.6 Open Items
+
+The 120 MHz target is not met in any rectangle. The loop is a LUT RAM read, its 8:1 select, the mode select and a five-stage shift, about ten LUT levels, and at 8.33 ns it would need 1.5 to 2 ns less routing than the seeds have. A faster loop needs another structure, such as wide multiplexers in the slice (the `-nowidelut` flow does not infer them) or a precomputed next-offset lookup. Codes of 10 to 15 bits still take the search, about L + 2 cycles for a code of L bits by count of the states (not measured). The model charges every long code one extra cycle, which matches the RTL only for 8-bit and 9-bit codes without extra bits. The packed count varies by up to about 50 cells from one synthesis to the next for small source changes, so 4,918 is not far below the budget. The region table and `flow/floorplan.py` that the runs read are not yet in this tree. Hold, the full device and the gate-level netlist were not checked, and the right-hand rectangles of rows b and c were not placed.
