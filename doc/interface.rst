@@ -386,13 +386,13 @@ Code  Name                    Meaning
 The following table gives the event codes. An EVENT packet names an object,
 or carries 0xFFFFFFFF when no object applies.
 
-====  =================  ==========================================================================================
+====  =================  =============================================================================================================================
 Code  Name               Sent when
-====  =================  ==========================================================================================
+====  =================  =============================================================================================================================
 0x01  ``EVT_LINK_DOWN``  link loss detected, naming the object that it ends (Specification, Section 7.1)
-0x02  ``EVT_LINK_UP``    receive clock back for 1,024 cycles and the receive domain out of reset
+0x02  ``EVT_LINK_UP``    receive clock back for 1,024 cycles and the receive domain out of reset, or the link up at the end of a receive or decode pipeline reset
 0x03  ``EVT_FLUSH``      decode pipeline reset, naming the object whose OBJECT_START was sent without an OBJECT_END
-====  =================  ==========================================================================================
+====  =================  =============================================================================================================================
 
 An ``EVT_FLUSH`` ends all objects that have not had an OBJECT_END, including
 objects staged in the card that the host never saw start. Sequence numbers

@@ -95,6 +95,7 @@ rx to mem             link toggle and relink toggle                      ``bit_s
 rx to mem             open-object record (open, id, frame count)         watchdog sample, clock stopped   ``u_mac_rx``, MAC
 mem to rx             MAC address (quasi-static)                         ``word_cdc``                     ``u_mac_rx``, MAC
 mem to rx             relink count restart, watchdog hold                ``reset_sync``                   ``u_mac_rx``, MAC
+rx to mem             receive reset, for the link-up event at its end    ``reset_sync``                   ``u_mac_rx``, MAC
 mem to dec            scanner copy (stream entries, 64 bits)             ``async_fifo``, block RAM, 512   ``u_dma_crossings.u_scan_fifo``, DMA
 dec to mem            lane read requests (id 4, generation 4, burst 19)  ``async_fifo``, LUT RAM, 16      ``u_dma_crossings.u_rdreq_fifo``, DMA
 mem to dec            read data (id 4, generation 4, last, data 32)      ``async_fifo``, block RAM, 512   ``u_dma_crossings.u_rddata_fifo``, DMA
@@ -788,7 +789,7 @@ the ``rx_clk`` domain in reset and starts the sequence below.
    Section 5, and the next FIRST frame starts a new object.
 
 A frame that starts on the line before the receive reset is released is
-lost, so a sender that resumes within about 8.4 us of the clock's return
+lost, so a sender that resumes within about 8.3 us of the clock's return
 can lose its first frame. A second loss that is detected before step 3 of
 the first has been reached is handled once step 3 is done, so its
 ``EVT_LINK_DOWN`` is delayed by the rest of that drain.
@@ -838,15 +839,23 @@ event waits for the packet being sent      256 words x 10 ns                   2
 EVT_LINK_DOWN after the last receive edge  sum                                 3.8 us
 drain of the frame buffer                  bytes held / 2 bytes x 7.5 ns       0 to 46.1 us
 end of X after the last receive edge       detection and drain                 1.0 to 47.1 us
-receive reset released after the return    (1,024 + 11) x 8 ns + 10 x 7.5 ns   8.4 us
+receive reset released after the return    (1,024 + 8) x 8 ns + 10 x 7.5 ns    8.3 us
 =========================================  ==================================  ===========
 
-The return counts from the first edge of ``rgmii_rxc``. The 11 receive
+The return counts from the first edge of ``rgmii_rxc``. The 8 receive
 cycles and 10 memory cycles are the synchronizers and registers between the
 clock's return and the release. ``EVT_LINK_UP`` follows the release by the
 event crossing and at most one packet (2.7 us). The target for
 ``EVT_LINK_DOWN`` is 10 us after the last receive edge, and it is met
 whatever the frame buffer holds.
+
+The watchdog's clock detection, the relink count, the hold and the link
+flag take the register reset of Section 7.2 and not the decode pipeline
+reset. A flush therefore neither holds the receive side nor starts a new
+relink count, and a loss detected just before a flush is still reported,
+naming no object. The relink toggle has no reset, so the watchdog ignores
+its edges for three ``mem_clk`` cycles after the register reset, until the
+synchronizer and the previous value both hold it.
 
 7.2 Reset of one domain alone
 -----------------------------
@@ -882,8 +891,9 @@ Domain    Effect
 ========  ======================================================================================
 rx_clk    The frame being received is lost, and committed frames are delivered. The receive
           clock keeps running, so there is no ``EVT_LINK_DOWN``. ``EVT_LINK_UP`` is sent when
-          the reset ends. A later frame of the open object arrives at an unexpected offset and
-          ends it with ``ST_FRAME_LOSS`` by rule 2 of Section 5.
+          the watchdog sees the reset end, five ``mem_clk`` cycles after ``rx_clk`` leaves it.
+          A later frame of the open object arrives at an unexpected offset and ends it with
+          ``ST_FRAME_LOSS`` by rule 2 of Section 5.
 tx_clk    PAUSE frames stop, and a PAUSE frame being sent is cut short (the partner drops it for
           its FCS). The PAUSE request is sent again after the reset when it is still asserted.
           No data is lost.
@@ -894,11 +904,14 @@ mem_clk   Decode pipeline flush. Every object without an OBJECT_END is ended by 
           refreshes and the mode register. The mem counters and the DMA's settings return to
           their reset values. ``MAC_ADDR_LO``, ``MAC_ADDR_HI``, ``OBJECT_TIMEOUT`` and the PHY
           management port keep their state. ``phy_rst_n`` follows the board reset alone, so the
-          PHY and its link stay up, and ``EVT_LINK_UP`` is sent after the reset.
+          PHY and its link stay up. The receive side leaves reset four ``rx_clk`` cycles after
+          the pipeline, so a frame whose preamble starts in the first receive cycle after the
+          reset is received. ``EVT_LINK_UP`` is sent as the reset ends when the link is up.
 dec_clk   Decode pipeline flush as for ``mem_clk``, without the SDRAM power-up. ``SEG_MIN``
           and the dec counters return to their reset values. Framing is part of the decode
           pipeline, so the receive counters return to 0 too, while ``MAC_ADDR_LO``,
           ``MAC_ADDR_HI``, ``OBJECT_TIMEOUT`` and the PHY management port keep their state.
+          The receive side and ``EVT_LINK_UP`` behave as for ``mem_clk``.
 host_clk  The bridge and its packet output restart. The output queue is cleared, and the bridge
           discards output queue entries up to the next ``OQ_OBJ_START``, so the object in
           progress gets no OBJECT_END. Until then the decode pipeline waits on the full queue.

@@ -81,7 +81,9 @@ module mac_framing
   logic [2:0]    out_count;
   logic          out_pop;
 
-  assign out_room = out_count != 3'(OUT_DEPTH);
+  // The count never passes OUT_DEPTH, so its top bit alone marks a full
+  // queue, which keeps the take and emit decisions a LUT level shorter
+  assign out_room = !out_count[2];
   assign out_pop  = st_valid && st_ready;
   assign st_valid = out_count != 0;
   assign st_entry = out_mem[out_rd];
@@ -175,20 +177,24 @@ module mac_framing
   // the cycle after a count step, when the compare is a step behind. The
   // timeout stops a cycle after the request too, which the watchdog allows
   // for before it reads the open flag.
-  logic close_armed, at_mark, applied_step;
+  logic close_armed, close_open, at_mark, applied_step;
   logic close_ready, close_wait, timeout_ready;
 
+  // close_open equals close_armed && !close_served, kept in its own register
+  // to shorten the take decision
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       close_armed <= 1'b0;
+      close_open  <= 1'b0;
       at_mark     <= 1'b0;
     end else begin
       close_armed <= close_req;
+      close_open  <= close_req && !close_served && !(state == S_IDLE && close_ready);
       at_mark     <= frames_applied == close_mark;
     end
 
-  assign close_ready   = close_armed && !close_served && at_mark && !applied_step;
-  assign close_wait    = close_armed && !close_served && applied_step;
+  assign close_ready   = close_open && at_mark && !applied_step;
+  assign close_wait    = close_open && applied_step;
   assign timeout_ready = timed_out && open && reader_idle && !close_armed;
 
   // --------------------------------------------------------------------------
@@ -336,7 +342,7 @@ module mac_framing
 
         // ----------------------------------------------------------------
         S_HEADER:
-          if (item_take) begin
+          if (item_valid) begin
             case (item_index)
               10'd0: addr_match <= addr_match && {byte_low, byte_high} == mac_addr[47:32];
               10'd1: addr_match <= addr_match && {byte_low, byte_high} == mac_addr[31:16];
@@ -443,14 +449,14 @@ module mac_framing
         S_CLOSE_FLUSH:
           if (acc_count == 0)
             state <= S_CLOSE_END;
-          else if (emit) begin
+          else if (out_room) begin
             acc       <= '0;
             acc_count <= '0;
             state     <= S_CLOSE_END;
           end
 
         S_CLOSE_END:
-          if (emit) begin
+          if (out_room) begin
             open             <= 1'b0;
             remembered_valid <= 1'b1;
             remembered_id    <= open_id;
@@ -468,7 +474,7 @@ module mac_framing
 
         // ----------------------------------------------------------------
         S_OPEN:
-          if (emit) begin
+          if (out_room) begin
             open        <= 1'b1;
             open_id     <= frame_id;
             inc_opened  <= 1'b1;
@@ -486,7 +492,7 @@ module mac_framing
           end
 
         S_NEW_END:
-          if (emit) begin
+          if (out_room) begin
             open             <= 1'b0;
             remembered_valid <= 1'b1;
             remembered_id    <= frame_id;
@@ -519,21 +525,21 @@ module mac_framing
         S_LAST_FLUSH:
           if (acc_count == 0)
             state <= S_LAST_END;
-          else if (emit) begin
+          else if (out_room) begin
             acc       <= '0;
             acc_count <= '0;
             state     <= S_LAST_END;
           end
 
         S_LAST_END:
-          if (emit) begin
+          if (out_room) begin
             open  <= 1'b0;
             state <= after_frame;
           end
 
         // ----------------------------------------------------------------
         S_SKIP:
-          if (item_take && item_last) state <= S_IDLE;
+          if (item_valid && item_last) state <= S_IDLE;
 
         default: state <= S_IDLE;
       endcase

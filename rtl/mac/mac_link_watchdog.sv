@@ -6,10 +6,11 @@ module mac_link_watchdog
   import cheju_pkg::*;
 (
   input  logic        rx_clk,           // free-running side, under no reset
-  input  logic        rx_rst,           // board and register reset of rx_clk
+  input  logic        rx_rst,           // board reset and DOMAIN_RESET of rx_clk, not the hold
 
   input  logic        clk,
-  input  logic        rst,
+  input  logic        rst,              // decode pipeline reset
+  input  logic        link_rst,         // board and PLL B only
   output logic        rx_hold,          // holds the receive domain in reset
   output logic        link_up,
   output logic [15:0] link_down_count,
@@ -68,14 +69,22 @@ module mac_link_watchdog
   logic [7:0] idle_count;
   logic       lost, relink_edge, relink_seen;
 
-  bit_sync u_activity (.clk(clk), .rst(rst), .d(activity_count[2]), .q(activity_sync));
-  bit_sync u_relink   (.clk(clk), .rst(rst), .d(relink_tgl),        .q(relink_sync));
+  // Clock detection and the hold take the register reset only, so a flush
+  // keeps a running link up and the receive side out of reset
+  bit_sync u_activity (.clk(clk), .rst(link_rst), .d(activity_count[2]), .q(activity_sync));
+  bit_sync u_relink   (.clk(clk), .rst(link_rst), .d(relink_tgl),        .q(relink_sync));
 
   assign activity_edge = activity_sync != activity_prev;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  // The toggle has no reset, so its edges count only once the synchronizer
+  // and the previous value both hold it. Otherwise a toggle at 1 gives a
+  // relink at once after the reset.
+  logic [2:0] relink_armed;
+
+  always_ff @(posedge clk or posedge link_rst)
+    if (link_rst) begin
       activity_prev  <= 1'b0;
+      relink_armed   <= '0;
       relink_prev    <= 1'b0;
       relink_edge    <= 1'b0;
       idle_count     <= '0;
@@ -84,8 +93,9 @@ module mac_link_watchdog
       relink_seen    <= 1'b0;
     end else begin
       activity_prev  <= activity_sync;
+      relink_armed   <= {relink_armed[1:0], 1'b1};
       relink_prev    <= relink_sync;
-      relink_edge    <= relink_sync != relink_prev;
+      relink_edge    <= relink_armed[2] && relink_sync != relink_prev;
       if (activity_edge) idle_count <= '0;
       else if (!lost)    idle_count <= idle_count + 1'b1;
       lost           <= idle_count >= 8'(LOST_CYCLES - 1);
@@ -118,22 +128,51 @@ module mac_link_watchdog
     name_record    <= record_open && (open_sampled || record_age < frames_pending);
   end
 
-  // Cleared only by the board or register reset of the receive side. A
-  // decode-pipeline flush resets the rest of this side, and a link that was
-  // up before it comes back up at once and without an event.
-  logic seen_clear, seen_link;
+  // End of a receive reset that the hold did not cause, reported as a relink
+  logic rx_rst_mem, rx_rst_prev, rx_reset_end;
 
-  reset_sync u_seen_clear (.clk(clk), .rst_in(rx_rst), .rst_out(seen_clear));
+  reset_sync u_rx_rst_mem (.clk(clk), .rst_in(rx_rst), .rst_out(rx_rst_mem));
 
-  always_ff @(posedge clk or posedge seen_clear)
-    if (seen_clear)         seen_link <= 1'b0;
-    else if (state == W_UP) seen_link <= 1'b1;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rx_rst_prev <= 1'b0;
+    else     rx_rst_prev <= rx_rst_mem;
+
+  assign rx_reset_end = rx_rst_prev && !rx_rst_mem;
+
+  // The hold, the link flag and a loss not yet reported outlast a flush.
+  // After one the state machine starts from them, so a running link needs
+  // no new relink count.
+  logic hold_set, hold_release, down_sent, down_pending;
+
+  always_ff @(posedge clk or posedge link_rst)
+    if (link_rst) begin
+      rx_hold      <= 1'b1;
+      link_up      <= 1'b0;
+      down_pending <= 1'b0;
+    end else if (hold_set) begin
+      rx_hold      <= 1'b1;
+      link_up      <= 1'b0;
+      down_pending <= 1'b1;
+    end else begin
+      if (hold_release) begin
+        rx_hold <= 1'b0;
+        link_up <= 1'b1;
+      end
+      if (down_sent) down_pending <= 1'b0;
+    end
+
+  // A link-up event waits in up_due until the event register is free, and
+  // goes out ahead of a link-down event found meanwhile
+  logic up_due;
+
+  assign hold_set     = state == W_UP && lost && !close_req;
+  assign hold_release = state == W_DOWN && relink_seen && !lost;
+  assign down_sent    = state == W_REPORT && !evt_valid && !up_due;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state           <= W_START;
-      rx_hold         <= 1'b1;
-      link_up         <= 1'b0;
+      up_due          <= 1'b0;
       link_down_count <= '0;
       close_req       <= 1'b0;
       close_mark      <= '0;
@@ -146,31 +185,35 @@ module mac_link_watchdog
       if (evt_valid && evt_ready) evt_valid <= 1'b0;
       if (close_done) close_req <= 1'b0;
 
+      // Link-up event
+      if (up_due && !evt_valid) begin
+        evt_valid  <= 1'b1;
+        evt_code   <= EVT_LINK_UP;
+        evt_obj_id <= '1;
+        up_due     <= 1'b0;
+      end
+
+      if (hold_release || (state == W_START && !down_pending && link_up && !lost) ||
+          (state == W_UP && rx_reset_end))
+        up_due <= 1'b1;
+
       case (state)
+        // A loss found before the flush is still reported, without a name,
+        // because the flush has ended every object
         W_START:
-          if (!seen_link || lost)
+          if (down_pending)
+            state <= W_REPORT;
+          else if (!link_up)
             state <= W_DOWN;
-          else if (activity_edge) begin
-            link_up <= 1'b1;
-            rx_hold <= 1'b0;
-            state   <= W_UP;
-          end
+          else
+            state <= W_UP;
 
         W_DOWN:
-          if (relink_seen && !lost && !evt_valid) begin
-            evt_valid  <= 1'b1;
-            evt_code   <= EVT_LINK_UP;
-            evt_obj_id <= '1;
-            link_up    <= 1'b1;
-            rx_hold    <= 1'b0;
-            state      <= W_UP;
-          end
+          if (hold_release) state <= W_UP;
 
         // A second loss waits until framing has ended the object of the first
         W_UP:
-          if (lost && !close_req) begin
-            link_up         <= 1'b0;
-            rx_hold         <= 1'b1;
+          if (hold_set) begin
             link_down_count <= link_down_count + 1'b1;
             close_req       <= 1'b1;
             close_mark      <= frames_committed;
@@ -190,7 +233,7 @@ module mac_link_watchdog
         end
 
         W_REPORT:
-          if (!evt_valid) begin
+          if (down_sent) begin
             evt_valid  <= 1'b1;
             evt_code   <= EVT_LINK_DOWN;
             evt_obj_id <= down_id;

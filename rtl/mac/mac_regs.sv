@@ -38,14 +38,21 @@ module mac_regs (
   // Register file
   // ==========================================================================
   // The request is registered before its decode, which keeps the address
-  // compare and the read multiplexer in separate cycles
-  logic        request, write;
+  // compare and the read multiplexer in separate cycles. The MDIO command
+  // write is decoded already at the request register, because it enables
+  // the whole management port.
+  logic        request, write, command_write;
   logic [5:0]  index;
   logic [31:0] write_data;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) request <= 1'b0;
-    else     request <= reg_req && reg_addr[11:8] == 4'h0;
+    if (rst) begin
+      request       <= 1'b0;
+      command_write <= 1'b0;
+    end else begin
+      request       <= reg_req && reg_addr[11:8] == 4'h0;
+      command_write <= reg_req && reg_we && reg_addr[11:2] == 10'h00A;
+    end
 
   always_ff @(posedge clk) begin
     write      <= reg_we;
@@ -56,10 +63,8 @@ module mac_regs (
   logic [26:0] mdio_command;
   logic        mdio_busy, mdio_no_phy, mdio_rejected, mdio_start;
   logic [15:0] mdio_read_data;
-  logic        command_write;
 
-  assign command_write = request && write && index == 6'h0A;
-  assign mdio_start    = command_write && !mdio_busy;
+  assign mdio_start = command_write && !mdio_busy;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

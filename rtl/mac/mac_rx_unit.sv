@@ -10,7 +10,7 @@ module mac_rx_unit
 ) (
   // Receive clock domain
   input  logic          rx_clk,
-  input  logic          rx_rst,          // board and register reset, not the watchdog
+  input  logic          rx_rst,          // board reset and DOMAIN_RESET, not the watchdog hold
   input  logic [3:0]    rgmii_rxd,
   input  logic          rgmii_rx_ctl,
 
@@ -192,6 +192,7 @@ module mac_rx_unit
     .rx_rst           (rx_rst),
     .clk              (mem_clk),
     .rst              (mem_rst),
+    .link_rst         (regs_rst),
     .rx_hold          (rx_hold_reset),
     .link_up          (link_up),
     .link_down_count  (link_down_count),

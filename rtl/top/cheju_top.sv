@@ -70,7 +70,7 @@ module cheju_top
   logic [3:0] soft_reset;             // rx, tx, mem, dec
   logic       rx_hold_reset;          // link watchdog, mem_clk
   logic       rx_rst_src, tx_rst_src, mem_rst_src, dec_rst_src, host_rst_src, pipe_rst_src;
-  logic       rx_rst, tx_rst, mem_rst, host_rst;
+  logic       tx_rst, mem_rst, host_rst;
   logic       pipe_rst_mem, pipe_rst_dec;
 
   assign board_rst    = !board_rst_n;
@@ -81,7 +81,6 @@ module cheju_top
   assign host_rst_src = board_rst | !host_rst_n;
   assign pipe_rst_src = mem_rst_src | dec_rst_src;
 
-  reset_sync u_rst_rx   (.clk(rx_clk),   .rst_in(rx_rst_src),   .rst_out(rx_rst));
   reset_sync u_rst_tx   (.clk(tx_clk),   .rst_in(tx_rst_src),   .rst_out(tx_rst));
   reset_sync u_rst_mem  (.clk(mem_clk),  .rst_in(mem_rst_src),  .rst_out(mem_rst));
   reset_sync u_rst_host (.clk(host_clk), .rst_in(host_rst_src), .rst_out(host_rst));
@@ -159,9 +158,15 @@ module cheju_top
 
   reset_sync u_rst_mac_regs (.clk(mem_clk), .rst_in(board_rst | !lock_mem), .rst_out(mac_reg_rst));
 
+  // The MAC adds the watchdog hold itself and reports the end of this reset
+  // alone as a relink
+  logic rx_rst_own;
+
+  reset_sync u_rst_rx_own (.clk(rx_clk), .rst_in(board_rst | soft_reset[0]), .rst_out(rx_rst_own));
+
   mac_rx_unit #(.OWN_REG_RESET(1'b1)) u_mac_rx (
     .rx_clk           (rx_clk),
-    .rx_rst           (rx_rst),
+    .rx_rst           (rx_rst_own),
     .rgmii_rxd        (rgmii_rxd),
     .rgmii_rx_ctl     (rgmii_rx_ctl),
     .mem_clk          (mem_clk),

@@ -80,7 +80,7 @@ module tb_top
   assign dec_clk_out     = dut.dec_clk;
   assign dec_in_reset    = dut.pipe_rst_dec;
 
-  assign probe_rx_rst       = dut.rx_rst;
+  assign probe_rx_rst       = dut.rx_rst_own;
   assign probe_tx_rst       = dut.tx_rst;
   assign probe_mem_rst      = dut.mem_rst;
   assign probe_pipe_mem_rst = dut.pipe_rst_mem;

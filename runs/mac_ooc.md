@@ -15,37 +15,49 @@ In the design `mem_clk` and `tx_clk` come from PLL B and PLL A, not from a pin.
 
 ## 2. Results
 
-The figures below come from `JOBS=1 flow/ooc/mac_ooc.sh`, run on 2026-12-20 at about 22:10 UTC on the working tree of that time, which adds the PHY management port, the separate register reset and the link-loss event at detection to the RTL of commit 84980b1. Every clock meets its target on every seed, and the script exits with status 0.
+The figures below come from `JOBS=3 flow/ooc/mac_ooc.sh`, run on 2026-12-21 at about 01:25 UTC on the working tree on commit b2c4202 with the link-up and pipeline-reset changes of section 3. The receive clock and the transmit unit meet their targets on every seed. The `mem_clk` part meets its target on seeds 1 to 3 and misses it on seed 4 by 0.10 MHz (0.003 ns), so the script exits with status 1.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `rgmii_rxc` | 166.67 MHz | 185.91 MHz | 195.47 MHz | 178.70 MHz | 181.03 MHz |
-| `ooc_mem_clk` | 177.78 MHz | 184.98 MHz | 179.73 MHz | 182.38 MHz | 184.33 MHz |
+| `rgmii_rxc` | 166.67 MHz | 172.50 MHz | 186.08 MHz | 191.75 MHz | 180.77 MHz |
+| `ooc_mem_clk` | 177.78 MHz | 186.08 MHz | 188.86 MHz | 186.12 MHz | 177.71 MHz |
 | `ooc_tx_clk` | 166.67 MHz | 191.46 MHz | 194.21 MHz | 187.20 MHz | 175.69 MHz |
 
-The script's closing lines for seed 2, the closest seed, read as follows.
+The script's lines for seed 4 read as follows.
 
 ```
-mac_rx seed 2: Max frequency for clock   '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 195.47 MHz (PASS at 166.69 MHz)
-mac_rx seed 2: Max frequency for clock '$glbnet$ooc_mem_clk$TRELLIS_IO_IN': 179.73 MHz (PASS at 177.81 MHz)
-mac_tx seed 2: Max frequency for clock '$glbnet$ooc_tx_clk$TRELLIS_IO_IN': 194.21 MHz (PASS at 166.69 MHz)
+mac_rx seed 4: Max frequency for clock   '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 180.77 MHz (PASS at 166.69 MHz)
+mac_rx seed 4: ERROR: Max frequency for clock '$glbnet$ooc_mem_clk$TRELLIS_IO_IN': 177.71 MHz (FAIL at 177.81 MHz)
 mac_rx: 5 IDDRX1F cells
 mac_tx: 6 ODDRX1F cells
 ```
 
-The worst `mem_clk` paths are now all fabric paths of 5.41 to 5.56 ns with 1.3 to 2.3 ns of logic. On seed 2 it runs from the registered register index through the read multiplexer into `reg_rdata`. On seeds 1 and 4 it runs from the reader's head item into the clock enables of framing's header fields, and on seed 3 from framing's state into the clock enable of `open_after`. The worst `rx_clk` paths (5.12 to 5.60 ns) run from the frame flags `no_room` and `too_long` into the clock enables of the write pointers, and on seed 1 from the byte count into the clock enable of the address compare register.
+The failing path of seed 4 is 5.63 ns, with 1.42 ns of logic in six LUTs and 4.21 ns of routing. It runs from framing's state through its take decision into the reader's head load and on into the reader's occupancy count. The same run on the commit itself gave 184.98, 179.73, 182.38 and 184.33 MHz on `mem_clk`, the figures of the earlier record.
 
-The utilization below comes from a synthesis of the receive unit without its wrapper (`synth_ecp5 -top mac_rx_unit` with `OWN_REG_RESET` set, 2026-12-20). The transmit unit was not changed.
-
-| Unit | LUT4 | Carry cells (CCU2C) | LUT RAM (DPR16X4) | Flip-flops | Block RAM | DDR cells |
-|---|---|---|---|---|---|---|
-| `mac_rx_unit`, commit 84980b1 | 1,474 | 312 | 24 | 1,370 | 6 | 5 IDDRX1F |
-| `mac_rx_unit`, working tree | 1,895 | 393 | 24 | 1,849 | 6 | 5 IDDRX1F |
-| `mac_tx_unit` | 273 | 44 | 0 | 182 | 0 | 6 ODDRX1F |
-
-Counting two LUT4 for each carry cell and each LUT RAM cell, the two units now use about 3,090 LUT4 against the estimate of 2,800, and the six block RAMs of the estimate. The growth of about 580 LUT4 and 480 flip-flops is the PHY management port, the receive side's copy of the MAC address and its open-object record, the frame counts that framing and the watchdog compare, and the registered request of the register block.
+The earlier record's utilization of the receive unit (1,895 LUT4, 393 carry cells, 24 LUT RAM cells, 1,849 flip-flops, 6 block RAMs) was not measured again for these changes.
 
 ## 3. Cause and fix
+
+### 3.1 Link-up event and pipeline reset (2026-12-21)
+
+Two top-level faults were fixed in the link watchdog. A decode pipeline reset held the receive side until a new relink count of 1,024 receive cycles had passed, so a FIRST frame sent right after the reset was lost. The clock detection, the hold and the link flag now take the MAC's register reset, and a flush restarts only the state machine, which sends `EVT_LINK_UP` at once when the link is up. The relink toggle has no reset, and a toggle at 1 gave a relink edge right after any reset. The edge is now counted only from the fourth cycle after the register reset. The end of a `DOMAIN_RESET` of `rx_clk` alone is now reported with `EVT_LINK_UP`, from a receive reset without the watchdog hold that the top level passes to the MAC.
+
+The first version decided the link-up event in the same cycle as the hold, and its path from `lost` into the enables of the event register failed seeds 1 to 4 (165.37, 173.04, 176.03, 174.83 MHz). The event now waits in a flag of its own. The watchdog then left the worst paths, but placement moved the framing and register-block paths of section 3.2 past the target on other seeds. The command write of `MDIO_COMMAND` is now decoded at the request register. Framing's header and skip states test `item_valid` and its fixed-entry states test `out_room` instead of the shared take and emit terms, `out_room` is the top bit of the queue count, and the pending close is kept in one register (`close_open`). Each of these is the same function as before. A reader change that took the head load off the occupancy count a cycle late was tried and taken out again, because seed 2 fell to 167.14 MHz.
+
+| Step (2026-12-21) | `ooc_mem_clk`, seeds 1 to 4 (MHz) |
+|---|---|
+| Commit b2c4202 | 184.98, 179.73, 182.38, 184.33 |
+| Watchdog with the link-up decision in the hold cycle | 165.37, 173.04, 176.03, 174.83 |
+| Link-up event from its own flag | 168.69, 183.86, 159.57, 180.21 |
+| `MDIO_COMMAND` decoded at the request register | 180.64, 176.74, 174.03, 187.37 |
+| Framing's fixed states on `item_valid` and `out_room` | 188.75, 171.79, 186.92, 184.74 |
+| `out_room` from the top count bit | 177.34, 184.47, 185.91, 178.79 |
+| Pending close in one register (working tree) | 186.08, 188.86, 186.12, 177.71 |
+| Head load taken off the count a cycle late (taken out) | 177.12, 167.14, 179.89, 189.90 |
+
+Every step changed the worst path of at least one seed, and most of them were 70 to 75 % routing. The receive side's margin is therefore within the spread of placement, and the mem part of this unit needs a register stage between framing's take decision and the reader's head load to meet its target reliably.
+
+### 3.2 Earlier timing work (2026-12-20)
 
 The committed RTL reached 162.58 to 173.19 MHz on `mem_clk`. On three seeds the path was the block RAM read of the frame buffer into its bank register, with 4.26 ns from clock to data and about 1.7 ns of routing. yosys maps memories to DP16KD without the output register, so `rtl/mac/mac_frame_buffer.sv` now instantiates the six DP16KD cells with `REGMODE_B = "OUTREG"` when `SYNTHESIS` is defined and keeps the behavioural banks otherwise. The read latency is the same in both. The instance was checked against the behavioural banks in a scratch simulation of a `synth_ecp5` netlist of the buffer with the block RAM model of the netlist runs (20,000 random reads, no mismatch, and mismatches from the sixth read on when `REGMODE_B` is set back to `NOREG`). `flow/ecp5_prims.sv` gained the DP16KD port list for this.
 
@@ -66,10 +78,12 @@ The fourth step also changed function. Framing now ends the object cut by a link
 
 ## 4. Open
 
-The margin on seed 2 is small. Its path is the read multiplexer of the register block, which can take a second register stage if a later change costs a few hundred picoseconds, because the register crossing waits for an acknowledge and does not count cycles.
+Seed 4 misses the `mem_clk` target by 0.10 MHz. Its path, framing's take decision into the reader's head load, is the one that the reader changes of section 3.2 shortened. A register stage between the two (a two-entry skid buffer at the item interface) would remove it, and was not made in the time of this change.
 
 ## 5. Not covered
 
 These runs time the units alone. Their crossings into and out of `rx_clk` (the committed frame count, the reader's pair count, the link toggles, the receive reset, the MAC address copy and the open-object record) are timed only in the full design, where they must be listed as asynchronous. The open-object record has no synchronizer, and it is read only after the receive clock has stopped for 1 us, which no timing run can check. nextpnr has no input or output delay constraints, so the RGMII and MDIO setup and hold at the pins are not timed here. Hold was not checked. The timing check was seen to fail, with exit status 1, on the first five runs of this record. The cell-count check has not been seen to fail. The full design was not placed and routed with these changes.
 
 The functional changes that came with the timing steps were checked with `tb/run_unit.sh mac` (15 passed) and `tb/run_top.sh` (86 passed, 0 failed, no listed miss) on the working tree after the last step.
+
+The changes of section 3.1 were checked with `JOBS=1 tb/run_unit.sh mac` (18 passed, 0 failed) and with `JOBS=1 tb/run_top.sh` on 30 of the 38 scenarios (188 passed, 8 listed misses, 0 failed), both on 2026-12-21 on the working tree of section 2. The generator refuses the other eight at this commit, because the model drops candidates as scan gaps in them. With the watchdog's hold on the pipeline reset again, `reset_mem_first_cycle` and `reset_dec_first_cycle` failed (object never started), and with the end of a receive reset not reported, `reset_rx_first_cycle` failed (1 event, expected 2).
