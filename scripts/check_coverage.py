@@ -6,8 +6,9 @@
 line coverage for every file under the RTL folder. A line with a coverage
 point counts as covered when its count is at least one. Exits non-zero
 below the target, when no line was found, or when an RTL file with
-statements (always, assign, initial) has no annotation, which happens when
-the build leaves it out. Files of declarations and instances alone get no
+procedural blocks (always, initial) has no annotation, which happens when
+the build leaves it out. Verilator gives continuous assignments no line
+points, so files of declarations, instances and assignments alone get no
 annotation and count no lines."""
 
 import argparse
@@ -16,7 +17,7 @@ import re
 import sys
 
 POINT = re.compile(r"^([ %~+-])(\d{6})\s")
-STATEMENT = re.compile(r"\b(always|always_ff|always_comb|always_latch|assign|initial)\b")
+STATEMENT = re.compile(r"\b(always|always_ff|always_comb|always_latch|initial)\b")
 
 
 def scan(path):
@@ -49,8 +50,9 @@ def main():
     for name in sorted(rtl_files):
         path = os.path.join(args.annotated, name)
         if not os.path.exists(path):
-            if not STATEMENT.search(open(rtl_files[name], errors="replace").read()):
-                rows.append((name, 0, 0, "no statements"))
+            code = re.sub(r"//.*", "", open(rtl_files[name], errors="replace").read())
+            if not STATEMENT.search(code):
+                rows.append((name, 0, 0, "no procedural blocks"))
             else:
                 rows.append((name, 0, 0, "not annotated"))
                 missing.append(name)
