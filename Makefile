@@ -66,8 +66,12 @@ synth: $(SYN_DIR)/cheju_top.json
 
 # The units keep their hierarchy, so every packed cell carries the instance
 # path that the floorplan matches. read_slang names one module per instance.
+# The lane links and bus stages keep theirs as well, because yosys would
+# otherwise merge the equal flip-flops of the eight lanes into one that
+# drives all of them across the die.
 KEEP_UNITS := inflate_lane block_scanner commit_arbiter window_copy staging_dma \
-              sdram_ctrl mac_rx_unit mac_rx_frame mac_tx_unit host_bridge async_fifo
+              sdram_ctrl mac_rx_unit mac_rx_frame mac_tx_unit host_bridge async_fifo \
+              arb_lane_link pipe_stage skid_stage hold_stage
 
 $(SYN_DIR)/cheju_top.json: FORCE
 	@mkdir -p $(SYN_DIR)

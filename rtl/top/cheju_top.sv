@@ -764,12 +764,29 @@ module cheju_top
   // MDIO pin flip-flops share one set/reset line with no reset, and the
   // register block forces the release while it is in reset. The preset
   // tristate flop leaves MDIO released at power-up.
-  logic mdio_pad_out, mdio_pad_release, mdio_pad_in;
+  logic mdio_pad_out, mdio_pad_release, mdio_pad_in, mdio_in_pin;
 
-  OFS1P3DX u_mdc_reg          (.SCLK(mem_clk), .SP(1'b1), .CD(mac_reg_rst), .D(mdc_next),          .Q(phy_mdc));
-  OFS1P3DX u_mdio_out_reg     (.SCLK(mem_clk), .SP(1'b1), .CD(1'b0),        .D(mdio_out_next),     .Q(mdio_pad_out));
-  OFS1P3BX u_mdio_release_reg (.SCLK(mem_clk), .SP(1'b1), .PD(1'b0),        .D(!mdio_enable_next), .Q(mdio_pad_release));
-  IFS1P3DX u_mdio_in_reg      (.SCLK(mem_clk), .SP(1'b1), .CD(1'b0),        .D(mdio_pad_in),       .Q(mdio_in));
+  // One fabric stage between the register block at the left edge and the
+  // pins at the top edge. MDC and MDIO move together, and the read sample
+  // comes one mem_clk cycle (7.5 ns) later against a 420 ns MDC period.
+  logic mdc_stage, mdio_out_stage, mdio_release_stage;
+
+  always_ff @(posedge mem_clk) begin
+    if (mac_reg_rst) begin
+      mdc_stage          <= 1'b0;
+      mdio_release_stage <= 1'b1;
+    end else begin
+      mdc_stage          <= mdc_next;
+      mdio_release_stage <= !mdio_enable_next;
+    end
+    mdio_out_stage <= mdio_out_next;
+    mdio_in        <= mdio_in_pin;
+  end
+
+  OFS1P3DX u_mdc_reg          (.SCLK(mem_clk), .SP(1'b1), .CD(mac_reg_rst), .D(mdc_stage),          .Q(phy_mdc));
+  OFS1P3DX u_mdio_out_reg     (.SCLK(mem_clk), .SP(1'b1), .CD(1'b0),        .D(mdio_out_stage),     .Q(mdio_pad_out));
+  OFS1P3BX u_mdio_release_reg (.SCLK(mem_clk), .SP(1'b1), .PD(1'b0),        .D(mdio_release_stage), .Q(mdio_pad_release));
+  IFS1P3DX u_mdio_in_reg      (.SCLK(mem_clk), .SP(1'b1), .CD(1'b0),        .D(mdio_pad_in),        .Q(mdio_in_pin));
   BB       u_mdio_pad         (.I(mdio_pad_out), .T(mdio_pad_release), .O(mdio_pad_in), .B(phy_mdio));
 
   logic [3:0] led_next;
