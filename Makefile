@@ -94,13 +94,18 @@ pack: synth
 
 pnr: $(PNR_DIR)/seed$(SEED)/cheju_top.config
 
+# The heap placer's legaliser can stop making progress on a seed (seen on
+# two of eight floorplanned seeds), so each seed has a time limit and then
+# fails like any other.
+PNR_LIMIT ?= 5400
+
 # A seed that misses a clock or has a cell outside its region fails its
 # stage and leaves no stamp, but its region check and picture are still made.
 $(PNR_DIR)/seed%/cheju_top.config: synth
 	@mkdir -p $(PNR_DIR)/seed$*
 	$(STAGE) --stamp $(PNR_DIR)/seed$*/pnr.stamp \
 	  --inputs $(SYN_DIR)/cheju_top.json $(LPF) $(FLOORPLAN) --outputs $@ -- \
-	  "FLOORPLAN_CSV=$(FLOORPLAN_CSV) nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json --lpf $(LPF) \
+	  "FLOORPLAN_CSV=$(FLOORPLAN_CSV) timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json --lpf $(LPF) \
 	   --pre-place $(ROOT)/flow/floorplan.py --placer heap --seed $* --textcfg $@ \
 	   --report $(PNR_DIR)/seed$*/report.json --detailed-timing-report \
 	   --write $(PNR_DIR)/seed$*/routed.json --sdf $(PNR_DIR)/seed$*/routed.sdf \

@@ -18,8 +18,9 @@ when it costs rate in a bounded case only.
 
 Tests are named as the top-level testbench names its scenarios
 (``tb/scenarios/make_scenarios.py``), and the commit arbiter's unit tests as
-``tests/unit/arb`` names them (``arb`` at 16 table entries, ``arb4`` cut down
-to 4). A named scenario exercises the case but does not always measure the
+``tests/unit/arb`` names them (``arb16`` at 16 table entries, ``arb4`` cut
+down to 4, built by ``tb/run_unit.sh`` as the suites ``arbseg`` and
+``arbseg4``). A named scenario exercises the case but does not always measure the
 figure in the finding. Each test was also run once on a copy of the RTL with
 the fix taken out, and ``tb/README.md`` lists those runs. Tests that fail on
 the present RTL are listed misses in ``tb/known_failures.txt``. Rate figures come from the model
@@ -167,11 +168,11 @@ that covers it.
        16-entry table.
      - high
      - Fixed in the design. Segments beyond the table wait in a 1,024-word
-       block-RAM queue in stream order, PAUSE is requested at 3/4 full, and
-       lanes are limited at the first queued segment of their object.
-     - scenario host_stall_small_objects (listed miss: the arbiter holds
-       at most 16 objects, so small objects stall the scanner before the
-       queue reaches 3/4)
+       block-RAM queue in stream order, PAUSE is requested at 3/4 full or
+       while 11 of the 16 object tags are live, and lanes are limited at the
+       first queued segment of their object.
+     - scenarios host_stall_small_objects (first PAUSE at 370 us) and
+       host_stall_small_objects_20ms (``--long``)
    * - S2
      - The card's own PAUSE holds the sender past ``OBJECT_TIMEOUT`` and ends
        healthy objects with frame loss.
@@ -285,12 +286,10 @@ that covers it.
        are drained first, which takes 46 us, so ``EVT_LINK_DOWN`` cannot
        follow the last receive edge within 10 us.
      - medium
-     - Open. The 10 us target is kept and met with less than about 1.7 KB
-       of checked frames buffered (Specification, Section 7.1). Sending the
-       event at detection, naming the object the buffered frames leave
-       open, would meet it in every case.
-     - scenario cable_pull_full_buffer (90.3 us, listed miss), scenario
-       cable_pull (3.6 us with the buffer nearly empty)
+     - Fixed. The event is sent at detection, naming the object left open,
+       and the checked frames still drain (Specification, Section 7.1).
+     - scenario cable_pull_full_buffer (3.44 us with the buffer full),
+       scenario cable_pull (1.17 us)
    * - D2
      - ``DOMAIN_RESET`` bit 2 resets ``mem_clk``, and ``phy_rst_n`` follows
        that reset, so the PHY is reset and the link drops as well.
@@ -310,9 +309,10 @@ that covers it.
        the MAC address, so the card returns to the default address and drops
        frames sent to the configured one until the host writes it again.
      - medium
-     - Open. The effect is specified (Specification, Section 7.2). Resetting
-       the address registers with ``mem_clk`` alone would remove it.
-     - scenario reset_dec, scenario registers_keep_settings (listed miss)
+     - Fixed. ``MAC_ADDR_LO``, ``MAC_ADDR_HI``, ``OBJECT_TIMEOUT`` and the
+       MDIO registers take a reset of their own, the board reset or PLL B
+       losing lock (Interface, Section 5.2).
+     - scenario reset_dec, scenario registers_keep_settings
 
 3. Runs
 =======
@@ -456,3 +456,70 @@ pending event, the queue head, its last value while passes are on their way,
 or the oldest chunk not yet tested, and no event fell below an earlier
 frontier in the passing testbench runs above. The mem-side stall at object ends,
 hold time and the full-length Verilator runs were not checked.
+
+5. Review of the area and floorplan plan
+========================================
+
+A review of the revised architecture's area budgets and floorplan, made by
+reading and arithmetic only, found the five faults below. Each is covered by
+the run or test named in the last column, and the figures come from the run
+records named there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The scanner's rate-setting parts (prefilter about 2,200 LUT4, two
+       validators about 2,100 each) exceed its budget, and it reached only
+       88 to 91 MHz out of context, below its own clock.
+     - high
+     - The scanner is rebuilt: modulo-256 Kraft prefilter at 16 positions a
+       cycle, one setup unit, one decoder shared by two threads, chosen with
+       the model after early rejection cut the load to 22 to 38 symbols a
+       candidate. It closes 121.9 to 142.6 MHz out of context on four seeds
+       and 134.6 to 137.7 MHz in its rectangle. Its area, 6,678 cells
+       against 6,000, stays open (V7).
+     - scanner out-of-context record (runs 36 and 37), model margins in
+       Specification Section 8, review section 4
+   * - R2
+     - The second release did not fit the budgets: the window had no room
+       for its tenth, and the total left about 1,000 cells.
+     - high
+     - The budget table carries a second-release column (63,160 cells).
+       The first release packs into 63,101 cells at commit ``b2c4202``,
+       1,101 above its 62,000 (scanner 678, bridge region 360, MAC and
+       memory side about 260 over their shares), so the second release has
+       no room yet. Open.
+     - ``make floorplan`` region counts of each full-device run
+   * - R3
+     - EBR row 46 was full, and its lanes ran into the edge strips.
+     - medium
+     - The window takes the 8 middle EBR of rows 46 and 70, the lane
+       rectangles (x 23 to 60 and 81 to 118) stop short of the left strip
+       (x 2 to 22) and the host strip (x 119 to 124), and the edge units'
+       EBR use the edge sites.
+     - ``flow/floorplan.csv``, the placement picture of the full-device run
+   * - R4
+     - Only the lane-to-centre buses were pipelined.
+     - high
+     - Every long bus has stages (Specification Sections 2.1 and 4.7), the
+       crossing FIFOs sit beside the DMA and the bridge, and the crossing
+       check bounds the skew of each Gray pointer. The first floorplanned
+       run showed that synthesis merged the equal stage flip-flops of the
+       eight lanes; the stages now keep their hierarchy.
+     - full-device runs (``runs/full_design.md``), ``scripts/check_timing.py``
+   * - R5
+     - A 40-column lane rectangle at 74% fill does not by itself hold the
+       symbol loop together.
+     - medium
+     - Each lane was timed out of context in each of its rectangles, with
+       the loop in a 20 x 10 box of its own: 93.9 to 103.1 MHz against
+       120. The loop has about ten LUT levels and 70 to 80% routing, so the
+       rectangle alone does not bring it to the margin. Open.
+     - lane out-of-context record, Section 8; full-device runs

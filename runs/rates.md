@@ -1,0 +1,61 @@
+# Full-Length Rates of the RTL
+
+## 1. Run
+
+`tb/run_top.sh --long` was run on 2026-12-21 from 01:17 UTC on commit
+`d91ced9`, after `python3 tests/gen/make_cases.py --large build/cases`. Each
+corpus of the specification's rate table (Section 8.4) is sent as one
+object at the full line rate through RGMII, with all eight lanes, the SDRAM
+model's latencies and refresh, `dec_clk` at 90 MHz and every other clock at
+its nominal frequency with drift. Every output byte, the segment trace, the
+statistics counters and the scanner's event order were checked against the
+model, and all checks passed on every corpus. The input rate is the payload
+sent divided by the time from the first frame on the line to the end of the
+last object, and the output rate is the decoded bytes over the same time.
+
+## 2. Results
+
+The table compares the RTL with the model's line-rate figures of
+Specification Section 8.4, which have no SDRAM latency.
+
+| Corpus | RTL in (MB/s) | RTL out (MB/s) | Model in | Model out | Limit |
+|---|---|---|---|---|---|
+| csv_l6_m9 | 118.5 | 315.7 | 117 | 313 | input port |
+| hexdump_l6_m9 | 119.8 | 256.0 | 117 | 251 | input port |
+| literal_l6_m9 | 120.3 | 158.3 | 118 | 155 | input port |
+| multi_member_literal | 120.4 | 158.2 | 118 | 155 | input port |
+| stored_gzip_inside | 120.6 | 120.6 | 118 | 118 | input port |
+| stored_heavy | 120.6 | 120.6 | 118 | 118 | input port |
+| fixed_only | 96.2 | 211.5 | 96 | 212 | one lane |
+| text_l1_m9 | 118.6 | 273.2 | 117 | 270 | input port |
+| text_l6_m9 | 117.3 | 316.0 | 117 | 316 | input port |
+| text_l9_m9 | 116.8 | 316.0 | 117 | 317 | input port |
+
+The input port is the limit on the literal-heavy corpus and on every other
+corpus except fixed-only streams, which give the scanner no candidates and
+run at one lane's rate with PAUSE holding the sender. Text at 2.7:1
+(text_l6_m9, text_l9_m9) gives 316 MB/s of output, which is what the line
+allows at that ratio. The RTL's figures sit slightly above the model's
+because the RTL's measured time starts at the first frame rather than with
+a full line of payload. Before the lane rework the RTL took 79 to 80 MB/s
+of input on hexdump_l6_m9 and text_l1_m9 (working tree of 2026-12-20,
+19:15); codes of 8 and 9 bits in two cycles and the measured lane costs
+removed that gap.
+
+The `counters` check compares the card's squash, hit, scan-gap and reread
+counters with the model's for the same stream, and it passed on every
+corpus, so the model's figures of Section 8.4 for squashes, scan gaps and
+reread bytes stand for the RTL. On stored_gzip_inside the model reads 29.1%
+of the input again, and the longest stall of the DMA's input was 270
+`mem_clk` cycles (2 us). The DMA's single open lane read (about 245 MB/s)
+was not measured separately; on stored_gzip_inside the lanes read 1.51
+times the input (342,208 bytes for 227 KB, top-level scenario
+`stored_gzip_inside`, 2026-12-21), 180 MB/s at line rate, within it.
+
+## 3. Not checked
+
+The runs use nominal clock frequencies and the testbench's SDRAM model, not
+a routed netlist. Scan gaps at 2 bytes a cycle (the scanner's own limit)
+were not measured in the RTL. Three other long scenarios of the same run
+were stopped by hand before they finished, and they are not part of this
+record.
