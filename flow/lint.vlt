@@ -33,3 +33,7 @@ lint_off -rule SYNCASYNCNET -file "*cheju_top.sv" -match "*pipe_rst_dec*"
 lint_off -rule UNUSEDSIGNAL -file "*lane_decode.sv" -match "*Bits of signal are not used*"
 lint_off -rule UNUSEDSIGNAL -file "*lane_fetch.sv" -match "*start_pos*"
 lint_off -rule UNUSEDSIGNAL -file "*lane_fetch.sv" -match "*rd_data_last*"
+
+// The pipeline reset is also shown on led[3], so it is sampled as data by
+// the LED register in its own mem_clk domain
+lint_off -rule SYNCASYNCNET -file "*cheju_top.sv" -match "*pipe_rst_mem*"

@@ -796,8 +796,14 @@ module cheju_top
 
   bit_sync u_locks_to_mem (.clk(mem_clk), .rst(mem_rst), .d(lock_tx & lock_mem & lock_dec), .q(locks_mem));
 
-  assign led_next       = {pipe_rst_mem | !sdram_init_done, pause_req, locks_mem, link_up};
   assign phy_rst_n_next = 1'b1;
+
+  // The LED pins are at the top edge, far from the memory side, so the LED
+  // states pass one fabric register on their way to the pin registers
+  always_ff @(posedge mem_clk) begin
+    if (mem_rst) led_next <= '0;
+    else         led_next <= {pipe_rst_mem | !sdram_init_done, pause_req, locks_mem, link_up};
+  end
 
   for (genvar i = 0; i < 4; i++) begin : g_led
     OFS1P3DX u_led_reg (.SCLK(mem_clk), .SP(1'b1), .CD(mem_rst), .D(led_next[i]), .Q(led[i]));

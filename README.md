@@ -25,10 +25,13 @@ installs pytest, and runs `make ci`.
 
 | Target | What it runs | Where |
 |---|---|---|
-| `make ci` | lint, pin check, unit testbenches, model tests, top-level testbench, synthesis, packing, planted bugs | CI |
-| `make synth` | yosys `synth_ecp5 -nowidelut` of the whole design | CI |
+| `make ci` | lint, pin check, unit testbenches, model tests, top-level testbench, synthesis, packing, planted bugs, the floorplan demonstration and the timing-check probes | CI |
+| `make synth` | yosys `synth_ecp5 -nowidelut` of the whole design, unit hierarchy kept | CI |
 | `make pack` | `nextpnr-ecp5 --pack-only` on the device | CI |
-| `make seeds` | place and route on seeds 1 to 4 with the LPF, no allow-fail option | release |
+| `make floorplan-demo` | a small design placed in regions by both placers, and the region check failing on six planted faults | CI |
+| `make check-probes` | the hold, crossing and pin-register checks on small planted designs and broken inputs | CI |
+| `make floorplan` | the region table against the packed netlist, without placement | release |
+| `make seeds` | place and route on seeds 1 to 4 with the LPF and the floorplan regions (`flow/floorplan.py`), no allow-fail option, then the region check, the placement picture and `make check-seeds` (crossings, hold, pin registers) on every seed | release |
 | `make bit` | `ecppack` of the committed seed | release |
 | `make model` | the two Murphi models and their rule variants (rumur) | release |
 | `make cases` | the large corpora under `build/cases` | release |
@@ -36,8 +39,7 @@ installs pytest, and runs `make ci`.
 
 Flow stages rerun only when the content of their inputs changes
 (`scripts/stage.py`), so `build/` may be kept between runs or start empty.
-A CI run from a fresh clone with an empty HOME passed in about 12 minutes
-on 2026-12-20 (commit `79b28e9`, four make jobs).
+CI_FIGURE
 
 Failing checks are kept in as listed misses in `tb/known_failures.txt`, each
 with its reason. They still run and print FAIL; the suites fail only on a
@@ -45,87 +47,94 @@ check that is not listed.
 
 ## Status
 
-Every figure below names the commit and the run that made it. All runs
-were made on 2026-12-20. Commit `79b28e9` carries the RTL of the landing.
-Commit `9676de8` differs from it only in the crossing FIFO's read-pointer
-register, so its coverage and planted-bug runs stand for the RTL except that
-register, whose own suites were rerun. Commit `6a0f2a4` is the one that was
-placed and routed on four seeds, before the arbiter rework (`44e4746`), the
-FIFO register and the late fixes to the register crossing, window reset and
-lane lint.
+Every figure below names the commit and the run that made it. Runs were
+made on 2026-12-20 and 2026-12-21 (UTC). LANDING_SENTENCE
 
 The first table lists what is met.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Legal streams byte-exact at the top level, segment trace equal to the model's | 85 of 86 checks pass in 17 scenarios (legal corpus, false headers and multi-member, corrupt objects, dropped frames, idle timeout, short last frame, resets of each domain, registers in reset, PAUSE); the one failure is a listed miss | `tb/run_top.sh`, `79b28e9` |
-| Unit testbenches | 368 of 369 checks pass; the failure is a listed miss | `tb/run_unit.sh`, `79b28e9` |
-| Model against Python's zlib | 65 committed cases and 15 large corpora byte-exact, 143 model tests pass | `make model-test`, `python3 tests/gen/make_cases.py --large`, `b7f0608` and `4c134d6` |
-| RTL line coverage of the top-level testbench | 92.3% (2,324 of 2,518 lines), target 90% | `tb/run_top.sh --coverage`, `9676de8` |
-| Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `9676de8` |
-| Pins | 116 ports on their balls, banks and I/O standards; no bank mixes 1.8 V and 3.3 V; clock inputs on PCLK and PLL pins; four broken copies caught | `scripts/check_pins.py`, `e989609` |
-| Protocol models | both pass (10,277,889 and 45,936 states); each of 14 rule variants fails | `make model`, `cced509` |
-| Lint | Verilator `-Wall` clean with `flow/lint.vlt` waivers, yosys `read_slang` elaboration clean | `make lint`, `e989609` |
-| Out-of-context timing met | window 122.9 to 129.6 MHz (120), SDRAM controller and DMA 188.1 to 238.1 MHz (177.78), MAC rx 188.6 to 209.9 and tx 175.7 to 194.2 MHz (166.67) | `runs/*_ooc.md` |
+| Legal streams byte-exact at the top level, segment trace equal to the model's | 246 checks pass in 38 scenarios (legal corpus, false headers, corrupt objects, dropped frames, resets of each domain alone with an access right after, settings kept through flushes, MDIO, cable pulls, PAUSE, every review-table case); 6 checks are listed misses | `tb/run_top.sh`, `808dc7a` |
+| Unit testbenches | 490 checks pass, none listed (arbiter in seven configurations and at 4 and 16 table entries, lane with its rate cases, scanner, window, bridge, MAC, DMA, SDRAM at read delays of 3.0 to 6.0 ns, crossings) | `tb/run_unit.sh`, `d91ced9` |
+| Full-length rates at line rate | input port the limit on every corpus but `fixed_only` (116.8 to 120.6 MB/s in); 2.7:1 text gives 316 MB/s out; `fixed_only` 96.2 MB/s in at one lane's rate | `tb/run_top.sh --long`, `d91ced9`, `runs/rates.md` |
+| Model against Python's zlib | 65 committed cases and the large corpora byte-exact, 150 model tests pass; lane costs measured on the RTL lane | `make model-test`, `33162b1` |
+| RTL line coverage of the top-level testbench | 93.4% (2,431 of 2,604 lines), target 90% | `tb/run_top.sh --coverage`, `2671c24` |
+| Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, working tree of `866d983` |
+| Gate-level smoke test on the synthesized netlist | 5 of 5 checks pass on one scenario (netlist flattened with the cell models, Verilator build 15 min) | `tb/gate/run_gate_smoke.sh`, working tree of `84980b1` with the netlist tests |
+| Four-state run, no unknown control output after reset | 13 of 13 outputs defined, power-up values applied | `tb/gate/run_four_state.sh`, `2671c24` |
+| Pins | 116 ports on their balls, banks and I/O standards; four broken copies caught | `scripts/check_pins.py`, `e989609` |
+| Protocol models | segment protocol passes (10,277,889 states); arbiter pipeline with one link stage each way passes (119,256 states); every rule variant fails | `make model`, `cced509` and `d91ced9` |
+| Area of lane, arbiter and window | lane 4,918 TRELLIS_COMB (5,000), arbiter 3,463 (3,500), window 3,743 (3,900), out of context | `runs/lane_ooc.md`, `runs/arb_ooc.md`, `runs/window_ooc.md` |
+| Out-of-context timing | scanner 121.9 to 142.6 MHz (120), arbiter 121.9 to 127.7 (120), window 124.7 to 131.6 (120), host bridge 141.7 to 143.7 (133), SDRAM controller and DMA with crossings 188.5 to 238.1 (177.78), MAC rx 172.5 to 191.8 and tx 175.7 to 194.2 (166.67) | `runs/*_ooc.md` |
+| Hold, crossings, pin registers | own checks from the routed SDF; see the full-device row | `scripts/check_hold.py`, `scripts/check_timing.py`, `scripts/check_io.py`, `runs/hold.md` |
+| Link loss | `EVT_LINK_DOWN` 3.44 us after the last receive edge with a full frame buffer (10 us) | scenario `cable_pull_full_buffer`, `2671c24` |
 
 The second table lists what is open. Each open item is in the known-issues
 list below with its cause.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Full place and route, every clock met | routed on seeds 1 to 4; rx_clk (126.9 to 139.6 MHz) and tx_clk (141.4 to 155.3 MHz) met; mem_clk 85.7 to 91.9 MHz (133.33), dec_clk 60.7 to 67.3 MHz (90), host_clk 91.6 to 96.9 MHz (100) | heap placer, `6a0f2a4`, `runs/full_design.md` |
-| Area | 75,384 TRELLIS_COMB (90% of the device) and 170 block RAMs, against the requirements' estimate of 44,000 LUTs and 140 block RAMs | `make pack`, `6a0f2a4` |
-| Decode units a third above 90 MHz out of context | lane 93.0 to 99.1 MHz, scanner 88.2 to 90.5 MHz, arbiter 117.1 to 127.1 MHz (five seeds of eight above 120) | `runs/lane_ooc.md`, `runs/scan_ooc.md`, `runs/arb_ooc.md` |
-| Host bridge at 133 MHz, MAC mem_clk part at 177.78 MHz out of context | bridge 128.8 to 139.3 MHz (three seeds of four), MAC mem_clk part 162.6 to 173.2 MHz | `runs/host_ooc.md`, `runs/mac_ooc.md` |
-| Hold | not reported by nextpnr-ecp5, unchecked | |
-| Rates at line rate | not measured on the landing RTL; a run on the working tree before the lane rework kept the input port the limit on text and literal-heavy corpora but reached only 79 to 80 MB/s of input on `hexdump_l6_m9` and `text_l1_m9` and 36 MB/s on `fixed_only` | `tb/run_top.sh --long`, working tree of 19:15 |
-| Gate-level smoke test on the synthesized netlist | not completed: the full-netlist Verilator build takes about 50 minutes | `tb/gate/run_gate_smoke.sh` |
-| Four-state run with no unknown control output after reset | 12 of 13 outputs defined; `sdram_cke` stays unknown | `tb/gate/run_four_state.sh`, working tree of 19:15 |
+FULLDEV_ROWS
+| Area | 63,101 TRELLIS_COMB (75%) against 62,000 (74%); scanner 6,678 against 6,000 | `make floorplan`, `b2c4202` |
+| Lane a third above 90 MHz out of context | 93.9 to 103.1 MHz in its floorplan rectangles (120) | `runs/lane_ooc.md`, Section 8 |
+| MAC mem_clk part at 177.78 MHz out of context | 177.71 to 188.86 MHz, seed 4 short by 0.07 MHz | `runs/mac_ooc.md` |
 | Second release (zlib with preset dictionaries) | lanes parse zlib headers and FDICT; dictionary load, the dictionary region and Adler-32 in the bridge are not built | |
 
 ## Known issues
 
-1. **The design is far above its LUT estimate.** The lane takes 6,081
-   TRELLIS_COMB against 3,400 LUTs, the scanner 10,277 against 2,400 and the
-   arbiter 5,131 against 2,200. Three structures were tried for the lane loop
-   and four for the validator loop (`runs/lane_ooc.md`,
-   `runs/scan_ooc.md`). At 90% of the logic cells the static placer did not
-   converge, so the flow uses the heap placer.
-2. **The decode clock.** The lane, scanner and arbiter all miss 120 MHz out
-   of context; the lane and scanner loops are routing-bound (76 to 80% of
-   the path). Three well-founded lane loop structures missed, so the decode
-   clock is a listed miss at its best figure; the full-device figure is in
-   the place-and-route record.
-3. **Codes longer than the 7-bit root take about 8 cycles**, so fixed-Huffman
-   blocks decode at 0.38 input bytes a cycle in one lane.
-4. **`EVT_LINK_DOWN` misses its 10 us target with a full frame buffer**,
-   because checked frames drain first (up to 46 us). The fix is to send the
-   event at detection (Specification, Section 7.1).
-5. **Listed test misses** (`tb/known_failures.txt`): the SDRAM unit test at
-   6.0 ns of board delay, whose model samples at a 180 degree clock lag while
-   PLL B now lags 2.625 ns; and the first frame sent 15 us after the receive
-   clock returns, which is lost (at 40 us it is received), cause not found.
-6. **`sdram_cke` is unknown in the four-state run.** CKE deliberately has no
-   reset so that it stays high through a mem reset, and it starts from its
-   power-up value, which the four-state run does not apply.
-7. **Hold is unchecked.** nextpnr-ecp5 reports setup only.
-8. **External interface budgets** are given per port in
-   `doc/interface.rst` with assumed figures marked, but the I/O-cell setup
-   and hold margins were not extracted from a routed report.
-9. **Read bandwidth.** The DMA keeps one lane read open at a time, which caps
-   lane reads near 245 MB/s with writes sharing the SDRAM.
-10. **Framing registers reset with a pipeline flush**, so a dec reset alone
-    returns `MAC_ADDR_LO`, `MAC_ADDR_HI` and `OBJECT_TIMEOUT` to their
-    defaults.
-11. **Model differences.** The model's scanner cycle view still uses a
-    16-entry queue without the validator's early rejection, so its scan-gap
-    counts are pessimistic; its `EVT_FLUSH` names no object, where the bridge
-    names the open one.
-12. **Second release not built**: window dictionary load, the 2 MB dictionary
-    region and its host write path, and Adler-32 in the bridge. MDIO is not
-    driven in this release.
-13. **Review-table tests.** Rows of `doc/design_review.rst` marked planned
-    have no dedicated testbench test yet.
+1. **The full device does not yet meet mem_clk and dec_clk.** Three
+   full-device attempts are recorded in `runs/full_design.md`: the first
+   unfloorplanned run (`6a0f2a4`, 90% fill, dec_clk 60.7 to 67.3 MHz), the
+   floorplanned run of `b2c4202` (75% fill, dec_clk 72.7 to 74.6 MHz,
+   mem_clk 127.1 to 129.8 MHz), and ATTEMPT_C. The dec_clk paths run through
+   the lane's staging output and the lane links, the lane's own loop reaches
+   only 93.9 to 103.1 MHz out of context in its rectangle, and the
+   mem_clk paths run from the memory side to pins at the top edge. The
+   decode clock is a listed miss at its best figure under the rule of three
+   attempts; the next steps are in the record.
+2. **Cells outside their regions.** nextpnr-ecp5 checks only a cluster's
+   root against its region, so carry chains and LUT RAM clusters that start
+   near a region's edge run one or two tiles past it (59 and 69 cells on
+   the routed seeds of `b2c4202`). The region check fails those seeds, as
+   it should. The fix is to constrain chain roots to regions shrunk by each
+   chain's extent; it is not built.
+3. **The heap placer's legaliser can hang.** Two of eight floorplanned
+   seeds stopped progressing in legalisation and were stopped; each seed
+   now has a 90-minute limit (`PNR_LIMIT`) and then fails.
+4. **Area.** The design packs into 63,101 TRELLIS_COMB against 62,000: the
+   scanner takes 6,678 against 6,000 (its prefilter's 256 compares alone
+   take about 2,200), and the bridge region holds 3,160 against 2,800. The
+   second release has no room in the budget yet.
+5. **Lane timing out of context.** The symbol loop has about ten LUT levels
+   and 70 to 80% routing; it reaches 93.9 to 103.1 MHz in its rectangle
+   against the 120 MHz margin. A different loop structure is needed.
+6. **Codes of 10 to 15 bits** go through a canonical search of about 13
+   cycles; codes of 8 and 9 bits take two cycles (three with extra bits).
+7. **Listed test misses** (`tb/known_failures.txt`):
+   `seg_false_run_one_block`, because a lane tests for passes only at block
+   headers, so one block with more than 15 segment starts leaves the 17th
+   queued and its head lane waits for ever; and
+   `pause_object_over_threshold`, because ring space is released only at
+   segment starts, so an object with none after its start keeps PAUSE in
+   force once past `PAUSE_ON`.
+8. **Scanner margins** (review rows V3, V4): on stored hex-like text the
+   validator margin is 1.18 against 1.6, and stored_heavy loses 104 passes
+   at line rate; the scanner's cycle constants in the model are estimates.
+9. **Hold and I/O.** nextpnr-ecp5's own hold analysis takes clock skew with
+   the wrong sign, so hold comes from `scripts/check_hold.py` on the routed
+   SDF, without the global clock network's skew. The I/O budgets of
+   `doc/interface.rst` rest on assumed board, PHY, SDRAM and host figures;
+   RGMII receive and host inputs have 0.90 and 0.60 ns left for the
+   unmodelled clock insertion.
+10. **MAC out of context.** The mem_clk part misses 177.78 MHz on seed 4 by
+    0.07 MHz; a skid register between framing's take decision and the
+    reader's head load is the planned fix.
+11. **Read bandwidth.** The DMA keeps one lane read open at a time (about
+    245 MB/s); the lanes read 1.51 times the input on stored_gzip_inside.
+12. **Second release not built**: window dictionary load, the 2 MB
+    dictionary region and its host write path, and Adler-32 in the bridge.
+13. **Gate-level smoke test** was last run on the netlist of the working
+    tree of `84980b1` with the netlist tests, not on the landing RTL.
 
 ## Tools
 

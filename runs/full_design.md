@@ -122,3 +122,83 @@ orange, yellow, lime, green, cyan, blue and purple, the scanner in magenta,
 the arbiter in maroon, the window in brown, the MAC in teal, the DMA and
 SDRAM controller in olive, the host bridge in navy and everything else in
 grey.
+
+## 8. Floorplanned runs (2026-12-21)
+
+The design was brought toward the budgets of the area plan (lane 4,918,
+scanner 6,678, arbiter 3,463, window 3,743 TRELLIS_COMB out of context), its
+long buses were staged, and `make seeds` now places every unit in a region
+of `flow/floorplan.csv` (`runs/floorplan.md`). Each attempt below ran
+`make seeds` on seeds 1 to 4 from a clean build folder, with the heap
+placer and no allow-fail option. The regions hold 63,101 TRELLIS_COMB
+(75%) at commit `b2c4202`, 1,101 over the 62,000 budget, and 170 EBR.
+
+### 8.1 Attempt A: commit `b2c4202`, first floorplan
+
+Placement stopped on all four seeds with the same message:
+
+```
+ERROR: Unable to find legal placement for cell 'u_arbiter.cmd_hold.0.0$DPRAM_COMB0'
+```
+
+The packer had paired the arbiter's command RAM output with the window's
+input register (`u_window.creg`, port DI) in one slice, and the two cells
+were constrained to different regions. `flow/floorplan.py` now gives such a
+flip-flop the region of the LUT that feeds it (commit `f45b26a`), and the
+MAC region took row 11 from the arbiter (fill 91% to 81%).
+
+### 8.2 Attempt B: commit `b2c4202` with the corrected pre-placement
+
+| Clock | Target | First run (`6a0f2a4`) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| rx_clk | 125.00 | 126.9 to 139.6 | RUN2_S1_RX | stopped | 120.95 FAIL | 127.73 |
+| tx_clk | 125.00 | 141.4 to 155.3 | RUN2_S1_TX | stopped | 172.62 | 176.30 |
+| mem_clk | 133.33 | 85.7 to 91.9 | RUN2_S1_MEM | stopped | 129.75 FAIL | 127.06 FAIL |
+| dec_clk | 90.00 | 60.7 to 67.3 | RUN2_S1_DEC | stopped | 72.74 FAIL | 74.55 FAIL |
+| host_clk | 100.00 | 91.6 to 96.9 | RUN2_S1_HOST | stopped | 111.77 | 120.85 |
+
+Seed 2 made no progress in the heap placer's legaliser after iteration 21
+for 45 minutes and was stopped; each seed now has a 90-minute limit. The
+floorplan and the stages raised `mem_clk` by about 40 MHz, `host_clk` by
+about 20 MHz (met) and `dec_clk` by about 8 MHz. The worst paths were:
+
+```
+dec_clk  seed 4: g_lane[4].u_link.credit_back -> g_lane[3].u_lane.u_stage.out_units
+         2.74 ns logic, 10.68 ns routing, 14 hops
+dec_clk  seed 3: g_lane[5].u_lane.u_stage.out_count -> g_lane[5].u_link.enable
+         -> g_lane[5].u_lane.u_stage.out_units, 2.92 ns logic, 10.83 ns routing
+mem_clk  seed 4: u_mac_rx.mdc_next -> u_mdio_pad$IOL, 1.40 ns logic, 6.47 ns routing
+mem_clk  seed 3: u_sdram.init_done -> led[3]$tr_io$IOL, 0.68 ns logic, 7.03 ns routing
+rx_clk   seed 3: u_mac_rx.rx_logic_rst -> u_mac_rx.u_receive.buf_wr_data,
+         1.40 ns logic, 6.87 ns routing
+host_clk seed 3: u_bridge.ring -> u_bridge.out_mem (LUT RAM), 4.62 ns logic, 4.32 ns routing
+```
+
+The first `dec_clk` path crosses from lane 4's link into lane 3: yosys had
+merged the equal flip-flops of the eight lane links (and of the read-data
+stages) into one that drives every lane across the die, so the per-lane
+stages did not exist in the netlist. The links and the pipe, skid and hold
+stages now keep their hierarchy. The `mem_clk` paths run from the memory
+side at the left edge to pins at the top edge (MDIO, LEDs), and each now
+passes one fabric register first. The `rx_clk` path starts at a receive
+reset register that the table had put on the memory side; the receive
+side's `rx_*` registers and the MAC address copy now go to the MAC region.
+These fixes are in commit `808dc7a` (MDIO, stages, regions) and the LED
+register after it.
+
+The region check failed on both routed seeds: 59 and 69 cells lie outside
+their regions, nearly all one or two tiles past a region's edge. They are
+members of carry chains, LUT RAM clusters and the slice pairs above, whose
+root cell is inside. nextpnr-ecp5 tests the region of a cluster's root
+only, so a chain that starts near an edge runs past it. The check is right
+to fail, and the regions would have to leave a margin for chains, or the
+pre-placement would have to constrain the roots to a region shrunk by each
+cluster's extent.
+
+### 8.3 Attempt C
+
+RUN_C_TEXT
+
+### 8.4 Placement picture
+
+PICTURE_TEXT
