@@ -56,6 +56,7 @@ times the input (342,208 bytes for 227 KB, top-level scenario
 
 The runs use nominal clock frequencies and the testbench's SDRAM model, not
 a routed netlist. Scan gaps at 2 bytes a cycle (the scanner's own limit)
-were not measured in the RTL. Three other long scenarios of the same run
-were stopped by hand before they finished, and they are not part of this
-record.
+were not measured in the RTL. The run was stopped by hand after every rate
+scenario had finished, so the other long scenarios of `--long`
+(`host_stall_small_objects_20ms` among them) did not complete in it and are
+not part of this record.
