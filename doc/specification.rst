@@ -58,6 +58,41 @@ counted in the scanner (scanner copy), the SDRAM unit (read data) and the host
 bridge (output queue). The arbiter's queue is 1,024 words of 36 bits in its
 2 EBR (Section 3.6).
 
+1.2 Floorplan
+-------------
+
+Every unit is placed in a rectangle of logic tiles listed in
+``flow/floorplan.csv``. ``flow/floorplan.py`` applies the rectangles before
+placement, and ``scripts/check_regions.py`` checks them on every routed
+seed. Each region is sized for about 75% of its logic sites at the unit's
+budget. A lane rectangle is 38 columns wide and 21 to 24 logic rows high and
+holds exactly the 17 EBR sites of its lane in one EBR row. Rows 70 and 82
+are only 12 rows apart, so the lane bands are cut at equal heights rather
+than around their EBR rows. Lane l is placed in band l / 2, on the left for
+even l and on the right for odd l, with its link (``g_lane[l].u_link``) and
+its last read-data stage. The following table lists the regions in
+inclusive tile coordinates, with y = 0 at the top edge.
+
+=========================  ===================  ========  ===  =================================================
+Region                     x                    y         EBR  Contents
+=========================  ===================  ========  ===  =================================================
+lane_a_left, lane_a_right  23 to 60, 81 to 118  2 to 24   17   lanes 0 (left) and 1 (right)
+lane_b_left, lane_b_right  23 to 60, 81 to 118  25 to 47  17   lanes 2 and 3
+lane_c_left, lane_c_right  23 to 60, 81 to 118  48 to 71  17   lanes 4 and 5
+lane_d_left, lane_d_right  23 to 60, 81 to 118  72 to 93  17   lanes 6 and 7
+mac                        61 to 80             2 to 11   0    RGMII receive and transmit sides
+arbiter                    61 to 80             12 to 41  8    commit arbiter, its queue in row 22
+window                     61 to 80             42 to 76  16   8 banks in row 46 and 8 in row 70
+scanner                    2 to 22              2 to 54   18   block-start scanner
+memory                     2 to 22              55 to 93  18   framing, frame buffer, SDRAM, DMA, crossing FIFOs
+host                       119 to 124           2 to 93   4    host bridge, output queue FIFO
+=========================  ===================  ========  ===  =================================================
+
+A flip-flop that the packer pairs with the LUT feeding its DI input follows
+that LUT's region, and a carry cell without a path follows its chain. The
+stages between regions (Section 2.1) have no region of their own, so the
+placer puts them between their ends.
+
 2. Clocks and crossings
 =======================
 
