@@ -283,4 +283,4 @@ Every output port is now driven straight from a flip-flop except `stat_stall_ful
 
 ### 8.6 Open Items
 
-The 120 MHz target is not met in any rectangle. The loop is a LUT RAM read, its 8:1 select, the mode select and a five-stage shift, about ten LUT levels, and at 8.33 ns it would need 1.5 to 2 ns less routing than the seeds have. A faster loop needs another structure, such as wide multiplexers in the slice (the `-nowidelut` flow does not infer them) or a precomputed next-offset lookup. Codes of 10 to 15 bits still take the search, about 13 cycles a code (12.9 measured by `tests/unit/model/lane_cycles.py` on the sources of 23:54 UTC). A second-level table for them was not built, because it needs storage that the lane does not have: its 17 EBR hold the staging, the input buffer and the root and symbol tables, and the 82 cells left below the 5,000 budget hold no table of the 2 x 2^8 entries that a reference inflater's sub-tables reach for a 7-bit root. Such codes are rare in the rate corpora (1,335 of 153,595 literals in the cycle measurement), and the model charges their measured cost. The packed count varies by up to about 50 cells from one synthesis to the next for small source changes, so 4,918 is not far below the budget. Hold, the full device and the gate-level netlist were not checked, and the right-hand rectangles of rows b and c were not placed.
+The 120 MHz target is not met in any rectangle. The loop is a LUT RAM read, its 8:1 select, the mode select and a five-stage shift, about ten LUT levels, and at 8.33 ns it would need 1.5 to 2 ns less routing than the seeds have. A faster loop needs another structure, such as wide multiplexers in the slice (the `-nowidelut` flow does not infer them) or a precomputed next-offset lookup. Codes of 10 to 15 bits still take the search, about 13 cycles a code (12.9 measured by `tests/unit/model/lane_cycles.py` on the sources of 23:54 UTC). A second-level table for them was not built, because it needs storage that the lane does not have: its 17 EBR hold the staging, the input buffer and the root and symbol tables, and the 82 cells left below the 5,000 budget cannot hold the several hundred sub-table entries that a reference inflater builds behind a short root. Such codes are rare in the rate corpora (1,335 of 153,595 literals in the cycle measurement), and the model charges their measured cost. The packed count varies by up to about 50 cells from one synthesis to the next for small source changes, so 4,918 is not far below the budget. Hold, the full device and the gate-level netlist were not checked, and the right-hand rectangles of rows b and c were not placed.
