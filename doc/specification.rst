@@ -178,6 +178,7 @@ Gray pointer              first stage of a pointer in ``async_fifo`` or the fram
 FIFO storage              register behind the LUT RAM of an ``async_fifo``, or block RAM of a FIFO or frame buffer         read path within T
 Handshake data            ``d_we``, ``d_addr``, ``d_wdata`` and ``h_rdata`` of ``reg_cdc``, ``dst_value`` of ``word_cdc``  settled within T
 Reset synchronizer        reset input of the ``reset_sync`` chain                                                          none, assertion is asynchronous
+Stopped-clock record      ``name_record`` and ``down_id`` of the link watchdog, from the open-object record                none, read 134 cycles after rx_clk stops
 ========================  ===============================================================================================  ===========================================
 
 Handshake data and FIFO storage are captured two edges of the capturing

@@ -45,6 +45,14 @@ HANDSHAKE_RULES = [
     ("word_cdc.sv", "dst_value", "word_cdc.sv", "hold"),
 ]
 
+# The receive side's open-object record is read by the link watchdog only
+# after the receive clock has stopped for 134 mem_clk cycles, and it changes
+# only at a receive clock edge (Specification, Section 7.1)
+STOPPED_CLOCK_RULES = [
+    ("mac_link_watchdog.sv", "name_record", "mac_rx_frame.sv", "record_open"),
+    ("mac_link_watchdog.sv", "down_id",     "mac_rx_frame.sv", "record_open"),
+]
+
 SYNC_FIRST = ("bit_sync.sv", "meta")
 RESET_SYNC = ("reset_sync.sv", "chain")
 STORAGE_OWNERS = ("async_fifo.sv", "mac_frame_buffer.sv")
@@ -302,6 +310,9 @@ def classify(crossing, graph, cells, rtl, files):
     for rule in HANDSHAKE_RULES:
         if block_is(endpoint_block, rule[:2]) and block_is(launch_block, rule[2:]):
             return "handshake data", None
+    for rule in STOPPED_CLOCK_RULES:
+        if block_is(endpoint_block, rule[:2]) and block_is(launch_block, rule[2:]):
+            return "record read with its clock stopped", None
     if crossing["kind"] == "ram":
         owner, _ = storage_owner(launch_cell, files)
         if owner in STORAGE_OWNERS:

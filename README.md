@@ -16,7 +16,7 @@ also carries the register bus.
 | `doc/design_review.rst` | review findings with their fixes and the tests or runs that cover them |
 | `model/README.md` | the bit-exact model and its entry points |
 | `tb/README.md` | testbenches, scenarios and how they are checked |
-| `runs/*.md` | run records: out-of-context timing per unit, full-design synthesis and place and route |
+| `runs/*.md` | run records: out-of-context timing per unit, the floorplan, full-design place and route, full-length rates, hold and I/O timing |
 
 ## Commands
 
@@ -39,7 +39,9 @@ installs pytest, and runs `make ci`.
 
 Flow stages rerun only when the content of their inputs changes
 (`scripts/stage.py`), so `build/` may be kept between runs or start empty.
-CI_FIGURE
+A CI run from a fresh clone with an empty HOME passed in 10 min 27 s on
+2026-12-21 (commit `3c28062`, four make jobs, with place-and-route runs
+busy on the same machine).
 
 Failing checks are kept in as listed misses in `tb/known_failures.txt`, each
 with its reason. They still run and print FAIL; the suites fail only on a
@@ -54,14 +56,14 @@ The first table lists what is met.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Legal streams byte-exact at the top level, segment trace equal to the model's | 246 checks pass in 38 scenarios (legal corpus, false headers, corrupt objects, dropped frames, resets of each domain alone with an access right after, settings kept through flushes, MDIO, cable pulls, PAUSE, every review-table case); 6 checks are listed misses | `tb/run_top.sh`, `808dc7a` |
-| Unit testbenches | 490 checks pass, none listed (arbiter in seven configurations and at 4 and 16 table entries, lane with its rate cases, scanner, window, bridge, MAC, DMA, SDRAM at read delays of 3.0 to 6.0 ns, crossings) | `tb/run_unit.sh`, `d91ced9` |
+| Legal streams byte-exact at the top level, segment trace equal to the model's | 246 checks pass in 38 scenarios (legal corpus, false headers, corrupt objects, dropped frames, resets of each domain alone with an access right after, settings kept through flushes, MDIO, cable pulls, PAUSE, every review-table case); 6 checks are listed misses | `tb/run_top.sh`, `3c28062` in CI, and `535098d` |
+| Unit testbenches | 490 checks pass, none listed (arbiter in seven configurations and at 4 and 16 table entries, lane with its rate cases, scanner, window, bridge, MAC, DMA, SDRAM at read delays of 3.0 to 6.0 ns, crossings) | `tb/run_unit.sh`, `3c28062` in CI |
 | Full-length rates at line rate | input port the limit on every corpus but `fixed_only` (116.8 to 120.6 MB/s in); 2.7:1 text gives 316 MB/s out; `fixed_only` 96.2 MB/s in at one lane's rate | `tb/run_top.sh --long`, `d91ced9`, `runs/rates.md` |
-| Model against Python's zlib | 65 committed cases and the large corpora byte-exact, 150 model tests pass; lane costs measured on the RTL lane | `make model-test`, `33162b1` |
+| Model against Python's zlib | 65 committed cases and the large corpora byte-exact, 150 model tests pass; lane costs measured on the RTL lane | `make model-test`, `535098d` |
 | RTL line coverage of the top-level testbench | 93.4% (2,431 of 2,604 lines), target 90% | `tb/run_top.sh --coverage`, `2671c24` |
-| Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, working tree of `866d983` |
+| Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `3c28062` in CI |
 | Gate-level smoke test on the synthesized netlist | 5 of 5 checks pass on one scenario (netlist flattened with the cell models, Verilator build 15 min) | `tb/gate/run_gate_smoke.sh`, working tree of `84980b1` with the netlist tests |
-| Four-state run, no unknown control output after reset | 13 of 13 outputs defined, power-up values applied | `tb/gate/run_four_state.sh`, `2671c24` |
+| Four-state run, no unknown control output after reset | 13 of 13 outputs defined, power-up values applied | `tb/gate/run_four_state.sh`, working tree of `808dc7a` |
 | Pins | 116 ports on their balls, banks and I/O standards; four broken copies caught | `scripts/check_pins.py`, `e989609` |
 | Protocol models | segment protocol passes (10,277,889 states); arbiter pipeline with one link stage each way passes (119,256 states); every rule variant fails | `make model`, `cced509` and `d91ced9` |
 | Area of lane, arbiter and window | lane 4,918 TRELLIS_COMB (5,000), arbiter 3,463 (3,500), window 3,743 (3,900), out of context | `runs/lane_ooc.md`, `runs/arb_ooc.md`, `runs/window_ooc.md` |
