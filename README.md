@@ -50,7 +50,12 @@ check that is not listed.
 ## Status
 
 Every figure below names the commit and the run that made it. Runs were
-made on 2026-12-20 and 2026-12-21 (UTC). LANDING_SENTENCE
+made on 2026-12-20 and 2026-12-21 (UTC). The landing commit's RTL differs from the
+last placed and routed one (`b2c4202`) in the scanner's Kraft-sum fix, the
+arbiter's search and PAUSE fixes, the MAC's reset fixes, the lane's last
+placement changes and the stages of `808dc7a` and `535098d`; the
+place-and-route figures therefore name `b2c4202`, and `runs/full_design.md`
+says what each later change was made for.
 
 The first table lists what is met.
 
@@ -76,7 +81,8 @@ list below with its cause.
 
 | Requirement | Figure | Run |
 |---|---|---|
-FULLDEV_ROWS
+| Full place and route, every clock met, on the committed seed and one other | attempt B (floorplan, 75% fill), seeds 1, 3 and 4: rx_clk 125.4, 121.0 (FAIL) and 127.7 MHz; tx_clk 170.1 to 176.3 (met); host_clk 111.8 to 120.9 (met); mem_clk 123.0 to 129.8 (133.33); dec_clk 72.7 to 75.1 (90); seed 2 stopped in the placer's legaliser; the region check fails on every seed (59 to 78 cells of chains and clusters past a region edge); hold met on every register input (worst 0.394 ns) and every pin register in its I/O cell | `make seeds`, `b2c4202`, `runs/full_design.md` Section 8 |
+| Attempt C of the full device | placement of `808dc7a` did not finish: all four seeds stopped progressing in the heap placer's legaliser | `make seeds`, `808dc7a`, `runs/full_design.md` Section 8.3 |
 | Area | 63,101 TRELLIS_COMB (75%) against 62,000 (74%); scanner 6,678 against 6,000 | `make floorplan`, `b2c4202` |
 | Lane a third above 90 MHz out of context | 93.9 to 103.1 MHz in its floorplan rectangles (120) | `runs/lane_ooc.md`, Section 8 |
 | MAC mem_clk part at 177.78 MHz out of context | 177.71 to 188.86 MHz, seed 4 short by 0.07 MHz | `runs/mac_ooc.md` |
@@ -87,13 +93,14 @@ FULLDEV_ROWS
 1. **The full device does not yet meet mem_clk and dec_clk.** Three
    full-device attempts are recorded in `runs/full_design.md`: the first
    unfloorplanned run (`6a0f2a4`, 90% fill, dec_clk 60.7 to 67.3 MHz), the
-   floorplanned run of `b2c4202` (75% fill, dec_clk 72.7 to 74.6 MHz,
-   mem_clk 127.1 to 129.8 MHz), and ATTEMPT_C. The dec_clk paths run through
+   floorplanned run of `b2c4202` (75% fill, dec_clk 72.7 to 75.1 MHz,
+   mem_clk 123.0 to 129.8 MHz), and `808dc7a`, whose placement did not
+   finish (the heap placer's legaliser stopped progressing on every seed). The dec_clk paths run through
    the lane's staging output and the lane links, the lane's own loop reaches
    only 93.9 to 103.1 MHz out of context in its rectangle, and the
    mem_clk paths run from the memory side to pins at the top edge. The
-   decode clock is a listed miss at its best figure under the rule of three
-   attempts; the next steps are in the record.
+   decode clock is not yet a listed miss, because only two attempts on the
+   full device have finished; the next steps are in the record.
 2. **Cells outside their regions.** nextpnr-ecp5 checks only a cluster's
    root against its region, so carry chains and LUT RAM clusters that start
    near a region's edge run one or two tiles past it (59 and 69 cells on

@@ -116,7 +116,8 @@ and had not finished placing at landing.
 
 ## 7. Placement picture
 
-`runs/placement_6a0f2a4_seed1.png` shows seed 1's placement, drawn by
+The picture of that first run (`placement_6a0f2a4_seed1.png`) was
+replaced by the floorplanned one of Section 8.4. It was drawn by
 `scripts/plot_placement.py` from the routed JSON: lanes 0 to 7 in red,
 orange, yellow, lime, green, cyan, blue and purple, the scanner in magenta,
 the arbiter in maroon, the window in brown, the MAC in teal, the DMA and
@@ -151,11 +152,11 @@ MAC region took row 11 from the arbiter (fill 91% to 81%).
 
 | Clock | Target | First run (`6a0f2a4`) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|
-| rx_clk | 125.00 | 126.9 to 139.6 | RUN2_S1_RX | stopped | 120.95 FAIL | 127.73 |
-| tx_clk | 125.00 | 141.4 to 155.3 | RUN2_S1_TX | stopped | 172.62 | 176.30 |
-| mem_clk | 133.33 | 85.7 to 91.9 | RUN2_S1_MEM | stopped | 129.75 FAIL | 127.06 FAIL |
-| dec_clk | 90.00 | 60.7 to 67.3 | RUN2_S1_DEC | stopped | 72.74 FAIL | 74.55 FAIL |
-| host_clk | 100.00 | 91.6 to 96.9 | RUN2_S1_HOST | stopped | 111.77 | 120.85 |
+| rx_clk | 125.00 | 126.9 to 139.6 | 125.39 | stopped | 120.95 FAIL | 127.73 |
+| tx_clk | 125.00 | 141.4 to 155.3 | 170.07 | stopped | 172.62 | 176.30 |
+| mem_clk | 133.33 | 85.7 to 91.9 | 123.03 FAIL | stopped | 129.75 FAIL | 127.06 FAIL |
+| dec_clk | 90.00 | 60.7 to 67.3 | 75.05 FAIL | stopped | 72.74 FAIL | 74.55 FAIL |
+| host_clk | 100.00 | 91.6 to 96.9 | 114.08 | stopped | 111.77 | 120.85 |
 
 Seed 2 made no progress in the heap placer's legaliser after iteration 21
 for 45 minutes and was stopped; each seed now has a 90-minute limit. The
@@ -186,7 +187,13 @@ side's `rx_*` registers and the MAC address copy now go to the MAC region.
 These fixes are in commit `808dc7a` (MDIO, stages, regions) and the LED
 register after it.
 
-The region check failed on both routed seeds: 59 and 69 cells lie outside
+Hold is met on every register input of seeds 1, 3 and 4 (`scripts/check_hold.py`
+on the routed SDF, 86,501 inputs, worst slack 0.394 ns in every domain),
+every pin register is in its I/O cell (`scripts/check_io.py`), and the
+crossing check leaves only the clock misses once the open-object record is
+classified (`scripts/check_timing.py`, commit after `535098d`).
+
+The region check failed on all three routed seeds: 78, 59 and 69 cells lie outside
 their regions, nearly all one or two tiles past a region's edge. They are
 members of carry chains, LUT RAM clusters and the slice pairs above, whose
 root cell is inside. nextpnr-ecp5 tests the region of a cluster's root
@@ -195,10 +202,44 @@ to fail, and the regions would have to leave a margin for chains, or the
 pre-placement would have to constrain the roots to a region shrunk by each
 cluster's extent.
 
-### 8.3 Attempt C
+### 8.3 Attempt C: commit `808dc7a`
 
-RUN_C_TEXT
+Attempt C carries the fixes of Section 8.2 except the LED register. Its
+regions hold 63,426 TRELLIS_COMB, 325 more than attempt B, because the
+eight links and the read-data stages are no longer merged. All four seeds
+left the heap placer's analytic iterations at the first to third pass
+(between 02:12 and 02:17 UTC) and then printed nothing more: the legaliser
+was searching for a legal site for some cell and made no progress, as
+seed 2 of attempt B and seed 2 of a run of `d91ced9` had done. A check of
+the pre-placement on this netlist found no carry chain and no LUT RAM
+cluster split between two regions. DIAG_TEXT The run was stopped before
+landing, so attempt C gives no timing figure, and `make seeds` now stops a
+seed after 90 minutes (`PNR_LIMIT`).
 
-### 8.4 Placement picture
+A run of `d91ced9` (the arbiter, lane and scanner fixes on top of
+`b2c4202`, without the stages of `808dc7a`) was started beside attempt B
+and stopped unfinished to give attempt C the cores.
 
-PICTURE_TEXT
+### 8.4 Next steps
+
+1. Find the cell that the legaliser cannot place (nextpnr's debug output
+   on one seed), and give the regions whose fill exceeds 80% (scanner,
+   memory side) more rows or fewer cells.
+2. Constrain the root of each carry chain and LUT RAM cluster to its region
+   shrunk by the cluster's extent, so that the region check can pass.
+3. The `dec_clk` paths of attempt B run from a lane's staging output
+   through its link's take logic back into the staging (2.7 to 2.9 ns of
+   logic, 10.6 to 10.8 ns of routing); with the links no longer merged
+   they should stay inside one rectangle, which attempt C was to show.
+4. Reduce the scanner and bridge to their budgets.
+
+### 8.5 Placement picture
+
+`runs/placement_b2c4202_seed4.png` shows seed 4 of attempt B, drawn by
+`scripts/plot_placement.py --floorplan` with the region outlines: lanes 0 to
+7 in red, orange, yellow, lime, green, cyan, blue and purple from the top
+left, the scanner in magenta and the memory side in teal and olive at the
+left edge, the MAC, arbiter and window down the centre, and the host bridge
+in navy at the right edge. Every lane sits in its rectangle around its EBR
+row, and the cells past the region edges of Section 8.2 show as grey or
+coloured dots just outside the outlines.

@@ -296,6 +296,16 @@ listed miss.
 | `cable_pull_full_buffer` | `EVT_LINK_DOWN` waits for the drain (row D1), and a frame sent 60 us after the clock returns is lost |
 | `mdio_management` | no MDIO registers |
 
+Later on 2026-12-21 the arbiter's search and PAUSE fixes (`d91ced9`) and
+the MAC's reset fixes (`2671c24`) removed the faults of
+`host_stall_small_objects`, `arb` and `arb4`, `reset_rx_first_cycle`,
+`reset_mem_first_cycle`, `reset_dec_first_cycle`, `registers_keep_settings`,
+`cable_pull_full_buffer` (`EVT_LINK_DOWN` 3.44 us after the last receive
+edge with the buffer full, 1.17 us in `cable_pull`) and `mdio_management`;
+each fix was seen failing with its change taken out. The faults of
+`seg_false_run_one_block` and `pause_object_over_threshold` stay listed.
+On `3c28062` in CI the top level gave 246 passed and 6 listed misses.
+
 ### 7.2 Earlier runs
 
 The runs below were made on 2026-12-20 on the tree as it stood at the time
