@@ -67,7 +67,7 @@ The first table lists what is met.
 | Model against Python's zlib | 65 committed cases and the large corpora byte-exact, 150 model tests pass; lane costs measured on the RTL lane | `make model-test`, `535098d` |
 | RTL line coverage of the top-level testbench | 93.4% (2,431 of 2,604 lines), target 90% | `tb/run_top.sh --coverage`, `2671c24` |
 | Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `3c28062` in CI |
-| Gate-level smoke test on the synthesized netlist | 5 of 5 checks pass on one scenario (netlist flattened with the cell models, Verilator build 15 min) | `tb/gate/run_gate_smoke.sh`, working tree of `84980b1` with the netlist tests |
+| Gate-level smoke test on the synthesized netlist | 5 of 5 checks pass on one scenario (netlist flattened with the cell models in 6.4 min, Verilator build 11.5 min) | `tb/gate/run_gate_smoke.sh` on the netlist of `808dc7a` |
 | Four-state run, no unknown control output after reset | 13 of 13 outputs defined, power-up values applied | `tb/gate/run_four_state.sh`, working tree of `808dc7a` |
 | Pins | 116 ports on their balls, banks and I/O standards; four broken copies caught | `scripts/check_pins.py`, `e989609` |
 | Protocol models | segment protocol passes (10,277,889 states); arbiter pipeline with one link stage each way passes (119,256 states); every rule variant fails | `make model`, `cced509` and `d91ced9` |
@@ -82,7 +82,7 @@ list below with its cause.
 | Requirement | Figure | Run |
 |---|---|---|
 | Full place and route, every clock met, on the committed seed and one other | attempt B (floorplan, 75% fill), seeds 1, 3 and 4: rx_clk 125.4, 121.0 (FAIL) and 127.7 MHz; tx_clk 170.1 to 176.3 (met); host_clk 111.8 to 120.9 (met); mem_clk 123.0 to 129.8 (133.33); dec_clk 72.7 to 75.1 (90); seed 2 stopped in the placer's legaliser; the region check fails on every seed (59 to 78 cells of chains and clusters past a region edge); hold met on every register input (worst 0.394 ns) and every pin register in its I/O cell | `make seeds`, `b2c4202`, `runs/full_design.md` Section 8 |
-| Attempt C of the full device | placement of `808dc7a` did not finish: all four seeds stopped progressing in the heap placer's legaliser | `make seeds`, `808dc7a`, `runs/full_design.md` Section 8.3 |
+| Attempt C of the full device | placement of `808dc7a` did not finish: all four seeds stopped progressing in the heap placer's legaliser; a placement without the two receive-side patterns it had added to the MAC region went on, and they were taken out again | `make seeds`, `808dc7a`, `runs/full_design.md` Section 8.3 |
 | Area | 63,101 TRELLIS_COMB (75%) against 62,000 (74%); scanner 6,678 against 6,000 | `make floorplan`, `b2c4202` |
 | Lane a third above 90 MHz out of context | 93.9 to 103.1 MHz in its floorplan rectangles (120) | `runs/lane_ooc.md`, Section 8 |
 | MAC mem_clk part at 177.78 MHz out of context | 177.71 to 188.86 MHz, seed 4 short by 0.07 MHz | `runs/mac_ooc.md` |
@@ -142,8 +142,9 @@ list below with its cause.
     245 MB/s); the lanes read 1.51 times the input on stored_gzip_inside.
 12. **Second release not built**: window dictionary load, the 2 MB
     dictionary region and its host write path, and Adler-32 in the bridge.
-13. **Gate-level smoke test** was last run on the netlist of the working
-    tree of `84980b1` with the netlist tests, not on the landing RTL.
+13. **Gate-level smoke test** runs one short scenario without a segment
+    trace or timing; it passed on the netlist of `808dc7a`, not on the
+    landing commit, whose RTL differs in the LED register.
 
 ## Tools
 

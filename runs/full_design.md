@@ -183,7 +183,8 @@ stages now keep their hierarchy. The `mem_clk` paths run from the memory
 side at the left edge to pins at the top edge (MDIO, LEDs), and each now
 passes one fabric register first. The `rx_clk` path starts at a receive
 reset register that the table had put on the memory side; the receive
-side's `rx_*` registers and the MAC address copy now go to the MAC region.
+side's `rx_*` registers and the MAC address copy were moved to the MAC
+region for attempt C and taken out again (Section 8.3).
 These fixes are in commit `808dc7a` (MDIO, stages, regions) and the LED
 register after it.
 
@@ -212,8 +213,17 @@ left the heap placer's analytic iterations at the first to third pass
 was searching for a legal site for some cell and made no progress, as
 seed 2 of attempt B and seed 2 of a run of `d91ced9` had done. A check of
 the pre-placement on this netlist found no carry chain and no LUT RAM
-cluster split between two regions. DIAG_TEXT The run was stopped before
-landing, so attempt C gives no timing figure, and `make seeds` now stops a
+cluster split between two regions. A placement of the same netlist on seed 1 with the region table of attempt
+B, that is without the two receive-side patterns added to the MAC region
+(`u_mac_rx.rx_*`, `u_mac_rx.u_mac_addr_to_rx.*`), passed seven analytic
+iterations in nine minutes, while the table with them stopped after the
+third on seed 5 as well. This points to those two patterns leaving some
+cell without a legal site, although seed 2 of attempt B stopped in the
+same way without them; they were taken out again, and the cause is not
+found; the receive reset
+register then stays with the memory side, whose `rx_clk` path missed
+125 MHz on one seed of three in attempt B. The four seeds were stopped
+before landing, so attempt C gives no timing figure, and `make seeds` now stops a
 seed after 90 minutes (`PNR_LIMIT`).
 
 A run of `d91ced9` (the arbiter, lane and scanner fixes on top of
@@ -222,9 +232,9 @@ and stopped unfinished to give attempt C the cores.
 
 ### 8.4 Next steps
 
-1. Find the cell that the legaliser cannot place (nextpnr's debug output
-   on one seed), and give the regions whose fill exceeds 80% (scanner,
-   memory side) more rows or fewer cells.
+1. Find the cell that the two receive-side patterns leave without a legal
+   site (nextpnr's debug output on one seed), and place the receive reset
+   register by the MAC in another way; run attempt C again without them.
 2. Constrain the root of each carry chain and LUT RAM cluster to its region
    shrunk by the cluster's extent, so that the region check can pass.
 3. The `dec_clk` paths of attempt B run from a lane's staging output
