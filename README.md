@@ -95,7 +95,8 @@ list below with its cause.
    unfloorplanned run (`6a0f2a4`, 90% fill, dec_clk 60.7 to 67.3 MHz), the
    floorplanned run of `b2c4202` (75% fill, dec_clk 72.7 to 75.1 MHz,
    mem_clk 123.0 to 129.8 MHz), and `808dc7a`, whose placement did not
-   finish (the heap placer's legaliser stopped progressing on every seed). The dec_clk paths run through
+   finish (the heap placer's legaliser stopped progressing on every seed).
+   The dec_clk paths run through
    the lane's staging output and the lane links, the lane's own loop reaches
    only 93.9 to 103.1 MHz out of context in its rectangle, and the
    mem_clk paths run from the memory side to pins at the top edge. The
@@ -103,22 +104,28 @@ list below with its cause.
    full device have finished; the next steps are in the record.
 2. **Cells outside their regions.** nextpnr-ecp5 checks only a cluster's
    root against its region, so carry chains and LUT RAM clusters that start
-   near a region's edge run one or two tiles past it (59 and 69 cells on
-   the routed seeds of `b2c4202`). The region check fails those seeds, as
+   near a region's edge run one or two tiles past it (59 to 78 cells on
+   the three routed seeds of `b2c4202`). The region check fails those seeds, as
    it should. The fix is to constrain chain roots to regions shrunk by each
    chain's extent; it is not built.
-3. **The heap placer's legaliser can hang.** Two of eight floorplanned
-   seeds stopped progressing in legalisation and were stopped; each seed
-   now has a 90-minute limit (`PNR_LIMIT`) and then fails.
+3. **The heap placer's legaliser can hang.** Six of twelve floorplanned
+   seeds stopped progressing in legalisation and were stopped: seed 2 of
+   `b2c4202`, seed 2 of a run of `d91ced9` and all four of `808dc7a`. Each
+   seed now has a 90-minute limit (`PNR_LIMIT`) and then fails. The cause
+   is not found.
 4. **Area.** The design packs into 63,101 TRELLIS_COMB against 62,000: the
    scanner takes 6,678 against 6,000 (its prefilter's 256 compares alone
-   take about 2,200), and the bridge region holds 3,160 against 2,800. The
+   take about 2,200), and the host region (bridge and output queue FIFO)
+   holds 3,160 against the bridge's 2,800. The
    second release has no room in the budget yet.
 5. **Lane timing out of context.** The symbol loop has about ten LUT levels
    and 70 to 80% routing; it reaches 93.9 to 103.1 MHz in its rectangle
    against the 120 MHz margin. A different loop structure is needed.
 6. **Codes of 10 to 15 bits** go through a canonical search of about 13
-   cycles; codes of 8 and 9 bits take two cycles (three with extra bits).
+   cycles, because the lane has neither block RAM nor cells left in its
+   budget for a second-level table; codes of 8 and 9 bits take two cycles
+   (three with extra bits). Such codes are rare in the rate corpora, whose
+   full-length runs keep the input port the limit.
 7. **Listed test misses** (`tb/known_failures.txt`):
    `seg_false_run_one_block`, because a lane tests for passes only at block
    headers, so one block with more than 15 segment starts leaves the 17th
