@@ -39,9 +39,9 @@ installs pytest, and runs `make ci`.
 
 Flow stages rerun only when the content of their inputs changes
 (`scripts/stage.py`), so `build/` may be kept between runs or start empty.
-A CI run from a fresh clone with an empty HOME passed in 10 min 27 s on
-2026-12-21 (commit `3c28062`, four make jobs, with place-and-route runs
-busy on the same machine).
+A CI run from a fresh clone with an empty HOME passed in 8 min 46 s on
+2026-12-21 (commit `0842d29`, four make jobs; an earlier run on `3c28062`
+took 10 min 27 s beside four place-and-route seeds).
 
 Failing checks are kept in as listed misses in `tb/known_failures.txt`, each
 with its reason. They still run and print FAIL; the suites fail only on a
@@ -61,12 +61,12 @@ The first table lists what is met.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Legal streams byte-exact at the top level, segment trace equal to the model's | 246 checks pass in 38 scenarios (legal corpus, false headers, corrupt objects, dropped frames, resets of each domain alone with an access right after, settings kept through flushes, MDIO, cable pulls, PAUSE, every review-table case); 6 checks are listed misses | `tb/run_top.sh`, `3c28062` in CI, and `535098d` |
-| Unit testbenches | 490 checks pass, none listed (arbiter in seven configurations and at 4 and 16 table entries, lane with its rate cases, scanner, window, bridge, MAC, DMA, SDRAM at read delays of 3.0 to 6.0 ns, crossings) | `tb/run_unit.sh`, `3c28062` in CI |
+| Legal streams byte-exact at the top level, segment trace equal to the model's | 246 checks pass in 38 scenarios (legal corpus, false headers, corrupt objects, dropped frames, resets of each domain alone with an access right after, settings kept through flushes, MDIO, cable pulls, PAUSE, every review-table case); 6 checks are listed misses | `tb/run_top.sh`, `0842d29` in CI |
+| Unit testbenches | 490 checks pass, none listed (arbiter in seven configurations and at 4 and 16 table entries, lane with its rate cases, scanner, window, bridge, MAC, DMA, SDRAM at read delays of 3.0 to 6.0 ns, crossings) | `tb/run_unit.sh`, `0842d29` in CI |
 | Full-length rates at line rate | input port the limit on every corpus but `fixed_only` (116.8 to 120.6 MB/s in); 2.7:1 text gives 316 MB/s out; `fixed_only` 96.2 MB/s in at one lane's rate | `tb/run_top.sh --long`, `d91ced9`, `runs/rates.md` |
 | Model against Python's zlib | 65 committed cases and the large corpora byte-exact, 150 model tests pass; lane costs measured on the RTL lane | `make model-test`, `535098d` |
 | RTL line coverage of the top-level testbench | 93.4% (2,431 of 2,604 lines), target 90% | `tb/run_top.sh --coverage`, `2671c24` |
-| Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `3c28062` in CI |
+| Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `0842d29` in CI |
 | Gate-level smoke test on the synthesized netlist | 5 of 5 checks pass on one scenario (netlist flattened with the cell models in 6.4 min, Verilator build 11.5 min) | `tb/gate/run_gate_smoke.sh` on the netlist of `808dc7a` |
 | Four-state run, no unknown control output after reset | 13 of 13 outputs defined, power-up values applied | `tb/gate/run_four_state.sh`, working tree of `808dc7a` |
 | Pins | 116 ports on their balls, banks and I/O standards; four broken copies caught | `scripts/check_pins.py`, `e989609` |
