@@ -25,7 +25,7 @@ PNR_DIR  := $(BUILD)/pnr
 STAGE    := $(PYTHON) $(ROOT)/scripts/stage.py
 
 .PHONY: all test ci lint unit model-test top mutate check-pins synth pack pnr \
-        seeds check-seeds check-probes floorplan floorplan-demo bit model cases release clean
+        seeds check-seeds paths check-probes floorplan floorplan-demo bit model cases release clean
 
 all: ci
 
@@ -98,6 +98,7 @@ pnr: $(PNR_DIR)/seed$(SEED)/cheju_top.config
 # two of eight floorplanned seeds), so each seed has a time limit and then
 # fails like any other.
 PNR_LIMIT ?= 5400
+PLACER    ?= heap
 
 # A seed that misses a clock or has a cell outside its region fails its
 # stage and leaves no stamp, but its region check and picture are still made.
@@ -106,7 +107,7 @@ $(PNR_DIR)/seed%/cheju_top.config: synth
 	$(STAGE) --stamp $(PNR_DIR)/seed$*/pnr.stamp \
 	  --inputs $(SYN_DIR)/cheju_top.json $(LPF) $(FLOORPLAN) --outputs $@ -- \
 	  "FLOORPLAN_CSV=$(FLOORPLAN_CSV) timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json --lpf $(LPF) \
-	   --pre-place $(ROOT)/flow/floorplan.py --placer heap --seed $* --textcfg $@ \
+	   --pre-place $(ROOT)/flow/floorplan.py --placer $(PLACER) --seed $* --textcfg $@ \
 	   --report $(PNR_DIR)/seed$*/report.json --detailed-timing-report \
 	   --write $(PNR_DIR)/seed$*/routed.json --sdf $(PNR_DIR)/seed$*/routed.sdf \
 	   --log $(PNR_DIR)/seed$*/pnr.log > $(PNR_DIR)/seed$*/floorplan.txt; rc=\$$?; \
@@ -129,8 +130,13 @@ check-seeds:
 	  $(PYTHON) $(ROOT)/scripts/check_timing.py $$run --crossings $$run/crossings.csv > $$run/check_timing.txt 2>&1 || status=1; \
 	  $(PYTHON) $(ROOT)/scripts/check_hold.py $$run --csv $$run/hold.csv > $$run/check_hold.txt 2>&1 || status=1; \
 	  $(PYTHON) $(ROOT)/scripts/check_io.py $$run > $$run/check_io.txt 2>&1 || status=1; \
-	  echo "seed $$s: $$(tail -n 1 $$run/check_timing.txt); $$(tail -n 1 $$run/check_hold.txt); $$(tail -n 1 $$run/check_io.txt)"; \
+	  $(PYTHON) $(ROOT)/scripts/path_report.py $$run --csv $$run/paths.csv > $$run/path_report.txt 2>&1 || status=1; \
+	  echo "seed $$s: $$(tail -n 1 $$run/check_timing.txt); $$(tail -n 1 $$run/check_hold.txt); $$(tail -n 1 $$run/check_io.txt); $$(tail -n 1 $$run/path_report.txt)"; \
 	done; exit $$status
+
+# Setup slack of every endpoint of one seed, grouped by unit pair
+paths:
+	$(PYTHON) $(ROOT)/scripts/path_report.py $(PNR_DIR)/seed$(SEED) --csv $(PNR_DIR)/seed$(SEED)/paths.csv
 
 check-probes:
 	bash $(ROOT)/flow/probe/run_probes.sh

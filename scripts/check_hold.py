@@ -124,6 +124,7 @@ def read_sdf(path):
     celltype = None
     cell_paths = []
     check_index = {}
+    depth = 0
     with open(path) as sdf:
         for number, line in enumerate(sdf, 1):
             match = RE_INTERCONNECT.match(line)
@@ -170,8 +171,13 @@ def read_sdf(path):
                 celltype = match.group(1)
                 continue
             if RE_FRAME.match(line) or not line.strip():
+                depth += line.count("(") - line.count(")")
                 continue
             raise CheckError(f"{path}:{number}: unparsed SDF line: {line.strip()[:120]}")
+
+    # A file cut at a line end parses line by line, so the frame must close
+    if depth != 0:
+        raise CheckError(f"{path}: {depth} unclosed groups at the end, truncated SDF")
 
     # An IOPATH from a checked clock pin is a clock-to-output arc, not logic
     for cell, source_port, sink_port, delay_min, delay_max in cell_paths:

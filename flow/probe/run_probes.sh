@@ -32,6 +32,7 @@ route hold_skew   "$probe/hold.lpf"        "$probe/hold_skew.sv"
 route hold_pll    "$probe/hold.lpf"        "$probe/hold_pll.sv"
 route cross_plant "$probe/cross_plant.lpf" "$root/rtl/common/bit_sync.sv $probe/cross_plant.sv"
 route io_plant    "$probe/io_plant.lpf"    "$probe/io_plant.sv"
+route setup_plant "$probe/setup.lpf"       "$probe/setup_plant.sv"
 
 # ----------------------------------------------------------------------------
 # Checks that must fail
@@ -57,15 +58,35 @@ if python3 "$root/scripts/check_io.py" "$out/io_plant" --pins "$probe/io_plant_p
 fi
 
 # ----------------------------------------------------------------------------
+# Setup paths grouped by unit
+# ----------------------------------------------------------------------------
+# Both source units fail into all eight captures of u_sink, and u_near
+# meets its period, so the group table must hold exactly these two rows.
+paths='--clock clk=^clk\$tr_io/O$ --period clk=4 --require clk'
+report=$out/setup_plant/paths.txt
+if ! python3 "$root/scripts/path_report.py" "$out/setup_plant" $paths > "$report"; then
+  echo "setup_plant: path_report failed: $(tail -n 1 "$report")"
+  status=1
+fi
+groups=$(sed -n '/failing paths by unit pair/,/^$/p' "$report" | grep -E '^ +[0-9]+ ' || true)
+expected=$(printf '%s\n' "u_other -> u_sink" "u_source -> u_sink")
+if [ "$(echo "$groups" | grep -E '^ +8 +8 +-[0-9.]+  ' | sed -E 's/^ +8 +8 +-[0-9.]+  //' | sort)" != "$expected" ] \
+   || [ "$(echo "$groups" | wc -l)" -ne 2 ]; then
+  echo "setup_plant: path_report groups differ from the two planted ones:"
+  echo "$groups"
+  status=1
+fi
+
+# ----------------------------------------------------------------------------
 # Broken inputs, each of which must stop its check
 # ----------------------------------------------------------------------------
 broken=$out/broken
 rm -rf "$broken"
 
 spoil() {
-  local name=$1
+  local name=$1 design=${2:-cross_plant}
   mkdir -p "$broken/$name"
-  cp "$out/cross_plant"/{pnr.log,report.json,routed.json,routed.sdf} "$broken/$name/"
+  cp "$out/$design"/{pnr.log,report.json,routed.json,routed.sdf} "$broken/$name/"
   echo "$broken/$name"
 }
 
@@ -80,7 +101,18 @@ expect_failure() {
   fi
 }
 
-clocks="--clock clk_a=^clk_a\$tr_io/O$ --clock clk_b=^clk_b\$tr_io/O$ --require clk_a,clk_b"
+# The same, and the check must also give the expected reason
+expect_reason() {
+  local label=$1 reason=$2
+  shift 2
+  expect_failure "$label" "$@"
+  if ! grep -q -- "$reason" "$broken/$label.txt"; then
+    echo "$label: failed without \"$reason\""
+    status=1
+  fi
+}
+
+clocks='--clock clk_a=^clk_a\$tr_io/O$ --clock clk_b=^clk_b\$tr_io/O$ --require clk_a,clk_b'
 
 dir=$(spoil no_sdf); rm "$dir/routed.sdf" "$dir/routed.json"
 expect_failure no_sdf python3 "$root/scripts/check_hold.py" "$dir" $clocks
@@ -107,5 +139,31 @@ expect_failure no_io_netlist python3 "$root/scripts/check_io.py" "$dir" --pins "
 
 expect_failure unknown_port python3 "$root/scripts/check_io.py" "$out/cross_plant" --pins "$probe/io_plant_pins.csv" \
   --exempt clk=clock --clock 'clk_a=^clk_a\$tr_io/O$' --clock 'clk_b=^clk_b\$tr_io/O$'
+
+dir=$(spoil cut_sdf setup_plant)
+head -n $(( $(wc -l < "$out/setup_plant/routed.sdf") / 2 )) "$out/setup_plant/routed.sdf" > "$dir/routed.sdf"
+expect_reason cut_sdf_hold 'truncated SDF' python3 "$root/scripts/check_hold.py" "$dir" --clock 'clk=^clk\$tr_io/O$' --require clk
+expect_reason cut_sdf_paths 'truncated SDF' python3 "$root/scripts/path_report.py" "$dir" $paths
+
+dir=$(spoil no_sdf_paths setup_plant); rm "$dir/routed.sdf"
+expect_reason no_sdf_paths 'missing SDF file' python3 "$root/scripts/path_report.py" "$dir" $paths
+
+# nextpnr's critical path made 0.2 ns longer than the routed delays give
+dir=$(spoil moved_critical_path setup_plant)
+python3 - "$dir/report.json" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+for path in report["critical_paths"]:
+    if path["from"] == path["to"]:
+        path["path"][1]["delay"] += 0.2
+json.dump(report, open(sys.argv[1], "w"))
+PY
+expect_reason moved_critical_path 'worst path .* nextpnr' python3 "$root/scripts/path_report.py" "$dir" $paths
+
+dir=$(spoil no_critical_paths setup_plant); echo '{"fmax": {}}' > "$dir/report.json"
+expect_reason no_critical_paths 'cannot read critical paths' python3 "$root/scripts/path_report.py" "$dir" $paths
+
+expect_reason clock_without_endpoint 'spare: no endpoint' python3 "$root/scripts/path_report.py" "$out/setup_plant" \
+  --clock 'clk=^clk\$tr_io/O$' --clock 'spare=^e\$tr_io/O$' --period clk=4 --period spare=4 --require clk,spare
 
 exit $status

@@ -59,8 +59,11 @@ between different clocks are left to the crossing check.
 The check fails on a violation, on a hold violation in nextpnr's own
 report, on a clock pin whose root is not a listed clock, on a listed clock
 without checked pins, on a missing SDF or log, on a log without its timing
-section and on any SDF line it cannot parse. On the planted skew it fails
-as it should:
+section, on any SDF line it cannot parse and on an SDF whose groups do not
+all close, as in a file cut short at a line end. A copy of the routed SDF
+of `flow/probe/setup_plant.sv` cut at half its lines stops it (`make
+check-probes`, working tree of `17ab5ca`, 2026-12-21). On the planted skew
+it fails as it should:
 
 ```
 domain      checked  violations  worst slack ns  corner  worst pin
