@@ -58,6 +58,12 @@ counted in the scanner (scanner copy), the SDRAM unit (read data) and the host
 bridge (output queue). The arbiter's queue is 1,024 words of 36 bits in its
 2 EBR (Section 3.6).
 
+Packed in the whole design, the scanner takes 5,918 TRELLIS_COMB cells
+against its area budget of 6,000. The host bridge with the output queue FIFO
+and its two skid stages takes 2,893 against 2,800, of which the FIFO and the
+stages take 253 (``make floorplan``, working tree of commit ``17ab5ca``,
+2026-12-21).
+
 1.2 Floorplan
 -------------
 

@@ -45,6 +45,17 @@ module host_bridge
   localparam int CMD_DEPTH = 8;
   localparam int OUT_DEPTH = 4;
 
+  // Small counters and compares are written as gates, because nextpnr adds
+  // a feed cell at each end of a carry chain
+  function automatic logic [10:0] add_gates(input logic [10:0] a, input logic [10:0] b);
+    logic carry;
+    carry = 1'b0;
+    for (int i = 0; i < 11; i++) begin
+      add_gates[i] = a[i] ^ b[i] ^ carry;
+      carry        = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+    end
+  endfunction
+
   // --------------------------------------------------------------------------
   // Pins
   // --------------------------------------------------------------------------
@@ -93,8 +104,8 @@ module host_bridge
       out_rd      <= '0;
       data_shadow <= '0;
     end else begin
-      if (out_push) out_wr <= out_wr + 3'd1;
-      if (send)     out_rd <= out_rd + 3'd1;
+      if (out_push) out_wr <= 3'(add_gates(11'(out_wr), 11'd1));
+      if (send)     out_rd <= 3'(add_gates(11'(out_rd), 11'd1));
       data_shadow <= pad_data_out;
     end
 
@@ -111,7 +122,7 @@ module host_bridge
   assign cmd_push   = !pad_wr_n && pad_oe_n && cmd_count != 4'(CMD_DEPTH);
   assign cmd_valid  = cmd_count != 4'd0;
   assign cmd_word   = cmd_mem[cmd_rd[2:0]];
-  assign txe_n_next = rst || (4'(CMD_DEPTH) - cmd_count) < 4'd4;
+  assign txe_n_next = rst || cmd_count[3] || (cmd_count[2] && |cmd_count[1:0]);   // fewer than four free
 
   always_ff @(posedge clk)
     if (cmd_push) cmd_mem[cmd_wr[2:0]] <= pad_data_in;
@@ -121,8 +132,8 @@ module host_bridge
       cmd_wr <= '0;
       cmd_rd <= '0;
     end else begin
-      if (cmd_push) cmd_wr <= cmd_wr + 4'd1;
-      if (cmd_pop)  cmd_rd <= cmd_rd + 4'd1;
+      if (cmd_push) cmd_wr <= 4'(add_gates(11'(cmd_wr), 11'd1));
+      if (cmd_pop)  cmd_rd <= 4'(add_gates(11'(cmd_rd), 11'd1));
     end
 
   // --------------------------------------------------------------------------
@@ -333,16 +344,18 @@ module host_bridge
   // --------------------------------------------------------------------------
   // Register responses and events are only chosen between packets, ahead of
   // closed data. Every word passes one pipeline stage, so a header never
-  // overtakes the ring word read in the cycle before it.
+  // overtakes the ring word read in the cycle before it. The three words
+  // that are not ring data stay in place, and snd_part picks the one due.
   logic             snd_active, snd_ring, snd_desc;
   logic [8:0]       snd_left;
+  logic [1:0]       snd_part;
   logic [2:0][31:0] snd_word;
   logic             issue, pipe_valid, pipe_ring;
   logic [31:0]      pipe_word;
   logic             start_resp, start_flush, start_evt, start_desc;
   logic [8:0]       desc_words;
 
-  assign desc_words  = 9'((desc_length + 16'd3) >> 2);
+  assign desc_words  = 9'(add_gates(11'(desc_length[10:2]), 11'(|desc_length[1:0])));   // words, rounded up
   assign start_resp  = !snd_active && resp_pending;
   assign start_flush = !snd_active && !resp_pending && flush_pending;
   assign start_evt   = !snd_active && !resp_pending && !flush_pending && evt_valid;
@@ -356,7 +369,7 @@ module host_bridge
   assign count_event      = start_flush || start_evt;
   assign count_object_end = start_desc && desc_type == PK_OBJECT_END;
 
-  assign issue   = snd_active && (out_count + 3'(pipe_valid)) < 3'(OUT_DEPTH);
+  assign issue   = snd_active && !(out_count[2] || (pipe_valid && &out_count[1:0]));   // room for one more
   assign ring_re = issue && snd_ring;
 
   always_ff @(posedge clk or posedge rst)
@@ -365,6 +378,7 @@ module host_bridge
       snd_ring    <= 1'b0;
       snd_desc    <= 1'b0;
       snd_left    <= '0;
+      snd_part    <= '0;
       snd_word    <= '0;
       ring_rd_ptr <= '0;
     end else begin
@@ -379,19 +393,20 @@ module host_bridge
         snd_left <= 9'd3;
       end else if (start_desc) begin
         snd_word <= {64'd0, {desc_type, 12'd0, desc_length}};
-        snd_left <= desc_words + 9'd1;
+        snd_left <= 9'(add_gates(11'(desc_words), 11'd1));
       end
 
       if (start_resp || start_flush || start_evt || start_desc) begin
         snd_active <= 1'b1;
         snd_ring   <= 1'b0;
         snd_desc   <= start_desc;
+        snd_part   <= 2'd0;
       end else if (issue) begin
-        snd_word <= snd_word >> 32;
-        snd_left <= snd_left - 9'd1;
+        if (!snd_part[1]) snd_part <= {snd_part[0], !snd_part[0]};
+        snd_left <= 9'(add_gates(11'(snd_left), 11'h7FF));
         if (snd_left == 9'd1) snd_active <= 1'b0;
         if (snd_desc) snd_ring <= 1'b1;
-        if (snd_ring) ring_rd_ptr <= ring_rd_ptr + 1'b1;
+        if (snd_ring) ring_rd_ptr <= add_gates(ring_rd_ptr, 11'd1);
       end
     end
 
@@ -403,7 +418,7 @@ module host_bridge
     end else begin
       pipe_valid <= issue;
       pipe_ring  <= snd_ring;
-      pipe_word  <= snd_word[0];
+      pipe_word  <= snd_part[1] ? snd_word[2] : snd_part[0] ? snd_word[1] : snd_word[0];
     end
 
   assign out_push = pipe_valid;

@@ -55,10 +55,10 @@ module host_crc32 (
   // share. A start drops the words in both stages, and the restart reaches
   // the loop a cycle later, where it overrides whatever the loop did in
   // between.
-  logic             in_full, in_short, part_full, part_short, restart;
-  logic [31:0]      in_word, part;
-  logic [2:0]       in_bytes, part_bytes;
-  logic [2:0][31:0] part_tail;
+  logic        in_full, in_short, part_full, part_short, restart;
+  logic [31:0] in_word, part;
+  logic [15:0] in_tail;
+  logic [2:0]  in_bytes, part_bytes;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -92,21 +92,27 @@ module host_crc32 (
     assign word_part[i] = ^group;
   end
 
+  // A byte's share equals the share of a word that holds it in its last
+  // place after three zero bytes. A short word therefore enters the same
+  // stage one byte a cycle, each byte moved to the top of the input word.
   always_ff @(posedge clk) begin
-    in_word    <= word;
+    if (word_valid) begin
+      in_word <= (bytes == 3'd4) ? word : {word[7:0], 24'd0};
+      in_tail <= word[23:8];
+    end else begin
+      in_word <= {in_tail[7:0], 24'd0};
+      in_tail <= in_tail >> 8;
+    end
     in_bytes   <= bytes;
-    part       <= in_full ? word_part : crc_byte(32'd0, in_word[7:0]);
+    part       <= word_part;
     part_bytes <= in_bytes;
-    part_tail  <= {crc_byte(32'd0, in_word[31:24]), crc_byte(32'd0, in_word[23:16]),
-                   crc_byte(32'd0, in_word[15:8])};
   end
 
   // --------------------------------------------------------------------------
   // Loop
   // --------------------------------------------------------------------------
-  logic [31:0]      crc;
-  logic [2:0][31:0] tail_part;
-  logic [1:0]       tail_left;
+  logic [31:0] crc;
+  logic [1:0]  tail_left;
 
   assign ready = tail_left == 2'd0 && !in_short && !part_short;
   assign idle  = tail_left == 2'd0 && !in_full && !in_short && !part_full && !part_short;
@@ -115,20 +121,17 @@ module host_crc32 (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       crc       <= '1;
-      tail_part <= '0;
       tail_left <= '0;
     end else if (restart) begin
       crc       <= '1;
       tail_left <= '0;
     end else if (tail_left != 2'd0) begin
-      crc       <= crc_byte(crc, 8'd0) ^ tail_part[0];
-      tail_part <= tail_part >> 32;
+      crc       <= crc_byte(crc, 8'd0) ^ part;
       tail_left <= tail_left - 2'd1;
     end else if (part_full) begin
       crc <= crc_word(crc, 32'd0) ^ part;
     end else if (part_short) begin
       crc       <= crc_byte(crc, 8'd0) ^ part;
-      tail_part <= part_tail;
       tail_left <= 2'(part_bytes - 3'd1);
     end
 

@@ -57,13 +57,34 @@ module host_packer
   logic [7:0]          drop_status;
   logic [31:0]         obj_bytes, member_size;
 
-  logic [4:0][31:0]    ctrl_word;
+  logic [4:0][6:0]     ctrl_pick;      // source of each word still to write, next in [0]
+  logic [31:0]         ctrl_low, ctrl_high;
+  logic [7:0]          ctrl_status;
+  logic [31:0]         ctrl_source;
   logic [2:0]          ctrl_left;
   logic [3:0]          ctrl_type;
   logic [4:0]          ctrl_length;
 
   logic                crc_start, crc_ready, crc_idle;
   logic [31:0]         crc_check;
+
+  // Small counters and compares are written as gates, because nextpnr adds
+  // a feed cell at each end of a carry chain
+  function automatic logic [10:0] plus_one(input logic [10:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 11; i++) begin
+      plus_one[i] = value[i] ^ carry;
+      carry       = carry & value[i];
+    end
+  endfunction
+
+  function automatic logic greater(input logic [3:0] a, input logic [3:0] b);
+    logic above;
+    above = 1'b0;
+    for (int i = 0; i < 4; i++) above = (a[i] & !b[i]) | (!(a[i] ^ b[i]) & above);
+    return above;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Input buffer
@@ -85,14 +106,14 @@ module host_packer
   assign in_flush = oq_entry.tag == OQ_FLUSH;
 
   // Bytes past the count are cleared here, off the packing path
-  assign entry_count = (in_data && oq_entry.count > 4'd8) ? 4'd8 : oq_entry.count;
+  assign entry_count = (in_data && oq_entry.count[3] && |oq_entry.count[2:0]) ? 4'd8 : oq_entry.count;
 
   always_comb begin
     entry_in       = oq_entry;
     entry_in.count = entry_count;
     if (in_data)
       for (int i = 0; i < 8; i++)
-        if (4'(i) >= entry_count) entry_in.data[8*i +: 8] = 8'd0;
+        if (!greater(entry_count, 4'(i))) entry_in.data[8*i +: 8] = 8'd0;
   end
 
   always_ff @(posedge clk)
@@ -135,15 +156,18 @@ module host_packer
     if (desc_push) desc_mem[desc_wr[3:0]] <= desc_in;
 
   // Room is judged a cycle early, leaving space for the push in that cycle
+  logic [4:0] desc_held;
+  assign desc_held = desc_wr - desc_rd;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       desc_wr   <= '0;
       desc_rd   <= '0;
       desc_room <= 1'b1;
     end else begin
-      if (desc_push) desc_wr <= desc_wr + 5'd1;
-      if (desc_take) desc_rd <= desc_rd + 5'd1;
-      desc_room <= (desc_wr - desc_rd) < 5'(DESC_DEPTH - 1);
+      if (desc_push) desc_wr <= 5'(plus_one(11'(desc_wr)));
+      if (desc_take) desc_rd <= 5'(plus_one(11'(desc_rd)));
+      desc_room <= !(desc_held[4] || &desc_held[3:0]);
     end
 
   // --------------------------------------------------------------------------
@@ -154,12 +178,16 @@ module host_packer
 
   // Same early judgement for the ring, so the pointer subtraction is off the
   // intake path
+  logic [PKT_AW:0] ring_held, wr_next;
+  assign ring_held = wr_ptr - ring_rd_ptr;
+  assign wr_next   = (PKT_AW+1)'(plus_one(11'(wr_ptr)));
+
   always_ff @(posedge clk or posedge rst)
     if (rst) ring_space <= 1'b1;
-    else     ring_space <= (wr_ptr - ring_rd_ptr) < (PKT_AW+1)'((1 << PKT_AW) - 1);
+    else     ring_space <= !(ring_held[PKT_AW] || &ring_held[PKT_AW-1:0]);
 
-  assign want_full = acc_n >= 4'd4;
-  assign want_part = state == CLOSE && acc_n != 4'd0 && acc_n < 4'd4;
+  assign want_full = |acc_n[3:2];
+  assign want_part = state == CLOSE && acc_n != 4'd0 && !want_full;
   assign emit      = (state == RUN || state == CLOSE) && (want_full || want_part) &&
                      ring_space && crc_ready && !(last_word && !desc_room);
   assign emit_n    = want_full ? 3'd4 : 3'(acc_n);
@@ -174,20 +202,42 @@ module host_packer
   logic [3:0]   merged_n;
 
   assign head_data = head_valid && head_is_data;
-  assign accept    = state == RUN && head_data && (dropping || acc_n < 4'd8);
+  assign accept    = state == RUN && head_data && (dropping || !acc_n[3]);
   assign merged    = (accept && !dropping) ? (acc | (120'(head.data) << (8 * acc_n[2:0]))) : acc;
   assign merged_n  = (accept && !dropping) ? (acc_n + head.count) : acc_n;
 
   // --------------------------------------------------------------------------
   // Ring write port
   // --------------------------------------------------------------------------
+  // A control packet's words are picked one by one from registers that hold
+  // still while it is written. Only the expected values and the status are
+  // taken from the marker.
+  localparam int SRC_CHECK  = 0;
+  localparam int SRC_LOW    = 1;
+  localparam int SRC_SIZE   = 2;
+  localparam int SRC_HIGH   = 3;
+  localparam int SRC_STATUS = 4;
+  localparam int SRC_ID     = 5;
+  localparam int SRC_BYTES  = 6;
+
+  function automatic logic [6:0] source(input int index);
+    return 7'(1) << index;
+  endfunction
+
   logic ctrl_write;
 
-  assign ctrl_write = state == CTRL && ctrl_left != 3'd0 && ring_space;
+  assign ctrl_write  = state == CTRL && ctrl_left != 3'd0 && ring_space;
+  assign ctrl_source = ({32{ctrl_pick[0][SRC_CHECK]}}  & crc_check)
+                     | ({32{ctrl_pick[0][SRC_LOW]}}    & ctrl_low)
+                     | ({32{ctrl_pick[0][SRC_SIZE]}}   & member_size)
+                     | ({32{ctrl_pick[0][SRC_HIGH]}}   & ctrl_high)
+                     | ({32{ctrl_pick[0][SRC_STATUS]}} & {24'd0, ctrl_status})
+                     | ({32{ctrl_pick[0][SRC_ID]}}     & obj_id)
+                     | ({32{ctrl_pick[0][SRC_BYTES]}}  & obj_bytes);
 
   assign ring_we    = emit || ctrl_write;
   assign ring_waddr = wr_ptr[PKT_AW-1:0];
-  assign ring_wdata = ctrl_write ? ctrl_word[0] : acc[31:0];
+  assign ring_wdata = ctrl_write ? ctrl_source : acc[31:0];
 
   // --------------------------------------------------------------------------
   // Member check
@@ -268,7 +318,10 @@ module host_packer
       drop_status   <= ST_OK;
       obj_bytes     <= '0;
       member_size   <= '0;
-      ctrl_word     <= '0;
+      ctrl_pick     <= '0;
+      ctrl_low      <= '0;
+      ctrl_high     <= '0;
+      ctrl_status   <= '0;
       ctrl_left     <= '0;
       ctrl_type     <= '0;
       ctrl_length   <= '0;
@@ -296,7 +349,7 @@ module host_packer
         acc_n <= merged_n;
       end else if (want_full) begin
         acc   <= merged >> 32;
-        acc_n <= merged_n - 4'd4;
+        acc_n <= {merged_n[3] ^ !merged_n[2], !merged_n[2], merged_n[1:0]};   // less four
       end else begin
         acc   <= '0;
         acc_n <= '0;
@@ -304,7 +357,7 @@ module host_packer
 
       // Packet and object counts
       if (emit) begin
-        wr_ptr <= wr_ptr + 1'b1;
+        wr_ptr <= wr_next;
         if (!dropping) begin
           obj_bytes   <= obj_bytes + 32'(emit_n);
           member_size <= member_size + 32'(emit_n);
@@ -313,9 +366,9 @@ module host_packer
           pkt_words <= '0;
           last_word <= 1'b0;
           pkt_bytes <= '0;
-          pkt_base  <= wr_ptr + 1'b1;
+          pkt_base  <= wr_next;
         end else begin
-          pkt_words <= pkt_words + 8'd1;
+          pkt_words <= 8'(plus_one(11'(pkt_words)));
           last_word <= pkt_words == 8'(PKT_WORDS - 2);
           pkt_bytes <= pkt_bytes + 10'(emit_n);
         end
@@ -323,7 +376,7 @@ module host_packer
 
       // Idle close
       if (head_valid || oq_valid || !pkt_open || state != RUN) idle_count <= '0;
-      else                                       idle_count <= idle_count + 6'd1;
+      else                                       idle_count <= 6'(plus_one(11'(idle_count)));
 
       case (state)
         RUN: begin
@@ -361,7 +414,7 @@ module host_packer
               dropping     <= 1'b0;
               obj_bytes    <= '0;
               member_size  <= '0;
-              ctrl_word[0] <= head.data[31:0];
+              ctrl_pick    <= 35'(source(SRC_ID));
               ctrl_left    <= 3'd1;
               ctrl_type    <= PK_OBJECT_START;
               ctrl_length  <= 5'd4;
@@ -373,8 +426,11 @@ module host_packer
 
             OQ_MEMBER_END:
               if (!dropping) begin
-                ctrl_word   <= {{24'd0, member_status}, head.data[63:32], member_size,
-                                head.data[31:0], crc_check};
+                ctrl_pick   <= {source(SRC_STATUS), source(SRC_HIGH), source(SRC_SIZE),
+                                source(SRC_LOW), source(SRC_CHECK)};
+                ctrl_low    <= head.data[31:0];
+                ctrl_high   <= head.data[63:32];
+                ctrl_status <= member_status;
                 ctrl_left   <= 3'd5;
                 ctrl_type   <= PK_MEMBER_END;
                 ctrl_length <= 5'd20;
@@ -388,11 +444,10 @@ module host_packer
 
             OQ_OBJ_END: begin
               // A failed member check replaces the status, and no bit offset applies
-              ctrl_word   <= {32'd0,
-                              dropping ? 32'hFFFFFFFF : head.data[63:32],
-                              obj_bytes,
-                              {24'd0, dropping ? drop_status : head.data[7:0]},
-                              obj_id};
+              ctrl_pick   <= {7'd0, source(SRC_HIGH), source(SRC_BYTES), source(SRC_STATUS),
+                              source(SRC_ID)};
+              ctrl_high   <= dropping ? 32'hFFFFFFFF : head.data[63:32];
+              ctrl_status <= dropping ? drop_status : head.data[7:0];
               ctrl_left   <= 3'd4;
               ctrl_type   <= PK_OBJECT_END;
               ctrl_length <= 5'd16;
@@ -407,8 +462,8 @@ module host_packer
 
         CTRL: begin
           if (ctrl_write) begin
-            wr_ptr    <= wr_ptr + 1'b1;
-            ctrl_word <= ctrl_word >> 32;
+            wr_ptr    <= wr_next;
+            ctrl_pick <= ctrl_pick >> 7;
             ctrl_left <= ctrl_left - 3'd1;
           end else if (ctrl_push) begin
             pkt_base <= wr_ptr;

@@ -47,6 +47,24 @@ module block_scanner
   logic [26:0] seg_min_bits;
   assign seg_min_bits = {seg_min_bytes, 3'b000};
 
+  // Small counters and compares are written as gates, because nextpnr adds
+  // a feed cell at each end of a carry chain
+  function automatic logic [11:0] plus_one(input logic [11:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      plus_one[i] = value[i] ^ carry;
+      carry       = carry & value[i];
+    end
+  endfunction
+
+  function automatic logic greater(input logic [11:0] a, input logic [11:0] b);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 12; i++) result = (a[i] & !b[i]) | (!(a[i] ^ b[i]) & result);
+    return result;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Object table
   // --------------------------------------------------------------------------
@@ -102,8 +120,8 @@ module block_scanner
       marker_room <= 1'b1;
       cand_room   <= 1'b1;
     end else begin
-      marker_room <= queue_count < (QUEUE_W+1)'(QUEUE_DEPTH - 1);
-      cand_room   <= queue_count < (QUEUE_W+1)'(QUEUE_OPEN - 1);
+      marker_room <= !greater(12'(queue_count), 12'(QUEUE_DEPTH - 2));
+      cand_room   <= !greater(12'(queue_count), 12'(QUEUE_OPEN - 2));
     end
   assign is_start    = in_entry.tag == SE_OBJ_GZIP || in_entry.tag == SE_OBJ_ZLIB;
 
@@ -180,7 +198,8 @@ module block_scanner
   assign object_opens = in_state == RUN && in_valid && in_take && !obj_open && is_start;
 
   // Last data byte seen, for objects closed without an end entry
-  bytepos_t data_end, close_pos;
+  bytepos_t data_end, close_pos, byte_next;
+  assign byte_next = byte_pos + 29'd4;
   assign close_pos = (in_entry.tag == SE_OBJ_END) ? in_entry.aux : data_end;
 
   always_ff @(posedge clk)
@@ -202,9 +221,11 @@ module block_scanner
             if (in_entry.tag == SE_DATA && obj_open) begin
               half <= !half && (entry_bytes > 3'd2);
               if (!half) begin
-                byte_pos <= byte_pos + 29'd4;
-                data_end <= byte_pos + 29'(entry_bytes);
-                if (entry_bytes == 3'd4) filled_word <= byte_pos[13:2] + 12'd1;
+                // Objects start on a word, so only a last short entry
+                // leaves a byte offset
+                byte_pos <= byte_next;
+                data_end <= (entry_bytes == 3'd4) ? byte_next : {byte_pos[28:2], entry_bytes[1:0]};
+                if (entry_bytes == 3'd4) filled_word <= byte_next[13:2];
               end
             end
             if (object_opens) begin
@@ -293,8 +314,8 @@ module block_scanner
       pass_wr <= '0;
       pass_rd <= '0;
     end else begin
-      if (pass_push) pass_wr <= pass_wr + 4'd1;
-      if (pass_pop)  pass_rd <= pass_rd + 4'd1;
+      if (pass_push) pass_wr <= 4'(plus_one(12'(pass_wr)));
+      if (pass_pop)  pass_rd <= 4'(plus_one(12'(pass_rd)));
     end
 
   logic [27:0] serial_base;
@@ -473,7 +494,7 @@ module block_scanner
   assign disp_behind = filled_word - queue_disp_entry[16:5];
 
   always_ff @(posedge clk)
-    disp_stale <= !disp_behind[11] && (disp_behind > 12'(SAFE_WORDS));
+    disp_stale <= !disp_behind[11] && greater(disp_behind, 12'(SAFE_WORDS));
 
   always_ff @(posedge clk)
     if (rst) disp_checked <= 1'b0;
@@ -605,8 +626,11 @@ module block_scanner
     assign verdict_out[d] = verdict_mem[verdict_rd[d][VERDICT_W-1:0]];
 
     // Judged a cycle late, one entry short
+    logic [VERDICT_W:0] held;
+    assign held = verdict_wr[d] - verdict_rd[d];
+
     always_ff @(posedge clk)
-      dec_room[d] <= (verdict_wr[d] - verdict_rd[d]) < (VERDICT_W+1)'(VERDICTS - 2);
+      dec_room[d] <= !greater(12'(held), 12'(VERDICTS - 3));
   end
 
   // The head's verdict is looked up a cycle ahead, so the retire decision
@@ -647,10 +671,11 @@ module block_scanner
       verdict_wr <= '0;
       verdict_rd <= '0;
     end else begin
-      for (int d = 0; d < DECODERS; d++)
-        if (dec_done[d]) verdict_wr[d] <= verdict_wr[d] + 1'b1;
-      if (retire && head_kind == Q_CAND && !head_owner[1])
-        verdict_rd[head_owner[0]] <= verdict_rd[head_owner[0]] + 1'b1;
+      for (int d = 0; d < DECODERS; d++) begin
+        if (dec_done[d]) verdict_wr[d] <= 5'(plus_one(12'(verdict_wr[d])));
+        if (retire && head_kind == Q_CAND && head_owner == 2'(d))
+          verdict_rd[d] <= 5'(plus_one(12'(verdict_rd[d])));
+      end
     end
 
   // --------------------------------------------------------------------------
@@ -663,10 +688,10 @@ module block_scanner
       queue_disp <= '0;
       queue_done <= '0;
     end else begin
-      if (queue_push)                 queue_tail <= queue_tail + 1'b1;
-      if (setup_start || marker_pass) queue_disp <= queue_disp + 1'b1;
-      if (owner_write || marker_pass) queue_done <= queue_done + 1'b1;
-      if (retire)                     queue_head <= queue_head + 1'b1;
+      if (queue_push)                 queue_tail <= 6'(plus_one(12'(queue_tail)));
+      if (setup_start || marker_pass) queue_disp <= 6'(plus_one(12'(queue_disp)));
+      if (owner_write || marker_pass) queue_done <= 6'(plus_one(12'(queue_done)));
+      if (retire)                     queue_head <= 6'(plus_one(12'(queue_head)));
     end
 
   // --------------------------------------------------------------------------
@@ -756,9 +781,12 @@ module block_scanner
 
   assign passes_pending = cand_valid || serial_valid || !pass_empty;
 
+  bitpos_t eval_past;
+  assign eval_past = eval_pos - open_end;
+
   always_comb begin
     pipe_pos = eval_pos;
-    if (obj_open && obj_ended[obj_seq] && $signed(eval_pos - open_end) > 0)
+    if (obj_open && obj_ended[obj_seq] && !eval_past[31] && |eval_past)
       pipe_pos = open_end;
     if (ev_valid)                        frontier_next = ev.pos;
     else if (queue_head != queue_tail)   frontier_next = queue_head_entry[31:0];

@@ -49,10 +49,23 @@ module scan_decoder (
     return (symbol == 16) ? 4'd2 : (symbol == 17) ? 4'd3 : (symbol == 18) ? 4'd7 : 4'd0;
   endfunction
 
+  // Compares as gates, because nextpnr adds a feed cell at each end of a
+  // carry chain
+  function automatic logic above_one(input logic [17:0] sum);     // above 32768
+    return (|sum[17:16]) || (sum[15] && |sum[14:0]);
+  endfunction
+
+  function automatic logic greater(input logic [11:0] a, input logic [11:0] b);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 12; i++) result = (a[i] & !b[i]) | (!(a[i] ^ b[i]) & result);
+    return result;
+  endfunction
+
   // ==========================================================================
   // Tables of each thread
   // ==========================================================================
-  logic [1:0][4:0]              hlit, hdist;
+  logic [1:0][8:0]              list_total;     // HLIT + HDIST + 258
   logic [1:0][7:2][7:0]         bound;
   logic [1:0][18:0][6:0]        code, code_mask;
   logic [1:0][18:0]             used;
@@ -64,8 +77,7 @@ module scan_decoder (
   always_ff @(posedge clk)
     for (int x = 0; x < 2; x++)
       if (start[x]) begin
-        hlit[x]        <= hlit_in;
-        hdist[x]       <= hdist_in;
+        list_total[x]  <= 9'(hlit_in) + 9'(hdist_in) + 9'd258;
         bound[x]       <= bound_in;
         code[x]        <= code_in;
         code_mask[x]   <= code_mask_in;
@@ -112,7 +124,7 @@ module scan_decoder (
     for (int x = 0; x < 2; x++) begin
       logic [11:0] ahead;
       ahead         = filled_word - fetch_word[x];
-      lost_word[x]  <= !ahead[11] && (ahead > 12'(SAFE_WORDS));
+      lost_word[x]  <= !ahead[11] && greater(ahead, 12'(SAFE_WORDS));
       word_ready[x] <= obj_ended[x] || ((ahead != 0) && !ahead[11]);
     end
 
@@ -148,23 +160,21 @@ module scan_decoder (
   // The loop is split in two stages, and the two threads take turns in
   // them, so each thread decodes one symbol every two cycles and the loop
   // state needs no second copy. The first stage finds the bits consumed
-  // from the registered code bits and aligns the 21 bits at the offset.
-  // The second selects the next code bits and moves the offset on. The
+  // from the registered code bits and aligns the 21 bits at the position.
+  // The second selects the next code bits and moves the position on. The
   // code length follows from the canonical bounds, and only the three
   // repeat codes add extra bits.
   typedef struct packed {
     logic        first;
-    logic        drop;              // the offset has passed w0
-    logic [4:0]  offset;
+    logic        drop;              // the position has passed w0
     logic [6:0]  code_bits;
-    logic [16:0] pos;
+    logic [16:0] pos;               // low five bits index w0
     logic [31:0] w1, w0;
     logic        w1_valid, w0_valid;
   } loop_t;
 
   loop_t       s_state, a_state, p_state, b_state;
   logic [14:0] p_hot;
-  logic [14:0][5:0] p_offset;         // offset after each possible step
   logic [2:0]  p_length;
   logic [2:0]  p_repeat;
   logic [20:0] p_view;
@@ -175,7 +185,7 @@ module scan_decoder (
   assign b_thread = !phase;
 
   // Bits consumed as a one-hot step, the code length and the repeat code
-  // matched, from the code bits at the offset
+  // matched, from the code bits at the position
   function automatic logic [20:0] step_of(input logic [6:0] code_bits, input logic first_step,
                                           input logic [7:2][7:0] bounds,
                                           input logic [18:0][6:0] codes, input logic [18:0][6:0] masks,
@@ -228,7 +238,7 @@ module scan_decoder (
                         loop_used, loop_step);
     a_hot     = step_info[14:0];
 
-    // Words move on here, a stage after the offset passed w0, so no wide
+    // Words move on here, a stage after the position passed w0, so no wide
     // multiplexer waits for the step
     a_state      = s_state;
     a_shift_low  = s_state.drop || !s_state.w0_valid;
@@ -242,35 +252,32 @@ module scan_decoder (
       a_state.w1       = pref[a_thread];
       a_state.w1_valid = pref_valid[a_thread];
     end
-    a_window = a_state.w0_valid && (a_state.w1_valid || s_state.offset <= 5'd11);
+    a_window = a_state.w0_valid && (a_state.w1_valid || !(s_state.pos[4] || &s_state.pos[3:2]));  // 11 or below
     a_go     = running[a_thread] && !finish[a_thread] && a_window;
   end
 
   always_ff @(posedge clk) begin
     p_state  <= a_state;
     p_hot    <= a_hot;
-    for (int t = 0; t <= 14; t++) p_offset[t] <= {1'b0, s_state.offset} + 6'(t);
     p_length <= step_info[17:15];
     p_repeat <= step_info[20:18];
-    p_view   <= 21'({a_state.w1, a_state.w0} >> s_state.offset);
+    p_view   <= 21'({a_state.w1, a_state.w0} >> s_state.pos[4:0]);
     p_go     <= a_go;
   end
 
-  // Second stage. The offsets after every possible step were formed in the
-  // first stage, so the step is only selected here.
-  logic [5:0] offset_next;
-  logic [3:0] p_step;
-  logic       emit;
+  // Second stage. The step moves the position on, and a carry out of its
+  // low five bits drops w0.
+  logic [3:0]  p_step;
+  logic [16:0] pos_next;
+  logic        emit;
 
   always_comb begin
-    offset_next = '0;
-    p_step      = '0;
+    p_step = '0;
     for (int t = 0; t <= 14; t++)
-      if (p_hot[t]) begin
-        offset_next = offset_next | p_offset[t];
-        p_step      = p_step | 4'(t);
-      end
+      if (p_hot[t]) p_step = p_step | 4'(t);
   end
+
+  assign pos_next = p_state.pos + 17'(p_step);
   assign emit = p_go && !p_state.first;
 
   always_comb begin
@@ -281,9 +288,8 @@ module scan_decoder (
     if (p_go) begin
       b_state.first     = 1'b0;
       b_state.code_bits = next_bits;
-      b_state.offset    = offset_next[4:0];
-      b_state.drop      = offset_next[5];
-      b_state.pos       = p_state.pos + 17'(p_step);
+      b_state.drop      = pos_next[5] ^ p_state.pos[5];
+      b_state.pos       = pos_next;
     end
   end
 
@@ -297,7 +303,6 @@ module scan_decoder (
       s_state          <= b_state;
       s_state.first    <= 1'b1;
       s_state.drop     <= 1'b0;
-      s_state.offset   <= first_symbol[4:0];
       s_state.pos      <= first_symbol;
       s_state.w0_valid <= 1'b0;
       s_state.w1_valid <= 1'b0;
@@ -432,16 +437,18 @@ module scan_decoder (
     if (rst) f_valid <= 1'b0;
     else     f_valid <= r_live && !list_closed[r_thread];
 
+  // One subtraction each decides the list end and the split. A negative
+  // remainder means the repeat runs past the list or past the literals.
   always_ff @(posedge clk) begin
-    logic [9:0] index_after;
-    logic [7:0] lit_part;
-    logic [8:0] list_total;
-    logic       bad;
-    list_total  = 9'(hlit[r_thread]) + 9'(hdist[r_thread]) + 9'd258;
+    logic [9:0]  index_after;
+    logic [10:0] list_over;
+    logic [9:0]  lit_over;
+    logic        bad, split;
     index_after = 10'(index[r_thread]) + 10'(r_repeat);
-    lit_part    = (9'(r_repeat) <= lit_left[r_thread]) ? r_repeat : lit_left[r_thread][7:0];
-    bad         = r_beyond || (r_repeat_prev && index[r_thread] == 9'd0)
-                  || (index_after > 10'(list_total));
+    list_over   = 11'(list_total[r_thread]) - 11'(index_after);
+    lit_over    = 10'(lit_left[r_thread]) - 10'(r_repeat);
+    split       = lit_over[9];
+    bad         = r_beyond || (r_repeat_prev && index[r_thread] == 9'd0) || list_over[10];
     for (int x = 0; x < 2; x++)
       if (rst || start[x]) begin
         index[x]       <= '0;
@@ -449,20 +456,21 @@ module scan_decoder (
         list_closed[x] <= 1'b0;
       end else if (r_live && r_thread == 1'(x) && !list_closed[x]) begin
         index[x]    <= index_after[8:0];
-        lit_left[x] <= lit_left[x] - 9'(lit_part);
-        if (bad || index_after >= 10'(list_total)) list_closed[x] <= 1'b1;
+        lit_left[x] <= split ? 9'd0 : lit_over[8:0];
+        if (bad || list_over == 11'd0) list_closed[x] <= 1'b1;
       end
     // Only code 16 repeats a nonzero length, at most six times, so the
     // parts need three bits wherever they carry weight
     f_thread    <= r_thread;
     f_epoch     <= r_epoch;
-    f_lit_part  <= lit_part[2:0];
-    f_dist_part <= 3'(r_repeat - lit_part);
+    f_lit_part  <= split ? lit_left[r_thread][2:0] : r_repeat[2:0];
+    f_dist_part <= split ? 3'(-lit_over) : 3'd0;
     f_value     <= r_value;
-    f_has_eob   <= (r_value != 4'd0) && (index[r_thread] <= 9'd256) && (index_after > 10'd256);
+    f_has_eob   <= (r_value != 4'd0) && (!index[r_thread][8] || index[r_thread][7:0] == 8'd0)
+                   && (index_after[9] || (index_after[8] && |index_after[7:0]));
     f_bad       <= bad;
-    f_last      <= (index_after == 10'(list_total));
-    f_lit_left  <= lit_left[r_thread] - 9'(lit_part);
+    f_last      <= list_over == 11'd0;
+    f_lit_left  <= split ? 9'd0 : lit_over[8:0];
   end
 
   // --------------------------------------------------------------------------
@@ -571,7 +579,7 @@ module scan_decoder (
         sum_left[x]   <= g_lit_left;
         lit_sum[x]    <= lit_new;
         dist_sum[x]   <= dist_new;
-        dist_codes[x] <= (codes_new > 3'd2) ? 2'd2 : codes_new[1:0];
+        dist_codes[x] <= (codes_new[2] || &codes_new[1:0]) ? 2'd2 : codes_new[1:0];
         has_eob[x]    <= has_eob[x] || g_has_eob;
       end
 
@@ -601,7 +609,7 @@ module scan_decoder (
             done[x]   <= 1'b1;
             accept[x] <= 1'b0;
           end else if (h_valid && h_thread == 1'(x)) begin
-            if (h_bad || lit_sum[x] > 18'd32768 || dist_sum[x] > 18'd32768) begin
+            if (h_bad || above_one(lit_sum[x]) || above_one(dist_sum[x])) begin
               finish[x] <= 1'b1;
               done[x]   <= 1'b1;
               accept[x] <= 1'b0;

@@ -59,11 +59,17 @@ module scan_prefilter (
   // tree over two stages, pairs first.
   logic [15:0][7:0] single, pair, prefix;
 
+  // Two weights are each a single bit, so their sum carries at most one
+  // place and is formed in gates
+  function automatic logic [7:0] weight_pair(input logic [7:0] first, input logic [7:0] second);
+    return (first ^ second) | ((first & second) << 1);
+  endfunction
+
   always_ff @(posedge clk)
     if (advance)
       for (int q = 0; q < 16; q++) begin
         single[q] <= weight_reg[q];
-        pair[q]   <= ((q / 3) % 2 == 1) ? weight_reg[q] + weight_reg[q-3] : weight_reg[q];
+        pair[q]   <= ((q / 3) % 2 == 1) ? weight_pair(weight_reg[q], weight_reg[q-3]) : weight_reg[q];
       end
 
   always_ff @(posedge clk)
@@ -107,7 +113,10 @@ module scan_prefilter (
   // bit 7 inverted. Every HCLEN is compared first and one result is
   // selected, which takes fewer cells than selecting a sum.
   logic [31:0]                        window;
+  // Sums before the first reference and past the last HCLEN are not compared
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [SUM_CHUNKS*16-1:0][7:0]      sum_flat;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]                        shape_ok;
   logic [15:0][3:0]                   hclen;
   logic [15:0][15:0]                  equal;
@@ -119,8 +128,25 @@ module scan_prefilter (
     for (int i = 0; i < 16; i++) begin
       shape_ok[i] = !window[i+1] && window[i+2] && !(&window[i+4 +: 4]) && !(&window[i+9 +: 4]);
       hclen[i]    = window[i+13 +: 4];
-      for (int h = 0; h < 16; h++)
-        equal[i][h] = (sum_flat[i + 26 + 3*h] == {~sum_flat[i+14][7], sum_flat[i+14][6:0]});
+    end
+  end
+
+  // Each compare is four two-bit compares and their AND. The two-bit results
+  // are kept, which holds a compare to five LUTs, where synthesis otherwise
+  // spends about six.
+  for (genvar i = 0; i < 16; i++) begin : g_position
+    for (genvar h = 0; h < 16; h++) begin : g_hclen
+      logic [7:0] far, near;
+      (* keep *) logic [3:0] pair_equal;
+
+      assign far  = sum_flat[i + 26 + 3*h];
+      assign near = {~sum_flat[i+14][7], sum_flat[i+14][6:0]};
+
+      for (genvar k = 0; k < 4; k++) begin : g_pair
+        assign pair_equal[k] = far[2*k +: 2] == near[2*k +: 2];
+      end
+
+      assign equal[i][h] = &pair_equal;
     end
   end
 

@@ -62,6 +62,30 @@ module scan_setup (
     return (symbol == 16) ? 4'd2 : (symbol == 17) ? 4'd3 : (symbol == 18) ? 4'd7 : 4'd0;
   endfunction
 
+  // Small sums are written as gates, because nextpnr adds a feed cell at
+  // each end of a carry chain
+  function automatic logic [7:0] add_gates(input logic [7:0] a, input logic [7:0] b);
+    logic carry;
+    carry = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      add_gates[i] = a[i] ^ b[i] ^ carry;
+      carry        = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+    end
+  endfunction
+
+  function automatic logic greater(input logic [11:0] a, input logic [11:0] b);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 12; i++) result = (a[i] & !b[i]) | (!(a[i] ^ b[i]) & result);
+    return result;
+  endfunction
+
+  function automatic logic [2:0] ones(input logic [3:0] bits);
+    logic pair;
+    pair = (bits[0] & (bits[1] | bits[2] | bits[3])) | (bits[1] & (bits[2] | bits[3])) | (bits[2] & bits[3]);
+    return {&bits, pair && !(&bits), ^bits};
+  endfunction
+
   // ==========================================================================
   // Parse: header fields, code length lengths and the canonical bases
   // ==========================================================================
@@ -95,7 +119,7 @@ module scan_setup (
   always_ff @(posedge clk) fresh <= !go;
 
   always_ff @(posedge clk) begin
-    word_lost  <= !ahead[11] && (ahead > 12'(SAFE_WORDS));
+    word_lost  <= !ahead[11] && greater(ahead, 12'(SAFE_WORDS));
     word_ready <= obj_ended || ((ahead != 0) && !ahead[11]);
   end
 
@@ -172,14 +196,14 @@ module scan_setup (
   logic [4:0]  step_bits;
 
   assign step_go     = reading && use_peek;
-  assign offset_next = {1'b0, offset} + {1'b0, step_bits};
+  assign offset_next = 6'(add_gates(8'(offset), 8'(step_bits)));
   assign drop        = step_go && offset_next[5];
   assign step_bits   = (parse == P_HEADER) ? 5'd14 : 5'd12;
 
   always_ff @(posedge clk)
     if (rst || go) use_peek <= 1'b0;
     else if (use_peek) use_peek <= 1'b0;
-    else use_peek <= reading && w0_valid && (w1_valid || offset <= 5'd18);
+    else use_peek <= reading && w0_valid && (w1_valid || !offset[4] || !(|offset[3:2] || &offset[1:0]));
 
   always_ff @(posedge clk)
     if (go) offset <= hlit_pos[4:0];
@@ -191,18 +215,17 @@ module scan_setup (
   // --------------------------------------------------------------------------
   // Code-length code
   // --------------------------------------------------------------------------
-  logic [4:0]           cl_total;             // HCLEN + 4
-  logic [2:0]           cl_step;
+  logic [2:0]           cl_step, cl_last;     // step, and the step holding the last length
+  logic [1:0]           cl_rem;               // lanes of the last step, less one
   logic [SYMS-1:0][2:0] cl_len;
   logic [7:1][4:0]      cl_count;
   logic [7:1][7:0]      base;                 // first code of each length, units of 2**-7
   logic [17:0]          scaled;               // base[l] * 2**(l-1)
   logic [2:0]           base_step;
-  logic [4:0]           cl_left;
   logic [6:0]           header_bits;
 
-  assign cl_left     = cl_total - {cl_step, 2'b00};
-  assign header_bits = {1'b0, peek[13:10], 2'b00} - {3'b000, peek[13:10]} + 7'd29;
+  // The header is 17 + 3 x (HCLEN + 4) bits long
+  assign header_bits = 7'(add_gates(add_gates(8'({peek[13:10], 1'b0}), 8'(peek[13:10])), 8'd29));
 
   logic assign_idle, handoff;
   assign handoff = (parse == P_HANDOFF) && assign_idle;
@@ -227,41 +250,42 @@ module scan_setup (
             parse     <= P_HEADER;
           end
         P_HEADER:
-          // The header is 17 + 3 x (HCLEN + 4) bits long
           if (lost) parse <= P_REJECT;
           else if (step_go) begin
             header_hlit  <= peek[4:0];
             header_hdist <= peek[9:5];
-            cl_total     <= 5'(peek[13:10]) + 5'd4;
+            {cl_last, cl_rem} <= 5'(add_gates(8'(peek[13:10]), 8'd3));
             header_end   <= here + 17'(header_bits);
             parse        <= P_LENGTHS;
           end
         P_LENGTHS:
           if (lost) parse <= P_REJECT;
           else if (step_go) begin
-            logic [7:1][4:0] count_add;
-            count_add = '0;
+            logic       last_step;
+            logic [3:0] lane_used;
+            last_step = cl_step == cl_last;
+            lane_used = {!last_step || &cl_rem, !last_step || cl_rem[1], !last_step || |cl_rem, 1'b1};
             for (int s = 0; s < SYMS; s++)
-              if (cl_step == 3'(header_index(s) / 4) && 5'(header_index(s)) < cl_total)
+              if (cl_step == 3'(header_index(s) / 4) && lane_used[header_index(s) % 4])
                 cl_len[s] <= peek[3*(header_index(s) % 4) +: 3];
-            for (int k = 0; k < 4; k++)
-              if (5'({cl_step, 2'b00}) + 5'(k) < cl_total)
-                for (int l = 1; l <= 7; l++)
-                  if (peek[3*k +: 3] == 3'(l)) count_add[l] = count_add[l] + 5'd1;
-            for (int l = 1; l <= 7; l++) cl_count[l] <= cl_count[l] + count_add[l];
-            cl_step <= cl_step + 3'd1;
-            if (cl_left <= 5'd4) parse <= P_BASES;
+            for (int l = 1; l <= 7; l++) begin
+              logic [3:0] has_length;
+              for (int k = 0; k < 4; k++) has_length[k] = lane_used[k] && peek[3*k +: 3] == 3'(l);
+              cl_count[l] <= 5'(add_gates(8'(cl_count[l]), 8'(ones(has_length))));
+            end
+            cl_step <= 3'(add_gates(8'(cl_step), 8'd1));
+            if (last_step) parse <= P_BASES;
           end
         P_BASES: begin
           // One length a cycle. base[l+1] = base[l] + count[l] * 2**(7-l) is
           // kept scaled by 2**l, so a single adder serves every length and
           // each base is a fixed slice of the sum.
           logic [17:0] scaled_next;
-          scaled_next = {scaled[16:0], 1'b0} + (18'(cl_count[3'(base_step + 3'd1)]) << 7);
+          scaled_next = {scaled[16:0], 1'b0} + (18'(cl_count[3'(add_gates(8'(base_step), 8'd1))]) << 7);
           scaled      <= scaled_next;
           for (int l = 1; l <= 6; l++)
             if (base_step == 3'(l - 1)) base[l+1] <= 8'(scaled_next >> l);
-          base_step <= base_step + 3'd1;
+          base_step <= 3'(add_gates(8'(base_step), 8'd1));
           if (base_step == 3'd6) parse <= P_CHECK;
         end
         P_CHECK:
@@ -326,7 +350,7 @@ module scan_setup (
         assigning <= 1'b1;
         symbol    <= '0;
       end else if (assigning) begin
-        symbol <= symbol + 5'd1;
+        symbol <= 5'(add_gates(8'(symbol), 8'd1));
         if (symbol == 5'(SYMS - 1)) begin
           assigning <= 1'b0;
           ready     <= 1'b1;
@@ -337,7 +361,7 @@ module scan_setup (
 
   always_ff @(posedge clk)
     if (handoff) length <= cl_len[0];
-    else         length <= length_of[5'(symbol + 5'd1)];
+    else         length <= length_of[5'(add_gates(8'(symbol), 8'd1))];
 
   always_ff @(posedge clk)
     if (handoff) begin
@@ -358,7 +382,7 @@ module scan_setup (
       current = '0;
       for (int l = 1; l <= 7; l++) if (length == 3'(l)) current = next_code[l][6:0];
       for (int l = 1; l <= 7; l++)
-        if (length == 3'(l)) next_code[l] <= next_code[l] + (8'd128 >> l);
+        if (length == 3'(l)) next_code[l] <= add_gates(next_code[l], 8'd128 >> l);
       code      <= {current, code[SYMS-1:1]};
       code_mask <= {7'(14'h3F80 >> length), code_mask[SYMS-1:1]};
       used      <= {length != 3'd0, used[SYMS-1:1]};

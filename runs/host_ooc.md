@@ -129,3 +129,50 @@ cells, estimated) over its 2,800-cell budget in the architecture's area
 table. Pin timing against the host (clock to output and input setup through
 the I/O registers) is not covered by this run and belongs to the interface
 budget of the full design. Hold was not checked.
+
+## 5. Run 21: Area
+
+### 5.1 Cause
+
+In the whole design of commit `17ab5ca` the host region (`u_bridge`, `u_host_crossings` and `u_status_to_host`) packs into 3,214 `TRELLIS_COMB` cells against the bridge's budget of 2,800 (`make floorplan`, 2026-12-21). Packing the wrapper of this run with the units kept as in the design gives 2,937 cells for the bridge and 252 for the crossings. Three parts of the bridge cost more than their function needs.
+
+- The CRC-32 formed the data shares of a short word's three tail bytes in the second input stage and held them in 96 flip-flops for the loop, about 270 LUT4 beside the word share.
+- The five words of a control packet were loaded into a 160-bit shift register from three sources, although four of the values they carry hold still while the packet is written.
+- The packet sender shifted its three 32-bit words down after each issue, and 23 carry chains (92 feed cells) served counters and compares of 3 to 11 bits.
+
+### 5.2 Fix
+
+The changes keep every port and its cycle behaviour. Each was measured by packing the wrapper with `host_bridge`, `async_fifo`, `skid_stage` and `hold_stage` kept apart, as `make synth` keeps them, and counting the cells of `u_bridge` and `u_host_crossings`.
+
+| Change | Bridge | Crossings | Total |
+|---|---|---|---|
+| landed sources (run 20) | 2,937 | 252 | 3,189 |
+| CRC tail bytes through the input register, one byte a cycle; control words picked from the registers that hold them, with only the expected values and the status captured; counters, room tests and the sender's word count as gates | 2,749 | 253 | 3,002 |
+| Each byte's share taken from the word share, with the byte placed last in the word after three zero bytes, so the byte function and its selector are gone | 2,692 | 253 | 2,945 |
+| Sender words stay in place and `snd_part` picks the one due (working tree) | 2,615 | 253 | 2,868 |
+
+Two changes were measured and not kept. Shifting the accumulator after every emission, which empties it after a short word as well, gave 7 cells more, and masking the bytes past the count at the head instead of at intake gave 19 more.
+
+### 5.3 Results
+
+Run 21 synthesized the working tree of commit `17ab5ca` on 2026-12-21 with `OUT=build/ooc/host_r21 SEEDS=1 flow/ooc/host_ooc.sh` and placed seeds 2 to 4 with the script's nextpnr command on the same netlist and constraints. Every seed meets both clocks.
+
+| Run | TRELLIS_COMB (wrapper) | `host_clk` (MHz), seeds 1 / 2 / 3 / 4 | `ooc_dec_clk` (MHz), seeds 1 / 2 / 3 / 4 |
+|---|---|---|---|
+| 20 | 3,249 | 142.98 / 143.70 / 142.29 / 141.70 | 249.31 / 252.78 / 228.21 / 248.45 |
+| 21 | 2,917 | 136.11 / 142.19 / 140.77 / 141.64 | 257.27 / 234.14 / 256.34 / 250.69 |
+
+Yosys gives 2,513 LUT4, 114 CCU2C, 21 TRELLIS_DPR16X4 and 2,020 flip-flops for run 21, the wrapper included. In the whole design (`make floorplan`, same working tree) the host region holds 2,893 cells.
+
+Seeds 2 to 4 end, as in run 20, in the path from the packet ring's block RAM into the output word buffer. Seed 1 ends in the descriptor push, a control path from the packer's state through six LUTs into the write enable of the descriptor queue, three quarters of it routing.
+
+```
+Info:      setup  0.27  7.35 Source u_bridge.u_packer.desc_mem.0.0$DPRAM_COMB3.WRE
+Info: 1.74 ns logic, 5.61 ns routing
+```
+
+### 5.4 Not met and not checked
+
+The host region holds 2,893 cells, 93 over the bridge's budget of 2,800. The bridge itself packs into 2,616 cells. The output queue FIFO and its two skid stages take 253 (the FIFO 95 and each 72-bit skid stage 77), and the floorplan counts them in this region. The skid stages keep the ready signal registered on both sides of the FIFO, and removing either would change the cycle behaviour at the crossing's ports, so they stay.
+
+The host unit testbench (17 checks) passed after every change, and the top-level testbench and the crossing tests passed on the final sources. With the tail bytes shifted the wrong way the unit testbench failed as it should (`host.objects_stalls_registers: MEMBER_END word 0 is 0x11cf573c, expected 0xae1f362a`). Seed 1 meets 133 MHz by 2.3% only. Hold and pin timing were not checked in this run.

@@ -328,3 +328,73 @@ The scanner packs into 6,678 `TRELLIS_COMB` cells, 678 (11 percent) over its bud
 The scanner testbench passed 11 of 11 cases (the eight before, `end_crossing_bad`, `end_crossing_good` and `queue_wait`). Each case now also compares the count of `stat_prefilter_pass` pulses with the model's `prefilter_passes`, and every case failed once when the exact count was expected instead. `end_crossing_bad` failed before the fix. `queue_wait` (60 headers of 316 code length symbols in one stored block at 2 bytes a cycle, 93 gaps) also passes without the queue wait bound, because the setup unit's own word test already gives up a candidate 4,064 bytes behind at its first word. Successive setup starts are at most one thread candidate and one assignment apart, about 700 cycles or 1.4 KB at 2 bytes a cycle, so by this estimate the wait stayed below about 7 KB without the bound. That estimate was not checked in simulation.
 
 On stored_heavy the model gives the same gaps as before the change, 1,587 at 2 bytes a cycle and 104 at 118 MB/s, with 63,235 modulo-256 passes against 59,502 exact ones. The other rate-table corpora were not rerun. Hold time is not reported by nextpnr-ecp5, and run 37 placed the scanner alone in its rectangle, without the rest of the design around it.
+
+## 9. Runs 38 to 42: Area to the Budget
+
+### 9.1 Cause
+
+Packing the landed scanner (run 36 sources, commit `17ab5ca`) showed that a quarter of its 6,678 cells were carry logic. nextpnr counts 6,200 LUTs before packing, and the other 478 cells are the feed-in and feed-out cells of two `TRELLIS_COMB` each that it adds to every carry chain.
+
+```
+Info:         logic LUTs:   4694/83640     5%
+Info:         carry LUTs:   1098/83640     1%
+Info:           RAM LUTs:    272/10455     2%
+Info:          RAMW LUTs:    136/20910     0%
+Info: 	        TRELLIS_COMB:    6678/  83640     7%
+```
+
+The netlist had 119 chains. The prefilter's adders were 33 of them. The other 86 were small counters, compares with constants, compares of a few bits and the fifteen offsets that the decoder formed for every possible step, where a chain of two or three carry cells costs four cells more than its logic. The prefilter's 256 compares of 8 bits took 1,526 LUT4, about six each, where four two-bit compares and their AND need five.
+
+### 9.2 Fix
+
+The changes keep the ports, the 16 positions a cycle, the queue depth, both threads, every verdict and every event. Each was measured by packing the scanner out of context, and the table gives the count after it.
+
+| Change | TRELLIS_COMB |
+|---|---|
+| landed sources (run 36) | 6,678 |
+| The decoder's bit offset in w0 is the low five bits of its stream position, which it always equalled, so the fifteen step offsets and their selection are gone and w0 drops on a carry out of bit 4 | 6,470 |
+| Queue, pass FIFO and verdict counters, queue and verdict room and the queue wait bound written as gates, the frontier's end test reduced to a sign and a zero test | 6,364 |
+| List end and literal split in the decoder from one subtraction each, the list total formed at the start, Kraft limits and the supply test as gates | 6,322 |
+| Setup unit: the last length step and its lanes from HCLEN + 3, header length, lane counts and step counters as gates | 6,234 |
+| Prefilter compares built from kept two-bit compares | 6,010 |
+| Pairs of weights added in gates (each is a single bit), the next input position shared by the word count | 5,929 |
+| End of a last short entry taken from the next word position, setup table indices as gates (run 39 sources) | 5,923 |
+| Compares written through one gate function with the unit's own limits, so that lint sees every parameter used (run 41 sources) | 5,926 |
+
+Three changes were measured and not kept. Matching the decoder's symbols against the loop tables selected for the thread kept 240 more table bits and their selectors and cost 75 cells. The early-rejection test written as a compare of the low sum bytes cost 55 cells, and the repeat counts in gates cost 8.
+
+Synthesis with the parts kept apart gives the split below, before and after.
+
+| Part | LUT4 before | CCU2C before | LUT4 after | CCU2C after |
+|---|---|---|---|---|
+| prefilter | 1,850 | 132 | 1,682 | 104 |
+| setup unit | 639 | 100 | 700 | 41 |
+| decoder, two threads | 1,549 | 179 | 1,452 | 121 |
+| input, queue, objects, events and frontier | 739 | 156 | 800 | 104 |
+
+### 9.3 Results
+
+Runs 38 to 42 used `OUT=build/ooc/scan_r38 SEEDS="1 2" flow/ooc/scan_ooc.sh` and the like, then seeds 3 and 4 in the same way (run 38) or with the script's nextpnr command on the same netlist (runs 39 and 41), so that no more than three placements ran at once. Runs 40 and 42 added `REGION=scanner`, and seed 4 of run 42 was placed with the script's nextpnr command and region file on the same netlist. They were made on the working tree of commit `17ab5ca` on 2026-12-21. Seed 1 of run 36 was placed again from the landed sources and gave 134.48 MHz, as recorded.
+
+| Run | Sources | TRELLIS_COMB | Chains | Fmax (MHz), seeds 1 / 2 / 3 / 4 |
+|---|---|---|---|---|
+| 36 | landed (`17ab5ca`) | 6,678 | 119 | 134.5 / 121.9 / 136.2 / 142.6 |
+| 38 | offsets from the position, gates, kept compares | 5,929 | 62 | 135.4 / 141.3 / 137.3 / 135.6 |
+| 39 | as run 38, end and indices from shared sums | 5,923 | 62 | 139.0 / 137.1 / 133.2 / 136.1 |
+| 40 | as run 39, in the scanner rectangle | 5,923 | 62 | 137.7 / - / - / - |
+| 41 | as run 39, compares through one gate function (working tree) | 5,926 | 62 | 139.7 / 135.1 / 129.6 / 140.4 |
+| 42 | as run 41, in the scanner rectangle | 5,926 | 62 | 137.8 / 133.3 / 134.0 / 138.9 |
+
+Yosys gives 4,560 LUT4, 354 CCU2C, 4,531 FF, 68 TRELLIS_DPR16X4 and 2 DP16KD for run 41. In the whole design (`make floorplan` on the same working tree) the scanner region holds 5,918 cells, against 6,673 for `17ab5ca`, and the design 62,216 against 63,427.
+
+All four seeds of run 41 end in the decoder's list stage, from the list position or the thread through the 11-bit list subtraction into the enable of `list_closed`. In run 39 seed 2 ended in the setup unit's word read, from the stream buffer through the end mask.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_decoder.index_TRELLIS_FF_Q_4.Q
+Info:                          Sink u_decoder.list_closed_TRELLIS_FF_Q_1.CE
+Info: 2.50 ns logic, 5.21 ns routing
+```
+
+### 9.4 Not checked
+
+The scanner meets its budget of 6,000 cells by 74 cells out of context, and the same sources pack a few cells apart from one flow to the other, so the margin is small. No equivalence proof was run. The changes were checked by the scanner testbench (11 of 11 cases) after each step and by the top-level testbench and the model tests on the final sources. The end of a last short entry now assumes that objects start on a word, which the DMA guarantees (`word_pos`) and which the stream buffer's word addressing already needed. Runs 40 and 42 placed the scanner alone in its rectangle, without the rest of the design around it, and hold time is not reported by nextpnr-ecp5.
