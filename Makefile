@@ -95,10 +95,13 @@ pack: synth
 pnr: $(PNR_DIR)/seed$(SEED)/cheju_top.config
 
 # The heap placer's legaliser can stop making progress on a seed (seen on
-# two of eight floorplanned seeds), so each seed has a time limit and then
-# fails like any other.
-PNR_LIMIT ?= 5400
+# seven of sixteen floorplanned seeds), so a seed whose log stops growing for
+# PNR_IDLE seconds is stopped and fails like any other. Routing a seed at 75%
+# fill takes up to about two hours.
+PNR_IDLE  ?= 1200
+PNR_LIMIT ?= 14400
 PLACER    ?= heap
+ROUTER    ?= router1
 
 # A seed that misses a clock or has a cell outside its region fails its
 # stage and leaves no stamp, but its region check and picture are still made.
@@ -106,8 +109,10 @@ $(PNR_DIR)/seed%/cheju_top.config: synth
 	@mkdir -p $(PNR_DIR)/seed$*
 	$(STAGE) --stamp $(PNR_DIR)/seed$*/pnr.stamp \
 	  --inputs $(SYN_DIR)/cheju_top.json $(LPF) $(FLOORPLAN) --outputs $@ -- \
-	  "FLOORPLAN_CSV=$(FLOORPLAN_CSV) timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json --lpf $(LPF) \
-	   --pre-place $(ROOT)/flow/floorplan.py --placer $(PLACER) --seed $* --textcfg $@ \
+	  "rm -f $(PNR_DIR)/seed$*/routed.json $(PNR_DIR)/seed$*/report.json $(PNR_DIR)/seed$*/routed.sdf; \
+	   FLOORPLAN_CSV=$(FLOORPLAN_CSV) $(PYTHON) $(ROOT)/scripts/run_watched.py --log $(PNR_DIR)/seed$*/pnr.log \
+	   --idle $(PNR_IDLE) --limit $(PNR_LIMIT) -- nextpnr-ecp5 $(DEVICE) --json $(SYN_DIR)/cheju_top.json --lpf $(LPF) \
+	   --pre-place $(ROOT)/flow/floorplan.py --placer $(PLACER) --router $(ROUTER) --seed $* --textcfg $@ \
 	   --report $(PNR_DIR)/seed$*/report.json --detailed-timing-report \
 	   --write $(PNR_DIR)/seed$*/routed.json --sdf $(PNR_DIR)/seed$*/routed.sdf \
 	   --log $(PNR_DIR)/seed$*/pnr.log > $(PNR_DIR)/seed$*/floorplan.txt; rc=\$$?; \
