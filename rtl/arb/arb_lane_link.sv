@@ -152,19 +152,28 @@ module arb_lane_link
   // before it enables a lane.
   localparam int CREDIT_W = $clog2(CREDITS + 1);
 
-  logic [CREDIT_W-1:0] credits;
-  logic                send;
+  logic [CREDIT_W-1:0] credits, credits_next;
+  logic                send, may_send;
 
-  assign send     = enable && out_count != 3'd0 && (credits != '0 || credit_back);
-  assign out_take = send ? out_count : 3'd0;
+  // The enable and credit test is formed a cycle ahead from the inputs of
+  // enable and credit_back and registered, so out_take is one gate after
+  // out_count. The lane's staging output depends on the take in the same
+  // cycle.
+  assign send     = may_send && out_count != 3'd0;
+  assign out_take = may_send ? out_count : 3'd0;
+
+  always_comb
+    if (!enable) credits_next = CREDIT_W'(CREDITS);
+    else         credits_next = credits + CREDIT_W'(credit_back) - CREDIT_W'(send);
 
   always_ff @(posedge clk)
-    if (rst)
-      credits <= CREDIT_W'(CREDITS);
-    else if (!enable)
-      credits <= CREDIT_W'(CREDITS);
-    else
-      credits <= credits + CREDIT_W'(credit_back) - CREDIT_W'(send);
+    if (rst) begin
+      credits  <= CREDIT_W'(CREDITS);
+      may_send <= 1'b0;
+    end else begin
+      credits  <= credits_next;
+      may_send <= arb_unit_enable && (credits_next != '0 || arb_unit_credit);
+    end
 
   // A group that is not sent reads as zero, so the arbiter can OR the lanes.
   // The clear is synchronous, so it uses the flip-flops' own reset input.

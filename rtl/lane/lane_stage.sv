@@ -189,55 +189,71 @@ module lane_stage
   // --------------------------------------------------------------------------
   // Output words
   // --------------------------------------------------------------------------
-  // Word A holds the oldest units, word B the next entry. Units left in A
-  // start at lane a_lane; those of B follow them in the next lanes.
-  logic [35:0] a_word, b_word;
-  logic [1:0]  a_lane, b_lane;
-  logic [2:0]  a_left, b_left;
+  // A unit sits in the lane of its stream position modulo 4, in the memory
+  // word, in the queue and here, so a_lane (the lane of the first unit) just
+  // counts the units taken. The window is out_units in order, and the four
+  // units after it wait in next_units, each in its own lane. Entry A holds
+  // the oldest a_left units and entry B the rest of the held ones, and the
+  // queue head joins when B is empty or A is used up.
+  //
+  // The take comes late from the link. It is applied in the last selects,
+  // and what they choose among comes from registers.
+  unit_t [3:0] next_units, head_units;
+  logic  [1:0] a_lane;
+  logic  [2:0] a_left, head_left;
+  logic  [3:0] held;
+  logic        unused_lane;
 
-  logic [35:0] a_word_n, b_word_n;
-  logic [1:0]  a_lane_n, b_lane_n;
-  logic [2:0]  a_left_n, b_left_n;
-  logic [2:0]  rest;
-  logic [3:0]  avail_n;
-  logic        keep_a, b_to_a, head_to_b;
+  // The first lane of an entry follows from the units before it
+  assign head_units  = head[35:0];
+  assign head_left   = head[40:38];
+  assign unused_lane = &{1'b0, head[37:36]};
 
-  assign avail_n = sum3(a_left_n, b_left_n);
+  // Small sums
+  function automatic logic [3:0] add4(input logic [3:0] a, input logic [3:0] b);
+    logic carry;
+    carry = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      add4[i] = a[i] ^ b[i] ^ carry;
+      carry   = (a[i] && b[i]) || (carry && (a[i] ^ b[i]));
+    end
+  endfunction
+
+  function automatic logic [3:0] less(input logic [3:0] units, input logic [2:0] take);
+    less = add4(units, ~4'(take) + 4'd1);
+  endfunction
+
+  function automatic logic [2:0] least4(input logic [3:0] units);
+    least4 = |units[3:2] ? 3'd4 : units[2:0];
+  endfunction
+
+  // Next counts
+  logic       keep_a, drained, b_empty;
+  logic [2:0] head_next, a_next;
+  logic [3:0] held_popped;
+
+  assign head_next   = have_head ? head_left : 3'd0;
+  assign held_popped = add4(held, 4'(head_left));
+  assign b_empty     = held == 4'(a_left);
 
   always_comb begin
-    a_word_n  = a_word;
-    b_word_n  = b_word;
-    a_lane_n  = a_lane + out_take[1:0];
-    b_lane_n  = b_lane;
-    a_left_n  = a_left - out_take;
-    b_left_n  = b_left;
-    rest      = out_take - a_left;
-    pop       = 1'b0;
-    keep_a    = below(16'(out_take), 16'(a_left));
-    b_to_a    = !keep_a && below(16'(rest), 16'(b_left));
-    head_to_b = b_left == 3'd0 && have_head;
+    keep_a  = below(16'(out_take), 16'(a_left));
+    drained = !below(16'(out_take), 16'(held));
+    pop     = have_head && (b_empty || !keep_a);
+    if (keep_a)        a_next = less(4'(a_left), out_take)[2:0];
+    else if (!drained) a_next = less(held, out_take)[2:0];
+    else               a_next = head_next;
+  end
 
-    if (keep_a) begin
-      if (head_to_b) begin
-        {b_left_n, b_lane_n, b_word_n} = head;
-        pop = 1'b1;
-      end
-    end else if (b_to_a) begin
-      a_word_n = b_word;
-      a_lane_n = b_lane + rest[1:0];
-      a_left_n = b_left - rest;
-      b_left_n = 3'd0;
-      if (have_head) begin
-        {b_left_n, b_lane_n, b_word_n} = head;
-        pop = 1'b1;
-      end
-    end else begin
-      a_left_n = 3'd0;
-      b_left_n = 3'd0;
-      if (have_head) begin
-        {a_left_n, a_lane_n, a_word_n} = head;
-        pop = 1'b1;
-      end
+  // Queue count
+  logic [4:0] queued_up, queued_down;
+
+  always_comb begin
+    queued_up   = queued;
+    queued_down = queued;
+    for (int i = 0; i < 5; i++) begin
+      queued_up[i]   = queued[i] ^ &(queued | ~5'((1 << i) - 1));
+      queued_down[i] = queued[i] ^ !(|(queued & 5'((1 << i) - 1)));
     end
   end
 
@@ -249,8 +265,9 @@ module lane_stage
       queue_wr   <= '0;
       queue_rd   <= '0;
       pend_valid <= 1'b0;
+      a_lane     <= '0;
       a_left     <= '0;
-      b_left     <= '0;
+      held       <= '0;
       out_count  <= '0;
     end else begin
       pend_valid <= fetch;
@@ -265,40 +282,53 @@ module lane_stage
           fetch_lane <= 2'd0;
         end
       end
-      queued <= queued + {4'd0, fetch} - {4'd0, pop};
+      if (fetch != pop) queued <= fetch ? queued_up : queued_down;
       if (pend_valid) queue_wr <= queue_wr + 4'd1;
       if (pop)        queue_rd <= queue_rd + 4'd1;
 
-      a_word <= a_word_n;
-      b_word <= b_word_n;
-      a_lane <= a_lane_n;
-      b_lane <= b_lane_n;
-      a_left <= a_left_n;
-      b_left <= b_left_n;
-      out_count <= |avail_n[3:2] ? 3'd4 : avail_n[2:0];
+      a_lane    <= a_lane + out_take[1:0];
+      a_left    <= a_next;
+      held      <= pop ? less(held_popped, out_take) : less(held, out_take);
+      out_count <= pop ? least4(less(held_popped, out_take)) : least4(less(held, out_take));
     end
   end
+
+  // Waiting units, refilled from the queue head when a lane moves on
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++) begin
+      logic [1:0] place;
+      place = 2'(l) - a_lane;
+      if (below(16'(place), 16'(out_take)) || !below(16'(place) + 16'd4, 16'(held)))
+        next_units[l] <= head_units[l];
+    end
 
   // --------------------------------------------------------------------------
   // Output window
   // --------------------------------------------------------------------------
-  // The window is registered, so it is formed from the next state of the two
-  // words. Each lane comes from A, B or the queue head, chosen by the next
-  // lane position and count of A, and the lanes are then turned to the output.
-  unit_t [3:0] lanes;
+  // Unit j of the next window is unit j + take of this one while that is
+  // shown, and otherwise the unit in lane a_lane + j + take of next_units or
+  // of the queue head.
+  unit_t [3:0] merged, window_unit, lane_unit;
+  logic  [3:0] from_window;
 
   always_comb
     for (int l = 0; l < 4; l++) begin
-      logic in_a;
-      in_a = below(16'(2'(l) - a_lane_n), 16'(a_left_n));
-      if (keep_a && in_a)            lanes[l] = a_word[9*l +: 9];
-      else if (keep_a && !head_to_b) lanes[l] = b_word[9*l +: 9];
-      else if (b_to_a && in_a)       lanes[l] = b_word[9*l +: 9];
-      else                           lanes[l] = head[9*l +: 9];
+      logic [1:0] place;
+      place     = 2'(l) - a_lane;
+      merged[l] = below(16'(place) + 16'd4, 16'(held)) ? next_units[l] : head_units[l];
+    end
+
+  always_comb
+    for (int j = 0; j < 4; j++) begin
+      logic [2:0] index;
+      index          = 3'(j) + {1'b0, out_take[1:0]};
+      from_window[j] = below(16'(j) + 16'(out_take), 16'(out_count));
+      window_unit[j] = out_units[index[2] ? 2'd3 : index[1:0]];
+      lane_unit[j]   = merged[a_lane + 2'(j) + out_take[1:0]];
     end
 
   always_ff @(posedge clk)
     for (int j = 0; j < 4; j++)
-      out_units[j] <= lanes[a_lane_n + 2'(j)];
+      out_units[j] <= from_window[j] ? window_unit[j] : lane_unit[j];
 
 endmodule
