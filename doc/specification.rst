@@ -1191,7 +1191,9 @@ lane.
 A lane decodes one symbol a cycle while its code and extra bits fit the
 7-bit root table. Its table read, the shift of its bit window and the
 position update all take place in that cycle. The following table gives the
-cycles of each step, counted from the RTL (working tree of 2026-12-20).
+cycles of each step, counted from the RTL (working tree of 2026-12-20). The
+working tree of 2026-12-21 takes the same cycles in every class of the
+measurement of Section 8.4.
 
 ======================================================  ================================
 Step                                                    Cycles
@@ -1210,11 +1212,13 @@ run of one lane on 20,000 such literals took 41,216 cycles, where the lane of
 commit ``84980b1`` took 205,692. The model charges the cycles measured on
 this lane by ``tests/unit/model/lane_cycles.py`` (Section 8.4).
 
-Out of context a lane packs into 4,918 TRELLIS_COMB cells (3,884 LUT4,
-239 carry cells and 67 LUT RAM blocks of 16 x 4), 1,480 flip-flops and
-17 EBR, within its budget of 5,000 cells (``flow/ooc/lane_synth.ys``, working
-tree of 2026-12-20). Every output except the three statistics outputs comes
-straight from a flip-flop.
+Out of context a lane packs into 4,919 TRELLIS_COMB cells (3,847 LUT4,
+252 carry cells and 67 LUT RAM blocks of 16 x 4, with 766 PFUMX and
+52 L6MUX21), 1,585 flip-flops and 17 EBR, within its budget of 5,000 cells
+(``flow/ooc/lane_synth.ys``, working tree of 2026-12-21). The selects of the
+symbol loop use the slice multiplexers, and out of context it reaches 106.2
+to 114.9 MHz in its rectangles, short of the 120 MHz asked of a unit. Every
+output except the three statistics outputs comes straight from a flip-flop.
 
 9. Protocol models
 ==================

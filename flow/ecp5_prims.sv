@@ -84,6 +84,19 @@ module BB (input I, T, output O, inout B);
 endmodule
 
 (* blackbox *)
+module LUT4 (input A, B, C, D, output Z);
+  parameter [15:0] INIT = 16'h0000;
+endmodule
+
+(* blackbox *)
+module PFUMX (input ALUT, BLUT, C0, output Z);
+endmodule
+
+(* blackbox *)
+module L6MUX21 (input D0, D1, SD, output Z);
+endmodule
+
+(* blackbox *)
 module DP16KD (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
   input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,

@@ -21,9 +21,8 @@ LOOP_ROWS = 10
 # Packed cell names of the window, its shifts, the root tables, the select,
 # the position register, which the loop's count also reaches, and the input
 # word registers, which the word placement starts from
-LOOP_CELLS = ("u_decode.window*", "u_decode.table_entry*", "u_decode.root_lit*",
-              "u_decode.root_dist*", "u_decode.bits_after*", "u_decode.lit_entry*",
-              "u_decode.pos_TRELLIS_FF*", "u_fetch.queue*")
+LOOP_CELLS = ("u_decode.window*", "u_decode.table_entry*", "u_decode.g_loop*",
+              "u_decode.bits_after*", "u_decode.pos_TRELLIS_FF*", "u_fetch.queue*")
 
 
 def pattern(text):

@@ -67,12 +67,21 @@ module lane_decode
   // Deflate constant tables
   // --------------------------------------------------------------------------
   // Compares are built from gates, because a short carry chain costs about
-  // four more cells on this device than the compare itself. The long-code
-  // limits keep their carry chains, which are faster on those paths.
+  // four more cells on this device than the compare itself, and combined as
+  // a tree of bit pairs. The long-code limits keep their carry chains, which
+  // are faster on those paths.
   function automatic logic below(input logic [15:0] a, input logic [15:0] b);
-    below = 1'b0;
-    for (int i = 0; i < 16; i++)
-      below = (!a[i] && b[i]) || (a[i] == b[i] && below);
+    logic [15:0] less, equal;
+    for (int i = 0; i < 16; i++) begin
+      less[i]  = !a[i] && b[i];
+      equal[i] = a[i] == b[i];
+    end
+    for (int span = 1; span < 16; span *= 2)
+      for (int i = 0; i < 16; i += 2 * span) begin
+        less[i]  = less[i + span] || (equal[i + span] && less[i]);
+        equal[i] = equal[i + span] && equal[i];
+      end
+    return less[0];
   endfunction
 
   function automatic logic [3:0] len_extra(input logic [8:0] sym);
@@ -195,8 +204,6 @@ module lane_decode
   // --------------------------------------------------------------------------
   // The literal/length root table also holds the code-length code while
   // the code lengths are read.
-  logic [7:0]  root_lit  [0:127];
-  logic [7:0]  root_dist [0:127];
   // Both block RAMs are read in every cycle, and a read that meets a write
   // is never used, because lengths are written only before a table build
   // and symbols only during one.
@@ -212,8 +219,6 @@ module lane_decode
   logic [9:0]  symbols_waddr, symbols_raddr;
   logic [17:0] symbols_wdata, symbols_rdata;
 
-  always_ff @(posedge clk) if (root_lit_we)  root_lit[lit_waddr]   <= lit_wdata;
-  always_ff @(posedge clk) if (root_dist_we) root_dist[dist_waddr] <= dist_wdata;
   always_ff @(posedge clk) if (lengths_we)   lengths[lengths_waddr] <= lengths_wdata;
   always_ff @(posedge clk) if (symbols_we)   symbols[symbols_waddr] <= symbols_wdata;
   always_ff @(posedge clk) symbols_rdata <= symbols[symbols_raddr];
@@ -229,7 +234,6 @@ module lane_decode
   logic [7:0]  lit_entry, dist_entry, table_entry;
   logic        stored_fast, stored_ready;
   logic [2:0]  table_kind;
-  logic [4:0]  table_count;
   logic [5:0]  consume;
   logic        insert;
   logic [63:0] window_in, window_next;
@@ -243,13 +247,86 @@ module lane_decode
   // halves the fanout on the loop path.
   (* keep *) logic [6:0] lit_address, dist_address;
 
-  assign lit_entry   = root_lit[lit_address];
-  assign dist_entry  = root_dist[dist_address];
+  // Root tables in eight banks of 16 entries, so that the bank select after
+  // the LUT RAM is one slice block
+  logic [7:0] lit_bank [0:7];
+  logic [7:0] dist_bank [0:7];
+
+  // Writes reach the tables a cycle after the build step that makes them,
+  // which keeps the fill address and the bank decode apart. Every read of
+  // a table comes at least two cycles after its last write.
+  logic       lit_write, dist_write;
+  logic [6:0] lit_write_address, dist_write_address;
+  logic [7:0] lit_write_data, dist_write_data;
+
+  always_ff @(posedge clk) begin
+    lit_write          <= root_lit_we && !rst;
+    dist_write         <= root_dist_we && !rst;
+    lit_write_address  <= lit_waddr;
+    dist_write_address <= dist_waddr;
+    lit_write_data     <= lit_wdata;
+    dist_write_data    <= dist_wdata;
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_loop_root
+    (* ram_style = "distributed" *) logic [7:0] lit_ram  [0:15];
+    (* ram_style = "distributed" *) logic [7:0] dist_ram [0:15];
+
+    always_ff @(posedge clk)
+      if (lit_write && lit_write_address[6:4] == 3'(k)) lit_ram[lit_write_address[3:0]] <= lit_write_data;
+    always_ff @(posedge clk)
+      if (dist_write && dist_write_address[6:4] == 3'(k)) dist_ram[dist_write_address[3:0]] <= dist_write_data;
+
+    assign lit_bank[k]  = lit_ram[lit_address[3:0]];
+    assign dist_bank[k] = dist_ram[dist_address[3:0]];
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_loop_entry
+    lane_mux8 u_lit (
+      .data   ({lit_bank[7][b], lit_bank[6][b], lit_bank[5][b], lit_bank[4][b],
+                lit_bank[3][b], lit_bank[2][b], lit_bank[1][b], lit_bank[0][b]}),
+      .select (lit_address[6:4]),
+      .out    (lit_entry[b])
+    );
+    lane_mux8 u_dist (
+      .data   ({dist_bank[7][b], dist_bank[6][b], dist_bank[5][b], dist_bank[4][b],
+                dist_bank[3][b], dist_bank[2][b], dist_bank[1][b], dist_bank[0][b]}),
+      .select (dist_address[6:4]),
+      .out    (dist_entry[b])
+    );
+  end
+
   assign table_entry = mode ? dist_entry : lit_entry;
   assign table_kind  = table_entry[7:5];
-  assign table_count = table_entry[4:0];
 
-  assign consume     = ({6{go}} & {1'b0, table_count}) | slow_consume | {stored_fast, 5'd0};
+  // The shift takes its count from two copies of the count select, each
+  // driving 32 bits of the window, and the position and bit count from a
+  // third. loop_long marks a long code met by the loop.
+  logic [4:0] shift_count [0:2];
+  logic       loop_long;
+
+  assign consume = {slow_consume[5] || stored_fast, shift_count[2]};
+
+  lane_kind_long u_loop_long (
+    .literal  (lit_entry[7:5]),
+    .distance (dist_entry[7:5]),
+    .mode     (mode),
+    .go       (go),
+    .out      (loop_long)
+  );
+
+  for (genvar c = 0; c < 3; c++) begin : g_loop_count
+    for (genvar b = 0; b < 5; b++) begin : g_bit
+      lane_count_bit u_bit (
+        .literal  (lit_entry[b]),
+        .distance (dist_entry[b]),
+        .mode     (mode),
+        .go       (go),
+        .slow     (slow_consume[b]),
+        .out      (shift_count[c][b])
+      );
+    end
+  end
   // A consumption of 32 bits (a stored word, LEN and NLEN) is shifted out
   // ahead of the table, so the loop shifts by at most 31 bits, one stage
   // fewer. A word joins when at most 32 bits are left after that, so the
@@ -265,8 +342,67 @@ module lane_decode
   assign word_take   = insert;
   assign window_kept = drop_word ? {32'd0, window[63:32]} : window;
   assign place       = {drop_word ? window_bits[6] : window_bits[5], window_bits[4:0]};
-  assign window_in   = insert ? (window_kept | (64'(word_data) << place)) : window_kept;
-  assign window_next = window_in >> consume[4:0];
+
+  // The word is placed at 0 to 32 bits by three 4:1 stages, and the window
+  // is shifted by two 4:1 stages and one 2:1 stage. The padded copies hold
+  // the zeros shifted in at either end.
+  logic [37:0] word_pad;
+  logic [34:0] placed_low;
+  logic [58:0] placed_low_pad;
+  logic [46:0] placed_mid;
+  logic [95:0] placed_mid_pad;
+  logic [63:0] placed;
+  logic [66:0] window_in_pad;
+  logic [63:0] shift_low, shift_mid;
+  logic [75:0] shift_low_pad;
+  logic [79:0] shift_mid_pad;
+
+  assign word_pad       = {3'b000, word_data, 3'b000};
+  assign placed_low_pad = {12'd0, placed_low, 12'd0};
+  assign placed_mid_pad = {17'd0, placed_mid, 32'd0};
+
+  for (genvar i = 0; i < 35; i++) begin : g_loop_place_low
+    lane_mux4 u_mux (
+      .data   ({word_pad[i], word_pad[i + 1], word_pad[i + 2], word_pad[i + 3]}),
+      .select (place[1:0]),
+      .out    (placed_low[i])
+    );
+  end
+
+  for (genvar i = 0; i < 47; i++) begin : g_loop_place_mid
+    lane_mux4 u_mux (
+      .data   ({placed_low_pad[i], placed_low_pad[i + 4], placed_low_pad[i + 8], placed_low_pad[i + 12]}),
+      .select (place[3:2]),
+      .out    (placed_mid[i])
+    );
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_loop_place_high
+    lane_mux4 u_mux (
+      .data   ({1'b0, placed_mid_pad[i], placed_mid_pad[i + 16], placed_mid_pad[i + 32]}),
+      .select (place[5:4]),
+      .out    (placed[i])
+    );
+  end
+
+  assign window_in     = window_kept | ({64{insert}} & placed);
+  assign window_in_pad = {3'b000, window_in};
+  assign shift_low_pad = {12'd0, shift_low};
+  assign shift_mid_pad = {16'd0, shift_mid};
+
+  for (genvar i = 0; i < 64; i++) begin : g_loop_shift
+    lane_mux4 u_low (
+      .data   (window_in_pad[i +: 4]),
+      .select (shift_count[i / 32][1:0]),
+      .out    (shift_low[i])
+    );
+    lane_mux4 u_mid (
+      .data   ({shift_low_pad[i + 12], shift_low_pad[i + 8], shift_low_pad[i + 4], shift_low_pad[i]}),
+      .select (shift_count[i / 32][3:2]),
+      .out    (shift_mid[i])
+    );
+    assign window_next[i] = shift_count[i / 32][4] ? shift_mid_pad[i + 16] : shift_mid[i];
+  end
 
   assign bits_after  = {1'b0, window_bits} + (insert ? 8'd32 : 8'd0) - {2'b0, consume};
   assign stop_now    = go && (table_kind == K_EOB || table_kind[2]);
@@ -275,14 +411,19 @@ module lane_decode
   // The header and table states read a registered distance to the limit.
   // It is exact only after a cycle without loop consumption, hence
   // remaining_valid.
-  logic [6:0] remaining_near;
   logic [7:0] remaining_after;
-  logic    remaining_valid, limit_end_seen;
+  logic       remaining_far;
+  logic       remaining_valid, limit_end_seen;
 
-  // The distance is clamped to 127 before the slow consumption is taken
-  // off, which gives the same 6-bit result as the full subtraction.
-  assign remaining_near  = remaining[31] ? 7'd0 : (|remaining[30:7] ? 7'd127 : remaining[6:0]);
-  assign remaining_after = {1'b0, remaining_near} - {2'b0, slow_consume};
+  // The slow consumption is taken off the low 7 bits of the distance while
+  // its upper bits are still being tested, and a distance of 128 or more
+  // (remaining_far) overrides the result. This gives the same result as
+  // the full subtraction, clamped to 63, and to 127 for the stored-block
+  // test (stored_near).
+  logic [6:0] stored_near;
+
+  assign remaining_far   = |remaining[30:7];
+  assign remaining_after = {1'b0, remaining[6:0]} - {2'b0, slow_consume};
 
   // Target and limit comparisons are registered. A result is used only when
   // the position did not move in the cycle that produced it (still).
@@ -302,8 +443,17 @@ module lane_decode
   end
 
   always_ff @(posedge clk) begin
-    remaining_clamped <= remaining_after[7] ? 6'd0 :
-                         (remaining_after[6] ? 6'd63 : remaining_after[5:0]);
+    if (remaining[31]) begin
+      remaining_clamped <= 6'd0;
+      stored_near       <= 7'd0;
+    end else if (remaining_far) begin
+      remaining_clamped <= 6'd63;
+      stored_near       <= {1'b1, ~slow_consume};
+    end else begin
+      remaining_clamped <= remaining_after[7] ? 6'd0 :
+                           (remaining_after[6] ? 6'd63 : remaining_after[5:0]);
+      stored_near       <= remaining_after[7] ? 7'd0 : remaining_after[6:0];
+    end
     limit_end_seen    <= limit_end;
     remaining_valid   <= !go && !start && !rst && !squash;
   end
@@ -361,8 +511,26 @@ module lane_decode
   end
 
   assign check_valid = still && check_remaining && check_tag == state;
-  assign field_ok    = check_fits && check_have && quiet && check_valid;
-  assign field_short = !check_fits && limit_end_seen && quiet && check_valid;
+
+  // The parts of a field check that come from registers are combined into
+  // one flip-flop each, so that only the slow consumption and the state tag
+  // are compared in the cycle that uses them. A cycle without consumption
+  // and without a loop step leaves the position and the limit distance
+  // exact (still, check_remaining and remaining_valid together).
+  logic settle_next, settle_base, ok_base, short_base, settled;
+
+  assign settle_next = !go && slow_consume == 6'd0 && !stored_fast && !start && remaining_valid &&
+                       !rst && !squash;
+
+  always_ff @(posedge clk) begin
+    settle_base <= settle_next;
+    ok_base     <= settle_next && fits && have;
+    short_base  <= settle_next && !fits && limit_end;
+  end
+
+  assign settled     = settle_base && slow_consume == 6'd0 && check_tag == state;
+  assign field_ok    = ok_base && slow_consume == 6'd0 && check_tag == state;
+  assign field_short = short_base && slow_consume == 6'd0 && check_tag == state;
 
   // --------------------------------------------------------------------------
   // Header, table build and control registers
@@ -447,10 +615,14 @@ module lane_decode
   // fast path does not apply.
   logic [9:0] fast_index, search_index, nine_index;
 
-  assign symbols_raddr = long_select ? (mode ? {5'b01000, long_index[4:0]} : {1'b1, long_index[8:0]}) :
-                         (go && table_kind == K_LONG) ?
-                                       (mode ? {5'b01000, fast_index[4:0]} : {1'b1, fast_index[8:0]})
-                                     : {2'b00, mode, window[6:0]};
+  // The long-code test of the loop (loop_long) is the last select, and
+  // long_select never meets it, because the search runs outside S_SYM.
+  logic [9:0] held_raddr, fast_raddr;
+
+  assign held_raddr    = long_select ? (mode ? {5'b01000, long_index[4:0]} : {1'b1, long_index[8:0]}) :
+                                       {2'b00, mode, window[6:0]};
+  assign fast_raddr    = mode ? {5'b01000, fast_index[4:0]} : {1'b1, fast_index[8:0]};
+  assign symbols_raddr = loop_long ? fast_raddr : held_raddr;
 
   // Bytes left in the extra field of a member header or in a stored block
   logic [15:0] bytes_left;
@@ -501,18 +673,32 @@ module lane_decode
   assign long_we    = state == S_KRAFT && build_length >= 4'd8 && build_table != T_CL;
   assign long_waddr = {build_table == T_DIST, build_length[2:0]};
   assign long_wdata = {sorted_index - code[9:0], code + 16'(count_held)};
-  // search_length rests at 8 outside the search, so the 8-bit limit is read
-  // at a registered address.
-  assign long_rdata = long_ram[{mode, search_length[2:0]}];
+  // The limit and base of the length tried next are read a cycle ahead
+  // into long_next, so that the search compare starts from a register.
+  // search_length rests at 8 outside the search.
+  logic [25:0] long_next;
+  logic [2:0]  long_raddr;
+
+  assign long_raddr = (state == S_LONG_A2) ? search_length[2:0] + 3'd1 : search_length[2:0];
+  assign long_rdata = long_ram[{mode, long_raddr}];
 
   always_ff @(posedge clk) if (long_we) long_ram[long_waddr] <= long_wdata;
+  always_ff @(posedge clk) long_next <= long_rdata;
 
-  // The 9-bit limits and bases of both codes are also held in registers, so
-  // that 8-bit and 9-bit codes are tried together beside the root read.
+  // The 8-bit and 9-bit limits and bases of both codes are also held in
+  // registers, so that these codes are tried together beside the root read.
+  logic [18:0] eight_lit, eight_dist, eight;
   logic [19:0] nine_lit, nine_dist, nine;
+  logic [9:0]  eight_index;
   logic [7:0]  code8;
   logic [8:0]  code9;
   logic        found8, found9;
+
+  always_ff @(posedge clk)
+    if (long_we && build_length == 4'd8) begin
+      if (build_table == T_DIST) eight_dist <= {long_wdata[25:16], long_wdata[8:0]};
+      else                       eight_lit  <= {long_wdata[25:16], long_wdata[8:0]};
+    end
 
   always_ff @(posedge clk)
     if (long_we && build_length == 4'd9) begin
@@ -520,19 +706,23 @@ module lane_decode
       else                       nine_lit  <= {long_wdata[25:16], long_wdata[9:0]};
     end
 
+  assign eight      = mode ? eight_dist : eight_lit;
   assign nine       = mode ? nine_dist : nine_lit;
   assign code8      = {window[0], window[1], window[2], window[3], window[4], window[5], window[6], window[7]};
   assign code9      = {code8, window[8]};
-  assign found8     = 9'(code8) < long_rdata[8:0];
+  assign found8     = 9'(code8) < eight[8:0];
   assign found9     = 10'(code9) < nine[9:0];
-  // The 8-bit index shares its adder with the search, and both fast indexes
-  // are formed before the length is known.
-  assign search_index = ((state == S_LONG_A2) ? search_code[9:0] : 10'(code8)) + long_rdata[25:16];
+  // Both fast indexes are formed before the length is known.
+  assign search_index = search_code[9:0] + long_next[25:16];
+  assign eight_index  = 10'(code8) + eight[18:9];
   assign nine_index   = 10'(code9) + nine[19:10];
-  assign fast_index   = found8 ? search_index : nine_index;
-  assign long_fast  = (found8 || found9) && supply_ok;
+  assign fast_index   = found8 ? eight_index : nine_index;
+  // The loop step is the only consumption in a cycle with go, so the code
+  // and its extra bits are present next cycle when the window holds 32
+  // bits or a word joins.
+  assign long_fast  = (found8 || found9) && (window_bits[6] || window_bits[5] || word_valid);
 
-  assign search_found = search_code < long_rdata[15:0];
+  assign search_found = search_code < long_next[15:0];
 
   // --------------------------------------------------------------------------
   // Length counts and next codes in LUT RAM
@@ -549,6 +739,8 @@ module lane_decode
   logic [3:0]  next_addr;
   logic [25:0] next_wdata, next_rdata;
 
+  // count_clear marks the first 32 cycles of the distance table clear. It
+  // is a register, because it selects the count address.
   logic count_clear;
   // The count address is chosen by registers only, because the count is
   // read, incremented and written back in one cycle. A code-length code
@@ -558,7 +750,6 @@ module lane_decode
   logic       count_repeat, count_zero, cl_count_pending, len_in_dist;
   logic [2:0] cl_length_held;
 
-  assign count_clear = clear_on && !clear_lit && !clear_index[6] && !clear_index[5];
   assign count_wdata = (count_clear || count_zero) ? 9'd0 : count_rdata + 9'd1;
 
   // The code-length code is counted in the low literal/length entries,
@@ -873,20 +1064,26 @@ module lane_decode
   assign bytes_step = (state == S_HDR) ? 3'd1 : stored_fast ? 3'd4 : stored_count_held;
 
   assign stored_step = state == S_ST_COPY && bytes_left != 16'd0 && stored_count_held != 3'd0 &&
-                       quiet && check_valid && stage_room && !stored_emit;
+                       settled && stage_room && !stored_emit;
 
   // Whole words of a stored block are copied one a cycle. stored_ready
   // says, a cycle ahead, that the next cycle is in S_ST_COPY with no slow
   // consumption, 4 bytes left in the block, 32 bits in the window and 32
   // bits before the limit. The limit only moves forward, so the test from
-  // the cycle before is safe. stored_fast then gates the window shift
-  // through one AND.
-  logic [7:0]  stored_bits_next, stored_room_next;
+  // the cycle before is safe. Staging room is taken from the same cycle,
+  // which the 40 units that the room flag keeps free cover, so stored_fast
+  // is the register itself. The distance is stored_near, a cycle old, less
+  // the word taken in that cycle, and a joining word selects between two
+  // compares of the window count, so that neither test waits for an adder
+  // on the position or on insert.
+  logic [7:0]  stored_bits_kept, stored_room_next;
+  logic        stored_fast_held, stored_bits_ok;
 
-  assign stored_fast      = stored_ready && stage_room;
-  assign stored_bits_next = {1'b0, window_bits} + (insert ? 8'd32 : 8'd0) -
-                            {2'b0, slow_consume} - (stored_fast ? 8'd32 : 8'd0);
-  assign stored_room_next = remaining_after - (stored_fast ? 8'd32 : 8'd0);
+  assign stored_fast      = stored_ready;
+  assign stored_bits_kept = {1'b0, window_bits} - {2'b0, slow_consume} - (stored_fast ? 8'd32 : 8'd0);
+  assign stored_bits_ok   = insert ? !stored_bits_kept[7] : !stored_bits_kept[7] && |stored_bits_kept[6:5];
+  assign stored_room_next = {1'b0, stored_near} - {2'b0, slow_consume} -
+                            ((stored_fast_held ? 8'd32 : 8'd0) + (stored_fast ? 8'd32 : 8'd0));
 
   // --------------------------------------------------------------------------
   // Field width by state
@@ -950,8 +1147,18 @@ module lane_decode
   assign long_hold = long_wait && (symbols_rdata[17] || symbols_rdata[3:0] != 4'd0 ||
                                    symbols_rdata[7]);
   assign far_from_limit = !remaining[31] && |remaining[30:6];
-  assign supply_ok      = !stored_bits_next[7] && (|stored_bits_next[6:5] ||
-                          !go && stored_bits_next[4] && |stored_bits_next[3:2]);
+  // Only S_SYM uses the test, where no stored word is taken, so the bits
+  // left are the window less the slow consumption, plus 32 when a word
+  // joins. The word enters last, as a select between two compares.
+  logic [7:0] bits_less_slow;
+  logic       enough_kept, enough_joined;
+
+  assign bits_less_slow = {1'b0, window_bits} - {2'b0, slow_consume};
+  assign enough_kept    = !bits_less_slow[7] && (|bits_less_slow[6:5] ||
+                          !go && bits_less_slow[4] && |bits_less_slow[3:2]);
+  assign enough_joined  = !bits_less_slow[7] ||
+                          !go && &bits_less_slow[6:4] && |bits_less_slow[3:2];
+  assign supply_ok      = insert ? enough_joined : enough_kept;
   assign go_next        = run && !stop_now && room && stage_room && state == S_SYM && supply_ok &&
                           far_from_limit && !long_hold && !long_bad;
 
@@ -1080,8 +1287,9 @@ module lane_decode
     stored_emit      <= stored_step || stored_fast;
     stored_ready     <= state == S_ST_COPY && !stored_step &&
                         (stored_fast ? |bytes_left[15:3] : |bytes_left[15:2]) &&
-                        !stored_bits_next[7] && |stored_bits_next[6:5] &&
-                        !stored_room_next[7] && |stored_room_next[6:5];
+                        stored_bits_ok && !stored_room_next[7] && |stored_room_next[6:5] &&
+                        stage_room;
+    stored_fast_held  <= stored_fast;
     stored_count_held <= stored_count;
     extra_last        <= bytes_left == 16'd1;
     lens_done         <= len_index == 10'(dyn_total);
@@ -1124,6 +1332,7 @@ module lane_decode
     // and of the literal/length table before an incomplete code is filled
     if (clear_on) begin
       clear_index <= 7'(step(10'(clear_index)));
+      if (clear_index[4:0] == 5'd31) count_clear <= 1'b0;
       if (clear_index == 7'd127) clear_on <= 1'b0;
     end
 
@@ -1270,7 +1479,7 @@ module lane_decode
           bytes_left   <= bytes_left - 16'(bytes_step);
           stored_held  <= stored_count_held;
           for (int j = 0; j < 4; j++) stored_units[j] <= {1'b0, window[8*j +: 8]};
-        end else if (quiet && check_valid && remaining_clamped[5:3] == 3'd0 && limit_end_seen) begin
+        end else if (settled && remaining_clamped[5:3] == 3'd0 && limit_end_seen) begin
           fail(ST_TRUNCATED, AT_POS);
         end
 
@@ -1314,6 +1523,7 @@ module lane_decode
             fixed_build  <= 1'b0;
             clear_on     <= 1'b1;
             clear_lit    <= 1'b0;
+            count_clear  <= 1'b1;
             clear_index  <= 7'd0;
             end_code_seen <= 1'b0;
             state <= S_DYN_CLL;
@@ -1484,7 +1694,7 @@ module lane_decode
       // ----------------------------------------------------------------------
       // Code lengths
       S_DYN_LENS:
-        if (quiet && check_valid) begin
+        if (settled) begin
           if (lens_done) begin
             state <= S_DYN_CHECK;
           end else if (check_lens) begin
@@ -1506,7 +1716,7 @@ module lane_decode
 
       S_DYN_LENS3:
         if (field_short) fail(ST_TRUNCATED, AT_POS);
-        else if (quiet && check_valid && (!check_fits || !check_have)) state <= S_DYN_LENS;
+        else if (settled && (!check_fits || !check_have)) state <= S_DYN_LENS;
         else if (field_ok) begin
           if (cl_first_bad || cl_overrun) fail(ST_BAD_REPEAT, AT_POS);
           else begin
@@ -1552,21 +1762,20 @@ module lane_decode
         if (long_bad) begin
           fail(ST_BAD_SYMBOL, AT_LIST);
         end else if (long_wait) begin
-          // Symbol of an 8-bit or 9-bit code, from block RAM
-          long_wait <= 1'b0;
-          if (symbols_rdata[17]) begin
-            long_bad   <= 1'b1;
-            list_start <= pos;
+          // Symbol of an 8-bit or 9-bit code, from block RAM. A bad symbol
+          // faults in the next cycle at the position saved here, so the
+          // updates below do not wait for its flag.
+          long_wait    <= 1'b0;
+          list_start   <= pos;
+          long_bad     <= symbols_rdata[17];
+          slow_consume <= take_bits;
+          if (mode) begin
+            mode <= 1'b0;
+          end else if (symbols_rdata[7]) begin
+            run       <= 1'b0;
+            stop_kind <= K_EOB;
           end else begin
-            slow_consume <= take_bits;
-            if (mode) begin
-              mode <= 1'b0;
-            end else if (symbols_rdata[7]) begin
-              run       <= 1'b0;
-              stop_kind <= K_EOB;
-            end else begin
-              mode <= symbols_rdata[16];
-            end
+            mode <= symbols_rdata[16];
           end
         end else if (run) begin
           // Near the limit the loop is stopped and symbols are taken one at a
@@ -1612,7 +1821,7 @@ module lane_decode
         end
 
       S_LONG_A:
-        if (quiet && check_valid && check_long) begin
+        if (settled && check_long) begin
           search_code   <= {8'd0, window[0], window[1], window[2], window[3],
                             window[4], window[5], window[6], window[7]};
           search_length <= 4'd8;
@@ -1762,7 +1971,7 @@ module lane_decode
       s1_valid <= !table_kind[2];
       if (table_kind == K_LEN) mode <= 1'b1;
       else if (table_kind == K_DIST) mode <= 1'b0;
-      if (table_kind == K_LONG && long_fast) begin
+      if (loop_long && long_fast) begin
         // The symbol follows next cycle, while the code itself is consumed
         s1_valid     <= 1'b1;
         s1_long      <= 1'b1;
@@ -1782,6 +1991,7 @@ module lane_decode
       run           <= 1'b0;
       go            <= 1'b0;
       clear_on      <= 1'b0;
+      count_clear   <= 1'b0;
       long_select   <= 1'b0;
       long_wait     <= 1'b0;
       search_length <= 4'd8;
@@ -1810,6 +2020,7 @@ module lane_decode
       run           <= 1'b0;
       go            <= 1'b0;
       clear_on      <= 1'b0;
+      count_clear   <= 1'b0;
       long_select   <= 1'b0;
       long_wait     <= 1'b0;
       search_length <= 4'd8;

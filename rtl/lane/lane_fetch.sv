@@ -108,6 +108,12 @@ module lane_fetch
   logic [3:0]  skip_left;
   logic [1:0]  after_take;
 
+  // The read enable follows the decoder's take, so it selects between two
+  // sums that are formed without it.
+  logic [10:0] reserved_taken;
+
+  assign reserved_taken = reserved + ((rd_req_valid && rd_req_ready) ? 11'd16 : 11'd0);
+
   logic        push, load0, load1;
 
   // The buffer pointers step through gates rather than a carry chain
@@ -129,7 +135,7 @@ module lane_fetch
     end else begin
       if (wr_en) wr_ptr <= step(wr_ptr);
       if (rd_en) rd_ptr <= step(rd_ptr);
-      reserved <= reserved + ((rd_req_valid && rd_req_ready) ? 11'd16 : 11'd0) - {10'd0, rd_en};
+      reserved <= rd_en ? reserved_taken - 11'd1 : reserved_taken;
       read_pending <= rd_en;
 
       if (read_pending && skip_left != 4'd0) skip_left <= skip_left - 1'b1;

@@ -24,10 +24,19 @@ module lane_stage
 
   // Compares and the small sum are built from gates, because a short carry
   // chain costs about four more cells on this device than the logic itself.
+  // The compare is combined as a tree of bit pairs.
   function automatic logic below(input logic [15:0] a, input logic [15:0] b);
-    below = 1'b0;
-    for (int i = 0; i < 16; i++)
-      below = (!a[i] && b[i]) || (a[i] == b[i] && below);
+    logic [15:0] less, equal;
+    for (int i = 0; i < 16; i++) begin
+      less[i]  = !a[i] && b[i];
+      equal[i] = a[i] == b[i];
+    end
+    for (int span = 1; span < 16; span *= 2)
+      for (int i = 0; i < 16; i += 2 * span) begin
+        less[i]  = less[i + span] || (equal[i + span] && less[i]);
+        equal[i] = equal[i + span] && equal[i];
+      end
+    return less[0];
   endfunction
 
   function automatic logic [3:0] sum3(input logic [2:0] a, input logic [2:0] b);
@@ -43,25 +52,42 @@ module lane_stage
   // --------------------------------------------------------------------------
   // Staging memory
   // --------------------------------------------------------------------------
-  // Each word holds four units. The word is split into two 18-bit halves so
-  // that the blocks are 1024 x 18 and the read multiplexer spans seven
-  // blocks instead of fourteen.
-  (* no_rw_check *) logic [17:0] low_mem  [0:WORDS-1];
-  (* no_rw_check *) logic [17:0] high_mem [0:WORDS-1];
-
+  // Each word holds four units. The memory is built as seven banks of 1,024
+  // words, each of two 1024 x 18 blocks, and the bank of a read is
+  // registered with it, so the read select is one slice block after the
+  // block outputs.
   logic        mem_we, mem_re;
   logic [12:0] mem_waddr, mem_raddr;
   unit_t [3:0] mem_wdata;
   logic [35:0] mem_rdata;
+  logic [2:0]  read_bank;
+  logic [6:0]  bank_bit [0:35];
 
-  always_ff @(posedge clk)
-    if (mem_we) begin
-      low_mem[mem_waddr]  <= {mem_wdata[1], mem_wdata[0]};
-      high_mem[mem_waddr] <= {mem_wdata[3], mem_wdata[2]};
+  for (genvar b = 0; b < 7; b++) begin : g_bank
+    (* no_rw_check *) logic [35:0] bank_mem [0:1023];
+    logic [35:0] bank_rdata;
+
+    always_ff @(posedge clk)
+      if (mem_we && mem_waddr[12:10] == 3'(b)) bank_mem[mem_waddr[9:0]] <= mem_wdata;
+
+    always_ff @(posedge clk)
+      if (mem_re) bank_rdata <= bank_mem[mem_raddr[9:0]];
+
+    for (genvar i = 0; i < 36; i++) begin : g_bit
+      assign bank_bit[i][b] = bank_rdata[i];
     end
+  end
 
   always_ff @(posedge clk)
-    if (mem_re) mem_rdata <= {high_mem[mem_raddr], low_mem[mem_raddr]};
+    if (mem_re) read_bank <= mem_raddr[12:10];
+
+  for (genvar i = 0; i < 36; i++) begin : g_read
+    lane_mux8 u_mux (
+      .data   ({1'b0, bank_bit[i]}),
+      .select (read_bank),
+      .out    (mem_rdata[i])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Packer

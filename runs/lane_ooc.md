@@ -284,3 +284,90 @@ Every output port is now driven straight from a flip-flop except `stat_stall_ful
 ### 8.6 Open Items
 
 The 120 MHz target is not met in any rectangle. The loop is a LUT RAM read, its 8:1 select, the mode select and a five-stage shift, about ten LUT levels, and at 8.33 ns it would need 1.5 to 2 ns less routing than the seeds have. A faster loop needs another structure, such as wide multiplexers in the slice (the `-nowidelut` flow does not infer them) or a precomputed next-offset lookup. Codes of 10 to 15 bits still take the search, about 13 cycles a code (12.9 measured by `tests/unit/model/lane_cycles.py` on the sources of 23:54 UTC). A second-level table for them was not built, because it needs storage that the lane does not have: its 17 EBR hold the staging, the input buffer and the root and symbol tables, and the 82 cells left below the 5,000 budget cannot hold the several hundred sub-table entries that a reference inflater builds behind a short root. Such codes are rare in the rate corpora (1,335 of 153,595 literals in the cycle measurement), and the model charges their measured cost. The packed count varies by up to about 50 cells from one synthesis to the next for small source changes, so 4,918 is not far below the budget. Hold, the full device and the gate-level netlist were not checked, and the right-hand rectangles of rows b and c were not placed.
+
+## 9. Slice Multiplexers and Registered Decisions
+
+### 9.1 Design
+
+The fourth series keeps the ports, their cycle behaviour and every cycle count of the lane, and rebuilds the symbol loop and the paths around it for speed. The changes are listed below by part.
+
+- Each root table is eight banks of 16 entries in LUT RAM, and its bank select is an 8:1 select in the slice multiplexers (four LUT4, two PFUMX and one L6MUX21 in two slices). One slice forms each bit of the shift count from both tables, `mode`, `go` and the slow consumption, in three copies for the two halves of the window and for the position and bit-count adders. The window is shifted by two 4:1 stages (a LUT4 pair and its PFUMX) and one 2:1 stage, and the input word is placed by three 4:1 stages. `rtl/lane/lane_mux.sv` holds these selects and instantiates LUT4, PFUMX and L6MUX21 under `SYNTHESIS`, because the LUT mapper does not build them.
+- The loop's test for a long code (`loop_long`) is one slice as well, and it is the last select of the symbol block RAM address. The 8-bit limits and bases sit in registers beside the 9-bit ones, so the fast path reads no LUT RAM. The search of longer codes reads the limit and base of the next length a cycle ahead (`long_next`).
+- The register parts of a field check (field fits, bits present, no consumption and no loop step in the cycle before) are combined into one flip-flop each (`ok_base`, `short_base`, `settle_base`). A state then compares only the slow consumption and the state tag in the cycle that uses the check. The gate compares are a tree of bit pairs instead of a ripple.
+- The supply test of the loop takes the window count less the slow consumption and selects between two compares by the joining word. The long-code fast path asks only for 32 bits in the window or a waiting word, because the loop step is the only consumption in a cycle with `go`.
+- `stored_ready` includes the staging room of the cycle that sets it, so `stored_fast` is the register itself. The stored-block test takes its distance from `stored_near`, registered a cycle earlier and clamped to 127, less the word taken in that cycle.
+- The slow consumption is taken off the low 7 bits of the limit distance while its upper bits are still being tested, instead of after the clamp.
+- Root table writes reach the tables a cycle after the build step that makes them, and `count_clear` is a register, so the count address comes from registers only.
+- The position of an 8-bit or 9-bit code is saved in `list_start` whatever its symbol, and the slow consumption and `mode` no longer wait for the bad-symbol flag, which raises its fault a cycle later in any case.
+- The staging memory is seven banks of 1,024 words, and its read select is one 8:1 slice select with the bank registered with the read. The fetch unit's `reserved` selects between two sums by the read enable.
+- Synthesis maps functions of five inputs as a LUT4 pair with its PFUMX (`abc9 -maxlut 5` in `flow/ooc/lane_synth.ys`). On the final lane abc maps the deepest cone in 9 LUT levels, a five-input LUT counting as one, against 11 with four-input LUTs, and both mappings have 3,847 LUT4.
+
+### 9.2 Flow
+
+The runs below used these commands from the repository root on 2026-12-21, with yosys 0.69 and nextpnr-ecp5 0.11.1, four seeds side by side.
+
+```
+yosys -q -l build/lane/ooc/synth.log flow/ooc/lane_synth.ys
+flow/ooc/lane_pnr.sh -r lane_d_left 1 2 3 4
+flow/ooc/lane_pnr.sh -r lane_a_left 1 2 3 4
+flow/ooc/lane_pnr.sh -r lane_c_left 1 2 3 4
+```
+
+The loop box of `flow/ooc/lane_region.py` takes the new cells by the prefix `u_decode.g_loop`. The committed lane was placed again on the same day with its own `lane_region.py` (through `REGION_SCRIPT`), because the new patterns do not name its cells. Row b has the shape of row a and was not run.
+
+### 9.3 Results
+
+The table compares the committed lane (`17ab5ca`) with the working tree at the end of the series (synthesis at 04:47 UTC). Cycle counts come from `python3 tests/unit/model/lane_cycles.py --rtl DIR` on each version and the rates from the lane rate cases of `tb/run_unit.sh`.
+
+| Figure | `17ab5ca` | Working tree |
+|---|---|---|
+| LUT4 / CCU2C / FF | 3,884 / 239 / 1,480 | 3,847 / 252 / 1,585 |
+| PFUMX / L6MUX21 | 0 / 0 | 766 / 52 |
+| LUT RAM blocks (16 x 4) / EBR | 67 / 17 | 67 / 17 |
+| TRELLIS_COMB | 4,918 | 4,919 |
+| Fmax in `lane_d_left`, seeds 1 / 2 / 3 / 4 (MHz) | 97.88 / 98.28 / 98.19 / 99.13 | 114.47 / 114.69 / 108.31 / 112.70 |
+| Fmax in `lane_a_left`, seeds 1 / 2 / 3 / 4 (MHz) | 97.21 / 98.30 / 97.78 / 98.27 | 108.06 / 114.85 / 111.50 / 108.58 |
+| Fmax in `lane_c_left`, seeds 1 / 2 / 3 / 4 (MHz) | 99.81 / 99.95 / 98.39 / 99.87 | 113.97 / 106.95 / 106.19 / 106.59 |
+| Fmax in `lane_d_left` mapped with `-maxlut 4`, seeds 1 to 4 (MHz) | not run | 107.35 / 101.07 / 105.34 / 105.11 |
+| Cycles for a literal of up to 7 / 8 or 9 / 10 to 15 bits | 1.00 / 2.00 / 12.88 | 1.00 / 2.00 / 12.88 |
+| Cycles added by a length code of 8 or 9 / 10 to 15 bits | 1.12 / 11.57 | 1.12 / 11.57 |
+| Cycles added by a distance code of 8 or 9 / 10 to 15 bits | 1.96 / 11.84 | 1.96 / 11.84 |
+| Cycles for a dynamic table build (89 blocks, mean) | 1,740.82 | 1,740.82 |
+| Rate cases text_l6, text_l1, hexdump_l6, huffman_only (cycles) | 21,059, 29,610, 21,225, 34,746 | 21,059, 29,610, 21,225, 34,746 |
+| Rate cases fixed_text, stored, fixed_only (cycles) | 11,720, 7,602, 49,359 | 11,720, 7,602, 49,359 |
+
+Every class and stream of the cycle measurement gives the same figure on both versions, so no rate dropped. The 8-bit and 9-bit codes keep their two-cycle path.
+
+### 9.4 Cause and Fix
+
+The loop of Section 8 was ten LUT levels: the LUT RAM read, three levels of bank select, the mode select, the count merge and a shift of five stages, of which about 8 ns was routing between levels. Inside a slice the PFUMX and L6MUX21 need no route, so an 8:1 select costs one routed step and a 4:1 shift stage one. The loop is now the LUT RAM read, one 8:1 block, the count slice and three shift stages, and it left the list of worst paths at once. The same seeds then ended in the sequencer at 96 to 101 MHz.
+
+The sequencer was as deep as the loop had been because abc maps every cone to the depth of the deepest one and spends the slack on area, so a handful of deep cones set the depth of all the others. The field checks spent five levels on their validity terms before any state logic, the stored-block test ran through the 32-bit limit subtraction, a clamp and a second subtraction, the search compare and the fast 8-bit limit started from a LUT RAM read, and the count address and the root table write enables were decoded from state. Each was moved to a register or to a select after the slow part, as listed in Section 9.1, and five-input LUTs took two more levels off the deepest cone.
+
+At 106 to 115 MHz two kinds of path remain, and both are mostly route (71 to 82 percent). On 6 of the 12 seeds the worst path runs from the symbol block RAM (4.26 ns clock to output) into `mode` in the cycle after a fast long code. The others run from the window through a field check into the state, `term_code` or `mode`. The worst seed (`lane_c_left`, seed 3, 106.19 MHz) is the first kind.
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_decode.symbols.0.0.DOB7
+Info:      logic  0.18  6.33 Source squash_LUT4_B_Z_LUT4_Z_3_D_PFUMX_Z_C0_LUT4_Z.F
+Info:      logic  0.13  6.95 Source squash_LUT4_B_Z_LUT4_Z_3_D_PFUMX_Z_BLUT_LUT4_Z.OFX
+Info:      logic  0.19  7.80 Source u_decode.mode_TRELLIS_FF_Q_DI_PFUMX_Z_BLUT_LUT4_Z.OFX
+Info:      setup  0.00  9.42 Source u_decode.mode_TRELLIS_FF_Q.M
+```
+
+The best seed (`lane_a_left`, seed 2, 114.85 MHz) ends in the error code register after a field check, with 6.69 ns of its 8.71 ns in routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_decode.window_TRELLIS_FF_Q_5.Q
+Info:      logic  0.18  2.14 Source u_decode.check_have_LUT4_B_Z_LUT4_C_D_LUT4_Z_D_LUT4_Z_D_LUT4_Z_3_D_LUT4_Z_1_D_LUT4_Z_1.F
+Info:      logic  0.18  5.81 Source u_decode.short_base_LUT4_C_Z_LUT4_C_Z_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_D_LUT4_D_Z_LUT4_Z_1_D_LUT4_Z_D_LUT4_.F
+Info:      logic  0.18  8.00 Source u_decode.short_base_LUT4_C_Z_LUT4_C_Z_LUT4_D_Z_LUT4_Z_1_D_LUT4_D_Z_LUT4_Z_B_LUT4_D_Z_LUT4_Z_D_LUT4_D_Z_LUT4_D.F
+Info:      setup  0.00  8.71 Source u_decode.term_code_TRELLIS_FF_Q_7.CE
+```
+
+### 9.5 Staging Output and the Link
+
+On the full device `out_count` leaves a register, the link forms its send from it, its credits and its enable, and returns `out_take`, which the staging uses at once to choose the next two output words, the lanes of the window and their rotation before `out_units`. This series did not shorten that path. A registered take response inside the lane cannot keep the protocol, because the link takes the units shown in the same cycle and expects the next window in the next cycle, and the lane testbench takes any number from 0 to `out_count`. Two changes would shorten it. The staging could form the window for each of the five take values from registers and select it by `out_take`, one 5:1 select for each unit bit, which would cost about 150 to 200 LUT4 where 81 cells are left. Or the link could register its take and the lane could hold its window for the cycle in between, which changes the port protocol and the link's credit count. Out of context `out_take` is an input that nextpnr does not time, so these runs do not show the path.
+
+### 9.6 Open Items
+
+The 120 MHz target is not met in any rectangle, where the twelve runs reach 106.19 to 114.85 MHz. Both kinds of path need about 1 ns less route on their worst seeds. `flow/ooc/lane_synth.ys` maps with `abc9 -maxlut 5`, while the Makefile's full design still maps with `-nowidelut`. The same lane mapped with four-input LUTs reaches 101.07 to 107.35 MHz in `lane_d_left`, so the full design needs the same mapping to see the figures above. A region for the symbol block RAM beside the loop box gave 109.73 to 112.50 MHz in `lane_d_left`, no better, and was not kept. The lane packs into 4,919 TRELLIS_COMB, 81 below the budget, and the count moved by up to about 100 cells between syntheses during this series. `make synth` and `make pack` complete with the working tree (63,362 TRELLIS_COMB and 170 EBR for the whole design), but the full device was not placed. Hold, the gate-level netlist, `lane_b_left`, the right-hand rectangles and runs without a region were not checked. The functional checks after each change were the lane unit and rate cases (126 checks), and at the end `make lint`, `make model-test` (150 tests and 65 cases), `tb/run_top.sh` (246 checks, 6 listed misses as before) and the cycle measurement.
