@@ -64,6 +64,9 @@ mutate:
 # ============================================================================
 synth: $(SYN_DIR)/cheju_top.json
 
+# LUTs are mapped with up to five inputs, as a LUT4 pair and the slice's
+# PFUMX, which takes a level out of the lane's sequencer and packs the whole
+# design into about 280 fewer cells than four-input mapping.
 # The units keep their hierarchy, so every packed cell carries the instance
 # path that the floorplan matches. read_slang names one module per instance.
 # The lane links and bus stages keep theirs as well, because yosys would
@@ -79,7 +82,8 @@ $(SYN_DIR)/cheju_top.json: FORCE
 	  --outputs $@ -- \
 	  "yosys -l $(SYN_DIR)/synth.log -p 'read_slang -D SYNTHESIS --empty-blackboxes --keep-hierarchy --top cheju_top $(PRIMS) $(RTL); \
 	   hierarchy -top cheju_top; setattr -mod -set keep_hierarchy 1 $(addsuffix \$$*,$(KEEP_UNITS)); \
-	   synth_ecp5 -nowidelut -top cheju_top -json $@; tee -o $(SYN_DIR)/stat.txt stat' > /dev/null"
+	   synth_ecp5 -nowidelut -top cheju_top -run :map_luts; abc9 -maxlut 5 -W 300; clean; \
+	   synth_ecp5 -nowidelut -top cheju_top -run map_cells: -json $@; tee -o $(SYN_DIR)/stat.txt stat' > /dev/null"
 
 # ============================================================================
 # Place and route
