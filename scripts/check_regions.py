@@ -40,8 +40,11 @@ def main():
         print(f"check_regions: FAIL cannot read {args.routed}: {err}")
         return 1
 
-    # Cells by region. Cells without a path of their own (carry cells that
-    # the packer added) carry the region that the pre-placement gave them.
+    # Cells by region. The pre-placement records the region of every cell it
+    # constrained, also of cells whose own name gives another region or none
+    # (cluster members and cells placed by their neighbours), and "open" for
+    # the tiles outside every rectangle.
+    everywhere = [rect for region in regions.values() for rect in region["rects"]]
     inside, outside, unplaced, conflicts = Counter(), {}, [], []
     hits = Counter()
     for name, cell in top["cells"].items():
@@ -52,16 +55,16 @@ def main():
         recorded = attributes.get("FLOORPLAN_REGION")
         if region_name is None and recorded is None:
             continue
-        # A flip-flop paired in one slice with a LUT of another region, and a
-        # carry cell without a path, follow the region the pre-placement
-        # recorded; "none" marks a flip-flop paired with an unconstrained LUT
         rule = attributes.get("FLOORPLAN_RULE", "name")
         if region_name is not None:
             hits[(region_name, pattern)] += 1
+        # "none" marks a flip-flop paired with an unconstrained LUT by an
+        # earlier pre-placement
         if recorded == "none" and rule == "paired":
             continue
         if recorded is not None and recorded != region_name and \
-                (recorded not in regions or (region_name is not None and rule not in ("carry", "paired"))):
+                (recorded not in regions and recorded != floorplan.OPEN or
+                 region_name is not None and rule not in ("carry", "paired", "cluster")):
             conflicts.append(f"{name} was placed for region {recorded}, table gives {region_name}")
             continue
         if recorded is not None:
@@ -71,7 +74,11 @@ def main():
             unplaced.append(name)
             continue
         x, y = int(match.group(1)), int(match.group(2))
-        if floorplan.inside(x, y, regions[region_name]["rects"]):
+        if region_name == floorplan.OPEN:
+            good = not floorplan.inside(x, y, everywhere)
+        else:
+            good = floorplan.inside(x, y, regions[region_name]["rects"])
+        if good:
             inside[region_name] += 1
         else:
             outside.setdefault(region_name, []).append(f"{name} at X{x}/Y{y}")
@@ -79,9 +86,12 @@ def main():
     # Report
     failed = False
     print(f"check_regions: {args.routed} against {args.floorplan}")
-    for region_name, region in regions.items():
+    rows = list(regions.items())
+    if inside[floorplan.OPEN] or floorplan.OPEN in outside:
+        rows.append((floorplan.OPEN, {"rects": [], "patterns": []}))
+    for region_name, region in rows:
         misplaced = outside.get(region_name, [])
-        rects = " ".join(f"({x0},{y0})-({x1},{y1})" for x0, y0, x1, y1 in region["rects"])
+        rects = " ".join(f"({x0},{y0})-({x1},{y1})" for x0, y0, x1, y1 in region["rects"]) or "outside all"
         status = "FAIL" if misplaced else "ok"
         print(f"  {region_name:<14} {rects:<22} {inside[region_name]:>7} inside {len(misplaced):>5} outside  {status}")
         for line in misplaced[:args.show]:

@@ -12,11 +12,13 @@ module demo_top (
 );
 
   logic [31:0] mixed;
+  logic [31:0] carried [3];
+  logic [31:0] folded [2];
 
   demo_mixer u_mixer (
     .clk      (clk),
     .rst      (rst),
-    .data_in  (data_in),
+    .data_in  (data_in ^ folded[1][15:0] ^ folded[1][31:16]),
     .valid_in (valid_in),
     .mixed    (mixed)
   );
@@ -25,9 +27,18 @@ module demo_top (
     .clk      (clk),
     .rst      (rst),
     .write    (valid_in),
-    .data_in  (mixed[15:0] ^ mixed[31:16]),
+    .data_in  (carried[2][15:0] ^ carried[2][31:16]),
     .recall   (recall)
   );
+
+  // Logic without a region, between the two units and beside the mixer
+  always_ff @(posedge clk) begin
+    folded[0]  <= mixed ^ {folded[0][0], folded[0][31:1]};
+    folded[1]  <= folded[0] + {folded[1][15:0], folded[1][31:16]};
+    carried[0] <= mixed;
+    carried[1] <= carried[0] ^ {carried[0][30:0], carried[0][31]};
+    carried[2] <= carried[1];
+  end
 
   assign digest = mixed;
 
@@ -45,6 +56,11 @@ module demo_mixer (
 );
 
   logic [31:0] stage [4];
+  logic [47:0] total;
+  logic [7:0]  history [16];
+  logic [3:0]  history_write;
+  logic [3:0]  history_read;
+  logic [7:0]  recalled;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -56,7 +72,19 @@ module demo_mixer (
       stage[3] <= stage[2] ^ (stage[2] >> 17) ^ (stage[2] << 5);
     end
 
-  assign mixed = stage[3];
+  // Long carry chain and LUT RAM beside the right edge of the region
+  always_ff @(posedge clk)
+    if (rst) total <= '0;
+    else     total <= total + {stage[3][23:0], stage[3][31:8]} + 48'(recalled);
+
+  always_ff @(posedge clk) begin
+    if (valid_in) history[history_write] <= stage[2][7:0];
+    history_write <= history_write + 4'(valid_in);
+    history_read  <= history_write - 4'd5;
+    recalled      <= history[history_read];
+  end
+
+  assign mixed = stage[3] ^ total[47:16];
 
 endmodule
 
@@ -76,6 +104,7 @@ module demo_store (
   logic [9:0]  read_address;
   logic [15:0] read_data;
   logic [15:0] total;
+  logic [5:0]  seen;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -95,6 +124,12 @@ module demo_store (
     if (rst) total <= '0;
     else     total <= total + read_data;
 
-  assign recall = total;
+  // Flags with a reset each, so every flag is a control set of its own
+  always_ff @(posedge clk)
+    for (int i = 0; i < 6; i++)
+      if (read_data[i] & read_data[i + 6]) seen[i] <= 1'b0;
+      else                                 seen[i] <= seen[i] | read_data[i + 1];
+
+  assign recall = total ^ {10'd0, seen};
 
 endmodule

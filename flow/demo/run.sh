@@ -86,10 +86,28 @@ expect_fail "pattern without cells" \
   --pre-place flow/floorplan.py --log $out/pnr_unmatched.log --quiet
 
 # Region too small for its cells
-sed 's/^mixer,4,4,11,11,/mixer,4,4,5,5,/' $table > $out/small.csv
+sed 's/^mixer,4,4,13,11,/mixer,4,4,5,5,/' $table > $out/small.csv
+grep -q "^mixer,4,4,5,5," $out/small.csv || exit 2
 expect_fail "mixer region of four tiles" \
   env FLOORPLAN_CSV=$out/small.csv nextpnr-ecp5 $device --json $out/demo.json \
   --pre-place flow/floorplan.py --log $out/pnr_small.log --quiet
+
+# Region narrower than the mixer's carry chains (seven tiles)
+sed 's/^mixer,4,4,13,11,/mixer,4,4,9,14,/' $table > $out/narrow.csv
+grep -q "^mixer,4,4,9,14," $out/narrow.csv || exit 2
+expect_fail "mixer region six tiles wide" \
+  env FLOORPLAN_CSV=$out/narrow.csv nextpnr-ecp5 $device --json $out/demo.json \
+  --pre-place flow/floorplan.py --log $out/pnr_narrow.log --quiet
+grep -q "carry chain u_mixer" $out/planted.log || { echo "demo: narrow region stopped for another reason"; status=1; }
+
+# Store region of 16 tiles, enough for its cells but not for its seven
+# flip-flop control sets, six of which have one member each
+sed 's/^store,100,76,112,86,/store,100,79,103,83,/' $table > $out/sets.csv
+grep -q "^store,100,79,103,83," $out/sets.csv || exit 2
+expect_fail "store region too small by control set" \
+  env FLOORPLAN_CSV=$out/sets.csv nextpnr-ecp5 $device --json $out/demo.json \
+  --pre-place flow/floorplan.py --log $out/pnr_sets.log --quiet
+grep -q "flip-flops need 17 by control set" $out/planted.log || { echo "demo: small store region stopped for another reason"; status=1; }
 
 echo "demo: $( [ $status = 0 ] && echo PASS || echo FAIL )"
 exit $status
