@@ -195,13 +195,12 @@ crossing check leaves only the clock misses once the open-object record is
 classified (`scripts/check_timing.py`, commit after `535098d`).
 
 The region check failed on all three routed seeds: 78, 59 and 69 cells lie outside
-their regions, nearly all one or two tiles past a region's edge. They are
-members of carry chains, LUT RAM clusters and the slice pairs above, whose
-root cell is inside. nextpnr-ecp5 tests the region of a cluster's root
-only, so a chain that starts near an edge runs past it. The check is right
-to fail, and the regions would have to leave a margin for chains, or the
-pre-placement would have to constrain the roots to a region shrunk by each
-cluster's extent.
+their regions, some up to 8 tiles away. A later reading of these netlists
+(`runs/floorplan.md` Section 6.1) found them all to be lone LUTs and
+flip-flops, not members of chains or clusters: nextpnr's refinement tests
+only the region of the cell that it moves, so the cells that the table left
+without a region swapped into regions and pushed region cells out. The
+check is right to fail, and since commit `4fba48a` every cell gets a region.
 
 ### 8.3 Attempt C: commit `808dc7a`
 
@@ -253,3 +252,62 @@ left edge, the MAC, arbiter and window down the centre, and the host bridge
 in navy at the right edge. Every lane sits in its rectangle around its EBR
 row, and the cells past the region edges of Section 8.2 show as grey or
 coloured dots just outside the outlines.
+
+## 9. Attempt D: commit `0bc6cbe` (2026-12-21)
+
+Attempt D placed the RTL of commit `808dc7a` with the LED register of
+`17ab5ca` (unmerged lane links and read-data stages, MDIO and LED pins
+behind a fabric register) and moved the receive reset register
+`u_mac_rx.rx_logic_rst` into the MAC region. It ran `make seeds` with the
+heap placer and router1 from 03:09 UTC. The design packed into 63,427
+TRELLIS_COMB (75%), 31,277 flip-flops and 170 EBR. The table gives the
+routed figures from `report.json`, checked by `scripts/check_timing.py`.
+
+| Clock | Target | Attempt B, seeds 1 / 3 / 4 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| rx_clk | 125.00 | 125.39 / 120.95 / 127.73 | 148.13 | 138.54 | stalled | stopped |
+| tx_clk | 125.00 | 170.07 / 172.62 / 176.30 | 164.58 | 175.53 | stalled | stopped |
+| mem_clk | 133.33 | 123.03 / 129.75 / 127.06 | 137.67 | 133.48 | stalled | stopped |
+| dec_clk | 90.00 | 75.05 / 72.74 / 74.55 | 80.03 FAIL | 77.25 FAIL | stalled | stopped |
+| host_clk | 100.00 | 114.08 / 111.77 / 120.85 | 111.43 | 114.72 | stalled | stopped |
+
+Seeds 1 and 2 meet every clock but `dec_clk`. Seed 3 printed nothing after
+its eleventh analytic pass and was stopped at the 90-minute limit (the
+legaliser cycle of `runs/floorplan.md` Section 6). Seed 4 was still routing
+after 60 minutes with 249,000 overused wires, router1 taking 200 to 350 s per
+1,000 iterations, and was stopped. Seeds 1 and 2 needed 100 and 150 minutes
+of routing, so their `timeout` processes were ended by hand at 04:20 UTC and
+the routed results were checked afterwards with the `check-seeds` commands.
+Hold is met on every register input of both seeds (worst 0.394 ns), every
+pin register is in its I/O cell, and every crossing is classified. The
+region check fails on 72 and 51 cells (Section 8.2, and `runs/floorplan.md`
+Section 6.1 for the cause).
+
+`scripts/path_report.py` lists the failing `dec_clk` endpoints: 173 on seed
+1 and 240 on seed 2, all of one shape in every lane. The link's send test
+and `out_take` followed the staging's `out_count`, and the take entered the
+whole next-state logic of the output window:
+
+```
+dec_clk seed 1: 173 failing endpoints, worst -1.384 ns
+  -1.384  12.495  logic 2.915  route 9.580  14 levels  g_lane[3].u_lane.u_stage -> g_lane[3].u_lane.u_stage
+          from g_lane[3].u_lane.u_stage.out_count_TRELLIS_FF_Q_1/Q
+          to   g_lane[3].u_lane.u_stage.out_units_TRELLIS_FF_Q_22/DI
+mem_clk seed 1: worst slack 0.236 ns, g_reg_cdc[0].u_reg_cdc.d_rst -> u_dma_crossings.u_event_fifo.u_wr_rst (LSR)
+rx_clk  seed 1: worst slack 1.249 ns, u_mac_rx.u_receive.buf_wr_en -> u_mac_rx.u_buffer.g_bank[3].u_ram (WEA)
+```
+
+The lane's out-of-context runs never timed this path, because `out_take`
+is a port there. Commit `2c01bfc` registers the link's send test a cycle
+ahead and applies the take in the window's last selects (10.8 to 11.3 ns
+down to 6.0 to 7.1 ns with the link, `flow/ooc/lane_link_ooc.sh`).
+
+`scripts/wire_map.py` counts the routed wires per tile. On seed 1 the
+arbiter region averaged 127 wires a tile and 151 to 168 in its busiest 8 x 8
+blocks, the scanner and memory regions 117 and 114 with 160 where they meet,
+and the lanes 98 to 103, while the 20 x 17 tiles below the window held no
+cells. Two other flows were tried beside the heap seeds and stopped. The
+static placer on seed 1 stayed between 22 and 24% COMB overlap for 4,200
+iterations (40 minutes), as in the lane's rectangle. Router2 on seed 5 cut
+the overuse to 3,600 wires by its twentieth iteration and then rose to
+4,800 by its forty-fourth.
