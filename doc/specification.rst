@@ -64,6 +64,12 @@ and its two skid stages takes 2,893 against 2,800, of which the FIFO and the
 stages take 253 (``make floorplan``, working tree of commit ``17ab5ca``,
 2026-12-21).
 
+Packed in the whole design, the MAC and framing (``u_mac_rx`` and
+``u_mac_tx``) take 2,586 TRELLIS_COMB cells against their area budget of
+2,600, of which the receive unit takes 2,272 and the transmit unit 314
+(``make synth`` and ``nextpnr-ecp5 --pack-only``, working tree of commit
+``575e051``, 2026-12-21).
+
 1.2 Floorplan
 -------------
 

@@ -31,15 +31,15 @@ module mac_framing
   output logic          open_after,     // an object stays open after the frames applied
   output logic [12:0]   frames_applied,
 
-  // Settings and counters
+  // Settings and counter increments
   input  logic [47:0]   mac_addr,
   input  logic [31:0]   object_timeout,
-  output logic [31:0]   count_frames,
-  output logic [31:0]   count_fcs,
-  output logic [31:0]   count_dropped,
-  output logic [31:0]   count_opened,
-  output logic [31:0]   count_cut,
-  output logic [31:0]   count_discarded
+  output logic          inc_frames,
+  output logic          inc_fcs,
+  output logic [5:0]    inc_dropped,
+  output logic          inc_opened,
+  output logic          inc_cut,
+  output logic          inc_discarded
 );
 
   localparam logic [15:0] ETHERTYPE   = 16'h88B5;
@@ -47,34 +47,42 @@ module mac_framing
   localparam int          HEADER_END  = 14;      // pair holding frame bytes 28 and 29
 
   // ==========================================================================
-  // Counters
+  // Gate-level helpers
   // ==========================================================================
-  logic        inc_frames, inc_fcs, inc_opened, inc_cut, inc_discarded;
-  logic [5:0]  inc_dropped;
+  // Small counters and compares with a constant are written as gates,
+  // because yosys puts them on carry chains, which cost far more cells
+  function automatic logic below(input logic [15:0] value, input logic [15:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 16; i++)
+      result = (!value[i] && limit[i]) || (value[i] == limit[i] && result);
+    return result;
+  endfunction
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      count_frames    <= '0;
-      count_fcs       <= '0;
-      count_dropped   <= '0;
-      count_opened    <= '0;
-      count_cut       <= '0;
-      count_discarded <= '0;
-    end else begin
-      count_frames    <= count_frames    + 32'(inc_frames);
-      count_fcs       <= count_fcs       + 32'(inc_fcs);
-      count_dropped   <= count_dropped   + 32'(inc_dropped);
-      count_opened    <= count_opened    + 32'(inc_opened);
-      count_cut       <= count_cut       + 32'(inc_cut);
-      count_discarded <= count_discarded + 32'(inc_discarded);
+  function automatic logic [5:0] step6(input logic [5:0] value, input logic carry_in);
+    logic carry;
+    carry = carry_in;
+    for (int i = 0; i < 6; i++) begin
+      step6[i] = value[i] ^ carry;
+      carry    = carry && value[i];
     end
+  endfunction
 
   // ==========================================================================
   // Output queue
   // ==========================================================================
   localparam int OUT_DEPTH = 4;
 
-  stream_entry_t out_mem [0:OUT_DEPTH-1];
+  // Only two bits of the tag and of aux are ever set, so the queue keeps
+  // those and the data word
+  typedef struct packed {
+    logic [1:0]  tag;
+    logic [1:0]  aux;
+    logic [31:0] data;
+  } out_slot_t;
+
+  out_slot_t     out_mem [0:OUT_DEPTH-1];
+  out_slot_t     out_head;
   stream_entry_t emit_entry;
   logic          emit, out_room;
   logic [1:0]    out_wr, out_rd;
@@ -86,10 +94,12 @@ module mac_framing
   assign out_room = !out_count[2];
   assign out_pop  = st_valid && st_ready;
   assign st_valid = out_count != 0;
-  assign st_entry = out_mem[out_rd];
+  assign out_head = out_mem[out_rd];
+  assign st_entry = '{tag: {1'b0, out_head.tag}, aux: {27'd0, out_head.aux}, data: out_head.data};
 
   always_ff @(posedge clk)
-    if (out_room) out_mem[out_wr] <= emit_entry;
+    if (out_room) out_mem[out_wr] <= '{tag: emit_entry.tag[1:0], aux: emit_entry.aux[1:0],
+                                       data: emit_entry.data};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -97,9 +107,13 @@ module mac_framing
       out_rd    <= '0;
       out_count <= '0;
     end else begin
-      if (emit)    out_wr <= out_wr + 1'b1;
-      if (out_pop) out_rd <= out_rd + 1'b1;
-      out_count <= out_count + 3'(emit) - 3'(out_pop);
+      // Pointer and count steps as gates, off the carry chains
+      if (emit)    out_wr <= {out_wr[1] ^ out_wr[0], !out_wr[0]};
+      if (out_pop) out_rd <= {out_rd[1] ^ out_rd[0], !out_rd[0]};
+      if (emit && !out_pop)
+        out_count <= {out_count[2] ^ &out_count[1:0], out_count[1] ^ out_count[0], !out_count[0]};
+      else if (out_pop && !emit)
+        out_count <= {out_count[2] ^ ~|out_count[1:0], out_count[1] ^ !out_count[0], !out_count[0]};
     end
 
   // ==========================================================================
@@ -134,16 +148,18 @@ module mac_framing
   logic [31:0] open_id, remembered_id, received;
 
   // Packer
-  logic [23:0] acc;
+  logic [23:0] word;
+  logic [31:0] payload_word, flush_word;
   logic [1:0]  acc_count;
   logic [7:0]  byte_low, byte_high;
   logic [1:0]  take_bytes;
   logic [2:0]  total;
-  logic [39:0] merged;
   logic        word_ready;
+  logic        received_add, received_clear;
 
   // Timeout
   logic [31:0] timer;
+  logic [32:0] timer_step;
   logic        timer_clear, timed_out;
 
   logic        accept;
@@ -157,8 +173,26 @@ module mac_framing
   assign byte_high  = item_data[16:9];
   assign take_bytes = payload_two ? 2'd2 : 2'd1;
   assign total      = 3'(acc_count) + 3'(take_bytes);
-  assign merged     = {16'd0, acc} | ({24'd0, (take_bytes == 2'd2) ? byte_high : 8'd0, byte_low} << (8 * acc_count));
-  assign word_ready = total >= 3'd4;
+  assign word_ready = total[2];
+
+  // Bytes are written into the lane of the word that they take, and a
+  // byte left over from a full word goes to lane 0 of the next. A word is
+  // sent with the lanes still to fill taken from the item, so lane 3 is
+  // never stored, and a flush sends the lanes filled so far with zeros
+  // above them.
+  assign payload_word = {acc_count[0] ? byte_low : byte_high,
+                         acc_count[0] ? word[23:16] : byte_low,
+                         word[15:0]};
+  assign flush_word   = {8'd0, acc_count[1] && acc_count[0] ? word[23:16] : 8'd0,
+                         acc_count[1] ? word[15:8] : 8'd0, word[7:0]};
+
+  always_ff @(posedge clk)
+    if (state == S_PAYLOAD && item_take)
+      for (int k = 0; k < 3; k++)
+        if (acc_count == 2'(k))
+          word[8*k +: 8] <= byte_low;
+        else if (payload_two && acc_count == 2'(k - 1))
+          word[8*k +: 8] <= byte_high;
 
   assign accept = addr_match && type_match && version == 8'd1 && fits;
 
@@ -218,7 +252,7 @@ module mac_framing
     case (state)
       S_CLOSE_FLUSH, S_LAST_FLUSH: begin
         emit       = out_room && acc_count != 0;
-        emit_entry = entry(SE_DATA, 29'(acc_count - 2'd1), {8'd0, acc});
+        emit_entry = entry(SE_DATA, {27'd0, acc_count[1] ^ !acc_count[0], !acc_count[0]}, flush_word);
       end
       S_CLOSE_END: begin
         emit       = out_room;
@@ -238,7 +272,7 @@ module mac_framing
       end
       S_PAYLOAD: begin
         emit       = item_valid && word_ready && out_room;
-        emit_entry = entry(SE_DATA, 29'd3, merged[31:0]);
+        emit_entry = entry(SE_DATA, 29'd3, payload_word);
       end
       default: ;
     endcase
@@ -279,8 +313,6 @@ module mac_framing
       discard_mode     <= 1'b1;
       remembered_valid <= 1'b0;
       remembered_id    <= '0;
-      received         <= '0;
-      acc              <= '0;
       acc_count        <= '0;
       end_new          <= 1'b0;
       payload_left     <= '0;
@@ -332,7 +364,7 @@ module mac_framing
             frame_done   <= 1'b0;
             addr_match   <= 1'b1;
             inc_fcs      <= item_data[12:11] == 2'd1;
-            inc_dropped  <= 6'(item_data[17:13]) + 6'(item_data[12:11] >= 2'd2);
+            inc_dropped  <= step6({1'b0, item_data[17:13]}, item_data[12]);
             if (item_data[12:11] == 2'd0) state <= S_HEADER;
             else begin
               frames_applied <= frames_applied + 1'b1;
@@ -358,8 +390,10 @@ module mac_framing
             endcase
 
             if (item_index == 10'(HEADER_END)) begin
-              fits            <= payload_length <= 16'(MAX_PAYLOAD) &&
-                                 {1'b0, payload_length} + 17'd34 <= {6'd0, frame_length};
+              // The sum is taken from 11 bits, which is exact whenever the
+              // first check passes
+              fits            <= below(payload_length, 16'(MAX_PAYLOAD + 1)) &&
+                                 {1'b0, payload_length[10:0]} + 12'd34 <= {1'b0, frame_length};
               same_open       <= open && frame_id == open_id;
               same_remembered <= remembered_valid && frame_id == remembered_id;
               offset_match    <= frame_offset == received;
@@ -386,8 +420,8 @@ module mac_framing
           end
 
           payload_left <= payload_length[10:0];
-          payload_two  <= payload_length >= 16'd2;
-          payload_end  <= payload_length <= 16'd2;
+          payload_two  <= |payload_length[15:1];
+          payload_end  <= payload_length[15:2] == '0 && !(&payload_length[1:0]);
           end_new      <= 1'b0;
           if (!accept) begin
             inc_dropped <= 6'd1;
@@ -417,7 +451,6 @@ module mac_framing
             end else if (same_open) begin
               if (offset_match) begin
                 // Rules 2 and 3
-                received    <= received + 32'(payload_length);
                 timer_clear <= 1'b1;
                 if (payload_length != 0) state <= S_PAYLOAD;
                 else if (flags[1])       state <= S_LAST_FLUSH;
@@ -450,7 +483,6 @@ module mac_framing
           if (acc_count == 0)
             state <= S_CLOSE_END;
           else if (out_room) begin
-            acc       <= '0;
             acc_count <= '0;
             state     <= S_CLOSE_END;
           end
@@ -479,12 +511,10 @@ module mac_framing
             open_id     <= frame_id;
             inc_opened  <= 1'b1;
             timer_clear <= 1'b1;
-            acc         <= '0;
             acc_count   <= '0;
             if (end_new)
               state <= S_NEW_END;
             else begin
-              received <= 32'(payload_length);
               if (payload_length != 0) state <= S_PAYLOAD;
               else if (flags[1])       state <= S_LAST_END;
               else                     state <= after_frame;
@@ -492,10 +522,11 @@ module mac_framing
           end
 
         S_NEW_END:
+          // S_OPEN has just loaded open_id from frame_id
           if (out_room) begin
             open             <= 1'b0;
             remembered_valid <= 1'b1;
-            remembered_id    <= frame_id;
+            remembered_id    <= open_id;
             inc_cut          <= 1'b1;
             state            <= after_frame;
           end
@@ -503,18 +534,12 @@ module mac_framing
         // ----------------------------------------------------------------
         S_PAYLOAD:
           if (item_take) begin
-            if (word_ready) begin
-              acc       <= {16'd0, merged[39:32]};
-              acc_count <= 2'(total - 3'd4);
-            end else begin
-              acc       <= merged[23:0];
-              acc_count <= 2'(total);
-            end
+            acc_count    <= total[1:0];
             // Flags for the count two bytes on, which is the next count
             // whenever the payload goes on
             payload_left <= payload_left - 11'(take_bytes);
-            payload_two  <= payload_left >= 11'd4;
-            payload_end  <= payload_left <= 11'd4;
+            payload_two  <= |payload_left[10:2];
+            payload_end  <= payload_left[10:3] == '0 && !(payload_left[2] && |payload_left[1:0]);
             if (payload_end) begin
               if (flags[1])       state <= S_LAST_FLUSH;
               else if (item_last) state <= S_IDLE;
@@ -526,7 +551,6 @@ module mac_framing
           if (acc_count == 0)
             state <= S_LAST_END;
           else if (out_room) begin
-            acc       <= '0;
             acc_count <= '0;
             state     <= S_LAST_END;
           end
@@ -546,18 +570,35 @@ module mac_framing
     end
 
   // ==========================================================================
+  // Bytes received in the open object
+  // ==========================================================================
+  // The count is cleared whenever the object ends, so an object opens with
+  // the same add as a continuing frame, and the clear uses the flip-flops'
+  // own reset input instead of a LUT per bit
+  assign received_add   = (state == S_DECIDE && accept && !flags[0] && !discard_mode &&
+                           same_open && offset_match) ||
+                          (state == S_OPEN && out_room && !end_new);
+  assign received_clear = out_room && (state == S_CLOSE_END || state == S_NEW_END || state == S_LAST_END);
+
+  always_ff @(posedge clk)
+    if (rst || received_clear) received <= '0;
+    else if (received_add)     received <= received + 32'(payload_length);
+
+  // ==========================================================================
   // Object timeout
   // ==========================================================================
   // The count stands at zero while the card's own PAUSE holds the sender.
-  // A timeout of zero never fires.
+  // A timeout of zero never fires. The count takes its reset synchronously,
+  // so the clear goes to the flip-flops' own reset input instead of a LUT
+  // per bit. The carry out of the step marks the saturated count.
+  assign timer_step = {1'b0, timer} + 33'd1;
+
+  always_ff @(posedge clk)
+    if (rst || !open || pause_active || timer_clear) timer <= '0;
+    else if (!timer_step[32])                        timer <= timer_step[31:0];
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      timer     <= '0;
-      timed_out <= 1'b0;
-    end else begin
-      if (!open || pause_active || timer_clear) timer <= '0;
-      else if (timer != '1)                     timer <= timer + 1'b1;
-      timed_out <= open && !timer_clear && object_timeout != 0 && timer >= object_timeout;
-    end
+    if (rst) timed_out <= 1'b0;
+    else     timed_out <= open && !timer_clear && object_timeout != 0 && timer >= object_timeout;
 
 endmodule

@@ -37,6 +37,16 @@ module mac_link_watchdog
   // 1 us of mem_clk at 133.33 MHz
   localparam int LOST_CYCLES = 134;
 
+  // Small counters and compares with a constant are written as gates,
+  // because yosys puts them on carry chains, which cost far more cells
+  function automatic logic below(input logic [7:0] value, input logic [7:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 8; i++)
+      result = (!value[i] && limit[i]) || (value[i] == limit[i] && result);
+    return result;
+  endfunction
+
   // ==========================================================================
   // Receive clock side
   // ==========================================================================
@@ -54,7 +64,7 @@ module mac_link_watchdog
   reset_sync u_restart_sync (.clk(rx_clk), .rst_in(relink_restart), .rst_out(restart_rx));
 
   always_ff @(posedge rx_clk) begin
-    activity_count <= activity_count + 1'b1;
+    activity_count <= {activity_count[2] ^ &activity_count[1:0], ^activity_count[1:0], !activity_count[0]};
     if (relink_count == '1) relink_tgl <= ~relink_tgl;
   end
 
@@ -98,7 +108,7 @@ module mac_link_watchdog
       relink_edge    <= relink_armed[2] && relink_sync != relink_prev;
       if (activity_edge) idle_count <= '0;
       else if (!lost)    idle_count <= idle_count + 1'b1;
-      lost           <= idle_count >= 8'(LOST_CYCLES - 1);
+      lost           <= !below(idle_count, 8'(LOST_CYCLES - 1));
 
       // One count of 1,024 cycles after the clock has come back
       relink_restart <= lost;
@@ -176,7 +186,6 @@ module mac_link_watchdog
       link_down_count <= '0;
       close_req       <= 1'b0;
       close_mark      <= '0;
-      down_id         <= '1;
       name_wait       <= '0;
       evt_valid       <= 1'b0;
       evt_code        <= '0;
@@ -225,11 +234,8 @@ module mac_link_watchdog
         // request, which stops its timeout, and the two register stages
         // above need two more cycles
         W_NAME: begin
-          name_wait <= name_wait + 1'b1;
-          if (name_wait == 2'd3) begin
-            down_id <= name_record ? record_id : '1;
-            state   <= W_REPORT;
-          end
+          name_wait <= {^name_wait, !name_wait[0]};
+          if (name_wait == 2'd3) state <= W_REPORT;
         end
 
         W_REPORT:
@@ -243,5 +249,13 @@ module mac_link_watchdog
         default: state <= W_START;
       endcase
     end
+
+  // The name takes its reset synchronously, so that its all-ones values use
+  // the flip-flops' own set input
+  always_ff @(posedge clk)
+    if (rst)
+      down_id <= '1;
+    else if (state == W_NAME && name_wait == 2'd3)
+      down_id <= name_record ? record_id : '1;
 
 endmodule

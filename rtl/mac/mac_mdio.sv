@@ -28,10 +28,22 @@ module mac_mdio (
   localparam int FRAME_BITS = 64;
   localparam int READ_FIRST = 46;       // first bit that the PHY drives in a read
 
+  // Compares with a constant are written as gates, because yosys puts a
+  // relational operator on a carry chain, which costs far more cells
+  function automatic logic below(input logic [6:0] value, input logic [6:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 7; i++)
+      result = (!value[i] && limit[i]) || (value[i] == limit[i] && result);
+    return result;
+  endfunction
+
+  // The 32 preamble ones are not stored, and the frame word shifts only
+  // from bit 32 on
   logic [5:0]  phase;
   logic [6:0]  bit_index;
-  logic        idle_bit;
-  logic [63:0] shift;
+  logic        idle_bit, preamble;
+  logic [31:0] shift;
   logic        reading;
   logic [16:0] sampled;
 
@@ -51,12 +63,12 @@ module mac_mdio (
         phase     <= '0;
         bit_index <= '0;
         reading   <= !write;
-        shift     <= {32'hFFFF_FFFF, 2'b01, write ? 2'b01 : 2'b10, phy_address, reg_address,
+        shift     <= {2'b01, write ? 2'b01 : 2'b10, phy_address, reg_address,
                       2'b10, write ? write_data : 16'hFFFF};
       end
     end else begin
       // The pin sampled at the edge that raised MDC reaches here a cycle on
-      if (phase == 6'(HALF + 1) && bit_index >= 7'(READ_FIRST + 1) && !idle_bit)
+      if (phase == 6'(HALF + 1) && !below(bit_index, 7'(READ_FIRST + 1)) && !idle_bit)
         sampled <= {sampled[15:0], mdio_in};
 
       if (phase != 6'(PERIOD - 1))
@@ -64,7 +76,7 @@ module mac_mdio (
       else begin
         phase     <= '0;
         bit_index <= bit_index + 1'b1;
-        shift     <= {shift[62:0], 1'b1};
+        if (!preamble) shift <= {shift[30:0], 1'b1};
         if (bit_index == 7'(FRAME_BITS - 1) && reading) begin
           read_data <= sampled[15:0];
           no_phy    <= sampled[16];
@@ -80,8 +92,9 @@ module mac_mdio (
   // because a PHY may drive its last read bit until 300 ns after the last
   // rising edge and the next frame must not drive against it
   assign idle_bit         = bit_index == 7'(FRAME_BITS);
-  assign mdc_next         = busy && phase >= 6'(HALF) && !idle_bit;
-  assign mdio_out_next    = shift[63];
-  assign mdio_enable_next = busy && !idle_bit && (!reading || bit_index < 7'(READ_FIRST));
+  assign preamble         = busy && bit_index[6:5] == 2'b00;
+  assign mdc_next         = busy && !below({1'b0, phase}, 7'(HALF)) && !idle_bit;
+  assign mdio_out_next    = preamble || shift[31];
+  assign mdio_enable_next = busy && !idle_bit && (!reading || below(bit_index, 7'(READ_FIRST)));
 
 endmodule

@@ -42,10 +42,27 @@ module mac_rx_frame (
     return b;
   endfunction
 
-  function automatic logic [12:0] wrap_add(input logic [12:0] addr, input logic [12:0] step);
-    logic [13:0] sum;
-    sum = {1'b0, addr} + {1'b0, step};
-    return (sum >= 14'(PAIRS)) ? 13'(sum - 14'(PAIRS)) : sum[12:0];
+  function automatic logic [12:0] next_pair(input logic [12:0] addr);
+    return (addr == 13'(PAIRS - 1)) ? '0 : addr + 1'b1;
+  endfunction
+
+  // Compares with a constant are written as gates, because yosys puts a
+  // relational operator on a carry chain, which costs far more cells
+  function automatic logic below(input logic [12:0] value, input logic [12:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 13; i++)
+      result = (!value[i] && limit[i]) || (value[i] == limit[i] && result);
+    return result;
+  endfunction
+
+  function automatic logic [4:0] step5(input logic [4:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      step5[i] = value[i] ^ carry;
+      carry    = carry && value[i];
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -91,8 +108,13 @@ module mac_rx_frame (
   // --------------------------------------------------------------------------
   // Kept through a receive reset, so a link loss drops only the partial frame.
   logic [12:0] commit_count, commit_addr, commit_frames;
-  logic [12:0] next_count, next_addr;
+  logic [12:0] write_count, write_addr;
+  logic [12:0] commit_count_next, commit_addr_next, commit_frames_next;
   logic        commit;
+
+  assign commit_count_next  = commit_count + 1'b1;
+  assign commit_addr_next   = next_pair(commit_addr);
+  assign commit_frames_next = commit_frames + 1'b1;
 
   always_ff @(posedge clk or posedge clear)
     if (clear) begin
@@ -101,10 +123,10 @@ module mac_rx_frame (
       commit_frames <= '0;
       frames_gray   <= '0;
     end else if (commit) begin
-      commit_count  <= next_count;
-      commit_addr   <= next_addr;
-      commit_frames <= commit_frames + 1'b1;
-      frames_gray   <= (commit_frames + 1'b1) ^ ((commit_frames + 1'b1) >> 1);
+      commit_count  <= write_count;
+      commit_addr   <= write_addr;
+      commit_frames <= commit_frames_next;
+      frames_gray   <= commit_frames_next ^ (commit_frames_next >> 1);
     end
 
   // --------------------------------------------------------------------------
@@ -115,12 +137,17 @@ module mac_rx_frame (
   state_t      state;
   logic [31:0] crc, crc_next;
   logic [11:0] length;
-  logic [12:0] write_count, write_addr;
   logic [7:0]  low_byte;
-  logic        bad, no_room, too_long;
+  logic        bad, no_room, too_long, crc_good;
   logic [4:0]  missed;
   logic [1:0]  status;
   logic        room_for_start, room_for_pair;
+  logic [12:0] write_count_next, write_addr_next, start_used, write_used;
+
+  assign write_count_next = write_count + 1'b1;
+  assign write_addr_next  = next_pair(write_addr);
+  assign start_used       = commit_count - read_count;
+  assign write_used       = write_count - read_count;
 
   mac_crc32_byte u_crc (.crc_in(crc), .data(rx_byte), .crc_out(crc_next));
 
@@ -132,14 +159,14 @@ module mac_rx_frame (
       room_for_start <= 1'b0;
       room_for_pair  <= 1'b0;
     end else begin
-      room_for_start <= 13'(commit_count - read_count) < 13'(PAIRS);
-      room_for_pair  <= 13'(write_count - read_count) < 13'(PAIRS - 1);
+      room_for_start <= below(start_used, 13'(PAIRS));
+      room_for_pair  <= below(write_used, 13'(PAIRS - 1));
     end
 
   always_comb begin
     if (too_long)                              status = DESC_TOO_LONG;
     else if (no_room)                          status = DESC_NO_ROOM;
-    else if (bad || crc != CRC_RESIDUE)        status = DESC_BAD;
+    else if (bad || !crc_good)                 status = DESC_BAD;
     else                                       status = DESC_GOOD;
   end
 
@@ -174,11 +201,11 @@ module mac_rx_frame (
               bad         <= rx_er;
               no_room     <= 1'b0;
               too_long    <= 1'b0;
-              write_count <= commit_count + 1'b1;
-              write_addr  <= wrap_add(commit_addr, 13'd1);
+              write_count <= commit_count_next;
+              write_addr  <= commit_addr_next;
             end else begin
               state  <= S_DISCARD;
-              missed <= missed + {4'd0, missed != 5'd31};
+              if (missed != 5'd31) missed <= step5(missed);
             end
           end else if (rx_byte == 8'h55 && !rx_er)
             state <= S_PREAMBLE;
@@ -203,19 +230,22 @@ module mac_rx_frame (
               buf_wr_en   <= 1'b1;
               buf_wr_addr <= write_addr;
               buf_wr_data <= {1'b0, rx_byte, 1'b0, low_byte};
-              write_count <= write_count + 1'b1;
-              write_addr  <= wrap_add(write_addr, 13'd1);
+              write_count <= write_count_next;
+              write_addr  <= write_addr_next;
             end
           end else begin
-            state <= S_DESCRIBE;
+            state    <= S_DESCRIBE;
+            // The FCS check is registered here, where the CRC is already
+            // final, to keep the compare out of the commit decision
+            crc_good <= crc == CRC_RESIDUE;
             // Odd length: the last byte goes out alone
             if (length[0] && !too_long && !no_room) begin
               if (room_for_pair) begin
                 buf_wr_en   <= 1'b1;
                 buf_wr_addr <= write_addr;
                 buf_wr_data <= {9'd0, 1'b0, low_byte};
-                write_count <= write_count + 1'b1;
-                write_addr  <= wrap_add(write_addr, 13'd1);
+                write_count <= write_count_next;
+                write_addr  <= write_addr_next;
               end else
                 no_room <= 1'b1;
             end
@@ -227,12 +257,10 @@ module mac_rx_frame (
           buf_wr_addr <= commit_addr;
           buf_wr_data <= {missed, status, (status == DESC_GOOD) ? length[10:0] : 11'd0};
           missed      <= '0;
-          if (status == DESC_GOOD) begin
-            next_count <= write_count;
-            next_addr  <= write_addr;
-          end else begin
-            next_count <= commit_count + 1'b1;
-            next_addr  <= wrap_add(commit_addr, 13'd1);
+          // A frame that is not kept commits its descriptor alone
+          if (status != DESC_GOOD) begin
+            write_count <= commit_count_next;
+            write_addr  <= commit_addr_next;
           end
           state <= S_COMMIT;
         end
@@ -255,7 +283,7 @@ module mac_rx_frame (
   logic [47:0] addr_left;
   logic        addr_ok, type_ok, version_ok, first, last, length_ok;
   logic [15:0] payload_length;
-  logic [16:0] length_needed;
+  logic [11:0] length_needed;
   logic [31:0] frame_id, frame_offset, expected;
   logic        continues, offset_zero, accept;
   logic [31:0] expected_next;
@@ -265,7 +293,7 @@ module mac_rx_frame (
       addr_left <= mac_addr;
       addr_ok   <= 1'b1;
     end else if (state == S_FRAME && rx_dv) begin
-      if (length < 12'd6) begin
+      if (below({1'b0, length}, 13'd6)) begin
         addr_ok   <= addr_ok && rx_byte == addr_left[47:40];
         addr_left <= {addr_left[39:0], 8'd0};
       end
@@ -280,8 +308,11 @@ module mac_rx_frame (
         12'd26: begin
           continues     <= record_open && frame_id == record_id && frame_offset == expected;
           offset_zero   <= frame_offset == 32'd0;
-          length_ok     <= payload_length <= 16'(MAX_PAYLOAD);
-          length_needed <= {1'b0, payload_length} + 17'd34;
+          // The needed length is taken from 11 bits, which is exact
+          // whenever the length check passes
+          length_ok     <= payload_length[15:11] == '0 &&
+                           below({2'd0, payload_length[10:0]}, 13'(MAX_PAYLOAD + 1));
+          length_needed <= {1'b0, payload_length[10:0]} + 12'd34;
           expected_next <= expected + 32'(payload_length);
         end
         default: ;
@@ -292,7 +323,7 @@ module mac_rx_frame (
     if (state == S_PREAMBLE) length_needed <= '1;
     if (state == S_DESCRIBE)
       accept <= status == DESC_GOOD && addr_ok && type_ok && version_ok && length_ok &&
-                length_needed <= {5'd0, length};
+                length_needed <= length;
   end
 
   always_ff @(posedge clk or posedge clear)

@@ -138,8 +138,8 @@ module mac_rx_unit
   logic [12:0] frames_committed, frames_applied;
   logic [15:0] link_down_count;
   logic [31:0] object_timeout;
-  logic [31:0] count_frames, count_fcs, count_dropped;
-  logic [31:0] count_opened, count_cut, count_discarded;
+  logic        inc_frames, inc_fcs, inc_opened, inc_cut, inc_discarded;
+  logic [5:0]  inc_dropped;
 
   mac_fb_reader u_reader (
     .clk              (mem_clk),
@@ -179,12 +179,12 @@ module mac_rx_unit
     .frames_applied  (frames_applied),
     .mac_addr        (mac_addr),
     .object_timeout  (object_timeout),
-    .count_frames    (count_frames),
-    .count_fcs       (count_fcs),
-    .count_dropped   (count_dropped),
-    .count_opened    (count_opened),
-    .count_cut       (count_cut),
-    .count_discarded (count_discarded)
+    .inc_frames      (inc_frames),
+    .inc_fcs         (inc_fcs),
+    .inc_dropped     (inc_dropped),
+    .inc_opened      (inc_opened),
+    .inc_cut         (inc_cut),
+    .inc_discarded   (inc_discarded)
   );
 
   mac_link_watchdog u_watchdog (
@@ -217,6 +217,7 @@ module mac_rx_unit
   mac_regs u_regs (
     .clk              (mem_clk),
     .rst              (regs_rst),
+    .count_rst        (mem_rst),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),
@@ -225,12 +226,12 @@ module mac_rx_unit
     .reg_rdata        (reg_rdata),
     .mac_addr         (mac_addr),
     .object_timeout   (object_timeout),
-    .count_frames     (count_frames),
-    .count_fcs        (count_fcs),
-    .count_dropped    (count_dropped),
-    .count_opened     (count_opened),
-    .count_cut        (count_cut),
-    .count_discarded  (count_discarded),
+    .inc_frames       (inc_frames),
+    .inc_fcs          (inc_fcs),
+    .inc_dropped      (inc_dropped),
+    .inc_opened       (inc_opened),
+    .inc_cut          (inc_cut),
+    .inc_discarded    (inc_discarded),
     .link_up          (link_up),
     .link_down_count  (link_down_count),
     .mdc_next         (mdc_next),

@@ -28,6 +28,16 @@ module mac_tx_unit
   localparam int GAP_START  = 72;
   localparam int FRAME_END  = 84;
 
+  // Compares with a constant are written as gates, because yosys puts a
+  // relational operator on a carry chain, which costs far more cells
+  function automatic logic below(input logic [6:0] value, input logic [6:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 7; i++)
+      result = (!value[i] && limit[i]) || (value[i] == limit[i] && result);
+    return result;
+  endfunction
+
   // ==========================================================================
   // Registers
   // ==========================================================================
@@ -59,13 +69,14 @@ module mac_tx_unit
   // ==========================================================================
   // A quantum is 512 bit times, 64 cycles at 1 Gb/s. The frame is sent again
   // when half the requested time has passed, while pause_req stays high.
+  // The wait counts down from the sent quanta, so no wide compare is needed.
   logic        sending, partner_paused;
   logic [6:0]  index;
   logic [15:0] quanta;
-  logic [21:0] elapsed;
+  logic [20:0] wait_left;
   logic        refresh_due;
 
-  assign refresh_due = elapsed >= {1'b0, quanta, 5'd0};
+  assign refresh_due = wait_left == '0;
   assign frame_start = !sending && !tx_rst &&
                        ((pause_req && (!partner_paused || refresh_due)) ||
                         (!pause_req && partner_paused));
@@ -76,16 +87,16 @@ module mac_tx_unit
       partner_paused <= 1'b0;
       index          <= '0;
       quanta         <= '0;
-      elapsed        <= '0;
+      wait_left      <= '0;
     end else begin
-      if (elapsed != '1) elapsed <= elapsed + 1'b1;
+      if (!refresh_due) wait_left <= wait_left - 1'b1;
 
       if (frame_start) begin
         sending        <= 1'b1;
         index          <= '0;
         quanta         <= pause_req ? quanta_reg : 16'd0;
         partner_paused <= pause_req && quanta_reg != 0;
-        elapsed        <= '0;
+        wait_left      <= pause_req ? {quanta_reg, 5'd0} : '0;
       end else if (sending) begin
         index <= index + 1'b1;
         if (index == 7'(FRAME_END - 1)) sending <= 1'b0;
@@ -99,38 +110,45 @@ module mac_tx_unit
   logic        data_q, fcs_q, enable_q, tx_en;
   logic [1:0]  fcs_lane;
   logic [31:0] crc, crc_next;
-  logic [5:0]  offset;
+  logic        in_preamble, in_data, in_fcs, in_frame;
 
-  assign offset = 6'(index - 7'(DATA_START));
+  assign in_preamble = below(index, 7'(DATA_START));
+  assign in_data     = !in_preamble && below(index, 7'(FCS_START));
+  assign in_fcs      = !below(index, 7'(FCS_START)) && below(index, 7'(GAP_START));
+  assign in_frame    = below(index, 7'(GAP_START));
 
   always_comb begin
     next_byte = 8'h00;
-    if (index < 7'(DATA_START - 1))
-      next_byte = 8'h55;
-    else if (index == 7'(DATA_START - 1))
-      next_byte = 8'hD5;
-    else if (index < 7'(FCS_START))
-      case (offset)
-        6'd0:    next_byte = 8'h01;
-        6'd1:    next_byte = 8'h80;
-        6'd2:    next_byte = 8'hC2;
-        6'd5:    next_byte = 8'h01;
-        6'd6:    next_byte = mac_addr[47:40];
-        6'd7:    next_byte = mac_addr[39:32];
-        6'd8:    next_byte = mac_addr[31:24];
-        6'd9:    next_byte = mac_addr[23:16];
-        6'd10:   next_byte = mac_addr[15:8];
-        6'd11:   next_byte = mac_addr[7:0];
-        6'd12:   next_byte = 8'h88;
-        6'd13:   next_byte = 8'h08;
-        6'd15:   next_byte = 8'h01;
-        6'd16:   next_byte = quanta[15:8];
-        6'd17:   next_byte = quanta[7:0];
-        default: next_byte = 8'h00;
+    if (in_preamble)
+      next_byte = (index == 7'(DATA_START - 1)) ? 8'hD5 : 8'h55;
+    else
+      case (index)
+        7'(DATA_START + 0):  next_byte = 8'h01;
+        7'(DATA_START + 1):  next_byte = 8'h80;
+        7'(DATA_START + 2):  next_byte = 8'hC2;
+        7'(DATA_START + 5):  next_byte = 8'h01;
+        7'(DATA_START + 6):  next_byte = mac_addr[47:40];
+        7'(DATA_START + 7):  next_byte = mac_addr[39:32];
+        7'(DATA_START + 8):  next_byte = mac_addr[31:24];
+        7'(DATA_START + 9):  next_byte = mac_addr[23:16];
+        7'(DATA_START + 10): next_byte = mac_addr[15:8];
+        7'(DATA_START + 11): next_byte = mac_addr[7:0];
+        7'(DATA_START + 12): next_byte = 8'h88;
+        7'(DATA_START + 13): next_byte = 8'h08;
+        7'(DATA_START + 15): next_byte = 8'h01;
+        7'(DATA_START + 16): next_byte = quanta[15:8];
+        7'(DATA_START + 17): next_byte = quanta[7:0];
+        default:             next_byte = 8'h00;
       endcase
   end
 
   mac_crc32_byte u_crc (.crc_in(crc), .data(byte_q), .crc_out(crc_next));
+
+  // No reset of its own, so the preset uses the flip-flops' set input. The
+  // reset clears sending, which presets it.
+  always_ff @(posedge tx_clk)
+    if (!sending || in_preamble) crc <= '1;
+    else if (data_q)             crc <= crc_next;
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
@@ -139,18 +157,15 @@ module mac_tx_unit
       fcs_q    <= 1'b0;
       fcs_lane <= '0;
       enable_q <= 1'b0;
-      crc      <= '1;
       tx_byte  <= '0;
       tx_en    <= 1'b0;
     end else begin
       byte_q   <= next_byte;
-      data_q   <= sending && index >= 7'(DATA_START) && index < 7'(FCS_START);
-      fcs_q    <= sending && index >= 7'(FCS_START) && index < 7'(GAP_START);
+      data_q   <= sending && in_data;
+      fcs_q    <= sending && in_fcs;
       fcs_lane <= index[1:0];
-      enable_q <= sending && index < 7'(GAP_START);
+      enable_q <= sending && in_frame;
 
-      if (!sending || index < 7'(DATA_START)) crc <= '1;
-      else if (data_q)                         crc <= crc_next;
 
       tx_byte <= fcs_q ? ~crc[8*fcs_lane +: 8] : byte_q;
       tx_en   <= enable_q;

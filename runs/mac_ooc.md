@@ -78,7 +78,7 @@ The fourth step also changed function. Framing now ends the object cut by a link
 
 ## 4. Open
 
-Seed 4 misses the `mem_clk` target by 0.10 MHz. Its path, framing's take decision into the reader's head load, is the one that the reader changes of section 3.2 shortened. A register stage between the two (a two-entry skid buffer at the item interface) would remove it, and was not made in the time of this change.
+Seed 4 missed the `mem_clk` target by 0.10 MHz in the run of section 2. Its path, framing's take decision into the reader's head load, is the one that the reader changes of section 3.2 shortened. After the area changes of section 6 every seed meets its targets (section 6.3), but the path was not changed, and a register stage between the two (a two-entry skid buffer at the item interface) would still be the lasting fix.
 
 ## 5. Not covered
 
@@ -87,3 +87,70 @@ These runs time the units alone. Their crossings into and out of `rx_clk` (the c
 The functional changes that came with the timing steps were checked with `tb/run_unit.sh mac` (15 passed) and `tb/run_top.sh` (86 passed, 0 failed, no listed miss) on the working tree after the last step.
 
 The changes of section 3.1 were checked with `JOBS=1 tb/run_unit.sh mac` (18 passed, 0 failed) and with `JOBS=1 tb/run_top.sh` on 30 of the 38 scenarios (188 passed, 8 listed misses, 0 failed), both on 2026-12-21 on the working tree of section 2. The generator refuses the other eight at this commit, because the model drops candidates as scan gaps in them. With the watchdog's hold on the pipeline reset again, `reset_mem_first_cycle` and `reset_dec_first_cycle` failed (object never started), and with the end of a receive reset not reported, `reset_rx_first_cycle` failed (1 event, expected 2).
+
+## 6. Area to the budget (2026-12-21)
+
+### 6.1 Cause
+
+The area plan gives the MAC and framing 2,600 TRELLIS_COMB cells after packing. In the packed whole design of commit 0bc6cbe the receive and transmit units took about 3,124. The 1,210 cells reported at the level of `u_mac_rx` itself are not logic of `mac_rx_unit`, which holds one LUT. They are the cells of framing, the reader, the watchdog, the register block and the MDIO master that yosys creates after flattening these submodules, so they carry no instance name below `u_mac_rx`. With every submodule kept as its own hierarchy (section 6.4) the cells fall as shown in the table of section 6.3. The same synthesis with only the hierarchy of `make synth` puts 1,254 cells at that level, and by difference from the named cells of each submodule about 880 of them are framing's, 390 the register block's and MDIO master's, 80 the watchdog's and 10 the reader's, with the flattening saving about 110 against the sum.
+
+The largest items were the following:
+
+- six 32-bit receive counters in framing, each a 32-bit carry chain with its flip-flops and a 32-bit input of the register read multiplexer
+- the register read multiplexer, a binary 12-way select of 32 bits
+- framing's packer, which shifted each byte pair into place in a 40-bit word, and its 64-bit output queue, of which 28 bits were always zero
+- the object timeout, a saturating 32-bit count with a 32-bit compare and a clear that took a LUT per bit because the count had an asynchronous reset
+- compares with constants and counters of two to seven bits, which yosys puts on carry chains
+- wide registers loaded from two sources (framing's received byte count and remembered object, the receive side's next commit position) and the 64-bit MDIO shift register, of which 32 bits were the fixed preamble
+
+### 6.2 Fix
+
+The ports of `mac_rx_unit` and `mac_tx_unit`, the register map, the events and the rates are unchanged, and every output that was registered still is. The changes are the following:
+
+- The six counters are kept in LUT RAM in the register block with one 32-bit adder. Framing sends its increments, which collect in pending counts of 4 bits (9 bits for the drop count). Each cycle one counter, in turn or the one being read, has its pending count added and written back. A read returns that sum, so it sees every increment up to the cycle before the request register, as before. A counter not yet written since a flush reads a RAM word that is never written and holds the zero of the configuration. Requests are at least three cycles apart, because each waits for the acknowledge of the one before, so no counter waits more than nine cycles and the pending counts cannot overflow.
+- The register read multiplexer is an AND-OR tree on a one-hot select. The access is made one cycle after the request register, when a counter's sum has been registered, so `reg_ack` now comes three `mem_clk` cycles after `reg_req` instead of two. The register interface allows an acknowledge in any cycle after the request.
+- Framing writes payload bytes into the byte lane that they take, so no shifter is needed, and its output queue holds 36 bits. The received byte count and the timeout count take their clears on the flip-flops' own synchronous reset.
+- The watchdog's object name and the transmit CRC take their presets synchronously, so the all-ones values use the flip-flops' own set input.
+- Compares with constants and small counters are written as gates, the FCS check of the receive side is registered at the end of the frame, the receive side restores its write position at a bad frame instead of keeping a separate next-commit position, the MDIO master keeps only the 32 bits after the preamble, and the PAUSE transmitter counts its refresh time down from the sent quanta instead of comparing a 22-bit count.
+
+The MAC unit suite was run after every step, and the top-level testbench after the first group of changes and on the final tree. A change of the reader's small counters was tried and taken out, because it gave six cells more.
+
+### 6.3 Results
+
+The table below gives TRELLIS_COMB cells per part with every submodule kept as its own hierarchy (`-nowidelut`, as in the design). Framing and the reader include their LUT RAM, and the register block includes the counter RAM.
+
+| Part | Commit 575e051 | Working tree |
+|---|---|---|
+| `u_framing` | 1,161 | 709 |
+| `u_receive` | 706 | 638 |
+| `u_regs` without MDIO | 350 | 320 |
+| `u_regs.u_mdio` | 122 | 84 |
+| `u_watchdog` | 220 | 215 |
+| `u_reader` | 231 | 229 |
+| `u_buffer` | 78 | 78 |
+| `mac_rx_unit` level and MAC address copy | 5 | 5 |
+| `mac_tx_unit` | 368 | 314 |
+| Total | 3,241 | 2,592 |
+
+With only `mac_rx_unit`, `mac_rx_frame` and `mac_tx_unit` kept, as in `make synth`, the two units take 3,130 cells on the commit and 2,585 on the working tree. Packed in the whole design (`make synth`, then `nextpnr-ecp5 --pack-only` with the same count, 2026-12-21 at about 06:06 UTC), `u_mac_rx` takes 2,272 and `u_mac_tx` 314 cells, 2,586 in all, and the whole design 61,717. The netlist of `make synth` found in the build folder of the landed tree, synthesized at 03:05 UTC from a commit between 0bc6cbe and 575e051, gives 2,769 and 370 (3,139) with the same count.
+
+The timing figures below come from `JOBS=3 flow/ooc/mac_ooc.sh` on the working tree, run on 2026-12-21 at about 05:33 UTC and again at 05:52 UTC after changes to comments only, with the same figures. Every clock meets its target on every seed. The figures of section 2 are repeated for comparison.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `rgmii_rxc`, section 2 | 166.67 MHz | 172.50 MHz | 186.08 MHz | 191.75 MHz | 180.77 MHz |
+| `rgmii_rxc`, working tree | 166.67 MHz | 195.73 MHz | 199.64 MHz | 199.72 MHz | 190.99 MHz |
+| `ooc_mem_clk`, section 2 | 177.78 MHz | 186.08 MHz | 188.86 MHz | 186.12 MHz | 177.71 MHz |
+| `ooc_mem_clk`, working tree | 177.78 MHz | 183.42 MHz | 185.43 MHz | 186.92 MHz | 198.65 MHz |
+| `ooc_tx_clk`, section 2 | 166.67 MHz | 191.46 MHz | 194.21 MHz | 187.20 MHz | 175.69 MHz |
+| `ooc_tx_clk`, working tree | 166.67 MHz | 196.62 MHz | 200.16 MHz | 199.24 MHz | 187.51 MHz |
+
+The first version of the counter RAM read its address and pending count through the slot select in the same cycle as the add, and `mem_clk` fell to 130.80 to 133.44 MHz on the four seeds. Registering the address and the pending count a cycle ahead, and the sum before the read multiplexer, fixed it. The first version of the bad-frame restore put the FCS compare into the clock enable of the write position, and `rgmii_rxc` fell to 164.55 MHz on seed 2, which the registered FCS check removed.
+
+Two later variants were tried and taken out. With the watchdog's object name back on its asynchronous reset, seed 3 gave 177.24 MHz on `mem_clk`, and with the packer's lanes enabled by the payload state's own take term, seed 2 gave 176.43 MHz. Both paths run from framing's state or the reader's head item through the take decision, the path of section 4, so the `mem_clk` margin of this unit is still within the spread of placement.
+
+### 6.4 Method and what was not checked
+
+The per-part figures come from yosys (`read_slang --keep-hierarchy`, `keep_hierarchy` set on every MAC module, `synth_ecp5 -nowidelut`) on the two timing wrappers, then `nextpnr-ecp5 --pack-only` with a Python script that counts packed TRELLIS_COMB cells by instance path. The wrappers' own cells are left out. The commands were run by hand and are not part of a flow script.
+
+The whole design was packed but not placed or routed with these changes, so the MAC's paths into the rest of the design and the floorplan region fill were not checked. Hold was not checked. The bound on the pending counts rests on the request spacing of the register interface and is not asserted in the RTL. The changes were checked on the working tree of the timing run with `tb/run_unit.sh mac` (18 passed, 0 failed), `make model-test` (65 passed, 0 failed) and `JOBS=3 tb/run_top.sh` (246 passed, 0 failed, 6 listed misses of `tb/known_failures.txt`), and with `make lint` (its Verilator and slang steps, no warning). The unit suite was seen to fail (17 passed, 1 failed) with the drop count's pending count cleared at the wrong turn, and once more (`FRAMES_DISCARDED` 13 against 10) when the turn could start at the never-written RAM word before its first reset.
