@@ -439,10 +439,13 @@ follows Section 1, and low means that only a register or a document differs.
      - The scanner packs into 6,600 ``TRELLIS_COMB`` cells (run 34),
        above the 6,000 that R1 set.
      - medium
-     - Open. The fixes of V1, V2 and V5 add 78 cells, and the scanner now
-       packs into 6,678 (run 36). The cause and the parts are recorded in
-       the scanner's run record, and the room has to come from another unit.
-     - scanner out-of-context record, run 36
+     - Closed. The fixes of V1, V2 and V5 added 78 cells (6,678, run 36).
+       The decoder's bit offset is now the low bits of its stream position,
+       the prefilter's compares are built from two-bit compares, and small
+       counters and compares are gates, so the scanner packs into 5,926 out
+       of context (run 41) and 5,940 in the design of ``db6bed5``, with the
+       same plan, ports, rates and events.
+     - scanner out-of-context record, runs 36 to 42
 
 Some checks found no fault. The code length Kraft sum is at most
 19 x 64 = 1,216, so the modulo-256 test passes 128, 384, 640, 896 and 1,152
@@ -483,8 +486,8 @@ records named there.
        cycle, one setup unit, one decoder shared by two threads, chosen with
        the model after early rejection cut the load to 22 to 38 symbols a
        candidate. It closes 121.9 to 142.6 MHz out of context on four seeds
-       and 134.6 to 137.7 MHz in its rectangle. Its area, 6,678 cells
-       against 6,000, stays open (V7).
+       and 134.6 to 137.7 MHz in its rectangle. Its area came to 5,926
+       cells against 6,000 (V7).
      - scanner out-of-context record (runs 36 and 37), model margins in
        Specification Section 8, review section 4
    * - R2
@@ -492,10 +495,10 @@ records named there.
        for its tenth, and the total left about 1,000 cells.
      - high
      - The budget table carries a second-release column (63,160 cells).
-       The first release packs into 63,101 cells at commit ``b2c4202``,
-       1,101 above its 62,000 (scanner 678, bridge region 360, MAC and
-       memory side about 260 over their shares), so the second release has
-       no room yet. Open.
+       The first release packed into 63,101 cells at commit ``b2c4202``.
+       The scanner, the bridge and the MAC were brought to their budgets,
+       and the first release packs into 61,934 cells at ``db6bed5``, which
+       leaves 1,226 cells for the second release's growth.
      - ``make floorplan`` region counts of each full-device run
    * - R3
      - EBR row 46 was full, and its lanes ran into the edge strips.
@@ -520,6 +523,9 @@ records named there.
      - medium
      - Each lane was timed out of context in each of its rectangles, with
        the loop in a 20 x 10 box of its own: 93.9 to 103.1 MHz against
-       120. The loop has about ten LUT levels and 70 to 80% routing, so the
-       rectangle alone does not bring it to the margin. Open.
+       120, because the loop had about ten LUT levels and 70 to 80%
+       routing. With its wide selects built from the slice multiplexers the
+       lane reaches 106.2 to 114.9 MHz (still short of 120, listed), and the
+       full device meets ``dec_clk`` on every seed of ``4fba48a`` and on
+       seeds 2 and 3 of ``db6bed5``, where no lane path is the worst.
      - lane out-of-context record, Section 8; full-device runs

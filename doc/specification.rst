@@ -92,18 +92,25 @@ lane_a_left, lane_a_right  23 to 60, 81 to 118  2 to 24   17   lanes 0 (left) an
 lane_b_left, lane_b_right  23 to 60, 81 to 118  25 to 47  17   lanes 2 and 3
 lane_c_left, lane_c_right  23 to 60, 81 to 118  48 to 71  17   lanes 4 and 5
 lane_d_left, lane_d_right  23 to 60, 81 to 118  72 to 93  17   lanes 6 and 7
-mac                        61 to 80             2 to 11   0    RGMII receive and transmit sides
-arbiter                    61 to 80             12 to 41  8    commit arbiter, its queue in row 22
-window                     61 to 80             42 to 76  16   8 banks in row 46 and 8 in row 70
-scanner                    2 to 22              2 to 54   18   block-start scanner
-memory                     2 to 22              55 to 93  18   framing, frame buffer, SDRAM, DMA, crossing FIFOs
+mac                        61 to 80             2 to 13   0    RGMII receive and transmit sides
+arbiter                    61 to 80             14 to 44  8    commit arbiter, its queue in row 22
+window                     61 to 80             45 to 93  24   8 banks in row 46 and 8 in row 70
+scanner                    2 to 22              2 to 52   18   block-start scanner
+memory                     2 to 22              53 to 93  18   framing, frame buffer, SDRAM, DMA, crossing FIFOs
 host                       119 to 124           2 to 93   4    host bridge, output queue FIFO
 =========================  ===================  ========  ===  =================================================
 
-A flip-flop that the packer pairs with the LUT feeding its DI input follows
-that LUT's region, and a carry cell without a path follows its chain. The
-stages between regions (Section 2.1) have no region of their own, so the
-placer puts them between their ends.
+Every placed cell gets a region. A flip-flop that the packer pairs with the
+LUT feeding its DI input follows that LUT's region, a carry cell without a
+path follows its chain, and a cell that no row names (the stages between
+regions of Section 2.1 and the top-level glue) takes the region of the cells
+it shares nets with. The root of each carry chain is held inside its region
+by the chain's extent. A region whose flip-flops need more tiles by control
+set (clock, LSR and CE) than it has stops the flow. The arbiter region
+carried the most routed wires per tile, so the window region runs to the
+bottom edge and the arbiter takes the rows it gave up. The MAC region holds
+rows 12 and 13, so that its flip-flops with private resets find whole
+tiles.
 
 2. Clocks and crossings
 =======================

@@ -32,7 +32,7 @@ fi
 
 if ! iverilog -g2012 -s tb_top -o "$OUT/four_state.vvp" "$ROOT/tb/gate/four_state_tb.v" \
      "$OUT/cheju_power_up.v" "$ROOT/tb/models/ecp5_sim.sv" "$ROOT/tb/models/ecp5_ddr_sim.v" "$ROOT/tb/models/ecp5_pll_sim.v" \
-     "$ROOT/tb/models/ecp5_bram_sim.v" \
+     "$ROOT/tb/models/ecp5_bram_sim.v" "$ROOT/tb/models/ecp5_lut_sim.v" \
      >"$OUT/iverilog.log" 2>&1; then
   echo "FAIL four_state: iverilog failed (see $OUT/iverilog.log)"
   head -5 "$OUT/iverilog.log"

@@ -112,7 +112,7 @@ Info:    routing  1.48  9.95 Net u_decode.window_next_LUT4_Z_17_D_..._D_LUT4_D_Z
 Info: 2.38 ns logic, 7.87 ns routing
 ```
 
-`runs/placement_84980b1_lane_c_left.png` is drawn by `scripts/plot_placement.py --floorplan flow/floorplan.csv` from that run. It shows the region outlines of the whole table and the lane's cells inside `lane_c_left`.
+`runs/placement_84980b1_lane_c_left.png` (in commit `17ab5ca`, since replaced by the full-device picture of `runs/full_design.md` Section 10.1) was drawn by `scripts/plot_placement.py --floorplan flow/floorplan.csv` from that run. It shows the region outlines of the whole table and the lane's cells inside `lane_c_left`.
 
 ## 6. Region check and legaliser stall (2026-12-21)
 

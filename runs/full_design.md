@@ -244,7 +244,8 @@ and stopped unfinished to give attempt C the cores.
 
 ### 8.5 Placement picture
 
-`runs/placement_b2c4202_seed4.png` shows seed 4 of attempt B, drawn by
+The picture of seed 4 of attempt B (`runs/placement_b2c4202_seed4.png` in
+commit `17ab5ca`, replaced by that of Section 10.1) was drawn by
 `scripts/plot_placement.py --floorplan` with the region outlines: lanes 0 to
 7 in red, orange, yellow, lime, green, cyan, blue and purple from the top
 left, the scanner in magenta and the memory side in teal and olive at the
@@ -311,3 +312,102 @@ static placer on seed 1 stayed between 22 and 24% COMB overlap for 4,200
 iterations (40 minutes), as in the lane's rectangle. Router2 on seed 5 cut
 the overuse to 3,600 wires by its twentieth iteration and then rose to
 4,800 by its forty-fourth.
+
+## 10. Attempt E: commit `4fba48a` (2026-12-21)
+
+Attempt E carries every fix that attempt D's reports justified. The lane's
+output window applies the arbiter's take in its last selects and the link
+registers its send test a cycle ahead (`2c01bfc`). The lane's loop selects
+are built from the slice multiplexers and its field checks are registered a
+cycle ahead (`ce54275`, 106 to 115 MHz in its rectangle). LUTs are mapped
+with up to five inputs. The scanner and bridge shrank to 5,926 and 2,616
+TRELLIS_COMB (`cd5a15f`). The regions follow the wire map of attempt D: the
+window runs to the bottom edge, the arbiter has rows 14 to 44, the MAC rows
+2 to 13, and the scanner and memory meet at row 52/53. Every cell gets a
+region, and carry-chain roots are held inside by the chain's extent
+(`4fba48a`). The design packed into 62,351 TRELLIS_COMB (74.5%), 31,540
+flip-flops and 170 EBR. `make seeds PNR_DIR=build/pnr_E` ran with the heap
+placer and router1 from 06:02 UTC, and `check-seeds` was run on each seed
+in a checkout of `4fba48a`.
+
+| Clock | Target | First run (`6a0f2a4`) | Attempt B | Attempt D | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| rx_clk | 125.00 | 126.9 to 139.6 | 120.95 to 127.73 | 138.54 to 148.13 | 150.15 | 153.19 | 148.04 | 150.76 |
+| tx_clk | 125.00 | 141.4 to 155.3 | 170.07 to 176.30 | 164.58 to 175.53 | 169.38 | 144.97 | 154.44 | 154.70 |
+| mem_clk | 133.33 | 85.7 to 91.9 | 123.03 to 129.75 | 133.48 to 137.67 | 158.20 | 150.83 | 166.17 | 160.54 |
+| dec_clk | 90.00 | 60.7 to 67.3 | 72.74 to 75.05 | 77.25 to 80.03 | 90.25 | 92.70 | 98.37 | 93.04 |
+| host_clk | 100.00 | 91.6 to 96.9 | 111.77 to 120.85 | 111.43 to 114.72 | 133.01 | 134.55 | 132.36 | 121.74 |
+| Fill (TRELLIS_COMB) | | 90% | 75% | 75% | 74.5% | 74.5% | 74.5% | 74.5% |
+
+All four seeds meet every clock. On each of them hold is met on every
+register input (71,271 in dec_clk, worst 0.314 ns), every pin register is
+in its I/O cell, every crossing is classified within its bound, and the
+region check passes with no cell outside its region.
+The heap placer took 472 to 525 s and router1 1,545 to 2,651 s on the
+four seeds, against 884 s and about 100 minutes of routing for seed 1 of
+attempt D. The arbiter region averaged 120 to 121 routed wires a tile (127
+in attempt D) and the window 79.
+
+The worst path of each clock moved away from the paths fixed for this
+attempt. In `dec_clk` it now runs from the window's output-queue pointers
+to the arbiter's far-seen flag, 13 to 14 levels with 3.2 to 3.4 ns of
+logic:
+
+```
+dec_clk  seed 1: slack 0.031 ns  u_window.oq_rd -> u_arbiter.far_seen (M), 3.359 logic, 7.721 route, 14 levels
+dec_clk  seed 3: slack 0.945 ns  u_window.oq_wr -> u_arbiter.far_seen (M), 3.359 logic, 6.807 route
+mem_clk  seed 1: slack 1.179 ns  u_dma.mem_addr -> u_sdram.command_next, 1.614 logic, 4.707 route
+rx_clk   seed 1: slack 1.340 ns  u_mac_rx.u_receive.buf_wr_en -> u_mac_rx.u_buffer.g_bank[5] (WEA)
+host_clk seed 1: slack 2.482 ns  u_bridge.ring (DOB0) -> u_bridge.out_mem (WD), 4.569 logic
+```
+
+The margin of seed 1 in `dec_clk` is 0.031 ns. The window-to-arbiter path
+is the next one to shorten, by registering the far-seen test in the window.
+
+## 11. Attempt F: commit `db6bed5`, the landing RTL (2026-12-21)
+
+Attempt F places the RTL of attempt E with the MAC and framing brought
+under their area budget (`db6bed5`, register accesses acknowledged one
+`mem_clk` cycle later). The design packed into 61,934 TRELLIS_COMB (74.0%),
+31,373 flip-flops and 170 EBR, within the 62,000 of the area plan. `make
+seeds PNR_DIR=build/pnr_F` ran from 06:10 UTC with the flow of attempt E,
+and `check-seeds` was run on the landing tree.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 125.00 | 140.00 | 138.05 | 146.35 | 138.03 |
+| tx_clk | 125.00 | 154.94 | 162.63 | 176.24 | 144.80 |
+| mem_clk | 133.33 | 148.15 | 167.25 | 154.99 | 156.10 |
+| dec_clk | 90.00 | 83.85 FAIL | 92.11 | 95.77 | 85.84 FAIL |
+| host_clk | 100.00 | 130.96 | 138.64 | 134.07 | 119.23 |
+
+Seeds 2 and 3 meet every clock, with hold met on every register input
+(worst 0.314 ns in `dec_clk` on seed 1, 0.394 ns elsewhere), every pin
+register in its I/O cell, every crossing classified and no cell outside its
+region. Seed 3 is the committed seed (`make bit SEED=3`, bitstream written
+by `ecppack` on 2026-12-21). Seeds 1 and 4 miss `dec_clk` at one endpoint each,
+the window-to-arbiter path of Section 10 (hold, pin registers, crossings and
+regions pass on both):
+
+```
+dec_clk seed 1: 1 failing endpoint, slack -0.815 ns
+  u_window.oq_wr -> u_arbiter.far_seen (M), 3.394 logic, 8.532 route, 14 levels
+dec_clk seed 4: 1 failing endpoint, slack -0.538 ns
+  u_window.oq_wr -> u_arbiter.far_seen (M), 3.394 logic, 8.255 route, 14 levels
+dec_clk seed 3: slack 0.669 ns, u_window.oq_rd -> u_arbiter.far_seen, 15 levels
+mem_clk seed 3: slack 1.048 ns, u_mac_rx.item_last -> u_mac_rx.u_framing.out_mem (WD)
+rx_clk  seed 3: slack 1.167 ns, u_mac_rx.record_clear -> u_mac_rx.u_receive.record_id (CE)
+```
+
+The far-seen test of the arbiter compares the window's output-queue fill,
+formed from the queue pointers, with the match distance in 14 to 15 levels,
+and the window and arbiter regions are stacked, so the path crosses up to
+30 rows. Registering the queue fill in the window takes about five levels
+off it; that change was not made in this attempt. The router took 1,473 to
+2,896 s and the placer 434 to 882 s per seed.
+
+### 11.1 Placement picture
+
+`runs/placement_db6bed5_seed3.png` shows the committed seed with the regions
+of `flow/floorplan.csv`, coloured as in Section 8.5. The window (brown) now
+fills the centre column below the arbiter (dark red) to the bottom edge.

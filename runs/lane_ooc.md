@@ -371,3 +371,16 @@ On the full device `out_count` leaves a register, the link forms its send from i
 ### 9.6 Open Items
 
 The 120 MHz target is not met in any rectangle, where the twelve runs reach 106.19 to 114.85 MHz. Both kinds of path need about 1 ns less route on their worst seeds. `flow/ooc/lane_synth.ys` maps with `abc9 -maxlut 5`, while the Makefile's full design still maps with `-nowidelut`. The same lane mapped with four-input LUTs reaches 101.07 to 107.35 MHz in `lane_d_left`, so the full design needs the same mapping to see the figures above. A region for the symbol block RAM beside the loop box gave 109.73 to 112.50 MHz in `lane_d_left`, no better, and was not kept. The lane packs into 4,919 TRELLIS_COMB, 81 below the budget, and the count moved by up to about 100 cells between syntheses during this series. `make synth` and `make pack` complete with the working tree (63,362 TRELLIS_COMB and 170 EBR for the whole design), but the full device was not placed. Hold, the gate-level netlist, `lane_b_left`, the right-hand rectangles and runs without a region were not checked. The functional checks after each change were the lane unit and rate cases (126 checks), and at the end `make lint`, `make model-test` (150 tests and 65 cases), `tb/run_top.sh` (246 checks, 6 listed misses as before) and the cycle measurement.
+
+## 10. The Take Path with the Link
+
+Section 9.5 was written before the staging's output side changed in commit `2c01bfc`. The link now registers its enable and credit test a cycle ahead (`may_send`), so `out_take` is one gate after `out_count`. The staging keeps the four units that follow the window in their own lanes and applies the take only in its last selects, and partial takes keep working. `flow/ooc/lane_link_ooc.sh` synthesizes the lane together with one link and places it in `lane_d_left` at 120 MHz, so the path is timed out of context. The table gives the worst path through `out_take`, from the routed SDF, for the RTL of `0bc6cbe` and of `2c01bfc` (runs of 2026-12-21).
+
+| Seed | Before | After | Lane Fmax before | Lane Fmax after |
+|---|---|---|---|---|
+| 1 | 10.762 ns, 13 levels | 5.993 ns, 7 levels | 92.92 MHz | 97.78 MHz |
+| 2 | 11.258 ns, 14 levels | 7.067 ns, 8 levels | 88.83 MHz | 89.60 MHz |
+| 3 | 10.989 ns, 14 levels | 6.139 ns, 7 levels | 91.00 MHz | 96.51 MHz |
+
+The lane with its link packs into 4,979 TRELLIS_COMB against 4,986 before. The old and new staging and link were compared cycle by cycle in scratch testbenches that are not in the repository (400,000 cycles in five drain modes, no mismatch). The path is still seven to eight levels, because abc maps the take as an early input. These runs used four-input mapping and the loop of Section 8, so their lane figures are below those of Section 9. On the full device (`runs/full_design.md` Sections 10 and 11) no path through `out_take` is among the worst.
+
