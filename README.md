@@ -40,9 +40,9 @@ installs pytest, and runs `make ci`.
 
 Flow stages rerun only when the content of their inputs changes
 (`scripts/stage.py`), so `build/` may be kept between runs or start empty.
-A CI run from a fresh clone with an empty HOME passed in 9 min 19 s on
-2026-12-21 (commit `db6bed5`, four make jobs, beside eight place-and-route
-seeds).
+A CI run from a fresh clone with an empty HOME passed in 11 min 42 s on
+2026-12-21 (commit `4f710b3`, four make jobs); one on `db6bed5` took 9 min
+19 s beside eight place-and-route seeds.
 
 Failing checks are kept in as listed misses in `tb/known_failures.txt`, each
 with its reason. They still run and print FAIL; the suites fail only on a
