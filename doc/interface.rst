@@ -158,12 +158,12 @@ after edge 5 because nothing new is loaded. ``host_data`` is released at edge
 2.2 Host to card
 ----------------
 
-The host may drive a word with ``host_wr_n`` = 0 at any edge at which it saw
-``host_txe_n`` = 0 at the previous edge. It must hold ``host_oe_n`` = 1 at
-that edge and at the two edges before it. The card captures ``host_oe_n`` at
-one edge and updates its registered output enable at the next, so it has
-released the bus only from the second edge after the host raised
-``host_oe_n``.
+The host may launch a word with ``host_wr_n`` = 0 at edge t when it captured
+``host_txe_n`` = 0 at edge t-1, and the card captures that word at edge t+1.
+The card must capture ``host_oe_n`` = 1 at edges t-1, t and t+1. It captures
+``host_oe_n`` at one edge and updates its registered output enable at the
+next, so it has released the bus only from the second edge after the host
+raised ``host_oe_n``.
 The card samples ``host_data`` and ``host_wr_n`` in I/O flip-flops.
 ``host_txe_n`` goes high when fewer than 4 words of command space remain,
 which covers the words already launched during the card's two-cycle response.
@@ -185,7 +185,7 @@ A command is two words. The first is ``{opcode[31:28], 12'b0,
 address[15:0]}`` and the second is the write data, which is ignored for a
 read. Address bits [15:12] select the domain that serves the register and
 bits [11:0] give its byte address in that domain. Register addresses are word
-aligned. The following table gives the opcodes.
+aligned, and address bits [1:0] are ignored. The following table gives the opcodes.
 
 ======  ========  ========================================
 Opcode  Name      Action
@@ -242,8 +242,8 @@ all bytes of the object sent in DATA packets, and the error bit offset is the
 offset of the fault from the object's first bit. A framing status that
 replaces ``ST_TRUNCATED`` keeps the offset of the truncation. The offset is
 0xFFFFFFFF when no fault position exists: for ``ST_OK``, for a framing status
-on an object whose last trailer ended exactly at its end, and for member
-check failures.
+on an object whose last trailer ended exactly at its end, for member check
+failures, and for ``ST_DIST_TOO_FAR`` and ``ST_NO_DICT``.
 
 4.2 Packet sequence of an object
 --------------------------------
@@ -280,9 +280,9 @@ All registers are 32 bits wide. The following table lists the registers with
 their reset values and the reset that returns them to those values (Section
 5.2). Counters wrap at 2^32. Reserved bits read 0 and ignore writes.
 
-=======  ======  =================  ======  ==========  ========  ======================================================================================
+=======  ======  =================  ======  ==========  ========  ========================================================================================================
 Address  Domain  Name               Access  Reset       Reset by  Contents
-=======  ======  =================  ======  ==========  ========  ======================================================================================
+=======  ======  =================  ======  ==========  ========  ========================================================================================================
 0x0000   host    ID                 RO      0x43484A31  none
 0x0004   host    VERSION            RO      0x00010000  none      release 1.0
 0x0008   host    DOMAIN_RESET       RW      0           host      bit 0 rx, bit 1 tx, bit 2 mem, bit 3 dec, a domain is held in reset while its bit is 1
@@ -307,7 +307,7 @@ Address  Domain  Name               Access  Reset       Reset by  Contents
 0x1108   mem     PAUSE_OFF          RW      0x00800000  pipeline  ring level that releases PAUSE (8 MB)
 0x110C   mem     READ_BYTES         RO      0           pipeline  bytes read by lanes
 0x1110   mem     PAUSE_EVENTS       RO      0           pipeline  times PAUSE was asserted
-0x2000   dec     SEG_MIN            RW      8,192       pipeline  minimum bytes between segment starts, values below 128 act as 128
+0x2000   dec     SEG_MIN            RW      8,192       pipeline  [23:0] minimum bytes between segment starts, values below 128 are stored as 128, bits [31:24] reserved
 0x2004   dec     SEGMENTS           RO      0           pipeline  segments created
 0x2008   dec     HITS               RO      0           pipeline  segments committed by a hit
 0x200C   dec     PASSES             RO      0           pipeline  segments squashed by a pass
@@ -318,7 +318,7 @@ Address  Domain  Name               Access  Reset       Reset by  Contents
 0x2020   dec     BYTES_COMMITTED    RO      0           pipeline  bytes written to the output queue
 0x3000   tx      PAUSE_FRAMES       RO      0           tx        PAUSE frames sent
 0x3004   tx      PAUSE_QUANTA       RW      0xFFFF      tx        pause time in each PAUSE frame, [15:0]
-=======  ======  =================  ======  ==========  ========  ======================================================================================
+=======  ======  =================  ======  ==========  ========  ========================================================================================================
 
 Any other address reads 0 and ignores writes, with status 0. Addresses with
 bits [15:12] above 3 are unmapped in the same way.
@@ -396,7 +396,10 @@ Code  Name               Sent when
 
 An ``EVT_FLUSH`` ends all objects that have not had an OBJECT_END, including
 objects staged in the card that the host never saw start. Sequence numbers
-and stream positions start again from zero after it.
+and stream positions start again from zero after it. After a board reset,
+``EVT_LINK_UP`` naming no object follows once the receive link is up (about
+9 us after the release), and an ``EVT_FLUSH`` naming no object may come first
+when a PLL locks after the release.
 
 7. Storage network port
 =======================

@@ -513,8 +513,9 @@ as one scan gap. A missed candidate costs only parallelism.
 Every object start is a segment (``EV_OBJ_START``, at the object's first bit).
 A validated candidate at bit position p becomes a segment (``EV_SEGMENT``)
 when p is at least the previous segment start of the same object plus 8 x
-``SEG_MIN`` bits. ``SEG_MIN`` defaults to 8,192 bytes, and values below 128
-are treated as 128 so that a lane never passes two segment starts in one step
+``SEG_MIN`` bits. ``SEG_MIN`` is a 24-bit count of bytes with a default of
+8,192, and values below 128 are stored as 128 so that a lane never passes
+two segment starts in one step
 and never needs the burst of the next segment to pass the one before it
 (Section 4.6). ``EV_OBJ_END`` follows the last segment of its object.
 
@@ -798,6 +799,12 @@ Code  Name                    Found by  Output stops
 0x21  ``ST_NO_DICT``          commit    at the dictionary token (second release)
 ====  ======================  ========  ============================================================================================================================
 
+Inside a block, a length or distance symbol with its extra bits, BFINAL with
+BTYPE (3 bits), and LEN with NLEN (32 bits) are each one field. HLIT, HDIST
+and HCLEN are three fields, read in that order, and each count is checked
+before the next field is read, so a truncation inside extra bits is reported
+at the symbol and ``ST_BAD_COUNTS`` at HLIT wins over a truncation at HCLEN.
+
 The lane reports the first fault it meets. A stream that zlib rejects is an
 error in the lane and in the model, and a stream that zlib accepts decodes.
 After the last member's trailer, input that remains must begin a valid member
@@ -826,7 +833,10 @@ the ``rx_clk`` domain in reset and starts the sequence below.
 1. ``EVT_LINK_DOWN`` goes to the host at once. It names the object that
    framing will have open once it has applied every frame already checked
    and committed to the frame buffer, or 0xFFFFFFFF when that leaves no
-   object open. The partial frame being received is dropped.
+   object open. A frame is committed at the sixth rising edge of
+   ``rgmii_rxc`` after the edge that sampled its last byte. A frame whose
+   clock stops before that edge is the partial frame being received, and it
+   is dropped.
 2. Framing drains the checked frames from the buffer and applies the rules
    of Section 5 to them as usual, so their payload is delivered. The
    timeout of rule 5 does not act from the detection until step 3.

@@ -132,7 +132,7 @@ the field for each code.
 | ST_BAD_LITLEN_CODE | the first code-length symbol |
 | ST_BAD_DIST_CODE | the code-length symbol that supplies the first distance length |
 | ST_BAD_SYMBOL | the literal/length symbol, or the distance symbol |
-| ST_TRUNCATED | the field or symbol that needs bits at or past the object's end |
+| ST_TRUNCATED | the field or symbol that needs bits at or past the object's end, with fields as Specification Section 6 defines them |
 
 All code lengths are read before either code is checked, so a bad repeat
 wins over a bad code. The missing end-of-block length is checked first, then
