@@ -23,8 +23,6 @@ EXEMPT = {
     "osc_clk":     "clock",
     "host_rst_n":  "asynchronous reset",
     "board_rst_n": "asynchronous reset",
-    "phy_mdc":     "constant",
-    "phy_mdio":    "constant",
 }
 
 IOLOGIC_TYPES = ("IOLOGIC", "SIOLOGIC")
@@ -37,7 +35,6 @@ INTERFACES = [
     ("host bridge",    r"^host_"),
     ("other",          r""),
 ]
-CONSTANT_DRIVERS = ("$PACKER_GND", "$PACKER_VCC")
 
 
 CheckError = check_hold.CheckError
@@ -238,11 +235,8 @@ def main():
                 others = [c for c, _ in users if cells[c]["type"] not in ("DCCA", "EHXPLLL")]
                 if not users or others:
                     errors.append(f"{port}: exempt as a clock but feeds {others[:3] or 'nothing'}")
-            elif reason == "constant":
-                for pin in ("I", "T"):
-                    source = drivers.get(connected(pad, pin)) if connected(pad, pin) is not None else None
-                    if source and source[0] not in CONSTANT_DRIVERS:
-                        errors.append(f"{port}: exempt as a constant but {pin} is driven by {source[0]}")
+            elif reason != "asynchronous reset":
+                errors.append(f"{port}: exemption {reason!r} not understood")
             counts["exempt"] += 1
             print(f"{port:<17} {row['Direction']:<10} none, {reason}")
             continue

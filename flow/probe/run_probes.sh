@@ -51,9 +51,21 @@ if python3 "$root/scripts/check_timing.py" "$out/cross_plant" --no-targets \
   status=1
 fi
 
+# Exactly the three planted pins fail, and the bidirectional pin with every
+# register in its I/O cell passes
+report=$out/io_plant/check_io.txt
 if python3 "$root/scripts/check_io.py" "$out/io_plant" --pins "$probe/io_plant_pins.csv" --exempt clk=clock \
-     --clock 'clk=^clk\$tr_io/O$'; then
+     --clock 'clk=^clk\$tr_io/O$' > "$report"; then
   echo "io_plant: check_io passed pin registers outside their I/O cells"
+  status=1
+fi
+failed=$(awk '$NF == "FAIL" {print $1}' "$report" | sort | tr '\n' ' ')
+if [ "$failed" != "bidir_fabric in_fabric out_fabric " ]; then
+  echo "io_plant: check_io failed '${failed}', expected 'bidir_fabric in_fabric out_fabric '"
+  status=1
+fi
+if ! grep -q "^bidir_cell .*input register, output register, enable register" "$report"; then
+  echo "io_plant: bidir_cell not seen with all three registers in its I/O cell"
   status=1
 fi
 
