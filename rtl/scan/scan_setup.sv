@@ -219,7 +219,7 @@ module scan_setup (
   logic [1:0]           cl_rem;               // lanes of the last step, less one
   logic [SYMS-1:0][2:0] cl_len;
   logic [7:1][4:0]      cl_count;
-  logic [7:1][7:0]      base;                 // first code of each length, units of 2**-7
+  logic [7:2][7:0]      base;                 // first code of lengths 2 to 7, units of 2**-7
   logic [17:0]          scaled;               // base[l] * 2**(l-1)
   logic [2:0]           base_step;
   logic [6:0]           header_bits;
@@ -366,7 +366,8 @@ module scan_setup (
   always_ff @(posedge clk)
     if (handoff) begin
       length_of <= cl_len;
-      for (int l = 1; l <= 7; l++) next_code[l] <= base[l];
+      next_code[1] <= '0;
+      for (int l = 2; l <= 7; l++) next_code[l] <= base[l];
       for (int k = 2; k <= 7; k++) bound[k] <= base[k];
       fill_none    <= short_none;
       fill_shift   <= short_shift;
