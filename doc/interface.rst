@@ -582,7 +582,7 @@ link loss during a packet to the host                   the packet completes, ``
 ``MDIO_STATUS`` read during a management frame          BUSY reads 1, RDATA and NO_PHY hold the previous read's result
 flush or link loss during a management frame            the frame goes on unchanged
 ``DOMAIN_RESET`` bit 2 during a management frame        the frame goes on, accesses to the mem registers are answered with status 1 until the reset ends
-flush (mem or dec reset) during a DATA packet           the packet being built is dropped, ``EVT_FLUSH`` goes out next, DATA packets already closed may follow it
+flush (mem or dec reset) during a DATA packet           the packet on the pins is completed, the packet being built and every packet not yet started are dropped, ``EVT_FLUSH`` goes out next
 flush and a link event at once                          ``EVT_FLUSH`` goes out first
 event and register response ready at once               the REG_RESPONSE goes out first
 member check failure during a DATA packet               the failing member's packets already closed are sent, no later data of the object follows
@@ -599,6 +599,7 @@ the frame buffer when the address changes, the name in ``EVT_LINK_DOWN`` can
 therefore differ from the object that framing ends.
 
 A packet that has started is always completed while the host domain stays out
-of reset, so the host does not see a partial packet. DATA packets closed before
-a flush carry correct data of their object, but that object gets no
-OBJECT_END, and the host must treat it as ended by the ``EVT_FLUSH``.
+of reset, so the host does not see a partial packet. DATA packets sent before
+``EVT_FLUSH`` carry correct data of their object, but that object gets no
+OBJECT_END, and the host must treat it as ended by the ``EVT_FLUSH``. No packet
+of an object that entered before the flush follows the event.

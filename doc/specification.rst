@@ -963,7 +963,8 @@ tx_clk    PAUSE frames stop, and a PAUSE frame being sent is cut short (the part
           its FCS). The PAUSE request is sent again after the reset when it is still asserted.
           No data is lost.
 mem_clk   Decode pipeline flush. Every object without an OBJECT_END is ended by ``EVT_FLUSH``,
-          a partly built DATA packet is dropped, objects staged in the ring are discarded, and
+          a partly built DATA packet and every packet not yet started are dropped, objects
+          staged in the ring are discarded, and
           framing discards non-FIRST frames until a FIRST frame. The SDRAM keeps its
           initialization and CKE stays high; the controller repeats only the precharge, two
           refreshes and the mode register. The mem counters and the DMA's settings return to
@@ -979,7 +980,8 @@ dec_clk   Decode pipeline flush as for ``mem_clk``, without the SDRAM power-up. 
           The receive side and ``EVT_LINK_UP`` behave as for ``mem_clk``.
 host_clk  The bridge and its packet output restart. The output queue is cleared, and the bridge
           discards output queue entries up to the next ``OQ_OBJ_START``, so the object in
-          progress gets no OBJECT_END. Until then the decode pipeline waits on the full queue.
+          progress gets no OBJECT_END. While the host domain is in reset the queue accepts no
+          entry, so the decode pipeline waits on it.
           Events queued from ``mem_clk`` are lost. ``DOMAIN_RESET`` returns to 0, which releases
           any domain held in reset by it.
 ========  ======================================================================================

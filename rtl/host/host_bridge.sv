@@ -277,11 +277,9 @@ module host_bridge
   // --------------------------------------------------------------------------
   // Flush and events
   // --------------------------------------------------------------------------
-  logic        flush_level, flush;
-  logic        flush_pending, flush_sent;
-  logic [31:0] flush_id;
-  logic        obj_open;
-  logic [31:0] obj_id;
+  logic              flush_level, flush;
+  logic              flush_pending, flush_sent;
+  logic [PKT_AW:0]   flush_base, ring_base;
 
   assign flush = status_in[5] && !flush_level;
 
@@ -289,12 +287,12 @@ module host_bridge
     if (rst) begin
       flush_level   <= 1'b0;
       flush_pending <= 1'b0;
-      flush_id      <= '1;
+      flush_base    <= '0;
     end else begin
       flush_level <= status_in[5];
       if (flush) begin
         flush_pending <= 1'b1;
-        flush_id      <= obj_open ? obj_id : 32'hFFFFFFFF;
+        flush_base    <= ring_base;
       end else if (flush_sent) begin
         flush_pending <= 1'b0;
       end
@@ -323,6 +321,7 @@ module host_bridge
     .clk         (clk),
     .rst         (rst),
     .flush       (flush),
+    .pipe_reset  (status_in[5]),
     .oq_entry    (oq_entry),
     .oq_valid    (oq_valid),
     .oq_take     (oq_take),
@@ -330,12 +329,11 @@ module host_bridge
     .ring_waddr  (ring_waddr),
     .ring_wdata  (ring_wdata),
     .ring_rd_ptr (ring_rd_ptr),
+    .ring_base   (ring_base),
     .desc_valid  (desc_valid),
     .desc_type   (desc_type),
     .desc_length (desc_length),
     .desc_take   (desc_take),
-    .obj_open    (obj_open),
-    .obj_id      (obj_id),
     .check_error (check_error)
   );
 
@@ -346,7 +344,7 @@ module host_bridge
   // closed data. Every word passes one pipeline stage, so a header never
   // overtakes the ring word read in the cycle before it. The three words
   // that are not ring data stay in place, and snd_part picks the one due.
-  logic             snd_active, snd_ring, snd_desc;
+  logic             snd_active, snd_ring, snd_desc, snd_start;
   logic [8:0]       snd_left;
   logic [1:0]       snd_part;
   logic [2:0][31:0] snd_word;
@@ -354,10 +352,15 @@ module host_bridge
   logic [31:0]      pipe_word;
   logic             start_resp, start_flush, start_evt, start_desc;
   logic [8:0]       desc_words;
+  logic             pins_open;
+  logic [31:0]      pins_id;
 
+  // The flush event names the object open at the pins. Its id is taken from
+  // the ring word as it leaves the pipeline stage, so the event waits until
+  // the stage is empty.
   assign desc_words  = 9'(add_gates(11'(desc_length[10:2]), 11'(|desc_length[1:0])));   // words, rounded up
   assign start_resp  = !snd_active && resp_pending;
-  assign start_flush = !snd_active && !resp_pending && flush_pending;
+  assign start_flush = !snd_active && !resp_pending && flush_pending && !pipe_valid;
   assign start_evt   = !snd_active && !resp_pending && !flush_pending && evt_valid;
   assign start_desc  = !snd_active && !resp_pending && !flush_pending && !evt_valid && desc_valid;
 
@@ -377,24 +380,40 @@ module host_bridge
       snd_active  <= 1'b0;
       snd_ring    <= 1'b0;
       snd_desc    <= 1'b0;
+      snd_start   <= 1'b0;
       snd_left    <= '0;
       snd_part    <= '0;
       snd_word    <= '0;
       ring_rd_ptr <= '0;
+      pins_open   <= 1'b0;
+      pins_id     <= '1;
     end else begin
       if (start_resp) begin
         snd_word <= {resp_data, {resp_status, 8'd0, resp_addr}, {PK_REG_RESPONSE, 12'd0, 16'd8}};
         snd_left <= 9'd3;
       end else if (start_flush) begin
-        snd_word <= {flush_id, {24'd0, EVT_FLUSH}, {PK_EVENT, 12'd0, 16'd8}};
+        snd_word <= {pins_open ? pins_id : 32'hFFFFFFFF, {24'd0, EVT_FLUSH}, {PK_EVENT, 12'd0, 16'd8}};
         snd_left <= 9'd3;
       end else if (start_evt) begin
         snd_word <= {evt[31:0], {24'd0, evt[39:32]}, {PK_EVENT, 12'd0, 16'd8}};
         snd_left <= 9'd3;
       end else if (start_desc) begin
-        snd_word <= {64'd0, {desc_type, 12'd0, desc_length}};
-        snd_left <= 9'(add_gates(11'(desc_words), 11'd1));
+        snd_word  <= {64'd0, {desc_type, 12'd0, desc_length}};
+        snd_left  <= 9'(add_gates(11'(desc_words), 11'd1));
+        snd_start <= desc_type == PK_OBJECT_START;
       end
+
+      // Object open at the pins
+      if (start_flush)
+        pins_open <= 1'b0;
+      else if (start_desc && desc_type == PK_OBJECT_START)
+        pins_open <= 1'b1;
+      else if (start_desc && desc_type == PK_OBJECT_END)
+        pins_open <= 1'b0;
+      if (pipe_valid && pipe_ring && snd_start) pins_id <= ring_q;
+
+      // Closed packets of the flushed objects are skipped
+      if (start_flush) ring_rd_ptr <= flush_base;
 
       if (start_resp || start_flush || start_evt || start_desc) begin
         snd_active <= 1'b1;

@@ -10,6 +10,7 @@ module host_packer
   input  logic               clk,
   input  logic               rst,
   input  logic               flush,        // decode pipeline was reset
+  input  logic               pipe_reset,   // decode pipeline held in reset
 
   // Output queue
   input  out_entry_t         oq_entry,
@@ -21,6 +22,7 @@ module host_packer
   output logic [PKT_AW-1:0]  ring_waddr,
   output logic [31:0]        ring_wdata,
   input  logic [PKT_AW:0]    ring_rd_ptr,
+  output logic [PKT_AW:0]    ring_base,
 
   // Closed packets, in stream order
   output logic               desc_valid,
@@ -28,9 +30,6 @@ module host_packer
   output logic [15:0]        desc_length,
   input  logic               desc_take,
 
-  // Object state for the flush event and counters
-  output logic               obj_open,
-  output logic [31:0]        obj_id,
   output logic               check_error
 );
 
@@ -53,7 +52,8 @@ module host_packer
   logic [9:0]          pkt_bytes;
   logic [5:0]          idle_count;
 
-  logic                obj_zlib, dropping;
+  logic                obj_open, obj_zlib, dropping, purge;
+  logic [31:0]         obj_id;
   logic [7:0]          drop_status;
   logic [31:0]         obj_bytes, member_size;
 
@@ -99,11 +99,13 @@ module host_packer
   // The tag classes that steer intake and marker handling are decoded as an
   // entry is taken and kept beside it, so those decisions start from
   // flip-flops
-  logic        in_data, in_flush, head_is_data, head_is_flush, spare_is_data, spare_is_flush;
+  logic        in_data, in_flush, in_start;
+  logic        head_is_data, head_is_flush, head_is_start, spare_is_data, spare_is_flush, spare_is_start;
 
   assign oq_take  = oq_valid && !spare_valid;
   assign in_data  = oq_entry.tag == OQ_DATA;
   assign in_flush = oq_entry.tag == OQ_FLUSH;
+  assign in_start = oq_entry.tag == OQ_OBJ_START;
 
   // Bytes past the count are cleared here, off the packing path
   assign entry_count = (in_data && oq_entry.count[3] && |oq_entry.count[2:0]) ? 4'd8 : oq_entry.count;
@@ -121,10 +123,12 @@ module host_packer
       head          <= spare_valid ? spare : entry_in;
       head_is_data  <= spare_valid ? spare_is_data : in_data;
       head_is_flush <= spare_valid ? spare_is_flush : in_flush;
+      head_is_start <= spare_valid ? spare_is_start : in_start;
     end else if (oq_take) begin
       spare          <= entry_in;
       spare_is_data  <= in_data;
       spare_is_flush <= in_flush;
+      spare_is_start <= in_start;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -149,7 +153,10 @@ module host_packer
   logic        desc_room, desc_push;
   logic [19:0] desc_in;
 
+  // A flush drops every closed packet as well as the one being built, and
+  // the sender skips their words up to ring_base
   assign desc_valid  = desc_wr != desc_rd;
+  assign ring_base   = pkt_base;
   assign {desc_type, desc_length} = desc_mem[desc_rd[3:0]];
 
   always_ff @(posedge clk)
@@ -166,7 +173,8 @@ module host_packer
       desc_room <= 1'b1;
     end else begin
       if (desc_push) desc_wr <= 5'(plus_one(11'(desc_wr)));
-      if (desc_take) desc_rd <= 5'(plus_one(11'(desc_rd)));
+      if (flush)          desc_rd <= desc_wr;
+      else if (desc_take) desc_rd <= 5'(plus_one(11'(desc_rd)));
       desc_room <= !(desc_held[4] || &desc_held[3:0]);
     end
 
@@ -271,13 +279,27 @@ module host_packer
   // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
-  logic head_mark, pkt_open, mark_take, flush_now;
+  logic head_mark, head_stray, pkt_open, mark_take, flush_now;
 
-  assign head_mark = head_valid && !head_is_data;
-  assign pkt_open  = acc_n != 4'd0 || pkt_words != 8'd0;
-  assign mark_take = state == MARK;
-  assign flush_now = flush || state == DROP;
-  assign head_take = accept || mark_take || (state == RUN && head_valid && head_is_flush);
+  // With no object open, data is taken and dropped as after a failed member
+  // check, and markers are discarded up to the next OQ_OBJ_START. After a
+  // flush that start is discarded too until the queue has run dry, because
+  // entries from before the flush can still be waiting ahead of the packer.
+  assign head_mark  = head_valid && !head_is_data;
+  assign head_stray = head_mark && !obj_open && (purge || !head_is_start);
+  assign pkt_open   = acc_n != 4'd0 || pkt_words != 8'd0;
+  assign mark_take  = state == MARK;
+  assign flush_now  = flush || state == DROP;
+  assign head_take  = accept || mark_take || (state == RUN && (head_stray || (head_valid && head_is_flush)));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      purge <= 1'b0;
+    else if (flush)
+      purge <= 1'b1;
+    else if (!pipe_reset && !oq_valid && !head_valid && !spare_valid)
+      purge <= 1'b0;
+
   assign crc_start = flush_now || (mark_take && (head.tag == OQ_OBJ_START ||
                                                  (head.tag == OQ_MEMBER_START && !dropping)));
 
@@ -314,7 +336,7 @@ module host_packer
       obj_open      <= 1'b0;
       obj_id        <= '1;
       obj_zlib      <= 1'b0;
-      dropping      <= 1'b0;
+      dropping      <= 1'b1;
       drop_status   <= ST_OK;
       obj_bytes     <= '0;
       member_size   <= '0;
@@ -327,7 +349,7 @@ module host_packer
       ctrl_length   <= '0;
       check_error   <= 1'b0;
     end else if (flush_now) begin
-      // Drop the packet being built, closed packets still go out
+      // Drop the packet being built
       state       <= RUN;
       wr_ptr      <= pkt_base;
       acc         <= '0;
@@ -337,7 +359,7 @@ module host_packer
       pkt_bytes   <= '0;
       idle_count  <= '0;
       obj_open    <= 1'b0;
-      dropping    <= 1'b0;
+      dropping    <= 1'b1;
       ctrl_left   <= '0;
       check_error <= 1'b0;
     end else begin
@@ -382,7 +404,7 @@ module host_packer
         RUN: begin
           if (head_valid && head_is_flush) begin
             state <= DROP;
-          end else if (head_mark) begin
+          end else if (head_mark && !head_stray) begin
             state         <= CLOSE;
             close_to_mark <= 1'b1;
           end else if (idle_count == 6'(IDLE_CLOSE - 1)) begin
@@ -452,7 +474,7 @@ module host_packer
               ctrl_type   <= PK_OBJECT_END;
               ctrl_length <= 5'd16;
               obj_open    <= 1'b0;
-              dropping    <= 1'b0;
+              dropping    <= 1'b1;
               state       <= CTRL;
             end
 

@@ -19,6 +19,7 @@ static const uint8_t ST_OK = 0x00, ST_BAD_SYMBOL = 0x18, ST_DIST_TOO_FAR = 0x1A,
 struct OqEntry {
   uint32_t tag, count;
   uint64_t data;
+  int object = -1;   // index into Bench::traced
 };
 
 // ----------------------------------------------------------------------------
@@ -83,6 +84,23 @@ struct Bench {
 
   // Current object at the host
   Item* current = nullptr;
+
+  // Objects of the reset and flush cases, checked as a whole after the run
+  struct Traced {
+    uint32_t id;
+    std::vector<uint8_t> bytes;
+    int epoch;                 // flushes before it entered
+    bool start_taken = false;  // the bridge has taken its OQ_OBJ_START
+    uint64_t start_edge = 0;
+    bool lost = false;         // its OQ_OBJ_START never reached the bridge
+    uint64_t taken = 0;        // data bytes taken by the bridge
+    int64_t limit = -1;        // data bytes taken before the first flush after it entered
+  };
+  std::vector<Traced> traced;
+  std::vector<std::pair<uint64_t, tb::Packet>> log;
+  std::vector<uint64_t> flush_edges, host_resets;
+  bool logging = false, flush_armed = false;
+  int flushes = 0;
 
   explicit Bench(Vhost_bridge* d) : dut(d) { host.attach(&err); }
 
@@ -192,6 +210,11 @@ struct Bench {
         std::printf("  [%llu] packet type %d len %u w0 %08x w1 %08x\n", (unsigned long long)cycle, p.type,
                     p.length, p.word(0), p.word(1));
       if (ignore_object_packets && p.type != tb::PK_REG_RESPONSE && p.type != tb::PK_EVENT) continue;
+      if (logging && p.type != tb::PK_REG_RESPONSE) {
+        if (p.type == tb::PK_EVENT) events_sent++;
+        log.push_back({cycle, p});
+        continue;
+      }
       switch (p.type) {
         case tb::PK_REG_RESPONSE: response(p); break;
         case tb::PK_EVENT: event(p); break;
@@ -299,7 +322,22 @@ struct Bench {
     dut->eval();
     cycle++;
 
-    if (oq_take && !oq.empty()) oq.pop_front();
+    // The entry taken at the flush edge is dropped with the packer's buffer
+    if (flush_armed) {
+      flush_armed = false;
+      flush_edges.push_back(cycle);
+      for (auto& t : traced)
+        if (t.epoch < flushes && t.limit < 0) t.limit = int64_t(t.taken);
+    }
+    if (oq_take && !oq.empty()) {
+      const OqEntry& e = oq.front();
+      if (e.object >= 0 && e.tag == OQ_DATA) traced[e.object].taken += e.count;
+      if (e.object >= 0 && e.tag == OQ_OBJ_START) {
+        traced[e.object].start_taken = true;
+        traced[e.object].start_edge = cycle;
+      }
+      oq.pop_front();
+    }
     if (evt_take && !events.empty()) events.pop_front();
     for (int d = 0; d < 3; d++) {
       if (!(dom_req >> d & 1)) continue;
@@ -336,14 +374,7 @@ struct Bench {
     dut->host_wr_n = host.wr_n;
     dut->host_data = host.drive ? host.data_out : uint32_t(rng.next());
 
-    bool gap = rng.chance(oq_gap);
-    dut->oq_valid = !oq.empty() && !gap;
-    if (!oq.empty()) {
-      const OqEntry& e = oq.front();
-      dut->oq_entry[0] = uint32_t(e.data);
-      dut->oq_entry[1] = uint32_t(e.data >> 32);
-      dut->oq_entry[2] = (e.tag << 4) | e.count;
-    }
+    drive_queue(rng.chance(oq_gap));
     dut->evt_valid = !events.empty();
     if (!events.empty()) dut->evt = events.front();
 
@@ -365,7 +396,183 @@ struct Bench {
     dut->eval();
   }
 
+  void drive_queue(bool gap) {
+    dut->oq_valid = !oq.empty() && !gap;
+    if (!oq.empty()) {
+      const OqEntry& e = oq.front();
+      dut->oq_entry[0] = uint32_t(e.data);
+      dut->oq_entry[1] = uint32_t(e.data >> 32);
+      dut->oq_entry[2] = (e.tag << 4) | e.count;
+    }
+  }
+
   void run(int n) { for (int i = 0; i < n; i++) step(); }
+
+  // ---- reset and flush cases ----
+  // One member, checked with status ST_OK
+  int traced_object(uint32_t id, size_t n) {
+    int k = int(traced.size());
+    traced.push_back({id, bytes(n), flushes});
+    const auto& v = traced.back().bytes;
+    oq.push_back({OQ_OBJ_START, 0, id, k});
+    oq.push_back({OQ_MEMBER_START, 0, 0, k});
+    for (size_t i = 0; i < v.size();) {
+      uint32_t c = std::min<size_t>(1 + rng.below(8), v.size() - i);
+      uint64_t d = 0;
+      for (uint32_t j = 0; j < c; j++) d |= uint64_t(v[i + j]) << (8 * j);
+      oq.push_back({OQ_DATA, c, d, k});
+      i += c;
+    }
+    uint32_t crc = tb::crc32_update(0, v.data(), v.size());
+    oq.push_back({OQ_MEMBER_END, 0, uint64_t(v.size()) << 32 | crc, k});
+    oq.push_back({OQ_OBJ_END, 0, 0xFFFFFFFFull << 32, k});
+    return k;
+  }
+
+  // Queue entries lost in the crossing FIFO
+  void lose_entries(size_t first, size_t n) {
+    for (size_t i = first; i < first + n && i < oq.size(); i++)
+      if (oq[i].tag == OQ_OBJ_START && oq[i].object >= 0) traced[oq[i].object].lost = true;
+    oq.erase(oq.begin() + std::min(first, oq.size()), oq.begin() + std::min(first + n, oq.size()));
+  }
+
+  // Decode pipeline reset for `hold` cycles. Every entry still queued is
+  // lost except `stale` entries from `first` on, which stand for the
+  // host-side stage and are offered back to back around the flush edge.
+  void pipeline_flush(size_t stale, int hold, size_t first = 0) {
+    std::deque<OqEntry> kept;
+    for (size_t i = first; i < first + stale && i < oq.size(); i++) kept.push_back(oq[i]);
+    lose_entries(0, oq.size());
+    oq = kept;
+    double gap = oq_gap;
+    oq_gap = 0;
+    status_in |= 0x20;
+    dut->status_in = status_in;
+    drive_queue(false);
+    dut->eval();
+    flush_armed = true;
+    flushes++;
+    run(hold);
+    status_in &= ~0x20;
+    oq_gap = gap;
+  }
+
+  void host_reset(size_t lost_first, size_t lost) {
+    // The host still takes the word that the pins show at the first edge
+    dut->rst = 1;
+    lose_entries(lost_first, lost);
+    drive_queue(false);
+    dut->eval();
+    run(1);
+    host.reset_link();
+    run(7);
+    dut->rst = 0;
+    host_resets.push_back(cycle);
+  }
+
+  void drain(int max_cycles) {
+    for (int i = 0; i < max_cycles && !oq.empty(); i++) step();
+    run(6000);
+  }
+
+  // The host's view against the rules: objects in order and whole, unless a
+  // host reset or a flush ended them. After a host reset nothing of an object
+  // already started in the bridge follows. EVT_FLUSH names the object open
+  // at the host, and after it only DATA of that object follows, within the
+  // bytes taken before the flush, and nothing of an earlier object.
+  std::string check_trace() {
+    int cur = -1, stage = 0, named = -1, ended_epoch = 0;
+    size_t offset = 0, reset_index = 0;
+    uint64_t last_reset = 0;
+    int last_started = -1;
+    std::vector<bool> done(traced.size(), false);
+    std::vector<uint64_t> events_at;
+    auto reset_dead = [&](const Traced& t) { return t.start_taken && t.start_edge < last_reset; };
+    auto dead = [&](const Traced& t) { return t.lost || t.epoch < ended_epoch || reset_dead(t); };
+
+    for (auto& [edge, p] : log) {
+      while (reset_index < host_resets.size() && host_resets[reset_index] < edge) {
+        last_reset = host_resets[reset_index++];
+        cur = named = -1;
+      }
+      if (p.type == tb::PK_EVENT) {
+        if ((p.word(0) & 0xFF) != 0x03) return fmt("event code 0x%02x", p.word(0) & 0xFF);
+        uint32_t want = cur >= 0 && cur != named ? traced[cur].id : 0xFFFFFFFFu;
+        if (p.word(1) != want) return fmt("EVT_FLUSH at edge %llu names %08x, expected %08x",
+                                          (unsigned long long)edge, p.word(1), want);
+        events_at.push_back(edge);
+        ended_epoch = 0;
+        for (uint64_t f : flush_edges) ended_epoch += f + 4 < edge;
+        if (cur >= 0) named = cur;
+        continue;
+      }
+      if (p.type == tb::PK_OBJECT_START) {
+        int k = -1;
+        for (size_t i = 0; i < traced.size(); i++) if (traced[i].id == p.word(0)) k = int(i);
+        if (k < 0) return fmt("OBJECT_START of unknown object %08x", p.word(0));
+        if (k <= last_started) return fmt("OBJECT_START of %08x again or out of order", p.word(0));
+        if (dead(traced[k])) return fmt("OBJECT_START of %08x, which a reset or flush had ended", p.word(0));
+        for (int j = last_started + 1; j < k; j++)
+          if (!dead(traced[j])) return fmt("object %08x skipped", traced[j].id);
+        if (cur >= 0 && cur != named && !dead(traced[cur])) return fmt("object %08x left without OBJECT_END", traced[cur].id);
+        cur = last_started = k;
+        named = -1;
+        stage = 0;
+        offset = 0;
+        continue;
+      }
+      if (cur < 0) return fmt("packet type %d at edge %llu outside any object", p.type, (unsigned long long)edge);
+      Traced& t = traced[cur];
+      if (cur == named && p.type != tb::PK_DATA)
+        return fmt("packet type %d of %08x after its EVT_FLUSH", p.type, t.id);
+      if (cur != named && dead(t))
+        return fmt("packet type %d of %08x after a reset or flush ended it", p.type, t.id);
+      if (p.type == tb::PK_DATA) {
+        if (stage != 0) return fmt("DATA of %08x after its MEMBER_END", t.id);
+        for (size_t i = 0; i < p.payload.size(); i++, offset++) {
+          if (offset >= t.bytes.size()) return fmt("more data than object %08x has", t.id);
+          if (p.payload[i] != t.bytes[offset])
+            return fmt("object %08x byte %zu is 0x%02x, expected 0x%02x", t.id, offset, p.payload[i], t.bytes[offset]);
+        }
+        if (cur == named && int64_t(offset) > t.limit)
+          return fmt("DATA of %08x after EVT_FLUSH reaches byte %zu, only %lld were taken before the flush", t.id,
+                     offset, (long long)t.limit);
+      } else if (p.type == tb::PK_MEMBER_END) {
+        uint32_t crc = tb::crc32_update(0, t.bytes.data(), t.bytes.size()), size = uint32_t(t.bytes.size());
+        if (stage != 0 || offset != t.bytes.size()) return fmt("MEMBER_END of %08x after %zu bytes", t.id, offset);
+        uint32_t want[5] = {crc, crc, size, size, 0};
+        for (int i = 0; i < 5; i++)
+          if (p.word(i) != want[i]) return fmt("MEMBER_END of %08x word %d is 0x%08x", t.id, i, p.word(i));
+        stage = 1;
+      } else if (p.type == tb::PK_OBJECT_END) {
+        uint32_t want[4] = {t.id, 0, uint32_t(t.bytes.size()), 0xFFFFFFFFu};
+        if (stage != 1) return fmt("OBJECT_END of %08x before its MEMBER_END", t.id);
+        for (int i = 0; i < 4; i++)
+          if (p.word(i) != want[i]) return fmt("OBJECT_END of %08x word %d is 0x%08x", t.id, i, p.word(i));
+        done[cur] = true;
+        cur = -1;
+      } else {
+        return fmt("packet type %d", p.type);
+      }
+    }
+
+    for (uint64_t f : flush_edges) {
+      bool seen = false;
+      for (uint64_t e : events_at) seen |= e > f;
+      if (!seen) return fmt("no EVT_FLUSH after the flush at edge %llu", (unsigned long long)f);
+    }
+    for (size_t i = 0; i < traced.size(); i++)
+      if (!done[i] && !dead(traced[i])) return fmt("object %08x incomplete", traced[i].id);
+    return "";
+  }
+
+  void clear_trace() {
+    traced.clear();
+    log.clear();
+    flush_edges.clear();
+    host_resets.clear();
+    flushes = 0;
+  }
 
   bool quiet(int max_cycles) {
     for (int i = 0; i < max_cycles; i++) {
@@ -639,6 +846,132 @@ int main(int argc, char** argv) {
     b.command(1, 0x0004, 0);
     b.object(0x701, {b.bytes(600)}, -1, false, ST_OK, 0xFFFFFFFF, false);
     finish_case("bridge_reset_mid_traffic", 40000);
+  }
+
+  auto finish_trace = [&](const std::string& name) {
+    std::string why = b.check_trace();
+    if (why.empty() && !b.err.ok()) why = b.err.first;
+    if (why.empty() && !b.oq.empty()) why = fmt("%zu queue entries not taken", b.oq.size());
+    score.result("host." + name, why.empty(), why);
+    b.logging = false;
+    b.oq.clear();
+    b.clear_trace();
+    b.err = {};
+    b.host.receiving_enabled = true;
+    b.host.rd_stall = 0.2;
+    b.run(2000);
+    b.host.parser.packets.clear();
+    b.host.parser.reset();
+  };
+
+  // 15. Host resets at several points of an object, with the rest of the
+  // cut object still arriving behind the entries that the FIFO lost
+  {
+    b.clear_trace();
+    b.logging = true;
+    uint32_t id = 0xA00;
+    const int waits[] = {60, 150, 420, 900, 1700, 2600, 3300};
+    for (int r = 0; r < 7; r++) {
+      b.traced_object(id++, 2000 + 500 * r);
+      b.traced_object(id++, 300);
+      b.host.receiving_enabled = r % 3 != 2;
+      b.run(waits[r]);
+      b.host.receiving_enabled = true;
+      b.host_reset(0, 5 * r);
+    }
+    b.traced_object(id++, 700);
+    b.drain(100000);
+    finish_trace("reset_discards_cut_object");
+  }
+
+  // 16. Flush with entries of the flushed objects still in the host-side
+  // stage, offered during and after the flush; the host stalls often
+  {
+    b.clear_trace();
+    b.logging = true;
+    b.host.rd_stall = 0.6;
+    uint32_t id = 0xB00;
+    struct Variant { size_t stale; int hold; bool at_start; };
+    const Variant variants[] = {{2, 20, false}, {2, 1, false}, {1, 3, false}, {2, 20, true}, {2, 1, true}};
+    for (const Variant& v : variants) {
+      b.traced_object(id++, 6000);
+      int next = b.traced_object(id++, 1500);
+      b.run(1800);
+      // The stage holds the last entries of one object and the start of the next
+      size_t first = 0;
+      if (v.at_start)
+        for (size_t i = 0; i < b.oq.size(); i++)
+          if (b.oq[i].object == next && b.oq[i].tag == OQ_OBJ_START) { first = i > 0 ? i - 1 : 0; break; }
+      b.pipeline_flush(v.stale, v.hold, first);
+      b.run(40);
+      b.traced_object(id++, 800);
+      b.drain(100000);
+    }
+    finish_trace("flush_discards_stale_entries");
+  }
+
+  // 17. Flush while the host has stopped reading and the packet ring holds
+  // packets of several objects: the event names the object open at the
+  // host, and no packet of a later object that entered before the flush
+  // follows it. Stops fall after an OBJECT_START, inside DATA, after an
+  // OBJECT_END, and at each word of a MEMBER_END, so that in one of them the
+  // next OBJECT_START is the packet in progress. Two flushes come close
+  // together, and one finds no object open at the host.
+  {
+    b.clear_trace();
+    b.logging = true;
+    uint32_t id = 0xC00;
+    for (int v = 0; v < 13; v++) {
+      b.traced_object(id++, 2500);
+      if (v < 12) {
+        b.traced_object(id++, 500);
+        b.traced_object(id++, 200);
+        b.traced_object(id++, 900);
+      }
+      size_t seen = b.log.size();
+      auto count = [&](int type) {
+        size_t n = 0;
+        for (size_t i = seen; i < b.log.size(); i++) n += b.log[i].second.type == type;
+        return n;
+      };
+      for (int i = 0; i < 200000; i++) {
+        bool stop = v == 0 ? count(tb::PK_OBJECT_START) >= 1
+                  : v == 1 || v == 5 ? count(tb::PK_DATA) >= 1
+                  : v == 2 ? count(tb::PK_DATA) >= 2
+                  : v == 3 || v == 12 ? count(tb::PK_OBJECT_END) >= 1
+                  : v >= 7 ? b.host.parser.in_packet && b.host.parser.cur.type == tb::PK_MEMBER_END &&
+                             b.host.parser.words_left == uint32_t(v - 6)
+                  : b.host.words_received > 0 && b.rng.chance(0.002);
+        if (stop) break;
+        b.step();
+      }
+      b.host.receiving_enabled = false;
+      b.run(3000);
+      b.pipeline_flush(0, 20);
+      if (v == 4 || v == 5) {
+        b.run(12);
+        b.pipeline_flush(0, 6);
+      }
+      b.run(40);
+      b.host.receiving_enabled = true;
+      if (v == 6) {
+        // A second flush once the first event is out, with a new object between
+        size_t events = b.log.size();
+        b.traced_object(id++, 3000);
+        for (int i = 0; i < 100000; i++) {
+          bool out = false;
+          for (size_t j = events; j < b.log.size(); j++) out |= b.log[j].second.type == tb::PK_EVENT;
+          if (out) break;
+          b.step();
+        }
+        b.run(700);
+        b.pipeline_flush(1, 10);
+        b.run(40);
+      }
+      b.traced_object(id++, 600);
+      b.drain(100000);
+    }
+    finish_trace("flush_names_object_at_host");
   }
 
   dut->final();

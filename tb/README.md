@@ -50,7 +50,7 @@ The unit testbenches are listed below with what each checks.
 | `commit_arbiter` | `tests/unit/arb/tb_arb.sv` through `arb_under_test.sv` | commit commands, segment trace and fates against a synthetic stream, assignment of segment n to lane n mod 8, squash and limit rules, targets that a lane moves over, read requests forwarded unchanged and in order with the head lane first, ring release, segments that arrive after their object has ended, counters and `SEG_MIN`, in seven configurations |
 | `block_scanner` | `tests/unit/scanner/scanner_tb.cpp` | events against the model's scanner and the reference in `tb/models/scan_ref.py`, the frontier, and an input rate of 2 bytes a cycle |
 | `window_copy` | `tests/unit/window/window_tb.cpp` | literals and copies against a byte model, distance 32,768 and 1 to 8, copies of bytes still being written, markers in order, back-pressure, reset |
-| `host_bridge` | `tests/unit/host/host_tb.cpp` | the pin protocol, packets, commands back to back, check mismatches, idle close of data packets, registers, domain errors and timeouts, flush, bridge reset |
+| `host_bridge` | `tests/unit/host/host_tb.cpp` | the pin protocol, packets, commands back to back, check mismatches, idle close of data packets, registers, domain errors and timeouts, flush, bridge reset, the rest of an object cut by a bridge reset discarded up to the next object start, stale output-queue entries discarded after a flush, the flush event naming the object open at the pins with no later packet of any earlier object after it |
 | `mac_rx_unit` | `tests/unit/mac/mac_tb.cpp` | staged objects, events and counters against the model's framing: lost and bad frames, filtered frames, idle timeout, cable pull, and an object timer held at zero while the card's own PAUSE is in force (`make_pause_cases.py`) |
 | `staging_dma` | `tests/unit/dma/dma_tb.cpp` | scanner copy with stream positions, ring contents, lane read bursts, ring level and PAUSE |
 | `sdram_ctrl` | `tests/unit/sdram/sdram_tb.cpp` | random reads and writes against the SDRAM model at read delays D of 3.0, 4.5 and 6.0 ns (the clock output cell, both traces and the input buffer, as the interface's SDRAM budget counts D), with the SDRAM clock edge 3.625 ns after the `mem_clk` edge (PLL B's 2.625 ns and an assumed 1.0 ns clock output cell) |
