@@ -342,17 +342,19 @@ def build(folder, rng, long_mode):
     s.send_object(good)
     made.append(s.write(folder))
 
-    # Ring-level PAUSE with one object that has no segment after its start:
-    # the ring is released only at segment starts, so the level cannot fall
-    # below PAUSE_OFF before the object is complete
+    # Ring-level PAUSE with one stored-only object of 110 KB, which has no
+    # segment after its start, at the line rate. The ring must be released
+    # as the lane reads it, so PAUSE falls with a frame of pause time 0
+    # before the object is complete.
     s = Scenario("pause_object_over_threshold")
     setup(s)
     s.set("honor_pause", 1)
     s.set("expect_pause", 1)
+    s.set("expect_pause_zero", 1)
     s.set("max_quiet_us", 3000)
     s.action("reg_write 1104 00008000")
     s.action("reg_write 1108 00004000")
-    s.send_object(case_bytes("stored_only.gz"))
+    s.send_object(st.stored_only(110000))
     s.send_object(case_bytes("fixed_only.gz"))
     s.send_object(good)
     made.append(s.write(folder))
@@ -452,6 +454,7 @@ def build(folder, rng, long_mode):
     made.append(s.write(folder))
 
     made += build_review(folder, long_mode)
+    made += build_decode_faults(folder)
     if long_mode:
         made += build_long(folder)
     return made
@@ -485,11 +488,15 @@ def review_scenarios(long_mode):
         s.send_object(good)
         return s
 
-    # The same run inside one stored block, where passes wait for its end
+    # The same run inside one stored block, where passes wait for its end,
+    # then 100 headers in a final stored block of 38 KB, each followed by
+    # an ordinary object
     def false_run_one_block(s):
         s.seg_min = 128
         setup(s, seg_min=128)
         s.send_object(st.false_run(40, 400))
+        s.send_object(st.small_blocks(8000, 8, 42))
+        s.send_object(st.false_run(100, 380, 41, final=True))
         s.send_object(good)
         return s
 
@@ -643,6 +650,161 @@ def review_scenarios(long_mode):
     if long_mode:
         scenarios.append(("host_stall_small_objects_20ms", host_stall(20000, 2600)))
     return scenarios
+
+
+# ----------------------------------------------------------------------------
+# Cut objects and code-length codes
+# ----------------------------------------------------------------------------
+def build_decode_faults(folder):
+    """Each builder returns what Specification Section 6 gives for its cut
+    objects, as (object id, status, delivered bytes, bit offset), and the
+    model must agree before the scenario is written."""
+    made = []
+    for name, builder in decode_fault_scenarios():
+        if ONLY and name not in ONLY:
+            continue
+        s = Scenario(name)
+        wanted = builder(s)
+        framing = cm.run_framing(s.items, object_timeout=s.object_timeout)
+        card = cm.run_card(framing.objects, seg_min=s.seg_min, scan_bytes_per_cycle=LINE_SCAN_BYTES)
+        results = {res.id: res for res in card.objects}
+        for obj_id, status, output, offset in wanted:
+            res = results[obj_id]
+            if (res.status, res.output, res.error_offset) != (status, output, offset):
+                raise SystemExit("%s: the model ends object %08x with status 0x%02x after %d bytes at bit %d, "
+                                 "expected 0x%02x after %d bytes at bit %d"
+                                 % (name, obj_id, res.status, res.delivered, res.error_offset,
+                                    status, len(output), offset))
+        s.extra.append("expect_counter 2020 %d BYTES_COMMITTED" % sum(res.committed for res in card.objects))
+        made.append(s.write(folder))
+    return made
+
+
+def next_object_position(s):
+    """Stream byte position at which the next object sent will start."""
+    framing = cm.run_framing(s.items, object_timeout=s.object_timeout)
+    position = 0
+    for obj in framing.objects:
+        position = ((position + 3) & ~3) + len(obj.data)
+    return (position + 3) & ~3
+
+
+def decode_fault_scenarios():
+    good = case_bytes("one_byte.gz")
+    member = st.stored_member(600)
+    stored = member[st.STORED_DATA_START:st.STORED_DATA_START + 600]
+
+    def stored_cut(oid, size, status):
+        return (oid, status, stored[:size - st.STORED_DATA_START], 8 * size)
+
+    # Cut length, 90 to 153 bytes, whose end falls on the given byte of a
+    # 64-byte burst
+    def burst_cut(s, end, low=90):
+        return low + (end - next_object_position(s) - low) % 64
+
+    # One-frame objects cut inside stored data, each followed on the wire by
+    # the next, whose first bytes are 1f 8b 08. The ends cover every byte of
+    # a word at a burst end and in mid-burst, and the last cuts come after
+    # many stored words.
+    def stored_one_frame(s):
+        setup(s)
+        wanted = []
+
+        def cut(size):
+            oid = s.new_id()
+            s.send_object(member[:size], obj_id=oid)
+            wanted.append(stored_cut(oid, size, codes.ST_TRUNCATED))
+
+        cut(100)
+        for end in (60, 61, 62, 63, 0, 1, 2, 3, 4, 5, 6, 7, 30, 31, 33, 34):
+            cut(burst_cut(s, end))
+        for size in (300, 413, 526, 575):
+            cut(size)
+        s.send_object(good)
+        return wanted
+
+    # The same cuts where framing ends the object: the timeout, a frame at a
+    # wrong offset, and the next object's FIRST frame
+    def stored_framing(s):
+        s.object_timeout = 4000
+        setup(s, timeout=4000)
+        wanted = []
+        for mode in ("timeout", "offset", "first"):
+            for end in (62, 63, 0, 1):
+                size = burst_cut(s, end)
+                oid = s.new_id()
+                frames = cm.object_frames(oid, member, size)
+                s.raw_frame(frames[0].to_bytes())
+                if mode == "timeout":
+                    s.idle_cycles(4000)
+                elif mode == "offset":
+                    s.raw_frame(frames[2].to_bytes())
+                wanted.append(stored_cut(oid, size, codes.ST_FRAME_LOSS))
+        s.send_object(good)
+        return wanted
+
+    # Huffman members cut at a symbol start on a multiple of 4 bytes. After a
+    # fixed block comes an object that starts with 0x63, the fixed code of
+    # symbol 286. The dynamic blocks give one literal each code length, their
+    # cuts are at codes of 8 to 15 bits, and the next object starts with
+    # 1f 8b, with ff 3f (a 15-bit literal) or with ff 7f (symbol 256).
+    def long_code(s):
+        setup(s)
+        wanted = []
+        fixed = st.fixed_member()
+        starts = [(p, count) for p, width, count in fixed.symbols if p % 32 == 0 and p > 200]
+        for position, count in starts[::max(1, len(starts) // 6)][:6]:
+            oid = s.new_id()
+            s.send_object(fixed.member()[:position // 8], obj_id=oid)
+            wanted.append((oid, codes.ST_TRUNCATED, bytes(fixed.output[:count]), position))
+            s.send_object(bytes.fromhex("63") + b" past the cut")
+        dynamic = st.long_code_member()
+        followers = [None, bytes.fromhex("ff3f"), bytes.fromhex("ff7f")]
+        for width in range(8, 16):
+            position, count = next((p, c) for p, w, c in dynamic.symbols if p % 32 == 0 and w == width)
+            oid = s.new_id()
+            s.send_object(dynamic.member()[:position // 8], obj_id=oid)
+            wanted.append((oid, codes.ST_TRUNCATED, bytes(dynamic.output[:count]), position))
+            follower = followers[width % 3]
+            if follower:
+                s.send_object(follower + b" past the cut")
+        s.send_object(good)
+        return wanted
+
+    # Dynamic headers whose code-length code has a 1-bit code, each block
+    # far enough from the last to be a segment at SEG_MIN 128
+    def one_bit_cl(s):
+        s.seg_min = 128
+        s.gap_free = True
+        # Seed 4 starts the registers at random values under which a first
+        # code of length 1 that the setup unit fails to load is not 0, and
+        # under which frames are received (seeds 2, 7 and 8 lose them all)
+        s.set("seed", 4)
+        setup(s, seg_min=128)
+        blocks = 0
+        for count, size, seed in ((12, 300, 93), (8, 420, 95)):
+            data, starts = st.one_bit_cl_member(count, size, seed)
+            accepted = [p for p in starts if cm.validate(data, p)[0]]
+            if accepted != starts:
+                raise SystemExit("one_bit_code_length_code: the model rejects a header at bits %s"
+                                 % sorted(set(starts) - set(accepted)))
+            blocks += count
+            s.send_object(data)
+        s.send_object(good)
+        framing = cm.run_framing(s.items, object_timeout=s.object_timeout)
+        scanned = cm.scan([obj.data for obj in framing.objects], s.seg_min, bytes_per_cycle=LINE_SCAN_BYTES)
+        if scanned.validated != blocks:
+            raise SystemExit("one_bit_code_length_code: the model validates %d headers of %d"
+                             % (scanned.validated, blocks))
+        s.extra.append("expect_counter 2018 %d VALIDATED" % scanned.validated)
+        return []
+
+    return [
+        ("truncated_stored_data", stored_one_frame),
+        ("truncated_stored_data_framing", stored_framing),
+        ("truncated_long_code", long_code),
+        ("one_bit_code_length_code", one_bit_cl),
+    ]
 
 
 def build_long(folder):

@@ -48,10 +48,11 @@ def header_bytes(seed, size=1500):
 # ----------------------------------------------------------------------------
 # Objects
 # ----------------------------------------------------------------------------
-def false_run(count, spacing, seed=40):
+def false_run(count, spacing, seed=40, final=False):
     """One stored block that carries count valid block headers spacing bytes
-    apart, then a short fixed block. Every header is a false segment inside
-    the object-start segment, so its head lane passes them all."""
+    apart, then a short fixed block, or nothing when the stored block is
+    final. Every header is a false segment inside the object-start segment,
+    so its head lane passes them all."""
     rng = random.Random(seed)
     headers = [header_bytes(seed + k) for k in range(4)]
     payload = bytearray()
@@ -60,7 +61,9 @@ def false_run(count, spacing, seed=40):
         payload += rng.randbytes(spacing - len(head)) + head
     payload += rng.randbytes(300)
     writer = dw.BitWriter()
-    dw.stored_block(writer, bytes(payload), 0)
+    dw.stored_block(writer, bytes(payload), int(final))
+    if final:
+        return dw.gzip_member(writer.getvalue(), bytes(payload))
     dw.fixed_block(writer, list(b"end of run"), 1)
     return dw.gzip_member(writer.getvalue(), bytes(payload) + b"end of run")
 
@@ -135,3 +138,122 @@ def small_objects(count, size, seed=70):
     for k in range(count):
         out.append(gz(text(int(size * 2.7), seed * 10007 + k), rng.choice([1, 6, 9])))
     return out
+
+
+# ----------------------------------------------------------------------------
+# Objects cut inside a field
+# ----------------------------------------------------------------------------
+STORED_DATA_START = 15    # 10-byte member header, block header byte, LEN and NLEN
+
+
+def stored_member(size=600, seed=90):
+    """A member with a 10-byte header and one final stored block of size
+    bytes, whose data start at byte 15."""
+    data = text(size, seed)
+    writer = dw.BitWriter()
+    dw.stored_block(writer, data, 1)
+    return dw.gzip_member(writer.getvalue(), data)
+
+
+class CodedMember:
+    """A member of Huffman blocks, with the bit offset, code length and
+    output count at the start of every literal/length symbol."""
+
+    def __init__(self):
+        # Offsets count from the member's first bit, so 80 bits stand in for
+        # the header until member() replaces them
+        self.writer = dw.BitWriter()
+        self.writer.bits(0, 80)
+        self.output = bytearray()
+        self.symbols = []
+
+    def block(self, tokens, lengths):
+        lit_lengths, dist_lengths = lengths
+        lit_codes = dw.canonical_codes(lit_lengths)
+        dist_codes = dw.canonical_codes(dist_lengths)
+        writer = self.writer
+        for token in tokens:
+            if isinstance(token, int):
+                self.symbols.append((writer.count, lit_lengths[token], len(self.output)))
+                writer.code(lit_codes[token], lit_lengths[token])
+                self.output.append(token)
+                continue
+            symbol, extra, width = dw.length_symbol(token[0])
+            self.symbols.append((writer.count, lit_lengths[symbol], len(self.output)))
+            writer.code(lit_codes[symbol], lit_lengths[symbol])
+            writer.bits(extra, width)
+            symbol, extra, width = dw.distance_symbol(token[1])
+            writer.code(dist_codes[symbol], dist_lengths[symbol])
+            writer.bits(extra, width)
+            self.output += dw.expand([token], bytes(self.output))
+        self.symbols.append((writer.count, lit_lengths[256], len(self.output)))
+        writer.code(lit_codes[256], lit_lengths[256])
+
+    def fixed_block(self, tokens, final):
+        dw.write_header(self.writer, final, 1)
+        self.block(tokens, (dw.FIXED_LIT, dw.FIXED_DIST))
+
+    def dynamic_block(self, tokens, final, lengths):
+        dw.write_header(self.writer, final, 2)
+        dw.write_table_header(self.writer, *lengths)
+        self.block(tokens, lengths)
+
+    def member(self):
+        body = self.writer.getvalue()[10:]
+        return dw.gzip_member(body, bytes(self.output))
+
+
+def fixed_member(size=3000, seed=91):
+    """Text in one final fixed-Huffman block."""
+    coded = CodedMember()
+    coded.fixed_block(dw.greedy_tokens(text(size, seed)), 1)
+    return coded
+
+
+def long_code_member(blocks=10, repeats=6, seed=92):
+    """Dynamic blocks of literals whose code gives one literal each length
+    from 1 to 15 bits and symbol 256 the second 15-bit code, so that every
+    code length occurs at many symbol starts."""
+    rng = random.Random(seed)
+    alphabet = rng.sample(range(256), 15)
+    lit_lengths = [0] * 257
+    for length, byte in enumerate(alphabet, 1):
+        lit_lengths[byte] = length
+    lit_lengths[256] = 15
+    coded = CodedMember()
+    for index in range(blocks):
+        literals = alphabet * repeats
+        rng.shuffle(literals)
+        coded.dynamic_block(literals, int(index == blocks - 1), (lit_lengths, [1, 1]))
+    return coded
+
+
+def one_bit_cl_block(writer, data, final):
+    """A dynamic block of literals whose code-length code gives symbol 8 a
+    1-bit code: lengths 1 for symbol 8, 2 for 9, 3 for 7, 4 for 0 and 5 for
+    1 and 16, with HLIT 0 and HDIST 1."""
+    cl_lengths = [0] * 19
+    for symbol, length in ((8, 1), (9, 2), (7, 3), (0, 4), (1, 5), (16, 5)):
+        cl_lengths[symbol] = length
+    lit_lengths = [8] * 255 + [9, 9]
+    dist_lengths = [1, 1]
+    dw.write_header(writer, final, 2)
+    dw.write_table_header(writer, lit_lengths, dist_lengths, cl_lengths=cl_lengths)
+    dw.write_symbols(writer, list(data), lit_lengths, dist_lengths)
+
+
+def one_bit_cl_member(count, size=300, seed=93):
+    """count such blocks of size literals each, and the bit offset of each
+    block header in the member."""
+    data = text(count * size, seed)
+    writer = dw.BitWriter()
+    starts = []
+    for index in range(count):
+        starts.append(80 + writer.count)
+        one_bit_cl_block(writer, data[index * size:(index + 1) * size], int(index == count - 1))
+    return dw.gzip_member(writer.getvalue(), data), starts
+
+
+def stored_only(size, seed=94):
+    """A member of stored blocks only."""
+    return gz(text(size, seed), 0)

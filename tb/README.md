@@ -112,7 +112,7 @@ for them by `tb/scenarios/streams.py`.
 | `objects` | every host packet equals the model's, data as one byte stream per object and every other packet word for word, and every register answer is as expected |
 | `events` | the events equal the model's in order (strict scenarios), and every listed code occurs |
 | `trace` | the segment trace equals the model's line for line (strict scenarios) |
-| `counters` | the framing counters and `OBJECTS_ENDED` equal the model's at the end (strict scenarios) |
+| `counters` | the framing counters, `OBJECTS_ENDED` and any decode counter that a scenario adds (`VALIDATED`, `BYTES_COMMITTED`) equal the model's at the end (strict scenarios) |
 | `scan_order` | no data word reaches the scanner copy before the ring word under it has been handed to the SDRAM controller, counted from the last pipeline reset |
 | `link_down` | every cable pull gives an `EVT_LINK_DOWN` within 10 us of the last receive edge |
 | `limits` | each counter named with an upper bound reads at most that value |
@@ -147,7 +147,11 @@ the first nibble of a frame held for it.
 | `reset_tx_pause` | a transmit reset while the card's PAUSE is requested |
 | `registers_keep_settings` | `MAC_ADDR_LO`, `MAC_ADDR_HI` and `OBJECT_TIMEOUT` read back after a reset of rx, tx, dec and mem alone and a host reset |
 | `mdio_management` | clause 22 write and reads, a read of a missing PHY, a command during a frame |
-| `pause_object_over_threshold` | ring-level PAUSE with objects that have no segment after their start |
+| `pause_object_over_threshold` | a stored-only object of 110 KB at the line rate with `PAUSE_ON` 32 KB and `PAUSE_OFF` 16 KB and the partner obeying PAUSE, a PAUSE frame of pause time 0 before the object ends, then two more objects |
+| `truncated_stored_data` | one-frame objects cut inside stored data (the first after 100 bytes, then ends on every byte of a word at a burst end and in mid-burst, and cuts after many stored words), each followed on the line by the next object |
+| `truncated_stored_data_framing` | the same cuts ended by framing: the object timeout, a frame at a wrong offset, and the next object's FIRST frame |
+| `truncated_long_code` | fixed-Huffman objects cut at a symbol start on a word boundary, each followed by an object whose first byte 0x63 is the fixed code of symbol 286, and dynamic objects cut at codes of 8 to 15 bits |
+| `one_bit_code_length_code` | dynamic headers whose code-length code has a 1-bit code, 20 segment starts at `SEG_MIN` 128, start-up values of seed 4 |
 | `seg_*`, `lane_read_at_frontier`, `dma_scan_after_write`, `ring_backlog_stored`, `stored_gzip_inside`, `host_stall_small_objects`, `pause_hold_timeout` | the review-table cases (Section 4.1) |
 
 `--long` adds one rate run per large corpus in `build/cases/`, which
@@ -163,7 +167,7 @@ has a test. The scenarios build their streams as follows.
 | Test | Findings | Mechanism |
 |---|---|---|
 | `seg_false_run_table_full` | M1 | 40 stored blocks of 300 bytes, each carrying one valid block header, `SEG_MIN` 128: the object-start lane passes 40 false segments, so the table wraps |
-| `seg_false_run_one_block` | none (new) | the same 40 headers inside one stored block |
+| `seg_false_run_one_block` | none (new) | the same 40 headers inside one stored block, then 100 headers in a final stored block of 38 KB, each run followed by an ordinary object |
 | `seg_queued_at_object_end`, `seg_queue_first_entry` | M2, M8 | blocks of a few hundred symbols at `SEG_MIN` 128 with the host stopped, so the table fills and segments queue while the object ends |
 | `seg_pass_squash_race`, `seg_squash_on_assign`, `seg_adjacent_targets` | M3, M10, M7, M9 | short dynamic blocks (true starts) alternating with stored blocks that carry one header (false starts), 150 to 400 bytes apart |
 | `seg_error_late_segments` | M4 | a match 5,000 bytes back in the first block, then 40 good dynamic blocks still arriving |
