@@ -455,6 +455,7 @@ def build(folder, rng, long_mode):
 
     made += build_review(folder, long_mode)
     made += build_decode_faults(folder)
+    made += build_cuts(folder)
     if long_mode:
         made += build_long(folder)
     return made
@@ -805,6 +806,106 @@ def decode_fault_scenarios():
         ("truncated_long_code", long_code),
         ("one_bit_code_length_code", one_bit_cl),
     ]
+# Host resets, flushes, register crossings and LEDs
+# ----------------------------------------------------------------------------
+ANSWER_CYCLES = 32     # bound on an access to a domain in reset, host_clk cycles
+
+
+def text_objects(count, seed):
+    """count gzip objects of 2 to 8 KB of text, sizes and levels at random."""
+    rng = random.Random(seed)
+    return [st.gz(st.text(int(rng.randrange(2000, 8000) * 2.7), seed * 1009 + k), rng.choice([1, 6, 9]))
+            for k in range(count)]
+
+
+def build_cuts(folder):
+    made = []
+
+    # Host resets of 50 ns to 2 us, each while the host reads a DATA packet
+    s = Scenario("reset_host_mid_packet")
+    s.strict = False
+    setup(s)
+    s.set("cut_rules", 1)
+    for k, length in enumerate((0.05, 0.4, 1.0, 2.0)):
+        for obj in text_objects(6, 90 + k):
+            s.send_object(obj)
+        s.action("wait_us 80")
+        s.action("host_reset_in_data %g" % length)
+    for obj in text_objects(4, 99):
+        s.send_object(obj)
+    s.action("wait_line")
+    made.append(s.write(folder))
+
+    # Flushes while the host reads with rd_n high on 60 % of cycles, with the
+    # bridge past the end of the object at the pins or still inside it
+    runs = {
+        "flush_host_stall": [("4", "ahead", 1), ("4", "within", 2.5), ("4", "ahead", 5), ("4", "within", 1.5)],
+        "flush_host_stall_dec": [("8", "ahead", 1.5), ("8", "within", 3), ("8", "ahead", 5), ("pllc", "ahead", 2)],
+    }
+    for name, points in runs.items():
+        s = Scenario(name)
+        s.strict = False
+        setup(s)
+        s.set("cut_rules", 1)
+        s.set("rd_stall", 0.6)
+        s.set("honor_pause", 1)
+        for k, (source, where, hold) in enumerate(points):
+            for obj in text_objects(8, 110 + k):
+                s.send_object(obj)
+            s.action("wait_us 150")
+            s.action("flush_at %s %s %g" % (source, where, hold))
+        for obj in text_objects(4, 119):
+            s.send_object(obj)
+        s.action("wait_line")
+        s.extra.append("expect_event_any %d" % codes.EVT_FLUSH)
+        made.append(s.write(folder))
+
+    # Register accesses while dec, mem or PLL C alone holds the pipeline in
+    # reset, each alone with the host reading continuously, then every mem
+    # register once the reset has ended
+    s = Scenario("register_access_in_dec_reset")
+    s.strict = False
+    setup(s)
+    s.set("rd_stall", 0)
+    s.set("background_reads", 0)
+    during = (("1100", "00000000", -1), ("1000", "00000001", -1), ("1104", "00c00000", -1),
+              ("100c", "00000000", -1), ("2000", "00002000", -1), ("2004", "00000000", -1),
+              ("3004", "0000ffff", 0), ("0000", "43484a31", 0))
+    after = (("1000", "00000001"), ("1004", "00000200"), ("1008", "000208d5"), ("100c", "00000000"),
+             ("1010", "00000000"), ("1014", "00000000"), ("1018", "00000001"), ("101c", "00000000"),
+             ("1020", "00000000"), ("1024", "00000000"), ("1028", "00000000"), ("102c", "00000000"),
+             ("1100", "00000000"), ("1104", "00c00000"), ("1108", "00800000"), ("110c", "00000000"),
+             ("1110", "00000000"), ("2000", "00002000"), ("3004", "0000ffff"))
+    for source in ("8", "4", "pllc"):
+        s.action("pll_dec_lock 0" if source == "pllc" else "domain_write " + source)
+        s.action("wait_us 2")
+        for addr, value, status in during:
+            s.action("reg_read_within %s %s %d %d" % (addr, value, status, ANSWER_CYCLES))
+        s.action("pll_dec_lock 1" if source == "pllc" else "domain_write 0")
+        s.action("wait_us 5")
+        for addr, value in after:
+            s.action("reg_read_within %s %s 0 0" % (addr, value))
+    made.append(s.write(folder))
+
+    # LED pins before, during and after each DOMAIN_RESET bit and PLL C
+    # unlock: link up, PLLs locked, no PAUSE, and led[3] for the decode
+    # pipeline reset (the link LED is not judged during a receive reset)
+    s = Scenario("led_pipeline_reset")
+    s.strict = False
+    setup(s)
+    s.set("background_reads", 0)
+    s.action("led_expect 3 f 2")
+    for source, value, mask in (("1", "2", "e"), ("2", "3", "f"), ("4", "b", "f"), ("8", "b", "f"),
+                                ("c", "b", "f"), ("pllc", "9", "f")):
+        s.action("pll_dec_lock 0" if source == "pllc" else "domain_write " + source)
+        s.action("led_expect %s %s 3" % (value, mask))
+        s.action("pll_dec_lock 1" if source == "pllc" else "domain_write 0")
+        s.action("wait_status_clear 1e")
+        s.action("wait_us 5")
+        s.action("led_expect 3 f 2")
+    s.send_object(case_bytes("one_byte.gz"))
+    made.append(s.write(folder))
+    return made
 
 
 def build_long(folder):

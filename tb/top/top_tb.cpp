@@ -2,6 +2,8 @@
 // top_tb.cpp : cheju_top against the model, drifting clocks
 // ============================================================================
 
+#include <algorithm>
+#include <cstring>
 #include <map>
 #include <set>
 
@@ -15,6 +17,9 @@
 #if VM_COVERAGE
 #include "verilated_cov.h"
 #endif
+#ifndef GATE_LEVEL
+#include "Vtb_top__Dpi.h"
+#endif
 
 using tb::fmt;
 
@@ -24,6 +29,57 @@ using tb::fmt;
 #define PROBE(name, idle) (idle)
 #else
 #define PROBE(name, idle) (dut->name)
+#endif
+
+// ----------------------------------------------------------------------------
+// Crossing watches
+// ----------------------------------------------------------------------------
+// tb_top.sv binds a watch into every crossing cell. It registers itself
+// here at its first evaluation with the names of the signals it carries,
+// and reports every change, which the bench judges after each evaluation.
+struct CrossingWatch {
+  std::string path, kind, data_name;
+  std::vector<std::string> ctrl_names;
+  bool seen = false, pending = false;
+  int bits = 0, new_bits = 0;
+  long long fold = 0, new_fold = 0;
+};
+
+static std::vector<CrossingWatch> crossing_watches;
+static std::vector<int> crossing_changed;
+
+#ifndef GATE_LEVEL
+void crossing_watch_change(int id, int bits, long long fold) {
+  if (id < 0 || size_t(id) >= crossing_watches.size()) return;
+  auto& w = crossing_watches[id];
+  w.new_bits = bits;
+  w.new_fold = fold;
+  if (!w.pending) crossing_changed.push_back(id);
+  w.pending = true;
+}
+
+int crossing_watch_add(const char* path, const char* names) {
+  CrossingWatch w;
+  w.path = path;
+  for (const char* cut : {"TOP.tb_top.dut.", "TOP.tb_top."})
+    if (w.path.rfind(cut, 0) == 0) { w.path = w.path.substr(std::strlen(cut)); break; }
+  auto end = w.path.rfind(".u_crossing_watch");
+  if (end != std::string::npos) w.path = w.path.substr(0, end);
+  std::string list = names, control = list, data;
+  auto comma = list.find(',');
+  if (comma != std::string::npos) {
+    control = list.substr(0, comma);
+    data = list.substr(comma + 1);
+  }
+  std::istringstream in(control);
+  in >> w.kind;
+  for (std::string n; in >> n;) w.ctrl_names.push_back(n);
+  std::istringstream din(data);
+  std::string word;
+  din >> word >> w.data_name;
+  crossing_watches.push_back(w);
+  return int(crossing_watches.size() - 1);
+}
 #endif
 
 // ----------------------------------------------------------------------------
@@ -111,8 +167,10 @@ struct RegCmd {
   bool check_data;
   uint32_t want_data;
   int want_status;        // -1: 0 or 1 both allowed
+  int max_cycles = 0;     // bound from the capture of the second word to the response header, 0: none
   bool done = false;
   uint32_t got_status = 0, got_data = 0;
+  uint64_t last_word = 0, captured_edge = 0, response_edge = 0;
 };
 
 struct Bench {
@@ -204,6 +262,41 @@ struct Bench {
   int line_hold_domain = -1;
   double line_release_ps = -1;
   bool line_first_symbol_pending = false;
+  bool line_hold_flush = false;
+
+  // Cut rules: after a host reset the first object packet is an
+  // OBJECT_START, and after EVT_FLUSH only DATA of the object it names may
+  // come. An object whose first frame started on the line before the cut
+  // may be missing after a host reset and must be missing after a flush.
+  // Every object that starts after a cut is checked in full.
+  bool cut_rules = false, after_host_reset = false, flushed = false;
+  std::vector<char> may_miss, dead;
+  std::vector<std::pair<size_t, uint32_t>> frame_log;   // line position of each frame start, object id
+  size_t frame_cursor = 0;
+  std::set<uint32_t> entered, flush_entered;
+
+  // Output queue entries taken by the bridge: the object whose start it
+  // took last and the data bytes of that object taken since
+  bool bridge_open = false, bridge_started = false;
+  uint32_t bridge_obj = 0;
+  uint64_t bridge_bytes = 0;
+
+  // Host edge at which the card captured the last command word
+  uint64_t words_seen = 0;
+
+  // LED pins against an expected pattern while led_until lasts
+  uint32_t led_value = 0, led_mask = 0;
+  double led_until = 0;
+  bool led_checked = false, led_window_failed = false;
+  std::vector<std::string> led_notes;   // first mismatch of each window
+  std::string reset_state = "no domain reset";
+
+  // Crossing watches clocked by host_clk, checked once the power-up reset ends
+  bool crossing_armed = false;
+  std::vector<CrossingWatch*> host_watches;   // clock never seen to differ from host_clk
+  int domain_reset_levels = 0x1F;
+  std::string crossing_why;
+  int crossing_violations = 0;
 
   Bench(Scenario& s, uint64_t seed)
       : sc(s), ctx(new VerilatedContext), dut(nullptr), rng(seed),
@@ -224,6 +317,9 @@ struct Bench {
     sdram.t.board_ns = s.num("board_ns", 4.5);
     background_period_us = s.num("background_reads", 25);
     honor_pause = s.num("honor_pause", 0) != 0;
+    cut_rules = s.num("cut_rules", 0) != 0;
+    may_miss.assign(s.objects.size(), 0);
+    dead.assign(s.objects.size(), 0);
     phy.err = &mdio_err;
     // Stale words that a read of unwritten ring space would return
     if (s.num("sdram_fill", 0)) {
@@ -244,6 +340,7 @@ struct Bench {
   RegCmd& command(uint32_t op, uint32_t addr, uint32_t data, int want_status, bool check, uint32_t want) {
     host.send_command(op, addr, data);
     regs.push_back({op, addr, data, check, want, want_status});
+    regs.back().last_word = host.words_sent + (host.wr_n ? 0 : 1) + host.to_send.size();
     return regs.back();
   }
 
@@ -255,6 +352,11 @@ struct Bench {
     c.done = true;
     c.got_status = status;
     c.got_data = p.word(1);
+    c.response_edge = p.edge;
+    uint64_t cycles = c.response_edge - c.captured_edge;
+    if (c.max_cycles > 0 && (c.captured_edge == 0 || cycles > uint64_t(c.max_cycles)))
+      err.add(fmt("register 0x%04x answered with status %u %llu host_clk cycles after its command, at most %d",
+                  c.addr, status, (unsigned long long)cycles, c.max_cycles));
     if (addr != (c.addr & 0xFFFF)) err.add(fmt("response for 0x%04x, expected 0x%04x", addr, c.addr));
     if (c.want_status >= 0 && int(status) != c.want_status)
       err.add(fmt("register 0x%04x answered status %u, expected %d", c.addr, status, c.want_status));
@@ -271,18 +373,42 @@ struct Bench {
     cur = -1;
   }
 
+  // An object that may be absent: loose in the scenario, or cut by the rules above
+  bool excused(size_t k) const { return sc.objects[k].loose || may_miss[k] || dead[k]; }
+
+  // Objects whose first frame has started on the line
+  void mark_entered() {
+    while (frame_cursor < frame_log.size() && frame_log[frame_cursor].first < rgmii.consumed)
+      entered.insert(frame_log[frame_cursor++].second);
+  }
+
+  void on_flush_event(uint32_t named) {
+    uint32_t want = cur >= 0 ? sc.objects[cur].id : 0xFFFFFFFFu;
+    std::printf("  [%.3f us] EVT_FLUSH names %08x, the host has object %08x open\n", now_us(), named, want);
+    if (named != want)
+      err.add(fmt("EVT_FLUSH names %08x, expected %08x, the object whose OBJECT_START was sent without an OBJECT_END",
+                  named, want));
+    for (size_t k = obj_index; k < sc.objects.size(); k++)
+      if (flush_entered.count(sc.objects[k].id)) dead[k] = 1;
+    flushed = cur >= 0;
+    after_host_reset = false;
+  }
+
   void on_object_packet(const tb::Packet& p) {
     if (p.type == tb::PK_OBJECT_START) {
       uint32_t id = p.word(0);
-      if (cur >= 0 && cur_item < sc.objects[cur].packets.size()) abandon("the next object");
+      if (cur >= 0 && cur_item < sc.objects[cur].packets.size() && !flushed) abandon("the next object");
       size_t k = obj_index;
       while (k < sc.objects.size() && sc.objects[k].id != id) k++;
       if (k == sc.objects.size()) {
         err.add(fmt("OBJECT_START for unknown or repeated object %08x", id));
         return;
       }
+      if (dead[k]) err.add(fmt("object %08x, which entered the card before the flush, starts after EVT_FLUSH", id));
       for (size_t j = obj_index; j < k; j++)
-        if (!sc.objects[j].loose) err.add(fmt("object %08x never started", sc.objects[j].id));
+        if (!excused(j)) err.add(fmt("object %08x never started", sc.objects[j].id));
+      flushed = false;
+      after_host_reset = false;
       obj_index = k + 1;
       cur = int(k);
       cur_item = 1;
@@ -291,10 +417,17 @@ struct Bench {
       return;
     }
     if (cur < 0) {
-      if (!resync) err.add(fmt("packet type %d outside any object", p.type));
+      if (after_host_reset)
+        err.add(fmt("packet type %d of %u bytes at %.3f us, before the first OBJECT_START after the host reset", p.type,
+                    p.length, now_us()));
+      else if (!resync) err.add(fmt("packet type %d outside any object", p.type));
       return;
     }
     ExpObject& o = sc.objects[cur];
+    if (flushed && p.type != tb::PK_DATA) {
+      err.add(fmt("object %08x: packet type %d after the EVT_FLUSH that ended it", o.id, p.type));
+      return;
+    }
     if (cur_item >= o.packets.size()) {
       err.add(fmt("object %08x: packet type %d after its end", o.id, p.type));
       return;
@@ -302,7 +435,8 @@ struct Bench {
     const ExpPacket& want = o.packets[cur_item];
     if (p.type == tb::PK_DATA) {
       if (want.type != tb::PK_DATA) {
-        err.add(fmt("object %08x: DATA where packet type %d was expected", o.id, want.type));
+        if (flushed) err.add(fmt("object %08x: DATA past its data bytes after the EVT_FLUSH that ended it", o.id));
+        else err.add(fmt("object %08x: DATA where packet type %d was expected", o.id, want.type));
         return;
       }
       for (size_t i = 0; i < p.payload.size(); i++, cur_data++) {
@@ -322,7 +456,7 @@ struct Bench {
     }
     // Fixed packets; a loose object may end early with any OBJECT_END
     // A loose object may end early, with the status the reset leads to
-    if (o.loose && p.type == tb::PK_OBJECT_END && p.word(0) == o.id &&
+    if (o.loose && !cut_rules && p.type == tb::PK_OBJECT_END && p.word(0) == o.id &&
         (cur_item >= o.packets.size() || o.packets[cur_item].type != tb::PK_OBJECT_END)) {
       int want = int(sc.num("cut_status", -1));
       if (want == -2) err.add(fmt("object %08x cut by the reset ended with status 0x%02x, expected no OBJECT_END",
@@ -368,7 +502,10 @@ struct Bench {
           std::printf("  link-down event %.2f us after the last receive edge\n", us);
           link_lost_ps = -1;
         }
-        if ((p.word(0) & 0xFF) == 0x03) { abandon("a flush"); resync = true; }
+        if ((p.word(0) & 0xFF) == 0x03) {
+          if (cut_rules) on_flush_event(p.word(1));
+          else { abandon("a flush"); resync = true; }
+        }
       } else on_object_packet(p);
     }
   }
@@ -404,6 +541,8 @@ struct Bench {
     bool txctl = dut->rgmii_tx_ctl;
     bool ring_take = PROBE(probe_ring_take, 0), scan_data = PROBE(probe_scan_data, 0);
     bool pipe_mem_rst = PROBE(probe_pipe_mem_rst, 0);
+    bool oq_take = PROBE(probe_oq_take, 0);
+    uint32_t oq_tag = PROBE(probe_oq_tag, 0), oq_count = PROBE(probe_oq_count, 0), oq_word = PROBE(probe_oq_word, 0);
 
     auto rising = sched.advance(falling);
     auto is = [](std::vector<tb::Clock*>& v, tb::Clock* c) {
@@ -433,7 +572,25 @@ struct Bench {
       stage_stall = PROBE(probe_st_ready, 1) ? 0 : stage_stall + 1;
       if (stage_stall > stage_stall_max) stage_stall_max = stage_stall;
     }
-    if (r_host && !host_in_reset) host.before_edge(h_rxf, h_txe, h_data, h_drv, false);
+    if (r_host && !host_in_reset) {
+      host.before_edge(h_rxf, h_txe, h_data, h_drv, false);
+      if (host.words_sent != words_seen) {
+        words_seen = host.words_sent;
+        for (auto& c : regs)
+          if (!c.captured_edge && words_seen >= c.last_word) c.captured_edge = host.edge;
+      }
+    }
+    if (r_host && oq_take) {
+      if (oq_tag == 1) {
+        bridge_obj = oq_word;
+        bridge_open = bridge_started = true;
+        bridge_bytes = 0;
+      } else if (oq_tag == 0) {
+        bridge_bytes += oq_count;
+      } else if (oq_tag == 4) {
+        bridge_open = false;
+      }
+    }
     if (r_dec && tr_valid) record_trace(tr_seq, tr_lane, tr_start, tr_obj, tr_out);
     txmon.now_ps = sched.now_ps;
     if (f_tx) txmon.before_falling(txd, txctl);
@@ -448,6 +605,7 @@ struct Bench {
     dut->rgmii_rxc = rxc.level;
     dut->host_clk = hclk.level;
     dut->eval();
+    poll_crossings(r_host);
 
     // Inputs after the edges
     if (r_host) {
@@ -486,6 +644,80 @@ struct Bench {
     }
     dut->phy_mdio = phy.pins(sched.now_ps, dut->phy_mdc, dut->phy_mdio__en & 1, dut->phy_mdio__out & 1);
     dut->eval();
+    poll_crossings(false);
+  }
+
+  // ---- signals from crossing cells into host_clk logic ----
+  // A DOMAIN_RESET write asserts another domain's reset in the evaluation of
+  // a host_clk edge, so a change that only a reset makes is also counted
+  // when it comes in that same evaluation. A synchronizer would delay it by
+  // at least one edge.
+  void poll_crossings(bool host_edge) {
+    bool host_rst = PROBE(probe_host_rst, 0);
+    int levels = PROBE(probe_rx_rst, 0) | PROBE(probe_tx_rst, 0) << 1 | PROBE(probe_mem_rst, 0) << 2 |
+                 PROBE(probe_pipe_mem_rst, 0) << 3 | dut->dec_in_reset << 4;
+    bool domain_reset_rose = levels & ~domain_reset_levels;
+    domain_reset_levels = levels;
+    for (int id : crossing_changed) {
+      auto& w = crossing_watches[id];
+      w.pending = false;
+      if (w.seen && crossing_armed && !host_rst && !((w.bits | w.new_bits) & 1))
+        judge_crossing(w, w.new_bits, w.new_fold, host_edge, domain_reset_rose);
+      w.seen = true;
+      w.bits = w.new_bits;
+      w.fold = w.new_fold;
+    }
+    crossing_changed.clear();
+  }
+
+  void judge_crossing(CrossingWatch& w, int bits, long long fold, bool host_edge, bool domain_reset_rose) {
+    int ctrl_before = (w.bits >> 8) & 0xFF, ctrl_now = (bits >> 8) & 0xFF;
+    bool valid_before = (w.bits >> 3) & 1, valid_now = (bits >> 3) & 1;
+    bool read_before = (w.bits >> 2) & 1;
+    bool cell_reset = ((bits >> 1) & 1) && !((w.bits >> 1) & 1);
+    bool other_reset = w.kind == "async_fifo" || w.kind == "reg_cdc" ? cell_reset : domain_reset_rose;
+    auto changed = [&](int mask) {
+      std::string names;
+      for (size_t i = 0; i < w.ctrl_names.size() && i < 8; i++)
+        if ((mask >> i) & 1) names += (names.empty() ? "" : ", ") + w.ctrl_names[i];
+      if (w.kind == "bit_sync") names = "q";
+      return names;
+    };
+    std::string why;
+    int diff = ctrl_before ^ ctrl_now;
+    if (!host_edge) {
+      if (diff) why = changed(diff) + " changed between host_clk edges";
+      else if (valid_before && valid_now && fold != w.fold && !w.data_name.empty())
+        why = w.data_name + " changed between host_clk edges while valid";
+    }
+    if (why.empty() && other_reset) {
+      if (w.kind == "async_fifo") {
+        bool withdrawn = ((ctrl_before & 1) && !(ctrl_now & 1)) || (!(ctrl_before & 2) && (ctrl_now & 2));
+        if (withdrawn && !read_before) why = "rd_valid fell without a read";
+      } else if (w.kind == "reg_cdc") {
+        if (!(ctrl_before & 1) && (ctrl_now & 1)) why = "h_in_reset rose";
+      } else if (diff || fold != w.fold) {
+        why = (diff ? changed(diff) : w.data_name) + " changed";
+      }
+      if (!why.empty()) why += " in the evaluation in which another domain's reset asserted";
+    }
+    if (why.empty()) return;
+    crossing_violations++;
+    std::string line = fmt("%s %s at %.4f us", w.path.c_str(), why.c_str(), now_us());
+    if (crossing_violations <= 8) std::printf("  crossing: %s\n", line.c_str());
+    if (crossing_why.empty()) crossing_why = line;
+  }
+
+  void arm_crossings() {
+    crossing_armed = true;
+    for (auto& w : crossing_watches)
+      if (w.seen && !(w.bits & 1)) host_watches.push_back(&w);
+    for (auto* w : host_watches) {
+      std::string names;
+      for (auto& n : w->ctrl_names) names += " " + n;
+      if (!w->data_name.empty()) names += ", data " + w->data_name;
+      std::printf("  crossing watch on host_clk: %s (%s:%s)\n", w->path.c_str(), w->kind.c_str(), names.c_str());
+    }
   }
 
   void record_trace(uint32_t seq, uint32_t lane, uint32_t start, bool obj_start, uint32_t outcome) {
@@ -535,6 +767,11 @@ struct Bench {
     static const double periods[5] = {8000, 8000, 7500, 11111, 10000};
     bool now[5] = {bool(PROBE(probe_rx_rst, 0)), bool(PROBE(probe_tx_rst, 0)), bool(PROBE(probe_mem_rst, 0)),
                    bool(dut->dec_in_reset), bool(PROBE(probe_host_rst, 0))};
+    // Objects already on the line when the decode pipeline reset asserts
+    if (cut_rules && !reset_level[3] && now[3]) {
+      mark_entered();
+      flush_entered = entered;
+    }
     for (int d = 0; d < 5; d++) {
       if (!reset_level[d] && now[d]) reset_start_ps[d] = sched.now_ps;
       if (d == 1 && reset_level[d] && !now[d] && resets_seen[d] > 0)
@@ -571,7 +808,13 @@ struct Bench {
   void tick() {
     step();
     while (tx_frames_seen < txmon.frames.size()) on_tx_frame(txmon.frames[tx_frames_seen++]);
-    rgmii.hold = (honor_pause && sched.now_ps < partner_paused_until) || line_hold_domain >= 0;
+    rgmii.hold = (honor_pause && sched.now_ps < partner_paused_until) || line_hold_domain >= 0 || line_hold_flush;
+    if (sched.now_ps < led_until && !led_window_failed && (dut->led & led_mask) != led_value) {
+      led_window_failed = true;
+      auto four = [](uint32_t v) { return fmt("%u%u%u%u", (v >> 3) & 1, (v >> 2) & 1, (v >> 1) & 1, v & 1); };
+      led_notes.push_back(fmt("led[3:0] %s at %.3f us with %s, expected %s under mask %s", four(dut->led).c_str(),
+                              now_us(), reset_state.c_str(), four(led_value).c_str(), four(led_mask).c_str()));
+    }
     watch_resets();
     host.receiving_enabled = sched.now_ps >= host_hold_until;
     bool led = (dut->led >> 2) & 1;
@@ -596,9 +839,9 @@ struct Bench {
 
   bool quiet() {
     if (rgmii.busy() || !regs.empty() || !host.to_send.empty()) return false;
-    if (cur >= 0) return false;
+    if (cur >= 0 && !flushed) return false;
     for (size_t k = obj_index; k < sc.objects.size(); k++)
-      if (!sc.objects[k].loose) return false;
+      if (!excused(k)) return false;
     return sched.now_ps - last_packet_ps > 30e6;
   }
 };
@@ -614,6 +857,9 @@ static void reset_sequence(Bench& b) {
   b.dut->board_rst_n = 0;
   b.dut->host_rst_n = 0;
   b.dut->pll_locked = 0;
+#ifndef GATE_LEVEL
+  b.dut->pll_dec_unlock = 0;
+#endif
   b.dut->host_rd_n = 1;
   b.dut->host_oe_n = 1;
   b.dut->host_wr_n = 1;
@@ -630,10 +876,49 @@ static void reset_sequence(Bench& b) {
   b.host.parser.reset();
   b.host_in_reset = false;
   b.err = {};
+  b.arm_crossings();
 }
 
 static bool wait_response(Bench& b, double max_us) {
   return b.run_until([&]() { return b.regs.empty() && b.host.to_send.empty(); }, max_us);
+}
+
+// ---- cuts under the cut rules ----
+// host_rst_n low for the given time. Objects already on the line may be
+// dropped with the output queue, and nothing more of the open one may come.
+static void host_reset_pulse(Bench& b, double us) {
+  b.mark_entered();
+  for (size_t k = b.obj_index; k < b.sc.objects.size(); k++)
+    if (b.entered.count(b.sc.objects[k].id)) b.may_miss[k] = 1;
+  b.reset_notes.push_back(fmt("host reset of %.2f us at %.3f us inside a DATA packet of object %08x, byte %zu",
+                              us, b.now_us(), b.cur >= 0 ? b.sc.objects[b.cur].id : 0xFFFFFFFFu, b.cur_data));
+  b.dut->host_rst_n = 0;
+  b.host_in_reset = true;
+  b.regs.clear();
+  b.host.reset_link();
+  b.cur = -1;
+  b.flushed = false;
+  b.resync = false;
+  b.after_host_reset = true;
+
+  // Both strobes high from the first host_clk edge in reset
+  double end = b.sched.now_ps + us * 1e6;
+  b.run_us(std::min(us, 0.02));
+  while (b.sched.now_ps < end) {
+    b.tick();
+    if (!b.dut->host_txe_n) { b.err.add("host_txe_n low while host_rst_n is low"); break; }
+    if (!b.dut->host_rxf_n) { b.err.add("host_rxf_n low while host_rst_n is low"); break; }
+  }
+  b.dut->host_rst_n = 1;
+  b.host_in_reset = false;
+}
+
+// Data bytes of an expected object
+static size_t object_data_bytes(const ExpObject& o) {
+  size_t n = 0;
+  for (auto& p : o.packets)
+    if (p.type == tb::PK_DATA) n += p.payload.size();
+  return n;
 }
 
 // Line idle after the receive clock returns, before the next frame
@@ -689,6 +974,8 @@ static void do_action(Bench& b, const std::vector<std::string>& a) {
     if (b.first_frame_ps == 0) b.first_frame_ps = b.sched.now_ps + 1;
     // Payload length from the storage header, offset 16 of the frame
     if (bytes.size() > 18) b.rgmii_payload_bytes += (uint32_t(bytes[16]) << 8) | bytes[17];
+    if (bytes.size() >= 22)
+      b.frame_log.push_back({b.rgmii.queued, uint32_t(bytes[18]) << 24 | bytes[19] << 16 | bytes[20] << 8 | bytes[21]});
     b.rgmii.frame(bytes);
   } else if (k == "idle_ns") {
     b.rgmii.idle(int(std::stod(a[1]) / 8.0) + 1);
@@ -762,6 +1049,111 @@ static void do_action(Bench& b, const std::vector<std::string>& a) {
     // The first command goes at the first edge the card allows
     b.command(1, 0x0000, 0, 0, true, 0x43484A31);
     wait_response(b, 200);
+  } else if (k == "host_reset_in_data") {
+    // host_reset_in_data US: a host reset while the host reads a DATA packet
+    auto in_data = [&]() { return b.cur >= 0 && b.host.parser.in_packet && b.host.parser.cur.type == tb::PK_DATA; };
+    if (!b.run_until(in_data, 3000)) {
+      b.err.add("no DATA packet being read for the host reset");
+      return;
+    }
+    host_reset_pulse(b, std::stod(a[1]));
+    b.command(1, 0x0000, 0, 0, true, 0x43484A31);
+    wait_response(b, 200);
+  } else if (k == "flush_at") {
+    // flush_at BITS|pllc ahead|within HOLD_US: a decode pipeline reset while
+    // the host reads a DATA packet of object N, with the bridge already past
+    // N's end (ahead) or still at least 6,000 bytes short of it (within)
+    bool pllc = a[1] == "pllc";
+    uint32_t bits = pllc ? 0 : hex(a[1]);
+    std::string where = a[2];
+    double hold = std::stod(a[3]);
+    auto ready = [&]() {
+      if (b.cur < 0 || !b.host.parser.in_packet || b.host.parser.cur.type != tb::PK_DATA) return false;
+      uint32_t id = b.sc.objects[b.cur].id;
+      if (where == "ahead") return b.bridge_started && b.bridge_obj != id;
+      return b.bridge_open && b.bridge_obj == id &&
+             object_data_bytes(b.sc.objects[b.cur]) > b.bridge_bytes + 6000;
+    };
+    if (!b.run_until(ready, 3000)) {
+      b.err.add(fmt("flush point '%s' not reached within 3 ms", where.c_str()));
+      return;
+    }
+
+    // The host stops in mid-packet and the line is held, so that no frame
+    // is in the receive path when the reset asserts
+    uint32_t host_obj = b.sc.objects[b.cur].id;
+    size_t host_byte = b.cur_data;
+    b.host_hold_until = 1e300;
+    b.line_hold_flush = true;
+    b.run_until([&]() { return !b.rgmii.current.dv; }, 100);
+    b.run_us(1);
+    b.reset_notes.push_back(fmt("%s at %.3f us: host in object %08x at byte %zu, bridge at object %08x%s",
+                                pllc ? "PLL C unlock" : fmt("DOMAIN_RESET %x", bits).c_str(), b.now_us(), host_obj,
+                                host_byte, b.bridge_obj, b.bridge_open ? "" : " (ended)"));
+    if (pllc) {
+#ifndef GATE_LEVEL
+      b.dut->pll_dec_unlock = 1;
+#endif
+    } else {
+      b.command(2, 0x0008, bits, 0, false, 0);
+      b.run_until([&]() { return b.host.to_send.empty(); }, 100);
+      b.run_us(0.2);
+    }
+    b.host_hold_until = 0;
+    b.run_us(hold);
+    if (pllc) {
+#ifndef GATE_LEVEL
+      b.dut->pll_dec_unlock = 0;
+#endif
+    } else {
+      b.command(2, 0x0008, 0, 0, false, 0);
+    }
+    wait_response(b, 200);
+    for (int tries = 0; tries < 100; tries++) {
+      b.command(1, 0x000C, 0, 0, false, 0);
+      wait_response(b, 200);
+      if (!b.reg_log.empty() && !(b.reg_log.back().got_data & 0x06)) break;
+    }
+    b.line_hold_flush = false;
+  } else if (k == "reg_read_within") {
+    // reg_read_within ADDR VALUE|- STATUS CYCLES: one read alone, answered
+    // within CYCLES host_clk cycles of the capture of its second word
+    wait_response(b, 200);
+    bool check = a[2] != "-";
+    RegCmd& c = b.command(1, hex(a[1]), 0, std::stoi(a[3]), check, check ? hex(a[2]) : 0);
+    c.max_cycles = std::stoi(a[4]);
+    size_t from = b.reg_log.size();
+    wait_response(b, 200);
+    if (b.reg_log.size() == from) {
+      b.err.add(fmt("no answer to the read of 0x%s", a[1].c_str()));
+      return;
+    }
+    auto& r = b.reg_log.back();
+    b.reset_notes.push_back(fmt("read of 0x%04x at %.2f us: status %u, data 0x%08x, %llu host_clk cycles", r.addr,
+                                b.now_us(), r.got_status, r.got_data,
+                                (unsigned long long)(r.response_edge - r.captured_edge)));
+  } else if (k == "pll_dec_lock") {
+    // PLL C lock output forced low (0) or released (1)
+#ifndef GATE_LEVEL
+    b.dut->pll_dec_unlock = a[1] == "0";
+    b.reset_state = a[1] == "0" ? "PLL C unlocked" : "no domain reset";
+#else
+    b.err.add("PLL C lock cannot be dropped on the netlist");
+#endif
+    b.run_us(0.1);
+  } else if (k == "domain_write") {
+    b.command(2, 0x0008, hex(a[1]), 0, false, 0);
+    wait_response(b, 200);
+    b.reset_state = hex(a[1]) ? "DOMAIN_RESET " + a[1] : "no domain reset";
+    b.run_us(0.1);
+  } else if (k == "led_expect") {
+    // led_expect VALUE MASK US: the LED pins under MASK hold VALUE throughout
+    b.led_value = hex(a[1]);
+    b.led_mask = hex(a[2]);
+    b.led_until = b.sched.now_ps + std::stod(a[3]) * 1e6;
+    b.led_checked = true;
+    b.led_window_failed = false;
+    b.run_us(std::stod(a[3]));
   } else if (k == "line_hold_until") {
     // Frames wait from the next frame boundary until that domain's reset ends
     static const std::map<std::string, int> domains = {{"rx", 0}, {"tx", 1}, {"mem", 2}, {"dec", 3}};
@@ -821,6 +1213,8 @@ int main(int argc, char** argv) {
     return score.finish();
   }
   std::string base = "top." + sc.name;
+  // A scenario may fix the seed, which also sets the start-up values
+  if (sc.settings.count("seed")) seed = std::stoull(sc.settings.at("seed"));
   Bench b(sc, seed);
   reset_sequence(b);
 
@@ -835,11 +1229,11 @@ int main(int argc, char** argv) {
   // Objects and their packets
   std::string obj_why = b.err.first;
   if (obj_why.empty()) {
-    if (b.cur >= 0 && !sc.objects[b.cur].loose)
+    if (b.cur >= 0 && !sc.objects[b.cur].loose && !b.flushed)
       obj_why = fmt("object %08x incomplete (packet %zu of %zu)", sc.objects[b.cur].id, b.cur_item,
                     sc.objects[b.cur].packets.size());
     for (size_t k = b.obj_index; k < sc.objects.size() && obj_why.empty(); k++)
-      if (!sc.objects[k].loose) obj_why = fmt("object %08x never started", sc.objects[k].id);
+      if (!b.excused(k)) obj_why = fmt("object %08x never started", sc.objects[k].id);
   }
   if (obj_why.empty() && !quiet) obj_why = "traffic did not settle";
   score.result(base + ".objects", obj_why.empty(), obj_why);
@@ -907,6 +1301,20 @@ int main(int argc, char** argv) {
   }
 
   for (auto& n : b.reset_notes) std::printf("  %s\n", n.c_str());
+
+  // LED pins against the patterns the scenario expects
+  for (auto& n : b.led_notes) std::printf("  %s\n", n.c_str());
+  if (b.led_checked) score.result(base + ".leds", b.led_notes.empty(), b.led_notes.empty() ? "" : b.led_notes[0]);
+
+  // Signals from crossing cells into host_clk logic
+#ifndef GATE_LEVEL
+  {
+    std::string why = b.crossing_why;
+    if (b.host_watches.empty()) why = "no crossing cell clocked by host_clk was found";
+    if (b.crossing_violations > 1) why += fmt(" (%d violations)", b.crossing_violations);
+    score.result(base + ".crossing", b.crossing_violations == 0 && !b.host_watches.empty(), why);
+  }
+#endif
 
   // PHY management frames: timing, count and the PHY registers written
   if (b.mdio_frames_expected > 0) {
@@ -985,6 +1393,9 @@ int main(int argc, char** argv) {
       pauses++;
     }
     if (tx_why.empty() && sc.num("expect_pause", 0) && pauses == 0) tx_why = "no PAUSE frame sent";
+    if (tx_why.empty() && sc.num("expect_pause_zero", 0)
+        && std::none_of(b.pause_log.begin(), b.pause_log.end(), [](auto& p) { return p.second == 0; }))
+      tx_why = "no PAUSE frame of pause time 0 sent";
     // A request still in force when a transmit reset ends is sent again
     for (auto& r : b.tx_resets) {
       if (!r.pause_requested || !tx_why.empty()) continue;

@@ -96,7 +96,9 @@ quantum) or until a PAUSE frame of time 0, where a scenario sets
 `honor_pause`. The host can stop reading for a set time (`host_hold`), the
 line can be held until one domain's reset ends (`line_hold_until`), and
 `sdram_fill` starts the SDRAM with random words, so that a read of a ring
-word not yet written returns stale data. The PHY management model in
+word not yet written returns stale data. The PLL stand-in gives all three
+PLLs one lock signal, so `tb/top/tb_top.sv` drops the lock of PLL C alone
+by forcing the `lock_dec` net of `cheju_top` (`pll_dec_lock`). The PHY management model in
 `tb/models/mdio_phy.h` decodes clause 22 frames at each rising edge of
 `phy_mdc`, answers reads at PHY address 1 and checks the MDC period
 (400 ns), its high and low times (160 ns), the setup and hold of MDIO
@@ -120,6 +122,8 @@ for them by `tb/scenarios/streams.py`.
 | `mdio` | the PHY sees one well-timed frame per command, `BUSY` is set in the access after the command, and the reads and PHY registers hold the expected values |
 | `transmit` | every frame the card sends is a well-formed PAUSE frame, except one cut by a transmit reset, and a PAUSE request still in force when a transmit reset ends is sent within 2 us |
 | `sdram` | every SDRAM command meets the part's timing and refresh |
+| `leds` | the LED pins hold the pattern that the scenario expects at every step of each window, with `led[0]` link up, `led[1]` all PLLs locked, `led[2]` PAUSE requested and `led[3]` decode pipeline in reset (Interface Section 1.3) |
+| `crossing` | no signal that a crossing cell hands to `host_clk` logic changes outside the evaluation of a `host_clk` rising edge, or changes as only a reset would in the evaluation in which another domain's reset asserts, unless the host domain's own reset is asserted (Specification Section 2) |
 
 In the reset scenarios the objects in flight may be cut, so only a prefix
 of their packets is checked, and the objects before and after are checked
@@ -127,6 +131,46 @@ in full. A cut object must end with `ST_FRAME_LOSS` after a receive reset
 and with no OBJECT_END after a pipeline reset. The testbench prints the time from the end of
 each reset to the first register request that reaches the domain, and to
 the first nibble of a frame held for it.
+
+The host reset and flush scenarios set `cut_rules`, which is stricter.
+After a host reset the first object packet must be an OBJECT_START.
+`EVT_FLUSH` must name the object whose OBJECT_START the host has received
+without its OBJECT_END, or 0xFFFFFFFF when there is none, and only DATA
+packets of that object may follow it, with its own bytes at the right
+offsets. An object whose first frame started on the line before the reset
+may be missing after a host reset and must not appear after a flush. Every
+object that starts after the reset is checked in full. A flush point is
+chosen from the output queue entries that the bridge has taken. At `ahead`
+it has taken the start of an object after the one the host is reading, and
+at `within` it is still 6,000 bytes or more short of that object's end. The
+host then stops reading and the line is held until the reset ends, so that
+no frame is in the receive path when the reset asserts.
+
+An access to a domain in reset is answered at once (Interface Section 9.1),
+so its answer may not wait for the 64-cycle timeout of the register
+crossing. `register_access_in_dec_reset` bounds it at 32 `host_clk` cycles,
+half that timeout, from the edge at which the card captures the command's
+second word to the edge at which the host takes the response header, with
+the host reading on every cycle. On the RTL of `664a634` a read of a
+host-domain register took 8 cycles, a status 1 answer 8 to 10 and a read
+served through the mem crossing 17 or 18, so both answers that the
+interface allows fit, while an answer at the timeout (74 cycles) does not.
+
+The `crossing` check is given no list of signals. `tb/top/tb_top.sv` binds
+a watch into every instance of `async_fifo`, `reg_cdc`, `word_cdc` and
+`bit_sync`, and the watches whose clock never differs from `host_clk` are
+checked. Each run prints them. In the present RTL they are the read sides
+of `u_host_crossings.u_out_fifo` and `u_dma_crossings.u_event_fifo`
+(`rd_valid`, `rd_empty`, and `rd_data` while `rd_valid` is high), the host
+sides of `g_reg_cdc[0..2].u_reg_cdc` (`h_in_reset`, `h_resp`, `h_resp_err`,
+and `h_rdata` while `h_resp` is high), the `u_ack_sync` synchronizer in each
+of them, and `u_status_to_host`, which drives the bridge's status inputs. A
+`DOMAIN_RESET` write asserts another domain's reset in the evaluation of
+the `host_clk` edge that writes it, so a change that only a reset makes in
+that evaluation also fails the check. Such changes are a FIFO entry
+withdrawn without a read, `h_in_reset` rising and a synchronizer output
+moving, and a synchronizer would delay each by at least one edge. The check
+runs in every scenario except on the netlist.
 
 | Scenario | Contents |
 |---|---|
@@ -152,6 +196,10 @@ the first nibble of a frame held for it.
 | `truncated_stored_data_framing` | the same cuts ended by framing: the object timeout, a frame at a wrong offset, and the next object's FIRST frame |
 | `truncated_long_code` | fixed-Huffman objects cut at a symbol start on a word boundary, each followed by an object whose first byte 0x63 is the fixed code of symbol 286, and dynamic objects cut at codes of 8 to 15 bits |
 | `one_bit_code_length_code` | dynamic headers whose code-length code has a 1-bit code, 20 segment starts at `SEG_MIN` 128, start-up values of seed 4 |
+| `reset_host_mid_packet` | objects of 2 to 8 KB at line rate, `host_rst_n` low for 50 ns, 0.4 us, 1 us and 2 us, each while the host reads a DATA packet |
+| `flush_host_stall`, `flush_host_stall_dec` | objects of 2 to 8 KB with `host_rd_n` high on 60 % of cycles, `DOMAIN_RESET` 4 (or 8) held for 1 to 5 us at flush points `ahead` and `within`, and in the second run one PLL C unlock |
+| `register_access_in_dec_reset` | reads of every domain during a dec reset, a mem reset and a PLL C unlock, each answered within 32 `host_clk` cycles with status 1 or the register's value, then every mem register 5 us after the reset ends, with status 0 and its value |
+| `led_pipeline_reset` | the LED pins before, during and after each `DOMAIN_RESET` bit, bits 2 and 3 together and a PLL C unlock (the link LED is not judged during a receive reset) |
 | `seg_*`, `lane_read_at_frontier`, `dma_scan_after_write`, `ring_backlog_stored`, `stored_gzip_inside`, `host_stall_small_objects`, `pause_hold_timeout` | the review-table cases (Section 4.1) |
 
 `--long` adds one rate run per large corpus in `build/cases/`, which
