@@ -693,6 +693,19 @@ FIFO has room for all 16 words. A lane stalled on full staging stops
 fetching, and once it knows its stop point it fetches at most one burst past
 it.
 
+The arbiter releases ring space in whole bursts and only forward
+(``ring_release``). The release jumps to the burst that holds the start of
+each new head segment, and then steps one burst a cycle while it lies more
+than 34 bursts behind the latest read that the head lane made in its present
+generation. A lane holds at most 2 KB of requested and unread input, so every
+burst that the head lane still needs, in flight or not, lies above the
+release, and every segment that can still commit starts at or after the head
+lane's decode position. A lane whose segment the head lane has moved past may
+read released bytes, because that segment is passed or dropped before any of
+its units commits. While the head lane waits for input the ring level stays
+above about 2.2 KB unless a segment start lies near the frontier, so
+``PAUSE_OFF`` must be larger than that.
+
 The lane's read requests pass its link. The link holds one request and
 raises a want, the arbiter grants one lane at a time, head lane first and
 then round robin, and the granted link sends the burst and generation for

@@ -56,7 +56,7 @@ module commit_arbiter
   output logic                       cmd_valid,
   input  logic                       cmd_ready,
 
-  // Ring space that no segment can reach again, and queue pressure
+  // Ring space free for writing, and queue pressure
   output bytepos_t                   ring_release,
   output logic                       seg_queue_high,
 
@@ -1387,15 +1387,6 @@ module commit_arbiter
       end
     end
 
-  // Nothing before the head segment's start is read again. The start is
-  // taken from the trace of the segment that became the head, a few cycles
-  // after the change, which only holds the ring a little longer.
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      ring_release <= '0;
-    else if (trace_valid && (trace_outcome == TR_START || trace_outcome == TR_HIT))
-      ring_release <= bytepos_t'(trace_start[BITPOS_W-1:3]) & ~bytepos_t'(63);
-
   // --------------------------------------------------------------------------
   // Queue bookkeeping
   // --------------------------------------------------------------------------
@@ -1471,6 +1462,107 @@ module commit_arbiter
       end else if (rdreq_ready) begin
         rdreq_valid <= 1'b0;
       end
+    end
+
+  // ==========================================================================
+  // Ring release
+  // ==========================================================================
+  // The release moves in whole bursts and only forward. It jumps to the
+  // start of each new head segment, taken from the trace a few cycles after
+  // the change, and then follows the head lane's reads a burst a cycle.
+  //
+  // A lane keeps at most 2 KB of requested and unread input, so every burst
+  // that the head lane still needs, in flight or not, lies within the 32
+  // bursts that end with its latest request. The release stays at least 32
+  // bursts behind that request and so below the head lane's decode
+  // position, and every segment at or after that position reads only above
+  // it. A lane whose segment the head lane has already moved past is passed
+  // or dropped before any of its units commit, so its reads need no hold.
+
+  // Lane generations, stepped as the lanes step them, at each assignment
+  // and each squash, so that a request held in a link from before either is
+  // told apart
+  logic [LANES-1:0][GEN_W-1:0] l_gen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) l_gen <= '0;
+    else
+      for (int l = 0; l < LANES; l++)
+        if (lane_assign_valid[l] || lane_squash[l]) l_gen[l] <= l_gen[l] + 1'b1;
+
+  // Latest read of each lane in its present generation, judged from the
+  // output register in the cycle after the request arrived. A lane that
+  // becomes the head brings the reads that it made before. An assignment or
+  // a squash clears the entry at the edge that steps the generation.
+  logic                read_new, read_fresh;
+  logic [LANE_W-1:0]   read_lane, head_lane;
+  logic [BURST_AW-1:0] last_read [LANES];
+  logic [LANES-1:0]    last_read_valid;
+
+  assign read_lane  = rdreq_id[LANE_W-1:0];
+  assign read_fresh = read_new && rdreq_gen == l_gen[read_lane] && rdreq_burst[18:BURST_AW] == '0;
+
+  always_ff @(posedge clk)
+    if (read_fresh) last_read[read_lane] <= rdreq_burst[BURST_AW-1:0];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      read_new        <= 1'b0;
+      last_read_valid <= '0;
+    end else begin
+      read_new <= |rd_sent_in;
+      for (int l = 0; l < LANES; l++)
+        if (lane_assign_valid[l] || lane_squash[l])      last_read_valid[l] <= 1'b0;
+        else if (read_fresh && read_lane == LANE_W'(l)) last_read_valid[l] <= 1'b1;
+    end
+
+  always_comb begin
+    head_lane = '0;
+    for (int l = 0; l < LANES; l++)
+      if (head_onehot[l]) head_lane = head_lane | LANE_W'(l);
+  end
+
+  // The step is registered, so the gap is formed from a release that the
+  // step in flight may still move on. Steps wait from a head change until
+  // the new start has been taken from the trace, so that the jump never
+  // moves the release back.
+  logic                head_known, head_moved, trace_head, step, gap_over;
+  logic [BURST_AW-1:0] head_read, read_gap;
+
+  assign trace_head = trace_valid && (trace_outcome == TR_START || trace_outcome == TR_HIT);
+
+  always_ff @(posedge clk)
+    head_read <= last_read[head_lane];
+
+  // A step needs a gap of more than 34 bursts: the lag, one burst for the
+  // step in flight and one of margin. The compare with 34 is written out so
+  // that it needs no carry chain. A gap of half the ring or more is a read
+  // behind the release, and it stops the steps.
+  assign read_gap = head_read - ring_release[BURST_AW+5:6];
+  assign gap_over = !read_gap[BURST_AW-1] &&
+                    (|read_gap[BURST_AW-2:6] || read_gap[5] && (|read_gap[4:2] || &read_gap[1:0]));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      head_known   <= 1'b0;
+      head_moved   <= 1'b0;
+      step         <= 1'b0;
+      ring_release <= '0;
+    end else begin
+      // The entry of a lane assigned in this cycle is cleared only at the
+      // edge, while the segment already counts as assigned
+      head_known <= head_state == H_RUN && t_assigned[head_slot] && last_read_valid[head_lane] &&
+                    !(|(lane_assign_valid & head_onehot));
+
+      if (do_hit || start_emit) head_moved <= 1'b1;
+      else if (trace_head)      head_moved <= 1'b0;
+
+      step <= head_known && !head_moved && !trace_head && gap_over;
+
+      if (trace_head)
+        ring_release <= {trace_start[BITPOS_W-1:9], 6'd0};
+      else if (step)
+        ring_release[BYTEPOS_W-1:6] <= ring_release[BYTEPOS_W-1:6] + 1'b1;
     end
 
   // ==========================================================================

@@ -343,9 +343,9 @@ def build(folder, rng, long_mode):
     made.append(s.write(folder))
 
     # Ring-level PAUSE with one stored-only object of 110 KB, which has no
-    # segment after its start, at the line rate. The ring must be released
-    # as the lane reads it, so PAUSE falls with a frame of pause time 0
-    # before the object is complete.
+    # segment after its start. The host holds its reads at first, so the
+    # ring passes PAUSE_ON, and the level can fall below PAUSE_OFF, with a
+    # PAUSE frame of pause time 0, only as the head lane reads on.
     s = Scenario("pause_object_over_threshold")
     setup(s)
     s.set("honor_pause", 1)
@@ -354,6 +354,7 @@ def build(folder, rng, long_mode):
     s.set("max_quiet_us", 3000)
     s.action("reg_write 1104 00008000")
     s.action("reg_write 1108 00004000")
+    s.action("host_hold 600")
     s.send_object(st.stored_only(110000))
     s.send_object(case_bytes("fixed_only.gz"))
     s.send_object(good)

@@ -138,10 +138,11 @@ module tb_arb;
   endtask
 
   // Object of n bytes at base. fault and far are byte offsets (0 for none),
-  // cut ends the stream early with a frame loss, and the segment events at
-  // or past the fault are held back until cycle hold.
+  // cut ends the stream early with a frame loss, the segment events at or
+  // past the fault are held back until cycle hold, and spread sets segments
+  // that many times further apart.
   task automatic make_object(input int base, input int n, input int id, input int fault,
-                             input int far, input int cut, input int hold);
+                             input int far, input int cut, input int hold, input int spread);
     obj_t o;
     int   e, stop, fault_at, count, i;
     bit   ended;
@@ -225,8 +226,8 @@ module tb_arb;
       sevs.push_back(s);
       for (int p = base + 1; p < stop; p++) begin
         bit take_it;
-        take_it = (kind[p] == K_BLOCK && ((p - base - 10) / 64) % 3 == 1) ||
-                  (kind[p] == K_DATA && (p % 97) == 5);
+        take_it = (kind[p] == K_BLOCK && ((p - base - 10) / 64) % (3 * spread) == spread) ||
+                  (kind[p] == K_DATA && (p % (97 * spread)) == 5);
         if (take_it) begin
           s.kind = EV_SEGMENT; s.pos = p;
           s.hold = (fault != 0 && p > base + fault) ? hold : 0;
@@ -310,6 +311,8 @@ module tb_arb;
   typedef struct {
     bit          running, hold;
     int          pos, start, seq;
+    int          fetch;            // byte after the last burst requested
+    logic [GEN_W-1:0] gen;
     bitpos_t     held_pos;
     logic [3:0]  held_slot;
   } lane_t;
@@ -325,6 +328,7 @@ module tb_arb;
   bit    assigned [int];
   bit    skipped [int];
   bit    squashed [int];
+  bit    event_assigned [int];
   int    stage [LANES][$];
   req_t  sent_req [LANES][$];
   int    req_made [LANES];
@@ -369,6 +373,9 @@ module tb_arb;
       end
       return;
     end
+
+    // Only bytes of bursts already requested are decoded
+    if (p + flen > l[ln].fetch) return;
 
     np = p + flen;
     case (k)
@@ -450,6 +457,7 @@ module tb_arb;
       l[ln].seq = -1;
     end else begin
       assigned[found] = 1;
+      event_assigned[seq_of_event[found]] = 1;
       l[ln].seq = found;
     end
   endtask
@@ -457,6 +465,20 @@ module tb_arb;
   always @(negedge clk) begin
     if (!rst) begin
       lane_tgt_next = '0;
+
+      // Requests that the links took at the edge just past, before a squash
+      // or an assignment at that edge drops the next one
+      for (int ln = 0; ln < LANES; ln++)
+        if (lane_rd_req_valid[ln] && s_rd_ready[ln]) begin
+          req_t r;
+          r.burst = lane_rd_req_burst[ln];
+          r.gen   = lane_rd_req_gen[ln];
+          r.made  = req_made[ln];
+          sent_req[ln].push_back(r);
+          lane_rd_req_valid[ln] = 0;
+          if (r.gen == l[ln].gen) l[ln].fetch += 64;
+        end
+
       for (int ln = 0; ln < LANES; ln++) begin
         // units taken at the edge just past
         if (s_take[ln] > lane_out_count[ln])
@@ -467,6 +489,8 @@ module tb_arb;
           if (l[ln].seq >= 0 && !fate.exists(l[ln].seq)) squashed[l[ln].seq] = 1;
           l[ln].running = 0;
           l[ln].hold = 0;
+          l[ln].gen++;
+          lane_rd_req_valid[ln] = 0;
           stage[ln].delete();
         end
         if (lane_assign_valid[ln]) begin
@@ -476,6 +500,9 @@ module tb_arb;
           l[ln].hold = 0;
           l[ln].pos = lane_assign_start / 8;
           l[ln].start = l[ln].pos;
+          l[ln].gen++;
+          l[ln].fetch = l[ln].pos & ~63;
+          lane_rd_req_valid[ln] = 0;
         end else if (l[ln].running && $urandom_range(99) < step_pct) begin
           lane_step(ln);
         end
@@ -489,23 +516,21 @@ module tb_arb;
         lane_idle[ln] = !l[ln].running && stage[ln].size() == 0;
       end
 
-      // Read requests
-      for (int ln = 0; ln < LANES; ln++) begin
-        if (lane_rd_req_valid[ln] && s_rd_ready[ln]) begin
-          req_t r;
-          r.burst = lane_rd_req_burst[ln];
-          r.gen   = lane_rd_req_gen[ln];
-          r.made  = req_made[ln];
-          sent_req[ln].push_back(r);
-          lane_rd_req_valid[ln] = 0;
+      // Read requests, in order from the burst of the lane's start, while
+      // no more than 2 KB is requested and unread. Up to 20 bytes past the
+      // decode position count as read, as in a lane's word queue and window.
+      for (int ln = 0; ln < LANES; ln++)
+        if (!lane_rd_req_valid[ln] && l[ln].running && $urandom_range(99) < 40) begin
+          int unread_from;
+          unread_from = (l[ln].pos & ~3) + 20;
+          if (unread_from > l[ln].fetch) unread_from = l[ln].fetch;
+          if (l[ln].fetch + 64 - unread_from <= 2048) begin
+            lane_rd_req_valid[ln] = 1;
+            lane_rd_req_burst[ln] = 19'(l[ln].fetch / 64);
+            lane_rd_req_gen[ln]   = l[ln].gen;
+            req_made[ln]          = cycle;
+          end
         end
-        if (!lane_rd_req_valid[ln] && l[ln].running && $urandom_range(99) < 10) begin
-          lane_rd_req_valid[ln] = 1;
-          lane_rd_req_burst[ln] = 19'($urandom);
-          lane_rd_req_gen[ln]   = GEN_W'($urandom);
-          req_made[ln]          = cycle;
-        end
-      end
       rdreq_ready = $urandom_range(99) < 50;
       cmd_ready   = $urandom_range(99) < cmd_ready_pct;
     end
@@ -588,18 +613,35 @@ module tb_arb;
           end
         end
 
-  // Ring release stays at or below the burst holding the head segment's
-  // start, never moves back, and reaches the last head at the end
-  int       head_start_byte = 0, ring_checks = 0;
+  // Ring release never moves back and never passes the burst of a byte
+  // that a lane still needs for units that can commit: the decode position
+  // of every lane running a segment that starts or hits, and the start of
+  // every such segment not yet assigned. A lane on a segment that is passed
+  // or dropped may read released bytes, because none of its units commit.
+  int       head_start_byte = 0, ring_checks = 0, release_in_segment = 0;
   bytepos_t last_release = 0;
+
+  function automatic bit commits(input int e);
+    return sevs[e].fate == TR_START || sevs[e].fate == TR_HIT;
+  endfunction
+
+  task automatic check_need(input int byte_pos, input string who);
+    if (int'(ring_release) > (byte_pos & ~63))
+      fail("ring", $sformatf("ring release %0d past byte %0d that %s still needs", ring_release, byte_pos, who));
+  endtask
 
   always @(negedge clk)
     if (!rst) begin
       ring_checks++;
       if (ring_release < last_release) fail("ring", $sformatf("ring release moved back to %0d", ring_release));
-      if (int'(ring_release) > (head_start_byte & ~63))
-        fail("ring", $sformatf("ring release %0d past the head at byte %0d", ring_release, head_start_byte));
+      if (ring_release != last_release && int'(ring_release) > (head_start_byte & ~63)) release_in_segment++;
       last_release = ring_release;
+      for (int ln = 0; ln < LANES; ln++)
+        if (l[ln].running && l[ln].seq >= 0 && commits(seq_of_event[l[ln].seq]))
+          check_need(l[ln].pos, $sformatf("lane %0d", ln));
+      foreach (sevs[e])
+        if (sevs[e].kind != EV_OBJ_END && commits(e) && !event_assigned.exists(e))
+          check_need(sevs[e].pos, $sformatf("segment of event %0d", e));
       if (trace_valid && (trace_outcome == TR_START || trace_outcome == TR_HIT))
         head_start_byte = int'(trace_start / 8);
     end
@@ -716,23 +758,29 @@ module tb_arb;
     foreach (groups[g]) group_errors[groups[g]] = 0;
 
     for (int p = 0; p < BYTES; p++) begin kind[p] = K_NONE; obj_of[p] = 0; value[p] = 0; mdist[p] = 0; end
-    for (int ln = 0; ln < LANES; ln++) begin l[ln].running = 0; l[ln].seq = -1; req_made[ln] = 0; end
+    for (int ln = 0; ln < LANES; ln++) begin
+      l[ln].running = 0; l[ln].seq = -1; l[ln].gen = 0; l[ln].fetch = 0; req_made[ln] = 0;
+    end
 
     // An early fault whose later segments reach the arbiter after commit has
     // ended the object, so they are dropped on arrival
     base = 16;
-    make_object(base, 2000, 32'h0FF, 120, 0, 0, 2500); base += 2000;
+    make_object(base, 2000, 32'h0FF, 120, 0, 0, 2500, 1); base += 2000;
     base = (base + 3) & ~3;
-    make_object(base, 3000, 32'h100, 0, 0, 0, 0);       base += 3000 + 4;
-    make_object(base, 1500, 32'h101, 700, 0, 0, 0);     base += 1500;
+    make_object(base, 3000, 32'h100, 0, 0, 0, 0, 1);       base += 3000 + 4;
+    make_object(base, 1500, 32'h101, 700, 0, 0, 0, 1);     base += 1500;
     base = (base + 3) & ~3;
-    make_object(base, 900,  32'h102, 0, 333, 0, 0);     base += 900;
+    make_object(base, 900,  32'h102, 0, 333, 0, 0, 1);     base += 900;
     base = (base + 3) & ~3;
-    make_object(base, 2600, 32'h103, 0, 0, 0, 0);       base += 2600;
+    make_object(base, 2600, 32'h103, 0, 0, 0, 0, 1);       base += 2600;
     base = (base + 3) & ~3;
-    make_object(base, 1200, 32'h104, 0, 0, 1000, 0);    base += 1200;
+    make_object(base, 1200, 32'h104, 0, 0, 1000, 0, 1);    base += 1200;
     base = (base + 3) & ~3;
-    make_object(base, 5000, 32'h105, 0, 0, 0, 0);       base += 5000;
+    make_object(base, 5000, 32'h105, 0, 0, 0, 0, 1);       base += 5000;
+    // Segments kilobytes apart, so that lanes other than the head read far
+    // ahead of it and the release follows long head segments
+    base = (base + 3) & ~3;
+    make_object(base, 20000, 32'h106, 0, 0, 0, 0, 16);     base += 20000;
     $display("config %s: seed %0d, cmd_ready %0d%%, %0d bytes a cycle, staging %0d units, step %0d%%",
              config_name, seed, cmd_ready_pct, arrive, stage_max, step_pct);
     $display("%0d events, %0d expected items", sevs.size(), expect_q.size());
@@ -763,8 +811,9 @@ module tb_arb;
         fail("assign", $sformatf("segment %0d was passed over for assignment and had outcome %0d", s, fate[s]));
     end
     if (late_drops == 0) fail("fates", "no segment reached the arbiter after its object had ended");
-    if (int'(ring_release) != (head_start_byte & ~63))
-      fail("ring", $sformatf("ring release %0d at the end, head at byte %0d", ring_release, head_start_byte));
+    if (int'(ring_release) < (head_start_byte & ~63))
+      fail("ring", $sformatf("ring release %0d at the end, below the head at byte %0d", ring_release, head_start_byte));
+    if (release_in_segment == 0) fail("ring", "ring release never moved inside a head segment");
     for (int ln = 0; ln < LANES; ln++)
       if (sent_req[ln].size() != 0 || lane_rd_req_valid[ln])
         fail("reads", $sformatf("lane %0d has %0d read requests never forwarded", ln, sent_req[ln].size()));
@@ -787,7 +836,8 @@ module tb_arb;
 
     $display("traces %0d (%0d hits, %0d passes, %0d late drops), reads %0d (%0d behind a waiting head read)",
              traces, hits, passes, late_drops, reads_forwarded, priority_cases);
-    $display("items %0d, limit cases %0d, ring checks %0d, end at %0t", items_checked, limit_checks, ring_checks, $time);
+    $display("items %0d, limit cases %0d, ring checks %0d (%0d moves inside a head segment), end at %0t",
+             items_checked, limit_checks, ring_checks, release_in_segment, $time);
     begin
       int npass, nfail;
       npass = 0; nfail = 0;

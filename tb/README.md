@@ -191,7 +191,7 @@ runs in every scenario except on the netlist.
 | `reset_tx_pause` | a transmit reset while the card's PAUSE is requested |
 | `registers_keep_settings` | `MAC_ADDR_LO`, `MAC_ADDR_HI` and `OBJECT_TIMEOUT` read back after a reset of rx, tx, dec and mem alone and a host reset |
 | `mdio_management` | clause 22 write and reads, a read of a missing PHY, a command during a frame |
-| `pause_object_over_threshold` | a stored-only object of 110 KB at the line rate with `PAUSE_ON` 32 KB and `PAUSE_OFF` 16 KB and the partner obeying PAUSE, a PAUSE frame of pause time 0 before the object ends, then two more objects |
+| `pause_object_over_threshold` | a stored-only object of 110 KB at the line rate with `PAUSE_ON` 32 KB and `PAUSE_OFF` 16 KB, the host holding its reads for the first 600 us and the partner obeying PAUSE, a PAUSE frame of pause time 0 before the object ends, then two more objects |
 | `truncated_stored_data` | one-frame objects cut inside stored data (the first after 100 bytes, then ends on every byte of a word at a burst end and in mid-burst, and cuts after many stored words), each followed on the line by the next object |
 | `truncated_stored_data_framing` | the same cuts ended by framing: the object timeout, a frame at a wrong offset, and the next object's FIRST frame |
 | `truncated_long_code` | fixed-Huffman objects cut at a symbol start on a word boundary, each followed by an object whose first byte 0x63 is the fixed code of symbol 286, and dynamic objects cut at codes of 8 to 15 bits |
