@@ -108,8 +108,9 @@ that covers it.
        its read pointer stayed, and 19 stale words entered the ring after
        relink.
      - high
-     - Each crossing FIFO clears both pointers on either reset and transfers
-       only with both sides out of reset. The watchdog toggle and relink
+     - Either side's reset holds both sides of a crossing FIFO through a
+       synchronized handshake, each side clears its own pointer while the
+       other is held, and transfers resume with both sides out of reset. The watchdog toggle and relink
        counter run free on ``rgmii_rxc``.
      - scenario cable_pull, scenario reset_rx, scenarios
        reset_rx_first_cycle, reset_mem_first_cycle and

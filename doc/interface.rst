@@ -342,8 +342,9 @@ tx        board reset, PLL A not locked, ``DOMAIN_RESET`` bit 1
 The registers marked register therefore keep their values through a decode
 pipeline flush, through a ``DOMAIN_RESET`` write to any bit, through a host
 reset and through a link loss. The mem registers are still answered with
-status 1 while the ``mem_clk`` domain is in reset (Section 9.1), because the
-register crossing into that domain is held in reset with it. A value written
+status 1 while the decode pipeline is in reset (a reset of ``mem_clk`` or
+``dec_clk``, Section 9.1), because the register crossing into ``mem_clk`` is
+held in reset with the DMA's registers. A value written
 before such a reset is read back unchanged after it.
 
 6. Codes
@@ -547,9 +548,11 @@ first ``host_clk`` edge after the host domain enters reset until its reset
 ends, ``host_txe_n`` and ``host_rxf_n`` are high and ``host_data`` is
 released. The bridge pins have no reset of their own, because the I/O cell
 shares one set/reset line, and they power up with both strobes high. A
-register access to a domain in reset is answered at once with status 1, and
-an access that arrives in the first cycle after the domain's reset ends is
-served normally. What a reset of each domain does to objects in flight is
+register access to a domain in reset is answered at once with status 1.
+The bridge sees the reset end about three domain cycles and six
+``host_clk`` cycles after the domain's reset synchronizer releases, and every
+access after that is served normally, including one that reaches the
+domain in its first cycle out of reset. What a reset of each domain does to objects in flight is
 given in the specification (Section 7.2). The reset that returns each
 register to its reset value is given in Section 5.2. ``phy_mdc`` and
 ``phy_mdio`` follow the register reset alone, and ``phy_rst_n`` the board
@@ -581,7 +584,7 @@ link loss during a packet to the host                   the packet completes, ``
 ``MDIO_COMMAND`` write during a management frame        ignored, REJECTED is set, the frame in progress goes on, answered with status 0
 ``MDIO_STATUS`` read during a management frame          BUSY reads 1, RDATA and NO_PHY hold the previous read's result
 flush or link loss during a management frame            the frame goes on unchanged
-``DOMAIN_RESET`` bit 2 during a management frame        the frame goes on, accesses to the mem registers are answered with status 1 until the reset ends
+``DOMAIN_RESET`` bit 2 or 3 during a management frame   the frame goes on, accesses to the mem registers are answered with status 1 until the reset ends
 flush (mem or dec reset) during a DATA packet           the packet on the pins is completed, the packet being built and every packet not yet started are dropped, ``EVT_FLUSH`` goes out next
 flush and a link event at once                          ``EVT_FLUSH`` goes out first
 event and register response ready at once               the REG_RESPONSE goes out first

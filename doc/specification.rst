@@ -149,7 +149,8 @@ rx to mem             link toggle and relink toggle                      ``bit_s
 rx to mem             open-object record (open, id, frame count)         watchdog sample, clock stopped   ``u_mac_rx``, MAC
 mem to rx             MAC address (quasi-static)                         ``word_cdc``                     ``u_mac_rx``, MAC
 mem to rx             relink count restart, watchdog hold                ``reset_sync``                   ``u_mac_rx``, MAC
-rx to mem             receive reset, for the link-up event at its end    ``reset_sync``                   ``u_mac_rx``, MAC
+rx to mem             receive reset, for the link-up event at its end    ``bit_sync``                     ``u_mac_rx``, MAC
+mem to rx             pipeline reset of buffer positions and receive     ``reset_sync`` + ``bit_sync``    ``u_mac_rx``, MAC
 mem to dec            scanner copy (stream entries, 64 bits)             ``async_fifo``, block RAM, 512   ``u_dma_crossings.u_scan_fifo``, DMA
 dec to mem            lane read requests (id 4, generation 4, burst 19)  ``async_fifo``, LUT RAM, 16      ``u_dma_crossings.u_rdreq_fifo``, DMA
 mem to dec            read data (id 4, generation 4, last, data 32)      ``async_fifo``, block RAM, 512   ``u_dma_crossings.u_rddata_fifo``, DMA
@@ -174,8 +175,12 @@ S = 17, one 16-word burst and the word that the DMA's registered room flag
 can miss. Lanes take read data in every cycle, so the stages after its read
 port hold nothing that the FIFO counts.
 
-A crossing FIFO clears both pointers when the reset of either side is
-asserted, and it transfers only while both sides are out of reset. A register
+A reset of either side of a crossing cell reaches the other side only
+through a synchronizer (``reset_link``). Both sides are then held, each side
+clears its own pointers or toggles while the other is held, and the cell
+transfers again once both sides are out of reset and the handshake has
+ended. A side stops within four of its own clock edges of the other side's
+reset, and what it wrote meanwhile is dropped. A register
 stage takes the reset of its own clock domain. A skid stage whose FIFO is in
 reset keeps its entries and hands them on when the reset ends, as the unit
 before it would have done.
@@ -195,8 +200,9 @@ Class                     Capturing register                                    
 Synchronizer first stage  ``meta`` of ``bit_sync``                                                                         path within T
 Gray pointer              first stage of a pointer in ``async_fifo`` or the frame buffer, fed with no logic between        bit skew within the shorter of both periods
 FIFO storage              register behind the LUT RAM of an ``async_fifo``, or block RAM of a FIFO or frame buffer         read path within T
-Handshake data            ``d_we``, ``d_addr``, ``d_wdata`` and ``h_rdata`` of ``reg_cdc``, ``dst_value`` of ``word_cdc``  settled within T
+Handshake data            ``d_we``, ``d_addr``, ``d_wdata``, tag and answer of ``reg_cdc``, ``h_rdata``, ``dst_value``     settled within T
 Reset synchronizer        reset input of the ``reset_sync`` chain                                                          none, assertion is asynchronous
+Reset assertion           ``meta`` of ``bit_sync`` fed from a register that another clock's reset or a PLL lock sets       path within T
 Stopped-clock record      ``name_record`` and ``down_id`` of the link watchdog, from the open-object record                none, read 134 cycles after rx_clk stops
 ========================  ===============================================================================================  ===========================================
 
@@ -207,7 +213,10 @@ the launch clock's insertion and are taken with the minimum figures of the
 speed grade for the earliest and the maximum figures for the latest. The
 skew of a Gray pointer is the spread of its bits' arrivals at the first
 stage, less the capture clock's insertion. A path from a pin or a PLL lock
-output has no launch edge and is classified but not bounded. Within one
+output has no launch edge and is classified but not bounded. Any other
+path from a register whose set or reset another clock's reset synchronizer
+or a PLL lock asserts must end in a register of that reset's own clock or
+in one that takes the same reset. Within one
 clock every register input must meet hold in both corners.
 
 2.1 Register stages on long buses
@@ -969,7 +978,7 @@ Domain    Effect
 ========  ======================================================================================
 rx_clk    The frame being received is lost, and committed frames are delivered. The receive
           clock keeps running, so there is no ``EVT_LINK_DOWN``. ``EVT_LINK_UP`` is sent when
-          the watchdog sees the reset end, five ``mem_clk`` cycles after ``rx_clk`` leaves it.
+          the watchdog sees the reset end, four ``mem_clk`` cycles after ``rx_clk`` leaves it.
           A later frame of the open object arrives at an unexpected offset and ends it with
           ``ST_FRAME_LOSS`` by rule 2 of Section 5.
 tx_clk    PAUSE frames stop, and a PAUSE frame being sent is cut short (the partner drops it for
@@ -999,9 +1008,9 @@ host_clk  The bridge and its packet output restart. The output queue is cleared,
           any domain held in reset by it.
 ========  ======================================================================================
 
-No port accepts a transfer while the logic behind it is in reset. A register
-access to a domain in reset is answered at once with status 1, and an access
-in the first cycle after the reset ends is served normally.
+No port accepts a transfer while the logic behind it is in reset. Register
+accesses during and after a domain reset are answered as Interface Section
+9.1 gives.
 
 8. Budgets
 ==========

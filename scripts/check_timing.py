@@ -84,6 +84,7 @@ def load_targets():
 # Netlist and RTL
 # ============================================================================
 def load_cells(path):
+    """Type and RTL source of every cell, and the cells with an asynchronous set or reset"""
     if not os.path.isfile(path):
         raise CheckError(f"missing routed netlist {path}")
     try:
@@ -93,11 +94,14 @@ def load_cells(path):
     except (ValueError, KeyError, StopIteration) as exc:
         raise CheckError(f"cannot read {path}: {exc}")
     result = {}
+    asynchronous = set()
     for name, cell in cells.items():
         src = cell.get("attributes", {}).get("src", "")
         rtl_src = [s for s in src.split("|") if re.match(r"^(.*/)?rtl/.*\.sv:\d+", s)]
         result[name] = (cell["type"], rtl_src[0] if rtl_src else "")
-    return result
+        if cell.get("parameters", {}).get("SRMODE") == "ASYNC" and cell.get("connections", {}).get("LSR"):
+            asynchronous.add(name)
+    return result, asynchronous
 
 
 class RtlBlocks:
@@ -321,6 +325,198 @@ def classify(crossing, graph, cells, rtl, files):
     return None, "no crossing cell"
 
 
+# ============================================================================
+# Reset assertion crossings
+# ============================================================================
+# Clock arcs give no launch at an asynchronous set or reset, so a register
+# whose set or reset is asserted from another clock's reset synchronizer, or
+# from a PLL lock, starts paths of its own. A reset synchronizer chain may
+# take locks and other clocks' registers, because its output is the reset of
+# its own clock. Any other register is only reset by a chain of its own clock.
+# Such a path must end in a synchronizer, in a register of the clock whose
+# reset asserted it, or in a register that takes that reset itself.
+def reset_crossings(graph, clocks, cells, asynchronous, rtl):
+    """Paths from a register asserted by another domain's reset, each classified"""
+    outputs = collections.defaultdict(list)
+    clock_of = {}
+    for clock_pin, out_pin, _, _ in graph.cell_arcs:
+        cell = graph.pin_name[out_pin].rsplit("/", 1)[0]
+        outputs[cell].append(out_pin)
+        clock_of[cell] = clocks[clock_pin][0]
+    owner = {pin: cell for cell, pins in outputs.items() for pin in pins}
+
+    def block_is(cell, rule):
+        kind, src = cells.get(cell, ("", ""))
+        block = rtl.lookup(src, kind == "TRELLIS_FF")
+        return block is not None and block[0] == rule[0] and rule[1] in block[1]
+
+    chain_memo = {}
+
+    def is_chain(cell):
+        if cell not in chain_memo:
+            chain_memo[cell] = block_is(cell, RESET_SYNC)
+        return chain_memo[cell]
+
+    def drivers(pin):
+        """Register outputs, pins, locks and constants whose logic reaches pin"""
+        if pin is None:
+            return frozenset()
+        seen, stack, found = {pin}, [pin], set()
+        while stack:
+            for source, _, _, _ in graph.arcs_in[stack.pop()]:
+                if source in seen:
+                    continue
+                seen.add(source)
+                if source in owner or not graph.arcs_in[source]:
+                    found.add(source)
+                else:
+                    stack.append(source)
+        return frozenset(found)
+
+    def lsr_of(cell):
+        pin = graph.pin_id.get(cell + "/LSR")
+        return pin if pin is not None and graph.arcs_in[pin] else None
+
+    reset_of = {}
+    for cell in asynchronous:
+        if cell in outputs and lsr_of(cell) is not None:
+            reset_of[cell] = drivers(lsr_of(cell))
+
+    # Registers asserted from another domain, to a fixed point, each with the
+    # reset outputs or locks that assert it
+    suspect = {}
+
+    def roots_of(pin, cell):
+        if pin in owner:
+            source = owner[pin]
+            if source in suspect:
+                return suspect[source]
+            if clock_of[source] != clock_of[cell] and (is_chain(source) or not is_chain(cell)):
+                return {pin}
+            return set()
+        if graph.cell_type.get(graph.pin_name[pin].rsplit("/", 1)[0]) == "EHXPLLL" and not is_chain(cell):
+            return {pin}
+        return set()
+
+    changed = True
+    while changed:
+        changed = False
+        for cell, sources in reset_of.items():
+            if cell in suspect:
+                continue
+            roots = set()
+            for source in sources:
+                roots |= roots_of(source, cell)
+            if roots:
+                suspect[cell] = frozenset(roots)
+                changed = True
+
+    def domain_of_root(pin):
+        return clock_of[owner[pin]] if pin in owner else "async"
+
+    checked = collections.defaultdict(list)
+    inputs_of = collections.defaultdict(list)
+    for data, clock, setup, _ in graph.checks:
+        checked[data].append((clock, setup))
+        inputs_of[graph.pin_name[data].rsplit("/", 1)[0]].append(data)
+
+    # Outputs of reset synchronizers and synchronizers that reach a set or
+    # reset input, in either mode
+    reset_outputs = set()
+    for cell in outputs:
+        reset_outputs |= {pin for pin in drivers(lsr_of(cell))
+                          if pin in owner and (is_chain(owner[pin]) or block_is(owner[pin], SYNC_FIRST))}
+
+    # Resets that a register takes: through its set or reset, whatever the
+    # mode, or as a reset output that its logic reads, which is how a
+    # synchronous reset folded into the logic appears. From there back
+    # through the reset inputs of the registers that drive it and through
+    # registers fed by one register alone (synchronizer stages).
+    taken_memo = {}
+
+    def taken(cell):
+        if cell in taken_memo:
+            return taken_memo[cell]
+        taken_memo[cell] = frozenset()
+        work = list(drivers(lsr_of(cell)))
+        for pin in inputs_of[cell]:
+            work.extend(d for d in drivers(pin) if d in reset_outputs and owner[d] not in suspect)
+        found = set()
+        while work:
+            pin = work.pop()
+            if pin in found:
+                continue
+            found.add(pin)
+            source = owner.get(pin)
+            if source is None:
+                continue
+            work.extend(drivers(lsr_of(source)))
+            for port in ("DI", "M", "TXDATA0"):
+                data = drivers(graph.pin_id.get(source + "/" + port))
+                if len(data) == 1 and next(iter(data)) in owner:
+                    work.extend(data)
+        taken_memo[cell] = frozenset(found)
+        return taken_memo[cell]
+
+    rows, held = [], 0
+    for cell, roots in sorted(suspect.items()):
+        origin = "+".join(sorted({domain_of_root(r) for r in roots}))
+        for launch in outputs[cell]:
+            # Combinational cone ahead of the launch, then the spread of
+            # routed delays to each endpoint in it
+            reach, stack = {launch}, [launch]
+            while stack:
+                for sink, _, _, _ in graph.arcs_out[stack.pop()]:
+                    if sink not in reach and sink not in graph.clock_pins and sink not in owner:
+                        reach.add(sink)
+                        if sink not in checked:
+                            stack.append(sink)
+            memo = {launch: (0.0, 0.0, 0)}
+
+            def delay(pin):
+                if pin in memo:
+                    return memo[pin]
+                memo[pin] = None
+                low, high, logic = None, None, 0
+                for source, delay_min, delay_max, kind in graph.arcs_in[pin]:
+                    if source not in reach or source in graph.clock_pins:
+                        continue
+                    found = delay(source)
+                    if found is None:
+                        continue
+                    low = found[0] + delay_min if low is None else min(low, found[0] + delay_min)
+                    high = found[1] + delay_max if high is None else max(high, found[1] + delay_max)
+                    logic = max(logic, found[2] + (kind == "cell"))
+                memo[pin] = None if low is None else (low, high, logic)
+                return memo[pin]
+
+            for endpoint in sorted(p for p in reach if p in checked):
+                endpoint_cell, endpoint_port = graph.pin_name[endpoint].rsplit("/", 1)
+                if endpoint_port == "LSR":
+                    continue
+                timing = delay(endpoint)
+                if timing is None:
+                    continue
+                for clock, setup in checked[endpoint]:
+                    capture = clocks[clock][0]
+                    if block_is(endpoint_cell, SYNC_FIRST):
+                        kind, note = "synchronizer first stage", f"asserted by a reset through {cell}"
+                    elif all(r in owner and is_chain(owner[r]) and clock_of[owner[r]] == capture for r in roots) \
+                            or roots <= taken(endpoint_cell):
+                        held += 1
+                        continue
+                    else:
+                        kind = "unclassified"
+                        note = (f"asynchronous reset from {origin} through the set or reset of {cell}, into a "
+                                f"register that neither takes that reset nor synchronizes it")
+                    rows.append({
+                        "from": origin, "to": capture, "endpoint": endpoint, "launch": launch, "kind": "reset",
+                        "min": timing[0], "max": timing[1], "logic": timing[2], "setup": setup[1],
+                        "capture_ins": clocks[clock][2:4], "class": kind, "note": note,
+                    })
+    return rows, len(suspect), held
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", help="place and route folder: report.json, routed.json, routed.sdf, pnr.log")
@@ -329,8 +525,12 @@ def main():
     parser.add_argument("--clock", action="append", help="NAME=REGEX of a clock root pin (replaces the design's)")
     parser.add_argument("--period", action="append", help="NAME=NS of a clock that is not in constr/clocks.csv")
     parser.add_argument("--no-targets", action="store_true", help="skip the clock target table (planted designs)")
+    parser.add_argument("--unrouted", action="store_true",
+                        help="classify the crossings of a packed netlist (nextpnr --pack-only --sdf), bound none")
     args = parser.parse_args()
     start = time.time()
+    if args.unrouted:
+        args.no_targets = True
 
     targets = load_targets()
     periods = {d: 1000.0 / f for d, f in targets.items()}
@@ -376,6 +576,10 @@ def main():
     # Routed crossings
     # ------------------------------------------------------------------------
     graph = check_hold.read_sdf(check_hold.ensure_sdf(args.run))
+    routed = any(arc[2] for arcs in graph.arcs_in for arc in arcs if arc[3] == "net")
+    if routed == args.unrouted:
+        raise CheckError("the SDF has routed net delays, so --unrouted does not apply" if routed else
+                         "the SDF has no routed net delays; give --unrouted to classify a packed netlist")
     roots = check_hold.parse_roots(args.clock)
     clocks = check_hold.clock_insertion(graph, roots)
     unknown = sorted({c[1] for c in clocks.values() if c[0] is None})
@@ -384,7 +588,7 @@ def main():
     for name, _ in roots:
         if name not in periods:
             raise CheckError(f"clock {name} has no period in constr/clocks.csv")
-    cells = load_cells(os.path.join(args.run, "routed.json"))
+    cells, asynchronous = load_cells(os.path.join(args.run, "routed.json"))
     rtl = RtlBlocks(args.rtl_root)
     files = owner_files(cells)
 
@@ -400,15 +604,27 @@ def main():
                           f"{graph.pin_name[crossing['launch']]} -> {graph.pin_name[crossing['endpoint']]} ({reason})")
         rows.append(crossing)
 
-    # Handshake data and FIFO storage: settled a destination period early
+    reset_rows, asserted, held = reset_crossings(graph, clocks, cells, asynchronous, rtl)
+    for crossing in reset_rows:
+        crossing["bound"] = None
+        crossing["margin"] = None
+        if crossing["class"] == "unclassified":
+            errors.append(f"unsynchronized reset {crossing['from']}->{crossing['to']}: "
+                          f"{graph.pin_name[crossing['launch']]} -> {graph.pin_name[crossing['endpoint']]}")
+        rows.append(crossing)
+
+    # Handshake data and FIFO storage: settled a destination period early.
+    # An unrouted netlist has no delays to bound.
     for row in rows:
+        if args.unrouted:
+            continue
         if row["class"] in ("handshake data", "FIFO storage"):
             row["bound"] = SETTLE_PERIODS * periods[row["to"]]
             row["margin"] = row["bound"] - row["max"] - row["setup"]
             if row["margin"] < 0:
                 errors.append(f"{row['class']} {graph.pin_name[row['endpoint']]}: settles {row['max']:.2f} ns "
                               f"after launch, {row['bound']:.2f} ns allowed")
-        elif row["class"] == "synchronizer first stage" and row["kind"] == "reg":
+        elif row["class"] == "synchronizer first stage" and row["kind"] in ("reg", "reset"):
             row["bound"] = periods[row["to"]]
             row["margin"] = row["bound"] - row["max"]
             if row["logic"]:
@@ -420,7 +636,7 @@ def main():
     # Gray pointers: bit skew within the shorter of the two periods
     groups = collections.defaultdict(list)
     for row in rows:
-        if row["class"] != "Gray pointer":
+        if row["class"] != "Gray pointer" or args.unrouted:
             continue
         endpoint_cell = graph.pin_name[row["endpoint"]].rsplit("/", 1)[0]
         signal = re.sub(r"(_TRELLIS_FF_Q)?(_\d+)?$", "", endpoint_cell)
@@ -471,6 +687,10 @@ def main():
         least = f"{min(margins):>15.2f}" if margins else f"{'none':>15}"
         print(f"{kind:<26} {len(members):>5}  {len({r['endpoint'] for r in members}):>9}  "
               f"{max(r['max'] for r in members):>12.2f}  {least}")
+    print(f"{asserted} registers asserted from another domain's reset, {held} of their paths end in a "
+          f"register held by the same reset")
+    if args.unrouted:
+        print("netlist not routed: crossings classified, no bound checked")
     print("Gray pointer                bits  skew ns  bound ns  worst max ns")
     for signal, bits, skew, bound, worst in gray_summary:
         print(f"{signal:<26} {bits:>5}  {skew:>7.2f}  {bound:>8.2f}  {worst:>12.2f}")

@@ -15,7 +15,7 @@ START_STAMP=$(mktemp)
 
 RTL=$ROOT/rtl
 PKG=$RTL/pkg/cheju_pkg.sv
-COMMON="$RTL/common/reset_sync.sv $RTL/common/bit_sync.sv $RTL/common/async_fifo.sv $RTL/common/word_cdc.sv $RTL/common/reg_cdc.sv"
+COMMON="$RTL/common/reset_sync.sv $RTL/common/bit_sync.sv $RTL/common/reset_link.sv $RTL/common/async_fifo.sv $RTL/common/word_cdc.sv $RTL/common/reg_cdc.sv"
 UNIT=$ROOT/tests/unit
 CFLAGS="-I$ROOT/tb/common -I$ROOT/tb/models -O1 -std=c++17"
 

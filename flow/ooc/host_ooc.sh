@@ -18,6 +18,8 @@ yosys -q -l "$out/yosys.log" -p "
     $root/flow/ecp5_prims.sv \
     $root/rtl/pkg/cheju_pkg.sv \
     $root/rtl/common/reset_sync.sv \
+    $root/rtl/common/bit_sync.sv \
+    $root/rtl/common/reset_link.sv \
     $root/rtl/common/async_fifo.sv \
     $root/rtl/common/skid_stage.sv \
     $root/rtl/common/hold_stage.sv \

@@ -13,7 +13,7 @@ tx_freq=${TX_FREQ:-166.67}
 mkdir -p "$out"
 
 rtl=$root/rtl
-rx_sources="$rtl/pkg/cheju_pkg.sv $rtl/common/reset_sync.sv $rtl/common/bit_sync.sv $rtl/common/word_cdc.sv"
+rx_sources="$rtl/pkg/cheju_pkg.sv $rtl/common/reset_sync.sv $rtl/common/bit_sync.sv $rtl/common/reset_link.sv $rtl/common/word_cdc.sv"
 rx_sources+=" $rtl/mac/mac_crc32_byte.sv $rtl/mac/mac_ddr_in.sv $rtl/mac/mac_frame_buffer.sv"
 rx_sources+=" $rtl/mac/mac_rx_frame.sv $rtl/mac/mac_fb_reader.sv $rtl/mac/mac_framing.sv"
 rx_sources+=" $rtl/mac/mac_link_watchdog.sv $rtl/mac/mac_mdio.sv $rtl/mac/mac_regs.sv $rtl/mac/mac_rx_unit.sv"

@@ -46,6 +46,8 @@ yosys -q -l "$out/pins_yosys.log" -p "
     $root/rtl/sdram/sdram_pins.sv \
     $root/rtl/sdram/sdram_ctrl.sv \
     $root/rtl/common/reset_sync.sv \
+    $root/rtl/common/bit_sync.sv \
+    $root/rtl/common/reset_link.sv \
     $root/rtl/common/async_fifo.sv \
     $root/rtl/common/pipe_stage.sv \
     $root/rtl/common/skid_stage.sv \

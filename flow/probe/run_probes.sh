@@ -31,6 +31,7 @@ route() {
 route hold_skew   "$probe/hold.lpf"        "$probe/hold_skew.sv"
 route hold_pll    "$probe/hold.lpf"        "$probe/hold_pll.sv"
 route cross_plant "$probe/cross_plant.lpf" "$root/rtl/common/bit_sync.sv $probe/cross_plant.sv"
+route reset_plant "$probe/cross_plant.lpf" "$root/rtl/common/reset_sync.sv $probe/reset_plant.sv"
 route io_plant    "$probe/io_plant.lpf"    "$probe/io_plant.sv"
 route setup_plant "$probe/setup.lpf"       "$probe/setup_plant.sv"
 
@@ -48,6 +49,17 @@ if python3 "$root/scripts/check_timing.py" "$out/cross_plant" --no-targets \
      --clock 'clk_a=^clk_a\$tr_io/O$' --clock 'clk_b=^clk_b\$tr_io/O$' \
      --period clk_a=8 --period clk_b=10; then
   echo "cross_plant: check_timing passed an unsynchronized crossing"
+  status=1
+fi
+
+report=$out/reset_plant/check_timing.txt
+if python3 "$root/scripts/check_timing.py" "$out/reset_plant" --no-targets \
+     --clock 'clk_a=^clk_a\$tr_io/O$' --clock 'clk_b=^clk_b\$tr_io/O$' \
+     --period clk_a=8 --period clk_b=10 > "$report"; then
+  echo "reset_plant: check_timing passed a reset asserted from another clock into plain logic"
+  status=1
+elif ! grep -q "unsynchronized reset clk_a->clk_b" "$report"; then
+  echo "reset_plant: check_timing failed for another reason: $(tail -n 1 "$report")"
   status=1
 fi
 

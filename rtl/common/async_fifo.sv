@@ -1,5 +1,5 @@
 // ============================================================================
-// async_fifo.sv : dual-clock FIFO with shared reset
+// async_fifo.sv : dual-clock FIFO with a reset handshake
 // ============================================================================
 
 module async_fifo #(
@@ -27,17 +27,18 @@ module async_fifo #(
   localparam int AW = DEPTH_LOG2;
 
   // --------------------------------------------------------------------------
-  // Shared reset
+  // Reset handshake
   // --------------------------------------------------------------------------
-  // Either side's reset clears both pointers at once, so no stale entry
-  // survives a one-sided reset. Each side leaves reset only after both have.
-  logic any_rst;
-  logic wr_side_rst, rd_side_rst;
+  // Either side's reset holds both sides, and each side empties its own
+  // pointer while the other is held, so no stale entry survives a one-sided
+  // reset. The pointers and their synchronizer stages have no asynchronous
+  // reset, so the other side never sees them jump between its clock edges.
+  logic wr_held, wr_clear, rd_held, rd_clear;
 
-  assign any_rst = wr_rst | rd_rst;
-
-  reset_sync u_wr_rst (.clk(wr_clk), .rst_in(any_rst), .rst_out(wr_side_rst));
-  reset_sync u_rd_rst (.clk(rd_clk), .rst_in(any_rst), .rst_out(rd_side_rst));
+  reset_link u_reset_link (
+    .lead_clk  (wr_clk), .lead_rst  (wr_rst), .lead_held  (wr_held), .lead_clear  (wr_clear),
+    .follow_clk(rd_clk), .follow_rst(rd_rst), .follow_held(rd_held), .follow_clear(rd_clear)
+  );
 
   // --------------------------------------------------------------------------
   // Storage
@@ -68,7 +69,7 @@ module async_fifo #(
 
   // The incremented pointer is formed from the pointer alone, so that the
   // write enable only selects it
-  assign wr_ready    = !wr_side_rst && !wr_full;
+  assign wr_ready    = !wr_held && !wr_full;
   assign write       = wr_en && wr_ready;
   assign wr_bin_inc  = wr_bin + 1'b1;
   assign wr_gray_inc = to_gray(wr_bin_inc);
@@ -76,24 +77,29 @@ module async_fifo #(
   always_ff @(posedge wr_clk)
     if (write) mem[wr_bin[AW-1:0]] <= wr_data;
 
-  always_ff @(posedge wr_clk or posedge wr_side_rst)
-    if (wr_side_rst) begin
-      wr_bin        <= '0;
-      wr_gray       <= '0;
+  always_ff @(posedge wr_clk)
+    if (wr_clear) begin
+      wr_bin  <= '0;
+      wr_gray <= '0;
+    end else if (write) begin
+      wr_bin  <= wr_bin_inc;
+      wr_gray <= wr_gray_inc;
+    end
+
+  always_ff @(posedge wr_clk)
+    if (wr_held) begin
       rd_gray_meta  <= '0;
       rd_gray_at_wr <= '0;
     end else begin
-      wr_bin        <= write ? wr_bin_inc : wr_bin;
-      wr_gray       <= write ? wr_gray_inc : wr_gray;
       rd_gray_meta  <= rd_gray;
       rd_gray_at_wr <= rd_gray_meta;
     end
 
   // The read pointer is converted from Gray code in a register stage of its
   // own. It is then one cycle older, which only makes the FIFO look fuller.
-  always_ff @(posedge wr_clk or posedge wr_side_rst)
-    if (wr_side_rst) rd_bin_at_wr <= '0;
-    else             rd_bin_at_wr <= from_gray(rd_gray_at_wr);
+  always_ff @(posedge wr_clk)
+    if (wr_held) rd_bin_at_wr <= '0;
+    else         rd_bin_at_wr <= from_gray(rd_gray_at_wr);
 
   // The flags are registered, so that the write enable and the user's room
   // logic start from flip-flops. Each is judged on the count before this
@@ -101,8 +107,11 @@ module async_fifo #(
   // holds back the last slot, and wr_afull keeps its meaning unchanged.
   assign used_wr = wr_bin - rd_bin_at_wr;
 
-  always_ff @(posedge wr_clk or posedge wr_side_rst)
-    if (wr_side_rst) begin
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) begin
+      wr_full  <= 1'b1;
+      wr_afull <= 1'b1;
+    end else if (wr_held) begin
       wr_full  <= 1'b1;
       wr_afull <= 1'b1;
     end else begin
@@ -119,19 +128,23 @@ module async_fifo #(
   assign rd_bin_inc  = rd_bin + 1'b1;
   assign rd_gray_inc = to_gray(rd_bin_inc);
 
-  always_ff @(posedge rd_clk or posedge rd_side_rst)
-    if (rd_side_rst) begin
-      rd_bin        <= '0;
-      rd_gray       <= '0;
+  always_ff @(posedge rd_clk)
+    if (rd_clear) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (ram_read) begin
+      rd_bin  <= rd_bin_inc;
+      rd_gray <= rd_gray_inc;
+    end
+
+  always_ff @(posedge rd_clk)
+    if (rd_held) begin
       wr_gray_meta  <= '0;
       wr_gray_at_rd <= '0;
     end else begin
-      rd_bin        <= ram_read ? rd_bin_inc : rd_bin;
-      rd_gray       <= ram_read ? rd_gray_inc : rd_gray;
       wr_gray_meta  <= wr_gray;
       wr_gray_at_rd <= wr_gray_meta;
     end
-
 
   generate
     if (BLOCK_RAM) begin : g_registered
@@ -140,19 +153,20 @@ module async_fifo #(
       logic [WIDTH-1:0] out_data;
 
       assign ram_empty = rd_gray == wr_gray_at_rd;
-      assign ram_read  = !ram_empty && (!out_full || rd_en);
-      assign rd_empty  = rd_side_rst || !out_full;
+      assign ram_read  = !rd_held && !ram_empty && (!out_full || rd_en);
+      assign rd_empty  = rd_held || !out_full;
       assign rd_data   = out_data;
 
       always_ff @(posedge rd_clk)
         if (ram_read) out_data <= mem[rd_bin[AW-1:0]];
 
-      always_ff @(posedge rd_clk or posedge rd_side_rst)
-        if (rd_side_rst)  out_full <= 1'b0;
+      always_ff @(posedge rd_clk or posedge rd_rst)
+        if (rd_rst)        out_full <= 1'b0;
+        else if (rd_held)  out_full <= 1'b0;
         else if (ram_read) out_full <= 1'b1;
         else if (rd_en)    out_full <= 1'b0;
     end else begin : g_direct
-      assign rd_empty = rd_side_rst || (rd_gray == wr_gray_at_rd);
+      assign rd_empty = rd_held || (rd_gray == wr_gray_at_rd);
       assign ram_read = rd_en && !rd_empty;
       assign rd_data  = mem[rd_bin[AW-1:0]];
     end

@@ -19,138 +19,178 @@ module reg_cdc #(
   input  logic        d_clk,
   input  logic        d_rst,
   output logic        d_req,        // one-cycle pulse
-  output logic        d_we,
+  output logic        d_we,         // valid with d_req
   output logic [11:0] d_addr,
   output logic [31:0] d_wdata,
   input  logic        d_ack,        // one-cycle pulse, any cycle after d_req
   input  logic [31:0] d_rdata
 );
 
-  // --------------------------------------------------------------------------
-  // Shared reset
-  // --------------------------------------------------------------------------
-  // Both sides clear their toggles together, so a request cut by a reset is
-  // never replayed into the domain after it.
-  logic any_rst, h_side_rst, d_side_rst;
+  // Every request carries a tag, and its answer returns with the same tag,
+  // so an answer that comes after its request has timed out is dropped
+  // rather than taken as the answer to a later one. Tag 0 is never sent.
+  localparam int TAG_W = 3;
+  localparam int GIVE_UP = 4 * TIMEOUT;
 
-  assign any_rst = h_rst | d_rst;
+  function automatic logic [TAG_W-1:0] tag_after(input logic [TAG_W-1:0] tag);
+    return (tag == '1) ? TAG_W'(1) : tag + 1'b1;
+  endfunction
 
-  reset_sync u_h_rst (.clk(h_clk), .rst_in(any_rst), .rst_out(h_side_rst));
-  reset_sync u_d_rst (.clk(d_clk), .rst_in(any_rst), .rst_out(d_side_rst));
+  // --------------------------------------------------------------------------
+  // Reset handshake
+  // --------------------------------------------------------------------------
+  // A reset of either side holds both. The domain side drops the request it
+  // has, and the host side answers nothing while held, so the caller answers
+  // with status 1. The registers that the other side reads have no
+  // asynchronous reset and are cleared only while the other side is held.
+  logic d_held, d_clear, h_held, h_clear;
+
+  reset_link u_reset_link (
+    .lead_clk  (d_clk), .lead_rst  (d_rst), .lead_held  (d_held), .lead_clear  (d_clear),
+    .follow_clk(h_clk), .follow_rst(h_rst), .follow_held(h_held), .follow_clear(h_clear)
+  );
+
+  assign h_in_reset = h_held;
 
   // --------------------------------------------------------------------------
   // Host side
   // --------------------------------------------------------------------------
-  logic        req_tgl, ack_tgl_h, ack_tgl_seen;
-  logic        waiting, abandoned;
-  logic [6:0]  wait_count;
-  logic        h_we_hold;
-  logic [11:0] h_addr_hold;
-  logic [31:0] h_wdata_hold;
-  logic [31:0] d_rdata_hold;
-  logic        ack_arrived;
-  logic        ack_tgl_d;
+  logic             req_tgl, ack_tgl, ack_tgl_h, ack_tgl_seen;
+  logic             waiting, accept;
+  logic [6:0]       wait_count;
+  logic [TAG_W-1:0] h_tag, ack_tag;
+  logic             h_we_hold;
+  logic [11:0]      h_addr_hold;
+  logic [31:0]      h_wdata_hold;
+  logic [31:0]      d_rdata_hold;
 
-  bit_sync u_ack_sync (.clk(h_clk), .rst(h_side_rst), .d(ack_tgl_d), .q(ack_tgl_h));
+  bit_sync u_ack_sync (.clk(h_clk), .rst(h_rst), .d(ack_tgl), .q(ack_tgl_h));
 
-  assign ack_arrived = ack_tgl_h != ack_tgl_seen;
+  assign accept = h_req && !h_held && !waiting;
 
-  always_ff @(posedge h_clk or posedge h_side_rst)
-    if (h_side_rst) begin
+  always_ff @(posedge h_clk)
+    if (h_clear) begin
       req_tgl      <= 1'b0;
-      ack_tgl_seen <= 1'b0;
-      waiting      <= 1'b0;
-      abandoned    <= 1'b0;
-      wait_count   <= '0;
+      h_tag        <= '0;
       h_we_hold    <= 1'b0;
       h_addr_hold  <= '0;
       h_wdata_hold <= '0;
-    end else begin
-      if (ack_arrived) begin
-        ack_tgl_seen <= ack_tgl_h;
-        waiting      <= 1'b0;
-        abandoned    <= 1'b0;
-      end
-
-      if (waiting && !ack_arrived) begin
-        wait_count <= wait_count + 1'b1;
-        if (wait_count == 7'(TIMEOUT - 1)) begin
-          waiting   <= 1'b0;
-          abandoned <= 1'b1;
-        end
-      end
-
-      if (h_req && !waiting && !abandoned) begin
-        req_tgl      <= ~req_tgl;
-        waiting      <= 1'b1;
-        wait_count   <= '0;
-        h_we_hold    <= h_we;
-        h_addr_hold  <= h_addr;
-        h_wdata_hold <= h_wdata;
-      end
+    end else if (accept) begin
+      req_tgl      <= ~req_tgl;
+      h_tag        <= tag_after(h_tag);
+      h_we_hold    <= h_we;
+      h_addr_hold  <= h_addr;
+      h_wdata_hold <= h_wdata;
     end
 
-  // Answers: a returned acknowledge, a timeout, or a request refused at once
-  always_ff @(posedge h_clk or posedge h_side_rst)
-    if (h_side_rst) begin
-      h_resp     <= 1'b0;
-      h_resp_err <= 1'b0;
-      h_rdata    <= '0;
+  // Answers: the acknowledge of this request, a timeout, or a request
+  // refused at once. While held the seen toggle follows the domain's, so no
+  // acknowledge is counted from the handshake itself.
+  always_ff @(posedge h_clk or posedge h_rst)
+    if (h_rst) begin
+      ack_tgl_seen <= 1'b0;
+      waiting      <= 1'b0;
+      wait_count   <= '0;
+      h_resp       <= 1'b0;
+      h_resp_err   <= 1'b0;
+      h_rdata      <= '0;
+    end else if (h_held) begin
+      ack_tgl_seen <= ack_tgl_h;
+      waiting      <= 1'b0;
+      h_resp       <= 1'b0;
+      h_resp_err   <= 1'b0;
     end else begin
       h_resp     <= 1'b0;
       h_resp_err <= 1'b0;
-      if (waiting && ack_arrived) begin
+      if (waiting) wait_count <= wait_count + 1'b1;
+
+      ack_tgl_seen <= ack_tgl_h;
+      if (waiting && ack_tgl_h != ack_tgl_seen && ack_tag == h_tag) begin
+        waiting <= 1'b0;
         h_resp  <= 1'b1;
         h_rdata <= d_rdata_hold;
       end else if (waiting && wait_count == 7'(TIMEOUT - 1)) begin
+        waiting    <= 1'b0;
         h_resp     <= 1'b1;
         h_resp_err <= 1'b1;
         h_rdata    <= '0;
-      end else if (h_req && (waiting || abandoned)) begin
+      end else if (h_req && waiting) begin
         h_resp     <= 1'b1;
         h_resp_err <= 1'b1;
         h_rdata    <= '0;
       end
-    end
 
-  // The caller answers a request itself while this is high
-  assign h_in_reset = h_side_rst;
+      if (accept) begin
+        waiting    <= 1'b1;
+        wait_count <= '0;
+      end
+    end
 
   // --------------------------------------------------------------------------
   // Domain side
   // --------------------------------------------------------------------------
-  logic req_tgl_d, req_tgl_seen, d_pending;
+  // One request is at the register block at a time. A request that arrives
+  // while the block has not answered waits for that answer, or for the
+  // give-up count when a block lost it, so an answer always belongs to the
+  // last request issued. The held fields are stable from the toggle on.
+  logic             req_tgl_d, req_tgl_seen, pending, queued;
+  logic [TAG_W-1:0] d_tag, pending_tag;
+  logic [8:0]       pending_count;
 
-  bit_sync u_req_sync (.clk(d_clk), .rst(d_side_rst), .d(req_tgl), .q(req_tgl_d));
+  bit_sync u_req_sync (.clk(d_clk), .rst(d_rst), .d(req_tgl), .q(req_tgl_d));
 
-  // The held fields are stable from the toggle until the acknowledge. An
-  // acknowledge with no request pending (one cut by a reset) is dropped, so
-  // it cannot answer the next request.
-  always_ff @(posedge d_clk or posedge d_side_rst)
-    if (d_side_rst) begin
-      req_tgl_seen <= 1'b0;
-      ack_tgl_d    <= 1'b0;
-      d_pending    <= 1'b0;
-      d_req        <= 1'b0;
-      d_we         <= 1'b0;
-      d_addr       <= '0;
-      d_wdata      <= '0;
-      d_rdata_hold <= '0;
+  always_ff @(posedge d_clk or posedge d_rst)
+    if (d_rst) begin
+      req_tgl_seen  <= 1'b0;
+      pending       <= 1'b0;
+      queued        <= 1'b0;
+      pending_tag   <= '0;
+      pending_count <= '0;
+      d_req         <= 1'b0;
+      d_we          <= 1'b0;
+      d_addr        <= '0;
+      d_wdata       <= '0;
+      d_tag         <= '0;
+    end else if (d_held) begin
+      d_req <= 1'b0;
+      if (d_clear) begin
+        req_tgl_seen <= 1'b0;
+        pending      <= 1'b0;
+        queued       <= 1'b0;
+      end
     end else begin
       d_req <= 1'b0;
+
       if (req_tgl_d != req_tgl_seen) begin
         req_tgl_seen <= req_tgl_d;
-        d_pending    <= 1'b1;
-        d_req        <= 1'b1;
+        queued       <= 1'b1;
         d_we         <= h_we_hold;
         d_addr       <= h_addr_hold;
         d_wdata      <= h_wdata_hold;
+        d_tag        <= h_tag;
+      end else if (queued && !pending) begin
+        queued        <= 1'b0;
+        pending       <= 1'b1;
+        pending_tag   <= d_tag;
+        pending_count <= '0;
+        d_req         <= 1'b1;
       end
-      if (d_ack && d_pending) begin
-        ack_tgl_d    <= ~ack_tgl_d;
-        d_pending    <= 1'b0;
-        d_rdata_hold <= d_rdata;
+
+      if (pending) begin
+        pending_count <= pending_count + 1'b1;
+        if (d_ack || pending_count == 9'(GIVE_UP - 1)) pending <= 1'b0;
       end
+    end
+
+  always_ff @(posedge d_clk)
+    if (d_clear) begin
+      ack_tgl      <= 1'b0;
+      ack_tag      <= '0;
+      d_rdata_hold <= '0;
+    end else if (!d_held && pending && d_ack) begin
+      ack_tgl      <= ~ack_tgl;
+      ack_tag      <= pending_tag;
+      d_rdata_hold <= d_rdata;
     end
 
 endmodule

@@ -141,7 +141,7 @@ module mac_link_watchdog
   // End of a receive reset that the hold did not cause, reported as a relink
   logic rx_rst_mem, rx_rst_prev, rx_reset_end;
 
-  reset_sync u_rx_rst_mem (.clk(clk), .rst_in(rx_rst), .rst_out(rx_rst_mem));
+  bit_sync #(.RESET_VALUE(1'b1)) u_rx_rst_mem (.clk(clk), .rst(link_rst), .d(rx_rst), .q(rx_rst_mem));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) rx_rst_prev <= 1'b0;

@@ -292,7 +292,7 @@ module mac_rx_frame (
     if (state == S_PREAMBLE) begin
       addr_left <= mac_addr;
       addr_ok   <= 1'b1;
-    end else if (state == S_FRAME && rx_dv) begin
+    end else if (state == S_FRAME && rx_dv && !rst) begin
       if (below({1'b0, length}, 13'd6)) begin
         addr_ok   <= addr_ok && rx_byte == addr_left[47:40];
         addr_left <= {addr_left[39:0], 8'd0};

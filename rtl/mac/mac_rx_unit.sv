@@ -56,18 +56,20 @@ module mac_rx_unit
   // Receive resets
   // ==========================================================================
   // The buffer pointers clear only with the memory side, so a receive reset
-  // or a link loss keeps every committed frame. The receive logic takes its
-  // reset synchronously, so an assertion never splits a commit.
+  // or a link loss keeps every committed frame. They clear asynchronously,
+  // because the receive clock may be stopped. The receive logic takes its
+  // reset through a synchronizer, so an assertion never splits a commit, and
+  // it leaves reset a cycle after the buffer.
   logic rx_clear, rx_logic_rst_async, rx_logic_rst;
 
   reset_sync u_clear_sync (.clk(rx_clk), .rst_in(mem_rst), .rst_out(rx_clear));
-  reset_sync u_logic_sync (
+  reset_sync #(.STAGES(2)) u_logic_sync (
     .clk     (rx_clk),
     .rst_in  (rx_rst | rx_hold_reset | mem_rst),
     .rst_out (rx_logic_rst_async)
   );
 
-  always_ff @(posedge rx_clk) rx_logic_rst <= rx_logic_rst_async;
+  bit_sync u_logic_rst_sync (.clk(rx_clk), .rst(1'b0), .d(rx_logic_rst_async), .q(rx_logic_rst));
 
   // The open-object record is cleared by the watchdog hold alone, so that a
   // receive reset with the clock running keeps it in step with framing
@@ -77,15 +79,14 @@ module mac_rx_unit
 
   always_ff @(posedge rx_clk) record_clear <= hold_rst_async;
 
-  // MAC address for the receive side's own header check
-  logic        reg_rst_rx;
+  // MAC address for the receive side's own header check. The receive side
+  // has no reset of its own for it, so only the register reset, through the
+  // crossing's handshake, returns it to 0 and a receive reset keeps it.
   logic [47:0] mac_addr_rx;
 
-  reset_sync u_reg_rst_rx (.clk(rx_clk), .rst_in(regs_rst), .rst_out(reg_rst_rx));
-
   word_cdc #(.WIDTH(48)) u_mac_addr_to_rx (
-    .src_clk(mem_clk), .src_rst(regs_rst),   .src_value(mac_addr),
-    .dst_clk(rx_clk),  .dst_rst(reg_rst_rx), .dst_value(mac_addr_rx), .dst_update()
+    .src_clk(mem_clk), .src_rst(regs_rst), .src_value(mac_addr),
+    .dst_clk(rx_clk),  .dst_rst(1'b0),     .dst_value(mac_addr_rx), .dst_update()
   );
 
   // ==========================================================================

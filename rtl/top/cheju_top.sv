@@ -107,9 +107,12 @@ module cheju_top
   logic [2:0][11:0] reg_addr;
   logic [2:0][31:0] reg_wdata, reg_rdata;
 
+  // Each crossing takes the reset of every register block behind it, so no
+  // request reaches a block in reset. The DMA's registers take the decode
+  // pipeline reset, which covers the MAC's register reset.
   logic [2:0] dom_clk, dom_rst;
   assign dom_clk = {tx_clk, dec_clk, mem_clk};
-  assign dom_rst = {tx_rst, pipe_rst_dec, mem_rst};
+  assign dom_rst = {tx_rst, pipe_rst_dec, pipe_rst_mem};
 
   for (genvar d = 0; d < 3; d++) begin : g_reg_cdc
     reg_cdc u_reg_cdc (
@@ -789,31 +792,32 @@ module cheju_top
   IFS1P3DX u_mdio_in_reg      (.SCLK(mem_clk), .SP(1'b1), .CD(1'b0),        .D(mdio_pad_in),        .Q(mdio_in_pin));
   BB       u_mdio_pad         (.I(mdio_pad_out), .T(mdio_pad_release), .O(mdio_pad_in), .B(phy_mdio));
 
-  logic [3:0] led_next;
-  logic       phy_rst_n_next;
+  // The PHY leaves reset with the board, so a mem_clk reset alone keeps the link
+  logic board_rst_mem;
+  logic phy_rst_n_next;
 
-  logic locks_mem;
-
-  bit_sync u_locks_to_mem (.clk(mem_clk), .rst(mem_rst), .d(lock_tx & lock_mem & lock_dec), .q(locks_mem));
+  reset_sync u_rst_board_mem (.clk(mem_clk), .rst_in(board_rst), .rst_out(board_rst_mem));
 
   assign phy_rst_n_next = 1'b1;
+
+  OFS1P3DX u_phy_rst_reg (.SCLK(mem_clk), .SP(1'b1), .CD(board_rst_mem), .D(phy_rst_n_next), .Q(phy_rst_n));
+
+  // The LEDs and the lock synchronizer take the board reset alone, so each
+  // LED shows its own state through a reset of any one domain
+  logic [3:0] led_next;
+  logic       locks_mem;
+
+  bit_sync u_locks_to_mem (.clk(mem_clk), .rst(board_rst_mem), .d(lock_tx & lock_mem & lock_dec), .q(locks_mem));
 
   // The LED pins are at the top edge, far from the memory side, so the LED
   // states pass one fabric register on their way to the pin registers
   always_ff @(posedge mem_clk) begin
-    if (mem_rst) led_next <= '0;
-    else         led_next <= {pipe_rst_mem | !sdram_init_done, pause_req, locks_mem, link_up};
+    if (board_rst_mem) led_next <= '0;
+    else               led_next <= {pipe_rst_mem | !sdram_init_done, pause_req, locks_mem, link_up};
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_led
-    OFS1P3DX u_led_reg (.SCLK(mem_clk), .SP(1'b1), .CD(mem_rst), .D(led_next[i]), .Q(led[i]));
+    OFS1P3DX u_led_reg (.SCLK(mem_clk), .SP(1'b1), .CD(board_rst_mem), .D(led_next[i]), .Q(led[i]));
   end
-
-  // The PHY leaves reset with the board, so a mem_clk reset alone keeps the link
-  logic board_rst_mem;
-
-  reset_sync u_rst_board_mem (.clk(mem_clk), .rst_in(board_rst), .rst_out(board_rst_mem));
-
-  OFS1P3DX u_phy_rst_reg (.SCLK(mem_clk), .SP(1'b1), .CD(board_rst_mem), .D(phy_rst_n_next), .Q(phy_rst_n));
 
 endmodule

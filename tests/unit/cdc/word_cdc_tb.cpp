@@ -92,7 +92,9 @@ int main(int argc, char** argv) {
     WordRun run(dut, 200 + seed++, s.s, s.d);
     std::string base = std::string("word_cdc.") + s.name;
 
-    dut->src_rst = 1; dut->dst_rst = 1; dut->src_value = encode(1); dut->eval();
+    // Power-up reset, raised after a first evaluation so the model sees it
+    dut->src_rst = 0; dut->dst_rst = 0; dut->src_value = encode(1); dut->eval();
+    dut->src_rst = 1; dut->dst_rst = 1; dut->eval();
     run.s_rst_cycles = 3; run.d_rst_cycles = 5;
     run.run_edges(20);
 
@@ -106,9 +108,16 @@ int main(int argc, char** argv) {
       for (int n = 0; n < 4; n++) {
         run.err = {};
         run.run_edges(200 + run.rng.below(300));
+        // The destination's outputs change only at its own clock edges or
+        // its own reset, so a source reset leaves them as they are until
+        // the next destination edge
+        uint32_t value_before = dut->dst_value;
+        bool update_before = dut->dst_update;
         if (side == 0) { dut->src_rst = 1; run.s_rst_cycles = 1 + run.rng.below(6); }
         else           { dut->dst_rst = 1; run.d_rst_cycles = 1 + run.rng.below(6); }
         dut->eval();
+        if (side == 0 && (dut->dst_value != value_before || dut->dst_update != update_before))
+          run.err.add("dst_value changed by the source reset between destination edges");
         run.last_seen = 0;
         run.run_edges(300);
         conv = run.converged(60);
