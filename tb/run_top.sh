@@ -40,8 +40,12 @@ START_STAMP=$(mktemp)
 # Build
 # ----------------------------------------------------------------------------
 START=$SECONDS
+# A reset asserted at time zero takes effect at once (--x-initial-edge), as
+# in the device, where configuration loads every reset_sync chain with 1. A
+# flip-flop whose clock is stopped at start-up (rx_clk while the PHY is in
+# reset) would otherwise keep a random value under an asserted reset.
 # shellcheck disable=SC2086
-verilator --cc --exe --build -j "$JOBS" -O2 --x-assign unique --x-initial unique \
+verilator --cc --exe --build -j "$JOBS" -O2 --x-assign unique --x-initial unique --x-initial-edge \
   -Wno-fatal -Wno-lint -Wno-style --top-module tb_top $VFLAGS \
   -CFLAGS "-I$ROOT/tb/common -I$ROOT/tb/models -O2 -std=c++17" \
   -Mdir "$(dirname "$BIN")" -o "$BIN" "$ROOT/tb/top/top_tb.cpp" $SOURCES \

@@ -779,8 +779,7 @@ def decode_fault_scenarios():
         s.seg_min = 128
         s.gap_free = True
         # Seed 4 starts the registers at random values under which a first
-        # code of length 1 that the setup unit fails to load is not 0, and
-        # under which frames are received (seeds 2, 7 and 8 lose them all)
+        # code of length 1 that the setup unit fails to load is not 0
         s.set("seed", 4)
         setup(s, seg_min=128)
         blocks = 0

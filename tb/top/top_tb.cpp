@@ -560,7 +560,9 @@ struct Bench {
                  sd_drv);
     if (r_mem) {
       drive_dq();
-      if (pipe_mem_rst) {
+      // Counted from the end of the board reset, before which the
+      // pipeline reset's own start-up value is not yet defined
+      if (pipe_mem_rst || !dut->board_rst_n) {
         ring_words = scan_words = 0;
       } else {
         ring_words += ring_take;

@@ -59,7 +59,10 @@ The unit testbenches are listed below with what each checks.
 ## 4. Top-level testbench
 
 `tb/top/top_tb.cpp` runs `cheju_top` inside `tb/top/tb_top.sv`, which hands
-the testbench's clocks to the PLL stand-in in `tb/models/ecp5_sim.sv`. The
+the testbench's clocks to the PLL stand-in in `tb/models/ecp5_sim.sv`.
+Registers without a reset start at random values drawn from the run's seed
+(`+seed=N`, or the scenario's own `seed` setting), and a reset asserted at
+time zero acts at once, as configuration makes it act in the device. The
 clocks are set as follows.
 
 | Clock | Frequency | Offset | Wander |
@@ -115,7 +118,7 @@ for them by `tb/scenarios/streams.py`.
 | `events` | the events equal the model's in order (strict scenarios), and every listed code occurs |
 | `trace` | the segment trace equals the model's line for line (strict scenarios) |
 | `counters` | the framing counters, `OBJECTS_ENDED` and any decode counter that a scenario adds (`VALIDATED`, `BYTES_COMMITTED`) equal the model's at the end (strict scenarios) |
-| `scan_order` | no data word reaches the scanner copy before the ring word under it has been handed to the SDRAM controller, counted from the last pipeline reset |
+| `scan_order` | no data word reaches the scanner copy before the ring word under it has been handed to the SDRAM controller, counted from the end of the board reset and from every pipeline reset after it |
 | `link_down` | every cable pull gives an `EVT_LINK_DOWN` within 10 us of the last receive edge |
 | `limits` | each counter named with an upper bound reads at most that value |
 | `pause` | the first PAUSE request comes with the segment queue at 3/4 |
