@@ -192,6 +192,8 @@ module lane_decode
   logic [6:0]  step_bits;
   logic [2:0]  step_kind;
   logic        long_fast, long_wait, long_bad, search_found;
+  logic [1:0]  target_wait;
+  logic        target_hold;
 
   assign step_kind = step_entry[7:5];
 
@@ -239,7 +241,7 @@ module lane_decode
   logic [63:0] window_in, window_next;
   logic [7:0]  bits_after;
   logic        stop_now;
-  logic        supply_ok, far_from_limit, long_hold;
+  logic        supply_ok, long_hold;
   bitpos_t     remaining;
   logic [5:0]  remaining_clamped;
 
@@ -415,15 +417,18 @@ module lane_decode
   logic       remaining_far;
   logic       remaining_valid, limit_end_seen;
 
-  // The slow consumption is taken off the low 7 bits of the distance while
-  // its upper bits are still being tested, and a distance of 128 or more
-  // (remaining_far) overrides the result. This gives the same result as
-  // the full subtraction, clamped to 63, and to 127 for the stored-block
-  // test (stored_near).
+  // The consumption outside the loop (the slow consumption or a stored
+  // word) is taken off the low 7 bits of the distance while its upper bits
+  // are still being tested, and a distance of 128 or more (remaining_far)
+  // overrides the result. This gives the same result as the full
+  // subtraction, clamped to 63, and to 127 for the stored-block test
+  // (stored_near).
   logic [6:0] stored_near;
+  logic [5:0] outside_consume;
 
+  assign outside_consume = {slow_consume[5] || stored_fast, slow_consume[4:0]};
   assign remaining_far   = |remaining[30:7];
-  assign remaining_after = {1'b0, remaining[6:0]} - {2'b0, slow_consume};
+  assign remaining_after = {1'b0, remaining[6:0]} - {2'b0, outside_consume};
 
   // Target and limit comparisons are registered. A result is used only when
   // the position did not move in the cycle that produced it (still).
@@ -433,6 +438,19 @@ module lane_decode
   assign target_distance = tgt_pos - pos;
   logic [3:0]  target_slot;
 
+  // The loop runs only while both the limit and the target lie at least 64
+  // bits ahead, and the stored words while the target lies 128 bits ahead.
+  // Both tests pass through one register, so a new target and the higher
+  // limit that comes with it are seen together, and the limit is tested
+  // again on the current position. Between the sample and the end of the
+  // step that it allows, the symbol states take at most 60 bits and stored
+  // words 96, so no target is crossed, and the symbols and bytes before a
+  // target are taken one at a time with a pass test before each.
+  logic limit_far, target_far, target_far_words, target_room;
+
+  assign limit_far        = !remaining[31] && |remaining[30:6];
+  assign target_far_words = !tgt_valid || !target_distance[31] && |target_distance[30:7];
+  assign target_far       = !tgt_valid || !target_distance[31] && |target_distance[30:6];
 
   always_ff @(posedge clk) begin
     still              <= consume == 6'd0 && !start;
@@ -448,7 +466,7 @@ module lane_decode
       stored_near       <= 7'd0;
     end else if (remaining_far) begin
       remaining_clamped <= 6'd63;
-      stored_near       <= {1'b1, ~slow_consume};
+      stored_near       <= {1'b1, ~outside_consume};
     end else begin
       remaining_clamped <= remaining_after[7] ? 6'd0 :
                            (remaining_after[6] ? 6'd63 : remaining_after[5:0]);
@@ -645,9 +663,11 @@ module lane_decode
   localparam logic [3:0] E_ERROR      = 4'd6;
   localparam logic [3:0] E_START_DICT = 4'd7;
   localparam logic [3:0] E_PASS_TERM  = 4'd8;
+  localparam logic [3:0] E_PASS_HDR   = 4'd9;
+  localparam logic [3:0] E_PASS_COPY  = 4'd10;
+  localparam logic [3:0] E_PASS_SYM   = 4'd11;
+  localparam logic [3:0] E_PASS_LENS  = 4'd12;
   logic [3:0]  emit_index;
-  logic [1:0]  target_wait;
-  logic        target_hold;
   bitpos_t     held_target;
   logic [7:0]  term_code;
   logic        term_done;
@@ -1026,7 +1046,8 @@ module lane_decode
       case (emit_kind)
         E_EOB:   emit_unit = unit_ctl(CTL_EOB);
         E_HIT:   emit_unit = unit_ctl(CTL_HIT);
-        E_PASS, E_PASS_TERM: emit_unit = unit_ctl(CTL_PASS);
+        E_PASS, E_PASS_TERM, E_PASS_HDR, E_PASS_COPY, E_PASS_SYM, E_PASS_LENS:
+                 emit_unit = unit_ctl(CTL_PASS);
         E_END:   emit_unit = unit_ctl(CTL_MEMBER_END);
         E_DONE:  emit_unit = unit_ctl(CTL_OBJECT_DONE);
         E_ERROR: emit_unit = unit_ctl(CTL_ERROR);
@@ -1034,7 +1055,8 @@ module lane_decode
       endcase
     end else begin
       case (emit_kind)
-        E_HIT, E_PASS, E_PASS_TERM: emit_unit = {5'd0, emit_slot};
+        E_HIT, E_PASS, E_PASS_TERM, E_PASS_HDR, E_PASS_COPY, E_PASS_SYM, E_PASS_LENS:
+                 emit_unit = {5'd0, emit_slot};
         E_ERROR:
           case (emit_index[2:0])
             3'd1:    emit_unit = {1'b0, term_code};
@@ -1052,9 +1074,12 @@ module lane_decode
   // --------------------------------------------------------------------------
   // Stored copy step
   // --------------------------------------------------------------------------
+  // Near a target the bytes are copied one at a time, so that the pass
+  // test finds the first byte past it
   always_comb begin
     stored_count = 3'd4;
     if (bytes_left[15:2] == 14'd0) stored_count = bytes_left[2:0];
+    if (!target_room) stored_count = 3'd1;
     if (below(16'(window_bits[6:3]), 16'(stored_count))) stored_count = 3'(window_bits[6:3]);
     if (below(16'(remaining_clamped[5:3]), 16'(stored_count))) stored_count = remaining_clamped[5:3];
   end
@@ -1064,7 +1089,7 @@ module lane_decode
   assign bytes_step = (state == S_HDR) ? 3'd1 : stored_fast ? 3'd4 : stored_count_held;
 
   assign stored_step = state == S_ST_COPY && bytes_left != 16'd0 && stored_count_held != 3'd0 &&
-                       settled && stage_room && !stored_emit;
+                       settled && stage_room && !stored_emit && !target_behind;
 
   // Whole words of a stored block are copied one a cycle. stored_ready
   // says, a cycle ahead, that the next cycle is in S_ST_COPY with no slow
@@ -1072,18 +1097,17 @@ module lane_decode
   // bits before the limit. The limit only moves forward, so the test from
   // the cycle before is safe. Staging room is taken from the same cycle,
   // which the 40 units that the room flag keeps free cover, so stored_fast
-  // is the register itself. The distance is stored_near, a cycle old, less
-  // the word taken in that cycle, and a joining word selects between two
+  // is the register itself. The distance is stored_near, exact for this
+  // cycle, less the word taken in it, and a joining word selects between two
   // compares of the window count, so that neither test waits for an adder
   // on the position or on insert.
   logic [7:0]  stored_bits_kept, stored_room_next;
-  logic        stored_fast_held, stored_bits_ok;
+  logic        stored_bits_ok;
 
   assign stored_fast      = stored_ready;
   assign stored_bits_kept = {1'b0, window_bits} - {2'b0, slow_consume} - (stored_fast ? 8'd32 : 8'd0);
   assign stored_bits_ok   = insert ? !stored_bits_kept[7] : !stored_bits_kept[7] && |stored_bits_kept[6:5];
-  assign stored_room_next = {1'b0, stored_near} - {2'b0, slow_consume} -
-                            ((stored_fast_held ? 8'd32 : 8'd0) + (stored_fast ? 8'd32 : 8'd0));
+  assign stored_room_next = {1'b0, stored_near} - {2'b0, outside_consume};
 
   // --------------------------------------------------------------------------
   // Field width by state
@@ -1146,7 +1170,6 @@ module lane_decode
   // end-of-block code or a bad symbol.
   assign long_hold = long_wait && (symbols_rdata[17] || symbols_rdata[3:0] != 4'd0 ||
                                    symbols_rdata[7]);
-  assign far_from_limit = !remaining[31] && |remaining[30:6];
   // Only S_SYM uses the test, where no stored word is taken, so the bits
   // left are the window less the slow consumption, plus 32 when a word
   // joins. The word enters last, as a select between two compares.
@@ -1160,7 +1183,7 @@ module lane_decode
                           !go && &bits_less_slow[6:4] && |bits_less_slow[3:2];
   assign supply_ok      = insert ? enough_joined : enough_kept;
   assign go_next        = run && !stop_now && room && stage_room && state == S_SYM && supply_ok &&
-                          far_from_limit && !long_hold && !long_bad;
+                          limit_far && !long_hold && !long_bad;
 
   // --------------------------------------------------------------------------
   // Field positions past pos
@@ -1255,17 +1278,38 @@ module lane_decode
 
   always_comb begin
     case (emit_kind)
-      E_EOB:        begin emit_last = 4'd0; emit_return = S_BLK_END; end
-      E_HIT:        begin emit_last = 4'd1; emit_return = S_HALT;    end
-      E_PASS:       begin emit_last = 4'd1; emit_return = S_BLK;     end
-      E_PASS_TERM:  begin emit_last = 4'd1; emit_return = S_TERM;    end
-      E_END:        begin emit_last = 4'd8; emit_return = S_END;     end
-      E_DONE:       begin emit_last = 4'd0; emit_return = S_HALT;    end
-      E_ERROR:      begin emit_last = 4'd5; emit_return = S_HALT;    end
-      E_START_DICT: begin emit_last = 4'd5; emit_return = S_BLK;     end
-      default:      begin emit_last = 4'd0; emit_return = S_BLK;     end
+      E_EOB:        begin emit_last = 4'd0; emit_return = S_BLK_END;  end
+      E_HIT:        begin emit_last = 4'd1; emit_return = S_HALT;     end
+      E_PASS:       begin emit_last = 4'd1; emit_return = S_BLK;      end
+      E_PASS_TERM:  begin emit_last = 4'd1; emit_return = S_TERM;     end
+      E_PASS_HDR:   begin emit_last = 4'd1; emit_return = S_HDR;      end
+      E_PASS_COPY:  begin emit_last = 4'd1; emit_return = S_ST_COPY;  end
+      E_PASS_SYM:   begin emit_last = 4'd1; emit_return = S_SYM;      end
+      E_PASS_LENS:  begin emit_last = 4'd1; emit_return = S_DYN_LENS; end
+      E_END:        begin emit_last = 4'd8; emit_return = S_END;      end
+      E_DONE:       begin emit_last = 4'd0; emit_return = S_HALT;     end
+      E_ERROR:      begin emit_last = 4'd5; emit_return = S_HALT;     end
+      E_START_DICT: begin emit_last = 4'd5; emit_return = S_BLK;      end
+      default:      begin emit_last = 4'd0; emit_return = S_BLK;      end
     endcase
   end
+
+  // Each pass kind returns to the state that writes it, where the lane
+  // waits until the arbiter presents another target
+  task automatic pass_target(input logic [3:0] kind);
+    emit_slot   <= target_slot;
+    emit(kind);
+    tgt_next    <= 1'b1;
+    target_hold <= 1'b1;
+    held_target <= tgt_pos;
+  endtask
+
+  // Inside a block or a member header the pass test is made where the next
+  // symbol, code length or byte would be read. A passed target stays behind
+  // the lane until the arbiter replaces it, which holds the lane there.
+  logic pass_due;
+
+  assign pass_due = settled && target_behind && !pipe_busy && !target_hold && target_wait == 2'd0;
 
   task automatic header_goto(input hstep_t next);
     byte_count <= 2'd0;
@@ -1288,8 +1332,7 @@ module lane_decode
     stored_ready     <= state == S_ST_COPY && !stored_step &&
                         (stored_fast ? |bytes_left[15:3] : |bytes_left[15:2]) &&
                         stored_bits_ok && !stored_room_next[7] && |stored_room_next[6:5] &&
-                        stage_room;
-    stored_fast_held  <= stored_fast;
+                        stage_room && target_room;
     stored_count_held <= stored_count;
     extra_last        <= bytes_left == 16'd1;
     lens_done         <= len_index == 10'(dyn_total);
@@ -1326,7 +1369,8 @@ module lane_decode
     fault_base   <= pos;
     offset_held  <= pos_offset;
     go           <= go_next;
-    room         <= far_from_limit;
+    room         <= limit_far && target_far;
+    target_room  <= target_far_words;
 
     // root table clear, of the distance table during the code-length phase
     // and of the literal/length table before an incomplete code is filled
@@ -1360,7 +1404,9 @@ module lane_decode
       // ----------------------------------------------------------------------
       // Member header, one byte a step
       S_HDR:
-        if (field_short) fail(ST_TRUNCATED, AT_POS);
+        if (target_behind && (hstep == H_EXTRA || hstep == H_NAME || hstep == H_COMMENT)) begin
+          if (pass_due) pass_target(E_PASS_HDR);
+        end else if (field_short) fail(ST_TRUNCATED, AT_POS);
         else if (field_ok) begin
           slow_consume <= take_bits;
           crc          <= crc32_byte(crc, window[7:0]);
@@ -1429,11 +1475,7 @@ module lane_decode
             emit_slot <= target_slot;
             emit(E_HIT);
           end else if (target_behind) begin
-            emit_slot   <= target_slot;
-            emit(E_PASS);
-            tgt_next      <= 1'b1;
-            target_hold   <= 1'b1;
-            held_target   <= tgt_pos;
+            pass_target(E_PASS);
           end else if (field_short) begin
             fail(ST_TRUNCATED, AT_POS);
           end else if (field_ok) begin
@@ -1474,6 +1516,8 @@ module lane_decode
           bytes_left   <= bytes_left - 16'(bytes_step);
           stored_held  <= 3'd4;
           for (int j = 0; j < 4; j++) stored_units[j] <= {1'b0, window[8*j +: 8]};
+        end else if (target_behind) begin
+          if (pass_due) pass_target(E_PASS_COPY);
         end else if (stored_step) begin
           slow_consume <= take_bits;
           bytes_left   <= bytes_left - 16'(bytes_step);
@@ -1694,7 +1738,9 @@ module lane_decode
       // ----------------------------------------------------------------------
       // Code lengths
       S_DYN_LENS:
-        if (settled) begin
+        if (target_behind) begin
+          if (pass_due) pass_target(E_PASS_LENS);
+        end else if (settled) begin
           if (lens_done) begin
             state <= S_DYN_CHECK;
           end else if (check_lens) begin
@@ -1778,9 +1824,11 @@ module lane_decode
             mode <= symbols_rdata[16];
           end
         end else if (run) begin
-          // Near the limit the loop is stopped and symbols are taken one at a
-          // time, so that no symbol reads past the limit. The table entry is
-          // registered first and trusted only if it was read from real bits.
+          // Near the limit or a target the loop is stopped and symbols are
+          // taken one at a time, so that no symbol reads past the limit and
+          // a passed target is reported before the next symbol. The table
+          // entry is registered first and trusted only if it was read from
+          // real bits.
           if (!room && !go && slow_consume == 6'd0 && !s1_valid) begin
             if (step_ready == 2'd0) begin
               step_entry <= table_entry;
@@ -1790,11 +1838,16 @@ module lane_decode
               step_ready <= 2'd2;
             end else begin
               step_ready <= 2'd0;
-              if (step_kind == K_LONG) begin
+              if (target_behind) begin
+                if (pass_due) pass_target(E_PASS_SYM);
+              end else if (step_kind == K_LONG) begin
                 run   <= 1'b0;
                 state <= S_LONG_A;
               end else if (step_kind == K_BAD) begin
-                if (remaining_valid && remaining_clamped == 6'd0) begin
+                // A fixed distance code of 30 or 31 has 5 bits, and fewer
+                // before the limit make it a truncation
+                if (remaining_valid && (remaining_clamped == 6'd0 ||
+                                        mode && fixed_build && below(16'(remaining_clamped), 16'd5))) begin
                   if (limit_end_seen) fail(ST_TRUNCATED, AT_POS);
                 end else if (remaining_valid) fail(ST_BAD_SYMBOL, AT_POS);
               end else if (field_short) begin
@@ -1861,13 +1914,15 @@ module lane_decode
         state      <= S_LONG_D;
       end
 
+      // The bad-symbol flag waits for the field check, because a code found
+      // in bits past the object end is a truncation
       S_LONG_D:
-        if (long_entry[17]) begin
-          long_select <= 1'b0;
-          fail(ST_BAD_SYMBOL, AT_POS);
-        end else if (field_short) begin
+        if (field_short) begin
           long_select <= 1'b0;
           fail(ST_TRUNCATED, AT_POS);
+        end else if (field_ok && long_entry[17]) begin
+          long_select <= 1'b0;
+          fail(ST_BAD_SYMBOL, AT_POS);
         end else if (field_ok && stage_room) begin
           s1_valid     <= 1'b1;
           s1_long      <= 1'b1;
@@ -1942,11 +1997,7 @@ module lane_decode
         if (!pipe_busy && slow_consume == 6'd0 && still && target_wait == 2'd0 && !target_hold && !s1_valid) begin
           long_select <= 1'b0;
           if (target_behind) begin
-            emit_slot   <= target_slot;
-            emit(E_PASS_TERM);
-            tgt_next    <= 1'b1;
-            target_hold <= 1'b1;
-            held_target <= tgt_pos;
+            pass_target(E_PASS_TERM);
           end else if (term_done) begin
             emit(E_DONE);
           end else begin

@@ -26,6 +26,7 @@ struct Target {
   uint32_t pos;
   int slot;
   bool hit;
+  long out;                       // output bytes before its CTL_PASS, or -1
 };
 
 struct Case {
@@ -33,13 +34,15 @@ struct Case {
   uint32_t base = 0, start = 0, limit = 0;
   int objstart = 1, limit_end = 1, limit_steps = 1, squash_after = -1, check_out = 1, eobs = -1;
   int zlib = 0;
+  uint32_t hold_limit = 0;
+  int hold_passes = 0;            // the limit stays at hold_limit until this many passes
   bool fast_server = false;
   long model_cycles = 0, long_codes = 0;
   std::string end;
   std::vector<std::pair<uint32_t, uint32_t>> members;
   bool any_members = false;
   std::vector<Target> targets;
-  std::vector<uint8_t> input, history, expect;
+  std::vector<uint8_t> input, history, expect, tail;
   std::vector<uint32_t> units;    // the model's staging units, when known
 };
 
@@ -66,6 +69,10 @@ static bool parse_case(const std::string& line, Case& c) {
     else if (k == "long_codes") c.long_codes = std::stol(v);
     else if (k == "end") c.end = v;
     else if (k == "input") c.input = tb::from_hex(v);
+    else if (k == "tail") c.tail = tb::from_hex(v);
+    else if (k == "hold") {
+      if (v != "-" && std::sscanf(v.c_str(), "%u:%d", &c.hold_limit, &c.hold_passes) != 2) return false;
+    }
     else if (k == "history") c.history = tb::from_hex(v);
     else if (k == "expect") c.expect = tb::from_hex(v);
     else if (k == "units") {
@@ -90,10 +97,12 @@ static bool parse_case(const std::string& line, Case& c) {
         char kind[8] = {0};
         unsigned pos;
         int slot;
-        if (std::sscanf(t.c_str(), "%u:%d:%7s", &pos, &slot, kind) != 3) return false;
+        long out = -1;
+        if (std::sscanf(t.c_str(), "%u:%d:%7[a-z]:%ld", &pos, &slot, kind, &out) < 3) return false;
         x.pos = pos;
         x.slot = slot;
         x.hit = std::string(kind) == "hit";
+        x.out = out;
         c.targets.push_back(x);
       }
     } else return false;
@@ -109,6 +118,7 @@ struct Tokens {
   std::vector<uint8_t> history;
   std::vector<std::pair<uint32_t, uint32_t>> member_ends;
   std::vector<int> passes;
+  std::vector<size_t> pass_outs;  // output bytes before each CTL_PASS
   std::vector<uint32_t> all_units;
   int eobs = 0, member_starts = 0;
   bool terminal = false;
@@ -185,7 +195,7 @@ struct Tokens {
     switch (ctl_type) {
       case 0: eobs++; break;
       case 1: terminal = true; terminal_kind = fmt("HIT:%d", payload[0]); break;
-      case 2: passes.push_back(payload[0]); break;
+      case 2: passes.push_back(payload[0]); pass_outs.push_back(out.size()); break;
       case 3: member_starts++; break;
       case 4: member_ends.push_back({le32(0), le32(4)}); break;
       case 5: terminal = true; terminal_kind = "DONE"; break;
@@ -300,6 +310,13 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
   uint32_t limit_now = limit_at(step);
   write_upto(limit_now);
 
+  // Bytes after the object, as the next object would leave them in the ring
+  for (size_t i = 0; i < c.tail.size(); i++) b.write_ring(c.base + c.input.size() + i, c.tail[i]);
+
+  // A held limit stays below a later target until enough targets are passed
+  bool held = c.hold_passes > 0;
+  if (held) write_upto(c.limit);
+
   // Bursts the lane may ask for: from its start to one past the end
   uint32_t first_burst = ((c.base + c.start / 8) & (RING_BYTES - 1)) >> 6;
   uint32_t last_byte = c.base + (c.limit ? (c.limit - 1) / 8 : 0);
@@ -343,8 +360,8 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
     }
   };
   drive_targets();
-  dut->limit_pos = base_bit + limit_now;
-  dut->limit_end = (step >= c.limit_steps) ? c.limit_end : 0;
+  dut->limit_pos = base_bit + (held ? c.hold_limit : limit_now);
+  dut->limit_end = (step >= c.limit_steps && !held) ? c.limit_end : 0;
   dut->assign_valid = 1;
   dut->assign_start = base_bit + c.start;
   dut->assign_obj_start = c.objstart;
@@ -408,6 +425,11 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
           err.add(fmt("target at %u (a block header) passed", c.targets[target_index].pos));
         target_index++;
       }
+      if (held && tgt_nexts >= c.hold_passes) {
+        held = false;
+        dut->limit_pos = base_bit + limit_now;
+        dut->limit_end = step >= c.limit_steps ? c.limit_end : 0;
+      }
     }
 
     // Terminal handling and squash
@@ -436,7 +458,7 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
     if (err.count > 0 && !squashed) break;
 
     // Limit steps
-    if (step < c.limit_steps && (b.cycle - started) % 4000 == 3999) {
+    if (!held && step < c.limit_steps && (b.cycle - started) % 4000 == 3999) {
       step++;
       limit_now = limit_at(step);
       write_upto(limit_now);
@@ -474,14 +496,25 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
     if (tok.out.size() != c.expect.size())
       return fmt("%zu output bytes, expected %zu", tok.out.size(), c.expect.size());
   }
-  // Unit for unit against the model
+  // Unit for unit against the model. CTL_PASS tokens are left out here and
+  // checked below by the output that precedes each.
   if (!c.units.empty()) {
-    size_t n = std::min(tok.all_units.size(), c.units.size());
+    auto without_passes = [](const std::vector<uint32_t>& units) {
+      std::vector<uint32_t> kept;
+      for (size_t i = 0; i < units.size(); i++) {
+        if (units[i] == 0x190) i++;
+        else kept.push_back(units[i]);
+      }
+      return kept;
+    };
+    std::vector<uint32_t> lane_units = without_passes(tok.all_units), model_units = without_passes(c.units);
+    size_t n = std::min(lane_units.size(), model_units.size());
     for (size_t i = 0; i < n; i++)
-      if (tok.all_units[i] != c.units[i])
-        return fmt("unit %zu is 0x%03x, the model has 0x%03x (units agree before it)", i, tok.all_units[i], c.units[i]);
-    if (tok.all_units.size() != c.units.size())
-      return fmt("%zu units, the model has %zu", tok.all_units.size(), c.units.size());
+      if (lane_units[i] != model_units[i])
+        return fmt("unit %zu (passes left out) is 0x%03x, the model has 0x%03x (units agree before it)", i,
+                   lane_units[i], model_units[i]);
+    if (lane_units.size() != model_units.size())
+      return fmt("%zu units without passes, the model has %zu", lane_units.size(), model_units.size());
   }
   if (c.eobs >= 0 && tok.eobs != c.eobs) return fmt("%d end-of-block tokens, expected %d", tok.eobs, c.eobs);
   if (!c.any_members && tok.member_ends != c.members) {
@@ -496,6 +529,13 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
   for (auto& t : c.targets)
     if (!t.hit) want_pass.push_back(t.slot);
   if (tok.passes != want_pass) return fmt("%zu pass tokens, expected %zu", tok.passes.size(), want_pass.size());
+  size_t pass_index = 0;
+  for (auto& t : c.targets) {
+    if (t.hit) continue;
+    if (t.out >= 0 && tok.pass_outs[pass_index] != size_t(t.out))
+      return fmt("pass of the target at %u after %zu output bytes, expected %ld", t.pos, tok.pass_outs[pass_index], t.out);
+    pass_index++;
+  }
   if (tgt_nexts != int(want_pass.size())) return fmt("%d tgt_next pulses, expected %zu", tgt_nexts, want_pass.size());
 
   // Rate against the model's cycle count for the same stream

@@ -51,6 +51,23 @@ def random_bytes(rng, size):
     return bytes(rng.getrandbits(8) for _ in range(size))
 
 
+def wide_alphabet(rng, size):
+    """Every byte value with skewed weights, and copies of every length and
+    distance class, so that a dynamic table header runs to about 110 bytes."""
+    weights = [1.0 / (i + 1) ** 0.9 for i in range(256)]
+    values = list(range(256))
+    rng.shuffle(values)
+    out = bytearray()
+    while len(out) < size:
+        if len(out) > 300 and rng.random() < 0.08:
+            distance = rng.randint(1, min(len(out), 30000))
+            for _ in range(rng.randint(3, 258)):
+                out.append(out[-distance])
+        else:
+            out.append(rng.choices(values, weights)[0])
+    return bytes(out[:size])
+
+
 def hexdump(rng, size):
     out, addr = [], 0
     while sum(map(len, out)) < size:
@@ -107,7 +124,8 @@ class Cases:
 
     def add(self, name, obj, start=0, objstart=1, history=b"", expect_out=b"",
             end="DONE", eobs=0, members=(), targets=(), limit=None,
-            limit_end=1, limit_steps=1, squash_after=-1, base=None, check_out=1):
+            limit_end=1, limit_steps=1, squash_after=-1, base=None, check_out=1,
+            tail=b"", hold=None):
         base = self.base() if base is None else base
         units = "-"
         if cheju_model is not None and squash_after < 0 and limit_steps == 1:
@@ -129,8 +147,10 @@ class Cases:
             "eobs": eobs,
             "end": end,
             "members": "*" if members is None else ",".join("%d:%d" % m for m in members) or "-",
-            "targets": ";".join("%d:%d:%s" % t for t in targets) or "-",
+            "targets": ";".join(":".join(str(x) for x in t) for t in targets) or "-",
+            "hold": "%d:%d" % hold if hold else "-",
             "input": obj.hex() or "-",
+            "tail": tail.hex() or "-",
             "history": history[-40000:].hex() or "-",
             "expect": expect_out.hex() or "-",
             "units": units,
@@ -141,6 +161,19 @@ class Cases:
 def member_list(walk, upto_member=None):
     ms = walk.members if upto_member is None else walk.members[:upto_member]
     return [(m["crc"], m["isize"]) for m in ms if "crc" in m]
+
+
+# A passed target's CTL_PASS follows the output of every field that starts at
+# or before the target, and comes before the output of the next of these
+PASS_POINTS = ("block_header", "symbol", "distance", "stored_byte")
+
+
+def pass_out(w, position):
+    """Output bytes written before the CTL_PASS of a target at position."""
+    for start, _, kind, out in w.fields:
+        if start > position and kind in PASS_POINTS:
+            return out
+    return len(w.output)
 
 
 def whole_object(cases, name, obj):
@@ -181,7 +214,7 @@ def speculative(cases, name, obj, w, rng):
                 cases.add(name + "_spec%d_pass_hit" % i, obj, start=b["pos"], objstart=0,
                           history=hist, expect_out=out[b["out"]:nb2["out"]],
                           end="HIT:%d" % s2, eobs=2,
-                          targets=[(p, s1, "pass"), (nb2["pos"], s2, "hit")])
+                          targets=[(p, s1, "pass", pass_out(w, p) - b["out"]), (nb2["pos"], s2, "hit")])
     return made
 
 
@@ -247,7 +280,7 @@ def build(rng, with_cases_dir):
     # The position after a final block is never a block header
     final = [b for b in w.blocks if b["final"]][0]
     cases.add("pass_after_final_block", obj, expect_out=out, eobs=len(w.blocks),
-              members=member_list(w), targets=[(final["end"], 9, "pass")])
+              members=member_list(w), targets=[(final["end"], 9, "pass", pass_out(w, final["end"]))])
 
     # Limit not yet at the object end: the lane waits, bytes past it unwritten
     obj = gzip_of(t[:60000], 6)
@@ -279,7 +312,132 @@ def build(rng, with_cases_dir):
     if with_cases_dir:
         for path in sorted(glob.glob(os.path.join(with_cases_dir, "*.json"))):
             add_case_file(cases, path)
+
+    object_end_cases(cases, t)
+    inner_target_cases(cases, rng, t)
     return cases
+
+
+# ----------------------------------------------------------------------------
+# Objects cut at a field, with the next object's bytes after the end
+# ----------------------------------------------------------------------------
+NEXT_OBJECT = bytes.fromhex("1f8b08000000000000ff")
+
+
+def cut_case(cases, name, obj, w, cut, tail):
+    tp = dw.truncation_point(w, cut * 8)
+    cases.add(name, obj[:cut], expect_out=bytes(w.output[:tp[2]]),
+              end="ERR:%d:%d" % (ST_TRUNCATED, tp[0]),
+              eobs=sum(1 for b in w.blocks if b["end"] <= tp[0]), members=[], tail=tail)
+
+
+def object_end_cases(cases, t):
+    # One final stored block of 600 bytes, cut in its LEN field and in its
+    # data at every alignment. The lane reads the burst that holds the end.
+    obj = gzip_of(t[:600], 0)
+    w = dw.walk_gzip(obj)
+    for cut in (13, 100, 101, 102, 103, 114, 160, 347):
+        cut_case(cases, "stored_cut_%d" % cut, obj, w, cut, NEXT_OBJECT)
+
+    # Fixed-Huffman data cut where a literal/length symbol starts on a word
+    # boundary. The next byte, 0x63, begins the 8-bit fixed code of symbol
+    # 286, so only the field check tells the truncation from a bad symbol.
+    obj = gzip_of(t[:20000], 6, 8, zlib.Z_FIXED)
+    w = dw.walk_gzip(obj)
+    starts = [f[0] for f in w.fields if f[2] == "symbol" and f[0] % 32 == 0 and f[0] > 2000]
+    for start in starts[::max(1, len(starts) // 4)][:4]:
+        cut_case(cases, "fixed_cut_%d" % (start // 8), obj, w, start // 8, b"\x63" + NEXT_OBJECT)
+
+    # Cut one or two bits into a fixed distance code whose bits so far are
+    # ones. The ones after the end complete the code of distance symbol 31,
+    # which a lane must not take for a bad symbol with fewer than 5 bits left.
+    def bit(position):
+        return (obj[position >> 3] >> (position & 7)) & 1
+
+    made = 0
+    for start, _, kind, _ in w.fields:
+        left = 8 - start % 8
+        if kind == "distance" and left <= 2 and all(bit(start + i) for i in range(left)):
+            cut_case(cases, "fixed_cut_distance_%d" % (start // 8 + 1), obj, w, start // 8 + 1, b"\xff" * 12)
+            made += 1
+            if made == 3:
+                break
+
+
+# ----------------------------------------------------------------------------
+# Targets inside blocks and member headers
+# ----------------------------------------------------------------------------
+# A target every 150 to 400 bytes, each passed inside its block. The limit is
+# held below the target that follows the first 17 until those have been
+# passed, as when the arbiter's table is full and the next segment waits in
+# its queue.
+HELD_PASSES = 17
+
+
+def spread_targets(w, rng, first, last, inside=None):
+    targets, position = [], first
+    while position < last:
+        if inside is None:
+            target = position + rng.randrange(8)
+        else:
+            fields = [f for f in inside if f[0] >= position]
+            if not fields:
+                break
+            target = fields[0][0] + rng.randrange(0, 3)
+        targets.append((target, rng.randrange(16), "pass", pass_out(w, target)))
+        position = target + 8 * rng.randint(150, 400)
+    return targets
+
+
+def inner_target_case(cases, name, obj, w, targets):
+    hold = (targets[HELD_PASSES][0], HELD_PASSES) if len(targets) > HELD_PASSES else None
+    cases.add(name, obj, expect_out=bytes(w.output), eobs=len(w.blocks),
+              members=member_list(w), targets=targets, hold=hold)
+
+
+def inner_target_cases(cases, rng, t):
+    # One stored block of 24 KB
+    obj = gzip_of(t[:24000], 0)
+    w = dw.walk_gzip(obj)
+    block = w.blocks[0]
+    inner_target_case(cases, "targets_in_stored_block", obj, w,
+                      spread_targets(w, rng, block["pos"] + 160, block["end"] - 800))
+
+    # The first dynamic block, with targets inside symbols and matches
+    obj = gzip_of(t[:60000], 6)
+    w = dw.walk_gzip(obj)
+    block = w.blocks[0]
+    symbols = [f for f in w.fields if f[2] in ("symbol", "distance") and block["pos"] < f[0] < block["end"]]
+    inner_target_case(cases, "targets_in_dynamic_block", obj, w,
+                      spread_targets(w, rng, symbols[0][0] + 800, block["end"] - 800, symbols))
+
+    # Fixed-Huffman data
+    obj = gzip_of(t[:30000], 6, 8, zlib.Z_FIXED)
+    w = dw.walk_gzip(obj)
+    symbols = [f for f in w.fields if f[2] in ("symbol", "distance")]
+    inner_target_case(cases, "targets_in_fixed_block", obj, w,
+                      spread_targets(w, rng, symbols[0][0] + 800, w.blocks[0]["end"] - 800, symbols))
+
+    # A target inside a dynamic block's table header, and the next one 128
+    # bytes on at the last byte of a burst, so that the header runs past the
+    # last burst below the held limit
+    obj = gzip_of(wide_alphabet(rng, 60000), 6)
+    w = dw.walk_gzip(obj)
+    header = [f for f in w.fields if f[2] == "dynamic_header"][0]
+    first = header[0] + 24
+    queued = (first // 8 + 128) | 3
+    base = rng.randrange(0, 1 << 22, 64) + (63 - queued % 64)
+    targets = [(first, rng.randrange(16), "pass", pass_out(w, first)),
+               (8 * queued, rng.randrange(16), "pass", pass_out(w, 8 * queued))]
+    cases.add("target_in_table_header", obj, expect_out=bytes(w.output), eobs=len(w.blocks),
+              members=member_list(w), targets=targets, hold=(8 * queued, 1), base=base)
+
+    # A member name of 8 KB
+    name = t[30000:38000].replace(b"\n", b" ")
+    obj = gzip_header_options(gzip_of(t[:3000], 6), name=name)
+    w = dw.walk_gzip(obj)
+    inner_target_case(cases, "targets_in_member_name", obj, w,
+                      spread_targets(w, rng, 200, 8 * (10 + len(name)) - 400))
 
 
 def model_output(obj):
