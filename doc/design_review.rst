@@ -526,7 +526,7 @@ records named there.
        the loop in a 20 x 10 box of its own: 93.9 to 103.1 MHz against
        120, because the loop had about ten LUT levels and 70 to 80%
        routing. With its wide selects built from the slice multiplexers the
-       lane reaches 106.2 to 114.9 MHz (still short of 120, listed), and the
+       lane reaches 105.8 to 113.9 MHz (still short of 120, listed), and the
        full device meets ``dec_clk`` on every seed of ``4fba48a`` and on
        seeds 2 and 3 of ``db6bed5``, where no lane path is the worst.
      - lane out-of-context record, Section 8; full-device runs

@@ -587,17 +587,27 @@ hit.
 
 When a lane's position has moved beyond ``tgt_pos`` without reading a block
 header exactly there, the lane writes ``CTL_PASS`` with the target's slot and
-pulses ``tgt_next`` for one cycle. The test is made at each block header and
-once more before the terminal token, for every target below the position of
-``CTL_OBJECT_DONE`` or ``CTL_ERROR``, so a target inside a member's last block
-is passed and one at or past an error is dropped. The arbiter keeps presenting the passed target
+pulses ``tgt_next`` for one cycle. The test is made at each block header,
+before each symbol of a Huffman block, each code length of a dynamic block
+header, each byte of a stored block's data and each byte of a member
+header's extra, name and comment fields, and once more before the terminal
+token for every target below the position of ``CTL_OBJECT_DONE`` or
+``CTL_ERROR``. A target at or past an error is dropped, except one inside the
+code lengths of a block whose literal/length or distance code is then
+rejected, which has already been passed. The symbol loop runs only while the
+target lies at least 64 bits ahead, and stored words only while it lies 128
+bits ahead, so ``CTL_PASS`` follows exactly the output of the fields that
+start at or before ``tgt_pos``. The arbiter keeps presenting the passed target
 until its search has found the next one, which can take several cycles, and
 then presents it, or sets ``tgt_valid`` to 0 when there is none. A search
 for a lane starts from the target that the lane passed, and no other search
 for the same lane is started before its result has been loaded, because
 that search would find the passed target again. The lane
 reads no further field or symbol until ``tgt_pos`` changes or ``tgt_valid``
-falls, and then waits two cycles for its registered compares. A lane that resumes after a fixed number of cycles is correct only if
+falls, and then uses only compares registered from the new target, two
+cycles later at a block header or before the terminal token and one cycle
+later inside a block or member header. A lane that resumes after a fixed
+number of cycles is correct only if
 the search always ends within them, and otherwise it goes on with the passed
 target and can move over the next one.
 
@@ -684,8 +694,9 @@ frontier never runs ahead of the SDRAM contents.
 A lane therefore waits at the start of the burst that holds its limit. When
 the limit is the start of the first queued segment, the head lane must still
 pass its last table segment before that burst, or the queued segment never
-enters the table. A target is passed at most one field (6 bytes) beyond its
-start, and the next segment's burst starts at least ``SEG_MIN`` - 63 bytes
+enters the table. A target is passed at most 20 bytes beyond its start (a
+member trailer, the fixed part of the next member header and its XLEN or
+HCRC), and the next segment's burst starts at least ``SEG_MIN`` - 63 bytes
 after it, so the ``SEG_MIN`` floor of 128 bytes keeps the two apart. The
 protocol model, whose segments are closer than a burst, deadlocks with this
 rule. It passes when a lane may also read the burst that holds its limit and
@@ -1259,12 +1270,15 @@ run of one lane on 20,000 such literals took 41,216 cycles, where the lane of
 commit ``84980b1`` took 205,692. The model charges the cycles measured on
 this lane by ``tests/unit/model/lane_cycles.py`` (Section 8.4).
 
-Out of context a lane packs into 4,919 TRELLIS_COMB cells (3,847 LUT4,
-252 carry cells and 67 LUT RAM blocks of 16 x 4, with 766 PFUMX and
-52 L6MUX21), 1,585 flip-flops and 17 EBR, within its budget of 5,000 cells
-(``flow/ooc/lane_synth.ys``, working tree of 2026-12-21). The selects of the
-symbol loop use the slice multiplexers, and out of context it reaches 106.2
-to 114.9 MHz in its rectangles, short of the 120 MHz asked of a unit. Every
+Out of context a lane packs into 4,995 TRELLIS_COMB cells (3,933 LUT4,
+249 carry cells and 67 LUT RAM blocks of 16 x 4, with 752 PFUMX and
+52 L6MUX21), 1,553 flip-flops and 17 EBR, within its budget of 5,000 cells
+(``flow/ooc/lane_synth.ys``, commit ``c6d8128``). The selects of the symbol
+loop use the slice multiplexers, and out of context it reaches 105.8 to
+113.9 MHz in three of its rectangles on seeds 1 to 4, short of the 120 MHz
+asked of a unit. Within 64 bits before the limit or a target the symbols are
+taken one at a time, and within 128 bits before a target the stored bytes,
+one every three cycles. Every
 output except the three statistics outputs comes straight from a flip-flop.
 
 9. Protocol models
