@@ -694,9 +694,9 @@ frontier never runs ahead of the SDRAM contents.
 A lane therefore waits at the start of the burst that holds its limit. When
 the limit is the start of the first queued segment, the head lane must still
 pass its last table segment before that burst, or the queued segment never
-enters the table. A target is passed at most 20 bytes beyond its start (a
-member trailer, the fixed part of the next member header and its XLEN or
-HCRC), and the next segment's burst starts at least ``SEG_MIN`` - 63 bytes
+enters the table. A target is passed at most 25 bytes beyond its start (an
+end-of-block code, the trailer and a member header with FEXTRA and FHCRC
+lie between two pass tests), and the next segment's burst starts at least ``SEG_MIN`` - 63 bytes
 after it, so the ``SEG_MIN`` floor of 128 bytes keeps the two apart. The
 protocol model, whose segments are closer than a burst, deadlocks with this
 rule. It passes when a lane may also read the burst that holds its limit and
@@ -843,7 +843,9 @@ error in the lane and in the model, and a stream that zlib accepts decodes.
 After the last member's trailer, input that remains must begin a valid member
 header, and trailing zero bytes are an ``ST_BAD_HEADER``. The distance code
 rules follow zlib: a block whose distance lengths are all zero is legal, and
-any distance symbol in it is ``ST_BAD_SYMBOL``.
+any distance symbol in it is ``ST_BAD_SYMBOL``, and one that would start at
+the object end is ``ST_TRUNCATED``, because every symbol needs at least one
+bit.
 
 A CRC-32 or ISIZE mismatch is found only when the member's data has already
 been sent. The bridge then sends MEMBER_END with the mismatch status, drops

@@ -186,7 +186,8 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
         entry = table[peek(position, largest)] if largest else 0
         length = entry & 15
         if entry == 0 or position + length > end:
-            if end - position >= largest:
+            # A symbol takes at least one bit, even from an empty code
+            if end - position >= max(largest, 1):
                 fail(ST_BAD_SYMBOL, position)
             fail(ST_TRUNCATED, position)
         return entry >> 4, length
@@ -227,10 +228,12 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
         if flags & 0x04:
             value, _ = byte_field(2)
             for _ in range(int.from_bytes(value, "little")):
+                pass_below(position)
                 byte_field()
         for flag in (0x08, 0x10):
             if flags & flag:
                 while True:
+                    pass_below(position)
                     value, _ = byte_field()
                     if value[0] == 0:
                         break
@@ -323,6 +326,7 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
         dist_start = None
         symbols = 0
         while len(lengths) < count:
+            pass_below(position)
             here = position
             symbol, width = decode(cl_table, cl_largest, position)
             symbols += 1
@@ -346,6 +350,9 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
             if dist_start is None and len(lengths) > hlit + 257:
                 dist_start = here
 
+        # A target inside the last code length is passed before the codes
+        # are checked, so a rejected code does not drop it
+        pass_below(position)
         lit_lengths = lengths[:hlit + 257]
         dist_lengths = lengths[hlit + 257:]
         if lit_lengths[256] == 0:
@@ -384,6 +391,7 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
         for _ in range(length):
             if max_units is not None and len(units) >= max_units:
                 check_full()
+            pass_below(position)
             need(position, 8)
             units.append(data[position >> 3])
             position += 8
@@ -399,6 +407,7 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
             here = position
             if max_units is not None and len(units) >= max_units:
                 check_full()
+            pass_below(here)
             symbol, width = decode(lit_table, lit_largest, here)
             counts[0] += 1
             long_code = code_cycles(width, CYCLE_LONG_LITERAL if symbol <= 256
@@ -422,6 +431,7 @@ def run_lane(data, start=0, obj_start=True, zlib=False, targets=(), base=0,
             need(here, width + extra)
             length = LENGTH_BASE[index] + peek(here + width, extra)
             where = here + width + extra
+            pass_below(where)
             dsymbol, dwidth = decode(dist_table, dist_largest, where)
             if dsymbol > 29:
                 fail(ST_BAD_SYMBOL, where)

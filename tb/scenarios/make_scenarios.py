@@ -490,8 +490,8 @@ def review_scenarios(long_mode):
         s.send_object(good)
         return s
 
-    # The same run inside one stored block, where passes wait for its end,
-    # then 100 headers in a final stored block of 38 KB, each followed by
+    # The same run inside one stored block, whose starts the head lane
+    # passes inside the block, then 100 headers in a final stored block of 38 KB, each followed by
     # an ordinary object
     def false_run_one_block(s):
         s.seg_min = 128

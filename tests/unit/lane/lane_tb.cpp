@@ -496,25 +496,14 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
     if (tok.out.size() != c.expect.size())
       return fmt("%zu output bytes, expected %zu", tok.out.size(), c.expect.size());
   }
-  // Unit for unit against the model. CTL_PASS tokens are left out here and
-  // checked below by the output that precedes each.
+  // Unit for unit against the model, pass tokens included
   if (!c.units.empty()) {
-    auto without_passes = [](const std::vector<uint32_t>& units) {
-      std::vector<uint32_t> kept;
-      for (size_t i = 0; i < units.size(); i++) {
-        if (units[i] == 0x190) i++;
-        else kept.push_back(units[i]);
-      }
-      return kept;
-    };
-    std::vector<uint32_t> lane_units = without_passes(tok.all_units), model_units = without_passes(c.units);
-    size_t n = std::min(lane_units.size(), model_units.size());
+    size_t n = std::min(tok.all_units.size(), c.units.size());
     for (size_t i = 0; i < n; i++)
-      if (lane_units[i] != model_units[i])
-        return fmt("unit %zu (passes left out) is 0x%03x, the model has 0x%03x (units agree before it)", i,
-                   lane_units[i], model_units[i]);
-    if (lane_units.size() != model_units.size())
-      return fmt("%zu units without passes, the model has %zu", lane_units.size(), model_units.size());
+      if (tok.all_units[i] != c.units[i])
+        return fmt("unit %zu is 0x%03x, the model has 0x%03x (units agree before it)", i, tok.all_units[i], c.units[i]);
+    if (tok.all_units.size() != c.units.size())
+      return fmt("%zu units, the model has %zu", tok.all_units.size(), c.units.size());
   }
   if (c.eobs >= 0 && tok.eobs != c.eobs) return fmt("%d end-of-block tokens, expected %d", tok.eobs, c.eobs);
   if (!c.any_members && tok.member_ends != c.members) {

@@ -3,8 +3,9 @@
 # make_lane_cases.py : decode-lane test cases from Python's zlib
 # ============================================================================
 """Writes one case per line for lane_tb. Every expectation comes from
-Python's zlib and the independent walker in tb/models/deflate_walk.py, or
-from the JSON beside a case in tests/cases/."""
+Python's zlib and the independent walker in tb/models/deflate_walk.py, from
+the stream writer in tests/gen/ that built the case, or from the JSON beside
+a case in tests/cases/."""
 
 import argparse
 import glob
@@ -18,15 +19,14 @@ import zlib
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "tb", "models"))
-import deflate_walk as dw  # noqa: E402
+sys.path.insert(0, os.path.join(ROOT, "tests", "gen"))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+import cheju_model               # noqa: E402
+import deflate_walk as dw        # noqa: E402
+import deflate_writer as writer  # noqa: E402
 
-ST_TRUNCATED = 0x19
-
-try:
-    sys.path.insert(0, os.path.join(ROOT, "model"))
-    import cheju_model
-except ImportError:
-    cheju_model = None
+ST_BAD_LITLEN_CODE = 0x16
+ST_TRUNCATED       = 0x19
 LANE_CODES = set(range(0x10, 0x1A)) | {0x1D}
 
 
@@ -128,7 +128,7 @@ class Cases:
             tail=b"", hold=None):
         base = self.base() if base is None else base
         units = "-"
-        if cheju_model is not None and squash_after < 0 and limit_steps == 1:
+        if squash_after < 0 and limit_steps == 1:
             # The model's units for the same start, targets and end
             lane = cheju_model.run_lane(obj, start=start, obj_start=bool(objstart), zlib=False,
                                         targets=[(t[0], t[1]) for t in targets], base=base * 8,
@@ -363,6 +363,27 @@ def object_end_cases(cases, t):
             if made == 3:
                 break
 
+    # A block whose distance lengths are all zero, cut where a length symbol
+    # ends. The distance symbol after it starts at the object end.
+    for pad in range(64):
+        literals = list(b"no distance code, then a match at the end" + b"xyzw" * (pad // 4) + b"xyzw"[:pad % 4])
+        lit_lengths, _ = writer.block_lengths(literals + [(5, 4)])
+        bits = writer.BitWriter()
+        writer.write_header(bits, 1, 2)
+        writer.write_table_header(bits, lit_lengths, [0])
+        codes = writer.canonical_codes(lit_lengths)
+        for byte in literals:
+            bits.code(codes[byte], lit_lengths[byte])
+        bits.code(codes[259], lit_lengths[259])
+        if bits.count % 8 == 0:
+            break
+    else:
+        raise SystemExit("no padding puts the length symbol's end on a byte boundary")
+    head = writer.gzip_header()
+    cases.add("no_distance_code_cut", head + bits.getvalue(), expect_out=bytes(literals),
+              end="ERR:%d:%d" % (ST_TRUNCATED, 8 * len(head) + bits.count), eobs=0, members=[],
+              tail=NEXT_OBJECT, base=4096)
+
 
 # ----------------------------------------------------------------------------
 # Targets inside blocks and member headers
@@ -439,14 +460,28 @@ def inner_target_cases(cases, rng, t):
     inner_target_case(cases, "targets_in_member_name", obj, w,
                       spread_targets(w, rng, 200, 8 * (10 + len(name)) - 400))
 
+    # Targets inside the code lengths of a table whose literal/length code is
+    # incomplete. Both are passed before the ERROR at the first code length.
+    tokens = writer.greedy_tokens(t[:4000])
+    lit_lengths, dist_lengths = writer.block_lengths(tokens)
+    lit_lengths[min(symbol for symbol in range(256) if lit_lengths[symbol])] = 0
+    bits = writer.BitWriter()
+    writer.write_header(bits, 1, 2)
+    writer.write_table_header(bits, lit_lengths, dist_lengths)
+    head = writer.gzip_header()
+    block = 8 * len(head)
+    obj = head + bits.getvalue() + bytes(64)
+    hclen = (int.from_bytes(obj[block // 8:block // 8 + 4], "little") >> (block % 8 + 13)) & 15
+    first_length = block + 17 + 3 * (hclen + 4)
+    lengths_end = block + bits.count
+    targets = [(first_length + 1, rng.randrange(16), "pass", 0),
+               (lengths_end - 1, rng.randrange(16), "pass", 0)]
+    cases.add("targets_in_rejected_table", obj, end="ERR:%d:%d" % (ST_BAD_LITLEN_CODE, first_length),
+              members=[], targets=targets)
+
 
 def model_output(obj):
-    """Bytes the model delivers for an object, or None without the model."""
-    try:
-        sys.path.insert(0, os.path.join(ROOT, "model"))
-        import cheju_model
-    except ImportError:
-        return None
+    """Bytes the model delivers for an object."""
     result, _ = cheju_model.decode(obj)
     return bytes(result.output)
 
@@ -463,9 +498,8 @@ def add_case_file(cases, path):
     # The lane writes the trailer's fields; the bridge compares them later
     members = [(m["expected"], m["expected_size"]) for m in meta.get("member_ends", [])]
     if status in LANE_CODES:
-        out = model_output(obj)
         cases.add(name, obj, end="ERR:%d:%d" % (status, meta["error_bit_offset"]), eobs=-1,
-                  expect_out=out or b"", check_out=0 if out is None else 1, members=members)
+                  expect_out=model_output(obj), members=members)
     elif status == 0 or status in (0x1B, 0x1C):
         w = dw.walk_gzip(obj)
         cases.add(name, obj, expect_out=bytes(w.output), eobs=len(w.blocks),

@@ -124,6 +124,83 @@ def test_pass_of_false_segment():
         assert any(line.endswith("pass") for line in trace)
 
 
+# ----------------------------------------------------------------------------
+# Pass points inside blocks and member headers
+# ----------------------------------------------------------------------------
+def units_before_pass(units):
+    return units[:units.index(codes.unit_ctl(codes.CTL_PASS))]
+
+
+def test_pass_inside_fixed_block_symbols():
+    writer = dw.BitWriter()
+    dw.fixed_block(writer, list(b"abc") + [(258, 3)], 1)
+    data = b"abc" * 87
+    stream = dw.gzip_member(writer.getvalue(), data)
+    match = 80 + 3 + 3 * 8
+    distance = match + 8
+
+    # A target inside the length symbol comes before the distance symbol
+    units = run_lane(stream, targets=[(match + 2, 6)]).units
+    assert units_before_pass(units) == [0x198, 0x61, 0x62, 0x63]
+    assert units[4:6] == [0x190, 6]
+
+    # A target inside the distance symbol comes before the end-of-block code
+    units = run_lane(stream, targets=[(distance + 1, 6)]).units
+    assert units_before_pass(units)[-3:] == [0x100, 0x02, 0xFF]
+
+
+def test_pass_inside_stored_block():
+    data = bytes(range(40))
+    writer = dw.BitWriter()
+    dw.stored_block(writer, data, 1)
+    stream = dw.gzip_member(writer.getvalue(), data)
+    first_byte = 80 + 8 + 32
+    units = run_lane(stream, targets=[(first_byte + 8 * 10 + 3, 2)]).units
+    assert units_before_pass(units) == [0x198] + list(data[:11])
+
+
+def test_pass_inside_member_name():
+    writer = dw.BitWriter()
+    dw.fixed_block(writer, list(b"body"), 1)
+    header = dw.gzip_header(name=b"a member name")
+    stream = header + writer.getvalue() + struct.pack("<II", zlib.crc32(b"body"), 4)
+    units = run_lane(stream, targets=[(80 + 8 * 4 + 5, 3)]).units
+    assert units[:3] == [0x190, 3, 0x198]
+
+
+def test_target_in_code_lengths_of_a_rejected_table_is_passed():
+    tokens = dw.greedy_tokens(b"a table whose literal/length code is incomplete")
+    lit_lengths, dist_lengths = dw.block_lengths(tokens)
+    used = [symbol for symbol in range(256) if lit_lengths[symbol]]
+    lit_lengths[used[0]] = 0
+    writer = dw.BitWriter()
+    dw.write_header(writer, 1, 2)
+    dw.write_table_header(writer, lit_lengths, dist_lengths)
+    lengths_end = 80 + writer.count
+    stream = dw.gzip_member(writer.getvalue() + bytes(64), b"")
+    result = run_lane(stream, targets=[(lengths_end - 1, 4), (lengths_end, 5)])
+    assert result.error[0] == codes.ST_BAD_LITLEN_CODE
+    assert result.error[1] < lengths_end - 1
+    assert result.passed == [4]
+    assert result.units[-8:-6] == [0x190, 4]
+
+
+def test_empty_distance_code_at_the_end_is_a_truncation():
+    literals = list(b"an empty distance code and a length at the end")
+    lit_lengths, _ = dw.block_lengths(literals + [(5, 4)])
+    codes_lit = dw.canonical_codes(lit_lengths)
+    writer = dw.BitWriter()
+    dw.write_header(writer, 1, 2)
+    dw.write_table_header(writer, lit_lengths, [0])
+    for byte in literals:
+        writer.code(codes_lit[byte], lit_lengths[byte])
+    writer.code(codes_lit[259], lit_lengths[259])
+    end = 80 + writer.count
+    stream = dw.gzip_header() + writer.getvalue() + bytes(8)
+    assert run_lane(stream, end=end).error == (codes.ST_TRUNCATED, end)
+    assert run_lane(stream, end=end + 1).error == (codes.ST_BAD_SYMBOL, end)
+
+
 def test_truncation_in_cut_object_reports_framing_status():
     stream = open_case("trunc_block.gz")
     card = run_card([ObjectIn(5, stream, status=codes.ST_FRAME_LOSS)])

@@ -107,14 +107,26 @@ The unit formats are those of `rtl/pkg/cheju_pkg.sv`. The rules below fix
 the order and content of the units, and the RTL lane must follow them for its
 units to match.
 
-The hit and pass tests are made where a block header is about to be read: at
-the lane's start for a speculative lane, after a member header, and after
-each block that is not final. At such a position q the lane first writes PASS
-for every target below q, in order, and then HIT if the next target is at q.
-The pass test is made once more before the terminal token: PASS for every
-target below the position of OBJECT_DONE or ERROR. A target at or past that
-position is never passed and is dropped when the object
-ends. HIT stops the lane at q, OBJECT_DONE is written where the last trailer
+The hit test is made where a block header is about to be read: at the
+lane's start for a speculative lane, after a member header, and after each
+block that is not final. The pass test is made there and also where the
+lane is about to read one of these fields:
+
+- a literal/length symbol or a distance symbol (the length's extra bits
+  belong to the length symbol)
+- a code length or repeat code of a dynamic table header, and the position
+  after the last of them, before the codes are checked
+- a data byte of a stored block
+- a byte of a member header's extra, name or comment field
+
+At such a position q the lane writes PASS for every target below q, in
+order, and at a block header it then writes HIT if the next target is at q.
+The pass test is made once more before the terminal token, for every target
+below the position of OBJECT_DONE or ERROR. A target at or past that
+position that no earlier test has passed is dropped when the object ends. A
+target inside the code lengths of a block whose literal/length or distance
+code is then rejected is passed, although the error position lies before
+it. HIT stops the lane at q, OBJECT_DONE is written where the last trailer
 ends, and ERROR is written at the fault.
 
 The error position is the start of the faulty field. The table below lists
@@ -141,7 +153,9 @@ are single bytes except MTIME (4), XLEN (2), HCRC (2), the zlib CMF and FLG
 pair (2) and DICTID (4), and the trailer fields are CRC-32 and ISIZE (4 each)
 or ADLER32 (4). A Huffman symbol near the end is decoded from the bits that
 remain, and it is a truncation when no code fits in them, unless at least the
-table's longest code length remains, in which case it is ST_BAD_SYMBOL.
+table's longest code length remains, in which case it is ST_BAD_SYMBOL. A
+symbol needs at least one bit, so an empty distance code at the object's end
+is a truncation.
 
 ## 6. Commit and host rules
 
