@@ -6,7 +6,7 @@ SHELL  := /bin/bash
 ROOT   := $(CURDIR)
 BUILD  ?= $(ROOT)/build
 PYTHON ?= python3
-SEED   ?= 3
+SEED   ?= 1
 SEEDS  ?= 1 2 3 4
 
 DEVICE := --85k --package CABGA381 --speed 8

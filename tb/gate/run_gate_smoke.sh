@@ -32,6 +32,8 @@ fail() {
 # DDR, PLL and pad cells stay as cells and take the models in tb/models.
 # The JSON is read back through Verilog, because cells read from the JSON
 # keep their library attributes and are not flattened.
+# Only opt_clean runs on the flat netlist, because yosys 0.69 stops with
+# signal 11 in the opt_clean of opt -fast on the netlist of c6d8128.
 START=$SECONDS
 yosys -q -l "$OUT/write_gate.log" -p "read_json $JSON; write_verilog -noattr $OUT/cheju_gate.v" >/dev/null 2>&1 \
   || fail "cannot write the netlist as Verilog (see $OUT/write_gate.log)"
@@ -46,7 +48,6 @@ yosys -q -l "$OUT/flatten_gate.log" -p "
   proc
   flatten
   delete t:\$scopeinfo
-  opt -fast
   opt_clean -purge
   tee -o $OUT/flat_stat.txt stat
   write_verilog -noattr $OUT/cheju_flat.v" >/dev/null 2>&1 \

@@ -406,8 +406,95 @@ and the window and arbiter regions are stacked, so the path crosses up to
 off it; that change was not made in this attempt. The router took 1,473 to
 2,896 s and the placer 434 to 882 s per seed.
 
-### 11.1 Placement picture
+The placement picture of this attempt is not kept; Section 12.2 shows the
+present one.
 
-`runs/placement_db6bed5_seed3.png` shows the committed seed with the regions
-of `flow/floorplan.csv`, coloured as in Section 8.5. The window (brown) now
-fills the centre column below the arbiter (dark red) to the bottom edge.
+## 12. Attempt G: commit `c6d8128`, the landing RTL (2026-12-21)
+
+Attempt G places the RTL with the mends of the lane (stored data past an
+object's end, truncation at a long code, passes inside blocks), the ring
+release that follows the head lane, the bridge's discard after a host reset
+or a flush, the register crossing and reset handshake, the scanner setup's
+first code of length 1 and the LEDs on the board reset. The design packed
+into 62,813 TRELLIS_COMB (75%), 31,613 flip-flops and 170 EBR, 879 cells
+more than `db6bed5` and 813 over the 62,000 of the area plan. `make seeds
+PNR_DIR=build/g/pnr` ran from 18:45 UTC in a worktree of `c6d8128`, with the
+flow and floorplan of attempt F (the MAC row also takes the new
+`u_mac_rx.u_logic_rst_sync`), and `check-seeds` ran on the same tree.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 125.00 | 140.08 | 143.18 | 136.86 | 143.12 |
+| tx_clk | 125.00 | 159.06 | 169.38 | 159.64 | 159.39 |
+| mem_clk | 133.33 | 160.93 | 154.39 | 144.13 | 157.95 |
+| dec_clk | 90.00 | 102.05 | 96.96 | 94.34 | 97.51 |
+| host_clk | 100.00 | 129.58 | 132.61 | 137.61 | 117.65 |
+
+Every seed meets every clock. On every seed hold is met on every register
+input (worst 0.314 ns, `dec_clk`, seed 4), every pin register is in its I/O
+cell (111 ports checked, `phy_mdc` and `phy_mdio` among them, 5 exempt),
+every crossing is classified and bounded, and no cell is outside its region.
+Seed 1 is the committed seed (`make bit SEED=1`, bitstream written by
+`ecppack` at 19:41). The summary lines of `check-seeds` were the same on
+all four seeds:
+
+```
+seed 1: check_timing: 0 errors (25 s); check_hold: 0 errors (27 s); check_io: 0 errors; path_report: 88857 endpoints, 0 failing, 0 errors (25 s)
+```
+
+The crossing check now also follows asynchronous resets (Specification
+Section 2). Its classes on seed 1:
+
+```
+1334 crossing paths into 768 endpoints, worst routed delay 11.36 ns
+class                      paths  endpoints  worst max ns  least margin ns
+FIFO storage                  67         67          1.41             6.09
+Gray pointer                 106        106          5.03             6.37
+handshake data               968        470          4.83             4.03
+record read with its clock stopped    46         33          6.84             none
+reset synchronizer            82         35         11.36             none
+synchronizer first stage      65         57          8.77             2.83
+175 registers asserted from another domain's reset, 1573 of their paths end in a register held by the same reset
+```
+
+The worst `dec_clk` path is still the window's output-queue pointers into
+the arbiter (seed 1: slack 1.312 ns, 14 levels, 3.35 ns logic, 6.45 ns
+route, `u_window.oq_wr -> u_arbiter.cmd_free_d`). The HeAP placer took 391
+to 601 s and router1 907 to 1,263 s per seed.
+
+### 12.1 The RTL before the lane mends
+
+The same flow ran beside it on `b3adb29`, which holds every mend but the
+lane's (PNR_DIR `build/g0/pnr`). Seeds 1, 2 and 4 met every clock; seed 3
+missed `dec_clk` at one endpoint of the same window-to-arbiter path
+(88.07 MHz, slack -0.244 ns), with all other checks passing. `mem_clk` was
+141.62 to 156.79 MHz on the four seeds. One earlier route of the register
+crossing change alone had shown `mem_clk` at 131.18 MHz on seed 1
+(`g_reg_cdc[0].d_addr -> mac_reg_req` into the MAC register counters, 1.74
+ns of it one route across the memory region); no seed of either attempt
+repeated it.
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| mem_clk | 141.62 | 156.79 | 149.37 | 156.57 |
+| dec_clk | 92.48 | 96.67 | 88.07 FAIL | 91.89 |
+| host_clk | 137.06 | 125.25 | 130.72 | 129.35 |
+
+### 12.2 Placement picture
+
+`runs/placement_c6d8128_seed1.png` shows the committed seed with the regions
+of `flow/floorplan.csv`, coloured as in Section 8.5.
+
+### 12.3 Planted pin register
+
+A copy of `db6bed5` with the MDIO enable register moved into the fabric
+(`u_mdio_release_reg` replaced by a plain `mem_clk` flip-flop) was placed and
+routed on seed 3, and `scripts/check_io.py` fails it:
+
+```
+phy_mdio          inout      input register, output register  FAIL
+111 ports checked, 5 exempt
+check_io: phy_mdio: output enable comes from the fabric
+check_io: phy_mdio: output enable is not registered in the I/O cell
+check_io: 2 errors
+```

@@ -8,37 +8,45 @@ pad must feed only its own I/O logic cell, which must use its input
 register or input DDR cell. An output pad must be driven from the I/O
 logic cell's output register or output DDR cell, never from the fabric, and
 a bidirectional pad must also take its enable from the I/O cell's tristate
-register. Clock pins, the two asynchronous reset inputs and the two
-constant PHY management pins are exempt, and the check confirms that a
-clock pin feeds only global buffers or PLLs and that a constant pin is
-driven by a constant. The check fails on a port that is not in the routed
-design, on a pin list without its columns and on a missing netlist.
+register. The PHY management pins are checked in the same way (`phy_mdc`
+from OFS1P3DX, `phy_mdio` from OFS1P3DX, OFS1P3BX and IFS1P3DX). Only the
+clock pins and the two asynchronous reset inputs are exempt, and the check
+confirms that a clock pin feeds only global buffers or PLLs. The check fails
+on a port that is not in the routed design, on an exemption it does not
+know, on a pin list without its columns and on a missing netlist.
 
-It ran on the four routes of commit `6a0f2a4` on 2026-12-20
-(`python3 scripts/check_io.py <run>`). On every seed the 109 ports that
-need a register have it in the I/O cell and 7 are exempt:
+It ran in `make check-seeds` on the four routes of commit `c6d8128` on
+2026-12-21. On every seed the 111 ports that need a register have it in the
+I/O cell and 5 are exempt:
 
 ```
 host_data[0]      inout      input register, output register, enable register
+phy_mdc           output     output register
+phy_mdio          inout      input register, output register, enable register
 rgmii_rxd[0]      input      input DDR
 rgmii_txc         output     output DDR
 sdram_a[0]        output     output register
-109 ports checked, 7 exempt
+111 ports checked, 5 exempt
 check_io: 0 errors
 ```
 
-A route of the landing RTL (working tree at `84980b1`, `make pnr SEED=1`,
-2026-12-20) gives the same result and the same I/O cell figures.
-
-On the planted design `flow/probe/io_plant.sv`, which keeps one input and
-one output register in the fabric, it fails as it should:
+On the planted design `flow/probe/io_plant.sv`, which keeps one input
+register, one output register and the enable register of one bidirectional
+pin in the fabric, it fails on exactly those three pins and passes the
+bidirectional pin whose registers are all in its I/O cell
+(`make check-probes`, 2026-12-21):
 
 ```
 in_fabric         input      NONE  FAIL
 out_fabric        output     NONE  FAIL
-check_io: in_fabric: pad input goes to the fabric (held_TRELLIS_FF_Q.M)
-check_io: out_fabric: pad driven from the fabric (out_fabric_TRELLIS_FF_Q)
+bidir_cell        inout      input register, output register, enable register
+bidir_fabric      inout      output register  FAIL
+check_io: bidir_fabric: output enable comes from the fabric
+check_io: bidir_fabric: output enable is not registered in the I/O cell
 ```
+
+A routed copy of the whole design with the MDIO enable register in the
+fabric fails in the same way (`runs/full_design.md` Section 12.3).
 
 ## 2. Routed figures
 
