@@ -498,8 +498,10 @@ records named there.
      - The budget table carries a second-release column (63,160 cells).
        The first release packed into 63,101 cells at commit ``b2c4202``.
        The scanner, the bridge and the MAC were brought to their budgets,
-       and the first release packs into 61,934 cells at ``db6bed5``, which
-       leaves 1,226 cells for the second release's growth.
+       and the first release packed into 61,934 cells at ``db6bed5``. The
+       mends of ``c6d8128`` (ring release, lane pass tests, crossings) bring
+       it to 62,813, 813 over the plan, which leaves 347 cells for the
+       second release's growth (open).
      - ``make floorplan`` region counts of each full-device run
    * - R3
      - EBR row 46 was full, and its lanes ran into the edge strips.
@@ -527,6 +529,6 @@ records named there.
        120, because the loop had about ten LUT levels and 70 to 80%
        routing. With its wide selects built from the slice multiplexers the
        lane reaches 105.8 to 113.9 MHz (still short of 120, listed), and the
-       full device meets ``dec_clk`` on every seed of ``4fba48a`` and on
-       seeds 2 and 3 of ``db6bed5``, where no lane path is the worst.
+       full device meets ``dec_clk`` on every seed of ``c6d8128``, where no
+       lane path is the worst.
      - lane out-of-context record, Section 8; full-device runs
