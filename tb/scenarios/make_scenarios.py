@@ -154,7 +154,7 @@ def build(folder, rng, long_mode):
     names = legal_cases()
     if not long_mode:
         names = [n for n in names if os.path.getsize(os.path.join(CASES, n)) < 40000][:12]
-    s = Scenario("legal_corpus", seg_min=2048)
+    s = Scenario("legal_corpus_long" if long_mode else "legal_corpus", seg_min=2048)
     setup(s, seg_min=2048)
     for n in names:
         s.send_object(case_bytes(n), payload=rng.choice([1484, 1000, 512, 333]))

@@ -33,16 +33,16 @@ installs pytest, and runs `make ci`.
 | `make floorplan` | the region table against the packed netlist, without placement | release |
 | `make seeds` | place and route on seeds 1 to 4 with the LPF and the floorplan regions (`flow/floorplan.py`), no allow-fail option, then the region check, the placement picture and `make check-seeds` (crossings, hold, pin registers, setup path list) on every seed; a seed whose log stalls for 20 minutes is stopped | release |
 | `make paths` | setup slack of every endpoint of one seed from the routed SDF, the failing paths grouped by unit pair | release |
-| `make bit` | `ecppack` of the committed seed (seed 3) | release |
+| `make bit` | `ecppack` of the committed seed (seed 1) | release |
 | `make model` | the two Murphi models and their rule variants (rumur) | release |
 | `make cases` | the large corpora under `build/cases` | release |
 | `make release` | everything above, the long Verilator rate runs, coverage, the four-state run and the netlist smoke test | release |
 
 Flow stages rerun only when the content of their inputs changes
 (`scripts/stage.py`), so `build/` may be kept between runs or start empty.
-A CI run from a fresh clone with an empty HOME passed in 11 min 42 s on
-2026-12-21 (commit `4f710b3`, four make jobs); one on `db6bed5` took 9 min
-19 s beside eight place-and-route seeds.
+A CI run from a fresh clone with an empty HOME passed in 8 min 20 s on
+2026-12-21 (commit `9e98ca3`, four make jobs, beside the long simulation
+runs).
 
 Failing checks are kept in as listed misses in `tb/known_failures.txt`, each
 with its reason. They still run and print FAIL; the suites fail only on a
@@ -52,29 +52,28 @@ check that is not listed.
 
 Every figure below names the commit and the run that made it. Runs were
 made on 2026-12-20 and 2026-12-21 (UTC). The landing commit's RTL is that
-of `db6bed5`, which was placed and routed on four seeds (attempt F of
-`runs/full_design.md`).
+of `c6d8128`, which was placed and routed on four seeds (attempt G of
+`runs/full_design.md`); the commits after it change the model, the
+testbenches, the documents and the run records.
 
 The first table lists what is met.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Full place and route, every clock met, hold included, on the committed seed and one other | seed 3 (committed): rx_clk 146.35 MHz, tx_clk 176.24, mem_clk 154.99, dec_clk 95.77, host_clk 134.07; seed 2: 138.05, 162.63, 167.25, 92.11, 138.64; on both, hold met on every register input, every pin register in its I/O cell, every crossing classified and bounded, no cell outside its region; seeds 1 and 4 miss dec_clk at one endpoint (83.85 and 85.84 MHz, open table) | `make seeds`, `db6bed5`, `runs/full_design.md` Section 11 |
-| The same on the RTL before the MAC area change | all four seeds meet every clock (dec_clk 90.25 to 98.37 MHz, mem_clk 150.83 to 166.17) | `make seeds`, `4fba48a`, `runs/full_design.md` Section 10 |
-| Area | 61,934 TRELLIS_COMB (74.0%) against 62,000, 170 EBR; lane 4,919 (5,000), scanner 5,940 (6,000), arbiter 3,480 (3,500), window 3,669 (3,900), MAC and framing 2,586 (2,600) | packed netlist of `db6bed5` in `make seeds`, `runs/*_ooc.md` |
-| Floorplan | every cell in a region of `flow/floorplan.csv`, region check passes on every routed seed of `4fba48a` and `db6bed5`; the demonstration design fails on eight planted faults | `flow/floorplan.py`, `scripts/check_regions.py`, `make floorplan-demo` |
-| Legal streams byte-exact at the top level, segment trace equal to the model's | 246 checks pass in 38 scenarios (legal corpus, false headers, corrupt objects, dropped frames, resets of each domain alone with an access right after, settings kept through flushes, MDIO, cable pulls, PAUSE, every review-table case); 6 checks are listed misses | `tb/run_top.sh`, `db6bed5` in CI |
-| Unit testbenches | 490 checks pass, none listed (arbiter in seven configurations and at 4 and 16 table entries, lane with its rate cases, scanner, window, bridge, MAC, DMA, SDRAM at read delays of 3.0 to 6.0 ns, crossings) | `tb/run_unit.sh`, `db6bed5` in CI |
-| Full-length rates at line rate | input port the limit on every corpus but `fixed_only` (116.8 to 120.6 MB/s in); 2.7:1 text gives 316 MB/s out; `fixed_only` 96.2 MB/s in at one lane's rate | `tb/run_top.sh --long`, `d91ced9`, `runs/rates.md`; not rerun since (the lane's cycle counts were measured unchanged in `ce54275`) |
-| Model against Python's zlib | 65 committed cases and the large corpora byte-exact, 150 model tests pass; lane costs measured on the RTL lane | `make model-test`, `db6bed5` in CI |
-| RTL line coverage of the top-level testbench | 93.4% (2,431 of 2,604 lines), target 90% | `tb/run_top.sh --coverage`, `2671c24`, not rerun since |
+| Full place and route, every clock met, hold included | every seed meets every clock; seed 1 (committed): rx_clk 140.08 MHz, tx_clk 159.06, mem_clk 160.93, dec_clk 102.05, host_clk 129.58; seeds 2 to 4: dec_clk 96.96, 94.34, 97.51, mem_clk 154.39, 144.13, 157.95; on every seed hold met on every register input, every pin register in its I/O cell (the MDIO pins included), every crossing classified and bounded (resets from another domain included), no cell outside its region | `make seeds`, `c6d8128`, `runs/full_design.md` Section 12 |
+| Floorplan | every cell in a region of `flow/floorplan.csv`, region check passes on every routed seed of `c6d8128`; the demonstration design fails on eight planted faults | `flow/floorplan.py`, `scripts/check_regions.py`, `make floorplan-demo` |
+| Legal streams byte-exact at the top level, segment trace equal to the model's | 353 checks pass in 47 scenarios (legal corpus, false headers, corrupt objects and objects cut at every kind of field, dropped frames, resets of each domain alone with an access right after, host resets and flushes in mid-packet, LEDs, settings kept through flushes, MDIO, cable pulls, PAUSE, every review-table case), none listed as a miss; the `crossing` check watches every crossing output read in `host_clk` | `tb/run_top.sh`, `c6d8128` |
+| Unit testbenches | 527 checks pass, none listed (arbiter in seven configurations and at 4 and 16 table entries with a ring-release check, lane with its rate cases, scanner, window, bridge, MAC, DMA, SDRAM at read delays of 3.0 to 6.0 ns, crossings with their reset handshake) | `tb/run_unit.sh`, `c6d8128`; lane 148 on `88c9778` |
+| Full-length rates at line rate | input port the limit on every corpus but `fixed_only` (116.8 to 120.6 MB/s in); 2.7:1 text gives 316 MB/s out; `fixed_only` 96.2 MB/s in at one lane's rate; every check passes on every rate corpus | `tb/run_top.sh --long`, `88c9778`, `runs/rates.md` Section 4 |
+| Model against Python's zlib | 65 committed cases and the large corpora byte-exact, 155 model tests pass; the model's lane passes targets where the RTL lane does | `make model-test`, `88c9778` |
+| RTL line coverage of the top-level testbench | 93.5% (2,510 of 2,685 lines), target 90% | `tb/run_top.sh --coverage`, `c6d8128` |
 | Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `db6bed5` in CI |
-| Gate-level smoke test on the synthesized netlist | 5 of 5 checks pass on one scenario | `tb/gate/run_gate_smoke.sh` on the netlist of `db6bed5` |
-| Four-state run, no unknown control output after reset | 13 of 13 outputs defined, power-up values applied | `tb/gate/run_four_state.sh`, `db6bed5` with the LUT models of the landing commit |
+| Gate-level smoke test on the synthesized netlist | 5 of 5 checks pass on one scenario (434.9 us, 30,001 output bytes) | `tb/gate/run_gate_smoke.sh` on the netlist of `c6d8128` |
+| Four-state run, no unknown control output after reset | 13 of 13 outputs defined, power-up values applied | `tb/gate/run_four_state.sh`, `c6d8128` |
 | Pins | 116 ports on their balls, banks and I/O standards; four broken copies caught | `scripts/check_pins.py`, `e989609` |
 | Protocol models | segment protocol passes (10,277,889 states); arbiter pipeline with one link stage each way passes (119,256 states); every rule variant fails | `make model`, `cced509` and `d91ced9` |
-| Out-of-context timing | scanner 129.6 to 140.4 MHz (120), arbiter 121.9 to 127.7 (120), window 124.7 to 131.6 (120), host bridge 136.1 to 142.2 (133), SDRAM controller and DMA with crossings 188.5 to 238.1 (177.78), MAC rx 191.0 to 199.7, mem 183.4 to 198.7 and tx 187.5 to 200.2 (166.67 and 177.78) | `runs/*_ooc.md` |
-| Hold, crossings, pin registers, setup path list | own checks from the routed SDF, each seen to fail on planted designs and broken inputs | `scripts/check_hold.py`, `scripts/check_timing.py`, `scripts/check_io.py`, `scripts/path_report.py`, `make check-probes` |
+| Out-of-context timing | scanner 129.6 to 140.4 MHz (120), window 124.7 to 131.6 (120), host bridge 141.7 to 145.0 (133), SDRAM controller and DMA with crossings 188.5 to 238.1 (177.78), MAC rx 191.0 to 199.7, mem 183.4 to 198.7 and tx 187.5 to 200.2 (166.67 and 177.78) | `runs/*_ooc.md`; host bridge `edbc82b` |
+| Hold, crossings, pin registers, setup path list | own checks from the routed SDF, each seen to fail on planted designs and broken inputs (a reset asserted from another clock, a bidirectional pin with its enable register in the fabric, a routed copy of the design with the MDIO enable in the fabric) | `scripts/check_hold.py`, `scripts/check_timing.py`, `scripts/check_io.py`, `scripts/path_report.py`, `make check-probes`, `runs/full_design.md` Section 12.3 |
 | Link loss | `EVT_LINK_DOWN` 3.44 us after the last receive edge with a full frame buffer (10 us) | scenario `cable_pull_full_buffer`, `2671c24` |
 
 The second table lists what is open. Each open item is in the known-issues
@@ -82,51 +81,56 @@ list below with its cause.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| dec_clk on every seed of the landing RTL | seeds 1 and 4 miss at one endpoint each, window output-queue pointers to the arbiter's far-seen flag (slack -0.815 and -0.538 ns) | `make seeds`, `db6bed5`, `runs/full_design.md` Section 11 |
-| Lane a third above 90 MHz out of context | 106.2 to 114.9 MHz in its floorplan rectangles (120) | `runs/lane_ooc.md`, Section 9, `ce54275` |
-| Host region at the bridge's budget | 2,964 TRELLIS_COMB against 2,800: bridge 2,616, output-queue FIFO and its two skid stages about 250 | `db6bed5`, `runs/host_ooc.md` |
+| Area plan of 62,000 TRELLIS_COMB | 62,813 (75%), 170 EBR; region counts: lanes 5,006 to 5,242 with their links, arbiter 3,761 (budget 3,500), scanner 5,949 (6,000), window 3,581 (3,900), memory 4,598, MAC 1,106 and its receive unit in the memory region; lane out of context 4,995 (5,000) | packed netlist of `c6d8128` in `make seeds`, `runs/full_design.md` Section 12 |
+| Host region at the bridge's budget | 2,991 TRELLIS_COMB against 2,800: bridge with packer, output-queue FIFO and its two skid stages | `c6d8128`, region table of `make seeds` |
+| Lane a third above 90 MHz out of context | 105.8 to 113.9 MHz in three of its rectangles (120) | `c6d8128`, `flow/ooc/lane_pnr.sh` |
+| Arbiter a third above 90 MHz out of context | 117.8 to 131.9 MHz on eight seeds, two under 120 | `93d912f`, `flow/ooc/arb_ooc.sh` |
+| Every legal stream decodes, long legal corpus | the 24th object of `legal_corpus_long` (text_l6_m9.gz of the committed cases, 52 KB) gets its OBJECT_START and no data, and the pipeline stops; also on `664a634`; cause not yet found, listed | `tb/run_top.sh --long`, `88c9778` and six earlier commits, `runs/rates.md` Section 4 |
 | Second release (zlib with preset dictionaries) | lanes parse zlib headers and FDICT; dictionary load, the dictionary region and Adler-32 in the bridge are not built | |
 
 ## Known issues
 
-1. **dec_clk margin.** The worst `dec_clk` path on every routed seed of
-   `4fba48a` and `db6bed5` runs from the window's output-queue pointers to
-   the arbiter's far-seen flag (14 to 15 levels, 3.4 ns of logic), and it
-   misses by one endpoint on seeds 1 and 4 of the landing RTL. Registering
-   the queue fill in the window is the planned fix; it is not made.
-2. **Lane timing out of context.** The lane reaches 106.2 to 114.9 MHz in
-   its rectangles with five-input LUT mapping against the 120 MHz margin.
-   The remaining paths run from the symbol block RAM into `mode` and through
-   the field checks into the sequencer, about 1 ns over, mostly routing.
+1. **dec_clk margin.** Every seed of `c6d8128` meets `dec_clk` (94.34 to
+   102.05 MHz), but the worst path on each is still the window's
+   output-queue pointers into the arbiter (14 levels, 3.35 ns of logic), and
+   on the RTL before the lane mends it missed by 0.244 ns on one seed of
+   four. Registering the queue fill in the window is the planned fix; it is
+   not made.
+2. **Lane and arbiter timing out of context.** The lane reaches 105.8 to
+   113.9 MHz in its rectangles against the 120 MHz margin, with its worst
+   paths from the symbol block RAM into `mode` and the slow consumption.
+   The arbiter with the ring release reaches 117.8 to 131.9 MHz on eight
+   seeds; its worst paths are existing ones (for example `head_tag` to the
+   command stage) that the added cells moved.
 3. **The heap placer's legaliser can cycle.** Flip-flops with private
    synchronous resets (four in the receive MAC) need a tile each, and in a
    full region the legaliser rips them and their neighbours out of each
-   other without end (seven of sixteen floorplanned seeds before the MAC
-   region was widened, none of the eight since). `flow/floorplan.py` stops
-   on a region whose flip-flops need more tiles by control set than it has
-   and warns above 60%, and `scripts/run_watched.py` stops a seed whose log
-   stalls. The private resets are still in the RTL.
-4. **Routing time.** router1 needs 25 to 50 minutes a seed at 74% fill and
-   can slow to minutes per 1,000 iterations on a poor placement (seed 4 of
-   attempt D was stopped). The static placer and router2 did not converge
-   with the regions (`runs/full_design.md` Section 9).
-5. **Area margins.** The design is 66 cells inside the 62,000 limit, the
-   scanner 60 inside its budget, and the MAC 14; LUT mapping drifts by about
-   100 cells between small source changes. The host region is over the
-   bridge's budget by its output-queue FIFO and stages. The second release
-   has 1,226 cells of room to 63,160.
+   other without end. `flow/floorplan.py` stops on a region whose
+   flip-flops need more tiles by control set than it has and warns above
+   60%, and `scripts/run_watched.py` stops a seed whose log stalls. No seed
+   of attempts F and G stalled.
+4. **Routing time.** router1 needs 15 to 50 minutes a seed at 75% fill and
+   can slow to minutes per 1,000 iterations on a poor placement. The static
+   placer and router2 did not converge with the regions
+   (`runs/full_design.md` Section 9).
+5. **Area.** The design is 813 cells over the 62,000 of the area plan, and
+   the second release has 347 cells of room to 63,160. The arbiter's ring
+   release (about 230 cells, 75 of them its copy of the lane generations)
+   and the lanes' pass tests (about 56 cells each) are most of the growth.
+   The host region is over the bridge's budget by its output-queue FIFO and
+   stages.
 6. **Codes of 10 to 15 bits** go through a canonical search of about 13
    cycles, because the lane has neither block RAM nor cells left in its
    budget for a second-level table; codes of 8 and 9 bits take two cycles
-   (three with extra bits). Such codes are rare in the rate corpora, whose
-   full-length runs keep the input port the limit.
-7. **Listed test misses** (`tb/known_failures.txt`):
-   `seg_false_run_one_block`, because a lane tests for passes only at block
-   headers, so one block with more than 15 segment starts leaves the 17th
-   queued and its head lane waits for ever; and
-   `pause_object_over_threshold`, because ring space is released only at
-   segment starts, so an object with none after its start keeps PAUSE in
-   force once past `PAUSE_ON`.
+   (three with extra bits). Within 64 bits of a target or the limit a lane
+   takes one symbol at a time, and within 128 bits of a target one stored
+   byte every three cycles.
+7. **Ring release floor.** While the head lane waits for input the ring
+   level stays above about 2.2 KB unless a segment start lies near the
+   frontier, so a `PAUSE_OFF` below that can hold PAUSE. A lane whose
+   segment the head lane has moved past may read released bytes; its
+   segment is passed or dropped before any of its units commits, and the
+   arbiter's unit check does not count such lanes.
 8. **Scanner margins** (review rows V3, V4): on stored hex-like text the
    validator margin is 1.18 against 1.6, and stored_heavy loses 104 passes
    at line rate; the scanner's cycle constants in the model are estimates.
@@ -140,17 +144,42 @@ list below with its cause.
     177.78, and two variants of its framing missed by up to 1.4 MHz on the
     take decision; a skid register there is the lasting fix. Its receive
     counters' pending counts assume register requests at least three cycles
-    apart, which the register handshake gives but no assertion checks.
-11. **Read bandwidth.** The DMA keeps one lane read open at a time (about
+    apart, which the register crossing gives (one request at a block at a
+    time) but no assertion checks. The MAC and framing take 2,619 cells by
+    instance name against their 2,600.
+11. **Register crossing.** A domain's accesses are served again about three
+    domain cycles and six `host_clk` cycles after its reset synchronizer
+    releases. A register block that answered more than 4 x 64 domain
+    cycles late could have its answer taken for the next request (every
+    block answers within about 10). A side of a crossing keeps transferring
+    for up to four of its own clock edges after the other side's reset, and
+    what it writes then is dropped. A pipeline reset shorter than a
+    `host_clk` cycle may give no `EVT_FLUSH`. After a flush the bridge drops
+    closed DATA packets of the named object that had not started.
+12. **Hang on a legal object.** In `legal_corpus_long` (all 26 legal
+    committed cases, `SEG_MIN` 2 KB, payloads of 333 to 1,484 bytes) the
+    24th object, text_l6_m9.gz, whose only segment is its start, gets its
+    OBJECT_START and no data, and the pipeline stops. The short corpus and
+    the full-length rate runs pass. The fault is present on `664a634` too;
+    its cause had not been found at landing. The three checks are listed in
+    `tb/known_failures.txt`, and CI runs only the short corpus.
+13. **Read bandwidth.** The DMA keeps one lane read open at a time (about
     245 MB/s); the lanes read 1.51 times the input on stored_gzip_inside.
-12. **Second release not built**: window dictionary load, the 2 MB
+14. **Second release not built**: window dictionary load, the 2 MB
     dictionary region and its host write path, and Adler-32 in the bridge.
-13. **Gate-level smoke test** runs one short scenario without a segment
-    trace or timing.
-14. **Repeated code.** The gate-built compare and increment functions
+15. **Netlist and simulation.** The gate-level smoke test runs one short
+    scenario without a segment trace or timing, and only `opt_clean` runs
+    on its flat netlist because yosys 0.69 stops with signal 11 in
+    `opt -fast` on the netlist of `c6d8128`. The `crossing` check sees an
+    asynchronous change launched by a `host_clk` register only when it is a
+    change that only a reset makes. About 344 registers without a reset or
+    initial value whose outputs reach a select or enable were covered only
+    by runs at zero, one and random start-up values, not read by hand.
+16. **Repeated code.** The gate-built compare and increment functions
     (`below`, `plus_one`, `greater`) are written out in the lane decoder,
     the lane staging, the scanner and the host packer, and the testbench
-    wrappers repeat the top level's port lists.
+    wrappers repeat the top level's port lists; the top-level testbench
+    repeats its host-reset strobe check in two actions.
 
 ## Tools
 

@@ -60,3 +60,33 @@ were not measured in the RTL. The run was stopped by hand after every rate
 scenario had finished, so the other long scenarios of `--long`
 (`host_stall_small_objects_20ms` among them) did not complete in it and are
 not part of this record.
+
+## 4. Rerun on the landing RTL
+
+`tb/run_top.sh --long` ran again on 2026-12-21 from 19:43 UTC on commit
+`88c9778` (RTL of `c6d8128`, whose lanes also test for passes inside
+blocks), after `make cases`, six scenarios at a time. Every rate scenario
+passed every check, and the rates are those of Section 2 to within 0.1 MB/s
+on every corpus:
+
+| Corpus | In (MB/s) | Out (MB/s) |
+|---|---|---|
+| csv_l6_m9 | 118.5 | 315.7 |
+| hexdump_l6_m9 | 119.8 | 256.0 |
+| literal_l6_m9 | 120.3 | 158.3 |
+| multi_member_literal | 120.4 | 158.2 |
+| stored_gzip_inside | 120.6 | 120.6 |
+| stored_heavy | 120.6 | 120.6 |
+| fixed_only | 96.2 | 211.5 |
+| text_l1_m9 | 118.6 | 273.1 |
+| text_l6_m9 | 117.3 | 316.0 |
+| text_l9_m9 | 116.8 | 316.0 |
+| sync_flush | 117.8 | 317.0 |
+
+`host_stall_small_objects_20ms` passed. Of the 482 checks of the run, the
+three of the long legal corpus failed: its 24th object (text_l6_m9.gz of
+the committed cases, 52 KB, the object's only segment) gets its OBJECT_START
+and no data, and the pipeline stops. The same run fails in the same way on
+`664a634`, `cf67c5b`, `edbc82b`, `42f847b`, `93d912f` and `b3adb29`, so the
+fault predates the mends of this layout. It is a listed miss
+(`legal_corpus_long`) and its cause is not yet found.

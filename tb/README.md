@@ -206,8 +206,10 @@ runs in every scenario except on the netlist.
 | `seg_*`, `lane_read_at_frontier`, `dma_scan_after_write`, `ring_backlog_stored`, `stored_gzip_inside`, `host_stall_small_objects`, `pause_hold_timeout` | the review-table cases (Section 4.1) |
 
 `--long` adds one rate run per large corpus in `build/cases/`, which
-prints the achieved input and output rates, and `host_stall_small_objects_20ms`,
-which holds the host for the full 20 ms (2,600 objects). Scenario names
+prints the achieved input and output rates, `host_stall_small_objects_20ms`,
+which holds the host for the full 20 ms (2,600 objects), and replaces
+`legal_corpus` with `legal_corpus_long`, which sends all 26 legal committed
+cases. Scenario names
 given to `tb/run_top.sh` are the only ones written and run.
 
 ### 4.1 Review-table tests
@@ -306,7 +308,39 @@ unchanged copy fails on the changed one.
 
 ## 7. Results
 
-### 7.1 Review-table, reset, link-loss and MDIO tests
+### 7.1 Fault tests of the present RTL
+
+The suites below were run on 2026-12-21 (UTC) on commit `c6d8128`, whose
+RTL is that of the present layout, and the lane and model suites again on
+`88c9778`. Each new test was first run on the RTL before its mend, where it
+failed as listed.
+
+| Run | Command | Result |
+|---|---|---|
+| top-level scenarios | `JOBS=6 tb/run_top.sh` | 353 passed, 0 failed, no listed miss |
+| unit testbenches | `JOBS=6 tb/run_unit.sh` | 527 passed, 0 failed |
+| lane unit and rate cases | `tb/run_unit.sh lane`, `88c9778` | 148 passed, 0 failed |
+| model tests | `make model-test`, `88c9778` | 155 passed, 65 cases passed |
+| four-state run | `tb/gate/run_four_state.sh` | 13 passed, 0 failed |
+
+| Test | First failing line before the mend | Mend |
+|---|---|---|
+| `truncated_stored_data` | object 5cc85501: more than 85 data bytes (88, fault at bit 824 against 800) | `c6d8128` |
+| `truncated_stored_data_framing` | object 5c817d01: more than 111 data bytes | `c6d8128` |
+| `truncated_long_code` | OBJECT_END status 0x18, expected 0x19 | `c6d8128` |
+| `seg_false_run_one_block` | object incomplete (packet 1 of 4), `SEGMENTS` 43 | `c6d8128` |
+| `pause_object_over_threshold` | object incomplete, PAUSE in force for 5.7 ms, no PAUSE frame of time 0 | `93d912f` |
+| `one_bit_code_length_code` (seed 4) | trace line 1: 'seg 1 lane 1 obj 5c9f8002 start 0 kind O start', expected 'seg 1 lane 1 obj 5c9f8001 start 2865 kind S hit' | `cf67c5b` |
+| `reset_host_mid_packet` | packet type 1 of 1020 bytes before the first OBJECT_START after the host reset | `edbc82b` |
+| `flush_host_stall`, `flush_host_stall_dec` | EVT_FLUSH names 5cb9ab0e, expected 5cb9ab0d, then its OBJECT_END and the next object's start | `edbc82b` |
+| `register_access_in_dec_reset` | register 0x1100 answered with status 1 after 74 host_clk cycles, then every mem register with status 1 | `3cd2eb6` |
+| `led_pipeline_reset` | led[3:0] 0000 with `DOMAIN_RESET` 4, expected 1011 | `3cd2eb6` |
+| check `crossing` in 14 scenarios | u_host_crossings.u_out_fifo rd_valid fell without a read in the evaluation in which another domain's reset asserted | `3cd2eb6` |
+| unit `host.*` (three cases) | EVT_FLUSH names 00000c03, expected 00000c00 | `edbc82b` |
+| unit `reg_cdc`, `async_fifo`, `word_cdc` new cases | 359 accesses after the block reset, 359 of them failed | `3cd2eb6` |
+| unit `lane` (21 cases) | 20 of 21 fail | `c6d8128` |
+
+### 7.2 Review-table, reset, link-loss and MDIO tests
 
 The suites were run on 2026-12-20 and 2026-12-21 (UTC) on the working tree
 of commit `84980b1` with the tests of Section 4.1 added and no change to
@@ -336,32 +370,10 @@ ends, because the bridge answers status 1 until the synchronized reset
 state clears in `host_clk`, so the access arrives 35 to 52 domain cycles
 after the release and is served with status 0.
 
-The new tests found the faults below in the present RTL. Each stays in as a
-listed miss.
+Every fault that these tests found has since been mended, and each
+commit message names its test and the change.
 
-| Test | Fault |
-|---|---|
-| `seg_false_run_one_block` (also seen in an earlier run of a gzip file stored inside gzip at `SEG_MIN` 1 KB) | a lane tests for passes only at block headers, so one block holding more than 15 segment starts leaves the 17th queued, and the head lane waits at its start for ever |
-| `host_stall_small_objects` | the arbiter holds at most 16 objects (a 4-bit tag), so small objects stall the scanner with the queue empty, no PAUSE is sent and frames are dropped |
-| `arb`, `arb4` | a target search restarts for the same lane in the cycle its result is applied, because `l_pending` clears a cycle late; its end clears a `tgt_next` given meanwhile and presents the passed target again, and the lane holds for ever |
-| `pause_object_over_threshold` | the ring is released only at segment starts, so an object with none after its start keeps the ring level above `PAUSE_OFF` once it passes `PAUSE_ON`, and the card pauses its sender for ever (12 MB at the default settings) |
-| `reset_mem_first_cycle`, `reset_dec_first_cycle` | a first frame that starts right after a pipeline reset ends is lost while the receive logic still holds its copy of that reset, and the rest of its object is discarded silently by framing rule 7 |
-| `reset_rx_first_cycle` | no `EVT_LINK_UP` when a receive reset ends |
-| `registers_keep_settings` | `MAC_ADDR_LO`, `MAC_ADDR_HI` and `OBJECT_TIMEOUT` take the pipeline reset |
-| `cable_pull_full_buffer` | `EVT_LINK_DOWN` waits for the drain (row D1), and a frame sent 60 us after the clock returns is lost |
-| `mdio_management` | no MDIO registers |
-
-Later on 2026-12-21 the arbiter's search and PAUSE fixes (`d91ced9`) and
-the MAC's reset fixes (`2671c24`) removed the faults of
-`host_stall_small_objects`, `arb` and `arb4`, `reset_rx_first_cycle`,
-`reset_mem_first_cycle`, `reset_dec_first_cycle`, `registers_keep_settings`,
-`cable_pull_full_buffer` (`EVT_LINK_DOWN` 3.44 us after the last receive
-edge with the buffer full, 1.17 us in `cable_pull`) and `mdio_management`;
-each fix was seen failing with its change taken out. The faults of
-`seg_false_run_one_block` and `pause_object_over_threshold` stay listed.
-On `3c28062` in CI the top level gave 246 passed and 6 listed misses.
-
-### 7.2 Earlier runs
+### 7.3 Earlier runs
 
 The runs below were made on 2026-12-20 on the tree as it stood at the time
 given. Every failing test stays in the suites.
