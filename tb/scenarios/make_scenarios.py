@@ -156,6 +156,10 @@ def build(folder, rng, long_mode):
         names = [n for n in names if os.path.getsize(os.path.join(CASES, n)) < 40000][:12]
     s = Scenario("legal_corpus_long" if long_mode else "legal_corpus", seg_min=2048)
     setup(s, seg_min=2048)
+    # The frames are queued at once and the whole corpus takes about 9 ms on
+    # the line, longer than the default quiet wait of 4 ms taken twice
+    if long_mode:
+        s.set("max_quiet_us", 20000)
     for n in names:
         s.send_object(case_bytes(n), payload=rng.choice([1484, 1000, 512, 333]))
     made.append(s.write(folder))

@@ -85,7 +85,6 @@ list below with its cause.
 | Host region at the bridge's budget | 2,991 TRELLIS_COMB against 2,800: bridge with packer, output-queue FIFO and its two skid stages | `c6d8128`, region table of `make seeds` |
 | Lane a third above 90 MHz out of context | 105.8 to 113.9 MHz in three of its rectangles (120) | `c6d8128`, `flow/ooc/lane_pnr.sh` |
 | Arbiter a third above 90 MHz out of context | 117.8 to 131.9 MHz on eight seeds, two under 120 | `93d912f`, `flow/ooc/arb_ooc.sh` |
-| Every legal stream decodes, long legal corpus | the 24th object of `legal_corpus_long` (text_l6_m9.gz of the committed cases, 52 KB) gets its OBJECT_START and no data, and the pipeline stops; also on `664a634`; cause not yet found, listed | `tb/run_top.sh --long`, `88c9778` and six earlier commits, `runs/rates.md` Section 4 |
 | Second release (zlib with preset dictionaries) | lanes parse zlib headers and FDICT; dictionary load, the dictionary region and Adler-32 in the bridge are not built | |
 
 ## Known issues
@@ -156,13 +155,12 @@ list below with its cause.
     what it writes then is dropped. A pipeline reset shorter than a
     `host_clk` cycle may give no `EVT_FLUSH`. After a flush the bridge drops
     closed DATA packets of the named object that had not started.
-12. **Hang on a legal object.** In `legal_corpus_long` (all 26 legal
-    committed cases, `SEG_MIN` 2 KB, payloads of 333 to 1,484 bytes) the
-    24th object, text_l6_m9.gz, whose only segment is its start, gets its
-    OBJECT_START and no data, and the pipeline stops. The short corpus and
-    the full-length rate runs pass. The fault is present on `664a634` too;
-    its cause had not been found at landing. The three checks are listed in
-    `tb/known_failures.txt`, and CI runs only the short corpus.
+12. **Testbench time budget.** A scenario queues its frames at once and
+    waits for quiet at most `max_quiet_us` (4 ms by default). When the line
+    time nears that budget the run ends with frames still queued and reports
+    the object in flight as incomplete, not that time ran out. This made
+    `legal_corpus_long` (about 9 ms of line time) look like a hang; it now
+    waits up to 20 ms.
 13. **Read bandwidth.** The DMA keeps one lane read open at a time (about
     245 MB/s); the lanes read 1.51 times the input on stored_gzip_inside.
 14. **Second release not built**: window dictionary load, the 2 MB

@@ -85,8 +85,12 @@ on every corpus:
 
 `host_stall_small_objects_20ms` passed. Of the 482 checks of the run, the
 three of the long legal corpus failed: its 24th object (text_l6_m9.gz of
-the committed cases, 52 KB, the object's only segment) gets its OBJECT_START
-and no data, and the pipeline stops. The same run fails in the same way on
-`664a634`, `cf67c5b`, `edbc82b`, `42f847b`, `93d912f` and `b3adb29`, so the
-fault predates the mends of this layout. It is a listed miss
-(`legal_corpus_long`) and its cause is not yet found.
+the committed cases) had its OBJECT_START and no data when the run ended.
+The corpus is about 9 ms of line time, and the scenario waited at most
+twice the default 4 ms of quiet, so the run ended while that object's only
+lane was still decoding it behind the frontier and the line was still
+sending (`RX_FRAMES` 1,428 of 1,530). With a wait of 20 ms all 26 objects,
+the trace and the counters pass, and the same object alone passes at every
+payload size. The long corpus now waits up to 20 ms
+(`legal_corpus_long`, commit after `61a312e`), and `tb/run_top.sh --long
+legal_corpus_long` then passed 8 of 8 checks.
