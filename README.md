@@ -62,7 +62,7 @@ The first table lists what is met.
 |---|---|---|
 | Full place and route, every clock met, hold included | every seed meets every clock; seed 1 (committed): rx_clk 140.08 MHz, tx_clk 159.06, mem_clk 160.93, dec_clk 102.05, host_clk 129.58; seeds 2 to 4: dec_clk 96.96, 94.34, 97.51, mem_clk 154.39, 144.13, 157.95; on every seed hold met on every register input, every pin register in its I/O cell (the MDIO pins included), every crossing classified and bounded (resets from another domain included), no cell outside its region | `make seeds`, `c6d8128`, `runs/full_design.md` Section 12 |
 | Floorplan | every cell in a region of `flow/floorplan.csv`, region check passes on every routed seed of `c6d8128`; the demonstration design fails on eight planted faults | `flow/floorplan.py`, `scripts/check_regions.py`, `make floorplan-demo` |
-| Legal streams byte-exact at the top level, segment trace equal to the model's | 353 checks pass in 47 scenarios (legal corpus, false headers, corrupt objects and objects cut at every kind of field, dropped frames, resets of each domain alone with an access right after, host resets and flushes in mid-packet, LEDs, settings kept through flushes, MDIO, cable pulls, PAUSE, every review-table case), none listed as a miss; the `crossing` check watches every crossing output read in `host_clk` | `tb/run_top.sh`, `c6d8128` |
+| Legal streams byte-exact at the top level, segment trace equal to the model's | 353 checks pass in 47 scenarios (legal corpus, false headers, corrupt objects and objects cut at every kind of field, dropped frames, resets of each domain alone with an access right after, host resets and flushes in mid-packet, LEDs, settings kept through flushes, MDIO, cable pulls, PAUSE, every review-table case), none listed as a miss; the `crossing` check watches every crossing output read in `host_clk`; the long mode's corpus of all 26 legal cases passes | `tb/run_top.sh`, `c6d8128`; `legal_corpus_long` on `7d4ba8d` |
 | Unit testbenches | 527 checks pass, none listed (arbiter in seven configurations and at 4 and 16 table entries with a ring-release check, lane with its rate cases, scanner, window, bridge, MAC, DMA, SDRAM at read delays of 3.0 to 6.0 ns, crossings with their reset handshake) | `tb/run_unit.sh`, `c6d8128`; lane 148 on `88c9778` |
 | Full-length rates at line rate | input port the limit on every corpus but `fixed_only` (116.8 to 120.6 MB/s in); 2.7:1 text gives 316 MB/s out; `fixed_only` 96.2 MB/s in at one lane's rate; every check passes on every rate corpus | `tb/run_top.sh --long`, `88c9778`, `runs/rates.md` Section 4 |
 | Model against Python's zlib | 65 committed cases and the large corpora byte-exact, 155 model tests pass; the model's lane passes targets where the RTL lane does | `make model-test`, `88c9778` |
