@@ -40,9 +40,9 @@ installs pytest, and runs `make ci`.
 
 Flow stages rerun only when the content of their inputs changes
 (`scripts/stage.py`), so `build/` may be kept between runs or start empty.
-A CI run from a fresh clone with an empty HOME passed in 8 min 20 s on
-2026-12-21 (commit `9e98ca3`, four make jobs, beside the long simulation
-runs).
+A CI run from a fresh clone with an empty HOME passed in 5 min 43 s on
+2026-12-21 (commit `2588acd`, four make jobs), and one on `9e98ca3` in
+8 min 20 s beside the long simulation runs.
 
 Failing checks are kept in as listed misses in `tb/known_failures.txt`, each
 with its reason. They still run and print FAIL; the suites fail only on a
@@ -63,11 +63,11 @@ The first table lists what is met.
 | Full place and route, every clock met, hold included | every seed meets every clock; seed 1 (committed): rx_clk 140.08 MHz, tx_clk 159.06, mem_clk 160.93, dec_clk 102.05, host_clk 129.58; seeds 2 to 4: dec_clk 96.96, 94.34, 97.51, mem_clk 154.39, 144.13, 157.95; on every seed hold met on every register input, every pin register in its I/O cell (the MDIO pins included), every crossing classified and bounded (resets from another domain included), no cell outside its region | `make seeds`, `c6d8128`, `runs/full_design.md` Section 12 |
 | Floorplan | every cell in a region of `flow/floorplan.csv`, region check passes on every routed seed of `c6d8128`; the demonstration design fails on eight planted faults | `flow/floorplan.py`, `scripts/check_regions.py`, `make floorplan-demo` |
 | Legal streams byte-exact at the top level, segment trace equal to the model's | 353 checks pass in 47 scenarios (legal corpus, false headers, corrupt objects and objects cut at every kind of field, dropped frames, resets of each domain alone with an access right after, host resets and flushes in mid-packet, LEDs, settings kept through flushes, MDIO, cable pulls, PAUSE, every review-table case), none listed as a miss; the `crossing` check watches every crossing output read in `host_clk`; the long mode's corpus of all 26 legal cases passes | `tb/run_top.sh`, `c6d8128`; `legal_corpus_long` on `7d4ba8d` |
-| Unit testbenches | 527 checks pass, none listed (arbiter in seven configurations and at 4 and 16 table entries with a ring-release check, lane with its rate cases, scanner, window, bridge, MAC, DMA, SDRAM at read delays of 3.0 to 6.0 ns, crossings with their reset handshake) | `tb/run_unit.sh`, `c6d8128`; lane 148 on `88c9778` |
+| Unit testbenches | 529 checks pass, none listed (arbiter in seven configurations and at 4 and 16 table entries with a ring-release check, lane with its rate cases, scanner, window, bridge, MAC, DMA, SDRAM at read delays of 3.0 to 6.0 ns, crossings with their reset handshake) | `tb/run_unit.sh`, `2588acd` in CI (527 on `c6d8128`) |
 | Full-length rates at line rate | input port the limit on every corpus but `fixed_only` (116.8 to 120.6 MB/s in); 2.7:1 text gives 316 MB/s out; `fixed_only` 96.2 MB/s in at one lane's rate; every check passes on every rate corpus | `tb/run_top.sh --long`, `88c9778`, `runs/rates.md` Section 4 |
 | Model against Python's zlib | 65 committed cases and the large corpora byte-exact, 155 model tests pass; the model's lane passes targets where the RTL lane does | `make model-test`, `88c9778` |
 | RTL line coverage of the top-level testbench | 93.5% (2,510 of 2,685 lines), target 90% | `tb/run_top.sh --coverage`, `c6d8128` |
-| Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `db6bed5` in CI |
+| Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `2588acd` in CI |
 | Gate-level smoke test on the synthesized netlist | 5 of 5 checks pass on one scenario (434.9 us, 30,001 output bytes) | `tb/gate/run_gate_smoke.sh` on the netlist of `c6d8128` |
 | Four-state run, no unknown control output after reset | 13 of 13 outputs defined, power-up values applied | `tb/gate/run_four_state.sh`, `c6d8128` |
 | Pins | 116 ports on their balls, banks and I/O standards; four broken copies caught | `scripts/check_pins.py`, `e989609` |
