@@ -870,8 +870,10 @@ the ``rx_clk`` domain in reset and starts the sequence below.
    and committed to the frame buffer, or 0xFFFFFFFF when that leaves no
    object open. A frame is committed at the sixth rising edge of
    ``rgmii_rxc`` after the edge that sampled its last byte. A frame whose
-   clock stops before that edge is the partial frame being received, and it
-   is dropped.
+   clock stops within two rising edges of that edge is the partial frame
+   being received, and it is dropped. One whose clock stops at the third to
+   fifth edge is committed at the sixth edge counted after the clock
+   returns, so its object can start before ``EVT_LINK_UP``.
 2. Framing drains the checked frames from the buffer and applies the rules
    of Section 5 to them as usual, so their payload is delivered. The
    timeout of rule 5 does not act from the detection until step 3.
