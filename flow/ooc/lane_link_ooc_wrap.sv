@@ -34,6 +34,7 @@ module lane_link_ooc_wrap
   output logic              arb_rd_sent,
   output logic [18:0]       arb_rd_req_burst,
   output logic [GEN_W-1:0]  arb_rd_req_gen,
+  output logic              arb_rd_req_live,
 
   // Read data of the lane
   input  logic              rd_data_valid,
@@ -85,6 +86,7 @@ module lane_link_ooc_wrap
     .arb_rd_sent         (arb_rd_sent),
     .arb_rd_req_burst    (arb_rd_req_burst),
     .arb_rd_req_gen      (arb_rd_req_gen),
+    .arb_rd_req_live     (arb_rd_req_live),
     .assign_valid        (assign_valid),
     .assign_start        (assign_start),
     .assign_obj_start    (assign_obj_start),

@@ -36,6 +36,7 @@ module arb_lane_link
   output logic              arb_rd_sent,
   output logic [18:0]       arb_rd_req_burst,
   output logic [GEN_W-1:0]  arb_rd_req_gen,
+  output logic              arb_rd_req_live,
 
   // Lane side
   output logic              assign_valid,
@@ -192,7 +193,11 @@ module arb_lane_link
   // One request is held at a time. The want is raised while it is held, and
   // on a grant the burst and generation go out for one cycle. Outside that
   // cycle they read as zero, so the arbiter can OR the lanes.
-  logic             pending;
+  //
+  // A request can wait here while the lane is assigned and squashed many
+  // times over. It is marked stale at the first generation step after it
+  // was taken, so a wrapped generation never makes it look current again.
+  logic             pending, held_live;
   logic [18:0]      held_burst;
   logic [GEN_W-1:0] held_gen;
 
@@ -216,13 +221,20 @@ module arb_lane_link
       held_gen   <= rd_req_gen;
     end
 
+  // rd_req_gen shows the lane's present generation in every cycle
+  always_ff @(posedge clk)
+    if (rd_req_valid && !pending) held_live <= 1'b1;
+    else if (held_gen != rd_req_gen) held_live <= 1'b0;
+
   always_ff @(posedge clk)
     if (rst || !(pending && rd_grant)) begin
       arb_rd_req_burst <= '0;
       arb_rd_req_gen   <= '0;
+      arb_rd_req_live  <= 1'b0;
     end else begin
       arb_rd_req_burst <= held_burst;
       arb_rd_req_gen   <= held_gen;
+      arb_rd_req_live  <= held_live && held_gen == rd_req_gen;
     end
 
 endmodule

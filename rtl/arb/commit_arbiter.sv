@@ -45,6 +45,7 @@ module commit_arbiter
   input  logic    [LANES-1:0]        lane_rd_sent,
   input  logic    [LANES-1:0][18:0]  lane_rd_req_burst,
   input  logic    [LANES-1:0][GEN_W-1:0] lane_rd_req_gen,
+  input  logic    [LANES-1:0]        lane_rd_req_live,
   output logic                       rdreq_valid,
   input  logic                       rdreq_ready,
   output logic    [3:0]              rdreq_id,
@@ -159,7 +160,7 @@ module commit_arbiter
   logic                           ev_in_valid;
   bitpos_t                        frontier_in, frontier_q, frontier_eff;
   logic                           stat_prefilter_in, stat_validated_in, stat_scan_gap_in;
-  logic    [LANES-1:0]            idle_in, tgt_next_in, rd_want_in, rd_sent_in;
+  logic    [LANES-1:0]            idle_in, tgt_next_in, rd_want_in, rd_sent_in, rd_live_in;
   unit_t   [LANES-1:0][3:0]       units_in;
   logic    [LANES-1:0][2:0]       count_in;
   logic    [LANES-1:0][18:0]      rd_burst_in;
@@ -197,6 +198,7 @@ module commit_arbiter
     units_in    <= lane_units;
     rd_burst_in <= lane_rd_req_burst;
     rd_gen_in   <= lane_rd_req_gen;
+    rd_live_in  <= lane_rd_req_live;
   end
 
   // A lane's idle flag shows an assignment or a squash only five cycles
@@ -1415,6 +1417,7 @@ module commit_arbiter
   logic [3:0]       rd_id;
   logic [GEN_W-1:0] rd_gen;
   logic [18:0]      rd_burst;
+  logic             rd_live, rdreq_live;
 
   assign rd_upper     = rd_want_in & rr_above;
   assign rd_grant_now = |rd_want_in && !rd_busy && !rdreq_valid;
@@ -1429,6 +1432,7 @@ module commit_arbiter
     rd_id    = '0;
     rd_gen   = '0;
     rd_burst = '0;
+    rd_live  = |rd_live_in;
     for (int l = 0; l < LANES; l++) begin
       if (rd_sent_in[l]) rd_id = rd_id | 4'(l);
       rd_gen   = rd_gen | rd_gen_in[l];
@@ -1445,6 +1449,7 @@ module commit_arbiter
       rdreq_id      <= '0;
       rdreq_gen     <= '0;
       rdreq_burst   <= '0;
+      rdreq_live    <= 1'b0;
     end else begin
       lane_rd_grant <= rd_grant_now ? rd_pick : '0;
       if (rd_grant_now) begin
@@ -1459,6 +1464,7 @@ module commit_arbiter
         rdreq_id    <= rd_id;
         rdreq_gen   <= rd_gen;
         rdreq_burst <= rd_burst;
+        rdreq_live  <= rd_live;
       end else if (rdreq_ready) begin
         rdreq_valid <= 1'b0;
       end
@@ -1493,14 +1499,17 @@ module commit_arbiter
   // Latest read of each lane in its present generation, judged from the
   // output register in the cycle after the request arrived. A lane that
   // becomes the head brings the reads that it made before. An assignment or
-  // a squash clears the entry at the edge that steps the generation.
+  // a squash clears the entry at the edge that steps the generation. A
+  // request that waited in its link across a step arrives marked stale, and
+  // the generation compare covers the few cycles from the link to here.
   logic                read_new, read_fresh;
   logic [LANE_W-1:0]   read_lane, head_lane;
   logic [BURST_AW-1:0] last_read [LANES];
   logic [LANES-1:0]    last_read_valid;
 
   assign read_lane  = rdreq_id[LANE_W-1:0];
-  assign read_fresh = read_new && rdreq_gen == l_gen[read_lane] && rdreq_burst[18:BURST_AW] == '0;
+  assign read_fresh = read_new && rdreq_live && rdreq_gen == l_gen[read_lane] &&
+                      rdreq_burst[18:BURST_AW] == '0;
 
   always_ff @(posedge clk)
     if (read_fresh) last_read[read_lane] <= rdreq_burst[BURST_AW-1:0];

@@ -122,7 +122,11 @@ module host_bridge
   assign cmd_push   = !pad_wr_n && pad_oe_n && cmd_count != 4'(CMD_DEPTH);
   assign cmd_valid  = cmd_count != 4'd0;
   assign cmd_word   = cmd_mem[cmd_rd[2:0]];
-  assign txe_n_next = rst || cmd_count[3] || (cmd_count[2] && |cmd_count[1:0]);   // fewer than four free
+  // A word reaches the count two edges after its launch and host_txe_n
+  // reaches the host's input flip-flop two edges after the count, so four
+  // words can follow the count that raises it. It rises with four places
+  // free.
+  assign txe_n_next = rst || cmd_count[3] || cmd_count[2];
 
   always_ff @(posedge clk)
     if (cmd_push) cmd_mem[cmd_wr[2:0]] <= pad_data_in;

@@ -91,7 +91,41 @@ module lane_fetch
   logic        wr_en;
   logic [31:0] rd_word;
 
-  assign wr_en = active && rd_data_valid && rd_data_id == LANE_ID && rd_data_gen == gen;
+  // --------------------------------------------------------------------------
+  // Bursts in flight
+  // --------------------------------------------------------------------------
+  // Read data comes back in request order, so the words of every burst
+  // requested before the latest start or flush arrive first. Those bursts
+  // are counted and their words dropped by count, because a request can wait
+  // longer than the generation takes to wrap.
+  logic       own_word, own_last, handed;
+  logic [5:0] in_flight, in_flight_next, stale;
+
+  assign own_word = rd_data_valid && rd_data_id == LANE_ID;
+  assign own_last = own_word && rd_data_last;
+  assign handed   = rd_req_valid && rd_req_ready;
+
+  assign in_flight_next = in_flight + 6'(handed) - 6'(own_last);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      in_flight <= '0;
+      stale     <= '0;
+    end else begin
+      in_flight <= in_flight_next;
+      if (start || flush)              stale <= in_flight_next;
+      else if (own_last && stale != 0) stale <= stale - 1'b1;
+    end
+
+  assign wr_en = active && own_word && stale == '0;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && wr_en && rd_data_gen != gen)
+      $error("lane %0d took a word of generation %0d in generation %0d", LANE_ID, rd_data_gen, gen);
+    else if (!rst && in_flight == '1 && handed)
+      $error("lane %0d has more than 63 bursts in flight", LANE_ID);
+`endif
 
   always_ff @(posedge clk)
     if (wr_en) buffer[wr_ptr[8:0]] <= rd_data;

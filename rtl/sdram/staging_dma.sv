@@ -443,8 +443,11 @@ module staging_dma
 
       reg_ack <= reg_pending;
       if (reg_pending) begin
-        if (reg_write && reg_select[1]) pause_on  <= reg_value;
-        if (reg_write && reg_select[2]) pause_off <= reg_value;
+        // While the head lane waits for input the ring still holds up to
+        // about 2.7 KB, so lower thresholds would hold PAUSE for ever. Values
+        // below 4 KB are stored as 4 KB.
+        if (reg_write && reg_select[1]) pause_on  <= |reg_value[31:12] ? reg_value : 32'h0000_1000;
+        if (reg_write && reg_select[2]) pause_off <= |reg_value[31:12] ? reg_value : 32'h0000_1000;
         reg_rdata <= ({32{reg_select[0]}} & 32'(ring_level)) |
                      ({32{reg_select[1]}} & pause_on)        |
                      ({32{reg_select[2]}} & pause_off)       |

@@ -496,6 +496,7 @@ module cheju_top
   logic    [LANES-1:0]              arb_rd_want, arb_rd_grant, arb_rd_sent;
   logic    [LANES-1:0][18:0]        arb_rd_req_burst;
   logic    [LANES-1:0][GEN_W-1:0]   arb_rd_req_gen;
+  logic    [LANES-1:0]              arb_rd_req_live;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic              assign_valid, assign_obj_start, assign_zlib, idle, squash;
@@ -536,6 +537,7 @@ module cheju_top
       .arb_rd_sent         (arb_rd_sent[l]),
       .arb_rd_req_burst    (arb_rd_req_burst[l]),
       .arb_rd_req_gen      (arb_rd_req_gen[l]),
+      .arb_rd_req_live     (arb_rd_req_live[l]),
       .assign_valid        (assign_valid),
       .assign_start        (assign_start),
       .assign_obj_start    (assign_obj_start),
@@ -625,6 +627,7 @@ module cheju_top
     .lane_rd_sent         (arb_rd_sent),
     .lane_rd_req_burst    (arb_rd_req_burst),
     .lane_rd_req_gen      (arb_rd_req_gen),
+    .lane_rd_req_live     (arb_rd_req_live),
     .rdreq_valid          (rdreq_dec_valid),
     .rdreq_ready          (rdreq_dec_ready),
     .rdreq_id             (rdreq_dec_id),

@@ -92,6 +92,7 @@ module arb_under_test
   logic    [LANES-1:0]             arb_rd_want, arb_rd_grant, arb_rd_sent;
   logic    [LANES-1:0][18:0]       arb_rd_req_burst;
   logic    [LANES-1:0][GEN_W-1:0]  arb_rd_req_gen;
+  logic    [LANES-1:0]             arb_rd_req_live;
 
   commit_arbiter u_arb (
     .clk, .rst, .ev, .ev_valid, .ev_ready, .frontier,
@@ -103,7 +104,7 @@ module arb_under_test
     .lane_limit_end(arb_limit_end), .lane_limit_open(arb_limit_open), .lane_limit_other(arb_limit_other),
     .lane_unit_enable(arb_unit_enable), .lane_unit_credit(arb_unit_credit), .lane_units(arb_units),
     .lane_unit_count(arb_unit_count), .lane_rd_want(arb_rd_want), .lane_rd_grant(arb_rd_grant),
-    .lane_rd_sent(arb_rd_sent), .lane_rd_req_burst(arb_rd_req_burst), .lane_rd_req_gen(arb_rd_req_gen),
+    .lane_rd_sent(arb_rd_sent), .lane_rd_req_burst(arb_rd_req_burst), .lane_rd_req_gen(arb_rd_req_gen), .lane_rd_req_live(arb_rd_req_live),
     .rdreq_valid, .rdreq_ready, .rdreq_id, .rdreq_gen, .rdreq_burst, .cmd, .cmd_valid, .cmd_ready,
     .ring_release, .seg_queue_high, .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
     .seg_min_bytes, .stat_prefilter_pass, .stat_validated, .stat_scan_gap,
@@ -122,7 +123,7 @@ module arb_under_test
       .arb_unit_enable(arb_unit_enable[l]), .arb_unit_credit(arb_unit_credit),
       .arb_rd_grant(arb_rd_grant[l]), .arb_idle(arb_idle[l]), .arb_tgt_next(arb_tgt_next[l]),
       .arb_units(arb_units[l]), .arb_unit_count(arb_unit_count[l]), .arb_rd_want(arb_rd_want[l]),
-      .arb_rd_sent(arb_rd_sent[l]), .arb_rd_req_burst(arb_rd_req_burst[l]), .arb_rd_req_gen(arb_rd_req_gen[l]),
+      .arb_rd_sent(arb_rd_sent[l]), .arb_rd_req_burst(arb_rd_req_burst[l]), .arb_rd_req_gen(arb_rd_req_gen[l]), .arb_rd_req_live(arb_rd_req_live[l]),
       .assign_valid(lane_assign_valid[l]), .assign_start(), .assign_obj_start(), .assign_zlib(),
       .idle(lane_idle[l]), .squash(lane_squash[l]), .tgt_valid(lane_tgt_valid[l]), .tgt_pos(lane_tgt_pos[l]),
       .tgt_slot(lane_tgt_slot[l]), .tgt_next(lane_tgt_next[l]), .limit_pos(lane_limit_pos[l]),
