@@ -165,8 +165,11 @@ The card must capture ``host_oe_n`` = 1 at edges t-1, t and t+1. It captures
 next, so it has released the bus only from the second edge after the host
 raised ``host_oe_n``.
 The card samples ``host_data`` and ``host_wr_n`` in I/O flip-flops.
-``host_txe_n`` goes high when fewer than 4 words of command space remain,
-which covers the words already launched during the card's two-cycle response.
+``host_txe_n`` goes high when 4 or fewer of the 8 command places are free.
+A word launched at edge t reaches the count at edge t+2, and ``host_txe_n``
+is loaded at the edge after the count changes, so a host that decides on the
+level it captured at edge t-1 launches at most 4 words after the count that
+raises ``host_txe_n``, and they fit.
 The command buffer holds 8 words, and ``host_txe_n`` is high while the host
 domain is in reset.
 
@@ -303,8 +306,8 @@ Address  Domain  Name               Access  Reset       Reset by  Contents
 0x1028   mem     MDIO_COMMAND       RW      0           register  management frame, written to start it (Section 7.2)
 0x102C   mem     MDIO_STATUS        RO      0           register  busy, read data and flags of the management port (Section 7.2)
 0x1100   mem     RING_LEVEL         RO      0           pipeline  bytes held in the ring
-0x1104   mem     PAUSE_ON           RW      0x00C00000  pipeline  ring level that asserts PAUSE (12 MB)
-0x1108   mem     PAUSE_OFF          RW      0x00800000  pipeline  ring level that releases PAUSE (8 MB)
+0x1104   mem     PAUSE_ON           RW      0x00C00000  pipeline  ring level that asserts PAUSE (12 MB), values below 4,096 are stored as 4,096
+0x1108   mem     PAUSE_OFF          RW      0x00800000  pipeline  ring level that releases PAUSE (8 MB), values below 4,096 are stored as 4,096
 0x110C   mem     READ_BYTES         RO      0           pipeline  bytes read by lanes
 0x1110   mem     PAUSE_EVENTS       RO      0           pipeline  times PAUSE was asserted
 0x2000   dec     SEG_MIN            RW      8,192       pipeline  [23:0] minimum bytes between segment starts, values below 128 are stored as 128, bits [31:24] reserved

@@ -703,10 +703,15 @@ rule. It passes when a lane may also read the burst that holds its limit and
 treats the bytes at or past the limit seen at the request as absent, reading
 that burst again when it needs them. Either rule is allowed.
 
-Read data is broadcast to all lanes. A lane takes words whose id is its own
-and whose generation is its current one, in order, 16 words a burst. The DMA
-serves each lane's requests in order, so stale data for a lane always arrives
-before the data of its next generation. Ring writes have strict priority over
+Read data is broadcast to all lanes, 16 words a burst. The DMA serves each
+lane's requests in order, so stale data for a lane always arrives before the
+data of its next generation. A lane counts the bursts that it has handed to
+its link and whose last word has not arrived. At each assignment and squash
+all of them become stale, and the lane drops the words of its id until that
+many bursts have ended. It takes the words after them. The generation that
+travels with a burst is not used to select words, because a request can wait
+in the link, the read request FIFO or the DMA for longer than the 4-bit
+generation takes to wrap. Ring writes have strict priority over
 lane reads, with at least 125 MB/s for writes whenever they wait, and among
 reads the head lane comes first. The DMA issues a read only when the read data
 FIFO has room for all 16 words. A lane stalled on full staging stops
@@ -717,14 +722,19 @@ The arbiter releases ring space in whole bursts and only forward
 (``ring_release``). The release jumps to the burst that holds the start of
 each new head segment, and then steps one burst a cycle while it lies more
 than 34 bursts behind the latest read that the head lane made in its present
-generation. A lane holds at most 2 KB of requested and unread input, so every
+generation. The link marks a request that it held across a step of the lane's
+generation as stale, and such a request is served but never counts as a
+lane's latest read. A lane holds at most 2 KB of requested and unread input, so every
 burst that the head lane still needs, in flight or not, lies above the
 release, and every segment that can still commit starts at or after the head
 lane's decode position. A lane whose segment the head lane has moved past may
 read released bytes, because that segment is passed or dropped before any of
-its units commits. While the head lane waits for input the ring level stays
-above about 2.2 KB unless a segment start lies near the frontier, so
-``PAUSE_OFF`` must be larger than that.
+its units commits. While the head lane waits for input the ring therefore
+still holds up to 35 bursts behind its latest read, the part of a burst
+below the frontier and the bytes that the scanner holds behind the frontier.
+``PAUSE_ON`` and ``PAUSE_OFF`` values below 4,096 are stored as 4,096, so
+that PAUSE is released once the head lane waits for input, whatever the
+registers were written with (Interface Section 5.1).
 
 The lane's read requests pass its link. The link holds one request and
 raises a want, the arbiter grants one lane at a time, head lane first and
@@ -1408,8 +1418,9 @@ one read in flight per lane, lanes that move more than one unit a cycle,
 segments a burst or more apart, the 1,024-entry queue's mark and PAUSE, and
 the output side of commit. The ``SEG_MIN`` floor of 128 bytes covers the
 faster lanes and the wider spacing by the argument of Section 4.6, which is
-model-checked only on the one-object copy of Section 9.3. Generation wrap is not modelled, and it needs more than
-seven reassignments of one lane while one of its reads is in flight.
+model-checked only on the one-object copy of Section 9.3. Generation wrap is not modelled. The RTL does not depend on
+it, because lanes drop stale read data by count and links mark stale
+requests (Section 4.6).
 
 Three decisions were taken to write the models. The frontier counts only
 events accepted in earlier cycles, the DMA serves each lane's reads in order,
