@@ -374,7 +374,7 @@ module commit_arbiter
   logic              table_changed, table_changed_q, scan_done;
 
   logic [SLOT_W-1:0] e_slot;
-  logic              e_match, e_after_x, scan_acting_d;
+  logic              e_match, e_after_x, e_head, scan_acting_d;
   logic [SEQ_W-1:0]  e_seq;
   logic [TAG_W-1:0]  e_tag;
 
@@ -389,7 +389,7 @@ module commit_arbiter
     case (job)
       J_DROP:          e_match = t_valid[e_slot] && e_tag == job_tag;
       J_HEAD:          e_match = t_valid[e_slot];
-      J_TGT, J_ATGT:   e_match = t_valid[e_slot] && e_tag == job_tag && e_after_x;
+      J_TGT, J_ATGT:   e_match = t_valid[e_slot] && e_tag == job_tag && e_after_x && !e_head;
       J_ASSIGN:        e_match = t_valid[e_slot] && !t_assigned[e_slot] &&
                                  lane_free[e_seq[LANE_W-1:0]];
       default:         e_match = 1'b0;
@@ -932,10 +932,14 @@ module commit_arbiter
     if (rst) scan_slot <= '0;
     else     scan_slot <= scan_slot + 1'b1;
 
+  // The head segment keeps its number while any count of later segments is
+  // passed, so after half the sequence space it would read as later than a
+  // target. It is never a target and is left out of target searches.
   always_ff @(posedge clk) begin
     e_seq     <= t_seq[scan_slot + 1'b1];
     e_tag     <= t_tag[scan_slot + 1'b1];
     e_after_x <= seq_after(t_seq[scan_slot + 1'b1], job_x);
+    e_head    <= head_state != H_NONE && scan_slot + 1'b1 == head_slot;
   end
 
   // --------------------------------------------------------------------------
