@@ -96,6 +96,11 @@ struct PacketParser {
 // Drives rd_n, oe_n, wr_n and data after each rising edge and samples the
 // card's pins before it, following the bridge pin protocol. Before the first
 // write word oe_n is high for turnaround_edges + 1 edges.
+//
+// A host with registered pins decides at edge t from what it captured at
+// t-1. With registered set the model launches a word at every edge whose
+// previous edge saw host_txe_n low, and goes back to reading at the first
+// edge whose previous edge saw it high (Interface Section 2.2).
 struct HostModel {
   // Pins toward the card
   bool rd_n = true, oe_n = true, wr_n = true, drive = false;
@@ -112,7 +117,8 @@ struct HostModel {
 
   // Pin history for the protocol check: values captured by the card
   std::deque<std::pair<bool, bool>> captured;   // (rd_n, oe_n) at each edge
-  bool prev_txe_n = true;
+  bool prev_txe_n = true, earlier_txe_n = true;
+  bool registered = false;
   int turnaround = 0;
   int blocked = 0, receive_hold = 0;
   int turnaround_edges = 2;
@@ -128,6 +134,7 @@ struct HostModel {
   void reset_link() {
     parser.reset();
     to_send.clear();
+    earlier_txe_n = true;
   }
 
   // Call with the card's pins as they are before the rising edge
@@ -153,6 +160,7 @@ struct HostModel {
 
     // A word taken by the card at this edge
     if (!wr_n) words_sent++;
+    earlier_txe_n = prev_txe_n;
     prev_txe_n = txe_n;
   }
 
@@ -163,7 +171,7 @@ struct HostModel {
       case RECEIVE:
         drive = false;
         if (receive_hold > 0) receive_hold--;
-        if (!to_send.empty() && receive_hold == 0) {
+        if (!to_send.empty() && receive_hold == 0 && !(registered && earlier_txe_n)) {
           mode = TURN_TO_SEND;
           turnaround = turnaround_edges;
           rd_n = true;
@@ -186,6 +194,23 @@ struct HostModel {
           mode = RECEIVE;
           oe_n = !receiving_enabled;
           rd_n = !receiving_enabled || rng.chance(rd_stall);
+          break;
+        }
+        if (registered) {
+          if (earlier_txe_n) {
+            drive = false;
+            mode = RECEIVE;
+            oe_n = !receiving_enabled;
+            rd_n = !receiving_enabled || rng.chance(rd_stall);
+          } else {
+            if (captured.size() < 2 || !captured[captured.size() - 2].second || !captured.back().second)
+              err->add(fmt("word launched at host edge %llu without host_oe_n high at the two edges before",
+                           (unsigned long long)edge));
+            wr_n = false;
+            drive = true;
+            data_out = to_send.front();
+            to_send.pop_front();
+          }
           break;
         }
         // A card that stays full may be waiting to send a response, so

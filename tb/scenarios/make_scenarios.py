@@ -458,6 +458,40 @@ def build(folder, rng, long_mode):
     s.send_object(good)
     made.append(s.write(folder))
 
+    # Command bursts from a host with registered pins, which launches a word
+    # at every edge after one at which it captured host_txe_n low: 40
+    # commands from power-up, then 24 right behind a decode reset. Some write
+    # data look like commands, so a data word taken as a command shows at once.
+    s = Scenario("host_write_window")
+    s.strict = False
+    s.set("host_registered", 1)
+    s.set("host_turnaround", 1)
+    s.set("background_reads", 0)
+    values = (0x00000000, 0x00000001, 0x0000007f, 0x00000080, 0x00000081, 0x000025e6, 0x00007588,
+              0x10000000, 0x20002000, 0xab00ffff, 0x00ffffff, 0x00001000, 0x00002000)
+    s.action("reg_read 0000 43484a31 0")
+    for value in values:
+        s.action("reg_write 2000 %08x" % value)
+        s.action("reg_read 2000 %08x 0" % max(value & 0xffffff, 128))
+        s.action("reg_read 0000 43484a31 0")
+    s.action("wait_init")
+
+    # PAUSE_QUANTA stays reachable while the decode pipeline is in reset
+    s.action("reg_write 0008 00000008")
+    quanta = (0x10002000, 0x00000001, 0x20000008, 0x0001ffff, 0x12345678, 0x0000ffff)
+    others = (("0000", "43484a31"), ("0008", "00000008"), ("0004", "00010000"))
+    for k, value in enumerate(quanta):
+        s.action("reg_read 000c - 0")
+        s.action("reg_write 3004 %08x" % value)
+        s.action("reg_read 3004 %08x 0" % (value & 0xffff))
+        s.action("reg_read %s %s 0" % others[k % 3])
+    s.action("wait_us 20")
+    s.action("reg_write 0008 00000000")
+    s.action("wait_status_clear 04")
+    s.action("reg_read 2000 00002000 0")
+    s.action("reg_read 3004 0000ffff 0")
+    made.append(s.write(folder))
+
     made += build_review(folder, long_mode)
     made += build_decode_faults(folder)
     made += build_cuts(folder)

@@ -314,6 +314,8 @@ struct Bench {
     host.attach(&err);
     host.rng = tb::Rng(seed * 7 + 1);
     host.rd_stall = s.num("rd_stall", 0.2);
+    host.registered = s.num("host_registered", 0) != 0;
+    host.turnaround_edges = int(s.num("host_turnaround", 2));
     sdram.t.board_ns = s.num("board_ns", 4.5);
     background_period_us = s.num("background_reads", 25);
     honor_pause = s.num("honor_pause", 0) != 0;

@@ -262,30 +262,31 @@ int main(int argc, char** argv) {
   if (why.empty()) why = b.ring_check();
   score.result("dma.lane_reads", why.empty(), why);
 
+  auto access_reg = [&](bool we, uint32_t addr, uint32_t data) -> uint32_t {
+    b.dut->reg_req = 1;
+    b.dut->reg_we = we;
+    b.dut->reg_addr = addr;
+    b.dut->reg_wdata = data;
+    b.dut->eval();
+    b.step();
+    b.dut->reg_req = 0;
+    b.dut->eval();
+    for (int i = 0; i < 100; i++) {
+      if (b.dut->reg_ack) { uint32_t v = b.dut->reg_rdata; b.step(); return v; }
+      b.step();
+    }
+    b.err.add(fmt("no acknowledge for register 0x%03x", addr));
+    return 0;
+  };
+
   // 3. Ring level, PAUSE thresholds and the segment queue's PAUSE request
   {
-    auto access_reg = [&](bool we, uint32_t addr, uint32_t data) -> uint32_t {
-      b.dut->reg_req = 1;
-      b.dut->reg_we = we;
-      b.dut->reg_addr = addr;
-      b.dut->reg_wdata = data;
-      b.dut->eval();
-      b.step();
-      b.dut->reg_req = 0;
-      b.dut->eval();
-      for (int i = 0; i < 100; i++) {
-        if (b.dut->reg_ack) { uint32_t v = b.dut->reg_rdata; b.step(); return v; }
-        b.step();
-      }
-      b.err.add(fmt("no acknowledge for register 0x%03x", addr));
-      return 0;
-    };
     b.err = {};
     std::string why3;
     b.dut->ring_release = b.pos & 0x1FFFFFFF;
     for (int i = 0; i < 200; i++) b.step();
     access_reg(true, 0x104, 8192);
-    access_reg(true, 0x108, 2048);
+    access_reg(true, 0x108, 6144);
     uint32_t level0 = access_reg(false, 0x100, 0);
     if (level0 > 64) why3 = fmt("RING_LEVEL %u with everything released", level0);
     bool pause_before = b.dut->pause_req;
@@ -315,6 +316,79 @@ int main(int argc, char** argv) {
     if (why3.empty() && events == 0) why3 = "PAUSE_EVENTS did not count";
     if (why3.empty()) why3 = b.err.first;
     score.result("dma.ring_level_and_pause", why3.empty(), why3);
+  }
+
+  // 4. PAUSE_ON and PAUSE_OFF below 4,096 are stored as 4,096
+  {
+    b.err = {};
+    std::string why4;
+    for (uint32_t addr : {0x104u, 0x108u})
+      for (uint32_t value : {0u, 1u, 283u, 4095u, 4096u, 4097u, 0x00FFF123u, 0xFFFFFFFFu}) {
+        access_reg(true, addr, value);
+        uint32_t back = access_reg(false, addr, 0);
+        uint32_t want = value < 4096 ? 4096 : value;
+        if (why4.empty() && back != want)
+          why4 = fmt("%s written as %u reads %u, expected %u", addr == 0x104 ? "PAUSE_ON" : "PAUSE_OFF", value, back,
+                     want);
+      }
+    if (why4.empty()) why4 = b.err.first;
+    score.result("dma.pause_threshold_floor", why4.empty(), why4);
+  }
+
+  // 5. PAUSE_OFF written as 0 releases PAUSE at a ring level of 4,096. The
+  // level is set through ring_release behind the last byte written.
+  {
+    b.err = {};
+    std::string why5;
+    auto level_at = [&](uint32_t level) {
+      b.dut->ring_release = (b.pos - level) & 0x1FFFFFFF;
+      for (int i = 0; i < 50; i++) b.step();
+      uint32_t got = access_reg(false, 0x100, 0);
+      if (why5.empty() && got != level) why5 = fmt("RING_LEVEL %u, the bench set %u", got, level);
+      return bool(b.dut->pause_req);
+    };
+
+    b.dut->ring_release = b.pos & 0x1FFFFFFF;
+    for (int i = 0; i < 50; i++) b.step();
+    access_reg(true, 0x104, 8192);
+    access_reg(true, 0x108, 0);
+    std::vector<uint8_t> bytes(12000);
+    for (auto& x : bytes) x = uint8_t(b.rng.next());
+    b.object(id++, bytes);
+    for (int i = 0; i < 100000 && !(b.in.empty() && b.sent.empty()); i++) b.step();
+    for (int i = 0; i < 2000; i++) b.step();
+
+    const struct { uint32_t level; bool pause; } steps[] = {
+        {10000, true}, {6000, true}, {4097, true}, {4096, false}, {2000, false}};
+    for (auto& point : steps) {
+      bool pause = level_at(point.level);
+      if (why5.empty() && pause != point.pause)
+        why5 = fmt("PAUSE %s at a ring level of %u with PAUSE_OFF written as 0", pause ? "requested" : "released",
+                   point.level);
+    }
+    if (why5.empty()) why5 = b.err.first;
+    score.result("dma.pause_off_floor_release", why5.empty(), why5);
+  }
+
+  // 6. PAUSE_ON written as 0 requests PAUSE from a ring level of 4,096 only
+  {
+    b.err = {};
+    std::string why6;
+    access_reg(true, 0x104, 0);
+    b.dut->ring_release = (b.pos - 4000) & 0x1FFFFFFF;
+    for (int i = 0; i < 50; i++) b.step();
+    if (b.dut->pause_req) why6 = "PAUSE requested at a ring level of 4000 with PAUSE_ON written as 0";
+    std::vector<uint8_t> bytes(100);
+    for (auto& x : bytes) x = uint8_t(b.rng.next());
+    b.object(id++, bytes);
+    for (int i = 0; i < 10000 && !(b.in.empty() && b.sent.empty()); i++) b.step();
+    for (int i = 0; i < 2000; i++) b.step();
+    uint32_t level = access_reg(false, 0x100, 0);
+    if (why6.empty() && level < 4096) why6 = fmt("RING_LEVEL %u after 100 more bytes", level);
+    if (why6.empty() && !b.dut->pause_req)
+      why6 = fmt("no PAUSE request at a ring level of %u with PAUSE_ON written as 0", level);
+    if (why6.empty()) why6 = b.err.first;
+    score.result("dma.pause_on_floor", why6.empty(), why6);
   }
 
   std::printf("  %llu scanner entries, %llu read words\n", (unsigned long long)b.copies,

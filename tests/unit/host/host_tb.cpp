@@ -974,6 +974,49 @@ int main(int argc, char** argv) {
     finish_trace("flush_names_object_at_host");
   }
 
+  // 18. A host with registered pins, which launches a word at every edge
+  // after one at which it captured host_txe_n low, and bursts of 60
+  // commands while an object goes out
+  {
+    b.host.registered = true;
+    b.host.turnaround_edges = 1;
+    b.err_prob = 0;
+    b.object(0x900, {b.bytes(6000)}, -1, false, ST_OK, 0xFFFFFFFF, false);
+    std::string why;
+    uint64_t words_before = b.host.words_sent;
+    int issued = 0;
+    for (int burst = 0; burst < 5 && why.empty(); burst++) {
+      for (int k = 0; k < 60; k++) {
+        uint32_t reg = 4 * b.rng.below(4);
+        switch (k % 5) {
+          case 0: b.command(2, 0x2000 + reg, uint32_t(b.rng.next())); break;
+          case 1: b.command(1, 0x2000 + reg, 0); break;
+          case 2: b.command(1, k % 2 ? 0x0000 : 0x0008, 0); break;
+          case 3: b.command(2, 0x3004, uint32_t(b.rng.next())); break;
+          case 4: b.command(1, 0x3004, 0); break;
+        }
+        if (b.commands.back().op == 1 && b.commands.back().want_status == 0xFF) b.commands.back().check_data = true;
+        issued++;
+      }
+      if (!b.quiet(100000)) why = fmt("burst %d: %s", burst, b.outstanding().c_str());
+      if (!b.err.ok()) why = fmt("burst %d: %s", burst, b.err.first.c_str());
+    }
+    uint64_t words = b.host.words_sent - words_before;
+    if (why.empty() && words != uint64_t(2 * issued))
+      why = fmt("%llu command words launched for %d commands", (unsigned long long)words, issued);
+    score.result("host.registered_host_bursts", why.empty(), why);
+    if (!why.empty()) {
+      b.run(20000);
+      b.expect.items.clear();
+      b.commands.clear();
+      b.host.parser.packets.clear();
+    }
+    b.err = {};
+    b.err_prob = 0.05;
+    b.host.registered = false;
+    b.host.turnaround_edges = 2;
+  }
+
   dut->final();
   delete dut;
   delete ctx;

@@ -50,9 +50,9 @@ The unit testbenches are listed below with what each checks.
 | `commit_arbiter` | `tests/unit/arb/tb_arb.sv` through `arb_under_test.sv` | commit commands, segment trace and fates against a synthetic stream, assignment of segment n to lane n mod 8, squash and limit rules, targets that a lane moves over, read requests forwarded unchanged and in order with the head lane first, ring release, segments that arrive after their object has ended, counters and `SEG_MIN`, in seven configurations |
 | `block_scanner` | `tests/unit/scanner/scanner_tb.cpp` | events against the model's scanner and the reference in `tb/models/scan_ref.py`, the frontier, and an input rate of 2 bytes a cycle |
 | `window_copy` | `tests/unit/window/window_tb.cpp` | literals and copies against a byte model, distance 32,768 and 1 to 8, copies of bytes still being written, markers in order, back-pressure, reset |
-| `host_bridge` | `tests/unit/host/host_tb.cpp` | the pin protocol, packets, commands back to back, check mismatches, idle close of data packets, registers, domain errors and timeouts, flush, bridge reset, the rest of an object cut by a bridge reset discarded up to the next object start, stale output-queue entries discarded after a flush, the flush event naming the object open at the pins with no later packet of any earlier object after it |
+| `host_bridge` | `tests/unit/host/host_tb.cpp` | the pin protocol, packets, commands back to back, check mismatches, idle close of data packets, registers, domain errors and timeouts, flush, bridge reset, the rest of an object cut by a bridge reset discarded up to the next object start, stale output-queue entries discarded after a flush, the flush event naming the object open at the pins with no later packet of any earlier object after it, bursts of 60 commands from a host with registered pins that writes at every edge the pin protocol allows, with no word lost and every answer for its own command |
 | `mac_rx_unit` | `tests/unit/mac/mac_tb.cpp` | staged objects, events and counters against the model's framing: lost and bad frames, filtered frames, idle timeout, cable pull, and an object timer held at zero while the card's own PAUSE is in force (`make_pause_cases.py`) |
-| `staging_dma` | `tests/unit/dma/dma_tb.cpp` | scanner copy with stream positions, ring contents, lane read bursts, ring level and PAUSE |
+| `staging_dma` | `tests/unit/dma/dma_tb.cpp` | scanner copy with stream positions, ring contents, lane read bursts, ring level and PAUSE, `PAUSE_ON` and `PAUSE_OFF` values below 4,096 read back as 4,096 and acting as 4,096 (PAUSE with `PAUSE_OFF` written as 0 held at a level of 4,097 and released at 4,096) |
 | `sdram_ctrl` | `tests/unit/sdram/sdram_tb.cpp` | random reads and writes against the SDRAM model at read delays D of 3.0, 4.5 and 6.0 ns (the clock output cell, both traces and the input buffer, as the interface's SDRAM budget counts D), with the SDRAM clock edge 3.625 ns after the `mem_clk` edge (PLL B's 2.625 ns and an assumed 1.0 ns clock output cell) |
 | `commit_arbiter` | `tests/unit/arb/arb_tb.cpp` | random timing against lane stand-ins, built at 16 table entries (`arb`) and with the package cut to 4 (`arb4`): segment trace and committed bytes against the sequential decode, no lane moving over a live segment start it was not given, no stall |
 
@@ -74,11 +74,16 @@ clocks are set as follows.
 The RGMII driver sends the frames that the model's frame builder makes,
 with preamble, SFD and a 12-byte gap, and can stop `rgmii_rxc` inside a
 frame. The host model follows the bridge pin protocol, stalls `host_rd_n`
-at random, turns the bus around two edges before it writes, and reads
-`ID` or `VERSION` every 25 us or so. The SDRAM model is a 256 Mbit x32
-part whose assumed figures are listed below. It checks every command
-against them and drives read data only inside its valid window at the FPGA
-pins.
+at random, turns the bus around two edges before it writes, and reads `ID`
+or `VERSION` every 25 us or so. Where a scenario sets `host_registered`,
+the host decides at each edge from the pins it captured at the edge
+before, as a host with registered pins does. It then writes a word at
+every edge that follows a captured `host_txe_n` of 0 and reads whenever it
+captured 1 (Interface Section 2.2). A `host_turnaround` of 1 leaves one
+edge between raising `host_oe_n` and the first word, the least that the
+interface allows. The SDRAM model is a 256 Mbit x32 part whose assumed
+figures are listed below. It checks every command against them and drives
+read data only inside its valid window at the FPGA pins.
 
 | Figure | Value |
 |---|---|
@@ -203,6 +208,7 @@ runs in every scenario except on the netlist.
 | `flush_host_stall`, `flush_host_stall_dec` | objects of 2 to 8 KB with `host_rd_n` high on 60 % of cycles, `DOMAIN_RESET` 4 (or 8) held for 1 to 5 us at flush points `ahead` and `within`, and in the second run one PLL C unlock |
 | `register_access_in_dec_reset` | reads of every domain during a dec reset, a mem reset and a PLL C unlock, each answered within 32 `host_clk` cycles with status 1 or the register's value, then every mem register 5 us after the reset ends, with status 0 and its value |
 | `led_pipeline_reset` | the LED pins before, during and after each `DOMAIN_RESET` bit, bits 2 and 3 together and a PLL C unlock (the link LED is not judged during a receive reset) |
+| `host_write_window` | a host with registered pins and the shortest turnaround writing at every edge the pin protocol allows, 40 commands to `SEG_MIN` and `ID` from power-up (values below 128 and reserved bits among them), then 24 to `STATUS`, `PAUSE_QUANTA` and the host registers right behind a `DOMAIN_RESET` write of 8, every answer checked for its address and status and, where the value is fixed, its data, and `SEG_MIN` at 8,192 after the reset |
 | `seg_*`, `lane_read_at_frontier`, `dma_scan_after_write`, `ring_backlog_stored`, `stored_gzip_inside`, `host_stall_small_objects`, `pause_hold_timeout` | the review-table cases (Section 4.1) |
 
 `--long` adds one rate run per large corpus in `build/cases/`, which
