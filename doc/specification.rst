@@ -576,6 +576,9 @@ register in the lane's link. It changes only at an assignment, on
 table. A squash of the presented segment does not change it. The arbiter
 drives one target bus for all lanes with a load strobe for each, and keeps
 each lane's target sequence number and valid flag for its own searches.
+Sequence numbers are compared modulo 2^16. The head segment keeps its number
+while the head lane passes any count of later segments, so the searches
+leave it out, because it is never a target.
 
 Whenever a lane is about to read a block header (BFINAL and BTYPE) at
 position q, and ``tgt_valid`` is 1 with ``tgt_pos`` equal to q, the lane
