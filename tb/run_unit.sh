@@ -147,9 +147,10 @@ fi
 # ----------------------------------------------------------------------------
 # Commit arbiter
 # ----------------------------------------------------------------------------
-# One build, seven configurations: four seeds with cmd_ready from 60 to 90%,
-# 16 bytes a cycle into the scanner, deep staging, and one byte a cycle with
-# every lane stepping
+# One build, eight configurations: four seeds with cmd_ready from 60 to 90%,
+# 16 bytes a cycle into the scanner, deep staging, one byte a cycle with
+# every lane stepping, and a read that waits in its link while the lane's
+# generation wraps
 if want arb; then
   build_sv arb tb_arb $PKG $(ls $RTL/arb/*.sv) "$UNIT/arb/arb_under_test.sv" "$UNIT/arb/tb_arb.sv"
   while read -r config args; do
@@ -162,6 +163,7 @@ s4    +seed=4 +cmd_ready=90
 a8    +seed=5 +cmd_ready=40 +arrive=16
 deep  +seed=3 +stage_max=3000
 slow  +arrive=1 +step=100 +stage_max=3000
+stale +seed=6 +stale=1
 CONFIGS
 fi
 

@@ -13,6 +13,7 @@ module tb_arb;
   int    arrive        = 2;      // bytes a cycle reaching the scanner
   int    stage_max     = 48;     // units a lane may hold
   int    step_pct      = 85;     // chance that a running lane decodes in a cycle
+  bit    stale_run     = 0;      // a read waits in its link across 16 generation steps
 
   // Cycles by which a request made later than the head lane's may still be
   // served first, for requests already on their way through register stages
@@ -135,6 +136,34 @@ module tb_arb;
     item_t it;
     it.cls = cls; it.mark = mark; it.data = data;
     expect_q.push_back(it);
+  endtask
+
+  // An object whose segments are a run of 64 false starts about 20 bytes
+  // apart from its 700th byte on, and then one true start
+  task automatic make_false_run(input int base);
+    sev_t s, obj_end;
+    int   p;
+    make_object(base, 2800, 32'h107, 0, 0, 0, 0, 1000);
+    obj_end = sevs.pop_back();
+    run_start_seq = event_seq(sevs.size() - 1);
+    s = obj_end;
+    s.kind = EV_SEGMENT;
+    s.fate = TR_PASS;
+    p = base + 700;
+    for (int k = 0; k < 64; k++) begin
+      while (kind[p] != K_DATA) p++;
+      if (k == 0) run_first = sevs.size();
+      s.pos = p;
+      sevs.push_back(s);
+      p += 20;
+    end
+    while (kind[p] != K_BLOCK) p++;
+    s.pos  = p;
+    s.fate = TR_HIT;
+    run_hit = sevs.size();
+    sevs.push_back(s);
+    sevs.push_back(obj_end);
+    run_first_seq = event_seq(run_first);
   endtask
 
   // Object of n bytes at base. fault and far are byte offsets (0 for none),
@@ -313,6 +342,7 @@ module tb_arb;
     int          pos, start, seq;
     int          fetch;            // byte after the last burst requested
     logic [GEN_W-1:0] gen;
+    int          steps;            // generation steps since reset, not wrapped
     bitpos_t     held_pos;
     logic [3:0]  held_slot;
   } lane_t;
@@ -320,6 +350,7 @@ module tb_arb;
   typedef struct {
     logic [18:0]      burst;
     logic [GEN_W-1:0] gen;
+    int               step;        // the lane's steps when the link took it
     int               made;        // cycle the lane first asked
   } req_t;
 
@@ -332,6 +363,16 @@ module tb_arb;
   int    stage [LANES][$];
   req_t  sent_req [LANES][$];
   int    req_made [LANES];
+  int    present_reads [LANES][$]; // bursts taken in the lane's present generation
+
+  // Read stall
+  int    run_start_seq = -1, run_first_seq = -1, run_first = -1, run_hit = -1;
+  int    stall_state = 0;              // 0 before, 1 stalled, 2 over
+  int    stall_from = 0, stall_to = 0, wrapped_arrivals = 0;
+
+  function automatic bit first_read_waits(input int ln);
+    return stale_run && l[ln].seq == run_first_seq && !(stall_state == 1 && rdreq_valid);
+  endfunction
 
   task automatic push_unit(input int ln, input int u);
     stage[ln].push_back(u);
@@ -473,8 +514,10 @@ module tb_arb;
           req_t r;
           r.burst = lane_rd_req_burst[ln];
           r.gen   = lane_rd_req_gen[ln];
+          r.step  = l[ln].steps;
           r.made  = req_made[ln];
           sent_req[ln].push_back(r);
+          present_reads[ln].push_back(int'(r.burst));
           lane_rd_req_valid[ln] = 0;
           if (r.gen == l[ln].gen) l[ln].fetch += 64;
         end
@@ -490,6 +533,8 @@ module tb_arb;
           l[ln].running = 0;
           l[ln].hold = 0;
           l[ln].gen++;
+          l[ln].steps++;
+          present_reads[ln].delete();
           lane_rd_req_valid[ln] = 0;
           stage[ln].delete();
         end
@@ -501,6 +546,8 @@ module tb_arb;
           l[ln].pos = lane_assign_start / 8;
           l[ln].start = l[ln].pos;
           l[ln].gen++;
+          l[ln].steps++;
+          present_reads[ln].delete();
           l[ln].fetch = l[ln].pos & ~63;
           lane_rd_req_valid[ln] = 0;
         end else if (l[ln].running && $urandom_range(99) < step_pct) begin
@@ -514,24 +561,25 @@ module tb_arb;
         for (int i = 0; i < 4; i++)
           lane_out_units[ln][i] = (i < stage[ln].size()) ? unit_t'(stage[ln][i]) : unit_t'(0);
         lane_idle[ln] = !l[ln].running && stage[ln].size() == 0;
+        // present generation in every cycle, as the lane drives it
+        lane_rd_req_gen[ln] = l[ln].gen;
       end
 
       // Read requests, in order from the burst of the lane's start, while
       // no more than 2 KB is requested and unread. Up to 20 bytes past the
       // decode position count as read, as in a lane's word queue and window.
       for (int ln = 0; ln < LANES; ln++)
-        if (!lane_rd_req_valid[ln] && l[ln].running && $urandom_range(99) < 40) begin
+        if (!lane_rd_req_valid[ln] && l[ln].running && $urandom_range(99) < 40 && !first_read_waits(ln)) begin
           int unread_from;
           unread_from = (l[ln].pos & ~3) + 20;
           if (unread_from > l[ln].fetch) unread_from = l[ln].fetch;
           if (l[ln].fetch + 64 - unread_from <= 2048) begin
             lane_rd_req_valid[ln] = 1;
             lane_rd_req_burst[ln] = 19'(l[ln].fetch / 64);
-            lane_rd_req_gen[ln]   = l[ln].gen;
             req_made[ln]          = cycle;
           end
         end
-      rdreq_ready = $urandom_range(99) < 50;
+      rdreq_ready = $urandom_range(99) < 50 && stall_state != 1;
       cmd_ready   = $urandom_range(99) < cmd_ready_pct;
     end
   end
@@ -571,6 +619,7 @@ module tb_arb;
         int   head_made;
         r = sent_req[ln].pop_front();
         reads_forwarded++;
+        if (l[ln].steps != r.step && (l[ln].steps - r.step) % 16 == 0) wrapped_arrivals++;
         if (r.burst != s_rdreq_burst || r.gen != s_rdreq_gen)
           fail("reads", $sformatf("lane %0d read burst %h gen %0d, the lane asked for burst %h gen %0d",
                                   ln, s_rdreq_burst, s_rdreq_gen, r.burst, r.gen));
@@ -644,6 +693,77 @@ module tb_arb;
           check_need(sevs[e].pos, $sformatf("segment of event %0d", e));
       if (trace_valid && (trace_outcome == TR_START || trace_outcome == TR_HIT))
         head_start_byte = int'(trace_start / 8);
+    end
+
+  // The release follows each lane's latest read in its present generation,
+  // and a read made in an earlier generation must never count as that, also
+  // when the 4-bit generation has wrapped back to the read's value. The
+  // arbiter's register is watched here because the release cannot show it:
+  // a read made for an earlier segment lies less than 32 bursts above the
+  // start of any later segment of the same lane, and the release steps only
+  // while it is more than 34 bursts behind the read.
+  int latest_checks = 0;
+
+  always @(negedge clk)
+    if (!rst)
+      for (int ln = 0; ln < LANES; ln++)
+        if (dut.u_arb.last_read_valid[ln]) begin
+          bit found;
+          found = 0;
+          foreach (present_reads[ln][i])
+            if (BURST_AW'(present_reads[ln][i]) == dut.u_arb.last_read[ln]) found = 1;
+          latest_checks++;
+          if (!found)
+            fail("ring", $sformatf("lane %0d's latest read for the release is burst %h, which it did not ask for in its present generation",
+                                   ln, dut.u_arb.last_read[ln]));
+        end
+
+  // ==========================================================================
+  // Read stall across generation steps
+  // ==========================================================================
+  // With +stale=1 the DMA takes no read request while the head lane decodes
+  // a run of 64 false segments from input it requested before. The lane of
+  // the first of them asks for its first burst only once a request fills
+  // the arbiter's output register, so that its request waits in its link
+  // while the lane is squashed and assigned eight times. The stall ends once
+  // a lane on a segment that commits holds a request that its link took 16
+  // generation steps before, and that request is then granted.
+  function automatic int event_seq(input int e);
+    int n;
+    n = 0;
+    for (int i = 0; i < e; i++)
+      if (sevs[i].kind != EV_OBJ_END) n++;
+    return n;
+  endfunction
+
+  always @(negedge clk)
+    if (!rst && stale_run) begin
+      if (stall_state == 0) begin
+        int head, first;
+        head  = run_start_seq % LANES;
+        first = run_first_seq % LANES;
+        if (l[head].running && l[head].seq == run_start_seq && l[head].fetch > sevs[run_hit].pos + 64 &&
+            l[head].pos + 64 < sevs[run_first].pos && l[first].running && l[first].seq == run_first_seq &&
+            sent_req[first].size() == 0 && !lane_rd_req_valid[first]) begin
+          stall_state = 1;
+          stall_from  = cycle;
+        end
+      end else if (stall_state == 1) begin
+        for (int ln = 0; ln < LANES; ln++)
+          if (l[ln].running && l[ln].seq >= 0 && commits(seq_of_event[l[ln].seq]) && !lane_rd_req_ready[ln] &&
+              sent_req[ln].size() != 0) begin
+            int waited;
+            waited = l[ln].steps - sent_req[ln][sent_req[ln].size() - 1].step;
+            if (waited >= 16 && waited % 16 == 0) begin
+              stall_state = 2;
+              stall_to    = cycle;
+            end
+          end
+        if (stall_state == 1 && cycle - stall_from > 40000) begin
+          fail("wrap", "no request waited in its link across 16 generation steps within 40,000 cycles of stall");
+          stall_state = 2;
+        end
+      end
     end
 
   // ==========================================================================
@@ -754,12 +874,14 @@ module tb_arb;
     void'($value$plusargs("arrive=%d", arrive));
     void'($value$plusargs("stage_max=%d", stage_max));
     void'($value$plusargs("step=%d", step_pct));
+    void'($value$plusargs("stale=%d", stale_run));
     void'($urandom(seed));
+    if (stale_run) groups.push_back("wrap");
     foreach (groups[g]) group_errors[groups[g]] = 0;
 
     for (int p = 0; p < BYTES; p++) begin kind[p] = K_NONE; obj_of[p] = 0; value[p] = 0; mdist[p] = 0; end
     for (int ln = 0; ln < LANES; ln++) begin
-      l[ln].running = 0; l[ln].seq = -1; l[ln].gen = 0; l[ln].fetch = 0; req_made[ln] = 0;
+      l[ln].running = 0; l[ln].seq = -1; l[ln].gen = 0; l[ln].steps = 0; l[ln].fetch = 0; req_made[ln] = 0;
     end
 
     // An early fault whose later segments reach the arbiter after commit has
@@ -781,6 +903,10 @@ module tb_arb;
     // ahead of it and the release follows long head segments
     base = (base + 3) & ~3;
     make_object(base, 20000, 32'h106, 0, 0, 0, 0, 16);     base += 20000;
+    if (stale_run) begin
+      base = (base + 3) & ~3;
+      make_false_run(base);
+    end
     $display("config %s: seed %0d, cmd_ready %0d%%, %0d bytes a cycle, staging %0d units, step %0d%%",
              config_name, seed, cmd_ready_pct, arrive, stage_max, step_pct);
     $display("%0d events, %0d expected items", sevs.size(), expect_q.size());
@@ -811,6 +937,9 @@ module tb_arb;
         fail("assign", $sformatf("segment %0d was passed over for assignment and had outcome %0d", s, fate[s]));
     end
     if (late_drops == 0) fail("fates", "no segment reached the arbiter after its object had ended");
+    if (stale_run && stall_state == 0) fail("wrap", "the read stall never started");
+    if (stale_run && wrapped_arrivals == 0)
+      fail("wrap", "no read request arrived 16 generation steps after its link took it");
     if (int'(ring_release) < (head_start_byte & ~63))
       fail("ring", $sformatf("ring release %0d at the end, below the head at byte %0d", ring_release, head_start_byte));
     if (release_in_segment == 0) fail("ring", "ring release never moved inside a head segment");
@@ -838,6 +967,11 @@ module tb_arb;
              traces, hits, passes, late_drops, reads_forwarded, priority_cases);
     $display("items %0d, limit cases %0d, ring checks %0d (%0d moves inside a head segment), end at %0t",
              items_checked, limit_checks, ring_checks, release_in_segment, $time);
+    $display("latest reads checked %0d, reads that arrived 16 or more generation steps late %0d",
+             latest_checks, wrapped_arrivals);
+    if (stale_run)
+      $display("read stall from cycle %0d to %0d, lane %0d waiting from segment %0d", stall_from, stall_to,
+               run_first_seq % LANES, run_first_seq);
     begin
       int npass, nfail;
       npass = 0; nfail = 0;

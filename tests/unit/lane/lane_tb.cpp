@@ -4,6 +4,7 @@
 
 #include <deque>
 #include <map>
+#include <set>
 
 #include "Vinflate_lane.h"
 #include "tb_sim.h"
@@ -37,6 +38,10 @@ struct Case {
   uint32_t hold_limit = 0;
   int hold_passes = 0;            // the limit stays at hold_limit until this many passes
   bool fast_server = false;
+  std::string reads;              // hold, or release:N
+  double delay_prob = 0;          // chance that a request waits delay_min to delay_max more
+  int delay_min = 0, delay_max = 0;
+  bool wrapped = false;           // a stale burst of the lane's generation must be answered
   long model_cycles = 0, long_codes = 0;
   std::string end;
   std::vector<std::pair<uint32_t, uint32_t>> members;
@@ -65,6 +70,11 @@ static bool parse_case(const std::string& line, Case& c) {
     else if (k == "eobs") c.eobs = std::stoi(v);
     else if (k == "zlib") c.zlib = std::stoi(v);
     else if (k == "server") c.fast_server = v == "fast";
+    else if (k == "reads") c.reads = v == "-" ? "" : v;
+    else if (k == "delay") {
+      if (v != "-" && std::sscanf(v.c_str(), "%lf:%d:%d", &c.delay_prob, &c.delay_min, &c.delay_max) != 3) return false;
+    }
+    else if (k == "wrapped") c.wrapped = std::stoi(v) != 0;
     else if (k == "model_cycles") c.model_cycles = std::stol(v);
     else if (k == "long_codes") c.long_codes = std::stol(v);
     else if (k == "end") c.end = v;
@@ -212,6 +222,7 @@ struct ReadReq {
   uint32_t burst;
   uint32_t gen;
   uint64_t ready_at;
+  int serial;                     // case that made it
 };
 
 struct Bench {
@@ -220,13 +231,20 @@ struct Bench {
   std::vector<uint8_t> ring;
   uint64_t cycle = 0;
 
-  // Read server
+  // Read server. Requests are answered in the order made, so a request
+  // that waits holds back every later one, as in the DMA.
   std::deque<ReadReq> pending;
   int word_index = -1;
   ReadReq current{};
   double ready_prob = 0.6, gap_prob = 0.2, foreign_prob = 0.05;
   int latency_min = 4, latency_max = 60;
-  int current_gen = -1;
+  size_t max_outstanding = 48;
+  uint64_t hold_until = 0;
+
+  // Stale bursts answered in the running case
+  int serial = 0, gen_now = -1;
+  int stale_served = 0, wrapped_served = 0;
+  std::set<int> stale_starts;
 
   // Drain
   int drain_mode = 0;
@@ -243,23 +261,29 @@ struct Bench {
     return ring[addr] | ring[addr + 1] << 8 | ring[addr + 2] << 16 | uint32_t(ring[addr + 3]) << 24;
   }
 
+  size_t outstanding() const { return pending.size() + (word_index >= 0 ? 1 : 0); }
+
   // Returned read data: one word a cycle at most, bursts in request order
   void drive_read_data() {
     dut->rd_data_valid = 0;
     dut->rd_data_last = 0;
-    if (word_index < 0 && !pending.empty() && pending.front().ready_at <= cycle) {
+    if (word_index < 0 && !pending.empty() && pending.front().ready_at <= cycle && cycle >= hold_until) {
       current = pending.front();
       pending.pop_front();
       word_index = 0;
+      if (current.serial != serial) {
+        stale_served++;
+        stale_starts.insert(current.serial);
+        if (int(current.gen) == gen_now) wrapped_served++;
+      }
     }
     if (word_index < 0) {
-      // Words for other lanes, or for this lane with a generation it no
-      // longer holds, pass on the shared bus between bursts
+      // Words of other lanes pass on the shared bus between bursts. Words
+      // with this lane's id are only the bursts that answer its requests.
       if (rng.chance(foreign_prob)) {
         dut->rd_data_valid = 1;
-        bool own = current_gen >= 0 && rng.chance(0.5);
-        dut->rd_data_id = own ? LANE_ID : (LANE_ID + 1 + rng.below(7)) & 7;
-        dut->rd_data_gen = own ? (current_gen ^ 8) : rng.below(16);
+        dut->rd_data_id = (LANE_ID + 1 + rng.below(7)) & 7;
+        dut->rd_data_gen = rng.below(16);
         dut->rd_data_last = rng.chance(0.1);
         dut->rd_data = uint32_t(rng.next());
       }
@@ -377,7 +401,15 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
   uint64_t squash_cycle = 0;
   int tgt_nexts = 0;
   bool first = true;
-  b.current_gen = -1;
+
+  // Held reads wait for a later case that releases them
+  b.serial++;
+  b.gen_now = -1;
+  b.stale_served = b.wrapped_served = 0;
+  b.stale_starts.clear();
+  unsigned release_after = 0;
+  if (c.reads == "hold") b.hold_until = UINT64_MAX;
+  else if (std::sscanf(c.reads.c_str(), "release:%u", &release_after) == 1) b.hold_until = started + release_after;
 
   while (true) {
     // Settled outputs before the edge
@@ -398,6 +430,7 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
 
     if (first) {
       dut->assign_valid = 0;
+      b.gen_now = dut->rd_req_gen;
       first = false;
     } else if (idle && !squashed && !tok.terminal) {
       err.add("lane idle before its terminal token");
@@ -413,8 +446,9 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
       uint32_t off = (req_burst - first_burst) & 0x3FFFF;
       if (!squashed && off > span + 1)
         err.add(fmt("read burst 0x%05x beyond one burst past the object end (0x%05x)", req_burst, last_burst));
-      b.pending.push_back({req_burst, req_gen, b.cycle + b.rng.range(b.latency_min, b.latency_max)});
-      if (!squashed) b.current_gen = req_gen;
+      uint64_t ready_at = b.cycle + b.rng.range(b.latency_min, b.latency_max);
+      if (c.delay_prob > 0 && b.rng.chance(c.delay_prob)) ready_at += b.rng.range(c.delay_min, c.delay_max);
+      b.pending.push_back({req_burst, req_gen, ready_at, b.serial});
     }
 
     if (tgt_next) {
@@ -467,7 +501,7 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
     }
 
     drive_targets();
-    dut->rd_req_ready = b.rng.chance(b.ready_prob);
+    dut->rd_req_ready = b.rng.chance(b.ready_prob) && b.outstanding() < b.max_outstanding;
     b.drive_read_data();
     count = dut->out_count;
     dut->out_take = b.choose_take(count);
@@ -477,8 +511,27 @@ static std::string run_case(Bench& b, const Case& c, bool& lane_dead) {
   dut->out_take = 0;
   dut->eval();
 
+  // A failed case can leave the lane running. It is squashed, so that the
+  // next case still starts from an idle lane.
+  if (!err.ok() && !dut->idle) {
+    dut->squash = 1;
+    dut->eval();
+    dut->clk = 1; dut->eval(); dut->clk = 0; dut->eval(); b.cycle++;
+    dut->squash = 0;
+    dut->eval();
+  }
+
   if (!err.ok()) return err.first;
   if (c.end == "SQUASH") return "";
+
+  // A case meant to meet a wrapped generation must have met one
+  if (c.wrapped) {
+    std::printf("STALE lane.%s: %d bursts of %zu earlier starts answered after the assignment, %d of them of generation %d\n",
+                c.name.c_str(), b.stale_served, b.stale_starts.size(), b.wrapped_served, b.gen_now);
+    if (b.wrapped_served == 0)
+      return fmt("no burst of an earlier case with the lane's generation %d was answered, so the case shows nothing",
+                 b.gen_now);
+  }
   uint64_t busy_cycles = terminal_seen_at - started;
 
   // Error positions are stream bit positions; the case gives object offsets

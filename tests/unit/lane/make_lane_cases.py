@@ -125,7 +125,7 @@ class Cases:
     def add(self, name, obj, start=0, objstart=1, history=b"", expect_out=b"",
             end="DONE", eobs=0, members=(), targets=(), limit=None,
             limit_end=1, limit_steps=1, squash_after=-1, base=None, check_out=1,
-            tail=b"", hold=None):
+            tail=b"", hold=None, reads="-", delay="-", wrapped=0):
         base = self.base() if base is None else base
         units = "-"
         if squash_after < 0 and limit_steps == 1:
@@ -154,6 +154,9 @@ class Cases:
             "history": history[-40000:].hex() or "-",
             "expect": expect_out.hex() or "-",
             "units": units,
+            "reads": reads,
+            "delay": delay,
+            "wrapped": wrapped,
         }
         self.lines.append(" ".join("%s=%s" % (k, v) for k, v in rec.items()))
 
@@ -176,10 +179,10 @@ def pass_out(w, position):
     return len(w.output)
 
 
-def whole_object(cases, name, obj):
+def whole_object(cases, name, obj, **extra):
     w = dw.walk_gzip(obj)
     cases.add(name, obj, expect_out=bytes(w.output), eobs=len(w.blocks),
-              members=member_list(w))
+              members=member_list(w), **extra)
     return w
 
 
@@ -308,6 +311,8 @@ def build(rng, with_cases_dir):
         cases.add("squash_%d" % after, obj, end="SQUASH", squash_after=after)
         w2 = whole_object(cases, "after_squash_%d" % k, gzip_of(t[k * 1000:k * 1000 + 15000], 6))
 
+    stale_read_cases(cases, t)
+
     # Corrupt and legal cases from the project's case set
     if with_cases_dir:
         for path in sorted(glob.glob(os.path.join(with_cases_dir, "*.json"))):
@@ -316,6 +321,32 @@ def build(rng, with_cases_dir):
     object_end_cases(cases, t)
     inner_target_cases(cases, rng, t)
     return cases
+
+
+# ----------------------------------------------------------------------------
+# Read data that outlives its generation
+# ----------------------------------------------------------------------------
+# The lane's generation has 4 bits and steps at each start and each squash,
+# so after 8 restarts it is back at the value of a burst still in flight.
+def stale_read_cases(cases, t):
+    # Reads of one start held while the lane is squashed and started 7 more
+    # times, then answered in the next start, which has the same generation
+    obj = gzip_of(t[:80000], 6)
+    cases.add("wrap_held", obj, end="SQUASH", squash_after=60, reads="hold", base=0x200000)
+    for k in range(7):
+        cases.add("wrap_restart_%d" % k, obj, end="SQUASH", squash_after=12, base=0x240000 + 0x10000 * k)
+    whole_object(cases, "wrap_decode", gzip_of(t[7000:27000], 6), reads="release:40", wrapped=1,
+                 base=0x300000)
+
+    # Twelve squashed starts whose reads are answered late and out of step
+    # with the restarts, so that bursts of several generations, some cut by
+    # a restart in mid-burst, are in flight when the next start decodes.
+    # That start has the generation of the fifth, whose bursts are among them.
+    for k, after in enumerate((120, 35, 300, 20, 180, 60, 250, 15, 90, 40, 130, 25)):
+        cases.add("stale_mix_%d" % k, obj, end="SQUASH", squash_after=after, delay="0.15:50:400",
+                  base=0x400000 + 0x10000 * k)
+    whole_object(cases, "stale_mix_decode", gzip_of(t[30000:50000], 6), delay="0.1:20:300", wrapped=1,
+                 base=0x500000 + 37 * 4)
 
 
 # ----------------------------------------------------------------------------

@@ -45,9 +45,9 @@ The unit testbenches are listed below with what each checks.
 | `async_fifo` (LUT and block RAM) | `tests/unit/cdc/async_fifo_tb.cpp` | order and loss under drift at four clock pairs, a reset of either side alone in mid-traffic (the FIFO empties, `wr_ready` and `rd_valid` stay low while either side is in reset), a transfer tried in the first cycle after each reset, each side's flags changing only at its own clock edges or its own reset, resets of both sides in quick succession |
 | `reg_cdc` | `tests/unit/cdc/reg_cdc_tb.cpp` | one answer per request with the domain's data, timeouts, a hung domain, resets of each side with a request in the first cycle after, an acknowledge that arrives after a host-side reset, a register block that drops requests while held in a reset that the crossing does not see, a late answer to a timed-out request followed by new requests |
 | `word_cdc` | `tests/unit/cdc/word_cdc_tb.cpp` | no mixed word, no value going back, convergence after resets of either side, outputs changing only at their own clock edges or their own reset |
-| `inflate_lane` | `tests/unit/lane/lane_tb.cpp` | zlib streams (levels 1, 6 and 9, both window sizes, fixed-only, stored, flush points, multi-member, header fields), speculative starts with hit and pass targets, a limit that moves up with unwritten bytes past it, truncation, squash with stale read data, every case in `tests/cases/`, and the unit stream against the model's |
+| `inflate_lane` | `tests/unit/lane/lane_tb.cpp` | zlib streams (levels 1, 6 and 9, both window sizes, fixed-only, stored, flush points, multi-member, header fields), speculative starts with hit and pass targets, a limit that moves up with unwritten bytes past it, truncation, squash with stale read data, reads held while the lane is squashed and started eight times (`wrap_*`) or delayed across twelve squashed starts (`stale_mix_*`), so that bursts of an earlier start carrying the lane's present generation arrive before its own and are dropped, every case in `tests/cases/`, and the unit stream against the model's, with each lane request answered in order and words of other lanes between bursts |
 | `inflate_lane`, rate and zlib (`lane_rate`) | `tests/unit/lane/lane_tb.cpp` with `make_rate_cases.py` | cycles from assignment to the terminal token against a read server without stalls, on dynamic, Huffman-only, fixed-Huffman, stored and fixed-only streams, within 1.10 times the model's cycle count plus 200 cycles; the zlib wrapper and its Adler-32 in `CTL_MEMBER_END` |
-| `commit_arbiter` | `tests/unit/arb/tb_arb.sv` through `arb_under_test.sv` | commit commands, segment trace and fates against a synthetic stream, assignment of segment n to lane n mod 8, squash and limit rules, targets that a lane moves over, read requests forwarded unchanged and in order with the head lane first, ring release, segments that arrive after their object has ended, counters and `SEG_MIN`, in seven configurations |
+| `commit_arbiter` | `tests/unit/arb/tb_arb.sv` through `arb_under_test.sv` | commit commands, segment trace and fates against a synthetic stream, assignment of segment n to lane n mod 8, squash and limit rules, targets that a lane moves over, read requests forwarded unchanged and in order with the head lane first, ring release, the latest read that the release follows (never one made in an earlier generation of the lane), segments that arrive after their object has ended, counters and `SEG_MIN`, in eight configurations, of which `stale` stalls the DMA while the head lane passes 64 false segments, so that a request waits in its link while its lane is squashed and assigned eight times |
 | `block_scanner` | `tests/unit/scanner/scanner_tb.cpp` | events against the model's scanner and the reference in `tb/models/scan_ref.py`, the frontier, and an input rate of 2 bytes a cycle |
 | `window_copy` | `tests/unit/window/window_tb.cpp` | literals and copies against a byte model, distance 32,768 and 1 to 8, copies of bytes still being written, markers in order, back-pressure, reset |
 | `host_bridge` | `tests/unit/host/host_tb.cpp` | the pin protocol, packets, commands back to back, check mismatches, idle close of data packets, registers, domain errors and timeouts, flush, bridge reset, the rest of an object cut by a bridge reset discarded up to the next object start, stale output-queue entries discarded after a flush, the flush event naming the object open at the pins with no later packet of any earlier object after it, bursts of 60 commands from a host with registered pins that writes at every edge the pin protocol allows, with no word lost and every answer for its own command |
