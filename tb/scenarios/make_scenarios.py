@@ -364,6 +364,52 @@ def build(folder, rng, long_mode):
     s.send_object(good)
     made.append(s.write(folder))
 
+    # Lane generations wrapping under a waiting read request. The false
+    # starts of eight stored objects take the segment queue to its PAUSE mark
+    # while the host is stopped. Once it reads again, the head lane takes the
+    # reads and passes the other lanes' segments in quick succession. The last
+    # stored block of each object carries no header, so the next object's
+    # start is assigned while the head lane still reads and a request of its
+    # lane can still be waiting in the link.
+    s = Scenario("lane_generation_wrap", seg_min=128)
+    s.gap_free = True
+    setup(s, seg_min=128)
+    s.set("honor_pause", 1)
+    s.set("expect_pause", 1)
+    s.set("expect_queue_pause", 1)
+    s.set("rd_stall", 0)
+    s.action("reg_write 3004 %08x" % 137)
+    s.action("host_hold_pause 100")
+    for k in range(8):
+        s.send_object(st.stored_false_starts(12, 100 + k))
+    made.append(s.write(folder))
+
+    # Ring-level PAUSE released at a PAUSE_OFF below the level that the ring
+    # keeps while the head lane waits for input. Thresholds below 4 KB read
+    # back as 4 KB, and each phase must end with a PAUSE frame of pause time 0.
+    s = Scenario("pause_release_low_off")
+    setup(s)
+    s.set("honor_pause", 1)
+    s.set("expect_pause", 1)
+    s.set("rd_stall", 0)
+    s.set("level_reads", 2)
+    for pause_off, quanta, release_us, size, seed in ((0, 100, 20, 90000, 95), (283, 250, 200, 130000, 96),
+                                                       (2000, 400, 80, 110000, 97)):
+        s.action("reg_write 1104 00008000")
+        s.action("reg_read 1104 00008000 0")
+        s.action("reg_write 1108 %08x" % pause_off)
+        s.action("reg_read 1108 %08x 0" % max(pause_off, 4096))
+        s.action("reg_write 3004 %08x" % quanta)
+        s.action("host_hold_pause %d" % release_us)
+        s.send_object(st.stored_only(size, seed))
+        s.send_object(st.small_objects(1, 3000, seed)[0])
+        s.action("wait_sent 3000")
+        s.action("pause_released")
+    for addr, value, stored in (("1104", 0xFFF, 0x1000), ("1108", 0x1000, 0x1000), ("1108", 0x1001, 0x1001)):
+        s.action("reg_write %s %08x" % (addr, value))
+        s.action("reg_read %s %08x 0" % (addr, stored))
+    made.append(s.write(folder))
+
     # Host domain reset through host_rst_n, a command in the first cycle after
     s = Scenario("reset_host")
     s.strict = False
@@ -381,8 +427,8 @@ def build(folder, rng, long_mode):
     s = Scenario("pause_frames")
     setup(s)
     s.set("expect_pause", 1)
-    s.action("reg_write 1104 00000800")
-    s.action("reg_write 1108 00000400")
+    s.action("reg_write 1104 00002000")
+    s.action("reg_write 1108 00001000")
     for n in ("text_l6_m8.gz", "hexdump_l6_m9.gz"):
         s.send_object(case_bytes(n), payload=1484)
     made.append(s.write(folder))

@@ -257,3 +257,29 @@ def one_bit_cl_member(count, size=300, seed=93):
 def stored_only(size, seed=94):
     """A member of stored blocks only."""
     return gz(text(size, seed), 0)
+
+
+def stored_false_starts(blocks=12, seed=100, plain=1):
+    """Stored blocks of 1,900 to 2,100 bytes that carry a short valid
+    dynamic block (header, codes and end of block) every 130 to 160 bytes,
+    except the last plain blocks, which carry none."""
+    rng = random.Random(seed)
+    source = text(blocks * 300, seed)
+    data = bytearray()
+    writer = dw.BitWriter()
+    for k in range(blocks):
+        part = bytearray()
+        size = rng.randrange(1900, 2101)
+        while k < blocks - plain:
+            gap = rng.randrange(130, 161)
+            sample = source[rng.randrange(len(source) - 40):][:rng.randrange(20, 40)]
+            block = dw.BitWriter()
+            dw.dynamic_block(block, dw.greedy_tokens(sample), 0)
+            block = block.getvalue()
+            if len(part) + gap > size:
+                break
+            part += rng.randbytes(gap - len(block)) + block
+        part += rng.randbytes(size - len(part))
+        dw.stored_block(writer, bytes(part), int(k == blocks - 1))
+        data += part
+    return dw.gzip_member(writer.getvalue(), bytes(data))

@@ -229,8 +229,20 @@ struct Bench {
   size_t tx_frames_seen = 0;
   std::vector<std::pair<double, uint32_t>> pause_log;   // time, quanta
 
-  // Host that stops reading for a while
+  // Host that stops reading for a while, or until a set time after the
+  // next PAUSE frame with a pause time
   double host_hold_until = 0;
+  double hold_after_pause_us = -1;
+
+  // RING_LEVEL read while PAUSE is requested, lowest reading of each request
+  double level_period_us = 0, next_level_ps = 0;
+  uint32_t level_low = UINT32_MAX;
+  size_t level_count = 0;
+  std::vector<std::string> level_notes;
+
+  // PAUSE frames of pause time 0 seen by each pause_released action
+  size_t pause_zero_checked = 0;
+  std::string pause_release_why;
 
   // PAUSE requests (led[2]) and the segment queue mark at each rise
   bool pause_led = false;
@@ -319,6 +331,7 @@ struct Bench {
     sdram.t.board_ns = s.num("board_ns", 4.5);
     background_period_us = s.num("background_reads", 25);
     honor_pause = s.num("honor_pause", 0) != 0;
+    level_period_us = s.num("level_reads", 0);
     cut_rules = s.num("cut_rules", 0) != 0;
     may_miss.assign(s.objects.size(), 0);
     dead.assign(s.objects.size(), 0);
@@ -365,6 +378,10 @@ struct Bench {
     if (c.want_status < 0 && status > 1) err.add(fmt("register 0x%04x answered status %u", c.addr, status));
     if (c.check_data && status == 0 && c.got_data != c.want_data)
       err.add(fmt("register 0x%04x read 0x%08x, expected 0x%08x", c.addr, c.got_data, c.want_data));
+    if (c.addr == 0x1100 && status == 0 && pause_led) {
+      level_low = std::min(level_low, c.got_data);
+      level_count++;
+    }
     reg_log.push_back(c);
   }
 
@@ -762,6 +779,10 @@ struct Bench {
     uint32_t quanta = uint32_t(body[16]) << 8 | body[17];
     pause_log.push_back({sched.now_ps, quanta});
     partner_paused_until = sched.now_ps + quanta * 512e3;
+    if (quanta != 0 && hold_after_pause_us >= 0) {
+      host_hold_until = sched.now_ps + hold_after_pause_us * 1e6;
+      hold_after_pause_us = -1;
+    }
   }
 
   // Reset ends, the first register request after each, and the line
@@ -826,8 +847,16 @@ struct Bench {
       pause_rises.push_back({sched.now_ps, bool(PROBE(probe_queue_high, 0))});
       pause_rise_ps = sched.now_ps;
     }
-    if (!led && pause_led) pause_high_ps += sched.now_ps - pause_rise_ps;
+    if (!led && pause_led) {
+      pause_high_ps += sched.now_ps - pause_rise_ps;
+      note_ring_level("ended");
+    }
     pause_led = led;
+    if (level_period_us > 0 && led && sdram.initialized() && !host_in_reset && host.receiving_enabled &&
+        sched.now_ps >= next_level_ps && regs.size() < 2) {
+      next_level_ps = sched.now_ps + level_period_us * 1e6;
+      command(1, 0x1100, 0, 0, false, 0);
+    }
     if (progress_us > 0 && sched.now_ps >= next_progress_ps) {
       next_progress_ps = sched.now_ps + progress_us * 1e6;
       std::fprintf(stderr, "  at %.0f us: %llu output bytes, %llu packets\n", sched.now_ps / 1e6,
@@ -839,6 +868,16 @@ struct Bench {
       bool id = rng.chance(0.5);
       if (regs.size() < 2) command(1, id ? 0x0000 : 0x0004, 0, 0, true, id ? 0x43484A31 : 0x00010000);
     }
+  }
+
+  void note_ring_level(const char* how) {
+    if (level_period_us <= 0) return;
+    std::string low = level_count ? fmt("lowest RING_LEVEL %u bytes in %zu reads", level_low, level_count)
+                                  : std::string("RING_LEVEL not read");
+    level_notes.push_back(fmt("PAUSE request from %.1f us %s at %.1f us, %s", pause_rise_ps / 1e6, how, now_us(),
+                              low.c_str()));
+    level_low = UINT32_MAX;
+    level_count = 0;
   }
 
   bool quiet() {
@@ -1192,6 +1231,28 @@ static void do_action(Bench& b, const std::vector<std::string>& a) {
   } else if (k == "host_hold") {
     // The host stops reading; frames queued after this keep arriving
     b.host_hold_until = b.sched.now_ps + std::stod(a[1]) * 1e6;
+  } else if (k == "host_hold_pause") {
+    // The host stops reading until the given time after the next PAUSE frame
+    b.host_hold_until = 1e300;
+    b.hold_after_pause_us = std::stod(a[1]);
+  } else if (k == "wait_sent") {
+    // Every object whose frames have been queued so far has ended at the host
+    std::set<uint32_t> sent;
+    for (auto& f : b.frame_log) sent.insert(f.second);
+    b.run_until([&]() {
+      if (b.cur >= 0) return false;
+      for (size_t i = b.obj_index; i < b.sc.objects.size(); i++)
+        if (sent.count(b.sc.objects[i].id) && !b.excused(i)) return false;
+      return true;
+    }, std::stod(a[1]));
+  } else if (k == "pause_released") {
+    // The request has fallen with a PAUSE frame of pause time 0 since the last check
+    size_t zeros = std::count_if(b.pause_log.begin(), b.pause_log.end(), [](auto& p) { return p.second == 0; });
+    if (b.pause_release_why.empty() && (b.pause_led || zeros == b.pause_zero_checked))
+      b.pause_release_why = fmt("PAUSE %s at %.1f us, %zu PAUSE frames of pause time 0 since the last check",
+                                b.pause_led ? "still requested" : "not requested", b.now_us(),
+                                zeros - b.pause_zero_checked);
+    b.pause_zero_checked = zeros;
   } else if (k == "wait_status_clear") {
     uint32_t mask = hex(a[1]);
     for (int tries = 0; tries < 100; tries++) {
@@ -1359,7 +1420,11 @@ int main(int argc, char** argv) {
   }
 
   // PAUSE requests: the first one must come from the segment queue mark
-  if (b.pause_led) b.pause_high_ps += b.sched.now_ps - b.pause_rise_ps;
+  if (b.pause_led) {
+    b.pause_high_ps += b.sched.now_ps - b.pause_rise_ps;
+    b.note_ring_level("still in force");
+  }
+  for (auto& n : b.level_notes) std::printf("  %s\n", n.c_str());
   std::printf("  %zu PAUSE requests, %.1f us in force, %zu PAUSE frames taken by the partner\n", b.pause_rises.size(),
               b.pause_high_ps / 1e6, b.pause_log.size());
   if (sc.num("expect_queue_pause", 0)) {
@@ -1400,6 +1465,7 @@ int main(int argc, char** argv) {
     if (tx_why.empty() && sc.num("expect_pause_zero", 0)
         && std::none_of(b.pause_log.begin(), b.pause_log.end(), [](auto& p) { return p.second == 0; }))
       tx_why = "no PAUSE frame of pause time 0 sent";
+    if (tx_why.empty()) tx_why = b.pause_release_why;
     // A request still in force when a transmit reset ends is sent again
     for (auto& r : b.tx_resets) {
       if (!r.pause_requested || !tx_why.empty()) continue;

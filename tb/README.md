@@ -101,7 +101,10 @@ read data only inside its valid window at the FPGA pins.
 The link partner finishes the frame it is sending when a PAUSE frame with
 a good FCS arrives, and then starts no frame for the pause time (512 ns a
 quantum) or until a PAUSE frame of time 0, where a scenario sets
-`honor_pause`. The host can stop reading for a set time (`host_hold`), the
+`honor_pause`. The host can stop reading for a set time (`host_hold`) or
+until a set time after the card's next PAUSE frame (`host_hold_pause`).
+With `level_reads` the host reads `RING_LEVEL` at a set period while PAUSE
+is requested, and the run log gives the lowest reading of each request. The
 line can be held until one domain's reset ends (`line_hold_until`), and
 `sdram_fill` starts the SDRAM with random words, so that a read of a ring
 word not yet written returns stale data. The PLL stand-in gives all three
@@ -128,7 +131,7 @@ for them by `tb/scenarios/streams.py`.
 | `limits` | each counter named with an upper bound reads at most that value |
 | `pause` | the first PAUSE request comes with the segment queue at 3/4 |
 | `mdio` | the PHY sees one well-timed frame per command, `BUSY` is set in the access after the command, and the reads and PHY registers hold the expected values |
-| `transmit` | every frame the card sends is a well-formed PAUSE frame, except one cut by a transmit reset, and a PAUSE request still in force when a transmit reset ends is sent within 2 us |
+| `transmit` | every frame the card sends is a well-formed PAUSE frame, except one cut by a transmit reset, a PAUSE request still in force when a transmit reset ends is sent within 2 us, and at each `pause_released` step the request has fallen with a PAUSE frame of pause time 0 since the step before |
 | `sdram` | every SDRAM command meets the part's timing and refresh |
 | `leds` | the LED pins hold the pattern that the scenario expects at every step of each window, with `led[0]` link up, `led[1]` all PLLs locked, `led[2]` PAUSE requested and `led[3]` decode pipeline in reset (Interface Section 1.3) |
 | `crossing` | no signal that a crossing cell hands to `host_clk` logic changes outside the evaluation of a `host_clk` rising edge, or changes as only a reset would in the evaluation in which another domain's reset asserts, unless the host domain's own reset is asserted (Specification Section 2) |
@@ -199,6 +202,8 @@ runs in every scenario except on the netlist.
 | `reset_tx_pause` | a transmit reset while the card's PAUSE is requested |
 | `registers_keep_settings` | `MAC_ADDR_LO`, `MAC_ADDR_HI` and `OBJECT_TIMEOUT` read back after a reset of rx, tx, dec and mem alone and a host reset |
 | `mdio_management` | clause 22 write and reads, a read of a missing PHY, a command during a frame |
+| `lane_generation_wrap` | eight objects of 24 KB in 12 stored blocks, each block but the last carrying a short valid dynamic block every 130 to 160 bytes (1,091 segment starts at `SEG_MIN` 128), the host stopped until 100 us after the first PAUSE frame, which the segment queue mark requests, then reading on every cycle, `PAUSE_QUANTA` 137 and the partner obeying PAUSE |
+| `pause_release_low_off` | three phases, each a stored-only object of 90 to 130 KB and an object of about 3.5 KB at `PAUSE_ON` 32 KB and `PAUSE_OFF` 0, 283 or 2,000 (read back as 4,096), `PAUSE_QUANTA` 100 to 400, the host stopped until 20 to 200 us after the first PAUSE frame and the partner obeying PAUSE, each phase ending with the request fallen, then `PAUSE_ON` 4,095 and `PAUSE_OFF` 4,096 and 4,097 read back |
 | `pause_object_over_threshold` | a stored-only object of 110 KB at the line rate with `PAUSE_ON` 32 KB and `PAUSE_OFF` 16 KB, the host holding its reads for the first 600 us and the partner obeying PAUSE, a PAUSE frame of pause time 0 before the object ends, then two more objects |
 | `truncated_stored_data` | one-frame objects cut inside stored data (the first after 100 bytes, then ends on every byte of a word at a burst end and in mid-burst, and cuts after many stored words), each followed on the line by the next object |
 | `truncated_stored_data_framing` | the same cuts ended by framing: the object timeout, a frame at a wrong offset, and the next object's FIRST frame |
