@@ -238,10 +238,13 @@ if want dma; then
 fi
 
 # ----------------------------------------------------------------------------
-# Commit arbiter, at its 16 table entries and cut down to 4
+# Commit arbiter, at its 16 table entries, cut down to 4, and with 6-bit
+# sequence numbers
 # ----------------------------------------------------------------------------
 # With 4 entries fewer than the 8 lanes, cases that 16 entries cannot reach
-# (a lane's next segment still queued) are reached, as in the protocol models
+# (a lane's next segment still queued) are reached, as in the protocol models.
+# With SEQ_W at 6 the numbers wrap after 64 segments, so a head segment that
+# is passed by more than 32 later ones is reached in a short run.
 if want arbseg; then
   # The testbench drives the lane side of the links, through the same
   # wrapper as the arb suite, under the class name it includes
@@ -256,6 +259,15 @@ if want arbseg; then
   else
     echo "FAIL arbseg4: package sizes not found"
     TOTAL_FAIL=$((TOTAL_FAIL + 1)); SUMMARY+=("arbseg4: package sizes not found")
+  fi
+  mkdir -p "$OUT/arbseg_seq6"
+  sed -e 's/SEQ_W        = 16;/SEQ_W        = 6;/' "$PKG" >"$OUT/arbseg_seq6/cheju_pkg.sv"
+  if grep -q 'SEQ_W        = 6;' "$OUT/arbseg_seq6/cheju_pkg.sv"; then
+    CFLAGS="$CFLAGS -DSEQ_BITS=6" build arbseg_seq6 arb_under_test "--prefix Vcommit_arbiter" "$UNIT/arb/arb_tb.cpp" "$OUT/arbseg_seq6/cheju_pkg.sv" $ARB_SOURCES
+    run arbseg_seq6 300
+  else
+    echo "FAIL arbseg_seq6: package sequence width not found"
+    TOTAL_FAIL=$((TOTAL_FAIL + 1)); SUMMARY+=("arbseg_seq6: package sequence width not found")
   fi
 fi
 

@@ -17,6 +17,10 @@ using tb::fmt;
 #define SLOTS 16
 #endif
 
+#ifndef SEQ_BITS
+#define SEQ_BITS 16
+#endif
+
 enum { LANES = 8, SLOT_BITS = SLOTS == 16 ? 4 : 2, HEADER_BITS = 24 };
 enum { CTL_HIT = 1, CTL_PASS = 2, CTL_MEMBER_START = 3, CTL_OBJECT_DONE = 5, CTL_ERROR = 6 };
 enum { CMD_LIT = 0, CMD_MARK = 2, OQ_OBJ_START = 1, OQ_OBJ_END = 4 };
@@ -56,6 +60,9 @@ struct Object {
 };
 
 static uint8_t true_byte(uint32_t pos) { return uint8_t((pos >> 3) * 2654435761u >> 24); }
+
+// The trace carries sequence numbers modulo 2^SEQ_W
+static uint32_t seq_number(uint32_t n) { return n & ((1u << SEQ_BITS) - 1); }
 
 struct Expect {
   std::vector<std::string> trace;
@@ -132,19 +139,37 @@ struct Bench {
   }
 
   // ---- stream and expectation ----
-  void make_stream(int count, int density, bool with_error) {
+  void make_stream(int count, int density, bool with_error, bool long_head) {
     uint32_t pos = 0;
+    int long_object = long_head ? int(rng.below(uint32_t(count - 1))) : -1;
     for (int k = 0; k < count; k++) {
       Object o;
       o.id = 0x7A000000u + k;
       o.start = pos;
       uint32_t p = pos + 80;                     // member header
       int blocks = rng.range(1, 12);
+      int long_block = k == long_object ? std::max(0, blocks - 2) : -1;
       for (int b = 0; b < blocks; b++) {
         o.blocks.push_back(p);
+
+        // A long block with 100 to 200 false starts, which its lane passes
+        // once it is the head. Its start and the next block's start are
+        // segments and the object has no later one, so the searches near
+        // the end of the run find no later segment of the object.
+        if (b == long_block) {
+          if (b > 0) o.segments.push_back(p);
+          p += HEADER_BITS;
+          for (int f = rng.range(100, 200); f > 0; f--) {
+            p += 8 * rng.range(1, 24);
+            o.segments.push_back(p);
+          }
+          p += 8 * rng.range(1, 24);
+          continue;
+        }
+
         uint32_t len = HEADER_BITS + 8 * rng.range(density, density * 4);
         // Segments: the block start itself, or a false start inside it
-        int roll = rng.range(0, 9);
+        int roll = long_block >= 0 && b == long_block + 1 ? 0 : rng.range(0, 9);
         if (b > 0 && roll < 6) o.segments.push_back(p);
         uint32_t inside = p + HEADER_BITS + 8 * rng.range(1, int((len - HEADER_BITS) / 8) - 1);
         if (roll >= 4 && inside < p + len) o.segments.push_back(inside);
@@ -177,8 +202,8 @@ struct Bench {
     uint32_t seq = 0;
     for (auto& o : objects) {
       std::map<uint32_t, uint32_t> seq_of;
-      uint32_t first = seq++;
-      for (uint32_t s : o.segments) seq_of[s] = seq++;
+      uint32_t first = seq_number(seq++);
+      for (uint32_t s : o.segments) seq_of[s] = seq_number(seq++);
       expect.trace.push_back(fmt("seg %u start %u O start", first, 0u));
       uint32_t stop = o.error_at ? o.error_at : o.end;
       std::vector<std::string> drops;
@@ -434,15 +459,15 @@ static void dump(Bench& b) {
   std::printf("  next event %zu of %zu, scan %u\n", b.next_event, b.events.size(), b.scan_pos);
 }
 
-static std::string run_case(uint64_t seed, int objects, int density, bool errors, double lane_speed,
-                            double scan_speed, double ready, int stage, int settle) {
+static std::string run_case(uint64_t seed, int objects, int density, bool errors, bool long_head,
+                            double lane_speed, double scan_speed, double ready, int stage, int settle) {
   Bench b(seed);
   b.stage_units = stage;
   b.settle_cycles = settle;
   b.lane_speed = lane_speed;
   b.scan_speed = scan_speed;
   b.ready_rate = ready;
-  b.make_stream(objects, density, errors);
+  b.make_stream(objects, density, errors, long_head);
   uint64_t limit = 400000;
   while (!b.done() && b.cycle < limit && b.err.count < 5) b.step();
   for (int i = 0; i < 64; i++) b.step();
@@ -473,30 +498,41 @@ int main(int argc, char** argv) {
   tb::Score score;
   int runs = std::stoi(tb::arg_value(argc, argv, "runs", "150"));
   int only_run = std::stoi(tb::arg_value(argc, argv, "run", "-1"));
-  std::string name = fmt("arb%d", SLOTS);
+  std::string name = SEQ_BITS == 16 ? fmt("arb%d", SLOTS) : fmt("arb%d_seq%d", SLOTS, SEQ_BITS);
 
   // Each group varies one pressure: dense segments with slow commit fill
   // the table and the queue, a slow scanner keeps lanes at the frontier,
   // errors end objects while their segments arrive, and deep staging lets
-  // lanes reach the frontier while the table is full. The last group's
-  // lanes wait 24 cycles instead of 2 after a target change.
-  struct Group { const char* name; int objects, density; bool errors; double lane, scan, ready; int stage, settle; };
+  // lanes reach the frontier while the table is full. In
+  // queue_at_frontier_slow_lanes the lanes wait 24 cycles instead of 2
+  // after a target change. In the long_head groups one head lane passes
+  // 100 to 200 false starts, at the frontier or behind a full table, so the
+  // sequence numbers of a build with SEQ_W at 6 wrap past the head's own.
+  struct Group {
+    const char* name;
+    int objects, density;
+    bool errors, long_head;
+    double lane, scan, ready;
+    int stage, settle;
+  };
   const Group groups[] = {
-      {"dense_slow_commit", 3, 2, false, 2.0, 12.0, 0.15, 40, 2},
-      {"lanes_at_frontier", 3, 3, false, 3.0, 2.0, 0.9, 40, 2},
-      {"short_objects", 10, 2, false, 2.0, 8.0, 0.5, 40, 2},
-      {"errors", 4, 3, true, 2.0, 6.0, 0.6, 40, 2},
-      {"mixed", 5, 2, true, 1.0, 4.0, 0.3, 40, 2},
-      {"queue_at_frontier", 3, 2, false, 3.0, 2.0, 0.05, 4096, 2},
-      {"queue_at_frontier_slow_lanes", 3, 2, false, 3.0, 2.0, 0.05, 4096, 24},
+      {"dense_slow_commit",            3,  2, false, false, 2.0, 12.0, 0.15, 40,   2},
+      {"lanes_at_frontier",            3,  3, false, false, 3.0, 2.0,  0.9,  40,   2},
+      {"short_objects",                10, 2, false, false, 2.0, 8.0,  0.5,  40,   2},
+      {"errors",                       4,  3, true,  false, 2.0, 6.0,  0.6,  40,   2},
+      {"mixed",                        5,  2, true,  false, 1.0, 4.0,  0.3,  40,   2},
+      {"queue_at_frontier",            3,  2, false, false, 3.0, 2.0,  0.05, 4096, 2},
+      {"queue_at_frontier_slow_lanes", 3,  2, false, false, 3.0, 2.0,  0.05, 4096, 24},
+      {"long_head",                    3,  2, false, true,  3.0, 2.0,  0.9,  40,   2},
+      {"long_head_slow_commit",        3,  2, false, true,  2.0, 12.0, 0.15, 40,   2},
   };
   for (auto& g : groups) {
     std::string why;
     int failed_at = -1;
     for (int r = 0; r < runs && why.empty(); r++) {
       if (only_run >= 0 && r != only_run) continue;
-      why = run_case(uint64_t(r) * 7919 + 11, g.objects, g.density, g.errors, g.lane, g.scan, g.ready, g.stage,
-                     g.settle);
+      why = run_case(uint64_t(r) * 7919 + 11, g.objects, g.density, g.errors, g.long_head, g.lane, g.scan, g.ready,
+                     g.stage, g.settle);
       if (!why.empty()) failed_at = r;
     }
     if (!why.empty()) why = fmt("run %d: %s", failed_at, why.c_str());

@@ -54,7 +54,7 @@ The unit testbenches are listed below with what each checks.
 | `mac_rx_unit` | `tests/unit/mac/mac_tb.cpp` | staged objects, events and counters against the model's framing: lost and bad frames, filtered frames, idle timeout, cable pull, and an object timer held at zero while the card's own PAUSE is in force (`make_pause_cases.py`) |
 | `staging_dma` | `tests/unit/dma/dma_tb.cpp` | scanner copy with stream positions, ring contents, lane read bursts, ring level and PAUSE, `PAUSE_ON` and `PAUSE_OFF` values below 4,096 read back as 4,096 and acting as 4,096 (PAUSE with `PAUSE_OFF` written as 0 held at a level of 4,097 and released at 4,096) |
 | `sdram_ctrl` | `tests/unit/sdram/sdram_tb.cpp` | random reads and writes against the SDRAM model at read delays D of 3.0, 4.5 and 6.0 ns (the clock output cell, both traces and the input buffer, as the interface's SDRAM budget counts D), with the SDRAM clock edge 3.625 ns after the `mem_clk` edge (PLL B's 2.625 ns and an assumed 1.0 ns clock output cell) |
-| `commit_arbiter` | `tests/unit/arb/arb_tb.cpp` | random timing against lane stand-ins, built at 16 table entries (`arb`) and with the package cut to 4 (`arb4`): segment trace and committed bytes against the sequential decode, no lane moving over a live segment start it was not given, no stall |
+| `commit_arbiter` | `tests/unit/arb/arb_tb.cpp` | random timing against lane stand-ins, built at 16 table entries (`arbseg`), with the package cut to 4 entries (`arbseg4`) and with `SEQ_W` cut to 6 (`arbseg_seq6`, trace sequence numbers compared modulo 64): segment trace and committed bytes against the sequential decode, no lane moving over a live segment start it was not given, no stall, and a head lane that passes 100 to 200 false starts in one block, at the frontier and behind a full table, before a hit and further objects |
 
 ## 4. Top-level testbench
 
