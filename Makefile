@@ -6,7 +6,7 @@ SHELL  := /bin/bash
 ROOT   := $(CURDIR)
 BUILD  ?= $(ROOT)/build
 PYTHON ?= python3
-SEED   ?= 1
+SEED   ?= 3
 SEEDS  ?= 1 2 3 4
 
 DEVICE := --85k --package CABGA381 --speed 8
@@ -173,11 +173,16 @@ model:
 cases:
 	$(PYTHON) $(ROOT)/tests/gen/make_cases.py --large $(BUILD)/cases
 
-release: ci cases seeds bit model
-	bash $(ROOT)/tb/run_top.sh --long
-	bash $(ROOT)/tb/run_top.sh --coverage
-	bash $(ROOT)/tb/gate/run_four_state.sh
-	bash $(ROOT)/tb/gate/run_gate_smoke.sh $(SYN_DIR)/cheju_top.json
+# A seed that misses a clock fails the release at the end, after the other
+# results have been rebuilt
+release: ci cases
+	status=0; $(MAKE) seeds || status=1; \
+	$(MAKE) bit model || status=1; \
+	bash $(ROOT)/tb/run_top.sh --long || status=1; \
+	bash $(ROOT)/tb/run_top.sh --coverage || status=1; \
+	bash $(ROOT)/tb/gate/run_four_state.sh || status=1; \
+	bash $(ROOT)/tb/gate/run_gate_smoke.sh $(SYN_DIR)/cheju_top.json || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr

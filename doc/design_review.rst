@@ -499,8 +499,9 @@ records named there.
        The first release packed into 63,101 cells at commit ``b2c4202``.
        The scanner, the bridge and the MAC were brought to their budgets,
        and the first release packed into 61,934 cells at ``db6bed5``. The
-       mends of ``c6d8128`` (ring release, lane pass tests, crossings) bring
-       it to 62,813, 813 over the plan, which leaves 347 cells for the
+       mends of ``c6d8128`` (ring release, lane pass tests, crossings) and
+       of ``8e921eb`` (read data by burst count, stale link requests) bring
+       it to 63,159, 1,159 over the plan, which leaves 1 cell for the
        second release's growth (open).
      - ``make floorplan`` region counts of each full-device run
    * - R3

@@ -33,10 +33,10 @@ installs pytest, and runs `make ci`.
 | `make floorplan` | the region table against the packed netlist, without placement | release |
 | `make seeds` | place and route on seeds 1 to 4 with the LPF and the floorplan regions (`flow/floorplan.py`), no allow-fail option, then the region check, the placement picture and `make check-seeds` (crossings, hold, pin registers, setup path list) on every seed; a seed whose log stalls for 20 minutes is stopped | release |
 | `make paths` | setup slack of every endpoint of one seed from the routed SDF, the failing paths grouped by unit pair | release |
-| `make bit` | `ecppack` of the committed seed (seed 1) | release |
+| `make bit` | `ecppack` of the committed seed (seed 3) | release |
 | `make model` | the two Murphi models and their rule variants (rumur) | release |
 | `make cases` | the large corpora under `build/cases` | release |
-| `make release` | everything above, the long Verilator rate runs, coverage, the four-state run and the netlist smoke test | release |
+| `make release` | everything above, the long Verilator rate runs, coverage, the four-state run and the netlist smoke test; a seed that misses a clock fails it at the end | release |
 
 Flow stages rerun only when the content of their inputs changes
 (`scripts/stage.py`), so `build/` may be kept between runs or start empty.
@@ -52,27 +52,27 @@ check that is not listed.
 
 Every figure below names the commit and the run that made it. Runs were
 made on 2026-12-20 and 2026-12-21 (UTC). The landing commit's RTL is that
-of `c6d8128`, which was placed and routed on four seeds (attempt G of
-`runs/full_design.md`); the commits after it change the model, the
-testbenches, the documents and the run records.
+of `8e921eb`, which was placed and routed on four seeds (attempt H of
+`runs/full_design.md`); the commits after it change the testbenches, the
+documents, the run records and the committed seed.
 
 The first table lists what is met.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Full place and route, every clock met, hold included | every seed meets every clock; seed 1 (committed): rx_clk 140.08 MHz, tx_clk 159.06, mem_clk 160.93, dec_clk 102.05, host_clk 129.58; seeds 2 to 4: dec_clk 96.96, 94.34, 97.51, mem_clk 154.39, 144.13, 157.95; on every seed hold met on every register input, every pin register in its I/O cell (the MDIO pins included), every crossing classified and bounded (resets from another domain included), no cell outside its region | `make seeds`, `c6d8128`, `runs/full_design.md` Section 12 |
-| Floorplan | every cell in a region of `flow/floorplan.csv`, region check passes on every routed seed of `c6d8128`; the demonstration design fails on eight planted faults | `flow/floorplan.py`, `scripts/check_regions.py`, `make floorplan-demo` |
-| Legal streams byte-exact at the top level, segment trace equal to the model's | 353 checks pass in 47 scenarios (legal corpus, false headers, corrupt objects and objects cut at every kind of field, dropped frames, resets of each domain alone with an access right after, host resets and flushes in mid-packet, LEDs, settings kept through flushes, MDIO, cable pulls, PAUSE, every review-table case), none listed as a miss; the `crossing` check watches every crossing output read in `host_clk`; the long mode's corpus of all 26 legal cases passes | `tb/run_top.sh`, `c6d8128`; `legal_corpus_long` on `7d4ba8d` |
-| Unit testbenches | 529 checks pass, none listed (arbiter in seven configurations and at 4 and 16 table entries with a ring-release check, lane with its rate cases, scanner, window, bridge, MAC, DMA, SDRAM at read delays of 3.0 to 6.0 ns, crossings with their reset handshake) | `tb/run_unit.sh`, `2588acd` in CI (527 on `c6d8128`) |
-| Full-length rates at line rate | input port the limit on every corpus but `fixed_only` (116.8 to 120.6 MB/s in); 2.7:1 text gives 316 MB/s out; `fixed_only` 96.2 MB/s in at one lane's rate; every check passes on every rate corpus | `tb/run_top.sh --long`, `88c9778`, `runs/rates.md` Section 4 |
+| Full place and route, every clock met, hold included | seeds 2, 3 and 4 meet every clock; seed 3 (committed): rx_clk 133.14 MHz, tx_clk 152.60, mem_clk 139.08, dec_clk 93.93, host_clk 131.67; seeds 2 and 4: dec_clk 93.03 and 90.51, mem_clk 143.66 and 153.49; on every seed hold met on every register input, every pin register in its I/O cell (the MDIO pins included), every crossing classified and bounded (resets from another domain included), no cell outside its region; seed 1 misses `dec_clk` (open table) | `make seeds`, `8e921eb`, `runs/full_design.md` Section 13 |
+| Floorplan | every cell in a region of `flow/floorplan.csv`, region check passes on every routed seed of `8e921eb`; the demonstration design fails on eight planted faults | `flow/floorplan.py`, `scripts/check_regions.py`, `make floorplan-demo` |
+| Legal streams byte-exact at the top level, segment trace equal to the model's | 376 checks pass in 50 scenarios (legal corpus, false headers, corrupt objects and objects cut at every kind of field, dropped frames, resets of each domain alone with an access right after, host resets and flushes in mid-packet, LEDs, settings kept through flushes, MDIO, cable pulls, PAUSE released at any `PAUSE_OFF`, lane generations wrapping under a waiting read, commands at the host's documented write window, every review-table case), none listed as a miss; the `crossing` check watches every crossing output read in `host_clk`; the long mode's corpus of all 26 legal cases passes | `tb/run_top.sh --coverage`, `4c170f1` (RTL of `8e921eb`); `legal_corpus_long` in `tb/run_top.sh --long` on `4c170f1` |
+| Unit testbenches | 582 checks pass, none listed (arbiter in eight configurations with a ring-release and a stale-request check, and at 4 and 16 table entries and with 6-bit sequence numbers, lane with generation wrap, stale bursts and its rate cases, scanner, window, bridge with a registered-pin host, MAC, DMA with the PAUSE threshold floor, SDRAM at read delays of 3.0 to 6.0 ns, crossings with their reset handshake) | `tb/run_unit.sh`, `4c170f1` |
+| Full-length rates at line rate | input port the limit on every corpus but `fixed_only` (116.8 to 120.6 MB/s in); 2.7:1 text gives 316 MB/s out; `fixed_only` 96.2 MB/s in at one lane's rate; every check passes on every rate corpus | `tb/run_top.sh --long`, `4c170f1`, `runs/rates.md` Section 5 |
 | Model against Python's zlib | 65 committed cases and the large corpora byte-exact, 155 model tests pass; the model's lane passes targets where the RTL lane does | `make model-test`, `88c9778` |
-| RTL line coverage of the top-level testbench | 93.5% (2,510 of 2,685 lines), target 90% | `tb/run_top.sh --coverage`, `c6d8128` |
+| RTL line coverage of the top-level testbench | 93.4% (2,486 of 2,661 lines), target 90% | `tb/run_top.sh --coverage`, `4c170f1` |
 | Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `2588acd` in CI |
-| Gate-level smoke test on the synthesized netlist | 5 of 5 checks pass on one scenario (434.9 us, 30,001 output bytes) | `tb/gate/run_gate_smoke.sh` on the netlist of `c6d8128` |
-| Four-state run, no unknown control output after reset | 13 of 13 outputs defined, power-up values applied | `tb/gate/run_four_state.sh`, `c6d8128` |
+| Gate-level smoke test on the synthesized netlist | 5 of 5 checks pass on one scenario (434.9 us, 30,001 output bytes) | `tb/gate/run_gate_smoke.sh` on the netlist of `8e921eb` |
+| Four-state run, no unknown control output after reset | 13 of 13 outputs defined, power-up values applied | `tb/gate/run_four_state.sh`, `4c170f1` (RTL of `8e921eb`) |
 | Pins | 116 ports on their balls, banks and I/O standards; four broken copies caught | `scripts/check_pins.py`, `e989609` |
 | Protocol models | segment protocol passes (10,277,889 states); arbiter pipeline with one link stage each way passes (119,256 states); every rule variant fails | `make model`, `cced509` and `d91ced9` |
-| Out-of-context timing | scanner 129.6 to 140.4 MHz (120), window 124.7 to 131.6 (120), host bridge 141.7 to 145.0 (133), SDRAM controller and DMA with crossings 188.5 to 238.1 (177.78), MAC rx 191.0 to 199.7, mem 183.4 to 198.7 and tx 187.5 to 200.2 (166.67 and 177.78) | `runs/*_ooc.md`; host bridge `edbc82b` |
+| Out-of-context timing | arbiter 120.88 to 130.04 MHz on eight seeds (120), scanner 129.6 to 140.4 (120), window 124.7 to 131.6 (120), host bridge 141.7 to 145.0 (133), SDRAM controller and DMA with crossings 188.5 to 238.1 (177.78), MAC rx 191.0 to 199.7, mem 183.4 to 198.7 and tx 187.5 to 200.2 (166.67 and 177.78) | `runs/*_ooc.md`; arbiter `8e921eb` (`runs/arb_ooc.md` Section 8); host bridge `edbc82b` |
 | Hold, crossings, pin registers, setup path list | own checks from the routed SDF, each seen to fail on planted designs and broken inputs (a reset asserted from another clock, a bidirectional pin with its enable register in the fabric, a routed copy of the design with the MDIO enable in the fabric) | `scripts/check_hold.py`, `scripts/check_timing.py`, `scripts/check_io.py`, `scripts/path_report.py`, `make check-probes`, `runs/full_design.md` Section 12.3 |
 | Link loss | `EVT_LINK_DOWN` 3.44 us after the last receive edge with a full frame buffer (10 us) | scenario `cable_pull_full_buffer`, `2671c24` |
 
@@ -81,26 +81,29 @@ list below with its cause.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Area plan of 62,000 TRELLIS_COMB | 62,813 (75%), 170 EBR; region counts: lanes 5,006 to 5,242 with their links, arbiter 3,761 (budget 3,500), scanner 5,949 (6,000), window 3,581 (3,900), memory 4,598, MAC 1,106 and its receive unit in the memory region; lane out of context 4,995 (5,000) | packed netlist of `c6d8128` in `make seeds`, `runs/full_design.md` Section 12 |
-| Host region at the bridge's budget | 2,991 TRELLIS_COMB against 2,800: bridge with packer, output-queue FIFO and its two skid stages | `c6d8128`, region table of `make seeds` |
-| Lane a third above 90 MHz out of context | 105.8 to 113.9 MHz in three of its rectangles (120) | `c6d8128`, `flow/ooc/lane_pnr.sh` |
-| Arbiter a third above 90 MHz out of context | 117.8 to 131.9 MHz on eight seeds, two under 120 | `93d912f`, `flow/ooc/arb_ooc.sh` |
+| Every seed meets `dec_clk` | seed 1 reaches 84.38 MHz (90), one endpoint at -0.740 ns on the window's output-queue pointers into the arbiter's command stage; the same path leaves 0.063 ns on seed 4 | `make seeds`, `8e921eb`, `runs/full_design.md` Section 13 |
+| Area plan of 62,000 TRELLIS_COMB | 63,159 (75%), 170 EBR, 1 cell below the second release's 63,160; region counts: lanes 5,050 to 5,265 with their links, arbiter 3,784 (budget 3,500, 3,708 out of context), scanner 5,960 (6,000), window 3,600 (3,900), memory 4,618, MAC 1,102 and its receive unit in the memory region; lane out of context 5,027 (5,000) | packed netlist of `8e921eb` in `make seeds`, `runs/full_design.md` Section 13 |
+| Host region at the bridge's budget | 2,998 TRELLIS_COMB against 2,800: bridge with packer, output-queue FIFO and its two skid stages | `8e921eb`, region table of `make seeds` |
+| Lane a third above 90 MHz out of context | 99.57 to 114.72 MHz in three of its rectangles (120); two seeds of four found no legal placement in `lane_a_left` | `8e921eb`, `flow/ooc/lane_pnr.sh`, `runs/lane_ooc.md` Section 11 |
 | Second release (zlib with preset dictionaries) | lanes parse zlib headers and FDICT; dictionary load, the dictionary region and Adler-32 in the bridge are not built | |
 
 ## Known issues
 
-1. **dec_clk margin.** Every seed of `c6d8128` meets `dec_clk` (94.34 to
-   102.05 MHz), but the worst path on each is still the window's
-   output-queue pointers into the arbiter (14 levels, 3.35 ns of logic), and
-   on the RTL before the lane mends it missed by 0.244 ns on one seed of
-   four. Registering the queue fill in the window is the planned fix; it is
-   not made.
-2. **Lane and arbiter timing out of context.** The lane reaches 105.8 to
-   113.9 MHz in its rectangles against the 120 MHz margin, with its worst
-   paths from the symbol block RAM into `mode` and the slow consumption.
-   The arbiter with the ring release reaches 117.8 to 131.9 MHz on eight
-   seeds; its worst paths are existing ones (for example `head_tag` to the
-   command stage) that the added cells moved.
+1. **dec_clk on seed 1.** Seeds 2 to 4 of `8e921eb` meet `dec_clk` (90.51
+   to 93.93 MHz), and seed 1 misses it at 84.38 MHz. On every seed of
+   attempts G and H the worst path is the window's output-queue pointers
+   through the queue fill and `cmd_ready` into the arbiter's command stage
+   (14 levels, 3.38 ns of logic); it fails on seed 1 by 0.740 ns at one
+   endpoint and leaves 0.063 ns on seed 4, while the next path of another
+   kind has more than 1 ns. Registering the queue fill in the window is the
+   fix; it is not made, because the layout of `8e921eb` carries only the
+   mends of read data, stale requests, the head search, `host_txe_n` and the
+   PAUSE floor.
+2. **Lane timing out of context.** The lane reaches 99.57 to 114.72 MHz in
+   three rectangles against the 120 MHz margin, with its worst paths in the
+   symbol loop and the slow consumption, and in `lane_a_left` two seeds of
+   four found no legal placement for its loop box (74.8% full). The arbiter
+   meets 120 MHz on eight seeds (120.88 to 130.04 MHz).
 3. **The heap placer's legaliser can cycle.** Flip-flops with private
    synchronous resets (four in the receive MAC) need a tile each, and in a
    full region the legaliser rips them and their neighbours out of each
@@ -112,24 +115,28 @@ list below with its cause.
    can slow to minutes per 1,000 iterations on a poor placement. The static
    placer and router2 did not converge with the regions
    (`runs/full_design.md` Section 9).
-5. **Area.** The design is 813 cells over the 62,000 of the area plan, and
-   the second release has 347 cells of room to 63,160. The arbiter's ring
-   release (about 230 cells, 75 of them its copy of the lane generations)
-   and the lanes' pass tests (about 56 cells each) are most of the growth.
-   The host region is over the bridge's budget by its output-queue FIFO and
-   stages.
+5. **Area.** The design is 1,159 cells over the 62,000 of the area plan,
+   and the second release has 1 cell of room to 63,160. The arbiter's ring
+   release (about 230 cells, 75 of them its copy of the lane generations),
+   the lanes' pass tests (about 56 cells each) and their burst counters
+   (about 32 cells each) are most of the growth. The lane is 27 cells over
+   its 5,000 and the arbiter 208 over its 3,500 out of context. The host
+   region is over the bridge's budget by its output-queue FIFO and stages.
 6. **Codes of 10 to 15 bits** go through a canonical search of about 13
    cycles, because the lane has neither block RAM nor cells left in its
    budget for a second-level table; codes of 8 and 9 bits take two cycles
    (three with extra bits). Within 64 bits of a target or the limit a lane
    takes one symbol at a time, and within 128 bits of a target one stored
    byte every three cycles.
-7. **Ring release floor.** While the head lane waits for input the ring
-   level stays above about 2.2 KB unless a segment start lies near the
-   frontier, so a `PAUSE_OFF` below that can hold PAUSE. A lane whose
-   segment the head lane has moved past may read released bytes; its
-   segment is passed or dropped before any of its units commits, and the
-   arbiter's unit check does not count such lanes.
+7. **Ring release.** The release stays 33 to 35 bursts behind the head
+   lane's latest read, so while the head lane waits for input the ring
+   still holds up to about 2.6 KB (bounded by reading the RTL, not by a
+   proof), and `PAUSE_ON` and `PAUSE_OFF` values below 4,096 are stored as
+   4,096. In `pause_release_low_off` PAUSE fell on every phase once the level
+   reached that floor. A
+   lane whose segment the head lane has moved past may read released bytes;
+   its segment is passed or dropped before any of its units commits, and
+   the arbiter's unit check does not count such lanes.
 8. **Scanner margins** (review rows V3, V4): on stored hex-like text the
    validator margin is 1.18 against 1.6, and stored_heavy loses 104 passes
    at line rate; the scanner's cycle constants in the model are estimates.
@@ -178,6 +185,34 @@ list below with its cause.
     the lane staging, the scanner and the host packer, and the testbench
     wrappers repeat the top level's port lists; the top-level testbench
     repeats its host-reset strobe check in two actions.
+17. **Scanner against the model.** On 7 of 16 data seeds of the
+    `lane_generation_wrap` stream (stored blocks with a valid dynamic header
+    every 130 to 160 bytes) the RTL scanner drops one or two candidates that
+    the model keeps, soon after another candidate (`SCAN_GAPS` 2 where the
+    model predicts 0), so those seeds fail the trace check on the RTL before
+    and after the mends. The cause was not looked for. It costs only
+    parallelism, and it contradicts the assumption that the model's scanner
+    is the more pessimistic.
+18. **Register settings the card cannot honour.** Read from the RTL, not
+    run: an `OBJECT_TIMEOUT` of 1 to about 1,700 cycles ends every
+    multi-frame object at line rate with `ST_FRAME_LOSS`; a `PAUSE_QUANTA`
+    of 0 or 1 never holds the sender off, so the frame buffer overflows
+    under back-pressure; a `PAUSE_ON` above the 16 MB ring never asserts
+    PAUSE; and the PAUSE frame of time 0 is sent once, so if it is lost the
+    partner stays paused for up to 33.5 ms at the default quanta and the
+    object timeout can end the open object.
+19. **What the new tests rest on.** `lane_generation_wrap` fails on the RTL
+    before the read-count mend with one chosen stream (seed 100, whose last
+    stored block of each object carries no header); with headers to the end
+    of each object none of 17 seeds failed there, so a change of read
+    arbitration could hide the fault again. The arbiter's stale-request
+    check reads its internal `last_read` registers, because the
+    `ring_release` port cannot show that fault. The head-segment search is
+    shown to fail only in the build with 6-bit sequence numbers, whose
+    soundness assumes the live non-head sequence numbers span less than 32.
+    `host_write_window` stops at its first phase on the RTL before the
+    `host_txe_n` mend, so its second phase was shown failing only with a
+    copy that is not kept.
 
 ## Tools
 

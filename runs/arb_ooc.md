@@ -490,3 +490,13 @@ were not compared with the new arbiter. The pipeline model does not cover
 the pick, because its search is abstract. How often the object mark raises
 PAUSE while the host reads at full rate was not measured. Hold, seeds 5 to
 8 and the full device were not run.
+
+## 8. Stale Requests and the Head Segment
+
+The arbiter of `8e921eb` gains the live flag of a lane's read request, which keeps a stale request out of the ring release, and leaves the head segment out of target searches (Specification Sections 4.3 and 4.6). `SEEDS="1 2 3 4 5 6 7 8" JOBS=4 flow/ooc/arb_ooc.sh` ran on 2026-12-21 from 23:05 UTC. It packs into 3,708 TRELLIS_COMB and 2,759 flip-flops, and the script fails because the count is above the 3,500 budget. Every seed meets 120 MHz.
+
+| Seed | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
+|---|---|---|---|---|---|---|---|---|
+| Fmax (MHz) | 128.27 | 123.62 | 127.10 | 123.81 | 120.88 | 122.73 | 130.04 | 123.27 |
+
+The worst seed (5) runs from the command stage's `cmd_free_d` into the table-change flag that restarts the scan, 2.19 ns of logic and 6.08 ns of routing. The new `e_head` flag is registered beside `e_seq`, and its term in the search's match logic lies on the worst paths of seeds 6 and 7 (from `e_seq` through the match into the scan's clock enables), which still meet 120 MHz.

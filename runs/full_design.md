@@ -482,8 +482,8 @@ repeated it.
 
 ### 12.2 Placement picture
 
-`runs/placement_c6d8128_seed1.png` shows the committed seed with the regions
-of `flow/floorplan.csv`, coloured as in Section 8.5.
+The picture of this attempt's seed 1 is replaced by that of Section 13.1,
+since one placement picture is kept.
 
 ### 12.3 Planted pin register
 
@@ -498,3 +498,81 @@ check_io: phy_mdio: output enable comes from the fabric
 check_io: phy_mdio: output enable is not registered in the I/O cell
 check_io: 2 errors
 ```
+
+## 13. Attempt H: commit `8e921eb`, the landing RTL (2026-12-21)
+
+Attempt H places the RTL with four mends: lanes that take read data by burst
+count, links that mark a request held across a generation step, target
+searches that leave the head segment out, the bridge's `host_txe_n` with
+four command places free and the 4,096-byte floor of `PAUSE_ON` and
+`PAUSE_OFF`. The design packed into 63,159 TRELLIS_COMB (75%), 31,734
+flip-flops and 170 EBR, 346 cells more than `c6d8128` and 1,159 over the
+62,000 of the area plan. Out of context the lane grew from 4,995 to 5,027
+cells, most of it the two 6-bit burst counters. `make seeds` ran from 22:29
+UTC in a worktree of `8e921eb`, with the flow and floorplan of attempt G,
+and `check-seeds` ran on the same tree.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 125.00 | 138.31 | 146.97 | 133.14 | 137.68 |
+| tx_clk | 125.00 | 152.95 | 161.29 | 152.60 | 157.26 |
+| mem_clk | 133.33 | 147.84 | 143.66 | 139.08 | 153.49 |
+| dec_clk | 90.00 | 84.38 FAIL | 93.03 | 93.93 | 90.51 |
+| host_clk | 100.00 | 133.39 | 132.52 | 131.67 | 132.33 |
+
+Seeds 2, 3 and 4 meet every clock. Seed 1 misses `dec_clk` at one endpoint,
+so `make seeds` exits non-zero. On every seed hold is met on every register
+input (worst 0.314 ns, `dec_clk`, seed 1), every pin register is in its I/O
+cell (111 ports checked, 5 exempt), every crossing is classified and
+bounded, and no cell is outside its region. Seed 3 is the committed seed
+(`make bit`, whose `SEED` is now 3, bitstream written by `ecppack` at
+23:20). The summary lines of `check-seeds`:
+
+```
+seed 1: check_timing: 1 errors (15 s); check_hold: 0 errors (16 s); check_io: 0 errors; path_report: 89141 endpoints, 1 failing, 0 errors (13 s)
+seed 2: check_timing: 0 errors (14 s); check_hold: 0 errors (17 s); check_io: 0 errors; path_report: 89141 endpoints, 0 failing, 0 errors (14 s)
+seed 3: check_timing: 0 errors (15 s); check_hold: 0 errors (16 s); check_io: 0 errors; path_report: 89141 endpoints, 0 failing, 0 errors (13 s)
+seed 4: check_timing: 0 errors (14 s); check_hold: 0 errors (15 s); check_io: 0 errors; path_report: 89141 endpoints, 0 failing, 0 errors (13 s)
+```
+
+The failing endpoint is the path that set the `dec_clk` figure on every
+seed of attempts G and H, the window's output-queue pointers through the
+queue fill and `cmd_ready` into the arbiter's command stage:
+
+```
+dec_clk: 30 worst of 71922 endpoints (ns, logic includes clock to output)
+   slack   delay   logic   route  setup  levels  source unit -> endpoint unit
+  -0.740  11.851   3.381   8.470  0.000      14  u_window -> u_arbiter
+                from u_window.oq_rd_TRELLIS_FF_Q/Q
+                to   u_arbiter.cmd_free_d_LUT4_C_Z_TRELLIS_FF_DI/DI
+   0.338  10.773   3.201   7.572  0.000      13  u_window -> u_arbiter
+```
+
+Its slack is 0.465 ns on seed 3 and 0.063 ns on seed 4, and on every seed
+the next path of another kind has more than 1 ns. None of the mends touches
+this path. The added cells in the lanes and the arbiter moved its ends
+apart on seed 1 (1.36 and 1.38 ns routes across the window region). The fix
+remains to register the queue fill in the window, which was not made,
+because this layout carries only the mends above. The crossing classes of
+seed 3 match those of attempt G:
+
+```
+1334 crossing paths into 768 endpoints, worst routed delay 11.38 ns
+class                      paths  endpoints  worst max ns  least margin ns
+FIFO storage                  67         67          1.37             6.13
+Gray pointer                 106        106          5.35             6.11
+handshake data               968        470          5.69             3.94
+record read with its clock stopped    46         33          7.05             none
+reset synchronizer            82         35         11.38             none
+synchronizer first stage      65         57          8.79             2.83
+```
+
+The HeAP placer took 271 to 413 s and router1 715 to 1,174 s per seed.
+Region fill on seed 3: lanes 5,050 to 5,265 TRELLIS_COMB with their links,
+arbiter 3,784, scanner 5,960, window 3,600, memory 4,618, MAC 1,102 and host
+2,998.
+
+### 13.1 Placement picture
+
+`runs/placement_8e921eb_seed3.png` shows the committed seed with the regions
+of `flow/floorplan.csv`, coloured as in Section 8.5.

@@ -384,3 +384,15 @@ Section 9.5 was written before the staging's output side changed in commit `2c01
 
 The lane with its link packs into 4,979 TRELLIS_COMB against 4,986 before. The old and new staging and link were compared cycle by cycle in scratch testbenches that are not in the repository (400,000 cycles in five drain modes, no mismatch). The path is still seven to eight levels, because abc maps the take as an early input. These runs used four-input mapping and the loop of Section 8, so their lane figures are below those of Section 9. On the full device (`runs/full_design.md` Sections 10 and 11) no path through `out_take` is among the worst.
 
+
+## 11. Read Data by Burst Count
+
+The lane of `8e921eb` takes read data by burst count instead of by generation (Specification Section 4.6), with two 6-bit counters in `lane_fetch`. It was synthesized with `flow/ooc/lane_synth.ys` and placed with `flow/ooc/lane_pnr.sh -r REGION 1 2 3 4` in three rectangles on 2026-12-21 between 22:40 and 23:25 UTC, beside the full-device run. It packs into 5,027 TRELLIS_COMB, 27 over the 5,000 budget (4,995 on `c6d8128`).
+
+| Rectangle | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `lane_d_left` | 111.71 | 110.40 | 106.76 | 110.57 |
+| `lane_a_left` | no legal placement | 108.53 | 99.57 | no legal placement |
+| `lane_c_left` | 109.57 | 114.72 | 111.27 | 111.87 |
+
+No seed reaches 120 MHz, as before. The worst seed (`lane_a_left`, seed 3) ends in the loop's slow consumption, as in Section 8, with 7.58 ns of its 10.04 ns in routing, and no worst path of any seed passes through the new counters. In `lane_a_left` the HeAP legaliser found no placement on seeds 1 and 4 (`Unable to find legal placement for all cells`) with the loop box 74.8% full; the full device placed the same lane in every rectangle on all four seeds (`runs/full_design.md` Section 13).

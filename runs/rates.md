@@ -94,3 +94,18 @@ the trace and the counters pass, and the same object alone passes at every
 payload size. The long corpus now waits up to 20 ms
 (`legal_corpus_long`, commit after `61a312e`), and `tb/run_top.sh --long
 legal_corpus_long` then passed 8 of 8 checks.
+
+## 5. Rerun on the RTL of `8e921eb`
+
+`tb/run_top.sh --long` ran on 2026-12-21 from 23:27 UTC on commit `4c170f1`
+(RTL of `8e921eb`, with lanes that take read data by burst count), after
+`make cases`, six scenarios at a time. Every rate figure equals that of
+Section 4 on every corpus (text_l1_m8 119.9 in and 279.0 out, text_l6_m8
+117.8 and 316.9, text_l9_m8 117.3 and 316.9, literal_l6_m8 120.4 and 158.3
+on the corpora that Section 4 leaves out). `legal_corpus_long` and
+`host_stall_small_objects_20ms` passed. Of 484 checks, the three of
+rate_stored_heavy, rate_sync_flush and rate_text_l1_m8 ended without a
+closing count, because a second run of the same testbench had started in
+the same build folder during the run. Run again alone
+(`tb/run_top.sh --long rate_stored_heavy rate_sync_flush rate_text_l1_m8`),
+they passed 24 of 24 checks with the rates of Section 4.
