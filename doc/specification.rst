@@ -734,8 +734,8 @@ lane's decode position. A lane whose segment the head lane has moved past may
 read released bytes, because that segment is passed or dropped before any of
 its units commits. While the head lane waits for input the ring therefore
 still holds up to 35 bursts behind its latest read, the part of a burst
-below the frontier and the bytes that the scanner holds behind the frontier.
-``PAUSE_ON`` and ``PAUSE_OFF`` values below 4,096 are stored as 4,096, so
+below the frontier and the bytes that the scanner holds behind the frontier,
+at most about 2.6 KB in all (2,176, 127 and 294 bytes). ``PAUSE_ON`` and ``PAUSE_OFF`` values below 4,096 are stored as 4,096, so
 that PAUSE is released once the head lane waits for input, whatever the
 registers were written with (Interface Section 5.1).
 
