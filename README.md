@@ -40,9 +40,9 @@ installs pytest, and runs `make ci`.
 
 Flow stages rerun only when the content of their inputs changes
 (`scripts/stage.py`), so `build/` may be kept between runs or start empty.
-A CI run from a fresh clone with an empty HOME passed in 5 min 43 s on
-2026-12-21 (commit `2588acd`, four make jobs), and one on `9e98ca3` in
-8 min 20 s beside the long simulation runs.
+A CI run from a fresh clone with an empty HOME passed in 4 min 20 s on
+2026-12-21 (commit `560e35c`, four make jobs: 582 unit checks, 376
+top-level checks, 4 planted bugs caught).
 
 Failing checks are kept in as listed misses in `tb/known_failures.txt`, each
 with its reason. They still run and print FAIL; the suites fail only on a
@@ -67,7 +67,7 @@ The first table lists what is met.
 | Full-length rates at line rate | input port the limit on every corpus but `fixed_only` (116.8 to 120.6 MB/s in); 2.7:1 text gives 316 MB/s out; `fixed_only` 96.2 MB/s in at one lane's rate; every check passes on every rate corpus | `tb/run_top.sh --long`, `4c170f1`, `runs/rates.md` Section 5 |
 | Model against Python's zlib | 65 committed cases and the large corpora byte-exact, 155 model tests pass; the model's lane passes targets where the RTL lane does | `make model-test`, `88c9778` |
 | RTL line coverage of the top-level testbench | 93.4% (2,486 of 2,661 lines), target 90% | `tb/run_top.sh --coverage`, `4c170f1` |
-| Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `2588acd` in CI |
+| Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `560e35c` in CI |
 | Gate-level smoke test on the synthesized netlist | 5 of 5 checks pass on one scenario (434.9 us, 30,001 output bytes) | `tb/gate/run_gate_smoke.sh` on the netlist of `8e921eb` |
 | Four-state run, no unknown control output after reset | 13 of 13 outputs defined, power-up values applied | `tb/gate/run_four_state.sh`, `4c170f1` (RTL of `8e921eb`) |
 | Pins | 116 ports on their balls, banks and I/O standards; four broken copies caught | `scripts/check_pins.py`, `e989609` |
