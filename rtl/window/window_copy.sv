@@ -364,8 +364,26 @@ module window_copy
 
   // A beat is issued only when the queue can absorb every entry that the
   // beats in flight, the packing backlog and a marker can still produce,
-  // because nothing after stage A can stall.
-  assign in_flight = 3'(b_valid) + 3'(c_valid) + 3'(d_valid);
-  assign credit_ok = (6'(oq_used) + 6'({in_flight, 1'b0}) + 6'd5) <= 6'(OQ_DEPTH);
+  // because nothing after stage A can stall. The test is registered from the
+  // next fill and the next beats in flight, so cmd_ready toward the arbiter
+  // starts at a flip-flop and not at the queue pointers.
+  logic [5:0] credit_base;
+  logic       credit_next;
+
+  assign in_flight   = 3'(b_valid) + 3'(c_valid) + 3'(d_valid);
+  assign credit_base = 6'(oq_used) + 6'(emit) - 6'(oq_valid && oq_ready)
+                       + 6'({b_valid, 1'b0}) + 6'({c_valid, 1'b0}) + 6'd5;
+  assign credit_next = issue ? (credit_base + 6'd2 <= 6'(OQ_DEPTH))
+                             : (credit_base <= 6'(OQ_DEPTH));
+
+  always_ff @(posedge clk)
+    if (rst) credit_ok <= 1'b1;
+    else     credit_ok <= credit_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && credit_ok != ((6'(oq_used) + 6'({in_flight, 1'b0}) + 6'd5) <= 6'(OQ_DEPTH)))
+      $error("window: registered credit differs from the queue fill");
+`endif
 
 endmodule
