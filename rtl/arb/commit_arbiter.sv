@@ -1239,7 +1239,7 @@ module commit_arbiter
   logic        cmd_push, cmd_stage_valid;
   commit_cmd_t cmd_hold [4];
   logic [1:0]  cmd_rd, cmd_wr;
-  logic [2:0]  cmd_count;
+  logic [2:0]  cmd_count, cmd_count_next;
 
   always_comb begin
     // The command word is chosen from the held units and registers only.
@@ -1273,10 +1273,12 @@ module commit_arbiter
   assign cmd_push = start_emit || act == A_LIT || (act == A_MATCH && !far_seen) ||
                     do_mstart || do_mend || obj_end_now;
 
-  assign cmd       = cmd_hold[cmd_rd];
-  assign cmd_valid = cmd_count != 3'd0;
-  // Room is judged without the stage entry, which the fourth place covers
-  assign cmd_free_d = cmd_count + 3'(cmd_stage_valid) - 3'(cmd_valid && cmd_ready) <= 3'd2;
+  // cmd_valid is a register beside the count, so the window's command
+  // register starts at a flip-flop. Room is judged without the stage entry,
+  // which the fourth place covers.
+  assign cmd            = cmd_hold[cmd_rd];
+  assign cmd_count_next = cmd_count + 3'(cmd_stage_valid) - 3'(cmd_valid && cmd_ready);
+  assign cmd_free_d     = cmd_count_next <= 3'd2;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) cmd_free <= 1'b1;
@@ -1293,12 +1295,20 @@ module commit_arbiter
       cmd_rd          <= '0;
       cmd_wr          <= '0;
       cmd_count       <= '0;
+      cmd_valid       <= 1'b0;
     end else begin
       cmd_stage_valid <= cmd_push;
       if (cmd_stage_valid)        cmd_wr <= cmd_wr + 1'b1;
       if (cmd_valid && cmd_ready) cmd_rd <= cmd_rd + 1'b1;
-      cmd_count <= cmd_count + 3'(cmd_stage_valid) - 3'(cmd_valid && cmd_ready);
+      cmd_count <= cmd_count_next;
+      cmd_valid <= cmd_count_next != 3'd0;
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && cmd_valid != (cmd_count != 3'd0))
+      $error("arbiter: cmd_valid differs from the command count");
+`endif
 
   // --------------------------------------------------------------------------
   // Drops on arrival and the segment trace

@@ -59,7 +59,11 @@ module window_copy
   logic skip;
   assign skip      = (creg.op != CMD_LIT) && (creg.op != CMD_MATCH) && (creg.op != CMD_MARK);
   assign consume   = creg_valid && (skip || (issue && last_beat));
-  assign cmd_ready = !rst && (!creg_valid || consume);
+
+  // cmd_ready is registered from the next values of its terms, so the
+  // arbiter's command stage starts at a flip-flop
+  logic ready_held;
+  assign cmd_ready = !rst && ready_held;
 
   always_ff @(posedge clk)
     if (rst) creg_valid <= 1'b0;
@@ -342,24 +346,32 @@ module window_copy
   // --------------------------------------------------------------------------
   // Output queue
   // --------------------------------------------------------------------------
+  // The fill and oq_valid are kept in registers beside the pointers, so
+  // neither the credit test nor the next stage starts at a subtraction.
   out_entry_t  oq_mem [OQ_DEPTH];
-  logic [4:0]  oq_wr, oq_rd, oq_used;
+  logic [3:0]  oq_wr, oq_rd;
+  logic [4:0]  oq_used, oq_used_next;
+  logic        oq_pop;
   logic [2:0]  in_flight;
 
-  assign oq_used  = oq_wr - oq_rd;
-  assign oq_valid = (oq_used != 0);
-  assign oq_entry = oq_mem[oq_rd[3:0]];
+  assign oq_entry     = oq_mem[oq_rd];
+  assign oq_pop       = oq_valid && oq_ready;
+  assign oq_used_next = oq_used + 5'(emit) - 5'(oq_pop);
 
   always_ff @(posedge clk)
-    if (emit) oq_mem[oq_wr[3:0]] <= emit_entry;
+    if (emit) oq_mem[oq_wr] <= emit_entry;
 
   always_ff @(posedge clk)
     if (rst) begin
-      oq_wr <= '0;
-      oq_rd <= '0;
+      oq_wr    <= '0;
+      oq_rd    <= '0;
+      oq_used  <= '0;
+      oq_valid <= 1'b0;
     end else begin
-      if (emit) oq_wr <= oq_wr + 5'd1;
-      if (oq_valid && oq_ready) oq_rd <= oq_rd + 5'd1;
+      if (emit)   oq_wr <= oq_wr + 4'd1;
+      if (oq_pop) oq_rd <= oq_rd + 4'd1;
+      oq_used  <= oq_used_next;
+      oq_valid <= oq_used_next != 0;
     end
 
   // A beat is issued only when the queue can absorb every entry that the
@@ -371,8 +383,7 @@ module window_copy
   logic       credit_next;
 
   assign in_flight   = 3'(b_valid) + 3'(c_valid) + 3'(d_valid);
-  assign credit_base = 6'(oq_used) + 6'(emit) - 6'(oq_valid && oq_ready)
-                       + 6'({b_valid, 1'b0}) + 6'({c_valid, 1'b0}) + 6'd5;
+  assign credit_base = 6'(oq_used_next) + 6'({b_valid, 1'b0}) + 6'({c_valid, 1'b0}) + 6'd5;
   assign credit_next = issue ? (credit_base + 6'd2 <= 6'(OQ_DEPTH))
                              : (credit_base <= 6'(OQ_DEPTH));
 
@@ -380,10 +391,40 @@ module window_copy
     if (rst) credit_ok <= 1'b1;
     else     credit_ok <= credit_next;
 
+  // --------------------------------------------------------------------------
+  // Command ready
+  // --------------------------------------------------------------------------
+  // Next values of the command register, its byte count, the marker hold
+  // and the credit, as the registers above will take them
+  logic       load, valid_next, skip_next, last_next, pending_next, busy_next;
+  logic [2:0] op_next;
+  logic [8:0] left_next;
+
+  assign load         = cmd_ready && cmd_valid;
+  assign valid_next   = cmd_ready ? cmd_valid : creg_valid;
+  assign op_next      = load ? cmd.op : creg.op;
+  assign skip_next    = (op_next != CMD_LIT) && (op_next != CMD_MATCH) && (op_next != CMD_MARK);
+  assign left_next    = load  ? ((cmd.op == CMD_MATCH) ? cmd.data[8:0] : 9'(cmd.count)) :
+                        issue ? left - 9'(beat_bytes) : left;
+  assign last_next    = (op_next != CMD_MATCH) || (left_next <= 9'd8);
+  assign pending_next = (d_valid && d_kind == BEAT_MARK) || (mark_pending && !(emit && emit_count == 0));
+  assign busy_next    = (issue && creg.op == CMD_MARK) || (b_valid && b_kind == BEAT_MARK)
+                        || (c_valid && c_kind == BEAT_MARK) || pending_next;
+
+  always_ff @(posedge clk)
+    if (rst) ready_held <= 1'b1;
+    else     ready_held <= !valid_next || skip_next || (credit_next && !busy_next && last_next);
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && credit_ok != ((6'(oq_used) + 6'({in_flight, 1'b0}) + 6'd5) <= 6'(OQ_DEPTH)))
-      $error("window: registered credit differs from the queue fill");
+    if (!rst) begin
+      if (credit_ok != ((6'(oq_used) + 6'({in_flight, 1'b0}) + 6'd5) <= 6'(OQ_DEPTH)))
+        $error("window: registered credit differs from the queue fill");
+      if (cmd_ready != (!creg_valid || consume))
+        $error("window: registered cmd_ready differs from the command register");
+      if (oq_used > 5'(OQ_DEPTH) || oq_used[3:0] != oq_wr - oq_rd || oq_valid != (oq_used != 0))
+        $error("window: queue fill differs from the pointers");
+    end
 `endif
 
 endmodule
