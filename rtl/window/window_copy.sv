@@ -352,7 +352,6 @@ module window_copy
   logic [3:0]  oq_wr, oq_rd;
   logic [4:0]  oq_used, oq_used_next;
   logic        oq_pop;
-  logic [2:0]  in_flight;
 
   assign oq_entry     = oq_mem[oq_rd];
   assign oq_pop       = oq_valid && oq_ready;
@@ -371,21 +370,28 @@ module window_copy
       if (emit)   oq_wr <= oq_wr + 4'd1;
       if (oq_pop) oq_rd <= oq_rd + 4'd1;
       oq_used  <= oq_used_next;
-      oq_valid <= oq_used_next != 0;
+      oq_valid <= emit || (oq_used != 5'd0 && !(oq_used == 5'd1 && oq_pop));
     end
 
   // A beat is issued only when the queue can absorb every entry that the
   // beats in flight, the packing backlog and a marker can still produce,
-  // because nothing after stage A can stall. The test is registered from the
-  // next fill and the next beats in flight, so cmd_ready toward the arbiter
-  // starts at a flip-flop and not at the queue pointers.
+  // because nothing after stage A can stall. The test is registered, so
+  // cmd_ready starts at a flip-flop. Its next value compares the present
+  // fill and beats in flight, formed from registers, with a bound that the
+  // next cycle's emit, pop and issue move.
   logic [5:0] credit_base;
   logic       credit_next;
 
-  assign in_flight   = 3'(b_valid) + 3'(c_valid) + 3'(d_valid);
-  assign credit_base = 6'(oq_used_next) + 6'({b_valid, 1'b0}) + 6'({c_valid, 1'b0}) + 6'd5;
-  assign credit_next = issue ? (credit_base + 6'd2 <= 6'(OQ_DEPTH))
-                             : (credit_base <= 6'(OQ_DEPTH));
+  assign credit_base = 6'(oq_used) + 6'({b_valid, 1'b0}) + 6'({c_valid, 1'b0}) + 6'd5;
+
+  always_comb
+    case ({issue, emit, oq_pop})
+      3'b001:         credit_next = credit_base <= 6'(OQ_DEPTH + 1);
+      3'b000, 3'b011: credit_next = credit_base <= 6'(OQ_DEPTH);
+      3'b010, 3'b101: credit_next = credit_base <= 6'(OQ_DEPTH - 1);
+      3'b100, 3'b111: credit_next = credit_base <= 6'(OQ_DEPTH - 2);
+      default:        credit_next = credit_base <= 6'(OQ_DEPTH - 3);
+    endcase
 
   always_ff @(posedge clk)
     if (rst) credit_ok <= 1'b1;
@@ -398,15 +404,15 @@ module window_copy
   // and the credit, as the registers above will take them
   logic       load, valid_next, skip_next, last_next, pending_next, busy_next;
   logic [2:0] op_next;
-  logic [8:0] left_next;
 
   assign load         = cmd_ready && cmd_valid;
   assign valid_next   = cmd_ready ? cmd_valid : creg_valid;
   assign op_next      = load ? cmd.op : creg.op;
   assign skip_next    = (op_next != CMD_LIT) && (op_next != CMD_MATCH) && (op_next != CMD_MARK);
-  assign left_next    = load  ? ((cmd.op == CMD_MATCH) ? cmd.data[8:0] : 9'(cmd.count)) :
-                        issue ? left - 9'(beat_bytes) : left;
-  assign last_next    = (op_next != CMD_MATCH) || (left_next <= 9'd8);
+  // A match beat takes 8 bytes, or the rest when fewer are left, so a match
+  // has at most 8 bytes left after a beat exactly when it had at most 16
+  assign last_next    = (op_next != CMD_MATCH) || (load  ? cmd.data[8:0] <= 9'd8 :
+                                                   issue ? left <= 9'd16 : left <= 9'd8);
   assign pending_next = (d_valid && d_kind == BEAT_MARK) || (mark_pending && !(emit && emit_count == 0));
   assign busy_next    = (issue && creg.op == CMD_MARK) || (b_valid && b_kind == BEAT_MARK)
                         || (c_valid && c_kind == BEAT_MARK) || pending_next;
@@ -418,7 +424,8 @@ module window_copy
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     if (!rst) begin
-      if (credit_ok != ((6'(oq_used) + 6'({in_flight, 1'b0}) + 6'd5) <= 6'(OQ_DEPTH)))
+      if (credit_ok != ((6'(oq_used) + 6'({b_valid, 1'b0}) + 6'({c_valid, 1'b0}) + 6'({d_valid, 1'b0})
+                         + 6'd5) <= 6'(OQ_DEPTH)))
         $error("window: registered credit differs from the queue fill");
       if (cmd_ready != (!creg_valid || consume))
         $error("window: registered cmd_ready differs from the command register");
