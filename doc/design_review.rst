@@ -500,9 +500,9 @@ records named there.
        The scanner, the bridge and the MAC were brought to their budgets,
        and the first release packed into 61,934 cells at ``db6bed5``. The
        mends of ``c6d8128`` (ring release, lane pass tests, crossings) and
-       of ``8e921eb`` (read data by burst count, stale link requests) bring
-       it to 63,159, 1,159 over the plan, which leaves 1 cell for the
-       second release's growth (open).
+       of ``8e921eb`` (read data by burst count, stale link requests) and
+       the registered command handshake of ``3ce9e1f`` bring it to 63,215,
+       1,215 over the plan and 55 over the second-release column (open).
      - ``make floorplan`` region counts of each full-device run
    * - R3
      - EBR row 46 was full, and its lanes ran into the edge strips.
@@ -526,10 +526,12 @@ records named there.
        symbol loop together.
      - medium
      - Each lane was timed out of context in each of its rectangles, with
-       the loop in a 20 x 10 box of its own: 93.9 to 103.1 MHz against
-       120, because the loop had about ten LUT levels and 70 to 80%
-       routing. With its wide selects built from the slice multiplexers the
-       lane reaches 105.8 to 113.9 MHz (still short of 120, listed), and the
-       full device meets ``dec_clk`` on every seed of ``c6d8128``, where no
-       lane path is the worst.
-     - lane out-of-context record, Section 8; full-device runs
+       the loop in a box of its own: 93.9 to 103.1 MHz against 120,
+       because the loop had about ten LUT levels and 70 to 80% routing.
+       With its wide selects built from the slice multiplexers, and the
+       loop box found on the netlist and sized from the loop's cells, the
+       lane reaches 106.6 to 118.4 MHz (still short of 120, listed). The
+       full device meets ``dec_clk`` on every seed of ``3ce9e1f`` (103.06
+       to 108.18 MHz), where paths inside a lane and the scanner copy's
+       stage are the worst.
+     - lane out-of-context record, Sections 8 and 12; full-device runs

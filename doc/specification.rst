@@ -1287,15 +1287,16 @@ run of one lane on 20,000 such literals took 41,216 cycles, where the lane of
 commit ``84980b1`` took 205,692. The model charges the cycles measured on
 this lane by ``tests/unit/model/lane_cycles.py`` (Section 8.4).
 
-Out of context a lane packs into 4,995 TRELLIS_COMB cells (3,933 LUT4,
-249 carry cells and 67 LUT RAM blocks of 16 x 4, with 752 PFUMX and
-52 L6MUX21), 1,553 flip-flops and 17 EBR, within its budget of 5,000 cells
-(``flow/ooc/lane_synth.ys``, commit ``c6d8128``). The selects of the symbol
-loop use the slice multiplexers, and out of context it reaches 105.8 to
-113.9 MHz in three of its rectangles on seeds 1 to 4, short of the 120 MHz
-asked of a unit. Within 64 bits before the limit or a target the symbols are
-taken one at a time, and within 128 bits before a target the stored bytes,
-one every three cycles. Every
+Out of context a lane packs into 5,027 TRELLIS_COMB cells (3,945 LUT4,
+255 carry cells and 67 LUT RAM blocks of 16 x 4, with 737 PFUMX and
+52 L6MUX21), 1,565 flip-flops and 17 EBR, 27 cells over its budget of 5,000
+(``flow/ooc/lane_synth.ys``, lane RTL of commit ``8e921eb``). The selects of
+the symbol loop use the slice multiplexers. With the loop in a box of its
+own, found on the netlist by ``flow/ooc/lane_region.py``, the lane reaches
+106.6 to 118.4 MHz in three of its rectangles on seeds 1 to 4 (commit
+``b3dc0ba``), short of the 120 MHz asked of a unit. Within 64 bits before
+the limit or a target the symbols are taken one at a time, and within 128
+bits before a target the stored bytes, one every three cycles. Every
 output except the three statistics outputs comes straight from a flip-flop.
 
 9. Protocol models

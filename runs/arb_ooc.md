@@ -500,3 +500,13 @@ The arbiter of `8e921eb` gains the live flag of a lane's read request, which kee
 | Fmax (MHz) | 128.27 | 123.62 | 127.10 | 123.81 | 120.88 | 122.73 | 130.04 | 123.27 |
 
 The worst seed (5) runs from the command stage's `cmd_free_d` into the table-change flag that restarts the scan, 2.19 ns of logic and 6.08 ns of routing. The new `e_head` flag is registered beside `e_seq`, and its term in the search's match logic lies on the worst paths of seeds 6 and 7 (from `e_seq` through the match into the scan's clock enables), which still meet 120 MHz.
+
+## 9. Registered cmd_valid
+
+In `0f11a0c` the arbiter's `cmd_valid` became a register loaded from the next command count, beside the count, so that the window's command register starts at a flip-flop. A simulation-only check compares it with the count in every cycle, and it stopped all eight configurations of the arbiter testbench when the register took the present count instead of the next. `SEEDS="1 2 3 4 5 6 7 8" JOBS=4 flow/ooc/arb_ooc.sh` ran on 2026-12-22 on that arbiter, which is unchanged since. It packs into 3,700 TRELLIS_COMB and 2,760 flip-flops, still above the 3,500 budget, and every seed meets 120 MHz.
+
+| Seed | 1 | 2 | 3 | 4 | 5 | 6 | 7 | 8 |
+|---|---|---|---|---|---|---|---|---|
+| Fmax (MHz) | 124.80 | 125.19 | 127.68 | 130.23 | 128.07 | 126.95 | 125.87 | 122.12 |
+
+The range moves from 120.88 to 130.04 MHz to 122.12 to 130.23 MHz. The worst seed (8) runs from the receive FIFO's read pointer through its LUT RAM and the token decode into a unit register, 2.19 ns of logic and 5.99 ns of routing, and no worst path of any seed passes through `cmd_valid`.

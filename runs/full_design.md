@@ -574,5 +574,107 @@ arbiter 3,784, scanner 5,960, window 3,600, memory 4,618, MAC 1,102 and host
 
 ### 13.1 Placement picture
 
-`runs/placement_8e921eb_seed3.png` shows the committed seed with the regions
+The picture of this attempt is not kept; Section 14.1 shows the present
+one.
+
+## 14. Attempt I: commit `3ce9e1f`, the landing RTL (2026-12-22)
+
+Attempt I places the RTL with the command handshake between the window and
+the arbiter taken from flip-flops. The path that set `dec_clk` on every seed
+of attempts G and H ran from the window's output-queue pointers through the
+queue fill, the credit test, the issue decision and `cmd_ready` into the
+arbiter's command stage, 14 levels across the window and arbiter regions,
+and missed on seed 1 of attempt H by 0.740 ns. The window now keeps the
+queue fill and `oq_valid` in registers beside the pointers, its credit test
+and `cmd_ready` are registers loaded from next values, and the arbiter's
+`cmd_valid` is a register beside its count (`runs/window_ooc.md` Section 7,
+`runs/arb_ooc.md` Section 9). No cycle at any unit port changes.
+
+The design packed into 63,215 TRELLIS_COMB (75%), 31,741 flip-flops and
+170 EBR, 56 cells more than `8e921eb`, 1,215 over the 62,000 of the area plan
+and 55 over the second release's 63,160. Against the synthesis of `8e921eb`
+run again on the same day (63,159 cells, as before), the window's netlist has
+6 fewer LUT4 and 5 more carry cells and the arbiter's 33 more LUT4, while the
+lanes, whose RTL did not change, moved by -97 to +69 LUT4 each under abc9,
+which maps the whole design in one pass (11 more in all with the scanner and
+the top level). `make seeds` ran from 02:07 UTC in a worktree of `3ce9e1f`,
+with the flow and floorplan of attempt H, and `check-seeds` ran on the same
+tree.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| rx_clk | 125.00 | 137.12 | 146.82 | 141.54 | 144.26 |
+| tx_clk | 125.00 | 157.55 | 157.60 | 163.59 | 153.23 |
+| mem_clk | 133.33 | 150.85 | 144.38 | 152.58 | 154.66 |
+| dec_clk | 90.00 | 104.40 | 103.06 | 108.18 | 106.16 |
+| host_clk | 100.00 | 136.50 | 121.18 | 124.30 | 135.28 |
+
+Every seed meets every clock, and `make seeds` exits with status 0. On every
+seed hold is met on every register input (worst 0.317 ns, `dec_clk`, seeds 1
+and 4), every pin register is in its I/O cell (111 ports checked, 5 exempt),
+every crossing is classified and bounded, and no cell is outside its region.
+Seed 3 stays the committed seed (`make bit`, bitstream written by `ecppack`
+at 02:52). The summary lines of `check-seeds`:
+
+```
+seed 1: check_timing: 0 errors (14 s); check_hold: 0 errors (15 s); check_io: 0 errors; path_report: 89152 endpoints, 0 failing, 0 errors (15 s)
+seed 2: check_timing: 0 errors (16 s); check_hold: 0 errors (19 s); check_io: 0 errors; path_report: 89152 endpoints, 0 failing, 0 errors (15 s)
+seed 3: check_timing: 0 errors (17 s); check_hold: 0 errors (18 s); check_io: 0 errors; path_report: 89152 endpoints, 0 failing, 0 errors (17 s)
+seed 4: check_timing: 0 errors (15 s); check_hold: 0 errors (19 s); check_io: 0 errors; path_report: 89152 endpoints, 0 failing, 0 errors (17 s)
+```
+
+The following table compares `dec_clk` with the two attempts before.
+
+| Attempt | RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| G | `c6d8128` | 102.05 | 96.96 | 94.34 | 97.51 |
+| H | `8e921eb` | 84.38 FAIL | 93.03 | 93.93 | 90.51 |
+| I | `3ce9e1f` | 104.40 | 103.06 | 108.18 | 106.16 |
+
+No path between the window and the arbiter is among the 30 worst of any
+seed. In the endpoint lists of `make paths`, which keep the worst path of
+each endpoint, the worst endpoint of one unit reached from the other has
+5.48 ns of slack (arbiter `cmd_rd` into the window's byte count, seed 4),
+and every endpoint outside the window reached from it, `oq_valid` into the
+output-queue stage included, has 6.32 ns or more.
+The `dec_clk` figure is now set by paths inside one lane on seeds 1, 3 and 4
+(decoder state into term-code and state enables, 8 to 10 levels, 7.0 to
+7.7 ns of routing) and on seed 2 by the scanner copy's stage into the
+scanner's queue write enables:
+
+```
+seed 3:  1.867  9.244  1.835  7.409  0.000   8  g_lane[3].u_lane.u_decode -> g_lane[3].u_lane.u_decode
+            from g_lane[3].u_lane.u_decode.state_TRELLIS_FF_Q/Q
+            to   g_lane[3].u_lane.u_decode.term_code_TRELLIS_FF_Q_5/CE
+seed 2:  1.408  9.437  1.655  7.782  0.266   7  u_dma_crossings.u_scan_stage_dec -> u_scanner
+            from u_dma_crossings.u_scan_stage_dec.out_data_TRELLIS_FF_Q_4/Q
+            to   u_scanner.queue_mem.0.8$DPRAM_COMB0/WRE
+```
+
+The next paths that cross units are the register crossing's outputs into
+the lanes (1.93 ns on seed 1) and that scanner-copy path. `host_clk` fell
+on seeds 2 and 3 (121.18 and 124.30 MHz against 132.52 and 131.67 in
+attempt H) on the bridge's ring read into its output memory, which this
+attempt did not change, and still has 1.75 ns on seed 2. The crossing
+classes of seed 3 match those of attempt H:
+
+```
+1334 crossing paths into 768 endpoints, worst routed delay 12.25 ns
+class                      paths  endpoints  worst max ns  least margin ns
+FIFO storage                  67         67          1.41             6.09
+Gray pointer                 106        106          5.40             6.39
+handshake data               968        470          5.08             3.68
+record read with its clock stopped    46         33          7.19             none
+reset synchronizer            82         35         12.25             none
+synchronizer first stage      65         57          8.36             2.99
+```
+
+The HeAP placer took 211 to 300 s and router1 799 to 1,259 s per seed.
+Region fill, the same on every seed: lanes 5,062 to 5,278 TRELLIS_COMB with
+their links, arbiter 3,817, scanner 5,939, window 3,612, memory 4,618, MAC
+1,102 and host 2,997.
+
+### 14.1 Placement picture
+
+`runs/placement_3ce9e1f_seed3.png` shows the committed seed with the regions
 of `flow/floorplan.csv`, coloured as in Section 8.5.

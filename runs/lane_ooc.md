@@ -396,3 +396,35 @@ The lane of `8e921eb` takes read data by burst count instead of by generation (S
 | `lane_c_left` | 109.57 | 114.72 | 111.27 | 111.87 |
 
 No seed reaches 120 MHz, as before. The worst seed (`lane_a_left`, seed 3) ends in the loop's slow consumption, as in Section 8, with 7.58 ns of its 10.04 ns in routing, and no worst path of any seed passes through the new counters. In `lane_a_left` the HeAP legaliser found no placement on seeds 1 and 4 (`Unable to find legal placement for all cells`) with the loop box 74.8% full; the full device placed the same lane in every rectangle on all four seeds (`runs/full_design.md` Section 13).
+
+## 12. The Loop Box Found on the Netlist
+
+The lane of Section 11 packs into 32 cells more than that of `c6d8128`, all in `lane_fetch`, but the mapper also moved logic between names. The packed cells whose names matched the loop patterns of `flow/ooc/lane_region.py` went from 1,032 to 1,196 while `lane_decode.sv` was unchanged, so the fixed 20 x 10 box went from 64.5% to 74.8% full and `lane_a_left` found no legal placement on seeds 1 and 4. The box's content followed the mapper's naming, not the loop.
+
+The script now finds the loop on the packed netlist. It starts from the flip-flops of the loop registers (the window, its bit count, the position and the two input words, 167 bits), takes every logic cell that lies on a path from one of them to another, adds the registers that drive those cells directly (mode, go, the slow consumption and the word flag, 9 bits) and takes the paths again. A named register without a flip-flop, or a loop without logic, stops the run, and a copy of the script with a register name that does not exist stopped with `no flip-flop of loop register`. The box keeps ten rows beside the block RAM row and takes as many columns as give 64% fill for the loop's logic, 26 columns for the 1,283 cells of this lane. Cluster members that follow their loop cells bring it to 1,372 of 2,080 sites (66.0%).
+
+The four ways of choosing the box were placed on the same netlist of the lane of `8e921eb` (`flow/ooc/lane_synth.ys`, unchanged since) with `flow/ooc/lane_pnr.sh -r REGION 1 2 3 4` on 2026-12-22 between 01:41 and 02:05 UTC. The table gives the worst and best seed of the three rectangles together.
+
+| Box | Cells in the box | Worst seed | Best seed | Seeds placed |
+|---|---|---|---|---|
+| names, 20 x 10 (before) | 1,196 (74.8%) | no placement (`lane_a_left`, seeds 1 and 4) | 114.72 | 10 of 12 |
+| names, sized at 64%, 24 x 10 | 1,196 (62.3%) | 101.58 | 116.14 | 12 of 12 |
+| loop registers only, 20 x 10 | 1,024 (64.0%) | 105.63 | 116.74 | 12 of 12 |
+| loop and steering registers, 26 x 10 (now) | 1,372 (66.0%) | 106.61 | 118.41 | 12 of 12 |
+
+The committed script (`b3dc0ba`) gives these figures:
+
+| Rectangle | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `lane_d_left` | 114.43 | 106.61 | 110.89 | 113.53 |
+| `lane_a_left` | 113.77 | 113.56 | 112.51 | 110.20 |
+| `lane_c_left` | 118.41 | 107.26 | 108.20 | 108.18 |
+
+Every seed has a legal placement, and the worst seed, 106.61 MHz, is above the 105.8 MHz of `c6d8128`. No seed reaches 120 MHz. With the loop registers alone, the worst paths ran from the window to the slow-consumption flip-flops and to control registers outside the box (1.88 ns of routing on the first hop of `lane_d_left` seed 2). With the steering registers in the box, seven of twelve worst paths still end at the slow consumption, from the window, `mode` or the code-length flags, and the other five end at header, table-build and emit registers, with 5.75 to 6.95 ns of routing on every seed:
+
+```
+lane_d_left s2: u_decode.window -> g_loop_count[0].g_bit[0].u_bit.slow (M), 2.46 ns logic, 6.92 ns routing
+lane_a_left s1: u_decode.state -> u_decode.state (CE), 1.84 ns logic, 6.95 ns routing
+```
+
+The loop set depends on the five register names and on which netlist ports pass a value in the same cycle, not on the names of logic cells. A register renamed in the RTL stops the run. The full device does not use this script, and its lane regions hold every cell of a lane by instance path.

@@ -109,3 +109,12 @@ closing count, because a second run of the same testbench had started in
 the same build folder during the run. Run again alone
 (`tb/run_top.sh --long rate_stored_heavy rate_sync_flush rate_text_l1_m8`),
 they passed 24 of 24 checks with the rates of Section 4.
+
+## 6. Rerun on the RTL of `3ce9e1f`
+
+`tb/run_top.sh --long` ran on 2026-12-22 from about 02:27 UTC on the working
+tree of `3ce9e1f` (the command handshake between the window and the arbiter
+taken from flip-flops), after `make cases`, four scenarios at a time. All
+505 checks passed, `legal_corpus_long` and `host_stall_small_objects_20ms`
+included, and every rate figure equals that of Sections 4 and 5 on every
+corpus, as expected of a change that moves no cycle at a unit port.

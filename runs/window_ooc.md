@@ -75,3 +75,24 @@ The commands from the arbiter are not staged, because the window and the arbiter
 ## 6. Not Covered
 
 Hold time is not reported by these runs, and the window has not been placed together with the commit arbiter. The unit uses 3,274 LUT4 and 669 PFUMX against the requirements' estimate of 3,600 LUTs for the window and copy crossbar. Dictionary loading (CMD_DICT) is not implemented.
+
+## 7. Command Handshake from Flip-Flops
+
+In the full device the window and the arbiter sit in separate regions, and the path that set `dec_clk` on every seed of the layouts of `c6d8128` and `8e921eb` ran from the output-queue pointers through the queue fill, the credit test, the issue decision and `cmd_ready` into the arbiter's command stage (`runs/full_design.md` Section 13). The window now keeps the queue fill and `oq_valid` in registers beside the pointers, and `cmd_ready` is a register loaded from the next values of the command register, its byte count, the marker hold and the credit test. The credit's next value compares a sum of registers with five bounds, of which the next cycle's issue, emit and pop choose one, and the match's last-beat test compares the byte count with 8 or 16 in the same way. No cycle at the ports changes. Simulation-only checks compare each new register with the expression it replaces in every cycle of the unit and top-level testbenches, and they stopped the window testbench on each of four planted errors (pop term left out of the next fill, marker hold left out of `cmd_ready`, a wrong credit bound, a wrong last-beat bound).
+
+`flow/ooc/window_ooc.sh` ran on seeds 1 to 4 on 2026-12-22 on the trees below, with the same tools. The first version (`0f11a0c`) summed the next fill into the credit, which put the fill's adder, the credit sum and its compare in series behind `emit`.
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | TRELLIS_COMB |
+|---|---|---|---|---|---|
+| `907ff0c` (before) | 128.83 | 131.60 | 127.55 | 124.70 | 3,743 |
+| `0f11a0c` (credit sum behind `emit`) | 113.21 | 110.57 | 106.11 | 111.94 | 3,582 |
+| `3ce9e1f` (now) | 127.39 | 132.10 | 133.46 | 124.84 | 3,636 |
+
+Yosys reports 3,120 LUT4, 545 PFUMX, 12 L6MUX21, 131 CCU2C, 2,330 FF, 18 LUT RAM and 16 EBR. The worst seed (4) runs from the beat kind of stage D through the marker hold into `cmd_ready`'s register:
+
+```
+Info: 2.63 ns logic, 5.38 ns routing
+Info: Max frequency for clock 'clk': 124.84 MHz (PASS at 120.00 MHz)
+```
+
+The 107 fewer cells come mostly from the 4-bit pointers and the registered fill, which replace a 5-bit subtraction that fed the credit test and `oq_valid`. The window was not placed with the arbiter out of context; the full-device run of `runs/full_design.md` Section 14 places both.
