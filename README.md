@@ -40,8 +40,8 @@ installs pytest, and runs `make ci`.
 
 Flow stages rerun only when the content of their inputs changes
 (`scripts/stage.py`), so `build/` may be kept between runs or start empty.
-A CI run from a fresh clone with an empty HOME passed in 4 min 20 s on
-2026-12-21 (commit `560e35c`, four make jobs: 582 unit checks, 376
+A CI run from a fresh clone with an empty HOME passed in 7 min 13 s on
+2026-12-22 (commit `fe2b85c`, four make jobs: 582 unit checks, 376
 top-level checks, 4 planted bugs caught).
 
 Failing checks are kept in as listed misses in `tb/known_failures.txt`, each
@@ -67,7 +67,7 @@ The first table lists what is met.
 | Full-length rates at line rate | input port the limit on every corpus but `fixed_only` (116.8 to 120.6 MB/s in); 2.7:1 text gives 316 MB/s out; `fixed_only` 96.2 MB/s in at one lane's rate; every check passes on every rate corpus | `tb/run_top.sh --long`, `3ce9e1f`, `runs/rates.md` Section 6 |
 | Model against Python's zlib | 65 committed cases and the large corpora byte-exact, 155 model tests pass; the model's lane passes targets where the RTL lane does | `make model-test`, `88c9778` |
 | RTL line coverage of the top-level testbench | 93.4% (2,493 of 2,668 lines), target 90% | `tb/run_top.sh --coverage`, `3ce9e1f` |
-| Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `560e35c` in CI |
+| Planted bugs | 4 of 4 rows caught (scanner, host packet header, window, LPF I/O standard) | `scripts/mutate/run.sh`, `fe2b85c` in CI |
 | Gate-level smoke test on the synthesized netlist | 5 of 5 checks pass on one scenario (434.9 us, 30,001 output bytes) | `tb/gate/run_gate_smoke.sh` on the netlist of `3ce9e1f` |
 | Four-state run, no unknown control output after reset | 13 of 13 outputs defined, power-up values applied | `tb/gate/run_four_state.sh`, `3ce9e1f` |
 | Pins | 116 ports on their balls, banks and I/O standards; four broken copies caught | `scripts/check_pins.py`, `e989609` |
