@@ -208,6 +208,22 @@ list below with its cause.
     `host_write_window` stops at its first phase on the RTL before the
     `host_txe_n` mend, so its second phase was shown failing only with a
     copy that is not kept.
+19. **Handshakes still formed over several levels.** Read from the RTL and
+    the netlist, not placed: the scanner's `in_take` reaches the
+    scanner-copy stage in the memory region through about six levels (the
+    `dec_clk` figure of seed 2 of `3ce9e1f`, 1.41 ns left), and registering
+    it would move the take a cycle behind its valid. A lane link's
+    `out_take` enters the lane's staging through about six levels within
+    one region. In `mem_clk` the read-request FIFO's `rd_valid`, the SDRAM
+    controller's `mem_ready` and framing's `st_valid` enter the DMA through
+    two to four levels within the memory region.
+20. **Placement by name outside the lane's loop box.** The full-device
+    table places the last stages of a few flattened synchronizers by the
+    net name yosys picks (the last stage of `u_clear_sync` falls in the
+    memory region, its first two stages in the MAC region), and
+    `flow/ooc/lane_link_ooc.sh` picks the start of its take path by pin
+    name, failing when none match but not when only some do. Region fill
+    is judged only by the site count and a warning above 90%.
 
 ## Tools
 
