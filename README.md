@@ -209,10 +209,11 @@ list below with its cause.
     `host_txe_n` mend, so its second phase was shown failing only with a
     copy that is not kept.
 19. **Handshakes still formed over several levels.** Read from the RTL and
-    the netlist, not placed: the scanner's `in_take` reaches the
-    scanner-copy stage in the memory region through about six levels (the
-    `dec_clk` figure of seed 2 of `3ce9e1f`, 1.41 ns left), and registering
-    it would move the take a cycle behind its valid. A lane link's
+    the netlist: the scanner's `in_take` and the scanner-copy stage's
+    output meet in six to seven levels across the scanner and memory
+    regions (the `dec_clk` figure of seed 2 of `3ce9e1f`, 7 levels and
+    1.41 ns left), and registering the take would move it a cycle behind
+    its valid. A lane link's
     `out_take` enters the lane's staging through about six levels within
     one region. In `mem_clk` the read-request FIFO's `rd_valid`, the SDRAM
     controller's `mem_ready` and framing's `st_valid` enter the DMA through
